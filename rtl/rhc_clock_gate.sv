@@ -1,0 +1,16 @@
+// Latch-based clock gate with a scan test enable.
+module rhc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,  // scan_en: the gate is open during shift
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,88 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 24000
+
+[timing]
+max_delay_ns = 7.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.273
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "ref_clk"
+modes = ["func", "shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.port]]
+name = "shot_in_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "shot_out_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "shot_rate_margin_milli"
+value = "bench_shot_rate_milli - 4096000 / (4096 / 0.75 - 1100 + 4400 / bench_stencil_cells)"
+min = 0
+
+[[goal]]
+figure = "step_cycles_at_four_cells"
+value = "bench_step_cycles * bench_stencil_cells / 4"
+max = 1100
+
+[[goal]]
+figure = "bench_max_latency"
+max = 16
