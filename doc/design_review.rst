@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by working concrete cases through it and recomputing
+its budgets. Findings DR-1 to DR-8 come from that review (Design review of the architecture plan).
+The changes that followed were reviewed the same way, and that second round found cases SR-1 to
+SR-5. The specification and the interface specification carry every fix.
+
+Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
+written by ``model/make_cases.py`` and checked against the model. Unit tests are in
+``model/test_rhc_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 10 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Words read 0 to 7 in each row. Stripe 0 captures old cell (9, 31) at cycle 80, while stripe
+       1 needs it at 81 to update (9, 32). With a six-cycle relay it arrives at 87, so the step
+       either stalls to about 1,600 to 1,800 cycles or uses stale cells at every stripe boundary.
+     - serious
+     - Rows are read in word order 0, 7, 1 to 6 and edge cells leave from the capture flops, which
+       gives at least 7 cycles from capture to use against a relay of 6.
+     - ``+test=boundary`` (case edge_step), the partition's edge-arrival assertion
+   * - DR-2
+     - A shot at x = 128, y = 64 needed words 0 and 1 of two banks and returned its partial a cycle
+       late, together with the next shot's partial from stripe 1. The top summed both wrongly.
+     - serious
+     - Every shot has a fixed read window, partials at cycle 7, output at 15 against 16. The new
+       bank mapping (SR-2) then made every read one cycle.
+     - ``+test=boundary`` (case back_to_back), FIGURE max_latency in ``+test=workload``
+   * - DR-3
+     - ``(row >> 2) x 8 + column >> 2`` parses as one shift of the sum, so cells (4, 0) and (0, 8)
+       share a word. The factor formula without parentheses gives F = 16 for a flat table, and the
+       stencil divides a uniform grid by 256.
+     - serious
+     - Every shift is written in its own parentheses, the bank uses the stripe-local column.
+     - test_flat_table_leaves_dose_unchanged, test_zero_diffusion_leaves_grid_unchanged,
+       test_cell_map_is_one_to_one, test_example_falling_table_rounds_down
+   * - DR-4
+     - shot_out_data's register, clocked up to 5.1 ns after the PLL, switches near 5.45 ns while
+       the pin needs its data by 4.15 ns if the budget is read against the PLL output. No port
+       carries the core clock for the neighbours.
+     - serious
+     - Port delays count from the mean clock arrival at each interface's port registers, which stay
+       within 300 ps of it. core_clk_out gives the neighbours the clock at that arrival.
+     - sign-off checks sdc and clocks, the flat-timing script's report of port-register arrival
+   * - DR-5
+     - PLL_CTRL.RESET = 1, then a DIFFUSION write. LOCK holds the core in reset, the core request
+       waits, and the port can't take the write that would release the PLL.
+     - serious
+     - PLL_CTRL.RESET gives a pulse of 16 reference cycles and the PLL relocks by itself.
+     - ``+test=resets`` (PLL reset followed at once by a core-register write)
+   * - DR-6
+     - Shots placed at random over the grid stall on a quarter of issues and give about 0.61 shots
+       a cycle. Runs of two-word shots on the same rows went at one per three cycles.
+     - serious for the bench
+     - The specification states the measured workload. The three-cycle case was removed by SR-2.
+       Random placement stays a listed limit, about 0.66 with the new mapping.
+     - FIGURE shot_rate_milli in ``+test=workload``, test_shot_words_in_distinct_banks
+   * - DR-7
+     - With STENCIL_CELLS = 2 and the target scaled by 4 / STENCIL_CELLS, the target was 1.5 shots a
+       cycle, above the dispatcher's one.
+     - minor
+     - Target 4,096 / ((4,096 / 0.75) - 1,100 + (4,400 / STENCIL_CELLS)).
+     - the locked goal shot_rate_margin_milli with FIGURE stencil_cells
+   * - DR-8
+     - Extra link stages for the nearer stripes gave a shot at x = 1,024 its stripe 0 partial at
+       cycle 8 and its stripe 1 partial at 10.
+     - minor
+     - Every link has the same number of stages, placed by distance.
+     - ``+test=boundary`` (case stripe_boundary)
+   * - SR-1
+     - With one pending entry per bank, a deposit arrived while the previous deposit into that bank
+       still waited for a cycle without a read, and replaced it. The heat of a shot was lost.
+     - serious
+     - Two pending entries written oldest first, forwarding from the bank's last two deposits, and
+       an assertion that fires when a deposit finds both entries unwritten.
+     - ``+test=boundary`` (case back_to_back), ``+test=random``, test_shot_reads_before_own_deposit
+   * - SR-2
+     - A shot with c0 mod 4 = 3 read two words from each of two banks and needed a third cycle for
+       its deposit, so a run of them on the same rows went at one shot per three cycles.
+     - serious for the rate
+     - New bank mapping ``((row + (2 * (word & 1))) & 3)``, which puts the four words of any shot in
+       four banks. Every shot reads in one cycle and holds its partition for two.
+     - test_shot_words_in_distinct_banks, test_stencil_write_bank_differs_from_read_bank,
+       ``+test=boundary`` (case back_to_back)
+   * - SR-3
+     - core_clk_out is tapped at the port registers' mean arrival. The neighbour's flops see it
+       later, by the neighbour's own insertion delay, which no budget accounts for.
+     - serious for integration
+     - None yet. Compensation needs the neighbour's tree, which is outside this block. Listed as an
+       open item in the specification, section Limitations and open items.
+     - not covered; the flat-timing script reports the port registers' arrival
+   * - SR-4
+     - CTRL.CLEAR written while shots and a step are in flight. The order was not stated, and a
+       clear running beside deposits or a step could leave cells non-zero.
+     - serious
+     - The clear stops issue, waits for issued deposits and any running or owed step, clears, and
+       only then acknowledges. Shots still in the buffer see the cleared grid.
+     - ``+test=regs`` (clear during traffic), test_clear_register
+   * - SR-5
+     - ref_rst_n asserted while a core-register write crossed to the core. The held address and
+       data were reset mid-transfer, and a new request could start while the old acknowledge was
+       still high.
+     - serious
+     - The holding flops have no reset, so the write happens completely or not at all. After the
+       reset the port takes no core request until the acknowledge has returned low.
+     - ``+test=resets`` (ref_rst_n in mid-write, access in the first cycle after each reset)
+
+The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
+saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,
+the table and dose saturation.

@@ -1,0 +1,611 @@
+tamarind-rhc specification
+==========================
+
+tamarind-rhc is the resist heating correction engine of the mask writer's datapath ASIC, in IHP
+SG13G2 at 137.5 MHz (7.273 ns). It holds a 128 x 128 grid of 16-bit resist temperatures, corrects
+the dose of every shot from the temperature under it, adds the shot's heat to the grid, and runs a
+four-neighbour diffusion step after each group of shots. The core clock comes from an on-chip PLL
+that multiplies the 25 MHz reference by 5.5.
+
+The ports, the registers and all arithmetic are specified in the interface specification.
+Figures marked (estimate) are corrected by the first synthesis and layout.
+
+
+Levels and units
+----------------
+
+We build two levels. The partition ``rhc_stripe`` is hardened once and placed four times
+(``u_stripe0`` to ``u_stripe3``). The top ``rhc_top`` holds the four partitions, the shot buffer,
+the dispatcher, the dose scaling, the register port and the PLL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Level
+     - Unit
+     - Job
+   * - rhc_stripe
+     - rhc_bank (x4)
+     - one 256x64 bank: read capture, two pending deposit entries, forwarding, clear
+   * -
+     - rhc_shot_unit
+     - shot slots, cell selection, bilinear weights, partial sum, deposit add
+   * -
+     - rhc_stencil, rhc_stencil_lane
+     - diffusion step: row sequencer, two line buffers, edge columns, lane arithmetic
+   * - rhc_top
+     - rhc_shot_buffer
+     - input handshake, 1,024-shot queue in four macros, read prefetch
+   * -
+     - rhc_dispatch
+     - shot decode, heat, partition occupancy, issue, output credits, group, step and clear sequencing
+   * -
+     - rhc_stripe_link
+     - fixed-latency pipes to and from each partition, edge-column relay
+   * -
+     - rhc_dose_scale
+     - partial sum, table interpolation, dose multiply, readout select
+   * -
+     - rhc_out_queue
+     - 20-entry output queue
+   * -
+     - rhc_regs, rhc_reg_port
+     - core register file, reference-domain request and acknowledge port and its crossing
+   * -
+     - rhc_pll_ctrl
+     - PLL reset pulse, lock synchronizers, PLL test points
+   * - wrappers
+     - rhc_sram_256x64, rhc_clock_gate, rhc_clock_mux, rhc_sync, rhc_reset_sync
+     - the only modules that name kit cells or macros
+
+``STENCIL_CELLS`` in ``rhc_pkg`` is the number of stencil cells each partition updates per cycle.
+It is 4, and 2 is also legal. No instance overrides a parameter, because the hardened partition must
+match its RTL.
+
+
+Memories and bank mapping
+-------------------------
+
+All 20 macros are RM_IHPSG13_1P_256x64_c2_bm_bist behind ``rhc_sram_256x64``. Each is
+784.48 x 118.78 um with its signal pins on the bottom edge.
+
+A partition holds a 32-column stripe, 128 rows of eight 64-bit words of four cells. With the
+stripe-local column ``cl = (c & 31)``, ``word = (cl >> 2)`` and ``lane = (cl & 3)``:
+
+.. code-block:: text
+
+   bank    = ((row + (2 * (word & 1))) & 3)
+   address = (((row >> 2) * 8) + word)
+   lane    bits (16 * lane) + 15 down to (16 * lane)
+
+A shot covers two rows and one or two adjacent words. Adjacent words have opposite parity, so the
+four words of any shot fall in four different banks and every shot reads all its words in one
+cycle. With the bank taken from the row alone, a shot whose columns fell in two words read two
+words from each of two banks, needed a second read cycle and a third cycle for its deposit write.
+That case is gone.
+
+The stencil reads row r+1 and writes the new row r-1 one row sweep later, in the slot that reads
+the same word of row r+1. The two banks differ by 2, so a stencil read and write never meet on one
+bank.
+
+The shot buffer keeps entry n in macro ``(n & 3)`` at address ``((n >> 2) & 255)``. A write and a
+read meet on one macro only at fill levels that are multiples of four. The read then wins and the
+write waits one cycle.
+
+The grid is cleared after every core reset and on CTRL.CLEAR. A clear writes zero to every address
+of all 16 partition banks at once and takes 256 cycles.
+
+
+Shot pipeline
+-------------
+
+The dispatcher issues at most one shot a cycle, in order. A shot issues when every partition that
+holds one of its four cells last took a shot at least two cycles earlier and the output queue has
+a credit. Every shot holds its partitions for exactly two cycles.
+
+.. list-table:: Shot latency, cycles after issue
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - issue register in the dispatcher
+   * - 1
+     - link repeater
+   * - 2
+     - partition command register
+   * - 3
+     - bank reads, all needed banks at once
+   * - 4
+     - read data captured beside the macros
+   * - 5
+     - forwarding and lane select
+   * - 6
+     - weights and deposit add, deposit enters the pending entries
+   * - 7
+     - partition sum register
+   * - 8
+     - link repeater
+   * - 9
+     - partials in the top
+   * - 10 to 14
+     - sum, T, table read, interpolation, dose multiply
+   * - 15
+     - output queue entry and shot_out_valid
+
+A shot leaves 15 cycles after issue when shot_out_ready is high, against the limit of 16. Every
+link has the same number of stages, placed along the wire by distance, so the partials of one shot
+reach the top in one cycle whichever partitions hold it.
+
+The output queue has 20 entries. A credit is taken at issue and returned when the entry leaves, so
+the credit loop is the 15-cycle latency plus the registered ready and the return, 17 cycles, and 20
+credits keep issue going at full rate.
+
+Deposits
+~~~~~~~~
+
+A deposit is written in the first cycle after the deposit add in which its bank is not read. Each
+bank has two pending entries, written oldest first. A partition takes a shot at most every other
+cycle, so a bank is read at most every other cycle and two entries always suffice. An assertion in
+``rhc_bank`` fires if a deposit arrives with both entries still unwritten.
+
+A shot can read a word before an earlier deposit into it is written, or after it is written but
+before the read data shows it. The forwarding stage therefore compares the shot's cells with the
+bank's last two deposits, written or not, newest first, and takes the deposit's value in place of
+the array data. A step or a clear empties this history. With this, a shot reads the grid after
+every earlier shot's deposit and before its own.
+
+
+Diffusion step
+--------------
+
+After a shot with ``last`` set, the dispatcher stops issue and pulses ``step_start`` to all four
+partitions on the same cycle, no earlier than 10 cycles after that shot's issue, when its deposits
+are written. The partitions run in lockstep and sweep rows j = 0 to 128 (row 128 lies outside and
+reads as zeros). Sweep j reads row j in word order 0, 7, 1, 2, 3, 4, 5, 6, one word a cycle at
+four cells, and the new row j-1 is written one sweep later. Two line buffers hold the old rows.
+
+Edge cells leave from the capture flops, lane 0 of word 0 to the lower stripe and lane 3 of word 7
+to the higher one. The top relays them through exactly four registers, so an edge cell reaches the
+neighbour's input register 6 cycles after its capture. Because words 0 and 7 come first in each
+row, the earliest use is 7 cycles after the capture. Column 31 of row j-1 is captured in the second
+slot of sweep j-1 and used by the higher stripe in the cycle after it captures word 0 of row j.
+The other direction has 9 cycles. The input register therefore holds each edge cell until the
+next one arrives, and the partition asserts that every edge cell has arrived before its use. For
+stripe 0's lower side and stripe 3's higher side the top feeds zeros with the same timing.
+
+.. list-table:: Step length at four stencil cells
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cycles
+   * - last shot's issue to step_start, deposits written
+     - 10
+   * - step_start through the link repeater into the partition
+     - 2
+   * - sweeps 0 to 128, eight words each
+     - 1,032
+   * - writes of the new row 127, one sweep later
+     - 8
+   * - last write to step_done, link repeater, dispatcher (estimate)
+     - 4
+   * - total, STEP_CYCLES
+     - 1,056
+
+The limit is 1,100 cycles, which leaves 44. At ``STENCIL_CELLS = 2`` a word takes two cycles and
+the step is about 2,096 cycles against 2,200.
+
+
+Clear
+-----
+
+A write of CTRL.CLEAR stops issue before the next shot. The dispatcher waits for the deposits of
+shots already issued and for any step that is running or owed to a last shot already issued, then
+pulses ``step_clear``. After the 256-cycle clear it acknowledges the register write and resumes
+issue. Shots still in the buffer stay there and see the cleared grid. STATUS.IDLE lets the host
+drain the buffer first when it wants every earlier shot on the old grid.
+
+
+Sustained rate
+--------------
+
+The rate is measured on the stated workload: groups of 4,096 shots, shot n in stripe ``(n & 3)``
+at a uniformly random place within it, ``last`` on the final shot of each group, input always
+valid and output always ready. The rate is shots over cycles from the first input transfer to the
+last output transfer, over at least three groups.
+
+A shot reaches into a neighbouring stripe when it lies within half a cell of the stripe's edge. Such
+a shot meets the previous or the next shot in that partition and costs one stall cycle. This is 1
+in 32 shots in stripes 1 and 2 and 1 in 64 in stripes 0 and 3, 3/128 on average.
+
+.. list-table:: One group in steady state, four stencil cells
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cycles
+   * - 4,096 shots at one a cycle
+     - 4,096
+   * - stalls, 3/128 of the shots
+     - 96
+   * - step
+     - 1,056
+   * - total
+     - 5,248
+   * - rate
+     - 0.78 shots a cycle
+
+The target scales with ``STENCIL_CELLS``:
+
+.. code-block:: text
+
+   target = 4,096 / ((4,096 / 0.75) - 1,100 + (4,400 / STENCIL_CELLS))
+
+This is 0.75 at four cells, against our 0.78, and 0.62 at two cells, against 4,096 / (4,192 + 2,096)
+= 0.65. Note that a window of N groups holds N - 1 steps, because the last group's step ends after
+the last output. Over three groups the measured rate reads about 0.84, and it approaches 0.78 as the
+run grows.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - core_clk
+     - PLL output ``u_pll/CLK_OUT`` through the scan mux
+     - 7.273 ns
+     - func
+   * - ref_clk
+     - port ref_clk, PLL reference and register port
+     - 40 ns
+     - func, shift
+   * - scan_clk
+     - port scan_clk, replaces core_clk in test mode
+     - 40 ns
+     - shift
+
+core_clk and ref_clk are asynchronous. At the partition the clock port is ``clk``. The PLL
+multiplies 25 MHz by 11 and divides by 2. FB_DIV = 11 and OUT_DIV = 2 are tied in the top, so the
+dividers are static. The scan mux (``u_core_clock_mux``, select test_mode) is the only test cell
+in the core clock path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core flops on core_clk, reference flops on ref_clk
+   * - shift
+     - 1
+     - 1
+     - core flops on scan_clk, reference flops on ref_clk
+
+Resets
+~~~~~~
+
+- The core reset is core_rst_n low, or LOCK low in func mode. It is asserted asynchronously and
+  released through ``rhc_reset_sync`` on core_clk. The partitions get it as a synchronous
+  ``rst_n`` from the top's synchronizer. After every core reset the dispatcher clears the grid.
+- The reference reset is ref_rst_n, released through ``rhc_reset_sync`` on ref_clk. It resets the
+  register port and PLL_CTRL, and never the PLL or the core.
+- The register port's holding flops for address, write flag and write data have no reset, so a
+  core-register write that ref_rst_n interrupts happens completely or not at all. After ref_rst_n
+  the port takes no new core request until the crossing's acknowledge has returned low.
+- A write of PLL_CTRL.RESET gives the PLL a RESET pulse of 16 reference cycles, after which it
+  locks again by itself. A level bit could hold the core in reset while a core-register request
+  waited for it, with no way to release it through the port.
+
+What each reset does alone is specified in the interface specification, section Resets.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The design is full scan with 11 chains at the top. Chains never mix clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Chains
+     - Flops
+     - Shift clock
+   * - 0 to 7
+     - partitions, stripe s on chains 2s and 2s+1
+     - scan_clk
+   * - 8, 9
+     - top core flops
+     - scan_clk
+   * - 10
+     - reference-domain flops
+     - ref_clk
+
+Scan controls the PLL's outputs, CLK_OUT through the scan mux and LOCK through a control-point flop
+in test mode. It observes the PLL's inputs (RESET, FB_DIV, OUT_DIV) through observe flops on
+ref_clk. The macros are held disabled in test mode so that shift never disturbs their contents.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``rhc_clock_gate``, with the test enable on scan_en. They
+gate the line buffers, the output queue and the dose table.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition has two banks on top (R0, pins down) and two below (MX, pins up) around one logic
+band. The bank ports, the shot unit, the line buffers and the stencil lanes sit in the band. Lane k
+of every bank lies over the same quarter (196 um) of the macro width. All pins sit on the east
+edge at the band's height. The partition routes Metal1 to Metal5, with its grid on Metal5 and
+TopMetal1 and its supply pins on TopMetal1.
+
+Utilization is standard-cell area over the core less the macro footprints, 52%.
+
+.. list-table:: Partition area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - one macro, 784.48 x 118.78 um
+     - 93,181 um2
+   * - four macros
+     - 372,722 um2
+   * - standard cells, 17,000 at 20 um2 (estimate)
+     - 340,000 um2
+   * - free area at 52%
+     - 653,846 um2
+   * - core
+     - 1,026,568 um2
+   * - width, two macros side by side and margins
+     - 1,620 um
+   * - height at that width
+     - 634 um
+
+We plan the partition at 1,620 x 640 um (estimate), which gives 51% with a logic band of about
+390 um. An outline of 1,620 x 460 um, with a 200 um band, leaves 372,000 um2 beside the macros,
+room for about 9,700 cells of 20 um2 at 52%. The first synthesis sets the band's height.
+
+Top
+~~~
+
+The top is L-shaped. The shot formatter that we feed sits in the notch at the north-east corner.
+
+.. code-block:: text
+
+   y (um)
+   1650 +------------------------+-------+ . . . . . . . . . . . . . . . +
+        | shot buffer, 4 macros  |       |    notch (shot formatter)     |
+        | shot input pins, west  | spine | <- output pins, core_clk_out  |
+   1320 +------------------------+       +-------------------------------+
+        | stripe 1 (R0)          | (top  | stripe 2 (MY)                 |
+    680 +------------------------+ logic)+-------------------------------+
+        | channel                |       | channel                       |
+    640 +------------------------+       +-------------------------------+
+        | stripe 0 (R0)          |  PLL  | stripe 3 (MY)                 |
+      0 +------------------------+-------+-------------------------------+
+        0                      1620    1920                           3540 x (um)
+
+- The spine is 300 um wide. It holds the dispatcher, the dose scaling and the output queue at its
+  north end beside the output pins on the notch wall, the stripe links along its length, and the
+  PLL at its south end with its pins facing north.
+- The stripes lie in column order 0, 1, 2, 3 around the spine, so each edge-column link is a short
+  hop across a channel or across the spine. Stripes 2 and 3 are mirrored (MY), so every partition
+  has its pins on the side that faces the spine.
+- Stripes 1 and 2 are nearer the dispatcher than 0 and 3. Every link still has the same number of
+  stages, and the stages are placed by distance.
+- The channels between stripes 0 and 1 and between stripes 3 and 2 are plain and at most 50 um
+  wide. We plan 40 um.
+- The PLL (200 x 150 um) abuts the south edge by its pads. Its 25 um halo carries no signal
+  routing, and only its own VDDA and VSSA straps run above it.
+- The top routes to TopMetal1, with power on TopMetal2 joined to the partitions' TopMetal1 pins by
+  vias.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Edge
+   * - shot_in_valid, shot_in_ready, shot_in_data
+     - west, beside the shot buffer
+   * - shot_out_valid, shot_out_ready, shot_out_data, core_clk_out
+     - the notch's east-facing edge
+   * - reg_*, ref_clk, core_rst_n, ref_rst_n, scan_clk, scan_en, test_mode, scan_in, scan_out
+     - north, over the west strip and the spine
+   * - VDDA, VSSA
+     - south, the PLL's two pads
+
+.. list-table:: Top area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - bounding box, 3,540 x 1,650 um
+     - 5,841,000 um2
+   * - notch, 1,620 x 330 um
+     - 534,600 um2
+   * - L-shaped outline
+     - 5,306,400 um2
+   * - shot buffer band, free beside its four macros
+     - 161,878 um2
+   * - spine less the PLL and its halo (250 x 175 um)
+     - 451,250 um2
+   * - top standard cells, 12,000 at 20 um2 (estimate)
+     - 240,000 um2
+   * - top utilization
+     - 39%
+
+The spine's width is set by the PLL with its halo (250 um) and the link wiring along it, not by
+cell area, so the top stays under 52%.
+
+
+Timing budgets
+--------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro's read data comes 5.2 to 5.4 ns after its clock at the slow corner (1.08 V, 125 C),
+depending on clock slew and load. Every A_DOUT goes straight into a flop beside the macro.
+
+.. list-table:: Read path at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period
+     - 7.273
+   * - setup uncertainty, PLL jitter included
+     - -0.220
+   * - A_CLK to A_DOUT, worst slew and load
+     - -5.400
+   * - 5% late derate on that arc
+     - -0.270
+   * - wire from A_DOUT to the flop (estimate)
+     - -0.030
+   * - setup of a scan flop at the slow corner
+     - -0.350
+   * - skew between the macro and its flops (estimate)
+     - -0.100
+   * - margin
+     - 0.903
+
+The margin is kept for clock skew at the macros, which we have only estimated. Logic between the
+macro and its flop would use it up, so forwarding and lane select wait for the next cycle.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay from CLK_OUT to any flop or SRAM clock pin is at most 5.1 ns across both
+levels. We split it as 3.0 ns in the top, up to the partitions' ``clk`` pins, and 2.1 ns inside a
+partition. The top tree balances the partitions' ``clk`` pins against its own flops using the
+partitions' clock latency from their timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Budget
+     - Expected
+   * - top, CLK_OUT to partition clk pins
+     - 3.0 ns
+     - about 2.0 ns over 3 mm from the PLL to the far shot buffer macro (estimate)
+   * - partition, clk pin to flops and macros
+     - 2.1 ns
+     - about 1.6 ns for 2,300 flops at a fanout of 8 (estimate)
+   * - total
+     - 5.1 ns
+     -
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at each interface's port registers, as sign-off does,
+so insertion delay does not eat into them. The registers of one interface sit within 300 ps of
+their mean. The top's budgets are the specification's limits.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Outside
+     - Share
+     - Left inside
+   * - shot_in_data, shot_in_valid
+     - 3.3 ns in
+     - 45%
+     - 3.75 ns
+   * - shot_in_ready
+     - 3.3 ns out
+     - 45%
+     - 3.75 ns
+   * - shot_out_data, shot_out_valid
+     - 2.9 ns out
+     - 40%
+     - 4.15 ns
+   * - shot_out_ready
+     - 2.9 ns in
+     - 40%
+     - 4.15 ns
+   * - reg_* (ref_clk, 40 ns)
+     - 20 ns
+     - 50%
+     - 19.78 ns
+   * - scan_in, scan_out (40 ns)
+     - 12 ns
+     - 30%
+     - 27.78 ns
+
+"Left inside" is the period less the 0.22 ns uncertainty and the outside delay. The core_clk_out
+port gives the neighbours the core clock at the output registers' mean arrival.
+
+Every partition input goes into a flop and every output comes from one, and the top's link
+repeaters sit near the partition pins. The partition's budgets are therefore plain shares of the
+period, set in its own constraints.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Inside
+     - Outside
+   * - cmd_*, step_start, step_clear, edge_*_in_*, cfg_diffusion
+     - 40% (2.91 ns)
+     - 60% (4.36 ns)
+   * - sum_*, step_done, edge_*_out_*
+     - 40% (2.91 ns)
+     - 60% (4.36 ns)
+   * - rst_n, with its buffer tree inside
+     - 50% (3.64 ns)
+     - 50% (3.64 ns)
+   * - scan_in, scan_out (scan_clk, 40 ns)
+     - 40%
+     - 60%
+
+Flat timing with extracted parasitics across both levels checks the sums.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2% per rail. Because the drops of the two levels add, we split it as 1.0% (12 mV) in
+the partition and 1.0% in the top, for VDD and VSS alike.
+
+The PLL's VDDA and VSSA carry 4 mA from two pads on the south edge over TopMetal2 and are held to
+the top's 1.0%. TopMetal2 has 0.0145 ohm a square. A 10 um strap from a pad to the PLL's pin is at
+most 200 um, 20 squares or 0.29 ohm, so even one pad alone drops 1.2 mV (0.1%). The strap also
+carries 4 mA far below the layer's current limit of 16 mA per um of width.
+
+
+Limitations and open items
+--------------------------
+
+- The rate holds for the stated workload. With shots placed at random over the whole grid, a
+  quarter of them follow a shot in the same stripe and wait one cycle, and the rate falls to about
+  0.66 (estimate from the issue rule).
+- core_clk_out is tapped at the port registers' mean arrival. The neighbour's own insertion delay
+  after that pin is not compensated, so the neighbour must account for it in its budget. This is an
+  open item.
+- Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
+  order. The host writes them when STATUS.IDLE is set.
