@@ -1,0 +1,195 @@
+// One grid bank with its port arbitration, read capture, pending deposits and forwarding.
+module rhc_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        read_enable,      // shot read at the next edge
+  input  logic [7:0]  read_address,
+
+  input  logic        sweep_enable,     // stencil access at the next edge
+  input  logic        sweep_write,
+  input  logic [7:0]  sweep_address,
+  input  logic [63:0] sweep_data,
+
+  input  logic        clear_enable,     // zero one word at the next edge
+  input  logic [7:0]  clear_address,
+
+  input  logic        deposit_valid,
+  input  logic [7:0]  deposit_address,
+  input  logic [1:0]  deposit_lane,
+  input  logic [15:0] deposit_data,
+  input  logic        history_clear,    // a step or clear starts
+
+  output logic [63:0] capture_data,     // word read at the previous edge
+  output logic [63:0] forward_data      // capture_data with the last two deposits merged in
+);
+
+  // DEPOSIT HISTORY
+  logic        newer_valid;
+  logic        newer_written;
+  logic [7:0]  newer_address;
+  logic [1:0]  newer_lane;
+  logic [15:0] newer_data;
+  logic        older_valid;
+  logic        older_written;
+  logic [7:0]  older_address;
+  logic [1:0]  older_lane;
+  logic [15:0] older_data;
+
+  logic newer_pending;
+  logic older_pending;
+  logic deposit_pending;
+  logic port_free;
+  logic write_older;
+  logic write_newer;
+  logic write_deposit;
+
+  assign newer_pending = newer_valid & ~newer_written;
+  assign older_pending = older_valid & ~older_written;
+  assign deposit_pending = newer_pending | older_pending;
+
+  // Deposits go out oldest first, in any cycle without another access.
+  assign port_free = ~read_enable & ~sweep_enable & ~clear_enable;
+  assign write_older = port_free & older_pending;
+  assign write_newer = port_free & newer_pending & ~older_pending;
+  assign write_deposit = write_older | write_newer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newer_valid <= 1'b0;
+      newer_written <= 1'b0;
+      older_valid <= 1'b0;
+      older_written <= 1'b0;
+    end else if (history_clear) begin
+      newer_valid <= 1'b0;
+      older_valid <= 1'b0;
+    end else if (deposit_valid) begin
+      older_valid <= newer_valid;
+      older_written <= newer_written | write_newer;
+      newer_valid <= 1'b1;
+      newer_written <= 1'b0;
+    end else begin
+      if (write_older) begin
+        older_written <= 1'b1;
+      end
+      if (write_newer) begin
+        newer_written <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deposit_valid) begin
+      older_address <= newer_address;
+      older_lane <= newer_lane;
+      older_data <= newer_data;
+      newer_address <= deposit_address;
+      newer_lane <= deposit_lane;
+      newer_data <= deposit_data;
+    end
+  end
+
+  // MACRO PORT
+  logic        macro_enable;
+  logic        macro_write;
+  logic [7:0]  macro_address;
+  logic [63:0] macro_write_data;
+  logic [63:0] macro_write_mask;
+  logic [63:0] macro_read_data;
+  logic [7:0]  deposit_write_address;
+  logic [1:0]  deposit_write_lane;
+  logic [15:0] deposit_write_data;
+
+  assign deposit_write_address = older_pending ? older_address : newer_address;
+  assign deposit_write_lane = older_pending ? older_lane : newer_lane;
+  assign deposit_write_data = older_pending ? older_data : newer_data;
+
+  // The shot read arrives last, so it takes the final mux level. Write data and mask
+  // matter only for writes and ignore it.
+  assign macro_enable = read_enable | clear_enable | sweep_enable | deposit_pending;
+  assign macro_write = clear_enable | (sweep_enable & sweep_write) | write_deposit;
+
+  always_comb begin
+    if (read_enable) begin
+      macro_address = read_address;
+    end else if (clear_enable) begin
+      macro_address = clear_address;
+    end else if (sweep_enable) begin
+      macro_address = sweep_address;
+    end else begin
+      macro_address = deposit_write_address;
+    end
+  end
+
+  always_comb begin
+    if (clear_enable) begin
+      macro_write_data = '0;
+      macro_write_mask = '1;
+    end else if (sweep_enable) begin
+      macro_write_data = sweep_data;
+      macro_write_mask = '1;
+    end else begin
+      macro_write_data = {4{deposit_write_data}};
+      macro_write_mask = '0;
+      macro_write_mask[16 * deposit_write_lane +: 16] = '1;
+    end
+  end
+
+  rhc_sram_256x64 u_sram (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .enable     (macro_enable),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .write_mask (macro_write_mask),
+    .read_data  (macro_read_data)
+  );
+
+  // READ CAPTURE
+  // The macro's output arrives late in the cycle, so it is registered with no logic in front.
+  always_ff @(posedge clk) begin
+    capture_data <= macro_read_data;
+  end
+
+  // FORWARDING
+  logic [7:0] read_address_access;
+  logic [7:0] read_address_capture;
+
+  always_ff @(posedge clk) begin
+    read_address_access <= read_address;
+    read_address_capture <= read_address_access;
+  end
+
+  logic newer_match;
+  logic older_match;
+
+  assign newer_match = newer_valid & (newer_address == read_address_capture);
+  assign older_match = older_valid & (older_address == read_address_capture);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (newer_match && (newer_lane == lane[1:0])) begin
+        forward_data[16 * lane +: 16] = newer_data;
+      end else if (older_match && (older_lane == lane[1:0])) begin
+        forward_data[16 * lane +: 16] = older_data;
+      end else begin
+        forward_data[16 * lane +: 16] = capture_data[16 * lane +: 16];
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(deposit_valid && !history_clear && older_pending && newer_pending))
+        else $error("rhc_bank: deposit arrived with both pending entries unwritten");
+      assert (!(history_clear && (deposit_pending || deposit_valid)))
+        else $error("rhc_bank: step or clear started with a deposit unwritten");
+      assert (!(read_enable && (sweep_enable || clear_enable)))
+        else $error("rhc_bank: shot read during a step or clear");
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+// Shot pipeline of one partition, from the bank reads to the partial sum and heat deposit.
+module rhc_shot_unit (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               cmd_valid,          // from the partition's input register
+  input  logic signed [7:0]  cmd_row,
+  input  logic [4:0]         cmd_fy,
+  input  logic signed [5:0]  cmd_col,
+  input  logic [4:0]         cmd_fx,
+  input  logic [15:0]        cmd_heat,
+
+  output logic [3:0]         read_enable,
+  output logic [7:0]         read_address [4],
+  input  logic [63:0]        forward_data [4],
+
+  output logic [3:0]         deposit_valid,
+  output logic [7:0]         deposit_address,
+  output logic [1:0]         deposit_lane,
+  output logic [15:0]        deposit_data,
+
+  output logic               sum_valid,
+  output logic [25:0]        sum_value
+);
+
+  // CELL SELECTION
+  // Cell k is row (cmd_row + k[1]) and column (cmd_col + k[0]). The increments are split by
+  // field to keep carry chains out of the paths to the macro pins.
+  logic       below_inside;
+  logic [1:0] below_row_low;
+  logic [4:0] below_row_group;
+  logic       right_inside;
+  logic [1:0] right_lane;
+  logic [2:0] right_word;
+  logic [3:0] cell_inside;
+  logic [1:0] cell_bank [4];
+  logic [7:0] cell_address [4];
+  logic [1:0] cell_lane [4];
+
+  assign below_inside = (cmd_row != 8'sd127);
+  assign below_row_low = cmd_row[1:0] + 2'd1;
+  assign below_row_group = cmd_row[6:2] + 5'((cmd_row[1:0] == 2'd3) ? 1 : 0);
+  assign right_inside = (cmd_col != 6'sd31);
+  assign right_lane = cmd_col[1:0] + 2'd1;
+  assign right_word = cmd_col[4:2] + 3'((cmd_col[1:0] == 2'd3) ? 1 : 0);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic       row_inside;
+      logic [1:0] row_low;
+      logic [4:0] row_group;
+      logic       column_inside;
+      logic [2:0] word;
+      if (k[1]) begin
+        row_inside = below_inside;
+        row_low = below_row_low;
+        row_group = below_row_group;
+      end else begin
+        row_inside = ~cmd_row[7];
+        row_low = cmd_row[1:0];
+        row_group = cmd_row[6:2];
+      end
+      if (k[0]) begin
+        column_inside = right_inside;
+        word = right_word;
+        cell_lane[k] = right_lane;
+      end else begin
+        column_inside = ~cmd_col[5];
+        word = cmd_col[4:2];
+        cell_lane[k] = cmd_col[1:0];
+      end
+      cell_inside[k] = row_inside & column_inside;
+      cell_bank[k] = row_low + {word[0], 1'b0};
+      cell_address[k] = {row_group, word};
+    end
+  end
+
+  // BANK READS
+  // The four cells fall in four different banks, or two cells share one word.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_enable[bank] = 1'b0;
+      read_address[bank] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (cmd_valid && cell_inside[k] && (cell_bank[k] == bank[1:0])) begin
+          read_enable[bank] = 1'b1;
+          read_address[bank] = read_address[bank] | cell_address[k];
+        end
+      end
+    end
+  end
+
+  // ACCESS STAGE
+  logic        access_valid;
+  logic [3:0]  access_inside;
+  logic [1:0]  access_bank [4];
+  logic [1:0]  access_lane [4];
+  logic [4:0]  access_fy;
+  logic [4:0]  access_fx;
+  logic [15:0] access_heat;
+  logic [1:0]  access_deposit_cell;
+  logic [7:0]  access_deposit_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_inside <= cell_inside;
+    for (int k = 0; k < 4; k++) begin
+      access_bank[k] <= cell_bank[k];
+      access_lane[k] <= cell_lane[k];
+    end
+    access_fy <= cmd_fy;
+    access_fx <= cmd_fx;
+    access_heat <= cmd_heat;
+    access_deposit_cell <= {cmd_fy[4], cmd_fx[4]};
+    access_deposit_address <= cell_address[{cmd_fy[4], cmd_fx[4]}];
+  end
+
+  // CAPTURE STAGE
+  logic        capture_valid;
+  logic [3:0]  capture_inside;
+  logic [1:0]  capture_bank [4];
+  logic [1:0]  capture_lane [4];
+  logic [5:0]  capture_row_weight [2];
+  logic [5:0]  capture_column_weight [2];
+  logic [15:0] capture_heat;
+  logic [1:0]  capture_deposit_cell;
+  logic [7:0]  capture_deposit_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_inside <= access_inside;
+    for (int k = 0; k < 4; k++) begin
+      capture_bank[k] <= access_bank[k];
+      capture_lane[k] <= access_lane[k];
+    end
+    capture_row_weight[0] <= 6'd32 - 6'(access_fy);
+    capture_row_weight[1] <= 6'(access_fy);
+    capture_column_weight[0] <= 6'd32 - 6'(access_fx);
+    capture_column_weight[1] <= 6'(access_fx);
+    capture_heat <= access_heat;
+    capture_deposit_cell <= access_deposit_cell;
+    capture_deposit_address <= access_deposit_address;
+  end
+
+  // FORWARD STAGE
+  logic        forward_valid;
+  logic [15:0] cell_value [4];
+  logic [5:0]  forward_row_weight [2];
+  logic [5:0]  forward_column_weight [2];
+  logic [15:0] forward_heat;
+  logic [1:0]  forward_deposit_cell;
+  logic [1:0]  forward_deposit_bank;
+  logic [1:0]  forward_deposit_lane;
+  logic        forward_deposit_inside;
+  logic [7:0]  forward_deposit_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_valid <= 1'b0;
+    end else begin
+      forward_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (capture_inside[k]) begin
+        cell_value[k] <= forward_data[capture_bank[k]][16 * capture_lane[k] +: 16];
+      end else begin
+        cell_value[k] <= '0;
+      end
+    end
+    forward_row_weight <= capture_row_weight;
+    forward_column_weight <= capture_column_weight;
+    forward_heat <= capture_heat;
+    forward_deposit_cell <= capture_deposit_cell;
+    forward_deposit_bank <= capture_bank[capture_deposit_cell];
+    forward_deposit_lane <= capture_lane[capture_deposit_cell];
+    forward_deposit_inside <= capture_inside[capture_deposit_cell];
+    forward_deposit_address <= capture_deposit_address;
+  end
+
+  // DEPOSIT ADD
+  logic [16:0] deposit_sum;
+
+  assign deposit_sum = 17'(cell_value[forward_deposit_cell]) + 17'(forward_heat);
+  assign deposit_data = deposit_sum[16] ? 16'hFFFF : deposit_sum[15:0];
+  assign deposit_address = forward_deposit_address;
+  assign deposit_lane = forward_deposit_lane;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      deposit_valid[bank] = forward_valid & forward_deposit_inside & (forward_deposit_bank == bank[1:0]);
+    end
+  end
+
+  // WEIGHTED SUM
+  // The bilinear weights factor into a column weight and a row weight, so each row of cells
+  // is weighted across in one cycle and the two rows are weighted down in the next.
+  logic        row_sum_valid;
+  logic [20:0] row_sum [2];
+  logic [5:0]  product_row_weight [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_sum_valid <= 1'b0;
+    end else begin
+      row_sum_valid <= forward_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 2; row++) begin
+      row_sum[row] <= 21'(cell_value[2 * row]) * 21'(forward_column_weight[0])
+                    + 21'(cell_value[2 * row + 1]) * 21'(forward_column_weight[1]);
+    end
+    product_row_weight <= forward_row_weight;
+  end
+
+  // PARTIAL SUM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_value <= '0;
+    end else begin
+      sum_valid <= row_sum_valid;
+      if (row_sum_valid) begin
+        sum_value <= 26'(row_sum[0]) * 26'(product_row_weight[0])
+                   + 26'(row_sum[1]) * 26'(product_row_weight[1]);
+      end else begin
+        sum_value <= '0;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cmd_valid && access_valid))
+        else $error("rhc_shot_unit: commands closer than two cycles");
+    end
+  end
+
+endmodule

@@ -1,0 +1,411 @@
+// Diffusion step and grid clear of one partition.
+module rhc_stencil
+  import rhc_pkg::*;
+#(
+  parameter int CELLS = STENCIL_CELLS
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        step_start,         // from the partition's input registers
+  input  logic        step_clear,
+  input  logic [7:0]  cfg_diffusion,
+
+  output logic [3:0]  sweep_enable,
+  output logic [3:0]  sweep_write,
+  output logic [7:0]  sweep_address [4],
+  output logic [63:0] sweep_data,
+  output logic        clear_enable,
+  output logic [7:0]  clear_address,
+  input  logic [63:0] capture_data [4],
+
+  input  logic        edge_lo_in_valid,   // from the partition's input registers
+  input  logic [15:0] edge_lo_in_data,
+  input  logic        edge_hi_in_valid,
+  input  logic [15:0] edge_hi_in_data,
+  output logic        edge_lo_out_valid,
+  output logic [15:0] edge_lo_out_data,
+  output logic        edge_hi_out_valid,
+  output logic [15:0] edge_hi_out_data,
+
+  output logic        step_done,
+  output logic        busy
+);
+
+  localparam int HALVES = 4 / CELLS;          // cycles spent on one word
+  localparam int CHAIN_DEPTH = (CELLS == 4) ? 2 : 5;
+  localparam int LAST_SWEEP = 129;            // writes of new row 127
+
+  // SEQUENCER
+  logic       step_running;
+  logic [7:0] sweep;                          // row read in this sweep
+  logic [2:0] slot;
+  logic       half;
+  logic [7:0] diffusion;
+  logic       clear_running;
+  logic [7:0] clear_count;
+  logic [2:0] word;
+  logic       last_slot;
+  logic       step_last;
+  logic       clear_last;
+
+  // Word order 0, 7, 1, 2, ..., 6 sends both edge words early in each sweep.
+  always_comb begin
+    case (slot)
+      3'd0: word = 3'd0;
+      3'd1: word = 3'd7;
+      default: word = slot - 3'd1;
+    endcase
+  end
+
+  assign last_slot = (slot == 3'd7) && (half == 1'(HALVES - 1));
+  assign step_last = step_running && (sweep == 8'(LAST_SWEEP)) && (slot == 3'd7) && !half;
+  assign clear_last = clear_running && (clear_count == 8'd255);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_running <= 1'b0;
+      sweep <= '0;
+      slot <= '0;
+      half <= 1'b0;
+      diffusion <= '0;
+      clear_running <= 1'b0;
+      clear_count <= '0;
+      step_done <= 1'b0;
+    end else begin
+      step_done <= step_last | clear_last;
+
+      if (step_start) begin
+        step_running <= 1'b1;
+        sweep <= '0;
+        slot <= '0;
+        half <= 1'b0;
+        diffusion <= cfg_diffusion;
+      end else if (step_running) begin
+        if (step_last) begin
+          step_running <= 1'b0;
+        end
+        if (HALVES == 2) begin
+          half <= ~half;
+        end
+        if (half == 1'(HALVES - 1)) begin
+          slot <= slot + 3'd1;
+        end
+        if (last_slot) begin
+          sweep <= sweep + 8'd1;
+        end
+      end
+
+      if (step_clear) begin
+        clear_running <= 1'b1;
+        clear_count <= '0;
+      end else if (clear_running) begin
+        clear_count <= clear_count + 8'd1;
+        if (clear_last) begin
+          clear_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign busy = step_running | clear_running;
+  assign clear_enable = clear_running;
+  assign clear_address = clear_count;
+
+  // BANK ACCESSES
+  // Sweep j reads row j and writes new row j - 2, always two banks apart.
+  logic       access_cycle;
+  logic       read_now;
+  logic       write_now;
+  logic [1:0] read_bank;
+  logic [1:0] write_bank;
+  logic [7:0] write_row;
+  logic [7:0] read_word_address;
+  logic [7:0] write_word_address;
+  logic [63:0] chain [CHAIN_DEPTH];
+
+  assign access_cycle = step_running && !half;
+  assign read_now = access_cycle && (sweep < 8'd128);
+  assign write_now = access_cycle && (sweep >= 8'd2);
+  assign read_bank = sweep[1:0] + {word[0], 1'b0};
+  assign write_bank = read_bank ^ 2'b10;
+  assign write_row = sweep - 8'd2;
+  assign read_word_address = {sweep[6:2], word};
+  assign write_word_address = {write_row[6:2], word};
+  assign sweep_data = chain[CHAIN_DEPTH - 1];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      sweep_enable[bank] = (read_now && (read_bank == bank[1:0])) || (write_now && (write_bank == bank[1:0]));
+      sweep_write[bank] = write_now && (write_bank == bank[1:0]);
+      sweep_address[bank] = sweep_write[bank] ? write_word_address : read_word_address;
+    end
+  end
+
+  // SLOT TOKENS
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic [2:0] word;
+    logic [1:0] bank;
+    logic       has_row;     // a row was read for this slot
+    logic       compute;     // a new row is computed in this sweep
+    logic       south_zero;  // row 128 lies outside the grid
+    logic       first;       // sweep 0: row -1 reads as zero
+  } token_t;
+
+  token_t token_access;
+  token_t token_capture;
+  token_t token_lane [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_access <= '0;
+      token_capture <= '0;
+      for (int stage = 0; stage < 4; stage++) begin
+        token_lane[stage] <= '0;
+      end
+    end else begin
+      token_access.valid <= step_running;
+      token_access.half <= half;
+      token_access.word <= word;
+      token_access.bank <= read_bank;
+      token_access.has_row <= (sweep < 8'd128);
+      token_access.compute <= (sweep != 8'd0) && (sweep <= 8'd128);
+      token_access.south_zero <= (sweep == 8'd128);
+      token_access.first <= (sweep == 8'd0);
+      token_capture <= token_access;
+      token_lane[0] <= token_capture;
+      for (int stage = 1; stage < 4; stage++) begin
+        token_lane[stage] <= token_lane[stage - 1];
+      end
+    end
+  end
+
+  // LINE BUFFERS
+  // line_center holds old row r and line_north old row r - 1 while new row r is computed.
+  logic [63:0] incoming;
+  logic        word_done;
+  logic [7:0]  line_load;
+  logic [7:0]  line_clk;
+  logic [63:0] line_center [8];
+  logic [63:0] line_north [8];
+
+  assign incoming = capture_data[token_capture.bank];
+  assign word_done = token_capture.valid && (token_capture.half == 1'(HALVES - 1));
+
+  for (genvar p = 0; p < 8; p++) begin : g_line
+    assign line_load[p] = word_done && token_capture.has_row && (token_capture.word == 3'(p));
+
+    rhc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk[p])
+    );
+
+    logic [63:0] center_q;
+    logic [63:0] north_q;
+
+    always_ff @(posedge line_clk[p]) begin
+      north_q <= token_capture.first ? '0 : center_q;
+      center_q <= incoming;
+    end
+
+    assign line_center[p] = center_q;
+    assign line_north[p] = north_q;
+  end
+
+  // NEIGHBOUR CELLS
+  // A word's left and right neighbours in row r may already be overwritten by row r + 1,
+  // so the two that are needed after their own word was processed are kept aside.
+  logic [15:0] west_carry;
+  logic [15:0] east_saved;
+
+  always_ff @(posedge clk) begin
+    if (word_done && (token_capture.word != 3'd7)) begin
+      west_carry <= line_center[token_capture.word][63:48];
+    end
+    if (word_done && (token_capture.word == 3'd7)) begin
+      east_saved <= line_center[7][15:0];
+    end
+  end
+
+  // EDGE INPUTS
+  logic        lo_have;
+  logic        hi_have;
+  logic [15:0] lo_hold;
+  logic [15:0] hi_hold;
+  logic        lo_use;
+  logic        hi_use;
+  logic [15:0] lo_cell;
+  logic [15:0] hi_cell;
+
+  assign lo_use = token_capture.valid && token_capture.compute && (token_capture.word == 3'd0) && !token_capture.half;
+  assign hi_use = token_capture.valid && token_capture.compute && (token_capture.word == 3'd7) && (token_capture.half == 1'(HALVES - 1));
+  assign lo_cell = lo_have ? lo_hold : edge_lo_in_data;
+  assign hi_cell = hi_have ? hi_hold : edge_hi_in_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lo_have <= 1'b0;
+      hi_have <= 1'b0;
+    end else begin
+      lo_have <= lo_use ? (lo_have & edge_lo_in_valid) : (lo_have | edge_lo_in_valid);
+      hi_have <= hi_use ? (hi_have & edge_hi_in_valid) : (hi_have | edge_hi_in_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_lo_in_valid) begin
+      lo_hold <= edge_lo_in_data;
+    end
+    if (edge_hi_in_valid) begin
+      hi_hold <= edge_hi_in_data;
+    end
+  end
+
+  // EDGE OUTPUTS
+  logic lo_send;
+  logic hi_send;
+
+  assign lo_send = token_capture.valid && token_capture.has_row && !token_capture.half && (token_capture.word == 3'd0);
+  assign hi_send = token_capture.valid && token_capture.has_row && !token_capture.half && (token_capture.word == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_lo_out_valid <= 1'b0;
+      edge_hi_out_valid <= 1'b0;
+      edge_lo_out_data <= '0;
+      edge_hi_out_data <= '0;
+    end else begin
+      edge_lo_out_valid <= lo_send;
+      edge_hi_out_valid <= hi_send;
+      edge_lo_out_data <= lo_send ? incoming[15:0] : 16'h0000;
+      edge_hi_out_data <= hi_send ? incoming[63:48] : 16'h0000;
+    end
+  end
+
+  // LANE OPERANDS
+  logic [63:0] center_word;
+  logic [63:0] north_word;
+  logic [63:0] south_word;
+  logic [15:0] west_cell;
+  logic [15:0] east_cell;
+  logic [15:0] row_cell [6];               // west cell, four centre cells, east cell
+
+  assign center_word = line_center[token_capture.word];
+  assign north_word = line_north[token_capture.word];
+  assign south_word = token_capture.south_zero ? '0 : incoming;
+
+  always_comb begin
+    case (token_capture.word)
+      3'd0: west_cell = lo_cell;
+      3'd7: west_cell = line_center[6][63:48];
+      default: west_cell = west_carry;
+    endcase
+    case (token_capture.word)
+      3'd6: east_cell = east_saved;
+      3'd7: east_cell = hi_cell;
+      default: east_cell = line_center[token_capture.word + 3'd1][15:0];
+    endcase
+    row_cell[0] = west_cell;
+    for (int lane = 0; lane < 4; lane++) begin
+      row_cell[lane + 1] = center_word[16 * lane +: 16];
+    end
+    row_cell[5] = east_cell;
+  end
+
+  // LANES
+  logic [15:0] lane_result [CELLS];
+
+  for (genvar i = 0; i < CELLS; i++) begin : g_lane
+    logic [15:0] center;
+    logic [15:0] north;
+    logic [15:0] south;
+    logic [15:0] west;
+    logic [15:0] east;
+
+    if (CELLS == 4) begin : g_full
+      assign center = row_cell[i + 1];
+      assign north = north_word[16 * i +: 16];
+      assign south = south_word[16 * i +: 16];
+      assign west = row_cell[i];
+      assign east = row_cell[i + 2];
+    end else begin : g_split
+      assign center = token_capture.half ? row_cell[i + 3] : row_cell[i + 1];
+      assign north = token_capture.half ? north_word[16 * (i + 2) +: 16] : north_word[16 * i +: 16];
+      assign south = token_capture.half ? south_word[16 * (i + 2) +: 16] : south_word[16 * i +: 16];
+      assign west = token_capture.half ? row_cell[i + 2] : row_cell[i];
+      assign east = token_capture.half ? row_cell[i + 4] : row_cell[i + 2];
+    end
+
+    rhc_stencil_lane u_lane (
+      .clk       (clk),
+      .center    (center),
+      .north     (north),
+      .south     (south),
+      .west      (west),
+      .east      (east),
+      .diffusion (diffusion),
+      .result    (lane_result[i])
+    );
+  end
+
+  // WRITE DELAY
+  // A new word waits one sweep, so that it is written while the row two below is read.
+  logic [63:0] new_word;
+  logic        chain_shift;
+
+  if (CELLS == 4) begin : g_word_full
+    assign new_word = {lane_result[3], lane_result[2], lane_result[1], lane_result[0]};
+    assign chain_shift = 1'b1;
+  end else begin : g_word_split
+    logic [31:0] low_result;
+
+    always_ff @(posedge clk) begin
+      if (!token_lane[3].half) begin
+        low_result <= {lane_result[1], lane_result[0]};
+      end
+    end
+
+    assign new_word = {lane_result[1], lane_result[0], low_result};
+    assign chain_shift = token_lane[3].half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_shift) begin
+      chain[0] <= new_word;
+      for (int stage = 1; stage < CHAIN_DEPTH; stage++) begin
+        chain[stage] <= chain[stage - 1];
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(lo_use && !lo_have && !edge_lo_in_valid))
+        else $error("rhc_stencil: edge cell from the lower stripe used before it arrived");
+      assert (!(hi_use && !hi_have && !edge_hi_in_valid))
+        else $error("rhc_stencil: edge cell from the higher stripe used before it arrived");
+      assert (!(!lo_use && lo_have && edge_lo_in_valid))
+        else $error("rhc_stencil: edge cell from the lower stripe overwritten before use");
+      assert (!(!hi_use && hi_have && edge_hi_in_valid))
+        else $error("rhc_stencil: edge cell from the higher stripe overwritten before use");
+      assert (!((step_start || step_clear) && (lo_have || hi_have)))
+        else $error("rhc_stencil: edge cell left over from the previous step");
+      assert (!((step_start || step_clear) && busy))
+        else $error("rhc_stencil: step or clear started while busy");
+      assert (!(step_start && step_clear))
+        else $error("rhc_stencil: step and clear started together");
+    end
+  end
+
+  initial begin
+    assert (CELLS == 4 || CELLS == 2)
+      else $error("rhc_stencil: STENCIL_CELLS must be 2 or 4");
+  end
+
+endmodule
