@@ -1,0 +1,43 @@
+include = "signoff/rhc_stripe.limits.toml"
+design = "designs/rhc_stripe.json"
+
+[vars]
+layout = "build/rhc_stripe/final"
+
+[files]
+synth = "build/rhc_stripe/synth/rhc_stripe.v"
+def = "$layout/rhc_stripe.def"
+gds = "$layout/rhc_stripe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rhc_stripe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rhc_stripe.shift.sdc"]
+
+# PORT BUDGETS
+# Shares of the period at the partition's edge. The reset keeps the larger
+# share inside, for its tree across the partition.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
