@@ -1,0 +1,42 @@
+# SCAN AND RESET SIMULATIONS
+# Both scripts reach the simulator only through tools/simulate.
+SIMULATE = tools/simulate
+SIMULATION_ENV = POPPY=$(POPPY) SIM_THREADS=$(TOOL_THREADS)
+
+# The chains are checked on the routed netlist by default; SCAN_NETLIST =
+# scan_stitched.v takes the netlist written right after stitching.
+SCAN_NETLIST ?= 6_final.v
+flow_results = build/$(1)/flow/results/ihp-sg13g2/$(1)/base
+flow_reports = build/$(1)/flow/reports/ihp-sg13g2/$(1)/base
+
+.PHONY: scan-shift-sim scan-shift-sim-rhc_stripe scan-shift-sim-rhc_top
+.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist
+
+scan-shift-sim: scan-shift-sim-rhc_stripe scan-shift-sim-rhc_top
+
+scan-shift-sim-rhc_stripe:
+	$(SIMULATION_ENV) scripts/scan_shift_sim --level rhc_stripe \
+	  --netlist $(call flow_results,rhc_stripe)/$(SCAN_NETLIST) \
+	  --report $(call flow_reports,rhc_stripe)/scan_chains.rpt \
+	  --simulator $(SIMULATE) --work build/scan/shift_rhc_stripe
+
+scan-shift-sim-rhc_top:
+	$(SIMULATION_ENV) scripts/scan_shift_sim --level rhc_top \
+	  --netlist $(call flow_results,rhc_top)/$(SCAN_NETLIST) \
+	  --report $(call flow_reports,rhc_top)/scan_chains.rpt \
+	  --block-netlist $(call flow_results,rhc_stripe)/$(SCAN_NETLIST) \
+	  --block-report $(call flow_reports,rhc_stripe)/scan_chains.rpt \
+	  --model views/rhc_pll_model.sv \
+	  --simulator $(SIMULATE) --work build/scan/shift_rhc_top
+
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+
+reset-xcheck-rtl:
+	$(SIMULATION_ENV) scripts/reset_xcheck --design designs/rhc_top.json \
+	  --simulator $(SIMULATE) --work build/scan/xcheck_rtl
+
+reset-xcheck-netlist:
+	$(SIMULATION_ENV) scripts/reset_xcheck --design designs/rhc_top.json \
+	  --netlist build/rhc_top/synth/rhc_top.v \
+	  --block-netlist build/rhc_stripe/synth/rhc_stripe.v \
+	  --simulator $(SIMULATE) --work build/scan/xcheck_netlist

@@ -1,0 +1,52 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+TOOL_THREADS ?= 4
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# The RTL of a level, as its design description lists it.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# LAYOUT
+# The stock flow runs on the place-and-route tool and starts from our netlist.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
+flow_netlist_args = SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v)
+
+# SYNTHESIS
+SYNTH_NETLISTS := build/rhc_stripe/synth/rhc_stripe.v build/rhc_top/synth/rhc_top.v
+
+build/rhc_stripe/synth/rhc_stripe.v: tools/synth.tcl designs/rhc_stripe.json constraints/rhc_stripe.func.sdc $(call design_files,rhc_stripe)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl rhc_stripe $(@D) $(call design_files,rhc_stripe) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+build/rhc_top/synth/rhc_top.v: tools/synth.tcl designs/rhc_top.json constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef $(call design_files,rhc_top)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs in in/. Only exit 0 passes.
+build/rhc_stripe/eqcheck/verdict: build/rhc_stripe/synth/rhc_stripe.v tools/eqcheck.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in $(@D)/out
+	$(GATESYN) ref --top rhc_stripe --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(call design_files,rhc_stripe) > $(@D)/out/ref.log 2>&1
+	cp build/rhc_stripe/synth/rhc_stripe.v $(@D)/in/netlist.v
+	cp -r build/rhc_stripe/synth/stages $(@D)/in/stages
+	sed -e "s|@TOP@|rhc_stripe|" -e "s|@LIBS@|'$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)'|" -e "s|@CLOCKS@|'clk'|" tools/eqcheck.yaml > $(@D)/job.yaml
+	cd "$$(readlink -f $(@D))" && $(EQCHECK) --config job.yaml > out/run.log 2>&1; status=$$?; tail -1 out/run.log; exit $$status
+	tail -1 $(@D)/out/run.log > $@
+
+# SIGN-OFF
+SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
+signoff_early = $(SIGNOFF) run signoff/$(1).toml --early build/$(1)/synth/$(1).v $(SIGNOFF_ARGS)
+signoff_config_check = $(SIGNOFF) run signoff/$(1).toml --only lock,design --out build/signoff_cfg/$(1) $(SIGNOFF_ARGS)
+signoff_full = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS)
+
+# SIMULATION
+POPPY_SIM = $(POPPY) sim
