@@ -1,0 +1,73 @@
+# SETTINGS SHARED BY BOTH LEVELS
+# Included by each level's config.mk after PROJECT_DIR and LEVEL are set.
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
+export WORK_HOME ?= $(PROJECT_DIR)/build/$(LEVEL)/flow
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# Same thread count on every machine, so that runs repeat exactly
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL).v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/$(LEVEL).func.sdc
+# SDC_FILE is unset by the time of the post-CTS hook
+export LEVEL_SDC_FILE = $(SDC_FILE)
+
+# SRAM VIEWS
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export SRAM_MASTER = $(SRAM)
+export ADDITIONAL_LEFS += $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS += $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS += $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS += $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS += $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# CORNERS
+# Repair works on both the slow and the fast corner, as sign-off times both.
+export CORNERS = slow fast
+
+# FLOORPLAN
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# SCAN
+# Flops become scan flops after the floorplan, before the grid exists, and the
+# chains are stitched in order of location after the first global placement.
+export SCAN ?= 0
+ifeq ($(SCAN),1)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+endif
+
+# PLACEMENT
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# REPAIR MARGINS
+# Hold into the SRAM inputs needs the larger margin.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# FINISHING
+# Decap cells break rule M1.b, so the fill is made of filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

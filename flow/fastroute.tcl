@@ -1,0 +1,7 @@
+# GLOBAL ROUTING CAPACITY
+# Metal2 and Metal3 carry the pin access, so they are kept emptier; this
+# shortens detailed routing more than a flat reduction does.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15

@@ -1,0 +1,37 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL = rhc_stripe
+include $(PROJECT_DIR)/flow/common.mk
+
+# OUTLINE
+# The band between the two rows of banks takes as many rows as the cells need
+# at 52% of the core less the macros, with the area that placement repair adds.
+# The width is two macros, the gap between them and a strip along the pin edge.
+export UTILIZATION = 52
+export PLACEMENT_GROWTH = 1.06
+export MACRO_GAP = 9.6
+export PIN_STRIP = 36
+ifneq ($(wildcard $(SYNTH_NETLIST_FILES)),)
+OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py stripe \
+  --netlist $(SYNTH_NETLIST_FILES) \
+  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
+  --macro $(SRAM) --utilization $(UTILIZATION) --growth $(PLACEMENT_GROWTH) \
+  --macro-gap $(MACRO_GAP) --pin-strip $(PIN_STRIP) $(if $(filter 1,$(SCAN)),--scan))
+ifneq ($(.SHELLSTATUS),0)
+$(error the partition outline could not be derived from $(SYNTH_NETLIST_FILES))
+endif
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+endif
+
+# FLOORPLAN
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rhc_stripe/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/rhc_stripe/io.tcl
+export PDN_TCL = $(FLOW_DIR)/rhc_stripe/pdn.tcl
+export MACRO_ROWS_HALO_X = 4.8
+export MACRO_ROWS_HALO_Y = 7.56
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export CAPTURE_DEPTH = 25
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,50 @@
+# PLL ANALOG SUPPLY
+# VDDA and VSSA come in on two pads at the south edge, one on each side of the
+# PLL inside its halo, and reach the PLL's TopMetal2 pins by short TopMetal2
+# straps. Nothing else of the grid crosses the PLL or its halo.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PLL_MASTER) } {
+    set pll $inst
+  }
+}
+set pll_box [$pll getBBox]
+
+set pad_size [expr {round(20.0 * $dbu)}]
+set pad_gap [expr {round(2.0 * $dbu)}]
+
+proc analog_pad { net_name signal_type pad_left pad_right pin_box } {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $net_name]
+  }
+  $net setSpecial
+  $net setSigType $signal_type
+  $net setWildConnected
+
+  set port [$block findBTerm $net_name]
+  if { $port eq "NULL" } {
+    set port [odb::dbBTerm_create $net $net_name]
+  }
+  $port setIoType INOUT
+  $port setSigType $signal_type
+  set pin [odb::dbBPin_create $port]
+  set pad_top [expr {$pad_right - $pad_left}]
+  odb::dbBox_create $pin $layer $pad_left 0 $pad_right $pad_top
+  $pin setPlacementStatus FIRM
+
+  set strap_left [expr {min($pad_left, [$pin_box xMin])}]
+  set strap_right [expr {max($pad_right, [$pin_box xMax])}]
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $layer $strap_left 0 $strap_right $pad_top STRIPE
+}
+
+set supply_pin [[$pll findITerm VDDA] getBBox]
+set ground_pin [[$pll findITerm VSSA] getBBox]
+analog_pad VDDA POWER \
+  [expr {[$pll_box xMin] - $pad_gap - $pad_size}] [expr {[$pll_box xMin] - $pad_gap}] $supply_pin
+analog_pad VSSA GROUND \
+  [expr {[$pll_box xMax] + $pad_gap}] [expr {[$pll_box xMax] + $pad_gap + $pad_size}] $ground_pin

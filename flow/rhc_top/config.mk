@@ -1,0 +1,58 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL = rhc_top
+include $(PROJECT_DIR)/flow/common.mk
+
+# PARTITION AND PLL VIEWS
+export PARTITION_MASTER = rhc_stripe
+export PLL_MASTER = rhc_pll
+PARTITION_RESULTS ?= $(PROJECT_DIR)/build/rhc_stripe/flow/results/$(PLATFORM)/rhc_stripe/base
+export ADDITIONAL_LEFS += $(PARTITION_RESULTS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_RESULTS)/rhc_stripe_slow.lib $(PROJECT_DIR)/views/rhc_pll_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_RESULTS)/rhc_stripe_fast.lib $(PROJECT_DIR)/views/rhc_pll_fast.lib
+export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = rhc_pll|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# OUTLINE
+# L-shaped: partitions 0 and 1 with the shot buffer above them in the west
+# column, the spine, and partitions 3 and 2 in the east column under the notch.
+# The height follows from the partitions and the shot buffer; the spine is as
+# wide as the top's own cells need at the target utilization. The die is a
+# six-cornered polygon, which the floorplan, placement, grid and DEF all carry,
+# so the notch needs no blockage; only the pin placer knows no more than the
+# four sides of the bounding box, and io.tcl fixes the pins on the notch's wall.
+export UTILIZATION = 55
+export PLACEMENT_GROWTH = 1.06
+export CHANNEL_WIDTH = 20
+export BUFFER_BAND = 120
+export PLL_HALO = 25
+ifneq ($(and $(wildcard $(PARTITION_RESULTS)/rhc_stripe.lef),$(wildcard $(SYNTH_NETLIST_FILES))),)
+OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py top \
+  --netlist $(SYNTH_NETLIST_FILES) \
+  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
+    $(PARTITION_RESULTS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef \
+  --partition $(PARTITION_MASTER) --macro $(SRAM) --pll $(PLL_MASTER) --pll-halo $(PLL_HALO) \
+  --utilization $(UTILIZATION) --growth $(PLACEMENT_GROWTH) $(if $(filter 1,$(SCAN)),--scan) \
+  --channel $(CHANNEL_WIDTH) --buffer-band $(BUFFER_BAND))
+ifneq ($(.SHELLSTATUS),0)
+$(error the top outline could not be derived from its netlist and the partition's abstract)
+endif
+export DIE_AREA = $(wordlist 1,12,$(OUTLINE))
+export CORE_AREA = $(wordlist 13,24,$(OUTLINE))
+endif
+
+# FLOORPLAN
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rhc_top/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/rhc_top/io.tcl
+export PDN_TCL = $(FLOW_DIR)/rhc_top/pdn.tcl
+export MACRO_ROWS_HALO_X = 4.8
+export MACRO_ROWS_HALO_Y = 7.56
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export CAPTURE_DEPTH = 25
+export INPUT_REGION_WIDTH = 240
+export CLOCK_ROOT_INSTANCE = u_core_clock_mux.u_cell
+export POST_TAPCELL_TCL = $(FLOW_DIR)/rhc_top/clock_root.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,170 @@
+# OUTLINE FIGURES
+# The die is the L-shaped polygon of the configuration. Its bounding box and the
+# foot of the notch come from the polygon; everything else is placed from the
+# sizes of the partition and macro masters.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc microns { value } {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set notch_x [expr {$die_width}]
+set notch_y [expr {$die_height}]
+foreach {x y} $::env(DIE_AREA) {
+  if { $x > 0 && $x < $notch_x } { set notch_x $x }
+  if { $y > 0 && $y < $notch_y } { set notch_y $y }
+}
+
+set partition [$db findMaster $::env(PARTITION_MASTER)]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set sram [$db findMaster $::env(SRAM_MASTER)]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set pll [$db findMaster $::env(PLL_MASTER)]
+set pll_width [microns [$pll getWidth]]
+set pll_height [microns [$pll getHeight]]
+set channel $::env(CHANNEL_WIDTH)
+set spine_left $partition_width
+set spine_right $notch_x
+
+proc instances_of { master_name } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc place_fixed { name x y orientation } {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  puts [format "%-44s at %8.2f %8.2f %s" $name $x $y $orientation]
+}
+
+# PARTITIONS
+# Column order 0, 1 west of the spine and 2, 3 east of it, each with its pin
+# edge against the spine: the east column is mirrored. Partition 2 sits under
+# the notch, partition 3 in the south-east corner.
+set partitions [instances_of $::env(PARTITION_MASTER)]
+if { [llength $partitions] != 4 } {
+  utl::error FLW 9811 "expected four partitions, found [llength $partitions]: $partitions"
+}
+set upper_y [expr {$partition_height + $channel}]
+foreach name $partitions place [list \
+  [list 0 0 R0] \
+  [list 0 $upper_y R0] \
+  [list $spine_right $upper_y MY] \
+  [list $spine_right 0 MY]] {
+  place_fixed $name {*}$place
+}
+
+# SHOT BUFFER
+# Four macros above partition 1, in two rows facing each other across the
+# buffer's logic band: upper row R0 with its pins down, lower row MX with its
+# pins up, west to east in macro order. The shot input pins face the band.
+set buffers [instances_of $::env(SRAM_MASTER)]
+if { [llength $buffers] != 4 } {
+  utl::error FLW 9812 "expected four shot buffer macros, found [llength $buffers]: $buffers"
+}
+set buffer_bottom [expr {$upper_y + $partition_height + $channel}]
+set buffer_top [expr {$die_height - $sram_height}]
+set west_x 0
+set east_x [expr {$partition_width - $sram_width}]
+foreach name $buffers place [list \
+  [list $west_x $buffer_top R0] \
+  [list $east_x $buffer_top R0] \
+  [list $west_x $buffer_bottom MX] \
+  [list $east_x $buffer_bottom MX]] {
+  place_fixed $name {*}$place
+}
+
+source $::env(FLOW_DIR)/capture_regions.tcl
+foreach name $buffers {
+  capture_region $name $::env(CAPTURE_DEPTH)
+}
+
+# SHOT INPUT REGISTER
+# The input delay leaves little of the cycle, so the cells that the shot input
+# ports drive, and the registers that those cells load, are kept at the west
+# end of the buffer's band beside the pins.
+set inputs {}
+foreach port [$block getBTerms] {
+  if { ![string match "shot_in_*" [$port getName]] || [$port getIoType] ne "INPUT" } {
+    continue
+  }
+  foreach sink [[$port getNet] getITerms] {
+    set inst [$sink getInst]
+    lappend inputs $inst
+    foreach output [$inst getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if { [[$load getInst] isBlock] || ![$load isInputSignal] } {
+          continue
+        }
+        if { [[[$load getInst] getMaster] isSequential] } {
+          lappend inputs [$load getInst]
+        }
+      }
+    }
+  }
+}
+# The region lies between the two capture strips, since regions must not overlap.
+set input_bottom [expr {$buffer_bottom + $sram_height + $::env(CAPTURE_DEPTH)}]
+set input_top [expr {$buffer_top - $::env(CAPTURE_DEPTH)}]
+set dbu_box [lmap value [list 0 $input_bottom $::env(INPUT_REGION_WIDTH) $input_top] {
+  expr {round($value * $dbu)}
+}]
+set region [odb::dbRegion_create $block shot_input]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$dbu_box
+set group [odb::dbGroup_create $region shot_input]
+foreach inst [lsort -unique $inputs] {
+  $group addInst $inst
+}
+puts "shot input region: [llength [lsort -unique $inputs]] cells"
+
+# PLL
+# At the south end of the spine, abutting the south edge, pins facing north.
+set plls [instances_of $::env(PLL_MASTER)]
+set pll_x [expr {$spine_left + round(($notch_x - $spine_left - $pll_width) / 2 / 0.48) * 0.48}]
+place_fixed [lindex $plls 0] $pll_x 0 R0
+
+# PLL HALO
+# No cell and no signal wire within the halo. Its south, west and east sides
+# are closed on every signal layer. The north side stays open on Metal2 alone,
+# the layer of the PLL's own pins, which no other net can reach there because
+# every other layer is closed and the PLL blocks the way south.
+set halo $::env(PLL_HALO)
+set halo_box [list [expr {$pll_x - $halo}] 0 [expr {$pll_x + $pll_width + $halo}] [expr {$pll_height + $halo}]]
+create_blockage -region $halo_box
+
+proc block_routing { layer_name box } {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set scaled [lmap value $box { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
+  odb::dbObstruction_create [ord::get_db_block] $layer {*}$scaled
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set pin_strip_bottom $pll_height
+lassign $halo_box halo_left halo_bottom halo_right halo_top
+foreach layer_name $signal_layers {
+  block_routing $layer_name [list $halo_left 0 $pll_x $halo_top]
+  block_routing $layer_name [list [expr {$pll_x + $pll_width}] 0 $halo_right $halo_top]
+  if { $layer_name ne "Metal2" } {
+    block_routing $layer_name [list $pll_x $pin_strip_bottom [expr {$pll_x + $pll_width}] $halo_top]
+  }
+}
+
+# PLAIN CHANNELS
+# The channels between partitions 0 and 1, 3 and 2, and between partition 1 and
+# the shot buffer carry no cells.
+create_blockage -region [list 0 $partition_height $partition_width $upper_y]
+create_blockage -region [list $spine_right $partition_height $die_width $upper_y]
+create_blockage -region [list 0 [expr {$upper_y + $partition_height}] $partition_width $buffer_bottom]
