@@ -1,0 +1,197 @@
+// Temperature from the partials, dose factor from the table, and the corrected shot word.
+module rhc_dose_scale
+  import rhc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // ISSUED SHOT (CYCLE 0)
+  input  logic                                  issue_valid,
+  input  logic [SHOT_BITS-1:0]                  issue_word,
+  input  logic [STRIPES-1:0]                    issue_involved,
+
+  // PARTIALS FROM THE LINK (CYCLE 8)
+  input  logic [STRIPES-1:0]                    partial_valid,
+  input  logic [STRIPES-1:0][PARTIAL_BITS-1:0]  partial_value,
+
+  // CONFIGURATION
+  input  logic                                  readout,
+  input  logic                                  table_write,
+  input  logic [4:0]                            table_index,
+  input  logic [15:0]                           table_data,
+  input  logic [4:0]                            table_read_index,
+  output logic [15:0]                           table_read_data,
+
+  // RESULT, REGISTERED BY THE OUTPUT QUEUE AT CYCLE 15
+  output logic                                  result_valid,
+  output logic [SHOT_BITS-1:0]                  result_data
+);
+
+  localparam int LAST_STAGE = 14;
+  localparam int PARTIAL_STAGE = 9;
+
+  // SHOT DELAY LINE
+  // Stage k holds the shot in cycle k after its issue.
+  logic [LAST_STAGE:1]                 stage_valid;
+  logic [SHOT_BITS-1:0]                stage_word [LAST_STAGE:1];
+  logic [STRIPES-1:0]                  stage_involved [PARTIAL_STAGE:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LAST_STAGE-1:1], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_word[1] <= issue_word;
+    stage_involved[1] <= issue_involved;
+    for (int k = 2; k <= LAST_STAGE; k++) begin
+      stage_word[k] <= stage_word[k-1];
+    end
+    for (int k = 2; k <= PARTIAL_STAGE; k++) begin
+      stage_involved[k] <= stage_involved[k-1];
+    end
+  end
+
+  // DOSE TABLE
+  logic [15:0] table_entry [TABLE_ENTRIES];
+  logic [TABLE_ENTRIES-1:0] entry_clock;
+
+  for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_entry
+    rhc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((table_write & (table_index == 5'(e))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[e])
+    );
+
+    logic [15:0] value;
+
+    // The gate opens during reset, so the entry takes its reset value on the core clock.
+    always_ff @(posedge entry_clock[e]) begin
+      if (!rst_n) begin
+        value <= 16'h8000;
+      end else begin
+        value <= table_data;
+      end
+    end
+
+    assign table_entry[e] = value;
+  end
+
+  assign table_read_data = table_entry[table_read_index];
+
+  // CYCLE 9: PARTIALS
+  logic [PARTIAL_BITS-1:0] partial_q [STRIPES];
+  logic [STRIPES-1:0]      partial_valid_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STRIPES; s++) begin
+      partial_q[s] <= partial_value[s];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid_q <= '0;
+    end else begin
+      partial_valid_q <= partial_valid;
+    end
+  end
+
+  // CYCLE 10: SUM
+  // The weights of one shot add up to 1,024, so the sum of 16-bit cells fits 26 bits.
+  logic [PARTIAL_BITS-1:0] sum_q;
+
+  always_ff @(posedge clk) begin
+    sum_q <= partial_q[0] + partial_q[1] + partial_q[2] + partial_q[3];
+  end
+
+  // CYCLE 11: TABLE READ
+  logic [15:0]        temperature;
+  logic [4:0]         table_low_index;
+  logic [4:0]         table_high_index;
+  logic [16:0]        table_difference;
+  logic [15:0]        temperature_11;
+  logic [10:0]        fraction_11;
+  logic [15:0]        table_low_11;
+  logic signed [16:0] table_difference_11;
+
+  assign temperature = sum_q[25:10];
+  assign table_low_index = temperature[15:11];
+  assign table_high_index = (table_low_index == 5'd31) ? 5'd31 : table_low_index + 5'd1;
+  assign table_difference = {1'b0, table_entry[table_high_index]} - {1'b0, table_entry[table_low_index]};
+
+  always_ff @(posedge clk) begin
+    temperature_11 <= temperature;
+    fraction_11 <= temperature[10:0];
+    table_low_11 <= table_entry[table_low_index];
+    table_difference_11 <= table_difference;
+  end
+
+  // CYCLE 12: INTERPOLATION PRODUCT
+  logic [15:0]        temperature_12;
+  logic [15:0]        table_low_12;
+  logic signed [28:0] interpolation_12;
+
+  always_ff @(posedge clk) begin
+    temperature_12 <= temperature_11;
+    table_low_12 <= table_low_11;
+    interpolation_12 <= table_difference_11 * $signed({1'b0, fraction_11});
+  end
+
+  // CYCLE 13: FACTOR
+  logic signed [17:0] interpolation_shifted;
+  logic signed [17:0] factor_sum;
+  logic [15:0]        temperature_13;
+  logic [15:0]        factor_13;
+
+  assign interpolation_shifted = 18'(interpolation_12 >>> 11);
+  assign factor_sum = $signed({2'b00, table_low_12}) + interpolation_shifted;
+
+  always_ff @(posedge clk) begin
+    temperature_13 <= temperature_12;
+    factor_13 <= factor_sum[15:0];
+  end
+
+  // CYCLE 14: DOSE PRODUCT IN TWO HALVES
+  logic [15:0] dose_13;
+  logic [15:0] temperature_14;
+  logic [23:0] dose_low_14;
+  logic [23:0] dose_high_14;
+
+  assign dose_13 = stage_word[13][38:23];
+
+  always_ff @(posedge clk) begin
+    temperature_14 <= temperature_13;
+    dose_low_14 <= dose_13 * factor_13[7:0];
+    dose_high_14 <= dose_13 * factor_13[15:8];
+  end
+
+  // CORRECTED DOSE AND READOUT
+  logic [31:0] dose_product;
+  logic [16:0] dose_shifted;
+  logic [15:0] corrected_dose;
+
+  assign dose_product = {dose_high_14, 8'd0} + {8'd0, dose_low_14};
+  assign dose_shifted = dose_product[31:15];
+  assign corrected_dose = dose_shifted[16] ? 16'hFFFF : dose_shifted[15:0];
+
+  assign result_valid = stage_valid[LAST_STAGE];
+  assign result_data = {stage_word[LAST_STAGE][63:39],
+                        readout ? temperature_14 : corrected_dose,
+                        stage_word[LAST_STAGE][22:0]};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (partial_valid_q == (stage_valid[PARTIAL_STAGE] ? stage_involved[PARTIAL_STAGE] : '0))
+        else $error("dose scale: partials of a shot did not arrive together");
+      assert (!(stage_valid[12] && factor_sum[17:16] != 2'b00)) else $error("dose scale: factor outside 16 bits");
+    end
+  end
+
+endmodule

@@ -1,0 +1,137 @@
+// Repeater stages between the top logic and the partitions, and the edge column relay.
+module rhc_stripe_link
+  import rhc_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // FROM THE DISPATCHER AND REGISTERS
+  input  logic [STRIPES-1:0]                     cmd_valid,
+  input  logic [7:0]                             cmd_row,
+  input  logic [4:0]                             cmd_fy,
+  input  logic [7:0]                             cmd_column,
+  input  logic [4:0]                             cmd_fx,
+  input  logic [15:0]                            cmd_heat,
+  input  logic                                   step_start,
+  input  logic                                   step_clear,
+  input  logic [7:0]                             cfg_diffusion,
+
+  // TO THE PARTITIONS
+  output logic [STRIPES-1:0]                     stripe_cmd_valid,
+  output logic [STRIPES-1:0][7:0]                stripe_cmd_row,
+  output logic [STRIPES-1:0][4:0]                stripe_cmd_fy,
+  output logic [STRIPES-1:0][5:0]                stripe_cmd_col,
+  output logic [STRIPES-1:0][4:0]                stripe_cmd_fx,
+  output logic [STRIPES-1:0][15:0]               stripe_cmd_heat,
+  output logic [STRIPES-1:0]                     stripe_step_start,
+  output logic [STRIPES-1:0]                     stripe_step_clear,
+  output logic [STRIPES-1:0][7:0]                stripe_cfg_diffusion,
+
+  // FROM THE PARTITIONS
+  input  logic [STRIPES-1:0]                     stripe_sum_valid,
+  input  logic [STRIPES-1:0][PARTIAL_BITS-1:0]   stripe_sum_value,
+  input  logic [STRIPES-1:0]                     stripe_step_done,
+
+  // EDGE COLUMNS
+  input  logic [STRIPES-1:0]                     edge_lo_out_valid,
+  input  logic [STRIPES-1:0][CELL_BITS-1:0]      edge_lo_out_data,
+  input  logic [STRIPES-1:0]                     edge_hi_out_valid,
+  input  logic [STRIPES-1:0][CELL_BITS-1:0]      edge_hi_out_data,
+  output logic [STRIPES-1:0]                     edge_lo_in_valid,
+  output logic [STRIPES-1:0][CELL_BITS-1:0]      edge_lo_in_data,
+  output logic [STRIPES-1:0]                     edge_hi_in_valid,
+  output logic [STRIPES-1:0][CELL_BITS-1:0]      edge_hi_in_data,
+
+  // TO THE TOP LOGIC
+  output logic [STRIPES-1:0]                     partial_valid,
+  output logic [STRIPES-1:0][PARTIAL_BITS-1:0]   partial_value,
+  output logic [STRIPES-1:0]                     step_done
+);
+
+  localparam int RELAY_STAGES = 4;
+
+  // COMMAND AND STEP REPEATERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_cmd_valid <= '0;
+      stripe_step_start <= '0;
+      stripe_step_clear <= '0;
+      stripe_cfg_diffusion <= '0;
+      partial_valid <= '0;
+      step_done <= '0;
+    end else begin
+      stripe_cmd_valid <= cmd_valid;
+      stripe_step_start <= {STRIPES{step_start}};
+      stripe_step_clear <= {STRIPES{step_clear}};
+      stripe_cfg_diffusion <= {STRIPES{cfg_diffusion}};
+      partial_valid <= stripe_sum_valid;
+      step_done <= stripe_step_done;
+    end
+  end
+
+  // Each partition gets its own copy, so the column is made local here (c0 - 32 * s).
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STRIPES; s++) begin
+      stripe_cmd_row[s] <= cmd_row;
+      stripe_cmd_fy[s] <= cmd_fy;
+      stripe_cmd_col[s] <= 6'(cmd_column - 8'(32 * s));
+      stripe_cmd_fx[s] <= cmd_fx;
+      stripe_cmd_heat[s] <= cmd_heat;
+      partial_value[s] <= stripe_sum_value[s];
+    end
+  end
+
+  // EDGE RELAY
+  // Stage 0 is next to the sender; the last stage drives the neighbour's input.
+  logic [RELAY_STAGES-1:0][STRIPES-1:0]                 upward_valid;    // from the higher edge of stripe s
+  logic [RELAY_STAGES-1:0][STRIPES-1:0][CELL_BITS-1:0]  upward_data;
+  logic [RELAY_STAGES-1:0][STRIPES-1:0]                 downward_valid;  // from the lower edge of stripe s
+  logic [RELAY_STAGES-1:0][STRIPES-1:0][CELL_BITS-1:0]  downward_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upward_valid <= '0;
+      downward_valid <= '0;
+    end else begin
+      upward_valid[0] <= edge_hi_out_valid;
+      downward_valid[0] <= edge_lo_out_valid;
+      for (int stage = 1; stage < RELAY_STAGES; stage++) begin
+        upward_valid[stage] <= upward_valid[stage-1];
+        downward_valid[stage] <= downward_valid[stage-1];
+      end
+    end
+  end
+
+  // Data of the outer edges is never used, so stripe 3's higher and stripe 0's lower data are not relayed.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STRIPES - 1; s++) begin
+      upward_data[0][s] <= edge_hi_out_data[s];
+      downward_data[0][s+1] <= edge_lo_out_data[s+1];
+      for (int stage = 1; stage < RELAY_STAGES; stage++) begin
+        upward_data[stage][s] <= upward_data[stage-1][s];
+        downward_data[stage][s+1] <= downward_data[stage-1][s+1];
+      end
+    end
+  end
+
+  // Outside the grid the cells read 0, with the valid of the stripe's own edge output.
+  always_comb begin
+    for (int s = 0; s < STRIPES; s++) begin
+      if (s == 0) begin
+        edge_lo_in_valid[s] = downward_valid[RELAY_STAGES-1][s];
+        edge_lo_in_data[s] = '0;
+      end else begin
+        edge_lo_in_valid[s] = upward_valid[RELAY_STAGES-1][s-1];
+        edge_lo_in_data[s] = upward_data[RELAY_STAGES-1][s-1];
+      end
+      if (s == STRIPES - 1) begin
+        edge_hi_in_valid[s] = upward_valid[RELAY_STAGES-1][s];
+        edge_hi_in_data[s] = '0;
+      end else begin
+        edge_hi_in_valid[s] = downward_valid[RELAY_STAGES-1][s+1];
+        edge_hi_in_data[s] = downward_data[RELAY_STAGES-1][s+1];
+      end
+    end
+  end
+
+endmodule
