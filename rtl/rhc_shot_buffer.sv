@@ -20,13 +20,14 @@ module rhc_shot_buffer
 
   localparam int MACROS = 4;
 
+  localparam int SKID_DEPTH = 3;
+
   // INPUT REGISTERS
-  logic [1:0]           input_valid;
-  logic [SHOT_BITS-1:0] input_data [2];
-  logic                 input_write_slot;
-  logic                 input_read_slot;
-  logic [1:0]           input_count;
-  logic [1:0]           input_count_next;
+  logic                 port_valid;     // transfer taken at the last edge
+  logic [SHOT_BITS-1:0] port_data;      // plain register on the input pins
+  logic [SHOT_BITS-1:0] skid_data [SKID_DEPTH];
+  logic [2:0]           skid_count;
+  logic [2:0]           skid_count_next;
   logic                 input_transfer;
 
   // QUEUE POINTERS
@@ -51,18 +52,17 @@ module rhc_shot_buffer
   logic                 head_move;
 
   assign input_transfer = shot_in_valid & shot_in_ready;
-  assign input_count = {1'b0, input_valid[0]} + {1'b0, input_valid[1]};
   assign macro_count = write_pointer - read_pointer;
 
   // A read goes ahead whenever an entry waits in the macros and a capture slot is free.
   assign read_go = (macro_count != 11'd0) & (prefetch_count != 3'd4);
 
   // The read wins a macro conflict, so the write waits one cycle.
-  assign write_go = input_valid[input_read_slot]
+  assign write_go = (skid_count != 3'd0)
                   & ~macro_count[10]
                   & ~(read_go & (read_pointer[1:0] == write_pointer[1:0]));
 
-  assign input_count_next = input_count + {1'b0, input_transfer} - {1'b0, write_go};
+  assign skid_count_next = skid_count + {2'b00, port_valid} - {2'b00, write_go};
 
   always_comb begin
     for (int k = 0; k < MACROS; k++) begin
@@ -73,30 +73,36 @@ module rhc_shot_buffer
   end
 
   // INPUT SIDE
+  // The pins go straight into plain registers, and the skid queue is filled from
+  // them a cycle later; ready leaves room for the transfer still in that stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_valid <= 2'b00;
-      input_write_slot <= 1'b0;
-      input_read_slot <= 1'b0;
+      port_valid <= 1'b0;
+      skid_count <= 3'd0;
       shot_in_ready <= 1'b0;
       write_pointer <= 11'd0;
     end else begin
-      if (input_transfer) begin
-        input_valid[input_write_slot] <= 1'b1;
-        input_write_slot <= ~input_write_slot;
-      end
+      port_valid <= input_transfer;
+      skid_count <= skid_count_next;
+      shot_in_ready <= accept_enable & ((skid_count_next + {2'b00, input_transfer}) < 3'd3);
       if (write_go) begin
-        input_valid[input_read_slot] <= 1'b0;
-        input_read_slot <= ~input_read_slot;
         write_pointer <= write_pointer + 11'd1;
       end
-      shot_in_ready <= accept_enable & (input_count_next != 2'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (input_transfer) begin
-      input_data[input_write_slot] <= shot_in_data;
+    port_data <= shot_in_data;
+  end
+
+  // Shift queue: the oldest entry is always in slot 0 and drives the macros.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SKID_DEPTH; slot++) begin
+      if (port_valid && (skid_count_next == 3'(slot + 1))) begin
+        skid_data[slot] <= port_data;
+      end else if (write_go && (slot < SKID_DEPTH - 1)) begin
+        skid_data[slot] <= skid_data[(slot + 1) % SKID_DEPTH];
+      end
     end
   end
 
@@ -108,15 +114,15 @@ module rhc_shot_buffer
       .enable     (macro_enable[k]),
       .write      (macro_write[k]),
       .address    (macro_address[k]),
-      .write_data (input_data[input_read_slot]),
+      .write_data (skid_data[0]),
       .write_mask ({SHOT_BITS{1'b1}}),
       .read_data  (macro_read_data[k])
     );
 
+    // Read data goes straight into the capture flop. The macro holds its output
+    // between reads, so the slot keeps its entry until the head takes it.
     always_ff @(posedge clk) begin
-      if (read_issued[k]) begin
-        capture_data[k] <= macro_read_data[k];
-      end
+      capture_data[k] <= macro_read_data[k];
     end
   end
 
@@ -159,7 +165,7 @@ module rhc_shot_buffer
     end
   end
 
-  assign empty = (input_count == 2'd0) & (macro_count == 11'd0) & (prefetch_count == 3'd0) & ~head_valid;
+  assign empty = ~port_valid & (skid_count == 3'd0) & (macro_count == 11'd0) & (prefetch_count == 3'd0) & ~head_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -167,6 +173,7 @@ module rhc_shot_buffer
       assert (!(head_take && !head_valid)) else $error("shot buffer: head taken while empty");
       assert (!(read_issued[head_slot] && head_move)) else $error("shot buffer: capture slot overwritten");
       assert (macro_count <= 11'd1024) else $error("shot buffer: queue overflow");
+      assert (skid_count <= 3'(SKID_DEPTH)) else $error("shot buffer: input queue overflow");
     end
   end
 
