@@ -137,6 +137,8 @@ A transfer happens at a rising edge of core_clk when valid and ready are both hi
 - The sender keeps shot_in_data stable and shot_in_valid high until the transfer.
 - shot_in_ready is low while the core is in reset, until the clear after that reset has finished,
   and while the 1,024-shot buffer is full.
+- shot_in_ready can also fall while the buffer has room, because a buffer write waits one cycle
+  when a read takes the same macro. It is then low for at most two cycles in a row.
 - shot_out_valid is low during a core reset. Once high, shot_out_valid and shot_out_data hold until
   the transfer.
 - Every shot in gives exactly one shot out, in the same order.
