@@ -1,0 +1,1623 @@
+module rhc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rhc_pkg::*;
+  import rhc_tb_reference::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] CTRL_ADDRESS = 8'h00;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h01;
+  localparam logic [7:0] HEAT_GAIN_ADDRESS = 8'h02;
+  localparam logic [7:0] DIFFUSION_ADDRESS = 8'h03;
+  localparam logic [7:0] STEP_CYCLES_ADDRESS = 8'h04;
+  localparam logic [7:0] MAX_LATENCY_ADDRESS = 8'h05;
+  localparam logic [7:0] DOSE_TABLE_ADDRESS = 8'h20;
+  localparam logic [7:0] PLL_CTRL_ADDRESS = 8'h80;
+
+  localparam logic [15:0] CTRL_READOUT = 16'h0001;
+  localparam logic [15:0] CTRL_CLEAR = 16'h0002;
+  localparam logic [15:0] STATUS_IDLE = 16'h0001;
+  localparam logic [15:0] STATUS_STEP_BUSY = 16'h0002;
+  localparam logic [15:0] STATUS_IN_READY = 16'h0008;
+  localparam logic [15:0] PLL_RESET = 16'h0001;
+  localparam logic [15:0] PLL_LOCK = 16'h0002;
+
+  // LIMITS
+  localparam int STEP_LIMIT = 1100 * 4 / STENCIL_CELLS;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int GROUP_SHOTS = 4096;
+  localparam int BUFFER_SHOTS = 1024;
+  localparam int READY_LOW_LIMIT = 2;    // cycles in a row while the buffer has room
+  localparam int REGISTER_TIMEOUT = 1000;  // ref cycles; a relock and a clear take about 100
+  localparam int DRAIN_TIMEOUT = 20000;    // ref cycles
+  localparam int PLL_RELOCK_CYCLES = 20;
+  localparam int PLL_PULSE_CYCLES = 16;
+  localparam int FAILURES_SHOWN = 40;
+  localparam int REFERENCE_ACK_MIN = 2;  // ref cycles after reg_req is first sampled
+  localparam int REFERENCE_ACK_MAX = 4;
+  localparam int CORE_ACK_MAX = 16;      // ref cycles from reg_req rising
+  localparam real CORE_PERIOD_BOUND = 20.0;  // ns; a shorter period_ns is the core clock's
+
+  // PORTS
+  logic ref_clk;
+  logic core_rst_n;
+  logic ref_rst_n;
+  logic shot_in_valid;
+  logic shot_in_ready;
+  logic [63:0] shot_in_data;
+  logic shot_out_valid;
+  logic shot_out_ready;
+  logic [63:0] shot_out_data;
+  logic core_clk_out;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [15:0] reg_wdata;
+  logic reg_ack;
+  logic [15:0] reg_rdata;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
+
+  rhc_top dut (
+    .ref_clk        (ref_clk),
+    .core_rst_n     (core_rst_n),
+    .ref_rst_n      (ref_rst_n),
+    .shot_in_valid  (shot_in_valid),
+    .shot_in_ready  (shot_in_ready),
+    .shot_in_data   (shot_in_data),
+    .shot_out_valid (shot_out_valid),
+    .shot_out_ready (shot_out_ready),
+    .shot_out_data  (shot_out_data),
+    .core_clk_out   (core_clk_out),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // The core clock is seen only at its port
+  logic core_clk;
+  assign core_clk = core_clk_out;
+
+  // RUN SETTINGS
+  string test_name;
+  real ref_period;
+  int unsigned seed;
+  longint unsigned random_state;
+  longint unsigned handshake_state;
+  int failures;
+  longint core_cycle;
+  reference_model reference;
+
+  // FAILURE REPORTS
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= FAILURES_SHOWN) begin
+      $display("BENCH FAIL at %0.1f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  // Bench-owned xorshift generators keep both simulators on the same stimulus for a seed.
+  // Handshake gaps and stalls draw from their own generator, so that timing differences
+  // never change the shots.
+  function automatic int unsigned random_word();
+    random_state ^= (random_state << 13);
+    random_state ^= (random_state >> 7);
+    random_state ^= (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic bit handshake_percent(int percent);
+    handshake_state ^= (handshake_state << 13);
+    handshake_state ^= (handshake_state >> 7);
+    handshake_state ^= (handshake_state << 17);
+    return handshake_state[63:32] % 100 < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // SHOT WORDS
+  int shot_serial;
+
+  function automatic logic [63:0] make_shot(bit last, int x, int y, int dose);
+    logic [63:0] word;
+
+    word[63] = last;
+    word[62:51] = 12'(y);
+    word[50:39] = 12'(x);
+    word[38:23] = 16'(dose);
+    word[22:0] = 23'(shot_serial);
+    shot_serial++;
+    return word;
+  endfunction
+
+  // Position of the centre of a cell, where the temperature is the cell itself
+  function automatic int cell_centre(int index);
+    return index * 32 + 16;
+  endfunction
+
+  // Position with a given c0 (or r0) and fraction
+  function automatic int position(int anchor, int fraction);
+    return anchor * 32 + fraction + 16;
+  endfunction
+
+  function automatic string describe(logic [63:0] word);
+    return $sformatf("last %0d y %0d.%0d x %0d.%0d dose 0x%04h attr 0x%06h", word[63], word[62:56], word[55:51],
+                     word[50:44], word[43:39], word[38:23], word[22:0]);
+  endfunction
+
+  // CORE-SIDE STATE
+  logic [63:0] send_queue [$];       // shots the bench still has to offer
+  logic [63:0] flight_queue [$];     // shots accepted and not yet delivered
+  bit offer_open;                    // shot_in_data holds an offered shot
+  int input_gap_percent;
+  int output_stall_percent;
+  longint shots_accepted;
+  longint shots_delivered;
+  longint first_input_cycle;
+  longint last_output_cycle;
+  bit previous_was_last;
+  longint step_gaps [$];             // output gap across each step
+  logic [63:0] case_expected [$];    // outputs of a model-made case
+  longint input_transfers_window;
+  longint output_transfers_window;
+
+  // Output handshake history for the stability rule
+  bit stability_armed;
+  bit previous_out_valid;
+  bit previous_out_ready;
+  logic [63:0] previous_out_data;
+
+  // Ready after a core reset
+  bit release_watch;
+  int release_low_cycles;
+  bit ready_since_release;
+  bit accepted_at_release;
+  int ready_low_run;                 // cycles in a row with shot_in_ready low while the buffer has room
+  longint ready_long_drops;
+
+  // Clear command ordering
+  bit clear_pending;
+  longint clear_applied_at;          // first shot that saw the cleared grid
+
+  // Output cycle of one marked shot
+  longint mark_index;
+  longint mark_cycle;
+
+  bit core_watch;                    // set once the first core reset has acted
+
+  // Core clock period and stops
+  realtime last_core_edge;
+  realtime shortest_core_period;
+  realtime longest_core_gap;
+
+  // OUTPUT CHECK
+  function automatic void deliver(logic [63:0] actual);
+    logic [63:0] shot;
+    logic [63:0] expected;
+    logic [63:0] case_word;
+
+    if (flight_queue.size() == 0) begin
+      fail($sformatf("output with no shot in flight: %s", describe(actual)));
+      return;
+    end
+    shot = flight_queue.pop_front();
+
+    // Shots issued after a clear command wait out the 256-cycle clear, so the first
+    // output after such a gap is the first one that sees the cleared grid.
+    if (clear_pending && shots_delivered > 0 && core_cycle - last_output_cycle >= CLEAR_CYCLES) begin
+      reference.clear();
+      clear_pending = 1'b0;
+      clear_applied_at = shots_delivered;
+    end
+
+    if (previous_was_last && shots_delivered > 0) begin
+      step_gaps.push_back(core_cycle - last_output_cycle);
+    end
+    previous_was_last = shot[63];
+
+    expected = reference.shot(shot);
+
+    // A model-made case gives a second expected word
+    if (case_expected.size() > 0) begin
+      case_word = case_expected.pop_front();
+      if (expected !== case_word) begin
+        fail($sformatf("shot %0d (%s): the bench's reference gives 0x%016h, the case file 0x%016h", shots_delivered,
+                       describe(shot), expected, case_word));
+      end
+      if (actual !== case_word) begin
+        fail($sformatf("shot %0d (%s): case file expects 0x%016h, got 0x%016h", shots_delivered, describe(shot),
+                       case_word, actual));
+      end
+    end
+
+    if (actual !== expected) begin
+      fail($sformatf("shot %0d (%s): expected 0x%016h (dose field 0x%04h), got 0x%016h (%s)", shots_delivered,
+                     describe(shot), expected, expected[38:23], actual, describe(actual)));
+    end
+
+    if (shots_delivered == mark_index) begin
+      mark_cycle = core_cycle;
+    end
+    last_output_cycle = core_cycle;
+    shots_delivered++;
+  endfunction
+
+  // CORE-SIDE DRIVER AND MONITOR
+  always @(posedge core_clk) begin
+    bit accepted;
+
+    core_cycle++;
+    accepted = 1'b0;
+
+    if ($realtime - last_core_edge < shortest_core_period) begin
+      shortest_core_period = $realtime - last_core_edge;
+    end
+    if (last_core_edge > 0 && $realtime - last_core_edge > longest_core_gap) begin
+      longest_core_gap = $realtime - last_core_edge;
+    end
+    last_core_edge = $realtime;
+
+    // Outputs are judged once the first reset has acted
+    if (core_watch) begin
+      if ($isunknown({shot_in_ready, shot_out_valid})) begin
+        fail($sformatf("unknown control output: shot_in_ready %b shot_out_valid %b", shot_in_ready, shot_out_valid));
+      end else if (!core_rst_n) begin
+        if (shot_in_ready !== 1'b0) begin
+          fail("shot_in_ready high while core_rst_n is low");
+        end
+        if (shot_out_valid !== 1'b0) begin
+          fail("shot_out_valid high while core_rst_n is low");
+        end
+        stability_armed = 1'b0;
+      end else begin
+        // Input transfer
+        if (shot_in_valid && shot_in_ready === 1'b1) begin
+          flight_queue.push_back(shot_in_data);
+          if (shots_accepted == 0) begin
+            first_input_cycle = core_cycle;
+          end
+          shots_accepted++;
+          input_transfers_window++;
+          accepted = 1'b1;
+          offer_open = 1'b0;
+        end
+
+        // Output rules and transfer
+        if (shot_out_valid === 1'b1 && $isunknown(shot_out_data)) begin
+          fail($sformatf("shot_out_data unknown while valid: %h", shot_out_data));
+        end
+        if (stability_armed && previous_out_valid && !previous_out_ready) begin
+          if (shot_out_valid !== 1'b1) begin
+            fail("shot_out_valid fell without a transfer");
+          end else if (shot_out_data !== previous_out_data) begin
+            fail($sformatf("shot_out_data changed while not ready: 0x%016h to 0x%016h", previous_out_data,
+                           shot_out_data));
+          end
+        end
+        if (shot_out_valid === 1'b1 && shot_out_ready) begin
+          deliver(shot_out_data);
+          output_transfers_window++;
+        end
+        previous_out_valid = (shot_out_valid === 1'b1);
+        previous_out_ready = shot_out_ready;
+        previous_out_data = shot_out_data;
+        stability_armed = 1'b1;
+
+        // Ready held low through the clear after a reset
+        if (release_watch) begin
+          if (shot_in_ready === 1'b1) begin
+            release_watch = 1'b0;
+            ready_since_release = 1'b1;
+            if (release_low_cycles < CLEAR_CYCLES) begin
+              fail($sformatf("shot_in_ready rose %0d cycles after reset, before a %0d-cycle clear could finish",
+                             release_low_cycles, CLEAR_CYCLES));
+            end
+            accepted_at_release = accepted;
+          end else begin
+            release_low_cycles++;
+          end
+        end
+
+        // While the buffer has room, ready falls for at most two cycles in a row, when a buffer
+        // write waits for a read of the same macro
+        if (!release_watch && shot_in_ready !== 1'b1 && flight_queue.size() < BUFFER_SHOTS - 2) begin
+          ready_low_run++;
+        end else begin
+          ready_low_run = 0;
+        end
+        if (ready_low_run > READY_LOW_LIMIT) begin
+          ready_long_drops++;
+          if (ready_long_drops <= 3) begin
+            fail($sformatf("shot_in_ready low for %0d cycles in a row with only %0d shots taken and not delivered",
+                           ready_low_run, flight_queue.size()));
+          end
+        end
+      end
+    end
+
+    // Next offer; an offered shot is held until it is taken
+    if (!offer_open) begin
+      if (send_queue.size() > 0 && !handshake_percent(input_gap_percent)) begin
+        shot_in_data <= send_queue.pop_front();
+        shot_in_valid <= 1'b1;
+        offer_open = 1'b1;
+      end else begin
+        shot_in_valid <= 1'b0;
+      end
+    end
+
+    shot_out_ready <= !handshake_percent(output_stall_percent);
+  end
+
+  // REGISTER PORT MONITOR
+  bit previous_ack;
+  bit ref_watch;  // set once the first reference reset has been released
+
+  always @(posedge ref_clk) begin
+    if (ref_rst_n === 1'b0 && reg_ack !== 1'b0) begin
+      fail("reg_ack while ref_rst_n is low");
+    end
+    if (ref_watch) begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end
+      if (reg_ack === 1'b1 && reg_req !== 1'b1) begin
+        fail("reg_ack without a request");
+      end
+      if (reg_ack === 1'b1 && previous_ack) begin
+        fail("reg_ack high for more than one cycle");
+      end
+      if (reg_ack === 1'b0 && reg_rdata !== 16'h0000) begin
+        fail($sformatf("reg_rdata 0x%04h outside reg_ack", reg_rdata));
+      end
+    end
+    previous_ack = (reg_ack === 1'b1);
+  end
+
+  // REGISTER ACCESS
+  // The host drives and samples on the falling edge, which gives the timing of a host on
+  // the rising edge without depending on how a simulator orders processes at that edge.
+  int access_cycles;  // ref cycles from the request to the acknowledge
+  bit after_ref_reset;  // the next access follows a reference reset
+
+  task automatic start_request(input bit write, input logic [7:0] address, input logic [15:0] data);
+    @(negedge ref_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    access_cycles = 0;
+  endtask
+
+  // One ref cycle of an open request; true once reg_ack is seen
+  task automatic request_cycle(output bit acknowledged, output logic [15:0] value);
+    @(negedge ref_clk);
+    access_cycles++;
+    acknowledged = (reg_ack === 1'b1);
+    value = reg_rdata;
+  endtask
+
+  // The request falls in the cycle after the acknowledge
+  task automatic end_request();
+    @(negedge ref_clk);
+    reg_req = 1'b0;
+  endtask
+
+  function automatic string access_kind(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                                 output logic [15:0] value, output bit acknowledged);
+    logic [15:0] sampled;
+    bit timed;
+
+    // Access times hold with the core out of reset, no clear waiting and the port out of reset
+    timed = !release_watch && !clear_pending && !(write && address == CTRL_ADDRESS && data[1]) &&
+            !after_ref_reset;
+    after_ref_reset = 1'b0;
+
+    start_request(write, address, data);
+    acknowledged = 1'b0;
+    value = 16'h0000;
+    while (!acknowledged && access_cycles < REGISTER_TIMEOUT) begin
+      request_cycle(acknowledged, sampled);
+      if (acknowledged) begin
+        value = sampled;
+      end
+    end
+    end_request();
+    if (!acknowledged) begin
+      fail($sformatf("no reg_ack for a %s of 0x%02h within %0d ref cycles", access_kind(write), address,
+                     REGISTER_TIMEOUT));
+      return;
+    end
+
+    // access_cycles also counts the cycles from the edge that first samples reg_req to the edge
+    // at which a host on the rising edge samples reg_ack
+    if (timed && address >= 8'h80 && (access_cycles < REFERENCE_ACK_MIN || access_cycles > REFERENCE_ACK_MAX)) begin
+      fail($sformatf("%s of 0x%02h acknowledged %0d ref cycles after reg_req was first sampled, outside %0d to %0d",
+                     access_kind(write), address, access_cycles, REFERENCE_ACK_MIN, REFERENCE_ACK_MAX));
+    end
+    if (timed && !release_watch && address < 8'h80 && access_cycles > CORE_ACK_MAX) begin
+      fail($sformatf("%s of core register 0x%02h took %0d ref cycles, more than %0d", access_kind(write), address,
+                     access_cycles, CORE_ACK_MAX));
+    end
+  endtask
+
+  // Writes also move the reference model's copy of the core registers
+  task automatic write_register(input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] ignored;
+    bit acknowledged;
+
+    if (address == CTRL_ADDRESS && data[1]) begin
+      clear_pending = 1'b1;
+    end
+    register_access(1'b1, address, data, ignored, acknowledged);
+    if (!acknowledged) begin
+      return;
+    end
+    note_register_write(address, data);
+  endtask
+
+  function automatic void note_register_write(logic [7:0] address, logic [15:0] data);
+    if (address == CTRL_ADDRESS) begin
+      reference.readout = data[0];
+      if (data[1] && clear_pending) begin
+        // No break in the output yet, so every shot delivered so far came before the clear
+        if (shots_delivered > 0 && core_cycle - last_output_cycle < CLEAR_CYCLES - LATENCY_LIMIT) begin
+          fail($sformatf("CLEAR acknowledged %0d cycles after the last output, too soon for a clear",
+                         core_cycle - last_output_cycle));
+        end
+        reference.clear();
+        clear_pending = 1'b0;
+        clear_applied_at = shots_delivered;
+      end
+    end else if (address == HEAT_GAIN_ADDRESS) begin
+      reference.heat_gain = int'(data);
+    end else if (address == DIFFUSION_ADDRESS) begin
+      reference.diffusion = int'(data[7:0]);
+    end else if (address >= DOSE_TABLE_ADDRESS && address < DOSE_TABLE_ADDRESS + TABLE_ENTRIES) begin
+      reference.dose_table[address - DOSE_TABLE_ADDRESS] = int'(data);
+    end
+  endfunction
+
+  task automatic read_register(input logic [7:0] address, output logic [15:0] value);
+    bit acknowledged;
+
+    register_access(1'b0, address, 16'h0000, value, acknowledged);
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                                input string label);
+    logic [15:0] value;
+
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h read 0x%04h, expected 0x%04h (mask 0x%04h)", label, address, value,
+                     expected, mask));
+    end
+  endtask
+
+  // WAITS
+  task automatic wait_ref_cycles(int count);
+    repeat (count) @(posedge ref_clk);
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Every queued shot offered, taken and delivered
+  task automatic drain(input string label);
+    int waited;
+
+    waited = 0;
+    while ((send_queue.size() > 0 || offer_open || flight_queue.size() > 0) && waited < DRAIN_TIMEOUT) begin
+      @(posedge ref_clk);
+      waited++;
+    end
+    if (waited >= DRAIN_TIMEOUT) begin
+      fail($sformatf("%s: traffic did not drain, %0d to send, %0d in flight", label, send_queue.size(),
+                     flight_queue.size()));
+      send_queue.delete();
+    end
+  endtask
+
+  task automatic wait_idle(input string label);
+    logic [15:0] status;
+    int polls;
+
+    drain(label);
+    polls = 0;
+    do begin
+      read_register(STATUS_ADDRESS, status);
+      polls++;
+    end while (!status[0] && polls < 400);
+    if (!status[0]) begin
+      fail($sformatf("%s: STATUS.IDLE never set (STATUS 0x%04h)", label, status));
+    end
+  endtask
+
+  task automatic wait_status(input logic [15:0] bits, input logic [15:0] value, input string label);
+    logic [15:0] status;
+    int polls;
+
+    polls = 0;
+    do begin
+      read_register(STATUS_ADDRESS, status);
+      polls++;
+    end while ((status & bits) != value && polls < 400);
+    if ((status & bits) != value) begin
+      fail($sformatf("%s: STATUS 0x%04h never matched 0x%04h under mask 0x%04h", label, status, value, bits));
+    end
+  endtask
+
+  task automatic wait_in_ready(input string label);
+    int waited;
+
+    waited = 0;
+    while (shot_in_ready !== 1'b1 && waited < 2000) begin
+      @(posedge ref_clk);
+      waited++;
+    end
+    if (shot_in_ready !== 1'b1) begin
+      fail($sformatf("%s: shot_in_ready never rose", label));
+    end
+  endtask
+
+  // Reads the registers that bound latency and step time
+  task automatic check_latency(input string label);
+    logic [15:0] latency;
+
+    read_register(MAX_LATENCY_ADDRESS, latency);
+    if (latency == 0 || latency > LATENCY_LIMIT) begin
+      fail($sformatf("%s: MAX_LATENCY %0d outside 1 to %0d", label, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic check_step_cycles(input string label, output int cycles);
+    logic [15:0] value;
+
+    read_register(STEP_CYCLES_ADDRESS, value);
+    cycles = int'(value);
+    if (cycles == 0 || cycles > STEP_LIMIT) begin
+      fail($sformatf("%s: STEP_CYCLES %0d outside 1 to %0d", label, cycles, STEP_LIMIT));
+    end
+  endtask
+
+  // REGISTER SET-UP
+  task automatic write_table(input int values [TABLE_ENTRIES]);
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      write_register(DOSE_TABLE_ADDRESS + 8'(index), 16'(values[index]));
+    end
+  endtask
+
+  // Rising factor curve with noise, 0.5 to about 1.5
+  task automatic write_rising_table();
+    int values [TABLE_ENTRIES];
+
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      values[index] = 16'h4000 + index * 16'h0400 + random_range(0, 16'h03FF);
+    end
+    write_table(values);
+  endtask
+
+  task automatic write_random_table();
+    int values [TABLE_ENTRIES];
+
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      values[index] = random_range(0, 16'hFFFF);
+    end
+    write_table(values);
+  endtask
+
+  // SHOT PATTERNS
+  function automatic void queue_shot(bit last, int x, int y, int dose);
+    send_queue.push_back(make_shot(last, x, y, dose));
+  endfunction
+
+  // Shot n in stripe (n & 3) at a uniformly random place within the stripe
+  function automatic void queue_workload_group();
+    int stripe;
+
+    for (int number = 0; number < GROUP_SHOTS; number++) begin
+      stripe = (number & 3);
+      queue_shot(number == GROUP_SHOTS - 1, stripe * STRIPE_COLUMNS * 32 + random_range(0, STRIPE_COLUMNS * 32 - 1),
+                 random_range(0, GRID_ROWS * 32 - 1), random_range(0, 16'hFFFF));
+    end
+  endfunction
+
+  // Anywhere on the grid, with some shots bunched around one spot to reuse cells
+  function automatic void queue_random_group(int count);
+    int spot_x;
+    int spot_y;
+
+    spot_x = random_range(0, GRID_COLUMNS * 32 - 1);
+    spot_y = random_range(0, GRID_ROWS * 32 - 1);
+    for (int number = 0; number < count; number++) begin
+      if (random_percent(30)) begin
+        queue_shot(number == count - 1, (spot_x + random_range(-80, 80)) & 12'hFFF,
+                   (spot_y + random_range(-80, 80)) & 12'hFFF, random_range(0, 16'hFFFF));
+      end else begin
+        queue_shot(number == count - 1, random_range(0, 4095), random_range(0, 4095), random_range(0, 16'hFFFF));
+      end
+    end
+  endfunction
+
+  // Zero-dose readout shot at a cell centre: no deposit, the dose field carries the cell
+  function automatic void queue_readout(int row, int column);
+    queue_shot(1'b0, cell_centre(column), cell_centre(row), 0);
+  endfunction
+
+  // TESTS
+  // Waits until a number of shots has been delivered
+  task automatic wait_delivered(input longint count, input string label);
+    int waited;
+
+    waited = 0;
+    while (shots_delivered < count && waited < DRAIN_TIMEOUT) begin
+      @(posedge ref_clk);
+      waited++;
+    end
+    if (shots_delivered < count) begin
+      fail($sformatf("%s: only %0d of %0d shots delivered", label, shots_delivered, count));
+    end
+  endtask
+
+  // Position with r0 (or c0) at an anchor from -1 to 127 and a random fraction
+  function automatic int random_position(int anchor);
+    if (anchor < 0) begin
+      return random_range(0, 15);
+    end
+    if (anchor >= 127) begin
+      return random_range(4080, 4095);
+    end
+    return position(anchor, random_range(0, 31));
+  endfunction
+
+  // Random shots over a block of cells
+  function automatic void queue_region(int count, int row_low, int row_high, int column_low, int column_high,
+                                       int dose_low, int dose_high, bit last_at_end);
+    for (int number = 0; number < count; number++) begin
+      queue_shot(last_at_end && number == count - 1, random_range(column_low * 32, column_high * 32 + 31),
+                 random_range(row_low * 32, row_high * 32 + 31), random_range(dose_low, dose_high));
+    end
+  endfunction
+
+  function automatic void queue_region_readout(int row_low, int row_high, int column_low, int column_high);
+    for (int row = row_low; row <= row_high; row++) begin
+      for (int column = column_low; column <= column_high; column++) begin
+        queue_readout(row, column);
+      end
+    end
+  endfunction
+
+  // Ends a group with a zero-dose last shot so that a step follows
+  function automatic void queue_step();
+    queue_shot(1'b1, cell_centre(64), cell_centre(64), 0);
+  endfunction
+
+  task automatic set_readout(input bit enable);
+    wait_idle("readout mode change");
+    write_register(CTRL_ADDRESS, enable ? CTRL_READOUT : 16'h0000);
+  endtask
+
+  // Core reset in the middle of whatever runs. Shots in flight are lost and the model starts
+  // again from reset values and a cleared grid.
+  task automatic pulse_core_reset(input string label, input bit write_in_reset);
+    logic [15:0] value;
+    bit acknowledged;
+
+    input_gap_percent = 0;
+    @(posedge core_clk);
+    #(ref_period * 0.04);
+    core_rst_n = 1'b0;
+    flight_queue.delete();
+    reference.reset();
+    previous_was_last = 1'b0;
+    clear_pending = 1'b0;
+
+    // The reference domain goes on
+    check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, {label, ": PLL_CTRL during core reset"});
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    ready_since_release = 1'b0;
+    accepted_at_release = 1'b0;
+
+    // A core-register write raised during the reset lands after the clear, on the reset values
+    if (write_in_reset) begin
+      fork
+        write_register(HEAT_GAIN_ADDRESS, 16'h0155);
+        begin
+          wait_ref_cycles(6);
+          #(ref_period / 4.0);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (!ready_since_release) begin
+        fail($sformatf("%s: core-register write acknowledged before the clear after reset finished", label));
+      end
+      check_register(HEAT_GAIN_ADDRESS, 16'h0155, 16'hFFFF, {label, ": HEAT_GAIN written during reset"});
+      check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, {label, ": DIFFUSION after reset"});
+      return;
+    end
+
+    // A core-register read in the first ref cycle after the release waits for the clear
+    wait_ref_cycles(3);
+    #(ref_period / 4.0);
+    core_rst_n = 1'b1;
+    register_access(1'b0, HEAT_GAIN_ADDRESS, 16'h0000, value, acknowledged);
+    if (acknowledged && !ready_since_release) begin
+      fail($sformatf("%s: core-register read acknowledged before the clear after reset finished", label));
+    end
+    if (acknowledged && value !== 16'h0100) begin
+      fail($sformatf("%s: HEAT_GAIN 0x%04h after core reset, expected 0x0100", label, value));
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int step_cycles;
+    int largest_step;
+    int waited;
+    logic [15:0] latency;
+    longint cycles;
+
+    write_rising_table();
+    write_register(HEAT_GAIN_ADDRESS, 16'h0040);
+    for (int group = 0; group < 3; group++) begin
+      queue_workload_group();
+    end
+
+    largest_step = 0;
+    for (int group = 0; group < 3; group++) begin
+      if (group < 2) begin
+        waited = 0;
+        while (step_gaps.size() <= group && waited < DRAIN_TIMEOUT) begin
+          @(posedge ref_clk);
+          waited++;
+        end
+        if (step_gaps.size() <= group) begin
+          fail($sformatf("workload: group %0d never followed by the next group's output", group));
+        end
+      end else begin
+        wait_idle("workload");
+      end
+      check_step_cycles($sformatf("workload group %0d", group), step_cycles);
+      if (step_cycles > largest_step) begin
+        largest_step = step_cycles;
+      end
+      // Output always ready and the next group waiting: the output gap is the step
+      if (group < 2 && step_gaps.size() > group) begin
+        if (step_gaps[group] < step_cycles - 2 || step_gaps[group] > step_cycles + 2) begin
+          fail($sformatf("workload group %0d: output gap across the step %0d cycles, STEP_CYCLES %0d", group,
+                         step_gaps[group], step_cycles));
+        end
+      end
+    end
+
+    read_register(MAX_LATENCY_ADDRESS, latency);
+    if (latency == 0 || latency > LATENCY_LIMIT) begin
+      fail($sformatf("workload: MAX_LATENCY %0d outside 1 to %0d", latency, LATENCY_LIMIT));
+    end
+    cycles = last_output_cycle - first_input_cycle;
+    if (shots_delivered != 3 * GROUP_SHOTS || cycles <= 0) begin
+      fail($sformatf("workload: %0d shots delivered over %0d cycles", shots_delivered, cycles));
+      cycles = 1;
+    end
+    $display("FIGURE shot_rate_milli %0d", shots_delivered * 1000 / cycles);
+    $display("FIGURE step_cycles %0d", largest_step);
+    $display("FIGURE stencil_cells %0d", STENCIL_CELLS);
+    $display("FIGURE max_latency %0d", latency);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    for (int group = 0; group < 6; group++) begin
+      if (group == 0 || random_percent(50)) begin
+        wait_idle($sformatf("random group %0d", group));
+        write_random_table();
+        write_register(HEAT_GAIN_ADDRESS, random_percent(70) ? 16'(random_range(0, 16'h0200)) : 16'(random_word()));
+        write_register(DIFFUSION_ADDRESS, random_percent(80) ? 16'(random_range(0, 64)) : 16'(random_word()));
+        write_register(CTRL_ADDRESS, random_percent(30) ? CTRL_READOUT : 16'h0000);
+      end
+      input_gap_percent = random_range(0, 60);
+      output_stall_percent = random_range(0, 70);
+      queue_random_group(random_range(150, 500));
+      while (send_queue.size() > 0) begin
+        @(posedge ref_clk);
+      end
+    end
+    wait_idle("random");
+    output_stall_percent = 0;
+    input_gap_percent = 0;
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    logic [15:0] value;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    bit acknowledged;
+    longint flowing_in;
+    longint flowing_out;
+    int writes_landed = 0;
+    int writes_dropped = 0;
+    int writes_acknowledged = 0;
+
+    // Core reset alone in mid-traffic
+    write_rising_table();
+    write_register(HEAT_GAIN_ADDRESS, 16'h0180);
+    write_register(DIFFUSION_ADDRESS, 16'h0014);
+    input_gap_percent = 10;
+    output_stall_percent = 20;
+    queue_region(900, 56, 71, 24, 40, 16'h0400, 16'hFFFF, 1'b0);
+    wait_delivered(shots_delivered + 200, "resets before core reset");
+    if (flight_queue.size() == 0) begin
+      fail("resets: no shot in flight when the core reset came");
+    end
+    pulse_core_reset("core reset in traffic", 1'b0);
+    if (!accepted_at_release) begin
+      fail("resets: the bench offered no shot when shot_in_ready rose after the core reset");
+    end
+    output_stall_percent = 0;
+    drain("resets after core reset");
+    set_readout(1'b1);
+    queue_region_readout(56, 71, 22, 42);
+    drain("resets readout after core reset");
+
+    // Core reset alone during a step
+    set_readout(1'b0);
+    write_register(DIFFUSION_ADDRESS, 16'h0020);
+    queue_region(300, 10, 20, 90, 110, 16'h1000, 16'hFFFF, 1'b1);
+    drain("resets group before the step");
+    wait_status(STATUS_STEP_BUSY, STATUS_STEP_BUSY, "resets step");
+    pulse_core_reset("core reset in a step", 1'b1);
+    wait_idle("resets after the step reset");
+    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after a reset in a step");
+    check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, "STEP_CYCLES after a reset in a step");
+    check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, "DIFFUSION after a reset in a step");
+    set_readout(1'b1);
+    queue_region_readout(8, 22, 88, 112);
+    drain("resets readout after the step reset");
+
+    // Reference reset alone in mid-traffic and in the middle of a register write
+    set_readout(1'b0);
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    input_gap_percent = 5;
+    output_stall_percent = 10;
+    queue_region(2400, 30, 97, 0, 127, 0, 16'hFFFF, 1'b0);
+    wait_delivered(shots_delivered + 50, "resets before reference reset");
+    flowing_in = 0;
+    flowing_out = 0;
+    for (int delay = 0; delay < 10; delay++) begin
+      old_value = 16'(reference.diffusion);
+      new_value = {8'h00, ~old_value[7:0]};
+      start_request(1'b1, DIFFUSION_ADDRESS, new_value);
+      acknowledged = 1'b0;
+      for (int cycle = 0; cycle < delay && !acknowledged; cycle++) begin
+        request_cycle(acknowledged, value);
+      end
+      if (acknowledged) begin
+        end_request();
+      end
+      #(ref_period / 4.0);
+      ref_rst_n = 1'b0;
+      reg_req = 1'b0;
+      input_transfers_window = 0;
+      output_transfers_window = 0;
+      wait_ref_cycles(3);
+      flowing_in += input_transfers_window;
+      flowing_out += output_transfers_window;
+      #(ref_period / 4.0);
+      ref_rst_n = 1'b1;
+      after_ref_reset = 1'b1;
+
+      // Access in the first ref cycle after the reset
+      read_register(DIFFUSION_ADDRESS, value);
+      if (value[7:0] !== old_value[7:0] && value[7:0] !== new_value[7:0]) begin
+        fail($sformatf("write of DIFFUSION 0x%02h over 0x%02h cut by ref_rst_n after %0d cycles left 0x%02h",
+                       new_value[7:0], old_value[7:0], delay, value[7:0]));
+      end
+      if (acknowledged && value[7:0] !== new_value[7:0]) begin
+        fail($sformatf("acknowledged write of DIFFUSION 0x%02h lost to ref_rst_n", new_value[7:0]));
+      end
+      if (acknowledged) begin
+        writes_acknowledged++;
+      end else if (value[7:0] === new_value[7:0]) begin
+        writes_landed++;
+      end else begin
+        writes_dropped++;
+      end
+      reference.diffusion = int'(value[7:0]);
+    end
+    $display("resets: DIFFUSION writes cut by ref_rst_n: %0d done unacknowledged, %0d dropped, %0d acknowledged first",
+             writes_landed, writes_dropped, writes_acknowledged);
+    if (flowing_in == 0 || flowing_out == 0) begin
+      fail($sformatf("shots stopped during reference resets: %0d in, %0d out", flowing_in, flowing_out));
+    end
+
+    // Reference-domain read cut by the reset, then read again at once
+    start_request(1'b0, PLL_CTRL_ADDRESS, 16'h0000);
+    request_cycle(acknowledged, value);
+    if (acknowledged) begin
+      fail("PLL_CTRL read acknowledged after one ref cycle");
+    end
+    #(ref_period / 4.0);
+    ref_rst_n = 1'b0;
+    reg_req = 1'b0;
+    wait_ref_cycles(2);
+    #(ref_period / 4.0);
+    ref_rst_n = 1'b1;
+    after_ref_reset = 1'b1;
+    // LOCK passes a synchronizer that the reset has just cleared, so only RESET is judged at once
+    check_register(PLL_CTRL_ADDRESS, 16'h0000, PLL_RESET, "PLL_CTRL in the first cycle after reference reset");
+    check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, "PLL_CTRL after reference reset");
+
+    // The step uses the DIFFUSION value read back
+    write_register(DIFFUSION_ADDRESS, 16'h0018);
+    queue_step();
+    drain("resets traffic through reference resets");
+    output_stall_percent = 0;
+    input_gap_percent = 0;
+    set_readout(1'b1);
+    queue_region_readout(28, 99, 60, 67);
+    drain("resets readout after the reference resets");
+  endtask
+
+  // REGISTERS
+  task automatic test_regs();
+    logic [15:0] value;
+    logic [15:0] patterns [4] = '{16'hA5C3, 16'h5A3C, 16'hFFFF, 16'h0000};
+    logic [7:0] unmapped [16] = '{8'h06, 8'h07, 8'h0F, 8'h10, 8'h1F, 8'h40, 8'h42, 8'h60, 8'h7F,
+                                  8'h81, 8'h82, 8'h83, 8'hA0, 8'hC0, 8'hFE, 8'hFF};
+    int values [TABLE_ENTRIES];
+    longint start;
+    bit saw_reset;
+    bit saw_lock_low;
+    int polls;
+    int step_cycles;
+    realtime gap;
+
+    // Reset values
+    check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "CTRL reset value");
+    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS reset value");
+    check_register(HEAT_GAIN_ADDRESS, 16'h0100, 16'hFFFF, "HEAT_GAIN reset value");
+    check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, "DIFFUSION reset value");
+    check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, "STEP_CYCLES reset value");
+    check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, "MAX_LATENCY reset value");
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      check_register(DOSE_TABLE_ADDRESS + 8'(index), 16'h8000, 16'hFFFF,
+                     $sformatf("DOSE_TABLE[%0d] reset value", index));
+    end
+    check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, "PLL_CTRL reset value");
+
+    // Read and write
+    foreach (patterns[index]) begin
+      write_register(HEAT_GAIN_ADDRESS, patterns[index]);
+      check_register(HEAT_GAIN_ADDRESS, patterns[index], 16'hFFFF, "HEAT_GAIN read back");
+      write_register(DIFFUSION_ADDRESS, patterns[index]);
+      check_register(DIFFUSION_ADDRESS, patterns[index] & 16'h00FF, 16'hFFFF, "DIFFUSION read back");
+    end
+    write_register(CTRL_ADDRESS, 16'hFFFD);
+    check_register(CTRL_ADDRESS, CTRL_READOUT, 16'hFFFF, "CTRL.READOUT read back");
+    write_register(CTRL_ADDRESS, 16'hFFFC);
+    check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "CTRL cleared");
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
+        values[index] = ((index * 16'h0801) ^ 16'h5A5A) ^ (round ? 16'hFFFF : 16'h0000);
+      end
+      write_table(values);
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
+        check_register(DOSE_TABLE_ADDRESS + 8'(index), 16'(values[index]), 16'hFFFF,
+                       $sformatf("DOSE_TABLE[%0d] read back", index));
+      end
+    end
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    write_register(DIFFUSION_ADDRESS, 16'h0010);
+
+    // Read-only registers ignore writes
+    write_register(STATUS_ADDRESS, 16'hFFFF);
+    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after a write");
+    write_register(STEP_CYCLES_ADDRESS, 16'hFFFF);
+    check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, "STEP_CYCLES after a write");
+    write_register(PLL_CTRL_ADDRESS, 16'hFFFE);
+    check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, "PLL_CTRL after writing LOCK and unnamed bits");
+
+    // Unmapped addresses: acknowledged, read 0, writes ignored
+    foreach (unmapped[index]) begin
+      write_register(unmapped[index], 16'hFFFF);
+      check_register(unmapped[index], 16'h0000, 16'hFFFF, $sformatf("unmapped 0x%02h", unmapped[index]));
+    end
+    check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "CTRL after unmapped writes");
+    check_register(HEAT_GAIN_ADDRESS, 16'h0100, 16'hFFFF, "HEAT_GAIN after unmapped writes");
+    check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, "DIFFUSION after unmapped writes");
+    check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, "MAX_LATENCY after unmapped writes");
+    check_register(DOSE_TABLE_ADDRESS, 16'(values[0]), 16'hFFFF, "DOSE_TABLE[0] after unmapped writes");
+    check_register(DOSE_TABLE_ADDRESS + 8'd2, 16'(values[2]), 16'hFFFF, "DOSE_TABLE[2] after unmapped writes");
+    check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, "PLL_CTRL after unmapped writes");
+
+    // STEP_CYCLES and MAX_LATENCY after traffic; a write clears MAX_LATENCY
+    write_rising_table();
+    queue_region(400, 0, 127, 0, 127, 0, 16'hFFFF, 1'b1);
+    wait_idle("regs first group");
+    check_latency("regs first group");
+    check_step_cycles("regs first group", step_cycles);
+    write_register(MAX_LATENCY_ADDRESS, 16'h1234);
+    check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, "MAX_LATENCY after a write");
+
+    // STATUS with the buffer full and the output stalled
+    output_stall_percent = 100;
+    start = shots_accepted;
+    queue_region(BUFFER_SHOTS + 100, 0, 127, 0, 127, 0, 16'hFFFF, 1'b0);
+    wait_core_cycles(BUFFER_SHOTS + 200);
+    check_register(STATUS_ADDRESS, 16'h0000, STATUS_IDLE | STATUS_IN_READY, "STATUS with the buffer full");
+    if (shots_accepted - start < BUFFER_SHOTS) begin
+      fail($sformatf("buffer full after %0d shots, expected room for %0d", shots_accepted - start, BUFFER_SHOTS));
+    end
+    output_stall_percent = 0;
+    wait_idle("regs full buffer");
+
+    // PLL_CTRL.RESET pulse and LOCK; losing lock resets the core
+    write_register(HEAT_GAIN_ADDRESS, 16'h0222);
+    queue_region(200, 40, 47, 40, 47, 16'h1000, 16'hFFFF, 1'b0);
+    wait_idle("regs before PLL reset");
+    longest_core_gap = 0;
+    write_register(PLL_CTRL_ADDRESS, PLL_RESET);
+    reference.reset();
+    stability_armed = 1'b0;
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    saw_reset = 1'b0;
+    saw_lock_low = 1'b0;
+    polls = 0;
+    do begin
+      read_register(PLL_CTRL_ADDRESS, value);
+      if (polls == 0 && !value[0]) begin
+        fail($sformatf("PLL_CTRL 0x%04h just after writing RESET, expected RESET set", value));
+      end
+      saw_reset |= value[0];
+      if (!value[1]) begin
+        saw_lock_low = 1'b1;
+        if (shot_in_ready !== 1'b0) begin
+          fail("shot_in_ready high while PLL_CTRL.LOCK reads 0");
+        end
+      end
+      polls++;
+    end while (value !== PLL_LOCK && polls < 200);
+    if (!saw_reset || !saw_lock_low || value !== PLL_LOCK) begin
+      fail($sformatf("PLL_CTRL after a RESET write: RESET seen %0d, LOCK low seen %0d, last 0x%04h", saw_reset,
+                     saw_lock_low, value));
+    end
+    wait_in_ready("regs after PLL reset");
+    gap = longest_core_gap / ref_period;
+    if (gap < PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES - 2 || gap > PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES + 3) begin
+      fail($sformatf("core clock stopped for %0.1f ref cycles after a PLL reset, expected about %0d", gap,
+                     PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES));
+    end
+    check_register(HEAT_GAIN_ADDRESS, 16'h0100, 16'hFFFF, "HEAT_GAIN after losing lock");
+    check_register(DOSE_TABLE_ADDRESS, 16'h8000, 16'hFFFF, "DOSE_TABLE[0] after losing lock");
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    queue_region_readout(39, 48, 39, 48);
+    wait_idle("regs readout after PLL reset");
+
+    // DR-5: a core-register write at once after a PLL reset must wait for relock and the clear
+    write_register(PLL_CTRL_ADDRESS, PLL_RESET);
+    reference.reset();
+    stability_armed = 1'b0;
+    ready_since_release = 1'b0;
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    write_register(HEAT_GAIN_ADDRESS, 16'h0123);
+    $display("DR-5: the core-register write after a PLL reset took %0d ref cycles", access_cycles);
+    if (shot_in_ready !== 1'b1 || !ready_since_release) begin
+      fail("DR-5: HEAT_GAIN write acknowledged before the clear after relock finished");
+    end
+    check_register(HEAT_GAIN_ADDRESS, 16'h0123, 16'hFFFF, "DR-5 HEAT_GAIN after relock");
+    check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "DR-5 CTRL after relock");
+    check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, "DR-5 PLL_CTRL after relock");
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+
+    // CLEAR during traffic: shots still in the buffer see the cleared grid
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    queue_region(900, 20, 27, 28, 36, 16'h0100, 16'h2000, 1'b0);
+    start = shots_delivered;
+    wait_delivered(start + 250, "regs before CLEAR");
+    clear_applied_at = -1;
+    write_register(CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR);
+    drain("regs CLEAR in traffic");
+    if (clear_applied_at < start + 250 || clear_applied_at >= shots_delivered) begin
+      fail($sformatf("CLEAR in traffic: no 256-cycle break in the output between shot %0d and %0d (break at %0d)",
+                     start + 250, shots_delivered, clear_applied_at));
+    end
+    check_register(CTRL_ADDRESS, CTRL_READOUT, 16'hFFFF, "CTRL after CLEAR");
+
+    // CLEAR while idle
+    wait_idle("regs before idle CLEAR");
+    write_register(CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR);
+    queue_region_readout(19, 28, 27, 37);
+    wait_idle("regs readout after CLEAR");
+
+    // DIFFUSION written during a step applies from the next step
+    write_register(CTRL_ADDRESS, 16'h0000);
+    write_register(DIFFUSION_ADDRESS, 16'h0010);
+    queue_region(300, 60, 67, 60, 67, 16'h2000, 16'hFFFF, 1'b1);
+    drain("regs group before the step");
+    wait_status(STATUS_STEP_BUSY, STATUS_STEP_BUSY, "regs step");
+    write_register(DIFFUSION_ADDRESS, 16'h0030);
+    check_register(STATUS_ADDRESS, STATUS_STEP_BUSY, STATUS_STEP_BUSY | STATUS_IDLE,
+                   "STATUS after the DIFFUSION write in a step");
+    set_readout(1'b1);
+    queue_region_readout(58, 69, 58, 69);
+    queue_step();
+    drain("regs readout after the first step");
+    queue_region_readout(58, 69, 58, 69);
+    wait_idle("regs readout after the second step");
+    check_step_cycles("regs second step", step_cycles);
+
+    // CLEAR during a step waits for the step, then clears
+    queue_region(200, 60, 67, 60, 67, 16'h2000, 16'hFFFF, 1'b1);
+    drain("regs group before CLEAR in a step");
+    wait_status(STATUS_STEP_BUSY, STATUS_STEP_BUSY, "regs step before CLEAR");
+    write_register(CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR);
+    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after CLEAR in a step");
+    check_register(STEP_CYCLES_ADDRESS, 16'(step_cycles), 16'hFFFF, "STEP_CYCLES of a step that a CLEAR waited for");
+    queue_region_readout(58, 69, 58, 69);
+    wait_idle("regs readout after CLEAR in a step");
+  endtask
+
+  // READOUT AND SATURATION
+  task automatic test_readout();
+    int edges [12] = '{0, 1, 2, 31, 32, 63, 64, 95, 96, 125, 126, 127};
+    int low_positions [8] = '{0, 7, 15, 16, 20, 31, 47, 48};
+    int values [TABLE_ENTRIES];
+
+    // Known heat along the edges and in the corners
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    foreach (edges[row]) begin
+      foreach (edges[column]) begin
+        if (edges[row] < 3 || edges[row] > 124 || edges[column] < 3 || edges[column] > 124) begin
+          queue_shot(1'b0, cell_centre(edges[column]), cell_centre(edges[row]), random_range(16'h0800, 16'h7FFF));
+        end
+      end
+    end
+    for (int index = 0; index < 128; index += 9) begin
+      queue_shot(1'b0, cell_centre(index), cell_centre(0), random_range(16'h0800, 16'h7FFF));
+      queue_shot(1'b0, cell_centre(index), cell_centre(127), random_range(16'h0800, 16'h7FFF));
+      queue_shot(1'b0, cell_centre(0), cell_centre(index), random_range(16'h0800, 16'h7FFF));
+      queue_shot(1'b0, cell_centre(127), cell_centre(index), random_range(16'h0800, 16'h7FFF));
+    end
+
+    // Readout over the edges and corners, where some of the four cells are outside
+    foreach (low_positions[i]) begin
+      foreach (low_positions[j]) begin
+        queue_shot(1'b0, low_positions[i], low_positions[j], 0);
+        queue_shot(1'b0, 4095 - low_positions[i], low_positions[j], 0);
+        queue_shot(1'b0, low_positions[i], 4095 - low_positions[j], 0);
+        queue_shot(1'b0, 4095 - low_positions[i], 4095 - low_positions[j], 0);
+      end
+    end
+    for (int number = 0; number < 64; number++) begin
+      queue_shot(1'b0, random_range(0, 4095), low_positions[number & 7], 0);
+      queue_shot(1'b0, random_range(0, 4095), 4095 - low_positions[number & 7], 0);
+      queue_shot(1'b0, low_positions[number & 7], random_range(0, 4095), 0);
+      queue_shot(1'b0, 4095 - low_positions[number & 7], random_range(0, 4095), 0);
+    end
+    wait_idle("readout edges");
+
+    // Heat saturates: (0xFFFF x 0x0101) >> 8 is above 0xFFFF
+    write_register(HEAT_GAIN_ADDRESS, 16'h0101);
+    queue_shot(1'b0, cell_centre(10), cell_centre(10), 16'hFFFF);
+    queue_readout(10, 10);
+    wait_idle("readout heat saturation");
+
+    // Temperature saturates: 0xF000 plus 0x2000
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    queue_shot(1'b0, cell_centre(20), cell_centre(21), 16'hF000);
+    queue_shot(1'b0, cell_centre(20), cell_centre(21), 16'h2000);
+    queue_readout(21, 20);
+    queue_shot(1'b0, cell_centre(30), cell_centre(30), 16'hFFFF);
+    queue_shot(1'b0, cell_centre(30), cell_centre(30), 16'hFFFF);
+    queue_readout(30, 30);
+    wait_idle("readout temperature saturation");
+
+    // Dose saturates with the factor at its top
+    write_register(CTRL_ADDRESS, 16'h0000);
+    write_register(HEAT_GAIN_ADDRESS, 16'h0000);
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      values[index] = 16'hFFFF;
+    end
+    write_table(values);
+    foreach (low_positions[index]) begin
+      queue_shot(1'b0, cell_centre(10) + low_positions[index], cell_centre(10), 16'h7FFF);
+      queue_shot(1'b0, cell_centre(10) + low_positions[index], cell_centre(10), 16'h8000);
+      queue_shot(1'b0, cell_centre(10) + low_positions[index], cell_centre(10), 16'h8001);
+      queue_shot(1'b0, cell_centre(10) + low_positions[index], cell_centre(10), 16'hFFFF);
+    end
+    wait_idle("readout dose saturation");
+
+    // Factor over the whole table, both slopes, at every table index: a ramp of cells, then
+    // probes that add no heat
+    write_random_table();
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    for (int column = 0; column < 64; column++) begin
+      queue_shot(1'b0, cell_centre(32 + column), cell_centre(100), column * 16'h0400 + random_range(0, 16'h03FF));
+    end
+    wait_idle("readout ramp");
+    write_register(HEAT_GAIN_ADDRESS, 16'h0000);
+    for (int column = 0; column < 64; column++) begin
+      queue_shot(1'b0, cell_centre(32 + column), cell_centre(100), random_range(0, 16'hFFFF));
+      queue_shot(1'b0, random_position(31 + column), random_position(random_range(99, 100)), random_range(0, 16'hFFFF));
+      queue_shot(1'b0, random_position(31 + column), random_position(random_range(99, 100)), 16'hFFFF);
+    end
+    wait_idle("readout table");
+
+    // Step clamps at both ends: a checkerboard of full cells with K = 255
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    write_register(DIFFUSION_ADDRESS, 16'h00FF);
+    for (int row = 80; row < 88; row++) begin
+      for (int column = 80; column < 88; column++) begin
+        if (((row + column) & 1) == 0) begin
+          queue_shot(1'b0, cell_centre(column), cell_centre(row), 16'hFFFF);
+        end
+      end
+    end
+    queue_step();
+    wait_idle("readout checkerboard step");
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    queue_region_readout(78, 89, 78, 89);
+    queue_readout(10, 10);
+    queue_readout(21, 20);
+    queue_readout(0, 0);
+    queue_readout(127, 127);
+    wait_idle("readout after the step");
+  endtask
+
+  // STRIPE BOUNDARIES
+  task automatic test_boundary();
+    int boundary_columns [20] = '{0, 1, 2, 29, 30, 31, 32, 33, 34, 62, 63, 64, 65, 94, 95, 96, 97, 125, 126, 127};
+    int column;
+    int stripe;
+    int word;
+    int row;
+    int count;
+    longint first_cycle;
+    longint last_cycle;
+    longint start;
+    longint cycles;
+
+    write_rising_table();
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    write_register(DIFFUSION_ADDRESS, 16'h0030);
+
+    // DR-2: back-to-back shots on one word, and two-word shots followed by a shot in the next stripe
+    for (int round = 0; round < 4; round++) begin
+      for (stripe = 0; stripe < 4; stripe++) begin
+        for (word = 0; word < 8; word++) begin
+          row = random_range(-1, 127);
+          column = stripe * 32 + word * 4 + random_range(0, 2);
+          repeat (3) begin
+            queue_shot(1'b0, random_position(column), random_position(row), random_range(0, 16'hFFFF));
+          end
+          column = stripe * 32 + word * 4 + 3;
+          if (column < 127) begin
+            queue_shot(1'b0, random_position(column), random_position(row), random_range(0, 16'hFFFF));
+            queue_shot(1'b0, random_position(column), random_position(row), random_range(0, 16'hFFFF));
+            queue_shot(1'b0, random_position(((stripe + 1) & 3) * 32 + random_range(0, 31)), random_position(row),
+                       random_range(0, 16'hFFFF));
+          end
+        end
+      end
+    end
+    wait_idle("boundary DR-2");
+
+    // DR-8: shots spanning each pair of neighbouring stripes
+    for (int number = 0; number < 200; number++) begin
+      column = 32 * random_range(1, 3) - 1;
+      row = (number < 8) ? ((number & 1) ? 127 : -1) : random_range(-1, 127);
+      queue_shot(1'b0, random_position(column), random_position(row), random_range(0, 16'hFFFF));
+    end
+    wait_idle("boundary DR-8");
+
+    // DR-1: hot cells on both sides of every stripe boundary through a step
+    write_register(CTRL_ADDRESS, 16'h0000);
+    for (row = 0; row < GRID_ROWS; row++) begin
+      foreach (boundary_columns[index]) begin
+        queue_shot(1'b0, cell_centre(boundary_columns[index]), cell_centre(row), random_range(0, 16'hFFFF));
+      end
+    end
+    queue_step();
+    wait_idle("boundary DR-1 step");
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    for (row = 0; row < GRID_ROWS; row++) begin
+      foreach (boundary_columns[index]) begin
+        queue_readout(row, boundary_columns[index]);
+      end
+      column = 32 * random_range(1, 3) - 1;
+      queue_shot(1'b0, random_position(column), random_position(row), 0);
+    end
+    wait_idle("boundary DR-1 readout");
+    check_latency("boundary");
+
+    // DR-6: shots in one stripe whose columns fall in two words, on the same rows
+    write_register(CTRL_ADDRESS, 16'h0000);
+    count = 600;
+    start = shots_delivered;
+    mark_index = start;
+    for (int number = 0; number < count; number++) begin
+      column = 64 + 4 * random_range(0, 6) + 3;
+      queue_shot(1'b0, position(column, random_range(0, 31)), position(50, 10), random_range(0, 16'hFFFF));
+    end
+    wait_delivered(start + 1, "boundary DR-6 first");
+    first_cycle = mark_cycle;
+    drain("boundary DR-6");
+    last_cycle = last_output_cycle;
+    cycles = last_cycle - first_cycle;
+    if (cycles <= 0) begin
+      cycles = 1;
+    end
+    $display("FIGURE two_word_rate_milli %0d", (count - 1) * 1000 / cycles);
+    if ((count - 1) * 1000 / cycles < 490) begin
+      fail($sformatf("two-word shots in one stripe: %0d shots in %0d cycles, below one shot per two cycles", count - 1,
+                     cycles));
+    end
+    check_latency("boundary DR-6");
+  endtask
+
+  // MODEL-MADE CASES
+  // Each case starts from reset: its register writes, then its shots, whose outputs must equal
+  // the case's words and the bench's own reference alike.
+  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WRITES = 256;
+
+  logic [64:0] case_inputs [CASE_WORDS];   // bit 64 marks an entry the file did not fill
+  logic [64:0] case_outputs [CASE_WORDS];
+  logic [24:0] case_writes [CASE_WRITES];
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic run_case(input string name);
+    string stem;
+    int inputs;
+    int outputs;
+    int writes;
+    longint start;
+
+    stem = {"tests/cases/", name};
+    if (!file_exists({stem, ".regs.hex"}) || !file_exists({stem, ".in.hex"}) || !file_exists({stem, ".out.hex"})) begin
+      fail($sformatf("vectors: case %s is missing a file", name));
+      return;
+    end
+    foreach (case_inputs[index]) begin
+      case_inputs[index] = {1'b1, 64'h0};
+      case_outputs[index] = {1'b1, 64'h0};
+    end
+    foreach (case_writes[index]) begin
+      case_writes[index] = {1'b1, 24'h0};
+    end
+    $readmemh({stem, ".regs.hex"}, case_writes);
+    $readmemh({stem, ".in.hex"}, case_inputs);
+    $readmemh({stem, ".out.hex"}, case_outputs);
+    writes = 0;
+    while (writes < CASE_WRITES && !case_writes[writes][24]) begin
+      writes++;
+    end
+    inputs = 0;
+    while (inputs < CASE_WORDS && !case_inputs[inputs][64]) begin
+      inputs++;
+    end
+    outputs = 0;
+    while (outputs < CASE_WORDS && !case_outputs[outputs][64]) begin
+      outputs++;
+    end
+    if (inputs == 0 || inputs != outputs) begin
+      fail($sformatf("vectors: case %s has %0d inputs and %0d outputs", name, inputs, outputs));
+      return;
+    end
+
+    pulse_core_reset({"vectors ", name}, 1'b0);
+    wait_idle({"vectors before ", name});
+    for (int index = 0; index < writes; index++) begin
+      write_register(case_writes[index][23:16], case_writes[index][15:0]);
+    end
+    start = shots_delivered;
+    for (int index = 0; index < inputs; index++) begin
+      send_queue.push_back(case_inputs[index][63:0]);
+      case_expected.push_back(case_outputs[index][63:0]);
+    end
+    wait_idle({"vectors ", name});
+    $display("vectors: case %s, %0d register writes, %0d shots", name, writes, shots_delivered - start);
+  endtask
+
+  task automatic test_vectors();
+    string names [8] = '{"defaults", "random_mix", "stripe_boundary", "back_to_back", "edge_step", "readout_edges",
+                         "saturation", "dose_table"};
+
+    foreach (names[index]) begin
+      input_gap_percent = 10 * index;
+      output_stall_percent = 5 * index;
+      run_case(names[index]);
+    end
+    input_gap_percent = 0;
+    output_stall_percent = 0;
+  endtask
+
+  // CLOCKS
+  // The first edge waits a moment so that the main sequence has read the period.
+  initial begin
+    ref_clk = 1'b0;
+    #(1ps);
+    forever begin
+      #(ref_period / 2.0);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  // WATCHDOG
+  // The longest run takes about 0.2 ms of simulated time.
+  initial begin
+    #(1ms);
+    fail("watchdog: the run took more than 1 ms of simulated time");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // MAIN SEQUENCE
+  initial begin
+    if (!$value$plusargs("period_ns=%f", ref_period)) begin
+      ref_period = 40.0;
+    end
+    // The top is judged with the reference period, the partition with its own clock. That
+    // clock is the core clock, which the PLL makes at 2/11 of the reference period.
+    if (ref_period < CORE_PERIOD_BOUND) begin
+      ref_period = ref_period * 11.0 / 2.0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
+    handshake_state = 64'hD1B5_4A32_D192_ED03 ^ {32'h0, seed};
+    reference = new();
+
+    failures = 0;
+    core_cycle = 0;
+    shot_serial = 0;
+    offer_open = 1'b0;
+    input_gap_percent = 0;
+    output_stall_percent = 0;
+    shots_accepted = 0;
+    shots_delivered = 0;
+    first_input_cycle = 0;
+    last_output_cycle = 0;
+    previous_was_last = 1'b0;
+    input_transfers_window = 0;
+    output_transfers_window = 0;
+    stability_armed = 1'b0;
+    previous_out_valid = 1'b0;
+    previous_out_ready = 1'b0;
+    previous_out_data = 64'h0;
+    release_watch = 1'b0;
+    release_low_cycles = 0;
+    ready_since_release = 1'b0;
+    clear_pending = 1'b0;
+    clear_applied_at = -1;
+    mark_index = -1;
+    mark_cycle = 0;
+    accepted_at_release = 1'b0;
+    ready_low_run = 0;
+    ready_long_drops = 0;
+    last_core_edge = 0;
+    shortest_core_period = 1.0e9;
+    longest_core_gap = 0;
+    previous_ack = 1'b0;
+    ref_watch = 1'b0;
+    core_watch = 1'b0;
+    access_cycles = 0;
+    after_ref_reset = 1'b0;
+
+    shot_in_valid = 1'b0;
+    shot_in_data = 64'h0;
+    shot_out_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'h00;
+    reg_wdata = 16'h0000;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 11'h0;
+
+    // Both resets asserted with an edge, then released apart from any clock edge
+    core_rst_n = 1'b1;
+    ref_rst_n = 1'b1;
+    #(1ns);
+    core_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    wait_ref_cycles(4);
+    #(ref_period / 4.0);
+    ref_rst_n = 1'b1;
+    wait_ref_cycles(2);
+    ref_watch = 1'b1;
+
+    // LOCK is low from the start, so the core reset may show no edge in simulation. The
+    // core reset is held until the PLL runs, and outputs are judged once it has acted.
+    wait_core_cycles(4);
+    core_watch = 1'b1;
+    wait_core_cycles(4);
+    #(ref_period * 0.04);
+    core_rst_n = 1'b1;
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    wait_in_ready("start-up");
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "resets": test_resets();
+      "regs": test_regs();
+      "readout": test_readout();
+      "boundary": test_boundary();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain("end of run");
+    if (send_queue.size() != 0 || flight_queue.size() != 0) begin
+      fail($sformatf("%0d shots never delivered", send_queue.size() + flight_queue.size()));
+    end
+    if (shots_delivered > 0 && (shortest_core_period < ref_period * 2.0 / 11.0 * 0.99 ||
+                                shortest_core_period > ref_period * 2.0 / 11.0 * 1.01)) begin
+      fail($sformatf("core clock period %0.3f ns, expected %0.3f ns", shortest_core_period,
+                     ref_period * 2.0 / 11.0));
+    end
+    if (ready_long_drops > 3) begin
+      fail($sformatf("shot_in_ready was low beyond %0d cycles in a row %0d times while the buffer had room",
+                     READY_LOW_LIMIT, ready_long_drops));
+    end
+    $display("shots delivered %0d, core cycles %0d", shots_delivered, core_cycle);
+    if (failures > 0) begin
+      $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
