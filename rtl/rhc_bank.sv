@@ -131,8 +131,9 @@ module rhc_bank (
       macro_write_mask = '1;
     end else begin
       macro_write_data = {4{deposit_write_data}};
-      macro_write_mask = '0;
-      macro_write_mask[16 * deposit_write_lane +: 16] = '1;
+      for (int lane = 0; lane < 4; lane++) begin
+        macro_write_mask[16 * lane +: 16] = {16{deposit_write_lane == lane[1:0]}};
+      end
     end
   end
 
