@@ -278,8 +278,10 @@ in that cycle and 0 otherwise. The host lowers reg_req in the cycle after it see
 port takes a new request only after reg_req has been low for one cycle. Only one request is
 outstanding at a time.
 
-- Addresses 0x80 to 0xFF are in the reference domain and are acknowledged 2 to 4 ref_clk cycles
-  after reg_req is first sampled high.
+- Addresses 0x80 to 0xFF are in the reference domain. reg_ack rises at the edge after the one
+  that first samples reg_req high, so a host that samples on the rising edge sees it at its
+  second edge after that, 2 to 4 ref_clk cycles after the request. Latencies below are counted
+  the same way, to the host's sampling edge.
 - Addresses 0x00 to 0x7F are in the core domain. The request crosses to core_clk by a four-phase
   handshake with two-flop synchronizers each way, and is acknowledged after the core has done the
   access. This takes about 6 ref_clk cycles and at most 16, counted from reg_req rising, when the
@@ -344,7 +346,8 @@ Map
      - RW
      - 0x0000
      - [0] RESET: write 1 for a RESET pulse of 16 ref_clk cycles, reads 1 while it lasts. [1] LOCK,
-       read only, synchronized to ref_clk
+       read only, synchronized to ref_clk. ref_rst_n clears the synchronizer, so LOCK reads 0 for
+       up to two ref_clk cycles after that reset ends
 
 A write of PLL_CTRL.RESET resets the core as well, because LOCK falls and LOCK low is a core
 reset in functional mode. The PLL locks again by itself after the pulse. The host writes
