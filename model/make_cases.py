@@ -159,6 +159,28 @@ def case_back_to_back():
     return builder
 
 
+def case_pending_deposit():
+    builder = Builder(seed=109)
+    readout_on(builder)
+
+    # three shots on one pair of rows whose deposits all fall in one bank: two within one word,
+    # then one spanning two words, issued two cycles apart
+    for _ in range(32):
+        stripe = builder.random.randrange(4)
+        word = builder.random.randrange(7)
+        row0 = builder.random.randrange(127)
+        first = (32 * stripe) + (4 * word)
+        cells = []
+        for column0 in (first + 1, first, first + 3):
+            fraction_y = builder.random.randrange(16)
+            fraction_x = builder.random.randrange(16)
+            builder.spanning(row0, column0, builder.random.randrange(0x800), fraction_y, fraction_x)
+            cells.append((row0, column0))
+        for row, column in cells:
+            builder.at_cell(row, column, 0)
+    return builder
+
+
 def case_edge_step():
     builder = Builder(seed=105)
     readout_on(builder)
@@ -290,6 +312,7 @@ CASES = {
     "readout_edges": case_readout_edges,
     "saturation": case_saturation,
     "dose_table": case_dose_table,
+    "pending_deposit": case_pending_deposit,
 }
 
 

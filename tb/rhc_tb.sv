@@ -1464,12 +1464,13 @@ module rhc_tb;
   endtask
 
   task automatic test_vectors();
-    string names [8] = '{"defaults", "random_mix", "stripe_boundary", "back_to_back", "edge_step", "readout_edges",
-                         "saturation", "dose_table"};
+    string names [9] = '{"defaults", "random_mix", "stripe_boundary", "back_to_back", "edge_step", "readout_edges",
+                         "saturation", "dose_table", "pending_deposit"};
 
     foreach (names[index]) begin
-      input_gap_percent = 10 * index;
-      output_stall_percent = 5 * index;
+      // The pending-deposit case needs its shots issued back to back, so it runs unthrottled.
+      input_gap_percent = (names[index] == "pending_deposit") ? 0 : 10 * index;
+      output_stall_percent = (names[index] == "pending_deposit") ? 0 : 5 * index;
       run_case(names[index]);
     end
     input_gap_percent = 0;
