@@ -6,6 +6,7 @@ LEVELS := rhc_stripe rhc_top
 include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk
+include scripts/own_checks.mk
 
 .PHONY: help
 help:

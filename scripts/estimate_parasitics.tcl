@@ -1,0 +1,14 @@
+# NETLIST AND ESTIMATED WIRES
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+# Liberty sets the units in which the layer values below are given.
+foreach liberty $::env(LAYOUT_LIBERTY) {
+  read_liberty $liberty
+}
+read_def $::env(LAYOUT_DEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+estimate_parasitics -placement -spef_file $::env(ESTIMATE_SPEF)
+write_verilog $::env(ESTIMATE_NETLIST)
+puts "RESULT done"

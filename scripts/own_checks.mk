@@ -1,0 +1,26 @@
+# PROJECT'S OWN LAYOUT CHECKS
+# Included by the top Makefile after tools/tools.mk. The checks judge the final
+# layouts of both levels; OWN_CHECKS_STAGE=latest lets them judge each level's
+# newest layout instead, with estimated wires before the final one. Each writes
+# its lines to $(OWN_CHECKS_OUT)/NAME.txt. Their timing and supply sessions run
+# in the place-and-route tool that the flow runs.
+OWN_CHECKS_STAGE ?= final
+OWN_CHECKS_OUT ?= build/own_checks
+OWN_CHECKS_TOOL ?= $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(FLOW_TOOL_ARGS)))
+own_check_args = --stage $(OWN_CHECKS_STAGE) --out $(OWN_CHECKS_OUT)
+own_check_tool = $(if $(OWN_CHECKS_TOOL),--tool $(OWN_CHECKS_TOOL))
+
+own_check_flat-timing = scripts/flat_timing $(own_check_args) $(own_check_tool)
+own_check_insertion-delay = scripts/insertion_delay $(own_check_args) $(own_check_tool)
+own_check_pll-checks = scripts/pll_checks $(own_check_args) $(own_check_tool)
+own_check_channel-check = scripts/channel_check $(own_check_args)
+
+OWN_CHECKS = flat-timing insertion-delay pll-checks channel-check
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	status=0; $(foreach check,$(OWN_CHECKS),$(own_check_$(check)) || status=1;) exit $$status
+
+$(OWN_CHECKS):
+	$(own_check_$@)
