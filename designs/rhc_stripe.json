@@ -14,7 +14,7 @@
   "clocks": [
     {"port": "clk", "period_ns": 7.273, "target_ns": 7.273}
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "rhc_tb",
     "instance": "dut.u_stripe0",

@@ -13,7 +13,9 @@ export OR_SEED = 1
 
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL).v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/$(LEVEL).func.sdc
+# A level with flow constraints (test controls left free) is laid out with
+# them, any other with its functional ones.
+export SDC_FILE ?= $(firstword $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL).flow.sdc) $(PROJECT_DIR)/constraints/$(LEVEL).func.sdc)
 # SDC_FILE is unset by the time of the post-CTS hook
 export LEVEL_SDC_FILE = $(SDC_FILE)
 
@@ -43,7 +45,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 # SCAN
 # Flops become scan flops after the floorplan, before the grid exists, and the
 # chains are stitched in order of location after the first global placement.
-export SCAN ?= 0
+export SCAN ?= 1
 ifeq ($(SCAN),1)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -21,28 +21,57 @@ layout_stage = $(call layout_flow,$(1)) $(2) && $(call layout_flow,$(1)) $(3).od
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-LAYOUT_TOP_LEFS = $(LAYOUT_LEFS) $(call layout_results,rhc_stripe)/rhc_stripe.lef views/rhc_pll.lef
+LAYOUT_TOP_LEFS = $(LAYOUT_LEFS) build/rhc_stripe/final/rhc_stripe.lef views/rhc_pll.lef
+LAYOUT_TOP_VIEWS = build/rhc_stripe/final/rhc_stripe.lef build/rhc_stripe/final/rhc_stripe_slow.lib \
+  build/rhc_stripe/final/rhc_stripe_fast.lib views/rhc_pll.lef views/rhc_pll_slow.lib views/rhc_pll_fast.lib
 
 LAYOUT_LEVELS = rhc_stripe rhc_top
 layout_targets = $(addprefix layout-$(1)-,$(LAYOUT_LEVELS))
 
+# The layout's constraints, chosen as in flow/common.mk.
+layout_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
+
+# Settings read by a level's floorplan and by every stage after it. A change
+# in their content removes the floorplan, which the flow then redoes with all
+# that follows. The partition keeps every hook and setting at this stage.
+layout_settings_rhc_stripe = flow/common.mk flow/*.tcl flow/rhc_stripe/* scripts/floorplan_outline.py
+layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/floorplan.tcl \
+  flow/rhc_top/io.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
+  flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/scan_swap.tcl \
+  flow/scan_stitch.tcl scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
+
+# Hooks of the top's later stages, as stage:file,file. A change in their
+# content removes that stage's database alone.
+layout_later_stages_rhc_top = \
+  4_1_cts.odb:flow/post_cts.tcl,flow/rhc_top/clock_tree.tcl \
+  5_1_grt.odb:flow/rhc_top/global_route.tcl,flow/rhc_top/partition_diodes.tcl
+
 define layout_sources
-layout-inputs-$(1): build/$(1)/synth/$(1).v constraints/$(1).func.sdc
+layout-inputs-$(1): build/$(1)/synth/$(1).v $(call layout_sdc,$(1))
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_sources,$(level))))
+
+# The top starts from the partition's hand-off views, made when missing.
+layout-inputs-rhc_top: $(LAYOUT_TOP_VIEWS) build/rhc_stripe/final/rhc_stripe.gds
+$(addprefix build/rhc_stripe/final/,rhc_stripe.lef rhc_stripe_slow.lib rhc_stripe_fast.lib rhc_stripe.gds):
+	$(MAKE) --no-print-directory layout-final-rhc_stripe
 
 .PHONY: $(call layout_targets,inputs)
 $(call layout_targets,inputs): layout-inputs-%:
 	mkdir -p $(call layout_results,$*)
-	for pair in build/$*/synth/$*.v:1_2_yosys.v constraints/$*.func.sdc:1_2_yosys.sdc; do \
+	for pair in build/$*/synth/$*.v:1_2_yosys.v $(call layout_sdc,$*):1_2_yosys.sdc; do \
 	  source=$${pair%%:*}; copy=$(call layout_results,$*)/$${pair##*:}; \
 	  cmp -s $$source $$copy || { cp $$source $$copy && rm -f $(call layout_results,$*)/1_synth.odb; }; \
 	done
-	{ cat flow/common.mk flow/*.tcl flow/$*/* scripts/floorplan_outline.py \
-	    $(if $(filter rhc_top,$*),$(call layout_results,rhc_stripe)/rhc_stripe.lef); echo SCAN=$(SCAN); } \
+	{ cat $(layout_settings_$*); echo SCAN=$(SCAN); } \
 	  | sha256sum > $(call layout_results,$*)/settings.new
 	cmp -s $(call layout_results,$*)/settings.new $(call layout_results,$*)/settings.sha256 || \
 	  { mv $(call layout_results,$*)/settings.new $(call layout_results,$*)/settings.sha256 && rm -f $(call layout_results,$*)/2_1_floorplan.odb; }
+	for pair in $(layout_later_stages_$*); do \
+	  stage=$${pair%%:*}; stamp=$(call layout_results,$*)/$${stage%.odb}.sha256; \
+	  cat $$(echo $${pair#*:} | tr , ' ') | sha256sum > $$stamp.new; \
+	  cmp -s $$stamp.new $$stamp || { mv $$stamp.new $$stamp && rm -f $(call layout_results,$*)/$$stage; }; \
+	done
 
 # FLOORPLAN AND PLACEMENT
 .PHONY: $(call layout_targets,floorplan) $(call layout_targets,place)
@@ -62,6 +91,7 @@ $(call layout_targets,route): layout-route-%: layout-inputs-%
 
 $(call layout_targets,final): layout-final-%: layout-inputs-%
 	$(call layout_flow,$*) finish
+	$(layout_final_$*)
 
 # PARTITION VIEWS
 # One session for each corner, so that each timing view holds its own corner's
@@ -74,6 +104,45 @@ layout-views-rhc_stripe:
 	  $(call layout_flow,rhc_stripe) run RUN_SCRIPT=$(abspath flow/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \
 	done
+
+# PARTITION HAND-OFF
+# After finishing, the views are written again from the final database when it,
+# the view script or the constraints have changed, and the files that sign-off
+# and the top read are copied to build/rhc_stripe/final when their content
+# differs, so that nothing downstream is redone for an unchanged layout.
+PARTITION_FINAL = build/rhc_stripe/final
+PARTITION_RESULTS = $(call layout_results,rhc_stripe)
+PARTITION_FILES = 6_final.def:rhc_stripe.def 6_final.gds:rhc_stripe.gds 6_final.v:rhc_stripe.v \
+  6_final.sdc:rhc_stripe.sdc 6_final.spef:rhc_stripe.spef rhc_stripe.lef:rhc_stripe.lef \
+  rhc_stripe_slow.lib:rhc_stripe_slow.lib rhc_stripe_typ.lib:rhc_stripe_typ.lib \
+  rhc_stripe_fast.lib:rhc_stripe_fast.lib
+
+define layout_final_rhc_stripe
+cat $(PARTITION_RESULTS)/6_final.odb flow/abstract.tcl $(call layout_sdc,rhc_stripe) \
+  | sha256sum > $(PARTITION_RESULTS)/views.new
+cmp -s $(PARTITION_RESULTS)/views.new $(PARTITION_RESULTS)/views.sha256 || \
+  { $(MAKE) --no-print-directory layout-views-rhc_stripe ABSTRACT_SOURCE=6_final && \
+    mv $(PARTITION_RESULTS)/views.new $(PARTITION_RESULTS)/views.sha256; }
+mkdir -p $(PARTITION_FINAL)
+for pair in $(PARTITION_FILES); do \
+  source=$(PARTITION_RESULTS)/$${pair%%:*}; copy=$(PARTITION_FINAL)/$${pair##*:}; \
+  cmp -s $$source $$copy || cp $$source $$copy || exit 1; \
+done
+endef
+
+# TOP HAND-OFF
+# The final layout, netlist and parasitics are copied where sign-off reads
+# them, when their content differs.
+TOP_FINAL = build/rhc_top/final
+TOP_FILES = 6_final.def:rhc_top.def 6_final.gds:rhc_top.gds 6_final.v:rhc_top.v 6_final.spef:rhc_top.spef
+
+define layout_final_rhc_top
+mkdir -p $(TOP_FINAL)
+for pair in $(TOP_FILES); do \
+  source=$(call layout_results,rhc_top)/$${pair%%:*}; copy=$(TOP_FINAL)/$${pair##*:}; \
+  cmp -s $$source $$copy || cp $$source $$copy || exit 1; \
+done
+endef
 
 # REPORTS, CHECK AND PICTURE OF A PLACED LEVEL
 .PHONY: $(call layout_targets,report) $(call layout_targets,check) $(call layout_targets,picture)
@@ -92,3 +161,20 @@ layout-picture-rhc_top:
 	IMAGE_LEFS="$(LAYOUT_TOP_LEFS)" IMAGE_DEF=$(call layout_results,rhc_top)/3_place.odb.def \
 	  IMAGE_PNG=build/rhc_top/placed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl
+
+# The partition's routed picture for the documents.
+.PHONY: layout-pictures-rhc_stripe
+layout-pictures-rhc_stripe:
+	mkdir -p doc/images
+	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(PARTITION_FINAL)/rhc_stripe.def \
+	  IMAGE_PNG=doc/images/rhc_stripe_routed.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl
+
+# The top's placed and routed pictures for the documents.
+.PHONY: layout-pictures-rhc_top
+layout-pictures-rhc_top:
+	mkdir -p doc/images
+	for pair in $(call layout_results,rhc_top)/3_place.odb.def:placed $(TOP_FINAL)/rhc_top.def:routed; do \
+	  IMAGE_LEFS="$(LAYOUT_TOP_LEFS)" IMAGE_DEF=$${pair%%:*} IMAGE_PNG=doc/images/rhc_top_$${pair##*:}.png \
+	    IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl || exit 1; \
+	done

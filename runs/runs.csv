@@ -3,3 +3,10 @@ r01,2026-12-21,rhc_stripe,synthesis,0.08,0,,,,638026,15938 cells with 2900 regis
 r01,2026-12-21,rhc_top,synthesis,0.01,0,,,,746446,14477 cells with 5174 registers; partitions and PLL as black boxes
 r02,2026-12-21,rhc_stripe,placement,0.811,0,-0.174,30,,,1620.48 x 574.56 um at 52.1%; no scan
 r02,2026-12-21,rhc_top,placement,0.136,0,-0.226,551,,,L-shaped 3571.7 x 1549.8 um box; no scan
+r03,2026-12-21,rhc_stripe,placement,0.809,0,-0.239,4,,700399,scan on: 2 chains of 1450 flops; flow SDC with scan_en and test_mode free; 1620.48 x 627.48 um at 52.2%
+r03,2026-12-21,rhc_stripe,clock tree,1.166,0,0.100,,,709955,10 levels and 464 buffers; flops at 1.32 to 1.40 ns estimated; 69 hold buffers
+r03,2026-12-21,rhc_stripe,global route,1.175,0,0.101,15,,713265,91 input diodes; 15 hold buffers
+r03,2026-12-21,rhc_stripe,final,1.14,0,0.11,,0,713265,Metal2 to Metal5; 38 antenna jumpers; fill without decap; 54.2% utilization
+r04,2026-12-21,rhc_stripe,clock tree,,,,,,,trial with 100 um buffer spacing: 22 levels and 628 buffers; flops at 1.82 to 1.91 ns; not kept
+r05,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF FAIL: 18 checks failed only on stale pending rows; testbench failing outside the partition
+r05,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF OPEN: 26 passed; open gatesim (top reg_ack from a random start); rtl (rst_n called synchronous); record

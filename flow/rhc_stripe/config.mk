@@ -35,3 +35,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# No buffer distance is given. The tree builder places its own repeaters on
+# the long run from the east pin, and a fixed spacing of 100 um gave 22 levels
+# against 10 and a slow-corner insertion of 1.91 ns against 1.40, where the
+# partition's share is 2.1 ns.
+
+# ROUTING
+# The inputs get their antenna diodes before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_stripe/global_route.tcl
