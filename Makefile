@@ -37,6 +37,13 @@ bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$* $(SIGNOFF_ARGS)
 
+# The same with coverage and mutants, as CI runs it.
+.PHONY: verify $(addprefix verify-,$(LEVELS))
+verify: $(addprefix verify-,$(LEVELS))
+
+$(addprefix verify-,$(LEVELS)): verify-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$* $(SIGNOFF_ARGS)
+
 # CONSTRAINTS BEFORE ROUTING
 .PHONY: early $(addprefix early-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
@@ -60,10 +67,11 @@ ci:
 	scripts/ci_steps \
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
-	  "bench rhc_stripe=$(MAKE) bench-rhc_stripe" \
-	  "bench rhc_top=$(MAKE) bench-rhc_top" \
+	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe" \
+	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top" \
 	  "synthesis=$(MAKE) synth" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
+	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
 	  "floorplan targets=$(MAKE) layout-check-rhc_stripe" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \

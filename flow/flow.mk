@@ -149,6 +149,11 @@ endef
 $(call layout_targets,report): layout-report-%:
 	$(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/report_placement.tcl) RUN_LOG_NAME_STEM=3_place_report
 
+# Constraints, legality and supplies of a placed level, in the layout tool.
+.PHONY: $(call layout_targets,gate)
+$(call layout_targets,gate): layout-gate-%:
+	$(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/placement_checks.tcl) RUN_LOG_NAME_STEM=3_place_checks
+
 $(call layout_targets,check): layout-check-%:
 	python3 scripts/check_floorplan.py --config flow/$*/config.mk --def $(call layout_results,$*)/3_place.odb.def
 
