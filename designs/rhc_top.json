@@ -25,7 +25,7 @@
   "inc": [],
   "clocks": [
     {"port": "ref_clk", "period_ns": 40, "target_ns": 40},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {"port": "scan_clk", "period_ns": 40, "target_ns": 40}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -128,6 +128,16 @@ Top ports
 
 Functional mode is test_mode = 0 and scan_en = 0. Shift mode is test_mode = 1 and scan_en = 1.
 
+With test_mode = 1 and scan_en = 0 the core runs on scan_clk and the macros are disabled, so
+nothing is read from or written to the grid or the shot buffer's macros. Shots are still taken
+while the buffer has room, and every shot in gives one shot out, in order, with undefined contents.
+Shots, steps and a CTRL.CLEAR in this mode change no cell of the grid, and the register port works
+as in functional mode. Until a step or a clear starts, a partition may still forward the deposits
+of shots taken in this mode to later shots, so the host writes CTRL.CLEAR before it returns to
+functional mode. That clear is acknowledged as usual and clears nothing. Back in functional mode
+without a core reset, shots read the grid as it was before test mode. In test mode both reset
+synchronizers are held released, so core_rst_n, ref_rst_n and LOCK reset nothing.
+
 
 Shot streams
 ------------

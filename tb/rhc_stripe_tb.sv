@@ -476,6 +476,32 @@ module rhc_stripe_tb;
     grid_clear();
   endtask
 
+  // A command, a step start and a clear in a cycle with rst_n low are not taken, and the grid is kept.
+  task automatic reset_with_inputs();
+    drain();
+    rst_n = 1'b0;
+    cmd_valid = 1'b1;
+    cmd_row = 8'd5;
+    cmd_fy = 5'd20;
+    cmd_col = 6'd3;
+    cmd_fx = 5'd20;
+    cmd_heat = 16'h7777;
+    step_start = 1'b1;
+    step_clear = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    cmd_valid = 1'b0;
+    step_start = 1'b0;
+    step_clear = 1'b0;
+    repeat (20) begin
+      @(negedge clk);
+      if (sum_valid !== 1'b0 || step_done !== 1'b0 || edge_lo_out_valid !== 1'b0 || edge_hi_out_valid !== 1'b0) begin
+        $display("BENCH FAIL inputs taken in a cycle with rst_n low, at cycle %0d", cycle);
+        errors++;
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     int limit;
@@ -522,7 +548,9 @@ module rhc_stripe_tb;
     check_cells(512);
 
     random_shots(300);
-    drain();
+    reset_with_inputs();
+    shot(6, 0, 4, 0, 0, 2);
+    check_cells(256);
     reset_during_step();
     check_cells(512);
     random_shots(300);

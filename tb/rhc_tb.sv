@@ -206,10 +206,19 @@ module rhc_tb;
 
   bit core_watch;                    // set once the first core reset has acted
 
+  // Test mode
+  bit test_mode_traffic;             // outputs are counted, not judged
+  longint test_mode_outputs;
+
   // Core clock period and stops
   realtime last_core_edge;
   realtime shortest_core_period;
   realtime longest_core_gap;
+
+  // Phase of the PLL clock, measured while the core runs on it
+  longint functional_edges;
+  realtime functional_first_edge;
+  realtime functional_last_edge;
 
   // OUTPUT CHECK
   function automatic void deliver(logic [63:0] actual);
@@ -222,6 +231,14 @@ module rhc_tb;
       return;
     end
     shot = flight_queue.pop_front();
+
+    // Test mode disables the macros, so the words that leave then are not judged
+    if (test_mode_traffic) begin
+      last_output_cycle = core_cycle;
+      shots_delivered++;
+      test_mode_outputs++;
+      return;
+    end
 
     // Shots issued after a clear command wait out the 256-cycle clear, so the first
     // output after such a gap is the first one that sees the cleared grid.
@@ -270,6 +287,14 @@ module rhc_tb;
     core_cycle++;
     accepted = 1'b0;
 
+    if (test_mode === 1'b0) begin
+      if (functional_edges == 0) begin
+        functional_first_edge = $realtime;
+      end
+      functional_last_edge = $realtime;
+      functional_edges++;
+    end
+
     if ($realtime - last_core_edge < shortest_core_period) begin
       shortest_core_period = $realtime - last_core_edge;
     end
@@ -304,7 +329,7 @@ module rhc_tb;
         end
 
         // Output rules and transfer
-        if (shot_out_valid === 1'b1 && $isunknown(shot_out_data)) begin
+        if (shot_out_valid === 1'b1 && !test_mode_traffic && $isunknown(shot_out_data)) begin
           fail($sformatf("shot_out_data unknown while valid: %h", shot_out_data));
         end
         if (stability_armed && previous_out_valid && !previous_out_ready) begin
@@ -374,10 +399,14 @@ module rhc_tb;
   bit previous_ack;
   bit ref_watch;  // set once the first reference reset has been released
 
+  bit ref_reset_seen;  // ref_rst_n was low at the previous edge as well
+
+  // From a random start the reset acts at the first edge it meets, so the check waits one edge.
   always @(posedge ref_clk) begin
-    if (ref_rst_n === 1'b0 && reg_ack !== 1'b0) begin
+    if (ref_rst_n === 1'b0 && ref_reset_seen && reg_ack !== 1'b0) begin
       fail("reg_ack while ref_rst_n is low");
     end
+    ref_reset_seen = (ref_rst_n === 1'b0);
     if (ref_watch) begin
       if ($isunknown(reg_ack)) begin
         fail("reg_ack unknown");
@@ -438,7 +467,7 @@ module rhc_tb;
 
     // Access times hold with the core out of reset, no clear waiting and the port out of reset
     timed = !release_watch && !clear_pending && !(write && address == CTRL_ADDRESS && data[1]) &&
-            !after_ref_reset;
+            !after_ref_reset && !test_mode;
     after_ref_reset = 1'b0;
 
     start_request(write, address, data);
@@ -780,6 +809,28 @@ module rhc_tb;
     end
   endtask
 
+  // A core reset pulse between two core edges. The synchronizer stretches it to two edges.
+  task automatic short_core_reset(input string label);
+    @(posedge core_clk);
+    #(ref_period * 0.02);
+    core_rst_n = 1'b0;
+    flight_queue.delete();
+    reference.reset();
+    previous_was_last = 1'b0;
+    clear_pending = 1'b0;
+    stability_armed = 1'b0;
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    ready_since_release = 1'b0;
+    #(ref_period * 0.05);
+    core_rst_n = 1'b1;
+    check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, {label, ": DIFFUSION after the reset"});
+    if (!ready_since_release) begin
+      fail($sformatf("%s: core-register read acknowledged before the clear after reset finished", label));
+    end
+    check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, {label, ": STEP_CYCLES after the reset"});
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int step_cycles;
@@ -906,6 +957,20 @@ module rhc_tb;
     queue_region_readout(8, 22, 88, 112);
     drain("resets readout after the step reset");
 
+    // Core reset pulses shorter than a core cycle, at eight points of a row sweep in a step
+    set_readout(1'b0);
+    for (int offset = 0; offset < 8; offset++) begin
+      queue_region(40, 0, 127, 0, 127, 16'h1000, 16'hFFFF, 1'b1);
+      drain("resets group before a short reset");
+      while (core_cycle < last_output_cycle + 300 + offset) begin
+        @(posedge core_clk);
+      end
+      short_core_reset($sformatf("short core reset %0d in a step", offset));
+    end
+    set_readout(1'b1);
+    queue_region_readout(0, 127, 30, 33);
+    drain("resets readout after the short resets");
+
     // Reference reset alone in mid-traffic and in the middle of a register write
     set_readout(1'b0);
     write_register(HEAT_GAIN_ADDRESS, 16'h0100);
@@ -988,6 +1053,116 @@ module rhc_tb;
     set_readout(1'b1);
     queue_region_readout(28, 99, 60, 67);
     drain("resets readout after the reference resets");
+
+    // Reference reset during a CTRL.CLEAR write in traffic. The write happens whole or not at all,
+    // and the model clears the grid at the break in the output that a clear leaves.
+    set_readout(1'b0);
+    queue_region(800, 30, 97, 0, 127, 16'h0400, 16'hFFFF, 1'b0);
+    wait_delivered(shots_delivered + 100, "resets before CTRL.CLEAR");
+    clear_applied_at = -1;
+    clear_pending = 1'b1;
+    start_request(1'b1, CTRL_ADDRESS, CTRL_CLEAR);
+    acknowledged = 1'b0;
+    for (int cycle = 0; cycle < 25 && !acknowledged; cycle++) begin
+      request_cycle(acknowledged, value);
+    end
+    if (acknowledged) begin
+      fail("CTRL.CLEAR in traffic acknowledged within 25 ref cycles, before a clear could finish");
+      end_request();
+    end
+    #(ref_period / 4.0);
+    ref_rst_n = 1'b0;
+    reg_req = 1'b0;
+    wait_ref_cycles(2);
+    #(ref_period / 4.0);
+    ref_rst_n = 1'b1;
+    after_ref_reset = 1'b1;
+    check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "CTRL after a CTRL.CLEAR write cut by ref_rst_n");
+    drain("resets traffic after the cut CTRL.CLEAR");
+    $display("resets: CTRL.CLEAR cut by ref_rst_n %s", clear_pending ? "did not clear" : "cleared the grid");
+    clear_pending = 1'b0;
+    set_readout(1'b1);
+    queue_region_readout(28, 99, 0, 3);
+    drain("resets readout after the cut CTRL.CLEAR");
+  endtask
+
+  // TEST MODE
+  localparam real SCAN_PERIOD = 40.0;  // ns, 25 MHz
+  localparam int TEST_MODE_SHOTS = 64;
+
+  bit scan_running;
+  bit scan_stopped;
+
+  // The core clock changes source in the low phase of both clocks, so it gets no short pulse.
+  task automatic enter_test_mode();
+    functional_edges = 0;
+    wait_core_cycles(100);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    scan_running = 1'b1;
+  endtask
+
+  // The PLL clock is not seen in test mode, so its low phase is found from the period and the
+  // last edge measured before.
+  task automatic leave_test_mode();
+    realtime period;
+    realtime phase;
+    realtime delay;
+
+    scan_running = 1'b0;
+    wait (scan_stopped);
+    period = (functional_last_edge - functional_first_edge) / real'(functional_edges - 1);
+    phase = $realtime - functional_last_edge;
+    phase = phase - period * real'($rtoi(phase / period));
+    delay = 0.75 * period - phase;
+    if (delay < 0.0) begin
+      delay = delay + period;
+    end
+    #(delay);
+    test_mode = 1'b0;
+  endtask
+
+  // Shots and a clear in test mode with scan_en low leave the grid as it was, since the macros are
+  // disabled. The clear also empties the partitions' forwarding history, which may still hold
+  // deposits made in test mode.
+  task automatic check_test_mode();
+    logic [15:0] value;
+    bit acknowledged;
+
+    // Heat in every bank of every stripe: rows 40 to 43 and words of both parities
+    wait_idle("regs before test mode");
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    for (int row = 40; row < 44; row++) begin
+      for (int column = 0; column < GRID_COLUMNS; column += 3) begin
+        queue_shot(1'b0, cell_centre(column), cell_centre(row), random_range(16'h0400, 16'h7FFF));
+      end
+    end
+    queue_region_readout(40, 43, 0, 127);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      queue_shot(1'b0, cell_centre(stripe * 32 + 1 + 3 * stripe), cell_centre(40 + stripe), 16'h2000);
+    end
+    wait_idle("heat before test mode");
+
+    enter_test_mode();
+    test_mode_traffic = 1'b1;
+    test_mode_outputs = 0;
+    queue_region(TEST_MODE_SHOTS, 40, 43, 0, 127, 16'h1000, 16'hFFFF, 1'b0);
+    wait_idle("test mode shots");
+    if (test_mode_outputs != TEST_MODE_SHOTS) begin
+      fail($sformatf("test mode: %0d shots in, %0d out", TEST_MODE_SHOTS, test_mode_outputs));
+    end
+    register_access(1'b1, CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR, value, acknowledged);
+    if (!acknowledged) begin
+      fail("test mode: CTRL.CLEAR not acknowledged");
+    end
+    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after CTRL.CLEAR in test mode");
+    leave_test_mode();
+    test_mode_traffic = 1'b0;
+
+    // Back in function without a core reset, the grid reads as before test mode
+    queue_region_readout(40, 43, 0, 127);
+    wait_idle("readout after test mode");
   endtask
 
   // REGISTERS
@@ -1189,6 +1364,8 @@ module rhc_tb;
     check_register(STEP_CYCLES_ADDRESS, 16'(step_cycles), 16'hFFFF, "STEP_CYCLES of a step that a CLEAR waited for");
     queue_region_readout(58, 69, 58, 69);
     wait_idle("regs readout after CLEAR in a step");
+
+    check_test_mode();
   endtask
 
   // READOUT AND SATURATION
@@ -1277,8 +1454,29 @@ module rhc_tb;
     end
     wait_idle("readout table");
 
-    // Step clamps at both ends: a checkerboard of full cells with K = 255
+    // Forwarding history across a step: two deposits into every bank of every stripe, the second
+    // one ending the group, and the older deposit's cell is the first that each bank reads after
+    // the step. Rows 40 to 43 with an even word give banks 0 to 3.
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
     write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    write_register(DIFFUSION_ADDRESS, 16'h0040);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int stripe = 0; stripe < 4; stripe++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          queue_shot(lane == 1 && stripe == 3 && bank == 3, cell_centre(stripe * 32 + 8 + lane), cell_centre(40 + bank),
+                     random_range(16'h4000, 16'hFFFF));
+        end
+      end
+    end
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        queue_readout(40 + bank, stripe * 32 + 8);
+      end
+    end
+    queue_region_readout(39, 44, 6, 10);
+    wait_idle("readout history across a step");
+
+    // Step clamps at both ends: a checkerboard of full cells with K = 255
     write_register(DIFFUSION_ADDRESS, 16'h00FF);
     for (int row = 80; row < 88; row++) begin
       for (int column = 80; column < 88; column++) begin
@@ -1488,6 +1686,19 @@ module rhc_tb;
     end
   end
 
+  // The scan clock runs only in test mode and stops low.
+  initial begin
+    forever begin
+      scan_stopped = 1'b1;
+      wait (scan_running);
+      scan_stopped = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+  end
+
   // WATCHDOG
   // The longest run takes about 0.2 ms of simulated time.
   initial begin
@@ -1552,6 +1763,10 @@ module rhc_tb;
     core_watch = 1'b0;
     access_cycles = 0;
     after_ref_reset = 1'b0;
+    test_mode_traffic = 1'b0;
+    test_mode_outputs = 0;
+    functional_edges = 0;
+    scan_running = 1'b0;
 
     shot_in_valid = 1'b0;
     shot_in_data = 64'h0;
