@@ -81,7 +81,8 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - serious
      - Two pending entries written oldest first, forwarding from the bank's last two deposits, and
        an assertion that fires when a deposit finds both entries unwritten.
-     - ``+test=boundary`` (case back_to_back), ``+test=random``, test_shot_reads_before_own_deposit
+     - ``+test=vectors`` (case pending_deposit: the three-shot sequence of the finding, deposits
+       read back), ``+test=boundary`` (case back_to_back), test_shot_reads_before_own_deposit
    * - SR-2
      - A shot with c0 mod 4 = 3 read two words from each of two banks and needed a third cycle for
        its deposit, so a run of them on the same rows went at one shot per three cycles.
@@ -103,7 +104,8 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - serious
      - The clear stops issue, waits for issued deposits and any running or owed step, clears, and
        only then acknowledges. Shots still in the buffer see the cleared grid.
-     - ``+test=regs`` (clear during traffic), test_clear_register
+     - ``+test=regs`` (clear during traffic, clear in test mode), ``+test=resets`` (reference
+       reset during a clear), test_clear_register
    * - SR-5
      - ref_rst_n asserted while a core-register write crossed to the core. The held address and
        data were reset mid-transfer, and a new request could start while the old acknowledge was
