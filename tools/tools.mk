@@ -21,11 +21,24 @@ flow_netlist_args = SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v)
 # SYNTHESIS
 SYNTH_NETLISTS := build/rhc_stripe/synth/rhc_stripe.v build/rhc_top/synth/rhc_top.v
 
-build/rhc_stripe/synth/rhc_stripe.v: tools/synth.tcl designs/rhc_stripe.json constraints/rhc_stripe.func.sdc $(call design_files,rhc_stripe)
+# Each netlist depends on a stamp of its inputs' content, which is rewritten
+# only when that content changes, so a touched but unchanged file redoes nothing.
+synth_inputs_rhc_stripe = tools/synth.tcl constraints/rhc_stripe.func.sdc $(call design_files,rhc_stripe)
+synth_inputs_rhc_top = tools/synth.tcl constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef \
+  $(call design_files,rhc_top)
+
+.PHONY: synth-stamps
+synth-stamps:
+	scripts/stage_hash.sh build/rhc_stripe/synth/inputs.sha256 $(synth_inputs_rhc_stripe)
+	scripts/stage_hash.sh build/rhc_top/synth/inputs.sha256 $(synth_inputs_rhc_top)
+
+build/rhc_stripe/synth/inputs.sha256 build/rhc_top/synth/inputs.sha256: synth-stamps
+
+build/rhc_stripe/synth/rhc_stripe.v: build/rhc_stripe/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl rhc_stripe $(@D) $(call design_files,rhc_stripe) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
-build/rhc_top/synth/rhc_top.v: tools/synth.tcl designs/rhc_top.json constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef $(call design_files,rhc_top)
+build/rhc_top/synth/rhc_top.v: build/rhc_top/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
