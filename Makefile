@@ -77,6 +77,49 @@ ci:
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
 	  "early rhc_top=$(MAKE) early-rhc_top"
 
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
+# the partition and then of the top, and the project's own checks. Every step
+# runs and the summary line counts the failures.
+.PHONY: signoff
+signoff:
+	scripts/ci_steps \
+	  "synthesis=$(MAKE) synth" \
+	  "partition layout=$(MAKE) layout-final-rhc_stripe" \
+	  "partition sign-off=$(SIGNOFF) run signoff/rhc_stripe.toml $(SIGNOFF_ARGS)" \
+	  "top layout=$(MAKE) layout-final-rhc_top" \
+	  "top sign-off=$(SIGNOFF) run signoff/rhc_top.toml $(SIGNOFF_ARGS)" \
+	  "own checks=$(MAKE) own-checks" \
+	  "scan shift=$(MAKE) scan-shift-sim" \
+	  "reset X check=$(MAKE) reset-xcheck"
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
+HANDOFF = build/handoff
+TOP_VIEW_CORNERS = slow typ fast
+
+.PHONY: views layout-views-rhc_top
+layout-views-rhc_top: layout-final-rhc_top
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(call layout_flow,rhc_top) run RUN_SCRIPT=$(abspath flow/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
+	done
+
+views: layout-final-rhc_stripe layout-views-rhc_top
+	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top
+	cp build/rhc_stripe/final/rhc_stripe.gds build/rhc_stripe/final/rhc_stripe.lef \
+	  build/rhc_stripe/final/rhc_stripe.v build/rhc_stripe/final/rhc_stripe.spef \
+	  build/rhc_stripe/final/rhc_stripe_slow.lib build/rhc_stripe/final/rhc_stripe_typ.lib \
+	  build/rhc_stripe/final/rhc_stripe_fast.lib \
+	  constraints/rhc_stripe.func.sdc constraints/rhc_stripe.shift.sdc $(HANDOFF)/rhc_stripe/
+	cp build/rhc_top/final/rhc_top.gds build/rhc_top/final/rhc_top.v build/rhc_top/final/rhc_top.spef \
+	  $(call layout_results,rhc_top)/rhc_top.lef \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),$(call layout_results,rhc_top)/rhc_top_$(corner).lib) \
+	  constraints/rhc_top.func.sdc constraints/rhc_top.shift.sdc $(HANDOFF)/rhc_top/
+	cp views/rhc_pll.lef views/rhc_pll_slow.lib views/rhc_pll_typ.lib views/rhc_pll_fast.lib \
+	  views/rhc_pll_model.sv $(HANDOFF)/rhc_top/
+	ls -l $(HANDOFF)/*
+
 .PHONY: clean
 clean:
 	rm -rf build/*
