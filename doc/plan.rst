@@ -598,6 +598,14 @@ most 200 um, 20 squares or 0.29 ohm, so even one pad alone drops 1.2 mV (0.1%). 
 carries 4 mA far below the layer's current limit of 16 mA per um of width.
 
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of the commit that adds this section. The testbench passes
+every run on it, with 100% of lines and at least 99.6% of branches covered and the mutant bars met
+at both levels. After the freeze an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and its commit names that reason.
+
 Limitations and open items
 --------------------------
 
