@@ -58,15 +58,16 @@ set_output_delay {*}$ref_outside -min 0.0 $register_outputs
 # Scan ports carry data only in shift mode. Here each keeps the functional
 # clock of its chain, with 40% of the period outside.
 set scan_budget [expr {0.4 * 7.273}]
+set reference_scan_budget [expr {0.4 * 40.0}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$ref_outside -max $scan_budget [get_ports {scan_in[10]}]
+set_input_delay {*}$ref_outside -max $reference_scan_budget [get_ports {scan_in[10]}]
 set_input_delay {*}$ref_outside -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay {*}$ref_outside -max $scan_budget [get_ports {scan_out[10]}]
+set_output_delay {*}$ref_outside -max $reference_scan_budget [get_ports {scan_out[10]}]
 set_output_delay {*}$ref_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # ASYNCHRONOUS INPUTS

@@ -175,11 +175,15 @@ layout-pictures-rhc_stripe:
 	  IMAGE_PNG=doc/images/rhc_stripe_routed.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl
 
-# The top's placed and routed pictures for the documents.
+# The top's placed and routed pictures for the documents. The viewer leaves
+# out cells narrower than a pixel, so each picture is drawn four times as wide
+# and then scaled down.
 .PHONY: layout-pictures-rhc_top
 layout-pictures-rhc_top:
+	$(call layout_flow,rhc_top) 3_place.odb.def
 	mkdir -p doc/images
 	for pair in $(call layout_results,rhc_top)/3_place.odb.def:placed $(TOP_FINAL)/rhc_top.def:routed; do \
-	  IMAGE_LEFS="$(LAYOUT_TOP_LEFS)" IMAGE_DEF=$${pair%%:*} IMAGE_PNG=doc/images/rhc_top_$${pair##*:}.png \
-	    IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl || exit 1; \
+	  IMAGE_LEFS="$(LAYOUT_TOP_LEFS)" IMAGE_DEF=$${pair%%:*} IMAGE_PNG=build/rhc_top/$${pair##*:}_large.png \
+	    IMAGE_WIDTH=4000 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl || exit 1; \
+	  convert build/rhc_top/$${pair##*:}_large.png -resize 1000x doc/images/rhc_top_$${pair##*:}.png || exit 1; \
 	done

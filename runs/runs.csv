@@ -10,3 +10,8 @@ r03,2026-12-21,rhc_stripe,final,1.14,0,0.11,,0,713265,Metal2 to Metal5; 38 anten
 r04,2026-12-21,rhc_stripe,clock tree,,,,,,,trial with 100 um buffer spacing: 22 levels and 628 buffers; flops at 1.82 to 1.91 ns; not kept
 r05,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF FAIL: 18 checks failed only on stale pending rows; testbench failing outside the partition
 r05,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF OPEN: 26 passed; open gatesim (top reg_ack from a random start); rtl (rst_n called synchronous); record
+r06,2026-12-21,rhc_top,placement,0.534,0,-0.605,,,449461,scan on against the partition's final views: chains 8 and 9 of 2554 and 2553 flops and chain 10 of 58; density 0.648 against 0.60
+r06,2026-12-21,rhc_top,clock tree,0.518,0,0.102,,,466007,partition pins 0.69 to 0.73 ns and their flops 1.94 to 1.98 ns against 1.93 ns for the top's flops (slow); core_clk_out moved from 2.10 to 1.92 ns
+r06,2026-12-21,rhc_top,global route,0.750,0,0.100,257,,472965,364 diodes at partition inputs and 220 at the gates they drive; 14 more from repair
+r06,2026-12-21,rhc_top,final,0.748,0,0.082,,0,472971,67 notch-wall pin shorts and 2 analog strap shorts of the first route removed; Metal2 to TopMetal1
+r07,2026-12-21,rhc_top,signoff,0.814,0,0.084,,,472971,SIGNOFF FAIL: 5 passed; 21 failed only on stale pending rows; sdc (chain 10 budget); drc stopped after 2 h with 16384 markers inside the partitions' SRAMs; mutants on an older bench

@@ -516,8 +516,12 @@ def check_top(report, design, settings, masters):
         for layer, rect in segments:
             if not overlaps(rect, halo_box) and not touches(rect, halo_box):
                 continue
-            inside_north = covers(sides["north"], rect) or covers(
-                (sides["north"][0], sides["north"][1], sides["north"][2], sides["north"][3] + 0.5), rect)
+            # Only the part of a wire within the halo is judged, since a PLL
+            # net's Metal2 wire runs on past the halo's north edge.
+            within = (max(rect[0], halo_box[0]), max(rect[1], halo_box[1]),
+                      min(rect[2], halo_box[2]), min(rect[3], halo_box[3]))
+            inside_north = covers(sides["north"], within) or covers(
+                (sides["north"][0], sides["north"][1] - 0.5, sides["north"][2], sides["north"][3]), within)
             if net in pll_nets and layer == "Metal2" and inside_north:
                 continue
             if overlaps(rect, halo_box):

@@ -11,6 +11,15 @@ foreach inst [$block getInsts] {
 }
 set pll_box [$pll getBBox]
 
+# The TopMetal2 keep-out that held the core grid off the halo has done its
+# work, and the analog straps take its place.
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [[$box getTechLayer] getName] eq "TopMetal2" && [$box xMin] <= [$pll_box xMin] && [$box xMax] >= [$pll_box xMax] } {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 set pad_size [expr {round(20.0 * $dbu)}]
 set pad_gap [expr {round(2.0 * $dbu)}]
 

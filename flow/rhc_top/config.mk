@@ -3,14 +3,18 @@ LEVEL = rhc_top
 include $(PROJECT_DIR)/flow/common.mk
 
 # PARTITION AND PLL VIEWS
+# The partition's hand-off views, as its finishing step copies them.
 export PARTITION_MASTER = rhc_stripe
 export PLL_MASTER = rhc_pll
-PARTITION_RESULTS ?= $(PROJECT_DIR)/build/rhc_stripe/flow/results/$(PLATFORM)/rhc_stripe/base
-export ADDITIONAL_LEFS += $(PARTITION_RESULTS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef
-export ADDITIONAL_SLOW_LIBS += $(PARTITION_RESULTS)/rhc_stripe_slow.lib $(PROJECT_DIR)/views/rhc_pll_slow.lib
-export ADDITIONAL_FAST_LIBS += $(PARTITION_RESULTS)/rhc_stripe_fast.lib $(PROJECT_DIR)/views/rhc_pll_fast.lib
-export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_final.gds
-export GDS_ALLOW_EMPTY = rhc_pll|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rhc_stripe/final
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/rhc_stripe_slow.lib $(PROJECT_DIR)/views/rhc_pll_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/rhc_stripe_fast.lib $(PROJECT_DIR)/views/rhc_pll_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/rhc_stripe_typ.lib $(PROJECT_DIR)/views/rhc_pll_typ.lib
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/rhc_stripe.gds
+# The PLL is a black box without layout. The platform sets this list after
+# the design's settings are read, so the top's list overrides it.
+override export GDS_ALLOW_EMPTY = rhc_pll|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # OUTLINE
 # L-shaped: partitions 0 and 1 with the shot buffer above them in the west
@@ -25,11 +29,11 @@ export PLACEMENT_GROWTH = 1.06
 export CHANNEL_WIDTH = 20
 export BUFFER_BAND = 120
 export PLL_HALO = 25
-ifneq ($(and $(wildcard $(PARTITION_RESULTS)/rhc_stripe.lef),$(wildcard $(SYNTH_NETLIST_FILES))),)
+ifneq ($(and $(wildcard $(PARTITION_VIEWS)/rhc_stripe.lef),$(wildcard $(SYNTH_NETLIST_FILES))),)
 OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py top \
   --netlist $(SYNTH_NETLIST_FILES) \
   --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
-    $(PARTITION_RESULTS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef \
+    $(PARTITION_VIEWS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef \
   --partition $(PARTITION_MASTER) --macro $(SRAM) --pll $(PLL_MASTER) --pll-halo $(PLL_HALO) \
   --utilization $(UTILIZATION) --growth $(PLACEMENT_GROWTH) $(if $(filter 1,$(SCAN)),--scan) \
   --channel $(CHANNEL_WIDTH) --buffer-band $(BUFFER_BAND))
@@ -56,3 +60,15 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# The forwarded clock is tapped from the tree behind the builder, within reach
+# of its port on the notch wall, through the buffer size that comes nearest.
+export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
+export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export FORWARDED_CLOCK_REACH = 400
+
+# ROUTING
+# The partitions' pins and the gates that they drive get their antenna diodes
+# before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_top/global_route.tcl

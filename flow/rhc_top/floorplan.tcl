@@ -139,9 +139,9 @@ place_fixed [lindex $plls 0] $pll_x 0 R0
 
 # PLL HALO
 # No cell and no signal wire within the halo. Its south, west and east sides
-# are closed on every signal layer. The north side stays open on Metal2 alone,
-# the layer of the PLL's own pins, which no other net can reach there because
-# every other layer is closed and the PLL blocks the way south.
+# are closed on every signal layer. The north side is closed too, but for a
+# Metal2 corridor straight above each of the PLL's pins, which lie on Metal2
+# along its north edge.
 set halo $::env(PLL_HALO)
 set halo_box [list [expr {$pll_x - $halo}] 0 [expr {$pll_x + $pll_width + $halo}] [expr {$pll_height + $halo}]]
 create_blockage -region $halo_box
@@ -161,6 +161,21 @@ foreach layer_name $signal_layers {
     block_routing $layer_name [list $pll_x $pin_strip_bottom [expr {$pll_x + $pll_width}] $halo_top]
   }
 }
+
+set corridor 0.74
+set pin_centers {}
+foreach mterm [$pll getMTerms] {
+  if { [$mterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  lappend pin_centers [expr {$pll_x + [microns [[$mterm getBBox] xCenter]]}]
+}
+set left $pll_x
+foreach center [lsort -real $pin_centers] {
+  block_routing Metal2 [list $left $pin_strip_bottom [expr {$center - $corridor}] $halo_top]
+  set left [expr {$center + $corridor}]
+}
+block_routing Metal2 [list $left $pin_strip_bottom [expr {$pll_x + $pll_width}] $halo_top]
 
 # PLAIN CHANNELS
 # The channels between partitions 0 and 1, 3 and 2, and between partition 1 and

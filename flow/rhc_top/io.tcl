@@ -41,12 +41,15 @@ set half [expr {[llength $wall_pins] / 2}]
 set wall_pins [concat [lrange $wall_pins 0 [expr {$half - 1}]] \
   shot_out_valid core_clk_out shot_out_ready [lrange $wall_pins $half end]]
 
+# The router takes the notch for an obstruction, so each pin stands back from
+# the wall by the Metal3 spacing rather than touching it.
 set track 0.42
 set pitch [expr {5 * $track}]
 set pin_length 0.72
+set wall_spacing [expr {[[[[ord::get_db] getTech] findLayer Metal3] getSpacing] / double($dbu)}]
 set span [expr {([llength $wall_pins] - 1) * $pitch}]
 set first_y [expr {round((($notch_y + $die_height) / 2 - $span / 2) / $track) * $track}]
-set x [expr {$notch_x - $pin_length / 2}]
+set x [expr {$notch_x - $wall_spacing - $pin_length / 2}]
 foreach name $wall_pins {
   place_pin -pin_name $name -layer Metal3 -location [list $x $first_y] -pin_size [list $pin_length 0.2]
   set first_y [expr {$first_y + $pitch}]
