@@ -15,3 +15,10 @@ r06,2026-12-21,rhc_top,clock tree,0.518,0,0.102,,,466007,partition pins 0.69 to 
 r06,2026-12-21,rhc_top,global route,0.750,0,0.100,257,,472965,364 diodes at partition inputs and 220 at the gates they drive; 14 more from repair
 r06,2026-12-21,rhc_top,final,0.748,0,0.082,,0,472971,67 notch-wall pin shorts and 2 analog strap shorts of the first route removed; Metal2 to TopMetal1
 r07,2026-12-21,rhc_top,signoff,0.814,0,0.084,,,472971,SIGNOFF FAIL: 5 passed; 21 failed only on stale pending rows; sdc (chain 10 budget); drc stopped after 2 h with 16384 markers inside the partitions' SRAMs; mutants on an older bench
+r08,2026-12-21,rhc_top,placement,0.817,0,-0.598,,,449046,rebuilt with chain 10's ref_clk budget in the flow constraints; density 0.648
+r08,2026-12-21,rhc_top,clock tree,0.634,0,0.100,,,,partition pins 0.63 to 0.65 ns and their flops 1.89 to 1.91 ns against 1.74 to 1.83 ns for the top's flops (slow); core_clk_out 1.78 ns at a 1.78 ns mean
+r08,2026-12-21,rhc_top,global route,0.804,0,0.085,188,,470254,584 partition diodes and 14 from repair
+r08,2026-12-21,rhc_top,final,0.898,0,0.097,,0,470254,same DEF from two rebuilds; halo, VDDA drop, flat timing and insertion (2.08 ns) checks pass
+r08,2026-12-21,rhc_top,signoff,1.009,0,0.052,,0,470254,SIGNOFF PASS: 30 passed with the partition's passing run on the same GDS; extra rules left to the partitions; recorded
+r09,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF PASS: 29 passed; recorded in runs/signoff.csv
+r09,2026-12-21,both,own checks,0.936,0,0.065,,,,flat timing, insertion 2.081 ns, halo, VDDA 0.198 mV, channels 20 um, scan shift, reset X check pass; partition utilization 54.2% misses 52 +- 2

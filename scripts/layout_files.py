@@ -58,8 +58,11 @@ def current_layout(level, wanted):
     found = []
     for index, stage in enumerate(STAGES):
         path = os.path.join(results_dir(level), "6_final.def" if stage == "6_final" else f"{stage}.odb.def")
+        # A stage's DEF can be written again from an old database, so its age is the database's.
+        database = os.path.join(results_dir(level), f"{stage}.odb")
         if os.path.isfile(path):
-            found.append((os.path.getmtime(path), index, stage, path))
+            age = os.path.getmtime(database) if os.path.isfile(database) else os.path.getmtime(path)
+            found.append((age, index, stage, path))
     if not found:
         raise Failure(f"{level} has no layout DEF in {results_dir(level)}")
     _, _, stage, path = max(found)

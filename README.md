@@ -12,11 +12,49 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **not signed off**. STATUS_LINE
+The design is **not signed off**. Both levels were taken from a clean synthesis to GDS by the committed scripts, and the
+sign-off command passes at each level on its own: **SIGNOFF PASS** for `rhc_stripe` and for `rhc_top`
+(run r09, excerpts in `signoff/reports/`). The design is still not signed off as a whole,
+because two of the project's own checks stay open in `signoff/pending`:
+
+- partition utilization is 54.2% on the routed partition against 52% +- 2 (52.2% at placement);
+- `core_clk_out` is tapped at the output registers' mean arrival, and the neighbour's own clock
+  tree insertion after that pin is not compensated (no lead is specified yet).
+
+RTL freeze is declared in the specification, section RTL freeze. The results below come from the
+whole sign-off runs of r09 and the own checks run on the same layouts, at commit b71b6fa.
 
 ## Targets and results
 
-RESULTS_TABLE
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core clock at the slow corner (1.08 V, 125 C) | 7.273 ns | setup slack +0.936 ns partition, +1.009 ns top | sign-off r09 |
+| hold at the fast corner, both modes | >= 0 | +0.103 ns partition, +0.052 ns top | sign-off r09 |
+| flat timing across both levels, extracted | >= 0 | setup +0.936 ns, hold +0.065 ns (func); +5.801 / +0.065 ns (shift) | flat_timing r09 |
+| uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | sign-off sdc |
+| shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | sign-off sdc, slack |
+| corrected output, ready | 2.9 ns out, 2.9 ns in | met | sign-off sdc, slack |
+| register port | 20 ns | met | sign-off sdc, slack |
+| port registers' spread | 300 ps | 77 ps (core), 13 ps (ref) | sign-off clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.081 ns (top 0.73, partition 1.39) | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.028% partition; 0.063% VDD, 0.015% VDDA top | sign-off ir |
+| VDDA drop at the PLL | 12 mV | 0.198 mV | pll_checks |
+| PLL halo free of signal routing | 25 um | 0 nets | pll_checks |
+| partition utilization | 52% | **54.2%** (52.2% placed) | channel_check |
+| plain channels between partitions | 50 um | 20 um | channel_check |
+| sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | bench workload |
+| diffusion step | 1,100 cycles | 1,056 | bench workload |
+| latency from the buffer to the output | 16 cycles | 15 | bench workload |
+| cells, partition / top | about 17,000 / 12,000 | 15,478 / 13,917 (buffers and ties aside) | sign-off size |
+| coverage, lines / branches | 90% | 100% / 99.65% top, 100% / 100% partition | sign-off coverage |
+| mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 95% partition | sign-off mutants |
+| DRC, LVS, antennas, router | 0 | 0 at both levels | sign-off drc, lvs, antenna, routing |
+
+The partition is 1,620.48 x 627.48 um; the top is an L-shaped die of 3,637.92 x 1,655.64 um
+(bounding box) with the notch at the north-east. Power on the workload is 26.3 mW a partition and
+156.0 mW for the whole design at the typical corner (SRAM power from the kit's Liberty). The top's
+extra DRC rules run only at the partition level, as at a release (`signoff/rhc_top.toml`,
+section DECKS).
 
 ## Building
 
