@@ -18,7 +18,7 @@ r07,2026-12-21,rhc_top,signoff,0.814,0,0.084,,,472971,SIGNOFF FAIL: 5 passed; 21
 r08,2026-12-21,rhc_top,placement,0.817,0,-0.598,,,449046,rebuilt with chain 10's ref_clk budget in the flow constraints; density 0.648
 r08,2026-12-21,rhc_top,clock tree,0.634,0,0.100,,,,partition pins 0.63 to 0.65 ns and their flops 1.89 to 1.91 ns against 1.74 to 1.83 ns for the top's flops (slow); core_clk_out 1.78 ns at a 1.78 ns mean
 r08,2026-12-21,rhc_top,global route,0.804,0,0.085,188,,470254,584 partition diodes and 14 from repair
-r08,2026-12-21,rhc_top,final,0.898,0,0.097,,0,470254,same DEF from two rebuilds; halo, VDDA drop, flat timing and insertion (2.08 ns) checks pass
+r08,2026-12-21,rhc_top,final,0.898,0,0.097,,0,470254,same DEF from two rebuilds; halo; VDDA drop; flat timing and insertion (2.08 ns) checks pass
 r08,2026-12-21,rhc_top,signoff,1.009,0,0.052,,0,470254,SIGNOFF PASS: 30 passed with the partition's passing run on the same GDS; extra rules left to the partitions; recorded
 r09,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF PASS: 29 passed; recorded in runs/signoff.csv
-r09,2026-12-21,both,own checks,0.936,0,0.065,,,,flat timing, insertion 2.081 ns, halo, VDDA 0.198 mV, channels 20 um, scan shift, reset X check pass; partition utilization 54.2% misses 52 +- 2
+r09,2026-12-21,both,own checks,0.936,0,0.065,,,,flat timing; insertion 2.081 ns; halo; VDDA 0.198 mV; channels 20 um; scan shift; reset X check pass; partition utilization 54.2% misses 52 +- 2
