@@ -89,8 +89,20 @@ $(call layout_targets,cts): layout-cts-%: layout-inputs-%
 $(call layout_targets,route): layout-route-%: layout-inputs-%
 	$(call layout_stage,$*,route,5_route)
 
+# The flow streams its GDS again on every call, with a new date in it, so
+# the GDS is merged only when the final DEF or a layout that it takes in has
+# changed. Sign-off knows a hardened partition by the checksum of its GDS.
+layout_gds_inputs = $(call layout_results,$(1))/6_final.def \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $(if $(filter rhc_top,$(1)),build/rhc_stripe/final/rhc_stripe.gds)
+
 $(call layout_targets,final): layout-final-%: layout-inputs-%
-	$(call layout_flow,$*) finish
+	$(call layout_flow,$*) $(abspath $(call layout_results,$*))/6_final.v $(abspath $(call layout_results,$*))/6_final.sdc
+	cat $(call layout_gds_inputs,$*) | sha256sum > $(call layout_results,$*)/gds.new
+	{ cmp -s $(call layout_results,$*)/gds.new $(call layout_results,$*)/gds.sha256 && \
+	    [ -f $(call layout_results,$*)/6_final.gds ]; } || \
+	  { $(call layout_flow,$*) gds && mv $(call layout_results,$*)/gds.new $(call layout_results,$*)/gds.sha256; }
 	$(layout_final_$*)
 
 # PARTITION VIEWS

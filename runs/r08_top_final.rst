@@ -113,4 +113,6 @@ of it in the top), no other signal net comes within 25 um of the PLL, and VDDA d
 With extracted wires core_clk_out switches at 1.755 ns against the port registers' mean of
 1.770 ns at the slow corner.
 
-Not run: the stricter antenna deck for partition edges, which takes over half an hour here.
+The kit's antenna deck, changed so that a diode joined only through higher metal does not count,
+found no marker in the final GDS (12 minutes). Sign-off's own antenna check reads the partition's
+abstract, which carries no antenna values, so this deck is what shows the partition edges.
