@@ -382,6 +382,11 @@ We plan the partition at 1,620 x 640 um (estimate), which gives 51% with a logic
 390 um. An outline of 1,620 x 460 um, with a 200 um band, leaves 372,000 um2 beside the macros,
 room for about 9,700 cells of 20 um2 at 52%. The first synthesis sets the band's height.
 
+As built, the outline follows from the synthesized netlist with scan flops counted at their scan
+size: 1,620.48 x 627.48 um, 52.2% at placement and 54.2% after routing (run r09), because the clock
+tree, hold buffers and antenna cells add about two points. The top's die is 3,637.92 x 1,655.64 um
+(bounding box) with a 397 um spine and 20 um channels.
+
 Top
 ~~~
 

@@ -21,7 +21,8 @@ because two of the project's own checks stay open in `signoff/pending`:
 - `core_clk_out` is tapped at the output registers' mean arrival, and the neighbour's own clock
   tree insertion after that pin is not compensated (no lead is specified yet).
 
-RTL freeze is declared in the specification, section RTL freeze. The results below come from the
+RTL freeze is declared in the specification, section RTL freeze. `make signoff` has not yet been
+run as one command from a clean checkout; its steps were run one by one on the final layouts. The results below come from the
 whole sign-off runs of r09 and the own checks run on the same layouts, at commit b71b6fa.
 
 ## Targets and results
