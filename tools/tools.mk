@@ -43,6 +43,7 @@ build/rhc_top/synth/rhc_top.v: build/rhc_top/synth/inputs.sha256
 	$(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # EQUIVALENCE
+EQUIVALENCE_VERDICTS := build/rhc_stripe/eqcheck/verdict
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs in in/. Only exit 0 passes.
 build/rhc_stripe/eqcheck/verdict: build/rhc_stripe/synth/rhc_stripe.v tools/eqcheck.yaml
