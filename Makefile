@@ -56,7 +56,7 @@ early-rhc_top: build/rhc_top/synth/rhc_top.v
 
 # EQUIVALENCE
 .PHONY: equivalence
-equivalence: build/rhc_stripe/eqcheck/verdict
+equivalence: $(EQUIVALENCE_VERDICTS)
 
 # CONTINUOUS INTEGRATION
 # The partition is carried through global placement, which fails on an
