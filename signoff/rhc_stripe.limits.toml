@@ -20,3 +20,11 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# OUTLINE
+# The partition outline at 52% utilization: 340,543 um2 of routed cells over
+# the core less the four macros (372,722 um2) gives about 1,043,000 um2 of die
+# with its ring, and the bound keeps 1.5% for the row and track grid.
+[[goal]]
+figure = "die_area_um2"
+max = 1060000

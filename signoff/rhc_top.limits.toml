@@ -86,3 +86,11 @@ max = 1100
 [[goal]]
 figure = "bench_max_latency"
 max = 16
+
+# OUTLINE
+# The L-shaped top's bounding box: two partitions and one channel on each side
+# of the spine, with the shot buffer band above the west column, for partitions
+# of at most 1,060,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 6230000
