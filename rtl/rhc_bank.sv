@@ -1,4 +1,4 @@
-// One grid bank with its port arbitration, read capture, pending deposits and forwarding.
+// One grid bank with its port arbitration, read capture, pending deposit and forwarding.
 module rhc_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,50 +32,36 @@ module rhc_bank (
   logic [1:0]  newer_lane;
   logic [15:0] newer_data;
   logic        older_valid;
-  logic        older_written;
   logic [7:0]  older_address;
   logic [1:0]  older_lane;
   logic [15:0] older_data;
 
-  logic newer_pending;
-  logic older_pending;
   logic deposit_pending;
   logic port_free;
-  logic write_older;
-  logic write_newer;
   logic write_deposit;
 
-  assign newer_pending = newer_valid & ~newer_written;
-  assign older_pending = older_valid & ~older_written;
-  assign deposit_pending = newer_pending | older_pending;
-
-  // Deposits go out oldest first, in any cycle without another access.
+  // A partition takes a shot at most every other cycle, so the bank is free in
+  // the cycle after each read and a deposit is always written before the next
+  // one arrives. Only the newer entry is ever pending; the older one is kept
+  // for forwarding alone.
+  assign deposit_pending = newer_valid & ~newer_written;
   assign port_free = ~read_enable & ~sweep_enable & ~clear_enable;
-  assign write_older = port_free & older_pending;
-  assign write_newer = port_free & newer_pending & ~older_pending;
-  assign write_deposit = write_older | write_newer;
+  assign write_deposit = port_free & deposit_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newer_valid <= 1'b0;
       newer_written <= 1'b0;
       older_valid <= 1'b0;
-      older_written <= 1'b0;
     end else if (history_clear) begin
       newer_valid <= 1'b0;
       older_valid <= 1'b0;
     end else if (deposit_valid) begin
       older_valid <= newer_valid;
-      older_written <= newer_written | write_newer;
       newer_valid <= 1'b1;
       newer_written <= 1'b0;
-    end else begin
-      if (write_older) begin
-        older_written <= 1'b1;
-      end
-      if (write_newer) begin
-        newer_written <= 1'b1;
-      end
+    end else if (write_deposit) begin
+      newer_written <= 1'b1;
     end
   end
 
@@ -97,13 +83,6 @@ module rhc_bank (
   logic [63:0] macro_write_data;
   logic [63:0] macro_write_mask;
   logic [63:0] macro_read_data;
-  logic [7:0]  deposit_write_address;
-  logic [1:0]  deposit_write_lane;
-  logic [15:0] deposit_write_data;
-
-  assign deposit_write_address = older_pending ? older_address : newer_address;
-  assign deposit_write_lane = older_pending ? older_lane : newer_lane;
-  assign deposit_write_data = older_pending ? older_data : newer_data;
 
   // The shot read arrives last, so it takes the final mux level. Write data and mask
   // matter only for writes and ignore it.
@@ -118,7 +97,7 @@ module rhc_bank (
     end else if (sweep_enable) begin
       macro_address = sweep_address;
     end else begin
-      macro_address = deposit_write_address;
+      macro_address = newer_address;
     end
   end
 
@@ -130,9 +109,9 @@ module rhc_bank (
       macro_write_data = sweep_data;
       macro_write_mask = '1;
     end else begin
-      macro_write_data = {4{deposit_write_data}};
+      macro_write_data = {4{newer_data}};
       for (int lane = 0; lane < 4; lane++) begin
-        macro_write_mask[16 * lane +: 16] = {16{deposit_write_lane == lane[1:0]}};
+        macro_write_mask[16 * lane +: 16] = {16{newer_lane == lane[1:0]}};
       end
     end
   end
@@ -184,8 +163,8 @@ module rhc_bank (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(deposit_valid && !history_clear && older_pending && newer_pending))
-        else $error("rhc_bank: deposit arrived with both pending entries unwritten");
+      assert (!(deposit_valid && !history_clear && deposit_pending && !write_deposit))
+        else $error("rhc_bank: deposit arrived before the previous one was written");
       assert (!(history_clear && (deposit_pending || deposit_valid)))
         else $error("rhc_bank: step or clear started with a deposit unwritten");
       assert (!(read_enable && (sweep_enable || clear_enable)))

@@ -51,11 +51,6 @@ files = ["tb/rhc_stripe_tb.sv"]
 
 # COVERAGE
 [[coverage.exclude]]
-module = "rhc_bank"
-text = ["if (write_older) begin", "older_pending ? older_address", "older_pending ? older_lane", "older_pending ? older_data"]
-reason = "a partition takes a shot at most every other cycle, so its bank is free in the cycle after each read and every deposit is written before the next one arrives; the older entry is never pending"
-
-[[coverage.exclude]]
 module = "rhc_stencil"
 text = ["if (half == 1'(HALVES - 1)) begin"]
 reason = "with four stencil cells a word takes one cycle, so half stays 0 and the slot advances every cycle"

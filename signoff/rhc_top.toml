@@ -131,11 +131,6 @@ macro_mw = { rhc_pll = 4.8 }
 
 # COVERAGE
 [[coverage.exclude]]
-module = "rhc_bank"
-text = ["if (write_older) begin", "older_pending ? older_address", "older_pending ? older_lane", "older_pending ? older_data"]
-reason = "a partition takes a shot at most every other cycle, so its bank is free in the cycle after each read and every deposit is written before the next one arrives; the older entry is never pending"
-
-[[coverage.exclude]]
 module = "rhc_dispatch"
 text = ["default: begin"]
 reason = "the state register only ever takes the five named codes of its three bits"
