@@ -3,9 +3,11 @@
 # no port carries it. It reaches the core through the scan mux.
 create_clock -name core_clk -period 7.273 [get_pins u_pll/CLK_OUT]
 
-# The forwarded clock on core_clk_out is a generated clock, so the port is
-# timed as a clock and not as data.
+# FORWARDED CLOCKS
+# core_clk_out on the notch wall and core_clk_out_west beside the shot inputs
+# are generated clocks, so the ports are timed as clocks and not as data.
 create_generated_clock -name core_clk_out -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports core_clk_out]
+create_generated_clock -name core_clk_out_west -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports core_clk_out_west]
 
 # REFERENCE CLOCK
 create_clock -name ref_clk -period 40.0 [get_ports ref_clk]

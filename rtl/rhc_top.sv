@@ -15,6 +15,7 @@ module rhc_top
   output logic [SHOT_BITS-1:0]  shot_out_data,
 
   output logic                  core_clk_out,
+  output logic                  core_clk_out_west,
 
   input  logic                  reg_req,
   input  logic                  reg_write,
@@ -61,7 +62,11 @@ module rhc_top
     .clk            (core_clk)
   );
 
+  // FORWARDED CLOCKS
+  // The layout taps both from the scan mux output, ahead of the tree, so that
+  // they lead the port registers by the neighbours' own insertion.
   assign core_clk_out = core_clk;
+  assign core_clk_out_west = core_clk;
 
   rhc_pll_ctrl u_pll_ctrl (
     .ref_clk      (ref_clk),
