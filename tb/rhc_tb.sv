@@ -40,6 +40,7 @@ module rhc_tb;
   localparam int REFERENCE_ACK_MAX = 4;
   localparam int CORE_ACK_MAX = 16;      // ref cycles from reg_req rising
   localparam real CORE_PERIOD_BOUND = 20.0;  // ns; a shorter period_ns is the core clock's
+  localparam real FORWARD_SKEW_LIMIT = 0.5;  // ns between the edges of the two forwarded clocks
 
   // PORTS
   logic ref_clk;
@@ -52,6 +53,7 @@ module rhc_tb;
   logic shot_out_ready;
   logic [63:0] shot_out_data;
   logic core_clk_out;
+  logic core_clk_out_west;
   logic reg_req;
   logic reg_write;
   logic [7:0] reg_addr;
@@ -75,6 +77,7 @@ module rhc_tb;
     .shot_out_ready (shot_out_ready),
     .shot_out_data  (shot_out_data),
     .core_clk_out   (core_clk_out),
+    .core_clk_out_west (core_clk_out_west),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -88,16 +91,20 @@ module rhc_tb;
     .scan_out       (scan_out)
   );
 
-  // The core clock is seen only at its port
+  // The core clock is seen only at its ports. The shot source on the west edge runs on
+  // core_clk_out_west and the sink in the notch on core_clk_out.
   logic core_clk;
+  logic west_clk;
   assign core_clk = core_clk_out;
+  assign west_clk = core_clk_out_west;
 
   // RUN SETTINGS
   string test_name;
   real ref_period;
   int unsigned seed;
   longint unsigned random_state;
-  longint unsigned handshake_state;
+  longint unsigned gap_state;
+  longint unsigned stall_state;
   int failures;
   longint core_cycle;
   reference_model reference;
@@ -112,20 +119,29 @@ module rhc_tb;
 
   // RANDOM NUMBERS
   // Bench-owned xorshift generators keep both simulators on the same stimulus for a seed.
-  // Handshake gaps and stalls draw from their own generator, so that timing differences
-  // never change the shots.
+  // Input gaps and output stalls draw from generators of their own, so that timing differences
+  // never change the shots, and the order in which a simulator runs the source and the sink at
+  // one edge never changes the handshakes.
+  function automatic longint unsigned xorshift(longint unsigned state);
+    state ^= (state << 13);
+    state ^= (state >> 7);
+    state ^= (state << 17);
+    return state;
+  endfunction
+
   function automatic int unsigned random_word();
-    random_state ^= (random_state << 13);
-    random_state ^= (random_state >> 7);
-    random_state ^= (random_state << 17);
+    random_state = xorshift(random_state);
     return random_state[63:32];
   endfunction
 
-  function automatic bit handshake_percent(int percent);
-    handshake_state ^= (handshake_state << 13);
-    handshake_state ^= (handshake_state >> 7);
-    handshake_state ^= (handshake_state << 17);
-    return handshake_state[63:32] % 100 < percent;
+  function automatic bit gap_percent(int percent);
+    gap_state = xorshift(gap_state);
+    return gap_state[63:32] % 100 < percent;
+  endfunction
+
+  function automatic bit stall_percent(int percent);
+    stall_state = xorshift(stall_state);
+    return stall_state[63:32] % 100 < percent;
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -215,6 +231,13 @@ module rhc_tb;
   realtime shortest_core_period;
   realtime longest_core_gap;
 
+  // Edges of both forwarded clocks
+  longint west_cycle;
+  realtime last_west_edge;
+  realtime shortest_west_period;
+  realtime last_core_fall;
+  realtime last_west_fall;
+
   // Phase of the PLL clock, measured while the core runs on it
   longint functional_edges;
   realtime functional_first_edge;
@@ -280,74 +303,53 @@ module rhc_tb;
     shots_delivered++;
   endfunction
 
-  // CORE-SIDE DRIVER AND MONITOR
-  always @(posedge core_clk) begin
+  // FORWARDED CLOCKS
+  // Each edge of the notch clock is compared half a cycle later with the last edge of the west
+  // clock, so that the order in which a simulator takes events of one time plays no part.
+  always @(negedge core_clk) begin
+    last_core_fall = $realtime;
+    if (core_watch && (last_core_edge - last_west_edge > FORWARD_SKEW_LIMIT ||
+                       last_west_edge - last_core_edge > FORWARD_SKEW_LIMIT)) begin
+      fail($sformatf("core_clk_out rose at %0.3f ns, core_clk_out_west at %0.3f ns", last_core_edge,
+                     last_west_edge));
+    end
+  end
+
+  always @(negedge west_clk) begin
+    last_west_fall = $realtime;
+  end
+
+  // SHOT SOURCE
+  always @(posedge west_clk) begin
     bit accepted;
 
-    core_cycle++;
+    west_cycle++;
     accepted = 1'b0;
-
-    if (test_mode === 1'b0) begin
-      if (functional_edges == 0) begin
-        functional_first_edge = $realtime;
-      end
-      functional_last_edge = $realtime;
-      functional_edges++;
+    if ($realtime - last_west_edge < shortest_west_period) begin
+      shortest_west_period = $realtime - last_west_edge;
     end
-
-    if ($realtime - last_core_edge < shortest_core_period) begin
-      shortest_core_period = $realtime - last_core_edge;
-    end
-    if (last_core_edge > 0 && $realtime - last_core_edge > longest_core_gap) begin
-      longest_core_gap = $realtime - last_core_edge;
-    end
-    last_core_edge = $realtime;
+    last_west_edge = $realtime;
 
     // Outputs are judged once the first reset has acted
     if (core_watch) begin
-      if ($isunknown({shot_in_ready, shot_out_valid})) begin
-        fail($sformatf("unknown control output: shot_in_ready %b shot_out_valid %b", shot_in_ready, shot_out_valid));
+      if ($isunknown(shot_in_ready)) begin
+        fail("shot_in_ready unknown");
       end else if (!core_rst_n) begin
         if (shot_in_ready !== 1'b0) begin
           fail("shot_in_ready high while core_rst_n is low");
         end
-        if (shot_out_valid !== 1'b0) begin
-          fail("shot_out_valid high while core_rst_n is low");
-        end
-        stability_armed = 1'b0;
       end else begin
         // Input transfer
         if (shot_in_valid && shot_in_ready === 1'b1) begin
           flight_queue.push_back(shot_in_data);
           if (shots_accepted == 0) begin
-            first_input_cycle = core_cycle;
+            first_input_cycle = west_cycle;
           end
           shots_accepted++;
           input_transfers_window++;
           accepted = 1'b1;
           offer_open = 1'b0;
         end
-
-        // Output rules and transfer
-        if (shot_out_valid === 1'b1 && !test_mode_traffic && $isunknown(shot_out_data)) begin
-          fail($sformatf("shot_out_data unknown while valid: %h", shot_out_data));
-        end
-        if (stability_armed && previous_out_valid && !previous_out_ready) begin
-          if (shot_out_valid !== 1'b1) begin
-            fail("shot_out_valid fell without a transfer");
-          end else if (shot_out_data !== previous_out_data) begin
-            fail($sformatf("shot_out_data changed while not ready: 0x%016h to 0x%016h", previous_out_data,
-                           shot_out_data));
-          end
-        end
-        if (shot_out_valid === 1'b1 && shot_out_ready) begin
-          deliver(shot_out_data);
-          output_transfers_window++;
-        end
-        previous_out_valid = (shot_out_valid === 1'b1);
-        previous_out_ready = shot_out_ready;
-        previous_out_data = shot_out_data;
-        stability_armed = 1'b1;
 
         // Ready held low through the clear after a reset
         if (release_watch) begin
@@ -383,7 +385,7 @@ module rhc_tb;
 
     // Next offer; an offered shot is held until it is taken
     if (!offer_open) begin
-      if (send_queue.size() > 0 && !handshake_percent(input_gap_percent)) begin
+      if (send_queue.size() > 0 && !gap_percent(input_gap_percent)) begin
         shot_in_data <= send_queue.pop_front();
         shot_in_valid <= 1'b1;
         offer_open = 1'b1;
@@ -391,8 +393,68 @@ module rhc_tb;
         shot_in_valid <= 1'b0;
       end
     end
+  end
 
-    shot_out_ready <= !handshake_percent(output_stall_percent);
+  // SHOT SINK
+  // The notch clock's period and stops, and the phase of the PLL clock while the core runs on it,
+  // are measured here too.
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    if (test_mode === 1'b0) begin
+      if (functional_edges == 0) begin
+        functional_first_edge = $realtime;
+      end
+      functional_last_edge = $realtime;
+      functional_edges++;
+    end
+
+    if ($realtime - last_core_edge < shortest_core_period) begin
+      shortest_core_period = $realtime - last_core_edge;
+    end
+    if (last_core_edge > 0 && $realtime - last_core_edge > longest_core_gap) begin
+      longest_core_gap = $realtime - last_core_edge;
+    end
+    last_core_edge = $realtime;
+
+    if (core_watch && (last_core_fall - last_west_fall > FORWARD_SKEW_LIMIT ||
+                       last_west_fall - last_core_fall > FORWARD_SKEW_LIMIT)) begin
+      fail($sformatf("core_clk_out fell at %0.3f ns, core_clk_out_west at %0.3f ns", last_core_fall,
+                     last_west_fall));
+    end
+
+    if (core_watch) begin
+      if ($isunknown(shot_out_valid)) begin
+        fail("shot_out_valid unknown");
+      end else if (!core_rst_n) begin
+        if (shot_out_valid !== 1'b0) begin
+          fail("shot_out_valid high while core_rst_n is low");
+        end
+        stability_armed = 1'b0;
+      end else begin
+        if (shot_out_valid === 1'b1 && !test_mode_traffic && $isunknown(shot_out_data)) begin
+          fail($sformatf("shot_out_data unknown while valid: %h", shot_out_data));
+        end
+        if (stability_armed && previous_out_valid && !previous_out_ready) begin
+          if (shot_out_valid !== 1'b1) begin
+            fail("shot_out_valid fell without a transfer");
+          end else if (shot_out_data !== previous_out_data) begin
+            fail($sformatf("shot_out_data changed while not ready: 0x%016h to 0x%016h", previous_out_data,
+                           shot_out_data));
+          end
+        end
+        if (shot_out_valid === 1'b1 && shot_out_ready) begin
+          deliver(shot_out_data);
+          output_transfers_window++;
+        end
+        previous_out_valid = (shot_out_valid === 1'b1);
+        previous_out_ready = shot_out_ready;
+        previous_out_data = shot_out_data;
+        stability_armed = 1'b1;
+      end
+    end
+
+    shot_out_ready <= !stall_percent(output_stall_percent);
   end
 
   // REGISTER PORT MONITOR
@@ -1725,7 +1787,8 @@ module rhc_tb;
       seed = 1;
     end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
-    handshake_state = 64'hD1B5_4A32_D192_ED03 ^ {32'h0, seed};
+    gap_state = 64'hD1B5_4A32_D192_ED03 ^ {32'h0, seed};
+    stall_state = 64'h94D0_49BB_1331_11EB ^ {32'h0, seed};
     reference = new();
 
     failures = 0;
@@ -1758,6 +1821,11 @@ module rhc_tb;
     last_core_edge = 0;
     shortest_core_period = 1.0e9;
     longest_core_gap = 0;
+    west_cycle = 0;
+    last_west_edge = 0;
+    shortest_west_period = 1.0e9;
+    last_core_fall = 0;
+    last_west_fall = 0;
     previous_ack = 1'b0;
     ref_watch = 1'b0;
     core_watch = 1'b0;
@@ -1821,6 +1889,11 @@ module rhc_tb;
     if (shots_delivered > 0 && (shortest_core_period < ref_period * 2.0 / 11.0 * 0.99 ||
                                 shortest_core_period > ref_period * 2.0 / 11.0 * 1.01)) begin
       fail($sformatf("core clock period %0.3f ns, expected %0.3f ns", shortest_core_period,
+                     ref_period * 2.0 / 11.0));
+    end
+    if (shots_delivered > 0 && (shortest_west_period < ref_period * 2.0 / 11.0 * 0.99 ||
+                                shortest_west_period > ref_period * 2.0 / 11.0 * 1.01)) begin
+      fail($sformatf("core_clk_out_west period %0.3f ns, expected %0.3f ns", shortest_west_period,
                      ref_period * 2.0 / 11.0));
     end
     if (ready_long_drops > 3) begin
