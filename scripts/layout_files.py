@@ -63,6 +63,11 @@ def current_layout(level, wanted):
         if os.path.isfile(path):
             age = os.path.getmtime(database) if os.path.isfile(database) else os.path.getmtime(path)
             found.append((age, index, stage, path))
+    # A tree that keeps only the hand-off copies, such as that of an earlier
+    # run, has its final layout there.
+    handoff = os.path.join(BUILD_DIR, level, "final", f"{level}.def")
+    if not found and not os.path.isdir(results_dir(level)) and os.path.isfile(handoff):
+        found.append((os.path.getmtime(handoff), STAGES.index("6_final"), "6_final", handoff))
     if not found:
         raise Failure(f"{level} has no layout DEF in {results_dir(level)}")
     _, _, stage, path = max(found)
