@@ -108,7 +108,7 @@ def main():
     partition.add_argument("--macro", required=True, help="bank macro master")
     partition.add_argument("--utilization", type=float, required=True, help="percent")
     partition.add_argument("--growth", type=float, required=True,
-                           help="cell area added by placement repair, as a factor")
+                           help="cell area added by the layout, as a factor")
     partition.add_argument("--macro-gap", type=float, required=True)
     partition.add_argument("--pin-strip", type=float, required=True,
                            help="width of the strip beside the macros along the pin edge")

@@ -3,18 +3,22 @@ LEVEL = rhc_stripe
 include $(PROJECT_DIR)/flow/common.mk
 
 # OUTLINE
-# The band between the two rows of banks takes as many rows as the cells need
-# at 52% of the core less the macros, with the area that placement repair adds.
+# The band between the two rows of banks takes as many rows as the routed cells
+# need at 52% of the core less the macros. Placement repair, the clock tree,
+# hold buffers and antenna diodes add 10% to the synthesized cell area, scan
+# flops counted.
 # The width is two macros, the gap between them and a strip along the pin edge.
 export UTILIZATION = 52
-export PLACEMENT_GROWTH = 1.06
+export LAYOUT_GROWTH = 1.10
+# At placement the tree, hold buffers and diodes are still missing.
+export PLACED_UTILIZATION = 50
 export MACRO_GAP = 9.6
 export PIN_STRIP = 36
 ifneq ($(wildcard $(SYNTH_NETLIST_FILES)),)
 OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py stripe \
   --netlist $(SYNTH_NETLIST_FILES) \
   --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
-  --macro $(SRAM) --utilization $(UTILIZATION) --growth $(PLACEMENT_GROWTH) \
+  --macro $(SRAM) --utilization $(UTILIZATION) --growth $(LAYOUT_GROWTH) \
   --macro-gap $(MACRO_GAP) --pin-strip $(PIN_STRIP) $(if $(filter 1,$(SCAN)),--scan))
 ifneq ($(.SHELLSTATUS),0)
 $(error the partition outline could not be derived from $(SYNTH_NETLIST_FILES))
