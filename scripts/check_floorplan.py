@@ -12,11 +12,8 @@ PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # The band is a whole number of 3.78 um rows, and one row of the partition is
 # about 1.1% of its free area, so rounding the band up moves utilization by up
-# to 0.6 points. Placement repair added 6% of cell area in our runs, which the
-# outline allows for, but the share follows how far timing is missed: three
-# points of growth either way move utilization by 1.5 points. Two points covers
-# both.
-UTILIZATION_TOLERANCE = 2.0
+# to 0.6 points.
+UTILIZATION_TOLERANCE = 1.0
 
 MAX_CHANNEL = 50.0
 R0, MX, MY = "N", "FS", "FN"
@@ -397,7 +394,9 @@ def check_stripe(report, design, settings, masters):
         if master["class"] == "CORE" and master["subclass"] not in ("SPACER", "WELLTAP", "ENDCAP"):
             cell_area += master["width"] * master["height"]
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    target = float(settings["UTILIZATION"])
+    # The placed layout lacks the clock tree, hold buffers and antenna diodes,
+    # so it is held to the level's placement figure where one is given.
+    target = float(settings.get("PLACED_UTILIZATION") or settings["UTILIZATION"])
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% (cells {cell_area:.0f} um2 over core less macros"
                  f" {core_area - macro_area:.0f} um2), target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
@@ -565,7 +564,7 @@ def check_top(report, design, settings, masters):
         return "inside"
 
     wanted = [
-        (r"^shot_in_", "west"),
+        (r"^(shot_in_|core_clk_out_west$)", "west"),
         (r"^(shot_out_|core_clk_out$)", "notch wall"),
         (r"^(reg_|ref_clk$|core_rst_n$|ref_rst_n$|scan_|test_mode$)", "north"),
     ]
@@ -581,7 +580,7 @@ def check_top(report, design, settings, masters):
                 wrong.append(f"{name} on {side_of(x, y)}")
     report.check("pin sides", not wrong and counted > 0,
                  f"{counted - len(wrong)} of {counted} signal pins on their edges (shot input west,"
-                 f" output and core_clk_out on the notch wall, register, clock, reset and test north)"
+                 f" with core_clk_out_west, output and core_clk_out on the notch wall, register, clock, reset and test north)"
                  + (f"; off: {', '.join(wrong[:5])}" if wrong else ""))
 
     core_cells = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]
@@ -603,7 +602,7 @@ def main():
     args = parser.parse_args()
 
     names = ["DESIGN_NAME", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-             "CORE_AREA", "DIE_AREA", "SRAM_MASTER", "SCAN", "UTILIZATION", "PARTITION_MASTER", "PLL_MASTER",
+             "CORE_AREA", "DIE_AREA", "SRAM_MASTER", "SCAN", "UTILIZATION", "PLACED_UTILIZATION", "PARTITION_MASTER", "PLL_MASTER",
              "PLL_HALO"]
     settings = flow_settings(args.config, names)
     level = settings["DESIGN_NAME"]

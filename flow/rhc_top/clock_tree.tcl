@@ -98,86 +98,143 @@ lassign [mean_arrival $core_port_registers $tap_scene core_clk] target
 puts [format "port registers of the core clock: %d, mean arrival %.3f ns at %s" \
   [llength $core_port_registers] $target $tap_scene]
 
-# FORWARDED CLOCK
-# The tree builder takes the buffer of core_clk_out for a register and hangs
-# it on a leaf, so the port switches a leaf wire and a buffer after the
-# registers. The buffer is moved to the tree net, among those that lead to
-# the nearest output registers, and given the size through which the port's
-# arrival comes nearest the port registers' mean.
-set port_net [[$block findBTerm core_clk_out] getNet]
-set port_buffer ""
-foreach iterm [$port_net getITerms] {
+# FORWARDED CLOCKS
+# Each forwarded clock is tapped at the scan mux output, ahead of the tree, and
+# carried to its port by a line of repeaters: north along the spine from the
+# mux, then across to the pin. The neighbour's flops then see it one tree of
+# its own later, near the mean arrival at our port registers. The flow's
+# output buffer of the port ends the line and takes the size that brings the
+# lead nearest its target.
+set mux_output ""
+foreach iterm [[$block findInst $::env(CLOCK_ROOT_INSTANCE)] getITerms] {
   if { [$iterm isOutputSignal] } {
-    set port_buffer [$iterm getInst]
-  }
-}
-if { $port_buffer eq "" || [llength [$port_net getITerms]] != 1 } {
-  utl::error FLW 9841 "core_clk_out is not driven by a buffer of its own"
-}
-set buffer_input [$port_buffer findITerm A]
-set buffer_box [$port_buffer getBBox]
-
-proc distance { inst box } {
-  set other [$inst getBBox]
-  return [expr {(abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])) \
-    / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-set nearest [lsort -real -index 0 [lmap inst $output_registers { list [distance $inst $buffer_box] $inst }]]
-set candidates {}
-foreach item [lrange $nearest 0 7] {
-  set net [[[lindex $item 1] findITerm CLK] getNet]
-  while { $net ne "NULL" } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" || [$driver getName] eq $::env(CLOCK_ROOT_INSTANCE) } {
-      break
-    }
-    if { [distance $driver $buffer_box] <= $::env(FORWARDED_CLOCK_REACH) } {
-      dict set candidates [$net getName] $net
-    }
-    # The walk up the tree ends at a clock gate too.
-    set input [$driver findITerm A]
-    if { $input eq "NULL" } {
-      break
-    }
-    set net [$input getNet]
+    set mux_output [$iterm getNet]
   }
 }
 
-set best ""
-foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
-  $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-  foreach net [dict values $candidates] {
-    $buffer_input disconnect
-    $buffer_input connect $net
+proc row_point { x y } {
+  set block [ord::get_db_block]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { $x < [$box xMin] || $x > [$box xMax] } {
+      continue
+    }
+    set gap [expr {abs([$box yMin] - $y)}]
+    if { $best eq "" || $gap < [lindex $best 0] } {
+      set best [list $gap $row]
+    }
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  return [list [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin] [$row getOrient]]
+}
+
+proc forwarded_clock_line { port_name root_net } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if { $port_buffer eq "" || [llength [$port_net getITerms]] != 1 } {
+    utl::error FLW 9841 "$port_name is not driven by a buffer of its own"
+  }
+
+  set driver ""
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  set start [[$driver getInst] getBBox]
+  set x0 [$start xCenter]
+  set y0 [$start yCenter]
+  set end [$port_buffer getBBox]
+  set x1 [$end xCenter]
+  set y1 [$end yCenter]
+
+  # A small tap buffer beside the mux keeps the load off the tree's root. The
+  # repeaters follow one spacing apart, short of the port buffer.
+  set spacing [expr {round($::env(FORWARDED_CLOCK_SPACING) * $dbu)}]
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {max(1, ($length - 1) / $spacing)}]
+  set points [list [list 0 $::env(FORWARDED_CLOCK_TAP)]]
+  for { set k 1 } { $k <= $count } { incr k } {
+    lappend points [list [expr {$k * $length / ($count + 1)}] $::env(FORWARDED_CLOCK_REPEATER)]
+  }
+  set input [[$port_buffer findITerm A] getNet]
+  [$port_buffer findITerm A] disconnect
+  set net $root_net
+  set line_nets {}
+  set k 0
+  foreach point $points {
+    lassign $point along master_name
+    if { $along <= $rise } {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set name "${port_name}_repeater_$k"
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    lassign [row_point $x $y] px py orient
+    $repeater setOrient $orient
+    $repeater setLocation $px $py
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "${port_name}_line_$k"]
+    [$repeater findITerm X] connect $net
+    lappend line_nets [$net getName]
+    set_dont_touch [get_cells $name]
+    incr k
+  }
+  [$port_buffer findITerm A] connect $net
+  foreach name $line_nets {
+    set_dont_touch [get_nets $name]
+  }
+  if { $input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0 } {
+    odb::dbNet_destroy $input
+  }
+  return [list $port_buffer $count]
+}
+
+set forwarded_clocks [list \
+  core_clk_out $output_registers \
+  core_clk_out_west [port_registers {shot_in_*}]]
+foreach {port_name registers} $forwarded_clocks {
+  lassign [forwarded_clock_line $port_name $mux_output] port_buffer count
+  lassign [mean_arrival $registers $tap_scene core_clk] mean
+  set target [dict get $::env(FORWARDED_CLOCK_LEAD) $port_name]
+  set best ""
+  foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
+    $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
     estimate_parasitics -placement
-    set arrival [rising_arrival [get_ports core_clk_out] $tap_scene core_clk_out]
+    set arrival [rising_arrival [get_ports $port_name] $tap_scene $port_name]
     if { $arrival eq "" } {
       continue
     }
-    set error [expr {abs($arrival - $target)}]
+    set error [expr {abs($mean - $arrival - $target)}]
     if { $best eq "" || $error < [lindex $best 0] } {
-      set best [list $error $net $arrival $master_name]
+      set best [list $error $arrival $master_name]
     }
   }
+  if { $best eq "" } {
+    utl::error FLW 9842 "$port_name carries no rising clock"
+  }
+  lassign $best error arrival master_name
+  $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
+  set_dont_touch [get_cells [$port_buffer getName]]
+  estimate_parasitics -placement
+  puts [format "%s through %d repeaters and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
+    $port_name $count [$port_buffer getName] $master_name $arrival [expr {$mean - $arrival}] $mean $target]
 }
-if { $best eq "" } {
-  utl::error FLW 9842 "no tree net within reach of core_clk_out carries the rising clock"
-}
-lassign $best error net arrival master_name
-$port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-$buffer_input disconnect
-$buffer_input connect $net
-$port_buffer setPlacementStatus PLACED
-set_dont_touch [get_cells [$port_buffer getName]]
-estimate_parasitics -placement
-puts [format "core_clk_out from %s through %s (%s): %.3f ns against %.3f (%d nets tried)" \
-  [$net getName] [$port_buffer getName] $master_name $arrival $target [dict size $candidates]]
 
 # TIMING REPAIR
 source $::env(FLOW_DIR)/post_cts.tcl
@@ -228,8 +285,11 @@ foreach scene $::env(CORNERS) {
   lassign [mean_arrival $all_core $scene core_clk] mean low high count
   puts $report [format "  %-18s %-8s %5d registers  mean %.3f  min %.3f  max %.3f" \
     "all core flops" core_clk $count $mean $low $high]
-  puts $report [format "  %-18s %-8s arrival %.3f" core_clk_out core_clk_out \
-    [rising_arrival [get_ports core_clk_out] $scene core_clk_out]]
+  foreach {port_name registers} $forwarded_clocks {
+    lassign [mean_arrival $registers $scene core_clk] mean
+    set arrival [rising_arrival [get_ports $port_name] $scene $port_name]
+    puts $report [format "  %-18s %-8s arrival %.3f  lead %.3f" $port_name $port_name $arrival [expr {$mean - $arrival}]]
+  }
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION_MASTER)" *] -filter "name == clk"] {
     set arrival [rising_arrival $pin $scene core_clk]
     set slew [get_property $pin slew_max_rise]

@@ -62,11 +62,16 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
-# The forwarded clock is tapped from the tree behind the builder, within reach
-# of its port on the notch wall, through the buffer size that comes nearest.
+# The forwarded clocks are tapped at the scan mux and carried to their pins by
+# lines of repeaters. The port buffer at the end of each line takes the size
+# that brings its lead over the port registers' mean arrival, at the slow
+# corner, nearest the interface's figure.
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
+export FORWARDED_CLOCK_TAP = sg13g2_buf_16
+export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
+export FORWARDED_CLOCK_SPACING = 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_REACH = 400
+export FORWARDED_CLOCK_LEAD = core_clk_out 1.05 core_clk_out_west 0.55
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes

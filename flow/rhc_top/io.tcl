@@ -1,7 +1,7 @@
 # PINS BY EDGE
-# Shot input on the west edge at the shot buffer, the register port,
-# clocks, resets and test pins on the north edge of the spine, and the
-# corrected output with the forwarded clock on the notch's east-facing wall.
+# Shot input with its forwarded clock on the west edge at the shot buffer, the
+# register port, clocks, resets and test pins on the north edge of the spine,
+# and the corrected output with its forwarded clock on the notch's east wall.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -21,8 +21,9 @@ set band_top [expr {$die_height - $sram_height}]
 set corner 10
 
 # The shot input pins face the shot buffer's logic band, so that their wires
-# run straight into it rather than around the macros.
-set_io_pin_constraint -pin_names [get_ports shot_in_*] \
+# run straight into it rather than around the macros. The west forwarded clock
+# stands among them.
+set_io_pin_constraint -pin_names [get_ports {shot_in_* core_clk_out_west}] \
   -region left:[format %.2f $band_bottom]-[format %.2f $band_top]
 set_io_pin_constraint -pin_names [get_ports {reg_* ref_clk core_rst_n ref_rst_n scan_* test_mode}] \
   -region top:[format %.2f [expr {$spine_left + $corner}]]-[format %.2f [expr {$notch_x - $corner}]]
