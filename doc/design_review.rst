@@ -48,8 +48,10 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
        carries the core clock for the neighbours.
      - serious
      - Port delays count from the mean clock arrival at each interface's port registers, which stay
-       within 300 ps of it. core_clk_out gives the neighbours the clock at that arrival.
-     - sign-off checks sdc and clocks, the flat-timing script's report of port-register arrival
+       within 300 ps of it. core_clk_out and core_clk_out_west leave ahead of that mean by a stated
+       lead at each corner, which the neighbours' trees match.
+     - sign-off checks sdc and clocks, the flat-timing script's report of port-register arrival,
+       the forwarded-clock check (run r10)
    * - DR-5
      - PLL_CTRL.RESET = 1, then a DIFFUSION write. LOCK holds the core in reset, the core request
        waits, and the port can't take the write that would release the PLL.
@@ -79,8 +81,10 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - With one pending entry per bank, a deposit arrived while the previous deposit into that bank
        still waited for a cycle without a read, and replaced it. The heat of a shot was lost.
      - serious
-     - Two pending entries written oldest first, forwarding from the bank's last two deposits, and
-       an assertion that fires when a deposit finds both entries unwritten.
+     - With the mapping of SR-2 a bank is free in the cycle after each read, so a deposit is written
+       before the next one arrives. One pending entry, forwarding from the bank's last two deposits,
+       and an assertion that fires when a deposit arrives before the previous one was written. A
+       second pending entry, added first, was never pending and was removed.
      - ``+test=vectors`` (case pending_deposit: the three-shot sequence of the finding, deposits
        read back), ``+test=boundary`` (case back_to_back), test_shot_reads_before_own_deposit
    * - SR-2
@@ -95,9 +99,10 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - core_clk_out is tapped at the port registers' mean arrival. The neighbour's flops see it
        later, by the neighbour's own insertion delay, which no budget accounts for.
      - serious for integration
-     - None yet. Compensation needs the neighbour's tree, which is outside this block. Listed as an
-       open item in the specification, section Limitations and open items.
-     - not covered; the flat-timing script reports the port registers' arrival
+     - core_clk_out and a new core_clk_out_west on the west edge are tapped at the scan mux and
+       leave ahead of their port registers' mean arrival by a lead that the interface states at
+       each corner. The neighbour builds its tree to that lead.
+     - the forwarded-clock check, slow, typical and fast, extracted (run r10)
    * - SR-4
      - CTRL.CLEAR written while shots and a step are in flight. The order was not stated, and a
        clear running beside deposits or a step could leave cells non-zero.

@@ -69,7 +69,12 @@ Top ports
      - out
      - 1
      -
-     - core clock for the neighbours, at the output registers' mean arrival
+     - core clock for the shot formatter, ahead of the output port registers
+   * - core_clk_out_west
+     - out
+     - 1
+     -
+     - core clock for the shot source, ahead of the input port registers
    * - reg_req
      - in
      - 1
@@ -181,6 +186,42 @@ A transfer happens at a rising edge of core_clk when valid and ready are both hi
 
 The output word is the input word with bits 38:23 replaced by the corrected dose, or by the
 temperature T when CTRL.READOUT is set. Every other bit, ``last`` included, passes through.
+
+
+Forwarded clocks
+----------------
+
+The shot source clocks its side of the input stream from core_clk_out_west, and the shot formatter
+its side of the output stream from core_clk_out. Each forwarded clock leaves its pin ahead of the
+mean clock arrival at its interface's port registers by the lead below. The port budgets of the
+specification count from that mean, so they hold at a neighbour's flops when the neighbour's own
+clock insertion, from our pin to its flops, equals the lead. A neighbour balances its tree to the
+lead and counts the tolerance as clock uncertainty on both checks.
+
+In shift mode both pins carry scan_clk. Leads are measured from the PLL output, rising edge, in
+functional mode, on the routed layout with extracted parasitics.
+
+.. list-table:: Forwarded clock leads
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Slow lead (ns)
+     - Typical lead (ns)
+     - Fast lead (ns)
+     - Tolerance (ns)
+   * - core_clk_out
+     - shot_out_*
+     - 1.24
+     - 0.77
+     - 0.51
+     - 0.10
+   * - core_clk_out_west
+     - shot_in_*
+     - 0.96
+     - 0.58
+     - 0.37
+     - 0.10
 
 
 Arithmetic

@@ -27,7 +27,7 @@ the dispatcher, the dose scaling, the register port and the PLL.
      - Job
    * - rhc_stripe
      - rhc_bank (x4)
-     - one 256x64 bank: read capture, two pending deposit entries, forwarding, clear
+     - one 256x64 bank: read capture, pending deposit, forwarding, clear
    * -
      - rhc_shot_unit
      - shot slots, cell selection, bilinear weights, partial sum, deposit add
@@ -146,10 +146,11 @@ credits keep issue going at full rate.
 Deposits
 ~~~~~~~~
 
-A deposit is written in the first cycle after the deposit add in which its bank is not read. Each
-bank has two pending entries, written oldest first. A partition takes a shot at most every other
-cycle, so a bank is read at most every other cycle and two entries always suffice. An assertion in
-``rhc_bank`` fires if a deposit arrives with both entries still unwritten.
+A deposit is written in the first cycle after the deposit add in which its bank is not read. A
+partition takes a shot at most every other cycle, so a bank is read at most every other cycle and
+is free in the cycle after each read. A deposit is therefore always written before the next one
+arrives, and each bank holds one pending entry. An assertion in ``rhc_bank`` fires if a deposit
+arrives before the previous one was written.
 
 A shot can read a word before an earlier deposit into it is written, or after it is written but
 before the read data shows it. The forwarding stage therefore compares the shot's cells with the
@@ -296,6 +297,28 @@ in the core clock path.
      - 1
      - core flops on scan_clk, reference flops on ref_clk
 
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+The neighbours take the core clock from two ports: core_clk_out on the notch wall for the shot
+formatter, and core_clk_out_west on the west edge, among the shot input pins, for the shot source.
+Port budgets count from the mean clock arrival at our port registers, while a neighbour's flops
+see the forwarded clock one tree of its own after our pin. Each forwarded clock therefore leaves
+its pin ahead of that mean by a lead that the neighbour matches with its own insertion. The
+interface specification states the leads at each corner, with a tolerance of 0.10 ns, in its
+section Forwarded clocks.
+
+Both clocks are tapped at the scan mux output, ahead of the core tree, so in shift mode they carry
+scan_clk. A tap buffer beside the mux keeps the load off the tree's root, and a line of repeaters
+900 um apart runs north along the spine and then across to each pin. Each is a generated clock on
+its port in every mode.
+
+The lead is what the tree spends beyond the line. The notch pin is about 1.5 mm from the mux and
+the west pin about 3.1 mm, so the west lead is the shorter one. In run r10 the leads were 1.24 ns
+(core_clk_out) and 0.96 ns (core_clk_out_west) at the slow corner and 0.51 and 0.37 ns at the fast
+one. The flow sizes the port buffer at the end of each line for the slow-corner lead, but it works
+with estimated wires, which read the leads 0.2 to 0.4 ns shorter than extraction does.
+
 Resets
 ~~~~~~
 
@@ -355,9 +378,14 @@ of every bank lies over the same quarter (196 um) of the macro width. All pins s
 edge at the band's height. The partition routes Metal1 to Metal5, with its grid on Metal5 and
 TopMetal1 and its supply pins on TopMetal1.
 
-Utilization is standard-cell area over the core less the macro footprints, 52%.
+Utilization is standard-cell area over the core less the macro footprints, 52% +- 1 on the routed
+partition. It counts every cell but fill, taps and end caps, so the clock tree, hold buffers and
+antenna diodes are in it. These add 10% to the synthesized cell area (305,799 to 336,519 um2 in
+run r10), so the floorplan script sizes the band from the synthesized netlist, with scan flops at
+their scan size, times 1.10. At placement the same outline reads about two points lower, and the
+placement check holds it to 50% +- 1.
 
-.. list-table:: Partition area
+.. list-table:: Partition outline (run r10)
    :header-rows: 1
    :widths: 60 40
 
@@ -367,25 +395,20 @@ Utilization is standard-cell area over the core less the macro footprints, 52%.
      - 93,181 um2
    * - four macros
      - 372,722 um2
-   * - standard cells, 17,000 at 20 um2 (estimate)
-     - 340,000 um2
+   * - synthesized cells, scan flops at their scan size
+     - 305,799 um2
+   * - routed cells, x 1.10
+     - 336,519 um2
    * - free area at 52%
-     - 653,846 um2
-   * - core
-     - 1,026,568 um2
-   * - width, two macros side by side and margins
-     - 1,620 um
-   * - height at that width
-     - 634 um
-
-We plan the partition at 1,620 x 640 um (estimate), which gives 51% with a logic band of about
-390 um. An outline of 1,620 x 460 um, with a 200 um band, leaves 372,000 um2 beside the macros,
-room for about 9,700 cells of 20 um2 at 52%. The first synthesis sets the band's height.
-
-As built, the outline follows from the synthesized netlist with scan flops counted at their scan
-size: 1,620.48 x 627.48 um, 52.2% at placement and 54.2% after routing (run r09), because the clock
-tree, hold buffers and antenna cells add about two points. The top's die is 3,637.92 x 1,655.64 um
-(bounding box) with a 397 um spine and 20 um channels.
+     - 647,152 um2
+   * - core width: two macros, a 9.6 um gap and a 36 um pin strip
+     - 1,614.72 um
+   * - core height: 1,019,874 um2 over that width, rounded up to 168 rows of 3.78 um
+     - 635.04 um
+   * - die with one row and six sites of margin
+     - 1,620.48 x 642.60 um (1,041,320 um2)
+   * - routed utilization (placed)
+     - 51.6% (49.9%)
 
 Top
 ~~~
@@ -395,19 +418,20 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
 .. code-block:: text
 
    y (um)
-   1650 +------------------------+-------+ . . . . . . . . . . . . . . . +
+   1686 +------------------------+-------+ . . . . . . . . . . . . . . . +
         | shot buffer, 4 macros  |       |    notch (shot formatter)     |
-        | shot input pins, west  | spine | <- output pins, core_clk_out  |
-   1320 +------------------------+       +-------------------------------+
+        | shot input pins and    | spine | <- output pins, core_clk_out  |
+        | core_clk_out_west, west|       |                               |
+   1308 +------------------------+       +-------------------------------+
         | stripe 1 (R0)          | (top  | stripe 2 (MY)                 |
-    680 +------------------------+ logic)+-------------------------------+
+    663 +------------------------+ logic)+-------------------------------+
         | channel                |       | channel                       |
-    640 +------------------------+       +-------------------------------+
+    643 +------------------------+       +-------------------------------+
         | stripe 0 (R0)          |  PLL  | stripe 3 (MY)                 |
       0 +------------------------+-------+-------------------------------+
-        0                      1620    1920                           3540 x (um)
+        0                      1620    2010                           3631 x (um)
 
-- The spine is 300 um wide. It holds the dispatcher, the dose scaling and the output queue at its
+- The spine is 389.76 um wide. It holds the dispatcher, the dose scaling and the output queue at its
   north end beside the output pins on the notch wall, the stripe links along its length, and the
   PLL at its south end with its pins facing north.
 - The stripes lie in column order 0, 1, 2, 3 around the spine, so each edge-column link is a short
@@ -416,7 +440,7 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
 - Stripes 1 and 2 are nearer the dispatcher than 0 and 3. Every link still has the same number of
   stages, and the stages are placed by distance.
 - The channels between stripes 0 and 1 and between stripes 3 and 2 are plain and at most 50 um
-  wide. We plan 40 um.
+  wide. They are 20 um.
 - The PLL (200 x 150 um) abuts the south edge by its pads. Its 25 um halo carries no signal
   routing, and only its own VDDA and VSSA straps run above it.
 - The top routes to TopMetal1, with power on TopMetal2 joined to the partitions' TopMetal1 pins by
@@ -428,7 +452,7 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
 
    * - Ports
      - Edge
-   * - shot_in_valid, shot_in_ready, shot_in_data
+   * - shot_in_valid, shot_in_ready, shot_in_data, core_clk_out_west
      - west, beside the shot buffer
    * - shot_out_valid, shot_out_ready, shot_out_data, core_clk_out
      - the notch's east-facing edge
@@ -437,29 +461,28 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
    * - VDDA, VSSA
      - south, the PLL's two pads
 
-.. list-table:: Top area
+.. list-table:: Top outline (run r10)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Figure
-   * - bounding box, 3,540 x 1,650 um
-     - 5,841,000 um2
-   * - notch, 1,620 x 330 um
-     - 534,600 um2
+   * - bounding box, 3,630.72 x 1,685.88 um
+     - 6,120,918 um2
+   * - notch, 1,620.48 x 378.00 um
+     - 612,541 um2
    * - L-shaped outline
-     - 5,306,400 um2
-   * - shot buffer band, free beside its four macros
-     - 161,878 um2
-   * - spine less the PLL and its halo (250 x 175 um)
-     - 451,250 um2
-   * - top standard cells, 12,000 at 20 um2 (estimate)
-     - 240,000 um2
-   * - top utilization
-     - 39%
+     - 5,508,377 um2
+   * - height: two partitions and a 20 um channel, a 20 um channel above them, two shot buffer
+       macros and a 120 um logic band, in whole rows
+     - 1,685.88 um
+   * - spine, from the top's own cells at 55% with placement growth
+     - 389.76 um
+   * - top standard cells at placement, scan flops included
+     - 449,975 um2
 
-The spine's width is set by the PLL with its halo (250 um) and the link wiring along it, not by
-cell area, so the top stays under 52%.
+The spine is as wide as the top's own cells need at 55% of the spine less the PLL and its halo,
+plus the shot buffer's logic band. The PLL with its halo (250 um) fits inside it.
 
 
 Timing budgets
@@ -562,8 +585,8 @@ their mean. The top's budgets are the specification's limits.
      - 30%
      - 27.78 ns
 
-"Left inside" is the period less the 0.22 ns uncertainty and the outside delay. The core_clk_out
-port gives the neighbours the core clock at the output registers' mean arrival.
+"Left inside" is the period less the 0.22 ns uncertainty and the outside delay. The neighbours'
+flops meet these budgets through the forwarded clocks' leads.
 
 Every partition input goes into a flop and every output comes from one, and the top's link
 repeaters sit near the partition pins. The partition's budgets are therefore plain shares of the
@@ -617,8 +640,10 @@ Limitations and open items
 - The rate holds for the stated workload. With shots placed at random over the whole grid, a
   quarter of them follow a shot in the same stripe and wait one cycle, and the rate falls to about
   0.66 (estimate from the issue rule).
-- core_clk_out is tapped at the port registers' mean arrival. The neighbour's own insertion delay
-  after that pin is not compensated, so the neighbour must account for it in its budget. This is an
-  open item.
+- A neighbour must build its tree to the forwarded clock's lead at every corner. Wires take a
+  larger share of the repeater lines than of a tree, so the leads shrink from slow to fast faster
+  than a plain tree would (0.96 to 0.37 ns for core_clk_out_west). A neighbour tree that scales
+  like ours (0.43 from slow to fast) lands 0.02 ns (core_clk_out) and 0.04 ns (core_clk_out_west)
+  off the fast-corner leads, inside the tolerance.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.
