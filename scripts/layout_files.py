@@ -134,8 +134,8 @@ def level_parasitics(level, wanted, tool, work):
 
 # TOOL SESSIONS
 # Without a tool named, the flat timing runs in OpenSTA, which links a design
-# from Liberty alone, and the sessions on a layout run in OpenROAD. The machine
-# is shared, so every session takes four threads at most.
+# from Liberty alone, and the sessions on a layout run in OpenROAD. Every
+# session runs on four threads, as the flow does, so that results repeat.
 OPEN_TOOLS = {"timing": "sta -no_init -no_splash", "layout": "openroad -no_init -no_splash"}
 TIMING_SCRIPTS = ("flat_timing.tcl", "insertion_delay.tcl")
 THREADS = 4
