@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work, by working concrete cases through it and recomputing
 its budgets. Findings DR-1 to DR-8 come from that review (Design review of the architecture plan).
 The changes that followed were reviewed the same way, and that second round found cases SR-1 to
-SR-5. The specification and the interface specification carry every fix.
+SR-5. The forwarded clocks that fixed SR-3 changed the clocking and the ports, and a third review
+of the changed sections found cases CR-1 to CR-8. The specification and the interface
+specification carry every fix.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -119,6 +121,57 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - The holding flops have no reset, so the write happens completely or not at all. After the
        reset the port takes no core request until the acknowledge has returned low.
      - ``+test=resets`` (ref_rst_n in mid-write, access in the first cycle after each reset)
+   * - CR-1
+     - The port buffer is sized on estimated wires, which misread the lead by 0.2 to 0.4 ns, and
+       the 5% variation of the repeater line against our tree (up to 0.06 ns) was counted by
+       neither side. A 0.10 ns tolerance was spent several times over.
+     - serious
+     - The table's leads are the extracted figures. The layout holds them within 0.03 ns, and the
+       neighbour counts 0.10 ns with the line's variation.
+     - the forwarded-clock check at 0.03 ns, slow, typical and fast (run r10)
+   * - CR-2
+     - No minimum delay was stated at the stream ports. Our register may clock 0.30 ns early and
+       the neighbour's flop 0.10 ns late, so the neighbour's hold needs about 0.45 ns of path.
+     - serious
+     - The interface states a minimum delay of 0 in both directions at the neighbour's pins, which
+       sign-off holds on our side, and that the neighbour closes its hold with the uncertainty.
+     - sign-off output_hold and hold in func and shift at the fast corner
+   * - CR-3
+     - test_mode rising 0.05 ns after a PLL edge cuts the core clock's high phase to 0.05 ns, so a
+       live change of mode could corrupt the grid, which the interface said was kept.
+     - serious
+     - test_mode changes only while core_rst_n and scan_clk are low. The grid is cleared after
+       that reset and is not kept across test mode.
+     - interface section Top ports; the bench changes test_mode with ideal clocks only
+   * - CR-4
+     - In shift mode shot_out_valid and shot_in_ready carry shift data, and a neighbour not in
+       test mode would take it as shots.
+     - minor
+     - The interface states it, and that the neighbours are in test mode or held in reset.
+     - interface section Forwarded clocks
+   * - CR-5
+     - A PLL_CTRL.RESET write stops both forwarded clocks for 640 ns, and a core reset drops valid
+       and ready asynchronously, inside a neighbour's capture window about 3% of the time.
+     - minor
+     - The interface states both, and that the neighbours are reset with our core.
+     - interface section Forwarded clocks
+   * - CR-6
+     - A neighbour tree that scales from slow to fast unlike ours can miss the fast lead by more
+       than the tolerance.
+     - minor
+     - The interface states the scaling that stays within the tolerance.
+     - interface section Forwarded clocks
+   * - CR-7
+     - The register and scan budgets count from a mean arrival one tree after their clock pins,
+       so a tester saw up to 3.4 ns less than its stated share.
+     - minor
+     - The specification states those arrivals at the slow and fast corners.
+     - the flat-timing script's port-register arrivals (run r10)
+   * - CR-8
+     - The top's bounding box and L-shaped outline areas were 40 um2 short.
+     - minor
+     - Corrected.
+     - specification section Top
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,

@@ -137,11 +137,13 @@ With test_mode = 1 and scan_en = 0 the core runs on scan_clk and the macros are 
 nothing is read from or written to the grid or the shot buffer's macros. Shots are still taken
 while the buffer has room, and every shot in gives one shot out, in order, with undefined contents.
 Shots, steps and a CTRL.CLEAR in this mode change no cell of the grid, and the register port works
-as in functional mode. Until a step or a clear starts, a partition may still forward the deposits
-of shots taken in this mode to later shots, so the host writes CTRL.CLEAR before it returns to
-functional mode. That clear is acknowledged as usual and clears nothing. Back in functional mode
-without a core reset, shots read the grid as it was before test mode. In test mode both reset
-synchronizers are held released, so core_rst_n, ref_rst_n and LOCK reset nothing.
+as in functional mode. In test mode both reset synchronizers are held released, so core_rst_n,
+ref_rst_n and LOCK reset nothing.
+
+test_mode changes only while core_rst_n is low and scan_clk is low. The scan mux is a plain mux,
+so a change at any other time can cut a pulse of core_clk, and of both forwarded clocks, short.
+The core reset that spans the change clears the grid after its release, so the grid is not kept
+across test mode.
 
 
 Shot streams
@@ -199,7 +201,25 @@ clock insertion, from our pin to its flops, equals the lead. A neighbour balance
 lead and counts the tolerance as clock uncertainty on both checks.
 
 In shift mode both pins carry scan_clk. Leads are measured from the PLL output, rising edge, in
-functional mode, on the routed layout with extracted parasitics.
+functional mode, on the routed layout with extracted parasitics. The layout holds each lead within
+the tolerance below of the table's figure. On-chip variation between the repeater line and our
+tree adds up to 0.06 ns (5% of the forwarded clock's arrival at its pin). A neighbour therefore
+counts 0.10 ns, plus its own error in matching the lead, as clock uncertainty on setup and on hold.
+A neighbour tree that scales like ours (0.43 of its slow insertion at the fast corner) is within
+0.04 ns of the fast leads.
+
+Both directions have a minimum delay of 0 at the neighbour's pins. Our outputs change no earlier
+than the mean arrival plus the 0.05 ns hold uncertainty, and our inputs must hold until the mean
+arrival. Hold at the neighbour's flops, with the uncertainty above, is closed on its side.
+
+The forwarded clocks follow the core clock at all times.
+
+- In shift mode shot_out_valid and shot_in_ready are scan flops and carry shift data at scan_clk.
+  The neighbours are in test mode or held in reset while we shift.
+- From a write of PLL_CTRL.RESET until LOCK, the PLL output and both forwarded clocks stop and
+  restart without a defined phase. The neighbours are reset with our core.
+- A core reset drives shot_out_valid and shot_in_ready low asynchronously, at any phase of the
+  clock, so the neighbours are reset with our core.
 
 .. list-table:: Forwarded clock leads
    :header-rows: 1
@@ -215,13 +235,13 @@ functional mode, on the routed layout with extracted parasitics.
      - 1.24
      - 0.77
      - 0.51
-     - 0.10
+     - 0.03
    * - core_clk_out_west
      - shot_in_*
      - 0.96
      - 0.58
      - 0.37
-     - 0.10
+     - 0.03
 
 
 Arithmetic

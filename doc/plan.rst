@@ -305,8 +305,9 @@ formatter, and core_clk_out_west on the west edge, among the shot input pins, fo
 Port budgets count from the mean clock arrival at our port registers, while a neighbour's flops
 see the forwarded clock one tree of its own after our pin. Each forwarded clock therefore leaves
 its pin ahead of that mean by a lead that the neighbour matches with its own insertion. The
-interface specification states the leads at each corner, with a tolerance of 0.10 ns, in its
-section Forwarded clocks.
+interface specification states the leads at each corner in its section Forwarded clocks. The
+layout holds them within 0.03 ns, and with on-chip variation of the line the neighbour counts
+0.10 ns.
 
 Both clocks are tapped at the scan mux output, ahead of the core tree, so in shift mode they carry
 scan_clk. A tap buffer beside the mux keeps the load off the tree's root, and a line of repeaters
@@ -317,7 +318,9 @@ The lead is what the tree spends beyond the line. The notch pin is about 1.5 mm 
 the west pin about 3.1 mm, so the west lead is the shorter one. In run r10 the leads were 1.24 ns
 (core_clk_out) and 0.96 ns (core_clk_out_west) at the slow corner and 0.51 and 0.37 ns at the fast
 one. The flow sizes the port buffer at the end of each line for the slow-corner lead, but it works
-with estimated wires, which read the leads 0.2 to 0.4 ns shorter than extraction does.
+with estimated wires, which read the leads 0.2 to 0.4 ns shorter than extraction does. The
+interface's figures are therefore the extracted ones, and the forwarded-clock check holds every
+rebuild to them.
 
 Resets
 ~~~~~~
@@ -468,11 +471,11 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
    * - Item
      - Figure
    * - bounding box, 3,630.72 x 1,685.88 um
-     - 6,120,918 um2
+     - 6,120,958 um2
    * - notch, 1,620.48 x 378.00 um
      - 612,541 um2
    * - L-shaped outline
-     - 5,508,377 um2
+     - 5,508,417 um2
    * - height: two partitions and a 20 um channel, a 20 um channel above them, two shot buffer
        macros and a 120 um logic band, in whole rows
      - 1,685.88 um
@@ -586,7 +589,10 @@ their mean. The top's budgets are the specification's limits.
      - 27.78 ns
 
 "Left inside" is the period less the 0.22 ns uncertainty and the outside delay. The neighbours'
-flops meet these budgets through the forwarded clocks' leads.
+flops meet these budgets through the forwarded clocks' leads. The register and scan ports have no
+forwarded clock, so their budgets count from a mean arrival that lies one tree after the clock pin:
+0.52 ns after ref_clk and 3.40 ns after scan_clk at the slow corner, 0.22 and 1.36 ns at the fast
+one (run r10). A host or tester sees its share of the budget shortened by that arrival.
 
 Every partition input goes into a flop and every output comes from one, and the top's link
 repeaters sit near the partition pins. The partition's budgets are therefore plain shares of the
