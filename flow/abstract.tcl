@@ -1,7 +1,3 @@
-# PARTITION VIEWS
-# Run through the flow's "run" target once for each corner (CORNERS holding
-# that corner alone), so that each timing view has only its own corner's
-# delays. ABSTRACT_SOURCE names the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The views are written without the input driving cells, which the timing
@@ -22,8 +18,32 @@ if { [string index $stage 0] >= 4 } {
   set ::clock_tree_built 1
 }
 load_design $stage.odb views.sdc
-if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+set corner [lindex $::env(CORNERS) 0]
+
+# ABSTRACT
+# Written ahead of the extraction, which drops the router's patches.
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# PARASITICS
+# A routed level is extracted with the platform's rules, which are nominal.
+# The slow and fast corners take 12% more and 12% less capacitance, as
+# sign-off's corners do, by the capacitance unit of this corner's SPEF.
+if { $stage eq "6_final" } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+  write_spef $spef
+
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if { ![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] } {
+    error "$spef has no capacitance unit of 1 PF to scale"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -31,7 +51,6 @@ if { [string index $stage 0] >= 4 } {
   set_propagated_clock [all_clocks]
 }
 
+# TIMING MODEL
 set_clock_latency -source 0 [all_clocks]
-set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -105,36 +105,50 @@ $(call layout_targets,final): layout-final-%: layout-inputs-%
 	  { $(call layout_flow,$*) gds && mv $(call layout_results,$*)/gds.new $(call layout_results,$*)/gds.sha256; }
 	$(layout_final_$*)
 
-# PARTITION VIEWS
+# LEVEL VIEWS
 # One session for each corner, so that each timing view holds its own corner's
-# delays alone. ABSTRACT_SOURCE picks the stage (3_place until the partition is
-# routed).
+# delays alone, and a routed level's SPEF its own corner's parasitics.
+# ABSTRACT_SOURCE picks the stage (3_place until the partition is routed).
 ABSTRACT_SOURCE ?= 3_place
-.PHONY: layout-views-rhc_stripe
-layout-views-rhc_stripe:
-	for corner in slow typ fast; do \
-	  $(call layout_flow,rhc_stripe) run RUN_SCRIPT=$(abspath flow/abstract.tcl) \
+VIEW_CORNERS = slow typ fast
+.PHONY: $(call layout_targets,views)
+$(call layout_targets,views): layout-views-%:
+	for corner in $(VIEW_CORNERS); do \
+	  $(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \
 	done
 
+# A finished level's views are written again from its final database when it,
+# the view script, the constraints or the views that the level takes in have
+# changed.
+layout_view_inputs_rhc_stripe = flow/abstract.tcl $(call layout_sdc,rhc_stripe)
+layout_view_inputs_rhc_top = flow/abstract.tcl $(call layout_sdc,rhc_top) $(LAYOUT_TOP_VIEWS) \
+  build/rhc_stripe/final/rhc_stripe_typ.lib views/rhc_pll_typ.lib
+
+define layout_final_views
+cat $(call layout_results,$(1))/6_final.odb $(layout_view_inputs_$(1)) | sha256sum > $(call layout_results,$(1))/views.new
+cmp -s $(call layout_results,$(1))/views.new $(call layout_results,$(1))/views.sha256 || \
+  { $(MAKE) --no-print-directory layout-views-$(1) ABSTRACT_SOURCE=6_final && \
+    mv $(call layout_results,$(1))/views.new $(call layout_results,$(1))/views.sha256; }
+endef
+
+.PHONY: $(call layout_targets,abstract)
+$(call layout_targets,abstract): layout-abstract-%: layout-final-%
+	$(call layout_final_views,$*)
+
 # PARTITION HAND-OFF
-# After finishing, the views are written again from the final database when it,
-# the view script or the constraints have changed, and the files that sign-off
-# and the top read are copied to build/rhc_stripe/final when their content
-# differs, so that nothing downstream is redone for an unchanged layout.
+# After finishing, the views are brought up to date, and the files that
+# sign-off and the top read are copied to build/rhc_stripe/final when their
+# content differs, so that nothing downstream is redone for an unchanged layout.
 PARTITION_FINAL = build/rhc_stripe/final
 PARTITION_RESULTS = $(call layout_results,rhc_stripe)
 PARTITION_FILES = 6_final.def:rhc_stripe.def 6_final.gds:rhc_stripe.gds 6_final.v:rhc_stripe.v \
   6_final.sdc:rhc_stripe.sdc 6_final.spef:rhc_stripe.spef rhc_stripe.lef:rhc_stripe.lef \
-  rhc_stripe_slow.lib:rhc_stripe_slow.lib rhc_stripe_typ.lib:rhc_stripe_typ.lib \
-  rhc_stripe_fast.lib:rhc_stripe_fast.lib
+  $(foreach corner,$(VIEW_CORNERS),rhc_stripe_$(corner).lib:rhc_stripe_$(corner).lib \
+    rhc_stripe_$(corner).spef:rhc_stripe_$(corner).spef)
 
 define layout_final_rhc_stripe
-cat $(PARTITION_RESULTS)/6_final.odb flow/abstract.tcl $(call layout_sdc,rhc_stripe) \
-  | sha256sum > $(PARTITION_RESULTS)/views.new
-cmp -s $(PARTITION_RESULTS)/views.new $(PARTITION_RESULTS)/views.sha256 || \
-  { $(MAKE) --no-print-directory layout-views-rhc_stripe ABSTRACT_SOURCE=6_final && \
-    mv $(PARTITION_RESULTS)/views.new $(PARTITION_RESULTS)/views.sha256; }
+$(call layout_final_views,rhc_stripe)
 mkdir -p $(PARTITION_FINAL)
 for pair in $(PARTITION_FILES); do \
   source=$(PARTITION_RESULTS)/$${pair%%:*}; copy=$(PARTITION_FINAL)/$${pair##*:}; \
