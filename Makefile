@@ -94,31 +94,37 @@ signoff:
 	  "reset X check=$(MAKE) reset-xcheck"
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
+# Each level's GDS, LEF, netlist, Liberty and SPEF for each corner, and the SDC
+# of each mode, with the PLL's views, the partition's budgets and the flat
+# timing reports, under build/handoff with a list of every file. The
+# integrator's check then reads the top's views on their own.
 HANDOFF = build/handoff
-TOP_VIEW_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+handoff_corner_files = $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+HANDOFF_STRIPE_FILES = $(addprefix $(PARTITION_FINAL)/,rhc_stripe.gds rhc_stripe.v rhc_stripe.lef \
+  $(call handoff_corner_files,rhc_stripe)) $(foreach mode,$(HANDOFF_MODES),constraints/rhc_stripe.$(mode).sdc)
+HANDOFF_TOP_FILES = $(TOP_FINAL)/rhc_top.gds $(TOP_FINAL)/rhc_top.v \
+  $(addprefix $(call layout_results,rhc_top)/,rhc_top.lef $(call handoff_corner_files,rhc_top)) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/rhc_top.$(mode).sdc)
+HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
 
-.PHONY: views layout-views-rhc_top
-layout-views-rhc_top: layout-final-rhc_top
-	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(call layout_flow,rhc_top) run RUN_SCRIPT=$(abspath flow/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
-	done
+.PHONY: views handoff-check
+views: layout-abstract-rhc_stripe layout-abstract-rhc_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
+	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
+	cp $(HANDOFF_TOP_FILES) $(HANDOFF)/rhc_top/
+	cp $(HANDOFF_PLL_FILES) $(HANDOFF)/rhc_pll/
+	scripts/handoff_budgets --views $(HANDOFF) $(own_check_tool)
+	scripts/handoff_flat_timing --views $(HANDOFF) $(own_check_tool)
+	scripts/handoff_manifest $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-check
 
-views: layout-final-rhc_stripe layout-views-rhc_top
-	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top
-	cp build/rhc_stripe/final/rhc_stripe.gds build/rhc_stripe/final/rhc_stripe.lef \
-	  build/rhc_stripe/final/rhc_stripe.v build/rhc_stripe/final/rhc_stripe.spef \
-	  build/rhc_stripe/final/rhc_stripe_slow.lib build/rhc_stripe/final/rhc_stripe_typ.lib \
-	  build/rhc_stripe/final/rhc_stripe_fast.lib \
-	  constraints/rhc_stripe.func.sdc constraints/rhc_stripe.shift.sdc $(HANDOFF)/rhc_stripe/
-	cp build/rhc_top/final/rhc_top.gds build/rhc_top/final/rhc_top.v build/rhc_top/final/rhc_top.spef \
-	  $(call layout_results,rhc_top)/rhc_top.lef \
-	  $(foreach corner,$(TOP_VIEW_CORNERS),$(call layout_results,rhc_top)/rhc_top_$(corner).lib) \
-	  constraints/rhc_top.func.sdc constraints/rhc_top.shift.sdc $(HANDOFF)/rhc_top/
-	cp views/rhc_pll.lef views/rhc_pll_slow.lib views/rhc_pll_typ.lib views/rhc_pll_fast.lib \
-	  views/rhc_pll_model.sv $(HANDOFF)/rhc_top/
-	ls -l $(HANDOFF)/*
+# The top's LEF, Liberty and functional SDC in a session of their own, against
+# the top's routed database at each corner.
+handoff-check:
+	scripts/handoff_check --views $(HANDOFF) --database $(call layout_results,rhc_top)/6_final.odb \
+	  --out build/handoff_check $(own_check_tool)
 
 .PHONY: clean
 clean:
