@@ -612,8 +612,8 @@ period, set in its own constraints.
      - 40% (2.91 ns)
      - 60% (4.36 ns)
    * - rst_n, with its buffer tree inside
-     - 50% (3.64 ns)
-     - 50% (3.64 ns)
+     - 60% (4.36 ns)
+     - 40% (2.91 ns)
    * - scan_in, scan_out (scan_clk, 40 ns)
      - 40%
      - 60%
