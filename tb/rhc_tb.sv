@@ -1225,6 +1225,36 @@ module rhc_tb;
     // Back in function without a core reset, the grid reads as before test mode
     queue_region_readout(40, 43, 0, 127);
     wait_idle("readout after test mode");
+
+    // Test mode left without a clear. Later shots may still see its deposits by forwarding until
+    // a step starts, so the only shot before the step lies on other words, and the step must
+    // diffuse the grid as it was before test mode. Shots in test mode repeat the last word that
+    // each buffer macro read, so the last four shots before it place their deposits, one in each
+    // stripe, and four rounds reach every bank.
+    for (int round = 0; round < 4; round++) begin
+      for (int stripe = 0; stripe < 4; stripe++) begin
+        queue_shot(1'b0, cell_centre(stripe * 32 + 5 + 4 * round), cell_centre(40 + ((stripe + round) & 3)),
+                   random_range(16'h1000, 16'h3FFF));
+      end
+      wait_idle("heat before test mode without a clear");
+      enter_test_mode();
+      test_mode_traffic = 1'b1;
+      test_mode_outputs = 0;
+      queue_region(8, 40, 43, 0, 127, 16'h1000, 16'hFFFF, 1'b0);
+      wait_idle("test mode shots left without a clear");
+      if (test_mode_outputs != 8) begin
+        fail($sformatf("test mode without a clear: 8 shots in, %0d out", test_mode_outputs));
+      end
+      leave_test_mode();
+      test_mode_traffic = 1'b0;
+      queue_step();
+      wait_idle("step after test mode without a clear");
+      for (int stripe = 0; stripe < 4; stripe++) begin
+        queue_region_readout(39 + ((stripe + round) & 3), 41 + ((stripe + round) & 3), stripe * 32 + 4 + 4 * round,
+                             stripe * 32 + 6 + 4 * round);
+      end
+      wait_idle("readout after test mode without a clear");
+    end
   endtask
 
   // REGISTERS
