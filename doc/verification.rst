@@ -1,0 +1,261 @@
+Verification
+============
+
+The engine is checked by one self-checking testbench at the top, ``rhc_tb`` (``tb/rhc_tb.sv``),
+which drives every port of ``rhc_top`` as its neighbours and the host do. Its reference model
+(``tb/rhc_tb_reference.sv``) follows the interface specification bit for bit, and every shot that
+leaves in function must equal the model's word. In test mode the words are only counted. The
+partition has a small bench of its own, ``rhc_stripe_tb`` (``tb/rhc_stripe_tb.sv``), for inputs
+that the top never gives. Sign-off runs both benches in Verilator, on the RTL and on the netlists,
+and measures coverage and mutants on them. The benches also run in the simulator
+(``tools/simulate``).
+
+Top-level bench
+---------------
+
+The bench plays three neighbours:
+
+- The shot source on the west edge offers shots on shot_in_* and reads shot_in_ready. It runs on
+  core_clk_out_west.
+- The shot formatter in the notch reads shot_out_* and drives shot_out_ready. It runs on
+  core_clk_out.
+- The host uses the register port on ref_clk and drives and samples it on the falling edge.
+
+Input gaps and output stalls draw from two generators of their own, so a seed gives the same
+stimulus in both simulators, whatever order they run the source and the formatter in at an edge.
+Both forwarded clocks must have the core period, and each edge of core_clk_out_west must come
+within 0.5 ns of the matching edge of core_clk_out (the simulations have no delays).
+
+Every run checks the outputs against the model, the valid/ready rules of both streams, ready held
+low through the clear after each reset, ready low for at most two cycles in a row while the buffer
+has room, one-cycle reg_ack with reg_rdata zero outside it, and no unknown control output once the
+first reset has acted. The runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Three 4,096-shot groups spread over the stripes, each followed by a step, with the output
+       always ready. It prints the sustained rate, the step length and the largest latency, and
+       gives the activity for power.
+   * - ``+test=random``
+     - Six groups anywhere on the grid, some bunched on one spot, with random registers, input gaps
+       and output stalls.
+   * - ``+test=resets``
+     - The core reset alone in traffic and in a step, eight core reset pulses shorter than a cycle
+       across a row sweep, the reference reset alone in traffic and in each of the first ten cycles
+       of a register write, and a CTRL.CLEAR write cut by the reference reset. An access follows in the first
+       cycle after each reset.
+   * - ``+test=regs``
+     - Reset values, read-back, read-only and unmapped addresses, the full buffer, PLL_CTRL.RESET
+       and relock, CTRL.CLEAR in traffic, idle and in a step, DIFFUSION written in a step, and test
+       mode with scan_en low, left once with a clear and four times without one.
+   * - ``+test=readout``
+     - Readout at the grid's edges and corners, saturation of heat, temperature and dose, the
+       factor at every table index, the forwarding history across a step and the step's clamps.
+   * - ``+test=boundary``
+     - The design review's cases at the stripe boundaries (DR-1, DR-2, DR-6, DR-8) and the rate of
+       two-word shots.
+   * - ``+test=vectors``
+     - The nine cases in ``tests/cases``, written by the model, each from a core reset.
+
+Test mode without a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shots in test mode read nothing from the disabled macros, so each one repeats the word that its
+buffer macro read last. The bench therefore sends four heat shots, one in each stripe, just before
+it enters test mode, and the test-mode shots then deposit into those four cells' banks. Four rounds
+reach every bank of every partition. Back in function without CTRL.CLEAR, a later shot may still
+get a test-mode deposit by forwarding until a step starts, so the only shot before the step lies on
+other words. The step must diffuse the grid as it was before test mode, and the cells around the
+four are read back after it.
+
+Partition bench
+---------------
+
+``rhc_stripe_tb`` drives one partition with commands, steps and clears, relays its edge cells back
+through four registers as the top does, with the neighbours' columns from its own grid model, and
+checks every partial, edge cell and step against that model. It adds resets that the top never
+gives: rst_n low in the middle of a step, and rst_n low in a cycle with a command, a step start
+and a clear.
+
+Coverage
+--------
+
+At the top, coverage and mutants count the runs of ``rhc_tb``, and at the partition those of both
+benches. The figures are from ``make verify-rhc_top`` and
+``make verify-rhc_stripe`` at commit c3dbcd4 (build/signoff/verify_rhc_top and
+build/signoff/verify_rhc_stripe).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - rhc_top
+     - 100% (753)
+     - 99.65% (285 of 286)
+     - rhc_dispatch.sv:187, the saturation of step_counter
+   * - rhc_stripe
+     - 100% (321)
+     - 100% (105)
+     -
+
+The bank's pending deposit is covered in full without an exclusion. The branch not reached at the
+top needs 65,535 core cycles without a group end, and changes nothing that a port shows (mutant 94
+below). Two exclusions remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Module
+     - Code
+     - Reason
+   * - rhc_dispatch
+     - ``default:`` of the state case
+     - The state register only ever takes the five named codes of its three bits.
+   * - rhc_stencil
+     - ``if (half == 1'(HALVES - 1))``
+     - With four stencil cells a word takes one cycle, so half stays 0 and the slot advances every
+       cycle.
+
+Mutants
+-------
+
+The figures are from the same runs as the coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - rhc_top
+     - 26 of 30 caught, 86.7%
+     - 18 of 20 caught, 90%
+   * - rhc_stripe
+     - 28 of 30 caught, 93.3%
+     - 19 of 20 caught, 95%
+
+Mutants that a proof showed to change no output are replaced and not listed, and so is one at the
+partition that inverts an address bit of a bank at every access. Every survivor of
+both levels is below, by its number in ``mutants/mutants.csv`` of the run. Survivor 101 at the top
+was caught once the test-mode rounds without a clear were added to ``+test=regs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 22 22 44
+
+   * - Level
+     - No.
+     - Place
+     - Change
+     - Verdict
+   * - top
+     - 2
+     - rhc_stencil.sv:129, u_stripe0
+     - ``sweep < 8'd128`` stuck at 1 in read_now
+     - No input shows it. The stencil then also reads rows 0 and 1 in sweeps 128 and 129. Their
+       words are never loaded into the line buffers or sent as edge cells, since has_row is 0, and
+       the next shot read of the bank replaces the captured word before any shot uses it.
+   * - top
+     - 17
+     - rhc_top.sv:49
+     - ref_clk inverted at the PLL's REF_CLK
+     - No check from the specification shows it. The PLL model counts its lock cycles on the other
+       reference edge, so after each PLL reset LOCK and the core clock start half a reference
+       period earlier. core_clk and ref_clk are asynchronous, and the lock time is the PLL's own.
+   * - top
+     - 23
+     - rhc_stripe_link.sv:91
+     - upward_valid never reset
+     - Caught by the four-state reset check on a copy with this change (below), through the
+       partitions' assertions, which sign-off leaves out of its mutants. At the ports no input
+       shows it. A core reset of two edges can leave stale valid bits in the last two relay
+       stages, which set a neighbour's held edge cell while it is idle. Every use of that cell in a
+       later step comes one cycle after a fresh edge cell, which overwrites it.
+   * - top
+     - 29
+     - rhc_stripe.sv:51, u_stripe3
+     - step_start_q never reset
+     - No input shows it. The partitions' reset comes from the core reset synchronizer, which holds
+       it for at least two core edges, after power-up and relock too. step_start_q takes 0 from the
+       link's reset register at the first of them, while the stencil is still held in reset.
+   * - top
+     - 94
+     - rhc_dispatch.sv:175
+     - step_counter[15] stuck at 0
+     - No input shows it. step_counter is cleared when a group's last shot issues and is read into
+       STEP_CYCLES when the step ends, about 1,070 cycles later at most, so bit 15 is 0 whenever it
+       is read. The change only turns the saturation at 0xFFFF into a wrap.
+   * - top
+     - 101
+     - rhc_bank.sv:47, u_stripe1 bank 0
+     - newer_written stuck at 0 in deposit_pending
+     - Killed by ``+test=regs``. The bank writes the last test-mode deposit again once the macros
+       are enabled, and the step after test mode reads it.
+   * - top
+     - 108
+     - rhc_reg_port.sv:178
+     - load condition of access_wdata inverted
+     - No input shows it. The register then loads hold_wdata on every core edge without an access
+       and holds it at the access. hold_wdata changes only when a request is accepted, at least one
+       reference cycle and the two edges of the request synchronizer before the core can take the
+       access, so both designs hold the same word.
+   * - stripe
+     - 18
+     - rhc_stencil.sv:199
+     - has_row stuck at 1 in line_load
+     - No input shows it. The line buffers then also load in sweeps 128 and 129, word by word after
+       each word was used, as in any other sweep. Nothing reads them after the last compute, and
+       sweeps 0 and 1 of the next step load both buffers again, the north one from zero, before the
+       first compute.
+   * - stripe
+     - 31
+     - rhc_stripe.sv:51
+     - edge_lo_in_valid_q stuck at 1
+     - No input shows it. With four stencil cells the lower edge cell arrives exactly one cycle
+       before its use, six cycles after its capture against seven, as the interface specification
+       fixes. Holding the input in every cycle therefore gives the same cell at each use.
+   * - stripe
+     - 110
+     - rhc_sram_256x64.sv:22
+     - A_REN stuck at 1
+     - No input shows it. A write then also drives the written word on A_DOUT. Every use of a
+       bank's capture register follows a read of that bank in the cycle before, never a write.
+
+Reset checks of mutated copies
+------------------------------
+
+The four-state reset check was run on copies of the RTL with a reset-less mutant applied by hand.
+In each copy the register was moved into a process without reset (COPY below), and the check ran as
+
+.. code-block:: text
+
+   scripts/reset_xcheck --design designs/rhc_top.json --replace rtl/rhc_stripe_link.sv=COPY \
+     --simulator tools/simulate --work build/scan/xcheck_mutant_23
+
+with ``rtl/rhc_stripe.sv`` in place of the link for mutant 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - Result
+   * - unchanged RTL
+     - pass, 2,287 core cycles watched, 6 shots
+   * - mutant 23 (upward_valid)
+     - fail, exit 1. From 810.8 ns, right after the core reset is released, the unknown relay bits
+       trip the partitions' assertions (edge cell overwritten before use, edge cell left over from
+       the previous step), 14 in all.
+   * - mutant 29 (step_start_q)
+     - pass, as expected from its reason above
