@@ -94,7 +94,7 @@ module rhc_shot_unit (
   logic        access_valid;
   logic [3:0]  access_inside;
   logic [1:0]  access_bank [4];
-  logic [1:0]  access_lane [4];
+  logic [1:0]  access_lane [2];    // by column, k[0]
   logic [4:0]  access_fy;
   logic [4:0]  access_fx;
   logic [15:0] access_heat;
@@ -113,8 +113,9 @@ module rhc_shot_unit (
     access_inside <= cell_inside;
     for (int k = 0; k < 4; k++) begin
       access_bank[k] <= cell_bank[k];
-      access_lane[k] <= cell_lane[k];
     end
+    access_lane[0] <= cell_lane[0];
+    access_lane[1] <= cell_lane[1];
     access_fy <= cmd_fy;
     access_fx <= cmd_fx;
     access_heat <= cmd_heat;
@@ -126,7 +127,7 @@ module rhc_shot_unit (
   logic        capture_valid;
   logic [3:0]  capture_inside;
   logic [1:0]  capture_bank [4];
-  logic [1:0]  capture_lane [4];
+  logic [1:0]  capture_lane [2];   // by column, k[0]
   logic [5:0]  capture_row_weight [2];
   logic [5:0]  capture_column_weight [2];
   logic [15:0] capture_heat;
@@ -145,8 +146,8 @@ module rhc_shot_unit (
     capture_inside <= access_inside;
     for (int k = 0; k < 4; k++) begin
       capture_bank[k] <= access_bank[k];
-      capture_lane[k] <= access_lane[k];
     end
+    capture_lane <= access_lane;
     capture_row_weight[0] <= 6'd32 - 6'(access_fy);
     capture_row_weight[1] <= 6'(access_fy);
     capture_column_weight[0] <= 6'd32 - 6'(access_fx);
@@ -179,7 +180,7 @@ module rhc_shot_unit (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (capture_inside[k]) begin
-        cell_value[k] <= forward_data[capture_bank[k]][16 * capture_lane[k] +: 16];
+        cell_value[k] <= forward_data[capture_bank[k]][16 * capture_lane[k % 2] +: 16];
       end else begin
         cell_value[k] <= '0;
       end
@@ -189,7 +190,7 @@ module rhc_shot_unit (
     forward_heat <= capture_heat;
     forward_deposit_cell <= capture_deposit_cell;
     forward_deposit_bank <= capture_bank[capture_deposit_cell];
-    forward_deposit_lane <= capture_lane[capture_deposit_cell];
+    forward_deposit_lane <= capture_lane[capture_deposit_cell[0]];
     forward_deposit_inside <= capture_inside[capture_deposit_cell];
     forward_deposit_address <= capture_deposit_address;
   end
