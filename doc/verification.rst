@@ -86,9 +86,9 @@ Coverage
 --------
 
 At the top, coverage and mutants count the runs of ``rhc_tb``, and at the partition those of both
-benches. The figures are from ``make verify-rhc_top`` and
-``make verify-rhc_stripe`` at commit c3dbcd4 (build/signoff/verify_rhc_top and
-build/signoff/verify_rhc_stripe).
+benches. The figures are from ``make verify-rhc_stripe`` and ``make verify-rhc_top`` with
+``SIGNOFF_ARGS="-j 4"`` at commit a0ea838, which keeps the shot unit's lane registers by column
+(build/signoff/verify_rhc_stripe and build/signoff/verify_rhc_top).
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +99,11 @@ build/signoff/verify_rhc_stripe).
      - Branches
      - Not reached
    * - rhc_top
-     - 100% (753)
+     - 100% (754)
      - 99.65% (285 of 286)
      - rhc_dispatch.sv:187, the saturation of step_counter
    * - rhc_stripe
-     - 100% (321)
+     - 100% (322)
      - 100% (105)
      -
 
@@ -129,7 +129,8 @@ below). Two exclusions remain:
 Mutants
 -------
 
-The figures are from the same runs as the coverage.
+The figures are from the same runs as the coverage. The change to the shot unit gave both levels
+a new draw, so the numbers below differ from those of earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +146,14 @@ The figures are from the same runs as the coverage.
      - 28 of 30 caught, 93.3%
      - 19 of 20 caught, 95%
 
-Mutants that a proof showed to change no output are replaced and not listed, and so is one at the
-partition that inverts an address bit of a bank at every access. Every survivor of
-both levels is below, by its number in ``mutants/mutants.csv`` of the run. Survivor 101 at the top
-was caught once the test-mode rounds without a clear were added to ``+test=regs``.
+At the partition two control mutants are caught only by ``rhc_stripe_tb``: 105 (the token's valid
+bit stuck at 1 in lo_send) and 109 (cmd_valid_q never reset). The top's bench alone, which is what
+binds at a release, catches 28 of 30 (93.3%) and 17 of 20 in control (85%).
+
+Mutants that a proof showed to change no output are replaced and not listed (four at the top,
+three at the partition), and so is one at the partition that inverts an address bit of a bank at
+every access. Every survivor of both levels is below, by its number in ``mutants/mutants.csv`` of
+the run.
 
 .. list-table::
    :header-rows: 1
@@ -160,21 +165,24 @@ was caught once the test-mode rounds without a clear were added to ``+test=regs`
      - Change
      - Verdict
    * - top
-     - 2
+     - 3
      - rhc_stencil.sv:129, u_stripe0
      - ``sweep < 8'd128`` stuck at 1 in read_now
      - No input shows it. The stencil then also reads rows 0 and 1 in sweeps 128 and 129. Their
        words are never loaded into the line buffers or sent as edge cells, since has_row is 0, and
-       the next shot read of the bank replaces the captured word before any shot uses it.
+       the next shot read of the bank replaces the captured word before any shot uses it. A shot
+       in test mode may read the other stale word, but its contents are undefined.
    * - top
      - 17
      - rhc_top.sv:49
      - ref_clk inverted at the PLL's REF_CLK
      - No check from the specification shows it. The PLL model counts its lock cycles on the other
-       reference edge, so after each PLL reset LOCK and the core clock start half a reference
-       period earlier. core_clk and ref_clk are asynchronous, and the lock time is the PLL's own.
+       reference edge, so after each PLL reset LOCK rises half a reference period earlier,
+       PLL_CTRL.LOCK reads 1 one ref_clk cycle earlier and the core clock starts earlier. The
+       specification gives the core clock no defined phase after a PLL reset, and the lock time is
+       the PLL's own.
    * - top
-     - 23
+     - 24
      - rhc_stripe_link.sv:91
      - upward_valid never reset
      - Caught by the four-state reset check on a copy with this change (below), through the
@@ -183,12 +191,18 @@ was caught once the test-mode rounds without a clear were added to ``+test=regs`
        stages, which set a neighbour's held edge cell while it is idle. Every use of that cell in a
        later step comes one cycle after a fresh edge cell, which overwrites it.
    * - top
-     - 29
+     - 30
      - rhc_stripe.sv:51, u_stripe3
      - step_start_q never reset
-     - No input shows it. The partitions' reset comes from the core reset synchronizer, which holds
-       it for at least two core edges, after power-up and relock too. step_start_q takes 0 from the
-       link's reset register at the first of them, while the stencil is still held in reset.
+     - No input shows it. In function the partitions' reset comes from the core reset
+       synchronizer, which holds it over at least two core edges, after power-up and relock too.
+       step_start_q takes 0 from the link's reset register at the first of them, while the stencil
+       is still held in reset. Only on entering test mode can the reset end with no edge, because
+       test_mode bypasses the synchronizer. A step_start_q left at 1 then starts a step in
+       partition 3 at the first scan_clk edge. Steps in test mode change no cell and shots then
+       have undefined contents. That step's step_done never moves the dispatch, which waits for
+       all four partitions, a step_start of its own restarts the sweep, and the core reset that
+       ends test mode abandons the step.
    * - top
      - 94
      - rhc_dispatch.sv:175
@@ -197,21 +211,17 @@ was caught once the test-mode rounds without a clear were added to ``+test=regs`
        STEP_CYCLES when the step ends, about 1,070 cycles later at most, so bit 15 is 0 whenever it
        is read. The change only turns the saturation at 0xFFFF into a wrap.
    * - top
-     - 101
-     - rhc_bank.sv:47, u_stripe1 bank 0
-     - newer_written stuck at 0 in deposit_pending
-     - Killed by ``+test=regs``. The bank writes the last test-mode deposit again once the macros
-       are enabled, and the step after test mode reads it.
-   * - top
      - 108
      - rhc_reg_port.sv:178
      - load condition of access_wdata inverted
      - No input shows it. The register then loads hold_wdata on every core edge without an access
        and holds it at the access. hold_wdata changes only when a request is accepted, at least one
        reference cycle and the two edges of the request synchronizer before the core can take the
-       access, so both designs hold the same word.
+       access, so both designs hold the same word. A reference reset drops core_request at once,
+       and the port accepts a new request only after its synchronized reset releases, at least two
+       ref_clk cycles later and long after the request synchronizer has fallen.
    * - stripe
-     - 18
+     - 17
      - rhc_stencil.sv:199
      - has_row stuck at 1 in line_load
      - No input shows it. The line buffers then also load in sweeps 128 and 129, word by word after
@@ -219,7 +229,7 @@ was caught once the test-mode rounds without a clear were added to ``+test=regs`
        sweeps 0 and 1 of the next step load both buffers again, the north one from zero, before the
        first compute.
    * - stripe
-     - 31
+     - 30
      - rhc_stripe.sv:51
      - edge_lo_in_valid_q stuck at 1
      - No input shows it. With four stencil cells the lower edge cell arrives exactly one cycle
@@ -227,23 +237,29 @@ was caught once the test-mode rounds without a clear were added to ``+test=regs`
        fixes. Holding the input in every cycle therefore gives the same cell at each use.
    * - stripe
      - 110
-     - rhc_sram_256x64.sv:22
-     - A_REN stuck at 1
-     - No input shows it. A write then also drives the written word on A_DOUT. Every use of a
-       bank's capture register follows a read of that bank in the cycle before, never a write.
+     - rhc_sram_256x64.sv:22, bank 0
+     - ``~write`` stuck at 1 at A_REN
+     - No input shows it. The macro model writes through, so a write then also drives the written
+       word on A_DOUT. Every use of a bank's capture register follows a read of that bank in the
+       cycle before, never a write. In test mode the disabled macro keeps the word of its last
+       access on A_DOUT, but shots then have undefined contents.
 
 Reset checks of mutated copies
 ------------------------------
 
-The four-state reset check was run on copies of the RTL with a reset-less mutant applied by hand.
-In each copy the register was moved into a process without reset (COPY below), and the check ran as
+The four-state reset check was run at commit a0ea838 on copies of the RTL with a reset-less
+mutant applied by hand. In each copy the register was moved into a process without reset. The copy
+for mutant 30 changes the module, so it drops the reset of step_start_q in all four partitions and
+not only in u_stripe3. The check ran as
 
 .. code-block:: text
 
-   scripts/reset_xcheck --design designs/rhc_top.json --replace rtl/rhc_stripe_link.sv=COPY \
-     --simulator tools/simulate --work build/scan/xcheck_mutant_23
+   scripts/reset_xcheck --design designs/rhc_top.json \
+     --replace rtl/rhc_stripe_link.sv=build/scan/mutant_copies/rhc_stripe_link_24.sv \
+     --simulator tools/simulate --work build/scan/xcheck_a0ea838_24
 
-with ``rtl/rhc_stripe.sv`` in place of the link for mutant 29.
+with ``rtl/rhc_stripe.sv=build/scan/mutant_copies/rhc_stripe_30.sv`` for mutant 30 and without
+``--replace`` for the unchanged RTL (work folders ``xcheck_a0ea838_30`` and ``xcheck_a0ea838_rtl``).
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +269,9 @@ with ``rtl/rhc_stripe.sv`` in place of the link for mutant 29.
      - Result
    * - unchanged RTL
      - pass, 2,287 core cycles watched, 6 shots
-   * - mutant 23 (upward_valid)
+   * - mutant 24 (upward_valid)
      - fail, exit 1. From 810.8 ns, right after the core reset is released, the unknown relay bits
-       trip the partitions' assertions (edge cell overwritten before use, edge cell left over from
-       the previous step), 14 in all.
-   * - mutant 29 (step_start_q)
+       trip the partitions' assertions, 14 in all: 6 edge cells left over from the previous step
+       and 8 edge cells overwritten before use.
+   * - mutant 30 (step_start_q)
      - pass, as expected from its reason above
