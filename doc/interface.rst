@@ -143,7 +143,9 @@ ref_rst_n and LOCK reset nothing.
 test_mode changes only while core_rst_n is low and scan_clk is low. The scan mux is a plain mux,
 so a change at any other time can cut a pulse of core_clk, and of both forwarded clocks, short.
 The core reset that spans the change clears the grid after its release, so the grid is not kept
-across test mode.
+across test mode. The logic alone would keep it: with clean clock edges at the change, shots,
+steps and a CTRL.CLEAR in test mode change no cell. The testbench checks that by changing
+test_mode between two edges of its ideal clocks without a reset.
 
 
 Shot streams

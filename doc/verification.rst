@@ -73,12 +73,12 @@ get a test-mode deposit by forwarding until a step starts, so the only shot befo
 other words. The step must diffuse the grid as it was before test mode, and the cells around the
 four are read back after it.
 
-Note that both test-mode sequences go beyond the interface specification. Its section Top ports
-lets test_mode change only while core_rst_n is low, and the grid is cleared after that reset, so
-the grid kept across test mode is behaviour that the specification no longer defines. Mutant 101
-at the top (newer_written stuck at 0 in the bank's deposit_pending) is caught only by these rounds.
-We found no sequence within the specification that shows it, since the core reset that ends test
-mode empties the deposit history.
+Both test-mode sequences change test_mode without a core reset, between two edges of the bench's
+ideal clocks. The interface specification, section Top ports, requires a core reset across every
+change on silicon, because the scan mux is a plain mux, and states that the logic alone keeps the
+grid, which is what these rounds check. Mutant 101 at the top (newer_written stuck at 0 in the
+bank's deposit_pending) is caught only by these rounds, since the core reset that ends test mode
+on silicon empties the deposit history.
 
 Partition bench
 ---------------
