@@ -1,0 +1,294 @@
+tamarind-rhc integration notes
+==============================
+
+``rhc_top`` is an L-shaped hard block in IHP SG13G2 that runs at 137.5 MHz from its own PLL. It
+holds the four ``rhc_stripe`` partitions, the shot buffer with its four SRAMs, the top's logic and
+the PLL. We hand it over with the partitions and SRAMs drawn in full and the PLL as a black box.
+The ports and registers are specified in the interface specification. Layout figures come from run
+r11, the current routed layout, unless another run is named.
+
+
+Outline
+-------
+
+The die is a six-cornered polygon with its origin at the south-west corner. The notch at the
+north-east corner is left for the shot formatter.
+
+.. table:: Outline corners from the routed DEF (run r11)
+
+   ============================  ==========  ==========
+   Corner                        x (um)      y (um)
+   ============================  ==========  ==========
+   south-west                    0.00        0.00
+   north-west                    0.00        1,678.32
+   north-east of the west part   2,012.16    1,678.32
+   notch, inner corner           2,012.16    1,300.32
+   notch, east end               3,632.64    1,300.32
+   south-east                    3,632.64    0.00
+   ============================  ==========  ==========
+
+The bounding box is 3,632.64 x 1,678.32 um and the notch 1,620.48 x 378.00 um. The block covers
+5,484,191 um2. The notch's west wall faces east and carries the corrected output. The spine between
+x = 1,620.48 and 2,012.16 holds the top's logic, with the PLL at its south end.
+
+
+Pins
+----
+
+Signal pins are on the west edge, the north edge and the notch wall, as the specification's table
+Pin edges lists them. The notch wall pins are fixed in bit order, with shot_out_valid, core_clk_out
+and shot_out_ready in the middle. core_clk_out_west stands next to shot_in_ready.
+
+.. table:: Pin groups (run r11, ranges of pin centres)
+
+   ============================  ==========  =========  ===========  =========================
+   Ports                         Edge        Layer      Pin (um)     Range (um)
+   ============================  ==========  =========  ===========  =========================
+   shot_in_*, core_clk_out_west  west        Metal3     0.72 x 0.20  y 1,440.18 to 1,528.38
+   shot_out_*, core_clk_out      notch wall  Metal3     0.72 x 0.20  y 1,420.02 to 1,558.62
+   reg_*, clocks, resets, test   north       Metal2     0.20 x 0.72  x 1,630.56 to 2,002.08
+   VDDA, VSSA                    south       TopMetal2  20 x 20      x 1,704.48 and 1,928.48
+   VDD, VSS                      west, east  TopMetal2  6.0 straps   every strap, see Power
+   ============================  ==========  =========  ===========  =========================
+
+- The west pins are at least 0.84 um apart, the north pins 0.96 um and the notch wall pins 2.10 um.
+- The notch wall pins stand 0.21 um (the Metal3 spacing) inside the wall, because the router takes
+  the notch for an obstruction. The chip's wires cross that gap to reach them.
+- The DEF and the LEF also show Metal1 rails and Metal5 straps as VDD and VSS shapes where they
+  touch the west edge at the shot buffer. The chip connects VDD and VSS on TopMetal2 only.
+
+
+Keep-outs and routing
+---------------------
+
+The PLL (``u_pll``, 200 x 150 um) is placed at (1,716.48, 0.00) in orientation N. Its signal pins
+are on Metal2 along its north edge and its supply pins on TopMetal2. Its 25 um halo spans
+(1,691.48, 0.00) to (1,941.48, 175.00) and holds no cells. No signal wire enters it except the
+PLL's own 12 nets, which come in from the north on Metal2 straight above their pins, and the PLL
+check found no other signal net within 25 um (run r11). The PLL abuts our south edge, so the halo
+continues 25 um beyond the die. The chip keeps its signal routing out of (1,691.48, -25.00) to
+(1,941.48, 0.00) and brings only VDDA and VSSA in there.
+
+The Metal1 rails of the rows along the south and north edges reach 0.22 um beyond the die, and the
+LEF's obstructions 0.63 um. The chip keeps its own shapes that far from those edges.
+
+.. table:: What each layer carries over the block (run r11)
+
+   ================  ==========================================================================
+   Layer             Contents
+   ================  ==========================================================================
+   Metal1            cell pins, local wiring, 0.44 um supply rails under every row
+   Metal2 to Metal5  signal routing of both levels, the partitions' grid and 2.0 um straps over
+                     the shot buffer SRAMs on Metal5
+   TopMetal1         top signal routing, 4.0 um straps at 75.6 um pitch, the partitions' grid
+   TopMetal2         VDD and VSS straps over the whole die, the VDDA and VSSA pads and straps
+   ================  ==========================================================================
+
+The chip therefore routes nothing over the block. It joins our TopMetal2 straps at the die edges
+and feeds the two analog pads.
+
+
+Power
+-----
+
+VDD and VSS form one 1.2 V domain. The horizontal TopMetal2 straps over the whole die are its
+supply pins, and vias join them to the vertical TopMetal1 straps and the partitions' TopMetal1 pins.
+
+.. table:: Supplies (run r11)
+
+   ======  =======================================  ======================  ===============
+   Net     Shape                                    Position                Chip connection
+   ======  =======================================  ======================  ===============
+   VDD     33 straps, 6.0 um wide, 50.0 um pitch    centres y 37 to 1,637   west and east
+   VSS     34 straps, 6.0 um wide, 50.0 um pitch    centres y 12 to 1,662   west and east
+   VDDA    pad, 20 x 20 um                          x 1,694.48 to 1,714.48  from the south
+   VSSA    pad, 20 x 20 um                          x 1,918.48 to 1,938.48  from the south
+   ======  =======================================  ======================  ===============
+
+- VDD and VSS straps alternate every 25 um. Below the notch they run from the west edge to the east
+  edge, and above y = 1,300.32 they end 2 um short of the notch wall.
+- The three lowest VDD and four lowest VSS straps are cut around the PLL halo (x = 1,689.48 to
+  1,943.48). The chip feeds their halves from the west and east edges.
+- The specification limits static drop to 2% per rail and gives the partition and the top 1.0%
+  (12 mV) each. These shares count from our pins, and the chip's drop up to them comes on top.
+- The block drew 156.0 mW on the bench workload at the typical corner, with the PLL taken at 4.8 mW
+  (sign-off power, run r08).
+
+VDDA and VSSA have no connection to VDD and VSS. Each pad sits 2 um off one side of the PLL, inside
+the halo, and a 20 um wide TopMetal2 strap along the south edge joins it to the PLL's pin (VDDA from
+x = 1,694.48 to 1,776.48, VSSA from 1,856.48 to 1,938.48). The specification bounds the drop in its
+section Static IR drop, and the PLL check measures it on the layout.
+
+.. table:: PLL supply drop
+
+   =========================================================  ====================  ==============
+   Item                                                       Figure                Source
+   =========================================================  ====================  ==============
+   PLL current, limit (the top's 1.0%)                        4 mA, 12 mV           specification
+   TopMetal2 sheet resistance, current limit                  0.0145 ohm a square,  specification
+                                                              16 mA per um width
+   10 um strap of at most 200 um, fed from one pad alone      0.29 ohm, 1.2 mV      specification
+   VDDA and VSSA drop at the PLL, each fed at its pad alone   0.198 mV each         PLL check, r11
+   =========================================================  ====================  ==============
+
+
+Clocks
+------
+
+===============================  =====================================  ===========  ===========
+Clock                            Source                                 Period       Modes
+===============================  =====================================  ===========  ===========
+ref_clk                          port, PLL reference and register port  40 ns        func, shift
+core_clk                         PLL output through the scan mux        7.273 ns     func
+scan_clk                         port, replaces core_clk in test mode   40 ns        shift
+core_clk_out, core_clk_out_west  generated on their ports               as core_clk  func, shift
+===============================  =====================================  ===========  ===========
+
+The chip supplies ref_clk and scan_clk. The PLL multiplies ref_clk by 11 and divides by 2, with its
+dividers tied in the top, and locks by itself. Every clock has 220 ps setup uncertainty (PLL jitter
+included) and 50 ps hold uncertainty, with 5% derates. ref_clk and core_clk are asynchronous, and
+all crossings between them are inside the block.
+
+The shot formatter takes the core clock from core_clk_out and the shot source from
+core_clk_out_west. Both are tapped at the scan mux output, ahead of our tree, and reach their pins
+through lines of repeaters. Each leaves its pin ahead of the mean clock arrival at its port
+registers by a lead, and the neighbour balances its own insertion, from our pin to its flops, to
+that lead at every corner. The interface specification, section Forwarded clocks, gives the leads
+at the slow, typical and fast corners on the extracted layout, the uncertainty that the neighbour
+counts, the tree scaling that stays within it, and the minimum delays at the neighbours' pins.
+
+- The leads shrink from slow to fast faster than a tree does, because the lines are mostly wire.
+- The leads hold for the 20 fF port load of our constraints. A heavier load shortens them.
+- In shift mode both pins carry scan_clk.
+
+
+Resets and modes
+----------------
+
+core_rst_n and ref_rst_n are active low. Each is asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Their paths are bounded at 7.0 ns from the pin, and hold
+from them is not timed.
+
+At power-up the two resets need no order, but ref_clk must run, because the PLL locks from it and
+LOCK low holds the core in reset. What each reset does alone, the clear that follows a core reset,
+and an access in the first cycle after a reset are specified in the interface specification,
+section Resets. Its section Forwarded clocks says when the neighbours are reset with our core.
+
+======  =========  =======  ====================================================
+Mode    test_mode  scan_en  Clocks
+======  =========  =======  ====================================================
+func    0          0        core flops on core_clk, reference flops on ref_clk
+shift   1          1        core flops on scan_clk, reference flops on ref_clk
+======  =========  =======  ====================================================
+
+test_mode is static. In test mode the scan mux selects scan_clk, the SRAMs are disabled, and both
+reset synchronizers and LOCK are bypassed, so scan controls every reset. When test_mode may change,
+and what the block does with test_mode = 1 and scan_en = 0, are specified in the interface
+specification, section Top ports. Sign-off times func and shift only.
+
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the port registers of its interface, as sign-off
+measures it. The shot ports meet their budgets at the neighbours' flops through the forwarded
+clocks' leads. The register and scan ports have no forwarded clock, and the specification, section
+Ports, gives how far their mean arrival lies behind ref_clk and scan_clk.
+
+.. table:: Outside delay, in and out
+
+   ========================  =============  ===========  =======  =================
+   Ports                     Clock          Mode         Outside  Set by
+   ========================  =============  ===========  =======  =================
+   shot_in_*                 core_clk       func         3.3 ns   specification
+   shot_out_*                core_clk       func         2.9 ns   specification
+   reg_*                     ref_clk        func, shift  20 ns    specification
+   scan_in, scan_out 0 to 9  scan_clk       shift        12 ns    specification
+   scan_in, scan_out 10      ref_clk        shift        12 ns    specification
+   shot_in_*, shot_out_*     scan_clk       shift        12 ns    sign-off settings
+   scan_in, scan_out         chain's clock  func         40%      sign-off settings
+   ========================  =============  ===========  =======  =================
+
+- The 40% is of the chain's clock period, and every minimum delay is 0 ns. The budgets assume an
+  sg13g2_buf_4 driving every input and 20 fF on every output, as the top's sign-off limits set them.
+- The registers of one interface sit within 300 ps of their mean (specification). In run r11 they
+  were within 0.038 ns (shot input), 0.051 ns (corrected output) and 0.002 ns (register port) at
+  the slow corner, with estimated wires.
+
+
+Scan
+----
+
+The design is full scan with 11 chains, and no chain mixes clocks. Chain n runs from scan_in[n] to
+scan_out[n]. In shift mode chains 0 to 9 shift on scan_clk and chain 10 on ref_clk, both at 40 ns,
+and ref_clk must run during shift.
+
+.. table:: Scan chains (run r11)
+
+   ========  ====================================  ================  ========
+   Chains    Flops                                 Length            Clock
+   ========  ====================================  ================  ========
+   0 to 7    stripe s on chains 2s and 2s+1        1,444 each        scan_clk
+   8, 9      top core flops, split by location     2,554 and 2,553   scan_clk
+   10        reference-domain flops                58                ref_clk
+   ========  ====================================  ================  ========
+
+Scan controls the PLL's outputs (CLK_OUT through the scan mux, LOCK through a control-point flop)
+and observes its inputs through flops in chain 10. A shift simulation through every chain of the
+routed run r11 netlists found all 11 intact at these lengths. The longest chain takes 2,554 shift
+cycles, 102 us at 40 ns.
+
+
+Views
+-----
+
+``make views`` builds both levels where needed and collects the hand-off views in ``build/handoff``,
+in one folder each for ``rhc_top``, ``rhc_stripe`` and ``rhc_pll``, with a list of every file, its
+checksum and its commit.
+
+========================================  ========================================================
+View                                      Use
+========================================  ========================================================
+GDS                                       the chip's GDS merge, with the partitions and SRAMs in
+                                          full and an empty PLL cell for the analog team's layout
+LEF abstract                              placement and the chip's routing
+Liberty, slow, typical and fast           the block as one cell, for the ref_clk ports only
+netlists of both levels                   flat timing, the partition's under the top's
+SPEF of both levels, one for each corner  flat timing with extracted parasitics
+SDC of both levels, func and shift        our constraints in each mode
+partition budget table                    the partition's port budgets, read from its constraints
+PLL LEF, Liberty and behavioural model    the PLL as we placed, timed and simulated it
+flat timing reports                       setup and hold across both levels, every mode and corner
+========================================  ========================================================
+
+Each corner's SPEF is extracted with the platform's rules, with 12% more capacitance at slow and
+12% less at fast, as sign-off takes its corners. ``make views`` ends with a check that reads the
+top's LEF, Liberty and functional SDC on their own and compares each port's slack with the routed
+layout at every corner. The top's Liberty covers the ref_clk ports only (see Open items).
+
+
+Rebuilding
+----------
+
+``make signoff`` takes a clean checkout through synthesis, both layouts to GDS, the sign-off of the
+partition and then of the top, and the project's own checks, scan shift simulation and reset check.
+``make views`` writes the views above, and ``make ci`` runs the checks made on every landing. They
+need the ``signoff`` command, OpenROAD-flow-scripts with the IHP SG13G2 platform, and the
+synthesis, layout, simulation and equivalence tools listed with their versions in ``tools/``
+(Tools, section Versions).
+
+
+Open items
+----------
+
+- The design is signed off when one ``make signoff`` run from a clean checkout passes at both
+  levels. That run has not been made yet.
+- The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
+  for over two hours without an answer.
+- The top's Liberty views have no arc for the 152 ports on core_clk (shot ports and scan chains 0 to
+  9), because that clock starts at the PLL inside the block. The chip times those ports from the
+  budgets and leads above, or flat from the netlists and SPEF. The ref_clk ports agree with the
+  routed layout within 0.001 ns (hand-off check, run r10).
+- The LEF abstract is a rectangle over the bounding box, and its obstructions on every layer cover
+  the notch too. Until it carries the notch, the chip takes the outline from the DEF to place the
+  shot formatter.

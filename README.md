@@ -96,3 +96,4 @@ platform, Verilator, Yosys, KLayout and Python 3 with pytest are also used.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst).
+The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
