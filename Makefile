@@ -96,8 +96,10 @@ signoff:
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, netlist, Liberty and SPEF for each corner, and the SDC
 # of each mode, with the PLL's views, the partition's budgets and the flat
-# timing reports, under build/handoff with a list of every file. The
-# integrator's check then reads the top's views on their own.
+# timing reports, under build/handoff with a list of every file. The top's
+# abstract keeps the notch free of obstructions, so that the shot formatter can
+# be placed there. The integrator's check then reads the top's views on their
+# own.
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
 handoff_corner_files = $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
@@ -114,6 +116,7 @@ views: layout-abstract-rhc_stripe layout-abstract-rhc_top
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
 	cp $(HANDOFF_TOP_FILES) $(HANDOFF)/rhc_top/
+	scripts/abstract_outline --def $(TOP_FINAL)/rhc_top.def --lef $(HANDOFF)/rhc_top/rhc_top.lef
 	cp $(HANDOFF_PLL_FILES) $(HANDOFF)/rhc_pll/
 	scripts/handoff_budgets --views $(HANDOFF) $(own_check_tool)
 	scripts/handoff_flat_timing --views $(HANDOFF) $(own_check_tool)
