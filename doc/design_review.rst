@@ -53,7 +53,7 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
        within 300 ps of it. core_clk_out and core_clk_out_west leave ahead of that mean by a stated
        lead at each corner, which the neighbours' trees match.
      - sign-off checks sdc and clocks, the flat-timing script's report of port-register arrival,
-       the forwarded-clock check (run r10)
+       the forwarded-clock check (run r11)
    * - DR-5
      - PLL_CTRL.RESET = 1, then a DIFFUSION write. LOCK holds the core in reset, the core request
        waits, and the port can't take the write that would release the PLL.
@@ -104,7 +104,7 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - core_clk_out and a new core_clk_out_west on the west edge are tapped at the scan mux and
        leave ahead of their port registers' mean arrival by a lead that the interface states at
        each corner. The neighbour builds its tree to that lead.
-     - the forwarded-clock check, slow, typical and fast, extracted (run r10)
+     - the forwarded-clock check, slow, typical and fast, extracted (run r11)
    * - SR-4
      - CTRL.CLEAR written while shots and a step are in flight. The order was not stated, and a
        clear running beside deposits or a step could leave cells non-zero.
@@ -128,7 +128,7 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - serious
      - The table's leads are the extracted figures. The layout holds them within 0.03 ns, and the
        neighbour counts 0.10 ns with the line's variation.
-     - the forwarded-clock check at 0.03 ns, slow, typical and fast (run r10)
+     - the forwarded-clock check at 0.03 ns, slow, typical and fast (run r11)
    * - CR-2
      - No minimum delay was stated at the stream ports. Our register may clock 0.30 ns early and
        the neighbour's flop 0.10 ns late, so the neighbour's hold needs about 0.45 ns of path.
@@ -163,10 +163,10 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - interface section Forwarded clocks
    * - CR-7
      - The register and scan budgets count from a mean arrival one tree after their clock pins,
-       so a tester saw up to 3.4 ns less than its stated share.
+       so a tester saw up to 3.3 ns less than its stated share.
      - minor
      - The specification states those arrivals at the slow and fast corners.
-     - the flat-timing script's port-register arrivals (run r10)
+     - the flat-timing script's port-register arrivals (run r11)
    * - CR-8
      - The top's bounding box and L-shaped outline areas were 40 um2 short.
      - minor

@@ -288,7 +288,7 @@ Open items
 - The top's Liberty views have no arc for the 152 ports on core_clk (shot ports and scan chains 0 to
   9), because that clock starts at the PLL inside the block. The chip times those ports from the
   budgets and leads above, or flat from the netlists and SPEF. The ref_clk ports agree with the
-  routed layout within 0.001 ns (hand-off check, run r10).
-- The LEF abstract is a rectangle over the bounding box, and its obstructions on every layer cover
-  the notch too. Until it carries the notch, the chip takes the outline from the DEF to place the
-  shot formatter.
+  routed layout within 0.001 ns (hand-off check, run r11).
+- The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
+  are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
+  places there with the overlap of the two bounding boxes allowed.

@@ -208,7 +208,7 @@ the tolerance below of the table's figure. On-chip variation between the repeate
 tree adds up to 0.06 ns (5% of the forwarded clock's arrival at its pin). A neighbour therefore
 counts 0.10 ns, plus its own error in matching the lead, as clock uncertainty on setup and on hold.
 A neighbour tree that scales like ours (0.43 of its slow insertion at the fast corner) is within
-0.04 ns of the fast leads.
+0.02 ns of the fast leads.
 
 Both directions have a minimum delay of 0 at the neighbour's pins. Our outputs change no earlier
 than the mean arrival plus the 0.05 ns hold uncertainty, and our inputs must hold until the mean
@@ -234,15 +234,15 @@ The forwarded clocks follow the core clock at all times.
      - Tolerance (ns)
    * - core_clk_out
      - shot_out_*
-     - 1.24
-     - 0.77
-     - 0.51
+     - 1.37
+     - 0.86
+     - 0.58
      - 0.03
    * - core_clk_out_west
      - shot_in_*
      - 0.96
-     - 0.58
-     - 0.37
+     - 0.60
+     - 0.40
      - 0.03
 
 

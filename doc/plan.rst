@@ -315,8 +315,8 @@ scan_clk. A tap buffer beside the mux keeps the load off the tree's root, and a 
 its port in every mode.
 
 The lead is what the tree spends beyond the line. The notch pin is about 1.5 mm from the mux and
-the west pin about 3.1 mm, so the west lead is the shorter one. In run r10 the leads were 1.24 ns
-(core_clk_out) and 0.96 ns (core_clk_out_west) at the slow corner and 0.51 and 0.37 ns at the fast
+the west pin about 3.1 mm, so the west lead is the shorter one. In run r11 the leads were 1.37 ns
+(core_clk_out) and 0.96 ns (core_clk_out_west) at the slow corner and 0.58 and 0.40 ns at the fast
 one. The flow sizes the port buffer at the end of each line for the slow-corner lead, but it works
 with estimated wires, which read the leads 0.2 to 0.4 ns shorter than extraction does. The
 interface's figures are therefore the extracted ones, and the forwarded-clock check holds every
@@ -383,12 +383,12 @@ TopMetal1 and its supply pins on TopMetal1.
 
 Utilization is standard-cell area over the core less the macro footprints, 52% +- 1 on the routed
 partition. It counts every cell but fill, taps and end caps, so the clock tree, hold buffers and
-antenna diodes are in it. These add 10% to the synthesized cell area (305,799 to 336,519 um2 in
-run r10), so the floorplan script sizes the band from the synthesized netlist, with scan flops at
-their scan size, times 1.10. At placement the same outline reads about two points lower, and the
+antenna diodes are in it. These add about 10% to the synthesized cell area (305,358 to
+338,213 um2 in run r11), so the floorplan script sizes the band from the synthesized netlist, with
+scan flops at their scan size, times 1.10. At placement the same outline reads about two points lower, and the
 placement check holds it to 50% +- 1.
 
-.. list-table:: Partition outline (run r10)
+.. list-table:: Partition outline (run r11)
    :header-rows: 1
    :widths: 60 40
 
@@ -399,19 +399,19 @@ placement check holds it to 50% +- 1.
    * - four macros
      - 372,722 um2
    * - synthesized cells, scan flops at their scan size
-     - 305,799 um2
-   * - routed cells, x 1.10
-     - 336,519 um2
+     - 305,358 um2
+   * - routed cells, planned at x 1.10
+     - 335,894 um2
    * - free area at 52%
-     - 647,152 um2
+     - 645,950 um2
    * - core width: two macros, a 9.6 um gap and a 36 um pin strip
      - 1,614.72 um
-   * - core height: 1,019,874 um2 over that width, rounded up to 168 rows of 3.78 um
-     - 635.04 um
+   * - core height: 1,018,672 um2 over that width, rounded up to 167 rows of 3.78 um
+     - 631.26 um
    * - die with one row and six sites of margin
-     - 1,620.48 x 642.60 um (1,041,320 um2)
-   * - routed utilization (placed)
-     - 51.6% (49.9%)
+     - 1,620.48 x 638.82 um (1,035,195 um2)
+   * - routed cells and utilization (placed)
+     - 338,213 um2, 52.3% (50.4%)
 
 Top
 ~~~
@@ -421,20 +421,20 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
 .. code-block:: text
 
    y (um)
-   1686 +------------------------+-------+ . . . . . . . . . . . . . . . +
+   1678 +------------------------+-------+ . . . . . . . . . . . . . . . +
         | shot buffer, 4 macros  |       |    notch (shot formatter)     |
         | shot input pins and    | spine | <- output pins, core_clk_out  |
         | core_clk_out_west, west|       |                               |
-   1308 +------------------------+       +-------------------------------+
+   1300 +------------------------+       +-------------------------------+
         | stripe 1 (R0)          | (top  | stripe 2 (MY)                 |
-    663 +------------------------+ logic)+-------------------------------+
+    659 +------------------------+ logic)+-------------------------------+
         | channel                |       | channel                       |
-    643 +------------------------+       +-------------------------------+
+    639 +------------------------+       +-------------------------------+
         | stripe 0 (R0)          |  PLL  | stripe 3 (MY)                 |
       0 +------------------------+-------+-------------------------------+
-        0                      1620    2010                           3631 x (um)
+        0                      1620    2012                           3633 x (um)
 
-- The spine is 389.76 um wide. It holds the dispatcher, the dose scaling and the output queue at its
+- The spine is 391.68 um wide. It holds the dispatcher, the dose scaling and the output queue at its
   north end beside the output pins on the notch wall, the stripe links along its length, and the
   PLL at its south end with its pins facing north.
 - The stripes lie in column order 0, 1, 2, 3 around the spine, so each edge-column link is a short
@@ -464,25 +464,25 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
    * - VDDA, VSSA
      - south, the PLL's two pads
 
-.. list-table:: Top outline (run r10)
+.. list-table:: Top outline (run r11)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Figure
-   * - bounding box, 3,630.72 x 1,685.88 um
-     - 6,120,958 um2
+   * - bounding box, 3,632.64 x 1,678.32 um
+     - 6,096,732 um2
    * - notch, 1,620.48 x 378.00 um
      - 612,541 um2
    * - L-shaped outline
-     - 5,508,417 um2
+     - 5,484,191 um2
    * - height: two partitions and a 20 um channel, a 20 um channel above them, two shot buffer
        macros and a 120 um logic band, in whole rows
-     - 1,685.88 um
+     - 1,678.32 um
    * - spine, from the top's own cells at 55% with placement growth
-     - 389.76 um
+     - 391.68 um
    * - top standard cells at placement, scan flops included
-     - 449,975 um2
+     - 449,617 um2
 
 The spine is as wide as the top's own cells need at 55% of the spine less the PLL and its halo,
 plus the shot buffer's logic band. The PLL with its halo (250 um) fits inside it.
@@ -591,8 +591,8 @@ their mean. The top's budgets are the specification's limits.
 "Left inside" is the period less the 0.22 ns uncertainty and the outside delay. The neighbours'
 flops meet these budgets through the forwarded clocks' leads. The register and scan ports have no
 forwarded clock, so their budgets count from a mean arrival that lies one tree after the clock pin:
-0.52 ns after ref_clk and 3.40 ns after scan_clk at the slow corner, 0.22 and 1.36 ns at the fast
-one (run r10). A host or tester sees its share of the budget shortened by that arrival.
+0.49 ns after ref_clk and 3.34 ns after scan_clk at the slow corner, 0.22 and 1.38 ns at the fast
+one (run r11). A host or tester sees its share of the budget shortened by that arrival.
 
 Every partition input goes into a flop and every output comes from one, and the top's link
 repeaters sit near the partition pins. The partition's budgets are therefore plain shares of the
@@ -648,8 +648,8 @@ Limitations and open items
   0.66 (estimate from the issue rule).
 - A neighbour must build its tree to the forwarded clock's lead at every corner. Wires take a
   larger share of the repeater lines than of a tree, so the leads shrink from slow to fast faster
-  than a plain tree would (0.96 to 0.37 ns for core_clk_out_west). A neighbour tree that scales
-  like ours (0.43 from slow to fast) lands 0.02 ns (core_clk_out) and 0.04 ns (core_clk_out_west)
+  than a plain tree would (0.96 to 0.40 ns for core_clk_out_west). A neighbour tree that scales
+  like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_west)
   off the fast-corner leads, inside the tolerance.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.
