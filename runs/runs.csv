@@ -22,3 +22,11 @@ r08,2026-12-21,rhc_top,final,0.898,0,0.097,,0,470254,same DEF from two rebuilds;
 r08,2026-12-21,rhc_top,signoff,1.009,0,0.052,,0,470254,SIGNOFF PASS: 30 passed with the partition's passing run on the same GDS; extra rules left to the partitions; recorded
 r09,2026-12-21,rhc_stripe,signoff,0.936,0,0.103,,0,713265,SIGNOFF PASS: 29 passed; recorded in runs/signoff.csv
 r09,2026-12-21,both,own checks,0.936,0,0.065,,,,flat timing; insertion 2.081 ns; halo; VDDA 0.198 mV; channels 20 um; scan shift; reset X check pass; partition utilization 54.2% misses 52 +- 2
+r10,2026-12-21,rhc_stripe,final,0.99,0,,,0,,outline growth 1.11: 169 rows; 49.6% placed and 51.3% routed
+r10,2026-12-21,rhc_stripe,final,0.80,0,,2,0,709241,outline growth 1.10: 168 rows; 49.9% placed and 51.6% routed
+r10,2026-12-21,rhc_top,clock tree,,,,,,,forwarded clock lines from the scan mux; buf_16 tap and repeaters every 900 um; estimated leads 1.074 and 0.543 ns (slow)
+r10,2026-12-21,rhc_top,final,0.34,0,,,0,5040552,extracted leads 1.238 and 0.955 ns (slow) and 0.509 and 0.367 ns (fast); flat setup +0.473 and hold +0.056 ns
+r10,2026-12-21,rhc_stripe,signoff,0.675,0,0.102,,0,709241,SIGNOFF PASS: 29 passed; recorded
+r11,2026-12-21,rhc_stripe,final,0.95,0,,4,0,710935,lane registers by column; 167 rows; 50.4% placed and 52.3% routed
+r11,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,SIGNOFF PASS: 29 passed; recorded
+r11,2026-12-21,rhc_top,final,0.59,0,,111,0,5012900,global route ended at 111 overflow and detailed route at 0 violations; leads 1.37 and 0.96 ns (slow)
