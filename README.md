@@ -12,50 +12,52 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **not signed off**. Both levels were taken from a clean synthesis to GDS by the committed scripts, and the
-sign-off command passes at each level on its own: **SIGNOFF PASS** for `rhc_stripe` and for `rhc_top`
-(run r09, excerpts in `signoff/reports/`). The design is still not signed off as a whole,
-because two of the project's own checks stay open in `signoff/pending`:
+The design is **not signed off yet**: the closing run, `make signoff` from a clean checkout, is
+pending. On the final layouts of run r11 the sign-off command passes at both levels, **SIGNOFF
+PASS** for `rhc_stripe` and for `rhc_top` (excerpts in `signoff/reports/`), and every own check
+passes: flat timing in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA
+drop, partition utilization and channels, the forwarded clocks' leads, scan shift through every
+chain and the four-state reset check.
 
-- partition utilization is 54.2% on the routed partition against 52% +- 2 (52.2% at placement);
-- `core_clk_out` is tapped at the output registers' mean arrival, and the neighbour's own clock
-  tree insertion after that pin is not compensated (no lead is specified yet).
-
-RTL freeze is declared in the specification, section RTL freeze. `make signoff` has not yet been
-run as one command from a clean checkout; its steps were run one by one on the final layouts. The results below come from the
-whole sign-off runs of r09 and the own checks run on the same layouts, at commit b71b6fa.
+`signoff/pending` holds one own item. The top's Liberty views carry no timing arc for the ports
+timed on the core clock, which starts at the PLL inside the top, so the hand-off check fails on
+them. Those ports are specified by the interface's budgets and forwarded-clock leads.
 
 ## Targets and results
 
+Figures from run r11 (records in `runs/`).
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C) | 7.273 ns | setup slack +0.936 ns partition, +1.009 ns top | sign-off r09 |
-| hold at the fast corner, both modes | >= 0 | +0.103 ns partition, +0.052 ns top | sign-off r09 |
-| flat timing across both levels, extracted | >= 0 | setup +0.936 ns, hold +0.065 ns (func); +5.801 / +0.065 ns (shift) | flat_timing r09 |
+| core clock at the slow corner (1.08 V, 125 C) | 7.273 ns | setup slack +0.820 ns partition, +0.564 ns top | sign-off |
+| hold at the fast corner, both modes | >= 0 | +0.082 ns partition, +0.079 ns top | sign-off |
+| flat timing across both levels, extracted | >= 0 | setup +0.563 ns, hold +0.051 ns (func); +5.796 / +0.051 ns (shift) | flat_timing |
 | uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | sign-off sdc |
 | shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | sign-off sdc, slack |
 | corrected output, ready | 2.9 ns out, 2.9 ns in | met | sign-off sdc, slack |
 | register port | 20 ns | met | sign-off sdc, slack |
-| port registers' spread | 300 ps | 77 ps (core), 13 ps (ref) | sign-off clocks |
-| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.081 ns (top 0.73, partition 1.39) | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.028% partition; 0.063% VDD, 0.015% VDDA top | sign-off ir |
-| VDDA drop at the PLL | 12 mV | 0.198 mV | pll_checks |
+| port registers' spread | 300 ps | 76 ps (core), 13 ps (ref) | sign-off clocks |
+| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.371 / 0.860 / 0.582 ns, core_clk_out_west 0.961 / 0.595 / 0.398 ns | forwarded_clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.463 ns (top 0.69, partition 1.77) | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.034% partition; 0.066% VDD, 0.029% VSSA top | sign-off ir |
+| VDDA and VSSA drop at the PLL | 12 mV | 0.198 mV | pll_checks |
 | PLL halo free of signal routing | 25 um | 0 nets | pll_checks |
-| partition utilization | 52% | **54.2%** (52.2% placed) | channel_check |
+| partition utilization, routed | 52% +- 1 | 52.3% (50.4% placed) | channel_check |
 | plain channels between partitions | 50 um | 20 um | channel_check |
+| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,035,195 / 6,096,732 um2 | sign-off goals |
 | sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | bench workload |
 | diffusion step | 1,100 cycles | 1,056 | bench workload |
 | latency from the buffer to the output | 16 cycles | 15 | bench workload |
-| cells, partition / top | about 17,000 / 12,000 | 15,478 / 13,917 (buffers and ties aside) | sign-off size |
+| cells, partition / top | about 17,000 / 12,000 | 15,280 / 13,917 (buffers and ties aside) | sign-off size |
 | coverage, lines / branches | 90% | 100% / 99.65% top, 100% / 100% partition | sign-off coverage |
 | mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 95% partition | sign-off mutants |
 | DRC, LVS, antennas, router | 0 | 0 at both levels | sign-off drc, lvs, antenna, routing |
 
-The partition is 1,620.48 x 627.48 um; the top is an L-shaped die of 3,637.92 x 1,655.64 um
-(bounding box) with the notch at the north-east. Power on the workload is 26.3 mW a partition and
-156.0 mW for the whole design at the typical corner (SRAM power from the kit's Liberty). The top's
-extra DRC rules run only at the partition level, as at a release (`signoff/rhc_top.toml`,
-section DECKS).
+The partition is 1,620.48 x 638.82 um; the top is an L-shaped die of 3,632.64 x 1,678.32 um
+(bounding box) with the notch at the north-east. Power on the workload is 26.6 mW a partition and
+157.4 mW for the whole design at the typical corner (SRAM power from the kit's Liberty). The top's
+extra DRC rules run only at the partition level (`signoff/rhc_top.toml`, section DECKS). The
+mutant survivors and their reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## Building
 
@@ -63,8 +65,8 @@ section DECKS).
 |---|---|
 | `make ci` | the checks run on every landing (the test command) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/` |
-| `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
+| `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads |
 | `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
 
 The build folder `build/` may be a link to a larger disk. Every stage is redone when the content
@@ -89,11 +91,12 @@ platform, Verilator, Yosys, KLayout and Python 3 with pytest are also used.
 | `scripts/` | the project's own checks and build helpers |
 | `signoff/` | sign-off configuration of each level, open items and report excerpts |
 | `designs/` | the design descriptions read by sign-off |
-| `doc/` | specification, interface, review table and pictures |
+| `doc/` | specification, interface, review table, verification and integration notes, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
-[doc/design_review.rst](doc/design_review.rst).
-The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst). The verification note is
+[doc/verification.rst](doc/verification.rst), and the integration notes for the chip team are in
+[doc/integration.rst](doc/integration.rst).
