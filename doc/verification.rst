@@ -282,3 +282,39 @@ with ``rtl/rhc_stripe.sv=build/scan/mutant_copies/rhc_stripe_30.sv`` for mutant 
        and 8 edge cells overwritten before use.
    * - mutant 30 (step_start_q)
      - pass, as expected from its reason above
+
+Logic that never acts
+---------------------
+
+The coverage exclusions, the survivors and the mutants that a proof showed to change no output were
+read for logic whose every change is invisible at every port. Two cases served no function and
+were removed from the RTL: the bank's second pending deposit entry, which was never pending, and
+the shot unit's lane registers of cells 2 and 3, which copied those of cells 0 and 1. The rest is
+kept, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Logic
+     - Reason to keep it
+   * - ``sweep < 128`` in the stencil's read_now, ``has_row`` in line_load
+     - saves SRAM reads and line-buffer loads in sweeps 128 and 129, whose data nothing uses
+   * - the dispatcher's ``if (issue)`` load of the command registers
+     - saves power, since the partitions read them only with cmd_valid
+   * - ``A_REN = ~write`` in the SRAM wrapper
+     - keeps a write from also reading, so the macro does not drive the written word onto its
+       output; no capture uses that word, so this saves power only
+   * - the saturation and upper bits of step_counter
+     - the register STEP_CYCLES has 16 bits in the interface specification
+   * - the lower edge valid, and ``half`` with its compares in the stencil
+     - act in the accepted two-cell build (STENCIL_CELLS = 2)
+   * - the edge logic of stripes 0 and 3 at the grid's outer edges
+     - the four partitions are one hardened block
+   * - resets of synchronizer outputs, token_capture, step_start_q and upward_valid
+     - the synchronized reset lasts two edges, so these never change a port, but upward_valid
+       without its reset trips the partitions' edge assertions (mutant 24 above)
+   * - the load enable of the register port's access registers
+     - qualifies the clock-domain crossing of the held write data
+   * - the dispatcher's ``default:`` state branch
+     - a defensive branch of a three-bit state that takes five codes
