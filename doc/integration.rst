@@ -281,8 +281,8 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 Open items
 ----------
 
-- The design is signed off when one ``make signoff`` run from a clean checkout passes at both
-  levels. That run has not been made yet.
+- The design is signed off by run r12, ``make signoff`` from a clean checkout at commit 06f86c3
+  with the release bars.
 - The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
   for over two hours without an answer.
 - The top's Liberty views have no arc for the 152 ports on core_clk (shot ports and scan chains 0 to

@@ -30,3 +30,7 @@ r10,2026-12-21,rhc_stripe,signoff,0.675,0,0.102,,0,709241,SIGNOFF PASS: 29 passe
 r11,2026-12-21,rhc_stripe,final,0.95,0,,4,0,710935,lane registers by column; 167 rows; 50.4% placed and 52.3% routed
 r11,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,SIGNOFF PASS: 29 passed; recorded
 r11,2026-12-21,rhc_top,final,0.59,0,,111,0,5012900,global route ended at 111 overflow and detailed route at 0 violations; leads 1.37 and 0.96 ns (slow)
+r11,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,SIGNOFF PASS: 30 passed; recorded
+r11,2026-12-21,both,own checks,0.563,0,0.051,,,,flat timing; insertion 2.463 ns; halo; VDDA and VSSA 0.198 mV; utilization 52.3%; channels 20 um; leads; scan shift; reset X check: all pass
+r12,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,make signoff from a clean checkout at 06f86c3 with --release: SIGNOFF PASS 30 passed
+r12,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,same run: SIGNOFF PASS 31 passed; own checks pass; make views built 41 files and its hand-off check failed on the listed core_clk arcs

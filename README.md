@@ -12,20 +12,30 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **not signed off yet**: the closing run, `make signoff` from a clean checkout, is
-pending. On the final layouts of run r11 the sign-off command passes at both levels, **SIGNOFF
-PASS** for `rhc_stripe` and for `rhc_top` (excerpts in `signoff/reports/`), and every own check
-passes: flat timing in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA
-drop, partition utilization and channels, the forwarded clocks' leads, scan shift through every
-chain and the four-state reset check.
+The design is **signed off**. Run r12, `make signoff` from a clean checkout at commit 06f86c3 with
+the release bars, gave **SIGNOFF PASS** for `rhc_stripe` (30 passed) and for `rhc_top` (31
+passed), and every own check passed: flat timing in both modes and corners, the insertion cap, the
+PLL halo, the VDDA and VSSA drop, partition utilization and channels, the forwarded clocks' leads,
+scan shift through every chain and the four-state reset check. Excerpts are in `signoff/reports/`.
 
-`signoff/pending` holds one own item. The top's Liberty views carry no timing arc for the ports
-timed on the core clock, which starts at the PLL inside the top, so the hand-off check fails on
-them. Those ports are specified by the interface's budgets and forwarded-clock leads.
+One own item stays open in `signoff/pending`. The top's Liberty views carry no timing arc for the
+152 ports timed on the core clock, which starts at the PLL inside the top, so the hand-off check
+fails on them at each corner. Those ports are specified by the interface's budgets and
+forwarded-clock leads, and the ref_clk ports agree with the routed layout within 0.001 ns.
+
+## Release 1.0
+
+Release 1.0 is commit 06f86c3, built and signed off by run r12 (`runs/r12_closing_release.rst`).
+In the same clean checkout `make views` built every hand-off view listed in
+`build/handoff/manifest.csv`. Closed in this release: the forwarded clocks `core_clk_out` and
+`core_clk_out_west` with stated leads, the partition at 52% routed utilization, the third review of
+the clocking (CR-1 to CR-8) and the logic that never acted. Open: the top Liberty's core-clock
+arcs, and the kit's extra DRC rules, which run at the partition level only. Commits after 06f86c3
+change documents and records only.
 
 ## Targets and results
 
-Figures from run r11 (records in `runs/`).
+Figures from run r12, the same as run r11's (records in `runs/`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
