@@ -289,6 +289,10 @@ Open items
   9), because that clock starts at the PLL inside the block. The chip times those ports from the
   budgets and leads above, or flat from the netlists and SPEF. The ref_clk ports agree with the
   routed layout within 0.001 ns (hand-off check, run r11).
+- The SDC files take their port budgets from the mean clock arrival at the port registers through
+  the sign-off command's helper ``at_mean_arrival``. A chip team without that helper replaces each
+  call by ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final
+  SDC of each level does.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.
