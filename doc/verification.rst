@@ -254,8 +254,8 @@ the run.
 Reset checks of mutated copies
 ------------------------------
 
-The four-state reset check was run at commit a0ea838 on copies of the RTL with a reset-less
-mutant applied by hand. In each copy the register was moved into a process without reset. The copy
+The four-state reset check was run at commit a0ea838 on copies of the RTL, each with one reset-less
+mutant written into it. In each copy the register was moved into a process without reset. The copy
 for mutant 30 changes the module, so it drops the reset of step_start_q in all four partitions and
 not only in u_stripe3. The check ran as
 
