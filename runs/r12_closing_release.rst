@@ -42,7 +42,12 @@ four-state reset check passing. None failed.
 
 ``make views`` built the 41 files of the hand-off and its list (``manifest.csv``, commit 06f86c3,
 clean tree). Its hand-off check then failed 3 of 28 items, the known miss in ``signoff/pending``:
-at each corner the top's Liberty has no arc for the 152 ports on core_clk.
+at each corner the top's Liberty has no arc for the 152 ports on core_clk. A second try wrote the
+slow view on this layout with the shot ports constrained against the forwarded clocks at their pins
+(input delay 3.3 ns plus the lead on core_clk_out_west, output delay 2.9 ns less the lead on
+core_clk_out). The session timed those paths (setup slack 2.480 ns at shot_in_data[0], 3.425 ns at
+shot_out_data[0]), but the model still held no arc for them, since the writer relates arcs only to
+clocks that enter at a port.
 
 Release 1.0 is this run at commit 06f86c3. Later commits change documents and records only.
 
