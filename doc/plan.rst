@@ -123,7 +123,7 @@ a credit. Every shot holds its partitions for exactly two cycles.
    * - 5
      - forwarding and lane select
    * - 6
-     - weights and deposit add, deposit enters the pending entries
+     - weights and deposit add, deposit enters the pending entry
    * - 7
      - partition sum register
    * - 8
