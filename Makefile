@@ -100,24 +100,34 @@ signoff:
 # abstract keeps the notch free of obstructions, so that the shot formatter can
 # be placed there. The integrator's check then reads the top's views on their
 # own.
+# The core clock starts inside the top, so its functional Liberty gets the arcs
+# of the shot ports, related to the forwarded clocks, measured on the routed
+# database. A shift-mode Liberty times the scan ports from scan_clk.
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
 handoff_corner_files = $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
 HANDOFF_STRIPE_FILES = $(addprefix $(PARTITION_FINAL)/,rhc_stripe.gds rhc_stripe.v rhc_stripe.lef \
   $(call handoff_corner_files,rhc_stripe)) $(foreach mode,$(HANDOFF_MODES),constraints/rhc_stripe.$(mode).sdc)
 HANDOFF_TOP_FILES = $(TOP_FINAL)/rhc_top.gds $(TOP_FINAL)/rhc_top.v \
-  $(addprefix $(call layout_results,rhc_top)/,rhc_top.lef $(call handoff_corner_files,rhc_top)) \
+  $(addprefix $(call layout_results,rhc_top)/,rhc_top.lef $(call handoff_corner_files,rhc_top) \
+    $(foreach corner,$(VIEW_CORNERS),rhc_top_shift_$(corner).lib)) \
   $(foreach mode,$(HANDOFF_MODES),constraints/rhc_top.$(mode).sdc)
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
 
 .PHONY: views handoff-check
 views: layout-abstract-rhc_stripe layout-abstract-rhc_top
+	for corner in $(VIEW_CORNERS); do \
+	  $(call layout_flow,rhc_top) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_shift_$$corner \
+	    CORNERS=$$corner ABSTRACT_SOURCE=6_final VIEW_MODE=shift VIEW_SDC_FILE=$(abspath constraints/rhc_top.shift.sdc) \
+	    || exit 1; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
 	cp $(HANDOFF_TOP_FILES) $(HANDOFF)/rhc_top/
 	scripts/abstract_outline --def $(TOP_FINAL)/rhc_top.def --lef $(HANDOFF)/rhc_top/rhc_top.lef
 	cp $(HANDOFF_PLL_FILES) $(HANDOFF)/rhc_pll/
+	scripts/clock_pin_arcs --views $(HANDOFF) --database $(call layout_results,rhc_top)/6_final.odb $(own_check_tool)
 	scripts/handoff_budgets --views $(HANDOFF) $(own_check_tool)
 	scripts/handoff_flat_timing --views $(HANDOFF) $(own_check_tool)
 	scripts/handoff_manifest $(HANDOFF)
