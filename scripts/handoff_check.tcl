@@ -27,9 +27,49 @@ if { $::env(CHECK_SESSION) eq "views" } {
 # outside the block and no uncertainty, so that every slack is the period
 # less the block's own share of the path.
 set clock_ports {}
-foreach {name port period} $::env(CHECK_CLOCKS) {
-  create_clock -name $name -period $period [get_ports $port]
-  lappend clock_ports $port
+set data_inputs {}
+set data_outputs {}
+if { $::env(CHECK_FORWARDED) eq "" } {
+  foreach {name port period} $::env(CHECK_CLOCKS) {
+    create_clock -name $name -period $period [get_ports $port]
+    lappend clock_ports $port
+  }
+  foreach port [all_inputs] {
+    if { [get_name $port] ni $clock_ports } {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs [all_outputs]
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock -add_delay $data_inputs
+    set_output_delay 0 -clock $clock -add_delay $data_outputs
+  }
+} else {
+  # The ports of a forwarded clock count from that clock at its pin. The views
+  # take it at the block's output pin, the layout as the core clock's arrival
+  # at the port.
+  lassign $::env(CHECK_CORE_CLOCK) core_name core_pin period
+  if { $::env(CHECK_SESSION) ne "views" } {
+    create_clock -name $core_name -period $period [get_pins $core_pin]
+  }
+  foreach {forwarded patterns} $::env(CHECK_FORWARDED) {
+    set inputs [get_ports -quiet $patterns -filter "direction == input"]
+    set outputs [get_ports -quiet $patterns -filter "direction == output"]
+    if { $::env(CHECK_SESSION) eq "views" } {
+      create_clock -name $forwarded -period $period [get_pins $::env(CHECK_INSTANCE)/$forwarded]
+      set reference [list -clock $forwarded]
+    } else {
+      set reference [list -clock $core_name -reference_pin [get_ports $forwarded]]
+    }
+    if { [llength $inputs] } {
+      set_input_delay 0 {*}$reference $inputs
+    }
+    if { [llength $outputs] } {
+      set_output_delay 0 {*}$reference $outputs
+    }
+    set data_inputs [concat $data_inputs $inputs]
+    set data_outputs [concat $data_outputs $outputs]
+  }
 }
 set_propagated_clock [all_clocks]
 foreach {port value} $::env(CHECK_CONSTANTS) {
@@ -41,17 +81,6 @@ foreach {check ports} $::env(CHECK_FALSE_FROM) {
 }
 set_timing_derate -early $::env(CHECK_DERATE_EARLY)
 set_timing_derate -late $::env(CHECK_DERATE_LATE)
-
-set data_inputs {}
-foreach port [all_inputs] {
-  if { [get_name $port] ni $clock_ports } {
-    lappend data_inputs $port
-  }
-}
-foreach clock [all_clocks] {
-  set_input_delay 0 -clock $clock -add_delay $data_inputs
-  set_output_delay 0 -clock $clock -add_delay [all_outputs]
-}
 
 # SLACK AT EACH PORT
 proc worst_slack_of {paths} {
@@ -66,7 +95,7 @@ proc worst_slack_of {paths} {
 }
 
 foreach {kind delay direction} {setup max from hold min from output_max max to output_min min to} {
-  set ports [expr {$direction eq "from" ? $data_inputs : [all_outputs]}]
+  set ports [expr {$direction eq "from" ? $data_inputs : $data_outputs}]
   foreach port $ports {
     set slack [worst_slack_of [find_timing_paths -$direction $port -path_delay $delay]]
     if { $slack ne "" } {
