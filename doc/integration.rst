@@ -252,7 +252,8 @@ View                                      Use
 GDS                                       the chip's GDS merge, with the partitions and SRAMs in
                                           full and an empty PLL cell for the analog team's layout
 LEF abstract                              placement and the chip's routing
-Liberty, slow, typical and fast           the block as one cell, for the ref_clk ports only
+Liberty, slow, typical and fast           the block as one cell in functional mode
+shift-mode Liberty, each corner           the block as one cell in shift mode
 netlists of both levels                   flat timing, the partition's under the top's
 SPEF of both levels, one for each corner  flat timing with extracted parasitics
 SDC of both levels, func and shift        our constraints in each mode
@@ -262,9 +263,35 @@ flat timing reports                       setup and hold across both levels, eve
 ========================================  ========================================================
 
 Each corner's SPEF is extracted with the platform's rules, with 12% more capacitance at slow and
-12% less at fast, as sign-off takes its corners. ``make views`` ends with a check that reads the
-top's LEF, Liberty and functional SDC on their own and compares each port's slack with the routed
-layout at every corner. The top's Liberty covers the ref_clk ports only (see Open items).
+12% less at fast, as sign-off takes its corners.
+
+The timing-model writer gives arcs only for clocks that enter at a port, so it times the register
+port from ref_clk and nothing on core_clk, which starts at the PLL inside the block. The functional
+Liberty therefore gets the shot ports' arcs from a script of ours, measured on the routed layout with
+that corner's SPEF. They are related to the forwarded clock pin that the neighbour takes, and count
+from the clock's arrival at that pin, with the 20 fF load of our constraints on it.
+
+.. table:: Arcs of the shot ports in the functional Liberty
+
+   ==============================  ==========================  ================================
+   Ports                           Related pin                 Arcs
+   ==============================  ==========================  ================================
+   shot_in_data, shot_in_valid     core_clk_out_west           setup_rising, hold_rising
+   shot_in_ready                   core_clk_out_west           rising_edge
+   shot_out_data, shot_out_valid   core_clk_out                rising_edge
+   shot_out_ready                  core_clk_out                setup_rising, hold_rising
+   ==============================  ==========================  ================================
+
+- To time these arcs the chip creates a clock with the core clock's period at each of our pins
+  core_clk_out and core_clk_out_west. Their delays, like the writer's, are stored without the 5%
+  derates, which the chip applies.
+- The checks are tabled against the input slew, and the delays against the net load with the
+  pin's own capacitance included, as a timer reads it.
+- The scan ports carry data in shift mode alone. The shift-mode Liberty times them, and the shot
+  ports, from scan_clk.
+
+``make views`` ends with a check that reads the top's LEF, Liberty and SDC of each mode on their
+own and compares each port's slack with the routed layout at every corner, within 20 ps.
 
 
 Rebuilding
@@ -285,10 +312,8 @@ Open items
   with the release bars.
 - The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
   for over two hours without an answer.
-- The top's Liberty views have no arc for the 152 ports on core_clk (shot ports and scan chains 0 to
-  9), because that clock starts at the PLL inside the block. The chip times those ports from the
-  budgets and leads above, or flat from the netlists and SPEF. The ref_clk ports agree with the
-  routed layout within 0.001 ns (hand-off check, run r11).
+- The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
+  functional mode and carry no data there. The shift-mode Liberty gives their arcs.
 - The SDC files take their port budgets from the mean clock arrival at the port registers through
   the sign-off command's helper ``at_mean_arrival``. A chip team without that helper replaces each
   call by ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final

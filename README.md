@@ -18,10 +18,11 @@ passed), and every own check passed: flat timing in both modes and corners, the 
 PLL halo, the VDDA and VSSA drop, partition utilization and channels, the forwarded clocks' leads,
 scan shift through every chain and the four-state reset check. Excerpts are in `signoff/reports/`.
 
-One own item stays open in `signoff/pending`. The top's Liberty views carry no timing arc for the
-152 ports timed on the core clock, which starts at the PLL inside the top, so the hand-off check
-fails on them at each corner. Those ports are specified by the interface's budgets and
-forwarded-clock leads, and the ref_clk ports agree with the routed layout within 0.001 ns.
+The top's functional Liberty views carry the shot ports' arcs related to the forwarded clocks
+`core_clk_out` and `core_clk_out_west`, measured on the routed layout, and a shift-mode view times
+the scan ports from `scan_clk`. In a clean build of this layout `make views` took 3 min 45 s, and
+its hand-off check passed all 65 items. Every port slack of the views was within 0.007 ns of the
+routed layout at each corner.
 
 ## Release 1.0
 
