@@ -308,8 +308,8 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 Open items
 ----------
 
-- The design is signed off by run r12, ``make signoff`` from a clean checkout at commit 06f86c3
-  with the release bars.
+- The design is signed off and released by run r13, ``make signoff`` and ``make views`` from a
+  clean checkout at commit e3583ca with the release bars.
 - The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
   for over two hours without an answer.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in

@@ -102,7 +102,8 @@ Hand-off views
 failed 3. At each corner the top's Liberty has no arc for the 152 ports timed on core_clk, since that
 clock starts at the PLL output inside the top, and the timing-model writer relates arcs only to
 clocks that enter at a port. The ref_clk ports agree with the routed layout within 0.001 ns. This
-is listed in ``signoff/pending`` (handoff_check). Seen to fail on bad inputs: a fast Liberty read as
+was listed in ``signoff/pending`` (handoff_check) until run r13 gave the shot ports arcs related
+to the forwarded clocks. Seen to fail on bad inputs: a fast Liberty read as
 the slow one (1.146 ns off) and an SDC naming a missing port.
 
 What went unchecked

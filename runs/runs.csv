@@ -34,3 +34,5 @@ r11,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,SIGNOFF PASS: 30 passed;
 r11,2026-12-21,both,own checks,0.563,0,0.051,,,,flat timing; insertion 2.463 ns; halo; VDDA and VSSA 0.198 mV; utilization 52.3%; channels 20 um; leads; scan shift; reset X check: all pass
 r12,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,make signoff from a clean checkout at 06f86c3 with --release: SIGNOFF PASS 30 passed
 r12,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,same run: SIGNOFF PASS 31 passed; own checks pass; make views built 41 files and its hand-off check failed on the listed core_clk arcs
+r13,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,release: make signoff from a clean checkout at e3583ca with --release: SIGNOFF PASS 30 passed
+r13,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,release: SIGNOFF PASS 31 passed; own checks pass; make views 44 files and hand-off check 65 passed

@@ -1,5 +1,5 @@
-Closing and release run from a clean checkout
-=============================================
+Closing run from a clean checkout
+================================
 
 Run r12 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` in a fresh clone at commit 06f86c3,
 with an empty build folder, followed by ``make views`` in the same clone. It synthesized both
@@ -49,7 +49,8 @@ core_clk_out). The session timed those paths (setup slack 2.480 ns at shot_in_da
 shot_out_data[0]), but the model still held no arc for them, since the writer relates arcs only to
 clocks that enter at a port.
 
-Release 1.0 is this run at commit 06f86c3. Later commits change documents and records only.
+This run closed the design. The release followed in run r13, once the top's views carried the
+forwarded-clock arcs.
 
 What went unchecked
 -------------------

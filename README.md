@@ -12,31 +12,31 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **signed off**. Run r12, `make signoff` from a clean checkout at commit 06f86c3 with
-the release bars, gave **SIGNOFF PASS** for `rhc_stripe` (30 passed) and for `rhc_top` (31
-passed), and every own check passed: flat timing in both modes and corners, the insertion cap, the
-PLL halo, the VDDA and VSSA drop, partition utilization and channels, the forwarded clocks' leads,
-scan shift through every chain and the four-state reset check. Excerpts are in `signoff/reports/`.
-
-The top's functional Liberty views carry the shot ports' arcs related to the forwarded clocks
-`core_clk_out` and `core_clk_out_west`, measured on the routed layout, and a shift-mode view times
-the scan ports from `scan_clk`. In a clean build of this layout `make views` took 3 min 45 s, and
-its hand-off check passed all 65 items. Every port slack of the views was within 0.007 ns of the
-routed layout at each corner.
+The design is **signed off** and released as version 1.0. Run r13, `make signoff` from a clean
+checkout at commit e3583ca with the release bars, gave **SIGNOFF PASS** for `rhc_stripe` (30
+passed) and for `rhc_top` (31 passed), and every own check passed: flat timing in both modes and
+corners, the insertion cap, the PLL halo, the VDDA and VSSA drop, partition utilization and
+channels, the forwarded clocks' leads, scan shift through every chain and the four-state reset
+check. `signoff/pending` lists nothing. Excerpts are in `signoff/reports/`.
 
 ## Release 1.0
 
-Release 1.0 is commit 06f86c3, built and signed off by run r12 (`runs/r12_closing_release.rst`).
-In the same clean checkout `make views` built every hand-off view listed in
-`build/handoff/manifest.csv`. Closed in this release: the forwarded clocks `core_clk_out` and
-`core_clk_out_west` with stated leads, the partition at 52% routed utilization, the third review of
-the clocking (CR-1 to CR-8) and the logic that never acted. Open: the top Liberty's core-clock
-arcs, and the kit's extra DRC rules, which run at the partition level only. Commits after 06f86c3
-change documents and records only.
+Release 1.0 is commit e3583ca, built, signed off and handed over by run r13
+(`runs/r13_release.rst`). In the same clean checkout `make views` built the 44 hand-off files
+listed in `build/handoff/manifest.csv`, and its hand-off check passed all 65 items. The top's
+functional Liberty views carry the shot ports' arcs related to the forwarded clocks, and a
+shift-mode view of each corner times the scan ports from `scan_clk`; every port slack of the views
+was within 0.007 ns of the routed layout.
+
+Closed in this release: the forwarded clocks `core_clk_out` and `core_clk_out_west` with stated
+leads, the partition at 52% routed utilization, the third review of the clocking (CR-1 to CR-8),
+the logic that never acted, and the hand-off views. Open: the kit's extra DRC rules run at the
+partition level only (`signoff/rhc_top.toml`, section DECKS). Commits after e3583ca change
+documents and records only.
 
 ## Targets and results
 
-Figures from run r12, the same as run r11's (records in `runs/`).
+Figures from the release run r13, the same as runs r11 and r12 (records in `runs/`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -63,6 +63,7 @@ Figures from run r12, the same as run r11's (records in `runs/`).
 | coverage, lines / branches | 90% | 100% / 99.65% top, 100% / 100% partition | sign-off coverage |
 | mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 95% partition | sign-off mutants |
 | DRC, LVS, antennas, router | 0 | 0 at both levels | sign-off drc, lvs, antenna, routing |
+| top's hand-off views against the routed layout | 20 ps | 7 ps at most, 65 of 65 items | handoff_check |
 
 The partition is 1,620.48 x 638.82 um; the top is an L-shaped die of 3,632.64 x 1,678.32 um
 (bounding box) with the notch at the north-east. Power on the workload is 26.6 mW a partition and
