@@ -93,6 +93,46 @@ signoff:
 	  "scan shift=$(MAKE) scan-shift-sim" \
 	  "reset X check=$(MAKE) reset-xcheck"
 
+# RELEASE 1.1 ECO
+# Release 1.1 changes the released RTL, bench and model by one patch, which is
+# applied to a copy of the checkout under build/eco/src, so that release 1.0
+# still builds from unchanged files. The model's vectors are made again in the
+# copy. The copy is made again when the content of the patch or of any copied
+# file changes.
+ECO = build/eco
+ECO_PATCH = eco/diffusion_limit.patch
+ECO_SOURCE = $(ECO)/src
+ECO_COPIED = rtl tb model tests views
+
+.PHONY: eco-source eco-source-stamp
+eco-source: $(ECO_SOURCE)/applied
+
+eco-source-stamp:
+	scripts/stage_hash.sh $(ECO)/source.sha256 $(ECO_PATCH) \
+	  $$(find $(ECO_COPIED) -type f ! -name '*.pyc' | LC_ALL=C sort)
+
+$(ECO)/source.sha256: eco-source-stamp
+
+$(ECO_SOURCE)/applied: $(ECO)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar -cf - --exclude='*.pyc' --exclude=__pycache__ $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < $(ECO_PATCH)
+	cd $(ECO_SOURCE) && $(PYTHON) model/make_cases.py > /dev/null
+	touch $@
+
+# The patched model's tests, and the bench of the ECO's configuration.
+.PHONY: eco-model-test eco-bench eco-verify
+eco-model-test: eco-source
+	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+eco-bench: eco-source
+	$(SIGNOFF) run signoff/rhc_top_eco.toml --only lock,design,bench --out build/signoff/bench_rhc_top_eco $(SIGNOFF_ARGS)
+
+eco-verify: eco-source
+	$(SIGNOFF) run signoff/rhc_top_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/verify_rhc_top_eco $(SIGNOFF_ARGS)
+
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, netlist, Liberty and SPEF for each corner, and the SDC
 # of each mode, with the PLL's views, the partition's budgets and the flat
