@@ -322,7 +322,8 @@ After a shot with ``last`` set, and after its own deposit, every cell advances f
    T' = clamp(T + (((N + S + E + W - (4 * T)) * K) >>> 8), 0, 0xFFFF)
 
 N, S, E and W are the four neighbours, 0 outside the grid, and K is DIFFUSION[7:0] as it was when
-the step started. The step is stable for K up to 64. The next shot sees the stepped grid.
+the step started. The step is stable for K up to 64, and from release 1.1 the register holds no
+larger K (see DIFFUSION below). The next shot sees the stepped grid.
 
 Examples
 ~~~~~~~~
@@ -396,7 +397,8 @@ Map
      - DIFFUSION
      - RW
      - 0x0010
-     - [7:0] K. A write during a step takes effect at the next step
+     - [7:0] K, at most 64. A write of a larger [7:0] sets 64, and a read returns the value held.
+       A write during a step takes effect at the next step
    * - 0x04
      - STEP_CYCLES
      - RO
@@ -425,6 +427,10 @@ Map
 A write of PLL_CTRL.RESET resets the core as well, because LOCK falls and LOCK low is a core
 reset in functional mode. The PLL locks again by itself after the pulse. The host writes
 PLL_CTRL.RESET only while it reads 0.
+
+Release 1.0 holds any value of DIFFUSION[7:0], and a step with K above 64 oscillates and
+saturates the grid. Release 1.1 holds the register to 64 as the map states. Both read back what
+the register holds, so a host can tell the releases apart by writing 65 and reading DIFFUSION.
 
 
 Resets

@@ -196,6 +196,11 @@ stripe 0's lower side and stripe 3's higher side the top feeds zeros with the sa
    * - total, STEP_CYCLES
      - 1,056
 
+The step is stable for K up to 64. From release 1.1 the DIFFUSION register holds at most 64, and
+a write of a larger value sets 64. In release 1.0 it holds any value of [7:0], and a larger K makes
+the step oscillate until the grid saturates. The change is made as an ECO on release 1.0's routed
+top (see Release 1.1 ECO below).
+
 The limit is 1,100 cycles, which leaves 44. At ``STENCIL_CELLS = 2`` a word takes two cycles and
 the step is about 2,096 cycles against 2,200.
 
