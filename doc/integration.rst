@@ -311,7 +311,8 @@ Open items
 - The design is signed off and released by run r13, ``make signoff`` and ``make views`` from a
   clean checkout at commit e3583ca with the release bars.
 - The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
-  for over two hours without an answer.
+  for over two hours without an answer. The release run r13 ran them at neither level, because
+  sign-off leaves them out of a release of over 10,000 cells.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
 - The SDC files take their port budgets from the mean clock arrival at the port registers through

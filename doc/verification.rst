@@ -7,8 +7,8 @@ which drives every port of ``rhc_top`` as its neighbours and the host do. Its re
 leaves in function must equal the model's word. In test mode the words are only counted. The
 partition has a small bench of its own, ``rhc_stripe_tb`` (``tb/rhc_stripe_tb.sv``), for inputs
 that the top never gives. Sign-off runs both benches in Verilator, on the RTL and on the netlists,
-and measures coverage and mutants on them. The benches also run in the simulator
-(``tools/simulate``).
+and measures coverage and mutants on them. A release leaves the partition's bench out and counts
+``rhc_tb`` alone at both levels. The benches also run in the simulator (``tools/simulate``).
 
 Top-level bench
 ---------------
@@ -92,10 +92,13 @@ and a clear.
 Coverage
 --------
 
-At the top, coverage and mutants count the runs of ``rhc_tb``, and at the partition those of both
-benches. The figures are from ``make verify-rhc_stripe`` and ``make verify-rhc_top`` with
-``SIGNOFF_ARGS="-j 4"`` at commit a0ea838, which keeps the shot unit's lane registers by column
-(build/signoff/verify_rhc_stripe and build/signoff/verify_rhc_top).
+The figures are from the release run r13 (checks coverage and mutants of each level's sign-off
+report), where both levels count the runs of ``rhc_tb`` alone. Outside a release the partition
+also counts those of ``rhc_stripe_tb``. That was the case in ``make verify-rhc_stripe`` and
+``make verify-rhc_top`` with ``SIGNOFF_ARGS="-j 4"`` at commit a0ea838, which keeps the shot
+unit's lane registers by column (build/signoff/verify_rhc_stripe and build/signoff/verify_rhc_top),
+and in run r11. The RTL and the benches are the same at a0ea838 and at the release commit e3583ca,
+and those runs gave the same coverage as r13.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +139,8 @@ below). Two exclusions remain:
 Mutants
 -------
 
-The figures are from the same runs as the coverage. The change to the shot unit gave both levels
-a new draw, so the numbers below differ from those of earlier runs.
+The figures are from the release run r13, as for the coverage. The change to the shot unit gave
+both levels a new draw, so the numbers below differ from those of runs before a0ea838.
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +154,18 @@ a new draw, so the numbers below differ from those of earlier runs.
      - 18 of 20 caught, 90%
    * - rhc_stripe
      - 28 of 30 caught, 93.3%
-     - 19 of 20 caught, 95%
+     - 17 of 20 caught, 85%
 
-At the partition two control mutants are caught only by ``rhc_stripe_tb``: 105 (the token's valid
-bit stuck at 1 in lo_send) and 109 (cmd_valid_q never reset). The top's bench alone, which is what
-binds at a release, catches 28 of 30 (93.3%) and 17 of 20 in control (85%).
+At the partition two control mutants survive ``rhc_tb`` and are caught by ``rhc_stripe_tb``: 105
+(the token's valid bit stuck at 1 in lo_send) and 109 (cmd_valid_q never reset). With both
+benches, as in the runs at a0ea838 and in run r11, the partition catches 19 of 20 in control (95%)
+and the same 28 of 30 in all modules. The figure without the partition's bench is the one that
+binds at a release.
 
 Mutants that a proof showed to change no output are replaced and not listed (four at the top,
 three at the partition), and so is one at the partition that inverts an address bit of a bank at
-every access. Every survivor of both levels is below, by its number in ``mutants/mutants.csv`` of
-the run.
+every access. Every survivor of both levels in run r13 is below, by its number in
+``mutants/mutants.csv`` of that run.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +247,16 @@ the run.
      - No input shows it. With four stencil cells the lower edge cell arrives exactly one cycle
        before its use, six cycles after its capture against seven, as the interface specification
        fixes. Holding the input in every cycle therefore gives the same cell at each use.
+   * - stripe
+     - 105
+     - rhc_stencil.sv:273
+     - the token's valid bit stuck at 1 in lo_send
+     - Survives ``rhc_tb`` and is caught by ``rhc_stripe_tb``, which a release leaves out.
+   * - stripe
+     - 109
+     - rhc_stripe.sv:51
+     - cmd_valid_q never reset
+     - Survives ``rhc_tb`` and is caught by ``rhc_stripe_tb``, which a release leaves out.
    * - stripe
      - 110
      - rhc_sram_256x64.sv:22, bank 0

@@ -47,7 +47,8 @@ one (0.724 ns off).
 What went unchecked
 -------------------
 
-- The kit's extra DRC rules ran at the partition level only, as the top's configuration sets.
+- The kit's extra DRC rules ran at neither level. Both reports note that sign-off leaves them out
+  of a release of over 10,000 cells, and the top's configuration turns them off in any run.
 - The partition's views are not read back as an integrator would, only the top's.
 - The check's load and slew fall on table points of the added arcs, so it does not test the
   interpolation between points.

@@ -29,14 +29,18 @@ shift-mode view of each corner times the scan ports from `scan_clk`; every port 
 was within 0.007 ns of the routed layout.
 
 Closed in this release: the forwarded clocks `core_clk_out` and `core_clk_out_west` with stated
-leads, the partition at 52% routed utilization, the third review of the clocking (CR-1 to CR-8),
-the logic that never acted, and the hand-off views. Open: the kit's extra DRC rules run at the
-partition level only (`signoff/rhc_top.toml`, section DECKS). Commits after e3583ca change
-documents and records only.
+leads, the partition at 52.3% routed utilization, the third review of the clocking (CR-1 to CR-8),
+the logic that never acted, and the hand-off views. Open: the kit's extra DRC rules. Sign-off
+leaves them out of a release of over 10,000 cells, so run r13 checked neither level with them.
+Outside a release they run at the partition level only (`signoff/rhc_top.toml`, section DECKS),
+and they last passed there in run r11. Commits after e3583ca change documents and records only.
 
 ## Targets and results
 
-Figures from the release run r13, the same as runs r11 and r12 (records in `runs/`).
+Figures from the release run r13 (records in `runs/`). Runs r11 and r12 gave the same layout,
+timing and own-check figures. Run r11 was not a release and also counted the partition's own
+bench in its mutants (19 of 20 in control), and the hand-off check of runs r11 and r12 failed on
+the missing core-clock arcs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,10 +54,10 @@ Figures from the release run r13, the same as runs r11 and r12 (records in `runs
 | port registers' spread | 300 ps | 76 ps (core), 13 ps (ref) | sign-off clocks |
 | forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.371 / 0.860 / 0.582 ns, core_clk_out_west 0.961 / 0.595 / 0.398 ns | forwarded_clocks |
 | insertion, PLL output to any flop or SRAM | 5.1 ns | 2.463 ns (top 0.69, partition 1.77) | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.034% partition; 0.066% VDD, 0.029% VSSA top | sign-off ir |
+| static IR drop per rail, each level's share | 1.0% | 0.0335% partition; 0.066% VDD, 0.029% VSSA top | sign-off ir |
 | VDDA and VSSA drop at the PLL | 12 mV | 0.198 mV | pll_checks |
 | PLL halo free of signal routing | 25 um | 0 nets | pll_checks |
-| partition utilization, routed | 52% +- 1 | 52.3% (50.4% placed) | channel_check |
+| partition utilization, routed | 52% +- 1 | 52.3% (50.4% placed in run r11) | channel_check |
 | plain channels between partitions | 50 um | 20 um | channel_check |
 | outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,035,195 / 6,096,732 um2 | sign-off goals |
 | sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | bench workload |
@@ -61,15 +65,18 @@ Figures from the release run r13, the same as runs r11 and r12 (records in `runs
 | latency from the buffer to the output | 16 cycles | 15 | bench workload |
 | cells, partition / top | about 17,000 / 12,000 | 15,280 / 13,917 (buffers and ties aside) | sign-off size |
 | coverage, lines / branches | 90% | 100% / 99.65% top, 100% / 100% partition | sign-off coverage |
-| mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 95% partition | sign-off mutants |
+| mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 85% partition | sign-off mutants |
 | DRC, LVS, antennas, router | 0 | 0 at both levels | sign-off drc, lvs, antenna, routing |
 | top's hand-off views against the routed layout | 20 ps | 7 ps at most, 65 of 65 items | handoff_check |
 
 The partition is 1,620.48 x 638.82 um; the top is an L-shaped die of 3,632.64 x 1,678.32 um
 (bounding box) with the notch at the north-east. Power on the workload is 26.6 mW a partition and
-157.4 mW for the whole design at the typical corner (SRAM power from the kit's Liberty). The top's
-extra DRC rules run only at the partition level (`signoff/rhc_top.toml`, section DECKS). The
-mutant survivors and their reasons are in [doc/verification.rst](doc/verification.rst).
+157.4 mW for the whole design at the typical corner (SRAM power from the kit's Liberty). Sign-off
+marks the top's power and IR drop as estimates, because the PLL counts only with the 4.8 mW that
+the top's configuration states. The kit's extra DRC rules did not run in r13 at either level, as
+sign-off leaves them out of a release of over 10,000 cells. The mutant figures count the top's
+bench alone, as a release does, and the survivors and their reasons are in
+[doc/verification.rst](doc/verification.rst).
 
 ## Building
 
