@@ -98,8 +98,8 @@ signoff:
 # of each mode, with the PLL's views, the partition's budgets and the flat
 # timing reports, under build/handoff with a list of every file. The top's
 # abstract keeps the notch free of obstructions, so that the shot formatter can
-# be placed there. The integrator's check then reads the top's views on their
-# own.
+# be placed there. The integrator's check then reads each level's views on
+# their own.
 # The core clock starts inside the top, so its functional Liberty gets the arcs
 # of the shot ports, related to the forwarded clocks, measured on the routed
 # database. A shift-mode Liberty times the scan ports from scan_clk.
@@ -133,11 +133,17 @@ views: layout-abstract-rhc_stripe layout-abstract-rhc_top
 	scripts/handoff_manifest $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
 
-# The top's LEF, Liberty and functional SDC in a session of their own, against
-# the top's routed database at each corner.
+# Each level's LEF, Liberty and SDC in a session of their own at each corner,
+# against the top's routed database and against the partition's sign-off
+# netlist with sign-off's parasitics. Both levels run, and the target fails if
+# either failed.
 handoff-check:
-	scripts/handoff_check --views $(HANDOFF) --database $(call layout_results,rhc_top)/6_final.odb \
-	  --out build/handoff_check $(own_check_tool)
+	status=0; \
+	scripts/handoff_check --level rhc_top --views $(HANDOFF) --database $(call layout_results,rhc_top)/6_final.odb \
+	  --out build/handoff_check/rhc_top $(own_check_tool) || status=1; \
+	scripts/handoff_check --level rhc_stripe --views $(HANDOFF) --signoff build/signoff/rhc_stripe \
+	  --out build/handoff_check/rhc_stripe $(own_check_tool) || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

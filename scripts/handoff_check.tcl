@@ -4,8 +4,9 @@ foreach liberty $::env(CHECK_LIBERTY) {
 
 # DESIGN
 # The integrator's session holds the abstract and the timing view alone, under
-# a wrapper with the same ports. The block's own session is its routed
-# database with this corner's parasitics.
+# a wrapper with the same ports. The top's own session is its routed database
+# with this corner's parasitics, the partition's its sign-off netlist with
+# sign-off's parasitics.
 if { $::env(CHECK_SESSION) eq "views" } {
   read_lef $::env(CHECK_TECH_LEF)
   read_lef $::env(CHECK_LEF)
@@ -17,6 +18,15 @@ if { $::env(CHECK_SESSION) eq "views" } {
   foreach pattern $::env(CHECK_PORT_PATTERNS) {
     puts "RESULT pattern $pattern [llength [get_ports -quiet $pattern]]"
   }
+} elseif { $::env(CHECK_SESSION) eq "netlist" } {
+  # Sign-off's database is in an older schema than the router reads, so its
+  # netlist is linked against the kit's LEF instead.
+  foreach lef $::env(CHECK_NETLIST_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(CHECK_NETLIST)
+  link_design $::env(CHECK_CELL)
+  read_spef $::env(CHECK_SPEF)
 } else {
   read_db $::env(CHECK_DATABASE)
   read_spef $::env(CHECK_SPEF)
