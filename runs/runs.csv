@@ -36,3 +36,4 @@ r12,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,make signoff from a cl
 r12,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,same run: SIGNOFF PASS 31 passed; own checks pass; make views built 41 files and its hand-off check failed on the listed core_clk arcs
 r13,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,release: make signoff from a clean checkout at e3583ca with --release: SIGNOFF PASS 30 passed
 r13,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,release: SIGNOFF PASS 31 passed; own checks pass; make views 44 files and hand-off check 65 passed
+r14,2026-12-21,rhc_stripe,hand-off check,,,,,,,partition views read back against sign-off's netlist and SPEF: 9 passed 12 failed; up to 0.085 ns off from the flow's low via resistances; top 65 passed
