@@ -291,7 +291,13 @@ from the clock's arrival at that pin, with the 20 fF load of our constraints on 
   ports, from scan_clk.
 
 ``make views`` ends with a check that reads the top's LEF, Liberty and SDC of each mode on their
-own and compares each port's slack with the routed layout at every corner, within 20 ps.
+own and compares each port's slack with the routed layout at every corner, within 20 ps. It reads
+the partition's LEF, functional Liberty and SDC the same way and compares them with the partition's
+sign-off netlist and parasitics. The partition's shift mode has no Liberty view and is not checked.
+
+In run r14 the partition's Liberty differed from sign-off's timing by up to 0.085 ns, because it is
+written from the flow's extraction, which takes lower via resistances than sign-off. Until it is
+written again, its output late and input hold checks are up to 0.085 ns optimistic.
 
 
 Rebuilding
