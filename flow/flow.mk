@@ -213,3 +213,35 @@ layout-pictures-rhc_top:
 	    IMAGE_WIDTH=4000 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl || exit 1; \
 	  convert build/rhc_top/$${pair##*:}_large.png -resize 1000x doc/images/rhc_top_$${pair##*:}.png || exit 1; \
 	done
+
+# RELEASE 1.1 ECO OF THE TOP
+# The routed top of release 1.0 is edited as a second variant of the flow:
+# the patched RTL's new logic goes in by flow/rhc_top/eco.tcl, and the flow's
+# own final report and GDS steps finish it. It is done again when the start
+# database, the patched netlist or the edit scripts change.
+ECO_RESULTS = build/rhc_top/flow/results/ihp-sg13g2/rhc_top/eco
+ECO_FINAL = build/eco/final
+ECO_REGISTERS = u_regs\.diffusion\[[0-9]\]\$$.*
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+eco_flow = $(call layout_flow,rhc_top) FLOW_VARIANT=eco
+
+.PHONY: layout-eco-rhc_top
+layout-eco-rhc_top: layout-final-rhc_top build/eco/synth/rhc_top.v
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cat $(call layout_results,rhc_top)/6_final.odb $(TOP_FINAL)/rhc_top.v build/eco/synth/rhc_top.v \
+	  flow/rhc_top/eco.tcl scripts/eco_cone.py | sha256sum > $(ECO_RESULTS)/inputs.new
+	{ cmp -s $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.sha256 && [ -f $(ECO_RESULTS)/6_final.gds ]; } || { \
+	  cp $(call layout_results,rhc_top)/6_final.odb $(ECO_RESULTS)/6_0_start.odb && \
+	  cp $(call layout_results,rhc_top)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc && \
+	  cp $(call layout_results,rhc_top)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  python3 scripts/eco_cone.py --netlist build/eco/synth/rhc_top.v --layout $(TOP_FINAL)/rhc_top.v \
+	    --top rhc_top --liberty $(ECO_LIBERTY) --registers '$(ECO_REGISTERS)' \
+	    --out $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_RESULTS)/eco_edits.txt && \
+	  $(eco_flow) run RUN_SCRIPT=$(abspath flow/rhc_top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_EDITS=$(abspath $(ECO_RESULTS)/eco_edits.tcl) && \
+	  $(eco_flow) do-6_report do-gds && \
+	  mv $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.sha256; }
+	for pair in $(TOP_FILES); do \
+	  source=$(ECO_RESULTS)/$${pair%%:*}; copy=$(ECO_FINAL)/$${pair##*:}; \
+	  cmp -s $$source $$copy || cp $$source $$copy || exit 1; \
+	done

@@ -1,16 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc report_timing_figures { label } {
-  foreach corner {slow fast} {
-    set setup [sta::worst_slack_cmd max]
-    puts "ECO $label corner $corner setup [format %.3f [sta::time_sta_ui [sta::worst_slack_corner $corner max]]]\
-      hold [format %.3f [sta::time_sta_ui [sta::worst_slack_corner $corner min]]]"
-  }
-}
 
 proc cell_count { } {
   set count 0
@@ -22,9 +13,6 @@ proc cell_count { } {
   return $count
 }
 
-# TIMING OF THE START
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_timing_figures start
 set cells_before [cell_count]
 
 # EDITS
@@ -151,8 +139,6 @@ global_connect
 check_placement
 
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_timing_figures end
 puts "ECO cells before $cells_before after [cell_count]; fill cells removed $fillers_removed;\
   nets rerouted [llength $changed_nets]"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
