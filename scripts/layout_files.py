@@ -32,8 +32,31 @@ class Failure(Exception):
     pass
 
 
+# The top of release 1.1 is an ECO of release 1.0's routed top, kept as a
+# second variant of the top's flow with a sign-off configuration of its own.
+# The partitions have one variant.
+VARIANT = "base"
+SIGNOFF_CONFIGS = {("rhc_stripe", "base"): "rhc_stripe", ("rhc_top", "base"): "rhc_top",
+                   ("rhc_top", "eco"): "rhc_top_eco"}
+
+
+def variant(level):
+    return VARIANT if level == TOP else "base"
+
+
 def results_dir(level):
-    return os.path.join(BUILD_DIR, level, "flow", "results", "ihp-sg13g2", level, "base")
+    return os.path.join(BUILD_DIR, level, "flow", "results", "ihp-sg13g2", level, variant(level))
+
+
+def handoff_dir(level):
+    """Where the finished layout's files are copied for sign-off."""
+    return os.path.join(BUILD_DIR, "eco", "final") if variant(level) == "eco" else os.path.join(BUILD_DIR, level, "final")
+
+
+def signoff_config(run):
+    """The configuration whose name is the longest that starts a sign-off run's folder name."""
+    names = [name for name in SIGNOFF_CONFIGS.values() if run == name or run.startswith(name + "_")]
+    return max(names, key=len) if names else None
 
 
 def lefs(level):
@@ -65,7 +88,7 @@ def current_layout(level, wanted):
             found.append((age, index, stage, path))
     # A tree that keeps only the hand-off copies, such as that of an earlier
     # run, has its final layout there.
-    handoff = os.path.join(BUILD_DIR, level, "final", f"{level}.def")
+    handoff = os.path.join(handoff_dir(level), f"{level}.def")
     if not found and not os.path.isdir(results_dir(level)) and os.path.isfile(handoff):
         found.append((os.path.getmtime(handoff), STAGES.index("6_final"), "6_final", handoff))
     if not found:
@@ -81,7 +104,10 @@ def current_layout(level, wanted):
 def signoff_extraction(level, layout):
     """Netlist and SPEF files of the newest sign-off run of the level that is not older than its layout."""
     runs = []
-    for run in glob.glob(os.path.join(BUILD_DIR, "signoff", f"{level}*")):
+    config = SIGNOFF_CONFIGS[(level, variant(level))]
+    for run in glob.glob(os.path.join(BUILD_DIR, "signoff", f"{config}*")):
+        if signoff_config(os.path.basename(run)) != config:
+            continue
         netlist = os.path.join(run, "layout", "final.v")
         spefs = {corner: os.path.join(run, "parasitics", f"{name}.spef") for corner, (name, _) in CORNERS.items()}
         files = [netlist] + list(spefs.values())
@@ -186,6 +212,8 @@ def common_options(parser, tool=True):
     parser.add_argument("--stage", choices=("final", "latest"), default="final",
                         help="final layouts only, or each level's newest layout, with estimated wires before the final")
     parser.add_argument("--build", default=BUILD_DIR, help="tree of the flow's and sign-off's results")
+    parser.add_argument("--variant", choices=("base", "eco"), default="base",
+                        help="the top's layout: release 1.0 (base) or its release 1.1 ECO")
     parser.add_argument("--out", default=os.path.join(PROJECT_DIR, "build", "own_checks"),
                         help="folder for the summary and the tool's logs")
     if tool:
@@ -194,9 +222,10 @@ def common_options(parser, tool=True):
 
 
 def parse_options(parser):
-    global BUILD_DIR
+    global BUILD_DIR, VARIANT
     args = parser.parse_args()
     BUILD_DIR = os.path.abspath(args.build)
+    VARIANT = args.variant
     args.out = os.path.abspath(args.out)
     return args
 

@@ -5,9 +5,10 @@
 # its lines to $(OWN_CHECKS_OUT)/NAME.txt. Their timing and supply sessions run
 # in the place-and-route tool that the flow runs.
 OWN_CHECKS_STAGE ?= final
+OWN_CHECKS_VARIANT ?= base
 OWN_CHECKS_OUT ?= build/own_checks
 OWN_CHECKS_TOOL ?= $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(FLOW_TOOL_ARGS)))
-own_check_args = --stage $(OWN_CHECKS_STAGE) --out $(OWN_CHECKS_OUT)
+own_check_args = --stage $(OWN_CHECKS_STAGE) --variant $(OWN_CHECKS_VARIANT) --out $(OWN_CHECKS_OUT)
 own_check_tool = $(if $(OWN_CHECKS_TOOL),--tool $(OWN_CHECKS_TOOL))
 
 own_check_flat-timing = scripts/flat_timing $(own_check_args) $(own_check_tool)
@@ -25,3 +26,9 @@ own-checks:
 
 $(OWN_CHECKS):
 	$(own_check_$@)
+
+# The same checks on the release 1.1 ECO of the top, with the partitions as
+# they are.
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
