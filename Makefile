@@ -79,8 +79,9 @@ ci:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
-# the partition and then of the top, and the project's own checks. Every step
-# runs and the summary line counts the failures.
+# the partition and then of the top, and the project's own checks; then the
+# release 1.1 ECO on the routed top, its sign-off and the same checks on it.
+# Every step runs and the summary line counts the failures.
 .PHONY: signoff
 signoff:
 	scripts/ci_steps \
@@ -91,7 +92,13 @@ signoff:
 	  "top sign-off=$(SIGNOFF) run signoff/rhc_top.toml $(SIGNOFF_ARGS)" \
 	  "own checks=$(MAKE) own-checks" \
 	  "scan shift=$(MAKE) scan-shift-sim" \
-	  "reset X check=$(MAKE) reset-xcheck"
+	  "reset X check=$(MAKE) reset-xcheck" \
+	  "ECO patch and synthesis=$(MAKE) build/eco/synth/rhc_top.v" \
+	  "ECO layout=$(MAKE) layout-eco-rhc_top" \
+	  "ECO sign-off=$(SIGNOFF) run signoff/rhc_top_eco.toml $(SIGNOFF_ARGS)" \
+	  "ECO own checks=$(MAKE) own-checks-eco" \
+	  "ECO scan shift=$(MAKE) scan-shift-sim-eco" \
+	  "ECO reset X check=$(MAKE) reset-xcheck-eco"
 
 # RELEASE 1.1 ECO
 # Release 1.1 changes the released RTL, bench and model by one patch, which is

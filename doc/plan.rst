@@ -199,7 +199,7 @@ stripe 0's lower side and stripe 3's higher side the top feeds zeros with the sa
 The step is stable for K up to 64. From release 1.1 the DIFFUSION register holds at most 64, and
 a write of a larger value sets 64. In release 1.0 it holds any value of [7:0], and a larger K makes
 the step oscillate until the grid saturates. The change is made as an ECO on release 1.0's routed
-top (see Release 1.1 ECO below).
+top (see Release 1.1 ECO).
 
 The limit is 1,100 cycles, which leaves 44. At ``STENCIL_CELLS = 2`` a word takes two cycles and
 the step is about 2,096 cycles against 2,200.
@@ -644,6 +644,31 @@ The RTL of both levels is frozen as of the commit that adds this section. The te
 every run on it, with 100% of lines and at least 99.6% of branches covered and the mutant bars met
 at both levels. After the freeze an RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and its commit names that reason.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 holds DIFFUSION to 64 (see Diffusion step). Release 1.0's layout is frozen, so the
+change is made as an ECO on its routed top, while ``make signoff`` still builds release 1.0 from
+unchanged files:
+
+- The changes to the RTL, the testbench and the model are one patch, ``eco/diffusion_limit.patch``.
+  ``make eco-source`` applies it to a copy of the sources under ``build/eco/src`` and makes the
+  model's vectors again there.
+- The patched RTL is synthesized with the release's script. ``scripts/eco_cone.py`` compares the
+  DIFFUSION registers' input cones with the routed top. A net of the new cone that has the same
+  function of the same registers as a routed net is taken from the layout, a routed cell of the
+  old cone with the same function is kept and rewired, and only the rest is added.
+- ``flow/rhc_top/eco.tcl`` applies the edits to a copy of the routed database. The new cells are
+  legalized next to the registers with every other cell locked, only the changed nets are routed
+  again, antennas are checked and the gaps are filled. The flow's own final report and GDS steps
+  then finish the database as a second variant of the top's flow. The partitions and their GDS
+  are not touched.
+- ``signoff/rhc_top_eco.toml`` signs it off with the top's locked limits, the patched RTL and
+  bench, a frozen table against release 1.0 and goals on what the ECO may change.
+
+The cells of the old cone that the new logic no longer reads stay in place without a load, since
+no cell of release 1.0 is removed.
 
 Limitations and open items
 --------------------------
