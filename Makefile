@@ -59,9 +59,11 @@ early-rhc_top: build/rhc_top/synth/rhc_top.v
 equivalence: $(EQUIVALENCE_VERDICTS)
 
 # CONTINUOUS INTEGRATION
-# The partition is carried through global placement, which fails on an
-# unconstrained endpoint, an unmatched constraint, an illegal macro or an
-# unconnected supply; its netlist is then proved equal to the RTL.
+# The release 1.1 patch is checked by its model tests and by the ECO's bench,
+# coverage and mutants. The partition is carried through global placement,
+# which fails on an unconstrained endpoint, an unmatched constraint, an
+# illegal macro or an unconnected supply; its netlist is then proved equal to
+# the RTL.
 .PHONY: ci
 ci:
 	scripts/ci_steps \
@@ -69,6 +71,8 @@ ci:
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
 	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe" \
 	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top" \
+	  "release 1.1 model tests=$(MAKE) eco-model-test" \
+	  "release 1.1 bench, coverage and mutants=$(MAKE) eco-verify" \
 	  "synthesis=$(MAKE) synth" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
