@@ -140,49 +140,65 @@ eco-verify: eco-source
 # abstract keeps the notch free of obstructions, so that the shot formatter can
 # be placed there. The integrator's check then reads each level's views on
 # their own.
+# The views are written after the whole sign-off of each level, from its routed
+# database with sign-off's SPEF of each corner, and carry sign-off's netlist and
+# SPEF. The partition's views that the top's layout reads stay the flow's own.
 # The core clock starts inside the top, so its functional Liberty gets the arcs
 # of the shot ports, related to the forwarded clocks, measured on the routed
-# database. A shift-mode Liberty times the scan ports from scan_clk.
-HANDOFF = build/handoff
+# database with the same SPEF. A shift-mode Liberty times the scan ports from
+# scan_clk.
+# Another database of the top, such as that of the release 1.1 ECO, is handed
+# off by naming it, the folder of its GDS and DEF, its sign-off folder and
+# output folders of its own:
+#   make views HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
+#     HANDOFF_CHECK=build/handoff_eco_check HANDOFF_TOP_DATABASE=<its routed database> \
+#     HANDOFF_TOP_LAYOUT=build/eco/final HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_eco
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_CHECK ?= build/handoff_check
+HANDOFF_STRIPE_DATABASE ?= $(call layout_results,rhc_stripe)/6_final.odb
+HANDOFF_STRIPE_LAYOUT ?= $(PARTITION_FINAL)
+HANDOFF_STRIPE_SIGNOFF ?= build/signoff/rhc_stripe
+HANDOFF_TOP_DATABASE ?= $(call layout_results,rhc_top)/6_final.odb
+HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top
+
 HANDOFF_MODES = func shift
-handoff_corner_files = $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
-HANDOFF_STRIPE_FILES = $(addprefix $(PARTITION_FINAL)/,rhc_stripe.gds rhc_stripe.v rhc_stripe.lef \
-  $(call handoff_corner_files,rhc_stripe)) $(foreach mode,$(HANDOFF_MODES),constraints/rhc_stripe.$(mode).sdc)
-HANDOFF_TOP_FILES = $(TOP_FINAL)/rhc_top.gds $(TOP_FINAL)/rhc_top.v \
-  $(addprefix $(call layout_results,rhc_top)/,rhc_top.lef $(call handoff_corner_files,rhc_top) \
-    $(foreach corner,$(VIEW_CORNERS),rhc_top_shift_$(corner).lib)) \
+HANDOFF_STRIPE_FILES = $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.gds \
+  $(foreach mode,$(HANDOFF_MODES),constraints/rhc_stripe.$(mode).sdc)
+HANDOFF_TOP_FILES = $(HANDOFF_TOP_LAYOUT)/rhc_top.gds \
   $(foreach mode,$(HANDOFF_MODES),constraints/rhc_top.$(mode).sdc)
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
+handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 
 .PHONY: views handoff-check
-views: layout-abstract-rhc_stripe layout-abstract-rhc_top
-	for corner in $(VIEW_CORNERS); do \
-	  $(call layout_flow,rhc_top) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_shift_$$corner \
-	    CORNERS=$$corner ABSTRACT_SOURCE=6_final VIEW_MODE=shift VIEW_SDC_FILE=$(abspath constraints/rhc_top.shift.sdc) \
-	    || exit 1; \
-	done
+views: layout-abstract-rhc_stripe layout-final-rhc_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
 	cp $(HANDOFF_TOP_FILES) $(HANDOFF)/rhc_top/
-	scripts/abstract_outline --def $(TOP_FINAL)/rhc_top.def --lef $(HANDOFF)/rhc_top/rhc_top.lef
 	cp $(HANDOFF_PLL_FILES) $(HANDOFF)/rhc_pll/
-	scripts/clock_pin_arcs --views $(HANDOFF) --database $(call layout_results,rhc_top)/6_final.odb $(own_check_tool)
-	scripts/handoff_budgets --views $(HANDOFF) $(own_check_tool)
-	scripts/handoff_flat_timing --views $(HANDOFF) $(own_check_tool)
+	scripts/level_views --level rhc_stripe --database $(HANDOFF_STRIPE_DATABASE) \
+	  --def $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.def --signoff $(HANDOFF_STRIPE_SIGNOFF) --views $(HANDOFF) $(handoff_tool)
+	scripts/level_views --level rhc_top --database $(HANDOFF_TOP_DATABASE) \
+	  --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def --signoff $(HANDOFF_TOP_SIGNOFF) --views $(HANDOFF) $(handoff_tool)
+	scripts/abstract_outline --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def --lef $(HANDOFF)/rhc_top/rhc_top.lef
+	scripts/clock_pin_arcs --views $(HANDOFF) --database $(HANDOFF_TOP_DATABASE) \
+	  --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def --signoff $(HANDOFF_TOP_SIGNOFF) $(handoff_tool)
+	scripts/handoff_budgets --views $(HANDOFF) $(handoff_tool)
+	scripts/handoff_flat_timing --views $(HANDOFF) $(handoff_tool)
 	scripts/handoff_manifest $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
 
 # Each level's LEF, Liberty and SDC in a session of their own at each corner,
-# against the top's routed database and against the partition's sign-off
-# netlist with sign-off's parasitics. Both levels run, and the target fails if
-# either failed.
+# against the level's sign-off netlist with sign-off's parasitics. Both levels
+# run, and the target fails if either failed.
 handoff-check:
 	status=0; \
-	scripts/handoff_check --level rhc_top --views $(HANDOFF) --database $(call layout_results,rhc_top)/6_final.odb \
-	  --out build/handoff_check/rhc_top $(own_check_tool) || status=1; \
-	scripts/handoff_check --level rhc_stripe --views $(HANDOFF) --signoff build/signoff/rhc_stripe \
-	  --out build/handoff_check/rhc_stripe $(own_check_tool) || status=1; \
+	scripts/handoff_check --level rhc_top --views $(HANDOFF) --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def \
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF_CHECK)/rhc_top $(own_check_tool) || status=1; \
+	scripts/handoff_check --level rhc_stripe --views $(HANDOFF) --def $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.def \
+	  --signoff $(HANDOFF_STRIPE_SIGNOFF) --out $(HANDOFF_CHECK)/rhc_stripe $(own_check_tool) || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -4,9 +4,8 @@ foreach liberty $::env(CHECK_LIBERTY) {
 
 # DESIGN
 # The integrator's session holds the abstract and the timing view alone, under
-# a wrapper with the same ports. The top's own session is its routed database
-# with this corner's parasitics, the partition's its sign-off netlist with
-# sign-off's parasitics.
+# a wrapper with the same ports. The level's own session is its sign-off
+# netlist with sign-off's parasitics.
 if { $::env(CHECK_SESSION) eq "views" } {
   read_lef $::env(CHECK_TECH_LEF)
   read_lef $::env(CHECK_LEF)
@@ -18,7 +17,7 @@ if { $::env(CHECK_SESSION) eq "views" } {
   foreach pattern $::env(CHECK_PORT_PATTERNS) {
     puts "RESULT pattern $pattern [llength [get_ports -quiet $pattern]]"
   }
-} elseif { $::env(CHECK_SESSION) eq "netlist" } {
+} else {
   # Sign-off's database is in an older schema than the router reads, so its
   # netlist is linked against the kit's LEF instead.
   foreach lef $::env(CHECK_NETLIST_LEFS) {
@@ -26,9 +25,6 @@ if { $::env(CHECK_SESSION) eq "views" } {
   }
   read_verilog $::env(CHECK_NETLIST)
   link_design $::env(CHECK_CELL)
-  read_spef $::env(CHECK_SPEF)
-} else {
-  read_db $::env(CHECK_DATABASE)
   read_spef $::env(CHECK_SPEF)
 }
 
@@ -56,7 +52,7 @@ if { $::env(CHECK_FORWARDED) eq "" } {
   }
 } else {
   # The ports of a forwarded clock count from that clock at its pin. The views
-  # take it at the block's output pin, the layout as the core clock's arrival
+  # take it at the block's output pin, the netlist as the core clock's arrival
   # at the port.
   lassign $::env(CHECK_CORE_CLOCK) core_name core_pin period
   if { $::env(CHECK_SESSION) ne "views" } {

@@ -1,11 +1,16 @@
+import hashlib
+import json
 import os
 import re
 from collections import defaultdict
 
-from layout_files import PLATFORM_DIR, SRAM, Failure, run_session
+from layout_files import PARTITION, PLATFORM_DIR, PROJECT_DIR, SRAM, TOP, Failure, require, run_session
 
 CORNERS = ("slow", "typ", "fast")
 PLL = "rhc_pll"
+
+# Sign-off's names of the corners, which name its parasitics
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 # Liberty of the kit's cells and SRAM at each corner, as the flow reads them
 KIT_LIBERTY = {
@@ -32,6 +37,60 @@ def view(views, level, suffix):
 
 def kit_liberty(corner):
     return [os.path.join(PLATFORM_DIR, "lib", name) for name in KIT_LIBERTY[corner]]
+
+
+def level_liberty(level, corner, partition_views=None):
+    """Liberty of a timing session of the level at one corner.
+
+    At the top the partitions are timed by the views in partition_views and
+    the PLL by its own views, as the top's layout and sign-off read them.
+    """
+    files = kit_liberty(corner)
+    if level == TOP:
+        files += [os.path.join(partition_views, f"{PARTITION}_{corner}.lib"),
+                  os.path.join(PROJECT_DIR, "views", f"{PLL}_{corner}.lib")]
+    return require(files)
+
+
+def level_lefs(level, partition_views=None):
+    """LEFs that link the level's netlist, with the partition's abstract from partition_views at the top."""
+    files = [TECH_LEF] + [os.path.join(PLATFORM_DIR, "lef", name) for name in ("sg13g2_stdcell.lef", f"{SRAM}.lef")]
+    if level == TOP:
+        files += [os.path.join(partition_views, f"{PARTITION}.lef"), os.path.join(PROJECT_DIR, "views", f"{PLL}.lef")]
+    return require(files)
+
+
+def signoff_run(folder, layout):
+    """Netlist and SPEF of each corner that a level's whole sign-off left in folder.
+
+    Sign-off's report lists the checksum of the DEF that it read, which must
+    be that of layout. A missing file or another DEF fails.
+    """
+    report = os.path.join(folder, "report.json")
+    netlist = os.path.join(folder, "layout", "final.v")
+    spef = {corner: os.path.join(folder, "parasitics", f"{name}.spef") for corner, name in SIGNOFF_CORNERS.items()}
+    if not os.path.isdir(folder):
+        raise Failure(f"there is no sign-off folder {folder}; the level's whole sign-off must run first")
+    missing = [path for path in [report, netlist] + list(spef.values()) if not os.path.isfile(path)]
+    if missing:
+        raise Failure(f"sign-off left no {', '.join(os.path.relpath(path, folder) for path in missing)} in {folder};"
+                      " the level's whole sign-off must run first")
+    try:
+        with open(report) as text:
+            inputs = json.load(text)["inputs"]
+    except (ValueError, KeyError, TypeError):
+        raise Failure(f"{report} lists no inputs") from None
+    signed = {name: digest for name, digest in inputs.items() if name.endswith(".def")}
+    if len(signed) != 1:
+        raise Failure(f"{report} lists {len(signed)} DEF files among its inputs, not one")
+    name, digest = signed.popitem()
+    sha = hashlib.sha256()
+    with open(require([layout])[0], "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            sha.update(block)
+    if sha.hexdigest() != digest:
+        raise Failure(f"{layout} is not the DEF that sign-off in {folder} read ({name}, checksum {digest[:12]})")
+    return netlist, spef
 
 
 def corner_liberty(views, corner, levels):
