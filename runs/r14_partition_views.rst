@@ -73,8 +73,9 @@ Two slow views written in a scratch folder, neither of them handed over, confirm
 
 The fix is to write the partition's views, Liberty and SPEF, from sign-off's extraction of each
 corner. Setting the cut resistances alone leaves the 2.5% capacitance gap and meets the margin only
-just. The fix changes the view script and the views, so this run did not make it. The miss stands
-in ``signoff/pending`` under ``handoff_check_partition``.
+just. The fix changes the view script and the views, so this run did not make it. The miss stood
+in ``signoff/pending`` under ``handoff_check_partition`` until run r15 wrote the views of both
+levels from sign-off's extraction.
 
 The top's check compares its views with the hand-off's own SPEF, which is extracted the same way,
 so it cannot see this gap. A session of that check with sign-off's SPEF of the top in place of the
