@@ -262,14 +262,17 @@ PLL LEF, Liberty and behavioural model    the PLL as we placed, timed and simula
 flat timing reports                       setup and hold across both levels, every mode and corner
 ========================================  ========================================================
 
-Each corner's SPEF is extracted with the platform's rules, with 12% more capacitance at slow and
-12% less at fast, as sign-off takes its corners.
+The netlists and the SPEF of each corner are those of each level's sign-off run. Sign-off extracts
+with the technology LEF's via resistances, with 12% more capacitance at slow and 12% less at fast,
+and its netlists hold the antenna diodes that the SPEF names. The Liberty views are timed on the
+routed database with that SPEF. The flow's own extraction takes a tenth of those via resistances
+and is not handed over.
 
 The timing-model writer gives arcs only for clocks that enter at a port, so it times the register
 port from ref_clk and nothing on core_clk, which starts at the PLL inside the block. The functional
 Liberty therefore gets the shot ports' arcs from a script of ours, measured on the routed layout with
-that corner's SPEF. They are related to the forwarded clock pin that the neighbour takes, and count
-from the clock's arrival at that pin, with the 20 fF load of our constraints on it.
+sign-off's SPEF of that corner. They are related to the forwarded clock pin that the neighbour
+takes, and count from the clock's arrival at that pin, with the 20 fF load of our constraints on it.
 
 .. table:: Arcs of the shot ports in the functional Liberty
 
@@ -290,14 +293,11 @@ from the clock's arrival at that pin, with the 20 fF load of our constraints on 
 - The scan ports carry data in shift mode alone. The shift-mode Liberty times them, and the shot
   ports, from scan_clk.
 
-``make views`` ends with a check that reads the top's LEF, Liberty and SDC of each mode on their
-own and compares each port's slack with the routed layout at every corner, within 20 ps. It reads
-the partition's LEF, functional Liberty and SDC the same way and compares them with the partition's
-sign-off netlist and parasitics. The partition's shift mode has no Liberty view and is not checked.
-
-In run r14 the partition's Liberty differed from sign-off's timing by up to 0.085 ns, because it is
-written from the flow's extraction, which takes lower via resistances than sign-off. Until it is
-written again, its output late and input hold checks are up to 0.085 ns optimistic.
+``make views`` ends with a check that reads each level's LEF, Liberty and SDC of each mode on their
+own and compares each port's slack with the level's sign-off netlist and parasitics at every
+corner, within 20 ps. In run r15 the top's views agreed within 0.006 ns (65 items passed) and the
+partition's within 0.002 ns (21 items passed). The partition's shift mode has no Liberty view and
+is not checked.
 
 
 Rebuilding
@@ -305,8 +305,11 @@ Rebuilding
 
 ``make signoff`` takes a clean checkout through synthesis, both layouts to GDS, the sign-off of the
 partition and then of the top, and the project's own checks, scan shift simulation and reset check.
-``make views`` writes the views above, and ``make ci`` runs the checks made on every landing. They
-need the ``signoff`` command, OpenROAD-flow-scripts with the IHP SG13G2 platform, and the
+``make views`` writes the views above after the sign-off of both levels, and ``make ci`` runs the
+checks made on every landing. The views of another database of the top, such as the release 1.1
+ECO's, are written by the same target with ``HANDOFF_TOP_DATABASE``, ``HANDOFF_TOP_LAYOUT`` and
+``HANDOFF_TOP_SIGNOFF`` set to its database, its DEF and GDS folder and its sign-off folder, and
+``HANDOFF``, ``HANDOFF_WORK`` and ``HANDOFF_CHECK`` set to folders of its own. The targets need the ``signoff`` command, OpenROAD-flow-scripts with the IHP SG13G2 platform, and the
 synthesis, layout, simulation and equivalence tools listed with their versions in ``tools/``
 (Tools, section Versions).
 
@@ -325,6 +328,11 @@ Open items
   the sign-off command's helper ``at_mean_arrival``. A chip team without that helper replaces each
   call by ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final
   SDC of each level does.
+- The top's views, like its sign-off, time the partitions with the partition's views that the top's
+  layout read, which come from the flow's extraction. With the partition's hand-off views in their
+  place, the top's shift-mode port slacks moved by up to 0.085 ns, on scan chains 0 to 7 through
+  the partitions, and the functional ones by 0.001 ns at most (run r15). The flat timing reports
+  link the partition's netlist and SPEF and do not depend on either.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.

@@ -67,7 +67,7 @@ the missing core-clock arcs.
 | coverage, lines / branches | 90% | 100% / 99.65% top, 100% / 100% partition | sign-off coverage |
 | mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 85% partition | sign-off mutants |
 | DRC, LVS, antennas, router | 0 | 0 at both levels | sign-off drc, lvs, antenna, routing |
-| hand-off views against each level's own timing | 20 ps | top 7 ps at most, 65 of 65 items; partition 85 ps, 9 of 21 items (run r14, in `signoff/pending`) | handoff_check |
+| hand-off views against each level's sign-off timing | 20 ps | top 6 ps at most, 65 of 65 items; partition 2 ps, 21 of 21 items (run r15, views from sign-off's SPEF) | handoff_check |
 
 The partition is 1,620.48 x 638.82 um; the top is an L-shaped die of 3,632.64 x 1,678.32 um
 (bounding box) with the notch at the north-east. Power on the workload is 26.6 mW a partition and
