@@ -160,10 +160,7 @@ eco-verify: eco-source
 # scan_clk.
 # Another database of the top, such as that of the release 1.1 ECO, is handed
 # off by naming it, the folder of its GDS and DEF, its sign-off folder and
-# output folders of its own:
-#   make views HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
-#     HANDOFF_CHECK=build/handoff_eco_check HANDOFF_TOP_DATABASE=<its routed database> \
-#     HANDOFF_TOP_LAYOUT=build/eco/final HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_eco
+# output folders of its own, as ECO_HANDOFF_ARGS below does.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CHECK ?= build/handoff_check
@@ -182,8 +179,23 @@ HANDOFF_TOP_FILES = $(HANDOFF_TOP_LAYOUT)/rhc_top.gds \
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
 handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 
-.PHONY: views handoff-check
-views: layout-abstract-rhc_stripe layout-final-rhc_top
+# make views hands off release 1.0 under build/handoff and the release 1.1
+# ECO's top, with the same partitions, under build/handoff_eco.
+ECO_HANDOFF_ARGS = HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
+  HANDOFF_CHECK=build/handoff_eco_check HANDOFF_TOP_DATABASE=$(ECO_RESULTS)/6_final.odb \
+  HANDOFF_TOP_LAYOUT=$(ECO_FINAL) HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_eco
+
+.PHONY: views views-eco handoff-views handoff-check
+views:
+	status=0; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	exit $$status
+
+views-eco: layout-eco-rhc_top
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_ARGS)
+
+handoff-views: layout-abstract-rhc_stripe layout-final-rhc_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
