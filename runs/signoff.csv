@@ -36,3 +36,23 @@ rhc_top,step_cycles_at_four_cells,1056
 rhc_top,synth_cells,14469
 rhc_top,timed_endpoints,22218
 rhc_top,wire_length_um,1.57106e+06
+rhc_top_eco,bench_max_latency,15
+rhc_top_eco,bench_shot_rate_milli,835
+rhc_top_eco,bench_stencil_cells,4
+rhc_top_eco,bench_step_cycles,1056
+rhc_top_eco,bench_two_word_rate_milli,500
+rhc_top_eco,cell_area_um2,469440
+rhc_top_eco,core_area_um2,3.37705e+06
+rhc_top_eco,die_area_um2,6.09673e+06
+rhc_top_eco,excepted_endpoints,195
+rhc_top_eco,exceptions,18
+rhc_top_eco,hold_slack_ns,0.078822
+rhc_top_eco,max_delays_ns,7
+rhc_top_eco,period_ns,40
+rhc_top_eco,power_mw,157.375
+rhc_top_eco,setup_slack_ns,0.563693
+rhc_top_eco,shot_rate_margin_milli,85
+rhc_top_eco,step_cycles_at_four_cells,1056
+rhc_top_eco,synth_cells,14499
+rhc_top_eco,timed_endpoints,22218
+rhc_top_eco,wire_length_um,1.5712e+06
