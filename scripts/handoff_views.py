@@ -80,10 +80,17 @@ def signoff_run(folder, layout):
             inputs = json.load(text)["inputs"]
     except (ValueError, KeyError, TypeError):
         raise Failure(f"{report} lists no inputs") from None
+    # An ECO's sign-off also lists the DEF that its frozen table starts from,
+    # so the layout's own DEF is looked up by its path.
     signed = {name: digest for name, digest in inputs.items() if name.endswith(".def")}
-    if len(signed) != 1:
-        raise Failure(f"{report} lists {len(signed)} DEF files among its inputs, not one")
-    name, digest = signed.popitem()
+    same_path = [name for name in signed if os.path.realpath(os.path.join(PROJECT_DIR, name)) == os.path.realpath(layout)]
+    if same_path:
+        name = same_path[0]
+    elif len(signed) == 1:
+        name = next(iter(signed))
+    else:
+        raise Failure(f"{report} lists {len(signed)} DEF files among its inputs, and none is {layout}")
+    digest = signed[name]
     sha = hashlib.sha256()
     with open(require([layout])[0], "rb") as data:
         for block in iter(lambda: data.read(1 << 20), b""):
