@@ -80,6 +80,38 @@ grid, which is what these rounds check. Mutant 101 at the top (newer_written stu
 bank's deposit_pending) is caught only by these rounds, since the core reset that ends test mode
 on silicon empties the deposit history.
 
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds DIFFUSION to 64. Its bench is the release bench with the patch in
+``eco/diffusion_limit.patch`` applied, and the ECO's sign-off (``signoff/rhc_top_eco.toml``) runs
+it on the patched RTL and the ECO's netlists. The reference holds every DIFFUSION write to 64, and
+the checks whose outcome the limit changes follow it: the regs run reads back eight write patterns
+(0xA5C3 reads 0x40, 0x5A3C reads 0x3C), the random run reads back each random write, a write cut
+by the reference reset leaves the old or the held value, and the readout run's write of 0xFF is
+held to 64, so its checkerboard steps to exactly 0 and 0xFFFF. ``+cases=DIR`` lets the vectors run
+read the patched copy's vectors.
+
+A new run, ``+test=diffusion_limit``, writes 63, 64, 65, 128 and 255, reads each back (63, 64, 64,
+64, 64), and after each write runs a step on 120 shots across the boundary of stripes 0 and 1 and
+reads the cells around them back against the reference. On the release 1.0 RTL with the patched
+bench it fails at once:
+
+::
+
+   BENCH FAIL ... DIFFUSION after writing 65: register 0x03 read 0x0041, expected 0x0040 (mask 0xffff)
+   BENCH FAIL ... shot 877 (last 0 y 48.16 x 26.16 dose 0x0000 attr 0x00036d): expected
+              0x3081a806c380036d (dose field 0x0d87), got 0x3081a806de80036d ...
+   BENCH FAIL 909 failures in test diffusion_limit
+
+The regs, resets, random, readout and vectors runs fail there too; workload and boundary pass. With
+K at most 64 a step's result lies between the old cell and its neighbours, so the lane's clamp
+(``rhc_stencil_lane.sv``, lines 55 to 58) can no longer act at the top. The release 1.1 coverage
+therefore leaves those lines out (99.47% of lines, 98.96% of branches in run r16). The partition's
+own bench still reaches them. No mutant was drawn in the new clamp of ``rhc_regs``; the failures on
+the release 1.0 RTL are its test. The survivors are the six of the release top (3, 17, 24, 30, 94
+and 108), with the verdicts below.
+
 Partition bench
 ---------------
 

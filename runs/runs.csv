@@ -39,3 +39,4 @@ r13,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,release: SIGNOFF PASS 31
 r14,2026-12-21,rhc_stripe,hand-off check,,,,,,,partition views read back against sign-off's netlist and SPEF: 9 passed 12 failed; up to 0.085 ns off from the flow's low via resistances; top 65 passed
 r15,2026-12-21,rhc_stripe,hand-off views,,,,,,,views written from sign-off's SPEF and netlist; hand-off check 21 passed 0 failed; largest difference 0.002 ns (0.085 ns before)
 r15,2026-12-21,rhc_top,hand-off views,,,,,,,same run; hand-off check against sign-off's netlist and SPEF 65 passed 0 failed; largest difference 0.006 ns (0.114 ns before)
+r16,2026-12-21,rhc_top,eco,0.564,0,0.079,,0,5012942,release 1.1 ECO on the r13 top: 5 cells added 0 moved 0 removed 16 nets rerouted; rhc_top_eco SIGNOFF PASS 31 passed; own checks pass; hand-off check 65 and 21 passed
