@@ -300,18 +300,31 @@ partition's within 0.002 ns (21 items passed). The partition's shift mode has no
 is not checked.
 
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register. DIFFUSION holds at most 64, and a write of a larger value sets 64
+(interface specification, section Registers). It is an ECO on release 1.0's routed top, so the
+pins, outline, clock tree, placement and partitions of release 1.0 stand as they were, and only
+the DIFFUSION register's input logic changes (five cells added beside it, eight pins rewired, 16
+nets routed again). ``make views`` hands release 1.1 off beside release 1.0: ``build/handoff`` holds
+release 1.0 and ``build/handoff_eco`` release 1.1, each with its own manifest. The partition's and
+the PLL's views are the same in both. Of the top's views the GDS, the netlist, the SPEF and the
+Liberty change; the LEF and the SDC are the same. The release 1.1 ECO and its sign-off are recorded
+in run r16.
+
+
 Rebuilding
 ----------
 
 ``make signoff`` takes a clean checkout through synthesis, both layouts to GDS, the sign-off of the
 partition and then of the top, and the project's own checks, scan shift simulation and reset check.
-``make views`` writes the views above after the sign-off of both levels, and ``make ci`` runs the
-checks made on every landing. The views of another database of the top, such as the release 1.1
-ECO's, are written by the same target with ``HANDOFF_TOP_DATABASE``, ``HANDOFF_TOP_LAYOUT`` and
-``HANDOFF_TOP_SIGNOFF`` set to its database, its DEF and GDS folder and its sign-off folder, and
-``HANDOFF``, ``HANDOFF_WORK`` and ``HANDOFF_CHECK`` set to folders of its own. The targets need the ``signoff`` command, OpenROAD-flow-scripts with the IHP SG13G2 platform, and the
-synthesis, layout, simulation and equivalence tools listed with their versions in ``tools/``
-(Tools, section Versions).
+It then applies the release 1.1 patch to a copy of the sources, synthesizes it, makes the ECO on
+the routed top, signs that off (``signoff/rhc_top_eco.toml``) and runs the same checks on it.
+``make views`` writes the views above for both releases after the sign-offs, and ``make ci`` runs
+the checks made on every landing. The targets need the ``signoff`` command,
+OpenROAD-flow-scripts with the IHP SG13G2 platform, and the synthesis, layout, simulation and
+equivalence tools listed with their versions in ``tools/`` (Tools, section Versions).
 
 
 Open items

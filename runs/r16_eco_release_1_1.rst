@@ -35,8 +35,9 @@ How the ECO is made
   (28 cells down to registers) and looks for each of their nets in the routed top. Random patterns
   pick candidate nets of the old cones, and a full truth table over the registers that both read
   decides. Nine nets were found, among them the whole address decode and write enable. Eleven
-  cells of the old cone have the same function where the new cone needs one, and are kept with
-  their inputs rewired. Five cells are added: the new write select of bits 0 to 5 (two cells), and
+  cells of the old cone (the AND-OR cells and inverters of bits 0 to 5) have the function that the
+  new cone needs in their place and are kept, six of them with one input rewired. Five cells are
+  added: the new write select of bits 0 to 5 (two cells), and
   the input logic of bits 6 and 7 (three). Eight pins read another net: the select input of six
   kept AND-OR cells and the D pins of bits 6 and 7.
 - ``flow/rhc_top/eco.tcl`` applies the edits to a copy of the routed database. It takes out the

@@ -40,3 +40,6 @@ r14,2026-12-21,rhc_stripe,hand-off check,,,,,,,partition views read back against
 r15,2026-12-21,rhc_stripe,hand-off views,,,,,,,views written from sign-off's SPEF and netlist; hand-off check 21 passed 0 failed; largest difference 0.002 ns (0.085 ns before)
 r15,2026-12-21,rhc_top,hand-off views,,,,,,,same run; hand-off check against sign-off's netlist and SPEF 65 passed 0 failed; largest difference 0.006 ns (0.114 ns before)
 r16,2026-12-21,rhc_top,eco,0.564,0,0.079,,0,5012942,release 1.1 ECO on the r13 top: 5 cells added 0 moved 0 removed 16 nets rerouted; rhc_top_eco SIGNOFF PASS 31 passed; own checks pass; hand-off check 65 and 21 passed
+r17,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,release 1.1 run from a clean checkout at 2cfcf59: SIGNOFF PASS 30 passed; DEF as in r13
+r17,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,same run: SIGNOFF PASS 31 passed; DEF as in r13; own checks pass; hand-off check 65 and 21 passed
+r17,2026-12-21,rhc_top,eco,0.564,0,0.079,,0,5012942,same run: rhc_top_eco SIGNOFF PASS 32 passed; 5 cells added 16 nets rerouted; own checks pass; hand-off check 65 and 21 passed

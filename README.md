@@ -12,12 +12,13 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **signed off** and released as version 1.0. Run r13, `make signoff` from a clean
-checkout at commit e3583ca with the release bars, gave **SIGNOFF PASS** for `rhc_stripe` (30
-passed) and for `rhc_top` (31 passed), and every own check passed: flat timing in both modes and
-corners, the insertion cap, the PLL halo, the VDDA and VSSA drop, partition utilization and
-channels, the forwarded clocks' leads, scan shift through every chain and the four-state reset
-check. `signoff/pending` lists nothing. Excerpts are in `signoff/reports/`.
+The design is **signed off** and released as version 1.1, an ECO of version 1.0 that holds the
+DIFFUSION register to 64. Run r17, `make signoff` from a clean checkout at commit 2cfcf59 with the
+release bars, rebuilt release 1.0 and gave **SIGNOFF PASS** for `rhc_stripe`, `rhc_top` and the
+ECO's configuration `rhc_top_eco`, and every own check passed on both top databases: flat timing
+in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA drop, partition
+utilization and channels, the forwarded clocks' leads, scan shift through every chain and the
+four-state reset check. `signoff/pending` lists nothing. Excerpts are in `signoff/reports/`.
 
 ## Release 1.0
 
@@ -32,8 +33,38 @@ Closed in this release: the forwarded clocks `core_clk_out` and `core_clk_out_we
 leads, the partition at 52.3% routed utilization, the third review of the clocking (CR-1 to CR-8),
 the logic that never acted, and the hand-off views. Open: the kit's extra DRC rules. Sign-off
 leaves them out of a release of over 10,000 cells, so run r13 checked neither level with them.
-Outside a release they run at the partition level only (`signoff/rhc_top.toml`, section DECKS),
-and they last passed there in run r11. Commits after e3583ca change documents and records only.
+Outside a release they run at the partition level only (`signoff/rhc_top.common.toml`, section
+DECKS), and they last passed there in run r11. Until release 1.1, commits after e3583ca changed
+documents and records only.
+
+## Release 1.1
+
+Release 1.1 is commit 2cfcf59, built, signed off and handed over by run r17
+(`runs/r17_release_1_1.rst`); run r16 (`runs/r16_eco_release_1_1.rst`) records how the ECO was
+made. The change is one patch, `eco/diffusion_limit.patch`, to the RTL, the bench and the model,
+which `make` applies to a copy of the sources under `build/eco/src`, so that release 1.0 still
+builds from unchanged files. A write of DIFFUSION above 64 now sets 64 (interface specification,
+section Registers). The ECO (`flow/rhc_top/eco.tcl`, with the edits found by
+`scripts/eco_cone.py`) keeps release 1.0's routed top and adds the new logic beside the register.
+Its sign-off configuration `signoff/rhc_top_eco.toml` takes the top's locked limits, the patched RTL
+and bench, a frozen table against release 1.0 and goals on what the ECO may change.
+
+| ECO figure | Goal | Release 1.1 (run r17) |
+|---|---|---|
+| cells moved, resized, removed | 0 | 0, 0, 0 |
+| cells added | at most 8 | 5 |
+| nets routed again | at most 24 | 16 |
+| ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged |
+| setup slack, func slow / hold slack, func fast | >= 0 | +0.564 / +0.079 ns, as release 1.0 |
+| flat timing, func setup / hold | >= 0 | +0.563 / +0.051 ns, as release 1.0 |
+| coverage of the patched RTL, lines / branches | 90% | 99.47% / 98.96% |
+| mutants of the patched RTL, all / control | 85% / 70% | 86.7% / 90% |
+| hand-off views against sign-off's timing | 20 ps | top 65 of 65, partition 21 of 21 |
+
+Every own check gives the same figures on the ECO's database as on release 1.0. The lane clamp of
+the stencil can no longer act at the top with K at most 64, which lowers the top's line coverage;
+`doc/verification.rst` (section Release 1.1 bench) gives the reason. `make views` writes release
+1.1's hand-off views under `build/handoff_eco`, beside release 1.0's under `build/handoff`.
 
 ## Targets and results
 
@@ -82,11 +113,13 @@ bench alone, as a release does, and the survivors and their reasons are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (the test command) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
+| `make ci` | the checks run on every landing (the test command), the release 1.1 patch's model tests and the ECO's bench, coverage and mutants included |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks, then the release 1.1 ECO, its sign-off and the same checks on it |
+| `make views` | hand-off views of release 1.0 and of release 1.1, each with both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/` and `build/handoff_eco/`, then the hand-off check of each |
 | `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads |
 | `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
+| `make layout-eco-rhc_top` | the release 1.1 ECO on release 1.0's routed top |
+| `make own-checks-eco` | the own checks on the ECO's database |
 
 The build folder `build/` may be a link to a larger disk. Every stage is redone when the content
 of its inputs changes.
@@ -102,6 +135,7 @@ platform, Verilator, Yosys, KLayout and Python 3 with pytest are also used.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | the self-checking top-level testbench and the partition's own bench |
+| `eco/` | the release 1.1 patch to the RTL, the bench and the model |
 | `model/` | the bit-exact reference model, its unit tests and the vector generator |
 | `tests/cases/` | model-made test vectors (generated by `model/make_cases.py`) |
 | `constraints/` | SDC by level and mode (func, shift) and the layout's constraint sets |
