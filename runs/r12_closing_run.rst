@@ -1,5 +1,5 @@
 Closing run from a clean checkout
-================================
+=================================
 
 Run r12 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` in a fresh clone at commit 06f86c3,
 with an empty build folder, followed by ``make views`` in the same clone. It synthesized both
@@ -55,5 +55,6 @@ forwarded-clock arcs.
 What went unchecked
 -------------------
 
-- The kit's extra DRC rules ran at the partition level only, as the top's configuration sets.
+- The kit's extra DRC rules ran at neither level: sign-off leaves them out of a run with the release
+  bars on a design of over 10,000 cells, and the top's configuration sets them off in any case.
 - The partition's views are not read back as an integrator would, only the top's.
