@@ -63,12 +63,15 @@ and bench, a frozen table against release 1.0 and goals on what the ECO may chan
 
 Every own check gives the same figures on the ECO's database as on release 1.0. The lane clamp of
 the stencil can no longer act at the top with K at most 64, which lowers the top's line coverage;
-`doc/verification.rst` (section Release 1.1 bench) gives the reason. `make views` writes release
-1.1's hand-off views under `build/handoff_eco`, beside release 1.0's under `build/handoff`.
+`doc/verification.rst` (section Release 1.1 bench) gives the reason. Five cells of release 1.0's
+old input logic stay in place without a load, because the ECO removes no cell. `make views` writes
+release 1.1's hand-off views under `build/handoff_eco`, beside release 1.0's under
+`build/handoff`. Commits after 2cfcf59 change documents and records only.
 
 ## Targets and results
 
-Figures from the release run r13 (records in `runs/`). Runs r11 and r12 gave the same layout,
+Figures of release 1.0 from the release run r13 (records in `runs/`); run r17 rebuilt it with the
+same DEFs and sign-off figures. Runs r11 and r12 gave the same layout,
 timing and own-check figures. Run r11 was not a release and also counted the partition's own
 bench in its mutants (19 of 20 in control), and the hand-off check of runs r11 and r12 failed on
 the missing core-clock arcs.
