@@ -75,5 +75,6 @@ What failed or went unchecked
 - The kit's extra DRC rules ran at neither level, as sign-off leaves them out of a release of over
   10,000 cells.
 - CI (``.ci/run`` with an empty HOME) ran in a second clean clone of 2cfcf59 at the same time and
-  passed 13 of 13 steps in 23.6 minutes. It shared the machine with this run; the release 1.1
-  bench, coverage and mutants took 511 seconds of it.
+  passed 13 of 13 steps in 23.6 minutes, sharing the machine with this run. Alone, in a clean clone
+  of 43bd831 (records and README only after 2cfcf59), it passed 13 of 13 in 18.3 minutes, of which
+  the release 1.1 bench, coverage and mutants took 431 seconds. They stay in CI.
