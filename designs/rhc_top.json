@@ -43,7 +43,8 @@
       "+test=regs",
       "+test=readout",
       "+test=boundary",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=diffusion_limit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -258,7 +258,7 @@ def case_saturation():
             builder.at_cell(20, column, 0x0180)
         builder.at_cell(20, column, 0)
 
-    # saturated cells around a cold one: the step clamps at the top and at 0
+    # saturated cells around a cold one: at K = 64 the cold cell steps exactly to the top
     centres = [(60, 10), (60, 31), (66, 32), (61, 96), (0, 0), (127, 127)]
     for row, column in centres:
         for d_row, d_column in ((-1, 0), (1, 0), (0, -1), (0, 1)):

@@ -32,6 +32,7 @@ PLL_CTRL_LOCK = 0x0002
 
 HEAT_GAIN_RESET = 0x0100
 DIFFUSION_RESET = 0x0010
+DIFFUSION_LIMIT = 64
 TABLE_RESET = 0x8000
 
 
@@ -232,7 +233,7 @@ class Engine:
         elif address == HEAT_GAIN:
             self.heat_gain = data
         elif address == DIFFUSION:
-            self.diffusion = (data & 0xFF)
+            self.diffusion = min(data & 0xFF, DIFFUSION_LIMIT)
         elif DOSE_TABLE <= address < DOSE_TABLE + TABLE_ENTRIES:
             self.table[address - DOSE_TABLE] = data
         elif address == PLL_CTRL and (data & PLL_CTRL_RESET):

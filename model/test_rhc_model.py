@@ -310,8 +310,8 @@ def test_register_defaults():
 
 def test_register_writes():
     engine = model.Engine()
-    engine.write_register(model.DIFFUSION, 0xABCD)
-    assert engine.read_register(model.DIFFUSION) == 0x00CD
+    engine.write_register(model.DIFFUSION, 0xAB2D)
+    assert engine.read_register(model.DIFFUSION) == 0x002D
     engine.write_register(model.CTRL, 0xFFFD)
     assert engine.read_register(model.CTRL) == model.CTRL_READOUT
     engine.write_register(model.STATUS, 0x0000)
@@ -319,6 +319,15 @@ def test_register_writes():
     for unmapped in (0x06, 0x1F, 0x40, 0x7F, 0x81, 0xFF):
         engine.write_register(unmapped, 0x1234)
         assert engine.read_register(unmapped) == 0
+
+
+@pytest.mark.parametrize("written, held", [(0, 0), (63, 63), (64, 64), (65, 64), (128, 64), (255, 64),
+                                            (0x0140, 64), (0xFF3F, 63)])
+def test_diffusion_limit(written, held):
+    engine = model.Engine()
+    engine.write_register(model.DIFFUSION, written)
+    assert engine.read_register(model.DIFFUSION) == held
+    assert engine.diffusion == held
 
 
 def test_clear_register():

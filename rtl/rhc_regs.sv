@@ -40,6 +40,9 @@ module rhc_regs (
   localparam logic [7:0] ADDRESS_STEP_CYCLES = 8'h04;
   localparam logic [7:0] ADDRESS_MAX_LATENCY = 8'h05;
 
+  // Steps with a larger K oscillate, so a larger write is held at the limit
+  localparam logic [7:0] DIFFUSION_LIMIT = 8'd64;
+
   logic        table_access;
   logic [15:0] read_value;
 
@@ -88,7 +91,7 @@ module rhc_regs (
           heat_gain <= access_wdata;
         end
         if (access_write && (access_address == ADDRESS_DIFFUSION)) begin
-          diffusion <= access_wdata[7:0];
+          diffusion <= (access_wdata[7:0] > DIFFUSION_LIMIT) ? DIFFUSION_LIMIT : access_wdata[7:0];
         end
         if (access_write && (access_address == ADDRESS_CTRL) && access_wdata[1]) begin
           clear_request <= 1'b1;

@@ -28,3 +28,11 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 1060000
+
+# POWER
+# From release 1.2 the partition draws at least 10% less than release 1.0's
+# 26.6 mW, on the partition bench's workload run at the typical corner and the
+# core clock above.
+[[goal]]
+figure = "power_mw"
+max = 23.9

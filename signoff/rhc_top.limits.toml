@@ -94,3 +94,11 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 6230000
+
+# POWER
+# From release 1.2 the whole design, four partitions and the PLL's 4.8 mW
+# included, draws at least 10% less than release 1.0's 157.4 mW, on the
+# bench's workload run at the typical corner and the core clock above.
+[[goal]]
+figure = "power_mw"
+max = 141.6

@@ -3,6 +3,7 @@ package rhc_tb_reference;
   import rhc_pkg::*;
 
   localparam int CELL_MAX = 16'hFFFF;
+  localparam int DIFFUSION_LIMIT = 64;
 
   class reference_model;
 
@@ -26,6 +27,14 @@ package rhc_tb_reference;
       heat_gain = 16'h0100;
       diffusion = 8'h10;
       readout = 1'b0;
+    endfunction
+
+    // A DIFFUSION write above the limit is held at the limit
+    function int held_diffusion(int written);
+      if ((written & 8'hFF) > DIFFUSION_LIMIT) begin
+        return DIFFUSION_LIMIT;
+      end
+      return (written & 8'hFF);
     endfunction
 
     function void clear();
