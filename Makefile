@@ -59,8 +59,7 @@ early-rhc_top: build/rhc_top/synth/rhc_top.v
 equivalence: $(EQUIVALENCE_VERDICTS)
 
 # CONTINUOUS INTEGRATION
-# The release 1.1 patch is checked by its model tests and by the ECO's bench,
-# coverage and mutants. The partition is carried through global placement,
+# The partition is carried through global placement,
 # which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or an unconnected supply; its netlist is then proved equal to
 # the RTL.
@@ -71,8 +70,6 @@ ci:
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
 	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe" \
 	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top" \
-	  "release 1.1 model tests=$(MAKE) eco-model-test" \
-	  "release 1.1 bench, coverage and mutants=$(MAKE) eco-verify" \
 	  "synthesis=$(MAKE) synth" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
@@ -83,9 +80,8 @@ ci:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
-# the partition and then of the top, and the project's own checks; then the
-# release 1.1 ECO on the routed top, its sign-off and the same checks on it.
-# Every step runs and the summary line counts the failures.
+# the partition and then of the top, and the project's own checks. Every step
+# runs and the summary line counts the failures.
 .PHONY: signoff
 signoff:
 	scripts/ci_steps \
@@ -96,22 +92,40 @@ signoff:
 	  "top sign-off=$(SIGNOFF) run signoff/rhc_top.toml $(SIGNOFF_ARGS)" \
 	  "own checks=$(MAKE) own-checks" \
 	  "scan shift=$(MAKE) scan-shift-sim" \
-	  "reset X check=$(MAKE) reset-xcheck" \
-	  "ECO patch and synthesis=$(MAKE) build/eco/synth/rhc_top.v" \
-	  "ECO layout=$(MAKE) layout-eco-rhc_top" \
-	  "ECO sign-off=$(SIGNOFF) run signoff/rhc_top_eco.toml $(SIGNOFF_ARGS)" \
-	  "ECO own checks=$(MAKE) own-checks-eco" \
-	  "ECO scan shift=$(MAKE) scan-shift-sim-eco" \
-	  "ECO reset X check=$(MAKE) reset-xcheck-eco"
+	  "reset X check=$(MAKE) reset-xcheck"
 
-# RELEASE 1.1 ECO
-# Release 1.1 changes the released RTL, bench and model by one patch, which is
-# applied to a copy of the checkout under build/eco/src, so that release 1.0
-# still builds from unchanged files. The model's vectors are made again in the
-# copy. The copy is made again when the content of the patch or of any copied
-# file changes.
+# EARLIER RELEASES
+# A release is rebuilt from its recorded commit in a worktree of its own under
+# build/releases, where that commit's make signoff runs with its own limits,
+# bench and scripts: make release RELEASE=1.1. Release 1.1's make signoff also
+# rebuilds release 1.0, on which its ECO stands.
+RELEASE_COMMIT_1.0 = e3583ca
+RELEASE_COMMIT_1.1 = 2cfcf59
+RELEASE ?= 1.1
+RELEASE_TREE = build/releases/$(RELEASE)
+
+.PHONY: release release-views
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "no recorded commit for release $(RELEASE)"; exit 1; }
+	git worktree remove --force $(RELEASE_TREE) 2> /dev/null || rm -rf $(RELEASE_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
+	mkdir -p $(RELEASE_TREE)/build
+	$(MAKE) -C $(RELEASE_TREE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# The hand-off views of a rebuilt release, by that commit's make views.
+release-views:
+	$(MAKE) -C $(RELEASE_TREE) views
+
+# ECO STAGE
+# A change asked for as an ECO on the routed top is a patch to the RTL, bench
+# and model, which is applied to a copy of the sources under build/eco/src.
+# The model's vectors are made again in the copy. The copy is made again when
+# the content of the patch or of any copied file changes. Name the patch and
+# the changed registers: make layout-eco-rhc_top ECO_PATCH=eco/NAME.patch
+# ECO_REGISTERS='u_name\.register\[[0-9]\]\$$.*'.
 ECO = build/eco
-ECO_PATCH = eco/diffusion_limit.patch
+ECO_PATCH ?=
 ECO_SOURCE = $(ECO)/src
 ECO_COPIED = rtl tb model tests views
 
@@ -119,6 +133,7 @@ ECO_COPIED = rtl tb model tests views
 eco-source: $(ECO_SOURCE)/applied
 
 eco-source-stamp:
+	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
 	scripts/stage_hash.sh $(ECO)/source.sha256 $(ECO_PATCH) \
 	  $$(find $(ECO_COPIED) -type f ! -name '*.pyc' | LC_ALL=C sort)
 
@@ -131,18 +146,6 @@ $(ECO_SOURCE)/applied: $(ECO)/source.sha256
 	patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < $(ECO_PATCH)
 	cd $(ECO_SOURCE) && $(PYTHON) model/make_cases.py > /dev/null
 	touch $@
-
-# The patched model's tests, and the bench of the ECO's configuration.
-.PHONY: eco-model-test eco-bench eco-verify
-eco-model-test: eco-source
-	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider model
-
-eco-bench: eco-source
-	$(SIGNOFF) run signoff/rhc_top_eco.toml --only lock,design,bench --out build/signoff/bench_rhc_top_eco $(SIGNOFF_ARGS)
-
-eco-verify: eco-source
-	$(SIGNOFF) run signoff/rhc_top_eco.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/verify_rhc_top_eco $(SIGNOFF_ARGS)
 
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, netlist, Liberty and SPEF for each corner, and the SDC
@@ -158,9 +161,10 @@ eco-verify: eco-source
 # of the shot ports, related to the forwarded clocks, measured on the routed
 # database with the same SPEF. A shift-mode Liberty times the scan ports from
 # scan_clk.
-# Another database of the top, such as that of the release 1.1 ECO, is handed
-# off by naming it, the folder of its GDS and DEF, its sign-off folder and
-# output folders of its own, as ECO_HANDOFF_ARGS below does.
+# Another database of the top, such as that of an ECO, is handed off by naming
+# it, the folder of its GDS and DEF, its sign-off folder and output folders of
+# its own (HANDOFF, HANDOFF_WORK, HANDOFF_CHECK, HANDOFF_TOP_DATABASE,
+# HANDOFF_TOP_LAYOUT and HANDOFF_TOP_SIGNOFF).
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CHECK ?= build/handoff_check
@@ -179,21 +183,8 @@ HANDOFF_TOP_FILES = $(HANDOFF_TOP_LAYOUT)/rhc_top.gds \
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
 handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 
-# make views hands off release 1.0 under build/handoff and the release 1.1
-# ECO's top, with the same partitions, under build/handoff_eco.
-ECO_HANDOFF_ARGS = HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
-  HANDOFF_CHECK=build/handoff_eco_check HANDOFF_TOP_DATABASE=$(ECO_RESULTS)/6_final.odb \
-  HANDOFF_TOP_LAYOUT=$(ECO_FINAL) HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_eco
-
-.PHONY: views views-eco handoff-views handoff-check
-views:
-	status=0; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
-	$(MAKE) --no-print-directory views-eco || status=1; \
-	exit $$status
-
-views-eco: layout-eco-rhc_top
-	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_ARGS)
+.PHONY: views handoff-views handoff-check
+views: handoff-views
 
 handoff-views: layout-abstract-rhc_stripe layout-final-rhc_top
 	rm -rf $(HANDOFF)

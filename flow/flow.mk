@@ -214,14 +214,15 @@ layout-pictures-rhc_top:
 	  convert build/rhc_top/$${pair##*:}_large.png -resize 1000x doc/images/rhc_top_$${pair##*:}.png || exit 1; \
 	done
 
-# RELEASE 1.1 ECO OF THE TOP
-# The routed top of release 1.0 is edited as a second variant of the flow:
-# the patched RTL's new logic goes in by flow/rhc_top/eco.tcl, and the flow's
-# own final report and GDS steps finish it. It is done again when the start
-# database, the patched netlist or the edit scripts change.
+# ECO OF THE TOP
+# The routed top is edited as a second variant of the flow: the new logic of
+# the patched RTL goes in by flow/rhc_top/eco.tcl, and the flow's own final
+# report and GDS steps finish it. ECO_REGISTERS names the registers whose
+# input cones changed. It is done again when the start database, the patched
+# netlist or the edit scripts change.
 ECO_RESULTS = build/rhc_top/flow/results/ihp-sg13g2/rhc_top/eco
 ECO_FINAL = build/eco/final
-ECO_REGISTERS = u_regs\.diffusion\[[0-9]\]\$$.*
+ECO_REGISTERS ?=
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 eco_flow = $(call layout_flow,rhc_top) FLOW_VARIANT=eco
 

@@ -27,8 +27,7 @@ own-checks:
 $(OWN_CHECKS):
 	$(own_check_$@)
 
-# The same checks on the release 1.1 ECO of the top, with the partitions as
-# they are.
+# The same checks on an ECO of the top, with the partitions as they are.
 .PHONY: own-checks-eco
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
