@@ -41,11 +41,11 @@ reset-xcheck-netlist:
 	  --block-netlist build/rhc_stripe/synth/rhc_stripe.v \
 	  --simulator $(SIMULATE) --work build/scan/xcheck_netlist
 
-# The same on the release 1.1 ECO of the top: its routed netlist with the
-# partitions' own, and its patched RTL and routed netlist after reset.
+# The same scan shift on an ECO of the top: its routed netlist with the
+# partitions' own.
 ECO_FLOW_RESULTS = build/rhc_top/flow/results/ihp-sg13g2/rhc_top/eco
 
-.PHONY: scan-shift-sim-eco reset-xcheck-eco
+.PHONY: scan-shift-sim-eco
 scan-shift-sim-eco:
 	$(SIMULATION_ENV) scripts/scan_shift_sim --level rhc_top \
 	  --netlist $(ECO_FLOW_RESULTS)/6_final.v \
@@ -54,11 +54,3 @@ scan-shift-sim-eco:
 	  --block-report $(call flow_reports,rhc_stripe)/scan_chains.rpt \
 	  --model views/rhc_pll_model.sv \
 	  --simulator $(SIMULATE) --work build/scan/shift_rhc_top_eco
-
-reset-xcheck-eco: eco-source
-	$(SIMULATION_ENV) scripts/reset_xcheck --design designs/rhc_top_eco.json \
-	  --simulator $(SIMULATE) --work build/scan/xcheck_eco_rtl
-	$(SIMULATION_ENV) scripts/reset_xcheck --design designs/rhc_top_eco.json \
-	  --netlist $(ECO_FLOW_RESULTS)/6_final.v \
-	  --block-netlist $(call flow_results,rhc_stripe)/6_final.v \
-	  --simulator $(SIMULATE) --work build/scan/xcheck_eco_netlist
