@@ -137,22 +137,42 @@ $(call layout_targets,abstract): layout-abstract-%: layout-final-%
 	$(call layout_final_views,$*)
 
 # PARTITION HAND-OFF
-# After finishing, the views are brought up to date, and the files that
-# sign-off and the top read are copied to build/rhc_stripe/final when their
-# content differs, so that nothing downstream is redone for an unchanged layout.
+# After finishing, the files that sign-off and the top read are copied to
+# build/rhc_stripe/final when their content differs, so that nothing downstream
+# is redone for an unchanged layout. The partition's abstract and timing views
+# are written from sign-off's own extraction of the final DEF (its parasitics
+# check, run alone), by the script that writes the hand-off views, so that the
+# top's layout and sign-off time the partitions as an integrator will. They are
+# written again when the DEF, the partition's constraints or sign-off
+# configuration, or the view scripts change.
 PARTITION_FINAL = build/rhc_stripe/final
 PARTITION_RESULTS = $(call layout_results,rhc_stripe)
 PARTITION_FILES = 6_final.def:rhc_stripe.def 6_final.gds:rhc_stripe.gds 6_final.v:rhc_stripe.v \
-  6_final.sdc:rhc_stripe.sdc 6_final.spef:rhc_stripe.spef rhc_stripe.lef:rhc_stripe.lef \
-  $(foreach corner,$(VIEW_CORNERS),rhc_stripe_$(corner).lib:rhc_stripe_$(corner).lib \
-    rhc_stripe_$(corner).spef:rhc_stripe_$(corner).spef)
+  6_final.sdc:rhc_stripe.sdc 6_final.spef:rhc_stripe.spef
+PARTITION_VIEWS = build/rhc_stripe/views
+PARTITION_EXTRACTION = build/signoff/extraction_rhc_stripe
+PARTITION_VIEW_FILES = rhc_stripe.lef $(foreach corner,$(VIEW_CORNERS),rhc_stripe_$(corner).lib)
+partition_view_inputs = $(PARTITION_FINAL)/rhc_stripe.def constraints/rhc_stripe.*.sdc \
+  signoff/rhc_stripe.toml signoff/rhc_stripe.limits.toml designs/rhc_stripe.json \
+  scripts/level_views scripts/level_views.tcl scripts/handoff_views.py scripts/layout_files.py
 
 define layout_final_rhc_stripe
-$(call layout_final_views,rhc_stripe)
-mkdir -p $(PARTITION_FINAL)
+mkdir -p $(PARTITION_FINAL) $(PARTITION_VIEWS)
 for pair in $(PARTITION_FILES); do \
   source=$(PARTITION_RESULTS)/$${pair%%:*}; copy=$(PARTITION_FINAL)/$${pair##*:}; \
   cmp -s $$source $$copy || cp $$source $$copy || exit 1; \
+done
+cat $(partition_view_inputs) | sha256sum > $(PARTITION_VIEWS)/inputs.new
+{ cmp -s $(PARTITION_VIEWS)/inputs.new $(PARTITION_VIEWS)/inputs.sha256 && \
+    [ -f $(PARTITION_VIEWS)/rhc_stripe/rhc_stripe_fast.lib ]; } || \
+  { $(SIGNOFF) run signoff/rhc_stripe.toml --only parasitics --out $(PARTITION_EXTRACTION) -j $(TOOL_THREADS) && \
+    scripts/level_views --level rhc_stripe --database $(PARTITION_RESULTS)/6_final.odb \
+      --def $(PARTITION_FINAL)/rhc_stripe.def --signoff $(PARTITION_EXTRACTION) \
+      --views $(PARTITION_VIEWS) --work $(PARTITION_VIEWS)/work $(own_check_tool) && \
+    mv $(PARTITION_VIEWS)/inputs.new $(PARTITION_VIEWS)/inputs.sha256; }
+for name in $(PARTITION_VIEW_FILES); do \
+  cmp -s $(PARTITION_VIEWS)/rhc_stripe/$$name $(PARTITION_FINAL)/$$name || \
+    cp $(PARTITION_VIEWS)/rhc_stripe/$$name $(PARTITION_FINAL)/$$name || exit 1; \
 done
 endef
 
