@@ -147,6 +147,37 @@ $(ECO_SOURCE)/applied: $(ECO)/source.sha256
 	cd $(ECO_SOURCE) && $(PYTHON) model/make_cases.py > /dev/null
 	touch $@
 
+# POWER BREAKDOWN
+# Each level's power by class and by unit, and a map of its power density,
+# from the whole sign-off run of that level (its workload run at the typical
+# corner). The top's partitions count with the partition's own sign-off figure
+# and the PLL with the figure that the top's configuration states, as sign-off
+# counts them. POWER_BEFORE names the sign-off folder of an earlier release
+# (holding rhc_stripe and rhc_top), whose tables are then compared.
+POWER_OUT ?= build/power
+POWER_BEFORE ?=
+POWER_MAP_MAX = 200
+POWER_RUN ?= the current build
+POWER_PLL_MW = 4.8
+power_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1)/report.json)
+power_compare = $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/$(1)/power/instances.tsv $(POWER_BEFORE)/$(1)/layout/final.v)
+power_top_blocks = --liberty $(PARTITION_FINAL)/rhc_stripe_typ.lib --liberty views/rhc_pll_typ.lib \
+  --block rhc_stripe=$(call power_figure,build/signoff/rhc_stripe) --block rhc_pll=$(POWER_PLL_MW) \
+  $(if $(POWER_BEFORE),--compare-block rhc_stripe=$(call power_figure,$(POWER_BEFORE)/rhc_stripe))
+
+.PHONY: power-report
+power-report:
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py build/signoff/rhc_stripe/power/instances.tsv build/signoff/rhc_stripe/layout/final.v \
+	  $(call power_compare,rhc_stripe) --csv $(POWER_OUT)/rhc_stripe.csv > $(POWER_OUT)/rhc_stripe.rst
+	python3 scripts/power_breakdown.py build/signoff/rhc_top/power/instances.tsv build/signoff/rhc_top/layout/final.v \
+	  $(power_top_blocks) $(call power_compare,rhc_top) --csv $(POWER_OUT)/rhc_top.csv > $(POWER_OUT)/rhc_top.rst
+	python3 scripts/power_map.py build/signoff/rhc_stripe/power/instances.tsv $(PARTITION_FINAL)/rhc_stripe.def \
+	  --max $(POWER_MAP_MAX) --title "rhc_stripe power density, $(POWER_RUN)" -o $(POWER_OUT)/rhc_stripe_power.png
+	python3 scripts/power_map.py build/signoff/rhc_top/power/instances.tsv $(TOP_FINAL)/rhc_top.def \
+	  --lef $(PARTITION_FINAL)/rhc_stripe.lef --lef views/rhc_pll.lef \
+	  --max $(POWER_MAP_MAX) --title "rhc_top power density, $(POWER_RUN)" -o $(POWER_OUT)/rhc_top_power.png
+
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, netlist, Liberty and SPEF for each corner, and the SDC
 # of each mode, with the PLL's views, the partition's budgets and the flat
@@ -156,7 +187,9 @@ $(ECO_SOURCE)/applied: $(ECO)/source.sha256
 # their own.
 # The views are written after the whole sign-off of each level, from its routed
 # database with sign-off's SPEF of each corner, and carry sign-off's netlist and
-# SPEF. The partition's views that the top's layout reads stay the flow's own.
+# SPEF. The partition's abstract and Liberty must equal those that the top's
+# layout and sign-off read, which were written the same way before the top's
+# layout.
 # The core clock starts inside the top, so its functional Liberty gets the arcs
 # of the shot ports, related to the forwarded clocks, measured on the routed
 # database with the same SPEF. A shift-mode Liberty times the scan ports from
@@ -186,7 +219,7 @@ handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 .PHONY: views handoff-views handoff-check
 views: handoff-views
 
-handoff-views: layout-abstract-rhc_stripe layout-final-rhc_top
+handoff-views: layout-final-rhc_stripe layout-final-rhc_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
@@ -194,6 +227,10 @@ handoff-views: layout-abstract-rhc_stripe layout-final-rhc_top
 	cp $(HANDOFF_PLL_FILES) $(HANDOFF)/rhc_pll/
 	scripts/level_views --level rhc_stripe --database $(HANDOFF_STRIPE_DATABASE) \
 	  --def $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.def --signoff $(HANDOFF_STRIPE_SIGNOFF) --views $(HANDOFF) $(handoff_tool)
+	for name in $(PARTITION_VIEW_FILES); do \
+	  cmp $(HANDOFF)/rhc_stripe/$$name $(PARTITION_FINAL)/$$name || \
+	    { echo "FAIL the top's layout read another $$name than the one handed off"; exit 1; }; \
+	done
 	scripts/level_views --level rhc_top --database $(HANDOFF_TOP_DATABASE) \
 	  --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def --signoff $(HANDOFF_TOP_SIGNOFF) --views $(HANDOFF) $(handoff_tool)
 	scripts/abstract_outline --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def --lef $(HANDOFF)/rhc_top/rhc_top.lef
