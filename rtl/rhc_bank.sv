@@ -3,9 +3,11 @@ module rhc_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        read_enable,      // shot read at the next edge
   input  logic [7:0]  read_address,
+  input  logic [7:0]  forward_address,  // address of the shot read now in capture_data
 
   input  logic        sweep_enable,     // stencil access at the next edge
   input  logic        sweep_write,
@@ -65,15 +67,22 @@ module rhc_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deposit_valid) begin
-      older_address <= newer_address;
-      older_lane <= newer_lane;
-      older_data <= newer_data;
-      newer_address <= deposit_address;
-      newer_lane <= deposit_lane;
-      newer_data <= deposit_data;
-    end
+  logic history_clk;
+
+  rhc_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (deposit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    older_address <= newer_address;
+    older_lane <= newer_lane;
+    older_data <= newer_data;
+    newer_address <= deposit_address;
+    newer_lane <= deposit_lane;
+    newer_data <= deposit_data;
   end
 
   // MACRO PORT
@@ -129,24 +138,35 @@ module rhc_bank (
 
   // READ CAPTURE
   // The macro's output arrives late in the cycle, so it is registered with no logic in front.
-  always_ff @(posedge clk) begin
+  // The capture loads only in the cycle after a read, and holds the word otherwise.
+  logic read_issued;
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= read_enable | (sweep_enable & ~sweep_write);
+    end
+  end
+
+  rhc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= macro_read_data;
   end
 
   // FORWARDING
-  logic [7:0] read_address_access;
-  logic [7:0] read_address_capture;
-
-  always_ff @(posedge clk) begin
-    read_address_access <= read_address;
-    read_address_capture <= read_address_access;
-  end
-
   logic newer_match;
   logic older_match;
 
-  assign newer_match = newer_valid & (newer_address == read_address_capture);
-  assign older_match = older_valid & (older_address == read_address_capture);
+  assign newer_match = newer_valid & (newer_address == forward_address);
+  assign older_match = older_valid & (older_address == forward_address);
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin

@@ -2,6 +2,7 @@
 module rhc_shot_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               cmd_valid,          // from the partition's input register
   input  logic signed [7:0]  cmd_row,
@@ -12,6 +13,7 @@ module rhc_shot_unit (
 
   output logic [3:0]         read_enable,
   output logic [7:0]         read_address [4],
+  output logic [7:0]         forward_address [4],  // by bank, the read that forward_data holds
   input  logic [63:0]        forward_data [4],
 
   output logic [3:0]         deposit_valid,
@@ -33,6 +35,7 @@ module rhc_shot_unit (
   logic [1:0] right_lane;
   logic [2:0] right_word;
   logic [3:0] cell_inside;
+  logic [3:0] cell_read;
   logic [1:0] cell_bank [4];
   logic [7:0] cell_address [4];
   logic [1:0] cell_lane [4];
@@ -75,6 +78,20 @@ module rhc_shot_unit (
     end
   end
 
+  // A cell of zero weight adds nothing to the sum and never takes the deposit, so its word
+  // is not read. The deposit cell always has a weight of 16 or more.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      cell_read[k] = cell_inside[k];
+      if (k[0] && (cmd_fx == 5'd0)) begin
+        cell_read[k] = 1'b0;
+      end
+      if (k[1] && (cmd_fy == 5'd0)) begin
+        cell_read[k] = 1'b0;
+      end
+    end
+  end
+
   // BANK READS
   // The four cells fall in four different banks, or two cells share one word.
   always_comb begin
@@ -82,7 +99,7 @@ module rhc_shot_unit (
       read_enable[bank] = 1'b0;
       read_address[bank] = '0;
       for (int k = 0; k < 4; k++) begin
-        if (cmd_valid && cell_inside[k] && (cell_bank[k] == bank[1:0])) begin
+        if (cmd_valid && cell_read[k] && (cell_bank[k] == bank[1:0])) begin
           read_enable[bank] = 1'b1;
           read_address[bank] = read_address[bank] | cell_address[k];
         end
@@ -90,9 +107,55 @@ module rhc_shot_unit (
     end
   end
 
+  // STAGE CLOCKS
+  // Each stage loads only behind a shot, and the partial sum once more to return to zero.
+  logic access_valid;
+  logic capture_valid;
+  logic forward_valid;
+  logic row_sum_valid;
+  logic access_clk;
+  logic capture_clk;
+  logic forward_clk;
+  logic row_sum_clk;
+  logic sum_clk;
+
+  rhc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cmd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  rhc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  rhc_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  rhc_clock_gate u_row_sum_gate (
+    .clk         (clk),
+    .enable      (forward_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_sum_clk)
+  );
+
+  rhc_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (row_sum_valid | sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   // ACCESS STAGE
-  logic        access_valid;
-  logic [3:0]  access_inside;
+  logic [3:0]  access_inside;      // cells read
   logic [1:0]  access_bank [4];
   logic [1:0]  access_lane [2];    // by column, k[0]
   logic [4:0]  access_fy;
@@ -100,6 +163,7 @@ module rhc_shot_unit (
   logic [15:0] access_heat;
   logic [1:0]  access_deposit_cell;
   logic [7:0]  access_deposit_address;
+  logic [7:0]  access_read_address [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,8 +173,8 @@ module rhc_shot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    access_inside <= cell_inside;
+  always_ff @(posedge access_clk) begin
+    access_inside <= cell_read;
     for (int k = 0; k < 4; k++) begin
       access_bank[k] <= cell_bank[k];
     end
@@ -121,10 +185,14 @@ module rhc_shot_unit (
     access_heat <= cmd_heat;
     access_deposit_cell <= {cmd_fy[4], cmd_fx[4]};
     access_deposit_address <= cell_address[{cmd_fy[4], cmd_fx[4]}];
+    access_read_address <= read_address;
   end
 
+  // The next shot loads the access stage at the end of this shot's capture cycle at the
+  // earliest, so its read addresses still hold when the forwarding compares them.
+  assign forward_address = access_read_address;
+
   // CAPTURE STAGE
-  logic        capture_valid;
   logic [3:0]  capture_inside;
   logic [1:0]  capture_bank [4];
   logic [1:0]  capture_lane [2];   // by column, k[0]
@@ -142,7 +210,7 @@ module rhc_shot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     capture_inside <= access_inside;
     for (int k = 0; k < 4; k++) begin
       capture_bank[k] <= access_bank[k];
@@ -158,7 +226,6 @@ module rhc_shot_unit (
   end
 
   // FORWARD STAGE
-  logic        forward_valid;
   logic [15:0] cell_value [4];
   logic [5:0]  forward_row_weight [2];
   logic [5:0]  forward_column_weight [2];
@@ -177,9 +244,11 @@ module rhc_shot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The operands also wait for capture_valid, so that the stencil's reads during a step do
+  // not ripple into this stage.
+  always_ff @(posedge forward_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (capture_inside[k]) begin
+      if (capture_valid && capture_inside[k]) begin
         cell_value[k] <= forward_data[capture_bank[k]][16 * capture_lane[k % 2] +: 16];
       end else begin
         cell_value[k] <= '0;
@@ -212,7 +281,6 @@ module rhc_shot_unit (
   // WEIGHTED SUM
   // The bilinear weights factor into a column weight and a row weight, so each row of cells
   // is weighted across in one cycle and the two rows are weighted down in the next.
-  logic        row_sum_valid;
   logic [20:0] row_sum [2];
   logic [5:0]  product_row_weight [2];
 
@@ -224,7 +292,7 @@ module rhc_shot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_sum_clk) begin
     for (int row = 0; row < 2; row++) begin
       row_sum[row] <= 21'(cell_value[2 * row]) * 21'(forward_column_weight[0])
                     + 21'(cell_value[2 * row + 1]) * 21'(forward_column_weight[1]);
@@ -236,15 +304,19 @@ module rhc_shot_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-      sum_value <= '0;
     end else begin
       sum_valid <= row_sum_valid;
-      if (row_sum_valid) begin
-        sum_value <= 26'(row_sum[0]) * 26'(product_row_weight[0])
-                   + 26'(row_sum[1]) * 26'(product_row_weight[1]);
-      end else begin
-        sum_value <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_value <= '0;
+    end else if (row_sum_valid) begin
+      sum_value <= 26'(row_sum[0]) * 26'(product_row_weight[0])
+                 + 26'(row_sum[1]) * 26'(product_row_weight[1]);
+    end else begin
+      sum_value <= '0;
     end
   end
 

@@ -37,6 +37,18 @@ module rhc_stencil
   localparam int CHAIN_DEPTH = (CELLS == 4) ? 2 : 5;
   localparam int LAST_SWEEP = 129;            // writes of new row 127
 
+  // SLOT TOKENS
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic [2:0] word;
+    logic [1:0] bank;
+    logic       has_row;     // a row was read for this slot
+    logic       compute;     // a new row is computed in this sweep
+    logic       south_zero;  // row 128 lies outside the grid
+    logic       first;       // sweep 0: row -1 reads as zero
+  } token_t;
+
   // SEQUENCER
   logic       step_running;
   logic [7:0] sweep;                          // row read in this sweep
@@ -59,11 +71,37 @@ module rhc_stencil
     endcase
   end
 
+  // STEP CLOCKS
+  // The sequencer and the slot tokens run from a start until the last token has left, and
+  // the datapath only while a step runs. The step's last write is in its last running
+  // cycle, so nothing that it needs loads later.
+  token_t     token_access;
+  token_t     token_capture;
+  logic       control_enable;
+  logic       control_clk;
+  logic       datapath_clk;
+
+  assign control_enable = step_start | step_clear | step_running | clear_running | step_done | token_capture.valid;
+
+  rhc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  rhc_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (step_running),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
   assign last_slot = (slot == 3'd7) && (half == 1'(HALVES - 1));
   assign step_last = step_running && (sweep == 8'(LAST_SWEEP)) && (slot == 3'd7) && !half;
   assign clear_last = clear_running && (clear_count == 8'd255);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_running <= 1'b0;
       sweep <= '0;
@@ -143,23 +181,10 @@ module rhc_stencil
     end
   end
 
-  // SLOT TOKENS
-  typedef struct packed {
-    logic       valid;
-    logic       half;
-    logic [2:0] word;
-    logic [1:0] bank;
-    logic       has_row;     // a row was read for this slot
-    logic       compute;     // a new row is computed in this sweep
-    logic       south_zero;  // row 128 lies outside the grid
-    logic       first;       // sweep 0: row -1 reads as zero
-  } token_t;
-
-  token_t token_access;
-  token_t token_capture;
+  // TOKEN PIPELINE
   token_t token_lane [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       token_access <= '0;
       token_capture <= '0;
@@ -192,7 +217,8 @@ module rhc_stencil
   logic [63:0] line_center [8];
   logic [63:0] line_north [8];
 
-  assign incoming = capture_data[token_capture.bank];
+  // Zero between steps, so that the shot reads do not ripple into the line buffers and lanes.
+  assign incoming = token_capture.valid ? capture_data[token_capture.bank] : '0;
   assign word_done = token_capture.valid && (token_capture.half == 1'(HALVES - 1));
 
   for (genvar p = 0; p < 8; p++) begin : g_line
@@ -223,7 +249,7 @@ module rhc_stencil
   logic [15:0] west_carry;
   logic [15:0] east_saved;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (word_done && (token_capture.word != 3'd7)) begin
       west_carry <= line_center[token_capture.word][63:48];
     end
@@ -257,7 +283,7 @@ module rhc_stencil
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (edge_lo_in_valid) begin
       lo_hold <= edge_lo_in_data;
     end
@@ -273,7 +299,7 @@ module rhc_stencil
   assign lo_send = token_capture.valid && token_capture.has_row && !token_capture.half && (token_capture.word == 3'd0);
   assign hi_send = token_capture.valid && token_capture.has_row && !token_capture.half && (token_capture.word == 3'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_lo_out_valid <= 1'b0;
       edge_hi_out_valid <= 1'b0;
@@ -342,7 +368,7 @@ module rhc_stencil
     end
 
     rhc_stencil_lane u_lane (
-      .clk       (clk),
+      .clk       (datapath_clk),
       .center    (center),
       .north     (north),
       .south     (south),
@@ -364,7 +390,7 @@ module rhc_stencil
   end else begin : g_word_split
     logic [31:0] low_result;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (!token_lane[3].half) begin
         low_result <= {lane_result[1], lane_result[0]};
       end
@@ -374,7 +400,7 @@ module rhc_stencil
     assign chain_shift = token_lane[3].half;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (chain_shift) begin
       chain[0] <= new_word;
       for (int stage = 1; stage < CHAIN_DEPTH; stage++) begin

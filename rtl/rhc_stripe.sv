@@ -64,20 +64,65 @@ module rhc_stripe (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each field register loads only with its valid, and the diffusion factor only with a
+  // step start, since nothing reads them in other cycles.
+  logic cmd_clk;
+  logic edge_lo_clk;
+  logic edge_hi_clk;
+  logic cfg_clk;
+
+  rhc_clock_gate u_cmd_gate (
+    .clk         (clk),
+    .enable      (cmd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
+  rhc_clock_gate u_edge_lo_gate (
+    .clk         (clk),
+    .enable      (edge_lo_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (edge_lo_clk)
+  );
+
+  rhc_clock_gate u_edge_hi_gate (
+    .clk         (clk),
+    .enable      (edge_hi_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (edge_hi_clk)
+  );
+
+  rhc_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (step_start),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
     cmd_row_q <= cmd_row;
     cmd_fy_q <= cmd_fy;
     cmd_col_q <= cmd_col;
     cmd_fx_q <= cmd_fx;
     cmd_heat_q <= cmd_heat;
+  end
+
+  always_ff @(posedge edge_lo_clk) begin
     edge_lo_in_data_q <= edge_lo_in_data;
+  end
+
+  always_ff @(posedge edge_hi_clk) begin
     edge_hi_in_data_q <= edge_hi_in_data;
+  end
+
+  always_ff @(posedge cfg_clk) begin
     cfg_diffusion_q <= cfg_diffusion;
   end
 
   // SHOT PIPELINE
   logic [3:0]  read_enable;
   logic [7:0]  read_address [4];
+  logic [7:0]  forward_address [4];
   logic [63:0] forward_data [4];
   logic [3:0]  deposit_valid;
   logic [7:0]  deposit_address;
@@ -87,6 +132,7 @@ module rhc_stripe (
   rhc_shot_unit u_shot_unit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cmd_valid       (cmd_valid_q),
     .cmd_row         (cmd_row_q),
     .cmd_fy          (cmd_fy_q),
@@ -95,6 +141,7 @@ module rhc_stripe (
     .cmd_heat        (cmd_heat_q),
     .read_enable     (read_enable),
     .read_address    (read_address),
+    .forward_address (forward_address),
     .forward_data    (forward_data),
     .deposit_valid   (deposit_valid),
     .deposit_address (deposit_address),
@@ -150,8 +197,10 @@ module rhc_stripe (
       .clk             (clk),
       .rst_n           (rst_n),
       .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .read_enable     (read_enable[bank]),
       .read_address    (read_address[bank]),
+      .forward_address (forward_address[bank]),
       .sweep_enable    (sweep_enable[bank]),
       .sweep_write     (sweep_write[bank]),
       .sweep_address   (sweep_address[bank]),
