@@ -4,6 +4,7 @@ module rhc_dispatch
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  head_valid,
   input  logic [SHOT_BITS-1:0]  head_data,
@@ -12,8 +13,9 @@ module rhc_dispatch
   input  logic [15:0]           heat_gain,
   input  logic                  credit_return,
 
+  output logic                  issue,           // the candidate issues at this edge
+  output logic [SHOT_BITS-1:0]  candidate_word,
   output logic                  issue_valid,
-  output logic [SHOT_BITS-1:0]  issue_word,
   output logic [STRIPES-1:0]    issue_involved,
   output logic [STRIPES-1:0]    cmd_valid,
   output logic [7:0]            cmd_row,     // r0, signed
@@ -51,7 +53,6 @@ module rhc_dispatch
 
   // CANDIDATE
   logic                 candidate_valid;
-  logic [SHOT_BITS-1:0] candidate_word;
   logic [7:0]           candidate_row;
   logic [4:0]           candidate_fy;
   logic [7:0]           candidate_column;
@@ -69,7 +70,6 @@ module rhc_dispatch
   logic [15:0]          head_dose;
 
   // ISSUE
-  logic                 issue;
   logic [STRIPES-1:0]   busy;
   logic [4:0]           credits;
   logic [3:0]           since_issue;
@@ -120,17 +120,24 @@ module rhc_dispatch
   end
 
   // The heat product is split in two halves here and added at issue.
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      candidate_word <= head_data;
-      candidate_row <= y_shifted[12:5];
-      candidate_fy <= y_shifted[4:0];
-      candidate_column <= column_first;
-      candidate_fx <= x_shifted[4:0];
-      candidate_involved <= involved;
-      candidate_heat_low <= head_dose * heat_gain[7:0];
-      candidate_heat_high <= head_dose * heat_gain[15:8];
-    end
+  logic candidate_clock;
+
+  rhc_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clock)
+  );
+
+  always_ff @(posedge candidate_clock) begin
+    candidate_word <= head_data;
+    candidate_row <= y_shifted[12:5];
+    candidate_fy <= y_shifted[4:0];
+    candidate_column <= column_first;
+    candidate_fx <= x_shifted[4:0];
+    candidate_involved <= involved;
+    candidate_heat_low <= head_dose * heat_gain[7:0];
+    candidate_heat_high <= head_dose * heat_gain[15:8];
   end
 
   // ISSUE REGISTER
@@ -157,16 +164,23 @@ module rhc_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      issue_word <= candidate_word;
-      issue_involved <= candidate_involved;
-      cmd_row <= candidate_row;
-      cmd_fy <= candidate_fy;
-      cmd_column <= candidate_column;
-      cmd_fx <= candidate_fx;
-      cmd_heat <= heat;
-    end
+  // The shot word itself is written into the dose scaling's store at this edge.
+  logic issue_clock;
+
+  rhc_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_involved <= candidate_involved;
+    cmd_row <= candidate_row;
+    cmd_fy <= candidate_fy;
+    cmd_column <= candidate_column;
+    cmd_fx <= candidate_fx;
+    cmd_heat <= heat;
   end
 
   // GROUP END, STEP AND CLEAR

@@ -7,8 +7,9 @@ module rhc_dose_scale
   input  logic                                  scan_en,
 
   // ISSUED SHOT (CYCLE 0)
+  input  logic                                  issue,           // the shot word is taken at this edge
+  input  logic [SHOT_BITS-1:0]                  candidate_word,
   input  logic                                  issue_valid,
-  input  logic [SHOT_BITS-1:0]                  issue_word,
   input  logic [STRIPES-1:0]                    issue_involved,
 
   // PARTIALS FROM THE LINK (CYCLE 8)
@@ -25,16 +26,22 @@ module rhc_dose_scale
 
   // RESULT, REGISTERED BY THE OUTPUT QUEUE AT CYCLE 15
   output logic                                  result_valid,
-  output logic [SHOT_BITS-1:0]                  result_data
+  output logic [15:0]                           result_dose,     // corrected dose or temperature
+
+  // SHOT WORD OF THE OLDEST SHOT NOT YET IN THE OUTPUT PORT REGISTER
+  output logic [SHOT_BITS-1:0]                  release_word,
+  input  logic                                  word_release     // the output port register takes it at this edge
 );
 
   localparam int LAST_STAGE = 14;
   localparam int PARTIAL_STAGE = 9;
+  localparam int WORD_ENTRIES = OUT_QUEUE_DEPTH - 1;
+  localparam int WORD_POINTER_BITS = $clog2(WORD_ENTRIES);
+  localparam logic [WORD_POINTER_BITS-1:0] LAST_WORD = WORD_POINTER_BITS'(WORD_ENTRIES - 1);
 
-  // SHOT DELAY LINE
+  // SHOT VALID PIPELINE
   // Stage k holds the shot in cycle k after its issue.
   logic [LAST_STAGE:1]                 stage_valid;
-  logic [SHOT_BITS-1:0]                stage_word [LAST_STAGE:1];
   logic [STRIPES-1:0]                  stage_involved [PARTIAL_STAGE:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,14 +53,71 @@ module rhc_dose_scale
   end
 
   always_ff @(posedge clk) begin
-    stage_word[1] <= issue_word;
     stage_involved[1] <= issue_involved;
-    for (int k = 2; k <= LAST_STAGE; k++) begin
-      stage_word[k] <= stage_word[k-1];
-    end
     for (int k = 2; k <= PARTIAL_STAGE; k++) begin
       stage_involved[k] <= stage_involved[k-1];
     end
+  end
+
+  // SHOT WORDS
+  // Each word is written once at issue, read for its dose at stage 12, and kept
+  // until the output port register takes the shot. Of the output queue's 20
+  // credits, one is held by the shot in that register or just sent whenever more
+  // than 15 shots are in flight, so 19 entries are never overwritten early.
+  logic [SHOT_BITS-1:0]          word_entry [WORD_ENTRIES];
+  logic [WORD_POINTER_BITS-1:0]  word_write_pointer;
+  logic [WORD_POINTER_BITS-1:0]  word_dose_pointer;     // shot in stage 12
+  logic [WORD_POINTER_BITS-1:0]  word_release_pointer;  // oldest shot not yet in the port register
+  logic [WORD_ENTRIES-1:0]       word_clock;
+
+  for (genvar e = 0; e < WORD_ENTRIES; e++) begin : g_word
+    rhc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue & (word_write_pointer == WORD_POINTER_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock[e])
+    );
+
+    logic [SHOT_BITS-1:0] word;
+
+    always_ff @(posedge word_clock[e]) begin
+      word <= candidate_word;
+    end
+
+    assign word_entry[e] = word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_write_pointer <= '0;
+      word_dose_pointer <= '0;
+      word_release_pointer <= '0;
+    end else begin
+      if (issue) begin
+        word_write_pointer <= (word_write_pointer == LAST_WORD) ? '0 : word_write_pointer + 1'b1;
+      end
+      if (stage_valid[12]) begin
+        word_dose_pointer <= (word_dose_pointer == LAST_WORD) ? '0 : word_dose_pointer + 1'b1;
+      end
+      if (word_release) begin
+        word_release_pointer <= (word_release_pointer == LAST_WORD) ? '0 : word_release_pointer + 1'b1;
+      end
+    end
+  end
+
+  assign release_word = word_entry[word_release_pointer];
+
+  // STAGE CLOCKS
+  // The arithmetic stages load only behind a valid shot, one gate per stage.
+  logic [LAST_STAGE:PARTIAL_STAGE+1] stage_clock;
+
+  for (genvar k = PARTIAL_STAGE + 1; k <= LAST_STAGE; k++) begin : g_stage
+    rhc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[k-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[k])
+    );
   end
 
   // DOSE TABLE
@@ -85,13 +149,30 @@ module rhc_dose_scale
   assign table_read_data = table_entry[table_read_index];
 
   // CYCLE 9: PARTIALS
+  // Each stripe's partial is held between its shots, so the sum takes it only
+  // with its valid.
   logic [PARTIAL_BITS-1:0] partial_q [STRIPES];
   logic [STRIPES-1:0]      partial_valid_q;
+  logic [PARTIAL_BITS-1:0] partial_used [STRIPES];
+  logic [STRIPES-1:0]      partial_clock;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STRIPES; s++) begin
-      partial_q[s] <= partial_value[s];
+  for (genvar s = 0; s < STRIPES; s++) begin : g_partial
+    rhc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (partial_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clock[s])
+    );
+
+    logic [PARTIAL_BITS-1:0] partial;
+
+    always_ff @(posedge partial_clock[s]) begin
+      partial <= partial_value[s];
     end
+
+    assign partial_q[s] = partial;
+
+    assign partial_used[s] = partial_valid_q[s] ? partial_q[s] : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,8 +187,8 @@ module rhc_dose_scale
   // The weights of one shot add up to 1,024, so the sum of 16-bit cells fits 26 bits.
   logic [PARTIAL_BITS-1:0] sum_q;
 
-  always_ff @(posedge clk) begin
-    sum_q <= partial_q[0] + partial_q[1] + partial_q[2] + partial_q[3];
+  always_ff @(posedge stage_clock[10]) begin
+    sum_q <= partial_used[0] + partial_used[1] + partial_used[2] + partial_used[3];
   end
 
   // CYCLE 11: TABLE READ
@@ -125,7 +206,7 @@ module rhc_dose_scale
   assign table_high_index = (table_low_index == 5'd31) ? 5'd31 : table_low_index + 5'd1;
   assign table_difference = {1'b0, table_entry[table_high_index]} - {1'b0, table_entry[table_low_index]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[11]) begin
     temperature_11 <= temperature;
     fraction_11 <= temperature[10:0];
     table_low_11 <= table_entry[table_low_index];
@@ -137,35 +218,36 @@ module rhc_dose_scale
   logic [15:0]        table_low_12;
   logic signed [28:0] interpolation_12;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[12]) begin
     temperature_12 <= temperature_11;
     table_low_12 <= table_low_11;
     interpolation_12 <= table_difference_11 * $signed({1'b0, fraction_11});
   end
 
-  // CYCLE 13: FACTOR
-  logic signed [17:0] interpolation_shifted;
-  logic signed [17:0] factor_sum;
-  logic [15:0]        temperature_13;
-  logic [15:0]        factor_13;
+  // CYCLE 13: FACTOR AND DOSE
+  logic signed [17:0]   interpolation_shifted;
+  logic signed [17:0]   factor_sum;
+  logic [SHOT_BITS-1:0] dose_word;
+  logic [15:0]          temperature_13;
+  logic [15:0]          factor_13;
+  logic [15:0]          dose_13;
 
   assign interpolation_shifted = 18'(interpolation_12 >>> 11);
   assign factor_sum = $signed({2'b00, table_low_12}) + interpolation_shifted;
+  assign dose_word = word_entry[word_dose_pointer];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[13]) begin
     temperature_13 <= temperature_12;
     factor_13 <= factor_sum[15:0];
+    dose_13 <= dose_word[38:23];
   end
 
   // CYCLE 14: DOSE PRODUCT IN TWO HALVES
-  logic [15:0] dose_13;
   logic [15:0] temperature_14;
   logic [23:0] dose_low_14;
   logic [23:0] dose_high_14;
 
-  assign dose_13 = stage_word[13][38:23];
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[14]) begin
     temperature_14 <= temperature_13;
     dose_low_14 <= dose_13 * factor_13[7:0];
     dose_high_14 <= dose_13 * factor_13[15:8];
@@ -181,13 +263,24 @@ module rhc_dose_scale
   assign corrected_dose = dose_shifted[16] ? 16'hFFFF : dose_shifted[15:0];
 
   assign result_valid = stage_valid[LAST_STAGE];
-  assign result_data = {stage_word[LAST_STAGE][63:39],
-                        readout ? temperature_14 : corrected_dose,
-                        stage_word[LAST_STAGE][22:0]};
+  assign result_dose = readout ? temperature_14 : corrected_dose;
 
   // CHECKS
+  logic [WORD_POINTER_BITS:0] words_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_held <= '0;
+    end else begin
+      words_held <= words_held + {{WORD_POINTER_BITS{1'b0}}, issue} - {{WORD_POINTER_BITS{1'b0}}, word_release};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(issue && !word_release && words_held == (WORD_POINTER_BITS+1)'(WORD_ENTRIES)))
+        else $error("dose scale: shot word written over one not yet in the output port register");
+      assert (!(word_release && words_held == '0)) else $error("dose scale: shot word released before its issue");
       assert (partial_valid_q == (stage_valid[PARTIAL_STAGE] ? stage_involved[PARTIAL_STAGE] : '0))
         else $error("dose scale: partials of a shot did not arrive together");
       assert (!(stage_valid[12] && factor_sum[17:16] != 2'b00)) else $error("dose scale: factor outside 16 bits");

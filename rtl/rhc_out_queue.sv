@@ -1,4 +1,4 @@
-// Output queue with a registered port stage, credit return and the latency record.
+// Output queue of corrected dose fields with a registered port stage, credit return and the latency record.
 module rhc_out_queue
   import rhc_pkg::*;
 (
@@ -7,7 +7,9 @@ module rhc_out_queue
   input  logic                  scan_en,
 
   input  logic                  in_valid,
-  input  logic [SHOT_BITS-1:0]  in_data,
+  input  logic [15:0]           in_dose,       // corrected dose field of the arriving shot
+  input  logic [SHOT_BITS-1:0]  shot_word,     // word of the oldest shot not yet in the port register
+  output logic                  word_release,  // the port register takes that shot at this edge
 
   output logic                  shot_out_valid,
   input  logic                  shot_out_ready,
@@ -46,7 +48,9 @@ module rhc_out_queue
   assign push = in_valid & ~(port_free & (count == '0));
 
   // ENTRIES
-  logic [SHOT_BITS-1:0] entry_data [ENTRIES];
+  // The rest of each shot word waits in the dose scaling's store until the port
+  // register takes the shot, so an entry holds only the new dose field.
+  logic [15:0]          entry_dose [ENTRIES];
   logic [15:0]          entry_time [ENTRIES];
   logic [ENTRIES-1:0]   entry_clock;
 
@@ -58,15 +62,15 @@ module rhc_out_queue
       .gated_clk   (entry_clock[e])
     );
 
-    logic [SHOT_BITS-1:0] data;
-    logic [15:0]          time_stamp;
+    logic [15:0] dose;
+    logic [15:0] time_stamp;
 
     always_ff @(posedge entry_clock[e]) begin
-      data <= in_data;
+      dose <= in_dose;
       time_stamp <= entry_stamp;
     end
 
-    assign entry_data[e] = data;
+    assign entry_dose[e] = dose;
     assign entry_time[e] = time_stamp;
   end
 
@@ -94,26 +98,30 @@ module rhc_out_queue
   end
 
   // HEAD OF THE ARRAY
-  logic [SHOT_BITS-1:0] head_data;
-  logic [15:0]          head_time;
+  logic [15:0] head_dose;
+  logic [15:0] head_time;
 
   always_comb begin
-    head_data = '0;
+    head_dose = '0;
     head_time = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (read_pointer == POINTER_BITS'(e)) begin
-        head_data = entry_data[e];
+        head_dose = entry_dose[e];
         head_time = entry_time[e];
       end
     end
   end
 
+  // The port register takes the head, or else an arriving shot straight away. Either
+  // is the oldest shot not yet sent, so its word is the one that the store offers.
+  assign word_release = pop | (port_free & in_valid);
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      shot_out_data <= head_data;
+      shot_out_data <= {shot_word[63:39], head_dose, shot_word[22:0]};
       out_stamp <= head_time;
     end else if (port_free & in_valid) begin
-      shot_out_data <= in_data;
+      shot_out_data <= {shot_word[63:39], in_dose, shot_word[22:0]};
       out_stamp <= entry_stamp;
     end
   end

@@ -5,6 +5,7 @@ module rhc_shot_buffer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  accept_enable,  // low until the clear after reset has finished
 
   input  logic                  shot_in_valid,
@@ -20,12 +21,13 @@ module rhc_shot_buffer
 
   localparam int MACROS = 4;
 
-  localparam int SKID_DEPTH = 3;
+  localparam int SKID_DEPTH = 3;  // entries, each in the slot of its own macro
 
   // INPUT REGISTERS
   logic                 port_valid;     // transfer taken at the last edge
   logic [SHOT_BITS-1:0] port_data;      // plain register on the input pins
-  logic [SHOT_BITS-1:0] skid_data [SKID_DEPTH];
+  logic [SHOT_BITS-1:0] skid_data [MACROS];
+  logic [1:0]           skid_fill;      // macro of the next entry into the skid queue
   logic [2:0]           skid_count;
   logic [2:0]           skid_count_next;
   logic                 input_transfer;
@@ -81,9 +83,13 @@ module rhc_shot_buffer
       skid_count <= 3'd0;
       shot_in_ready <= 1'b0;
       write_pointer <= 11'd0;
+      skid_fill <= 2'd0;
     end else begin
       port_valid <= input_transfer;
       skid_count <= skid_count_next;
+      if (port_valid) begin
+        skid_fill <= skid_fill + 2'd1;
+      end
       shot_in_ready <= accept_enable & ((skid_count_next + {2'b00, input_transfer}) < 3'd3);
       if (write_go) begin
         write_pointer <= write_pointer + 11'd1;
@@ -95,18 +101,33 @@ module rhc_shot_buffer
     port_data <= shot_in_data;
   end
 
-  // Shift queue: the oldest entry is always in slot 0 and drives the macros.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SKID_DEPTH; slot++) begin
-      if (port_valid && (skid_count_next == 3'(slot + 1))) begin
-        skid_data[slot] <= port_data;
-      end else if (write_go && (slot < SKID_DEPTH - 1)) begin
-        skid_data[slot] <= skid_data[(slot + 1) % SKID_DEPTH];
-      end
+  // SKID QUEUE
+  // Entry n waits in slot (n & 3), which drives the write data of macro (n & 3)
+  // alone. The queue holds at most three entries, so a slot is free again
+  // before its next entry arrives, and each macro's data pins change only
+  // ahead of its own writes.
+  logic [MACROS-1:0] skid_clock;
+
+  for (genvar k = 0; k < MACROS; k++) begin : g_skid
+    rhc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_valid & (skid_fill == k[1:0])),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clock[k])
+    );
+
+    logic [SHOT_BITS-1:0] entry;
+
+    always_ff @(posedge skid_clock[k]) begin
+      entry <= port_data;
     end
+
+    assign skid_data[k] = entry;
   end
 
   // MACROS
+  logic [MACROS-1:0] capture_clock;
+
   for (genvar k = 0; k < MACROS; k++) begin : g_macro
     rhc_sram_256x64 u_sram (
       .clk        (clk),
@@ -114,16 +135,27 @@ module rhc_shot_buffer
       .enable     (macro_enable[k]),
       .write      (macro_write[k]),
       .address    (macro_address[k]),
-      .write_data (skid_data[0]),
+      .write_data (skid_data[k]),
       .write_mask ({SHOT_BITS{1'b1}}),
       .read_data  (macro_read_data[k])
     );
 
-    // Read data goes straight into the capture flop. The macro holds its output
-    // between reads, so the slot keeps its entry until the head takes it.
-    always_ff @(posedge clk) begin
-      capture_data[k] <= macro_read_data[k];
+    // Read data goes straight into the capture flop, which loads only in the
+    // cycle after a read of its macro and keeps the entry until the head takes it.
+    rhc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_issued[k]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clock[k])
+    );
+
+    logic [SHOT_BITS-1:0] capture;
+
+    always_ff @(posedge capture_clock[k]) begin
+      capture <= macro_read_data[k];
     end
+
+    assign capture_data[k] = capture;
   end
 
   // PREFETCH
@@ -159,10 +191,17 @@ module rhc_shot_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_move) begin
-      head_data <= capture_data[head_slot];
-    end
+  logic head_clock;
+
+  rhc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_move),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= capture_data[head_slot];
   end
 
   assign empty = ~port_valid & (skid_count == 3'd0) & (macro_count == 11'd0) & (prefetch_count == 3'd0) & ~head_valid;

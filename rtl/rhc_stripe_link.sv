@@ -4,6 +4,7 @@ module rhc_stripe_link
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // FROM THE DISPATCHER AND REGISTERS
   input  logic [STRIPES-1:0]                     cmd_valid,
@@ -56,29 +57,83 @@ module rhc_stripe_link
       stripe_cmd_valid <= '0;
       stripe_step_start <= '0;
       stripe_step_clear <= '0;
-      stripe_cfg_diffusion <= '0;
       partial_valid <= '0;
       step_done <= '0;
     end else begin
       stripe_cmd_valid <= cmd_valid;
       stripe_step_start <= {STRIPES{step_start}};
       stripe_step_clear <= {STRIPES{step_clear}};
-      stripe_cfg_diffusion <= {STRIPES{cfg_diffusion}};
       partial_valid <= stripe_sum_valid;
       step_done <= stripe_step_done;
     end
   end
 
-  // Each partition gets its own copy, so the column is made local here (c0 - 32 * s).
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STRIPES; s++) begin
-      stripe_cmd_row[s] <= cmd_row;
-      stripe_cmd_fy[s] <= cmd_fy;
-      stripe_cmd_col[s] <= 6'(cmd_column - 8'(32 * s));
-      stripe_cmd_fx[s] <= cmd_fx;
-      stripe_cmd_heat[s] <= cmd_heat;
-      partial_value[s] <= stripe_sum_value[s];
+  // The copies load only when the register changes.
+  logic diffusion_clock;
+
+  rhc_clock_gate u_diffusion_gate (
+    .clk         (clk),
+    .enable      (stripe_cfg_diffusion[0] != cfg_diffusion),
+    .test_enable (scan_en),
+    .gated_clk   (diffusion_clock)
+  );
+
+  always_ff @(posedge diffusion_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_cfg_diffusion <= '0;
+    end else begin
+      stripe_cfg_diffusion <= {STRIPES{cfg_diffusion}};
     end
+  end
+
+  // Each partition gets its own copy, loaded only with its own command, so the
+  // long wires hold still between its shots. The column is made local here
+  // (c0 - 32 * s). The partial of a partition is likewise held between its shots.
+  logic [STRIPES-1:0] command_clock;
+  logic [STRIPES-1:0] partial_clock;
+
+  for (genvar s = 0; s < STRIPES; s++) begin : g_stripe
+    rhc_clock_gate u_command_gate (
+      .clk         (clk),
+      .enable      (cmd_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (command_clock[s])
+    );
+
+    logic [7:0]  row;
+    logic [4:0]  fy;
+    logic [5:0]  column;
+    logic [4:0]  fx;
+    logic [15:0] heat;
+
+    always_ff @(posedge command_clock[s]) begin
+      row <= cmd_row;
+      fy <= cmd_fy;
+      column <= 6'(cmd_column - 8'(32 * s));
+      fx <= cmd_fx;
+      heat <= cmd_heat;
+    end
+
+    assign stripe_cmd_row[s] = row;
+    assign stripe_cmd_fy[s] = fy;
+    assign stripe_cmd_col[s] = column;
+    assign stripe_cmd_fx[s] = fx;
+    assign stripe_cmd_heat[s] = heat;
+
+    rhc_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (stripe_sum_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clock[s])
+    );
+
+    logic [PARTIAL_BITS-1:0] partial;
+
+    always_ff @(posedge partial_clock[s]) begin
+      partial <= stripe_sum_value[s];
+    end
+
+    assign partial_value[s] = partial;
   end
 
   // EDGE RELAY
@@ -103,14 +158,56 @@ module rhc_stripe_link
   end
 
   // Data of the outer edges is never used, so stripe 3's higher and stripe 0's lower data are not relayed.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STRIPES - 1; s++) begin
-      upward_data[0][s] <= edge_hi_out_data[s];
-      downward_data[0][s+1] <= edge_lo_out_data[s+1];
-      for (int stage = 1; stage < RELAY_STAGES; stage++) begin
-        upward_data[stage][s] <= upward_data[stage-1][s];
-        downward_data[stage][s+1] <= downward_data[stage-1][s+1];
+  // A data stage loads only behind a valid cell and holds otherwise, since the
+  // partition takes the cell with its valid alone.
+  logic [RELAY_STAGES-1:0][STRIPES-1:0]                 upward_source_valid;
+  logic [RELAY_STAGES-1:0][STRIPES-1:0][CELL_BITS-1:0]  upward_source_data;
+  logic [RELAY_STAGES-1:0][STRIPES-1:0]                 downward_source_valid;
+  logic [RELAY_STAGES-1:0][STRIPES-1:0][CELL_BITS-1:0]  downward_source_data;
+  logic [RELAY_STAGES-1:0][STRIPES-1:0]                 upward_clock;
+  logic [RELAY_STAGES-1:0][STRIPES-1:0]                 downward_clock;
+
+  assign upward_source_valid[0] = edge_hi_out_valid;
+  assign upward_source_data[0] = edge_hi_out_data;
+  assign downward_source_valid[0] = edge_lo_out_valid;
+  assign downward_source_data[0] = edge_lo_out_data;
+
+  for (genvar stage = 1; stage < RELAY_STAGES; stage++) begin : g_source
+    assign upward_source_valid[stage] = upward_valid[stage-1];
+    assign upward_source_data[stage] = upward_data[stage-1];
+    assign downward_source_valid[stage] = downward_valid[stage-1];
+    assign downward_source_data[stage] = downward_data[stage-1];
+  end
+
+  for (genvar stage = 0; stage < RELAY_STAGES; stage++) begin : g_relay
+    for (genvar s = 0; s < STRIPES - 1; s++) begin : g_pair
+      rhc_clock_gate u_upward_gate (
+        .clk         (clk),
+        .enable      (upward_source_valid[stage][s]),
+        .test_enable (scan_en),
+        .gated_clk   (upward_clock[stage][s])
+      );
+
+      rhc_clock_gate u_downward_gate (
+        .clk         (clk),
+        .enable      (downward_source_valid[stage][s+1]),
+        .test_enable (scan_en),
+        .gated_clk   (downward_clock[stage][s+1])
+      );
+
+      logic [CELL_BITS-1:0] upward_cell;
+      logic [CELL_BITS-1:0] downward_cell;
+
+      always_ff @(posedge upward_clock[stage][s]) begin
+        upward_cell <= upward_source_data[stage][s];
       end
+
+      always_ff @(posedge downward_clock[stage][s+1]) begin
+        downward_cell <= downward_source_data[stage][s+1];
+      end
+
+      assign upward_data[stage][s] = upward_cell;
+      assign downward_data[stage][s+1] = downward_cell;
     end
   end
 

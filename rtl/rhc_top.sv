@@ -94,6 +94,7 @@ module rhc_top
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .accept_enable (dispatch_ready),
     .shot_in_valid (shot_in_valid),
     .shot_in_ready (shot_in_ready),
@@ -107,8 +108,9 @@ module rhc_top
   // DISPATCHER
   logic [15:0]          heat_gain;
   logic                 credit_return;
+  logic                 issue;
+  logic [SHOT_BITS-1:0] candidate_word;
   logic                 issue_valid;
-  logic [SHOT_BITS-1:0] issue_word;
   logic [STRIPES-1:0]   issue_involved;
   logic [STRIPES-1:0]   cmd_valid;
   logic [7:0]           cmd_row;
@@ -129,13 +131,15 @@ module rhc_top
   rhc_dispatch u_dispatch (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_take      (head_take),
     .heat_gain      (heat_gain),
     .credit_return  (credit_return),
+    .issue          (issue),
+    .candidate_word (candidate_word),
     .issue_valid    (issue_valid),
-    .issue_word     (issue_word),
     .issue_involved (issue_involved),
     .cmd_valid      (cmd_valid),
     .cmd_row        (cmd_row),
@@ -184,6 +188,7 @@ module rhc_top
   rhc_stripe_link u_link (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .cmd_valid            (cmd_valid),
     .cmd_row              (cmd_row),
     .cmd_fy               (cmd_fy),
@@ -342,7 +347,9 @@ module rhc_top
   logic [15:0]          table_data;
   logic [15:0]          table_read_data;
   logic                 result_valid;
-  logic [SHOT_BITS-1:0] result_data;
+  logic [15:0]          result_dose;
+  logic [SHOT_BITS-1:0] release_word;
+  logic                 word_release;
   logic                 max_latency_clear;
   logic [15:0]          max_latency;
 
@@ -350,8 +357,9 @@ module rhc_top
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
+    .issue            (issue),
+    .candidate_word   (candidate_word),
     .issue_valid      (issue_valid),
-    .issue_word       (issue_word),
     .issue_involved   (issue_involved),
     .partial_valid    (partial_valid),
     .partial_value    (partial_value),
@@ -362,7 +370,9 @@ module rhc_top
     .table_read_index (table_index),
     .table_read_data  (table_read_data),
     .result_valid     (result_valid),
-    .result_data      (result_data)
+    .result_dose      (result_dose),
+    .release_word     (release_word),
+    .word_release     (word_release)
   );
 
   rhc_out_queue u_out_queue (
@@ -370,7 +380,9 @@ module rhc_top
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .in_valid          (result_valid),
-    .in_data           (result_data),
+    .in_dose           (result_dose),
+    .shot_word         (release_word),
+    .word_release      (word_release),
     .shot_out_valid    (shot_out_valid),
     .shot_out_ready    (shot_out_ready),
     .shot_out_data     (shot_out_data),
