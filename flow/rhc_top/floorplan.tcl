@@ -101,6 +101,11 @@ foreach port [$block getBTerms] {
   foreach sink [[$port getNet] getITerms] {
     set inst [$sink getInst]
     lappend inputs $inst
+    # A register on the pin is the port register itself, and its loads stay
+    # beside the logic that they feed.
+    if { [[$inst getMaster] isSequential] } {
+      continue
+    }
     foreach output [$inst getITerms] {
       if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
         continue
