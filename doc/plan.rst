@@ -96,6 +96,12 @@ write waits one cycle.
 The grid is cleared after every core reset and on CTRL.CLEAR. A clear writes zero to every address
 of all 16 partition banks at once and takes 256 cycles.
 
+A macro is enabled only for an access whose data is used. A shot reads only the words of its cells
+with a weight above zero, so a shot with ``fx = 0`` reads no column ``c0 + 1`` and one with
+``fy = 0`` no row ``r0 + 1``. The deposit cell always has a weight of 16 x 16 or more, so it is
+always among the cells read. The wrapper holds A_WEN and A_REN low with A_MEN, because the macro
+draws power on an idle clock edge with either of them high (0.53 and 0.31 pJ at the typical corner).
+
 
 Shot pipeline
 -------------
@@ -111,7 +117,7 @@ a credit. Every shot holds its partitions for exactly two cycles.
    * - Cycle
      - Step
    * - 0
-     - issue register in the dispatcher
+     - issue register in the dispatcher, shot word written into the word store
    * - 1
      - link repeater
    * - 2
@@ -131,7 +137,7 @@ a credit. Every shot holds its partitions for exactly two cycles.
    * - 9
      - partials in the top
    * - 10 to 14
-     - sum, T, table read, interpolation, dose multiply
+     - sum, T, table read, interpolation, dose field read from the word store (13), dose multiply
    * - 15
      - output queue entry and shot_out_valid
 
@@ -142,6 +148,16 @@ reach the top in one cycle whichever partitions hold it.
 The output queue has 20 entries. A credit is taken at issue and returned when the entry leaves, so
 the credit loop is the 15-cycle latency plus the registered ready and the return, 17 cycles, and 20
 credits keep issue going at full rate.
+
+A shot's word does not travel with it. At issue it is written once into the word store in
+``rhc_dose_scale``, a ring of 19 entries, each behind its own clock gate. Stage 12 reads the dose
+field for the multiply, and the rest of the word waits until the output port register takes the
+shot, which then joins it with the new dose field from the queue entry. A shot holds its entry
+from issue until the port register takes it. With 20 credits at most 20 shots are issued and not
+yet sent, and whenever 20 are, one of them is in the port register, whose entry is released. So at
+most 19 entries are held at an issue. Assertions fire if an entry is written before its shot has
+left or released before its issue. The store replaced a 14-stage delay line of the whole word,
+which shifted 896 flops every cycle.
 
 Deposits
 ~~~~~~~~
@@ -156,7 +172,9 @@ A shot can read a word before an earlier deposit into it is written, or after it
 before the read data shows it. The forwarding stage therefore compares the shot's cells with the
 bank's last two deposits, written or not, newest first, and takes the deposit's value in place of
 the array data. A step or a clear empties this history. With this, a shot reads the grid after
-every earlier shot's deposit and before its own.
+every earlier shot's deposit and before its own. The address that the forwarding compares comes
+from the shot unit's access stage, which the next shot loads two cycles later at the earliest, after
+the compare.
 
 
 Diffusion step
@@ -370,8 +388,64 @@ Scan controls the PLL's outputs, CLK_OUT through the scan mux and LOCK through a
 in test mode. It observes the PLL's inputs (RESET, FB_DIV, OUT_DIV) through observe flops on
 ref_clk. The macros are held disabled in test mode so that shift never disturbs their contents.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``rhc_clock_gate``, with the test enable on scan_en. They
-gate the line buffers, the output queue and the dose table.
+Clock gates are ``sg13g2_slgcp_1`` behind ``rhc_clock_gate``, with the test enable on scan_en, so
+that shift clocks every flop. Each gate serves one enable group, every gated flop is a plain
+flop on a chain, and the enable comes from a register or a port with a short cone, because
+sign-off times it against the gate's clock at every corner.
+
+.. list-table:: Clock gates by enable group
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Registers
+     - Enable
+   * - rhc_stencil
+     - sequencer and slot tokens
+     - a step or clear starting or running, a token in flight
+   * -
+     - lanes, write-delay chain, neighbour cells, edge holds and outputs
+     - step running
+   * -
+     - line buffers (one gate each)
+     - the line's load
+   * - rhc_shot_unit
+     - access, capture, forward and row-sum stages
+     - the previous stage's valid
+   * -
+     - partial sum
+     - row sum valid, or a sum to return to zero
+   * - rhc_bank (x4)
+     - read capture
+     - a read in the previous cycle
+   * -
+     - deposit history
+     - deposit valid
+   * - rhc_stripe
+     - command, edge and configuration input registers
+     - their port valids, step_start
+   * - rhc_shot_buffer
+     - capture registers, one skid slot a macro, head word
+     - a read issued, a slot's load, the head moving
+   * - rhc_dispatch
+     - candidate and command groups
+     - head taken, issue
+   * - rhc_stripe_link
+     - command, edge and partial stages, per stripe and stage
+     - the previous stage's valid
+   * -
+     - DIFFUSION copies
+     - a change of DIFFUSION
+   * - rhc_dose_scale
+     - word store entries, partials, stages 10 to 14, dose table entries
+     - issue into the entry, a partial's valid, the previous stage's valid, a table write
+   * - rhc_out_queue
+     - entries
+     - the entry's write
+
+Wide buses that cross the die (the command fields, the partials and the edge columns) hold their
+value while their valid is low. The partial sum and the edge outputs of a partition still read
+zero when their valid is low, because the top adds the partials without looking at the valids.
 
 
 Floorplan
@@ -534,7 +608,8 @@ Insertion delay
 The insertion delay from CLK_OUT to any flop or SRAM clock pin is at most 5.1 ns across both
 levels. We split it as 3.0 ns in the top, up to the partitions' ``clk`` pins, and 2.1 ns inside a
 partition. The top tree balances the partitions' ``clk`` pins against its own flops using the
-partitions' clock latency from their timing views.
+partitions' clock latency from their timing views. The clock gates are on these paths and count in
+the insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +712,24 @@ most 200 um, 20 squares or 0.29 ohm, so even one pad alone drops 1.2 mV (0.1%). 
 carries 4 mA far below the layer's current limit of 16 mA per um of width.
 
 
+Power
+-----
+
+Power is read on the bench's whole workload run, in functional mode at the typical corner, with
+the signed-off period and no window. The partition's figure comes from its own netlist in the top
+bench, and the top's counts each partition at that figure and the PLL at 4.8 mW. From release 1.2
+the partition draws at most 23.9 mW and the whole design at most 141.6 mW, 10% below release 1.0's
+26.6 and 157.4 mW.
+
+In release 1.1 the registers' internal power and the clock network were 61% of the partition's
+power and the shot buffer's SRAMs 27% of the top's own. So we stop the clock of every register
+group that holds its value for cycles of the workload (see Scan and clock gates), keep the shot
+word in a store instead of a delay line (see Shot pipeline), enable a macro only for a used access
+(see Memories and bank mapping), and hold the wide buses that cross the die while their valid is
+low. The breakdown by class and unit, and each change's estimated and measured saving, are in the
+run record of release 1.2.
+
+
 RTL freeze
 ----------
 
@@ -648,12 +741,13 @@ finding or a failing test, and its commit names that reason.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 holds DIFFUSION to 64 (see Diffusion step). Release 1.0's layout is frozen, so the
-change is made as an ECO on its routed top, while ``make signoff`` still builds release 1.0 from
-unchanged files:
+Release 1.1 holds DIFFUSION to 64 (see Diffusion step). Release 1.0's layout was frozen, so the
+change was made as an ECO on its routed top, while ``make signoff`` still built release 1.0 from
+unchanged files. Release 1.2 folds the change into the sources (see Release 1.2). The ECO stage
+stays in the tree for the next change, and it last served release 1.1:
 
-- The changes to the RTL, the testbench and the model are one patch, ``eco/diffusion_limit.patch``.
-  ``make eco-source`` applies it to a copy of the sources under ``build/eco/src`` and makes the
+- The changes to the RTL, the testbench and the model were one patch. ``make eco-source`` applies
+  the patch named by ``ECO_PATCH`` to a copy of the sources under ``build/eco/src`` and makes the
   model's vectors again there.
 - The patched RTL is synthesized with the release's script. ``scripts/eco_cone.py`` compares the
   DIFFUSION registers' input cones with the routed top. A net of the new cone that has the same
@@ -664,11 +758,26 @@ unchanged files:
   again, antennas are checked and the gaps are filled. The flow's own final report and GDS steps
   then finish the database as a second variant of the top's flow. The partitions and their GDS
   are not touched.
-- ``signoff/rhc_top_eco.toml`` signs it off with the top's locked limits, the patched RTL and
+- Release 1.1's own configuration signed it off with the top's locked limits, the patched RTL and
   bench, a frozen table against release 1.0 and goals on what the ECO may change.
 
-The cells of the old cone that the new logic no longer reads stay in place without a load, since
-no cell of release 1.0 is removed.
+The cells of the old cone that the new logic no longer read stayed in place without a load, since
+no cell of release 1.0 was removed.
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function at the same clock, rate, step time and latency, and draws
+less power (see Power). It is rebuilt at both levels from RTL:
+
+- The DIFFUSION limit is part of the RTL, the testbench and the model, which equal release 1.1's
+  patched copy file for file. The testbench is release 1.1's, unchanged while the design changes
+  for power.
+- The RTL changes of this release have the power goals as their reason.
+- The top's layout and sign-off time the partitions by the views written from sign-off's own
+  extraction of the partition, which are the views handed off.
+- ``make release RELEASE=1.0`` or ``1.1`` rebuilds an earlier release from its recorded commit in a
+  worktree under ``build/releases``, with that commit's own ``make signoff``, limits and bench.
 
 Limitations and open items
 --------------------------
