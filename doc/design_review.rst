@@ -5,8 +5,10 @@ The plan was reviewed before any design work, by working concrete cases through 
 its budgets. Findings DR-1 to DR-8 come from that review (Design review of the architecture plan).
 The changes that followed were reviewed the same way, and that second round found cases SR-1 to
 SR-5. The forwarded clocks that fixed SR-3 changed the clocking and the ports, and a third review
-of the changed sections found cases CR-1 to CR-8. The specification and the interface
-specification carry every fix.
+of the changed sections found cases CR-1 to CR-8. Release 1.2 changed the top's pipeline (the shot
+word store), the memories' enables and the clocking (clock gates by enable group), and a review of
+the changed sections found cases PR-1 to PR-8. The specification and the interface specification
+carry every fix.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -172,6 +174,82 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - minor
      - Corrected.
      - specification section Top
+
+Release 1.2
+-----------
+
+The review of release 1.2 read only the requirements and the two specifications, which then
+described the RTL of the power changes in less detail than the RTL has. Two of its serious cases
+were true of that text but not of the RTL, and the text is now exact. To show that the bench
+would catch each of them, the RTL was changed to do what the text allowed, on a scratch copy, and
+the bench run on it (sign-off's bench check, ``--only design,bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 10 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-1
+     - The link and top partial registers hold their last value while gated, and the text said
+       that the top adds the partials without their valids. A shot in stripe 1 then picks up the
+       last partial of stripe 0 and gives a wrong T.
+     - serious
+     - None needed in the RTL: the top's sum masks each partial with its valid. The specification
+       now says so.
+     - The bench on a copy without the mask fails readout, boundary, vectors and diffusion_limit
+       (first: shot 111 of the readout run, dose field 0x27e1 against 0x51bf).
+   * - PR-2
+     - The deposit history loads only with a deposit, so if its valid flags did too, a step or a
+       clear would leave old deposits to forward: after a step with K = 16 a shot reads 4096 in
+       place of 3072.
+     - serious
+     - None needed in the RTL: the history's valid flags stay on the free clock and a step, clear
+       or reset empties them. The specification states the rule for every gated flag.
+     - The bench on a copy whose flags keep their entries fails random, regs, readout and vectors
+       (first: shot 775 of the random run).
+   * - PR-3
+     - The text said that an entry must not be written before its shot has left. With
+       shot_out_ready low from reset, shot 19 takes shot 0's entry while shot 0 waits in the port
+       register.
+     - minor
+     - The rule and its assertion count from the port register taking the shot, which has already
+       happened in that case. The text is corrected.
+     - Assertion in rhc_dose_scale; every bench run with output stalls (random, regs, resets)
+   * - PR-4
+     - A word that is not read leaves its capture register with old or unknown contents, which
+       would reach the sum at weight zero and make it unknown in simulation.
+     - minor
+     - None needed: a word that is not read is not selected either. Stated in the specification.
+     - +test=workload and +test=random, where about one shot in 32 has fx = 0 and one in 32
+       fy = 0, and sign-off's gate-level runs from random starts
+   * - PR-5
+     - The dose field's read was given as cycle 12 in one place and 13 in another.
+     - minor
+     - Read in cycle 12 into the stage-13 register, stated once.
+     - specification section Shot pipeline
+   * - PR-6
+     - The text did not say where the deposit's own address comes from once the access stage
+       holds the next shot.
+     - minor
+     - It travels with the shot from the access stage on. Stated.
+     - +test=vectors, case pending_deposit (shots two cycles apart into one word)
+   * - PR-7
+     - The edge outputs were said to read zero while not valid, although their registers are gated
+       by the step.
+     - minor
+     - They reset to zero and load zero whenever no edge cell leaves, also in the step's last
+       cycles, so they do read zero. The sentence now names the link stages as the ones that hold.
+     - the partition bench, which checks every edge output against zero while not valid
+   * - PR-8
+     - The release text said the RTL equals release 1.1's copy, which it did only before the power
+       changes, and gave no reason that the RTL freeze accepts.
+     - minor
+     - Reworded. The reason is a sign-off report: release 1.1's figures fail the new power goals.
+     - specification section Release 1.2
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,

@@ -99,8 +99,13 @@ of all 16 partition banks at once and takes 256 cycles.
 A macro is enabled only for an access whose data is used. A shot reads only the words of its cells
 with a weight above zero, so a shot with ``fx = 0`` reads no column ``c0 + 1`` and one with
 ``fy = 0`` no row ``r0 + 1``. The deposit cell always has a weight of 16 x 16 or more, so it is
-always among the cells read. The wrapper holds A_WEN and A_REN low with A_MEN, because the macro
-draws power on an idle clock edge with either of them high (0.53 and 0.31 pJ at the typical corner).
+always among the cells read. A word that is not read is not selected either, so its capture
+register's old contents never reach the sum. The wrapper keeps A_REN at the inverse of A_WEN.
+Holding both low with A_MEN would save the macro's idle-edge energy (0.53 pJ with A_WEN high,
+0.31 pJ with A_REN high, at the typical corner), about 0.04 mW a macro, but the power analysis
+weighs the macro's access energies by the product of the three enables' probabilities, and with
+all three correlated it then counted a third of the real accesses. We keep the figures
+comparable with release 1.1 instead.
 
 
 Shot pipeline
@@ -137,7 +142,8 @@ a credit. Every shot holds its partitions for exactly two cycles.
    * - 9
      - partials in the top
    * - 10 to 14
-     - sum, T, table read, interpolation, dose field read from the word store (13), dose multiply
+     - sum, T, table read, interpolation with the dose field read from the word store in cycle 12,
+       dose multiply
    * - 15
      - output queue entry and shot_out_valid
 
@@ -150,14 +156,15 @@ the credit loop is the 15-cycle latency plus the registered ready and the return
 credits keep issue going at full rate.
 
 A shot's word does not travel with it. At issue it is written once into the word store in
-``rhc_dose_scale``, a ring of 19 entries, each behind its own clock gate. Stage 12 reads the dose
-field for the multiply, and the rest of the word waits until the output port register takes the
-shot, which then joins it with the new dose field from the queue entry. A shot holds its entry
-from issue until the port register takes it. With 20 credits at most 20 shots are issued and not
-yet sent, and whenever 20 are, one of them is in the port register, whose entry is released. So at
-most 19 entries are held at an issue. Assertions fire if an entry is written before its shot has
-left or released before its issue. The store replaced a 14-stage delay line of the whole word,
-which shifted 896 flops every cycle.
+``rhc_dose_scale``, a ring of 19 entries, each behind its own clock gate. In cycle 12 the dose
+field is read into the stage-13 register for the multiply, and the rest of the word waits until
+the output port register takes the shot, which then joins it with the new dose field from the
+queue entry. A shot holds its entry from issue until the port register takes it. With 20 credits
+at most 20 shots are issued and not yet sent, and whenever 20 are, one of them is in the port
+register, whose entry is already released. So at most 19 entries are held at an issue. Assertions
+fire if an entry is written before the port register has taken its shot, or released before its
+issue. The store replaced a 14-stage delay line of the whole word, which shifted 896 flops every
+cycle.
 
 Deposits
 ~~~~~~~~
@@ -174,7 +181,9 @@ bank's last two deposits, written or not, newest first, and takes the deposit's 
 the array data. A step or a clear empties this history. With this, a shot reads the grid after
 every earlier shot's deposit and before its own. The address that the forwarding compares comes
 from the shot unit's access stage, which the next shot loads two cycles later at the earliest, after
-the compare.
+the compare. The deposit's own address and lane travel with the shot from the access stage on. The
+history's entries load only with a deposit, and its valid flags stay on the free clock, so that a
+step, a clear or a reset empties it.
 
 
 Diffusion step
@@ -389,9 +398,11 @@ in test mode. It observes the PLL's inputs (RESET, FB_DIV, OUT_DIV) through obse
 ref_clk. The macros are held disabled in test mode so that shift never disturbs their contents.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``rhc_clock_gate``, with the test enable on scan_en, so
-that shift clocks every flop. Each gate serves one enable group, every gated flop is a plain
-flop on a chain, and the enable comes from a register or a port with a short cone, because
-sign-off times it against the gate's clock at every corner.
+that shift clocks every flop. Each gate serves one enable group, every gated flop is an ordinary
+flop of the library that the flow swaps for its scan twin and puts on a chain, and the enable
+comes from a register or a port with a short cone, because sign-off times it against the gate's
+clock at every corner. A flag that a step, a clear or a reset must clear stays on the free clock,
+or has that condition in its gate's enable.
 
 .. list-table:: Clock gates by enable group
    :header-rows: 1
@@ -444,8 +455,9 @@ sign-off times it against the gate's clock at every corner.
      - the entry's write
 
 Wide buses that cross the die (the command fields, the partials and the edge columns) hold their
-value while their valid is low. The partial sum and the edge outputs of a partition still read
-zero when their valid is low, because the top adds the partials without looking at the valids.
+value in the top's link stages while their valid is low, and the top's sum masks each partial with
+its valid. A partition's partial sum and edge outputs still read zero when their valid is low, as
+the interface specification states.
 
 
 Floorplan
@@ -770,10 +782,11 @@ Release 1.2
 Release 1.2 has release 1.1's function at the same clock, rate, step time and latency, and draws
 less power (see Power). It is rebuilt at both levels from RTL:
 
-- The DIFFUSION limit is part of the RTL, the testbench and the model, which equal release 1.1's
-  patched copy file for file. The testbench is release 1.1's, unchanged while the design changes
-  for power.
-- The RTL changes of this release have the power goals as their reason.
+- The DIFFUSION limit is part of the RTL, the testbench and the model. Before the power changes,
+  these equalled release 1.1's patched copy file for file. The testbench stays release 1.1's,
+  unchanged while the design changes for power.
+- The reason for this release's RTL changes is a sign-off report: release 1.1's figures (26.6 and
+  157.4 mW) fail the new power goals.
 - The top's layout and sign-off time the partitions by the views written from sign-off's own
   extraction of the partition, which are the views handed off.
 - ``make release RELEASE=1.0`` or ``1.1`` rebuilds an earlier release from its recorded commit in a
