@@ -42,7 +42,7 @@ build/rhc_top/synth/rhc_top.v: build/rhc_top/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
-# The release 1.1 ECO's top, from the patched copy of the RTL, by the same script.
+# An ECO's top, from the patched copy of the RTL, by the same script.
 eco_design_files = $(addprefix build/eco/src/,$(call design_files,rhc_top))
 synth_inputs_eco = tools/synth.tcl constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef
 
