@@ -733,7 +733,7 @@ bench, and the top's counts each partition at that figure and the PLL at 4.8 mW.
 the partition draws at most 23.9 mW and the whole design at most 141.6 mW, 10% below release 1.0's
 26.6 and 157.4 mW.
 
-In release 1.1 the registers' internal power and the clock network were 61% of the partition's
+In release 1.1 the registers' internal power and the clock network were 60% of the partition's
 power and the shot buffer's SRAMs 27% of the top's own. So we stop the clock of every register
 group that holds its value for cycles of the workload (see Scan and clock gates), keep the shot
 word in a store instead of a delay line (see Shot pipeline), enable a macro only for a used access

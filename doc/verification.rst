@@ -112,6 +112,22 @@ own bench still reaches them. No mutant was drawn in the new clamp of ``rhc_regs
 the release 1.0 RTL are its test. The survivors are the six of the release top (3, 17, 24, 30, 94
 and 108), with the verdicts below.
 
+Release 1.2 bench
+~~~~~~~~~~~~~~~~~
+
+From release 1.2 the patch is part of the sources: ``tb/`` is release 1.1's patched bench, and
+the top's design description runs ``+test=diffusion_limit`` with the other runs. The bench did
+not change while the design changed for power, so the power changes were judged by the same runs
+and checks as release 1.1. Every bench figure stayed as it was (rate 835, step 1,056, latency 15,
+two-word rate 500).
+
+The clock gates add mutants that change only power. Sign-off replaces such a mutant when a proof
+shows that no output changes, and the rest survive and are listed here. In the draw of
+``make ci`` at commit 9a1a7f0 one did: partition mutant 28 (rhc_stencil.sv:84,
+``control_enable`` stuck at 1), which clocks the stencil's sequencer and slot tokens in every cycle
+with their values unchanged. The other survivors are of the kinds that release 1.1 had, and have
+the verdicts below (section Mutants).
+
 Partition bench
 ---------------
 

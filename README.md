@@ -34,20 +34,21 @@ leads, the partition at 52.3% routed utilization, the third review of the clocki
 the logic that never acted, and the hand-off views. Open: the kit's extra DRC rules. Sign-off
 leaves them out of a release of over 10,000 cells, so run r13 checked neither level with them.
 Outside a release they run at the partition level only (`signoff/rhc_top.common.toml`, section
-DECKS), and they last passed there in run r11. Until release 1.1, commits after e3583ca changed
-documents and records only.
+DECKS), and they last passed there in run r11. Commit 4ce4179, the one after e3583ca, changed
+documents and records only; the commits that followed, up to 2cfcf59, made release 1.1.
 
 ## Release 1.1
 
 Release 1.1 is commit 2cfcf59, built, signed off and handed over by run r17
 (`runs/r17_release_1_1.rst`); run r16 (`runs/r16_eco_release_1_1.rst`) records how the ECO was
-made. The change is one patch, `eco/diffusion_limit.patch`, to the RTL, the bench and the model,
-which `make` applies to a copy of the sources under `build/eco/src`, so that release 1.0 still
-builds from unchanged files. A write of DIFFUSION above 64 now sets 64 (interface specification,
+made. The change was one patch, `eco/diffusion_limit.patch` at that commit, to the RTL, the bench
+and the model, which `make` applied to a copy of the sources under `build/eco/src`, so that release
+1.0 still built from unchanged files. Release 1.2 folds it into the sources. A write of DIFFUSION above 64 now sets 64 (interface specification,
 section Registers). The ECO (`flow/rhc_top/eco.tcl`, with the edits found by
 `scripts/eco_cone.py`) keeps release 1.0's routed top and adds the new logic beside the register.
-Its sign-off configuration `signoff/rhc_top_eco.toml` takes the top's locked limits, the patched RTL
-and bench, a frozen table against release 1.0 and goals on what the ECO may change.
+Its sign-off configuration `signoff/rhc_top_eco.toml` at that commit took the top's locked limits,
+the patched RTL and bench, a frozen table against release 1.0 and goals on what the ECO may change.
+The ECO stage and its scripts stay in the tree for the next change; they last served run r17.
 
 | ECO figure | Goal | Release 1.1 (run r17) |
 |---|---|---|
@@ -64,9 +65,11 @@ and bench, a frozen table against release 1.0 and goals on what the ECO may chan
 Every own check gives the same figures on the ECO's database as on release 1.0. The lane clamp of
 the stencil can no longer act at the top with K at most 64, which lowers the top's line coverage;
 `doc/verification.rst` (section Release 1.1 bench) gives the reason. Five cells of release 1.0's
-old input logic stay in place without a load, because the ECO removes no cell. `make views` writes
-release 1.1's hand-off views under `build/handoff_eco`, beside release 1.0's under
-`build/handoff`. Commits after 2cfcf59 change documents and records only.
+old input logic stay in place without a load, because the ECO removes no cell. At 2cfcf59 `make
+views` wrote release 1.1's hand-off views under `build/handoff_eco`, beside release 1.0's under
+`build/handoff`. After 2cfcf59, commits 5c8f6d1 to 3abbf16 changed documents and records, and
+208f79e added `patch` and `tar` to the packages that `.ci/run` installs; the commits from b420586
+on are release 1.2's.
 
 ## Targets and results
 
@@ -116,12 +119,14 @@ bench alone, as a release does, and the survivors and their reasons are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (the test command), the release 1.1 patch's model tests and the ECO's bench, coverage and mutants included |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks, then the release 1.1 ECO, its sign-off and the same checks on it |
-| `make views` | hand-off views of release 1.0 and of release 1.1, each with both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/` and `build/handoff_eco/`, then the hand-off check of each |
+| `make ci` | the checks run on every landing (the test command) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
+| `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` (`POWER_BEFORE=DIR` compares with an earlier sign-off folder) |
+| `make release RELEASE=1.0` (or `1.1`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views` |
 | `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads |
 | `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
-| `make layout-eco-rhc_top` | the release 1.1 ECO on release 1.0's routed top |
+| `make layout-eco-rhc_top ECO_PATCH=... ECO_REGISTERS=...` | the ECO stage on the routed top, for a change given as a patch (last used for release 1.1, run r17) |
 | `make own-checks-eco` | the own checks on the ECO's database |
 
 The build folder `build/` may be a link to a larger disk. Every stage is redone when the content
@@ -138,7 +143,6 @@ platform, Verilator, Yosys, KLayout and Python 3 with pytest are also used.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | the self-checking top-level testbench and the partition's own bench |
-| `eco/` | the release 1.1 patch to the RTL, the bench and the model |
 | `model/` | the bit-exact reference model, its unit tests and the vector generator |
 | `tests/cases/` | model-made test vectors (generated by `model/make_cases.py`) |
 | `constraints/` | SDC by level and mode (func, shift) and the layout's constraint sets |
