@@ -63,7 +63,8 @@ def lefs(level):
     files = [f"{PLATFORM_DIR}/lef/sg13g2_tech.lef", f"{PLATFORM_DIR}/lef/sg13g2_stdcell.lef",
              f"{PLATFORM_DIR}/lef/{SRAM}.lef"]
     if level == TOP:
-        files += [os.path.join(results_dir(PARTITION), f"{PARTITION}.lef"), f"{PROJECT_DIR}/views/rhc_pll.lef"]
+        # The partition's abstract that the top's layout read, written from sign-off's extraction.
+        files += [os.path.join(BUILD_DIR, PARTITION, "final", f"{PARTITION}.lef"), f"{PROJECT_DIR}/views/rhc_pll.lef"]
     return require(files)
 
 

@@ -192,7 +192,6 @@ proc forwarded_clock_line { port_name root_net } {
     set net [odb::dbNet_create $block "${port_name}_line_$k"]
     [$repeater findITerm X] connect $net
     lappend line_nets [$net getName]
-    set_dont_touch [get_cells $name]
     incr k
   }
   [$port_buffer findITerm A] connect $net
@@ -212,28 +211,42 @@ foreach {port_name registers} $forwarded_clocks {
   lassign [forwarded_clock_line $port_name $mux_output] port_buffer count
   lassign [mean_arrival $registers $tap_scene core_clk] mean
   set target [dict get $::env(FORWARDED_CLOCK_LEAD) $port_name]
+  set repeaters {}
+  for { set k 1 } { $k <= $count } { incr k } {
+    lappend repeaters [$block findInst "${port_name}_repeater_$k"]
+  }
   set best ""
-  foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
-    $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-    estimate_parasitics -placement
-    set arrival [rising_arrival [get_ports $port_name] $tap_scene $port_name]
-    if { $arrival eq "" } {
-      continue
+  foreach repeater_name $::env(FORWARDED_CLOCK_REPEATERS) {
+    foreach repeater $repeaters {
+      $repeater swapMaster [[ord::get_db] findMaster $repeater_name]
     }
-    set error [expr {abs($mean - $arrival - $target)}]
-    if { $best eq "" || $error < [lindex $best 0] } {
-      set best [list $error $arrival $master_name]
+    foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
+      $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set arrival [rising_arrival [get_ports $port_name] $tap_scene $port_name]
+      if { $arrival eq "" } {
+        continue
+      }
+      set error [expr {abs($mean - $arrival - $target)}]
+      puts [format "  %s with repeaters %s and port buffer %s: lead %.3f ns" $port_name $repeater_name $master_name \
+        [expr {$mean - $arrival}]]
+      if { $best eq "" || $error < [lindex $best 0] } {
+        set best [list $error $arrival $master_name $repeater_name]
+      }
     }
   }
   if { $best eq "" } {
     utl::error FLW 9842 "$port_name carries no rising clock"
   }
-  lassign $best error arrival master_name
+  lassign $best error arrival master_name repeater_name
+  foreach repeater $repeaters {
+    $repeater swapMaster [[ord::get_db] findMaster $repeater_name]
+  }
   $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-  set_dont_touch [get_cells [$port_buffer getName]]
+  set_dont_touch [get_cells [list [$port_buffer getName] ${port_name}_repeater_*]]
   estimate_parasitics -placement
-  puts [format "%s through %d repeaters and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
-    $port_name $count [$port_buffer getName] $master_name $arrival [expr {$mean - $arrival}] $mean $target]
+  puts [format "%s through %d repeaters (%s) and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
+    $port_name $count $repeater_name [$port_buffer getName] $master_name $arrival [expr {$mean - $arrival}] $mean $target]
 }
 
 # TIMING REPAIR

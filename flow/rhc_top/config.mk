@@ -63,15 +63,20 @@ export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
 # The forwarded clocks are tapped at the scan mux and carried to their pins by
-# lines of repeaters. The port buffer at the end of each line takes the size
-# that brings its lead over the port registers' mean arrival, at the slow
-# corner, nearest the interface's figure.
+# lines of repeaters. The line's repeaters and the port buffer at its end take
+# the sizes that bring the lead over the port registers' mean arrival, at the
+# slow corner with placement parasitics, nearest the target below. Placement
+# parasitics see the lines about 0.16 ns (core_clk_out) and 0.42 ns
+# (core_clk_out_west) slower than the routed, extracted layout, so each target
+# is the interface's slow-corner lead less the difference that the forwarded
+# clocks check measured on the routed layout of run r18.
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export FORWARDED_CLOCK_TAP = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
+export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8
 export FORWARDED_CLOCK_SPACING = 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD = core_clk_out 1.05 core_clk_out_west 0.55
+export FORWARDED_CLOCK_LEAD = core_clk_out 1.19 core_clk_out_west 0.52
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes
