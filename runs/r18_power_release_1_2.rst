@@ -307,6 +307,73 @@ Layout inputs
   for the shot input drew all 256 of them in (global placement stopped at 115.8% of the region).
   A register on an input pin no longer pulls its loads into the region.
 
+Integrated build before the release
+-----------------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` at commit d2bc226, with an empty
+build folder, gave SIGNOFF PASS at both levels (partition power 13.508 mW, setup +0.607 ns, hold
++0.078 ns), but two own checks failed:
+
+- The PLL checks and the channel check looked for the partition's LEF in the flow's results
+  folder, where the flow no longer writes it since the top reads the views made from sign-off's
+  extraction. Earlier builds in the same folder had left a stale copy there, which hid this. Both
+  now read the abstract that the top's layout reads.
+- The forwarded clocks' leads missed the interface's table at three corners (slow, typical and
+  fast of core_clk_out, and slow of core_clk_out_west):
+
+  ::
+
+     func slow    core_clk_out       lead 1.317 ns (table 1.37 +- 0.03)   FAIL
+     func slow    core_clk_out_west  lead 1.019 ns (table 0.96 +- 0.03)   FAIL
+     func typical core_clk_out       lead 0.817 ns (table 0.86 +- 0.03)   FAIL
+     func fast    core_clk_out       lead 0.543 ns (table 0.58 +- 0.03)   FAIL
+
+  The flow sizes each line's port buffer at the clock tree stage, where it times the line with
+  placement parasitics and aims at a lead of 1.05 ns (core_clk_out) and 0.55 ns
+  (core_clk_out_west) that release 1.0's layout had calibrated. The gates moved the port
+  registers' tree, and the placement parasitics of the lines then read 0.177 ns and 0.467 ns more
+  lead than extraction found. The lines' repeaters now take one of two sizes as well as the port
+  buffer (eight choices a line, each printed in the stage's log), and the targets were moved by
+  the measured misses: to 1.19 ns, and, for core_clk_out_west, first to 0.49 and then to 0.52 ns.
+
+  .. list-table:: Leads on sign-off's extraction (ns; the top's layout and parasitics check only)
+     :header-rows: 1
+     :widths: 40 20 20 20
+
+     * - Choice
+       - slow
+       - typical
+       - fast
+     * - core_clk_out, repeater buf_16, port buf_4 (first build)
+       - 1.317
+       - 0.817
+       - 0.543
+     * - core_clk_out, repeater buf_16, port buf_8
+       - 1.354
+       - 0.837
+       - 0.555
+     * - core_clk_out_west, repeaters buf_16, port buf_4 (first build)
+       - 1.019
+       - 0.629
+       - 0.415
+     * - core_clk_out_west, repeaters buf_16, port buf_2 (target 0.49)
+       - 0.937
+       - 0.570
+       - 0.374
+     * - core_clk_out_west, repeaters buf_8, port buf_8 (target 0.52)
+       - 0.968
+       - 0.609
+       - 0.414
+     * - interface table
+       - 1.37 +- 0.03
+       - 0.86 +- 0.03
+       - 0.58 +- 0.03 and 0.40 +- 0.03
+
+  The last choice of each line was kept. core_clk_out's largest lead of the eight choices is
+  still 0.016 to 0.025 ns short of the table's figure, within its tolerance by 0.005 ns at the
+  fast corner; a larger lead needs a shorter line or a tap ahead of the scan mux, which was not
+  tried.
+
 Review
 ------
 

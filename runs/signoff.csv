@@ -4,38 +4,38 @@ rhc_stripe,bench_shot_rate_milli,835
 rhc_stripe,bench_stencil_cells,4
 rhc_stripe,bench_step_cycles,1056
 rhc_stripe,bench_two_word_rate_milli,500
-rhc_stripe,cell_area_um2,338213
-rhc_stripe,core_area_um2,1.01931e+06
-rhc_stripe,die_area_um2,1.0352e+06
+rhc_stripe,cell_area_um2,338607
+rhc_stripe,core_area_um2,1.02541e+06
+rhc_stripe,die_area_um2,1.04132e+06
 rhc_stripe,excepted_endpoints,0
 rhc_stripe,exceptions,4
-rhc_stripe,hold_slack_ns,0.082341
+rhc_stripe,hold_slack_ns,0.078349
 rhc_stripe,period_ns,7.273
-rhc_stripe,power_mw,26.6028
-rhc_stripe,setup_slack_ns,0.819918
-rhc_stripe,synth_cells,15720
-rhc_stripe,timed_endpoints,12522
-rhc_stripe,wire_length_um,1.25736e+06
+rhc_stripe,power_mw,13.5084
+rhc_stripe,setup_slack_ns,0.606958
+rhc_stripe,synth_cells,15971
+rhc_stripe,timed_endpoints,12456
+rhc_stripe,wire_length_um,1.31368e+06
 rhc_top,bench_max_latency,15
 rhc_top,bench_shot_rate_milli,835
 rhc_top,bench_stencil_cells,4
 rhc_top,bench_step_cycles,1056
 rhc_top,bench_two_word_rate_milli,500
-rhc_top,cell_area_um2,469398
-rhc_top,core_area_um2,3.37705e+06
-rhc_top,die_area_um2,6.09673e+06
+rhc_top,cell_area_um2,432602
+rhc_top,core_area_um2,3.31619e+06
+rhc_top,die_area_um2,6.04813e+06
 rhc_top,excepted_endpoints,195
 rhc_top,exceptions,18
-rhc_top,hold_slack_ns,0.078822
+rhc_top,hold_slack_ns,0.069379
 rhc_top,max_delays_ns,7
 rhc_top,period_ns,40
-rhc_top,power_mw,157.375
-rhc_top,setup_slack_ns,0.563694
+rhc_top,power_mw,89.079
+rhc_top,setup_slack_ns,0.629258
 rhc_top,shot_rate_margin_milli,85
 rhc_top,step_cycles_at_four_cells,1056
-rhc_top,synth_cells,14469
-rhc_top,timed_endpoints,22218
-rhc_top,wire_length_um,1.57106e+06
+rhc_top,synth_cells,13322
+rhc_top,timed_endpoints,20247
+rhc_top,wire_length_um,1.61717e+06
 rhc_top_eco,bench_max_latency,15
 rhc_top_eco,bench_shot_rate_milli,835
 rhc_top_eco,bench_stencil_cells,4
