@@ -4,8 +4,11 @@ tamarind-rhc integration notes
 ``rhc_top`` is an L-shaped hard block in IHP SG13G2 that runs at 137.5 MHz from its own PLL. It
 holds the four ``rhc_stripe`` partitions, the shot buffer with its four SRAMs, the top's logic and
 the PLL. We hand it over with the partitions and SRAMs drawn in full and the PLL as a black box.
-The ports and registers are specified in the interface specification. Layout figures come from run
-r11, the current routed layout, unless another run is named.
+The ports and registers are specified in the interface specification. Layout figures are those of
+release 1.2, from the routed layout of run r19, unless another run is named. The outline, pin,
+block and strap figures were printed from its DEF by ``scripts/integration_figures.py``. Releases
+1.0 and 1.1 (runs r13 and r17) have the layout of run r11, whose figures the notes of those commits
+give.
 
 
 Outline
@@ -14,22 +17,26 @@ Outline
 The die is a six-cornered polygon with its origin at the south-west corner. The notch at the
 north-east corner is left for the shot formatter.
 
-.. table:: Outline corners from the routed DEF (run r11)
+.. table:: Outline corners from the routed DEF (run r19)
 
    ============================  ==========  ==========
    Corner                        x (um)      y (um)
    ============================  ==========  ==========
    south-west                    0.00        0.00
-   north-west                    0.00        1,678.32
-   north-east of the west part   2,012.16    1,678.32
-   notch, inner corner           2,012.16    1,300.32
-   notch, east end               3,632.64    1,300.32
-   south-east                    3,632.64    0.00
+   north-west                    0.00        1,685.88
+   north-east of the west part   1,967.04    1,685.88
+   notch, inner corner           1,967.04    1,307.88
+   notch, east end               3,587.52    1,307.88
+   south-east                    3,587.52    0.00
    ============================  ==========  ==========
 
-The bounding box is 3,632.64 x 1,678.32 um and the notch 1,620.48 x 378.00 um. The block covers
-5,484,191 um2. The notch's west wall faces east and carries the corrected output. The spine between
-x = 1,620.48 and 2,012.16 holds the top's logic, with the PLL at its south end.
+The bounding box is 3,587.52 x 1,685.88 um and the notch 1,620.48 x 378.00 um. The block covers
+5,435,587 um2. The notch's west wall faces east and carries the corrected output. The spine between
+x = 1,620.48 and 1,967.04 holds the top's logic, with the PLL at its south end. The partitions,
+1,620.48 x 642.60 um each, stand at (0, 0) and (0, 662.60) in orientation N and at (1,967.04, 0)
+and (1,967.04, 662.60) in orientation FN. Release 1.2's partition is 3.78 um taller than release
+1.0's, since its outline follows its cell area at 52% utilization, and the spine is 45.12 um
+narrower.
 
 
 Pins
@@ -39,15 +46,15 @@ Signal pins are on the west edge, the north edge and the notch wall, as the spec
 Pin edges lists them. The notch wall pins are fixed in bit order, with shot_out_valid, core_clk_out
 and shot_out_ready in the middle. core_clk_out_west stands next to shot_in_ready.
 
-.. table:: Pin groups (run r11, ranges of pin centres)
+.. table:: Pin groups (run r19, ranges of pin centres)
 
    ============================  ==========  =========  ===========  =========================
    Ports                         Edge        Layer      Pin (um)     Range (um)
    ============================  ==========  =========  ===========  =========================
-   shot_in_*, core_clk_out_west  west        Metal3     0.72 x 0.20  y 1,440.18 to 1,528.38
-   shot_out_*, core_clk_out      notch wall  Metal3     0.72 x 0.20  y 1,420.02 to 1,558.62
-   reg_*, clocks, resets, test   north       Metal2     0.20 x 0.72  x 1,630.56 to 2,002.08
-   VDDA, VSSA                    south       TopMetal2  20 x 20      x 1,704.48 and 1,928.48
+   shot_in_*, core_clk_out_west  west        Metal3     0.72 x 0.20  y 1,447.74 to 1,537.62
+   shot_out_*, core_clk_out      notch wall  Metal3     0.72 x 0.20  y 1,427.58 to 1,566.18
+   reg_*, clocks, resets, test   north       Metal2     0.20 x 0.72  x 1,630.56 to 1,956.96
+   VDDA, VSSA                    south       TopMetal2  20 x 20      x 1,681.92 and 1,905.92
    VDD, VSS                      west, east  TopMetal2  6.0 straps   every strap, see Power
    ============================  ==========  =========  ===========  =========================
 
@@ -61,18 +68,18 @@ and shot_out_ready in the middle. core_clk_out_west stands next to shot_in_ready
 Keep-outs and routing
 ---------------------
 
-The PLL (``u_pll``, 200 x 150 um) is placed at (1,716.48, 0.00) in orientation N. Its signal pins
+The PLL (``u_pll``, 200 x 150 um) is placed at (1,693.92, 0.00) in orientation N. Its signal pins
 are on Metal2 along its north edge and its supply pins on TopMetal2. Its 25 um halo spans
-(1,691.48, 0.00) to (1,941.48, 175.00) and holds no cells. No signal wire enters it except the
+(1,668.92, 0.00) to (1,918.92, 175.00) and holds no cells. No signal wire enters it except the
 PLL's own 12 nets, which come in from the north on Metal2 straight above their pins, and the PLL
-check found no other signal net within 25 um (run r11). The PLL abuts our south edge, so the halo
-continues 25 um beyond the die. The chip keeps its signal routing out of (1,691.48, -25.00) to
-(1,941.48, 0.00) and brings only VDDA and VSSA in there.
+check found no other signal net within 25 um (run r19). The PLL abuts our south edge, so the halo
+continues 25 um beyond the die. The chip keeps its signal routing out of (1,668.92, -25.00) to
+(1,918.92, 0.00) and brings only VDDA and VSSA in there.
 
 The Metal1 rails of the rows along the south and north edges reach 0.22 um beyond the die, and the
 LEF's obstructions 0.63 um. The chip keeps its own shapes that far from those edges.
 
-.. table:: What each layer carries over the block (run r11)
+.. table:: What each layer carries over the block (runs r11 and r19)
 
    ================  ==========================================================================
    Layer             Contents
@@ -94,29 +101,35 @@ Power
 VDD and VSS form one 1.2 V domain. The horizontal TopMetal2 straps over the whole die are its
 supply pins, and vias join them to the vertical TopMetal1 straps and the partitions' TopMetal1 pins.
 
-.. table:: Supplies (run r11)
+.. table:: Supplies (run r19)
 
    ======  =======================================  ======================  ===============
    Net     Shape                                    Position                Chip connection
    ======  =======================================  ======================  ===============
    VDD     33 straps, 6.0 um wide, 50.0 um pitch    centres y 37 to 1,637   west and east
    VSS     34 straps, 6.0 um wide, 50.0 um pitch    centres y 12 to 1,662   west and east
-   VDDA    pad, 20 x 20 um                          x 1,694.48 to 1,714.48  from the south
-   VSSA    pad, 20 x 20 um                          x 1,918.48 to 1,938.48  from the south
+   VDDA    pad, 20 x 20 um                          x 1,671.92 to 1,691.92  from the south
+   VSSA    pad, 20 x 20 um                          x 1,895.92 to 1,915.92  from the south
    ======  =======================================  ======================  ===============
 
 - VDD and VSS straps alternate every 25 um. Below the notch they run from the west edge to the east
-  edge, and above y = 1,300.32 they end 2 um short of the notch wall.
-- The three lowest VDD and four lowest VSS straps are cut around the PLL halo (x = 1,689.48 to
-  1,943.48). The chip feeds their halves from the west and east edges.
+  edge, and above y = 1,307.88 they end 2 um short of the notch wall.
+- The three lowest VDD and four lowest VSS straps are cut around the PLL halo (x = 1,666.92 to
+  1,920.92). The chip feeds their halves from the west and east edges.
 - The specification limits static drop to 2% per rail and gives the partition and the top 1.0%
   (12 mV) each. These shares count from our pins, and the chip's drop up to them comes on top.
-- The block drew 156.0 mW on the bench workload at the typical corner, with the PLL taken at 4.8 mW
-  (sign-off power, run r08).
+- Release 1.2 draws 89.1 mW on the bench workload at the typical corner, each partition 13.5 mW
+  and the PLL taken at 4.8 mW (sign-off power, run r19), against 157.4 mW (26.6 mW a partition) in
+  releases 1.0 and 1.1 (runs r13 and r17). The workload runs 127.4 us. The power goals are 141.6 mW
+  and 23.9 mW.
+- Static drop with ideal supplies at the pins (sign-off ir, run r19): the top's own share 0.047%
+  (0.563 mV) on VDD, 0.061% (0.729 mV) on VSS, 0.015% on VDDA and 0.029% on VSSA; each
+  partition's own 0.028% (0.337 mV) on VDD and 0.025% on VSS. Release 1.0 read 0.066% on VDD at
+  the top and 0.034% at the partition (run r13).
 
 VDDA and VSSA have no connection to VDD and VSS. Each pad sits 2 um off one side of the PLL, inside
 the halo, and a 20 um wide TopMetal2 strap along the south edge joins it to the PLL's pin (VDDA from
-x = 1,694.48 to 1,776.48, VSSA from 1,856.48 to 1,938.48). The specification bounds the drop in its
+x = 1,671.92 to 1,753.92, VSSA from 1,833.92 to 1,915.92). The specification bounds the drop in its
 section Static IR drop, and the PLL check measures it on the layout.
 
 .. table:: PLL supply drop
@@ -128,7 +141,7 @@ section Static IR drop, and the PLL check measures it on the layout.
    TopMetal2 sheet resistance, current limit                  0.0145 ohm a square,  specification
                                                               16 mA per um width
    10 um strap of at most 200 um, fed from one pad alone      0.29 ohm, 1.2 mV      specification
-   VDDA and VSSA drop at the PLL, each fed at its pad alone   0.198 mV each         PLL check, r11
+   VDDA and VSSA drop at the PLL, each fed at its pad alone   0.198 mV each         PLL check, r19
    =========================================================  ====================  ==============
 
 
@@ -211,9 +224,9 @@ Ports, gives how far their mean arrival lies behind ref_clk and scan_clk.
 
 - The 40% is of the chain's clock period, and every minimum delay is 0 ns. The budgets assume an
   sg13g2_buf_4 driving every input and 20 fF on every output, as the top's sign-off limits set them.
-- The registers of one interface sit within 300 ps of their mean (specification). In run r11 they
-  were within 0.038 ns (shot input), 0.051 ns (corrected output) and 0.002 ns (register port) at
-  the slow corner, with estimated wires.
+- The registers of one interface sit within 300 ps of their mean (specification). In run r19 they
+  were within 0.015 ns (shot input, 66 registers), 0.093 ns (corrected output, 104) and 0.003 ns
+  (register port, 45) at the slow corner, on sign-off's extraction (flat timing check).
 
 
 Scan
@@ -223,20 +236,20 @@ The design is full scan with 11 chains, and no chain mixes clocks. Chain n runs 
 scan_out[n]. In shift mode chains 0 to 9 shift on scan_clk and chain 10 on ref_clk, both at 40 ns,
 and ref_clk must run during shift.
 
-.. table:: Scan chains (run r11)
+.. table:: Scan chains (run r19)
 
    ========  ====================================  ================  ========
    Chains    Flops                                 Length            Clock
    ========  ====================================  ================  ========
-   0 to 7    stripe s on chains 2s and 2s+1        1,444 each        scan_clk
-   8, 9      top core flops, split by location     2,554 and 2,553   scan_clk
+   0 to 7    stripe s on chains 2s and 2s+1        1,430 each        scan_clk
+   8, 9      top core flops, split by location     2,286 each        scan_clk
    10        reference-domain flops                58                ref_clk
    ========  ====================================  ================  ========
 
 Scan controls the PLL's outputs (CLK_OUT through the scan mux, LOCK through a control-point flop)
 and observes its inputs through flops in chain 10. A shift simulation through every chain of the
-routed run r11 netlists found all 11 intact at these lengths. The longest chain takes 2,554 shift
-cycles, 102 us at 40 ns.
+routed run r19 netlists found all 11 intact at these lengths. The longest chain takes 2,286 shift
+cycles, 91 us at 40 ns.
 
 
 Views
@@ -295,8 +308,9 @@ takes, and count from the clock's arrival at that pin, with the 20 fF load of ou
 
 ``make views`` ends with a check that reads each level's LEF, Liberty and SDC of each mode on their
 own and compares each port's slack with the level's sign-off netlist and parasitics at every
-corner, within 20 ps. In run r15 the top's views agreed within 0.006 ns (65 items passed) and the
-partition's within 0.002 ns (21 items passed). The partition's shift mode has no Liberty view and
+corner, within 20 ps. In run r19 (release 1.2) the top's views agreed within 0.005 ns (65 items
+passed) and the partition's within 0.003 ns (21 items passed); in run r15 (release 1.0) within
+0.006 and 0.002 ns. The partition's shift mode has no Liberty view and
 is not checked.
 
 
@@ -307,11 +321,23 @@ Release 1.1 changes one register. DIFFUSION holds at most 64, and a write of a l
 (interface specification, section Registers). It is an ECO on release 1.0's routed top, so the
 pins, outline, clock tree, placement and partitions of release 1.0 stand as they were, and only
 the DIFFUSION register's input logic changes (five cells added beside it, eight pins rewired, 16
-nets routed again). ``make views`` hands release 1.1 off beside release 1.0: ``build/handoff`` holds
-release 1.0 and ``build/handoff_eco`` release 1.1, each with its own manifest. The partition's and
-the PLL's views are the same in both. Of the top's views the GDS, the netlist, the SPEF and the
+nets routed again). At its commit 2cfcf59, ``make views`` handed release 1.1 off beside release
+1.0: ``build/handoff`` held release 1.0 and ``build/handoff_eco`` release 1.1, each with its own
+manifest. The partition's and the PLL's views are the same in both. Of the top's views the GDS, the netlist, the SPEF and the
 Liberty change; the LEF and the SDC are the same. The release 1.1 ECO and its sign-off are recorded
 in run r16.
+
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function, ports, registers, clocks and budgets, and draws 43% less
+power (89.1 mW on the bench workload, run r19). It is rebuilt from RTL at both levels: clock gates
+on the register groups that hold their value, a shot word store in place of the top's delay line,
+and buses held still while their valid is low. Its layout is new, so the outline, pins, straps and
+figures above are release 1.2's. The partition's timing views are the ones that the top's layout
+and sign-off read, written from sign-off's extraction of the partition, so that the top times
+the partitions as the views handed over describe them; ``make views`` fails if the two differ.
 
 
 Rebuilding
@@ -319,33 +345,30 @@ Rebuilding
 
 ``make signoff`` takes a clean checkout through synthesis, both layouts to GDS, the sign-off of the
 partition and then of the top, and the project's own checks, scan shift simulation and reset check.
-It then applies the release 1.1 patch to a copy of the sources, synthesizes it, makes the ECO on
-the routed top, signs that off (``signoff/rhc_top_eco.toml``) and runs the same checks on it.
-``make views`` writes the views above for both releases after the sign-offs, and ``make ci`` runs
-the checks made on every landing. The targets need the ``signoff`` command,
-OpenROAD-flow-scripts with the IHP SG13G2 platform, and the synthesis, layout, simulation and
-equivalence tools listed with their versions in ``tools/`` (Tools, section Versions).
+``make views`` writes the views above after the sign-offs, and ``make ci`` runs the checks made on
+every landing. ``make release RELEASE=1.0`` or ``RELEASE=1.1`` rebuilds an earlier release from its
+recorded commit in a worktree under ``build/releases``, with that commit's own ``make signoff``,
+and ``make release-views`` then writes its views; release 1.1's run makes its ECO on release 1.0's
+top as run r17 did. The targets need the ``signoff`` command, OpenROAD-flow-scripts with the IHP
+SG13G2 platform, and the synthesis, layout, simulation and equivalence tools listed with their
+versions in ``tools/`` (Tools, section Versions).
 
 
 Open items
 ----------
 
-- The design is signed off and released by run r13, ``make signoff`` and ``make views`` from a
-  clean checkout at commit e3583ca with the release bars.
+- Release 1.2 is signed off by run r19, ``make signoff`` and ``make views`` from a clean checkout
+  at commit df0028d with the release bars; releases 1.0 and 1.1 by runs r13 and r17.
 - The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
-  for over two hours without an answer. The release run r13 ran them at neither level, because
-  sign-off leaves them out of a release of over 10,000 cells.
+  for over two hours without an answer. The release runs r13, r17 and r19 ran them at neither
+  level, because sign-off leaves them out of a release of over 10,000 cells; release 1.2's
+  partition passed them in the build before the release (run r18).
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
 - The SDC files take their port budgets from the mean clock arrival at the port registers through
   the sign-off command's helper ``at_mean_arrival``. A chip team without that helper replaces each
   call by ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final
   SDC of each level does.
-- The top's views, like its sign-off, time the partitions with the partition's views that the top's
-  layout read, which come from the flow's extraction. With the partition's hand-off views in their
-  place, the top's shift-mode port slacks moved by up to 0.085 ns, on scan chains 0 to 7 through
-  the partitions, and the functional ones by 0.001 ns at most (run r15). The flat timing reports
-  link the partition's netlist and SPEF and do not depend on either.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.
