@@ -122,11 +122,11 @@ and checks as release 1.1. Every bench figure stayed as it was (rate 835, step 1
 two-word rate 500).
 
 The clock gates add mutants that change only power. Sign-off replaces such a mutant when a proof
-shows that no output changes, and the rest survive and are listed here. In the draw of
-``make ci`` at commit 9a1a7f0 one did: partition mutant 28 (rhc_stencil.sv:84,
-``control_enable`` stuck at 1), which clocks the stencil's sequencer and slot tokens in every cycle
-with their values unchanged. The other survivors are of the kinds that release 1.1 had, and have
-the verdicts below (section Mutants).
+shows that no output changes, and the rest survive and are listed (section Mutants). In the
+release run r19 one did: partition mutant 28 (rhc_stencil.sv:84, ``control_enable`` stuck at 1),
+which clocks the stencil's sequencer and slot tokens in every cycle with their values unchanged.
+Two survivors are new in kind: partition mutant 102, which the held edge input lets through, and
+top mutant 111, a deposit history left without reset, which the clear after reset empties.
 
 Partition bench
 ---------------
@@ -140,10 +140,32 @@ and a clear.
 Coverage
 --------
 
-The figures are from the release run r13 (checks coverage and mutants of each level's sign-off
-report), where both levels count the runs of ``rhc_tb`` alone. Outside a release the partition
-also counts those of ``rhc_stripe_tb``. That was the case in ``make verify-rhc_stripe`` and
-``make verify-rhc_top`` with ``SIGNOFF_ARGS="-j 4"`` at commit a0ea838, which keeps the shot
+Release 1.2 (run r19, checks coverage and mutants of each level's sign-off report, with the
+release bars, so that both levels count the runs of ``rhc_tb`` alone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Lines
+     - Branches
+     - Note
+   * - rhc_top
+     - 99.49% (784 of 788)
+     - 99.03% (307 of 310)
+     - not reached: the lane clamp, rhc_stencil_lane.sv:55 to 58, which can no longer act with K
+       at most 64 (section Release 1.1 bench), and rhc_dispatch.sv:201, the saturation of
+       step_counter
+   * - rhc_stripe
+     - 98.8%
+     - 98.2%
+     - not reached by ``rhc_tb``: the lane clamp, rhc_stencil_lane.sv:55 to 58 (333 of 337 lines,
+       110 of 112 branches); 100% and 100% with ``rhc_stripe_tb`` as well (run r18)
+
+Release 1.0 (run r13), where both levels count the runs of ``rhc_tb`` alone. Outside a release the
+partition also counts those of ``rhc_stripe_tb``. That was the case in ``make verify-rhc_stripe``
+and ``make verify-rhc_top`` with ``SIGNOFF_ARGS="-j 4"`` at commit a0ea838, which keeps the shot
 unit's lane registers by column (build/signoff/verify_rhc_stripe and build/signoff/verify_rhc_top),
 and in run r11. The RTL and the benches are the same at a0ea838 and at the release commit e3583ca,
 and those runs gave the same coverage as r13.
@@ -187,8 +209,120 @@ below). Two exclusions remain:
 Mutants
 -------
 
-The figures are from the release run r13, as for the coverage. The change to the shot unit gave
-both levels a new draw, so the numbers below differ from those of runs before a0ea838.
+Release 1.2 (run r19, with the release bars: both levels count the runs of ``rhc_tb`` alone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - rhc_top
+     - 26 of 30 caught, 86.7%
+     - 17 of 20 caught, 85%
+   * - rhc_stripe
+     - 28 of 30 caught, 93.3%
+     - 16 of 20 caught, 80% (18 of 20, 90%, with ``rhc_stripe_tb`` as well)
+
+Sign-off set six of the partition's drawn mutants aside without proof and drew others, as it
+does for a change of a RAM's idle pins, unused reads, order of words or scan mode. The survivors of
+run r19, by their number in ``mutants/mutants.csv`` of that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 22 22 44
+
+   * - Level
+     - No.
+     - Place
+     - Change
+     - Verdict
+   * - top
+     - 7
+     - rhc_stripe_link.sv:146
+     - upward_valid never reset
+     - As release 1.0's mutant 24 below.
+   * - top
+     - 17
+     - rhc_top.sv:49
+     - ref_clk inverted at the PLL's REF_CLK
+     - As release 1.0's mutant 17 below.
+   * - top
+     - 19
+     - rhc_stencil.sv:167, u_stripe0
+     - ``sweep < 8'd128`` stuck at 1 in read_now
+     - As release 1.0's mutant 3 below.
+   * - top
+     - 27
+     - rhc_stripe.sv:51, u_stripe3
+     - step_start_q never reset
+     - As release 1.0's mutant 30 below.
+   * - top
+     - 94
+     - rhc_dispatch.sv:189
+     - step_counter[15] stuck at 0
+     - As release 1.0's mutant 94 below.
+   * - top
+     - 105
+     - rhc_reg_port.sv:178
+     - load condition of access_wdata inverted
+     - As release 1.0's mutant 108 below.
+   * - top
+     - 111
+     - rhc_bank.sv:53, u_stripe2, bank 3
+     - newer_valid never reset
+     - No input shows it. The dispatcher clears the grid after every core reset (specification,
+       section Resets), and the clear's history_clear empties the deposit history before
+       shot_in_ready rises, so no shot meets a stale entry. A stale pending deposit before that
+       clear writes one word, which the clear then sets to zero. The specification (section
+       Deposits) has a reset empty the history; this copy leaves that to the clear that always
+       follows.
+   * - stripe
+     - 21
+     - rhc_stencil.sv:225
+     - ``token_capture.has_row`` stuck at 1 in line_load
+     - As release 1.0's mutant 17 below: the line buffers also load in sweeps 128 and 129, and
+       nothing reads them before sweeps 0 and 1 of the next step load them again.
+   * - stripe
+     - 28
+     - rhc_stencil.sv:84
+     - control_enable stuck at 1
+     - Changes only power. The stencil's sequencer and slot tokens are then clocked in every
+       cycle and load the values that they hold. The bench stays as locked.
+   * - stripe
+     - 98
+     - rhc_stencil.sv:299
+     - the token's valid bit stuck at 1 in lo_send
+     - Survives ``rhc_tb`` and is caught by ``rhc_stripe_tb`` (run r18), which a release leaves
+       out; release 1.0's mutant 105 below.
+   * - stripe
+     - 102
+     - rhc_stripe.sv:51
+     - edge_hi_in_valid_q stuck at 1
+     - No input shows it. Since release 1.2 the input's data register loads only with the input's
+       valid, so it keeps the last upper edge cell. With the valid stuck, the stencil's hold
+       register loads that register in every cycle and so holds the last cell that arrived. An
+       upper edge cell reaches the input register 6 cycles after its capture and is used 9 cycles
+       after it (specification, section Diffusion step), and no newer cell arrives before that use
+       (the assertion at rhc_stencil.sv:421), so each use takes the same cell as in the design.
+   * - stripe
+     - 103
+     - rhc_stripe.sv:51
+     - cmd_valid_q never reset
+     - Survives ``rhc_tb`` and is caught by ``rhc_stripe_tb`` (run r18), which a release leaves
+       out; release 1.0's mutant 109 below.
+   * - stripe
+     - 104
+     - rhc_sram_256x64.sv:22, bank 0
+     - ``write`` stuck at 0 in ``~write`` at A_REN
+     - As release 1.0's mutant 110 below.
+
+Mutants 98 and 103 count against the partition's release figure. With both benches, as in the
+record build of run r18 (the same design and draw), the partition catches 18 of 20 in control and
+the same 28 of 30 in all modules.
+
+Release 1.0 (run r13):
 
 .. list-table::
    :header-rows: 1

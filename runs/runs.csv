@@ -43,3 +43,7 @@ r16,2026-12-21,rhc_top,eco,0.564,0,0.079,,0,5012942,release 1.1 ECO on the r13 t
 r17,2026-12-21,rhc_stripe,signoff,0.820,0,0.082,,0,710935,release 1.1 run from a clean checkout at 2cfcf59: SIGNOFF PASS 30 passed; DEF as in r13
 r17,2026-12-21,rhc_top,signoff,0.564,0,0.079,,0,5012900,same run: SIGNOFF PASS 31 passed; DEF as in r13; own checks pass; hand-off check 65 and 21 passed
 r17,2026-12-21,rhc_top,eco,0.564,0,0.079,,0,5012942,same run: rhc_top_eco SIGNOFF PASS 32 passed; 5 cells added 16 nets rerouted; own checks pass; hand-off check 65 and 21 passed
+r18,2026-12-21,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 record build at d2bc226: SIGNOFF PASS 29 passed; power 13.508 mW (26.603 in r17); kit's extra DRC rules passed
+r18,2026-12-21,rhc_top,signoff,0.629,0,0.069,,0,5000606,same build after the forwarded-clock line sizes (b38e6f1): SIGNOFF PASS 30 passed; power 89.079 mW (157.375 in r17); own checks pass (first top: leads missed by up to 0.059 ns)
+r19,2026-12-21,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 run from a clean checkout at df0028d: SIGNOFF PASS 30 passed; power 13.508 mW (goal 23.9); DEF as in r18
+r19,2026-12-21,rhc_top,signoff,0.629,0,0.069,,0,5000606,same run: SIGNOFF PASS 31 passed; power 89.079 mW (goal 141.6); DEF as in r18; own checks pass; hand-off check 65 and 21 passed

@@ -12,13 +12,15 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **signed off** and released as version 1.1, an ECO of version 1.0 that holds the
-DIFFUSION register to 64. Run r17, `make signoff` from a clean checkout at commit 2cfcf59 with the
-release bars, rebuilt release 1.0 and gave **SIGNOFF PASS** for `rhc_stripe`, `rhc_top` and the
-ECO's configuration `rhc_top_eco`, and every own check passed on both top databases: flat timing
-in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA drop, partition
-utilization and channels, the forwarded clocks' leads, scan shift through every chain and the
-four-state reset check. `signoff/pending` lists nothing. Excerpts are in `signoff/reports/`.
+The design is **signed off** and released as version 1.2, which draws 89.1 mW on the bench
+workload against release 1.1's 157.4 mW (43% less), with release 1.1's function, clock, rate, step
+time and latency. Run r19, `make signoff` from a clean checkout at commit df0028d with the release
+bars, gave **SIGNOFF PASS** for `rhc_stripe` and `rhc_top` with both power goals met (13.508 mW a
+partition against 23.9, 89.079 mW for the whole design against 141.6), and every own check passed:
+flat timing in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA drop,
+partition utilization and channels, the forwarded clocks' leads, scan shift through every chain
+and the four-state reset check. `signoff/pending` lists nothing. Excerpts are in
+`signoff/reports/`. Releases 1.0 and 1.1 stay buildable from their commits (section Building).
 
 ## Release 1.0
 
@@ -71,48 +73,82 @@ views` wrote release 1.1's hand-off views under `build/handoff_eco`, beside rele
 208f79e added `patch` and `tar` to the packages that `.ci/run` installs; the commits from b420586
 on are release 1.2's.
 
+## Release 1.2
+
+Release 1.2 is commit df0028d, built and signed off by run r19 (`runs/r19_release_1_2.rst`); run
+r18 (`runs/r18_power_release_1_2.rst`) records the breakdown of release 1.1's power, each change
+with its estimated and measured saving, and the trials. Release 1.1's patch is folded into `rtl/`,
+`tb/` and `model/`, which equal release 1.1's patched copy file for file, and the bench is release
+1.1's, unchanged. The power changes:
+
+- clock gates on every register group that holds its value for some cycles of the workload, one
+  for each enable group (19 new ones in each partition and 72 at the top's own logic), with the
+  test enable on `scan_en` and every gated flop still on its chain;
+- at the top, a shot word store of 19 entries written once and read once, in place of the delay
+  line that shifted every shot word beside its partials;
+- the shot word to the partitions, the partials and the edge columns held still while their valid
+  is low, and the bank's forwarding address taken from the shot unit;
+- no SRAM read for a cell of zero weight in a shot.
+
+| Power on the workload, typical corner (mW) | Goal | Release 1.1 (r17) | Release 1.2 (r19) |
+|---|---|---|---|
+| partition, each | 23.9 | 26.603 | 13.508 (-49.2%) |
+| whole design (four partitions, the top's cells, the PLL's 4.8) | 141.6 | 157.375 | 89.079 (-43.4%) |
+
+The workload runs 127.4 us in both releases. The tables by class and unit are in run r19's
+record, and the power density pictures of both releases in `doc/images/`. The outline follows the
+partition's new cell area at 52% utilization, so release 1.2's partition is 1,620.48 x 642.60 um
+and the top 3,587.52 x 1,685.88 um (bounding box); `doc/integration.rst` gives the new pins,
+straps and figures. Release 1.1's ECO configuration left `make signoff` and CI; the ECO stage and
+its scripts stay in the tree (section Building) and last served run r17.
+
+![Partition power density, release 1.2](doc/images/rhc_stripe_power_release_1_2.png)
+
+The commits after df0028d change documents, records, pictures and report excerpts, and add
+`scripts/integration_figures.py`, which prints the layout figures of the integration notes from the
+top's DEF; no file that the build or CI reads changed.
+
 ## Targets and results
 
-Figures of release 1.0 from the release run r13 (records in `runs/`); run r17 rebuilt it with the
-same DEFs and sign-off figures. Runs r11 and r12 gave the same layout,
-timing and own-check figures. Run r11 was not a release and also counted the partition's own
-bench in its mutants (19 of 20 in control), and the hand-off check of runs r11 and r12 failed on
-the missing core-clock arcs.
+Release 1.2's figures are from the release run r19, beside release 1.0's from run r13 (records in
+`runs/`). Release 1.1 is release 1.0's layout with an ECO, and its own figures are in its section
+above; run r17 rebuilt release 1.0 with the same DEFs and sign-off figures.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C) | 7.273 ns | setup slack +0.820 ns partition, +0.564 ns top | sign-off |
-| hold at the fast corner, both modes | >= 0 | +0.082 ns partition, +0.079 ns top | sign-off |
-| flat timing across both levels, extracted | >= 0 | setup +0.563 ns, hold +0.051 ns (func); +5.796 / +0.051 ns (shift) | flat_timing |
-| uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | sign-off sdc |
-| shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | sign-off sdc, slack |
-| corrected output, ready | 2.9 ns out, 2.9 ns in | met | sign-off sdc, slack |
-| register port | 20 ns | met | sign-off sdc, slack |
-| port registers' spread | 300 ps | 76 ps (core), 13 ps (ref) | sign-off clocks |
-| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.371 / 0.860 / 0.582 ns, core_clk_out_west 0.961 / 0.595 / 0.398 ns | forwarded_clocks |
-| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.463 ns (top 0.69, partition 1.77) | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.0335% partition; 0.066% VDD, 0.029% VSSA top | sign-off ir |
-| VDDA and VSSA drop at the PLL | 12 mV | 0.198 mV | pll_checks |
-| PLL halo free of signal routing | 25 um | 0 nets | pll_checks |
-| partition utilization, routed | 52% +- 1 | 52.3% (50.4% placed in run r11) | channel_check |
-| plain channels between partitions | 50 um | 20 um | channel_check |
-| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,035,195 / 6,096,732 um2 | sign-off goals |
-| sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | bench workload |
-| diffusion step | 1,100 cycles | 1,056 | bench workload |
-| latency from the buffer to the output | 16 cycles | 15 | bench workload |
-| cells, partition / top | about 17,000 / 12,000 | 15,280 / 13,917 (buffers and ties aside) | sign-off size |
-| coverage, lines / branches | 90% | 100% / 99.65% top, 100% / 100% partition | sign-off coverage |
-| mutants, all / control | 85% / 70% | 86.7% / 90% top, 93.3% / 85% partition | sign-off mutants |
-| DRC, LVS, antennas, router | 0 | 0 at both levels | sign-off drc, lvs, antenna, routing |
-| hand-off views against each level's sign-off timing | 20 ps | top 6 ps at most, 65 of 65 items; partition 2 ps, 21 of 21 items (run r15, views from sign-off's SPEF) | handoff_check |
+| Target | Limit | Release 1.2 (r19) | Release 1.0 (r13) | Source |
+|---|---|---|---|---|
+| core clock at the slow corner (1.08 V, 125 C) | 7.273 ns | setup slack +0.607 ns partition, +0.629 ns top | +0.820 / +0.564 ns | sign-off |
+| hold at the fast corner, both modes | >= 0 | +0.078 ns partition, +0.069 ns top | +0.082 / +0.079 ns | sign-off |
+| flat timing across both levels, extracted | >= 0 | setup +0.608, hold +0.069 ns (func); +5.751 / +0.069 ns (shift) | +0.563 / +0.051; +5.796 / +0.051 ns | flat_timing |
+| uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | same | sign-off sdc |
+| shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | met | sign-off sdc, slack |
+| corrected output, ready | 2.9 ns out, 2.9 ns in | met | met | sign-off sdc, slack |
+| register port | 20 ns | met | met | sign-off sdc, slack |
+| port registers' spread | 300 ps | 99 ps (core), 2 ps (ref) | 76 / 13 ps | sign-off clocks |
+| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.354 / 0.837 / 0.555 ns, core_clk_out_west 0.968 / 0.609 / 0.414 ns | 1.371 / 0.860 / 0.582, 0.961 / 0.595 / 0.398 ns | forwarded_clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.436 ns (top 0.76, partition 1.60) | 2.463 ns (0.69, 1.77) | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.028% partition; 0.047% VDD, 0.061% VSS, 0.029% VSSA top | 0.0335%; 0.066% VDD, 0.029% VSSA | sign-off ir |
+| VDDA and VSSA drop at the PLL | 12 mV | 0.198 mV | 0.198 mV | pll_checks |
+| PLL halo free of signal routing | 25 um | 0 nets | 0 nets | pll_checks |
+| partition utilization, routed | 52% +- 1 | 51.9% | 52.3% | channel_check |
+| plain channels between partitions | 50 um | 20 um | 20 um | channel_check |
+| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,041,320 / 6,048,128 um2 | 1,035,195 / 6,096,732 um2 | sign-off goals |
+| power on the workload, partition / whole design | 23.9 / 141.6 mW (release 1.2) | 13.508 / 89.079 mW | 26.603 / 157.375 mW | sign-off power |
+| sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | 0.835 | bench workload |
+| diffusion step | 1,100 cycles | 1,056 | 1,056 | bench workload |
+| latency from the buffer to the output | 16 cycles | 15 | 15 | bench workload |
+| cells, partition / top | about 17,000 / 12,000 | 15,594 / 12,851 (buffers and ties aside) | 15,280 / 13,917 | sign-off size |
+| coverage, lines / branches | 90% | 99.49% / 99.03% top, 98.8% / 98.2% partition | 100% / 99.65%, 100% / 100% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 86.7% / 85% top, 93.3% / 80% partition | 86.7% / 90%, 93.3% / 85% | sign-off mutants |
+| DRC, LVS, antennas, router | 0 | 0 at both levels | 0 | sign-off drc, lvs, antenna, routing |
+| hand-off views against each level's sign-off timing | 20 ps | top 5 ps at most, 65 of 65 items; partition 3 ps, 21 of 21 items | top 6 ps, 65 of 65; partition 2 ps, 21 of 21 (r15) | handoff_check |
 
-The partition is 1,620.48 x 638.82 um; the top is an L-shaped die of 3,632.64 x 1,678.32 um
-(bounding box) with the notch at the north-east. Power on the workload is 26.6 mW a partition and
-157.4 mW for the whole design at the typical corner (SRAM power from the kit's Liberty). Sign-off
-marks the top's power and IR drop as estimates, because the PLL counts only with the 4.8 mW that
-the top's configuration states. The kit's extra DRC rules did not run in r13 at either level, as
-sign-off leaves them out of a release of over 10,000 cells. The mutant figures count the top's
-bench alone, as a release does, and the survivors and their reasons are in
+The partition is 1,620.48 x 642.60 um; the top is an L-shaped die of 3,587.52 x 1,685.88 um
+(bounding box) with the notch at the north-east. Sign-off marks the top's power and IR drop as
+estimates, because the PLL counts only with the 4.8 mW that the top's configuration states. SRAM
+power comes from the kit's Liberty. The kit's extra DRC rules did not run in r13 or r19 at either
+level, as sign-off leaves them out of a release of over 10,000 cells. Coverage and mutant figures
+count the top's bench alone, as a release does; release 1.2's top misses the lane clamp, which
+can no longer act with DIFFUSION at most 64. The survivors and their reasons are in
 [doc/verification.rst](doc/verification.rst).
 
 ## Building
