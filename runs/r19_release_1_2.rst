@@ -50,8 +50,8 @@ Power
 Sign-off's power check reads the whole ``+test=workload`` run in functional mode at the typical
 corner, with no window, as release 1.0 did. The workload ran 127,446 ns at the partition and
 127,400 ns at the top in both releases. Release 1.1's figures are from ``make release
-RELEASE=1.1`` in this session, whose sign-offs of that commit gave release 1.1's figures again
-(run r17). ``make power-report POWER_BEFORE=<release 1.1's sign-off folders> POWER_RUN="release
+RELEASE=1.1 SIGNOFF_ARGS="-j 4"`` beside this run, which gave SIGNOFF PASS for ``rhc_stripe``,
+``rhc_top`` and ``rhc_top_eco``, ci 14 of 14, and release 1.1's figures of run r17 again. ``make power-report POWER_BEFORE=<release 1.1's sign-off folders> POWER_RUN="release
 1.2, run r19"`` made the tables below with ``scripts/power_breakdown.py``.
 
 .. list-table:: Power by class (mW)
@@ -399,5 +399,16 @@ What failed or went unchecked
 - The partition's control mutant figure by ``rhc_tb`` alone fell from 85% to 80% (bar 70%).
 - The per-change savings of run r18 come from separate builds; this run gives only the totals by
   unit on the integrated layouts.
-- Release 1.0 was not rebuilt on its own in this session; ``make release RELEASE=1.1`` rebuilt it
-  as the base of release 1.1's ECO.
+- CI (``.ci/run`` with an empty HOME, in a clean clone of 3f10aef) first stopped at its pip
+  step: the distribution's Python 3.13, first on a bare PATH, refuses pip as an externally managed
+  environment. ``.ci/run`` now installs pytest from the distribution's package and falls back to
+  pip for another python3 (3f10aef). With a bare PATH and no other variable, synthesis then failed
+  for want of FLOW_HOME, which the machine sets; that run is not counted. With the machine's PATH,
+  FLOW_HOME, PDK_ROOT and PYTHON_EXE and an empty HOME it passed 11 of 11 steps in 18.3 minutes,
+  sharing the machine with ``make release RELEASE=1.0`` at four threads; the two benches with
+  coverage and mutants took 374 and 599 seconds of it. CI at 9a1a7f0 took 11.1 minutes alone.
+- Release 1.0 was rebuilt on its own by ``make release RELEASE=1.0 SIGNOFF_ARGS="-j 4"`` after
+  this run (72 minutes beside CI): SIGNOFF PASS ``rhc_stripe`` (29 passed) and ``rhc_top`` (30
+  passed), ci 8 of 8, both final DEFs with run r13's checksums (partition 642897d72ef1, top
+  30840582c725) and release 1.0's power (26.603 and 157.375 mW). The worktree has no locked copy
+  beside it, so the lock check had nothing to compare and that commit's own limits bound.

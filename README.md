@@ -106,7 +106,8 @@ its scripts stay in the tree (section Building) and last served run r17.
 
 The commits after df0028d change documents, records, pictures and report excerpts, and add
 `scripts/integration_figures.py`, which prints the layout figures of the integration notes from the
-top's DEF; no file that the build or CI reads changed.
+top's DEF; 3f10aef changed `.ci/run` to install pytest from the distribution's package, whose Python
+refuses pip. No file that the build reads changed.
 
 ## Targets and results
 
