@@ -105,14 +105,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# DECKS
-# The top's die is about 6 mm2 with the four partitions drawn in full. There the
-# kit's extra rules ran for over two hours a part, and the well part was stopped
-# without an answer. The main deck runs in full, as at a release; each partition
-# runs the extra rules at its own level, where they pass.
-[decks]
-extra_rules = false
-
 # POWER
 [power]
 macro_mw = { rhc_pll = 4.8 }
