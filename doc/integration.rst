@@ -359,10 +359,12 @@ Open items
 
 - Release 1.2 is signed off by run r19, ``make signoff`` and ``make views`` from a clean checkout
   at commit df0028d with the release bars; releases 1.0 and 1.1 by runs r13 and r17.
-- The kit's extra DRC rules run at the partition level only. On the whole top one part of them ran
-  for over two hours without an answer. The release runs r13, r17 and r19 ran them at neither
-  level, because sign-off leaves them out of a release of over 10,000 cells; release 1.2's
-  partition passed them in the build before the release (run r18).
+- The kit's extra DRC rules are left out of a release of over 10,000 cells, so the release runs
+  r13, r17 and r19 ran them at neither level. Run r23 ran them once on release 1.2's GDS files
+  outside the release bars. The partition passed. The top has two markers of ``Slt.c.TM2`` on the
+  PLL's VDDA and VSSA pins, which the PLL's LEF draws as TopMetal2 rectangles 40 um wide, over the
+  30 um at which the kit asks for slits. The PLL's pins must be drawn at most 30 um wide (or
+  slotted) in the next layout, and in the PLL team's own views.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
 - The SDC files take their port budgets from the mean clock arrival at the port registers through

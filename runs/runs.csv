@@ -47,3 +47,5 @@ r18,2026-12-21,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 record bui
 r18,2026-12-21,rhc_top,signoff,0.629,0,0.069,,0,5000606,same build after the forwarded-clock line sizes (b38e6f1): SIGNOFF PASS 30 passed; power 89.079 mW (157.375 in r17); own checks pass (first top: leads missed by up to 0.059 ns)
 r19,2026-12-21,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 run from a clean checkout at df0028d: SIGNOFF PASS 30 passed; power 13.508 mW (goal 23.9); DEF as in r18
 r19,2026-12-21,rhc_top,signoff,0.629,0,0.069,,0,5000606,same run: SIGNOFF PASS 31 passed; power 89.079 mW (goal 141.6); DEF as in r18; own checks pass; hand-off check 65 and 21 passed
+r23,2026-12-22,rhc_stripe,drc,,,,,0,,kit's extra DRC rules on release 1.2's GDS (r19) outside the release bars: 862 rules passed in 36.6 min
+r23,2026-12-22,rhc_top,drc,,,,,2,,same GDS of r19 with the partitions as black boxes: 2 markers Slt.c.TM2 on the PLL's 40 um VDDA and VSSA pins (31.2 min)
