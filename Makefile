@@ -7,6 +7,8 @@ include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk
 include scripts/own_checks.mk
+include flow/trial/trial.mk
+include tools/trial.mk
 
 .PHONY: help
 help:

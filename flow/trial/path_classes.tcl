@@ -1,0 +1,235 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(TRIAL_STAGE_REPORT)
+load_design $stage.odb $stage.sdc
+
+# Port delays count from the mean clock arrival, which exists only once the
+# tree is built, so behind the tree the constraints are read again as the
+# flow's repair reads them.
+if { $stage ne "3_place" } {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(LEVEL_SDC_FILE)]
+  set_propagated_clock [all_clocks]
+}
+set scene slow
+if { $stage eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set parasitics "the flow's extraction"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
+
+# CLASSES
+# Each class is a name and the options of report_checks that select its paths.
+set macros [get_cells -quiet -filter "ref_name == $::env(SRAM_MASTER)" *]
+proc macro_pins { names } {
+  set found {}
+  foreach name $names {
+    foreach pin [get_pins -quiet -of_objects $::macros -filter "direction == input"] {
+      if { [string match $name [get_property $pin lib_pin_name]] } {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+set address_enable [macro_pins {A_ADDR* A_MEN A_WEN A_REN}]
+set write_data [macro_pins {A_DIN* A_BM*}]
+set gate_enables [get_pins -quiet */GATE]
+
+if { $::env(DESIGN_NAME) eq "rhc_stripe" } {
+  set classes [list \
+    "bank SRAM read" [list -from $macros] \
+    "SRAM address and enable" [list -to $address_enable] \
+    "SRAM write data and mask" [list -to $write_data] \
+    "forwarding into the cell values" [list -to [get_cells u_shot_unit.cell_value*]] \
+    "deposit add into the bank history" [list -to [get_cells *u_bank.newer_data*]] \
+    "shot unit access stage" [list -to [get_cells u_shot_unit.access_*]] \
+    "partial sum, row products" [list -to [get_cells u_shot_unit.row_sum*]] \
+    "partial sum, final" [list -to [get_cells u_shot_unit.sum_value*]] \
+    "stencil lanes" [list -to [get_cells u_stencil.g_lane*]] \
+    "stencil line buffers" [list -to [get_cells u_stencil.g_line*]] \
+    "clock gate enables" [list -to $gate_enables] \
+    "partition inputs" [list -from [get_ports {cmd_* step_* edge_* cfg_* rst_n}]] \
+    "partition outputs" [list -to [all_outputs]] \
+    "worst of all" {}]
+} else {
+  set stripes [get_cells u_stripe*]
+  set classes [list \
+    "shot buffer SRAM read" [list -from $macros] \
+    "shot buffer SRAM address and enable" [list -to $address_enable] \
+    "shot buffer SRAM write data and mask" [list -to $write_data] \
+    "shot buffer registers" [list -to [get_cells u_shot_buffer.*]] \
+    "dispatch" [list -to [get_cells u_dispatch.*]] \
+    "stripe links" [list -to [get_cells u_link.*]] \
+    "into the partitions" [list -to [get_pins -of_objects $stripes -filter "direction == input"]] \
+    "from the partitions" [list -from $stripes] \
+    "partial sum" [list -to [get_cells {u_dose_scale.g_partial* u_dose_scale.sum_q*}]] \
+    "table and interpolation" [list -to [get_cells {u_dose_scale.temperature_* u_dose_scale.table_* u_dose_scale.interpolation_* u_dose_scale.factor_*}]] \
+    "dose multiply" [list -to [get_cells u_dose_scale.dose_*]] \
+    "word store" [list -to [get_cells {u_dose_scale.g_word* u_dose_scale.g_entry*}]] \
+    "output queue" [list -to [get_cells u_out_queue.*]] \
+    "shot input, 3.3 ns in" [list -from [get_ports {shot_in_valid shot_in_data*}]] \
+    "shot_in_ready, 3.3 ns out" [list -to [get_ports shot_in_ready]] \
+    "corrected output, 2.9 ns out" [list -to [get_ports {shot_out_valid shot_out_data*}]] \
+    "shot_out_ready, 2.9 ns in" [list -from [get_ports shot_out_ready]] \
+    "register port inputs, 20 ns" [list -from [get_ports {reg_req reg_write reg_addr* reg_wdata*}]] \
+    "register port outputs, 20 ns" [list -to [get_ports {reg_ack reg_rdata*}]] \
+    "clock gate enables" [list -to $gate_enables] \
+    "worst of all" {}]
+}
+
+# PATH SUMMARY
+# Logic depth counts the cells between the start and the end. The launch is
+# the arrival at the start's output (clock to output with the clock's own
+# arrival), and the largest stages are cells with the wire in front of them.
+proc point_cell { pin } {
+  if { [catch { get_cells -quiet -of_objects $pin } cell] } {
+    return ""
+  }
+  return $cell
+}
+
+# Late arrival of the rising clock at the clock pin of the path's start, or
+# "port" for a path from a port.
+proc start_clock_arrival { path_end } {
+  set cell [point_cell [get_property $path_end startpoint]]
+  if { $cell eq "" || [get_full_name $cell] eq "" } {
+    return "port"
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] in {CLK A_CLK} } {
+      with_output_to_variable text [list report_arrival -scene $::scene -digits 3 $pin]
+      if { [regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
+        return $late
+      }
+    }
+  }
+  return "none"
+}
+
+proc path_summary { path_end } {
+  set points [get_property $path_end points]
+  set start_cell [point_cell [get_property [lindex $points 0] pin]]
+  set depth 0
+  set launch ""
+  set stages {}
+  set previous ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [point_cell $pin]
+    if { $previous eq "" || ($cell ne "" && $start_cell ne "" && [get_full_name $cell] eq [get_full_name $start_cell]) } {
+      set previous $arrival
+      set launch $arrival
+      continue
+    }
+    if { $cell ne "" && [get_full_name $cell] ne "" && [get_property $pin direction] eq "output" } {
+      incr depth
+      lappend stages [list [expr {$arrival - $previous}] "[get_full_name $cell] ([get_property $cell ref_name])"]
+      set previous $arrival
+    }
+  }
+  set largest {}
+  foreach item [lrange [lsort -real -decreasing -index 0 $stages] 0 2] {
+    lappend largest [format "%.3f %s" {*}$item]
+  }
+  set clocks [format "%s/%.3f" [start_clock_arrival $path_end] [sta::time_sta_ui [$path_end target_clk_delay]]]
+  return [list [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+    $depth $clocks [format "%.3f" $launch] [join $largest "; "]]
+}
+
+proc report_classes { classes channel paths } {
+  foreach {name options} $classes {
+    if { [llength $options] == 2 && [llength [lindex $options 1]] == 0 } {
+      puts $channel "$name | no such pins | | | | | |"
+      continue
+    }
+    set ends [find_timing_paths -path_delay max -scenes $::scene -group_path_count 1 -sort_by_slack {*}$options]
+    if { [llength $ends] == 0 } {
+      puts $channel "$name | no constrained path | | | | | |"
+      continue
+    }
+    set worst [lindex $ends 0]
+    lassign [path_summary $worst] start end depth clocks launch largest
+    puts $channel [format "%s | %.3f | %s | %s | %d | %s | %s | %s" $name [get_property $worst slack] $start $end $depth $clocks $launch $largest]
+    with_output_to_variable text [list report_checks -path_delay max -scenes $::scene -group_path_count 1 \
+      -fields {capacitance slew fanout} -digits 3 {*}$options]
+    set report [open $paths a]
+    puts $report "CLASS $name\n$text"
+    close $report
+  }
+}
+
+set summary $::env(REPORTS_DIR)/${stage}_classes.rpt
+set paths $::env(REPORTS_DIR)/${stage}_classes_paths.rpt
+file delete $summary $paths
+set channel [open $summary w]
+puts $channel "# $::env(DESIGN_NAME) at $stage, scene $scene, $parasitics"
+puts $channel "# class | slack ns | start | end | cells between | clock at start/end ns | launch ns | largest stages (ns)"
+# The layout leaves scan_en free so that repair sees the shift paths, with a
+# share of the core period outside. Its paths are listed first as the layout
+# times them, and every class is then timed in functional mode, as sign-off's
+# func mode times it.
+report_classes [list "scan enable, layout constraints" [list -from [get_ports scan_en]]] $channel $paths
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_classes $classes $channel $paths
+
+# HOLD
+# The worst hold path of the level at the fast corner, in functional mode.
+set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
+if { [llength $ends] > 0 } {
+  set worst [lindex $ends 0]
+  puts $channel [format "hold at the fast corner | %.3f | %s | %s | | | |" [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
+# FORWARDED CLOCKS
+# The lead of each forwarded clock over the mean arrival at the registers of
+# its interface, rising edge, midway between early and late arrival, as the
+# layout's clock tree step measures it.
+proc rising_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene $::scene -digits 6 $pin]
+  if { [regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc interface_registers { inputs outputs } {
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to $outputs -startpoints_only -only_cells]]
+  set found {}
+  foreach cell $cells {
+    if { [get_full_name $cell] eq "" } {
+      continue
+    }
+    if { [get_property $cell is_sequential] && ![get_property $cell is_macro] } {
+      set clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+      if { [llength $clock] == 1 && [llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]] == 0 } {
+        dict set found [get_full_name $cell] $clock
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+if { $::env(DESIGN_NAME) eq "rhc_top" && $stage ne "3_place" } {
+  foreach {port inputs outputs} [list \
+    core_clk_out [get_ports shot_out_ready] [get_ports {shot_out_valid shot_out_data*}] \
+    core_clk_out_west [get_ports {shot_in_valid shot_in_data*}] [get_ports shot_in_ready]] {
+    set arrivals {}
+    foreach pin [interface_registers $inputs $outputs] {
+      set arrival [rising_arrival $pin]
+      if { $arrival ne "" } {
+        lappend arrivals $arrival
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set at_port [rising_arrival [get_ports $port]]
+    puts $channel [format "lead of %s | %.3f | port arrival %.3f | registers' mean %.3f | %d registers | | |" \
+      $port [expr {$mean - $at_port}] $at_port $mean [llength $arrivals]]
+  }
+}
+close $channel
+puts [exec cat $summary]
