@@ -69,6 +69,7 @@ if { $::env(DESIGN_NAME) eq "rhc_stripe" } {
     "dose multiply" [list -to [get_cells u_dose_scale.dose_*]] \
     "word store" [list -to [get_cells {u_dose_scale.g_word* u_dose_scale.g_entry*}]] \
     "output queue" [list -to [get_cells u_out_queue.*]] \
+    "word store into the output register" [list -from [get_cells u_dose_scale.*] -to [get_cells u_out_queue.shot_out_data*]] \
     "shot input, 3.3 ns in" [list -from [get_ports {shot_in_valid shot_in_data*}]] \
     "shot_in_ready, 3.3 ns out" [list -to [get_ports shot_in_ready]] \
     "corrected output, 2.9 ns out" [list -to [get_ports {shot_out_valid shot_out_data*}]] \

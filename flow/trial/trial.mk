@@ -22,9 +22,11 @@ trial-synth: $(foreach level,$(LEVELS),$(TRIAL)/$(level)/synth/$(level).v)
 
 # LAYOUT
 # Each level's trial configuration includes the release's and points the flow
-# at the trial's netlist, constraints and folders.
-trial_results = $(TRIAL)/$(1)/flow/results/ihp-sg13g2/$(1)/base
-trial_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/trial/$(1).mk) $(FLOW_TOOL_ARGS) \
+# at the trial's netlist, constraints and folders. A layout around other
+# partition views goes into a variant of its own (TRIAL_VARIANT).
+TRIAL_VARIANT ?= base
+trial_results = $(TRIAL)/$(1)/flow/results/ihp-sg13g2/$(1)/$(TRIAL_VARIANT)
+trial_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/trial/$(1).mk) $(FLOW_TOOL_ARGS) FLOW_VARIANT=$(TRIAL_VARIANT) \
   TRIAL_DIR=$(abspath $(TRIAL)) TRIAL_PARTITION_VIEWS=$(abspath $(TRIAL_PARTITION_VIEWS)) \
   -o $(abspath $(call trial_results,$(1)))/1_2_yosys.v -o $(abspath $(call trial_results,$(1)))/1_2_yosys.sdc
 trial_sdc = $(TRIAL)/constraints/$(1).flow.sdc
@@ -60,6 +62,18 @@ $(addprefix trial-cts-,$(LEVELS)): trial-cts-%: trial-inputs-%
 $(addprefix trial-final-,$(LEVELS)): trial-final-%: trial-inputs-%
 	$(call trial_flow,$*) $(abspath $(call trial_results,$*))/6_final.v $(abspath $(call trial_results,$*))/6_final.sdc
 
+# PARTITION VIEWS
+# The trial partition's abstract and timing views of each corner, written from
+# its finished database with the flow's extraction by the release's view
+# script, beside the database. The top is laid out around them with
+# TRIAL_PARTITION_VIEWS set to that folder.
+.PHONY: trial-views-rhc_stripe
+trial-views-rhc_stripe:
+	for corner in $(VIEW_CORNERS); do \
+	  $(call trial_flow,rhc_stripe) run RUN_SCRIPT=$(abspath flow/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
+	done
+
 # PATHS BY CLASS
 # The worst path of each class at the slow corner in functional mode, on the
 # placed database with placement parasitics, on the clock tree's with
@@ -82,5 +96,5 @@ trial_area_liberty_rhc_top = --liberty $(TRIAL_PARTITION_VIEWS)/rhc_stripe_typ.l
 .PHONY: $(addprefix trial-area-,$(LEVELS))
 $(addprefix trial-area-,$(LEVELS)): trial-area-%:
 	python3 scripts/trial_area.py $(call trial_results,$*)/6_final.v \
-	  --compare $(subst $(TRIAL),$(call trial_folder,$(TRIAL_COMPARE_PERIOD)),$(call trial_results,$*))/6_final.v \
-	  $(trial_area_liberty_$*) | tee $(TRIAL)/$*/area_by_unit.txt
+	  --compare $(call trial_folder,$(TRIAL_COMPARE_PERIOD))/$*/flow/results/ihp-sg13g2/$*/base/6_final.v \
+	  $(trial_area_liberty_$*) | tee $(call trial_results,$*)/area_by_unit.txt
