@@ -189,10 +189,10 @@ reports are ``<stage>_classes.rpt`` in each level's reports folder, with the ful
    # rhc_top at 6_final, scene slow, the flow's extraction
    shot buffer SRAM read | 0.308 | u_shot_buffer.g_macro[2].u_sram.u_macro/A_DOUT[0] | u_shot_buffer.g_macro[2].capture[0]$_DFF_P_/D | 2 | 1.497/2.102 | 7.040 | ...
    shot_out_ready, 2.9 ns in | 0.313 | shot_out_ready | u_out_queue.count[5]$_DFF_PP0_/D | 12 | port/2.001 | 5.130 | ...
-   lead of core_clk_out_west | 0.992 | port arrival 1.234 | registers' mean 2.226 | 66 registers | | |
+   lead of core_clk_out_west, slow | 0.992 | port arrival 1.234 | registers' mean 2.226 | 66 registers | | |
    # rhc_top at 6_final, scene slow, the flow's extraction (build B)
    word store into the output register | 0.094 | u_dose_scale.word_release_pointer[0]$_DFFE_PP0P_/Q | u_out_queue.shot_out_data[7]$_DFFE_PP_/D | 15 | 2.025/1.827 | 2.489 | ...
-   lead of core_clk_out | 1.185 | port arrival 0.768 | registers' mean 1.952 | 104 registers | | |
+   lead of core_clk_out, slow | 1.185 | port arrival 0.768 | registers' mean 1.952 | 104 registers | | |
 
 .. list-table:: Partition (est.)
    :header-rows: 1
@@ -425,7 +425,7 @@ The leads do not depend on the period, and their targets stay. Each lead is the 
 the interface's registers less the arrival at the pin, so it follows the depth of the top's tree,
 which the top balances against the partitions' insertion.
 
-.. list-table:: Leads at the slow corner (ns, est.)
+.. list-table:: Leads (ns, est.)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -436,21 +436,35 @@ which the top balances against the partitions' insertion.
      - Routed, 7.273
      - Routed, A
      - Routed, B
-   * - core_clk_out (interface 1.37 +- 0.03)
+   * - core_clk_out, slow (interface 1.37 +- 0.03)
      - 1.180
      - 1.206
      - 0.989
      - 1.349
      - 1.366
      - 1.185
-   * - core_clk_out_west (interface 0.96 +- 0.03)
+   * - core_clk_out_west, slow (interface 0.96 +- 0.03)
      - 0.515
      - 0.529
      - 0.473
      - 0.973
      - 0.992
      - 0.935
-   * - mean arrival at the corrected output's registers
+   * - core_clk_out, fast (interface 0.58 +- 0.03)
+     - 0.456
+     - 0.479
+     - 0.367
+     - 0.555
+     - 0.558
+     - 0.485
+   * - core_clk_out_west, fast (interface 0.40 +- 0.03)
+     - 0.092
+     - 0.082
+     - 0.025
+     - 0.410
+     - 0.404
+     - 0.367
+   * - mean arrival at the corrected output's registers, slow
      - 2.190
      - 2.214
      - 2.013
@@ -459,7 +473,8 @@ which the top balances against the partitions' insertion.
      - 1.952
 
 The clock tree step aims at 1.19 and 0.52 ns with placement parasitics. On the release, sign-off's
-extraction read 1.354 and 0.968 ns (run r19), within 0.005 ns of the flow's extraction.
+extraction read 1.354 and 0.968 ns at the slow corner and 0.555 and 0.414 ns at the fast one (run
+r19), within 0.005 ns of the flow's extraction.
 
 - In build A the flow sized the lines as for the release, with a port buffer sg13g2_buf_16 in
   place of sg13g2_buf_8 on core_clk_out. The west lead comes to about 0.987 ns on sign-off's
@@ -467,10 +482,11 @@ extraction read 1.354 and 0.968 ns (run r19), within 0.005 ns of the flow's extr
 - In build B the trial partition's 0.31 ns shorter insertion brings the top's registers about
   0.2 ns earlier. The fastest of core_clk_out's eight line choices gives 0.991 ns at the clock tree
   against its target of 1.19, and the routed lead of 1.185 ns misses the interface's 1.37 ns by
-  about 0.15 ns beyond the tolerance (est.). The west lead of 0.935 ns sits at the tolerance's
-  lower edge.
+  about 0.15 ns beyond the tolerance (est.). At the fast corner it misses by about 0.07 ns. The
+  west lead sits at the tolerance's lower edge, 0.005 ns inside it at the slow corner (0.935 ns)
+  and 0.003 ns outside at the fast one (0.367 ns).
 
-The fast and typical leads were not measured.
+The typical leads were not measured.
 
 Changes for the speed grade
 ---------------------------
@@ -620,8 +636,10 @@ What failed or went unchecked
   own extraction, and is an estimate.
 - Build A of the top stands on release 1.2's partition views. Build B stands on the trial
   partition's views from the flow's extraction, not from sign-off's as the release's views are.
-- Build B misses core_clk_out's lead by about 0.15 ns beyond the interface's tolerance (est.).
-- The forwarded clocks' leads were measured at the slow corner only, with the flow's extraction.
+- Build B misses core_clk_out's lead by about 0.15 ns at the slow corner and 0.07 ns at the fast
+  one beyond the interface's tolerance (est.).
+- The forwarded clocks' leads were measured at the slow and fast corners with the flow's
+  extraction, not at the typical corner.
 - The layout's scan_en path at the top missed in build A (-0.025 ns routed, -0.416 ns at the clock
   tree) and met in build B (+0.150 ns routed, -0.063 ns at the clock tree).
 - Hold was repaired by the flow and met at the fast corner (+0.093 ns in the partition, +0.073 ns

@@ -183,14 +183,16 @@ if { [llength $ends] > 0 } {
   set worst [lindex $ends 0]
   puts $channel [format "hold at the fast corner | %.3f | %s | %s | | | |" [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+} else {
+  puts $channel "hold at the fast corner | no constrained path | | | | | |"
 }
 
 # FORWARDED CLOCKS
 # The lead of each forwarded clock over the mean arrival at the registers of
 # its interface, rising edge, midway between early and late arrival, as the
-# layout's clock tree step measures it.
-proc rising_arrival { pin } {
-  with_output_to_variable text [list report_arrival -scene $::scene -digits 6 $pin]
+# layout's clock tree step measures it, at the slow and the fast corner.
+proc rising_arrival { pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   if { [regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
     return [expr {($early + $late) / 2.0}]
   }
@@ -219,17 +221,20 @@ if { $::env(DESIGN_NAME) eq "rhc_top" && $stage ne "3_place" } {
   foreach {port inputs outputs} [list \
     core_clk_out [get_ports shot_out_ready] [get_ports {shot_out_valid shot_out_data*}] \
     core_clk_out_west [get_ports {shot_in_valid shot_in_data*}] [get_ports shot_in_ready]] {
-    set arrivals {}
-    foreach pin [interface_registers $inputs $outputs] {
-      set arrival [rising_arrival $pin]
-      if { $arrival ne "" } {
-        lappend arrivals $arrival
+    set registers [interface_registers $inputs $outputs]
+    foreach corner {slow fast} {
+      set arrivals {}
+      foreach pin $registers {
+        set arrival [rising_arrival $pin $corner]
+        if { $arrival ne "" } {
+          lappend arrivals $arrival
+        }
       }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set at_port [rising_arrival [get_ports $port] $corner]
+      puts $channel [format "lead of %s, %s | %.3f | port arrival %.3f | registers' mean %.3f | %d registers | | |" \
+        $port $corner [expr {$mean - $at_port}] $at_port $mean [llength $arrivals]]
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set at_port [rising_arrival [get_ports $port]]
-    puts $channel [format "lead of %s | %.3f | port arrival %.3f | registers' mean %.3f | %d registers | | |" \
-      $port [expr {$mean - $at_port}] $at_port $mean [llength $arrivals]]
   }
 }
 close $channel
