@@ -172,7 +172,9 @@ The partition's insertion is the maximum clock tree path of its slow view at the
 release 1.2's views 1.553 ns, and for the trial partition's 1.241 ns. The release's view script on
 the trial build of release 1.2's own partition gives 1.503 ns, so the view scripts differ by
 0.05 ns and the trial partition's tree is about 0.26 ns shorter than the release's. Its flops see
-the clock at about 1.3 ns against 1.6 ns in the release.
+the clock at about 1.3 ns against 1.6 ns in the release. The tree builder, which spends skew on
+timing, built the trial partition's tree with latencies of 0.31 to 1.25 ns at the clock tree step,
+against 0.50 to 1.54 ns for the release, with the same 2,864 sinks.
 
 Worst path of each class
 ------------------------
