@@ -12,15 +12,20 @@ extraction. Placement alone times the SRAM reads with ideal clocks, so we carrie
 through the clock tree, where those paths see the real arrival at the macros, and on to routing
 because the flow took only a few minutes a level. Figures from placement and the clock tree use
 placement parasitics, and the routed figures the flow's extraction, not sign-off's. All of them are
-estimates (est.), and sign-off did not run on the trial. The top was laid out around release 1.2's
-partition views (the LEF and Liberty of the release build's routed partition), so every figure of the top rests
-on those views and not on the trial's own partition.
+estimates (est.), and sign-off did not run on the trial.
+
+The top was laid out twice. Build A stands on release 1.2's partition views (the LEF and Liberty
+of the release build's routed partition), and build B on views of the trial's own routed
+partition, written by the release's view script with the flow's extraction. The two differ
+mainly in the partition's clock insertion, which is 0.31 ns shorter in the trial partition's
+views, and that moves the whole top tree and the forwarded clocks' leads. Every figure of build A
+rests on release 1.2's views.
 
 How the trial is built
 ----------------------
 
-The trial comes from new files, which the Makefile includes. ``scripts/trial_constraints.py`` rewrites the release's
-functional and layout constraints of each level for the period into
+The trial comes from new files, which the Makefile includes. ``scripts/trial_constraints.py``
+rewrites the release's functional and layout constraints of each level for the period into
 ``build/trial_<period in ps>/constraints``, and stops if any figure of the old period is left.
 Synthesis runs the release's own script from a folder of the trial's where ``constraints/``
 holds those files, so the netlists differ from the release's only by the constraints. Each
