@@ -60,7 +60,7 @@ EQUIVALENCE_VERDICTS := build/rhc_stripe/eqcheck/verdict
 build/rhc_stripe/eqcheck/verdict: build/rhc_stripe/synth/rhc_stripe.v tools/eqcheck.yaml
 	rm -rf $(@D)
 	mkdir -p $(@D)/in $(@D)/out
-	$(GATESYN) ref --top rhc_stripe --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(call design_files,rhc_stripe) > $(@D)/out/ref.log 2>&1
+	$(GATESYN) ref --top rhc_stripe -I rtl --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(call design_files,rhc_stripe) > $(@D)/out/ref.log 2>&1
 	cp build/rhc_stripe/synth/rhc_stripe.v $(@D)/in/netlist.v
 	cp -r build/rhc_stripe/synth/stages $(@D)/in/stages
 	sed -e "s|@TOP@|rhc_stripe|" -e "s|@LIBS@|'$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)'|" -e "s|@CLOCKS@|'clk'|" tools/eqcheck.yaml > $(@D)/job.yaml
