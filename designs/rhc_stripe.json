@@ -35,7 +35,7 @@
       "tb/rhc_tb_reference.sv",
       "tb/rhc_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",

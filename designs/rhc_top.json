@@ -22,7 +22,7 @@
     "rtl/rhc_pll_ctrl.sv",
     "rtl/rhc_top.sv"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "ref_clk", "period_ns": 40, "target_ns": 40},
     {"port": "scan_clk", "period_ns": 40, "target_ns": 40}
@@ -34,7 +34,7 @@
   "bench": {
     "top": "rhc_tb",
     "files": ["views/rhc_pll_model.sv", "tb/rhc_tb_reference.sv", "tb/rhc_tb.sv"],
-    "inc": [],
+    "inc": ["rtl"],
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",

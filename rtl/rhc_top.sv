@@ -1,6 +1,12 @@
 // Top level of the resist heating correction engine.
+`include "rhc_pll_ratio.svh"
+
 module rhc_top
   import rhc_pkg::*;
+#(
+  parameter int unsigned FB_DIV = `RHC_PLL_FB_DIV,   // 1 to 63
+  parameter int unsigned OUT_DIV = `RHC_PLL_OUT_DIV  // 1 to 3
+)
 (
   input  logic                  ref_clk,
   input  logic                  core_rst_n,
@@ -42,9 +48,9 @@ module rhc_top
   logic [5:0] pll_fb_div;
   logic [1:0] pll_out_div;
 
-  // 25 MHz x 11 / 2 = 137.5 MHz
-  assign pll_fb_div = 6'd11;
-  assign pll_out_div = 2'd2;
+  // Core clock: reference x FB_DIV / OUT_DIV
+  assign pll_fb_div = 6'(FB_DIV);
+  assign pll_out_div = 2'(OUT_DIV);
 
   rhc_pll u_pll (
     .REF_CLK (ref_clk),
