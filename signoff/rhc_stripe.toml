@@ -1,7 +1,10 @@
 include = "signoff/rhc_stripe.limits.toml"
-design = "designs/rhc_stripe.json"
+design = "designs/$description.json"
 
+# The design description is release 1.2's unless another speed grade's is
+# named: -D description=rhc_stripe_162mhz.
 [vars]
+description = "rhc_stripe"
 layout = "build/rhc_stripe/final"
 
 [files]
@@ -48,6 +51,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[extra_bench]]
 top = "rhc_stripe_tb"
 files = ["tb/rhc_stripe_tb.sv"]
+inc = ["rtl"]
 
 # COVERAGE
 [[coverage.exclude]]

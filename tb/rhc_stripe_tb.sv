@@ -1,12 +1,15 @@
 // Self-checking testbench of one partition against a behavioural grid model.
 `timescale 1ns/1ps
+`include "rhc_pll_ratio.svh"
 
 module rhc_stripe_tb;
 
   import rhc_pkg::*;
 
   // CLOCK AND RESET
-  real period_ns = 7.273;
+  // Without +period_ns the clock is the core clock of the PLL ratio that the design is built
+  // with, from the 40 ns reference.
+  real period_ns = 40.0 * `RHC_PLL_OUT_DIV / `RHC_PLL_FB_DIV;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   longint cycle = 0;

@@ -1,3 +1,5 @@
+`include "rhc_pll_ratio.svh"
+
 module rhc_tb;
 
   timeunit 1ns;
@@ -5,6 +7,12 @@ module rhc_tb;
 
   import rhc_pkg::*;
   import rhc_tb_reference::*;
+
+  // PLL RATIO
+  // The dividers that the design is built with. The core clock's period is the reference
+  // period times OUT_DIV / FB_DIV.
+  localparam int FB_DIV = `RHC_PLL_FB_DIV;
+  localparam int OUT_DIV = `RHC_PLL_OUT_DIV;
 
   // REGISTER MAP
   localparam logic [7:0] CTRL_ADDRESS = 8'h00;
@@ -101,6 +109,7 @@ module rhc_tb;
   // RUN SETTINGS
   string test_name;
   real ref_period;
+  real core_period;
   int unsigned seed;
   longint unsigned random_state;
   longint unsigned gap_state;
@@ -826,7 +835,7 @@ module rhc_tb;
 
     input_gap_percent = 0;
     @(posedge core_clk);
-    #(ref_period * 0.04);
+    #(core_period * 0.22);
     core_rst_n = 1'b0;
     flight_queue.delete();
     reference.reset();
@@ -874,7 +883,7 @@ module rhc_tb;
   // A core reset pulse between two core edges. The synchronizer stretches it to two edges.
   task automatic short_core_reset(input string label);
     @(posedge core_clk);
-    #(ref_period * 0.02);
+    #(core_period * 0.11);
     core_rst_n = 1'b0;
     flight_queue.delete();
     reference.reset();
@@ -884,7 +893,7 @@ module rhc_tb;
     release_watch = 1'b1;
     release_low_cycles = 0;
     ready_since_release = 1'b0;
-    #(ref_period * 0.05);
+    #(core_period * 0.275);
     core_rst_n = 1'b1;
     check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, {label, ": DIFFUSION after the reset"});
     if (!ready_since_release) begin
@@ -1843,10 +1852,12 @@ module rhc_tb;
   end
 
   // WATCHDOG
-  // The longest run takes about 0.2 ms of simulated time.
+  // The longest run takes about 6,600 reference cycles.
+  localparam int WATCHDOG_REF_CYCLES = 25000;
+
   initial begin
-    #(1ms);
-    fail("watchdog: the run took more than 1 ms of simulated time");
+    repeat (WATCHDOG_REF_CYCLES) @(posedge ref_clk);
+    fail($sformatf("watchdog: the run took more than %0d reference cycles", WATCHDOG_REF_CYCLES));
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -1857,10 +1868,11 @@ module rhc_tb;
       ref_period = 40.0;
     end
     // The top is judged with the reference period, the partition with its own clock. That
-    // clock is the core clock, which the PLL makes at 2/11 of the reference period.
+    // clock is the core clock, which the PLL makes at OUT_DIV / FB_DIV of the reference period.
     if (ref_period < CORE_PERIOD_BOUND) begin
-      ref_period = ref_period * 11.0 / 2.0;
+      ref_period = ref_period * real'(FB_DIV) / real'(OUT_DIV);
     end
+    core_period = ref_period * real'(OUT_DIV) / real'(FB_DIV);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1949,7 +1961,7 @@ module rhc_tb;
     wait_core_cycles(4);
     core_watch = 1'b1;
     wait_core_cycles(4);
-    #(ref_period * 0.04);
+    #(core_period * 0.22);
     core_rst_n = 1'b1;
     release_watch = 1'b1;
     release_low_cycles = 0;
@@ -1971,15 +1983,17 @@ module rhc_tb;
     if (send_queue.size() != 0 || flight_queue.size() != 0) begin
       fail($sformatf("%0d shots never delivered", send_queue.size() + flight_queue.size()));
     end
-    if (shots_delivered > 0 && (shortest_core_period < ref_period * 2.0 / 11.0 * 0.99 ||
-                                shortest_core_period > ref_period * 2.0 / 11.0 * 1.01)) begin
-      fail($sformatf("core clock period %0.3f ns, expected %0.3f ns", shortest_core_period,
-                     ref_period * 2.0 / 11.0));
+    $display("core clock %0.3f ns, core_clk_out_west %0.3f ns, reference %0.3f ns, FB_DIV %0d, OUT_DIV %0d",
+             shortest_core_period, shortest_west_period, ref_period, FB_DIV, OUT_DIV);
+    if (shots_delivered > 0 && (shortest_core_period < core_period * 0.99 ||
+                                shortest_core_period > core_period * 1.01)) begin
+      fail($sformatf("core_clk_out period %0.3f ns, expected %0.3f ns (reference %0.3f ns x %0d / %0d)",
+                     shortest_core_period, core_period, ref_period, OUT_DIV, FB_DIV));
     end
-    if (shots_delivered > 0 && (shortest_west_period < ref_period * 2.0 / 11.0 * 0.99 ||
-                                shortest_west_period > ref_period * 2.0 / 11.0 * 1.01)) begin
-      fail($sformatf("core_clk_out_west period %0.3f ns, expected %0.3f ns", shortest_west_period,
-                     ref_period * 2.0 / 11.0));
+    if (shots_delivered > 0 && (shortest_west_period < core_period * 0.99 ||
+                                shortest_west_period > core_period * 1.01)) begin
+      fail($sformatf("core_clk_out_west period %0.3f ns, expected %0.3f ns (reference %0.3f ns x %0d / %0d)",
+                     shortest_west_period, core_period, ref_period, OUT_DIV, FB_DIV));
     end
     if (ready_long_drops > 3) begin
       fail($sformatf("shot_in_ready was low beyond %0d cycles in a row %0d times while the buffer had room",
