@@ -30,19 +30,27 @@ pll-views:
 synth: $(SYNTH_NETLISTS)
 
 # FUNCTION
-# Lock, design description and bench of each level.
+# Lock, design description and bench of each level. GRADE names the design
+# descriptions of another speed grade, designs/LEVEL_GRADE.json (GRADE=162mhz);
+# without it the release's descriptions are judged.
+GRADE ?=
+description = $(1)$(if $(GRADE),_$(GRADE))
+description_args = -D description=$(call description,$(1))
+
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$* $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$(call description,$*) \
+	  $(call description_args,$*) $(SIGNOFF_ARGS)
 
 # The same with coverage and mutants, as CI runs it.
 .PHONY: verify $(addprefix verify-,$(LEVELS))
 verify: $(addprefix verify-,$(LEVELS))
 
 $(addprefix verify-,$(LEVELS)): verify-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$* $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$(call description,$*) \
+	  $(call description_args,$*) $(SIGNOFF_ARGS)
 
 # CONSTRAINTS BEFORE ROUTING
 .PHONY: early $(addprefix early-,$(LEVELS))
