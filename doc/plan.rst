@@ -296,7 +296,7 @@ Clocks, resets and modes
      - Modes
    * - core_clk
      - PLL output ``u_pll/CLK_OUT`` through the scan mux
-     - 7.273 ns
+     - 7.273 ns (ratio 11 / 2)
      - func
    * - ref_clk
      - port ref_clk, PLL reference and register port
@@ -307,10 +307,8 @@ Clocks, resets and modes
      - 40 ns
      - shift
 
-core_clk and ref_clk are asynchronous. At the partition the clock port is ``clk``. The PLL
-multiplies 25 MHz by 11 and divides by 2. FB_DIV = 11 and OUT_DIV = 2 are tied in the top, so the
-dividers are static. The scan mux (``u_core_clock_mux``, select test_mode) is the only test cell
-in the core clock path.
+core_clk and ref_clk are asynchronous. At the partition the clock port is ``clk``. The scan mux
+(``u_core_clock_mux``, select test_mode) is the only test cell in the core clock path.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +326,39 @@ in the core clock path.
      - 1
      - 1
      - core flops on scan_clk, reference flops on ref_clk
+
+PLL ratio
+~~~~~~~~~
+
+The PLL multiplies the reference by FB_DIV and divides by OUT_DIV, so the core period is the
+reference period times OUT_DIV / FB_DIV. Both are parameters of ``rhc_top`` (``FB_DIV``, 1 to 63,
+and ``OUT_DIV``, 1 to 3), and the top ties the PLL's divider pins to them. The dividers are
+therefore static, also while the PLL is in reset. The parameters default to the macros
+``RHC_PLL_FB_DIV`` and ``RHC_PLL_OUT_DIV`` of ``rtl/rhc_pll_ratio.svh``, which hold 11 and 2
+unless they are defined beforehand. A speed grade sets them where the design is built, by the
+defines of its design description, and the testbenches read the same macros.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 18 22 24 36
+
+   * - Grade
+     - FB_DIV / OUT_DIV
+     - core_clk
+     - Design descriptions
+   * - release 1.2
+     - 11 / 2, the defaults
+     - 137.5 MHz, 7.273 ns
+     - ``rhc_top``, ``rhc_stripe``
+   * - 162.5 MHz
+     - 13 / 2
+     - 162.5 MHz, 6.154 ns
+     - ``rhc_top_162mhz``, ``rhc_stripe_162mhz``
+
+The partition has no PLL. Its descriptions state the core period of their grade and carry the
+grade's defines for the top testbench, which judges the partition too. The 162.5 MHz grade still
+has release 1.2's constraints, limits and layout scripts, and only its benches have been run
+(run r20).
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~

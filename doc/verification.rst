@@ -23,8 +23,9 @@ The bench plays three neighbours:
 
 Input gaps and output stalls draw from two generators of their own, so a seed gives the same
 stimulus in both simulators, whatever order they run the source and the formatter in at an edge.
-Both forwarded clocks must have the core period, and each edge of core_clk_out_west must come
-within 0.5 ns of the matching edge of core_clk_out (the simulations have no delays).
+Both forwarded clocks must have the core period of the PLL ratio (section PLL ratio), and each
+edge of core_clk_out_west must come within 0.5 ns of the matching edge of core_clk_out (the
+simulations have no delays).
 
 Every run checks the outputs against the model, the valid/ready rules of both streams, ready held
 low through the clear after each reset, ready low for at most two cycles in a row while the buffer
@@ -136,6 +137,48 @@ through four registers as the top does, with the neighbours' columns from its ow
 checks every partial, edge cell and step against that model. It adds resets that the top never
 gives: rst_n low in the middle of a step, and rst_n low in a cycle with a command, a step start
 and a clear.
+
+PLL ratio
+---------
+
+Both benches include ``rtl/rhc_pll_ratio.svh``, the header from which the top takes FB_DIV and
+OUT_DIV, and sign-off compiles design and benches with the defines of the design description that
+it judges. A speed grade's description therefore changes the ratio of the design and of the
+benches together.
+
+- The top bench runs ref_clk at +period_ns, which is 40 ns at the top. At the partition sign-off
+  gives the partition's clock instead (any period under 20 ns), and the bench multiplies it by
+  FB_DIV / OUT_DIV to get the reference period back.
+- At the end of every run the shortest period of core_clk_out and of core_clk_out_west must lie
+  within 1% of the reference period times OUT_DIV / FB_DIV. The bench prints both periods with
+  the ratio.
+- A core reset released after a core edge waits 0.22 of a core period, and the short core reset
+  pulses start 0.11 of a period after an edge and last 0.275. They stay inside the high phase at
+  any ratio. At 11 / 2 these are the 1.6, 0.8 and 2.0 ns of release 1.2.
+- The watchdog counts 25,000 reference cycles. The longest run, ``+test=regs``, takes about 6,600.
+- Time-outs on register accesses, drains and waits count the reference cycles on which they
+  poll. Core work takes fewer reference cycles at a faster core clock, and they hold for every
+  faster grade.
+- Without +period_ns the partition bench runs at the header's core period, from the 40 ns
+  reference. Its limits count cycles.
+
+The rest already followed the clock. Step, latency, clear and ready limits count core cycles, the
+register port's limits count reference cycles, and leaving test mode measures the PLL clock's
+period and phase before the switch back.
+
+With the 162.5 MHz descriptions (``make bench GRADE=162mhz``) every run passes at both levels,
+and every figure in cycles is the same as at 11 / 2 (run r20): rate 835, step 1,056, latency 15,
+two-word rate 500. Coverage and mutants of the release descriptions did not change. The release
+1.2 bench fails every run on the 13 / 2 design, whose core period of 6.154 ns it holds to 7.273
+ns. The new bench fails every run on a copy of the top whose divider ties stay 11 and 2 under the
+13 / 2 description:
+
+::
+
+   BENCH FAIL at 127400.0 ns, core cycle 17412: core_clk_out period 7.272 ns, expected 6.154 ns
+              (reference 40.000 ns x 2 / 13)
+   BENCH FAIL at 127400.0 ns, core cycle 17412: core_clk_out_west period 7.272 ns, expected
+              6.154 ns (reference 40.000 ns x 2 / 13)
 
 Coverage
 --------
