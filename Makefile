@@ -37,6 +37,12 @@ GRADE ?=
 description = $(1)$(if $(GRADE),_$(GRADE))
 description_args = -D description=$(call description,$(1))
 
+# The grades' descriptions are written from the release's, with their dividers
+# and the partition's period.
+.PHONY: grade-descriptions
+grade-descriptions:
+	$(PYTHON) scripts/grade_descriptions.py
+
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 
@@ -76,6 +82,7 @@ ci:
 	scripts/ci_steps \
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
+	  "grade descriptions unchanged=$(MAKE) grade-descriptions && git diff --exit-code designs" \
 	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe" \
 	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top" \
 	  "synthesis=$(MAKE) synth" \

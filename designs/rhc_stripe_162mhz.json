@@ -1,4 +1,5 @@
 {
+  "generated": "by scripts/grade_descriptions.py from designs/rhc_stripe.json; change that file and run make grade-descriptions",
   "top": "rhc_stripe",
   "files": [
     "rtl/rhc_pkg.sv",
@@ -11,11 +12,18 @@
     "rtl/rhc_stripe.sv"
   ],
   "inc": [],
-  "defines": {"RHC_PLL_FB_DIV": "13", "RHC_PLL_OUT_DIV": "2"},
   "clocks": [
-    {"port": "clk", "period_ns": 6.154, "target_ns": 6.154}
+    {
+      "port": "clk",
+      "period_ns": 6.154,
+      "target_ns": 6.154
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rhc_tb",
     "instance": "dut.u_stripe0",
@@ -36,8 +44,12 @@
       "tb/rhc_tb_reference.sv",
       "tb/rhc_tb.sv"
     ],
-    "inc": ["rtl"],
-    "data": ["tests/cases"],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=random",
@@ -50,12 +62,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/rhc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/rhc_stripe/config.mk",
-    "sdc": ["constraints/rhc_stripe.func.sdc"]
+    "sdc": [
+      "constraints/rhc_stripe.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": {
+    "RHC_PLL_FB_DIV": "13",
+    "RHC_PLL_OUT_DIV": "2"
+  }
 }

@@ -1,4 +1,5 @@
 {
+  "generated": "by scripts/grade_descriptions.py from designs/rhc_top.json; change that file and run make grade-descriptions",
   "top": "rhc_top",
   "files": [
     "rtl/rhc_pkg.sv",
@@ -22,21 +23,46 @@
     "rtl/rhc_pll_ctrl.sv",
     "rtl/rhc_top.sv"
   ],
-  "inc": ["rtl"],
-  "defines": {"RHC_PLL_FB_DIV": "13", "RHC_PLL_OUT_DIV": "2"},
-  "clocks": [
-    {"port": "ref_clk", "period_ns": 40, "target_ns": 40},
-    {"port": "scan_clk", "period_ns": 40, "target_ns": 40}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "ref_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ref_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rhc_tb",
-    "files": ["views/rhc_pll_model.sv", "tb/rhc_tb_reference.sv", "tb/rhc_tb.sv"],
-    "inc": ["rtl"],
-    "data": ["tests/cases"],
+    "files": [
+      "views/rhc_pll_model.sv",
+      "tb/rhc_tb_reference.sv",
+      "tb/rhc_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=random",
@@ -50,12 +76,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/rhc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "rhc_pll", "rhc_stripe"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "rhc_pll",
+    "rhc_stripe"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/rhc_top/config.mk",
-    "sdc": ["constraints/rhc_top.func.sdc"]
+    "sdc": [
+      "constraints/rhc_top.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": {
+    "RHC_PLL_FB_DIV": "13",
+    "RHC_PLL_OUT_DIV": "2"
+  }
 }
