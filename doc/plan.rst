@@ -355,8 +355,10 @@ defines of its design description, and the testbenches read the same macros.
      - 162.5 MHz, 6.154 ns
      - ``rhc_top_162mhz``, ``rhc_stripe_162mhz``
 
-The partition has no PLL. Its descriptions state the core period of their grade and carry the
-grade's defines for the top testbench, which judges the partition too. The 162.5 MHz grade still
+``scripts/grade_descriptions.py`` writes the descriptions of the other grades from the release's,
+and CI fails when they are out of date. The partition has no PLL. Its descriptions state the core
+period of their grade and carry the grade's defines for the top testbench, which judges the
+partition too. The 162.5 MHz grade still
 has release 1.2's constraints, limits and layout scripts, and only its benches have been run
 (run r20).
 

@@ -55,6 +55,12 @@ Fix
   partition's with a 6.154 ns clock. The sign-off configurations take the description from the
   variable ``description`` (default ``rhc_top`` and ``rhc_stripe``), and make from ``GRADE``
   (``make bench GRADE=162mhz``).
+- After the runs above the two descriptions became generated files (commit e05cbd1).
+  ``make grade-descriptions`` writes them from the release's, and a CI step fails when they differ
+  from what it writes. In a scratch clone with a run added to ``designs/rhc_top.json`` alone, the
+  step's command exited 1, and 0 without that commit. The generated descriptions hold the same
+  keys and values as the hand-written ones, plus a ``generated`` note, and gave the same result
+  (``r20_gen_top_162mhz``, ``r20_gen_stripe_162mhz``: every run passes, same figures).
 - The release descriptions list ``rtl`` as include folder, synthesis reads headers from it, and the
   reset check passes a description's include folders and defines to the simulator.
 
