@@ -32,19 +32,33 @@ pll-views:
 synth: $(SYNTH_NETLISTS)
 
 # FUNCTION
-# Lock, design description and bench of each level.
+# Lock, design description and bench of each level. GRADE names the design
+# descriptions of another speed grade, designs/LEVEL_GRADE.json (GRADE=162mhz);
+# without it the release's descriptions are judged.
+GRADE ?=
+description = $(1)$(if $(GRADE),_$(GRADE))
+description_args = -D description=$(call description,$(1))
+
+# The grades' descriptions are written from the release's, with their dividers
+# and the partition's period.
+.PHONY: grade-descriptions
+grade-descriptions:
+	$(PYTHON) scripts/grade_descriptions.py
+
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$* $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$(call description,$*) \
+	  $(call description_args,$*) $(SIGNOFF_ARGS)
 
 # The same with coverage and mutants, as CI runs it.
 .PHONY: verify $(addprefix verify-,$(LEVELS))
 verify: $(addprefix verify-,$(LEVELS))
 
 $(addprefix verify-,$(LEVELS)): verify-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$* $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$(call description,$*) \
+	  $(call description_args,$*) $(SIGNOFF_ARGS)
 
 # CONSTRAINTS BEFORE ROUTING
 .PHONY: early $(addprefix early-,$(LEVELS))
@@ -70,6 +84,7 @@ ci:
 	scripts/ci_steps \
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
+	  "grade descriptions unchanged=$(MAKE) grade-descriptions && git diff --exit-code designs" \
 	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe" \
 	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top" \
 	  "synthesis=$(MAKE) synth" \
