@@ -92,7 +92,8 @@ signoff:
 	  "top sign-off=$(SIGNOFF) run signoff/rhc_top.toml $(SIGNOFF_ARGS)" \
 	  "own checks=$(MAKE) own-checks" \
 	  "scan shift=$(MAKE) scan-shift-sim" \
-	  "reset X check=$(MAKE) reset-xcheck"
+	  "reset X check=$(MAKE) reset-xcheck" \
+	  "clock gates while idle=$(MAKE) gate-idle-check"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under

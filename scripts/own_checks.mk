@@ -31,3 +31,19 @@ $(OWN_CHECKS):
 .PHONY: own-checks-eco
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
+
+# CLOCK GATES WHILE IDLE
+# A short bench of the partition in the simulator, at RTL and on a netlist, fails
+# when any clock gate pulses while the partition is idle. GATE_IDLE_NETLIST may
+# name another netlist of the partition, such as a routed one.
+GATE_IDLE_NETLIST ?= build/rhc_stripe/synth/rhc_stripe.v
+
+.PHONY: gate-idle-check gate-idle-check-rtl gate-idle-check-netlist
+gate-idle-check: gate-idle-check-rtl gate-idle-check-netlist
+
+gate-idle-check-rtl:
+	$(SIMULATION_ENV) scripts/gate_idle_check --simulator $(SIMULATE) --work build/gate_idle/rtl
+
+gate-idle-check-netlist: $(GATE_IDLE_NETLIST)
+	$(SIMULATION_ENV) scripts/gate_idle_check --netlist $(GATE_IDLE_NETLIST) \
+	  --simulator $(SIMULATE) --work build/gate_idle/netlist
