@@ -93,7 +93,7 @@ signoff:
 	  "own checks=$(MAKE) own-checks" \
 	  "scan shift=$(MAKE) scan-shift-sim" \
 	  "reset X check=$(MAKE) reset-xcheck" \
-	  "clock gates while idle=$(MAKE) gate-idle-check"
+	  "clock gates and macro accesses=$(MAKE) activity-check"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under

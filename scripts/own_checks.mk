@@ -32,18 +32,20 @@ $(OWN_CHECKS):
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
 
-# CLOCK GATES WHILE IDLE
-# A short bench of the partition in the simulator, at RTL and on a netlist, fails
-# when any clock gate pulses while the partition is idle. GATE_IDLE_NETLIST may
-# name another netlist of the partition, such as a routed one.
-GATE_IDLE_NETLIST ?= build/rhc_stripe/synth/rhc_stripe.v
+# CLOCK GATES AND MACRO ACCESSES
+# A short bench of the partition in the simulator, at RTL and on a netlist. It
+# fails when a clock gate pulses or a bank macro is enabled while the partition
+# is idle, when A_REN is not the inverse of A_WEN, and when a clear or a step
+# makes other accesses or line buffer loads than the rows it uses.
+# ACTIVITY_NETLIST may name another netlist of the partition, such as a routed one.
+ACTIVITY_NETLIST ?= build/rhc_stripe/synth/rhc_stripe.v
 
-.PHONY: gate-idle-check gate-idle-check-rtl gate-idle-check-netlist
-gate-idle-check: gate-idle-check-rtl gate-idle-check-netlist
+.PHONY: activity-check activity-check-rtl activity-check-netlist
+activity-check: activity-check-rtl activity-check-netlist
 
-gate-idle-check-rtl:
-	$(SIMULATION_ENV) scripts/gate_idle_check --simulator $(SIMULATE) --work build/gate_idle/rtl
+activity-check-rtl:
+	$(SIMULATION_ENV) scripts/activity_check --simulator $(SIMULATE) --work build/activity/rtl
 
-gate-idle-check-netlist: $(GATE_IDLE_NETLIST)
-	$(SIMULATION_ENV) scripts/gate_idle_check --netlist $(GATE_IDLE_NETLIST) \
-	  --simulator $(SIMULATE) --work build/gate_idle/netlist
+activity-check-netlist: $(ACTIVITY_NETLIST)
+	$(SIMULATION_ENV) scripts/activity_check --netlist $(ACTIVITY_NETLIST) \
+	  --simulator $(SIMULATE) --work build/activity/netlist
