@@ -93,7 +93,8 @@ signoff:
 	  "own checks=$(MAKE) own-checks" \
 	  "scan shift=$(MAKE) scan-shift-sim" \
 	  "reset X check=$(MAKE) reset-xcheck" \
-	  "clock gates and macro accesses=$(MAKE) activity-check"
+	  "clock gates and macro accesses=$(MAKE) activity-check" \
+	  "resets on held state=$(MAKE) reset-reach"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under

@@ -49,3 +49,11 @@ activity-check-rtl:
 activity-check-netlist: $(ACTIVITY_NETLIST)
 	$(SIMULATION_ENV) scripts/activity_check --netlist $(ACTIVITY_NETLIST) \
 	  --simulator $(SIMULATE) --work build/activity/netlist
+
+# RESET REACH
+# The bench's resets runs with a probe bound into the top, outside sign-off. It
+# fails unless some core reset meets each register that a surviving mutant
+# leaves without reset while that register holds 1.
+.PHONY: reset-reach
+reset-reach:
+	$(SIMULATION_ENV) scripts/reset_reach --simulator $(SIMULATE) --work build/reach/check

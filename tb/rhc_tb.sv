@@ -1729,6 +1729,127 @@ module rhc_tb;
     end
   endtask
 
+  // RESETS ON HELD STATE
+  // Core resets that meet the registers between the top and the partitions while they hold a
+  // value: in traffic on each stripe, and at each cycle around a step start, each with an access
+  // in the first cycle after it. Then the core reset that spans the entry into test mode
+  // at the same cycles, which meets no core edge because test mode releases it at once. While no
+  // request is open the host drives other values on the register bus.
+  localparam int STEP_START_OFFSETS = 8;
+  localparam int STEP_START_FIRST = 14;  // core cycles from a lone last shot's acceptance to the first reset
+
+  bit bus_noise;
+  longint unsigned noise_state;
+
+  always @(posedge ref_clk) begin
+    if (bus_noise) begin
+      #(ref_period / 4.0);
+      if (!reg_req) begin
+        noise_state = xorshift(noise_state);
+        reg_write = noise_state[40];
+        reg_addr = noise_state[31:24];
+        reg_wdata = noise_state[15:0];
+      end
+    end
+  end
+
+  // One shot offered to an idle engine; returns just after the core edge that takes it
+  task automatic send_lone_shot(input logic [63:0] word);
+    longint target;
+
+    target = shots_accepted + 1;
+    send_queue.push_back(word);
+    do begin
+      @(posedge core_clk);
+      #(1ps);
+    end while (shots_accepted < target);
+  endtask
+
+  // The reset and then the change of test_mode fall in one low phase of the core clock. Test
+  // mode keeps the grid, so the model resets its registers and keeps its cells.
+  task automatic reset_into_test_mode(input string label);
+    int cells [GRID_ROWS][GRID_COLUMNS];
+
+    @(negedge core_clk);
+    #(ref_period * 0.01);
+    core_rst_n = 1'b0;
+    #(ref_period * 0.02);
+    test_mode = 1'b1;
+    flight_queue.delete();
+    cells = reference.grid;
+    reference.reset();
+    reference.grid = cells;
+    previous_was_last = 1'b0;
+    clear_pending = 1'b0;
+    stability_armed = 1'b0;
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    ready_since_release = 1'b0;
+    wait_ref_cycles(2);
+    core_rst_n = 1'b1;
+    test_mode_traffic = 1'b1;
+    scan_running = 1'b1;
+    wait_idle({label, ", clear in test mode"});
+    leave_test_mode();
+    test_mode_traffic = 1'b0;
+  endtask
+
+  task automatic test_held_resets();
+    noise_state = 64'hA076_1D64_78BD_642F ^ {32'h0, seed};
+    bus_noise = 1'b1;
+
+    // In traffic on each stripe in turn
+    for (int number = 0; number < 12; number++) begin
+      output_stall_percent = 10;
+      queue_region(400, 0, 127, 32 * (number & 3), 32 * (number & 3) + 31, 16'h0400, 16'hFFFF, 1'b0);
+      wait_delivered(shots_delivered + 100 + random_range(0, 60), "held resets before a reset in traffic");
+      wait_core_cycles(random_range(0, 7));
+      pulse_core_reset($sformatf("core reset %0d in traffic on stripe %0d", number, number & 3), 1'b0);
+    end
+    output_stall_percent = 0;
+    drain("held resets after the resets in traffic");
+    set_readout(1'b1);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      queue_region_readout(4 * stripe, 4 * stripe + 67, 32 * stripe + 14, 32 * stripe + 17);
+    end
+    wait_idle("held resets readout after the resets in traffic");
+
+    // At each cycle around a step start, after shots that leave a deposit in every bank
+    set_readout(1'b0);
+    for (int offset = 0; offset < STEP_START_OFFSETS; offset++) begin
+      queue_region(64, 0, 127, 0, 127, 16'h0400, 16'hFFFF, 1'b0);
+      wait_idle("held resets heat before a step start");
+      functional_edges = 0;
+      send_lone_shot(make_shot(1'b1, cell_centre(64), cell_centre(64), 0));
+      wait_core_cycles(STEP_START_FIRST + offset - 1);
+      pulse_core_reset($sformatf("core reset %0d cycles after a last shot", STEP_START_FIRST + offset), 1'b0);
+    end
+    wait_idle("held resets after the resets at a step start");
+
+    // Into test mode at each cycle around a step start. The checkerboard in stripe 3 would change
+    // in any step, and once such a step would have ended it must read as before.
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    for (int row = 80; row < 88; row++) begin
+      for (int column = 100; column < 108; column++) begin
+        if (((row + column) & 1) == 0) begin
+          queue_shot(1'b0, cell_centre(column), cell_centre(row), 16'hFFFF);
+        end
+      end
+    end
+    wait_idle("held resets heat before test mode");
+    for (int offset = 0; offset < STEP_START_OFFSETS; offset++) begin
+      functional_edges = 0;
+      send_lone_shot(make_shot(1'b1, cell_centre(64), cell_centre(64), 0));
+      wait_core_cycles(STEP_START_FIRST + offset - 1);
+      reset_into_test_mode($sformatf("test mode entered %0d cycles after a last shot", STEP_START_FIRST + offset));
+      wait_core_cycles(STEP_LIMIT);
+      write_register(CTRL_ADDRESS, CTRL_READOUT);
+      queue_region_readout(79, 88, 99, 108);
+      wait_idle($sformatf("held resets readout after test mode entry %0d", offset));
+    end
+    bus_noise = 1'b0;
+  endtask
+
   // MODEL-MADE CASES
   // Each case starts from reset: its register writes, then its shots, whose outputs must equal
   // the case's words and the bench's own reference alike.
@@ -1964,6 +2085,7 @@ module rhc_tb;
       "boundary": test_boundary();
       "vectors": test_vectors();
       "diffusion_limit": test_diffusion_limit();
+      "held_resets": test_held_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
