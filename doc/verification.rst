@@ -6,7 +6,9 @@ which drives every port of ``rhc_top`` as its neighbours and the host do. Its re
 (``tb/rhc_tb_reference.sv``) follows the interface specification bit for bit, and every shot that
 leaves in function must equal the model's word. In test mode the words are only counted. The
 partition has a small bench of its own, ``rhc_stripe_tb`` (``tb/rhc_stripe_tb.sv``), for inputs
-that the top never gives. Sign-off runs both benches in Verilator, on the RTL and on the netlists,
+that the top never gives. A third bench, outside sign-off, checks the partition's clock
+gates and macro accesses against the power rules of the specification (section Partition activity
+bench). Sign-off runs the first two in Verilator, on the RTL and on the netlists,
 and measures coverage and mutants on them. A release leaves the partition's bench out and counts
 ``rhc_tb`` alone at both levels. The benches also run in the simulator (``tools/simulate``).
 
@@ -61,6 +63,12 @@ first reset has acted. The runs are named by their plusargs.
        two-word shots.
    * - ``+test=vectors``
      - The nine cases in ``tests/cases``, written by the model, each from a core reset.
+   * - ``+test=held_resets``
+     - Core resets in traffic on each stripe in turn and at eight cycles around a step start, each
+       with an access in the first cycle after it, then the core reset across the entry into test
+       mode at the same eight cycles, left without a reset, with a checkerboard in stripe 3 read
+       back once any step would have ended. While no request is open the host drives other values
+       on reg_write, reg_addr and reg_wdata.
 
 Test mode without a clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,6 +136,57 @@ which clocks the stencil's sequencer and slot tokens in every cycle with their v
 Two survivors are new in kind: partition mutant 102, which the held edge input lets through, and
 top mutant 111, a deposit history left without reset, which the clear after reset empties.
 
+Held state at a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset can only show a register without reset if it comes while that register holds a value.
+The resets of the ``resets`` run fall where the traffic happens to be, so ``held_resets`` places
+them: on shots in each stripe in turn, and at each of eight cycles from 14 to 21 after a lone last
+shot is taken, which covers the cycle in which step_start reaches the partitions. The same eight
+cycles are used for the entry into test mode. There the interface specification has core_rst_n low
+across the change, and since test mode holds the reset synchronizers released, that reset meets no
+core edge. Registers without reset then keep their value into test mode, which a reset in function
+mode never allows.
+
+``make reset-reach`` (``scripts/reset_reach``) runs ``resets`` and ``held_resets`` in the simulator
+with a probe (``tb/rhc_reset_reach.sv``) bound into the top, outside sign-off. The probe samples
+the registers of the reset mutants just after every core edge and counts the core resets that meet
+each of them holding 1. The check fails if any count is zero, and it failed on the ``resets`` run
+alone, before ``held_resets`` existed:
+
+::
+
+   RESET REACH resets: 11 core resets, upward_valid 2, u_stripe3 step_start_q 0, u_stripe2 bank 3
+     newer_valid 0, cmd_valid_q of stripe 3 0, cmd_valid_q of stripe 2 0, cmd_valid_q of stripe 1 0,
+     cmd_valid_q of stripe 0 1
+   RESET REACH FAIL: no core reset met these registers holding 1: u_stripe3 step_start_q, u_stripe2
+     bank 3 newer_valid, cmd_valid_q of stripe 3, cmd_valid_q of stripe 2, cmd_valid_q of stripe 1
+
+With ``held_resets`` (the resets counted include the one at start-up):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Register held at 1 when a core reset came
+     - ``resets`` (11)
+     - ``held_resets`` (29)
+   * - u_link.upward_valid, stage 0 or 1
+     - 2
+     - 0
+   * - u_stripe3.step_start_q
+     - 0
+     - 2
+   * - u_stripe2, bank 3, newer_valid
+     - 0
+     - 9
+   * - cmd_valid_q of stripes 0, 1, 2, 3
+     - 1, 0, 0, 0
+     - 2, 1, 1, 4
+
+The ``vectors`` run, whose cases each start from a core reset, meets newer_valid of stripe 2,
+bank 3 at 8 of its resets, and the ``regs`` run at 1 (its PLL resets).
+
 Partition bench
 ---------------
 
@@ -136,6 +195,30 @@ through four registers as the top does, with the neighbours' columns from its ow
 checks every partial, edge cell and step against that model. It adds resets that the top never
 gives: rst_n low in the middle of a step, and rst_n low in a cycle with a command, a step start
 and a clear.
+
+Partition activity bench
+------------------------
+
+The specification states where the partition may spend power: every clock gate by its enable group
+(section Scan and clock gates), a macro enabled only for an access whose data is used, and A_REN
+kept at the inverse of A_WEN (section Memories and bank mapping). None of this shows at a port, so
+sign-off's mutants cannot count it, and sign-off's bench may neither bind nor reach inside dut.
+``tb/rhc_stripe_activity_tb.sv`` is a short bench of its own for that. It binds a watch into every
+clock gate cell and every bank macro, so that it runs the same way on the RTL and on a netlist,
+drives one partition through a reset, a clear, shots and two steps with its edge cells relayed back
+through four registers, and fails when:
+
+- a gated clock pulses, or a macro is enabled, while the partition is idle (no input and no step or
+  clear for 32 cycles),
+- A_REN differs from the inverse of A_WEN at any edge after reset,
+- a clear does other than one write to each of the 256 words of every bank,
+- a step does other than 256 reads and 256 writes in every bank, or a line buffer loads other than
+  once for each of the 128 rows.
+
+It also fails when it finds no gate cell, other than four macros or eight line buffer gates, fewer
+than 672 idle cycles, or a missing partial or step. ``make activity-check`` runs it in the
+simulator on the RTL and on the synthesized netlist of the partition (``ACTIVITY_NETLIST`` names
+another), and ``make signoff`` runs it after the reset check.
 
 Coverage
 --------
@@ -208,6 +291,190 @@ below). Two exclusions remain:
 
 Mutants
 -------
+
+Release 1.2 survivors answered (run r21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r21 answers every survivor of run r19 with a test, or with the reason that no port shows it
+and the run or proof behind that reason. The design and the draw are release 1.2's, so the mutants
+carry r19's numbers. The figures count ``rhc_tb`` alone at the top, and at the partition both
+without and with ``rhc_stripe_tb``. The runs before the changes repeated run r19's figures and,
+with both benches, run r18's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level, benches
+     - All, before
+     - All, r21
+     - Control, before
+     - Control, r21
+   * - rhc_top, ``rhc_tb``
+     - 26 of 30, 86.7%
+     - 27 of 30, 90%
+     - 17 of 20, 85%
+     - 17 of 20, 85%
+   * - rhc_stripe, ``rhc_tb``
+     - 28 of 30, 93.3%
+     - 28 of 30, 93.3%
+     - 16 of 20, 80%
+     - 16 of 20, 80%
+   * - rhc_stripe, both benches
+     - 28 of 30, 93.3%
+     - 28 of 30, 93.3%
+     - 18 of 20, 90%
+     - 18 of 20, 90%
+
+Four survivors, 19 at the top and 21, 28 and 104 at the partition, change only power or a
+macro's pins. The specification states each of
+those rules, so the partition activity bench (section Partition activity bench) checks them, on
+the RTL and on the netlists. Each was written by hand into a copy of the RTL under
+``build/activity/mutant_copies`` and run as
+
+.. code-block:: text
+
+   scripts/activity_check --replace rtl/rhc_stencil.sv=build/activity/mutant_copies/rhc_stencil_28.sv \
+     --simulator tools/simulate --work build/activity/rtl_28
+
+with ``rhc_stencil_19.sv``, ``rhc_stencil_21.sv`` and
+``rtl/rhc_sram_256x64.sv=build/activity/mutant_copies/rhc_sram_256x64_104.sv`` for the others. A copy
+changes the module, so mutant 104 hits all four banks and not bank 0 alone. The unchanged RTL
+passes. Each copy fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change in the copy
+     - First failure
+   * - 28
+     - control_enable tied to 1
+     - ``u_stencil.u_control_gate`` pulsed while the partition was idle (860 times)
+   * - 19
+     - ``sweep < 8'd128`` tied to 1 in read_now
+     - step: each bank read 260 words and wrote 256, expected 256 of each
+   * - 21
+     - ``token_capture.has_row`` tied to 1 in line_load
+     - step: each line buffer gate pulsed 130 times, expected 128
+   * - 104
+     - A_REN tied to 1
+     - A_REN 1 with A_WEN 1, at the first write of the clear
+
+Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 20 68
+
+   * - Level
+     - No.
+     - Change
+     - Verdict
+   * - top
+     - 27
+     - u_stripe3.step_start_q never reset
+     - Caught by ``+test=held_resets``. The core reset across the entry into test mode meets no core
+       edge, so step_start_q keeps the 1 of the cycle in which a step starts, and partition 3
+       starts a step at the first scan_clk edge. The bench leaves test mode without a reset, as the
+       interface specification allows for a check of the logic alone, while that step still runs.
+       The step then writes partition 3's rows in function mode, and the checkerboard reads back
+       changed (``dose 0x0fff`` where 0 was due, run r21's ``mutants/runs/27.log``).
+   * - top
+     - 19
+     - ``sweep < 8'd128`` stuck at 1 in read_now, u_stripe0
+     - Caught by the partition activity bench. At the ports nothing shows: the extra reads of rows
+       0 and 1 in sweeps 128 and 129 are neither loaded nor sent as edge cells, and the next shot
+       read of each bank replaces the captured word before a shot uses it.
+   * - stripe
+     - 21
+     - ``token_capture.has_row`` stuck at 1 in line_load
+     - Caught by the partition activity bench. At the ports nothing shows: the loads of sweeps 128
+       and 129 are overwritten in sweeps 0 and 1 of the next step, before the first compute in
+       sweep 1 reads a line buffer. line_north takes zero in sweep 0, and west_carry and east_saved
+       are taken in sweep 1 before their use.
+   * - stripe
+     - 28
+     - control_enable stuck at 1
+     - Caught by the partition activity bench, at RTL and on the netlists. Changes only power.
+   * - stripe
+     - 104
+     - ``write`` stuck at 0 in ``~write`` at A_REN, bank 0
+     - Caught by the partition activity bench. At the ports nothing shows: a write then also reads,
+       and no capture uses the word that the macro drives back, because every use of a bank's
+       capture register follows a read of that bank in the cycle before.
+   * - top
+     - 7
+     - u_link.upward_valid never reset
+     - No port shows it. The ``resets`` run meets stage 0 or 1 holding 1 at two core resets (section
+       Held state at a reset). A reset lasts two core edges, so stages 2 and 3 may keep such a bit,
+       and at the entry into test mode every stage keeps its bit. A stale bit sets the neighbour's
+       held lower edge cell while it is idle. In the next step the fresh cell for each use arrives
+       one cycle before the use and replaces the held one, and the use clears the flag, so every
+       use takes the same cell as in the design. The four-state check catches it through the
+       partitions' assertions (section Reset checks of mutated copies).
+   * - top
+     - 111
+     - u_stripe2, bank 3, newer_valid never reset
+     - No port shows it. ``held_resets`` meets newer_valid holding 1 at 9 core resets, ``vectors``
+       at 8. With newer_written reset and newer_valid kept, the bank writes its newest deposit
+       again. That word already holds the deposit, since a step or a clear would have emptied the
+       history, and the clear that follows every core reset then zeroes the word and empties the
+       history before shot_in_ready rises. At the entry into test mode the macros are disabled and
+       the clear after the reset runs in test mode.
+   * - stripe
+     - 103
+     - cmd_valid_q never reset
+     - Caught by ``rhc_stripe_tb``, which a release leaves out (runs r18 and r21). At the top no
+       port shows it. ``held_resets`` meets cmd_valid_q holding 1 in every partition. A reset
+       lasts two core edges, and cmd_valid_q takes the link's reset 0 at the first while the shot
+       unit is still in reset. At the entry into test mode the stale command is taken in test mode,
+       where its deposit reaches only the history of a disabled macro, which the clear after the
+       reset empties before any shot.
+   * - stripe
+     - 98
+     - the token's valid bit stuck at 1 in lo_send
+     - Caught by ``rhc_stripe_tb`` at the partition's edge outputs (runs r18 and r21). At the top no
+       port shows it. The edge outputs are clocked only while a step runs, and the one extra cell is
+       a zero sent in the second cycle of the first step after a reset, whose token still carries
+       the sweep 0 of the reset. It sets the lower neighbour's held upper cell, which the fresh
+       cell of row 0 replaces before its first use.
+   * - stripe
+     - 102
+     - edge_hi_in_valid_q stuck at 1
+     - No port shows it, at either level. The hold register then copies the input register in
+       every cycle. An upper edge cell reaches the input register 6 cycles after its capture, is
+       used 9 cycles after it, and the next one arrives 8 cycles after it (specification, section
+       Diffusion step), so each use takes the same cell. The partition's assertion that a cell
+       arrived before its use is left out of mutant runs.
+   * - top
+     - 17
+     - ref_clk inverted at the PLL's REF_CLK
+     - No port shows it, as release 1.0's mutant 17 below: LOCK rises half a reference period
+       earlier after each PLL reset, and the specification gives neither the lock time nor a phase
+       between the core clock and ref_clk.
+   * - top
+     - 94
+     - step_counter[15] stuck at 0
+     - No port shows it. The counter is set to 0 in the cycle that the last shot of a group issues,
+       the only way into GROUP_SETTLE and so into STEP_WAIT, and STEP_CYCLES takes it only in
+       STEP_WAIT. A step's length is fixed (specification, section Diffusion step), so the counter
+       is 1,054 when read and bit 15 is never 1 there. The workload run reads STEP_CYCLES 1,056. The saturation branch at rtl/rhc_dispatch.sv:201 is the one
+       branch that coverage does not reach.
+   * - top
+     - 105
+     - load condition of access_wdata inverted
+     - No port shows it. The register then loads hold_wdata in every core cycle but the one that
+       takes the access, so it holds the word of the edge before. hold_wdata changes only when the
+       port accepts a request, which needs the previous one acknowledged or cut by ref_rst_n.
+       After an acknowledge, core_acknowledge blocks the access until request_core has been seen
+       low, and the new request rises at least one ref_clk cycle after its acceptance. After ref_rst_n,
+       the request falls at once and is seen low two core edges later, long before the port's
+       synchronized reset lets a new one in. In test mode ref_rst_n resets nothing, so only an
+       acknowledge frees the port, and a stopped scan_clk only delays the same order of events. The bus
+       driven with other values while no request is open (``held_resets``) does not reach it,
+       because the port copies reg_wdata only when it accepts a request.
 
 Release 1.2 (run r19, with the release bars: both levels count the runs of ``rhc_tb`` alone):
 
