@@ -128,14 +128,36 @@ Each mutant, written by hand into a copy of the RTL, fails it:
 
 Sign-off still counts these four as survivors, since its bench may not look inside the partition.
 
+Gate-level runs
+---------------
+
+This worktree has no layouts of its own. With ``build/rhc_stripe/final`` and
+``build/rhc_top/final`` linked to release 1.2's routed results for the purpose, and the synthesized
+netlists of ``make synth``, sign-off's gatesim ran every bench run, ``held_resets`` included, on
+both netlists of each level from three random starts and from all ones:
+
+::
+
+   $ signoff run signoff/rhc_stripe.toml --only gatesim --out build/signoff/gatesim_stripe -j 6
+   PASS  gatesim      16 of 16 items passed, 253 s
+   $ signoff run signoff/rhc_top.toml --only gatesim --out build/signoff/gatesim_top -j 6
+   PASS  gatesim      18 of 18 items passed, 322 s
+
+``held_resets`` also passed in the simulator on release 1.2's routed netlists of both levels
+(6,998 shots, 33,193 core cycles), and on the synthesized ones. The links were removed afterwards.
+
 Open and unchecked
 ------------------
 
-- Sign-off's gatesim was not run: this worktree has no layouts. @GATELEVEL@
+- The release bars were not run on the new bench, and the whole sign-off of either level was not
+  run, so the bench's effect on power (the workload run is unchanged) and every layout check stand
+  as in run r19.
 - The activity bench watches the partition alone. The top's gates (shot buffer, dispatcher, link,
   dose scaling, output queue) are not checked against their enable groups.
 - Idle means the whole partition idle. A gate that pulses while its own group is idle but another
   group works (for example the shot unit's stages during a step) is not caught.
 - The mutant copies were run at RTL only.
-- Mutants 7, 17, 94, 102, 103, 105 and 111 survive ``rhc_tb``, and 98 and 103 count against the
-  partition's release figure, with the reasons in the verification notes.
+- Twelve mutants still survive ``rhc_tb`` in sign-off's count: 7, 17, 19, 94, 105 and 111 at the
+  top, and 21, 28, 98, 102, 103 and 104 at the partition, where 98 and 103 fall to
+  ``rhc_stripe_tb`` outside a release. The activity bench catches 19, 21, 28 and 104, and the
+  verification notes give the reason for each of the others.
