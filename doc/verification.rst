@@ -380,7 +380,8 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
        starts a step at the first scan_clk edge. The bench leaves test mode without a reset, as the
        interface specification allows for a check of the logic alone, while that step still runs.
        The step then writes partition 3's rows in function mode, and the checkerboard reads back
-       changed (``dose 0x0fff`` where 0 was due, run r21's ``mutants/runs/27.log``).
+       changed (``dose 0x0fff`` where 0 was due, run r21's ``mutants/runs/27.log``). Release 1.0's
+       mutant 30 below is the same change, and its reason missed the exit without a reset.
    * - top
      - 19
      - ``sweep < 8'd128`` stuck at 1 in read_now, u_stripe0
@@ -775,9 +776,12 @@ kept, for the reasons below.
      - act in the accepted two-cell build (STENCIL_CELLS = 2)
    * - the edge logic of stripes 0 and 3 at the grid's outer edges
      - the four partitions are one hardened block
-   * - resets of synchronizer outputs, token_capture, step_start_q and upward_valid
+   * - resets of synchronizer outputs, token_capture and upward_valid
      - the synchronized reset lasts two edges, so these never change a port, but upward_valid
        without its reset trips the partitions' edge assertions (mutant 24 above)
+   * - the reset of step_start_q
+     - the reset across the entry into test mode meets no edge, and without it a step starts in
+       test mode (mutant 27 of run r21, caught by ``+test=held_resets``)
    * - the load enable of the register port's access registers
      - qualifies the clock-domain crossing of the held write data
    * - the dispatcher's ``default:`` state branch
