@@ -327,9 +327,8 @@ with both benches, run r18's.
      - 18 of 20, 90%
 
 Four survivors, 19 at the top and 21, 28 and 104 at the partition, change only power or a
-macro's pins. The specification states each of
-those rules, so the partition activity bench (section Partition activity bench) checks them, on
-the RTL and on the netlists. Each was written by hand into a copy of the RTL under
+macro's pins. The specification states each of those rules, so the partition activity bench
+(section Partition activity bench) checks them, on the RTL and on the netlists. Each was written by hand into a copy of the RTL under
 ``build/activity/mutant_copies`` and run as
 
 .. code-block:: text
@@ -419,11 +418,11 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
      - 111
      - u_stripe2, bank 3, newer_valid never reset
      - No port shows it. ``held_resets`` meets newer_valid holding 1 at 9 core resets, ``vectors``
-       at 8. With newer_written reset and newer_valid kept, the bank writes its newest deposit
-       again. That word already holds the deposit, since a step or a clear would have emptied the
-       history, and the clear that follows every core reset then zeroes the word and empties the
-       history before shot_in_ready rises. At the entry into test mode the macros are disabled and
-       the clear after the reset runs in test mode.
+       at 8. With newer_written reset and newer_valid kept, the bank writes its newest deposit,
+       which its word already holds or was about to take, since a step or a clear would have
+       emptied the history. The clear that follows every core reset then zeroes the word and
+       empties the history before shot_in_ready rises. At the entry into test mode the macros are
+       disabled and the clear after the reset runs in test mode.
    * - stripe
      - 103
      - cmd_valid_q never reset
@@ -446,9 +445,9 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
      - edge_hi_in_valid_q stuck at 1
      - No port shows it, at either level. The hold register then copies the input register in
        every cycle. An upper edge cell reaches the input register 6 cycles after its capture, is
-       used 9 cycles after it, and the next one arrives 8 cycles after it (specification, section
-       Diffusion step), so each use takes the same cell. The partition's assertion that a cell
-       arrived before its use is left out of mutant runs.
+       used 9 cycles after it, and the next one arrives 8 cycles after the first (specification,
+       section Diffusion step), so each use takes the same cell. The partition's assertion that a
+       cell arrived before its use is left out of mutant runs.
    * - top
      - 17
      - ref_clk inverted at the PLL's REF_CLK
@@ -461,8 +460,9 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
      - No port shows it. The counter is set to 0 in the cycle that the last shot of a group issues,
        the only way into GROUP_SETTLE and so into STEP_WAIT, and STEP_CYCLES takes it only in
        STEP_WAIT. A step's length is fixed (specification, section Diffusion step), so the counter
-       is 1,054 when read and bit 15 is never 1 there. The workload run reads STEP_CYCLES 1,056. The saturation branch at rtl/rhc_dispatch.sv:201 is the one
-       branch that coverage does not reach.
+       is 1,054 when read and bit 15 is never 1 there. The workload run reads STEP_CYCLES 1,056.
+       The saturation branch at rtl/rhc_dispatch.sv:201 is the one branch that coverage does not
+       reach.
    * - top
      - 105
      - load condition of access_wdata inverted
@@ -470,12 +470,12 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
        takes the access, so it holds the word of the edge before. hold_wdata changes only when the
        port accepts a request, which needs the previous one acknowledged or cut by ref_rst_n.
        After an acknowledge, core_acknowledge blocks the access until request_core has been seen
-       low, and the new request rises at least one ref_clk cycle after its acceptance. After ref_rst_n,
-       the request falls at once and is seen low two core edges later, long before the port's
-       synchronized reset lets a new one in. In test mode ref_rst_n resets nothing, so only an
-       acknowledge frees the port, and a stopped scan_clk only delays the same order of events. The bus
-       driven with other values while no request is open (``held_resets``) does not reach it,
-       because the port copies reg_wdata only when it accepts a request.
+       low, and the new request rises at least one ref_clk cycle after its acceptance. After
+       ref_rst_n, the request falls at once and is seen low two core edges later, long before the
+       port's synchronized reset lets a new one in. In test mode ref_rst_n resets nothing, so only
+       an acknowledge frees the port, and a stopped scan_clk only delays the same order of events.
+       The bus driven with other values while no request is open (``held_resets``) does not reach
+       it, because the port copies reg_wdata only when it accepts a request.
 
 Release 1.2 (run r19, with the release bars: both levels count the runs of ``rhc_tb`` alone):
 
