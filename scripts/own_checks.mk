@@ -31,3 +31,29 @@ $(OWN_CHECKS):
 .PHONY: own-checks-eco
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
+
+# CLOCK GATES AND MACRO ACCESSES
+# A short bench of the partition in the simulator, at RTL and on a netlist. It
+# fails when a clock gate pulses or a bank macro is enabled while the partition
+# is idle, when A_REN is not the inverse of A_WEN, and when a clear or a step
+# makes other accesses or line buffer loads than the rows it uses.
+# ACTIVITY_NETLIST may name another netlist of the partition, such as a routed one.
+ACTIVITY_NETLIST ?= build/rhc_stripe/synth/rhc_stripe.v
+
+.PHONY: activity-check activity-check-rtl activity-check-netlist
+activity-check: activity-check-rtl activity-check-netlist
+
+activity-check-rtl:
+	$(SIMULATION_ENV) scripts/activity_check --simulator $(SIMULATE) --work build/activity/rtl
+
+activity-check-netlist: $(ACTIVITY_NETLIST)
+	$(SIMULATION_ENV) scripts/activity_check --netlist $(ACTIVITY_NETLIST) \
+	  --simulator $(SIMULATE) --work build/activity/netlist
+
+# RESET REACH
+# The bench's resets runs with a probe bound into the top, outside sign-off. It
+# fails unless some core reset meets each register that a surviving mutant
+# leaves without reset while that register holds 1.
+.PHONY: reset-reach
+reset-reach:
+	$(SIMULATION_ENV) scripts/reset_reach --simulator $(SIMULATE) --work build/reach/check
