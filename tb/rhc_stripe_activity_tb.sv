@@ -1,5 +1,6 @@
 // Partition bench that checks clock gate pulses and macro accesses against the power rules.
 `timescale 1ns/1ps
+`include "rhc_pll_ratio.svh"
 
 package rhc_activity_pkg;
   localparam int MAX_UNITS = 64;
@@ -133,7 +134,6 @@ module rhc_stripe_activity_tb;
 
   import rhc_activity_pkg::*;
 
-  localparam real PERIOD = 7.273;
   localparam int SETTLE_CYCLES = 32;   // longest tail of a shot, step or clear in the partition
   localparam int IDLE_WINDOW = 200;
   localparam int STEP_LIMIT = 1100;
@@ -143,10 +143,18 @@ module rhc_stripe_activity_tb;
   localparam int BANK_WORDS = 256;     // each bank holds 32 rows of eight words
   localparam int ROWS = 128;
 
+  // Without +period_ns the clock is the core clock of the PLL ratio that the design is built
+  // with, from the 40 ns reference.
+  real period_ns = 40.0 * `RHC_PLL_OUT_DIV / `RHC_PLL_FB_DIV;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
 
   // PARTITION
   logic        cmd_valid = 1'b0;
@@ -363,8 +371,8 @@ module rhc_stripe_activity_tb;
     check_step();
     cycles(IDLE_WINDOW);
 
-    $display("ACTIVITY: %0d gates, %0d macros, %0d idle cycles watched, %0d shots, %0d partials, %0d steps and clears",
-             gates, macros, idle_cycles, shots, sums, dones);
+    $display("ACTIVITY: %0d gates, %0d macros, %0d idle cycles watched, %0d shots, %0d partials, %0d steps and clears, clock %0.3f ns",
+             gates, macros, idle_cycles, shots, sums, dones, period_ns);
     if (gates == 0 || macros != BANKS) begin
       fail($sformatf("%0d clock gate cells and %0d bank macros found, expected some and %0d", gates, macros, BANKS));
     end
@@ -383,7 +391,7 @@ module rhc_stripe_activity_tb;
   end
 
   initial begin
-    #(PERIOD * 20000.0);
+    #(period_ns * 20000.0);
     fail("watchdog");
     $finish;
   end

@@ -1780,9 +1780,9 @@ module rhc_tb;
     int cells [GRID_ROWS][GRID_COLUMNS];
 
     @(negedge core_clk);
-    #(ref_period * 0.01);
+    #(core_period * 0.055);
     core_rst_n = 1'b0;
-    #(ref_period * 0.02);
+    #(core_period * 0.11);
     test_mode = 1'b1;
     flight_queue.delete();
     cells = reference.grid;
