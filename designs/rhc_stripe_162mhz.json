@@ -57,7 +57,8 @@
       "+test=regs",
       "+test=readout",
       "+test=boundary",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=held_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,7 +71,8 @@
       "+test=readout",
       "+test=boundary",
       "+test=vectors",
-      "+test=diffusion_limit"
+      "+test=diffusion_limit",
+      "+test=held_resets"
     ]
   },
   "spec": "doc/plan.rst",
