@@ -7,8 +7,9 @@ The changes that followed were reviewed the same way, and that second round foun
 SR-5. The forwarded clocks that fixed SR-3 changed the clocking and the ports, and a third review
 of the changed sections found cases CR-1 to CR-8. Release 1.2 changed the top's pipeline (the shot
 word store), the memories' enables and the clocking (clock gates by enable group), and a review of
-the changed sections found cases PR-1 to PR-8. The specification and the interface specification
-carry every fix.
+the changed sections found cases PR-1 to PR-8. The work that prepared the 162.5 MHz speed grade on
+release 1.2 found cases SG-1 to SG-10 in its runs (r20 to r23). The specification and the
+interface specification carry every fix; SG-5 to SG-10 are left to the speed grade's layout.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -250,6 +251,84 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - Reworded. The reason is a sign-off report: release 1.1's figures fail the new power goals.
      - specification section Release 1.2
+   * - SG-1
+     - The benches held core_clk_out and core_clk_out_west to 2/11 of the reference period, and
+       rhc_top tied the dividers to 11 and 2. On the 13 / 2 grade the release 1.2 bench fails all
+       eight runs on that check alone. Three core reset times were nanoseconds where fractions of
+       a core cycle were meant, and the watchdog was 1 ms.
+     - serious
+     - FB_DIV and OUT_DIV are parameters of the top, from ``rtl/rhc_pll_ratio.svh`` (11 and 2
+       unless a description defines them), and both benches read the same header. Reset times
+       follow the core period, the watchdog counts reference cycles.
+     - run r20: every run passes at 13 / 2 and 6.154 ns with the same figures in cycles, and fails
+       on a copy whose ties stay 11 and 2
+   * - SG-2
+     - A speed grade's description written by hand drifts from the release's. After the benches'
+       new run was added, the 162.5 MHz descriptions lacked it.
+     - minor
+     - ``scripts/grade_descriptions.py`` writes them from the release's.
+     - CI step "grade descriptions unchanged" (seen failing in run r20 on a description changed
+       alone)
+   * - SG-3
+     - A core reset across the entry into test mode meets no core edge, so a register without
+       reset keeps its value into test mode. With step_start_q unreset (mutant 27) a stray step
+       then overwrites stripe 3. The resets run never met such a register holding 1, and release
+       1.0's verdict on the same mutant assumed that a core reset ends test mode.
+     - moderate
+     - None in the design, which resets step_start_q. The bench gains ``+test=held_resets``.
+     - ``+test=held_resets`` and ``make reset-reach`` (run r21)
+   * - SG-4
+     - Mutants that change only power or a macro's idle pins (19, 21, 28, 104) show at no port,
+       and sign-off's bench may not reach inside the design.
+     - minor
+     - A partition bench of the project's own checks every clock gate and macro against the
+       specification's power rules, on the RTL and the netlists.
+     - ``make activity-check``, which fails on each of the four mutants written into a copy (run
+       r21); sign-off still counts them as survivors
+   * - SG-5
+     - The kit's extra DRC rules on release 1.2's top find two ``Slt.c.TM2`` markers: the PLL's
+       VDDA and VSSA pins are TopMetal2 rectangles 40 um wide, and the kit asks for slits above
+       30 um.
+     - moderate
+     - For the next layout: pins at most 30 um wide or slotted in the PLL's views, and the same
+       width asked of the PLL's team.
+     - run r23 (``signoff/rhc_top_extra_rules.toml``)
+   * - SG-6
+     - At 6.154 ns the SRAM read's budget is -0.216 ns (clock-to-output over 5.45 ns at the slow
+       corner), and the top's read misses by 0.342 ns with ideal clocks. It meets only because the
+       tree clocks the macros 0.47 to 0.63 ns early, which no setting holds.
+     - serious
+     - For the speed grade: the macros' early clock as a tree target, and each capture flop
+       placed at its pin.
+     - run r22
+   * - SG-7
+     - The forwarded clocks' leads follow the partition's insertion. With the trial partition's
+       views (0.31 ns less insertion) core_clk_out leads by 1.185 ns slow and 0.485 ns fast,
+       against 1.37 and 0.58 +- 0.03 ns.
+     - serious
+     - For the speed grade: a fixed delay at the core tree's root behind the forwarded-clock taps
+       (about 91 um2), or new leads in the interface specification.
+     - run r22, build B
+   * - SG-8
+     - The word store's read into the output register has +0.094 ns at 6.154 ns with the trial
+       partition's views.
+     - moderate
+     - For the speed grade: buffer the 19 decoded selects (about 450 um2), or a one-hot release
+       pointer (about 890 um2).
+     - run r22
+   * - SG-9
+     - scan_en's budget in the layout constraints, 40% of the core period, misses at the top at
+       6.154 ns (-0.416 ns after the tree).
+     - minor
+     - For the speed grade: a two-cycle exception in the layout constraints, with its reason.
+       Sign-off does not time that path.
+     - run r22
+   * - SG-10
+     - Synthesis reads no defines, so a grade's description sets the dividers in the benches and
+       sign-off's simulations, while ``make synth`` still ties 11 and 2.
+     - minor
+     - For the speed grade: synthesis takes the description's defines.
+     - open; run r20 notes it
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,

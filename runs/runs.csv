@@ -47,5 +47,12 @@ r18,2026-12-21,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 record bui
 r18,2026-12-21,rhc_top,signoff,0.629,0,0.069,,0,5000606,same build after the forwarded-clock line sizes (b38e6f1): SIGNOFF PASS 30 passed; power 89.079 mW (157.375 in r17); own checks pass (first top: leads missed by up to 0.059 ns)
 r19,2026-12-21,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 run from a clean checkout at df0028d: SIGNOFF PASS 30 passed; power 13.508 mW (goal 23.9); DEF as in r18
 r19,2026-12-21,rhc_top,signoff,0.629,0,0.069,,0,5000606,same run: SIGNOFF PASS 31 passed; power 89.079 mW (goal 141.6); DEF as in r18; own checks pass; hand-off check 65 and 21 passed
+r20,2026-12-22,rhc_top,bench,,,,,,,PLL ratio from rtl/rhc_pll_ratio.svh: 11/2 and 13/2 pass 8 of 8 runs (rate 835 step 1056 latency 15); release 1.2 bench and mismatched ties each fail 8 of 8 on the period check; coverage 99.49/99.03 and mutants 86.7/85 unchanged; netlists equal to release 1.2's
+r20,2026-12-22,rhc_stripe,bench,,,,,,,7.273 and 6.154 ns pass 7 of 7 runs; rhc_stripe_tb passes at 6.154 ns; coverage 98.8/98.2 and mutants 93.3/80 by rhc_tb alone (100/100 and 93.3/90 with both benches) unchanged
+r21,2026-12-22,rhc_top,verification,,,,,,,mutants 27 of 30 (90%; r19 86.7%) and control 17 of 20 (85%); coverage 99.49/99.03; +test=held_resets catches 27; gatesim 18 of 18
+r21,2026-12-22,rhc_stripe,verification,,,,,,,mutants 28/30 and 18/20 with rhc_stripe_tb and 28/30 and 16/20 by rhc_tb alone (as r19); coverage 100/100 and 98.81/98.21; activity bench catches 19 21 28 104 on RTL copies; gatesim 16 of 16
+r22,2026-12-22,rhc_stripe,trial 6.154 ns routed,0.380,0,0.093,,0,714210,release 1.2 at 6.154 ns with the flow's extraction (est.); placed +0.046 with ideal clocks; clock tree +0.473; the same scripts at 7.273 give the release DEF and +0.751
+r22,2026-12-22,rhc_top,trial 6.154 ns routed (release partition views),0.308,0,0.073,,0,5007582,build A (est.); placed -0.342 (shot buffer read with ideal clocks); clock tree +0.248; leads 1.366/0.992 slow
+r22,2026-12-22,rhc_top,trial 6.154 ns routed (trial partition views),0.094,0,0.073,,0,5008631,build B (est.); worst is the word store read; core_clk_out lead 1.185 slow and 0.485 fast against 1.37/0.58 +-0.03
 r23,2026-12-22,rhc_stripe,drc,,,,,0,,kit's extra DRC rules on release 1.2's GDS (r19) outside the release bars: 862 rules passed in 36.6 min
 r23,2026-12-22,rhc_top,drc,,,,,2,,same GDS of r19 with the partitions as black boxes: 2 markers Slt.c.TM2 on the PLL's 40 um VDDA and VSSA pins (31.2 min)
