@@ -56,3 +56,5 @@ r22,2026-12-22,rhc_top,trial 6.154 ns routed (release partition views),0.308,0,0
 r22,2026-12-22,rhc_top,trial 6.154 ns routed (trial partition views),0.094,0,0.073,,0,5008631,build B (est.); worst is the word store read; core_clk_out lead 1.185 slow and 0.485 fast against 1.37/0.58 +-0.03
 r23,2026-12-22,rhc_stripe,drc,,,,,0,,kit's extra DRC rules on release 1.2's GDS (r19) outside the release bars: 862 rules passed in 36.6 min
 r23,2026-12-22,rhc_top,drc,,,,,2,,same GDS of r19 with the partitions as black boxes: 2 markers Slt.c.TM2 on the PLL's 40 um VDDA and VSSA pins (31.2 min)
+r24,2026-12-22,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 from a clean checkout at 604c7fc with the new benches: SIGNOFF PASS 30 passed; DEF as in r19; 8 bench runs; mutants 93.3/80 and coverage 98.81/98.21 by rhc_tb alone
+r24,2026-12-22,rhc_top,signoff,0.629,0,0.069,,0,5000606,same run: SIGNOFF PASS 31 passed; DEF as in r19; 9 bench runs; mutants 90/85 (27 caught by held_resets); power 89.079 mW; own checks activity and reset reach pass; 46.1 min

@@ -12,15 +12,21 @@ buffer, the dispatcher, the dose scaling, the register port and the PLL.
 
 ## Status
 
-The design is **signed off** and released as version 1.2, which draws 89.1 mW on the bench
-workload against release 1.1's 157.4 mW (43% less), with release 1.1's function, clock, rate, step
-time and latency. Run r19, `make signoff` from a clean checkout at commit df0028d with the release
-bars, gave **SIGNOFF PASS** for `rhc_stripe` and `rhc_top` with both power goals met (13.508 mW a
-partition against 23.9, 89.079 mW for the whole design against 141.6), and every own check passed:
-flat timing in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA drop,
-partition utilization and channels, the forwarded clocks' leads, scan shift through every chain
-and the four-state reset check. `signoff/pending` lists nothing. Excerpts are in
-`signoff/reports/`. Releases 1.0 and 1.1 stay buildable from their commits (section Building).
+The design is **signed off** and released as version 1.2, which draws 89.1 mW on the bench workload
+against release 1.1's 157.4 mW (43% less), with release 1.1's function, clock, rate, step time and
+latency. Run r19, `make signoff` from a clean checkout at commit df0028d with the release bars, gave
+**SIGNOFF PASS** for `rhc_stripe` and `rhc_top` with both power goals met (13.508 mW a partition
+against 23.9, 89.079 mW for the whole design against 141.6), and every own check passed: flat timing
+in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA drop, partition
+utilization and channels, the forwarded clocks' leads, scan shift through every chain and the
+four-state reset check. `signoff/pending` lists nothing. Excerpts, now of run r24 with the same
+figures, are in `signoff/reports/`. Releases 1.0 and 1.1 stay buildable from their commits (section
+Building).
+
+Since then the benches have been prepared for a 162.5 MHz speed grade, and run r24 signed off
+release 1.2 again with them, from a clean checkout at 604c7fc: SIGNOFF PASS at both levels, the
+same final DEFs byte for byte and so the same figures, with top mutants now at 90% (section After
+release 1.2).
 
 ## Release 1.0
 
@@ -35,8 +41,8 @@ Closed in this release: the forwarded clocks `core_clk_out` and `core_clk_out_we
 leads, the partition at 52.3% routed utilization, the third review of the clocking (CR-1 to CR-8),
 the logic that never acted, and the hand-off views. Open: the kit's extra DRC rules. Sign-off
 leaves them out of a release of over 10,000 cells, so run r13 checked neither level with them.
-Outside a release they run at the partition level only (`signoff/rhc_top.common.toml`, section
-DECKS), and they last passed there in run r11. Commit 4ce4179, the one after e3583ca, changed
+Outside a release they ran at the partition level only, where they passed in run r11; run r23
+later ran them on release 1.2's top as well (section Release 1.2). Commit 4ce4179, the one after e3583ca, changed
 documents and records only; the commits that followed, up to 2cfcf59, made release 1.1.
 
 ## Release 1.1
@@ -104,10 +110,38 @@ its scripts stay in the tree (section Building) and last served run r17.
 
 ![Partition power density, release 1.2](doc/images/rhc_stripe_power_release_1_2.png)
 
-The commits after df0028d change documents, records, pictures and report excerpts, and add
-`scripts/integration_figures.py`, which prints the layout figures of the integration notes from the
-top's DEF; 3f10aef changed `.ci/run` to install pytest from the distribution's package, whose Python
-refuses pip. No file that the build reads changed.
+The commits after df0028d up to 3f10aef changed documents, records, pictures and report
+excerpts, added `scripts/integration_figures.py`, and made `.ci/run` install pytest from the
+distribution's package, whose Python refuses pip.
+
+### After release 1.2
+
+The commits from 2ada380 on prepare the benches for a 162.5 MHz speed grade (25 MHz x 13 / 2,
+6.154 ns) and record what that grade will need. They change the benches, the specification's
+text, sign-off configurations, own checks and records, and add files of their own. Three files
+that synthesis reads changed without changing what it builds: `rtl/rhc_top.sv` takes the PLL
+dividers as parameters from the new header `rtl/rhc_pll_ratio.svh` (11 and 2 by default), the
+synthesis script reads headers from `rtl/`, and the top's description lists that folder. Run r24,
+`make signoff` with the release bars from a clean checkout at 604c7fc, gave SIGNOFF PASS at both
+levels with release 1.2's netlists and final DEFs byte for byte.
+
+- Run r20: the benches take the PLL ratio from that header, which a design description sets by
+  its defines, and check both forwarded clocks against the reference period times OUT_DIV /
+  FB_DIV. At 13 / 2 (`make bench GRADE=162mhz`) every run passes with the same rate, step time and
+  latency in cycles (0.835, 1,056, 15), and a copy of the top with fixed ties fails.
+- Run r21: a new run, `+test=held_resets`, catches top mutant 27, and every other survivor of
+  run r19 has its reason in `doc/verification.rst`. A partition bench of our own (`make
+  activity-check`) checks the clock gates and macro accesses against the specification's power
+  rules, and `make reset-reach` shows that the resets meet every register without reset that a
+  survivor names while it holds a value. Both run in `make signoff`.
+- Run r22: a placed and routed trial of release 1.2 at 6.154 ns, from new files under
+  `flow/trial/` (`make trial-synth`, `make trial-final-rhc_stripe`, and so on), with the worst path
+  of each class and the change that would close it. Every functional class meets on the flow's own
+  figures (estimates), the SRAM reads only through the clock tree's early arrival at the macros.
+- Run r23: the kit's extra DRC rules on release 1.2's GDS (`signoff/rhc_top_extra_rules.toml`).
+  The partition passed. The top has two `Slt.c.TM2` markers on the PLL's VDDA and VSSA pins,
+  which the PLL's LEF draws 40 um wide on TopMetal2, over the 30 um at which the kit asks for
+  slits. They are left to the speed grade's layout (review case SG-5).
 
 ## Targets and results
 
@@ -139,7 +173,7 @@ above; run r17 rebuilt release 1.0 with the same DEFs and sign-off figures.
 | latency from the buffer to the output | 16 cycles | 15 | 15 | bench workload |
 | cells, partition / top | about 17,000 / 12,000 | 15,594 / 12,851 (buffers and ties aside) | 15,280 / 13,917 | sign-off size |
 | coverage, lines / branches | 90% | 99.49% / 99.03% top, 98.8% / 98.2% partition | 100% / 99.65%, 100% / 100% | sign-off coverage |
-| mutants, all / control | 85% / 70% | 86.7% / 85% top, 93.3% / 80% partition | 86.7% / 90%, 93.3% / 85% | sign-off mutants |
+| mutants, all / control | 85% / 70% | 86.7% / 85% top, 93.3% / 80% partition; top 90% / 85% with run r24's benches | 86.7% / 90%, 93.3% / 85% | sign-off mutants |
 | DRC, LVS, antennas, router | 0 | 0 at both levels | 0 | sign-off drc, lvs, antenna, routing |
 | hand-off views against each level's sign-off timing | 20 ps | top 5 ps at most, 65 of 65 items; partition 3 ps, 21 of 21 items | top 6 ps, 65 of 65; partition 2 ps, 21 of 21 (r15) | handoff_check |
 
@@ -147,7 +181,9 @@ The partition is 1,620.48 x 642.60 um; the top is an L-shaped die of 3,587.52 x 
 (bounding box) with the notch at the north-east. Sign-off marks the top's power and IR drop as
 estimates, because the PLL counts only with the 4.8 mW that the top's configuration states. SRAM
 power comes from the kit's Liberty. The kit's extra DRC rules did not run in r13 or r19 at either
-level, as sign-off leaves them out of a release of over 10,000 cells. Coverage and mutant figures
+level, as sign-off leaves them out of a release of over 10,000 cells. Run r23 ran them on release
+1.2's GDS files: the partition passed, and the top has the two markers on the PLL's pins given in
+section After release 1.2. Coverage and mutant figures
 count the top's bench alone, as a release does; release 1.2's top misses the lane clamp, which
 can no longer act with DIFFUSION at most 64. The survivors and their reasons are in
 [doc/verification.rst](doc/verification.rst).
@@ -161,6 +197,10 @@ can no longer act with DIFFUSION at most 64. The survivors and their reasons are
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
 | `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` (`POWER_BEFORE=DIR` compares with an earlier sign-off folder) |
 | `make release RELEASE=1.0` (or `1.1`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views` |
+| `make bench GRADE=162mhz` | the benches of both levels with another speed grade's design descriptions (`designs/*_162mhz.json`, written by `make grade-descriptions`) |
+| `make activity-check` | the partition's clock gates and macro accesses against the power rules, on the RTL and the synthesized netlist |
+| `make reset-reach` | shows that the core resets meet each register without reset that a surviving mutant names while it holds a value |
+| `make trial-synth`, `make trial-final-rhc_stripe`, `make trial-final-rhc_top` | the trial of release 1.2 at another core period (`TRIAL_PERIOD`, default 6.154) under `build/trial_<period in ps>/` |
 | `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads |
 | `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
 | `make layout-eco-rhc_top ECO_PATCH=... ECO_REGISTERS=...` | the ECO stage on the routed top, for a change given as a patch (last used for release 1.1, run r17) |
