@@ -342,7 +342,9 @@ Run r21 answers every survivor of run r19 with a test, or with the reason that n
 and the run or proof behind that reason. The design and the draw are release 1.2's, so the mutants
 carry r19's numbers. The figures count ``rhc_tb`` alone at the top, and at the partition both
 without and with ``rhc_stripe_tb``. The runs before the changes repeated run r19's figures and,
-with both benches, run r18's.
+with both benches, run r18's. The release run r24, with the release bars on the same design and
+the new benches, gave the same figures: 27 of 30 (90%) and 17 of 20 (85%) at the top, 28 of 30
+and 16 of 20 at the partition, with the same survivors.
 
 .. list-table::
    :header-rows: 1
