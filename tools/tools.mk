@@ -23,16 +23,23 @@ SYNTH_NETLISTS := build/rhc_stripe/synth/rhc_stripe.v build/rhc_top/synth/rhc_to
 
 # Each netlist depends on a stamp of its inputs' content, which is rewritten
 # only when that content changes, so a touched but unchanged file redoes nothing.
+# Each stamp has a recipe of its own, so that make reads its date after the
+# recipe ran; one shared rule left the partition a call behind.
 synth_inputs_rhc_stripe = tools/synth.tcl constraints/rhc_stripe.func.sdc $(call design_files,rhc_stripe)
 synth_inputs_rhc_top = tools/synth.tcl constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef \
   $(call design_files,rhc_top)
 
 .PHONY: synth-stamps
-synth-stamps:
-	scripts/stage_hash.sh build/rhc_stripe/synth/inputs.sha256 $(synth_inputs_rhc_stripe)
-	scripts/stage_hash.sh build/rhc_top/synth/inputs.sha256 $(synth_inputs_rhc_top)
+synth-stamps: build/rhc_stripe/synth/inputs.sha256 build/rhc_top/synth/inputs.sha256
 
-build/rhc_stripe/synth/inputs.sha256 build/rhc_top/synth/inputs.sha256: synth-stamps
+build/rhc_stripe/synth/inputs.sha256: FORCE
+	scripts/stage_hash.sh $@ $(synth_inputs_rhc_stripe)
+
+build/rhc_top/synth/inputs.sha256: FORCE
+	scripts/stage_hash.sh $@ $(synth_inputs_rhc_top)
+
+.PHONY: FORCE
+FORCE:
 
 build/rhc_stripe/synth/rhc_stripe.v: build/rhc_stripe/synth/inputs.sha256
 	mkdir -p $(@D)
