@@ -78,15 +78,18 @@ equivalence: $(EQUIVALENCE_VERDICTS)
 # The partition is carried through global placement,
 # which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or an unconnected supply; its netlist is then proved equal to
-# the RTL.
+# the RTL. The bench, coverage and mutant checks are many short simulations,
+# run eight at a time; their verdicts do not depend on that count.
+CI_SIGNOFF_ARGS ?= -j 8
+
 .PHONY: ci
 ci:
 	scripts/ci_steps \
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
 	  "grade descriptions unchanged=$(MAKE) grade-descriptions && git diff --exit-code designs" \
-	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe" \
-	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top" \
+	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
+	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
 	  "synthesis=$(MAKE) synth" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
