@@ -78,8 +78,10 @@ equivalence: $(EQUIVALENCE_VERDICTS)
 # The partition is carried through global placement,
 # which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or an unconnected supply; its netlist is then proved equal to
-# the RTL. The bench, coverage and mutant checks are many short simulations,
-# run eight at a time; their verdicts do not depend on that count.
+# the RTL. The bench, coverage and mutant checks of both levels run side by
+# side, each eight simulations at a time, because most of their time goes into
+# building the simulations, which keep few cores busy. Their verdicts do not
+# depend on these counts, and each level's output stays in one piece.
 CI_SIGNOFF_ARGS ?= -j 8
 
 .PHONY: ci
@@ -88,8 +90,7 @@ ci:
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
 	  "grade descriptions unchanged=$(MAKE) grade-descriptions && git diff --exit-code designs" \
-	  "bench, coverage and mutants rhc_stripe=$(MAKE) verify-rhc_stripe SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
-	  "bench, coverage and mutants rhc_top=$(MAKE) verify-rhc_top SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
+	  "bench, coverage and mutants of both levels=$(MAKE) -j 2 --output-sync=target verify SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
 	  "synthesis=$(MAKE) synth" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
