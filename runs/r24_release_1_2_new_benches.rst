@@ -71,8 +71,40 @@ each with its verdict in the verification notes (section Mutants). Mutant 27 is 
 ``+test=held_resets``, as in run r21. Mutant 17 moved from line 49 to line 55 of ``rtl/rhc_top.sv``
 with the new parameters and kept its number.
 
+``make views`` in the same checkout took 1.1 minutes and listed 44 files in
+``build/handoff/manifest.csv``. The hand-off check passed 65 of 65 items at the top and 21 of 21 at
+the partition, as in run r19.
+
 ``signoff/reports/rhc_stripe.txt``, ``rhc_top.txt`` and ``own_checks.txt`` now hold this run's
 excerpts. Apart from the lines above they read as run r19's.
+
+CI
+--
+
+``.ci/run`` ran in clean clones with an empty HOME and the machine's PATH, FLOW_HOME, PDK_ROOT and
+PYTHON_EXE, alone on the machine but for the first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Commit
+     - Bench, coverage and mutant checks
+     - Result
+   * - 97cb4af
+     - four simulations at a time, one level after the other
+     - stopped after 17 minutes, when the partition's checks alone had taken 677 s, beside
+       ``make views``
+   * - f446ce2
+     - eight at a time, one level after the other (443 s and 721 s)
+     - 12 of 12 steps passed in 22.6 minutes
+   * - e5de21f
+     - eight at a time, both levels side by side (725 s together)
+     - 11 of 11 steps passed in 15.3 minutes
+
+Most of those checks' time goes into building the simulations, which keep few cores busy (a load
+of about three at eight), so the two levels now run side by side. The ninth bench run had taken CI
+past its 20 minutes; run r19's CI took 18.3 minutes beside another build and 11.1 alone.
 
 Not run
 -------

@@ -58,3 +58,4 @@ r23,2026-12-22,rhc_stripe,drc,,,,,0,,kit's extra DRC rules on release 1.2's GDS 
 r23,2026-12-22,rhc_top,drc,,,,,2,,same GDS of r19 with the partitions as black boxes: 2 markers Slt.c.TM2 on the PLL's 40 um VDDA and VSSA pins (31.2 min)
 r24,2026-12-22,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 from a clean checkout at 604c7fc with the new benches: SIGNOFF PASS 30 passed; DEF as in r19; 8 bench runs; mutants 93.3/80 and coverage 98.81/98.21 by rhc_tb alone
 r24,2026-12-22,rhc_top,signoff,0.629,0,0.069,,0,5000606,same run: SIGNOFF PASS 31 passed; DEF as in r19; 9 bench runs; mutants 90/85 (27 caught by held_resets); power 89.079 mW; own checks activity and reset reach pass; 46.1 min
+r24,2026-12-22,ci,ci,,,,,,,.ci/run in clean clones: 12 of 12 in 22.6 min at f446ce2 (levels in a row); 11 of 11 in 15.3 min at e5de21f (both levels' bench coverage and mutants side by side)
