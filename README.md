@@ -142,6 +142,10 @@ levels with release 1.2's netlists and final DEFs byte for byte.
   The partition passed. The top has two `Slt.c.TM2` markers on the PLL's VDDA and VSSA pins,
   which the PLL's LEF draws 40 um wide on TopMetal2, over the 30 um at which the kit asks for
   slits. They are left to the speed grade's layout (review case SG-5).
+- Run r24: release 1.2 again from a clean checkout with the new benches (above). CI now runs both
+  levels' bench, coverage and mutant checks side by side and took 15.3 minutes. A first `make
+  synth` after a change to an input that both levels share now resynthesizes both, where the
+  partition used to follow a call later.
 
 ## Targets and results
 
