@@ -2,10 +2,14 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 34000
 
+# CORE CLOCK
+# From release 1.3 the core runs at 162.5 MHz, the 25 MHz reference times 6.5
+# (feedback divider 13, output divider 2). The 220 ps setup uncertainty of
+# release 1.2 is kept, though it is now 3.6% of the period.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.273
+period_ns = 6.154
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -32,7 +36,7 @@ max = 1060000
 # POWER
 # From release 1.2 the partition draws at least 10% less than release 1.0's
 # 26.6 mW, on the partition bench's workload run at the typical corner and the
-# core clock above.
+# core clock above. The bound stays at 162.5 MHz as the package's budget.
 [[goal]]
 figure = "power_mw"
 max = 23.9

@@ -2,13 +2,18 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000
 
+# CORE CLOCK
+# From release 1.3 the core runs at 162.5 MHz, the 25 MHz reference times 6.5
+# (feedback divider 13, output divider 2). The 220 ps setup uncertainty of
+# release 1.2 is kept, though it is now 3.6% of the period. A bound on a
+# crossing or asynchronous input stays under one core period.
 [timing]
-max_delay_ns = 7.0
+max_delay_ns = 5.9
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.273
+period_ns = 6.154
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -98,7 +103,8 @@ max = 6230000
 # POWER
 # From release 1.2 the whole design, four partitions and the PLL's 4.8 mW
 # included, draws at least 10% less than release 1.0's 157.4 mW, on the
-# bench's workload run at the typical corner and the core clock above.
+# bench's workload run at the typical corner and the core clock above. The
+# bound stays at 162.5 MHz as the package's budget.
 [[goal]]
 figure = "power_mw"
 max = 141.6
