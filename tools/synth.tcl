@@ -28,7 +28,12 @@ if {$level eq "rhc_top"} {
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # DESIGN
-read_rtl -top $level -include rtl {*}$sources
+# The design description's defines, such as a speed grade's PLL dividers
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $level -include rtl {*}$defines {*}$sources
 if {$level eq "rhc_top"} {
     read_rtl -blackbox rhc_stripe
     set_reset_inputs {core_rst_n ref_rst_n}

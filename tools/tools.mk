@@ -10,8 +10,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# The RTL of a level, as its design description lists it.
+# The RTL of a level, as its design description lists it, and the defines
+# that the description gives, which synthesis takes as the benches do.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' designs/$(1).json)
 
 # LAYOUT
 # The stock flow runs on the place-and-route tool and starts from our netlist.
@@ -25,8 +27,9 @@ SYNTH_NETLISTS := build/rhc_stripe/synth/rhc_stripe.v build/rhc_top/synth/rhc_to
 # only when that content changes, so a touched but unchanged file redoes nothing.
 # Each stamp has a recipe of its own, so that make reads its date after the
 # recipe ran; one shared rule left the partition a call behind.
-synth_inputs_rhc_stripe = tools/synth.tcl constraints/rhc_stripe.func.sdc $(call design_files,rhc_stripe)
-synth_inputs_rhc_top = tools/synth.tcl constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef \
+synth_inputs_rhc_stripe = tools/synth.tcl designs/rhc_stripe.json $(wildcard rtl/*.svh) constraints/rhc_stripe.func.sdc \
+  $(call design_files,rhc_stripe)
+synth_inputs_rhc_top = tools/synth.tcl designs/rhc_top.json $(wildcard rtl/*.svh) constraints/rhc_top.func.sdc constraints/rhc_top.period.sdc views/rhc_pll_slow.lib views/rhc_pll.lef \
   $(call design_files,rhc_top)
 
 .PHONY: synth-stamps
@@ -43,22 +46,22 @@ FORCE:
 
 build/rhc_stripe/synth/rhc_stripe.v: build/rhc_stripe/synth/inputs.sha256
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl rhc_stripe $(@D) $(call design_files,rhc_stripe) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	SYNTH_DEFINES="$(call design_defines,rhc_stripe)" $(GATESYN) tools/synth.tcl rhc_stripe $(@D) $(call design_files,rhc_stripe) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 build/rhc_top/synth/rhc_top.v: build/rhc_top/synth/inputs.sha256
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	SYNTH_DEFINES="$(call design_defines,rhc_top)" $(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # An ECO's top, from the patched copy of the RTL, by the same script.
 eco_design_files = $(addprefix build/eco/src/,$(call design_files,rhc_top))
-synth_inputs_eco = tools/synth.tcl constraints/rhc_top.func.sdc views/rhc_pll_slow.lib views/rhc_pll.lef
+synth_inputs_eco = tools/synth.tcl constraints/rhc_top.func.sdc constraints/rhc_top.period.sdc views/rhc_pll_slow.lib views/rhc_pll.lef
 
 build/eco/synth/inputs.sha256: eco-source
 	scripts/stage_hash.sh $@ $(synth_inputs_eco) $(eco_design_files)
 
 build/eco/synth/rhc_top.v: build/eco/synth/inputs.sha256
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl rhc_top $(@D) $(eco_design_files) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	SYNTH_DEFINES="$(call design_defines,rhc_top)" $(GATESYN) tools/synth.tcl rhc_top $(@D) $(eco_design_files) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # EQUIVALENCE
 EQUIVALENCE_VERDICTS := build/rhc_stripe/eqcheck/verdict
