@@ -7,8 +7,6 @@ include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk
 include scripts/own_checks.mk
-include flow/trial/trial.mk
-include tools/trial.mk
 
 .PHONY: help
 help:
@@ -32,33 +30,19 @@ pll-views:
 synth: $(SYNTH_NETLISTS)
 
 # FUNCTION
-# Lock, design description and bench of each level. GRADE names the design
-# descriptions of another speed grade, designs/LEVEL_GRADE.json (GRADE=162mhz);
-# without it the release's descriptions are judged.
-GRADE ?=
-description = $(1)$(if $(GRADE),_$(GRADE))
-description_args = -D description=$(call description,$(1))
-
-# The grades' descriptions are written from the release's, with their dividers
-# and the partition's period.
-.PHONY: grade-descriptions
-grade-descriptions:
-	$(PYTHON) scripts/grade_descriptions.py
-
+# Lock, design description and bench of each level.
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$(call description,$*) \
-	  $(call description_args,$*) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$* $(SIGNOFF_ARGS)
 
 # The same with coverage and mutants, as CI runs it.
 .PHONY: verify $(addprefix verify-,$(LEVELS))
 verify: $(addprefix verify-,$(LEVELS))
 
 $(addprefix verify-,$(LEVELS)): verify-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$(call description,$*) \
-	  $(call description_args,$*) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$* $(SIGNOFF_ARGS)
 
 # CONSTRAINTS BEFORE ROUTING
 .PHONY: early $(addprefix early-,$(LEVELS))
@@ -89,7 +73,6 @@ ci:
 	scripts/ci_steps \
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
-	  "grade descriptions unchanged=$(MAKE) grade-descriptions && git diff --exit-code designs" \
 	  "bench, coverage and mutants of both levels=$(MAKE) -j 2 --output-sync=target verify SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
 	  "synthesis=$(MAKE) synth" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
@@ -235,7 +218,7 @@ HANDOFF_MODES = func shift
 HANDOFF_STRIPE_FILES = $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.gds \
   $(foreach mode,$(HANDOFF_MODES),constraints/rhc_stripe.$(mode).sdc)
 HANDOFF_TOP_FILES = $(HANDOFF_TOP_LAYOUT)/rhc_top.gds \
-  $(foreach mode,$(HANDOFF_MODES),constraints/rhc_top.$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/rhc_top.$(mode).sdc) constraints/rhc_top.period.sdc
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
 handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 

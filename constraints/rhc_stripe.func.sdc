@@ -1,7 +1,7 @@
 # CLOCK
-# The partition clock port carries core_clk in this mode.
-set period 7.273
-create_clock -name core_clk -period $period [get_ports clk]
+# The partition clock port carries core_clk in this mode, 162.5 MHz.
+set core_period 6.154
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -25,8 +25,8 @@ set_load 0.020 [all_outputs]
 # the reset, which fans out over the whole partition, keeps 60% inside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set data_budget [expr {0.6 * $period}]
-set reset_budget [expr {0.4 * $period}]
+set data_budget [expr {0.6 * $core_period}]
+set reset_budget [expr {0.4 * $core_period}]
 
 set data_inputs [get_ports {cmd_* step_start step_clear edge_lo_in_* edge_hi_in_* cfg_* scan_in[*]}]
 set data_outputs [get_ports {sum_* step_done edge_lo_out_* edge_hi_out_* scan_out[*]}]

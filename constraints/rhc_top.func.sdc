@@ -1,7 +1,8 @@
 # CORE CLOCK
 # The core clock is created at the PLL output, a pin of the black box, because
 # no port carries it. It reaches the core through the scan mux.
-create_clock -name core_clk -period 7.273 [get_pins u_pll/CLK_OUT]
+source [file join [file dirname [file normalize [info script]]] rhc_top.period.sdc]
+create_clock -name core_clk -period $core_period [get_pins u_pll/CLK_OUT]
 
 # FORWARDED CLOCKS
 # core_clk_out on the notch wall and core_clk_out_west beside the shot inputs
@@ -59,7 +60,7 @@ set_output_delay {*}$ref_outside -min 0.0 $register_outputs
 # SCAN PORTS
 # Scan ports carry data only in shift mode. Here each keeps the functional
 # clock of its chain, with 40% of the period outside.
-set scan_budget [expr {0.4 * 7.273}]
+set scan_budget [expr {0.4 * $core_period}]
 set reference_scan_budget [expr {0.4 * 40.0}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
@@ -75,22 +76,22 @@ set_output_delay {*}$ref_outside -min 0.0 [get_ports {scan_out[10]}]
 # ASYNCHRONOUS INPUTS
 # Both resets assert asynchronously and are released through a reset
 # synchronizer, so only a bound on their delay matters and hold is not timed.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
 # Hold from the asynchronous resets is not timed, see above.
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 # LOCK changes at any time and is synchronized into both domains, and its
 # fall resets the core asynchronously, so its paths get only a bound. The
 # PLL's views give it no clock, so no hold check starts there.
-set_max_delay 7.0 -ignore_clock_latency -from [get_pins u_pll/LOCK]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_pll/LOCK]
 
 # CLOCK DOMAIN CROSSINGS
 # The register port crosses between ref_clk and core_clk through request and
 # acknowledge synchronizers with held data. The bound, just under one core
 # period, keeps the held data ahead of the synchronized request and leaves the
 # first synchronizer stages their settling time.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # Core to reference direction of the same crossing, with the same bound.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
 # Hold between the asynchronous clocks has no meaning and is not timed.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # Hold in the core to reference direction is not timed either.

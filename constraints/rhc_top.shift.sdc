@@ -1,4 +1,6 @@
 # SCAN CLOCK
+# The core clock's period gives only the bounds on the crossings below.
+source [file join [file dirname [file normalize [info script]]] rhc_top.period.sdc]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 # FORWARDED CLOCKS
@@ -66,19 +68,19 @@ set_output_delay {*}$ref_outside -min 0.0 $register_outputs
 # ASYNCHRONOUS INPUTS
 # Both resets assert asynchronously and are released through a reset
 # synchronizer, so only a bound on their delay matters and hold is not timed.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
 # Hold from the asynchronous resets is not timed, see above.
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 # The LOCK control point still samples LOCK in this mode, though the scan
 # mux ignores its output. The path has no clock, so it gets only a bound.
-set_max_delay 7.0 -ignore_clock_latency -from [get_pins u_pll/LOCK]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_pll/LOCK]
 
 # CLOCK DOMAIN CROSSINGS
 # The functional crossings between the core and reference domains remain in
 # the netlist with the core on scan_clk. They keep the functional bound.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks scan_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks scan_clk]
 # Scan clock to reference direction of the same crossings, with the same bound.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
 # Hold between the asynchronous clocks has no meaning and is not timed.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks scan_clk]
 # Hold in the scan clock to reference direction is not timed either.

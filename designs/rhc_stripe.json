@@ -12,7 +12,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.273, "target_ns": 7.273}
+    {"port": "clk", "period_ns": 6.154, "target_ns": 6.154}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

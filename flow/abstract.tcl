@@ -7,16 +7,9 @@ set suffix [expr {$mode eq "" ? "" : "_$mode"}]
 
 # The views are written without the input driving cells, which the timing
 # model would otherwise fold into every arc from a port.
-set constraints [open [expr {$mode eq "" ? $::env(LEVEL_SDC_FILE) : $::env(VIEW_SDC_FILE)}]]
 set views_sdc $::env(RESULTS_DIR)/views$suffix.sdc
-set views [open $views_sdc w]
-foreach line [split [read $constraints] "\n"] {
-  if { ![string match "set_driving_cell*" [string trim $line]] } {
-    puts $views $line
-  }
-}
-close $constraints
-close $views
+exec python3 $::env(FLOW_DIR)/../scripts/inline_sdc --no-driving-cells --out $views_sdc \
+  [expr {$mode eq "" ? $::env(LEVEL_SDC_FILE) : $::env(VIEW_SDC_FILE)}]
 
 set stage $::env(ABSTRACT_SOURCE)
 if { [string index $stage 0] >= 4 } {

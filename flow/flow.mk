@@ -1,7 +1,8 @@
 # LAYOUT STAGES
 # Included by the top Makefile after tools/tools.mk, which gives FLOW_TOOL_ARGS.
 # Each level runs the stock flow on its own configuration, starting from the
-# synthesized netlist and the level's functional constraints. The flow is told
+# synthesized netlist and the level's functional constraints, with the files
+# that they source written in. The flow is told
 # never to remake these two (it would run its own synthesis), so a changed
 # netlist or constraint file is copied in and the flow's first database is
 # removed, which makes every later stage stale. The flow does not follow its
@@ -47,7 +48,7 @@ layout_later_stages_rhc_top = \
   5_1_grt.odb:flow/rhc_top/global_route.tcl,flow/rhc_top/partition_diodes.tcl
 
 define layout_sources
-layout-inputs-$(1): build/$(1)/synth/$(1).v $(call layout_sdc,$(1))
+layout-inputs-$(1): build/$(1)/synth/$(1).v $(wildcard constraints/$(1).*.sdc) scripts/inline_sdc
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_sources,$(level))))
 
@@ -59,7 +60,8 @@ $(addprefix build/rhc_stripe/final/,rhc_stripe.lef rhc_stripe_slow.lib rhc_strip
 .PHONY: $(call layout_targets,inputs)
 $(call layout_targets,inputs): layout-inputs-%:
 	mkdir -p $(call layout_results,$*)
-	for pair in build/$*/synth/$*.v:1_2_yosys.v $(call layout_sdc,$*):1_2_yosys.sdc; do \
+	scripts/inline_sdc $(call layout_sdc,$*) --out $(call layout_results,$*)/layout.sdc
+	for pair in build/$*/synth/$*.v:1_2_yosys.v $(call layout_results,$*)/layout.sdc:1_2_yosys.sdc; do \
 	  source=$${pair%%:*}; copy=$(call layout_results,$*)/$${pair##*:}; \
 	  cmp -s $$source $$copy || { cp $$source $$copy && rm -f $(call layout_results,$*)/1_synth.odb; }; \
 	done
@@ -105,6 +107,24 @@ $(call layout_targets,final): layout-final-%: layout-inputs-%
 	  { $(call layout_flow,$*) gds && mv $(call layout_results,$*)/gds.new $(call layout_results,$*)/gds.sha256; }
 	$(layout_final_$*)
 
+# PATH CLASSES AND AREA BY UNIT
+# The worst path of each class of a level at a stage, at the slow corner:
+# make layout-classes-rhc_top CLASS_STAGE=4_cts. Placement and the clock tree
+# use placement parasitics, 6_final the flow's extraction. The standard-cell
+# area of a finished level by unit is compared with another layout's netlist,
+# given by UNIT_AREA_COMPARE.
+CLASS_STAGE ?= 6_final
+.PHONY: $(call layout_targets,classes) $(call layout_targets,area)
+$(call layout_targets,classes): layout-classes-%:
+	$(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/path_classes.tcl) \
+	  RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes CLASS_STAGE=$(CLASS_STAGE)
+
+unit_area_liberty_rhc_stripe =
+unit_area_liberty_rhc_top = --liberty build/rhc_stripe/final/rhc_stripe_typ.lib --liberty views/rhc_pll_typ.lib
+$(call layout_targets,area): layout-area-%:
+	python3 scripts/unit_area.py $(call layout_results,$*)/6_final.v --compare $(UNIT_AREA_COMPARE) \
+	  $(unit_area_liberty_$*) | tee $(call layout_results,$*)/area_by_unit.txt
+
 # LEVEL VIEWS
 # One session for each corner, so that each timing view holds its own corner's
 # delays alone, and a routed level's SPEF its own corner's parasitics.
@@ -121,8 +141,8 @@ $(call layout_targets,views): layout-views-%:
 # A finished level's views are written again from its final database when it,
 # the view script, the constraints or the views that the level takes in have
 # changed.
-layout_view_inputs_rhc_stripe = flow/abstract.tcl $(call layout_sdc,rhc_stripe)
-layout_view_inputs_rhc_top = flow/abstract.tcl $(call layout_sdc,rhc_top) $(LAYOUT_TOP_VIEWS) \
+layout_view_inputs_rhc_stripe = flow/abstract.tcl scripts/inline_sdc $(wildcard constraints/rhc_stripe.*.sdc)
+layout_view_inputs_rhc_top = flow/abstract.tcl scripts/inline_sdc $(wildcard constraints/rhc_top.*.sdc) $(LAYOUT_TOP_VIEWS) \
   build/rhc_stripe/final/rhc_stripe_typ.lib views/rhc_pll_typ.lib
 
 define layout_final_views

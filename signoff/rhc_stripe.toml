@@ -1,10 +1,7 @@
 include = "signoff/rhc_stripe.limits.toml"
-design = "designs/$description.json"
+design = "designs/rhc_stripe.json"
 
-# The design description is release 1.2's unless another speed grade's is
-# named: -D description=rhc_stripe_162mhz.
 [vars]
-description = "rhc_stripe"
 layout = "build/rhc_stripe/final"
 
 [files]

@@ -1,10 +1,7 @@
 include = ["signoff/rhc_top.limits.toml", "signoff/rhc_top.common.toml"]
-design = "designs/$description.json"
+design = "designs/rhc_top.json"
 
-# The design description is release 1.2's unless another speed grade's is
-# named: -D description=rhc_top_162mhz.
 [vars]
-description = "rhc_top"
 layout = "build/rhc_top/final"
 
 [files]

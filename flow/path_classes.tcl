@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(TRIAL_STAGE_REPORT)
+set stage $::env(CLASS_STAGE)
 load_design $stage.odb $stage.sdc
 
 # Port delays count from the mean clock arrival, which exists only once the

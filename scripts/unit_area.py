@@ -56,7 +56,7 @@ def main():
         top, new = area_by_unit(args.netlist, cells, areas)
         _, old = area_by_unit(args.compare, cells, areas)
     except breakdown.Failure as error:
-        sys.exit(f"trial_area: {error}")
+        sys.exit(f"unit_area: {error}")
 
     print(f"Standard-cell area of {top} in um2: {args.netlist} against {args.compare}")
     print(f"{'unit':24s} {'compared':>12s} {'this':>12s} {'change':>10s}")
