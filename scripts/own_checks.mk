@@ -33,22 +33,36 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
 
 # CLOCK GATES AND MACRO ACCESSES
-# A short bench of the partition in the simulator, at RTL and on a netlist. It
-# fails when a clock gate pulses or a bank macro is enabled while the partition
-# is idle, when A_REN is not the inverse of A_WEN, and when a clear or a step
-# makes other accesses or line buffer loads than the rows it uses.
-# ACTIVITY_NETLIST may name another netlist of the partition, such as a routed one.
+# A short bench of each level in the simulator, at RTL and on a netlist. The
+# partition's fails when a clock gate pulses or a bank macro is enabled while
+# the partition is idle, when A_REN is not the inverse of A_WEN, and when a
+# clear or a step makes other accesses or line buffer loads than the rows it
+# uses. The top's holds every top gate to the cycles in which its registers
+# load, the shot buffer's macros to one write and one read of each entry, and
+# every bank to the words that a command, step or clear uses. It runs the
+# top's netlist with the partitions' RTL. ACTIVITY_NETLIST and
+# ACTIVITY_TOP_NETLIST may name other netlists, such as routed ones.
 ACTIVITY_NETLIST ?= build/rhc_stripe/synth/rhc_stripe.v
+ACTIVITY_TOP_NETLIST ?= build/rhc_top/synth/rhc_top.v
+activity_check = $(SIMULATION_ENV) scripts/activity_check --simulator $(SIMULATE)
 
 .PHONY: activity-check activity-check-rtl activity-check-netlist
+.PHONY: activity-check-stripe-rtl activity-check-stripe-netlist activity-check-top-rtl activity-check-top-netlist
 activity-check: activity-check-rtl activity-check-netlist
+activity-check-rtl: activity-check-stripe-rtl activity-check-top-rtl
+activity-check-netlist: activity-check-stripe-netlist activity-check-top-netlist
 
-activity-check-rtl:
-	$(SIMULATION_ENV) scripts/activity_check --simulator $(SIMULATE) --work build/activity/rtl
+activity-check-stripe-rtl:
+	$(activity_check) --level stripe --work build/activity/rtl
 
-activity-check-netlist: $(ACTIVITY_NETLIST)
-	$(SIMULATION_ENV) scripts/activity_check --netlist $(ACTIVITY_NETLIST) \
-	  --simulator $(SIMULATE) --work build/activity/netlist
+activity-check-stripe-netlist: $(ACTIVITY_NETLIST)
+	$(activity_check) --level stripe --netlist $(ACTIVITY_NETLIST) --work build/activity/netlist
+
+activity-check-top-rtl:
+	$(activity_check) --level top --work build/activity/top_rtl
+
+activity-check-top-netlist: $(ACTIVITY_TOP_NETLIST)
+	$(activity_check) --level top --netlist $(ACTIVITY_TOP_NETLIST) --work build/activity/top_netlist
 
 # RESET REACH
 # The bench's resets runs with a probe bound into the top, outside sign-off. It
