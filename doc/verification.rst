@@ -6,9 +6,9 @@ which drives every port of ``rhc_top`` as its neighbours and the host do. Its re
 (``tb/rhc_tb_reference.sv``) follows the interface specification bit for bit, and every shot that
 leaves in function must equal the model's word. In test mode the words are only counted. The
 partition has a small bench of its own, ``rhc_stripe_tb`` (``tb/rhc_stripe_tb.sv``), for inputs
-that the top never gives. A third bench, outside sign-off, checks the partition's clock
-gates and macro accesses against the power rules of the specification (section Partition activity
-bench). Sign-off runs the first two in Verilator, on the RTL and on the netlists,
+that the top never gives. Two more benches, outside sign-off, check the clock gates and macro
+accesses of each level against the power rules of the specification (sections Partition activity
+bench and Top activity bench). Sign-off runs the first two in Verilator, on the RTL and on the netlists,
 and measures coverage and mutants on them. A release leaves the partition's bench out and counts
 ``rhc_tb`` alone at both levels. The benches also run in the simulator (``tools/simulate``).
 
@@ -263,6 +263,105 @@ than 672 idle cycles, or a missing partial or step. ``make activity-check`` runs
 simulator on the RTL and on the synthesized netlist of the partition (``ACTIVITY_NETLIST`` names
 another), and ``make signoff`` runs it after the reset check.
 
+Top activity bench
+------------------
+
+``tb/rhc_top_activity_tb.sv`` does the same for the top's own 123 clock gates and its four shot
+buffer macros, and holds the partitions' banks to the words that each command, step and clear
+uses. It drives only the top's ports, with the PLL model, and binds watches into every clock gate
+cell, every macro and the four partitions, whose ports the interface specification gives. So it
+runs the same way on the RTL and on the top's synthesized netlist, where the partitions are black
+boxes and run from their RTL. The reference period comes from the design description and the core
+period from ``rtl/rhc_pll_ratio.svh``, as in the other benches.
+
+The workload has idle windows of 200 cycles between its parts:
+
+- every DOSE_TABLE entry, HEAT_GAIN, and six DIFFUSION writes, of which three change the value held
+  (0x0120 and 0x0041 do not),
+- 1,224 shots with shot_out_ready held low until the buffer is full, so that the macros' addresses
+  wrap, then ready in 75% of the cycles, and a step,
+- CTRL.CLEAR while idle, then 400 shots with input gaps and output stalls, CTRL.CLEAR in traffic and
+  a DIFFUSION write during the step,
+- a core reset while idle, one in traffic, and eight core reset pulses shorter than a cycle across a
+  row sweep of a step,
+- 64 cycles of scan shift.
+
+The bench sees an issue at edge c when the partitions take its command at c + 2, and the rules of
+the specification's table of clock gates (section Scan and clock gates) then follow from the shot
+latency table (section Shot pipeline):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Gates
+     - Pulse in exactly these cycles
+   * - shot buffer capture, macro k
+     - the cycle after a read of macro k
+   * - shot buffer skid slot k
+     - once for each entry n with (n & 3) = k, after its transfer (order only, since the
+       specification fixes no cycle)
+   * - shot buffer head word
+     - once for each entry, at least two cycles after its read (order only)
+   * - dispatcher candidate
+     - once for each entry, after it reached the head (order only)
+   * - dispatcher issue
+     - c
+   * - link command stage, stripe s
+     - c + 1 of each shot in stripe s
+   * - link partial stage, stripe s
+     - the cycle after partition s raised sum_valid, which is c + 8
+   * - link edge relay, stage j
+     - j cycles after the sending partition raised its edge valid
+   * - link DIFFUSION copies
+     - once after each core reset and once for each write that changes the value held
+   * - dose scaling word store
+     - c, one entry of the ring in turn
+   * - dose scaling partial, stripe s
+     - c + 9 of each shot in stripe s
+   * - dose scaling stage k, 10 to 14
+     - c + k
+   * - dose table entry e
+     - once for each write of DOSE_TABLE[e], before its acknowledge
+   * - output queue entries
+     - c + 15, one entry of the ring in turn, for a shot that finds the port register taken or an
+       older shot waiting. A shot that goes straight into the port register loads none.
+
+The macros are held to these rules:
+
+- Shot buffer entry n is written once into macro (n & 3) at address ((n >> 2) & 255), after its
+  skid slot loaded it, and read once from there, after its write, in order (section Memories and
+  bank mapping).
+- A partition command taken at E reads at E + 1 exactly the words of its cells with a weight above
+  zero, and writes its deposit word once, not before E + 5 (interface specification, Partition
+  ports). A step reads and writes every word of every bank once and loads each line buffer once a
+  row, a clear writes every word once and reads none, and line buffers load only in a step.
+- A_REN is the inverse of A_WEN, and every macro stays disabled in shift.
+
+Every gate of both levels and every macro must stay off while the design is idle, which is no shot
+in flight, no step or clear and no register write for 32 cycles. To tie its own timing to the
+design's, the bench also checks that shot_out_valid follows from the 15-cycle latency and that each
+partition's sum_valid follows its command as the interface specification states. It fails on an unknown gated clock or macro enable, on a top gate
+of no known enable group, on group sizes other than those of the specification, on a top gate that
+never pulsed, and on fewer than 1,008 idle cycles. Not judged are the cycles in reset, up to the
+second edge after its release, the two edges before a reset, and shift mode apart from the macros.
+The partitions' other gates are judged only while idle, because the partition activity bench
+covers them.
+
+``make activity-check`` runs both benches on the RTL and on the synthesized netlists
+(``ACTIVITY_TOP_NETLIST`` names another top netlist), and ``make activity-check-top-rtl`` and
+``make activity-check-top-netlist`` run the top alone. In run r25 the RTL and the netlist gave the
+same figures, and the four runs of ``make activity-check`` took 15 s at four threads:
+
+::
+
+   ACTIVITY: 123 top gates, 108 partition gates, 20 macros, 16675 cycles judged, 1354 of them idle,
+     1832 shots in, 1816 out, 11 steps, 13 clears, core clock 7.273 ns (7.272 measured)
+   ACTIVITY PASS
+
+With ``--design designs/rhc_top_162mhz.json`` the RTL passes at 6.154 ns with the same counts in
+cycles.
+
 Coverage
 --------
 
@@ -406,6 +505,50 @@ passes. Each copy fails:
      - A_REN tied to 1
      - A_REN 1 with A_WEN 1, at the first write of the clear
 
+Run r25 repeated sign-off's bench and mutant checks of the top on the current sources
+(``signoff run signoff/rhc_top.toml --only lock,design,bench,mutants``). The draw and the survivors
+are those of run r21 (7, 17, 19, 94, 105 and 111), with 27 of 30 and 17 of 20 caught. Mutant 19
+changes only power, and 7 and 111 only what follows a core reset, where the top activity bench
+sees an extra load or write. Each was written into a copy under ``build/activity/mutant_copies``
+and run as
+
+.. code-block:: text
+
+   scripts/activity_check --level top --replace rtl/rhc_bank.sv=build/activity/mutant_copies/rhc_bank_111.sv \
+     --simulator tools/simulate --work build/activity/top_rtl_rhc_bank_111
+
+with ``--netlist build/rhc_top/synth/rhc_top.v`` added for the netlist. Mutant 7 changes the top
+itself, so it runs on the RTL only. The copies change every instance of their module, and the one
+of mutant 111 starts newer_valid at 0, as sign-off's two-state simulation does. Each copy fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 14 52
+
+   * - Mutant
+     - Copy
+     - Failures, RTL and netlist
+     - First failure
+   * - 19
+     - ``rhc_stencil_19.sv``, read_now without ``sweep < 8'd128``
+     - 48, 48
+     - after each step, each bank of every partition read 260 words and wrote 256
+   * - 111
+     - ``rhc_bank_111.sv``, newer_valid without reset
+     - 16, 16
+     - after the core reset in traffic, every bank writes its last deposit again
+       (``u_stripe0.g_bank[0]`` wrote address 236 with no deposit due there)
+   * - 7
+     - ``rhc_stripe_link_7.sv``, upward_valid without reset
+     - 3, not run
+     - after a core reset pulse shorter than a cycle in a step, the last upward relay stage of each
+       pair pulsed without an upper edge cell 3 cycles before
+
+Two changes of the kind that sign-off replaces when a proof shows no change at a port also fail at
+once: the DIFFUSION copies' gate enabled in every cycle (pulsed with no change of DIFFUSION) and
+each stripe's command stage loaded by any stripe's command (pulsed without a command for stripe
+1). Mutants 17, 94 and 105 change no clock gate and no macro access.
+
 Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
 
 .. list-table::
@@ -429,9 +572,10 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
    * - top
      - 19
      - ``sweep < 8'd128`` stuck at 1 in read_now, u_stripe0
-     - Caught by the partition activity bench. At the ports nothing shows: the extra reads of rows
-       0 and 1 in sweeps 128 and 129 are neither loaded nor sent as edge cells, and the next shot
-       read of each bank replaces the captured word before a shot uses it.
+     - Caught by the partition activity bench, and by the top activity bench at RTL and on the
+       top's netlist (run r25). At the ports nothing shows: the extra reads of rows 0 and 1 in
+       sweeps 128 and 129 are neither loaded nor sent as edge cells, and the next shot read of each
+       bank replaces the captured word before a shot uses it.
    * - stripe
      - 21
      - ``token_capture.has_row`` stuck at 1 in line_load
@@ -458,7 +602,8 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
        held lower edge cell while it is idle. In the next step the fresh cell for each use arrives
        one cycle before the use and replaces the held one, and the use clears the flag, so every
        use takes the same cell as in the design. The four-state check catches it through the
-       partitions' assertions (section Reset checks of mutated copies).
+       partitions' assertions (section Reset checks of mutated copies), and the top activity bench
+       through the relay stages' extra loads (run r25).
    * - top
      - 111
      - u_stripe2, bank 3, newer_valid never reset
@@ -467,7 +612,8 @@ Every survivor, by its number in ``mutants/mutants.csv`` of runs r19 and r21:
        which its word already holds or was about to take, since a step or a clear would have
        emptied the history. The clear that follows every core reset then zeroes the word and
        empties the history before shot_in_ready rises. At the entry into test mode the macros are
-       disabled and the clear after the reset runs in test mode.
+       disabled and the clear after the reset runs in test mode. The top activity bench catches
+       the extra write of the old deposit after a reset (run r25).
    * - stripe
      - 103
      - cmd_valid_q never reset
