@@ -36,10 +36,12 @@ INPUT_GATE_AREA = 0.2
 OUTPUT_DIFF_AREA = 1.0
 
 # Supply pins on TopMetal2 run from the south edge, where the straps from the
-# two analog pads arrive, to 20 um short of the north edge.
+# two analog pads arrive, to 20 um short of the north edge. The kit asks for
+# slits in TopMetal2 wider than 30 um, judged on the pin merged with its strap,
+# so the pins are plain and as wide as the 20 um straps.
 SUPPLY_PINS = [
-    ("VDDA", "POWER", (20.0, 0.0, 60.0, 130.0)),
-    ("VSSA", "GROUND", (140.0, 0.0, 180.0, 130.0)),
+    ("VDDA", "POWER", (30.0, 0.0, 50.0, 130.0)),
+    ("VSSA", "GROUND", (150.0, 0.0, 170.0, 130.0)),
 ]
 
 OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]

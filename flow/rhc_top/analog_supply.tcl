@@ -51,6 +51,20 @@ proc analog_pad { net_name signal_type pad_left pad_right pin_box } {
   odb::dbSBox_create $wire $layer $strap_left 0 $strap_right $pad_top STRIPE
 }
 
+# The kit asks for slits in TopMetal2 wider than 30 um, counted on the pin
+# merged with its strap. The 20 um pads and straps need none, and neither may
+# a plain rectangle of the PLL's pins, because nothing here draws slits.
+set slit_width [expr {round(30.0 * $dbu)}]
+foreach pin_name {VDDA VSSA} {
+  foreach mpin [[[$pll getMaster] findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] eq "TopMetal2" && min([$box getDX], [$box getDY]) > $slit_width } {
+        error "the PLL's $pin_name pin has a TopMetal2 rectangle [expr {[$box getDX] / double($dbu)}] x [expr {[$box getDY] / double($dbu)}] um, wider than the 30 um that the kit allows without slits"
+      }
+    }
+  }
+}
+
 set supply_pin [[$pll findITerm VDDA] getBBox]
 set ground_pin [[$pll findITerm VSSA] getBBox]
 analog_pad VDDA POWER \
