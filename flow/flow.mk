@@ -38,13 +38,13 @@ layout_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).
 layout_settings_rhc_stripe = flow/common.mk flow/*.tcl flow/rhc_stripe/* scripts/floorplan_outline.py
 layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/floorplan.tcl \
   flow/rhc_top/io.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
-  flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/scan_swap.tcl \
+  flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/capture_placement.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
 
 # Hooks of the top's later stages, as stage:file,file. A change in their
 # content removes that stage's database alone.
 layout_later_stages_rhc_top = \
-  4_1_cts.odb:flow/post_cts.tcl,flow/rhc_top/clock_tree.tcl \
+  4_1_cts.odb:flow/post_cts.tcl,flow/macro_clocks.tcl,flow/rhc_top/clock_tree.tcl \
   5_1_grt.odb:flow/rhc_top/global_route.tcl,flow/rhc_top/partition_diodes.tcl
 
 define layout_sources

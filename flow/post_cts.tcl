@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/macro_clocks.tcl
+
 # TIMING REPAIR BEHIND THE CLOCK TREE
 # Port delays count from the mean clock arrival, which exists only once the tree
 # is built, so the constraints are read again before repair.

@@ -164,7 +164,7 @@ def level_parasitics(level, wanted, tool, work):
 # from Liberty alone, and the sessions on a layout run in OpenROAD. Every
 # session runs on four threads, as the flow does, so that results repeat.
 OPEN_TOOLS = {"timing": "sta -no_init -no_splash", "layout": "openroad -no_init -no_splash"}
-TIMING_SCRIPTS = ("flat_timing.tcl", "insertion_delay.tcl")
+TIMING_SCRIPTS = ("flat_timing.tcl", "insertion_delay.tcl", "sram_leads.tcl")
 THREADS = 4
 
 

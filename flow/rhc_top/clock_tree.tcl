@@ -204,49 +204,162 @@ proc forwarded_clock_line { port_name root_net } {
   return [list $port_buffer $count]
 }
 
+# ROOT DELAY
+# The core tree hangs behind a chain of up to ROOT_DELAY_STAGES buffers beside
+# the mux, and the forwarded clocks are tapped ahead of it. The chain sets the
+# top's insertion at the port registers against the lines' fixed delays, so
+# that each lead comes from the chain and its line, whatever depth the tree
+# took from the partitions' insertion. The chain's length and size and the
+# lines' sizes are chosen below, and unused stages are taken out.
+set mux [$block findInst $::env(CLOCK_ROOT_INSTANCE)]
+set tree_loads {}
+foreach iterm [$mux_output getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend tree_loads $iterm
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set mux_box [$mux getBBox]
+set root_chain {}
+set root_nets [list $mux_output]
+for { set k 0 } { $k < $::env(ROOT_DELAY_STAGES) } { incr k } {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(ROOT_DELAY_SIZES) 0]] core_clk_root_delay_$k]
+  lassign [row_point [expr {[$mux_box xMax] + round(4.0 * $dbu) * ($k + 1)}] [$mux_box yMin]] px py orient
+  $cell setOrient $orient
+  $cell setLocation $px $py
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block core_clk_root_$k]
+  [$cell findITerm X] connect $net
+  lappend root_chain $cell
+  lappend root_nets $net
+}
+
+# The tree takes its clock after the first count stages of the chain, and the
+# stage after those is cut off, so that it loads nothing.
+proc tap_tree { count loads nets chain } {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [lindex $nets $count]
+  }
+  for { set k 0 } { $k < [llength $chain] } { incr k } {
+    set input [[lindex $chain $k] findITerm A]
+    $input disconnect
+    if { $k < $count } {
+      $input connect [lindex $nets $k]
+    }
+  }
+}
+
 set forwarded_clocks [list \
   core_clk_out $output_registers \
   core_clk_out_west [port_registers {shot_in_*}]]
+set lines {}
 foreach {port_name registers} $forwarded_clocks {
   lassign [forwarded_clock_line $port_name $mux_output] port_buffer count
-  lassign [mean_arrival $registers $tap_scene core_clk] mean
-  set target [dict get $::env(FORWARDED_CLOCK_LEAD) $port_name]
   set repeaters {}
   for { set k 1 } { $k <= $count } { incr k } {
     lappend repeaters [$block findInst "${port_name}_repeater_$k"]
   }
-  set best ""
-  foreach repeater_name $::env(FORWARDED_CLOCK_REPEATERS) {
-    foreach repeater $repeaters {
-      $repeater swapMaster [[ord::get_db] findMaster $repeater_name]
-    }
-    foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
-      $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-      estimate_parasitics -placement
-      set arrival [rising_arrival [get_ports $port_name] $tap_scene $port_name]
-      if { $arrival eq "" } {
-        continue
+  dict set lines $port_name [list $port_buffer $repeaters $registers]
+}
+
+# SIZING
+# Each lead is the registers' mean arrival, which the chain moves, less the
+# port's arrival, which the line alone sets. Both are read at the slow and the
+# fast corner for every size of the chain and of each line, and the sizes with
+# the smallest largest miss of the targets at both corners are kept. The
+# targets are the interface's leads less the difference between placement
+# parasitics and extraction, as measured on a routed layout.
+proc swap_cells { cells master_name } {
+  foreach cell $cells {
+    $cell swapMaster [[ord::get_db] findMaster $master_name]
+  }
+}
+
+# The mux's load, and so the lines' start, changes with the chain, so every
+# line is read again for each length and size of the chain.
+set corners [list slow fast]
+set best ""
+for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
+  tap_tree $count $tree_loads $root_nets $root_chain
+  foreach chain_master [expr {$count == 0 ? [lrange $::env(ROOT_DELAY_SIZES) 0 0] : $::env(ROOT_DELAY_SIZES)}] {
+    swap_cells [lrange $root_chain 0 [expr {$count - 1}]] $chain_master
+    estimate_parasitics -placement
+    set choice {}
+    set worst 0.0
+    foreach {port_name registers} $forwarded_clocks {
+      set means {}
+      foreach corner $corners {
+        dict set means $corner [lindex [mean_arrival $registers $corner core_clk] 0]
       }
-      set error [expr {abs($mean - $arrival - $target)}]
-      puts [format "  %s with repeaters %s and port buffer %s: lead %.3f ns" $port_name $repeater_name $master_name \
-        [expr {$mean - $arrival}]]
-      if { $best eq "" || $error < [lindex $best 0] } {
-        set best [list $error $arrival $master_name $repeater_name]
+      lassign [dict get $lines $port_name] port_buffer repeaters
+      set line_best ""
+      foreach repeater_name $::env(FORWARDED_CLOCK_REPEATERS) {
+        swap_cells $repeaters $repeater_name
+        foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
+          $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
+          estimate_parasitics -placement
+          set miss 0.0
+          foreach corner $corners {
+            set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
+            if { $arrival eq "" } {
+              set miss ""
+              break
+            }
+            set target [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]
+            set miss [expr {max($miss, abs([dict get $means $corner] - $arrival - $target))}]
+          }
+          if { $miss ne "" && ($line_best eq "" || $miss < [lindex $line_best 0]) } {
+            set line_best [list $miss $repeater_name $master_name]
+          }
+        }
       }
+      if { $line_best eq "" } {
+        utl::error FLW 9842 "$port_name carries no rising clock"
+      }
+      dict set choice $port_name [lrange $line_best 1 end]
+      set worst [expr {max($worst, [lindex $line_best 0])}]
+    }
+    if { $best eq "" || $worst < [lindex $best 0] } {
+      set best [list $worst [list $count $chain_master] $choice]
     }
   }
-  if { $best eq "" } {
-    utl::error FLW 9842 "$port_name carries no rising clock"
-  }
-  lassign $best error arrival master_name repeater_name
-  foreach repeater $repeaters {
-    $repeater swapMaster [[ord::get_db] findMaster $repeater_name]
-  }
+}
+
+lassign $best worst chain choice
+lassign $chain count chain_master
+tap_tree $count $tree_loads $root_nets $root_chain
+foreach cell [lrange $root_chain $count end] {
+  odb::dbInst_destroy $cell
+}
+foreach net [lrange $root_nets [expr {$count + 1}] end] {
+  odb::dbNet_destroy $net
+}
+set root_chain [lrange $root_chain 0 [expr {$count - 1}]]
+swap_cells $root_chain $chain_master
+if { $count > 0 } {
+  set_dont_touch [get_cells core_clk_root_delay_*]
+  set_dont_touch [get_nets core_clk_root_*]
+}
+foreach {port_name registers} $forwarded_clocks {
+  lassign [dict get $lines $port_name] port_buffer repeaters
+  lassign [dict get $choice $port_name] repeater_name master_name
+  swap_cells $repeaters $repeater_name
   $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
   set_dont_touch [get_cells [list [$port_buffer getName] ${port_name}_repeater_*]]
-  estimate_parasitics -placement
-  puts [format "%s through %d repeaters (%s) and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
-    $port_name $count $repeater_name [$port_buffer getName] $master_name $arrival [expr {$mean - $arrival}] $mean $target]
+}
+estimate_parasitics -placement
+puts [format "root delay of %d stages (%s); largest miss of a lead target %.3f ns" $count $chain_master $worst]
+foreach {port_name registers} $forwarded_clocks {
+  lassign [dict get $lines $port_name] port_buffer repeaters
+  lassign [dict get $choice $port_name] repeater_name master_name
+  foreach corner $corners {
+    set mean [lindex [mean_arrival $registers $corner core_clk] 0]
+    set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
+    puts [format "%s at %s through %d repeaters (%s) and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
+      $port_name $corner [llength $repeaters] $repeater_name [$port_buffer getName] $master_name $arrival \
+      [expr {$mean - $arrival}] $mean [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]]
+  }
 }
 
 # TIMING REPAIR

@@ -59,24 +59,36 @@ export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
+# Before legalization each capture flop of the shot buffer moves to its SRAM
+# output pin, since anywhere along the 784 um strip its read could need buffers
+# (run r22). The partition keeps its strip: there the banks' capture flops feed
+# the stencil lanes, which lost 0.3 to 0.5 ns when the flops were held at the
+# pins (run r27), and its read meets without it.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
-# The forwarded clocks are tapped at the scan mux and carried to their pins by
-# lines of repeaters. The line's repeaters and the port buffer at its end take
-# the sizes that bring the lead over the port registers' mean arrival, at the
-# slow corner with placement parasitics, nearest the target below. Placement
-# parasitics see the lines about 0.16 ns (core_clk_out) and 0.42 ns
-# (core_clk_out_west) slower than the routed, extracted layout, so each target
-# is the interface's slow-corner lead less the difference that the forwarded
-# clocks check measured on the routed layout of run r18.
+# The core tree hangs behind a chain of up to four buffers, and the forwarded
+# clocks are tapped at the scan mux ahead of it and carried to their pins by
+# lines of repeaters. The chain's length and size and each line's repeaters and
+# port buffer are chosen together for the leads over the port registers' mean arrival at the
+# slow and the fast corner, with placement parasitics. Placement parasitics
+# see the lines slower than the routed, extracted layout, so each target is
+# the interface's lead less the difference that the forwarded clocks check
+# measured on the routed layout of run r28 at that corner: 0.183 and 0.088 ns
+# for core_clk_out, 0.472 and 0.331 ns for core_clk_out_west. They hold for the
+# partition views and floorplan of that run and are measured again when either
+# changes.
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
+export ROOT_DELAY_STAGES = 4
+export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_TAP = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8
 export FORWARDED_CLOCK_SPACING = 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD = core_clk_out 1.19 core_clk_out_west 0.52
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.187 core_clk_out_west 0.488
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.492 core_clk_out_west 0.069
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes
