@@ -103,11 +103,13 @@ signoff:
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under
 # build/releases, where that commit's make signoff runs with its own limits,
-# bench and scripts: make release RELEASE=1.1. Release 1.1's make signoff also
-# rebuilds release 1.0, on which its ECO stands.
+# bench and scripts: make release RELEASE=1.2. Release 1.1's make signoff also
+# rebuilds release 1.0, on which its ECO stands. Release 1.2 is the 137.5 MHz
+# part.
 RELEASE_COMMIT_1.0 = e3583ca
 RELEASE_COMMIT_1.1 = 2cfcf59
-RELEASE ?= 1.1
+RELEASE_COMMIT_1.2 = df0028d
+RELEASE ?= 1.2
 RELEASE_TREE = build/releases/$(RELEASE)
 
 .PHONY: release release-views
