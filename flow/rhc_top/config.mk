@@ -75,8 +75,8 @@ export PLACE_DENSITY = 0.60
 # slow and the fast corner, with placement parasitics. Placement parasitics
 # see the lines slower than the routed, extracted layout, so each target is
 # the interface's lead less the difference that the forwarded clocks check
-# measured on the routed layout of run r28 at that corner: 0.183 and 0.088 ns
-# for core_clk_out, 0.472 and 0.331 ns for core_clk_out_west. They hold for the
+# measured on the routed layout of run r28 at that corner: 0.173 and 0.082 ns
+# for core_clk_out, 0.505 and 0.340 ns for core_clk_out_west. They hold for the
 # partition views and floorplan of that run and are measured again when either
 # changes.
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
@@ -84,11 +84,20 @@ export ROOT_DELAY_STAGES = 4
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_TAP = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
-export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8
+export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.187 core_clk_out_west 0.488
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.492 core_clk_out_west 0.069
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.197 core_clk_out_west 0.455
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.498 core_clk_out_west 0.060
+
+# FORWARDED CLOCK TRIM
+# On the routed layout, with its own extraction, each line's last repeater and
+# port buffer are sized again for the interface's leads at the slow and the
+# fast corner, and only their nets are routed again.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
+export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_west 0.96
+export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_west 0.40
+export TRIM_FILL_CELLS = $(FILL_CELLS)
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes
