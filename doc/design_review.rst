@@ -8,8 +8,11 @@ SR-5. The forwarded clocks that fixed SR-3 changed the clocking and the ports, a
 of the changed sections found cases CR-1 to CR-8. Release 1.2 changed the top's pipeline (the shot
 word store), the memories' enables and the clocking (clock gates by enable group), and a review of
 the changed sections found cases PR-1 to PR-8. The work that prepared the 162.5 MHz speed grade on
-release 1.2 found cases SG-1 to SG-10 in its runs (r20 to r23). The specification and the
-interface specification carry every fix; SG-5 to SG-10 are left to the speed grade's layout.
+release 1.2 found cases SG-1 to SG-10 in its runs (r20 to r23). Release 1.3, the 162.5 MHz grade,
+changes the clock structure (a root delay behind the forwarded clocks' taps, each SRAM clocked from
+its capture gate's net), and a review of the grade's plan, by a reviewer with no part in it who was
+given the requirements and the plan, found cases GR-1 to GR-10. The specification and the interface
+specification carry every fix.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -329,6 +332,80 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - For the speed grade: synthesis takes the description's defines.
      - open; run r20 notes it
+   * - GR-1
+     - The root delay as first planned was a fixed chain of two buffers whose four sizes spanned
+       0.08 ns (slow), while run r22's two partition views moved the top's register mean by
+       0.17 ns. With a partition like release 1.2's, core_clk_out would sit at 1.597 ns slow and
+       0.675 ns fast against 1.34 to 1.40 and 0.55 to 0.61, out of the lines' reach.
+     - major
+     - The chain takes 0 to 4 stages of three sizes (about 0 to 0.5 ns), chosen with the lines;
+       with no stage the mux drives the tree as before. A partition slower than release 1.2's is
+       still beyond it and is listed in the plan.
+     - forwarded clocks check, runs r28 and r29
+   * - GR-2
+     - The lead targets rest on one difference between placement parasitics and extraction, which
+       moved by 0.036 ns (slow) and 0.039 ns (fast) between r22's builds, more than the 0.03 ns
+       tolerance; the typical corner is not in the sizing.
+     - moderate
+     - The targets are measured on the grade's own routed top and set again whenever the partition
+       changes (runs r26, r28); the check holds every corner, typical included, on sign-off's
+       extraction. A sizing on the routed database was not built.
+     - forwarded clocks check, runs r28 and r29
+   * - GR-3
+     - The paths into the SRAMs pay the whole lead where their launching flops sit behind gates of
+       their own, and nothing capped the lead: at the plan's 0.6 ns the top's A_MEN class of r22
+       (+0.298 after 0.63 ns paid) fails once the lead passes about 0.73 ns.
+     - moderate
+     - The lead is bounded at 0.80 ns slow and 0.40 ns fast, and ``scripts/sram_leads`` fails
+       outside the bounds and reports the setup and hold of the paths into each macro.
+     - SRAM leads check, runs r27 to r29
+   * - GR-4
+     - The word store into the output register (SG-8) kept +0.094 ns in r22's build B, about
+       +0.02 ns on sign-off's extraction, and the plan carried no fix.
+     - moderate
+     - Buffered selects by the flow's repair, with the one-hot pointer kept as the fallback; the
+       figures decide (see the specification, section Ports, and run r29).
+     - sign-off's setup, runs r26 and r29
+   * - GR-5
+     - The integration notes still gave 137.5 MHz, 7.273 ns, the multiplier 11 and a 7.0 ns reset
+       bound, and the plan's opening 137.5 MHz; a chip team would time the shot ports 1.119 ns
+       optimistic.
+     - moderate
+     - Both documents give the grade's figures.
+     - reading of the documents
+   * - GR-6
+     - 64 scan flops of 16.80 um do not fit in one row under a 784.48 um macro whose A_DOUT pins
+       are 11.24 um apart, so at least 18 flops would leave their pins.
+     - minor
+     - Even bits in the first row beside the pin edge, odd bits in the next.
+     - SRAM leads check (read setup), runs r27 and r28
+   * - GR-7
+     - The plan said one gate or none sits between a shot port and its register; in r22
+       shot_in_valid crossed 5 cells and shot_out_ready 12.
+     - minor
+     - The plan states the real depths and margins and the change to make if they fail.
+     - sign-off's port budgets, run r29
+   * - GR-8
+     - The interface's 0.06 ns of line variation is 5% of a pin arrival of 1.2 ns; a slower west
+       line for a longer chain would raise it to about 0.073 ns, beyond the 0.10 ns that a
+       neighbour is told to count with the tolerance.
+     - minor
+     - The interface derives the figure from the largest pin arrival of the release (run r29).
+     - forwarded clocks check prints the pin arrivals, run r29
+   * - GR-9
+     - Sign-off holds scan_en constant and nothing stated when the tester may change it against
+       scan_clk; a change 0.5 ns after the edge would reach a flop with a 0.3 ns path before its
+       clock.
+     - minor
+     - The integration notes state it: scan_en changes only while scan_clk is low, at least 12 ns
+       before the next rising edge.
+     - open: the shift simulation holds scan_en high throughout
+   * - GR-10
+     - SG-5 was not yet in the grade: the PLL's LEF still drew VDDA and VSSA 40 um wide.
+     - moderate
+     - Pins 20 um wide in the PLL's views, a stop in the floorplan on a wider plain pin, and the
+       same asked of the PLL's team.
+     - kit's extra DRC rules on the grade's GDS, run r31
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,

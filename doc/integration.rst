@@ -1,7 +1,7 @@
 tamarind-rhc integration notes
 ==============================
 
-``rhc_top`` is an L-shaped hard block in IHP SG13G2 that runs at 137.5 MHz from its own PLL. It
+``rhc_top`` is an L-shaped hard block in IHP SG13G2 that runs at 162.5 MHz from its own PLL. It
 holds the four ``rhc_stripe`` partitions, the shot buffer with its four SRAMs, the top's logic and
 the PLL. We hand it over with the partitions and SRAMs drawn in full and the PLL as a black box.
 The ports and registers are specified in the interface specification. Layout figures are those of
@@ -145,6 +145,27 @@ section Static IR drop, and the PLL check measures it on the layout.
    =========================================================  ====================  ==============
 
 
+PLL
+---
+
+The PLL is the analog team's black box. We place, time and simulate it with views that
+``views/make_pll_views.py`` writes from that team's figures, and their own views must agree with
+ours in what follows.
+
+VDDA and VSSA must be plain TopMetal2 rectangles at most 30 um wide, or be slotted as the kit's
+slit rules ask. The kit's rule ``Slt.c.TM2`` asks for slits in TopMetal2 wider than 30 um, and it
+judges each pin merged with our 20 um strap along the south edge. Our views draw both pins 20 um
+wide and 130 um high from the PLL's south edge, VDDA at x = 30 to 50 um and VSSA at x = 150 to
+170 um of the PLL's outline. Such a pin is 6.5 squares long, so 4 mA drawn at its far end drops
+0.38 mV along it, well within the top's 12 mV. The top's floorplan stops with an error when a
+TopMetal2 rectangle of either pin is wider than 30 um.
+
+From release 1.3 the core runs at 162.5 MHz, and its timing rests on the PLL being set to feedback
+divider 13 and output divider 2 (FB_DIV = 13, OUT_DIV = 2), which gives 162.5 MHz (6.154 ns) from
+the 25 MHz reference, with at most 120 ps peak-to-peak jitter on CLK_OUT. That jitter is part of
+the 220 ps setup uncertainty. Release 1.2 set 11 and 2 for 137.5 MHz.
+
+
 Clocks
 ------
 
@@ -152,12 +173,12 @@ Clocks
 Clock                            Source                                 Period       Modes
 ===============================  =====================================  ===========  ===========
 ref_clk                          port, PLL reference and register port  40 ns        func, shift
-core_clk                         PLL output through the scan mux        7.273 ns     func
+core_clk                         PLL output through the scan mux        6.154 ns     func
 scan_clk                         port, replaces core_clk in test mode   40 ns        shift
 core_clk_out, core_clk_out_west  generated on their ports               as core_clk  func, shift
 ===============================  =====================================  ===========  ===========
 
-The chip supplies ref_clk and scan_clk. The PLL multiplies ref_clk by 11 and divides by 2, with its
+The chip supplies ref_clk and scan_clk. The PLL multiplies ref_clk by 13 and divides by 2, with its
 dividers tied in the top, and locks by itself. Every clock has 220 ps setup uncertainty (PLL jitter
 included) and 50 ps hold uncertainty, with 5% derates. ref_clk and core_clk are asynchronous, and
 all crossings between them are inside the block.
@@ -179,8 +200,8 @@ Resets and modes
 ----------------
 
 core_rst_n and ref_rst_n are active low. Each is asserted asynchronously and released through a
-two-flop synchronizer in its own domain. Their paths are bounded at 7.0 ns from the pin, and hold
-from them is not timed.
+two-flop synchronizer in its own domain. Their paths are bounded at 5.846 ns (95% of the core period) from
+the pin, and hold from them is not timed.
 
 At power-up the two resets need no order, but ref_clk must run, because the PLL locks from it and
 LOCK low holds the core in reset. What each reset does alone, the clear that follows a core reset,
@@ -250,6 +271,12 @@ Scan controls the PLL's outputs (CLK_OUT through the scan mux, LOCK through a co
 and observes its inputs through flops in chain 10. A shift simulation through every chain of the
 routed run r19 netlists found all 11 intact at these lengths. The longest chain takes 2,286 shift
 cycles, 91 us at 40 ns.
+
+Sign-off holds scan_en constant in each mode, so the tester must keep it away from the scan clock's
+rising edges. scan_en changes only while scan_clk is low, in the second half of its period, and at
+least 12 ns (the scan ports' budget) before the next rising edge. The layout times scan_en from the
+pin to every flop within one core period (6.154 ns), so 12 ns covers it, and the 20 ns after the
+rising edge are more than the scan tree's insertion (3.34 ns at the slow corner, run r11).
 
 
 Views
@@ -362,9 +389,9 @@ Open items
 - The kit's extra DRC rules are left out of a release of over 10,000 cells, so the release runs
   r13, r17 and r19 ran them at neither level. Run r23 ran them once on release 1.2's GDS files
   outside the release bars. The partition passed. The top has two markers of ``Slt.c.TM2`` on the
-  PLL's VDDA and VSSA pins, which the PLL's LEF draws as TopMetal2 rectangles 40 um wide, over the
-  30 um at which the kit asks for slits. The PLL's pins must be drawn at most 30 um wide (or
-  slotted) in the next layout, and in the PLL team's own views.
+  PLL's VDDA and VSSA pins, which the PLL's LEF then drew as TopMetal2 rectangles 40 um wide, over
+  the 30 um at which the kit asks for slits. Our views now draw them 20 um wide (section PLL), and
+  the next layout of the top takes them in. Release 1.2's GDS keeps the 40 um pins.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
 - The SDC files take their port budgets from the mean clock arrival at the port registers through

@@ -2,10 +2,10 @@ tamarind-rhc specification
 ==========================
 
 tamarind-rhc is the resist heating correction engine of the mask writer's datapath ASIC, in IHP
-SG13G2 at 137.5 MHz (7.273 ns). It holds a 128 x 128 grid of 16-bit resist temperatures, corrects
+SG13G2 at 162.5 MHz (6.154 ns). It holds a 128 x 128 grid of 16-bit resist temperatures, corrects
 the dose of every shot from the temperature under it, adds the shot's heat to the grid, and runs a
 four-neighbour diffusion step after each group of shots. The core clock comes from an on-chip PLL
-that multiplies the 25 MHz reference by 5.5.
+that multiplies the 25 MHz reference by 6.5.
 
 The ports, the registers and all arithmetic are specified in the interface specification.
 Figures marked (estimate) are corrected by the first synthesis and layout.
@@ -296,7 +296,7 @@ Clocks, resets and modes
      - Modes
    * - core_clk
      - PLL output ``u_pll/CLK_OUT`` through the scan mux
-     - 7.273 ns (ratio 11 / 2)
+     - 6.154 ns, 162.5 MHz (ratio 13 / 2)
      - func
    * - ref_clk
      - port ref_clk, PLL reference and register port
@@ -334,9 +334,9 @@ The PLL multiplies the reference by FB_DIV and divides by OUT_DIV, so the core p
 reference period times OUT_DIV / FB_DIV. Both are parameters of ``rhc_top`` (``FB_DIV``, 1 to 63,
 and ``OUT_DIV``, 1 to 3), and the top ties the PLL's divider pins to them. The dividers are
 therefore static, also while the PLL is in reset. The parameters default to the macros
-``RHC_PLL_FB_DIV`` and ``RHC_PLL_OUT_DIV`` of ``rtl/rhc_pll_ratio.svh``, which hold 11 and 2
-unless they are defined beforehand. A speed grade sets them where the design is built, by the
-defines of its design description, and the testbenches read the same macros.
+``RHC_PLL_FB_DIV`` and ``RHC_PLL_OUT_DIV`` of ``rtl/rhc_pll_ratio.svh``, which hold 13 and 2
+unless they are defined beforehand. Synthesis, the testbenches and sign-off read the same header,
+and each also takes the defines of the design description, where a description gives any.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -345,22 +345,19 @@ defines of its design description, and the testbenches read the same macros.
    * - Grade
      - FB_DIV / OUT_DIV
      - core_clk
-     - Design descriptions
-   * - release 1.2
-     - 11 / 2, the defaults
-     - 137.5 MHz, 7.273 ns
-     - ``rhc_top``, ``rhc_stripe``
-   * - 162.5 MHz
-     - 13 / 2
+     - Built from
+   * - release 1.3
+     - 13 / 2, the defaults
      - 162.5 MHz, 6.154 ns
-     - ``rhc_top_162mhz``, ``rhc_stripe_162mhz``
+     - this tree
+   * - release 1.2
+     - 11 / 2
+     - 137.5 MHz, 7.273 ns
+     - its commit, by ``make release RELEASE=1.2``
 
-``scripts/grade_descriptions.py`` writes the descriptions of the other grades from the release's,
-and CI fails when they are out of date. The partition has no PLL. Its descriptions state the core
-period of their grade and carry the grade's defines for the top testbench, which judges the
-partition too. The 162.5 MHz grade still
-has release 1.2's constraints, limits and layout scripts, and only its benches have been run
-(run r20).
+The constraints of each level state the core period once, in ``constraints/rhc_stripe.func.sdc``
+and ``constraints/rhc_top.period.sdc``, and derive every budget from it. The partition has no PLL,
+and its design description states the core period.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -379,13 +376,23 @@ scan_clk. A tap buffer beside the mux keeps the load off the tree's root, and a 
 900 um apart runs north along the spine and then across to each pin. Each is a generated clock on
 its port in every mode.
 
-The lead is what the tree spends beyond the line. The notch pin is about 1.5 mm from the mux and
-the west pin about 3.1 mm, so the west lead is the shorter one. In run r11 the leads were 1.37 ns
-(core_clk_out) and 0.96 ns (core_clk_out_west) at the slow corner and 0.58 and 0.40 ns at the fast
-one. The flow sizes the port buffer at the end of each line for the slow-corner lead, but it works
-with estimated wires, which read the leads 0.2 to 0.4 ns shorter than extraction does. The
-interface's figures are therefore the extracted ones, and the forwarded-clock check holds every
-rebuild to them.
+The lead is the top's insertion at the port registers less the line's delay. The tree's depth
+follows the partitions' insertion, which the top balances against its own flops, so in release
+1.3 the core tree hangs behind a root delay: a chain of up to four buffers beside the mux, behind
+the taps, of three sizes, about 0 to 0.5 ns at the slow corner. After the tree is built the chain's
+length and size and each line's repeaters and port buffer are chosen together, for the smallest
+largest miss of the leads at the slow and the fast corner. With no stage the mux drives the tree
+as in release 1.2. A shorter partition tree then takes a longer chain, where before the lines had
+to absorb it alone and ran out of range (run r22). A partition tree much slower than release
+1.2's would still be beyond it, since the chain can only add delay.
+
+The flow works with placement parasitics, which read the lines slower than extraction does. Its
+targets are the interface's leads less the difference that the forwarded-clock check measured on
+the routed top, at each corner. That difference moved by up to 0.05 ns between floorplans (runs
+r26 and r28), more than the tolerance, so it is measured again on the routed top whenever the
+partition's views or the top's floorplan change, and the targets are set from it. The interface's
+figures are the extracted ones, and the forwarded-clock check holds every rebuild to them at the
+slow, typical and fast corners.
 
 Resets
 ~~~~~~
@@ -623,29 +630,57 @@ depending on clock slew and load. Every A_DOUT goes straight into a flop beside 
 
 .. list-table:: Read path at the slow corner
    :header-rows: 1
-   :widths: 70 30
+   :widths: 70 15 15
 
    * - Item
-     - ns
+     - 7.273 ns
+     - 6.154 ns
    * - period
      - 7.273
+     - 6.154
    * - setup uncertainty, PLL jitter included
+     - -0.220
      - -0.220
    * - A_CLK to A_DOUT, worst slew and load
      - -5.400
+     - -5.400
    * - 5% late derate on that arc
+     - -0.270
      - -0.270
    * - wire from A_DOUT to the flop (estimate)
      - -0.030
+     - -0.030
    * - setup of a scan flop at the slow corner
      - -0.350
-   * - skew between the macro and its flops (estimate)
-     - -0.100
-   * - margin
-     - 0.903
+     - -0.350
+   * - left for clock skew between the macro and its flops
+     - 1.003
+     - -0.116
 
-The margin is kept for clock skew at the macros, which we have only estimated. Logic between the
-macro and its flop would use it up, so forwarding and lane select wait for the next cycle.
+At 6.154 ns the read does not fit the period, so each macro is clocked ahead of its capture flops
+by a lead that is part of the clock structure. The capture flops sit behind their own clock gate
+(a read in the previous cycle), and after the tree is built the macro's A_CLK is moved onto the
+net that clocks that gate. The macro then sees the clock when the gate does, and the capture flops
+later by the gate's delay and the gated branch below it. We ask at least 0.20 ns of lead at the
+slow corner, the 0.116 ns above and 0.084 ns for the flops' spread around their branch and the
+estimates, and at least 0.05 ns at the fast corner, where the read has over 3 ns to spare. The
+gate and one or two buffer levels give about 0.4 to 0.6 ns at the slow corner (est.).
+
+The paths into the macro pay the lead wherever their launching flops are clocked later than the
+capture gate, which is the normal case: the tree builder balances flops, not gate inputs, and the
+partitions' command registers sit behind gates of their own. In run r22 these classes kept
++0.707 ns (partition) and +0.298 ns (top, build B) after paying 0.47 to 0.63 ns. We therefore also
+bound the lead from above, at 0.80 ns at the slow corner and 0.40 ns at the fast one, which keeps
+the address, enable and write data classes inside the period by those runs' figures. The lead
+check (``scripts/sram_leads``, a step of ``make signoff``) measures the lead of every macro on the
+routed layout with sign-off's extraction at both corners, fails outside these bounds, and reports
+what the paths into the macros keep in setup and hold.
+
+Each capture flop is moved to the x of its own A_DOUT pin before legalization, even bits in the row
+beside the macro's pin edge and odd bits in the next, since 64 scan flops (16.8 um each) are wider
+than the macro (784 um, pins 11.24 um apart). Any buffer that placement repair put on the read net
+is taken off. In run r22 a top capture flop sat along the 784 um strip far from its pin, behind
+0.34 to 0.41 ns of buffers.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -690,20 +725,20 @@ their mean. The top's budgets are the specification's limits.
      - Left inside
    * - shot_in_data, shot_in_valid
      - 3.3 ns in
-     - 45%
-     - 3.75 ns
+     - 54%
+     - 2.63 ns
    * - shot_in_ready
      - 3.3 ns out
-     - 45%
-     - 3.75 ns
+     - 54%
+     - 2.63 ns
    * - shot_out_data, shot_out_valid
      - 2.9 ns out
-     - 40%
-     - 4.15 ns
+     - 47%
+     - 3.03 ns
    * - shot_out_ready
      - 2.9 ns in
-     - 40%
-     - 4.15 ns
+     - 47%
+     - 3.03 ns
    * - reg_* (ref_clk, 40 ns)
      - 20 ns
      - 50%
@@ -731,17 +766,44 @@ period, set in its own constraints.
      - Inside
      - Outside
    * - cmd_*, step_start, step_clear, edge_*_in_*, cfg_diffusion
-     - 40% (2.91 ns)
-     - 60% (4.36 ns)
+     - 40% (2.46 ns)
+     - 60% (3.69 ns)
    * - sum_*, step_done, edge_*_out_*
-     - 40% (2.91 ns)
-     - 60% (4.36 ns)
-   * - rst_n, with its buffer tree inside
-     - 60% (4.36 ns)
-     - 40% (2.91 ns)
+     - 40% (2.46 ns)
+     - 60% (3.69 ns)
+   * - rst_n, with its buffer tree inside, and in the layout scan_en and test_mode
+     - 60% (3.69 ns)
+     - 40% (2.46 ns)
    * - scan_in, scan_out (scan_clk, 40 ns)
      - 40%
      - 60%
+
+The shot ports' absolute budgets are the specification's and did not move with the period, so
+their share of it grew and the inside shrank by 1.12 ns. Their registers sit at the west end of the
+shot buffer's band and beside the notch. The deepest port paths are the ready inputs and the valid
+inputs into the credit and queue counters: in run r22 shot_in_valid reached its register through
+5 cells (+0.587 ns) and shot_out_ready reached ``u_out_queue.count[5]`` through 12 (+0.313 ns,
+about +0.24 ns on sign-off's extraction). We keep them as they are and hold them by sign-off's port
+budgets. Registering shot_out_ready first would lengthen the credit loop by a cycle, which the
+output queue's 20 credits cover, and is the change to make if these paths fail.
+
+The word store's read into the output register decodes the 19-entry release pointer into selects
+and missed by nothing in run r22's build B (+0.094 ns on the flow's extraction, about +0.02 ns on
+sign-off's). The two ways out were estimated there: a buffer on each decoded select (19
+sg13g2_buf_8, about 450 um2) or a one-hot release pointer (14 more scan flops and no decode, about
+890 um2, and an RTL change). We keep the binary pointer and let the flow's repair buffer the
+selects, which it does once the path is critical, and take the one-hot pointer only if sign-off
+misses: the class kept +0.560 ns in run r26 with three repair buffers on the path.
+
+Bounds on the crossings and asynchronous inputs (the resets, LOCK and the register port) are 95%
+of the core period, 5.846 ns, so that a path that meets one stays under a period with the 5% late
+derate on it.
+
+Sign-off holds scan_en constant in both modes. It changes only between shift and capture, a 40 ns
+scan cycle apart, and in the layout's constraints it is timed within one core period with 10% of
+it outside, far tighter than that use and with no exception. At 40% outside it missed by 0.025 ns
+in run r22, because the partitions' clock pins see the clock 1.2 to 1.55 ns before the top's own
+flops.
 
 Flat timing with extracted parasitics across both levels checks the sums.
 
@@ -824,6 +886,27 @@ less power (see Power). It is rebuilt at both levels from RTL:
   extraction of the partition, which are the views handed off.
 - ``make release RELEASE=1.0`` or ``1.1`` rebuilds an earlier release from its recorded commit in a
   worktree under ``build/releases``, with that commit's own ``make signoff``, limits and bench.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 162.5 MHz grade of release 1.2: the same RTL, function, rate, step time and
+latency in cycles, outline and power goals, with the PLL at 13 / 2. Release 1.2 is rebuilt from
+its commit by ``make release RELEASE=1.2``. What changed:
+
+- The header ties the dividers to 13 and 2, and synthesis takes the design description's defines as
+  the benches do.
+- The constraints state the core period once per level and derive every budget from it (see
+  Ports).
+- Each SRAM is clocked from its read capture gate's net, and the shot buffer's capture flops sit
+  at their A_DOUT pins (see SRAM read path). ``scripts/sram_leads`` holds every lead to its bounds.
+- The top's tree hangs behind a root delay chosen with the forwarded clock lines, and the lines'
+  last repeater and port buffer are sized again on the routed layout with its own extraction (see
+  Forwarded clocks).
+- scan_en is timed in the layout within one core period with 10% outside.
+- The PLL's views draw VDDA and VSSA 20 um wide, inside the kit's 30 um for TopMetal2 without
+  slits, and the floorplan stops on a wider plain pin.
+- The project's activity check covers the top's 123 clock gates and the shot buffer's macros.
 
 Limitations and open items
 --------------------------

@@ -225,9 +225,9 @@ The rest already followed the clock. Step, latency, clear and ready limits count
 register port's limits count reference cycles, and leaving test mode measures the PLL clock's
 period and phase before the switch back.
 
-With the 162.5 MHz descriptions (``make bench GRADE=162mhz``) every run passes at both levels,
-and every figure in cycles is the same as at 11 / 2 (run r20): rate 835, step 1,056, latency 15,
-two-word rate 500. Coverage and mutants of the release descriptions did not change. The release
+With the 162.5 MHz grade's dividers, which run r20 set through descriptions of their own and
+release 1.3 builds by default, every run passes at both levels, and every figure in cycles is the
+same as at 11 / 2 (run r20): rate 835, step 1,056, latency 15, two-word rate 500. Coverage and mutants of the release descriptions did not change. The release
 1.2 bench fails every run on the 13 / 2 design, whose core period of 6.154 ns it holds to 7.273
 ns. The new bench fails every run on a copy of the top whose divider ties stay 11 and 2 under the
 13 / 2 description:
@@ -351,16 +351,14 @@ covers them.
 ``make activity-check`` runs both benches on the RTL and on the synthesized netlists
 (``ACTIVITY_TOP_NETLIST`` names another top netlist), and ``make activity-check-top-rtl`` and
 ``make activity-check-top-netlist`` run the top alone. In run r25 the RTL and the netlist gave the
-same figures, and the four runs of ``make activity-check`` took 15 s at four threads:
+same figures, and the four runs of ``make activity-check`` took 15 s at four threads. On release
+1.2's sources (7.273 ns) they judged 16,675 cycles; on the 162.5 MHz tree:
 
 ::
 
-   ACTIVITY: 123 top gates, 108 partition gates, 20 macros, 16675 cycles judged, 1354 of them idle,
-     1832 shots in, 1816 out, 11 steps, 13 clears, core clock 7.273 ns (7.272 measured)
+   ACTIVITY: 123 top gates, 108 partition gates, 20 macros, 17052 cycles judged, 1354 of them idle,
+     1832 shots in, 1818 out, 11 steps, 13 clears, core clock 6.154 ns (6.154 measured)
    ACTIVITY PASS
-
-With ``--design designs/rhc_top_162mhz.json`` the RTL passes at 6.154 ns with the same counts in
-cycles.
 
 Coverage
 --------

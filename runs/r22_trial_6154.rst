@@ -653,3 +653,7 @@ What failed or went unchecked
   in both builds of the top), with no further check.
 - Build B was built once, and the lock, bench and equivalence were not run on the trial's
   netlists, which come from the release's RTL and synthesis script.
+
+The trial ran at commit 409f61a. Its files (``flow/trial/``, ``scripts/trial_constraints.py`` and
+``tools/trial.mk``) left the tree with release 1.3, whose own constraints and flow build the grade;
+its class report is ``flow/path_classes.tcl`` and its area table ``scripts/unit_area.py``.

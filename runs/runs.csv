@@ -59,3 +59,8 @@ r23,2026-12-22,rhc_top,drc,,,,,2,,same GDS of r19 with the partitions as black b
 r24,2026-12-22,rhc_stripe,signoff,0.607,0,0.078,,0,711329,release 1.2 from a clean checkout at 604c7fc with the new benches: SIGNOFF PASS 30 passed; DEF as in r19; 8 bench runs; mutants 93.3/80 and coverage 98.81/98.21 by rhc_tb alone
 r24,2026-12-22,rhc_top,signoff,0.629,0,0.069,,0,5000606,same run: SIGNOFF PASS 31 passed; DEF as in r19; 9 bench runs; mutants 90/85 (27 caught by held_resets); power 89.079 mW; own checks activity and reset reach pass; 46.1 min
 r24,2026-12-22,ci,ci,,,,,,,.ci/run in clean clones: 12 of 12 in 22.6 min at f446ce2 (levels in a row); 11 of 11 in 15.3 min at e5de21f (both levels' bench coverage and mutants side by side)
+r25,2026-12-22,rhc_top,activity bench,,,,,,,top activity bench: 123 top gates and 20 macros pass on RTL and netlist; copies of top mutants 19 111 and 7 fail it; sign-off's top mutant survivors 7 17 19 94 105 111 (11.3 min)
+r26,2026-12-22,rhc_stripe,final,0.38,0,,,0,,first layout of the 162.5 MHz grade (est.); netlist ties FB_DIV 13 and OUT_DIV 2
+r26,2026-12-22,rhc_top,final,0.13,0,,,0,,same (est.); leads core_clk_out 1.268/0.797/0.519 miss the interface; SRAM leads check fails on the read nets' buffers
+r27,2026-12-22,rhc_stripe,final,0.303,0,0.086,,0,,build 7 of 7 (est.): A_CLK on the capture gate's net with the strip; capture flops at their pins cost the stencil lanes 0.3 to 0.5 ns (builds 2 to 6 down to -0.195)
+r28,2026-12-22,rhc_top,final,0.24,0,,109,0,,build 13 (est.): root delay 1 stage; lines trimmed on the routed layout; leads 1.372/0.871/0.583 and 0.962/0.599/0.391 ns
