@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--peaks", type=int, default=0, help="name the cells of this many densest tiles")
     args = parser.parse_args()
 
     sizes, blocks = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"),
@@ -122,6 +123,17 @@ def main():
     if abs(grid.sum() - sum(power.values())) > 1e-6 * abs(sum(power.values())):
         fail("some power falls outside the die")
     density = grid * 1e3 / (args.tile * args.tile * 1e-6)
+
+    # Densest tiles, with the cells that overlap each, largest first
+    order = numpy.argsort(density, axis=None)[::-1][:args.peaks]
+    for rank, index in enumerate(order, 1):
+        row, column = numpy.unravel_index(index, density.shape)
+        x0, y0 = left + column * args.tile, bottom + row * args.tile
+        inside = sorted(((watts, name, places[name][0]) for name, watts in power.items() if watts and
+                         places[name][1] < x0 + args.tile and places[name][1] + places[name][3] > x0 and
+                         places[name][2] < y0 + args.tile and places[name][2] + places[name][4] > y0), reverse=True)
+        cells = "; ".join(f"{name} {cell} {watts * 1e3:.4f} mW" for watts, name, cell in inside[:4])
+        print(f"peak {rank}: {density[row, column]:.0f} mW/mm2 at ({x0:.0f}, {y0:.0f}) um, {len(inside)} cells: {cells}")
 
     # Shapes
     layout = db.Layout()

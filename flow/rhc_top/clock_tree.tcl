@@ -100,6 +100,12 @@ proc forwarded_clock_line { port_name root_net } {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
       set y $y1
     }
+    # The tap buffers of both lines and the root delay stand beside the mux,
+    # and on one spot they made the top's densest power tiles (run r29), so
+    # each tap stands apart, toward its own pin.
+    if { $k == 0 } {
+      set x [expr {$x + round([dict get $::env(FORWARDED_CLOCK_TAP_OFFSET) $port_name] * $dbu)}]
+    }
     set name "${port_name}_repeater_$k"
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     lassign [row_point $x $y] px py orient

@@ -73,31 +73,35 @@ export PLACE_DENSITY = 0.60
 # lines of repeaters. The chain's length and size and each line's repeaters and
 # port buffer are chosen together for the leads over the port registers' mean arrival at the
 # slow and the fast corner, with placement parasitics. Placement parasitics
-# see the lines slower than the routed, extracted layout, so each target is
-# the interface's lead less the difference that the forwarded clocks check
-# measured on the routed layout of run r28 at that corner: 0.173 and 0.082 ns
-# for core_clk_out, 0.505 and 0.340 ns for core_clk_out_west. They hold for the
+# see the lines slower than sign-off's extraction, so each target is the
+# interface's lead less the difference between this step and sign-off's
+# extraction that run r29 measured at that corner: 0.254 and 0.137 ns for
+# core_clk_out, 0.560 and 0.375 ns for core_clk_out_west. They hold for the
 # partition views and floorplan of that run and are measured again when either
-# changes.
+# changes; the trim on the routed layout below takes out what is left.
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export ROOT_DELAY_STAGES = 4
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_TAP = sg13g2_buf_16
+export FORWARDED_CLOCK_TAP_OFFSET = core_clk_out 40 core_clk_out_west -40
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.197 core_clk_out_west 0.455
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.498 core_clk_out_west 0.060
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.116 core_clk_out_west 0.400
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.443 core_clk_out_west 0.025
 
 # FORWARDED CLOCK TRIM
-# On the routed layout, with its own extraction, each line's last repeater and
-# port buffer are sized again for the interface's leads at the slow and the
-# fast corner, and only their nets are routed again.
+# On the routed layout, with sign-off's extraction of it at each corner, the
+# root delay's size and each line's last repeater and port buffer are chosen
+# again for the interface's leads at the slow and the fast corner, and only the
+# changed cells' nets are routed again.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
 export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_west 0.96
 export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_west 0.40
 export TRIM_FILL_CELLS = $(FILL_CELLS)
+export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
+export TRIM_ROUNDS = 2
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes
