@@ -2,7 +2,7 @@
 # The clock tree's hook sizes the lines on placement parasitics, which miss the
 # routed lines by 0.17 to 0.5 ns and by up to 0.03 ns from one build to the
 # next (run r28), and the flow's own extraction reads the clock 0.13 ns earlier
-# than sign-off does, mostly through lower via resistance (run r32). So the
+# than sign-off does, mostly through lower via resistance (run r29). So the
 # routed and filled layout is written out and extracted by sign-off itself, and
 # with those parasitics the root delay's size and each line's last repeater and
 # port buffer take the sizes that bring the leads nearest the interface's at
