@@ -293,45 +293,46 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        VDDA and VSSA pins are TopMetal2 rectangles 40 um wide, and the kit asks for slits above
        30 um.
      - moderate
-     - For the next layout: pins at most 30 um wide or slotted in the PLL's views, and the same
-       width asked of the PLL's team.
-     - run r23 (``signoff/rhc_top_extra_rules.toml``)
+     - Release 1.3: pins 20 um wide in the PLL's views, and the same width asked of the PLL's team
+       (see GR-10).
+     - runs r23 and r31, and the extra rules on the release's top in run r32
    * - SG-6
      - At 6.154 ns the SRAM read's budget is -0.216 ns (clock-to-output over 5.45 ns at the slow
        corner), and the top's read misses by 0.342 ns with ideal clocks. It meets only because the
        tree clocks the macros 0.47 to 0.63 ns early, which no setting holds.
      - serious
-     - For the speed grade: the macros' early clock as a tree target, and each capture flop
-       placed at its pin.
-     - run r22
+     - Release 1.3: each macro clocked from its capture gate's net, a lead of 0.20 to 0.80 ns
+       (slow) held by ``scripts/sram_leads``, and the shot buffer's capture flops at their pins.
+     - SRAM leads check, runs r27 to r29 and r32
    * - SG-7
      - The forwarded clocks' leads follow the partition's insertion. With the trial partition's
        views (0.31 ns less insertion) core_clk_out leads by 1.185 ns slow and 0.485 ns fast,
        against 1.37 and 0.58 +- 0.03 ns.
      - serious
-     - For the speed grade: a fixed delay at the core tree's root behind the forwarded-clock taps
-       (about 91 um2), or new leads in the interface specification.
-     - run r22, build B
+     - Release 1.3: a root delay of 0 to 4 stages behind the taps, sized with the lines, and a
+       trim of the lines on sign-off's extraction of the routed top. core_clk_out's fast lead
+       stays 0.006 ns outside (open, in ``signoff/pending``).
+     - forwarded clocks check, runs r28, r29 and r32
    * - SG-8
      - The word store's read into the output register has +0.094 ns at 6.154 ns with the trial
        partition's views.
      - moderate
-     - For the speed grade: buffer the 19 decoded selects (about 450 um2), or a one-hot release
-       pointer (about 890 um2).
-     - run r22
+     - Release 1.3: the selects buffered by the flow's repair; the one-hot pointer stays the
+       fallback.
+     - sign-off's setup, runs r26, r29 and r32
    * - SG-9
      - scan_en's budget in the layout constraints, 40% of the core period, misses at the top at
        6.154 ns (-0.416 ns after the tree).
      - minor
-     - For the speed grade: a two-cycle exception in the layout constraints, with its reason.
-       Sign-off does not time that path.
-     - run r22
+     - Release 1.3: no exception; the layout times scan_en in one core period with 10% outside,
+       as its use at the 40 ns scan clock allows (see GR-9 for the tester's side).
+     - runs r26 (+0.130 ns at the top) and r29
    * - SG-10
      - Synthesis reads no defines, so a grade's description sets the dividers in the benches and
        sign-off's simulations, while ``make synth`` still ties 11 and 2.
      - minor
-     - For the speed grade: synthesis takes the description's defines.
-     - open; run r20 notes it
+     - Release 1.3: synthesis takes the description's defines, and the header holds 13 and 2.
+     - the netlist's divider ties, run r26
    * - GR-1
      - The root delay as first planned was a fixed chain of two buffers whose four sizes spanned
        0.08 ns (slow), while run r22's two partition views moved the top's register mean by
