@@ -400,7 +400,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - The integration notes state it: scan_en changes only while scan_clk is low, at least 12 ns
        before the next rising edge.
-     - open: the shift simulation holds scan_en high throughout
+     - flat timing's scan_en pass on run r32's layouts: +10.47 ns setup and +17.02 ns hold in the
+       window; a change 0.5 ns after the edge fails hold by 2.48 ns
    * - GR-10
      - SG-5 was not yet in the grade: the PLL's LEF still drew VDDA and VSSA 40 um wide.
      - moderate

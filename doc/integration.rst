@@ -274,7 +274,11 @@ cycles, 91 us at 40 ns.
 
 Sign-off holds scan_en constant in each mode, so the tester must keep it away from the scan clock's
 rising edges. scan_en changes only while scan_clk is low, in the second half of its period, and at
-least 12 ns (the scan ports' budget) before the next rising edge. The layout times scan_en from the
+least 12 ns (the scan ports' budget) before the next rising edge. ref_clk, which shifts chain 10,
+runs at the same 40 ns in phase with scan_clk in shift, so the same window holds against it.
+Flat timing's scan_en pass (``make flat-timing``) times scan_en from that window, 20 to 28 ns
+after each clock's edge, with sign-off's parasitics: in run r32 it kept +10.47 ns of setup and
++17.02 ns of hold at the slow corner. The layout times scan_en from the
 pin to every flop within one core period (6.154 ns), so 12 ns covers it, and the 20 ns after the
 rising edge are more than the scan tree's insertion (3.34 ns at the slow corner, run r11).
 

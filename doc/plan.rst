@@ -836,6 +836,74 @@ word in a store instead of a delay line (see Shot pipeline), enable a macro only
 low. The breakdown by class and unit, and each change's estimated and measured saving, are in the
 run record of release 1.2.
 
+At 162.5 MHz (release 1.3, run r32) the partition draws 15.688 mW and the whole design 102.957 mW,
+inside the same goals; release 1.2's 13.508 and 89.079 mW at 137.5 MHz come from run r30, its
+rebuild. Every unit rose by 10 to 20%, close to the clock's ratio of 1.18, since the same workload
+runs in fewer, faster cycles; the PLL's 4.8 mW is a fixed figure in both:
+
+.. list-table:: Power by unit on the workload, typical corner (runs r30 and r32)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+     - Change
+   * - partition: bank SRAMs
+     - 7.268
+     - 8.458
+     - +16.4%
+   * - partition: bank, shot unit, line buffers, stencil
+     - 4.625
+     - 5.356
+     - +15.8%
+   * - partition: clock tree
+     - 1.469
+     - 1.712
+     - +16.6%
+   * - partition: ports and other
+     - 0.146
+     - 0.162
+     - +11.0%
+   * - partition, each
+     - 13.508
+     - 15.688
+     - +16.1%
+   * - top: shot buffer SRAMs
+     - 11.175
+     - 13.013
+     - +16.4%
+   * - top: shot buffer, dispatch, delay line, dose scale, output queue, links, registers
+     - 14.557
+     - 17.087
+     - +17.4%
+   * - top: clock tree
+     - 4.428
+     - 5.245
+     - +18.4%
+   * - top: ports and other
+     - 0.082
+     - 0.054
+     - -34.1%
+   * - four partitions
+     - 54.035
+     - 62.756
+     - +16.1%
+   * - PLL
+     - 4.801
+     - 4.801
+     - 0
+   * - whole design
+     - 89.079
+     - 102.957
+     - +15.6%
+
+Energy per shot is sign-off's energy of the whole workload over its 12,288 shots (three groups of
+4,096): 11,348.7 nJ in 127.40 us for release 1.2 and 11,275.9 nJ in 109.52 us for release 1.3,
+so 0.924 and 0.918 nJ a shot. The workload's time includes its reset, steps and drain, so this is
+energy per shot of the workload, not of a shot alone. ``make power-report`` with
+``POWER_BEFORE`` set to release 1.2's sign-off folder gives the full tables.
+
 
 RTL freeze
 ----------
@@ -903,7 +971,8 @@ its commit by ``make release RELEASE=1.2``. What changed:
 - The top's tree hangs behind a root delay chosen with the forwarded clock lines, and the lines'
   last repeater and port buffer are sized again on the routed layout with its own extraction (see
   Forwarded clocks).
-- scan_en is timed in the layout within one core period with 10% outside.
+- scan_en is timed in the layout within one core period with 10% outside, and flat timing times it
+  in shift from the tester's window that the integration notes state (run r32).
 - The PLL's views draw VDDA and VSSA 20 um wide, inside the kit's 30 um for TopMetal2 without
   slits, and the floorplan stops on a wider plain pin.
 - The project's activity check covers the top's 123 clock gates and the shot buffer's macros.
@@ -919,5 +988,20 @@ Limitations and open items
   than a plain tree would (0.96 to 0.40 ns for core_clk_out_west). A neighbour tree that scales
   like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_west)
   off the fast-corner leads, inside the tolerance.
+- core_clk_out's lead at the fast corner is 0.616 ns on sign-off's extraction of release 1.3,
+  0.006 ns outside the interface's 0.58 +- 0.03 ns; the other five leads are inside with 0.011 ns
+  or more to spare. Its path to the output registers shrinks by 2.2 from the slow to the fast
+  corner, and the interface asks 2.36, so sizing the root delay, the last repeater or the port
+  buffer moves both corners together (runs r28, r29 and r32).
+- The root delay only adds delay. A partition whose insertion exceeds release 1.2's by more than
+  the lines can absorb puts the leads out of reach, and the leads are measured again whenever the
+  partition's views change.
+- scan_en is held constant by sign-off in both modes; flat timing's scan_en pass times it from
+  the tester's window in the integration notes, so that window is an assumption of the test
+  program, not something the chip checks.
+- The shot input region packs a dozen leaf buffers against its east edge (458 mW/mm2 in run r29).
+  The top's global routing ends with overflow left (276 tracks on 232 gcell edges in run r32),
+  which detailed routing clears to no violation; the start of detailed routing is therefore not
+  judged by a free global route at the top.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.

@@ -64,3 +64,9 @@ r26,2026-12-22,rhc_stripe,final,0.38,0,,,0,,first layout of the 162.5 MHz grade 
 r26,2026-12-22,rhc_top,final,0.13,0,,,0,,same (est.); leads core_clk_out 1.268/0.797/0.519 miss the interface; SRAM leads check fails on the read nets' buffers
 r27,2026-12-22,rhc_stripe,final,0.303,0,0.086,,0,,build 7 of 7 (est.): A_CLK on the capture gate's net with the strip; capture flops at their pins cost the stencil lanes 0.3 to 0.5 ns (builds 2 to 6 down to -0.195)
 r28,2026-12-22,rhc_top,final,0.24,0,,109,0,,build 13 (est.): root delay 1 stage; lines trimmed on the routed layout; leads 1.372/0.871/0.583 and 0.962/0.599/0.391 ns
+r29,2026-12-22,rhc_stripe,signoff,0.175,0,0.090,,0,,first sign-off of the grade in the working build: every design check passed; record and levels failed; extra rules passed 2435 s
+r29,2026-12-22,rhc_top,signoff,0.209,0,0.055,,0,,same run; forwarded clocks failed on sign-off's extraction (flow's via resistance 10x lower); power density traced
+r30,2026-12-22,both,release 1.2 rebuilt,0.607,0,0.069,,0,,make release RELEASE=1.2: SIGNOFF PASS both; DEFs equal r19's
+r31,2026-12-22,rhc_top,drc,,,,,0,,PLL VDDA and VSSA pins 20 um: kit's extra rules pass on the top (1822 s); PLL drop 0.274 mV
+r32,2026-12-22,rhc_stripe,signoff,0.175,0,0.090,,0,1041320,release 1.3 at b71104f: SIGNOFF PASS 30 passed (481 s); DEF b7f07b72; power 15.688 mW; extra rules pass 1145 s
+r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 31 passed (674 s); DEF a99bcff5; power 102.957 mW; own checks fail only on core_clk_out fast lead 0.616; views 65/65 and 21/21; extra rules pass 1066 s

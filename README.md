@@ -1,32 +1,74 @@
 # tamarind-rhc
 
 tamarind-rhc is the resist heating correction engine of a VSB mask writer's datapath ASIC, in IHP
-SG13G2 at 137.5 MHz. It keeps a 128 x 128 grid of 16-bit resist temperatures in SRAM, corrects the
+SG13G2 at 162.5 MHz. It keeps a 128 x 128 grid of 16-bit resist temperatures in SRAM, corrects the
 dose of every 64-bit shot from the interpolated temperature under it, adds the shot's heat to the
 grid, and runs a four-neighbour diffusion step after each group of shots. The core clock comes from
-an on-chip PLL (25 MHz reference times 5.5). The design is hardened as four identical partitions
-(`rhc_stripe`, four 256x64 SRAM banks each) under an L-shaped top (`rhc_top`) that holds the shot
-buffer, the dispatcher, the dose scaling, the register port and the PLL.
+an on-chip PLL (25 MHz reference times 13 / 2). At 0.835 shots a cycle the engine sustains about
+135.7 million shots a second, against release 1.2's 114.8 million at 137.5 MHz. The design is
+hardened as four identical partitions (`rhc_stripe`, four 256x64 SRAM banks each) under an
+L-shaped top (`rhc_top`) that holds the shot buffer, the dispatcher, the dose scaling, the register
+port and the PLL.
 
 ![Routed top level](doc/images/rhc_top_routed.png)
 
 ## Status
 
-The design is **signed off** and released as version 1.2, which draws 89.1 mW on the bench workload
-against release 1.1's 157.4 mW (43% less), with release 1.1's function, clock, rate, step time and
-latency. Run r19, `make signoff` from a clean checkout at commit df0028d with the release bars, gave
-**SIGNOFF PASS** for `rhc_stripe` and `rhc_top` with both power goals met (13.508 mW a partition
-against 23.9, 89.079 mW for the whole design against 141.6), and every own check passed: flat timing
-in both modes and corners, the insertion cap, the PLL halo, the VDDA and VSSA drop, partition
-utilization and channels, the forwarded clocks' leads, scan shift through every chain and the
-four-state reset check. `signoff/pending` lists nothing. Excerpts, now of run r24 with the same
-figures, are in `signoff/reports/`. Releases 1.0 and 1.1 stay buildable from their commits (section
-Building).
+Release 1.3 is the 162.5 MHz speed grade of release 1.2, built from this tree. Run r32, `make
+signoff SIGNOFF_ARGS="-j 8 --release"` from a clean checkout at commit b71104f, gave **SIGNOFF PASS**
+for `rhc_stripe` and `rhc_top`, with the partition at +0.175 ns of setup slack and the top at
++0.182 ns, both power goals met (15.688 mW a partition against 23.9, 102.957 mW for the whole
+design against 141.6), and every own check but one passed. The miss: `core_clk_out`'s lead at the
+fast corner is 0.616 ns on sign-off's extraction, 0.006 ns outside the interface's 0.58 +- 0.03 ns,
+after three ways of sizing the line (listed in `signoff/pending` under the own checks). The other
+five leads are inside with 0.011 ns or more to spare. `make views` built the hand-off views and
+its hand-off checks passed (top 65 of 65, partition 21 of 21). Excerpts of run r32 are in
+`signoff/reports/`, and its record is `runs/r32_release_1_3.rst`.
 
-Since then the benches have been prepared for a 162.5 MHz speed grade, and run r24 signed off
-release 1.2 again with them, from a clean checkout at 604c7fc: SIGNOFF PASS at both levels, the
-same final DEFs byte for byte and so the same figures, with top mutants now at 90% (section After
-release 1.2).
+Release 1.2, the 137.5 MHz part, is rebuilt from its commit by `make release RELEASE=1.2`; run r30
+did so and got release 1.2's final DEFs byte for byte and SIGNOFF PASS at both levels. Releases 1.0
+and 1.1 stay buildable the same way (section Building).
+
+## Release 1.3
+
+Release 1.3 keeps release 1.2's RTL, function, rate, step time and latency in cycles, outline and
+power goals, and runs the core at 6.154 ns. The specification's section Release 1.3 lists the
+changes, and the records of runs r25 to r32 the work:
+
+- The header `rtl/rhc_pll_ratio.svh` ties the PLL's dividers to 13 and 2, synthesis takes the design
+  description's defines as the benches do, and the netlist ties 13 and 2 (run r26). The constraints
+  state the core period once per level (`constraints/rhc_stripe.func.sdc`,
+  `constraints/rhc_top.period.sdc`) and derive every budget from it; the bound on crossings and
+  asynchronous inputs is 95% of the period, 5.846 ns.
+- Each SRAM is clocked from the net of its read capture gate, so the read gets its lead from the
+  structure, and the shot buffer's capture flops sit at their A_DOUT pins. `scripts/sram_leads`,
+  a step of `make signoff`, holds every macro's lead to 0.20 to 0.80 ns at the slow corner and
+  0.05 to 0.40 ns at the fast one on sign-off's extraction (runs r27 to r29).
+- The top's tree hangs behind a root delay chosen with the forwarded clock lines, and the lines
+  are trimmed on sign-off's own extraction of the routed top (runs r28, r29, r32).
+- scan_en is timed in the layout within one core period with 10% outside, and the integration
+  notes state when a tester may change it.
+- The PLL's views draw VDDA and VSSA 20 um wide, within the kit's 30 um for TopMetal2 without
+  slits, and the kit's extra rules pass on both levels' GDS (runs r29, r31, r32).
+- The activity check covers the top's 123 clock gates and the shot buffer's macros (run r25).
+- A review of the grade's plan found cases GR-1 to GR-10 (`doc/design_review.rst`).
+
+| Power on the workload, typical corner (mW) | Goal | Release 1.2 (r30, 137.5 MHz) | Release 1.3 (r32, 162.5 MHz) |
+|---|---|---|---|
+| partition, each | 23.9 | 13.508 | 15.688 (+16.1%) |
+| whole design (four partitions, the top's cells, the PLL's 4.8) | 141.6 | 89.079 | 102.957 (+15.6%) |
+| energy per shot on the workload (12,288 shots) | | 0.924 nJ (127.40 us) | 0.918 nJ (109.52 us) |
+
+Power rises with the clock, by 10 to 20% in every unit, and the energy per shot stays the same to
+within 1%. The tables by unit are in the specification's section Power.
+
+Open in release 1.3: `core_clk_out`'s fast lead (above). Closed: the grade's dividers in the
+netlist, the constraints' single period, the SRAM read by structure, `core_clk_out_west`'s leads,
+the word store (buffered selects, no RTL change), scan_en in the layout and against the tester's
+window (flat timing's scan_en pass), the PLL's supply pins with the kit's extra rules on both
+levels, the top timed by the grade's own partition views, the traced power-density peaks, and the
+top's clock gates in the activity check.
+
 
 ## Release 1.0
 
@@ -147,47 +189,53 @@ levels with release 1.2's netlists and final DEFs byte for byte.
   synth` after a change to an input that both levels share now resynthesizes both, where the
   partition used to follow a call later.
 
+The trial's files (`flow/trial/`, `scripts/trial_constraints.py`) and the second grade's
+descriptions (`designs/*_162mhz.json`, `make bench GRADE=162mhz`) left the tree with release 1.3,
+whose own flow builds the grade; run r22's record names commit 409f61a, where it ran.
+
 ## Targets and results
 
-Release 1.2's figures are from the release run r19, beside release 1.0's from run r13 (records in
-`runs/`). Release 1.1 is release 1.0's layout with an ECO, and its own figures are in its section
-above; run r17 rebuilt release 1.0 with the same DEFs and sign-off figures.
+Release 1.3's figures are from the release run r32, beside release 1.2's from run r19, which run
+r30 rebuilt with the same DEFs (records in `runs/`). Release 1.0's figures are in run r13's record,
+and release 1.1's in its section above.
 
-| Target | Limit | Release 1.2 (r19) | Release 1.0 (r13) | Source |
+| Target | Limit | Release 1.3 (r32) | Release 1.2 (r19) | Source |
 |---|---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C) | 7.273 ns | setup slack +0.607 ns partition, +0.629 ns top | +0.820 / +0.564 ns | sign-off |
-| hold at the fast corner, both modes | >= 0 | +0.078 ns partition, +0.069 ns top | +0.082 / +0.079 ns | sign-off |
-| flat timing across both levels, extracted | >= 0 | setup +0.608, hold +0.069 ns (func); +5.751 / +0.069 ns (shift) | +0.563 / +0.051; +5.796 / +0.051 ns | flat_timing |
-| uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | same | sign-off sdc |
-| shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | met | sign-off sdc, slack |
+| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns (release 1.3), 7.273 ns (1.2) | setup slack +0.175 ns partition, +0.182 ns top | setup slack +0.607 ns partition, +0.629 ns top | sign-off |
+| hold at the fast corner, both modes | >= 0 | +0.090 ns partition, +0.069 ns top | +0.078 ns partition, +0.069 ns top | sign-off |
+| flat timing across both levels, extracted | >= 0 | setup +0.175, hold +0.069 ns (func); +4.093 / +0.072 ns (shift); scan_en from the tester's window +10.47 / +17.02 ns | setup +0.608, hold +0.069 ns (func); +5.751 / +0.069 ns (shift) | flat_timing |
+| uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | in every mode's SDC | sign-off sdc |
+| shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | met, from the port registers' mean arrival | sign-off sdc, slack |
 | corrected output, ready | 2.9 ns out, 2.9 ns in | met | met | sign-off sdc, slack |
 | register port | 20 ns | met | met | sign-off sdc, slack |
-| port registers' spread | 300 ps | 99 ps (core), 2 ps (ref) | 76 / 13 ps | sign-off clocks |
-| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.354 / 0.837 / 0.555 ns, core_clk_out_west 0.968 / 0.609 / 0.414 ns | 1.371 / 0.860 / 0.582, 0.961 / 0.595 / 0.398 ns | forwarded_clocks |
-| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.436 ns (top 0.76, partition 1.60) | 2.463 ns (0.69, 1.77) | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.028% partition; 0.047% VDD, 0.061% VSS, 0.029% VSSA top | 0.0335%; 0.066% VDD, 0.029% VSSA | sign-off ir |
-| VDDA and VSSA drop at the PLL | 12 mV | 0.198 mV | 0.198 mV | pll_checks |
+| port registers' spread | 300 ps | 151 ps (core), 10 ps (ref) | 99 ps (core), 2 ps (ref) | sign-off clocks |
+| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.353 / 0.879 / **0.616** ns (fast misses 0.61 by 0.006, open), core_clk_out_west 0.969 / 0.599 / 0.397 ns | core_clk_out 1.354 / 0.837 / 0.555 ns, core_clk_out_west 0.968 / 0.609 / 0.414 ns | forwarded_clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.454 ns (top 0.99, partition 1.29) | 2.436 ns (top 0.76, partition 1.60) | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.026% partition; 0.055% VDD, 0.084% VSS, 0.024% VDDA, 0.051% VSSA top | 0.028% partition; 0.047% VDD, 0.061% VSS, 0.029% VSSA top | sign-off ir |
+| VDDA and VSSA drop at the PLL | 12 mV | 0.274 mV | 0.198 mV | pll_checks |
 | PLL halo free of signal routing | 25 um | 0 nets | 0 nets | pll_checks |
-| partition utilization, routed | 52% +- 1 | 51.9% | 52.3% | channel_check |
+| partition utilization, routed | 52% +- 1 | 52.3% | 51.9% | channel_check |
 | plain channels between partitions | 50 um | 20 um | 20 um | channel_check |
-| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,041,320 / 6,048,128 um2 | 1,035,195 / 6,096,732 um2 | sign-off goals |
-| power on the workload, partition / whole design | 23.9 / 141.6 mW (release 1.2) | 13.508 / 89.079 mW | 26.603 / 157.375 mW | sign-off power |
+| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,041,320 / 6,048,937 um2 | 1,041,320 / 6,048,128 um2 | sign-off goals |
+| power on the workload, partition / whole design | 23.9 / 141.6 mW | 15.688 / 102.957 mW | 13.508 / 89.079 mW | sign-off power |
 | sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | 0.835 | bench workload |
 | diffusion step | 1,100 cycles | 1,056 | 1,056 | bench workload |
 | latency from the buffer to the output | 16 cycles | 15 | 15 | bench workload |
-| cells, partition / top | about 17,000 / 12,000 | 15,594 / 12,851 (buffers and ties aside) | 15,280 / 13,917 | sign-off size |
-| coverage, lines / branches | 90% | 99.49% / 99.03% top, 98.8% / 98.2% partition | 100% / 99.65%, 100% / 100% | sign-off coverage |
-| mutants, all / control | 85% / 70% | 86.7% / 85% top, 93.3% / 80% partition; top 90% / 85% with run r24's benches | 86.7% / 90%, 93.3% / 85% | sign-off mutants |
-| DRC, LVS, antennas, router | 0 | 0 at both levels | 0 | sign-off drc, lvs, antenna, routing |
-| hand-off views against each level's sign-off timing | 20 ps | top 5 ps at most, 65 of 65 items; partition 3 ps, 21 of 21 items | top 6 ps, 65 of 65; partition 2 ps, 21 of 21 (r15) | handoff_check |
+| cells, partition / top | about 17,000 / 12,000 | 15,795 / 12,897 (buffers and ties aside) | 15,594 / 12,851 (buffers and ties aside) | sign-off size |
+| coverage, lines / branches | 90% | 99.49% / 99.03% top, 98.8% / 98.2% partition | 99.49% / 99.03% top, 98.8% / 98.2% partition | sign-off coverage |
+| mutants, all / control | 85% / 70% | 90% / 85% top, 93.3% / 80% partition | 86.7% / 85% top, 93.3% / 80% partition; top 90% / 85% with run r24's benches | sign-off mutants |
+| DRC, LVS, antennas, router | 0 | 0 at both levels; the kit's extra rules pass on both levels' GDS | 0 at both levels | sign-off drc, lvs, antenna, routing |
+| hand-off views against each level's sign-off timing | 20 ps | top 5 ps at most, 65 of 65 items; partition 2 ps, 21 of 21 items | top 5 ps at most, 65 of 65 items; partition 3 ps, 21 of 21 items | handoff_check |
 
-The partition is 1,620.48 x 642.60 um; the top is an L-shaped die of 3,587.52 x 1,685.88 um
-(bounding box) with the notch at the north-east. Sign-off marks the top's power and IR drop as
+The partition is 1,620.48 x 642.60 um; release 1.3's top is an L-shaped die of 3,588.00 x
+1,685.88 um (bounding box; release 1.2's is 3,587.52 um wide) with the notch at the north-east.
+Sign-off marks the top's power and IR drop as
 estimates, because the PLL counts only with the 4.8 mW that the top's configuration states. SRAM
-power comes from the kit's Liberty. The kit's extra DRC rules did not run in r13 or r19 at either
-level, as sign-off leaves them out of a release of over 10,000 cells. Run r23 ran them on release
-1.2's GDS files: the partition passed, and the top has the two markers on the PLL's pins given in
-section After release 1.2. Coverage and mutant figures
+power comes from the kit's Liberty. Sign-off leaves the kit's extra DRC rules out of a release of
+over 10,000 cells, so they did not run in r13, r19 or r32. Run r23 ran them on release 1.2's GDS
+files: the partition passed, and the top has the two markers on the PLL's pins given in section
+After release 1.2. Run r32 ran them outside the release bars on release 1.3's own GDS files of
+both levels (record of run r32). Coverage and mutant figures
 count the top's bench alone, as a release does; release 1.2's top misses the lane clamp, which
 can no longer act with DIFFUSION at most 64. The survivors and their reasons are in
 [doc/verification.rst](doc/verification.rst).
@@ -200,12 +248,12 @@ can no longer act with DIFFUSION at most 64. The survivors and their reasons are
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
 | `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` (`POWER_BEFORE=DIR` compares with an earlier sign-off folder) |
-| `make release RELEASE=1.0` (or `1.1`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views` |
-| `make bench GRADE=162mhz` | the benches of both levels with another speed grade's design descriptions (`designs/*_162mhz.json`, written by `make grade-descriptions`) |
+| `make release RELEASE=1.2` (or `1.0`, `1.1`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part |
+| `make bench`, `make verify` | the lock, design description and bench of both levels, with coverage and mutants for `verify` |
 | `make activity-check` | the clock gates and macro accesses of both levels against the power rules, on the RTL and the synthesized netlists |
 | `make reset-reach` | shows that the core resets meet each register without reset that a surviving mutant names while it holds a value |
-| `make trial-synth`, `make trial-final-rhc_stripe`, `make trial-final-rhc_top` | the trial of release 1.2 at another core period (`TRIAL_PERIOD`, default 6.154) under `build/trial_<period in ps>/` |
-| `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads |
+| `make layout-classes-rhc_stripe` (or `rhc_top`) | the worst path of each class of a level at a stage (`CLASS_STAGE`, default `6_final`) into its reports folder |
+| `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads, SRAM leads |
 | `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
 | `make layout-eco-rhc_top ECO_PATCH=... ECO_REGISTERS=...` | the ECO stage on the routed top, for a change given as a patch (last used for release 1.1, run r17) |
 | `make own-checks-eco` | the own checks on the ECO's database |
@@ -227,11 +275,11 @@ platform, Verilator, Yosys, KLayout and Python 3 with pytest are also used.
 | `model/` | the bit-exact reference model, its unit tests and the vector generator |
 | `tests/cases/` | model-made test vectors (generated by `model/make_cases.py`) |
 | `constraints/` | SDC by level and mode (func, shift) and the layout's constraint sets |
-| `flow/` | floorplan, grid, placement, clock tree, routing and scan scripts and settings; `flow/trial/` for a trial at another core period |
+| `flow/` | floorplan, grid, placement, clock tree, routing and scan scripts and settings |
 | `views/` | the PLL's LEF, Liberty and behavioural model, and their generator |
 | `scripts/` | the project's own checks and build helpers |
 | `signoff/` | sign-off configuration of each level, open items and report excerpts |
-| `designs/` | the design descriptions read by sign-off, and the 162.5 MHz grade's, written from them |
+| `designs/` | the design descriptions read by sign-off |
 | `doc/` | specification, interface, review table, verification and integration notes, pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
