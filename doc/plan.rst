@@ -977,6 +977,159 @@ its commit by ``make release RELEASE=1.2``. What changed:
   slits, and the floorplan stops on a wider plain pin.
 - The project's activity check covers the top's 123 clock gates and the shot buffer's macros.
 
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+Release 1.4 has release 1.3's function, clock and targets, on layouts of both levels that carry
+spare cells. A later fix can then change metal and via masks only. The first such change is made
+at once, on the routed top of the base: STATUS[4] DOSE_CLAMPED (interface specification, section
+Registers).
+
+Spare groups
+~~~~~~~~~~~~
+
+Every spare sits in a group of 20 cells. The mix follows the fixes that a register map, a status
+bit or a control path needs: a flag flop with its set and clear logic, a wider decode, a select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - a register bit, the design's own scan flop with reset
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3, 2
+     - decodes, AND and OR trees
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1, 1
+     - set and clear terms, a read multiplexer's extra input
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 1, 1
+     - a select, a compare or a parity bit
+   * - sg13g2_inv_1, sg13g2_inv_4
+     - 1, 1
+     - polarity, a small driver
+   * - sg13g2_buf_2, sg13g2_buf_8
+     - 1, 1
+     - a long run or a larger load
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 1, 1
+     - a new constant
+   * - sg13g2_tielo holding the inputs
+     - 4
+     - 29 inputs at the Liberty fanout limit of 8
+
+A group is 243.5 um2. Every input is held low by the group's own tie cells, so every output is
+constant and no spare toggles but the flop's clock pin. The flop's reset is held low as well, so
+its state is 0. The gates and ties are dont_touch, so repair, the tree builder and fill leave them
+as they are, and no net of theirs is buffered.
+
+The spare flop is clocked on the core tree. It is placed before the tree is built, with its clock
+pin on the level's core clock net, and the tree builder takes it as a sink like any other. A
+flop that the ECO uses is therefore already a balanced leaf, and the ECO changes no clock net. The
+cost is clock power: the flop's clock pin is 2.9 fF, so each spare flop draws about 0.7 uW at
+162.5 MHz and 1.2 V, and the top's and partition's spare flops together under 0.1% of either
+level's power (estimate). The other way, a flop with its clock tied and joined to a leaf net by the
+ECO, saves that but adds a load to a balanced leaf, whose skew and hold the ECO must then repair
+with metal alone.
+
+Reach
+~~~~~
+
+A spare must lie close enough to the logic that it joins for its wires to fit a gate's share of
+the period. We give a spare gate's wires 0.5 ns at the slow corner, 8% of the 6.154 ns period: a
+fix on a path with less slack than that needs new placement, not a spare. The wire from the
+existing logic to the spare loads the driving gate, and the spare drives the wire back to its
+load. With both drivers at the 6.8 kOhm of a NAND2 x1 falling at the slow corner (its Liberty
+slope between 23 and 39 fF) and 0.173 fF/um of routing, each um between the spare and the logic
+costs 2 x 1.18 = 2.35 ps, and the wire's own 2.07 ohm/um adds 7 ps at 200 um. 0.5 ns is reached
+at 210 um. The reach is therefore 200 um, measured as the Manhattan distance from a standard cell
+of the level's own logic to the nearest group's box. A run beyond it takes a spare buffer on the
+way.
+
+A group covers a diamond of 200 um radius around it, and diamonds on a lattice of pitch 200 um in
+x and y, every other point taken, tile the plane. The placement script lays that lattice over each
+level, keeps each point whose diamond holds logic cells, and moves it to the centroid of those
+cells, so that groups sit in the logic and not in a macro. It then adds a group at any logic cell
+still out of reach, prints the worst distance, and fails above the reach. Groups are placed after
+global placement, before detailed placement, which legalizes them among the logic.
+
+.. list-table:: Spare groups (estimate, from run r32's placement)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Logic area
+     - Groups and cells
+   * - partition
+     - band of 1,620 x 345 um
+     - about 12, 240 cells, 1.2% of 19,954
+   * - top
+     - spine of 392 x 1,686 um, shot input arm of 1,620 x 110 um
+     - about 16, 320 cells, 1.6% of 19,798
+
+The partition's outline is kept: 12 groups add 2,920 um2 to 340,543 um2 of routed cells, which
+moves its utilization from 51.9% to about 52.4%, inside 52% +- 1. The README's cell counts give
+spares apart from the logic.
+
+Metal-only ECO of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS[4] DOSE_CLAMPED is set when a shot leaves on the output, outside readout mode, with a
+corrected dose of 0xFFFF, and cleared by any write to STATUS. The RTL, model and testbench change
+as a patch that the ECO stage applies to a copy, so the base builds from unchanged files, as
+release 1.1's did. The dose leaves the output queue in shot_out_data[38:23], so the flag is taken
+from the port register at the transfer and not carried through the 20-entry queue, which would
+take 20 flops. A corrected dose of exactly 0xFFFF that the clamp did not make sets the flag too,
+since the port cannot tell the two apart. The interface specification says so.
+
+The new logic, in two-input gates, from the spare groups only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Function
+     - Gates
+     - From
+   * - dose field all ones
+     - 15
+     - eight NAND2, four NOR2, two NAND2, one NOR2 on shot_out_data[38:23]
+   * - set: transfer, not readout, all ones
+     - 3
+     - NAND2 of shot_out_valid and shot_out_ready, NOR2 with readout, NAND2 with the AND tree
+   * - clear: a write to STATUS
+     - 1 to 6
+     - the write strobe and the address decode of 0x01, where the layout already has them
+   * - next state, set | (flag & ~clear)
+     - 2
+     - two NAND2
+   * - flag
+     - 1
+     - the spare flop, its reset on the core reset net, scan in and scan enable joined to the
+       nearest chain
+   * - read data bit 4
+     - 2 to 3
+     - A21OI and INV onto the read data register's D, with the read strobe of STATUS
+
+That is about 25 to 30 gates, so the ECO draws on the four or five groups nearest the output port
+register. Each gate takes the nearest free spare of its kind, measured from the pins that it joins.
+
+The flop joins the scan chain whose flop lies nearest: the chain's next flop reads the spare's Q
+in place of its predecessor's, and the spare reads the predecessor. Ties come off by removing their
+wires. No cell is added, moved, resized or removed, and the fill stays as it is.
+
+Routing keeps every base layer. The routed database is written as DEF, every net that the ECO does
+not touch is made special, with its shapes as fixed wires, and only the changed nets are routed,
+on Metal1 to Metal3 (Metal1 for the pins, Metal2 and Metal3 for the runs in both directions, with
+Via1 and Via2). Metal4 and Via3 are added only if those layers cannot route the change. The routed
+changed nets are then put into the base's DEF in place of their old wiring. The ECO's sign-off
+compares the result with the base's final database (``[frozen]`` with ``base_layers``).
+
 Limitations and open items
 --------------------------
 
