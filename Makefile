@@ -105,10 +105,11 @@ signoff:
 # build/releases, where that commit's make signoff runs with its own limits,
 # bench and scripts: make release RELEASE=1.2. Release 1.1's make signoff also
 # rebuilds release 1.0, on which its ECO stands. Release 1.2 is the 137.5 MHz
-# part.
+# part, release 1.3 its 162.5 MHz grade without spare cells.
 RELEASE_COMMIT_1.0 = e3583ca
 RELEASE_COMMIT_1.1 = 2cfcf59
 RELEASE_COMMIT_1.2 = df0028d
+RELEASE_COMMIT_1.3 = 8399745
 RELEASE ?= 1.2
 RELEASE_TREE = build/releases/$(RELEASE)
 
