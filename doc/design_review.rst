@@ -11,7 +11,10 @@ the changed sections found cases PR-1 to PR-8. The work that prepared the 162.5 
 release 1.2 found cases SG-1 to SG-10 in its runs (r20 to r23). Release 1.3, the 162.5 MHz grade,
 changes the clock structure (a root delay behind the forwarded clocks' taps, each SRAM clocked from
 its capture gate's net), and a review of the grade's plan, by a reviewer with no part in it who was
-given the requirements and the plan, found cases GR-1 to GR-10. The specification and the interface
+given the requirements and the plan, found cases GR-1 to GR-10. Release 1.4's plan of spare cells
+and its metal-only ECO was reviewed the same way, with cases worked at the far end of the shot
+input arm, on a flop that needs scan and reset and on a clock-gated register group, and found
+cases SP-1 to SP-10. The specification and the interface
 specification carry every fix.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
@@ -408,6 +411,78 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - Pins 20 um wide in the PLL's views, a stop in the floorplan on a wider plain pin, and the
        same asked of the PLL's team.
      - kit's extra DRC rules on the grade's GDS, run r31
+   * - SP-1
+     - The first plan set STATUS[4] from a dose field of 0xFFFF at the output transfer. At the
+       reset table (F = 0x8000) a shot of dose 0xFFFF gives 0x7FFF8000, unclamped, yet leaves as
+       0xFFFF, so every full-dose shot would have set the flag. READOUT was also taken at the
+       transfer, not where it picks the result.
+     - serious
+     - The flag is set from the clamp itself (``dose_shifted[16]``) at cycle 14 with READOUT of
+       that cycle, which reads 1 no later than the transfer. The interface states that it may read
+       1 while shot_out_ready holds the shot back.
+     - bench runs of release 1.4 (exact 0xFFFF at the reset table, clamp, readout), ECO sign-off
+   * - SP-2
+     - A lattice of 200 um over the built layout needs 28 to 34 groups at the top (2.8 to 3.4% of
+       its cells) and 20 to 25 in the partition, which with groups of 243 um2 puts the partition
+       over 53% (52.31% before spares).
+     - serious
+     - Groups of 16 cells (195 um2), placed by a greedy cover of the logic instead of a lattice.
+       The reach check prints groups and share, and the utilization check holds 52% +- 1.
+     - reach check and utilization check on the base's final DEFs
+   * - SP-3
+     - Spare flops added after the stitch with scan pins tied fail the placement gate's check that
+       every flop is on a chain, and an ECO that stitches one in needs a new stitch report and may
+       put a scan_clk flop on the ref_clk chain.
+     - serious
+     - Spare flops go in ahead of the stitch, reset held high, and are stitched with the rest. The
+       ECO changes only D and the reset.
+     - placement gate in CI, scan shift simulation of the ECO's top
+   * - SP-4
+     - The reach derivation left out the slew that the wire adds: 0.5 ns is reached at about 150 um
+       for a NAND2, not 210.
+     - moderate
+     - A budget of 10% of the period (0.62 ns) and a reach of 180 um, from the Liberty tables with
+       slew.
+     - reach check on the base's final DEFs
+   * - SP-5
+     - The register end of the change (read data, READOUT, the address decode) lies about 780 um
+       south of the output port register, so an output-side flag would have needed several spare
+       buffers, and the plan set no goal on rerouted nets.
+     - moderate
+     - With SP-1's fix the change reads the dose stage and the register block only, and its
+       goal on rerouted nets is derived from the mapping.
+     - ECO sign-off goals, record of the ECO's run
+   * - SP-6
+     - A STATUS read whose core access falls in the transfer cycle would have captured 0.
+     - moderate
+     - With SP-1's fix the flag is set at the end of cycle 14, before any transfer cycle of the
+       shot.
+     - bench run of release 1.4 that reads STATUS as the shot leaves
+   * - SP-7
+     - Of the base's 1,490 tie nets 219 reach Metal4 or above, so freeing a spare's input could
+       change an upper layer; fixed wires stall the router.
+     - moderate
+     - Only spares whose tie nets stay on Metal1 to Metal3 are taken; untouched nets are held as
+       special, dont_touch nets, not fixed wires; the frozen layers are checked by sign-off.
+     - ECO sign-off, frozen table
+   * - SP-8
+     - A new flop in a clock-gated group has no recipe, and a per-entry fix of the word store or
+       the output queue needs 19 flops.
+     - moderate
+     - A gated bit is a free-tree spare flop held by the group's MUX2 on the gate's enable, one to
+       a group; a per-entry fix is beyond metal. Both stated in the specification.
+     - none; no such change is made in this release
+   * - SP-9
+     - At the far west end of the shot input arm a group is in reach, but the paths there have too
+       little slack for any spare gate.
+     - minor
+     - Stated in the specification; the arm keeps its groups for the reach rule.
+     - none
+   * - SP-10
+     - The spare flops' clock power is about 3.9 uW each, not 0.7.
+     - minor
+     - Corrected in the specification.
+     - sign-off power of the base against release 1.3
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,

@@ -983,13 +983,14 @@ Release 1.4: spare cells and a metal-only ECO
 Release 1.4 has release 1.3's function, clock and targets, on layouts of both levels that carry
 spare cells. A later fix can then change metal and via masks only. The first such change is made
 at once, on the routed top of the base: STATUS[4] DOSE_CLAMPED (interface specification, section
-Registers).
+Registers). The plan below was reviewed before the layout work (design review, cases SP-1 to
+SP-10).
 
 Spare groups
 ~~~~~~~~~~~~
 
-Every spare sits in a group of 20 cells. The mix follows the fixes that a register map, a status
-bit or a control path needs: a flag flop with its set and clear logic, a wider decode, a select.
+Every spare sits in a group. The mix follows the fixes that a register map, a status bit or a
+control path needs: a flag flop with its set and clear terms, a decode, a select.
 
 .. list-table::
    :header-rows: 1
@@ -1002,92 +1003,102 @@ bit or a control path needs: a flag flop with its set and clear logic, a wider d
      - 1
      - a register bit, the design's own scan flop with reset
    * - sg13g2_nand2_1, sg13g2_nor2_1
-     - 3, 2
-     - decodes, AND and OR trees
+     - 2, 2
+     - decodes, AND and OR terms
    * - sg13g2_a21oi_1, sg13g2_o21ai_1
      - 1, 1
      - set and clear terms, a read multiplexer's extra input
    * - sg13g2_mux2_1, sg13g2_xor2_1
      - 1, 1
-     - a select, a compare or a parity bit
-   * - sg13g2_inv_1, sg13g2_inv_4
+     - a select or a hold, a compare or a parity bit
+   * - sg13g2_inv_1, sg13g2_buf_2
      - 1, 1
-     - polarity, a small driver
-   * - sg13g2_buf_2, sg13g2_buf_8
-     - 1, 1
-     - a long run or a larger load
-   * - sg13g2_tiehi, sg13g2_tielo
-     - 1, 1
-     - a new constant
-   * - sg13g2_tielo holding the inputs
-     - 4
-     - 29 inputs at the Liberty fanout limit of 8
+     - polarity, a run of up to the reach
+   * - sg13g2_inv_4 or sg13g2_buf_8, in turn
+     - 1
+     - a longer run or a larger load
+   * - sg13g2_tielo
+     - 3
+     - the 22 low inputs, at the Liberty fanout limit of 8
+   * - sg13g2_tiehi
+     - 1
+     - the flop's reset input
 
-A group is 243.5 um2. Every input is held low by the group's own tie cells, so every output is
-constant and no spare toggles but the flop's clock pin. The flop's reset is held low as well, so
-its state is 0. The gates and ties are dont_touch, so repair, the tree builder and fill leave them
-as they are, and no net of theirs is buffered.
+A group is 16 cells and about 195 um2. Every gate input and the flop's D are held low, so every
+output is constant, and the tie nets also give an ECO a constant by metal. The gates and ties are
+dont_touch, so repair and fill leave them as they are.
 
-The spare flop is clocked on the core tree. It is placed before the tree is built, with its clock
-pin on the level's core clock net, and the tree builder takes it as a sink like any other. A
-flop that the ECO uses is therefore already a balanced leaf, and the ECO changes no clock net. The
-cost is clock power: the flop's clock pin is 2.9 fF, so each spare flop draws about 0.7 uW at
-162.5 MHz and 1.2 V, and the top's and partition's spare flops together under 0.1% of either
-level's power (estimate). The other way, a flop with its clock tied and joined to a leaf net by the
-ECO, saves that but adds a load to a balanced leaf, whose skew and hold the ECO must then repair
-with metal alone.
+The spare flop is a full member of the design's scan and clock structure. It is placed before the
+chains are stitched, so the stitch takes it into the nearest chain like any other flop, and it is
+left free so that the tree builder takes it as a sink of the core clock. Its reset is held high,
+so that it shifts. An ECO that uses it changes only its D and reset pins: the chains, their
+lengths, the shift timing and the clock tree stay as the base has them. The cost is clock power:
+the clock pin's internal energy and load come to about 3.9 uW per flop at 162.5 MHz on the typical
+corner, about 0.1 mW at the top and 0.05 mW in each partition (estimate), inside the power goals.
+The other way, a flop with its clock tied and joined to a leaf net by the ECO, saves that but
+adds a load to a balanced leaf, whose skew and hold the ECO would have to repair with metal alone,
+and a new link in a chain.
 
 Reach
 ~~~~~
 
 A spare must lie close enough to the logic that it joins for its wires to fit a gate's share of
-the period. We give a spare gate's wires 0.5 ns at the slow corner, 8% of the 6.154 ns period: a
-fix on a path with less slack than that needs new placement, not a spare. The wire from the
-existing logic to the spare loads the driving gate, and the spare drives the wire back to its
-load. With both drivers at the 6.8 kOhm of a NAND2 x1 falling at the slow corner (its Liberty
-slope between 23 and 39 fF) and 0.173 fF/um of routing, each um between the spare and the logic
-costs 2 x 1.18 = 2.35 ps, and the wire's own 2.07 ohm/um adds 7 ps at 200 um. 0.5 ns is reached
-at 210 um. The reach is therefore 200 um, measured as the Manhattan distance from a standard cell
-of the level's own logic to the nearest group's box. A run beyond it takes a spare buffer on the
-way.
+the period. We give a spare gate's wires 10% of the 6.154 ns period at the slow corner, 0.62 ns:
+a fix on a path with less slack needs new placement, not a spare. The wire from the existing logic
+to the spare loads the driving gate, and the spare drives the wire on to its load. With a NAND2 X1
+as driver, spare and load, the wires add 0.61 to 0.66 ns at 200 um from the Liberty tables, with
+the slew that the wire gives the spare and the load, and about 0.55 ns at 180 um. The reach is
+therefore 180 um, measured as the Manhattan distance from a standard cell of the level's own logic
+to the nearest group's box. A weaker driver (an AOI22 or a rising NOR2 adds 0.88 ns at 200 um)
+takes the group's buffer at the far end.
 
-A group covers a diamond of 200 um radius around it, and diamonds on a lattice of pitch 200 um in
-x and y, every other point taken, tile the plane. The placement script lays that lattice over each
-level, keeps each point whose diamond holds logic cells, and moves it to the centroid of those
-cells, so that groups sit in the logic and not in a macro. It then adds a group at any logic cell
-still out of reach, prints the worst distance, and fails above the reach. Groups are placed after
-global placement, before detailed placement, which legalizes them among the logic.
+The placement script covers the level's own logic greedily: on a 20 um grid of candidate points
+over the logic it takes, again and again, the point whose 180 um diamond holds the most logic cells
+not yet covered, until every logic cell is covered. Each group is then placed as one row of cells
+on free sites at its point, fixed. Groups go in after the first global placement, ahead of the
+stitch, where the logic has its places. The reach check reads the final DEF, prints the number of
+groups, their cells and share, and the worst distance with the cell that has it, and fails above
+the reach.
 
 .. list-table:: Spare groups (estimate, from run r32's placement)
    :header-rows: 1
    :widths: 30 35 35
 
    * - Level
-     - Logic area
+     - Logic
      - Groups and cells
    * - partition
-     - band of 1,620 x 345 um
-     - about 12, 240 cells, 1.2% of 19,954
+     - band of 1,620 x 400 um and the 36 um pin strip
+     - about 16, 256 cells, 1.3% of 19,954
    * - top
-     - spine of 392 x 1,686 um, shot input arm of 1,620 x 110 um
-     - about 16, 320 cells, 1.6% of 19,798
+     - spine of 347 x 1,686 um, shot input arm, the gap between the shot buffer's macros
+     - about 24, 384 cells, 1.9% of 19,798
 
-The partition's outline is kept: 12 groups add 2,920 um2 to 340,543 um2 of routed cells, which
-moves its utilization from 51.9% to about 52.4%, inside 52% +- 1. The README's cell counts give
-spares apart from the logic.
+The partition's outline is kept. Its routed cells read 52.31% in run r32, and 16 groups add about
+3,100 um2, which gives about 52.8%, inside 52% +- 1. The reach check's share and the utilization
+check hold both. The README's cell counts give spares apart from the logic.
+
+The far end of the shot input arm has a group in reach, but its paths (the capture flops at the
+SRAM outputs, shot_in_valid to shot_in_ready with 0.23 ns) have no 0.62 ns to give, so a fix there
+is not a spare fix. A new bit in a clock-gated group is made from a spare flop on the free tree
+with the group's MUX2 holding it on the gate's enable net, one bit to a group. A fix that needs a
+bit in every entry of the word store or the output queue (19 entries) is beyond metal.
 
 Metal-only ECO of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-STATUS[4] DOSE_CLAMPED is set when a shot leaves on the output, outside readout mode, with a
-corrected dose of 0xFFFF, and cleared by any write to STATUS. The RTL, model and testbench change
-as a patch that the ECO stage applies to a copy, so the base builds from unchanged files, as
-release 1.1's did. The dose leaves the output queue in shot_out_data[38:23], so the flag is taken
-from the port register at the transfer and not carried through the 20-entry queue, which would
-take 20 flops. A corrected dose of exactly 0xFFFF that the clamp did not make sets the flag too,
-since the port cannot tell the two apart. The interface specification says so.
+STATUS[4] DOSE_CLAMPED is set when the correction clamps a shot's dose to 0xFFFF outside readout
+mode, and cleared by any write to STATUS. The clamp is ``dose_shifted[16]`` of the dose scaling, at
+the shot's cycle 14, where CTRL.READOUT picks the result. The flag is set at the edge that ends
+that cycle. The shot reaches the output port register at that edge and transfers at cycle 15 or
+later, so the flag reads 1 no later than the cycle of its transfer. While shot_out_ready holds the
+shot back, the flag can read 1 before the shot has left, and a write to STATUS in that time clears
+it. A dose of exactly 0xFFFF that was not clamped does not set it. Taking the flag at the output
+instead, from a dose field of 0xFFFF, would also flag every full-dose shot at the reset table
+(0xFFFF x 0x8000), and carrying a clamp bit through the output queue would take 20 flops.
 
-The new logic, in two-input gates, from the spare groups only:
+The RTL, model and testbench change as a patch that the ECO stage applies to a copy, so the base
+builds from unchanged files, as release 1.1's did. The new logic, from the spares only:
 
 .. list-table::
    :header-rows: 1
@@ -1096,39 +1107,35 @@ The new logic, in two-input gates, from the spare groups only:
    * - Function
      - Gates
      - From
-   * - dose field all ones
-     - 15
-     - eight NAND2, four NOR2, two NAND2, one NOR2 on shot_out_data[38:23]
-   * - set: transfer, not readout, all ones
-     - 3
-     - NAND2 of shot_out_valid and shot_out_ready, NOR2 with readout, NAND2 with the AND tree
+   * - set: a valid clamp outside readout
+     - 2
+     - NAND2 of stage_valid[14] and the clamp net, NOR2 with readout
    * - clear: a write to STATUS
-     - 1 to 6
-     - the write strobe and the address decode of 0x01, where the layout already has them
+     - 1
+     - NAND2 of the write strobe and the STATUS address decode, both in the layout already
    * - next state, set | (flag & ~clear)
      - 2
-     - two NAND2
+     - A21OI and INV
    * - flag
      - 1
-     - the spare flop, its reset on the core reset net, scan in and scan enable joined to the
-       nearest chain
+     - the spare flop, its reset on the core reset net of ``u_regs``
    * - read data bit 4
-     - 2 to 3
-     - A21OI and INV onto the read data register's D, with the read strobe of STATUS
+     - 2
+     - A21OI and INV onto the read data register's D, with the layout's read strobe of STATUS
 
-That is about 25 to 30 gates, so the ECO draws on the four or five groups nearest the output port
-register. Each gate takes the nearest free spare of its kind, measured from the pins that it joins.
+The ECO script finds each net that the change reads by its function: a net of the layout that
+equals a new gate's output on every pattern of its inputs (exhaustively up to 16 inputs, or on
+4,096 random patterns for the clamp, which the equivalence check then proves) is taken, and the
+gate needs no spare. Each remaining gate takes the nearest free spare of its kind from the cells
+that it joins, and only spares whose tie nets stay on Metal1 to Metal3 are taken.
 
-The flop joins the scan chain whose flop lies nearest: the chain's next flop reads the spare's Q
-in place of its predecessor's, and the spare reads the predecessor. Ties come off by removing their
-wires. No cell is added, moved, resized or removed, and the fill stays as it is.
-
-Routing keeps every base layer. The routed database is written as DEF, every net that the ECO does
-not touch is made special, with its shapes as fixed wires, and only the changed nets are routed,
-on Metal1 to Metal3 (Metal1 for the pins, Metal2 and Metal3 for the runs in both directions, with
-Via1 and Via2). Metal4 and Via3 are added only if those layers cannot route the change. The routed
-changed nets are then put into the base's DEF in place of their old wiring. The ECO's sign-off
-compares the result with the base's final database (``[frozen]`` with ``base_layers``).
+Routing keeps every base layer that the change does not need. The changed nets are routed with
+every other signal net held as a special, dont_touch net, so the router neither moves nor routes
+it again, and only on Metal1 to Metal3. A net that gains a load keeps its wires and gets a branch.
+A net that loses a pin (a tie net, the old D net of the read data bit) is routed again whole. The
+ECO's sign-off compares the result with the base's final DEF with ``[frozen]``: the cells and fill
+(``base_layers``), ports, pins, pin order and outline, and every layer above Metal3 with Cont
+below. The goal on rerouted nets is derived from the mapping (record of the ECO's run).
 
 Limitations and open items
 --------------------------
