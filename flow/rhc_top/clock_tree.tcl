@@ -77,11 +77,12 @@ proc forwarded_clock_line { port_name root_net } {
   set y1 [$end yCenter]
 
   # A small tap buffer beside the mux keeps the load off the tree's root. The
-  # repeaters follow one spacing apart, short of the port buffer.
-  set spacing [expr {round($::env(FORWARDED_CLOCK_SPACING) * $dbu)}]
+  # repeaters follow one spacing apart, short of the port buffer, and a line
+  # shorter than its spacing has none.
+  set spacing [expr {round([dict get $::env(FORWARDED_CLOCK_SPACING) $port_name] * $dbu)}]
   set rise [expr {abs($y1 - $y0)}]
   set length [expr {$rise + abs($x1 - $x0)}]
-  set count [expr {max(1, ($length - 1) / $spacing)}]
+  set count [expr {($length - 1) / $spacing}]
   set points [list [list 0 $::env(FORWARDED_CLOCK_TAP)]]
   for { set k 1 } { $k <= $count } { incr k } {
     lappend points [list [expr {$k * $length / ($count + 1)}] $::env(FORWARDED_CLOCK_REPEATER)]
@@ -218,7 +219,8 @@ for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
       }
       lassign [dict get $lines $port_name] port_buffer repeaters
       set line_best ""
-      foreach repeater_name $::env(FORWARDED_CLOCK_REPEATERS) {
+      set repeater_names [expr {[llength $repeaters] > 0 ? $::env(FORWARDED_CLOCK_REPEATERS) : $::env(FORWARDED_CLOCK_TAP)}]
+      foreach repeater_name $repeater_names {
         swap_cells $repeaters $repeater_name
         foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
           $port_buffer swapMaster [[ord::get_db] findMaster $master_name]

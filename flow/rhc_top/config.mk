@@ -75,10 +75,17 @@ export PLACE_DENSITY = 0.60
 # slow and the fast corner, with placement parasitics. Placement parasitics
 # see the lines slower than sign-off's extraction, so each target is the
 # interface's lead less the difference between this step and sign-off's
-# extraction that run r29 measured at that corner: 0.254 and 0.137 ns for
-# core_clk_out, 0.560 and 0.375 ns for core_clk_out_west. They hold for the
-# partition views and floorplan of that run and are measured again when either
-# changes; the trim on the routed layout below takes out what is left.
+# extraction at that corner: 0.560 and 0.375 ns for core_clk_out_west (run
+# r29), 0.335 and 0.202 ns for core_clk_out (run r33). They hold for the
+# partition views and floorplan of those runs and are measured again when
+# either changes; the trim on the routed layout below takes out what is left.
+#
+# core_clk_out's line has no repeater between its tap and the port buffer.
+# Its 1.5 mm of Metal4 then carry about a third of its delay, and wire delay
+# shrinks only 1.3 times from slow to fast where the cells shrink 2.5 times,
+# so the line follows the interface's leads, which shrink 2.36 times while our
+# tree shrinks 2.2 times. With a repeater the line shrank 2.25 times, and no
+# sizing met both corners (run r33).
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export ROOT_DELAY_STAGES = 4
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
@@ -86,10 +93,10 @@ export FORWARDED_CLOCK_TAP = sg13g2_buf_16
 export FORWARDED_CLOCK_TAP_OFFSET = core_clk_out 40 core_clk_out_west -40
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
-export FORWARDED_CLOCK_SPACING = 900
+export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_west 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.116 core_clk_out_west 0.400
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.443 core_clk_out_west 0.025
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_west 0.400
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.025
 
 # FORWARDED CLOCK TRIM
 # On the routed layout, with sign-off's extraction of it at each corner, the

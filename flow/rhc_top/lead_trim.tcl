@@ -171,6 +171,10 @@ for { set round 1 } { $round <= $::env(TRIM_ROUNDS) } { incr round } {
           }
         }
       }
+      # A line without repeaters trims its tap, which loads the mux, so the
+      # next line is judged with this one's choice in place.
+      swap $repeater [lindex $line_best 1]
+      swap $port_buffer [lindex $line_best 2]
       dict set choice $port_name [lrange $line_best 1 end]
       set worst [expr {max($worst, [lindex $line_best 0])}]
       incr outside [expr {[lindex $line_best 0] > 0.02}]
