@@ -372,9 +372,18 @@ layout holds them within 0.03 ns, and with on-chip variation of the line the nei
 0.10 ns.
 
 Both clocks are tapped at the scan mux output, ahead of the core tree, so in shift mode they carry
-scan_clk. A tap buffer beside the mux keeps the load off the tree's root, and a line of repeaters
-900 um apart runs north along the spine and then across to each pin. Each is a generated clock on
-its port in every mode.
+scan_clk. A tap buffer beside the mux keeps the load off the tree's root. core_clk_out_west's line
+runs north along the spine and then west to its pin, with repeaters 900 um apart. core_clk_out's
+line is one 1.45 mm run from its tap to the port buffer, with no repeater. Each is a generated
+clock on its port in every mode.
+
+The interface's leads shrink 2.36 times from the slow to the fast corner, and our tree to the
+shot_out_* registers about 2.2 times. The lead is the tree less the line, so the line must shrink
+less than the tree, near 1.95 times for core_clk_out. Buffers shrink about 2.5 times and wires
+about 1.3 times, since sign-off's extraction scales only the capacitance (1.12 slow, 0.88 fast).
+With a repeater, core_clk_out's line was 12% wire at the slow corner and shrank 2.25 times, and no
+sizing brought its fast lead inside (runs r28, r29 and r32). Without it the wire takes 17% at the
+slow corner and 28% at the fast one, and the line shrinks 2.15 times (run r33).
 
 The lead is the top's insertion at the port registers less the line's delay. The tree's depth
 follows the partitions' insertion, which the top balances against its own flops, so in release
@@ -390,9 +399,11 @@ The flow works with placement parasitics, which read the lines slower than extra
 targets are the interface's leads less the difference that the forwarded-clock check measured on
 the routed top, at each corner. That difference moved by up to 0.05 ns between floorplans (runs
 r26 and r28), more than the tolerance, so it is measured again on the routed top whenever the
-partition's views or the top's floorplan change, and the targets are set from it. The interface's
-figures are the extracted ones, and the forwarded-clock check holds every rebuild to them at the
-slow, typical and fast corners.
+partition's views or the top's floorplan change, and the targets are set from it. core_clk_out
+keeps the estimate made before run r33, because targets from that run's measured difference made
+the flow drop the root delay, which the trim cannot restore, and left core_clk_out_west outside.
+The interface's figures are the extracted ones, and the forwarded-clock check holds every rebuild
+to them at the slow, typical and fast corners.
 
 Resets
 ~~~~~~
@@ -1141,11 +1152,11 @@ Limitations and open items
   than a plain tree would (0.96 to 0.40 ns for core_clk_out_west). A neighbour tree that scales
   like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_west)
   off the fast-corner leads, inside the tolerance.
-- core_clk_out's lead at the fast corner is 0.616 ns on sign-off's extraction of release 1.3,
-  0.006 ns outside the interface's 0.58 +- 0.03 ns; the other five leads are inside with 0.011 ns
-  or more to spare. Its path to the output registers shrinks by 2.2 from the slow to the fast
-  corner, and the interface asks 2.36, so sizing the root delay, the last repeater or the port
-  buffer moves both corners together (runs r28, r29 and r32).
+- core_clk_out's lead at the fast corner is 0.599 ns on sign-off's extraction (run r33), 0.011 ns
+  inside the interface's 0.58 +- 0.03 ns. Its line has no repeater, so the lead follows the
+  detailed route of one 1.45 mm net. A second route of that net by the lead trim took 45% more
+  resistance and put both of its leads out (run r33), so every rebuild is judged by the
+  forwarded-clock check, not by the trim's choice.
 - The root delay only adds delay. A partition whose insertion exceeds release 1.2's by more than
   the lines can absorb puts the leads out of reach, and the leads are measured again whenever the
   partition's views change.

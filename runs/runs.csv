@@ -71,3 +71,5 @@ r31,2026-12-22,rhc_top,drc,,,,,0,,PLL VDDA and VSSA pins 20 um: kit's extra rule
 r32,2026-12-22,rhc_stripe,signoff,0.175,0,0.090,,0,1041320,release 1.3 at b71104f: SIGNOFF PASS 30 passed (481 s); DEF b7f07b72; power 15.688 mW; extra rules pass 1145 s
 r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 31 passed (674 s); DEF a99bcff5; power 102.957 mW; own checks fail only on core_clk_out fast lead 0.616; views 65/65 and 21/21; extra rules pass 1066 s
 r32,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 8025474: 10 of 10 passed in 8.6 min
+r33,2026-12-22,rhc_top,final,0.340,0,0.066,,0,,builds 1 and 3 (DEF 857d58bb): core_clk_out's line without a repeater; leads 1.368/0.873/0.599 and 0.975/0.602/0.398 ns on sign-off's extraction; slack and electrical pass
+r33,2026-12-22,rhc_top,final,,,,,0,,build 2: clock tree targets from build 1's difference dropped the root delay; leads 1.221/0.482 and 0.935/0.349 ns (slow/fast) fail

@@ -76,16 +76,19 @@ export PLACE_DENSITY = 0.60
 # see the lines slower than sign-off's extraction, so each target is the
 # interface's lead less the difference between this step and sign-off's
 # extraction at that corner: 0.560 and 0.375 ns for core_clk_out_west (run
-# r29), 0.335 and 0.202 ns for core_clk_out (run r33). They hold for the
-# partition views and floorplan of those runs and are measured again when
-# either changes; the trim on the routed layout below takes out what is left.
+# r29), 0.335 and 0.202 ns for core_clk_out (estimated before run r33). They
+# hold for the partition views and floorplan of those runs and are measured
+# again when either changes; the trim on the routed layout below takes out
+# what is left. Run r33 measured 0.403 and 0.251 ns for core_clk_out, but with
+# targets from those figures this step dropped the root delay, which the trim
+# cannot put back, and core_clk_out_west ended 0.05 ns off, so the estimate
+# stays.
 #
 # core_clk_out's line has no repeater between its tap and the port buffer.
-# Its 1.5 mm of Metal4 then carry about a third of its delay, and wire delay
-# shrinks only 1.3 times from slow to fast where the cells shrink 2.5 times,
-# so the line follows the interface's leads, which shrink 2.36 times while our
-# tree shrinks 2.2 times. With a repeater the line shrank 2.25 times, and no
-# sizing met both corners (run r33).
+# Wire delay shrinks only 1.3 times from slow to fast where the buffers shrink
+# 2.5 times, and the 1.45 mm run on Metal4 takes 17% of the line's delay at
+# the slow corner and 28% at the fast one. The line then shrinks 2.15 times
+# instead of 2.25, which the fast lead needs (run r33).
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export ROOT_DELAY_STAGES = 4
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
@@ -102,7 +105,11 @@ export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.025
 # On the routed layout, with sign-off's extraction of it at each corner, the
 # root delay's size and each line's last repeater and port buffer are chosen
 # again for the interface's leads at the slow and the fast corner, and only the
-# changed cells' nets are routed again.
+# changed cells' nets are routed again. core_clk_out's long run is routed again
+# whenever its tap or port buffer changes, and its delay follows that route: a
+# second route of the same net took 45% more resistance and lowered the leads
+# by 0.13 ns slow and 0.08 ns fast (run r33). The trim's last extraction, not
+# its choice, gives the leads.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
 export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_west 0.96
 export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_west 0.40
