@@ -98,7 +98,12 @@ signoff:
 	  "scan shift=$(MAKE) scan-shift-sim" \
 	  "reset X check=$(MAKE) reset-xcheck" \
 	  "clock gates and macro accesses=$(MAKE) activity-check" \
-	  "resets on held state=$(MAKE) reset-reach"
+	  "resets on held state=$(MAKE) reset-reach" \
+	  "ECO patch and synthesis=$(MAKE) build/eco/synth/rhc_top.v" \
+	  "ECO layout=$(MAKE) layout-eco-rhc_top" \
+	  "ECO sign-off=$(SIGNOFF) run signoff/rhc_top_eco.toml $(SIGNOFF_ARGS)" \
+	  "ECO own checks=$(MAKE) own-checks-eco" \
+	  "ECO scan shift=$(MAKE) scan-shift-sim-eco"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under
@@ -134,7 +139,7 @@ release-views:
 # the changed registers: make layout-eco-rhc_top ECO_PATCH=eco/NAME.patch
 # ECO_REGISTERS='u_name\.register\[[0-9]\]\$$.*'.
 ECO = build/eco
-ECO_PATCH ?=
+ECO_PATCH ?= eco/dose_clamped.patch
 ECO_SOURCE = $(ECO)/src
 ECO_COPIED = rtl tb model tests views
 

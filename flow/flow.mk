@@ -256,32 +256,37 @@ layout-pictures-rhc_top:
 	done
 
 # ECO OF THE TOP
-# The routed top is edited as a second variant of the flow: the new logic of
-# the patched RTL goes in by flow/rhc_top/eco.tcl, and the flow's own final
-# report and GDS steps finish it. ECO_REGISTERS names the registers whose
-# input cones changed. It is done again when the start database, the patched
-# netlist or the edit scripts change.
+# A change on the routed top is made from its spare cells and metal alone, as a
+# second variant of the top's flow. scripts/eco_spares.py maps the change file
+# (ECO_CHANGE, the new logic in the spares' kinds) onto the nearest free spares,
+# takes any net that the layout already has, and writes the edits. A spare flop
+# is already in a chain and on the tree. flow/rhc_top/eco_metal.tcl connects
+# the spares and routes only the changed nets, up to Metal5, and the
+# flow's final report and GDS steps finish it, without the forwarded clock
+# trim, which would resize cells. It is done again when the start database, the
+# change or the scripts change.
 ECO_RESULTS = build/rhc_top/flow/results/ihp-sg13g2/rhc_top/eco
 ECO_FINAL = build/eco/final
-ECO_REGISTERS ?=
+ECO_CHANGE ?= eco/dose_clamped.spares
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_REACH = 180
 eco_flow = $(call layout_flow,rhc_top) FLOW_VARIANT=eco
 
 .PHONY: layout-eco-rhc_top
-layout-eco-rhc_top: layout-final-rhc_top build/eco/synth/rhc_top.v
+layout-eco-rhc_top: layout-final-rhc_top
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
-	cat $(call layout_results,rhc_top)/6_final.odb $(TOP_FINAL)/rhc_top.v build/eco/synth/rhc_top.v \
-	  flow/rhc_top/eco.tcl scripts/eco_cone.py | sha256sum > $(ECO_RESULTS)/inputs.new
+	cat $(call layout_results,rhc_top)/6_final.odb $(TOP_FINAL)/rhc_top.v $(TOP_FINAL)/rhc_top.def $(ECO_CHANGE) \
+	  flow/rhc_top/eco_metal.tcl scripts/eco_spares.py scripts/eco_cone.py | sha256sum > $(ECO_RESULTS)/inputs.new
 	{ cmp -s $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.sha256 && [ -f $(ECO_RESULTS)/6_final.gds ]; } || { \
 	  cp $(call layout_results,rhc_top)/6_final.odb $(ECO_RESULTS)/6_0_start.odb && \
 	  cp $(call layout_results,rhc_top)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc && \
 	  cp $(call layout_results,rhc_top)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  python3 scripts/eco_cone.py --netlist build/eco/synth/rhc_top.v --layout $(TOP_FINAL)/rhc_top.v \
-	    --top rhc_top --liberty $(ECO_LIBERTY) --registers '$(ECO_REGISTERS)' \
+	  python3 scripts/eco_spares.py --layout $(TOP_FINAL)/rhc_top.v --def $(TOP_FINAL)/rhc_top.def \
+	    --liberty $(ECO_LIBERTY) --top rhc_top --change $(ECO_CHANGE) --reach $(SPARE_REACH) --top-layer Metal5 \
 	    --out $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_RESULTS)/eco_edits.txt && \
-	  $(eco_flow) run RUN_SCRIPT=$(abspath flow/rhc_top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_EDITS=$(abspath $(ECO_RESULTS)/eco_edits.tcl) && \
-	  $(eco_flow) do-6_report do-gds && \
+	  $(eco_flow) run RUN_SCRIPT=$(abspath flow/rhc_top/eco_metal.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_EDITS=$(abspath $(ECO_RESULTS)/eco_edits.tcl) ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal5 && \
+	  $(eco_flow) PRE_FINAL_REPORT_TCL= do-6_report do-gds && \
 	  mv $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.sha256; }
 	for pair in $(TOP_FILES); do \
 	  source=$(ECO_RESULTS)/$${pair%%:*}; copy=$(ECO_FINAL)/$${pair##*:}; \
