@@ -1137,16 +1137,21 @@ builds from unchanged files, as release 1.1's did. The new logic, from the spare
 The ECO script finds each net that the change reads by its function: a net of the layout that
 equals a new gate's output on every pattern of its inputs (exhaustively up to 16 inputs, or on
 4,096 random patterns for the clamp, which the equivalence check then proves) is taken, and the
-gate needs no spare. Each remaining gate takes the nearest free spare of its kind from the cells
-that it joins, and only spares whose tie nets stay on Metal1 to Metal3 are taken.
+gate needs no spare. Each remaining gate takes the free spare of its kind that is nearest to the
+farthest cell that it joins, and only spares whose tie nets stay below TopMetal1 are taken.
 
 Routing keeps every base layer that the change does not need. The changed nets are routed with
 every other signal net held as a special, dont_touch net, so the router neither moves nor routes
-it again, and only on Metal1 to Metal3. A net that gains a load keeps its wires and gets a branch.
-A net that loses a pin (a tie net, the old D net of the read data bit) is routed again whole. The
-ECO's sign-off compares the result with the base's final DEF with ``[frozen]``: the cells and fill
-(``base_layers``), ports, pins, pin order and outline, and every layer above Metal3 with Cont
-below. The goal on rerouted nets is derived from the mapping (record of the ECO's run).
+it again. A net that gains a load keeps its wires and gets a branch. A net that loses a pin (a tie
+net, the old D net of the read data bit) is routed again whole. The nets that the change reads in
+the register block and the dose scaling already run on Metal2 to Metal5, and the router routes
+anew any changed net that has wire above its top layer, so the change is routed on Metal1 to
+Metal5 and holds Cont and TopVia1 to TopMetal2. A first trial on the spare layout of run r35 kept
+to Metal1 to Metal3 only when its guides were held there, and then the router still took Metal4
+and Metal5 for the branches of those nets. The ECO's sign-off compares the result with the base's
+final DEF with ``[frozen]``: the cells and fill (``base_layers``), ports, pins, pin order and
+outline, and the held layers. The goal on rerouted nets is derived from the change file (the ECO's
+sign-off configuration).
 
 Limitations and open items
 --------------------------
