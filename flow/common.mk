@@ -56,6 +56,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# SPARE CELLS
+# Groups of spare cells go in after global placement, so that they sit in the
+# logic, and after the scan stitch, so that no chain takes their flops. The
+# reach is the spare gate's wire budget at the slow corner.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_REACH = 200
+export SPARE_PITCH = 200
+
 # CLOCK TREE
 # The Liberty fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8

@@ -39,6 +39,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export SPARE_CLOCK_ROOT = clk
 
 # CLOCK TREE
 # No buffer distance is given. The tree builder places its own repeaters on
