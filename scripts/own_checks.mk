@@ -17,8 +17,9 @@ own_check_pll-checks = scripts/pll_checks $(own_check_args) $(own_check_tool)
 own_check_channel-check = scripts/channel_check $(own_check_args)
 own_check_forwarded-clocks = scripts/forwarded_clocks $(own_check_args) $(own_check_tool)
 own_check_sram-leads = scripts/sram_leads $(own_check_args) $(own_check_tool)
+own_check_spare-reach = scripts/spare_reach $(own_check_args)
 
-OWN_CHECKS = flat-timing insertion-delay pll-checks channel-check forwarded-clocks sram-leads
+OWN_CHECKS = flat-timing insertion-delay pll-checks channel-check forwarded-clocks sram-leads spare-reach
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them failed.
