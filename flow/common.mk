@@ -62,6 +62,7 @@ export TNS_END_PERCENT = 100
 # reach is the spare gate's wire budget at the slow corner.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SPARE_REACH = 200
+export SPARE_MARGIN = 10
 export SPARE_PITCH = 200
 
 # CLOCK TREE

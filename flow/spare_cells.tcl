@@ -4,7 +4,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$::env(SPARE_REACH) * $dbu}]
+# Repair adds buffers after this step, a few microns beyond the placed logic,
+# so the groups are placed for a reach a margin short of the one checked.
+set reach [expr {($::env(SPARE_REACH) - $::env(SPARE_MARGIN)) * $dbu}]
 set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
 
 # Role, master and the inputs that the group's ties hold. The tiehi and the
@@ -91,49 +93,6 @@ if { [llength $logic] == 0 } {
   utl::error FLW 9872 "spare cells: the level has no logic cells"
 }
 
-# LATTICE
-# Lattice points 2 x 2 pitches apart in u = x + y and v = x - y are every other
-# point of the square lattice, and their diamonds of one pitch tile the plane.
-# Each cell goes to the point whose diamond holds it, and every point that
-# holds cells moves to their centroid.
-set core [$block getCoreArea]
-set x0 [$core xMin]
-set y0 [$core yMin]
-array unset members
-foreach cell $logic {
-  lassign $cell x y
-  set a [expr {round(($x - $x0 + $y - $y0) / (2.0 * $pitch))}]
-  set b [expr {round(($x - $x0 - $y + $y0) / (2.0 * $pitch))}]
-  lappend members($a,$b) $cell
-}
-# A centroid can fall on a macro between two stretches of logic, where
-# legalization would carry the group hundreds of microns away, so the group
-# takes the place of the member cell nearest the centroid.
-proc centroid_cell { cells } {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach cell $cells {
-    set sum_x [expr {$sum_x + [lindex $cell 0]}]
-    set sum_y [expr {$sum_y + [lindex $cell 1]}]
-  }
-  set cx [expr {$sum_x / [llength $cells]}]
-  set cy [expr {$sum_y / [llength $cells]}]
-  set best ""
-  foreach cell $cells {
-    set distance [expr {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy)}]
-    if { $best eq "" || $distance < [lindex $best 0] } {
-      set best [list $distance [lindex $cell 0] [lindex $cell 1]]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
-set points {}
-foreach key [lsort -dictionary [array names members]] {
-  lappend points [centroid_cell $members($key)]
-}
-set lattice_groups [llength $points]
-
 # GROUP SHAPE
 # Three lines of cells side by side, about 21 um wide and one row each.
 set site [[lindex [$block getRows] 0] getSite]
@@ -172,48 +131,117 @@ proc group_distance { x y point width height } {
   return [expr {$dx + $dy}]
 }
 
+# A centroid can fall on a macro between two stretches of logic, where
+# legalization would carry the group hundreds of microns away, so the group
+# takes the place of the member cell nearest the centroid.
+proc centroid_cell { cells } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set sum_x [expr {$sum_x + [lindex $cell 0]}]
+    set sum_y [expr {$sum_y + [lindex $cell 1]}]
+  }
+  set cx [expr {$sum_x / [llength $cells]}]
+  set cy [expr {$sum_y / [llength $cells]}]
+  set best ""
+  foreach cell $cells {
+    set distance [expr {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy)}]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance [lindex $cell 0] [lindex $cell 1]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# LATTICE
+# Lattice points 2 x 2 pitches apart in u = x + y and v = x - y are every other
+# point of the square lattice, and their diamonds of one pitch tile the plane.
+# Each cell goes to the point whose diamond holds it, and every point that
+# holds cells moves to their centroid.
+proc lattice_points { logic origin pitch } {
+  lassign $origin x0 y0
+  array set members {}
+  foreach cell $logic {
+    lassign $cell x y
+    set a [expr {round(($x - $x0 + $y - $y0) / (2.0 * $pitch))}]
+    set b [expr {round(($x - $x0 - $y + $y0) / (2.0 * $pitch))}]
+    lappend members($a,$b) $cell
+  }
+  set points {}
+  foreach key [lsort -dictionary [array names members]] {
+    lappend points [centroid_cell $members($key)]
+  }
+  return $points
+}
+
 # EXTRA GROUPS
 # A cell left out of reach by the moved points gets a group at the centroid of
 # the cells out of reach within one reach of it, taken as above. That place
 # lies within the reach of the cell, so every round brings one more cell in.
-while { 1 } {
-  set outside {}
-  set worst ""
-  set farthest 0
-  foreach cell $logic {
-    lassign $cell x y
-    set nearest ""
-    foreach point $points {
-      set distance [group_distance $x $y $point $group_width $group_height]
-      if { $nearest eq "" || $distance < $nearest } {
-        set nearest $distance
+proc extra_points { logic points reach width height } {
+  set added {}
+  while { 1 } {
+    set outside {}
+    set worst ""
+    set farthest 0
+    foreach cell $logic {
+      lassign $cell x y
+      set nearest ""
+      foreach point [concat $points $added] {
+        set distance [group_distance $x $y $point $width $height]
+        if { $nearest eq "" || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+      if { $nearest > $reach } {
+        lappend outside $cell
+        if { $worst eq "" || $nearest > [lindex $worst 0] } {
+          set worst [list $nearest $x $y]
+        }
       }
     }
-    set farthest [expr {max($farthest, $nearest)}]
-    if { $nearest > $reach } {
-      lappend outside $cell
-      if { $worst eq "" || $nearest > [lindex $worst 0] } {
-        set worst [list $nearest $x $y]
+    if { $worst eq "" } {
+      return [list $added $farthest]
+    }
+    lassign $worst distance wx wy
+    set near {}
+    foreach cell $outside {
+      lassign $cell x y
+      if { abs($x - $wx) + abs($y - $wy) <= $reach } {
+        lappend near $cell
       }
     }
-  }
-  if { $worst eq "" } {
-    break
-  }
-  lassign $worst distance wx wy
-  set near {}
-  foreach cell $outside {
-    lassign $cell x y
-    if { abs($x - $wx) + abs($y - $wy) <= $reach } {
-      lappend near $cell
+    set point [centroid_cell $near]
+    if { [group_distance $wx $wy $point $width $height] > $reach } {
+      utl::error FLW 9875 "spare cells: no group reaches the cell at $wx $wy"
     }
+    lappend added $point
   }
-  set point [centroid_cell $near]
-  if { [group_distance $wx $wy $point $group_width $group_height] > $reach } {
-    utl::error FLW 9875 "spare cells: no group reaches the cell at [expr {$wx / $dbu}] [expr {$wy / $dbu}]"
-  }
-  lappend points $point
 }
+
+# LATTICE OFFSET
+# The lattice is tried at offsets of a quarter pitch in x and y, and the one
+# that needs the fewest groups in all is taken. Along a band as narrow as the
+# partition's, the offset decides between about 13 and 21 groups.
+set core [$block getCoreArea]
+set x0 [$core xMin]
+set y0 [$core yMin]
+set best ""
+for { set i 0 } { $i < 4 } { incr i } {
+  for { set j 0 } { $j < 8 } { incr j } {
+    set origin [list [expr {$x0 + $i * $pitch / 4}] [expr {$y0 + $j * $pitch / 4}]]
+    set lattice [lattice_points $logic $origin $pitch]
+    lassign [extra_points $logic $lattice $reach $group_width $group_height] added farthest
+    set count [expr {[llength $lattice] + [llength $added]}]
+    if { $best eq "" || $count < [lindex $best 0] } {
+      set best [list $count $lattice $added $farthest]
+    }
+  }
+}
+lassign $best count lattice added farthest
+set points [concat $lattice $added]
+set lattice_groups [llength $lattice]
 
 # GROUPS
 set tie_nets 0
@@ -308,5 +336,5 @@ global_connect
 puts [format "spare cells: %d groups (%d on the lattice, %d added), %d cells, %d tie nets, beside %d logic cells" \
   $group $lattice_groups [expr {$group - $lattice_groups}] [expr {$group * [llength $group_cells] / 3}] \
   $tie_nets [llength $logic]]
-puts [format "spare cells: farthest logic cell %.1f um from a group, reach %.0f um" \
-  [expr {$farthest / double($dbu)}] $::env(SPARE_REACH)]
+puts [format "spare cells: farthest logic cell %.1f um from a group, placed for %.0f um" \
+  [expr {$farthest / double($dbu)}] [expr {$reach / double($dbu)}]]
