@@ -39,7 +39,7 @@ layout_settings_rhc_stripe = flow/common.mk flow/*.tcl flow/rhc_stripe/* scripts
 layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/floorplan.tcl \
   flow/rhc_top/io.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
   flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/capture_placement.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/rhc_top/detail_place.tcl scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
 
 # Hooks of the top's later stages, as stage:file,file. A change in their
 # content removes that stage's database alone.
@@ -254,6 +254,14 @@ layout-pictures-rhc_top:
 	    IMAGE_WIDTH=4000 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl || exit 1; \
 	  convert build/rhc_top/$${pair##*:}_large.png -resize 1000x doc/images/rhc_top_$${pair##*:}.png || exit 1; \
 	done
+
+# SPARE GROUP MAPS
+# Each level's final layout drawn from its DEF by our own script: macros,
+# logic cells, the spare groups and the reach around each group.
+.PHONY: layout-spares-rhc_stripe layout-spares-rhc_top
+layout-spares-rhc_stripe layout-spares-rhc_top: layout-spares-%:
+	mkdir -p doc/images
+	scripts/spare_map --level $* --def build/$*/final/$*.def --png doc/images/$*_spares.png --width 1000
 
 # ECO OF THE TOP
 # The routed top is edited as a second variant of the flow: the new logic of
