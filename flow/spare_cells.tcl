@@ -223,7 +223,7 @@ proc extra_points { logic points reach width height } {
 # LATTICE OFFSET
 # The lattice is tried at offsets of a quarter pitch in x and y, and the one
 # that needs the fewest groups in all is taken. Along a band as narrow as the
-# partition's, the offset decides between about 13 and 21 groups.
+# partition's, the offset decided between 19 and 21 groups.
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
