@@ -71,3 +71,5 @@ r31,2026-12-22,rhc_top,drc,,,,,0,,PLL VDDA and VSSA pins 20 um: kit's extra rule
 r32,2026-12-22,rhc_stripe,signoff,0.175,0,0.090,,0,1041320,release 1.3 at b71104f: SIGNOFF PASS 30 passed (481 s); DEF b7f07b72; power 15.688 mW; extra rules pass 1145 s
 r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 31 passed (674 s); DEF a99bcff5; power 102.957 mW; own checks fail only on core_clk_out fast lead 0.616; views 65/65 and 21/21; extra rules pass 1066 s
 r32,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 8025474: 10 of 10 passed in 8.6 min
+r35,2026-12-22,rhc_stripe,final,0.261,0,0.073,,,,spare groups: 19 groups of 20 cells; reach 188.4 of 200 um; slack and electrical pass; structure and equiv pass; utilization 53.5% fails 52 +- 1; DEF 3ef5e478
+r35,2026-12-22,rhc_top,final,0.359,0,0.054,,,,spare groups: 27 groups of 20 cells; reach 183.2 of 200 um; slack electrical structure clocks pass; own checks pass but partition utilization; DEF aacbac2b

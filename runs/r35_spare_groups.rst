@@ -1,0 +1,147 @@
+Spare groups at both levels
+===========================
+
+Run r35 lays release 1.4's spare groups into both levels of release 1.3 and builds them to the
+end with ``make layout-final-rhc_stripe`` and then ``make layout-final-rhc_top`` (the top's target
+does not remake a partition whose views exist). The placement step of each level calls
+``flow/spare_cells.tcl`` just before detailed placement, at the top after the read capture
+placement. The scan stitch runs after the first global placement, before the spares exist, so no
+chain takes a spare flop: the partition's chains hold 2,860 flops of its 2,879 scan flops, and
+the other 19 are the spare flops.
+
+Placement
+---------
+
+Each group holds the plan's 20 cells, named ``spare_<group>_<role>``. The flop's clock pin is on
+the net that the tree builder starts from (the ``clk`` port's net in the partition, the scan mux
+output at the top), and its D, SCD, SCE and RESET_B are on the group's tie nets. The 29 held
+inputs share four tielo cells at 8, 8, 8 and 5 loads. Gates, ties and tie nets are dont_touch,
+and the flop is left free. The database refuses to connect a dont_touch cell (ODB-0369), so the
+cells are held only once they are wired.
+
+Three things in the plan's placement did not work as written, and the script differs there:
+
+- A centroid can lie on a macro, and a buffer that repair left over a partition or a blockage
+  made one group land on the partition and move 692 um in legalization. Cells over macros and
+  blockages are left out, and each group takes the place of the member cell nearest the centroid.
+- The top's shot input region and capture strips take only their own cells. A group that lands
+  in one joins the region and is kept inside its box; otherwise legalization moved it 206 um.
+- The top failed the reach at 201.3 um on ``fanout10955``, a buffer that repair added after the
+  spares were placed. The groups are now placed for 190 um (``SPARE_MARGIN``) and checked at 200.
+
+The lattice's offset is also chosen, in quarter pitches, for the fewest groups. That took the
+partition from 21 groups to 19. The placement logs read:
+
+::
+
+   rhc_stripe  spare cells: 19 groups (19 on the lattice, 0 added), 380 cells, 76 tie nets, beside 19156 logic cells
+   rhc_stripe  spare cells: farthest logic cell 189.0 um from a group, placed for 190 um
+   rhc_top     spare cells: 27 groups (24 on the lattice, 3 added), 540 cells, 108 tie nets, beside 17138 logic cells
+   rhc_top     spare cells: farthest logic cell 187.8 um from a group, placed for 190 um
+
+Reach check
+-----------
+
+``scripts/spare_reach`` (own check ``spare-reach``) reads each final DEF. It measures every
+standard cell that is not a spare, filler or diode from its centre to the nearest group's box,
+and also checks that every group has its 20 cells with the planned masters, that each tie net
+reaches only its own group's inputs at 8 loads or fewer, and that no spare output has a load.
+
+::
+
+   rhc_stripe 6_final.def: 19 groups, 380 spare cells, 19886 logic cells, spares 1.9% of the level's cells
+   PASS spare reach on rhc_stripe: farthest logic cell _24858_ at 188.4 um from group 17, reach 200 um
+   PASS spare groups on rhc_stripe: 19 groups of 20 cells, inputs held by their own ties, outputs unloaded
+   rhc_top 6_final.def: 27 groups, 540 spare cells, 19222 logic cells, spares 2.7% of the level's cells
+   PASS spare reach on rhc_top: farthest logic cell u_link.g_relay[0].g_pair[2].upward_cell[12]$_DFF_P_ at 183.2 um from group 8, reach 200 um
+   PASS spare groups on rhc_top: 27 groups of 20 cells, inputs held by their own ties, outputs unloaded
+
+We saw it fail with a reach of 50 um on the partition (exit 1), and on the top's first layout:
+
+::
+
+   $ scripts/spare_reach --def build/rhc_stripe/final/rhc_stripe.def --level rhc_stripe --reach 50
+   FAIL spare reach on rhc_stripe: farthest logic cell g_bank[1].u_bank.capture_data[35]$_DFF_P_ at 167.7 um from group 13, reach 50 um
+   FAIL spare reach on rhc_top: farthest logic cell fanout10955 at 201.3 um from group 17, reach 200 um
+
+The maps ``doc/images/rhc_stripe_spares.png`` and ``rhc_top_spares.png`` come from
+``make layout-spares-rhc_stripe`` and ``layout-spares-rhc_top``. Our script draws them from the
+final DEF, with the groups in red and a 200 um diamond around each. The viewer cannot highlight
+instances without its window.
+
+Survival and clock tree
+-----------------------
+
+Every planned cell is in both final DEFs with its master, its inputs on its own ties and its
+outputs unloaded. Repair, the tree builder, routing, fill and the top's lead trim left them alone.
+Every spare flop is a sink of the core tree. The partition's 19 are on 9 leaf nets
+(``clknet_leaf_*_clk``) and the top's 27 on 21, each driven by a leaf buffer as the logic's flops
+are. Structure and equivalence of the partition's final netlist pass with no entry (structure 6
+of 6, equiv 6 of 6). The top's structure check also passes, 6 of 6.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r32)
+     - With spares (r35)
+   * - partition cells, not fill, spares apart
+     - 19,954
+     - 19,981 and 380 spares
+   * - top cells, not fill, spares apart
+     - 19,798
+     - 19,845 and 540 spares
+   * - partition setup / hold (ns)
+     - +0.175 / +0.090
+     - +0.261 / +0.073
+   * - top setup / hold (ns)
+     - +0.182 / +0.069
+     - +0.359 / +0.054
+   * - partition utilization
+     - 52.3%
+     - 53.5% (fails 52 +- 1)
+   * - final DEF, SHA-256
+     - b7f07b72 / a99bcff5
+     - 3ef5e478 / aacbac2b
+
+Sign-off's slack and electrical checks pass at both levels (partition 42 and 19 items, top 45
+and 19), and the top's clocks check passes 16 of 16 with the spare flops among the sinks. The
+worst hold is in the top's shift mode, +0.054 ns against +0.069 ns. The top's worst functional
+hold is +0.074 ns at the fast corner. ``make own-checks`` passes everything but the partition's
+utilization:
+
+::
+
+   flat timing (extracted parasitics): 26 passed, 0 failed
+   PASS insertion delay from u_pll/CLK_OUT at the slow corner: 2.438 ns ... (limit 5.1 ns)
+   PLL checks: 3 passed, 0 failed
+   FAIL partition utilization on rhc_stripe 6_final: 53.5% (cells 349236 um2 over core less macros 652690 um2), target 52 +- 1
+   forwarded clocks (extracted parasitics): 6 passed, 0 failed
+   SRAM leads (extracted parasitics): 40 passed, 0 failed
+   spare reach: 4 passed, 0 failed
+
+The fast lead of core_clk_out, which release 1.3 missed by 0.006 ns, now reads 0.562 ns (table
+0.58 +- 0.03). ``make scan-shift-sim`` passes on the routed netlists of both levels, with all 11
+of the top's chains intact at their stitched lengths.
+
+What failed
+-----------
+
+The partition's utilization fails at 53.5% (349,236 um2 over 652,690 um2). The plan expected
+about 12 groups and 52.4%. A diamond covers 80,000 um2, but along the 345 um band each diamond
+that touches the logic is kept, and 19 groups was the fewest of 32 lattice offsets. The 19 groups
+add 4,627 um2 (0.71 points). The other 0.5 points came from repair, whose cells grew to 344,609
+um2 against release 1.3's 340,543 once the groups were among the logic. The outline can stay
+only if the partition's groups get smaller, or the outline's estimate counts the spare area.
+
+The plan also expected 16 groups at the top. 27 were needed, because the shot input arm and the
+spine are narrow and the margin for repair's buffers adds three groups. The spares are 2.7% of
+the top's cells.
+
+Not run: the whole sign-off of either level (DRC, LVS, power, IR drop, benches, rtl, crossings),
+the top's equivalence check, and the partition's hand-off view check. The partition's flat
+timing used the flow's single extraction, because sign-off's own extraction of the partition ran
+only for its views.
