@@ -77,7 +77,8 @@ outputs unloaded. Repair, the tree builder, routing, fill and the top's lead tri
 Every spare flop is a sink of the core tree. The partition's 19 are on 9 leaf nets
 (``clknet_leaf_*_clk``) and the top's 27 on 21, each driven by a leaf buffer as the logic's flops
 are. Structure and equivalence of the partition's final netlist pass with no entry (structure 6
-of 6, equiv 6 of 6). The top's structure check also passes, 6 of 6.
+of 6, equiv 6 of 6), and so do the top's (6 of 6 each). The spare flops, held in reset with
+their data tied, have no effect on the proof.
 
 Figures
 -------
@@ -108,7 +109,8 @@ Figures
      - 3ef5e478 / aacbac2b
 
 Sign-off's slack and electrical checks pass at both levels (partition 42 and 19 items, top 45
-and 19), and the top's clocks check passes 16 of 16 with the spare flops among the sinks. The
+and 19), and the clocks check passes with the spare flops among the sinks (partition 10 of 10, top 16 of
+16). The
 worst hold is in the top's shift mode, +0.054 ns against +0.069 ns. The top's worst functional
 hold is +0.074 ns at the fast corner. ``make own-checks`` passes everything but the partition's
 utilization:
@@ -141,7 +143,7 @@ The plan also expected 16 groups at the top. 27 were needed, because the shot in
 spine are narrow and the margin for repair's buffers adds three groups. The spares are 2.7% of
 the top's cells.
 
-Not run: the whole sign-off of either level (DRC, LVS, power, IR drop, benches, rtl, crossings),
-the top's equivalence check, and the partition's hand-off view check. The partition's flat
+Not run: the whole sign-off of either level (DRC, LVS, power, IR drop, benches, rtl, crossings)
+and the partition's hand-off view check. The partition's flat
 timing used the flow's single extraction, because sign-off's own extraction of the partition ran
 only for its views.
