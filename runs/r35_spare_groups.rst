@@ -56,7 +56,7 @@ reaches only its own group's inputs at 8 loads or fewer, and that no spare outpu
    PASS spare reach on rhc_top: farthest logic cell u_link.g_relay[0].g_pair[2].upward_cell[12]$_DFF_P_ at 183.2 um from group 8, reach 200 um
    PASS spare groups on rhc_top: 27 groups of 20 cells, inputs held by their own ties, outputs unloaded
 
-We saw it fail with a reach of 50 um on the partition (exit 1), and on the top's first layout:
+We saw it fail with a reach of 50 um on the partition (exit 1), and on an earlier layout of the top:
 
 ::
 
