@@ -45,10 +45,13 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 # SCAN
 # Flops become scan flops after the floorplan, before the grid exists, and the
 # chains are stitched in order of location after the first global placement.
+# The spare groups go in just ahead of the stitch.
 export SCAN ?= 1
 ifeq ($(SCAN),1)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare_stitch.tcl
+else
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare_cells.tcl
 endif
 
 # PLACEMENT
@@ -57,13 +60,10 @@ export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # SPARE CELLS
-# Groups of spare cells go in after global placement, so that they sit in the
-# logic, and after the scan stitch, so that no chain takes their flops. The
-# reach is the spare gate's wire budget at the slow corner.
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
-export SPARE_REACH = 200
+# Groups are covered for a reach short of the checked one by the margin.
+export SPARE_REACH = 180
 export SPARE_MARGIN = 10
-export SPARE_PITCH = 200
+export SPARE_GRID = 20
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 holds on clock nets too.

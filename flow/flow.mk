@@ -35,11 +35,11 @@ layout_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).
 # Settings read by a level's floorplan and by every stage after it. A change
 # in their content removes the floorplan, which the flow then redoes with all
 # that follows. The partition keeps every hook and setting at this stage.
-layout_settings_rhc_stripe = flow/common.mk flow/*.tcl flow/rhc_stripe/* scripts/floorplan_outline.py
+layout_settings_rhc_stripe = flow/common.mk flow/*.tcl flow/rhc_stripe/* scripts/floorplan_outline.py scripts/spare_cover
 layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/floorplan.tcl \
   flow/rhc_top/io.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
   flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/capture_placement.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/spare_cells.tcl flow/rhc_top/detail_place.tcl scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_stitch.tcl scripts/spare_cover scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
 
 # Hooks of the top's later stages, as stage:file,file. A change in their
 # content removes that stage's database alone.

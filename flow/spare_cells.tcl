@@ -1,55 +1,52 @@
 # SPARE GROUPS
-# Groups of spare cells are laid over the level's own logic after global
-# placement, and detailed placement legalizes them among it.
+# Groups of spare cells are fixed in the level's own logic after the first
+# global placement, ahead of the scan stitch, so that the stitch takes their
+# flops into the chains and the later placement legalizes the logic around
+# them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-# Repair adds buffers after this step, a few microns beyond the placed logic,
-# so the groups are placed for a reach a margin short of the one checked.
-set reach [expr {($::env(SPARE_REACH) - $::env(SPARE_MARGIN)) * $dbu}]
-set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
 
-# Role, master and the inputs that the group's ties hold. The tiehi and the
-# first tielo are spares themselves and stay unloaded.
+# Repair adds buffers beyond the logic placed here, so the groups cover a
+# margin short of the reach that the final layout is checked against.
+set cover_reach [expr {$::env(SPARE_REACH) - $::env(SPARE_MARGIN)}]
+set grid [expr {round($::env(SPARE_GRID) * $dbu)}]
+
+# Role, master and the inputs held low. The strong cell alternates between
+# groups. Tie cells and tie nets must not share a name, or the timer reads an
+# extracted net's nodes as pins of the cell.
 set group_cells {
-  flop   sg13g2_sdfrbpq_1 {D SCD SCE RESET_B}
+  tielo_0 sg13g2_tielo    {}
+  flop   sg13g2_sdfrbpq_1 {D}
+  tiehi  sg13g2_tiehi     {}
   nand_0 sg13g2_nand2_1   {A B}
   nand_1 sg13g2_nand2_1   {A B}
-  nand_2 sg13g2_nand2_1   {A B}
   nor_0  sg13g2_nor2_1    {A B}
   nor_1  sg13g2_nor2_1    {A B}
+  tielo_1 sg13g2_tielo    {}
   a21oi  sg13g2_a21oi_1   {A1 A2 B1}
   o21ai  sg13g2_o21ai_1   {A1 A2 B1}
   mux    sg13g2_mux2_1    {A0 A1 S}
   xor    sg13g2_xor2_1    {A B}
+  tielo_2 sg13g2_tielo    {}
   inv_1  sg13g2_inv_1     {A}
-  inv_4  sg13g2_inv_4     {A}
   buf_2  sg13g2_buf_2     {A}
-  buf_8  sg13g2_buf_8     {A}
-  tiehi  sg13g2_tiehi     {}
-  tielo  sg13g2_tielo     {}
-  hold_0 sg13g2_tielo     {}
-  hold_1 sg13g2_tielo     {}
-  hold_2 sg13g2_tielo     {}
-  hold_3 sg13g2_tielo     {}
+  strong {}               {A}
 }
+set strong_masters {sg13g2_inv_4 sg13g2_buf_8}
 set tie_fanout 8
 
 # CORE CLOCK
-# The flop joins the net that the tree builder starts from, so that it gets a
-# leaf of the core tree like any other sink.
+# The flop's clock pin goes on the net that the tree builder starts from.
 set clock_root $::env(SPARE_CLOCK_ROOT)
 set port [$block findBTerm $clock_root]
+set clock_net "NULL"
 if { $port ne "NULL" } {
   set clock_net [$port getNet]
-} else {
-  set clock_net "NULL"
-  set root [$block findInst $clock_root]
-  if { $root ne "NULL" } {
-    foreach iterm [$root getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set clock_net [$iterm getNet]
-      }
+} elseif { [set root [$block findInst $clock_root]] ne "NULL" } {
+  foreach iterm [$root getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set clock_net [$iterm getNet]
     }
   }
 }
@@ -57,284 +54,267 @@ if { $clock_net eq "NULL" } {
   utl::error FLW 9871 "spare cells: no core clock net at $clock_root"
 }
 
-# LOGIC CELLS
-# Repair can leave a buffer over a macro or a blockage, which legalization
-# will move out, so cells there are left out.
-set macros {}
+# GROUP WIDTH
+# Reach is counted from the narrower group and room is taken for the wider.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set fixed_width 0
+foreach {role master_name inputs} $group_cells {
+  if { $role ne "strong" } {
+    incr fixed_width [[$db findMaster $master_name] getWidth]
+  }
+}
+set strong_widths [lmap master_name $strong_masters { [$db findMaster $master_name] getWidth }]
+set narrow_width [expr {$fixed_width + [tcl::mathfunc::min {*}$strong_widths]}]
+set wide_width [expr {$fixed_width + [tcl::mathfunc::max {*}$strong_widths]}]
+
+# OBSTACLES
+set obstacles {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macros [$inst getBBox]
+  if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock] } {
+    lappend obstacles [$inst getBBox]
   }
 }
 foreach blockage [$block getBlockages] {
-  lappend macros [$blockage getBBox]
+  lappend obstacles [$blockage getBBox]
+}
+proc overlaps { box x0 y0 x1 y1 } {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+# LOGIC CELLS
+# Cells that global placement left over a macro or a blockage will be moved
+# out, so they are not counted.
 set logic {}
+set left_x ""
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "CORE" || [string match "spare_*" [$inst getName]] } {
+  if { [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced] } {
     continue
   }
   set box [$inst getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
   set covered 0
-  foreach macro $macros {
-    if { $x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax] } {
+  foreach obstacle $obstacles {
+    if { [overlaps $obstacle $x $y [expr {$x + 1}] [expr {$y + 1}]] } {
       set covered 1
       break
     }
   }
-  if { !$covered } {
-    lappend logic [list $x $y]
+  if { $covered } {
+    continue
   }
+  lappend logic [list $x $y]
+  if { $left_x eq "" } {
+    lassign [list $x $x $y $y] left_x right_x bottom_y top_y
+  }
+  set left_x [expr {min($left_x, $x)}]
+  set right_x [expr {max($right_x, $x)}]
+  set bottom_y [expr {min($bottom_y, $y)}]
+  set top_y [expr {max($top_y, $y)}]
 }
 if { [llength $logic] == 0 } {
-  utl::error FLW 9872 "spare cells: the level has no logic cells"
+  utl::error FLW 9872 "spare cells: the level has no placed logic cells"
 }
 
-# GROUP SHAPE
-# Three lines of cells side by side, about 21 um wide and one row each.
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [$site getHeight]
-set site_width [$site getWidth]
-set lines {}
-set line {}
-set line_width 0
-set total_width 0
-foreach {role master_name inputs} $group_cells {
-  set master [$db findMaster $master_name]
-  if { $master eq "NULL" } {
-    utl::error FLW 9873 "spare cells: no master $master_name"
-  }
-  incr total_width [$master getWidth]
-}
-set line_limit [expr {$total_width / 3 + 10 * $dbu}]
-foreach {role master_name inputs} $group_cells {
-  set width [[$db findMaster $master_name] getWidth]
-  if { $line_width + $width > $line_limit } {
-    lappend lines $line
-    set line {}
-    set line_width 0
-  }
-  lappend line [list $role $line_width]
-  incr line_width $width
-}
-lappend lines $line
-set group_width $line_limit
-set group_height [expr {[llength $lines] * $row_height}]
-
-proc group_distance { x y point width height } {
-  lassign $point px py
-  set dx [expr {max(0, abs($x - $px) - $width / 2)}]
-  set dy [expr {max(0, abs($y - $py) - $height / 2)}]
-  return [expr {$dx + $dy}]
-}
-
-# A centroid can fall on a macro between two stretches of logic, where
-# legalization would carry the group hundreds of microns away, so the group
-# takes the place of the member cell nearest the centroid.
-proc centroid_cell { cells } {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach cell $cells {
-    set sum_x [expr {$sum_x + [lindex $cell 0]}]
-    set sum_y [expr {$sum_y + [lindex $cell 1]}]
-  }
-  set cx [expr {$sum_x / [llength $cells]}]
-  set cy [expr {$sum_y / [llength $cells]}]
-  set best ""
-  foreach cell $cells {
-    set distance [expr {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy)}]
-    if { $best eq "" || $distance < [lindex $best 0] } {
-      set best [list $distance [lindex $cell 0] [lindex $cell 1]]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
-# LATTICE
-# Lattice points 2 x 2 pitches apart in u = x + y and v = x - y are every other
-# point of the square lattice, and their diamonds of one pitch tile the plane.
-# Each cell goes to the point whose diamond holds it, and every point that
-# holds cells moves to their centroid.
-proc lattice_points { logic origin pitch } {
-  lassign $origin x0 y0
-  array set members {}
-  foreach cell $logic {
-    lassign $cell x y
-    set a [expr {round(($x - $x0 + $y - $y0) / (2.0 * $pitch))}]
-    set b [expr {round(($x - $x0 - $y + $y0) / (2.0 * $pitch))}]
-    lappend members($a,$b) $cell
-  }
-  set points {}
-  foreach key [lsort -dictionary [array names members]] {
-    lappend points [centroid_cell $members($key)]
-  }
-  return $points
-}
-
-# EXTRA GROUPS
-# A cell left out of reach by the moved points gets a group at the centroid of
-# the cells out of reach within one reach of it, taken as above. That place
-# lies within the reach of the cell, so every round brings one more cell in.
-proc extra_points { logic points reach width height } {
-  set added {}
-  while { 1 } {
-    set outside {}
-    set worst ""
-    set farthest 0
-    foreach cell $logic {
-      lassign $cell x y
-      set nearest ""
-      foreach point [concat $points $added] {
-        set distance [group_distance $x $y $point $width $height]
-        if { $nearest eq "" || $distance < $nearest } {
-          set nearest $distance
-        }
-      }
-      set farthest [expr {max($farthest, $nearest)}]
-      if { $nearest > $reach } {
-        lappend outside $cell
-        if { $worst eq "" || $nearest > [lindex $worst 0] } {
-          set worst [list $nearest $x $y]
-        }
-      }
-    }
-    if { $worst eq "" } {
-      return [list $added $farthest]
-    }
-    lassign $worst distance wx wy
-    set near {}
-    foreach cell $outside {
-      lassign $cell x y
-      if { abs($x - $wx) + abs($y - $wy) <= $reach } {
-        lappend near $cell
-      }
-    }
-    set point [centroid_cell $near]
-    if { [group_distance $wx $wy $point $width $height] > $reach } {
-      utl::error FLW 9875 "spare cells: no group reaches the cell at $wx $wy"
-    }
-    lappend added $point
-  }
-}
-
-# LATTICE OFFSET
-# The lattice is tried at offsets of a quarter pitch in x and y, and the one
-# that needs the fewest groups in all is taken. Along a band as narrow as the
-# partition's, the offset decided between 19 and 21 groups.
+# FREE ROWS
+# The pins are not placed yet, and the cells at the pins will later spread
+# along the pin edge beyond the logic placed here. Every free row is covered
+# as well, at points of the grid, for the logic that may come to it.
 set core [$block getCoreArea]
-set x0 [$core xMin]
-set y0 [$core yMin]
-set best ""
-for { set i 0 } { $i < 4 } { incr i } {
-  for { set j 0 } { $j < 8 } { incr j } {
-    set origin [list [expr {$x0 + $i * $pitch / 4}] [expr {$y0 + $j * $pitch / 4}]]
-    set lattice [lattice_points $logic $origin $pitch]
-    lassign [extra_points $logic $lattice $reach $group_width $group_height] added farthest
-    set count [expr {[llength $lattice] + [llength $added]}]
-    if { $best eq "" || $count < [lindex $best 0] } {
-      set best [list $count $lattice $added $farthest]
+set row_points 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yCenter]
+  if { ([$row_box yMin] - [$core yMin]) % $grid >= [$row_box dy] } {
+    continue
+  }
+  set first [expr {[$core xMin] + (([$row_box xMin] - [$core xMin] + $grid - 1) / $grid) * $grid}]
+  for { set x $first } { $x <= [$row_box xMax] } { incr x $grid } {
+    set covered 0
+    foreach obstacle $obstacles {
+      if { [overlaps $obstacle $x $y [expr {$x + 1}] [expr {$y + 1}]] } {
+        set covered 1
+        break
+      }
+    }
+    if { !$covered } {
+      lappend logic [list $x $y]
+      incr row_points
+      set left_x [expr {min($left_x, $x)}]
+      set right_x [expr {max($right_x, $x)}]
+      set bottom_y [expr {min($bottom_y, $y)}]
+      set top_y [expr {max($top_y, $y)}]
     }
   }
 }
-lassign $best count lattice added farthest
-set points [concat $lattice $added]
-set lattice_groups [llength $lattice]
+
+# SITES
+# A candidate group lies on one row at a point of the grid, on rows clear of
+# macros, blockages and fixed cells. Inside a region it must fit the region's
+# box and joins it.
+set sites {}
+set seen [dict create]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_y [$row_box yMin]
+  set first [expr {int(ceil(double(max($left_x, [$row_box xMin]) - [$core xMin]) / $grid))}]
+  if { $row_y + $row_height / 2 < $bottom_y - $grid || $row_y + $row_height / 2 > $top_y + $grid } {
+    continue
+  }
+  set middle [expr {$row_y + $row_height / 2}]
+  set line [expr {round(double($middle - [$core yMin]) / $grid) * $grid + [$core yMin]}]
+  if { $line < $row_y || $line >= $row_y + $row_height } {
+    continue
+  }
+  for { set x [expr {[$core xMin] + $first * $grid}] } { $x <= min($right_x, [$row_box xMax]) } { incr x $grid } {
+    set left [expr {$x - $wide_width / 2}]
+    set left [expr {[$row_box xMin] + (($left - [$row_box xMin]) / $site_width) * $site_width}]
+    set left [expr {min($left, [$row_box xMax] - $wide_width)}]
+    set left [expr {[$row_box xMin] + (($left - [$row_box xMin]) / $site_width) * $site_width}]
+    if { $left < [$row_box xMin] } {
+      continue
+    }
+    set right [expr {$left + $wide_width}]
+    set top [expr {$row_y + $row_height}]
+    if { [dict exists $seen $left,$row_y] } {
+      continue
+    }
+    dict set seen $left,$row_y 1
+    set clear 1
+    foreach obstacle $obstacles {
+      if { [overlaps $obstacle $left $row_y $right $top] } {
+        set clear 0
+        break
+      }
+    }
+    set joined ""
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if { [overlaps $box $left $row_y $right $top] } {
+          if { $left >= [$box xMin] && $right <= [$box xMax] && $row_y >= [$box yMin] && $top <= [$box yMax] } {
+            set joined $region
+          } else {
+            set clear 0
+          }
+        }
+      }
+    }
+    if { $clear } {
+      lappend sites [list $left $row_y $right $top [$row getOrient] $joined]
+    }
+  }
+}
+if { [llength $sites] == 0 } {
+  utl::error FLW 9873 "spare cells: no free row for a group"
+}
+
+# GREEDY COVER
+set work_dir [expr {[info exists ::env(OBJECTS_DIR)] ? $::env(OBJECTS_DIR) : "."}]
+set cells_file [file join $work_dir spare_cells.txt]
+set sites_file [file join $work_dir spare_sites.txt]
+set stream [open $cells_file w]
+foreach cell $logic {
+  puts $stream [format "%.3f %.3f" {*}[lmap value $cell { expr {$value / double($dbu)} }]]
+}
+close $stream
+set stream [open $sites_file w]
+foreach site $sites {
+  lassign $site left bottom right top
+  puts $stream [format "%.3f %.3f %.3f %.3f %.3f" [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {($left + $narrow_width) / double($dbu)}] [expr {$top / double($dbu)}] [expr {$right / double($dbu)}]]
+}
+close $stream
+if { [catch { exec python3 $::env(FLOW_DIR)/../scripts/spare_cover --cells $cells_file --sites $sites_file \
+    --reach $cover_reach --limit $::env(SPARE_REACH) } cover] } {
+  utl::error FLW 9874 "spare cells: $cover"
+}
+set chosen {}
+foreach line [split $cover "\n"] {
+  switch [lindex $line 0] {
+    farthest { lassign $line - farthest worst_x worst_y }
+    stranded { set stranded [lindex $line 1] }
+    site { lappend chosen [lindex $sites [lindex $line 1]] }
+  }
+}
 
 # GROUPS
-set tie_nets 0
 set group 0
-foreach point $points {
-  lassign $point px py
-  set left [expr {$px - $group_width / 2}]
-  set left [expr {$x0 + (($left - $x0) / $site_width) * $site_width}]
-  set bottom [expr {$py - $group_height / 2}]
-  set bottom [expr {$y0 + (($bottom - $y0) / $row_height) * $row_height}]
-
-  # Only a region's own cells may be placed in it, so a group that lands in
-  # one joins it and is kept inside its box.
-  set region_group ""
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if { $px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax] } {
-        set region_group [lindex [$region getGroups] 0]
-        set left [expr {min(max($left, [$box xMin]), [$box xMax] - $group_width)}]
-        set bottom [expr {min(max($bottom, [$box yMin]), [$box yMax] - $group_height)}]
-        set bottom [expr {$y0 + (($bottom - $y0 + $row_height - 1) / $row_height) * $row_height}]
-      }
-    }
+set joined_groups 0
+foreach site $chosen {
+  lassign $site left bottom right top orient region
+  set region_group [expr {$region ne "" ? [lindex [$region getGroups] 0] : ""}]
+  if { $region ne "" } {
+    incr joined_groups
   }
-  set offsets {}
-  set line_index 0
-  foreach line $lines {
-    foreach entry $line {
-      lassign $entry role offset
-      dict set offsets $role [list [expr {$left + $offset}] [expr {$bottom + $line_index * $row_height}]]
-    }
-    incr line_index
-  }
-
+  set x $left
   set loads {}
-  set holds {}
+  set lows {}
   set held {}
-  set held_nets {}
   foreach {role master_name inputs} $group_cells {
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${group}_$role"]
-    lassign [dict get $offsets $role] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    if { $role eq "strong" } {
+      set master_name [lindex $strong_masters [expr {$group % 2}]]
+      set role [string range $master_name 7 end]
+    }
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master "spare_${group}_$role"]
+    $inst setOrient $orient
+    $inst setLocation $x $bottom
+    $inst setPlacementStatus FIRM
+    incr x [$master getWidth]
     if { $region_group ne "" } {
       $region_group addInst $inst
     }
     foreach pin $inputs {
       lappend loads [$inst findITerm $pin]
     }
-    if { [string match "hold_*" $role] } {
-      lappend holds $inst
+    switch -glob $role {
+      tielo_* { lappend lows $inst }
+      tiehi { set high $inst }
+      flop { set flop $inst }
     }
-    if { $role eq "flop" } {
-      [$inst findITerm CLK] connect $clock_net
-    } else {
+    if { $role ne "flop" } {
       lappend held $inst
     }
   }
 
-  # Each hold tie takes at most the Liberty fanout limit of inputs.
-  set index 0
-  foreach tie $holds {
-    set chunk [lrange $loads [expr {$index * $tie_fanout}] [expr {($index + 1) * $tie_fanout - 1}]]
-    if { [llength $chunk] == 0 } {
-      break
-    }
+  # TIE NETS
+  set nets {}
+  set high_net [odb::dbNet_create $block "spare_${group}_high"]
+  [$high findITerm L_HI] connect $high_net
+  [$flop findITerm RESET_B] connect $high_net
+  lappend nets $high_net
+  foreach tie $lows index {0 1 2} {
     set net [odb::dbNet_create $block "spare_${group}_low_$index"]
     [$tie findITerm L_LO] connect $net
-    foreach iterm $chunk {
+    foreach iterm [lrange $loads [expr {$index * $tie_fanout}] [expr {($index + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
-    lappend held_nets $net
-    incr tie_nets
-    incr index
+    lappend nets $net
   }
-  if { [llength $loads] > [llength $holds] * $tie_fanout } {
-    utl::error FLW 9874 "spare cells: [llength $loads] inputs exceed the group's ties"
+  if { [llength $loads] > [llength $lows] * $tie_fanout } {
+    utl::error FLW 9875 "spare cells: [llength $loads] low inputs exceed the group's ties"
   }
+  [$flop findITerm CLK] connect $clock_net
 
-  # Gates and ties are held once they are wired, as the database refuses to
-  # connect a held cell. The flop stays free for the tree builder.
+  # The database refuses to connect a dont_touch cell, so gates and ties are
+  # held only once they are wired. The flop stays free for the stitch and the
+  # tree builder.
   foreach inst $held {
     $inst setDoNotTouch 1
   }
-  foreach net $held_nets {
+  foreach net $nets {
     $net setDoNotTouch 1
   }
   incr group
 }
 global_connect
 
-puts [format "spare cells: %d groups (%d on the lattice, %d added), %d cells, %d tie nets, beside %d logic cells" \
-  $group $lattice_groups [expr {$group - $lattice_groups}] [expr {$group * [llength $group_cells] / 3}] \
-  $tie_nets [llength $logic]]
-puts [format "spare cells: farthest logic cell %.1f um from a group, placed for %.0f um" \
-  [expr {$farthest / double($dbu)}] [expr {$reach / double($dbu)}]]
+set cells [expr {$group * [llength $group_cells] / 3}]
+set logic_cells [expr {[llength $logic] - $row_points}]
+puts [format "spare cells: %d groups (%d in regions), %d cells beside %d logic cells, %.1f%%" \
+  $group $joined_groups $cells $logic_cells [expr {100.0 * $cells / ($cells + $logic_cells)}]]
+puts [format "spare cells: farthest logic cell %.1f um from a group at %.1f %.1f, covered for %.0f um of %.0f" \
+  $farthest $worst_x $worst_y $cover_reach $::env(SPARE_REACH)]
+puts "spare cells: $stranded logic cells out of every free row's cover, covered within $::env(SPARE_REACH) um"

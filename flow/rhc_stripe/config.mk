@@ -6,10 +6,12 @@ include $(PROJECT_DIR)/flow/common.mk
 # The band between the two rows of banks takes as many rows as the routed cells
 # need at 52% of the core less the macros. Placement repair, the clock tree,
 # hold buffers and antenna diodes add 10% to the synthesized cell area, scan
-# flops counted.
+# flops counted. The spare groups add 1.5% more: 21 groups of 197.8 and
+# 210.5 um2 in turn, 4,280 um2 over the 308,263 um2 synthesized, and the growth
+# of repair around them.
 # The width is two macros, the gap between them and a strip along the pin edge.
 export UTILIZATION = 52
-export LAYOUT_GROWTH = 1.10
+export LAYOUT_GROWTH = 1.115
 # At placement the tree, hold buffers and diodes are still missing.
 export PLACED_UTILIZATION = 50
 export MACRO_GAP = 9.6

@@ -64,8 +64,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # (run r22). The partition keeps its strip: there the banks' capture flops feed
 # the stencil lanes, which lost 0.3 to 0.5 ns when the flops were held at the
 # pins (run r27), and its read meets without it.
-# The spare groups follow on the moved flops.
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rhc_top/detail_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
 export SPARE_CLOCK_ROOT = $(CLOCK_ROOT_INSTANCE)
 export PLACE_DENSITY = 0.60
 
