@@ -147,3 +147,114 @@ Not run: the whole sign-off of either level (DRC, LVS, power, IR drop, benches, 
 and the partition's hand-off view check. The partition's flat
 timing used the flow's single extraction, because sign-off's own extraction of the partition ran
 only for its views.
+
+Reviewed groups
+===============
+
+The second part of r35 builds the groups of the reviewed plan (design review, cases SP-2 to
+SP-4). A group now has 16 cells in one row: the scan flop, two NAND2, two NOR2, an A21OI, an
+O21AI, a MUX2, an XOR2, an INV1, a BUF2, an INV4 in even groups or a BUF8 in odd ones, three
+tielo cells and a tiehi. The gate inputs and the flop's D make 23 low inputs, which the tielo
+cells hold at 8, 8 and 7 loads. The tiehi holds the flop's reset high.
+
+Placement and stitch
+--------------------
+
+``flow/spare_cells.tcl`` now runs after the first global placement, in the hook that stitches the
+chains (``flow/spare_stitch.tcl``), and the stitch takes every spare flop into the nearest chain
+of its clock. Candidate sites lie on a 20 um grid, one row long, on rows clear of macros,
+blockages and fixed cells. A site that falls wholly inside a region joins it. ``scripts/spare_cover``
+picks sites greedily at 170 um. Two changes to the plain greedy cover were needed:
+
+- The pins are not placed at this stage, and the partition's port cells later spread along the
+  pin strip beside the banks, up to 240 um from any group in the first build. Every free row is
+  therefore covered at grid points as well as the placed cells.
+- Beside the top's PLL halo the rows are 44 um wide, too narrow for a group, and 18 cells there
+  are covered within 180 um only. A site that alone covers a cell is taken first, because
+  otherwise a neighbouring group can take its place.
+
+A group that another group's cells fully cover is dropped at the end. The placement logs read:
+
+::
+
+   rhc_stripe  spare cells: 21 groups (4 in regions), 336 cells beside 19433 logic cells, 1.7%
+   rhc_stripe  spare cells: farthest logic cell 169.6 um from a group at 311.8 212.8, covered for 170 um of 180
+   rhc_top     spare cells: 26 groups (4 in regions), 416 cells beside 18542 logic cells, 2.2%
+   rhc_top     spare cells: farthest logic cell 175.8 um from a group at 1943.3 1.9, covered for 170 um of 180
+   rhc_top     spare cells: 18 logic cells out of every free row's cover, covered within 180 um
+
+The tie cells first had the names of their nets (``spare_0_high``), and sign-off's timer then read
+the extracted nodes ``spare_0_high:10`` as pins of the cell. 80 tie nets had no parasitics. The
+cells are now ``tielo_<n>`` and ``tiehi``.
+
+The partition's outline counts the spares: ``LAYOUT_GROWTH`` went from 1.10 to 1.115, for 21
+groups of 204 um2 on average over 308,263 um2 of synthesized cells. The die is 1,620.48 x 650.16
+um (1,053,573 um2, under the limit of 1,060,000 um2), 7.56 um taller than before.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First groups
+     - Reviewed groups
+   * - partition groups, cells, share
+     - 19, 380, 1.9%
+     - 21, 336, 1.7%
+   * - top groups, cells, share
+     - 27, 540, 2.7%
+     - 26, 416, 2.1%
+   * - worst reach, partition / top (um)
+     - 188.4 / 183.2 of 200
+     - 169.5 / 178.8 of 180
+   * - partition utilization
+     - 53.5% (fails)
+     - 52.3%
+   * - spare flops on chains
+     - none
+     - every one (partition 1,441 + 1,440, top chains 8 and 9 at 2,299)
+   * - partition setup / hold (ns)
+     - +0.261 / +0.073
+     - -0.022 / +0.090 (fails)
+   * - final DEF, SHA-256
+     - 3ef5e478 / aacbac2b
+     - f1a44844 / 88c8e915
+
+::
+
+   PASS spare reach on rhc_stripe: farthest logic cell _13898_ at 169.5 um from group 0, reach 180 um
+   PASS spare reach on rhc_top: farthest logic cell remap10174 at 178.8 um from group 24, reach 180 um
+   PASS partition utilization on rhc_stripe 6_final: 52.3% (cells 347496 um2 over core less macros 664897 um2), target 52 +- 1
+   PASS scan chains: 2 chains hold 2881 of 2881 flops
+   scan shift: 11 chains intact at their stitched lengths
+
+We saw the check fail on the partition with a reach of 100 um (exit 1), and on a copy of its DEF
+with a tie cell renamed and a reset pin taken off its net:
+
+::
+
+   FAIL spare reach on rhc_stripe: farthest logic cell _13898_ at 169.5 um from group 0, reach 100 um
+   FAIL spare groups on rhc_stripe: ... group 3 lacks tielo_1; ... spare_2_flop/RESET_B is not tied high
+
+The placement gate (``make layout-gate-rhc_stripe``) and ``make layout-check-rhc_stripe`` pass,
+and ``make scan-shift-sim`` passes at both levels. Structure, equivalence and electrical pass at
+both levels.
+
+What failed
+-----------
+
+The partition misses setup by 0.022 ns at the slow corner, on one path from
+``g_bank[0].u_bank.newer_lane[0]`` to ``u_shot_unit.cell_value[3][1]``. The top's slack check
+fails on the same number, through the partition's view (``min_period`` at ``u_stripe0/clk``). Its
+own paths pass (setup +0.520 ns in its mode, hold +0.067 ns). The fixed groups change the
+partition's placement, and the path needs a repair pass or another seed. That is not yet done.
+
+The top's share is 2.1%, 0.1 points over 2%. Its logic is a spine 337 um wide and an arm about
+100 um high, and the cover is made at 170 um, so each group covers less of it than of the
+partition's band. The rows beside the PLL take groups of their own.
+
+Not run: ``make own-checks`` beyond the reach and utilization checks, and the whole sign-off.
+The partition was built once with the cover script before the sole-site rule. The script as it
+stands chooses the same 21 sites on that placement (farthest cell 169.561 um either way).

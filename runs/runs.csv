@@ -73,3 +73,5 @@ r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 3
 r32,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 8025474: 10 of 10 passed in 8.6 min
 r35,2026-12-22,rhc_stripe,final,0.261,0,0.073,,,,spare groups: 19 groups of 20 cells; reach 188.4 of 200 um; slack and electrical pass; structure and equiv pass; utilization 53.5% fails 52 +- 1; DEF 3ef5e478
 r35,2026-12-22,rhc_top,final,0.359,0,0.054,,,,spare groups: 27 groups of 20 cells; reach 183.2 of 200 um; slack electrical structure clocks pass; own checks pass but partition utilization; DEF aacbac2b
+r35,2026-12-22,rhc_stripe,final,-0.022,,0.090,,,,reviewed spare groups: 21 groups of 16 cells 1.7%; reach 169.5 of 180 um; utilization 52.3%; spare flops on chains; setup fails by 0.022; electrical structure equiv pass; DEF f1a44844
+r35,2026-12-22,rhc_top,final,0.520,,0.067,,,,reviewed spare groups: 26 groups of 16 cells 2.1%; reach 178.8 of 180 um; chains 8 and 9 at 2299; slack fails on the partition view only; electrical structure equiv pass; DEF 88c8e915
