@@ -43,6 +43,12 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export SPARE_CLOCK_ROOT = clk
 
+# REPAIR MARGIN
+# The flow's extraction reads the partition's paths about 0.35 ns faster than
+# sign-off's at the slow corner (+0.36 against -0.022 ns on the worst path of
+# run r35, a NOR2B x1 into 80 fF), so setup is repaired with that margin.
+export SETUP_SLACK_MARGIN = 0.3
+
 # CLOCK TREE
 # No buffer distance is given. The tree builder places its own repeaters on
 # the long run from the east pin, and a fixed spacing of 100 um gave 22 levels
