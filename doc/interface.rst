@@ -387,7 +387,9 @@ Map
      - RO
      -
      - [0] IDLE: buffer empty and no shot, step or clear in flight. [1] STEP_BUSY. [2] CLEAR_BUSY.
-       [3] IN_READY, the value of shot_in_ready
+       [3] IN_READY, the value of shot_in_ready. [4] DOSE_CLAMPED: a shot has left with a dose
+       field of 0xFFFF outside readout mode, reset 0. A write of any value clears DOSE_CLAMPED
+       and changes no other bit
    * - 0x02
      - HEAT_GAIN
      - RW
@@ -428,9 +430,29 @@ A write of PLL_CTRL.RESET resets the core as well, because LOCK falls and LOCK l
 reset in functional mode. The PLL locks again by itself after the pulse. The host writes
 PLL_CTRL.RESET only while it reads 0.
 
+STATUS.DOSE_CLAMPED is set at the core_clk edge of an output transfer (shot_out_valid and
+shot_out_ready high) in which shot_out_data[38:23] is 0xFFFF and CTRL.READOUT is 0. The bit is
+taken from the output port and not from the clamp of the section Arithmetic. A corrected dose of
+exactly 0xFFFF that the clamp did not change sets it as well (dose 0xFFFF with F = 0x8000, or dose
+0x8000 with F = 0xFFFF). A shot that leaves in readout mode never sets it. CTRL.READOUT is taken
+in the transfer cycle, so a shot in flight across a READOUT write can be dosed under one value and
+judged under the other. In test mode the bit follows the undefined output contents.
+
+A STATUS read whose core access comes after the transfer edge returns 1, and a read in the same
+cycle returns the value before it. A read requested after the transfer therefore returns 1 until
+the next STATUS write or core reset.
+
+A write to STATUS clears DOSE_CLAMPED at the edge of its core access, as a write clears
+MAX_LATENCY.
+
 Release 1.0 holds any value of DIFFUSION[7:0], and a step with K above 64 oscillates and
 saturates the grid. Release 1.1 holds the register to 64 as the map states. Both read back what
 the register holds, so a host can tell the releases apart by writing 65 and reading DIFFUSION.
+
+Release 1.4 adds STATUS.DOSE_CLAMPED. Releases 1.0 to 1.3 read 0 in bit 4 and ignore writes to
+STATUS. A host tells release 1.4 apart by sending one shot with dose 0xFFFF after a core reset,
+with DOSE_TABLE[0] at 0x8000, and reading STATUS once the shot has left. Release 1.4 reads 1 in
+bit 4 and earlier releases read 0.
 
 
 Resets
@@ -447,8 +469,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
      - Outcome
    * - core_rst_n, or LOCK low in func mode
      - The buffer is emptied and the pipelines flushed. Shots in flight are lost without output.
-       Core registers return to their reset values and STEP_CYCLES and MAX_LATENCY to 0. A running
-       step or clear is abandoned. After release the grid is cleared (256 core cycles).
+       Core registers return to their reset values, and STEP_CYCLES, MAX_LATENCY and
+       STATUS.DOSE_CLAMPED to 0. A running step or clear is abandoned. After release the grid is
+       cleared (256 core cycles).
        shot_out_valid is low from the reset on, and shot_in_ready stays low until the clear has
        finished. Core-register requests wait until then. The reference domain and the PLL are
        untouched.
@@ -487,6 +510,10 @@ Where requests meet
        grid is cleared and the write acknowledged, and issue resumes. Shots still in the buffer, and
        shots taken during the clear, see the cleared grid. shot_in_ready stays high while the buffer
        has room.
+   * - A STATUS write and the transfer of a shot that sets DOSE_CLAMPED
+     - The bit is 1 after a write whose core access falls in the transfer cycle or earlier, because
+       the set wins, and 0 after one that comes later. Seen from the host, a write in flight across
+       the transfer leaves 0 or 1 (order free).
    * - A register access during a step
      - Core registers are served at once. STATUS reads STEP_BUSY = 1. A DIFFUSION write takes effect
        at the next step. A CTRL.CLEAR write waits for the step to end, then clears.

@@ -137,6 +137,59 @@ which clocks the stencil's sequencer and slot tokens in every cycle with their v
 Two survivors are new in kind: partition mutant 102, which the held edge input lets through, and
 top mutant 111, a deposit history left without reset, which the clear after reset empties.
 
+Release 1.4 model and vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds STATUS.DOSE_CLAMPED, as a patch in ``eco/dose_clamped.patch``. The model sets
+the flag when a shot leaves outside readout mode with a dose field of 0xFFFF, clears it on a STATUS
+write and on a core reset, and reads it in STATUS bit 4. The model is not cycle-accurate, so a set
+and a clear in one core cycle are left to the bench. Its unit tests cover a clamp, doses one bit
+short of 0xFFFF, an unclamped 0xFFFF, readout mode, clears by STATUS and by no other write, and the
+core reset.
+
+A new case, ``dose_clamped``, sends doses one bit short of 0xFFFF and an exact 0xFFFF to cold cells
+at a factor of 1.0, then doses of 0x7FFF to 0xFFFF to the cells that these heated, where the table
+gives a factor near 2.0, then 200 random shots around them. The other cases are unchanged. At the
+end of a case the model holds the flag as below, so a bench that reads STATUS after each case has
+its expected bit 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outputs at 0xFFFF
+     - Readout
+     - DOSE_CLAMPED at the end
+   * - defaults
+     - 0
+     - no
+     - 0
+   * - random_mix
+     - 22
+     - no
+     - 1
+   * - saturation
+     - 17
+     - yes
+     - 0
+   * - dose_table
+     - 145
+     - no
+     - 1
+   * - dose_clamped
+     - 101
+     - no
+     - 1
+   * - the other five
+     - 0
+     - yes
+     - 0
+
+The release bench passes unchanged on the patched RTL (13 of 13 runs, figures as in release 1.3).
+Three of its STATUS checks compare every bit after traffic (after a reset in a step, after
+CTRL.CLEAR in test mode and after CTRL.CLEAR in a step), and the flag was 0 at each of them in that
+run.
+
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
