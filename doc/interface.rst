@@ -387,9 +387,9 @@ Map
      - RO
      -
      - [0] IDLE: buffer empty and no shot, step or clear in flight. [1] STEP_BUSY. [2] CLEAR_BUSY.
-       [3] IN_READY, the value of shot_in_ready. [4] DOSE_CLAMPED: a shot has left with a dose
-       field of 0xFFFF outside readout mode, reset 0. A write of any value clears DOSE_CLAMPED
-       and changes no other bit
+       [3] IN_READY, the value of shot_in_ready. [4] DOSE_CLAMPED: the dose of a shot was clamped
+       to 0xFFFF outside readout mode, reset 0. A write of any value clears DOSE_CLAMPED and
+       changes no other bit
    * - 0x02
      - HEAT_GAIN
      - RW
@@ -430,29 +430,32 @@ A write of PLL_CTRL.RESET resets the core as well, because LOCK falls and LOCK l
 reset in functional mode. The PLL locks again by itself after the pulse. The host writes
 PLL_CTRL.RESET only while it reads 0.
 
-STATUS.DOSE_CLAMPED is set at the core_clk edge of an output transfer (shot_out_valid and
-shot_out_ready high) in which shot_out_data[38:23] is 0xFFFF and CTRL.READOUT is 0. The bit is
-taken from the output port and not from the clamp of the section Arithmetic. A corrected dose of
-exactly 0xFFFF that the clamp did not change sets it as well (dose 0xFFFF with F = 0x8000, or dose
-0x8000 with F = 0xFFFF). A shot that leaves in readout mode never sets it. CTRL.READOUT is taken
-in the transfer cycle, so a shot in flight across a READOUT write can be dosed under one value and
-judged under the other. In test mode the bit follows the undefined output contents.
+STATUS.DOSE_CLAMPED is set when the product of the section Temperature and dose exceeds 0xFFFF,
+that is when ``(dose * F) >> 15`` is 0x10000 or more and the dose leaves as 0xFFFF by the clamp,
+with CTRL.READOUT at 0. A dose that comes out as exactly 0xFFFF without the clamp does not set it
+(dose 0xFFFF with F = 0x8000, or dose 0x8000 with F = 0xFFFF), and neither does a shot in readout
+mode. In test mode the bit follows the undefined dose results.
 
-A STATUS read whose core access comes after the transfer edge returns 1, and a read in the same
-cycle returns the value before it. A read requested after the transfer therefore returns 1 until
-the next STATUS write or core reset.
+We count the cycle in which a shot is issued from the buffer as its cycle 0. The clamp and
+CTRL.READOUT are both taken in the shot's cycle 14, where READOUT picks the output field, and the
+bit is set at the edge that ends that cycle. The same edge loads the shot into the output port
+register, and the shot transfers at cycle 15 or later. The bit therefore reads 1 no later than the
+cycle of the transfer. While shot_out_ready holds the shot back, the bit can read 1 before the shot
+has left, and a STATUS write in that time clears it.
 
 A write to STATUS clears DOSE_CLAMPED at the edge of its core access, as a write clears
-MAX_LATENCY.
+MAX_LATENCY. A read whose core access falls in cycle 14 returns the value before the set.
 
 Release 1.0 holds any value of DIFFUSION[7:0], and a step with K above 64 oscillates and
 saturates the grid. Release 1.1 holds the register to 64 as the map states. Both read back what
 the register holds, so a host can tell the releases apart by writing 65 and reading DIFFUSION.
 
 Release 1.4 adds STATUS.DOSE_CLAMPED. Releases 1.0 to 1.3 read 0 in bit 4 and ignore writes to
-STATUS. A host tells release 1.4 apart by sending one shot with dose 0xFFFF after a core reset,
-with DOSE_TABLE[0] at 0x8000, and reading STATUS once the shot has left. Release 1.4 reads 1 in
-bit 4 and earlier releases read 0.
+STATUS. A host tells release 1.4 apart with a shot that clamps. After a core reset, which leaves
+the grid at zero, it writes DOSE_TABLE[0] to 0xFFFF, sends one shot of dose 0xFFFF and reads
+STATUS once the shot has left. With T = 0 the factor is 0xFFFF and the dose clamps, so release 1.4
+reads 1 in bit 4 and earlier releases read 0. The table must be raised first. At the reset table
+the same shot leaves as exactly 0xFFFF without a clamp and reads 0 in every release.
 
 
 Resets
@@ -510,10 +513,11 @@ Where requests meet
        grid is cleared and the write acknowledged, and issue resumes. Shots still in the buffer, and
        shots taken during the clear, see the cleared grid. shot_in_ready stays high while the buffer
        has room.
-   * - A STATUS write and the transfer of a shot that sets DOSE_CLAMPED
-     - The bit is 1 after a write whose core access falls in the transfer cycle or earlier, because
-       the set wins, and 0 after one that comes later. Seen from the host, a write in flight across
-       the transfer leaves 0 or 1 (order free).
+   * - A STATUS write and a shot that sets DOSE_CLAMPED
+     - The bit is 1 after a write whose core access falls in the shot's cycle 14 or earlier, since
+       a set and a clear in one core cycle leave it set, and 0 after a write in cycle 15 or later,
+       even if the shot has not yet left. Seen from the host, a write in flight across that cycle
+       leaves 0 or 1 (order free).
    * - A register access during a step
      - Core registers are served at once. STATUS reads STEP_BUSY = 1. A DIFFUSION write takes effect
        at the next step. A CTRL.CLEAR write waits for the step to end, then clears.

@@ -141,54 +141,72 @@ Release 1.4 model and vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 adds STATUS.DOSE_CLAMPED, as a patch in ``eco/dose_clamped.patch``. The model sets
-the flag when a shot leaves outside readout mode with a dose field of 0xFFFF, clears it on a STATUS
-write and on a core reset, and reads it in STATUS bit 4. The model is not cycle-accurate, so a set
-and a clear in one core cycle are left to the bench. Its unit tests cover a clamp, doses one bit
-short of 0xFFFF, an unclamped 0xFFFF, readout mode, clears by STATUS and by no other write, and the
-core reset.
+the flag when a shot's product ``(dose * F) >> 15`` exceeds 0xFFFF outside readout mode, so a dose
+that comes out as exactly 0xFFFF does not set it. It clears the flag on a STATUS write and on a
+core reset, and reads it in STATUS bit 4. The model is not cycle-accurate, so the cycle of the set,
+a set and a clear in one core cycle, and a read while shot_out_ready holds the shot back are left
+to the testbench. The unit tests cover a clamp, exact 0xFFFF at the reset table (F = 0x8000) and
+at F = 0xFFFF, doses one bit short of 0xFFFF, readout mode, clears by STATUS and by no other write,
+and the core reset.
 
-A new case, ``dose_clamped``, sends doses one bit short of 0xFFFF and an exact 0xFFFF to cold cells
-at a factor of 1.0, then doses of 0x7FFF to 0xFFFF to the cells that these heated, where the table
-gives a factor near 2.0, then 200 random shots around them. The other cases are unchanged. At the
-end of a case the model holds the flag as below, so a bench that reads STATUS after each case has
-its expected bit 4.
+Two cases are new, with the same shots. Every register write of a case comes before its first
+shot, so readout mode has a case of its own.
+
+- ``dose_clamped`` keeps DOSE_TABLE[0] at 0x8000 and sets the other entries to 0xFFFF. It sends
+  16 doses of 0xFFFF and 16 doses one bit short of it to cold cells, where they leave unchanged,
+  then doses of 0x7FFF, 0x8000, 0x8001 and 0xFFFF to the cells that these heated, where F is
+  0xFFFF, then 200 random shots around them.
+- ``dose_clamped_readout`` is the same with CTRL.READOUT set.
+
+The other cases are unchanged. A case starts after a core reset, so the flag at its end depends
+on that case alone, and a testbench that reads STATUS after each case has its expected bit 4 from
+the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Outputs at 0xFFFF
      - Readout
+     - Clamped shots
+     - Unclamped doses of 0xFFFF
      - DOSE_CLAMPED at the end
    * - defaults
-     - 0
      - no
+     - 0
+     - 0
      - 0
    * - random_mix
+     - no
      - 22
-     - no
-     - 1
-   * - saturation
-     - 17
-     - yes
      - 0
+     - 1
    * - dose_table
-     - 145
      - no
+     - 143
+     - 2
      - 1
    * - dose_clamped
-     - 101
      - no
+     - 91
+     - 25
      - 1
-   * - the other five
+   * - dose_clamped_readout
+     - yes
+     - 0 (91 with readout off)
      - 0
+     - 0
+   * - the other six
      - yes
      - 0
+     - 0
+     - 0
 
-The release bench passes unchanged on the patched RTL (13 of 13 runs, figures as in release 1.3).
-Three of its STATUS checks compare every bit after traffic (after a reset in a step, after
-CTRL.CLEAR in test mode and after CTRL.CLEAR in a step), and the flag was 0 at each of them in that
-run.
+No case ends with the flag at 0 after an unclamped dose of 0xFFFF, so at the end of a case that
+rule is covered only by the model's unit tests, and the testbench needs a directed run for it.
+
+The release testbench passes unchanged on the patched RTL (13 of 13 runs, rate 835, step 1,056,
+latency 15, two-word rate 500). Three of its STATUS checks compare every bit after traffic (after a reset in a step, after
+CTRL.CLEAR in test mode and after CTRL.CLEAR in a step), and the flag read 0 at each of them.
 
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
