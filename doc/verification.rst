@@ -208,6 +208,91 @@ The release testbench passes unchanged on the patched RTL (13 of 13 runs, rate 8
 latency 15, two-word rate 500). Three of its STATUS checks compare every bit after traffic (after a reset in a step, after
 CTRL.CLEAR in test mode and after CTRL.CLEAR in a step), and the flag read 0 at each of them.
 
+Release 1.4 bench
+~~~~~~~~~~~~~~~~~
+
+The release 1.4 testbench is part of ``eco/dose_clamped.patch`` and runs on the patched copy under
+``build/eco/src``, with ``designs/rhc_top_eco.json`` (ten runs). Its reference sets DOSE_CLAMPED
+when its product ``(dose * F) >> 15`` exceeds 0xFFFF with READOUT at 0, and clears it on a STATUS
+write and at every core reset. A shot held at the output port has passed its dose stage, so the
+bench takes it through the reference as soon as it shows there, with the READOUT of that moment,
+and judges both its word and the flag from that. Every STATUS read of the existing runs compares
+bit 4 with the reference whenever no shot is in flight or the bit is already set. With shots in
+flight only a set bit is known, because a shot sets it at its cycle 14, before it leaves. Test-mode
+shots outside readout leave the bit unknown until a STATUS write or a core reset. The ``vectors``
+run takes both new cases and compares bit 4 after each case with the model's value in the table
+above.
+
+The new run, ``+test=dose_clamped``, keeps HEAT_GAIN at 0 after its first phase, so the grid stays
+cold and DOSE_TABLE[0] alone scales each dose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phase
+     - Check
+   * - Exact 0xFFFF (SP-1)
+     - At the reset table, eight doses of 0xFFFF on two warming cells and 300 doses from 0xE000 to
+       0xFFFF, with gaps and stalls, leave 0.
+   * - Set
+     - 0x8000 at 0xFFFF and 0xAAAA at 1.5, both exactly 0xFFFF, leave 0. 0x8001 and 0xAAAB set
+       the bit, and a second read still sees 1.
+   * - Below the ceiling
+     - Sixteen doses with one bit low at 1.0, 400 doses from 0xF000 to 0xFFFF at 1.0 and 300 up to
+       0xCCCC at 1.25 leave 0. 0xCCCD at 1.25 sets it.
+   * - Clear
+     - STATUS writes of 0x0000, 0x0010 and 0xFFFF clear it. Writes to the addresses one bit away
+       from 0x01, to HEAT_GAIN, STEP_CYCLES, PLL_CTRL and CTRL.CLEAR leave it set.
+   * - Readout mode
+     - Doses of 0xFFFF at 1.5 and a temperature of 0xFFFF on a saturated cell leave 0.
+   * - Held at the port
+     - A clamped shot held with shot_out_ready low reads 1 before it leaves. A STATUS write while it
+       waits clears the bit, which stays 0 after the shot leaves. A clamping shot that passed its
+       dose stage with READOUT at 1 leaves its temperature and 0 after READOUT falls, and one that
+       passed with READOUT at 0 leaves 0xFFFF and 1 after READOUT rises.
+   * - Set against clear
+     - A clamping shot is offered at each of 12 west cycles (14 to 25) after an aligned ref edge,
+       against a STATUS read and then a STATUS write raised four ref cycles after that edge. The
+       edge is chosen a quarter to three quarters of a core period after a core edge, so every
+       request reaches the core in the same cycle. A read in the shot's cycle 15 or later sees 1
+       and a write in its cycle 14 or earlier leaves 1, so at each offset the write must leave the
+       opposite of what the read saw. The shot must leave one cycle later per offset, and the
+       sweep must cross once, from writes that leave 0 to writes that leave 1, with the crossing
+       between the request and its acknowledge.
+   * - Core reset
+     - Idle with the bit set, with a clamped shot held at the port, and in clamping traffic. A
+       STATUS read raised in the first ref cycle after the reset reads 0, and the bit stays 0
+       through the traffic that follows at the reset table.
+
+On the patched RTL the crossing lies at offset 20:
+
+::
+
+   dose clamped: a STATUS write meets the shot's cycle 14 at offset 20, the shot leaving 44 cycles
+     after the aligned edge (request at 26, acknowledge at 68)
+
+We ran the same bench on release 1.3's RTL, with only ``tb``, ``tests`` and ``model`` patched. Seven
+of the ten runs fail. ``workload``, ``resets`` and ``held_resets`` pass, because they never read
+bit 4 while the reference holds it at 1. The first failure of each run:
+
+::
+
+   random: random group 1: STATUS 0x0009, DOSE_CLAMPED expected 1
+   regs: regs full buffer: STATUS 0x0009, DOSE_CLAMPED expected 1
+   readout: readout dose saturation: STATUS 0x0009, DOSE_CLAMPED expected 1
+   boundary: boundary DR-2: STATUS 0x0009, DOSE_CLAMPED expected 1
+   vectors: vectors random_mix: STATUS 0x0009, DOSE_CLAMPED expected 1
+   diffusion_limit: diffusion limit step after writing 63: STATUS 0x0009, DOSE_CLAMPED expected 1
+   dose_clamped: DOSE_CLAMPED after 0x8001 at 0xFFFF: STATUS 0x0009, DOSE_CLAMPED expected 1
+
+In ``dose_clamped`` it fails 41 checks, among them every held-port check and the sweep:
+
+::
+
+   DOSE_CLAMPED while a clamped shot waits at the port: register 0x01 read 0x0008, expected 0x0010 (mask 0x0010)
+   dose clamped offset 14: a STATUS read saw 0 and a write left 0
+
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
