@@ -293,6 +293,28 @@ In ``dose_clamped`` it fails 41 checks, among them every held-port check and the
    DOSE_CLAMPED while a clamped shot waits at the port: register 0x01 read 0x0008, expected 0x0010 (mask 0x0010)
    dose clamped offset 14: a STATUS read saw 0 and a write left 0
 
+On the patched copy the ten runs pass (``signoff run --only lock,design,bench``, rate 835, step
+1,056, latency 15, two-word rate 500). With coverage and mutants added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Lines
+     - 99.5 % (789 of 793)
+   * - Branches
+     - 99.0 % (309 of 312)
+   * - Mutants, all
+     - 27 of 30 caught (2 more proved equivalent)
+   * - Mutants, control
+     - 17 of 20 caught (2 more proved equivalent)
+
+No line or branch of the new logic in ``rhc_regs`` and ``rhc_dose_scale`` is left uncovered. The
+draw put one mutant into it, ``u_regs.status_clear`` stuck at 0, and ``dose_clamped`` catches it.
+The six survivors (7, 17, 19, 94, 105 and 111) lie in logic that release 1.4 does not change, so no
+new test was written for them.
+
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
