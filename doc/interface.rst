@@ -387,7 +387,9 @@ Map
      - RO
      -
      - [0] IDLE: buffer empty and no shot, step or clear in flight. [1] STEP_BUSY. [2] CLEAR_BUSY.
-       [3] IN_READY, the value of shot_in_ready
+       [3] IN_READY, the value of shot_in_ready. [4] DOSE_CLAMPED: the dose of a shot was clamped
+       to 0xFFFF outside readout mode, reset 0. A write of any value clears DOSE_CLAMPED and
+       changes no other bit
    * - 0x02
      - HEAT_GAIN
      - RW
@@ -428,9 +430,32 @@ A write of PLL_CTRL.RESET resets the core as well, because LOCK falls and LOCK l
 reset in functional mode. The PLL locks again by itself after the pulse. The host writes
 PLL_CTRL.RESET only while it reads 0.
 
+STATUS.DOSE_CLAMPED is set when the product of the section Temperature and dose exceeds 0xFFFF,
+that is when ``(dose * F) >> 15`` is 0x10000 or more and the dose leaves as 0xFFFF by the clamp,
+with CTRL.READOUT at 0. A dose that comes out as exactly 0xFFFF without the clamp does not set it
+(dose 0xFFFF with F = 0x8000, or dose 0x8000 with F = 0xFFFF), and neither does a shot in readout
+mode. In test mode the bit follows the undefined dose results.
+
+We count the cycle in which a shot is issued from the buffer as its cycle 0. The clamp and
+CTRL.READOUT are both taken in the shot's cycle 14, where READOUT picks the output field, and the
+bit is set at the edge that ends that cycle. The same edge loads the shot into the output port
+register, and the shot transfers at cycle 15 or later. The bit therefore reads 1 no later than the
+cycle of the transfer. While shot_out_ready holds the shot back, the bit can read 1 before the shot
+has left, and a STATUS write in that time clears it.
+
+A write to STATUS clears DOSE_CLAMPED at the edge of its core access, as a write clears
+MAX_LATENCY. A read whose core access falls in cycle 14 returns the value before the set.
+
 Release 1.0 holds any value of DIFFUSION[7:0], and a step with K above 64 oscillates and
 saturates the grid. Release 1.1 holds the register to 64 as the map states. Both read back what
 the register holds, so a host can tell the releases apart by writing 65 and reading DIFFUSION.
+
+Release 1.4 adds STATUS.DOSE_CLAMPED. Releases 1.0 to 1.3 read 0 in bit 4 and ignore writes to
+STATUS. A host tells release 1.4 apart with a shot that clamps. After a core reset, which leaves
+the grid at zero, it writes DOSE_TABLE[0] to 0xFFFF, sends one shot of dose 0xFFFF and reads
+STATUS once the shot has left. With T = 0 the factor is 0xFFFF and the dose clamps, so release 1.4
+reads 1 in bit 4 and earlier releases read 0. The table must be raised first. At the reset table
+the same shot leaves as exactly 0xFFFF without a clamp and reads 0 in every release.
 
 
 Resets
@@ -447,8 +472,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
      - Outcome
    * - core_rst_n, or LOCK low in func mode
      - The buffer is emptied and the pipelines flushed. Shots in flight are lost without output.
-       Core registers return to their reset values and STEP_CYCLES and MAX_LATENCY to 0. A running
-       step or clear is abandoned. After release the grid is cleared (256 core cycles).
+       Core registers return to their reset values, and STEP_CYCLES, MAX_LATENCY and
+       STATUS.DOSE_CLAMPED to 0. A running step or clear is abandoned. After release the grid is
+       cleared (256 core cycles).
        shot_out_valid is low from the reset on, and shot_in_ready stays low until the clear has
        finished. Core-register requests wait until then. The reference domain and the PLL are
        untouched.
@@ -487,6 +513,11 @@ Where requests meet
        grid is cleared and the write acknowledged, and issue resumes. Shots still in the buffer, and
        shots taken during the clear, see the cleared grid. shot_in_ready stays high while the buffer
        has room.
+   * - A STATUS write and a shot that sets DOSE_CLAMPED
+     - The bit is 1 after a write whose core access falls in the shot's cycle 14 or earlier, since
+       a set and a clear in one core cycle leave it set, and 0 after a write in cycle 15 or later,
+       even if the shot has not yet left. Seen from the host, a write in flight across that cycle
+       leaves 0 or 1 (order free).
    * - A register access during a step
      - Core registers are served at once. STATUS reads STEP_BUSY = 1. A DIFFUSION write takes effect
        at the next step. A CTRL.CLEAR write waits for the step to end, then clears.

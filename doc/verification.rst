@@ -137,6 +137,184 @@ which clocks the stencil's sequencer and slot tokens in every cycle with their v
 Two survivors are new in kind: partition mutant 102, which the held edge input lets through, and
 top mutant 111, a deposit history left without reset, which the clear after reset empties.
 
+Release 1.4 model and vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds STATUS.DOSE_CLAMPED, as a patch in ``eco/dose_clamped.patch``. The model sets
+the flag when a shot's product ``(dose * F) >> 15`` exceeds 0xFFFF outside readout mode, so a dose
+that comes out as exactly 0xFFFF does not set it. It clears the flag on a STATUS write and on a
+core reset, and reads it in STATUS bit 4. The model is not cycle-accurate, so the cycle of the set,
+a set and a clear in one core cycle, and a read while shot_out_ready holds the shot back are left
+to the testbench. The unit tests cover a clamp, exact 0xFFFF at the reset table (F = 0x8000) and
+at F = 0xFFFF, doses one bit short of 0xFFFF, readout mode, clears by STATUS and by no other write,
+and the core reset.
+
+Two cases are new, with the same shots. Every register write of a case comes before its first
+shot, so readout mode has a case of its own.
+
+- ``dose_clamped`` keeps DOSE_TABLE[0] at 0x8000 and sets the other entries to 0xFFFF. It sends
+  16 doses of 0xFFFF and 16 doses one bit short of it to cold cells, where they leave unchanged,
+  then doses of 0x7FFF, 0x8000, 0x8001 and 0xFFFF to the cells that these heated, where F is
+  0xFFFF, then 200 random shots around them.
+- ``dose_clamped_readout`` is the same with CTRL.READOUT set.
+
+The other cases are unchanged. A case starts after a core reset, so the flag at its end depends
+on that case alone, and a testbench that reads STATUS after each case has its expected bit 4 from
+the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Readout
+     - Clamped shots
+     - Unclamped doses of 0xFFFF
+     - DOSE_CLAMPED at the end
+   * - defaults
+     - no
+     - 0
+     - 0
+     - 0
+   * - random_mix
+     - no
+     - 22
+     - 0
+     - 1
+   * - dose_table
+     - no
+     - 143
+     - 2
+     - 1
+   * - dose_clamped
+     - no
+     - 91
+     - 25
+     - 1
+   * - dose_clamped_readout
+     - yes
+     - 0 (91 with readout off)
+     - 0
+     - 0
+   * - the other six
+     - yes
+     - 0
+     - 0
+     - 0
+
+No case ends with the flag at 0 after an unclamped dose of 0xFFFF, so at the end of a case that
+rule is covered only by the model's unit tests, and the testbench needs a directed run for it.
+
+The release testbench passes unchanged on the patched RTL (13 of 13 runs, rate 835, step 1,056,
+latency 15, two-word rate 500). Three of its STATUS checks compare every bit after traffic (after a reset in a step, after
+CTRL.CLEAR in test mode and after CTRL.CLEAR in a step), and the flag read 0 at each of them.
+
+Release 1.4 bench
+~~~~~~~~~~~~~~~~~
+
+The release 1.4 testbench is part of ``eco/dose_clamped.patch`` and runs on the patched copy under
+``build/eco/src``, with ``designs/rhc_top_eco.json`` (ten runs). Its reference sets DOSE_CLAMPED
+when its product ``(dose * F) >> 15`` exceeds 0xFFFF with READOUT at 0, and clears it on a STATUS
+write and at every core reset. A shot held at the output port has passed its dose stage, so the
+bench takes it through the reference as soon as it shows there, with the READOUT of that moment,
+and judges both its word and the flag from that. Every STATUS read of the existing runs compares
+bit 4 with the reference whenever no shot is in flight or the bit is already set. With shots in
+flight only a set bit is known, because a shot sets it at its cycle 14, before it leaves. Test-mode
+shots outside readout leave the bit unknown until a STATUS write or a core reset. The ``vectors``
+run takes both new cases and compares bit 4 after each case with the model's value in the table
+above.
+
+The new run, ``+test=dose_clamped``, keeps HEAT_GAIN at 0 after its first phase, so the grid stays
+cold and DOSE_TABLE[0] alone scales each dose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phase
+     - Check
+   * - Exact 0xFFFF (SP-1)
+     - At the reset table, eight doses of 0xFFFF on two warming cells and 300 doses from 0xE000 to
+       0xFFFF, with gaps and stalls, leave 0.
+   * - Set
+     - 0x8000 at 0xFFFF and 0xAAAA at 1.5, both exactly 0xFFFF, leave 0. 0x8001 and 0xAAAB set
+       the bit, and a second read still sees 1.
+   * - Below the ceiling
+     - Sixteen doses with one bit low at 1.0, 400 doses from 0xF000 to 0xFFFF at 1.0 and 300 up to
+       0xCCCC at 1.25 leave 0. 0xCCCD at 1.25 sets it.
+   * - Clear
+     - STATUS writes of 0x0000, 0x0010 and 0xFFFF clear it. Writes to the addresses one bit away
+       from 0x01, to HEAT_GAIN, STEP_CYCLES, PLL_CTRL and CTRL.CLEAR leave it set.
+   * - Readout mode
+     - Doses of 0xFFFF at 1.5 and a temperature of 0xFFFF on a saturated cell leave 0.
+   * - Held at the port
+     - A clamped shot held with shot_out_ready low reads 1 before it leaves. A STATUS write while it
+       waits clears the bit, which stays 0 after the shot leaves. A clamping shot that passed its
+       dose stage with READOUT at 1 leaves its temperature and 0 after READOUT falls, and one that
+       passed with READOUT at 0 leaves 0xFFFF and 1 after READOUT rises.
+   * - Set against clear
+     - A clamping shot is offered at each of 12 west cycles (14 to 25) after an aligned ref edge,
+       against a STATUS read and then a STATUS write raised four ref cycles after that edge. The
+       edge is chosen a quarter to three quarters of a core period after a core edge, so every
+       request reaches the core in the same cycle. A read in the shot's cycle 15 or later sees 1
+       and a write in its cycle 14 or earlier leaves 1, so at each offset the write must leave the
+       opposite of what the read saw. The shot must leave one cycle later per offset, and the
+       sweep must cross once, from writes that leave 0 to writes that leave 1, with the crossing
+       between the request and its acknowledge.
+   * - Core reset
+     - Idle with the bit set, with a clamped shot held at the port, and in clamping traffic. A
+       STATUS read raised in the first ref cycle after the reset reads 0, and the bit stays 0
+       through the traffic that follows at the reset table.
+
+On the patched RTL the crossing lies at offset 20:
+
+::
+
+   dose clamped: a STATUS write meets the shot's cycle 14 at offset 20, the shot leaving 44 cycles
+     after the aligned edge (request at 26, acknowledge at 68)
+
+We ran the same bench on release 1.3's RTL, with only ``tb``, ``tests`` and ``model`` patched. Seven
+of the ten runs fail. ``workload``, ``resets`` and ``held_resets`` pass, because they never read
+bit 4 while the reference holds it at 1. The first failure of each run:
+
+::
+
+   random: random group 1: STATUS 0x0009, DOSE_CLAMPED expected 1
+   regs: regs full buffer: STATUS 0x0009, DOSE_CLAMPED expected 1
+   readout: readout dose saturation: STATUS 0x0009, DOSE_CLAMPED expected 1
+   boundary: boundary DR-2: STATUS 0x0009, DOSE_CLAMPED expected 1
+   vectors: vectors random_mix: STATUS 0x0009, DOSE_CLAMPED expected 1
+   diffusion_limit: diffusion limit step after writing 63: STATUS 0x0009, DOSE_CLAMPED expected 1
+   dose_clamped: DOSE_CLAMPED after 0x8001 at 0xFFFF: STATUS 0x0009, DOSE_CLAMPED expected 1
+
+In ``dose_clamped`` it fails 41 checks, among them every held-port check and the sweep:
+
+::
+
+   DOSE_CLAMPED while a clamped shot waits at the port: register 0x01 read 0x0008, expected 0x0010 (mask 0x0010)
+   dose clamped offset 14: a STATUS read saw 0 and a write left 0
+
+On the patched copy the ten runs pass (``signoff run --only lock,design,bench``, rate 835, step
+1,056, latency 15, two-word rate 500). With coverage and mutants added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Lines
+     - 99.5 % (789 of 793)
+   * - Branches
+     - 99.0 % (309 of 312)
+   * - Mutants, all
+     - 27 of 30 caught (2 more proved equivalent)
+   * - Mutants, control
+     - 17 of 20 caught (2 more proved equivalent)
+
+No line or branch of the new logic in ``rhc_regs`` and ``rhc_dose_scale`` is left uncovered. The
+draw put one mutant into it, ``u_regs.status_clear`` stuck at 0, and ``dose_clamped`` catches it.
+The six survivors (7, 17, 19, 94, 105 and 111) lie in logic that release 1.4 does not change, so no
+new test was written for them.
+
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
