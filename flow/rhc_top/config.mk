@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_Y = 7.56
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export CAPTURE_DEPTH = 25
 export INPUT_REGION_WIDTH = 240
+export INPUT_REGION_GAP = 11.34
 export CLOCK_ROOT_INSTANCE = u_core_clock_mux.u_cell
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rhc_top/clock_root.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl
@@ -65,6 +66,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # the stencil lanes, which lost 0.3 to 0.5 ns when the flops were held at the
 # pins (run r27), and its read meets without it.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/input_region.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
@@ -107,3 +109,7 @@ export TRIM_ROUNDS = 2
 # The partitions' pins and the gates that they drive get their antenna diodes
 # before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_top/global_route.tcl
+# The router is kept to the tracks. Its rounds end once no gcell edge lacks
+# raw tracks, and its last resort of upper layers off the tracks got there
+# with 440 tracks over the adjusted capacity, against 93 on the tracks (run r34).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks

@@ -121,9 +121,13 @@ foreach port [$block getBTerms] {
     }
   }
 }
-# The region lies between the two capture strips, since regions must not overlap.
-set input_bottom [expr {$buffer_bottom + $sram_height + $::env(CAPTURE_DEPTH)}]
-set input_top [expr {$buffer_top - $::env(CAPTURE_DEPTH)}]
+# The region lies between the two capture strips, since regions must not
+# overlap, and keeps INPUT_REGION_GAP of rows free beside each strip. It is a
+# fence, and the cells that drive the pins of macros 0 and 2 under it (write
+# data, its hold buffers, the ties of the mask and test pins) were packed
+# against its east edge, with all their wires crossing that edge (run r34).
+set input_bottom [expr {$buffer_bottom + $sram_height + $::env(CAPTURE_DEPTH) + $::env(INPUT_REGION_GAP)}]
+set input_top [expr {$buffer_top - $::env(CAPTURE_DEPTH) - $::env(INPUT_REGION_GAP)}]
 set dbu_box [lmap value [list 0 $input_bottom $::env(INPUT_REGION_WIDTH) $input_top] {
   expr {round($value * $dbu)}
 }]
