@@ -1152,9 +1152,13 @@ Limitations and open items
 - scan_en is held constant by sign-off in both modes; flat timing's scan_en pass times it from
   the tester's window in the integration notes, so that window is an assumption of the test
   program, not something the chip checks.
-- The shot input region packs a dozen leaf buffers against its east edge (458 mW/mm2 in run r29).
-  The top's global routing ends with overflow left (276 tracks on 232 gcell edges in run r32),
-  which detailed routing clears to no violation; the start of detailed routing is therefore not
-  judged by a free global route at the top.
+- The shot input region's leaf clock buffers stay against its east edge (458 mW/mm2 in run r29),
+  because inside the region they delay the input registers' clock by 0.065 ns and move
+  core_clk_out_west's lead off its target (run r34).
+- The region now takes its port buffers and leaves rows free beside the capture strips, and no
+  gcell of the band beside it overflows. The top's global routing still ends with 93 tracks over
+  the adjusted capacity and none over the raw tracks (run r34), in the spine at y = 1,120 to
+  1,180 um, beside the PLL halo's east side and along the shot buffer's band. Detailed routing
+  clears them to no violation, so the start of detailed routing is judged by the raw tracks.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.

@@ -71,3 +71,5 @@ r31,2026-12-22,rhc_top,drc,,,,,0,,PLL VDDA and VSSA pins 20 um: kit's extra rule
 r32,2026-12-22,rhc_stripe,signoff,0.175,0,0.090,,0,1041320,release 1.3 at b71104f: SIGNOFF PASS 30 passed (481 s); DEF b7f07b72; power 15.688 mW; extra rules pass 1145 s
 r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 31 passed (674 s); DEF a99bcff5; power 102.957 mW; own checks fail only on core_clk_out fast lead 0.616; views 65/65 and 21/21; extra rules pass 1066 s
 r32,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 8025474: 10 of 10 passed in 8.6 min
+r34,2026-12-22,rhc_top,route,0.32,0,,93,0,,shot input region takes its port buffers and keeps rows free beside the capture strips: its overflow 149 to 0 tracks; none short of raw tracks (r32 8); finishing failed in the lead trim (port buffer of core_clk_out_west found no room)
+r34,2026-12-22,rhc_top,signoff slack,0.372,,0.082,,,,build 3 final layout (leaf buffers in the region): slack 45 of 45; electrical fails on clkbuf_leaf_27_net5727 fanout 9 and shot_out_ready without a port buffer
