@@ -37,7 +37,7 @@ layout_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).
 # that follows. The partition keeps every hook and setting at this stage.
 layout_settings_rhc_stripe = flow/common.mk flow/*.tcl flow/rhc_stripe/* scripts/floorplan_outline.py
 layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/floorplan.tcl \
-  flow/rhc_top/io.tcl flow/rhc_top/input_region.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
+  flow/rhc_top/io.tcl flow/rhc_top/lead_room.tcl flow/rhc_top/global_place.tcl flow/rhc_top/input_region.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
   flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/capture_placement.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
 

@@ -66,7 +66,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # the stencil lanes, which lost 0.3 to 0.5 ns when the flops were held at the
 # pins (run r27), and its read meets without it.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/input_region.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/lead_room.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/global_place.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE

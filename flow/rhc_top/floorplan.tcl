@@ -126,8 +126,17 @@ foreach port [$block getBTerms] {
 # fence, and the cells that drive the pins of macros 0 and 2 under it (write
 # data, its hold buffers, the ties of the mask and test pins) were packed
 # against its east edge, with all their wires crossing that edge (run r34).
-set input_bottom [expr {$buffer_bottom + $sram_height + $::env(CAPTURE_DEPTH) + $::env(INPUT_REGION_GAP)}]
-set input_top [expr {$buffer_top - $::env(CAPTURE_DEPTH) - $::env(INPUT_REGION_GAP)}]
+# Its edges lie on row boundaries. The strips' edges do not, and a row that a
+# region edge cuts holds no cell outside the region, so the gap is counted in
+# whole rows from the first free row beside each strip.
+set first_row [lindex [$block getRows] 0]
+set row_y [microns [lindex [$first_row getOrigin] 1]]
+set row_height [microns [[$first_row getSite] getHeight]]
+set gap [expr {ceil($::env(INPUT_REGION_GAP) / $row_height - 1e-6) * $row_height}]
+set strip_top [expr {$buffer_bottom + $sram_height + $::env(CAPTURE_DEPTH)}]
+set strip_bottom [expr {$buffer_top - $::env(CAPTURE_DEPTH)}]
+set input_bottom [expr {$row_y + ceil(($strip_top - $row_y) / $row_height - 1e-6) * $row_height + $gap}]
+set input_top [expr {$row_y + floor(($strip_bottom - $row_y) / $row_height + 1e-6) * $row_height - $gap}]
 set dbu_box [lmap value [list 0 $input_bottom $::env(INPUT_REGION_WIDTH) $input_top] {
   expr {round($value * $dbu)}
 }]
@@ -138,7 +147,7 @@ set group [odb::dbGroup_create $region shot_input]
 foreach inst [lsort -unique $inputs] {
   $group addInst $inst
 }
-puts "shot input region: [llength [lsort -unique $inputs]] cells"
+puts [format "shot input region: %d cells, y %.2f to %.2f" [llength [lsort -unique $inputs]] $input_bottom $input_top]
 
 # PLL
 # At the south end of the spine, abutting the south edge, pins facing north.
@@ -153,7 +162,15 @@ place_fixed [lindex $plls 0] $pll_x 0 R0
 # along its north edge.
 set halo $::env(PLL_HALO)
 set halo_box [list [expr {$pll_x - $halo}] 0 [expr {$pll_x + $pll_width + $halo}] [expr {$pll_height + $halo}]]
-create_blockage -region $halo_box
+
+# The halo's east side fell halfway across a column of gcells, whose tracks
+# it closed while cells in the column's other half still reached for them: 16
+# tracks of global routing overflow there (run r34). Cells are therefore kept
+# out to the next gcell boundary on the west and east sides.
+set gcell 7.2 ;# global routing gcell, 15 Metal2 pitches
+lassign $halo_box halo_left halo_bottom halo_right halo_top
+create_blockage -region [list [expr {floor($halo_left / $gcell) * $gcell}] 0 \
+  [expr {ceil($halo_right / $gcell) * $gcell}] $halo_top]
 
 proc block_routing { layer_name box } {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -162,7 +179,6 @@ proc block_routing { layer_name box } {
 }
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set pin_strip_bottom $pll_height
-lassign $halo_box halo_left halo_bottom halo_right halo_top
 foreach layer_name $signal_layers {
   block_routing $layer_name [list $halo_left 0 $pll_x $halo_top]
   block_routing $layer_name [list [expr {$pll_x + $pll_width}] 0 $halo_right $halo_top]

@@ -2,7 +2,59 @@
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/rhc_top/partition_diodes.tcl
 
+# TOPMETAL1 CAPACITY
+# TopMetal1 carries no cell pins, and its straps already take their own
+# tracks, so no share of it is held back for detailed routing. The spine's
+# vertical overflow fell from 43 to 26 tracks on run r34's clock tree.
+set_global_routing_layer_adjustment TopMetal1 0
+
 set block [ord::get_db_block]
+
+# SRAM CLOCK LEAVES
+# The SRAM clock move after the tree puts each macro's clock pin on the leaf
+# of its capture gate, which the tree builder may already have filled to the
+# libraries' fanout limit of 8 (clkbuf_leaf_27 drove 9 in run r34). The
+# macro pins of such a leaf move to a copy of its buffer, driven from the
+# same net and placed beside it, so the macros keep the leaf's arrival.
+set fanout_limit 8
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm A_CLK]
+  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+    continue
+  }
+  dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+}
+dict for {net_name clock_pins} $leaves {
+  set net [$block findNet $net_name]
+  if { [llength [$net getITerms]] - 1 <= $fanout_limit } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block "${net_name}_sram"]
+  $copy_net setSigType CLOCK
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm X] connect $copy_net
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $copy_net
+  }
+  puts "SRAM clock leaf: [llength $clock_pins] macro pins of $net_name moved to [$copy getName]"
+}
+global_connect
+detailed_placement
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(PLL_MASTER) } {
     set pll $inst
