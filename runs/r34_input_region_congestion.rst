@@ -214,29 +214,162 @@ partition 3 (16 tracks), and along the band east of x = 400 um (39 tracks, Metal
 is short of tracks. The router ends its rounds once none is, whatever remains over the adjusted
 capacity, so that figure varied from 62 to 440 between builds with similar placements.
 
+Builds 5 to 7
+-------------
+
+Three more builds took up the open items from build 4. Build 5 stopped in the new placement hook
+within seconds (a library cell query returned one cell for each corner) and is not counted below.
+
+Causes found on build 4:
+
+- The lead trim had no room because the region's edges cut rows in half. The region now starts and
+  ends on row boundaries (``flow/rhc_top/floorplan.tcl``), 240 x 45.36 um from y = 1,481.76 to
+  1,527.12 um, with three whole free rows beside each strip.
+- shot_out_ready's port buffer was inserted by the flow's port buffering and then removed by the
+  repair inside timing-driven global placement, which treats it as any other buffer on a late path.
+  After global placement each signal port without a buffer gets one back at its pin, marked
+  dont-touch (``flow/rhc_top/global_place.tcl``).
+- clkbuf_leaf_27 drove 9 pins because the SRAM clock move put the clock pins of macros 0 and 2 on
+  the leaf of their capture gates, which the tree builder had filled with 7. Before global routing
+  the macro pins of a leaf over the limit of 8 move to a copy of the leaf buffer, driven from the
+  same net and placed beside it (``flow/rhc_top/global_route.tcl``).
+- The PLL halo's east edge (x = 1,918.92 um) lies halfway across the gcell column x = 1,915.2 to
+  1,922.4 um, whose tracks it closes on every layer, while cells in the column's other half still
+  need them. The west edge takes only 1.5 um of its column. The halo's placement blockage now
+  reaches the next gcell boundary on both sides.
+- TopMetal1 had a 15% reserve for detailed routing, although it carries no cell pins. Without it
+  the spine's vertical overflow fell from 43 to 26 tracks in a global route of build 4's clock tree
+  database.
+- In the spine, global placement put cells at 0.75 of the area under the TopMetal1 straps against
+  0.62 overall, and the overflow there lies in the straps' gcell columns and beside them. In the
+  band the overflow sits at the strap columns x = 770 and 1,077 um, where the band's horizontal
+  traffic peaks (315 nets cross x = 1,076 um), without any such pile.
+
+Build 6 also held the area under each TopMetal1 strap to the placement density of 60%. That raised
+the placer's uniform density from 0.63 to 0.66 and the band's Metal3 overflow to 171 tracks (257
+in all), so build 7 dropped it. Build 6's lead trim failed again on output5728, now sized to
+sg13g2_buf_16, because the trim frees fillers only within 12 um of the buffer and the gap rows
+around it were full. Build 7 holds the rows within 48 um of core_clk_out_west's pin to half density
+(``flow/rhc_top/lead_room.tcl``). Its trim sized no port buffer, so whether that room suffices is
+untested.
+
+Build 7 figures, global routing (``5_1_grt.log``):
+
+::
+
+   [INFO GRT-9010] 76 gcell edges exceed the adjusted capacity by 82 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (1728.0, 907.2) (1756.8, 936.0) um: 103% of what detailed routing can fill
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - Layer or place
+     - build 4
+     - build 6
+     - build 7
+   * - Metal2
+     - 43
+     - 33
+     - 31
+   * - Metal3
+     - 28
+     - 171
+     - 28
+   * - Metal4
+     - 9
+     - 6
+     - 5
+   * - Metal5
+     - 6
+     - 47
+     - 18
+   * - TopMetal1
+     - 7
+     - 0
+     - 0
+   * - total
+     - 93
+     - 257
+     - 82
+   * - spine at y = 1,000 to 1,300 um
+     - 36
+     - 24
+     - 27
+   * - beside the PLL halo
+     - 16
+     - 0
+     - 0
+   * - shot buffer band
+     - 39
+     - 218
+     - 49
+
+Build 7 finished. Detailed routing ended with 0 violations, as did the trim's reroute. Sign-off
+(``signoff run signoff/rhc_top.toml --only slack,electrical -j 4``) passed both checks, electrical
+19 of 19 with no fanout over 8 and every port buffered, slack 45 of 45:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Sign-off
+     - r32
+     - build 7
+   * - setup, func, slow
+     - +0.182 ns
+     - +0.049 ns
+   * - hold, worst
+     - +0.069 ns
+     - +0.030 ns (shift, fast)
+
+The worst setup path now runs from shot_out_ready through its restored port buffer to
+``u_out_queue.g_entry[6].u_gate.u_cell/GATE``. The forwarded clock check
+(``scripts/forwarded_clocks``) fails core_clk_out_west at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Lead of core_clk_out_west
+     - target
+     - r32
+     - build 7
+     - check
+   * - slow
+     - 0.96
+     - 0.969
+     - 0.731
+     - fail
+   * - typical
+     - 0.60
+     - 0.599
+     - 0.409
+     - fail
+   * - fast
+     - 0.40
+     - 0.397
+     - 0.231
+     - fail
+
+The trim's first round predicted 0.911/0.374 ns (slow/fast) after it downsized the root delay and
+upsized core_clk_out_west_repeater_3. Its second round measured 0.515/0.113 ns and changed only
+core_clk_out's cells, so the miss of 0.44 ns was left in place. core_clk_out passes at typical and
+fast and fails at slow (1.334 against 1.37).
+
 What failed or went unchecked
 -----------------------------
 
-- Build 4's finishing step failed. The lead trim's second round sized core_clk_out_west's port
-  buffer (output5728) from sg13g2_buf_4 to sg13g2_buf_8 and found no room for it
-  (``DPL-0036``). The buffer now sits at its pin, at x = 0 in the rows between the capture strip
-  and the region, and the region's edges cut rows 388 and 391 in half, so the gap holds two whole
-  rows, not three. The region's edges should be put on row boundaries. Round 2 had reached
-  1.373/0.591 and 0.948/0.411 ns (slow/fast) for core_clk_out and core_clk_out_west.
-- Zero overflow at global routing was not reached. Detailed routing starts with 92 tracks over the
-  adjusted capacity and none over the raw tracks.
-- Sign-off's slack and electrical checks did not run on build 4, which has no final layout. On
-  build 3's final layout (``signoff run signoff/rhc_top.toml --only slack,electrical -j 4``) slack
-  passed, 45 of 45 items, with +0.372 ns setup and +0.082 ns hold against run r32's +0.182 and
-  +0.069 ns. Electrical failed on two items that build 4's database has too:
-
-  ::
-
-     fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_27_net5727/X 9 (at most 8)
-     fail port_buffers: 1 ports meet logic with no buffer or pad between: shot_out_ready
-
-  shot_out_ready's port buffer (input5726 in run r32) is missing from the global placement's
-  database. The region's hook removes no cell, so placement's own repair removed it on the new
-  floorplan. The
-  leaf buffer with nine loads comes from the clock tree step. Neither was traced further.
-- The leaf clock buffers' power density beside the region was not changed.
+- Zero overflow at global routing was not reached. The router ends its rounds once no gcell edge
+  lacks raw tracks, whatever remains over the adjusted capacity, and no setting of
+  ``-congestion_iterations`` or ``-early_end`` changed that in a global route of build 4's clock
+  tree database. The remaining 82 tracks lie in the band's strap columns (49) and the spine (33).
+- core_clk_out_west's lead is 0.24 ns short of its target at slow and 0.17 ns at fast on build 7.
+  The trim's second round and the port registers' arrivals on the new region were not traced.
+- Setup slack fell from +0.182 to +0.049 ns on the shot_out_ready path. The restored port buffer is
+  the flow's smallest, as the port buffering gives, and is held from resizing.
+- The room for the lead trim's resize of output5728 is untested, since build 7's trim did not
+  resize it.
+- The rest of sign-off and the other own checks did not run on build 7.
+- ``-keep_to_tracks`` in ``GLOBAL_ROUTE_ARGS`` is an option of the router's own and belongs in
+  ``tools/``; it was not moved.

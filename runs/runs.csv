@@ -73,3 +73,5 @@ r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 3
 r32,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 8025474: 10 of 10 passed in 8.6 min
 r34,2026-12-22,rhc_top,route,0.32,0,,93,0,,shot input region takes its port buffers and keeps rows free beside the capture strips: its overflow 149 to 0 tracks; none short of raw tracks (r32 8); finishing failed in the lead trim (port buffer of core_clk_out_west found no room)
 r34,2026-12-22,rhc_top,signoff slack,0.372,,0.082,,,,build 3 final layout (leaf buffers in the region): slack 45 of 45; electrical fails on clkbuf_leaf_27_net5727 fanout 9 and shot_out_ready without a port buffer
+r34,2026-12-22,rhc_top,route,0.16,0,,82,0,6048937,build 7: region edges on rows; shot_out_ready buffer restored; SRAM pins off the 9-pin leaf; halo blockage to gcell line (PLL overflow 16 to 0); TopMetal1 without reserve; overflow 93 to 82 (none short of raw tracks); finished
+r34,2026-12-22,rhc_top,signoff slack,0.049,,0.030,,,,build 7: slack 45 of 45 and electrical 19 of 19 pass; core_clk_out_west leads 0.731/0.409/0.231 fail (r32 0.969/0.599/0.397)
