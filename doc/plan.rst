@@ -1155,10 +1155,12 @@ Limitations and open items
 - The shot input region's leaf clock buffers stay against its east edge (458 mW/mm2 in run r29),
   because inside the region they delay the input registers' clock by 0.065 ns and move
   core_clk_out_west's lead off its target (run r34).
-- The region now takes its port buffers and leaves rows free beside the capture strips, and no
-  gcell of the band beside it overflows. The top's global routing still ends with 93 tracks over
-  the adjusted capacity and none over the raw tracks (run r34), in the spine at y = 1,120 to
-  1,180 um, beside the PLL halo's east side and along the shot buffer's band. Detailed routing
-  clears them to no violation, so the start of detailed routing is judged by the raw tracks.
+- The region now takes its port buffers and leaves three whole rows free beside each capture strip,
+  and no gcell of the band beside it overflows. The top's global routing still ends with 82 tracks
+  over the adjusted capacity and none over the raw tracks (run r34), in the spine at y = 1,120 to
+  1,180 um and at the TopMetal1 strap columns of the shot buffer's band. Detailed routing clears
+  them to no violation, so the start of detailed routing is judged by the raw tracks.
+- On run r34's last build core_clk_out_west's lead misses its target by 0.24 ns (slow) and 0.17 ns
+  (fast), and the lead trim left it there.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.
