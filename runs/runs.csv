@@ -77,3 +77,7 @@ r35,2026-12-22,rhc_stripe,final,0.261,0,0.073,,,,spare groups: 19 groups of 20 c
 r35,2026-12-22,rhc_top,final,0.359,0,0.054,,,,spare groups: 27 groups of 20 cells; reach 183.2 of 200 um; slack electrical structure clocks pass; own checks pass but partition utilization; DEF aacbac2b
 r35,2026-12-22,rhc_stripe,final,-0.022,,0.090,,,,reviewed spare groups: 21 groups of 16 cells 1.7%; reach 169.5 of 180 um; utilization 52.3%; spare flops on chains; setup fails by 0.022; electrical structure equiv pass; DEF f1a44844
 r35,2026-12-22,rhc_top,final,0.520,,0.067,,,,reviewed spare groups: 26 groups of 16 cells 2.1%; reach 178.8 of 180 um; chains 8 and 9 at 2299; slack fails on the partition view only; electrical structure equiv pass; DEF 88c8e915
+r34,2026-12-22,rhc_top,route,0.32,0,,93,0,,shot input region takes its port buffers and keeps rows free beside the capture strips: its overflow 149 to 0 tracks; none short of raw tracks (r32 8); finishing failed in the lead trim (port buffer of core_clk_out_west found no room)
+r34,2026-12-22,rhc_top,signoff slack,0.372,,0.082,,,,build 3 final layout (leaf buffers in the region): slack 45 of 45; electrical fails on clkbuf_leaf_27_net5727 fanout 9 and shot_out_ready without a port buffer
+r34,2026-12-22,rhc_top,route,0.16,0,,82,0,6048937,build 7: region edges on rows; shot_out_ready buffer restored; SRAM pins off the 9-pin leaf; halo blockage to gcell line (PLL overflow 16 to 0); TopMetal1 without reserve; overflow 93 to 82 (none short of raw tracks); finished
+r34,2026-12-22,rhc_top,signoff slack,0.049,,0.030,,,,build 7: slack 45 of 45 and electrical 19 of 19 pass; core_clk_out_west leads 0.731/0.409/0.231 fail (r32 0.969/0.599/0.397)

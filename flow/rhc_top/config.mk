@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_Y = 7.56
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export CAPTURE_DEPTH = 25
 export INPUT_REGION_WIDTH = 240
+export INPUT_REGION_GAP = 11.34
 export CLOCK_ROOT_INSTANCE = u_core_clock_mux.u_cell
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rhc_top/clock_root.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl
@@ -66,6 +67,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # pins (run r27), and its read meets without it.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
 export SPARE_CLOCK_ROOT = $(CLOCK_ROOT_INSTANCE)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/lead_room.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/global_place.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
@@ -122,3 +125,7 @@ export TRIM_ROUNDS = 2
 # The partitions' pins and the gates that they drive get their antenna diodes
 # before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_top/global_route.tcl
+# The router is kept to the tracks. Its rounds end once no gcell edge lacks
+# raw tracks, and its last resort of upper layers off the tracks got there
+# with 440 tracks over the adjusted capacity, against 93 on the tracks (run r34).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
