@@ -2,9 +2,11 @@
 # Timing-driven global placement takes buffers out of late paths, port
 # buffers included: on the floorplan of run r34 it removed shot_out_ready's,
 # and sign-off wants one on every port. A signal port left without its
-# buffer gets one back at its pin, marked so that later repairs keep it.
+# buffer gets one back at its pin, marked so that later repairs keep it. It
+# is an X4, since repair may not size it: an X1 on shot_out_ready missed setup
+# by 0.046 ns into the output queue's clock gates.
 set block [ord::get_db_block]
-set port_buffer [lindex [get_lib_cells */sg13g2_buf_1] 0]
+set port_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
 
 proc is_buffer { inst } {
   return [get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]
