@@ -86,7 +86,10 @@ export PLACE_DENSITY = 0.60
 # what is left. Run r33 measured 0.403 and 0.251 ns for core_clk_out, but with
 # targets from those figures this step dropped the root delay, which the trim
 # cannot put back, and core_clk_out_west ended 0.05 ns off, so the estimate
-# stays.
+# stays. With the spare groups and the input region of release 1.4 this step
+# read core_clk_out_west 0.438 and 0.333 ns short of the routed leads (run
+# r36), took no root delay, and left the lead at 0.876 ns, so its targets
+# follow that measurement.
 #
 # core_clk_out's line has no repeater between its tap and the port buffer.
 # Wire delay shrinks only 1.3 times from slow to fast where the buffers shrink
@@ -102,8 +105,8 @@ export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_west 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_west 0.400
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.025
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_west 0.522
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.067
 
 # FORWARDED CLOCK TRIM
 # On the routed layout, with sign-off's extraction of it at each corner, the
