@@ -122,7 +122,10 @@ export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_west 0.
 export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_west 0.40
 export TRIM_FILL_CELLS = $(FILL_CELLS)
 export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
-export TRIM_ROUNDS = 2
+# A third round: on the layout of release 1.4 the second round's reroute of
+# core_clk_out's long run moved its slow lead from 1.357 to 1.330 ns, and the
+# third took it back to 1.356 ns (run r36).
+export TRIM_ROUNDS = 3
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes
