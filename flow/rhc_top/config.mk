@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_Y = 7.56
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export CAPTURE_DEPTH = 25
 export INPUT_REGION_WIDTH = 240
+export INPUT_REGION_GAP = 11.34
 export CLOCK_ROOT_INSTANCE = u_core_clock_mux.u_cell
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rhc_top/clock_root.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl
@@ -66,6 +67,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # pins (run r27), and its read meets without it.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_placement.tcl
 export SPARE_CLOCK_ROOT = $(CLOCK_ROOT_INSTANCE)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/lead_room.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/global_place.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
@@ -83,7 +86,10 @@ export PLACE_DENSITY = 0.60
 # what is left. Run r33 measured 0.403 and 0.251 ns for core_clk_out, but with
 # targets from those figures this step dropped the root delay, which the trim
 # cannot put back, and core_clk_out_west ended 0.05 ns off, so the estimate
-# stays.
+# stays. With the spare groups and the input region of release 1.4 this step
+# read core_clk_out_west 0.438 and 0.333 ns short of the routed leads (run
+# r36), took no root delay, and left the lead at 0.876 ns, so its targets
+# follow that measurement.
 #
 # core_clk_out's line has no repeater between its tap and the port buffer.
 # Wire delay shrinks only 1.3 times from slow to fast where the buffers shrink
@@ -99,8 +105,8 @@ export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_west 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_west 0.400
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.025
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_west 0.522
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.067
 
 # FORWARDED CLOCK TRIM
 # On the routed layout, with sign-off's extraction of it at each corner, the
@@ -116,9 +122,16 @@ export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_west 0.
 export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_west 0.40
 export TRIM_FILL_CELLS = $(FILL_CELLS)
 export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
-export TRIM_ROUNDS = 2
+# A third round: on the layout of release 1.4 the second round's reroute of
+# core_clk_out's long run moved its slow lead from 1.357 to 1.330 ns, and the
+# third took it back to 1.356 ns (run r36).
+export TRIM_ROUNDS = 3
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes
 # before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_top/global_route.tcl
+# The router is kept to the tracks. Its rounds end once no gcell edge lacks
+# raw tracks, and its last resort of upper layers off the tracks got there
+# with 440 tracks over the adjusted capacity, against 93 on the tracks (run r34).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
