@@ -80,7 +80,8 @@ ci:
 	  "floorplan targets=$(MAKE) layout-check-rhc_stripe" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
-	  "early rhc_top=$(MAKE) early-rhc_top"
+	  "early rhc_top=$(MAKE) early-rhc_top" \
+	  "ECO bench on the patched sources=$(MAKE) eco-source && $(SIGNOFF) run signoff/rhc_top_eco.toml --only lock,design,bench --out build/signoff/bench_rhc_top_eco $(CI_SIGNOFF_ARGS)"
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
@@ -208,9 +209,10 @@ power-report:
 # of the shot ports, related to the forwarded clocks, measured on the routed
 # database with the same SPEF. A shift-mode Liberty times the scan ports from
 # scan_clk.
-# Another database of the top, such as that of an ECO, is handed off by naming
-# it, the folder of its GDS and DEF, its sign-off folder and output folders of
-# its own (HANDOFF, HANDOFF_WORK, HANDOFF_CHECK, HANDOFF_TOP_DATABASE,
+# From release 1.4 the top handed off is the ECO's, with the ECO's sign-off.
+# Another database of the top, such as the base, is handed off by naming it,
+# the folder of its GDS and DEF, its sign-off folder and output folders of its
+# own (HANDOFF, HANDOFF_WORK, HANDOFF_CHECK, HANDOFF_TOP_DATABASE,
 # HANDOFF_TOP_LAYOUT and HANDOFF_TOP_SIGNOFF).
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
@@ -218,9 +220,9 @@ HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_STRIPE_DATABASE ?= $(call layout_results,rhc_stripe)/6_final.odb
 HANDOFF_STRIPE_LAYOUT ?= $(PARTITION_FINAL)
 HANDOFF_STRIPE_SIGNOFF ?= build/signoff/rhc_stripe
-HANDOFF_TOP_DATABASE ?= $(call layout_results,rhc_top)/6_final.odb
-HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
-HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top
+HANDOFF_TOP_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_LAYOUT ?= $(ECO_FINAL)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top_eco
 
 HANDOFF_MODES = func shift
 HANDOFF_STRIPE_FILES = $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.gds \
@@ -233,7 +235,7 @@ handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 .PHONY: views handoff-views handoff-check
 views: handoff-views
 
-handoff-views: layout-final-rhc_stripe layout-final-rhc_top
+handoff-views: layout-final-rhc_stripe layout-eco-rhc_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/

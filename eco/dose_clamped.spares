@@ -29,8 +29,10 @@ gate nand2 next next set_n hold_n
 flop dose_clamped dose_clamped next pin:u_regs.readout/RESET_B
 
 # READ DATA BIT 4
+# The read path from the address decode has the least slack, so its two gates
+# sit at the read data register.
 gate nand2 read_select read_select_n q:u_reg_port.access_valid status_address
 gate nor2 read_status read_status q:u_reg_port.access_write read_select_n
-gate a21oi read_bit read_bit_n read_status dose_clamped d:u_regs.read_data[4]
-gate inv read_bit_inv read_bit read_bit_n
+gate a21oi read_bit read_bit_n read_status dose_clamped d:u_regs.read_data[4] @u_regs.read_data[4]
+gate inv read_bit_inv read_bit read_bit_n @u_regs.read_data[4]
 drive u_regs.read_data[4] D read_bit

@@ -30,7 +30,8 @@ SUPPORT_LIMIT = 16
 
 
 # CHANGE FILE
-# gate KIND NAME OUTPUT INPUT...   a new gate from a spare of that kind
+# gate KIND NAME OUTPUT INPUT...   a new gate from a spare of that kind; a last word
+#                                  @REGISTER places it nearest that register, for a late path
 # flop NAME Q D RESET              a new register from a spare flop of the chains
 # find NAME EXPRESSION             a layout net whose function is the expression over registers
 # drive INSTANCE PIN NET           a layout pin that reads another net
@@ -45,9 +46,10 @@ def read_change(path):
             continue
         if words[0] == "gate" and len(words) >= 5 and words[1] in KINDS:
             kind = words[1]
+            anchor = words.pop()[1:] if words[-1].startswith("@") else None
             if len(words) - 4 != len(KINDS[kind][1]):
                 raise Failure(f"{path}:{number}: {kind} takes {len(KINDS[kind][1])} inputs")
-            gates.append({"kind": kind, "name": words[2], "output": words[3], "inputs": words[4:]})
+            gates.append({"kind": kind, "name": words[2], "output": words[3], "inputs": words[4:], "anchor": anchor})
         elif words[0] == "flop" and len(words) == 5:
             flops.append({"name": words[1], "output": words[2], "d": words[3], "reset": words[4]})
         elif words[0] == "drive" and len(words) == 4:
@@ -383,12 +385,12 @@ def main():
                         points.append(places[placed[reader]])
                 return points
 
-            ready = [cell for cell in pending if anchors(cell)]
+            ready = [cell for cell in pending if cell.get("anchor") or anchors(cell)]
             if not ready:
                 raise Failure(f"{pending[0]['name']} joins no layout cell")
             cell = ready[0]
             pending.remove(cell)
-            points = anchors(cell)
+            points = [places[register(instances, cell["anchor"])]] if cell.get("anchor") else anchors(cell)
             x = sum(p[0] for p in points) / len(points)
             y = sum(p[1] for p in points) / len(points)
             prefix = FLOP if cell["kind"] == "flop" else KINDS[cell["kind"]][0]
@@ -420,8 +422,27 @@ def main():
     for net in new_nets:
         edits.append(f"eco_net {tcl_word(net)}")
 
-    def signal_net(signal):
-        return resolve(signal) or taken.get(signal) or signal
+    # A layout net with wire above the change's top layer would be routed anew
+    # whole; a buffered copy of it that stays below is read in its place.
+    def low_copy(net, spare):
+        if not any(LAYERS.index(layer) > layer_order for layer in tie_layers.get(net, ())):
+            return net
+        copies = [net_name(pins["X"]) for name, (master, pins) in instances.items()
+                  if re.fullmatch(r"sg13g2_buf_\d+", master) and net_name(pins.get("A", "")) == net and "X" in pins
+                  and all(LAYERS.index(layer) <= layer_order for layer in tie_layers.get(net_name(pins["X"]), ()))]
+        if not copies:
+            report.append(f"{net} reaches above {args.top_layer} and has no buffered copy below it")
+            return net
+        best = min(copies, key=lambda copy: abs(places[drivers[copy][0]][0] - places[spare][0])
+                   + abs(places[drivers[copy][0]][1] - places[spare][1]))
+        report.append(f"{spare} reads {best}, a buffered copy of {net}, which reaches above {args.top_layer}")
+        return best
+
+    def signal_net(signal, spare=None):
+        net = resolve(signal) or taken.get(signal)
+        if net is None:
+            return signal
+        return low_copy(net, spare) if spare else net
 
     distances = []
     for cell in cells:
@@ -432,7 +453,7 @@ def main():
         else:
             pin_names, output = KINDS[cell["kind"]][1], KINDS[cell["kind"]][2]
         for pin, source in zip(pin_names, cell["inputs"]):
-            connect(spare, pin, signal_net(source))
+            connect(spare, pin, signal_net(source, spare))
         if cell["name"] not in chained_flops:
             connect(spare, output, cell["output"])
         joined = layout_points(cell) + [places[assigned[owner[source]]] for source in cell["inputs"] if source in owner] \

@@ -29,10 +29,13 @@ own-checks:
 $(OWN_CHECKS):
 	$(own_check_$@)
 
-# The same checks on an ECO of the top, with the partitions as they are.
+# The same checks on an ECO of the top, with the partitions as they are. The
+# spare check judges the base: the ECO joins some of its spares to logic, and
+# moves no cell.
 .PHONY: own-checks-eco
 own-checks-eco:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco \
+	  OWN_CHECKS="$(filter-out spare-reach,$(OWN_CHECKS))"
 
 # CLOCK GATES AND MACRO ACCESSES
 # A short bench of each level in the simulator, at RTL and on a netlist. The
