@@ -420,7 +420,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - The flag is set from the clamp itself (``dose_shifted[16]``) at cycle 14 with READOUT of
        that cycle, which reads 1 no later than the transfer. The interface states that it may read
        1 while shot_out_ready holds the shot back.
-     - bench runs of release 1.4 (exact 0xFFFF at the reset table, clamp, readout), ECO sign-off
+     - ``+test=dose_clamped`` phase 1 on the patched sources (fails on the base RTL), ECO sign-off
+       equiv (run r37)
    * - SP-2
      - A lattice of 200 um over the built layout needs 28 to 34 groups at the top (2.8 to 3.4% of
        its cells) and 20 to 25 in the partition, which with groups of 243 um2 puts the partition
@@ -428,7 +429,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - serious
      - Groups of 16 cells (195 um2), placed by a greedy cover of the logic instead of a lattice.
        The reach check prints groups and share, and the utilization check holds 52% +- 1.
-     - reach check and utilization check on the base's final DEFs
+     - reach check and utilization check on the base's final DEFs (run r36: 1.7% and 52.3% in the
+       partition, 2.3% at the top, above the aim)
    * - SP-3
      - Spare flops added after the stitch with scan pins tied fail the placement gate's check that
        every flop is on a chain, and an ECO that stitches one in needs a new stitch report and may
@@ -436,14 +438,14 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - serious
      - Spare flops go in ahead of the stitch, reset held high, and are stitched with the rest. The
        ECO changes only D and the reset.
-     - placement gate in CI, scan shift simulation of the ECO's top
+     - placement gate in CI, scan shift simulation of the ECO's top (runs r35, r37)
    * - SP-4
      - The reach derivation left out the slew that the wire adds: 0.5 ns is reached at about 150 um
        for a NAND2, not 210.
      - moderate
      - A budget of 10% of the period (0.62 ns) and a reach of 180 um, from the Liberty tables with
        slew.
-     - reach check on the base's final DEFs
+     - reach check on the base's final DEFs (run r36)
    * - SP-5
      - The register end of the change (read data, READOUT, the address decode) lies about 780 um
        south of the output port register, so an output-side flag would have needed several spare
@@ -451,20 +453,21 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - moderate
      - With SP-1's fix the change reads the dose stage and the register block only, and its
        goal on rerouted nets is derived from the mapping.
-     - ECO sign-off goals, record of the ECO's run
+     - ECO sign-off goals (at most 32 nets, 23 routed again), run r37
    * - SP-6
      - A STATUS read whose core access falls in the transfer cycle would have captured 0.
      - moderate
      - With SP-1's fix the flag is set at the end of cycle 14, before any transfer cycle of the
        shot.
-     - bench run of release 1.4 that reads STATUS as the shot leaves
+     - ``+test=dose_clamped`` phases 6 and 7 (held shots, set against clear)
    * - SP-7
      - Of the base's 1,490 tie nets 219 reach Metal4 or above, so freeing a spare's input could
        change an upper layer; fixed wires stall the router.
      - moderate
      - Only spares whose tie nets stay on Metal1 to Metal3 are taken; untouched nets are held as
        special, dont_touch nets, not fixed wires; the frozen layers are checked by sign-off.
-     - ECO sign-off, frozen table
+     - ECO sign-off, frozen table (run r37); the ECO changes Metal1 to Metal5, not Metal1 to Metal3,
+       since the nets that it reads run there
    * - SP-8
      - A new flop in a clock-gated group has no recipe, and a per-entry fix of the word store or
        the output queue needs 19 flops.

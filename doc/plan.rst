@@ -1071,7 +1071,7 @@ stitch, where the logic has its places. The reach check reads the final DEF, pri
 groups, their cells and share, and the worst distance with the cell that has it, and fails above
 the reach.
 
-.. list-table:: Spare groups (estimate, from run r32's placement)
+.. list-table:: Spare groups of the base (run r36)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -1080,14 +1080,16 @@ the reach.
      - Groups and cells
    * - partition
      - band of 1,620 x 400 um and the 36 um pin strip
-     - about 16, 256 cells, 1.3% of 19,954
+     - 21, 336 cells, 1.7% of the level's cells, farthest logic cell 169.5 um
    * - top
-     - spine of 347 x 1,686 um, shot input arm, the gap between the shot buffer's macros
-     - about 24, 384 cells, 1.9% of 19,798
+     - spine of 337 x 1,686 um, shot input arm, the rows beside the PLL halo
+     - 28, 448 cells, 2.3% of the level's cells, farthest logic cell 176.5 um
 
-The partition's outline is kept. Its routed cells read 52.31% in run r32, and 16 groups add about
-3,100 um2, which gives about 52.8%, inside 52% +- 1. The reach check's share and the utilization
-check hold both. The README's cell counts give spares apart from the logic.
+The partition's outline counts the groups: the band is sized from the synthesized area times
+1.115 in place of 1.10, for 21 groups of about 204 um2 over 308,263 um2, and the routed partition
+reads 52.3%. At the top the reach needs 28 groups, 2.3% of its cells, above the 1 to 2% that we
+aimed at, because its logic is a narrow spine and arm. The README's cell counts give spares apart
+from the logic.
 
 The far end of the shot input arm has a group in reach, but its paths (the capture flops at the
 SRAM outputs, shot_in_valid to shot_in_ready with 0.23 ns) have no 0.62 ns to give, so a fix there
@@ -1164,8 +1166,9 @@ Limitations and open items
   than a plain tree would (0.96 to 0.40 ns for core_clk_out_west). A neighbour tree that scales
   like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_west)
   off the fast-corner leads, inside the tolerance.
-- core_clk_out's lead at the fast corner is 0.599 ns on sign-off's extraction (run r33), 0.011 ns
-  inside the interface's 0.58 +- 0.03 ns. Its line has no repeater, so the lead follows the
+- core_clk_out's lead at the fast corner was 0.599 ns on sign-off's extraction in run r33 and reads
+  0.586 ns on the trim's extraction of release 1.4's base (run r36), inside the interface's 0.58
+  +- 0.03 ns. Its line has no repeater, so the lead follows the
   detailed route of one 1.45 mm net. A second route of that net by the lead trim took 45% more
   resistance and put both of its leads out (run r33), so every rebuild is judged by the
   forwarded-clock check, not by the trim's choice.
@@ -1179,11 +1182,13 @@ Limitations and open items
   because inside the region they delay the input registers' clock by 0.065 ns and move
   core_clk_out_west's lead off its target (run r34).
 - The region now takes its port buffers and leaves three whole rows free beside each capture strip,
-  and no gcell of the band beside it overflows. The top's global routing still ends with 82 tracks
-  over the adjusted capacity and none over the raw tracks (run r34), in the spine at y = 1,120 to
-  1,180 um and at the TopMetal1 strap columns of the shot buffer's band. Detailed routing clears
-  them to no violation, so the start of detailed routing is judged by the raw tracks.
-- On run r34's last build core_clk_out_west's lead misses its target by 0.24 ns (slow) and 0.17 ns
-  (fast), and the lead trim left it there.
+  and no gcell of the band beside it overflows. On the base of release 1.4 the top's global routing
+  still ends with 67 tracks over the adjusted capacity on 60 gcell edges and none over the raw
+  tracks (run r36), in the band east of the region and in the spine. Detailed routing clears them
+  to no violation, so detailed routing still starts with some overflow at the top.
+- The tree step's targets for the forwarded clock lines are the interface's leads less a
+  difference measured on the routed top, and that difference moves with the floorplan: for
+  core_clk_out_west 0.560 and 0.375 ns in run r29, 0.438 and 0.333 ns on release 1.4's base (run
+  r36). The lead trim's rounds then settle the leads, and the forwarded clock check judges them.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.
