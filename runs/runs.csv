@@ -81,3 +81,14 @@ r34,2026-12-22,rhc_top,route,0.32,0,,93,0,,shot input region takes its port buff
 r34,2026-12-22,rhc_top,signoff slack,0.372,,0.082,,,,build 3 final layout (leaf buffers in the region): slack 45 of 45; electrical fails on clkbuf_leaf_27_net5727 fanout 9 and shot_out_ready without a port buffer
 r34,2026-12-22,rhc_top,route,0.16,0,,82,0,6048937,build 7: region edges on rows; shot_out_ready buffer restored; SRAM pins off the 9-pin leaf; halo blockage to gcell line (PLL overflow 16 to 0); TopMetal1 without reserve; overflow 93 to 82 (none short of raw tracks); finished
 r34,2026-12-22,rhc_top,signoff slack,0.049,,0.030,,,,build 7: slack 45 of 45 and electrical 19 of 19 pass; core_clk_out_west leads 0.731/0.409/0.231 fail (r32 0.969/0.599/0.397)
+r36,2026-12-22,rhc_stripe,signoff slack,0.099,0,0.086,,0,,release 1.4 base partition: 21 spare groups (1.7%); setup repaired with a 0.3 ns margin (was -0.022 at sign-off); utilization 52.3%; DEF 6e487cba
+r36,2026-12-22,rhc_top,route,,,,341,0,,spares and core_clk_out line without the region fix: leaf fanout 11 fails electrical; core_clk_out_west 0.915/0.354 out
+r36,2026-12-22,rhc_top,signoff slack,-0.046,,,49,0,,with the region fix: shot_out_ready's restored X1 port buffer misses setup; core_clk_out 1.310/0.607 out
+r36,2026-12-22,rhc_top,signoff slack,0.117,,0.053,68,0,,X4 port buffer: slack and electrical pass; tree step took no root delay; core_clk_out_west 0.876/0.324 out
+r36,2026-12-22,rhc_top,final,,,,67,0,,west targets from the measured difference and three trim rounds on the new partition: leads 1.356/0.586 and 0.990/0.417 by the trim; DEF 972ce41a (built twice)
+r37,2026-12-22,rhc_top_eco,final,0.010,0,0.068,,0,,STATUS[4] from 8 spares (7 gates and a flop) and 9 layout nets; 23 nets routed again; cells and fill unchanged; Metal1 to Metal5 changed; equiv and frozen pass; DEF e72f27bc
+r38,2026-12-22,rhc_stripe,signoff,0.099,0,0.086,,0,1053571,release 1.4 from a clean clone at 0ceebcf: SIGNOFF PASS 30 items; power 16.199 mW
+r38,2026-12-22,rhc_top,signoff,0.010,0,0.068,67,0,6098289,release 1.4 base: SIGNOFF PASS 31 items; power 105.069 mW; own checks fail core_clk_out_west slow lead 0.990 (0.96 +- 0.03)
+r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIGNOFF PASS 32 items; 0 cells changed, 23 nets rerouted; every own check passes (west lead 0.981); views 65 of 65 top, 21 of 21 partition
+r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
+r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it

@@ -10,24 +10,73 @@ hardened as four identical partitions (`rhc_stripe`, four 256x64 SRAM banks each
 L-shaped top (`rhc_top`) that holds the shot buffer, the dispatcher, the dose scaling, the register
 port and the PLL.
 
-![Routed top level](doc/images/rhc_top_routed.png)
+![Routed top level of release 1.4, run r36](doc/images/rhc_top_routed.png)
 
 ## Status
 
-Release 1.3 is the 162.5 MHz speed grade of release 1.2, built from this tree. Run r32, `make
-signoff SIGNOFF_ARGS="-j 8 --release"` from a clean checkout at commit b71104f, gave **SIGNOFF PASS**
-for `rhc_stripe` and `rhc_top`, with the partition at +0.175 ns of setup slack and the top at
-+0.182 ns, both power goals met (15.688 mW a partition against 23.9, 102.957 mW for the whole
-design against 141.6), and every own check but one passed. The miss: `core_clk_out`'s lead at the
-fast corner is 0.616 ns on sign-off's extraction, 0.006 ns outside the interface's 0.58 +- 0.03 ns,
-after three ways of sizing the line (listed in `signoff/pending` under the own checks). The other
-five leads are inside with 0.011 ns or more to spare. `make views` built the hand-off views and
-its hand-off checks passed (top 65 of 65, partition 21 of 21). Excerpts of run r32 are in
-`signoff/reports/`, and its record is `runs/r32_release_1_3.rst`.
+Release 1.4 has release 1.3's function, clock and targets on layouts of both levels that carry
+spare cells, and adds STATUS[4] DOSE_CLAMPED as a metal-only ECO on the base's routed top. Run
+r38, `make signoff SIGNOFF_ARGS="-j 8 --release"` in a clean clone at commit 0ceebcf, gave
+**SIGNOFF PASS** for `rhc_stripe`, `rhc_top` (the base) and `rhc_top_eco` (the ECO), with
+setup slack of +0.099 ns in the partition and +0.010 ns at the top, both power goals met (16.199
+mW a partition, 105.07 mW for the whole design), and every own check passing on the ECO's top,
+which is the top handed off. On the base one own check misses: `core_clk_out_west`'s lead at the
+slow corner is 0.990 ns against the interface's 0.96 +- 0.03 ns, on the tolerance's edge and
+judged outside it (`signoff/pending`); on the ECO's top it reads 0.981 ns. Its record is `runs/r38_release_1_4.rst`, and excerpts of its reports are in
+`signoff/reports/`.
 
-Release 1.2, the 137.5 MHz part, is rebuilt from its commit by `make release RELEASE=1.2`; run r30
-did so and got release 1.2's final DEFs byte for byte and SIGNOFF PASS at both levels. Releases 1.0
-and 1.1 stay buildable the same way (section Building).
+Release 1.3 is rebuilt from its commit by `make release RELEASE=1.3`; run r38's session did so and
+got run r32's final DEFs byte for byte, with SIGNOFF PASS at both levels and the one own check
+that release 1.3 already missed (`core_clk_out`'s fast lead, 0.616 ns). Releases 1.0 to 1.2 stay
+buildable the same way (section Building).
+
+## Release 1.4
+
+![Spare groups of release 1.4 on the top, run r36](doc/images/rhc_top_spares.png)
+
+- Spares. Each level carries groups of 16 spare cells: a scan flop with reset of the design's own
+  type, two NAND2 and two NOR2, an A21OI, an O21AI, a MUX2, an XOR2, an X1 inverter, an X2 buffer,
+  an X4 inverter or X8 buffer in turn, three tie-low cells holding every input and a tie-high
+  holding the flop's reset. The flop is stitched into the nearest scan chain and is a leaf of the
+  core tree, so an ECO changes only its D and reset. Groups are placed by a greedy cover of the
+  level's logic after the first global placement, so that every logic cell lies within 180 um of
+  a group, a reach derived from 10% of the period for a spare's wires (specification, section
+  Release 1.4). `scripts/spare_reach` holds the reach on the final DEFs. The partition has 21
+  groups (336 cells, 1.7% of its cells, farthest logic cell 169.5 um), the top 28 (448 cells,
+  2.3%, farthest 176.5 um); the top's share is above the 1 to 2% aimed at, because its logic is a
+  narrow spine and arm. The partition's outline counts the groups and stays at 52.3%.
+- The change. STATUS[4] DOSE_CLAMPED is set when the correction clamps a shot's dose to 0xFFFF
+  outside readout mode, at the dose stage (cycle 14), so it reads 1 no later than the shot's
+  transfer; any write to STATUS clears it, a set beats a clear in the same cycle, and core reset
+  clears it (interface specification, section Registers). The RTL, model, vectors and bench change
+  as one patch, `eco/dose_clamped.patch`, applied to a copy, so the base builds from unchanged
+  files.
+- The ECO. `eco/dose_clamped.spares` states the new logic in the spares' kinds;
+  `scripts/eco_spares.py` takes from the layout every net that it already has (the clamp, the
+  STATUS decode, the write and read strobes), maps the remaining seven gates and the flop onto the
+  nearest free spares, and `flow/rhc_top/eco_metal.tcl` routes only the 23 changed nets with every
+  other net held. No cell is added, moved, resized or removed, and the fill stays. The masks that
+  change are Metal1 to Metal5 and Via1 to Via4; Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+  unchanged, as sign-off's frozen table holds (run r37).
+- Release 1.3's open items: `core_clk_out`'s line now runs without a repeater, so that a larger
+  share of its delay is wire and it scales from slow to fast as the leads do (run r33); the shot
+  input region no longer pushes its port buffers, ties and drivers against its edge, which
+  removed the overflow there (run r34). In run r38 `core_clk_out`'s leads are
+  inside at every corner (1.356 / 0.864 / 0.586 ns). The top's global routing still ends with 67
+  tracks of overflow spread over the band and the spine, none on an edge short of real tracks, and
+  detailed routing clears them; that item stays open (specification, Limitations and open items).
+
+| ECO figure | Goal | Release 1.4 (run r38) |
+|---|---|---|
+| cells added, moved, resized, removed | 0 | 0, 0, 0, 0 |
+| nets routed again | at most 32 | 23 |
+| cells, fill, ports, pins, pin order, outline | unchanged | unchanged |
+| layers held | Cont, TopVia1 to TopMetal2 | unchanged |
+| spares used, farthest from a cell that each joins | within reach of some cell | 8; nearest cell 1.9 to 160.7 um, longest run 381.5 um |
+| setup slack, func slow, base / ECO | >= 0 | +0.010 / +0.010 ns |
+| hold slack, fast, base / ECO | >= 0 | +0.068 / +0.068 ns |
+| equivalence with the resynthesized changed RTL | proved | 6 of 6 items |
+| ECO bench on the patched RTL | pass | 10 of 10 runs; coverage 99.5% / 99.0%; mutants 90% / 85% |
 
 ## Release 1.3
 
@@ -98,7 +147,7 @@ section Registers). The ECO (`flow/rhc_top/eco.tcl`, with the edits found by
 `scripts/eco_cone.py`) keeps release 1.0's routed top and adds the new logic beside the register.
 Its sign-off configuration `signoff/rhc_top_eco.toml` at that commit took the top's locked limits,
 the patched RTL and bench, a frozen table against release 1.0 and goals on what the ECO may change.
-The ECO stage and its scripts stay in the tree for the next change; they last served run r17.
+Release 1.4 replaced that stage with a metal-only one on spare cells (section Release 1.4).
 
 | ECO figure | Goal | Release 1.1 (run r17) |
 |---|---|---|
@@ -195,50 +244,43 @@ whose own flow builds the grade; run r22's record names commit 409f61a, where it
 
 ## Targets and results
 
-Release 1.3's figures are from the release run r32, beside release 1.2's from run r19, which run
-r30 rebuilt with the same DEFs (records in `runs/`). Release 1.0's figures are in run r13's record,
-and release 1.1's in its section above.
+Release 1.4's figures are from the release run r38 (base and ECO), beside release 1.3's from run
+r32, which run r38's session rebuilt with the same DEFs (records in `runs/`). Earlier releases'
+figures are in their records and sections above. Where the base and the ECO differ, both are
+given.
 
-| Target | Limit | Release 1.3 (r32) | Release 1.2 (r19) | Source |
+| Target | Limit | Release 1.4 (r38) | Release 1.3 (r32) | Source |
 |---|---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns (release 1.3), 7.273 ns (1.2) | setup slack +0.175 ns partition, +0.182 ns top | setup slack +0.607 ns partition, +0.629 ns top | sign-off |
-| hold at the fast corner, both modes | >= 0 | +0.090 ns partition, +0.069 ns top | +0.078 ns partition, +0.069 ns top | sign-off |
-| flat timing across both levels, extracted | >= 0 | setup +0.175, hold +0.069 ns (func); +4.093 / +0.072 ns (shift); scan_en from the tester's window +10.47 / +17.02 ns | setup +0.608, hold +0.069 ns (func); +5.751 / +0.069 ns (shift) | flat_timing |
+| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns | setup slack +0.099 ns partition, +0.010 ns top and ECO | +0.175 ns partition, +0.182 ns top | sign-off |
+| hold at the fast corner, both modes | >= 0 | +0.086 ns partition, +0.068 ns top and ECO | +0.090 ns partition, +0.069 ns top | sign-off |
+| flat timing across both levels, extracted | >= 0 | setup +0.038, hold +0.068 ns (func); +4.422 / +0.068 ns (shift); scan_en from the tester's window +10.09 / +17.18 ns | setup +0.175, hold +0.069 ns (func); +4.093 / +0.072 ns (shift); scan_en +10.47 / +17.02 ns | flat_timing |
 | uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | in every mode's SDC | sign-off sdc |
-| shot input, ready | 3.3 ns in, 3.3 ns out | met, from the port registers' mean arrival | met, from the port registers' mean arrival | sign-off sdc, slack |
-| corrected output, ready | 2.9 ns out, 2.9 ns in | met | met | sign-off sdc, slack |
-| register port | 20 ns | met | met | sign-off sdc, slack |
-| port registers' spread | 300 ps | 151 ps (core), 10 ps (ref) | 99 ps (core), 2 ps (ref) | sign-off clocks |
-| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.353 / 0.879 / **0.616** ns (fast misses 0.61 by 0.006, open), core_clk_out_west 0.969 / 0.599 / 0.397 ns | core_clk_out 1.354 / 0.837 / 0.555 ns, core_clk_out_west 0.968 / 0.609 / 0.414 ns | forwarded_clocks |
-| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.454 ns (top 0.99, partition 1.29) | 2.436 ns (top 0.76, partition 1.60) | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.026% partition; 0.055% VDD, 0.084% VSS, 0.024% VDDA, 0.051% VSSA top | 0.028% partition; 0.047% VDD, 0.061% VSS, 0.029% VSSA top | sign-off ir |
-| VDDA and VSSA drop at the PLL | 12 mV | 0.274 mV | 0.198 mV | pll_checks |
-| PLL halo free of signal routing | 25 um | 0 nets | 0 nets | pll_checks |
-| partition utilization, routed | 52% +- 1 | 52.3% | 51.9% | channel_check |
+| shot input, corrected output, register port | 3.3, 2.9, 20 ns | met, from the port registers' mean arrival | met | sign-off sdc, slack |
+| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.356 / 0.864 / 0.586 ns, core_clk_out_west **0.990** / 0.621 / 0.417 ns (slow on the tolerance's edge, judged outside, open) | core_clk_out 1.353 / 0.879 / **0.616** ns (open), core_clk_out_west 0.969 / 0.599 / 0.397 ns | forwarded_clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.572 ns | 2.454 ns | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.020% partition, 0.088% top | 0.026% partition, 0.084% top | sign-off ir |
+| VDDA drop at the PLL, halo free of signals | 12 mV, 25 um | 0.274 mV, 0 nets | 0.274 mV, 0 nets | pll_checks |
+| partition utilization, routed | 52% +- 1 | 52.3% | 52.3% | channel_check |
 | plain channels between partitions | 50 um | 20 um | 20 um | channel_check |
-| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,041,320 / 6,048,937 um2 | 1,041,320 / 6,048,128 um2 | sign-off goals |
-| power on the workload, partition / whole design | 23.9 / 141.6 mW | 15.688 / 102.957 mW | 13.508 / 89.079 mW | sign-off power |
-| sustained rate, 4,096-shot groups | 0.75 shots/cycle | 0.835 | 0.835 | bench workload |
-| diffusion step | 1,100 cycles | 1,056 | 1,056 | bench workload |
-| latency from the buffer to the output | 16 cycles | 15 | 15 | bench workload |
-| cells, partition / top | about 17,000 / 12,000 | 15,795 / 12,897 (buffers and ties aside) | 15,594 / 12,851 (buffers and ties aside) | sign-off size |
-| coverage, lines / branches | 90% | 99.49% / 99.03% top, 98.8% / 98.2% partition | 99.49% / 99.03% top, 98.8% / 98.2% partition | sign-off coverage |
-| mutants, all / control | 85% / 70% | 90% / 85% top, 93.3% / 80% partition | 86.7% / 85% top, 93.3% / 80% partition; top 90% / 85% with run r24's benches | sign-off mutants |
-| DRC, LVS, antennas, router | 0 | 0 at both levels; the kit's extra rules pass on both levels' GDS | 0 at both levels | sign-off drc, lvs, antenna, routing |
-| hand-off views against each level's sign-off timing | 20 ps | top 5 ps at most, 65 of 65 items; partition 2 ps, 21 of 21 items | top 5 ps at most, 65 of 65 items; partition 3 ps, 21 of 21 items | handoff_check |
+| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,053,571 / 6,098,289 um2 | 1,041,320 / 6,048,937 um2 | sign-off goals |
+| power on the workload, partition / whole design | 23.9 / 141.6 mW | 16.199 / 105.069 mW (ECO 105.075) | 15.688 / 102.957 mW | sign-off power |
+| sustained rate, diffusion step, latency | 0.75 shots/cycle, 1,100 cycles, 16 cycles | 0.835, 1,056, 15 | 0.835, 1,056, 15 | bench workload |
+| cells, partition / top | about 17,000 / 12,000 | 15,795 / 12,897 logic (ECO 12,914), buffers and ties aside; spares 336 / 448 apart | 15,795 / 12,897 | sign-off size, spare_reach |
+| spare groups, reach to any logic cell | 180 um | 21 / 28 groups, 169.5 / 176.5 um | none | spare_reach |
+| coverage, lines / branches | 90% | 100% / 100% partition, 99.49% / 99.03% top, 99.50% / 99.04% ECO | 98.8% / 98.2% partition, 99.49% / 99.03% top | sign-off coverage |
+| mutants, all / control | 85% / 70% | 93.3% / 90% partition, 90% / 85% top and ECO | 93.3% / 80% partition, 90% / 85% top | sign-off mutants |
+| DRC, LVS, antennas, router | 0 | 0 at both levels and the ECO | 0 at both levels | sign-off drc, lvs, antenna, routing |
+| global route overflow at the top | none | 67 tracks on 60 edges, none short of raw tracks (open) | 276 tracks on 232 edges | the flow's log |
+| hand-off views against each level's sign-off timing | 20 ps | ECO top 6 ps at most, 65 of 65 items; partition 2 ps, 21 of 21 items | top 65 of 65 items, partition 21 of 21 | handoff_check |
 
-The partition is 1,620.48 x 642.60 um; release 1.3's top is an L-shaped die of 3,588.00 x
-1,685.88 um (bounding box; release 1.2's is 3,587.52 um wide) with the notch at the north-east.
-Sign-off marks the top's power and IR drop as
-estimates, because the PLL counts only with the 4.8 mW that the top's configuration states. SRAM
-power comes from the kit's Liberty. Sign-off leaves the kit's extra DRC rules out of a release of
-over 10,000 cells, so they did not run in r13, r19 or r32. Run r23 ran them on release 1.2's GDS
-files: the partition passed, and the top has the two markers on the PLL's pins given in section
-After release 1.2. Run r32 ran them outside the release bars on release 1.3's own GDS files of
-both levels (record of run r32). Coverage and mutant figures
-count the top's bench alone, as a release does; release 1.2's top misses the lane clamp, which
-can no longer act with DIFFUSION at most 64. The survivors and their reasons are in
-[doc/verification.rst](doc/verification.rst).
+The partition is 1,620.48 x 650.16 um; release 1.4's top is an L-shaped die of 3,585.12 x
+1,701.00 um (bounding box) with the notch at the north-east. Sign-off marks the top's power and IR
+drop as estimates, because the PLL counts only with the 4.8 mW that the top's configuration
+states. SRAM power comes from the kit's Liberty. Sign-off leaves the kit's extra DRC rules out of a
+release of over 10,000 cells; the partition's renewal of the record before run r38 ran them and
+passed, and the top's GDS were not run with them in release 1.4 (run r32 passed them on release
+1.3's). Coverage and mutant figures count the top's bench alone, as a release does. The
+survivors and their reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## Building
 
@@ -246,16 +288,17 @@ can no longer act with DIFFUSION at most 64. The survivors and their reasons are
 |---|---|
 | `make ci` | the checks run on every landing (the test command) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
+| `make views` | hand-off views of both levels, with the ECO's top from release 1.4 (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
 | `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` (`POWER_BEFORE=DIR` compares with an earlier sign-off folder) |
-| `make release RELEASE=1.2` (or `1.0`, `1.1`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part |
+| `make release RELEASE=1.3` (or `1.0` to `1.2`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part, release 1.3 the 162.5 MHz grade without spares |
 | `make bench`, `make verify` | the lock, design description and bench of both levels, with coverage and mutants for `verify` |
 | `make activity-check` | the clock gates and macro accesses of both levels against the power rules, on the RTL and the synthesized netlists |
 | `make reset-reach` | shows that the core resets meet each register without reset that a surviving mutant names while it holds a value |
 | `make layout-classes-rhc_stripe` (or `rhc_top`) | the worst path of each class of a level at a stage (`CLASS_STAGE`, default `6_final`) into its reports folder |
-| `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads, SRAM leads |
+| `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads, SRAM leads, spare groups and their reach |
 | `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
-| `make layout-eco-rhc_top ECO_PATCH=... ECO_REGISTERS=...` | the ECO stage on the routed top, for a change given as a patch (last used for release 1.1, run r17) |
+| `make layout-eco-rhc_top` | the metal-only ECO stage on the routed top: the change file `ECO_CHANGE` (default `eco/dose_clamped.spares`) mapped onto spare cells and routed with the other nets held; the patch `ECO_PATCH` (default `eco/dose_clamped.patch`) gives the ECO's sources under `build/eco/src` |
+| `make layout-spares-rhc_stripe` (or `rhc_top`) | a map of the spare groups and their reach on the level's final layout |
 | `make own-checks-eco` | the own checks on the ECO's database |
 
 The build folder `build/` may be a link to a larger disk. Every stage is redone when the content
