@@ -371,13 +371,29 @@ and sign-off read, written from sign-off's extraction of the partition, so that 
 the partitions as the views handed over describe them; ``make views`` fails if the two differ.
 
 
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS[4] DOSE_CLAMPED (interface specification, section Registers) as a
+metal-only ECO on a base that carries spare cells at both levels. The top handed off is the ECO's:
+``make views`` writes it, with the ECO's sign-off netlist and parasitics, and its hand-off check
+passed 65 of 65 items within 0.006 ns in run r38 (the partition 21 of 21 within 0.002 ns). The
+ECO changed no cell, pin or outline of the base and only Metal1 to Metal5 with Via1 to Via4, so the
+LEF abstract and the SDC equal the base's file for file (compared in run r38's session); the GDS,
+the netlist, the SPEF and the Liberty are
+the ECO's. The partition's outline grew by two rows (1,620.48 x 650.16 um) to hold its spare
+groups, so the top's die is 3,585.12 x 1,701.00 um in its bounding box. A later metal fix draws on
+the 21 groups of each partition and the 28 of the top, listed by name (``spare_<group>_<cell>``)
+in each level's netlist.
+
+
 Rebuilding
 ----------
 
 ``make signoff`` takes a clean checkout through synthesis, both layouts to GDS, the sign-off of the
 partition and then of the top, and the project's own checks, scan shift simulation and reset check.
 ``make views`` writes the views above after the sign-offs, and ``make ci`` runs the checks made on
-every landing. ``make release RELEASE=1.0`` or ``RELEASE=1.1`` rebuilds an earlier release from its
+every landing. ``make release RELEASE=1.0`` to ``RELEASE=1.3`` rebuilds an earlier release from its
 recorded commit in a worktree under ``build/releases``, with that commit's own ``make signoff``,
 and ``make release-views`` then writes its views; release 1.1's run makes its ECO on release 1.0's
 top as run r17 did. The targets need the ``signoff`` command, OpenROAD-flow-scripts with the IHP
@@ -388,6 +404,11 @@ versions in ``tools/`` (Tools, section Versions).
 Open items
 ----------
 
+- Release 1.4 is signed off by run r38 from a clean clone at commit 0ceebcf, the partition, the
+  base top and the ECO's top with the release bars. On the base, core_clk_out_west's slow lead
+  reads 0.990 ns, on the edge of the interface's 0.96 +- 0.03 ns; the ECO's top, which is handed
+  off, reads 0.981 ns. The kit's extra DRC rules ran on release 1.4's partition (before run r38)
+  and not on its top.
 - Release 1.2 is signed off by run r19, ``make signoff`` and ``make views`` from a clean checkout
   at commit df0028d with the release bars; releases 1.0 and 1.1 by runs r13 and r17.
 - The kit's extra DRC rules are left out of a release of over 10,000 cells, so the release runs

@@ -939,7 +939,7 @@ stays in the tree for the next change, and it last served release 1.1:
   DIFFUSION registers' input cones with the routed top. A net of the new cone that has the same
   function of the same registers as a routed net is taken from the layout, a routed cell of the
   old cone with the same function is kept and rewired, and only the rest is added.
-- ``flow/rhc_top/eco.tcl`` applies the edits to a copy of the routed database. The new cells are
+- ``flow/rhc_top/eco.tcl`` (at release 1.1's commit) applied the edits to a copy of the routed database. The new cells are
   legalized next to the registers with every other cell locked, only the changed nets are routed
   again, antennas are checked and the gaps are filled. The flow's own final report and GDS steps
   then finish the database as a second variant of the top's flow. The partitions and their GDS

@@ -143,7 +143,7 @@ Release 1.1 is commit 2cfcf59, built, signed off and handed over by run r17
 made. The change was one patch, `eco/diffusion_limit.patch` at that commit, to the RTL, the bench
 and the model, which `make` applied to a copy of the sources under `build/eco/src`, so that release
 1.0 still built from unchanged files. Release 1.2 folds it into the sources. A write of DIFFUSION above 64 now sets 64 (interface specification,
-section Registers). The ECO (`flow/rhc_top/eco.tcl`, with the edits found by
+section Registers). The ECO (`flow/rhc_top/eco.tcl` at that commit, with the edits found by
 `scripts/eco_cone.py`) keeps release 1.0's routed top and adds the new logic beside the register.
 Its sign-off configuration `signoff/rhc_top_eco.toml` at that commit took the top's locked limits,
 the patched RTL and bench, a frozen table against release 1.0 and goals on what the ECO may change.
