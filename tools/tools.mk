@@ -17,7 +17,13 @@ design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}"
 
 # LAYOUT
 # The stock flow runs on the place-and-route tool and starts from our netlist.
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
+# Options of the place-and-route tool's own, beyond OpenROAD's, that the
+# layout's scripts take from these variables: the top's global route kept to
+# the tracks, and the ECO's detailed route with its changed nets first, without
+# timing, and antennas cured by metal alone.
+LAYOUT_TOOL_OPTIONS = GLOBAL_ROUTE_TOOL_ARGS=-keep_to_tracks ECO_FIRST_NETS_OPTION=-first_nets \
+  ECO_DETAILED_ROUTE_TOOL_ARGS="-no_timing -bridge_antennas"
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) $(LAYOUT_TOOL_OPTIONS)
 flow_netlist_args = SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v)
 
 # SYNTHESIS
