@@ -131,7 +131,8 @@ export TRIM_ROUNDS = 3
 # The partitions' pins and the gates that they drive get their antenna diodes
 # before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_top/global_route.tcl
-# The router is kept to the tracks. Its rounds end once no gcell edge lacks
-# raw tracks, and its last resort of upper layers off the tracks got there
-# with 440 tracks over the adjusted capacity, against 93 on the tracks (run r34).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
+# The router is kept to the tracks where it has that option (tools/). Its
+# rounds end once no gcell edge lacks raw tracks, and its last resort of upper
+# layers off the tracks got there with 440 tracks over the adjusted capacity,
+# against 93 on the tracks (run r34).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose $(GLOBAL_ROUTE_TOOL_ARGS)

@@ -106,7 +106,14 @@ foreach name [lsort -unique $losing_nets] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -first_nets $changed_nets -no_timing -bridge_antennas -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) \
+set router_options {}
+if { [info exists ::env(ECO_FIRST_NETS_OPTION)] && $::env(ECO_FIRST_NETS_OPTION) ne "" } {
+  lappend router_options $::env(ECO_FIRST_NETS_OPTION) $changed_nets
+}
+if { [info exists ::env(ECO_DETAILED_ROUTE_TOOL_ARGS)] } {
+  lappend router_options {*}$::env(ECO_DETAILED_ROUTE_TOOL_ARGS)
+}
+detailed_route {*}$router_options -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) \
   -top_routing_layer $::env(ECO_TOP_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 foreach {net touch} $held {
