@@ -71,7 +71,7 @@ Fix
 - Metal2 is cut by region around the PLL halo instead of as a whole layer, and the nets into the
   PLL lose the tree's wide rule before global routing, as the router did itself in run r32
   (``flow/rhc_top/global_route.tcl``).
-- Global routing is kept to the tracks (``-keep_to_tracks`` in ``GLOBAL_ROUTE_ARGS``).
+- Global routing is kept to the tracks, by an option of the router's own (listed in ``tools/``).
 
 The leaf clock buffers stay outside the region. Build 3 took them in after the clock tree: the
 input registers' clock arrived 0.065 ns later at the fast corner, and the trim on the routed
@@ -371,5 +371,5 @@ What failed or went unchecked
 - The room for the lead trim's resize of output5728 is untested, since build 7's trim did not
   resize it.
 - The rest of sign-off and the other own checks did not run on build 7.
-- ``-keep_to_tracks`` in ``GLOBAL_ROUTE_ARGS`` is an option of the router's own and belongs in
-  ``tools/``; it was not moved.
+- The router's own option that keeps global routing to the tracks stood in the top's settings;
+  it now comes from ``tools/`` (release 1.4, same DEFs).
