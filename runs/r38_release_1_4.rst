@@ -100,7 +100,8 @@ CI
 
 ``.ci/run`` in a clean clone at 0ceebcf with an empty HOME passed 11 of 11 steps in 11.2 minutes,
 while run r38's sign-off used the other cores; the new step runs the ECO's bench on the patched
-sources (173 s).
+sources (173 s). At f379980, after the router's own options moved into the tools' include (the
+layouts rebuilt to the same final DEFs), it passed 11 of 11 in 10.5 minutes on an idle machine.
 
 Not run
 -------

@@ -92,3 +92,4 @@ r38,2026-12-22,rhc_top,signoff,0.010,0,0.068,67,0,6098289,release 1.4 base: SIGN
 r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIGNOFF PASS 32 items; 0 cells changed, 23 nets rerouted; every own check passes (west lead 0.981); views 65 of 65 top, 21 of 21 partition
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
+r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
