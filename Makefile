@@ -80,8 +80,7 @@ ci:
 	  "floorplan targets=$(MAKE) layout-check-rhc_stripe" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
-	  "early rhc_top=$(MAKE) early-rhc_top" \
-	  "ECO bench on the patched sources=$(MAKE) eco-source && $(SIGNOFF) run signoff/rhc_top_eco.toml --only lock,design,bench --out build/signoff/bench_rhc_top_eco $(CI_SIGNOFF_ARGS)"
+	  "early rhc_top=$(MAKE) early-rhc_top"
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
@@ -99,23 +98,20 @@ signoff:
 	  "scan shift=$(MAKE) scan-shift-sim" \
 	  "reset X check=$(MAKE) reset-xcheck" \
 	  "clock gates and macro accesses=$(MAKE) activity-check" \
-	  "resets on held state=$(MAKE) reset-reach" \
-	  "ECO patch and synthesis=$(MAKE) build/eco/synth/rhc_top.v" \
-	  "ECO layout=$(MAKE) layout-eco-rhc_top" \
-	  "ECO sign-off=$(SIGNOFF) run signoff/rhc_top_eco.toml $(SIGNOFF_ARGS)" \
-	  "ECO own checks=$(MAKE) own-checks-eco" \
-	  "ECO scan shift=$(MAKE) scan-shift-sim-eco"
+	  "resets on held state=$(MAKE) reset-reach"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under
 # build/releases, where that commit's make signoff runs with its own limits,
 # bench and scripts: make release RELEASE=1.2. Release 1.1's make signoff also
 # rebuilds release 1.0, on which its ECO stands. Release 1.2 is the 137.5 MHz
-# part, release 1.3 its 162.5 MHz grade without spare cells.
+# part, release 1.3 its 162.5 MHz grade without spare cells, release 1.4
+# the grade with spare groups and the metal-only ECO of STATUS[4].
 RELEASE_COMMIT_1.0 = e3583ca
 RELEASE_COMMIT_1.1 = 2cfcf59
 RELEASE_COMMIT_1.2 = df0028d
 RELEASE_COMMIT_1.3 = 8399745
+RELEASE_COMMIT_1.4 = 0ceebcf
 RELEASE ?= 1.2
 RELEASE_TREE = build/releases/$(RELEASE)
 
@@ -135,12 +131,15 @@ release-views:
 # ECO STAGE
 # A change asked for as an ECO on the routed top is a patch to the RTL, bench
 # and model, which is applied to a copy of the sources under build/eco/src.
+# Release 1.4's change, eco/dose_clamped.patch, is folded into the sources
+# from release 1.5, so no patch is named by default; release 1.4 with its ECO
+# is rebuilt by make release RELEASE=1.4, from its own commit.
 # The model's vectors are made again in the copy. The copy is made again when
 # the content of the patch or of any copied file changes. Name the patch and
 # the changed registers: make layout-eco-rhc_top ECO_PATCH=eco/NAME.patch
 # ECO_REGISTERS='u_name\.register\[[0-9]\]\$$.*'.
 ECO = build/eco
-ECO_PATCH ?= eco/dose_clamped.patch
+ECO_PATCH ?=
 ECO_SOURCE = $(ECO)/src
 ECO_COPIED = rtl tb model tests views
 
@@ -209,8 +208,9 @@ power-report:
 # of the shot ports, related to the forwarded clocks, measured on the routed
 # database with the same SPEF. A shift-mode Liberty times the scan ports from
 # scan_clk.
-# From release 1.4 the top handed off is the ECO's, with the ECO's sign-off.
-# Another database of the top, such as the base, is handed off by naming it,
+# Release 1.4 handed off the ECO's top; from release 1.5 its change is in the
+# RTL, and the top handed off is the base layout again.
+# Another database of the top is handed off by naming it,
 # the folder of its GDS and DEF, its sign-off folder and output folders of its
 # own (HANDOFF, HANDOFF_WORK, HANDOFF_CHECK, HANDOFF_TOP_DATABASE,
 # HANDOFF_TOP_LAYOUT and HANDOFF_TOP_SIGNOFF).
@@ -220,9 +220,9 @@ HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_STRIPE_DATABASE ?= $(call layout_results,rhc_stripe)/6_final.odb
 HANDOFF_STRIPE_LAYOUT ?= $(PARTITION_FINAL)
 HANDOFF_STRIPE_SIGNOFF ?= build/signoff/rhc_stripe
-HANDOFF_TOP_DATABASE ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_LAYOUT ?= $(ECO_FINAL)
-HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top_eco
+HANDOFF_TOP_DATABASE ?= $(call layout_results,rhc_top)/6_final.odb
+HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top
 
 HANDOFF_MODES = func shift
 HANDOFF_STRIPE_FILES = $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.gds \
@@ -235,7 +235,7 @@ handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 .PHONY: views handoff-views handoff-check
 views: handoff-views
 
-handoff-views: layout-final-rhc_stripe layout-eco-rhc_top
+handoff-views: layout-final-rhc_stripe layout-final-rhc_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/

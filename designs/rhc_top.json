@@ -45,7 +45,8 @@
       "+test=boundary",
       "+test=vectors",
       "+test=diffusion_limit",
-      "+test=held_resets"
+      "+test=held_resets",
+      "+test=dose_clamped"
     ]
   },
   "spec": "doc/plan.rst",

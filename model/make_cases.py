@@ -303,6 +303,47 @@ def case_dose_table():
     return builder
 
 
+def dose_clamped_shots(builder):
+    # table at 0x8000 for cold cells, near 2.0 above
+    table = [0xFFFF] * model.TABLE_ENTRIES
+    table[0] = 0x8000
+    for entry, value in enumerate(table):
+        builder.write(model.DOSE_TABLE + entry, value)
+
+    # cold cells: full doses that leave as 0xFFFF unclamped, and doses one bit short
+    columns = iter(range(128))
+    hot = []
+    for _ in range(16):
+        column = next(columns)
+        builder.at_cell(100, column, 0xFFFF)
+        hot.append(column)
+    for bit in range(16):
+        column = next(columns)
+        builder.at_cell(100, column, 0xFFFF ^ (1 << bit))
+        hot.append(column)
+
+    # hot cells: 0x8000 gives exactly 0xFFFF, one more clamps
+    for column in hot:
+        builder.at_cell(100, column, builder.random.choice([0x7FFF, 0x8000, 0x8001, 0xFFFF]))
+
+    for _ in range(200):
+        builder.spanning(builder.random.randrange(98, 102), builder.random.randrange(-1, 40),
+                         builder.random.randrange(0x10000))
+
+
+def case_dose_clamped():
+    builder = Builder(seed=110)
+    dose_clamped_shots(builder)
+    return builder
+
+
+def case_dose_clamped_readout():
+    builder = Builder(seed=110)
+    readout_on(builder)
+    dose_clamped_shots(builder)
+    return builder
+
+
 CASES = {
     "defaults": case_defaults,
     "random_mix": case_random_mix,
@@ -313,6 +354,8 @@ CASES = {
     "saturation": case_saturation,
     "dose_table": case_dose_table,
     "pending_deposit": case_pending_deposit,
+    "dose_clamped": case_dose_clamped,
+    "dose_clamped_readout": case_dose_clamped_readout,
 }
 
 

@@ -27,6 +27,7 @@ CTRL_READOUT = 0x0001
 CTRL_CLEAR = 0x0002
 STATUS_IDLE = 0x0001
 STATUS_IN_READY = 0x0008
+STATUS_DOSE_CLAMPED = 0x0010
 PLL_CTRL_RESET = 0x0001
 PLL_CTRL_LOCK = 0x0002
 
@@ -218,6 +219,7 @@ class Engine:
         self.heat_gain = HEAT_GAIN_RESET
         self.diffusion = DIFFUSION_RESET
         self.table = [TABLE_RESET] * TABLE_ENTRIES
+        self.dose_clamped = 0
         self.clear()
 
     def clear(self):
@@ -230,6 +232,8 @@ class Engine:
             self.readout = (data & CTRL_READOUT)
             if data & CTRL_CLEAR:
                 self.clear()
+        elif address == STATUS:
+            self.dose_clamped = 0
         elif address == HEAT_GAIN:
             self.heat_gain = data
         elif address == DIFFUSION:
@@ -246,7 +250,7 @@ class Engine:
         if address == CTRL:
             return self.readout
         if address == STATUS:
-            return STATUS_IDLE | STATUS_IN_READY
+            return STATUS_IDLE | STATUS_IN_READY | (STATUS_DOSE_CLAMPED if self.dose_clamped else 0)
         if address == HEAT_GAIN:
             return self.heat_gain
         if address == DIFFUSION:
@@ -272,7 +276,12 @@ class Engine:
         if self.readout:
             dose = temperature
         else:
-            dose = corrected_dose(shot.dose, dose_factor(self.table, temperature))
+            factor = dose_factor(self.table, temperature)
+            dose = corrected_dose(shot.dose, factor)
+
+            # An exact 0xFFFF (a full dose at 0x8000) is not a clamp.
+            if ((shot.dose * factor) >> 15) > CELL_MAX:
+                self.dose_clamped = 1
 
         row, column = deposit_cell(word)
         heat = shot_heat(shot.dose, self.heat_gain)

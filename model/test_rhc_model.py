@@ -349,6 +349,107 @@ def test_pll_reset_resets_core():
     assert engine.read_register(model.DIFFUSION) == 0x0020
 
 
+# DOSE CLAMP FLAG
+def dose_clamped(engine):
+    return (engine.read_register(model.STATUS) & model.STATUS_DOSE_CLAMPED) != 0
+
+
+def clamping_engine():
+    """Engine whose cold cells take a factor of 0xFFFF, so doses above 0x8000 clamp."""
+    engine = model.Engine()
+    engine.write_register(model.DOSE_TABLE, 0xFFFF)
+    return engine
+
+
+def test_clamped_dose_sets_flag():
+    engine = clamping_engine()
+    output = engine.shot(at_centre(2, 2, 0x8000))
+    assert model.decode_shot(output).dose == 0xFFFF
+    assert not dose_clamped(engine)
+
+    output = engine.shot(at_centre(3, 3, 0x8001))
+    assert model.decode_shot(output).dose == 0xFFFF
+    assert engine.read_register(model.STATUS) == 0x0019
+
+
+def test_dose_below_top_leaves_flag():
+    engine = model.Engine()
+    for bit in range(16):
+        output = engine.shot(at_centre(4, bit, 0xFFFF ^ (1 << bit)))
+        assert model.decode_shot(output).dose == 0xFFFF ^ (1 << bit)
+    assert engine.read_register(model.STATUS) == 0x0009
+
+
+def test_exact_top_dose_at_reset_table_leaves_flag():
+    # 0xFFFF x 0x8000 is 0x7FFF8000, which leaves as 0xFFFF without a clamp
+    engine = model.Engine()
+    for column in range(8):
+        output = engine.shot(at_centre(5, column, 0xFFFF))
+        assert model.decode_shot(output).dose == 0xFFFF
+        output = engine.shot(at_centre(5, column, 0xFFFF))
+        assert model.decode_shot(output).dose == 0xFFFF
+    assert engine.read_register(model.STATUS) == 0x0009
+
+
+def test_readout_never_sets_flag():
+    engine = clamping_engine()
+    engine.write_register(model.CTRL, model.CTRL_READOUT)
+    engine.shot(at_centre(7, 7, 0xFFFF))
+    output = engine.shot(at_centre(7, 7, 0xFFFF))
+    assert model.decode_shot(output).dose == 0xFFFF
+    engine.shot(at_centre(8, 8, 0xFFFF))
+    assert not dose_clamped(engine)
+
+    engine.write_register(model.CTRL, 0)
+    engine.shot(at_centre(8, 9, 0xFFFF))
+    assert dose_clamped(engine)
+
+
+def test_status_write_clears_flag():
+    engine = clamping_engine()
+    engine.shot(at_centre(6, 6, 0xFFFF))
+    engine.write_register(model.MAX_LATENCY, 0xFFFF)
+    engine.write_register(model.CTRL, model.CTRL_CLEAR)
+    engine.write_register(model.HEAT_GAIN, 0x0100)
+    assert dose_clamped(engine)
+    engine.write_register(model.STATUS, 0x0000)
+    assert engine.read_register(model.STATUS) == 0x0009
+
+    # any value clears, and a later clamp sets it again
+    engine.shot(at_centre(6, 6, 0xFFFF))
+    engine.write_register(model.STATUS, 0x0010)
+    assert not dose_clamped(engine)
+    engine.shot(at_centre(6, 7, 0xFFFF))
+    assert dose_clamped(engine)
+
+
+def test_core_reset_clears_flag():
+    engine = clamping_engine()
+    engine.shot(at_centre(9, 9, 0xFFFF))
+    assert dose_clamped(engine)
+    engine.write_register(model.PLL_CTRL, model.PLL_CTRL_RESET)
+    assert engine.read_register(model.STATUS) == 0x0009
+
+
+def test_dose_clamped_cases():
+    builder = make_cases.case_dose_clamped()
+    engine = model.Engine()
+    outputs = [model.decode_shot(word).dose for word in engine.run(builder.writes, builder.shots)]
+    assert outputs[:32] == [0xFFFF] * 16 + [0xFFFF ^ (1 << bit) for bit in range(16)]
+    assert {0xFFFD, 0xFFFF} <= set(outputs[32:64])
+    assert dose_clamped(engine)
+
+    engine = model.Engine()
+    engine.run(builder.writes, builder.shots[:32])
+    assert not dose_clamped(engine)
+
+    builder = make_cases.case_dose_clamped_readout()
+    engine = model.Engine()
+    engine.run(builder.writes, builder.shots)
+    assert engine.readout == model.CTRL_READOUT
+    assert not dose_clamped(engine)
+
+
 # VECTORS
 @pytest.mark.parametrize("name", sorted(make_cases.CASES))
 def test_committed_cases_match_model(name):

@@ -27,6 +27,7 @@ module rhc_dose_scale
   // RESULT, REGISTERED BY THE OUTPUT QUEUE AT CYCLE 15
   output logic                                  result_valid,
   output logic [15:0]                           result_dose,     // corrected dose or temperature
+  output logic                                  result_clamped,  // corrected dose clamped to 0xFFFF, readout off
 
   // SHOT WORD OF THE OLDEST SHOT NOT YET IN THE OUTPUT PORT REGISTER
   output logic [SHOT_BITS-1:0]                  release_word,
@@ -264,6 +265,7 @@ module rhc_dose_scale
 
   assign result_valid = stage_valid[LAST_STAGE];
   assign result_dose = readout ? temperature_14 : corrected_dose;
+  assign result_clamped = dose_shifted[16] & ~readout;
 
   // CHECKS
   logic [WORD_POINTER_BITS:0] words_held;

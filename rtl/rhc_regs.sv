@@ -30,7 +30,8 @@ module rhc_regs (
   input  logic        in_ready,
   input  logic [15:0] step_cycles,
   input  logic [15:0] max_latency,
-  input  logic [15:0] table_read_data
+  input  logic [15:0] table_read_data,
+  input  logic        dose_clamp_set    // a shot's dose clamped outside readout
 );
 
   localparam logic [7:0] ADDRESS_CTRL = 8'h00;
@@ -44,6 +45,8 @@ module rhc_regs (
   localparam logic [7:0] DIFFUSION_LIMIT = 8'd64;
 
   logic        table_access;
+  logic        status_clear;
+  logic        dose_clamped;
   logic [15:0] read_value;
 
   assign table_access = (access_address[7:5] == 3'b001);
@@ -51,6 +54,7 @@ module rhc_regs (
   assign table_data = access_wdata;
   assign table_write = access_valid & access_write & table_access;
   assign max_latency_clear = access_valid & access_write & (access_address == ADDRESS_MAX_LATENCY);
+  assign status_clear = access_valid & access_write & (access_address == ADDRESS_STATUS);
 
   // READ MULTIPLEXER
   always_comb begin
@@ -60,7 +64,7 @@ module rhc_regs (
     end else begin
       case (access_address)
         ADDRESS_CTRL: read_value = {15'd0, readout};
-        ADDRESS_STATUS: read_value = {12'd0, in_ready, clear_busy, step_busy, buffer_empty & dispatch_idle};
+        ADDRESS_STATUS: read_value = {11'd0, dose_clamped, in_ready, clear_busy, step_busy, buffer_empty & dispatch_idle};
         ADDRESS_HEAT_GAIN: read_value = heat_gain;
         ADDRESS_DIFFUSION: read_value = {8'd0, diffusion};
         ADDRESS_STEP_CYCLES: read_value = step_cycles;
@@ -103,6 +107,16 @@ module rhc_regs (
         clear_request <= 1'b0;
         access_done <= 1'b1;
       end
+    end
+  end
+
+  // DOSE CLAMP FLAG
+  // A clamp in the cycle of a STATUS write is kept, so that the host never misses it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dose_clamped <= 1'b0;
+    end else begin
+      dose_clamped <= dose_clamp_set | (dose_clamped & ~status_clear);
     end
   end
 

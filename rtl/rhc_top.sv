@@ -354,6 +354,7 @@ module rhc_top
   logic [15:0]          table_read_data;
   logic                 result_valid;
   logic [15:0]          result_dose;
+  logic                 result_clamped;
   logic [SHOT_BITS-1:0] release_word;
   logic                 word_release;
   logic                 max_latency_clear;
@@ -377,6 +378,7 @@ module rhc_top
     .table_read_data  (table_read_data),
     .result_valid     (result_valid),
     .result_dose      (result_dose),
+    .result_clamped   (result_clamped),
     .release_word     (release_word),
     .word_release     (word_release)
   );
@@ -404,6 +406,9 @@ module rhc_top
   logic [15:0] access_wdata;
   logic        access_done;
   logic [15:0] access_read_data;
+  logic        dose_clamp_set;
+
+  assign dose_clamp_set = result_valid & result_clamped;
 
   rhc_reg_port u_reg_port (
     .ref_clk          (ref_clk),
@@ -452,7 +457,8 @@ module rhc_top
     .in_ready          (shot_in_ready),
     .step_cycles       (step_cycles),
     .max_latency       (max_latency),
-    .table_read_data   (table_read_data)
+    .table_read_data   (table_read_data),
+    .dose_clamp_set    (dose_clamp_set)
   );
 
   // SCAN

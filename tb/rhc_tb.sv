@@ -29,6 +29,7 @@ module rhc_tb;
   localparam logic [15:0] STATUS_IDLE = 16'h0001;
   localparam logic [15:0] STATUS_STEP_BUSY = 16'h0002;
   localparam logic [15:0] STATUS_IN_READY = 16'h0008;
+  localparam logic [15:0] STATUS_DOSE_CLAMPED = 16'h0010;
   localparam logic [15:0] PLL_RESET = 16'h0001;
   localparam logic [15:0] PLL_LOCK = 16'h0002;
 
@@ -225,6 +226,14 @@ module rhc_tb;
   bit clear_pending;
   longint clear_applied_at;          // first shot that saw the cleared grid
 
+  // Output held at the port, and the expected word of the shot that waits there
+  bit output_held;
+  bit held_settled;
+  logic [63:0] held_expected;
+
+  // Offers wait for this west cycle
+  longint offer_from_cycle;
+
   // Output cycle of one marked shot
   longint mark_index;
   longint mark_cycle;
@@ -266,6 +275,9 @@ module rhc_tb;
 
     // Test mode disables the macros, so the words that leave then are not judged
     if (test_mode_traffic) begin
+      if (!reference.readout) begin
+        reference.clamp_unknown = 1'b1;
+      end
       last_output_cycle = core_cycle;
       shots_delivered++;
       test_mode_outputs++;
@@ -285,7 +297,13 @@ module rhc_tb;
     end
     previous_was_last = shot[63];
 
-    expected = reference.shot(shot);
+    // A shot held at the port has passed its dose stage, so the reference took it there
+    if (held_settled) begin
+      expected = held_expected;
+      held_settled = 1'b0;
+    end else begin
+      expected = reference.shot(shot);
+    end
 
     // A model-made case gives a second expected word
     if (case_expected.size() > 0) begin
@@ -394,7 +412,7 @@ module rhc_tb;
 
     // Next offer; an offered shot is held until it is taken
     if (!offer_open) begin
-      if (send_queue.size() > 0 && !gap_percent(input_gap_percent)) begin
+      if (send_queue.size() > 0 && west_cycle >= offer_from_cycle && !gap_percent(input_gap_percent)) begin
         shot_in_data <= send_queue.pop_front();
         shot_in_valid <= 1'b1;
         offer_open = 1'b1;
@@ -463,7 +481,11 @@ module rhc_tb;
       end
     end
 
-    shot_out_ready <= !stall_percent(output_stall_percent);
+    if (output_held) begin
+      shot_out_ready <= 1'b0;
+    end else begin
+      shot_out_ready <= !stall_percent(output_stall_percent);
+    end
   end
 
   // REGISTER PORT MONITOR
@@ -597,6 +619,9 @@ module rhc_tb;
         clear_pending = 1'b0;
         clear_applied_at = shots_delivered;
       end
+    end else if (address == STATUS_ADDRESS) begin
+      reference.dose_clamped = 1'b0;
+      reference.clamp_unknown = 1'b0;
     end else if (address == HEAT_GAIN_ADDRESS) begin
       reference.heat_gain = int'(data);
     end else if (address == DIFFUSION_ADDRESS) begin
@@ -622,6 +647,27 @@ module rhc_tb;
                      expected, mask));
     end
   endtask
+
+  // DOSE_CLAMPED AS THE REFERENCE HOLDS IT
+  // A shot in flight can set the bit before it leaves, so with shots in flight only a set bit is
+  // known. Test-mode shots outside readout leave it unknown until a STATUS write or a reset.
+  function automatic bit clamped_known();
+    return !reference.clamp_unknown && (reference.dose_clamped || flight_queue.size() == 0);
+  endfunction
+
+  function automatic logic [15:0] status_flags(logic [15:0] bits);
+    return bits | (reference.dose_clamped ? STATUS_DOSE_CLAMPED : 16'h0000);
+  endfunction
+
+  function automatic logic [15:0] status_mask(logic [15:0] bits);
+    return bits | (clamped_known() ? STATUS_DOSE_CLAMPED : 16'h0000);
+  endfunction
+
+  function automatic void compare_clamped(logic [15:0] status, string label);
+    if (clamped_known() && status[4] !== reference.dose_clamped) begin
+      fail($sformatf("%s: STATUS 0x%04h, DOSE_CLAMPED expected %0d", label, status, reference.dose_clamped));
+    end
+  endfunction
 
   // WAITS
   task automatic wait_ref_cycles(int count);
@@ -661,6 +707,7 @@ module rhc_tb;
     if (!status[0]) begin
       fail($sformatf("%s: STATUS.IDLE never set (STATUS 0x%04h)", label, status));
     end
+    compare_clamped(status, label);
   endtask
 
   task automatic wait_status(input logic [15:0] bits, input logic [15:0] value, input string label);
@@ -675,6 +722,7 @@ module rhc_tb;
     if ((status & bits) != value) begin
       fail($sformatf("%s: STATUS 0x%04h never matched 0x%04h under mask 0x%04h", label, status, value, bits));
     end
+    compare_clamped(status, label);
   endtask
 
   task automatic wait_in_ready(input string label);
@@ -838,6 +886,7 @@ module rhc_tb;
     #(core_period * 0.22);
     core_rst_n = 1'b0;
     flight_queue.delete();
+    held_settled = 1'b0;
     reference.reset();
     previous_was_last = 1'b0;
     clear_pending = 1'b0;
@@ -886,6 +935,7 @@ module rhc_tb;
     #(core_period * 0.11);
     core_rst_n = 1'b0;
     flight_queue.delete();
+    held_settled = 1'b0;
     reference.reset();
     previous_was_last = 1'b0;
     clear_pending = 1'b0;
@@ -1024,7 +1074,8 @@ module rhc_tb;
     wait_status(STATUS_STEP_BUSY, STATUS_STEP_BUSY, "resets step");
     pulse_core_reset("core reset in a step", 1'b1);
     wait_idle("resets after the step reset");
-    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after a reset in a step");
+    check_register(STATUS_ADDRESS, status_flags(STATUS_IDLE | STATUS_IN_READY), status_mask(16'hFFEF),
+                   "STATUS after a reset in a step");
     check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, "STEP_CYCLES after a reset in a step");
     check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, "DIFFUSION after a reset in a step");
     set_readout(1'b1);
@@ -1237,7 +1288,8 @@ module rhc_tb;
     if (!acknowledged) begin
       fail("test mode: CTRL.CLEAR not acknowledged");
     end
-    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after CTRL.CLEAR in test mode");
+    check_register(STATUS_ADDRESS, status_flags(STATUS_IDLE | STATUS_IN_READY), status_mask(16'hFFEF),
+                   "STATUS after CTRL.CLEAR in test mode");
     leave_test_mode();
     test_mode_traffic = 1'b0;
 
@@ -1295,7 +1347,8 @@ module rhc_tb;
 
     // Reset values
     check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "CTRL reset value");
-    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS reset value");
+    check_register(STATUS_ADDRESS, status_flags(STATUS_IDLE | STATUS_IN_READY), status_mask(16'hFFEF),
+                   "STATUS reset value");
     check_register(HEAT_GAIN_ADDRESS, 16'h0100, 16'hFFFF, "HEAT_GAIN reset value");
     check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, "DIFFUSION reset value");
     check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, "STEP_CYCLES reset value");
@@ -1337,7 +1390,8 @@ module rhc_tb;
 
     // Read-only registers ignore writes
     write_register(STATUS_ADDRESS, 16'hFFFF);
-    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after a write");
+    check_register(STATUS_ADDRESS, status_flags(STATUS_IDLE | STATUS_IN_READY), status_mask(16'hFFEF),
+                   "STATUS after a write");
     write_register(STEP_CYCLES_ADDRESS, 16'hFFFF);
     check_register(STEP_CYCLES_ADDRESS, 16'h0000, 16'hFFFF, "STEP_CYCLES after a write");
     write_register(PLL_CTRL_ADDRESS, 16'hFFFE);
@@ -1370,7 +1424,8 @@ module rhc_tb;
     start = shots_accepted;
     queue_region(BUFFER_SHOTS + 100, 0, 127, 0, 127, 0, 16'hFFFF, 1'b0);
     wait_core_cycles(BUFFER_SHOTS + 200);
-    check_register(STATUS_ADDRESS, 16'h0000, STATUS_IDLE | STATUS_IN_READY, "STATUS with the buffer full");
+    check_register(STATUS_ADDRESS, status_flags(16'h0000), status_mask(STATUS_IDLE | STATUS_IN_READY),
+                   "STATUS with the buffer full");
     if (shots_accepted - start < BUFFER_SHOTS) begin
       fail($sformatf("buffer full after %0d shots, expected room for %0d", shots_accepted - start, BUFFER_SHOTS));
     end
@@ -1464,7 +1519,7 @@ module rhc_tb;
     drain("regs group before the step");
     wait_status(STATUS_STEP_BUSY, STATUS_STEP_BUSY, "regs step");
     write_register(DIFFUSION_ADDRESS, 16'h0030);
-    check_register(STATUS_ADDRESS, STATUS_STEP_BUSY, STATUS_STEP_BUSY | STATUS_IDLE,
+    check_register(STATUS_ADDRESS, status_flags(STATUS_STEP_BUSY), status_mask(STATUS_STEP_BUSY | STATUS_IDLE),
                    "STATUS after the DIFFUSION write in a step");
     set_readout(1'b1);
     queue_region_readout(58, 69, 58, 69);
@@ -1479,7 +1534,8 @@ module rhc_tb;
     drain("regs group before CLEAR in a step");
     wait_status(STATUS_STEP_BUSY, STATUS_STEP_BUSY, "regs step before CLEAR");
     write_register(CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR);
-    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY, 16'hFFFF, "STATUS after CLEAR in a step");
+    check_register(STATUS_ADDRESS, status_flags(STATUS_IDLE | STATUS_IN_READY), status_mask(16'hFFEF),
+                   "STATUS after CLEAR in a step");
     check_register(STEP_CYCLES_ADDRESS, 16'(step_cycles), 16'hFFFF, "STEP_CYCLES of a step that a CLEAR waited for");
     queue_region_readout(58, 69, 58, 69);
     wait_idle("regs readout after CLEAR in a step");
@@ -1785,6 +1841,7 @@ module rhc_tb;
     #(core_period * 0.11);
     test_mode = 1'b1;
     flight_queue.delete();
+    held_settled = 1'b0;
     cells = reference.grid;
     reference.reset();
     reference.grid = cells;
@@ -1857,6 +1914,326 @@ module rhc_tb;
       wait_idle($sformatf("held resets readout after test mode entry %0d", offset));
     end
     bus_noise = 1'b0;
+  endtask
+
+  // DOSE CLAMP FLAG
+  // With HEAT_GAIN at 0 the grid stays cold, so every shot's factor is DOSE_TABLE[0] and the
+  // product follows from the dose alone.
+  localparam logic [15:0] CLAMPING_DOSE = 16'hF000;  // 0x16800 at a factor of 1.5
+  localparam int SWEEP_OFFSETS = 12;  // west cycles over which a shot's offer moves against a STATUS access
+  localparam int SWEEP_FIRST = 14;    // first offset, from the aligned ref edge
+  localparam int SWEEP_REQUEST_DELAY = 4;  // ref cycles from the aligned edge to the request; even, to keep the phase
+
+  task automatic fill_table(input int value);
+    int values [TABLE_ENTRIES];
+
+    foreach (values[index]) begin
+      values[index] = value;
+    end
+    write_table(values);
+  endtask
+
+  // Idle engine: the reference must hold the expected bit, and STATUS must agree with both
+  task automatic expect_clamped(input bit expected, input string label);
+    wait_idle(label);
+    if (reference.dose_clamped != expected) begin
+      fail($sformatf("%s: the bench's reference holds DOSE_CLAMPED %0d, expected %0d", label,
+                     reference.dose_clamped, expected));
+    end
+    check_register(STATUS_ADDRESS, STATUS_IDLE | STATUS_IN_READY | (expected ? STATUS_DOSE_CLAMPED : 16'h0000),
+                   16'hFFFF, label);
+  endtask
+
+  // Bit 4 alone, with a shot still waiting at the port
+  task automatic expect_clamped_held(input bit expected, input string label);
+    if (reference.dose_clamped != expected) begin
+      fail($sformatf("%s: the bench's reference holds DOSE_CLAMPED %0d, expected %0d", label,
+                     reference.dose_clamped, expected));
+    end
+    check_register(STATUS_ADDRESS, expected ? STATUS_DOSE_CLAMPED : 16'h0000, STATUS_DOSE_CLAMPED, label);
+    if (shot_out_valid !== 1'b1 || flight_queue.size() != 1) begin
+      fail($sformatf("%s: the held shot is no longer at the port", label));
+    end
+  endtask
+
+  // A shot held at the output port with ready low. Once it shows there it has passed its dose
+  // stage, so the reference takes it at once, with the registers of that moment.
+  task automatic hold_at_output(input logic [63:0] word);
+    int waited;
+
+    output_held = 1'b1;
+    send_queue.push_back(word);
+    waited = 0;
+    while (shot_out_valid !== 1'b1 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (shot_out_valid !== 1'b1 || flight_queue.size() != 1) begin
+      fail($sformatf("dose clamped: the held shot never reached the output (%0d in flight)", flight_queue.size()));
+      return;
+    end
+    held_expected = reference.shot(flight_queue[0]);
+    held_settled = 1'b1;
+    wait_core_cycles(4);
+  endtask
+
+  // Core reset, then a STATUS read raised in the first ref cycle after it ends
+  task automatic core_reset_read_status(input string label);
+    logic [15:0] value;
+    bit acknowledged;
+
+    input_gap_percent = 0;
+    @(posedge core_clk);
+    #(core_period * 0.22);
+    core_rst_n = 1'b0;
+    flight_queue.delete();
+    held_settled = 1'b0;
+    reference.reset();
+    previous_was_last = 1'b0;
+    clear_pending = 1'b0;
+    release_watch = 1'b1;
+    release_low_cycles = 0;
+    ready_since_release = 1'b0;
+    accepted_at_release = 1'b0;
+    wait_ref_cycles(3);
+    #(ref_period / 4.0);
+    core_rst_n = 1'b1;
+    output_held = 1'b0;
+    register_access(1'b0, STATUS_ADDRESS, 16'h0000, value, acknowledged);
+    if (acknowledged && !ready_since_release) begin
+      fail($sformatf("%s: STATUS read acknowledged before the clear after reset finished", label));
+    end
+    if (acknowledged && value[4] !== 1'b0) begin
+      fail($sformatf("%s: STATUS 0x%04h in the first access after the core reset, DOSE_CLAMPED expected 0", label,
+                     value));
+    end
+  endtask
+
+  // One STATUS access against a clamping shot offered at a chosen west cycle. Every request is
+  // raised at the same phase of the core clock, a quarter to three quarters of a period after
+  // its edge, so that the request reaches the core at the same cycle each time.
+  task automatic access_against_shot(input bit write, input int offset, output bit clamped, output longint transfer,
+                                     output longint request, output longint acknowledge);
+    logic [15:0] value;
+    bit acknowledged;
+    longint base;
+
+    do begin
+      @(posedge ref_clk);
+    end while ($realtime - last_core_edge < core_period * 0.25 || $realtime - last_core_edge >= core_period * 0.75);
+    base = west_cycle;
+    offer_from_cycle = base + offset;
+    queue_shot(1'b0, cell_centre(100), cell_centre(100), CLAMPING_DOSE);
+    repeat (SWEEP_REQUEST_DELAY) @(posedge ref_clk);
+    request = west_cycle - base;
+    register_access(write, STATUS_ADDRESS, 16'h0000, value, acknowledged);
+    acknowledge = west_cycle - base;
+    drain($sformatf("dose clamped offset %0d", offset));
+    offer_from_cycle = 0;
+    transfer = last_output_cycle - base;
+    clamped = value[4];
+    if (write) begin
+      read_register(STATUS_ADDRESS, value);
+      clamped = value[4];
+    end
+    if (!acknowledged) begin
+      fail($sformatf("dose clamped offset %0d: STATUS access not acknowledged", offset));
+    end
+  endtask
+
+  task automatic test_dose_clamped();
+    logic [15:0] value;
+    bit read_seen [SWEEP_OFFSETS];
+    bit write_left [SWEEP_OFFSETS];
+    longint read_transfer [SWEEP_OFFSETS];
+    longint write_transfer [SWEEP_OFFSETS];
+    longint acknowledge;
+    longint request;
+    logic [7:0] neighbours [10] = '{8'h00, 8'h03, 8'h05, 8'h09, 8'h11, 8'h21, 8'h41, 8'h81, 8'h02, 8'h04};
+    logic [15:0] neighbour_data [10] = '{16'h0000, 16'h0010, 16'h1234, 16'hFFFF, 16'hFFFF, 16'hA000, 16'hFFFF,
+                                         16'hFFFF, 16'h0000, 16'hFFFF};
+    int boundary;
+    int crossings;
+
+    // SP-1: at the reset table a full dose leaves as exactly 0xFFFF without a clamp, on cold and warm cells
+    expect_clamped(1'b0, "DOSE_CLAMPED after reset");
+    for (int number = 0; number < 8; number++) begin
+      queue_shot(1'b0, cell_centre(10 + (number & 1)), cell_centre(10), 16'hFFFF);
+    end
+    expect_clamped(1'b0, "SP-1: DOSE_CLAMPED after full doses at the reset table");
+    input_gap_percent = 30;
+    output_stall_percent = 40;
+    queue_region(300, 0, 127, 0, 127, 16'hE000, 16'hFFFF, 1'b0);
+    expect_clamped(1'b0, "SP-1: DOSE_CLAMPED after 300 doses up to 0xFFFF at the reset table");
+    input_gap_percent = 0;
+    output_stall_percent = 0;
+
+    // Set by the clamp: one above the exact product at 2.0 and at 1.5
+    write_register(HEAT_GAIN_ADDRESS, 16'h0000);
+    write_register(CTRL_ADDRESS, CTRL_CLEAR);
+    write_register(DOSE_TABLE_ADDRESS, 16'hFFFF);
+    queue_shot(1'b0, cell_centre(10), cell_centre(10), 16'h8000);
+    expect_clamped(1'b0, "DOSE_CLAMPED after 0x8000 at 0xFFFF, exactly 0xFFFF");
+    queue_shot(1'b0, cell_centre(10), cell_centre(10), 16'h8001);
+    expect_clamped(1'b1, "DOSE_CLAMPED after 0x8001 at 0xFFFF");
+    expect_clamped(1'b1, "DOSE_CLAMPED read a second time");
+    write_register(STATUS_ADDRESS, 16'h0000);
+    expect_clamped(1'b0, "DOSE_CLAMPED after writing 0x0000 to STATUS");
+    fill_table(16'hC000);
+    queue_shot(1'b0, cell_centre(11), cell_centre(10), 16'hAAAA);
+    expect_clamped(1'b0, "DOSE_CLAMPED after 0xAAAA at 1.5, exactly 0xFFFF");
+    queue_shot(1'b0, cell_centre(11), cell_centre(10), 16'hAAAB);
+    expect_clamped(1'b1, "DOSE_CLAMPED after 0xAAAB at 1.5");
+    write_register(STATUS_ADDRESS, STATUS_DOSE_CLAMPED);
+    expect_clamped(1'b0, "DOSE_CLAMPED after writing 0x0010 to STATUS");
+
+    // Below the ceiling: each bit of the dose low in turn at 1.0, then traffic at 1.0 and 1.25
+    fill_table(16'h8000);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      queue_shot(1'b0, cell_centre(12 + bit_index), cell_centre(10), 16'hFFFF ^ (16'h0001 << bit_index));
+      expect_clamped(1'b0, $sformatf("DOSE_CLAMPED after a dose with bit %0d low", bit_index));
+    end
+    input_gap_percent = 30;
+    output_stall_percent = 40;
+    queue_region(400, 0, 127, 0, 127, 16'hF000, 16'hFFFF, 1'b0);
+    expect_clamped(1'b0, "DOSE_CLAMPED after 400 doses up to 0xFFFF at 1.0");
+    fill_table(16'hA000);
+    queue_region(300, 0, 127, 0, 127, 16'hCC00, 16'hCCCC, 1'b0);
+    expect_clamped(1'b0, "DOSE_CLAMPED after 300 doses up to 0xCCCC at 1.25");
+    input_gap_percent = 0;
+    output_stall_percent = 0;
+    queue_shot(1'b0, cell_centre(50), cell_centre(50), 16'hCCCD);
+    expect_clamped(1'b1, "DOSE_CLAMPED after 0xCCCD at 1.25");
+
+    // Only a write to STATUS clears it
+    foreach (neighbours[index]) begin
+      write_register(neighbours[index], neighbour_data[index]);
+      expect_clamped(1'b1, $sformatf("DOSE_CLAMPED after writing 0x%04h to 0x%02h", neighbour_data[index],
+                                     neighbours[index]));
+    end
+    write_register(PLL_CTRL_ADDRESS, 16'h0000);
+    write_register(CTRL_ADDRESS, CTRL_CLEAR);
+    expect_clamped(1'b1, "DOSE_CLAMPED after PLL_CTRL and CTRL.CLEAR writes");
+    write_register(STATUS_ADDRESS, 16'hFFFF);
+    expect_clamped(1'b0, "DOSE_CLAMPED after writing 0xFFFF to STATUS");
+    wait_core_cycles(100);
+    expect_clamped(1'b0, "DOSE_CLAMPED 100 cycles after the clear");
+
+    // Readout mode: a would-be clamp, and a temperature of 0xFFFF
+    fill_table(16'hC000);
+    write_register(HEAT_GAIN_ADDRESS, 16'h0100);
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    queue_shot(1'b0, cell_centre(20), cell_centre(30), 16'hFFFF);
+    queue_shot(1'b0, cell_centre(20), cell_centre(30), 16'hFFFF);
+    queue_readout(30, 20);
+    wait_idle("dose clamped heat on the hot cell");
+    write_register(HEAT_GAIN_ADDRESS, 16'h0000);
+    for (int number = 0; number < 32; number++) begin
+      queue_shot(1'b0, cell_centre(20), cell_centre(30), 16'hFFFF);
+      queue_shot(1'b0, cell_centre(40 + number), cell_centre(60), 16'hFFFF);
+    end
+    expect_clamped(1'b0, "DOSE_CLAMPED after readout shots at 0xFFFF");
+    write_register(CTRL_ADDRESS, 16'h0000);
+    queue_readout(30, 20);
+    expect_clamped(1'b0, "DOSE_CLAMPED after a zero dose on the hot cell");
+
+    // Held at the port: the bit is set while the shot waits, and a STATUS write then clears it
+    hold_at_output(make_shot(1'b0, cell_centre(60), cell_centre(60), CLAMPING_DOSE));
+    expect_clamped_held(1'b1, "DOSE_CLAMPED while a clamped shot waits at the port");
+    output_held = 1'b0;
+    expect_clamped(1'b1, "DOSE_CLAMPED after the waiting shot left");
+    write_register(STATUS_ADDRESS, 16'h0000);
+    hold_at_output(make_shot(1'b0, cell_centre(61), cell_centre(60), CLAMPING_DOSE));
+    expect_clamped_held(1'b1, "DOSE_CLAMPED before a STATUS write with a clamped shot at the port");
+    write_register(STATUS_ADDRESS, 16'h0000);
+    expect_clamped_held(1'b0, "DOSE_CLAMPED after a STATUS write with a clamped shot at the port");
+    output_held = 1'b0;
+    expect_clamped(1'b0, "DOSE_CLAMPED after the clamped shot left behind the STATUS write");
+
+    // READOUT of the dose stage picks both the dose field and the bit. Each shot below is held at
+    // the port while READOUT changes, and leaves with the field and the bit of its dose stage.
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    hold_at_output(make_shot(1'b0, cell_centre(62), cell_centre(60), CLAMPING_DOSE));
+    write_register(CTRL_ADDRESS, 16'h0000);
+    expect_clamped_held(1'b0, "DOSE_CLAMPED of a readout shot at the port after READOUT fell");
+    output_held = 1'b0;
+    expect_clamped(1'b0, "DOSE_CLAMPED after a readout shot that left after READOUT fell");
+    hold_at_output(make_shot(1'b0, cell_centre(63), cell_centre(60), CLAMPING_DOSE));
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    expect_clamped_held(1'b1, "DOSE_CLAMPED of a clamped shot at the port after READOUT rose");
+    output_held = 1'b0;
+    expect_clamped(1'b1, "DOSE_CLAMPED after a clamped shot that left after READOUT rose");
+    write_register(CTRL_ADDRESS, 16'h0000);
+
+    // A STATUS read and a STATUS write, each against a clamping shot offered at each offset. A read
+    // in the shot's cycle 15 or later sees 1, and a write in its cycle 14 or earlier leaves 1, so
+    // the two differ at every offset, and the sweep must carry the shot's cycle 14 across the access.
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      write_register(STATUS_ADDRESS, 16'h0000);
+      access_against_shot(1'b0, SWEEP_FIRST + offset, read_seen[offset], read_transfer[offset], request, acknowledge);
+      expect_clamped(1'b1, $sformatf("DOSE_CLAMPED after a read at offset %0d", SWEEP_FIRST + offset));
+      write_register(STATUS_ADDRESS, 16'h0000);
+      access_against_shot(1'b1, SWEEP_FIRST + offset, write_left[offset], write_transfer[offset], request, acknowledge);
+      reference.dose_clamped = !read_seen[offset];
+      if (write_left[offset] !== !read_seen[offset]) begin
+        fail($sformatf("dose clamped offset %0d: a STATUS read saw %0d and a write left %0d", SWEEP_FIRST + offset,
+                       read_seen[offset], write_left[offset]));
+      end
+      if (read_transfer[offset] != read_transfer[0] + offset || write_transfer[offset] != read_transfer[0] + offset) begin
+        fail($sformatf("dose clamped offset %0d: the shot left at west cycles %0d and %0d from the aligned edge, expected %0d",
+                       SWEEP_FIRST + offset, read_transfer[offset], write_transfer[offset], read_transfer[0] + offset));
+      end
+      expect_clamped(!read_seen[offset], $sformatf("DOSE_CLAMPED after a write at offset %0d", SWEEP_FIRST + offset));
+      write_register(STATUS_ADDRESS, 16'h0000);
+    end
+
+    // One crossing, with the access between the request and its acknowledge
+    boundary = -1;
+    crossings = 0;
+    for (int offset = 1; offset < SWEEP_OFFSETS; offset++) begin
+      if (write_left[offset] != write_left[offset - 1]) begin
+        crossings++;
+        boundary = offset;
+      end
+    end
+    if (crossings != 1 || write_left[0] !== 1'b0 || write_left[SWEEP_OFFSETS - 1] !== 1'b1) begin
+      fail($sformatf("dose clamped: offsets %0d to %0d cross %0d times from a write that leaves 0 to one that leaves 1",
+                     SWEEP_FIRST, SWEEP_FIRST + SWEEP_OFFSETS - 1, crossings));
+    end else if (write_transfer[boundary] <= request || write_transfer[boundary] - 1 >= acknowledge) begin
+      fail($sformatf("dose clamped: the write met cycle 14 of a shot that left at west cycle %0d, outside its request at %0d and acknowledge at %0d",
+                     write_transfer[boundary], request, acknowledge));
+    end else begin
+      $display("dose clamped: a STATUS write meets the shot's cycle 14 at offset %0d, the shot leaving %0d cycles after the aligned edge (request at %0d, acknowledge at %0d)",
+               SWEEP_FIRST + boundary, write_transfer[boundary], request, acknowledge);
+    end
+
+    // Core reset idle with the bit set, with a clamped shot held at the port, and in clamping traffic
+    queue_shot(1'b0, cell_centre(100), cell_centre(100), CLAMPING_DOSE);
+    expect_clamped(1'b1, "DOSE_CLAMPED before an idle core reset");
+    core_reset_read_status("idle core reset");
+    expect_clamped(1'b0, "DOSE_CLAMPED after an idle core reset");
+
+    write_register(HEAT_GAIN_ADDRESS, 16'h0000);
+    fill_table(16'hC000);
+    hold_at_output(make_shot(1'b0, cell_centre(100), cell_centre(100), CLAMPING_DOSE));
+    expect_clamped_held(1'b1, "DOSE_CLAMPED with a clamped shot at the port before a core reset");
+    core_reset_read_status("core reset with a clamped shot at the port");
+    expect_clamped(1'b0, "DOSE_CLAMPED after a reset that dropped a clamped shot");
+
+    // After the reset the table is 1.0 again, so the rest of the traffic stays at or below 0xFFFF.
+    write_register(HEAT_GAIN_ADDRESS, 16'h0000);
+    fill_table(16'hC000);
+    input_gap_percent = 10;
+    output_stall_percent = 20;
+    queue_region(600, 0, 127, 0, 127, 16'hB000, 16'hFFFF, 1'b0);
+    wait_delivered(shots_delivered + 150, "dose clamped before a core reset in traffic");
+    if (!reference.dose_clamped || flight_queue.size() == 0) begin
+      fail($sformatf("dose clamped: bit %0d and %0d shots in flight at the core reset", reference.dose_clamped,
+                     flight_queue.size()));
+    end
+    core_reset_read_status("core reset in clamping traffic");
+    output_stall_percent = 0;
+    expect_clamped(1'b0, "DOSE_CLAMPED after the traffic that followed the core reset");
   endtask
 
   // MODEL-MADE CASES
@@ -1935,14 +2312,21 @@ module rhc_tb;
   endtask
 
   task automatic test_vectors();
-    string names [9] = '{"defaults", "random_mix", "stripe_boundary", "back_to_back", "edge_step", "readout_edges",
-                         "saturation", "dose_table", "pending_deposit"};
+    string names [11] = '{"defaults", "random_mix", "stripe_boundary", "back_to_back", "edge_step", "readout_edges",
+                          "saturation", "dose_table", "pending_deposit", "dose_clamped", "dose_clamped_readout"};
+    bit model_clamped [11] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};  // STATUS[4] at the end
+    logic [15:0] status;
 
     foreach (names[index]) begin
       // The pending-deposit case needs its shots issued back to back, so it runs unthrottled.
-      input_gap_percent = (names[index] == "pending_deposit") ? 0 : 10 * index;
-      output_stall_percent = (names[index] == "pending_deposit") ? 0 : 5 * index;
+      input_gap_percent = (names[index] == "pending_deposit") ? 0 : 10 * (index % 8);
+      output_stall_percent = (names[index] == "pending_deposit") ? 0 : 5 * (index % 8);
       run_case(names[index]);
+      read_register(STATUS_ADDRESS, status);
+      if (status[4] !== model_clamped[index] || reference.dose_clamped != model_clamped[index]) begin
+        fail($sformatf("vectors: case %s ends with STATUS 0x%04h and the bench's reference at %0d, the model at %0d",
+                       names[index], status, reference.dose_clamped, model_clamped[index]));
+      end
     end
     input_gap_percent = 0;
     output_stall_percent = 0;
@@ -2032,6 +2416,9 @@ module rhc_tb;
     clear_applied_at = -1;
     mark_index = -1;
     mark_cycle = 0;
+    output_held = 1'b0;
+    held_settled = 1'b0;
+    offer_from_cycle = 0;
     accepted_at_release = 1'b0;
     ready_low_run = 0;
     ready_long_drops = 0;
@@ -2098,6 +2485,7 @@ module rhc_tb;
       "vectors": test_vectors();
       "diffusion_limit": test_diffusion_limit();
       "held_resets": test_held_resets();
+      "dose_clamped": test_dose_clamped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -13,6 +13,8 @@ package rhc_tb_reference;
     int heat_gain;
     int diffusion;
     bit readout;
+    bit dose_clamped;
+    bit clamp_unknown;                 // set by test-mode shots, whose dose results are undefined
 
     function new();
       reset();
@@ -27,6 +29,8 @@ package rhc_tb_reference;
       heat_gain = 16'h0100;
       diffusion = 8'h10;
       readout = 1'b0;
+      dose_clamped = 1'b0;
+      clamp_unknown = 1'b0;
     endfunction
 
     // A DIFFUSION write above the limit is held at the limit
@@ -109,6 +113,7 @@ package rhc_tb_reference;
       corrected = ((longint'(dose) * longint'(dose_factor(temperature_value))) >> 15);
       if (corrected > CELL_MAX) begin
         corrected = CELL_MAX;
+        dose_clamped |= !readout;
       end
       dose_field = readout ? 16'(temperature_value) : 16'(corrected);
 
