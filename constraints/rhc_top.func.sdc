@@ -5,10 +5,10 @@ source [file join [file dirname [file normalize [info script]]] rhc_top.period.s
 create_clock -name core_clk -period $core_period [get_pins u_pll/CLK_OUT]
 
 # FORWARDED CLOCKS
-# core_clk_out on the notch wall and core_clk_out_west beside the shot inputs
+# core_clk_out on the notch wall and core_clk_out_in beside the shot inputs
 # are generated clocks, so the ports are timed as clocks and not as data.
 create_generated_clock -name core_clk_out -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports core_clk_out]
-create_generated_clock -name core_clk_out_west -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports core_clk_out_west]
+create_generated_clock -name core_clk_out_in -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports core_clk_out_in]
 
 # REFERENCE CLOCK
 create_clock -name ref_clk -period 40.0 [get_ports ref_clk]

@@ -7,7 +7,7 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 # Both forwarded clocks carry the scan clock in this mode, since the scan mux
 # selects it ahead of the point where they are tapped.
 create_generated_clock -name core_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports core_clk_out]
-create_generated_clock -name core_clk_out_west -source [get_ports scan_clk] -divide_by 1 [get_ports core_clk_out_west]
+create_generated_clock -name core_clk_out_in -source [get_ports scan_clk] -divide_by 1 [get_ports core_clk_out_in]
 
 # REFERENCE CLOCK
 create_clock -name ref_clk -period 40.0 [get_ports ref_clk]

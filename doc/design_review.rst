@@ -59,7 +59,7 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
        carries the core clock for the neighbours.
      - serious
      - Port delays count from the mean clock arrival at each interface's port registers, which stay
-       within 300 ps of it. core_clk_out and core_clk_out_west leave ahead of that mean by a stated
+       within 300 ps of it. core_clk_out and core_clk_out_in leave ahead of that mean by a stated
        lead at each corner, which the neighbours' trees match.
      - sign-off checks sdc and clocks, the flat-timing script's report of port-register arrival,
        the forwarded-clock check (run r11)
@@ -110,7 +110,7 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
      - core_clk_out is tapped at the port registers' mean arrival. The neighbour's flops see it
        later, by the neighbour's own insertion delay, which no budget accounts for.
      - serious for integration
-     - core_clk_out and a new core_clk_out_west on the west edge are tapped at the scan mux and
+     - core_clk_out and a new core_clk_out_in on the west edge are tapped at the scan mux and
        leave ahead of their port registers' mean arrival by a lead that the interface states at
        each corner. The neighbour builds its tree to that lead.
      - the forwarded-clock check, slow, typical and fast, extracted (run r11)
@@ -258,7 +258,7 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - Reworded. The reason is a sign-off report: release 1.1's figures fail the new power goals.
      - specification section Release 1.2
    * - SG-1
-     - The benches held core_clk_out and core_clk_out_west to 2/11 of the reference period, and
+     - The benches held core_clk_out and core_clk_out_in to 2/11 of the reference period, and
        rhc_top tied the dividers to 11 and 2. On the 13 / 2 grade the release 1.2 bench fails all
        eight runs on that check alone. Three core reset times were nanoseconds where fractions of
        a core cycle were meant, and the watchdog was 1 ms.

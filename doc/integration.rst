@@ -44,14 +44,14 @@ Pins
 
 Signal pins are on the west edge, the north edge and the notch wall, as the specification's table
 Pin edges lists them. The notch wall pins are fixed in bit order, with shot_out_valid, core_clk_out
-and shot_out_ready in the middle. core_clk_out_west stands next to shot_in_ready.
+and shot_out_ready in the middle. core_clk_out_in stands next to shot_in_ready.
 
 .. table:: Pin groups (run r19, ranges of pin centres)
 
    ============================  ==========  =========  ===========  =========================
    Ports                         Edge        Layer      Pin (um)     Range (um)
    ============================  ==========  =========  ===========  =========================
-   shot_in_*, core_clk_out_west  west        Metal3     0.72 x 0.20  y 1,447.74 to 1,537.62
+   shot_in_*, core_clk_out_in  west        Metal3     0.72 x 0.20  y 1,447.74 to 1,537.62
    shot_out_*, core_clk_out      notch wall  Metal3     0.72 x 0.20  y 1,427.58 to 1,566.18
    reg_*, clocks, resets, test   north       Metal2     0.20 x 0.72  x 1,630.56 to 1,956.96
    VDDA, VSSA                    south       TopMetal2  20 x 20      x 1,681.92 and 1,905.92
@@ -175,7 +175,7 @@ Clock                            Source                                 Period  
 ref_clk                          port, PLL reference and register port  40 ns        func, shift
 core_clk                         PLL output through the scan mux        6.154 ns     func
 scan_clk                         port, replaces core_clk in test mode   40 ns        shift
-core_clk_out, core_clk_out_west  generated on their ports               as core_clk  func, shift
+core_clk_out, core_clk_out_in  generated on their ports               as core_clk  func, shift
 ===============================  =====================================  ===========  ===========
 
 The chip supplies ref_clk and scan_clk. The PLL multiplies ref_clk by 13 and divides by 2, with its
@@ -184,7 +184,7 @@ included) and 50 ps hold uncertainty, with 5% derates. ref_clk and core_clk are 
 all crossings between them are inside the block.
 
 The shot formatter takes the core clock from core_clk_out and the shot source from
-core_clk_out_west. Both are tapped at the scan mux output, ahead of our tree, and reach their pins
+core_clk_out_in. Both are tapped at the scan mux output, ahead of our tree, and reach their pins
 through lines of repeaters. Each leaves its pin ahead of the mean clock arrival at its port
 registers by a lead, and the neighbour balances its own insertion, from our pin to its flops, to
 that lead at every corner. The interface specification, section Forwarded clocks, gives the leads
@@ -323,14 +323,14 @@ takes, and count from the clock's arrival at that pin, with the 20 fF load of ou
    ==============================  ==========================  ================================
    Ports                           Related pin                 Arcs
    ==============================  ==========================  ================================
-   shot_in_data, shot_in_valid     core_clk_out_west           setup_rising, hold_rising
-   shot_in_ready                   core_clk_out_west           rising_edge
+   shot_in_data, shot_in_valid     core_clk_out_in           setup_rising, hold_rising
+   shot_in_ready                   core_clk_out_in           rising_edge
    shot_out_data, shot_out_valid   core_clk_out                rising_edge
    shot_out_ready                  core_clk_out                setup_rising, hold_rising
    ==============================  ==========================  ================================
 
 - To time these arcs the chip creates a clock with the core clock's period at each of our pins
-  core_clk_out and core_clk_out_west. Their delays, like the writer's, are stored without the 5%
+  core_clk_out and core_clk_out_in. Their delays, like the writer's, are stored without the 5%
   derates, which the chip applies.
 - The checks are tabled against the input slew, and the delays against the net load with the
   pin's own capacitance included, as a timer reads it.
@@ -405,7 +405,7 @@ Open items
 ----------
 
 - Release 1.4 is signed off by run r38 from a clean clone at commit 0ceebcf, the partition, the
-  base top and the ECO's top with the release bars. On the base, core_clk_out_west's slow lead
+  base top and the ECO's top with the release bars. On the base, core_clk_out_in's slow lead
   reads 0.990 ns, on the edge of the interface's 0.96 +- 0.03 ns; the ECO's top, which is handed
   off, reads 0.981 ns. The kit's extra DRC rules ran on release 1.4's partition (before run r38)
   and not on its top.

@@ -70,7 +70,7 @@ Top ports
      - 1
      -
      - core clock for the shot formatter, ahead of the output port registers
-   * - core_clk_out_west
+   * - core_clk_out_in
      - out
      - 1
      -
@@ -195,7 +195,7 @@ temperature T when CTRL.READOUT is set. Every other bit, ``last`` included, pass
 Forwarded clocks
 ----------------
 
-The shot source clocks its side of the input stream from core_clk_out_west, and the shot formatter
+The shot source clocks its side of the input stream from core_clk_out_in, and the shot formatter
 its side of the output stream from core_clk_out. Each forwarded clock leaves its pin ahead of the
 mean clock arrival at its interface's port registers by the lead below. The port budgets of the
 specification count from that mean, so they hold at a neighbour's flops when the neighbour's own
@@ -238,7 +238,7 @@ The forwarded clocks follow the core clock at all times.
      - 0.86
      - 0.58
      - 0.03
-   * - core_clk_out_west
+   * - core_clk_out_in
      - shot_in_*
      - 0.96
      - 0.60

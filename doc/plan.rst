@@ -363,7 +363,7 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 The neighbours take the core clock from two ports: core_clk_out on the notch wall for the shot
-formatter, and core_clk_out_west on the west edge, among the shot input pins, for the shot source.
+formatter, and core_clk_out_in on the west edge, among the shot input pins, for the shot source.
 Port budgets count from the mean clock arrival at our port registers, while a neighbour's flops
 see the forwarded clock one tree of its own after our pin. Each forwarded clock therefore leaves
 its pin ahead of that mean by a lead that the neighbour matches with its own insertion. The
@@ -372,7 +372,7 @@ layout holds them within 0.03 ns, and with on-chip variation of the line the nei
 0.10 ns.
 
 Both clocks are tapped at the scan mux output, ahead of the core tree, so in shift mode they carry
-scan_clk. A tap buffer beside the mux keeps the load off the tree's root. core_clk_out_west's line
+scan_clk. A tap buffer beside the mux keeps the load off the tree's root. core_clk_out_in's line
 runs north along the spine and then west to its pin, with repeaters 900 um apart. core_clk_out's
 line is one 1.45 mm run from its tap to the port buffer, with no repeater. Each is a generated
 clock on its port in every mode.
@@ -401,7 +401,7 @@ the routed top, at each corner. That difference moved by up to 0.05 ns between f
 r26 and r28), more than the tolerance, so it is measured again on the routed top whenever the
 partition's views or the top's floorplan change, and the targets are set from it. core_clk_out
 keeps the estimate made before run r33, because targets from that run's measured difference made
-the flow drop the root delay, which the trim cannot restore, and left core_clk_out_west outside.
+the flow drop the root delay, which the trim cannot restore, and left core_clk_out_in outside.
 The interface's figures are the extracted ones, and the forwarded-clock check holds every rebuild
 to them at the slow, typical and fast corners.
 
@@ -566,7 +566,7 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
    1678 +------------------------+-------+ . . . . . . . . . . . . . . . +
         | shot buffer, 4 macros  |       |    notch (shot formatter)     |
         | shot input pins and    | spine | <- output pins, core_clk_out  |
-        | core_clk_out_west, west|       |                               |
+        | core_clk_out_in, west|       |                               |
    1300 +------------------------+       +-------------------------------+
         | stripe 1 (R0)          | (top  | stripe 2 (MY)                 |
     659 +------------------------+ logic)+-------------------------------+
@@ -597,7 +597,7 @@ The top is L-shaped. The shot formatter that we feed sits in the notch at the no
 
    * - Ports
      - Edge
-   * - shot_in_valid, shot_in_ready, shot_in_data, core_clk_out_west
+   * - shot_in_valid, shot_in_ready, shot_in_data, core_clk_out_in
      - west, beside the shot buffer
    * - shot_out_valid, shot_out_ready, shot_out_data, core_clk_out
      - the notch's east-facing edge
@@ -1163,8 +1163,8 @@ Limitations and open items
   0.66 (estimate from the issue rule).
 - A neighbour must build its tree to the forwarded clock's lead at every corner. Wires take a
   larger share of the repeater lines than of a tree, so the leads shrink from slow to fast faster
-  than a plain tree would (0.96 to 0.40 ns for core_clk_out_west). A neighbour tree that scales
-  like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_west)
+  than a plain tree would (0.96 to 0.40 ns for core_clk_out_in). A neighbour tree that scales
+  like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_in)
   off the fast-corner leads, inside the tolerance.
 - core_clk_out's lead at the fast corner was 0.599 ns on sign-off's extraction in run r33 and reads
   0.586 ns on the trim's extraction of release 1.4's base (run r36), inside the interface's 0.58
@@ -1180,7 +1180,7 @@ Limitations and open items
   program, not something the chip checks.
 - The shot input region's leaf clock buffers stay against its east edge (458 mW/mm2 in run r29),
   because inside the region they delay the input registers' clock by 0.065 ns and move
-  core_clk_out_west's lead off its target (run r34).
+  core_clk_out_in's lead off its target (run r34).
 - The region now takes its port buffers and leaves three whole rows free beside each capture strip,
   and no gcell of the band beside it overflows. On the base of release 1.4 the top's global routing
   still ends with 67 tracks over the adjusted capacity on 60 gcell edges and none over the raw
@@ -1188,7 +1188,7 @@ Limitations and open items
   to no violation, so detailed routing still starts with some overflow at the top.
 - The tree step's targets for the forwarded clock lines are the interface's leads less a
   difference measured on the routed top, and that difference moves with the floorplan: for
-  core_clk_out_west 0.560 and 0.375 ns in run r29, 0.438 and 0.333 ns on release 1.4's base (run
+  core_clk_out_in 0.560 and 0.375 ns in run r29, 0.438 and 0.333 ns on release 1.4's base (run
   r36). The lead trim's rounds then settle the leads, and the forwarded clock check judges them.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.

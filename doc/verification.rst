@@ -18,7 +18,7 @@ Top-level bench
 The bench plays three neighbours:
 
 - The shot source on the west edge offers shots on shot_in_* and reads shot_in_ready. It runs on
-  core_clk_out_west.
+  core_clk_out_in.
 - The shot formatter in the notch reads shot_out_* and drives shot_out_ready. It runs on
   core_clk_out.
 - The host uses the register port on ref_clk and drives and samples it on the falling edge.
@@ -26,7 +26,7 @@ The bench plays three neighbours:
 Input gaps and output stalls draw from two generators of their own, so a seed gives the same
 stimulus in both simulators, whatever order they run the source and the formatter in at an edge.
 Both forwarded clocks must have the core period of the PLL ratio (section PLL ratio), and each
-edge of core_clk_out_west must come within 0.5 ns of the matching edge of core_clk_out (the
+edge of core_clk_out_in must come within 0.5 ns of the matching edge of core_clk_out (the
 simulations have no delays).
 
 Every run checks the outputs against the model, the valid/ready rules of both streams, ready held
@@ -386,7 +386,7 @@ benches together.
 - The top bench runs ref_clk at +period_ns, which is 40 ns at the top. At the partition sign-off
   gives the partition's clock instead (any period under 20 ns), and the bench multiplies it by
   FB_DIV / OUT_DIV to get the reference period back.
-- At the end of every run the shortest period of core_clk_out and of core_clk_out_west must lie
+- At the end of every run the shortest period of core_clk_out and of core_clk_out_in must lie
   within 1% of the reference period times OUT_DIV / FB_DIV. The bench prints both periods with
   the ratio.
 - A core reset released after a core edge waits 0.22 of a core period, and the short core reset
@@ -414,7 +414,7 @@ ns. The new bench fails every run on a copy of the top whose divider ties stay 1
 
    BENCH FAIL at 127400.0 ns, core cycle 17412: core_clk_out period 7.272 ns, expected 6.154 ns
               (reference 40.000 ns x 2 / 13)
-   BENCH FAIL at 127400.0 ns, core cycle 17412: core_clk_out_west period 7.272 ns, expected
+   BENCH FAIL at 127400.0 ns, core cycle 17412: core_clk_out_in period 7.272 ns, expected
               6.154 ns (reference 40.000 ns x 2 / 13)
 
 Partition activity bench

@@ -220,7 +220,7 @@ proc interface_registers { inputs outputs } {
 if { $::env(DESIGN_NAME) eq "rhc_top" && $stage ne "3_place" } {
   foreach {port inputs outputs} [list \
     core_clk_out [get_ports shot_out_ready] [get_ports {shot_out_valid shot_out_data*}] \
-    core_clk_out_west [get_ports {shot_in_valid shot_in_data*}] [get_ports shot_in_ready]] {
+    core_clk_out_in [get_ports {shot_in_valid shot_in_data*}] [get_ports shot_in_ready]] {
     set registers [interface_registers $inputs $outputs]
     foreach corner {slow fast} {
       set arrivals {}

@@ -21,7 +21,7 @@ module rhc_top
   output logic [SHOT_BITS-1:0]  shot_out_data,
 
   output logic                  core_clk_out,
-  output logic                  core_clk_out_west,
+  output logic                  core_clk_out_in,
 
   input  logic                  reg_req,
   input  logic                  reg_write,
@@ -72,7 +72,7 @@ module rhc_top
   // The layout taps both from the scan mux output, ahead of the tree, so that
   // they lead the port registers by the neighbours' own insertion.
   assign core_clk_out = core_clk;
-  assign core_clk_out_west = core_clk;
+  assign core_clk_out_in = core_clk;
 
   rhc_pll_ctrl u_pll_ctrl (
     .ref_clk      (ref_clk),

@@ -564,7 +564,7 @@ def check_top(report, design, settings, masters):
         return "inside"
 
     wanted = [
-        (r"^(shot_in_|core_clk_out_west$)", "west"),
+        (r"^(shot_in_|core_clk_out_in$)", "west"),
         (r"^(shot_out_|core_clk_out$)", "notch wall"),
         (r"^(reg_|ref_clk$|core_rst_n$|ref_rst_n$|scan_|test_mode$)", "north"),
     ]
@@ -580,7 +580,7 @@ def check_top(report, design, settings, masters):
                 wrong.append(f"{name} on {side_of(x, y)}")
     report.check("pin sides", not wrong and counted > 0,
                  f"{counted - len(wrong)} of {counted} signal pins on their edges (shot input west,"
-                 f" with core_clk_out_west, output and core_clk_out on the notch wall, register, clock, reset and test north)"
+                 f" with core_clk_out_in, output and core_clk_out on the notch wall, register, clock, reset and test north)"
                  + (f"; off: {', '.join(wrong[:5])}" if wrong else ""))
 
     core_cells = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]

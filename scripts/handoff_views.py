@@ -22,7 +22,7 @@ TECH_LEF = os.path.join(PLATFORM_DIR, "lef", "sg13g2_tech.lef")
 
 # Ports of the top that a neighbour clocks from each forwarded clock
 FORWARDED = {
-    "core_clk_out_west": ("shot_in_valid", "shot_in_data[*]", "shot_in_ready"),
+    "core_clk_out_in": ("shot_in_valid", "shot_in_data[*]", "shot_in_ready"),
     "core_clk_out": ("shot_out_valid", "shot_out_data[*]", "shot_out_ready"),
 }
 

@@ -13,7 +13,7 @@ import sys
 
 # Pin groups of the integration notes, by port name patterns.
 GROUPS = [
-    ("shot_in_*, core_clk_out_west", ["shot_in_*", "core_clk_out_west"]),
+    ("shot_in_*, core_clk_out_in", ["shot_in_*", "core_clk_out_in"]),
     ("shot_out_*, core_clk_out", ["shot_out_*", "core_clk_out"]),
     ("reg_*, clocks, resets, test", ["reg_*", "ref_clk", "core_rst_n", "ref_rst_n", "scan_*", "test_mode"]),
     ("VDDA, VSSA", ["VDDA", "VSSA"]),

@@ -62,7 +62,7 @@ module rhc_tb;
   logic shot_out_ready;
   logic [63:0] shot_out_data;
   logic core_clk_out;
-  logic core_clk_out_west;
+  logic core_clk_out_in;
   logic reg_req;
   logic reg_write;
   logic [7:0] reg_addr;
@@ -86,7 +86,7 @@ module rhc_tb;
     .shot_out_ready (shot_out_ready),
     .shot_out_data  (shot_out_data),
     .core_clk_out   (core_clk_out),
-    .core_clk_out_west (core_clk_out_west),
+    .core_clk_out_in (core_clk_out_in),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -101,11 +101,11 @@ module rhc_tb;
   );
 
   // The core clock is seen only at its ports. The shot source on the west edge runs on
-  // core_clk_out_west and the sink in the notch on core_clk_out.
+  // core_clk_out_in and the sink in the notch on core_clk_out.
   logic core_clk;
   logic west_clk;
   assign core_clk = core_clk_out;
-  assign west_clk = core_clk_out_west;
+  assign west_clk = core_clk_out_in;
 
   // RUN SETTINGS
   string test_name;
@@ -337,7 +337,7 @@ module rhc_tb;
     last_core_fall = $realtime;
     if (core_watch && (last_core_edge - last_west_edge > FORWARD_SKEW_LIMIT ||
                        last_west_edge - last_core_edge > FORWARD_SKEW_LIMIT)) begin
-      fail($sformatf("core_clk_out rose at %0.3f ns, core_clk_out_west at %0.3f ns", last_core_edge,
+      fail($sformatf("core_clk_out rose at %0.3f ns, core_clk_out_in at %0.3f ns", last_core_edge,
                      last_west_edge));
     end
   end
@@ -446,7 +446,7 @@ module rhc_tb;
 
     if (core_watch && (last_core_fall - last_west_fall > FORWARD_SKEW_LIMIT ||
                        last_west_fall - last_core_fall > FORWARD_SKEW_LIMIT)) begin
-      fail($sformatf("core_clk_out fell at %0.3f ns, core_clk_out_west at %0.3f ns", last_core_fall,
+      fail($sformatf("core_clk_out fell at %0.3f ns, core_clk_out_in at %0.3f ns", last_core_fall,
                      last_west_fall));
     end
 
@@ -2493,7 +2493,7 @@ module rhc_tb;
     if (send_queue.size() != 0 || flight_queue.size() != 0) begin
       fail($sformatf("%0d shots never delivered", send_queue.size() + flight_queue.size()));
     end
-    $display("core clock %0.3f ns, core_clk_out_west %0.3f ns, reference %0.3f ns, FB_DIV %0d, OUT_DIV %0d",
+    $display("core clock %0.3f ns, core_clk_out_in %0.3f ns, reference %0.3f ns, FB_DIV %0d, OUT_DIV %0d",
              shortest_core_period, shortest_west_period, ref_period, FB_DIV, OUT_DIV);
     if (shots_delivered > 0 && (shortest_core_period < core_period * 0.99 ||
                                 shortest_core_period > core_period * 1.01)) begin
@@ -2502,7 +2502,7 @@ module rhc_tb;
     end
     if (shots_delivered > 0 && (shortest_west_period < core_period * 0.99 ||
                                 shortest_west_period > core_period * 1.01)) begin
-      fail($sformatf("core_clk_out_west period %0.3f ns, expected %0.3f ns (reference %0.3f ns x %0d / %0d)",
+      fail($sformatf("core_clk_out_in period %0.3f ns, expected %0.3f ns (reference %0.3f ns x %0d / %0d)",
                      shortest_west_period, core_period, ref_period, OUT_DIV, FB_DIV));
     end
     if (ready_long_drops > 3) begin

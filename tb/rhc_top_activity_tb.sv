@@ -395,7 +395,7 @@ module rhc_top_activity_tb;
   logic        shot_out_ready = 1'b0;
   logic [63:0] shot_out_data;
   logic        core_clk_out;
-  logic        core_clk_out_west;
+  logic        core_clk_out_in;
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
   logic [7:0]  reg_addr = '0;
@@ -417,7 +417,7 @@ module rhc_top_activity_tb;
     .shot_out_ready    (shot_out_ready),
     .shot_out_data     (shot_out_data),
     .core_clk_out      (core_clk_out),
-    .core_clk_out_west (core_clk_out_west),
+    .core_clk_out_in (core_clk_out_in),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

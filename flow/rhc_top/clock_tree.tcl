@@ -177,7 +177,7 @@ proc tap_tree { count loads nets chain } {
 
 set forwarded_clocks [list \
   core_clk_out $output_registers \
-  core_clk_out_west [port_registers {shot_in_*}]]
+  core_clk_out_in [port_registers {shot_in_*}]]
 set lines {}
 foreach {port_name registers} $forwarded_clocks {
   lassign [forwarded_clock_line $port_name $mux_output] port_buffer count

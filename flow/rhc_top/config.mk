@@ -79,15 +79,15 @@ export PLACE_DENSITY = 0.60
 # slow and the fast corner, with placement parasitics. Placement parasitics
 # see the lines slower than sign-off's extraction, so each target is the
 # interface's lead less the difference between this step and sign-off's
-# extraction at that corner: 0.560 and 0.375 ns for core_clk_out_west (run
+# extraction at that corner: 0.560 and 0.375 ns for core_clk_out_in (run
 # r29), 0.335 and 0.202 ns for core_clk_out (estimated before run r33). They
 # hold for the partition views and floorplan of those runs and are measured
 # again when either changes; the trim on the routed layout below takes out
 # what is left. Run r33 measured 0.403 and 0.251 ns for core_clk_out, but with
 # targets from those figures this step dropped the root delay, which the trim
-# cannot put back, and core_clk_out_west ended 0.05 ns off, so the estimate
+# cannot put back, and core_clk_out_in ended 0.05 ns off, so the estimate
 # stays. With the spare groups and the input region of release 1.4 this step
-# read core_clk_out_west 0.438 and 0.333 ns short of the routed leads (run
+# read core_clk_out_in 0.438 and 0.333 ns short of the routed leads (run
 # r36), took no root delay, and left the lead at 0.876 ns, so its targets
 # follow that measurement.
 #
@@ -100,13 +100,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export ROOT_DELAY_STAGES = 4
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_TAP = sg13g2_buf_16
-export FORWARDED_CLOCK_TAP_OFFSET = core_clk_out 40 core_clk_out_west -40
+export FORWARDED_CLOCK_TAP_OFFSET = core_clk_out 40 core_clk_out_in -40
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
-export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_west 900
+export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_in 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_west 0.522
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.067
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_in 0.522
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_in 0.067
 
 # FORWARDED CLOCK TRIM
 # On the routed layout, with sign-off's extraction of it at each corner, the
@@ -118,8 +118,8 @@ export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_west 0.067
 # by 0.13 ns slow and 0.08 ns fast (run r33). The trim's last extraction, not
 # its choice, gives the leads.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
-export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_west 0.96
-export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_west 0.40
+export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_in 0.96
+export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_in 0.40
 export TRIM_FILL_CELLS = $(FILL_CELLS)
 export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
 # A third round: on the layout of release 1.4 the second round's reroute of

@@ -5,7 +5,7 @@
 # (run r34). After global placement each buffer or inverter whose loads all
 # lie in the region joins it, at the centre of the pins that it connects.
 # The clock tree's leaf buffers stay out: inside, they delayed the input
-# registers' clock by 0.065 ns and moved core_clk_out_west's lead off its
+# registers' clock by 0.065 ns and moved core_clk_out_in's lead off its
 # target.
 set block [ord::get_db_block]
 set group [$block findGroup shot_input]

@@ -23,7 +23,7 @@ set corner 10
 # The shot input pins face the shot buffer's logic band, so that their wires
 # run straight into it rather than around the macros. The west forwarded clock
 # stands among them.
-set_io_pin_constraint -pin_names [get_ports {shot_in_* core_clk_out_west}] \
+set_io_pin_constraint -pin_names [get_ports {shot_in_* core_clk_out_in}] \
   -region left:[format %.2f $band_bottom]-[format %.2f $band_top]
 set_io_pin_constraint -pin_names [get_ports {reg_* ref_clk core_rst_n ref_rst_n scan_* test_mode}] \
   -region top:[format %.2f [expr {$spine_left + $corner}]]-[format %.2f [expr {$notch_x - $corner}]]

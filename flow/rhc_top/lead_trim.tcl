@@ -43,7 +43,7 @@ proc driver_cell { net } {
 set corners {slow fast}
 set forwarded_clocks [list \
   core_clk_out [port_registers {shot_out_*}] \
-  core_clk_out_west [port_registers {shot_in_*}]]
+  core_clk_out_in [port_registers {shot_in_*}]]
 
 # The root delay's stages, whose size moves both leads alike, and each line's
 # last repeater and port buffer.
