@@ -630,6 +630,73 @@ The spine is as wide as the top's own cells need at 55% of the spine less the PL
 plus the shot buffer's logic band. The PLL with its halo (250 um) fits inside it.
 
 
+Derivative top with the notch at the north-west
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second writer places the shot formatter at the north-west corner. For it the same RTL (module
+``rhc_top``) and the same hardened partition, with the same final DEF and GDS, are laid out as a
+second top level, ``rhc_top_nw``, under the same limits as ``rhc_top``. Its outline is ``rhc_top``'s
+mirrored about the vertical axis, so every distance that sets a timing or a drop stays as it is.
+
+.. code-block:: text
+
+   + . . . . . . . . . . . . . . +-------+------------------------+
+   |    notch (shot formatter)   |       | shot buffer, 4 macros  |
+   |  output pins, core_clk_out  | spine |  shot input pins and   |
+   |  on the west-facing wall -> |       |  core_clk_out_in, east |
+   +-----------------------------+       +------------------------+
+   | stripe 2 (R0)               | (top  | stripe 1 (MY)          |
+   +-----------------------------+ logic)+------------------------+
+   | channel                     |       | channel                |
+   +-----------------------------+       +------------------------+
+   | stripe 3 (R0)               |  PLL  | stripe 0 (MY)          |
+   +-----------------------------+-------+------------------------+
+
+- The east column holds stripes 0 and 1 and the shot buffer above them, and the west column holds
+  stripes 3 and 2 under the notch. Stripes west of the spine are placed R0 and those east of it MY,
+  so every partition's pins face the spine, as in ``rhc_top``.
+- Stripe k keeps its place in the data flow. Stripes 0 and 1 lie under the shot buffer, 1 and 2
+  nearest the dispatcher at the spine's north end, and the links 0-1 and 2-3 cross a 20 um
+  channel while 1-2 crosses the spine at its north end.
+- The shot input pins and core_clk_out_in are on the east edge at the shot buffer's logic band.
+  The corrected output and core_clk_out are on the notch's west-facing wall, at the spine's north
+  end. Register, clock, reset and test pins are on the north edge over the spine.
+- The PLL sits at the spine's south end with its pins facing north, and VDDA and VSSA come from two
+  pads on the south edge beside it, as in ``rhc_top``.
+- The shot input region is a fence at the east end of the shot buffer's band, and the channels and
+  the PLL halo carry the same blockages, mirrored.
+
+Both tops are built by the same scripts. The notch's corner (``NOTCH_CORNER``, ``ne`` or ``nw``)
+is the only setting that differs. The outline script mirrors the polygon, and the floorplan and pin
+scripts place every partition, macro, fence and pin from the polygon and the masters' sizes, with
+the side of each interface taken from the corner. Every later script finds its objects by query
+(the ports, the port registers, the PLL, the mux and the spare groups), so the clock tree, the
+forwarded clock lines, the lead trim, the spare groups and the routing hooks run unchanged.
+
+.. list-table:: What the mirror keeps
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - rhc_top_nw against rhc_top
+   * - Partial results, 16-cycle bound
+     - the link repeaters of stripes 0 and 3 sit as far from the dispatcher as in ``rhc_top``,
+       so every partial still reaches the top in cycle 9 and a shot leaves in cycle 15
+   * - Edge-column links
+     - the same three hops, 0-1 and 2-3 across a 20 um channel and 1-2 across the spine
+   * - Forwarded clock lines
+     - core_clk_out runs north along the spine to the west-facing wall, core_clk_out_in north
+       along the spine and then east to its pins, each of the same length as in ``rhc_top``
+   * - Shot input to the dispatcher
+     - from the east edge across the band and the spine's north end, the same distance
+   * - Static IR drop
+     - the shot buffer's band, the densest part of the top, lies on the east side under the same
+       TopMetal2 straps (50 um pitch across the whole die), so its drop is judged again by
+       sign-off on the routed ``rhc_top_nw``
+
+The rows, tracks and strap offsets are not mirrored with the outline, so the placer and router
+find their own solutions, and the derivative is signed off on its own like ``rhc_top``.
+
 Timing budgets
 --------------
 
