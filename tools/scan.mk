@@ -9,7 +9,7 @@ SCAN_NETLIST ?= 6_final.v
 flow_results = build/$(1)/flow/results/ihp-sg13g2/$(1)/base
 flow_reports = build/$(1)/flow/reports/ihp-sg13g2/$(1)/base
 
-.PHONY: scan-shift-sim scan-shift-sim-rhc_stripe scan-shift-sim-rhc_top
+.PHONY: scan-shift-sim scan-shift-sim-rhc_stripe scan-shift-sim-rhc_top scan-shift-sim-rhc_top_nw
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist
 
 scan-shift-sim: scan-shift-sim-rhc_stripe scan-shift-sim-rhc_top
@@ -29,6 +29,20 @@ scan-shift-sim-rhc_top:
 	  --model views/rhc_pll_model.sv \
 	  --simulator $(SIMULATE) --work build/scan/shift_rhc_top
 
+# The derivative top with the notch at the north-west: its own routed netlist
+# and chain report, with the partitions' own.
+NW_FLOW_RESULTS = build/rhc_top/flow/results/ihp-sg13g2/rhc_top/nw
+NW_FLOW_REPORTS = build/rhc_top/flow/reports/ihp-sg13g2/rhc_top/nw
+
+scan-shift-sim-rhc_top_nw:
+	$(SIMULATION_ENV) scripts/scan_shift_sim --level rhc_top \
+	  --netlist $(NW_FLOW_RESULTS)/$(SCAN_NETLIST) \
+	  --report $(NW_FLOW_REPORTS)/scan_chains.rpt \
+	  --block-netlist $(call flow_results,rhc_stripe)/$(SCAN_NETLIST) \
+	  --block-report $(call flow_reports,rhc_stripe)/scan_chains.rpt \
+	  --model views/rhc_pll_model.sv \
+	  --simulator $(SIMULATE) --work build/scan/shift_rhc_top_nw
+
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 reset-xcheck-rtl:
@@ -40,6 +54,15 @@ reset-xcheck-netlist:
 	  --netlist build/rhc_top/synth/rhc_top.v \
 	  --block-netlist build/rhc_stripe/synth/rhc_stripe.v \
 	  --simulator $(SIMULATE) --work build/scan/xcheck_netlist
+
+# Both tops share the RTL and the synthesized netlist, so each top's own check
+# runs on its routed netlist with the routed partition.
+.PHONY: reset-xcheck-rhc_top reset-xcheck-rhc_top_nw
+reset-xcheck-rhc_top reset-xcheck-rhc_top_nw: reset-xcheck-%:
+	$(SIMULATION_ENV) scripts/reset_xcheck --design designs/rhc_top.json \
+	  --netlist $(if $(filter rhc_top_nw,$*),$(NW_FLOW_RESULTS),$(call flow_results,rhc_top))/6_final.v \
+	  --block-netlist $(call flow_results,rhc_stripe)/6_final.v \
+	  --simulator $(SIMULATE) --work build/scan/xcheck_$*
 
 # The same scan shift on an ECO of the top: its routed netlist with the
 # partitions' own.
