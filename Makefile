@@ -12,7 +12,8 @@ include scripts/own_checks.mk
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
-	@echo "make views     hand-off views of both levels under build/handoff"
+	@echo "make views     hand-off views of both levels under build/handoff, and of the"
+	@echo "               derivative top with the notch at the north-west under build/handoff_nw"
 
 # MODEL AND VECTORS
 .PHONY: model-test cases pll-views
@@ -54,6 +55,11 @@ early-rhc_stripe: layout-place-rhc_stripe
 early-rhc_top: build/rhc_top/synth/rhc_top.v
 	$(SIGNOFF) run signoff/rhc_top.toml --early build/rhc_top/synth/rhc_top.v --out build/signoff/early_rhc_top $(SIGNOFF_ARGS)
 
+# The derivative top has the same netlist and constraints under its own limits.
+early-rhc_top_nw: build/rhc_top/synth/rhc_top.v
+	$(SIGNOFF) run signoff/rhc_top_nw.toml --early build/rhc_top/synth/rhc_top.v --out build/signoff/early_rhc_top_nw \
+	  $(SIGNOFF_ARGS)
+
 # EQUIVALENCE
 .PHONY: equivalence
 equivalence: $(EQUIVALENCE_VERDICTS)
@@ -80,7 +86,8 @@ ci:
 	  "floorplan targets=$(MAKE) layout-check-rhc_stripe" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
-	  "early rhc_top=$(MAKE) early-rhc_top"
+	  "early rhc_top=$(MAKE) early-rhc_top" \
+	  "early rhc_top_nw=$(MAKE) early-rhc_top_nw"
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
@@ -98,7 +105,12 @@ signoff:
 	  "scan shift=$(MAKE) scan-shift-sim" \
 	  "reset X check=$(MAKE) reset-xcheck" \
 	  "clock gates and macro accesses=$(MAKE) activity-check" \
-	  "resets on held state=$(MAKE) reset-reach"
+	  "resets on held state=$(MAKE) reset-reach" \
+	  "derivative top layout=$(MAKE) layout-final-rhc_top_nw" \
+	  "derivative top sign-off=$(SIGNOFF) run signoff/rhc_top_nw.toml $(SIGNOFF_ARGS)" \
+	  "derivative top own checks=$(MAKE) own-checks-nw" \
+	  "derivative top scan shift=$(MAKE) scan-shift-sim-rhc_top_nw" \
+	  "derivative top reset X check=$(MAKE) reset-xcheck-rhc_top_nw"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under
@@ -220,6 +232,7 @@ HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_STRIPE_DATABASE ?= $(call layout_results,rhc_stripe)/6_final.odb
 HANDOFF_STRIPE_LAYOUT ?= $(PARTITION_FINAL)
 HANDOFF_STRIPE_SIGNOFF ?= build/signoff/rhc_stripe
+HANDOFF_TOP_LEVEL ?= rhc_top
 HANDOFF_TOP_DATABASE ?= $(call layout_results,rhc_top)/6_final.odb
 HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
 HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top
@@ -232,10 +245,17 @@ HANDOFF_TOP_FILES = $(HANDOFF_TOP_LAYOUT)/rhc_top.gds \
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
 handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
 
-.PHONY: views handoff-views handoff-check
-views: handoff-views
+.PHONY: views handoff-views handoff-views-nw handoff-check
+views: handoff-views handoff-views-nw
 
-handoff-views: layout-final-rhc_stripe layout-final-rhc_top
+# The derivative top's hand-off is a set of its own, with the same partition.
+handoff-views-nw:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_nw HANDOFF_WORK=build/handoff_nw_work \
+	  HANDOFF_CHECK=build/handoff_nw_check HANDOFF_TOP_LEVEL=rhc_top_nw \
+	  HANDOFF_TOP_DATABASE=$(call layout_results,rhc_top_nw)/6_final.odb HANDOFF_TOP_LAYOUT=$(TOP_NW_FINAL) \
+	  HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_nw
+
+handoff-views: layout-final-rhc_stripe layout-final-$(HANDOFF_TOP_LEVEL)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
 	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/

@@ -16,8 +16,8 @@ proc read_macros { } {
   return $found
 }
 
-# The two rows next to the macro's pin edge, below it in R0 and above it when
-# mirrored, nearest first. Sixty-four scan flops are wider than the macro, so
+# The two rows next to the macro's pin edge (below it in R0 and MY, above it in
+# MX and R180), nearest first. Sixty-four scan flops are wider than the macro, so
 # even bits take the first row and odd bits the second.
 proc pin_edge_rows { macro } {
   set box [$macro getBBox]
@@ -27,7 +27,7 @@ proc pin_edge_rows { macro } {
     if { [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax] } {
       continue
     }
-    if { [$macro getOrient] eq "MX" } {
+    if { [$macro getOrient] in {MX R180} } {
       if { [$row_box yMin] >= [$box yMax] } {
         lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] [$row_box yMin]]
       }

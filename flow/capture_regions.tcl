@@ -28,10 +28,10 @@ proc capture_region { macro_name depth } {
     utl::error FLW 9831 "no capture flops found on the read data of $macro_name"
   }
 
-  # The pin edge is the bottom edge in R0 and the top edge when mirrored.
+  # The pin edge is the bottom edge in R0 and MY, and the top edge in MX and R180.
   set box [$macro getBBox]
   set reach [expr {round($depth * $dbu)}]
-  if { [$macro getOrient] eq "MX" } {
+  if { [$macro getOrient] in {MX R180} } {
     set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]]
   } else {
     set strip [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]]

@@ -10,10 +10,18 @@
 # top, removes the floorplan instead.
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
-layout_config = $(abspath flow/$(1)/config.mk)
-layout_results = build/$(1)/flow/results/ihp-sg13g2/$(1)/base
+
+# The derivative top rhc_top_nw is the top's design laid out again with the
+# notch at the north-west, as a variant of the top's flow with its own results.
+layout_design = $(if $(filter rhc_top_nw,$(1)),rhc_top,$(1))
+layout_variant = $(if $(filter rhc_top_nw,$(1)),nw,base)
+layout_level_args_rhc_top_nw = FLOW_VARIANT=nw NOTCH_CORNER=nw
+
+layout_config = $(abspath flow/$(call layout_design,$(1))/config.mk)
+layout_results = build/$(call layout_design,$(1))/flow/results/ihp-sg13g2/$(call layout_design,$(1))/$(call layout_variant,$(1))
 layout_inputs = -o $(abspath $(call layout_results,$(1)))/1_2_yosys.v -o $(abspath $(call layout_results,$(1)))/1_2_yosys.sdc
-layout_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(call layout_config,$(1)) $(FLOW_TOOL_ARGS) $(call layout_inputs,$(1))
+layout_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(call layout_config,$(1)) $(layout_level_args_$(1)) $(FLOW_TOOL_ARGS) \
+  $(call layout_inputs,$(1))
 
 # A stage's DEF is written by a second call, because the flow lists its
 # databases when it starts.
@@ -26,11 +34,13 @@ LAYOUT_TOP_LEFS = $(LAYOUT_LEFS) build/rhc_stripe/final/rhc_stripe.lef views/rhc
 LAYOUT_TOP_VIEWS = build/rhc_stripe/final/rhc_stripe.lef build/rhc_stripe/final/rhc_stripe_slow.lib \
   build/rhc_stripe/final/rhc_stripe_fast.lib views/rhc_pll.lef views/rhc_pll_slow.lib views/rhc_pll_fast.lib
 
-LAYOUT_LEVELS = rhc_stripe rhc_top
+LAYOUT_LEVELS = rhc_stripe rhc_top rhc_top_nw
+LAYOUT_TOPS = rhc_top rhc_top_nw
 layout_targets = $(addprefix layout-$(1)-,$(LAYOUT_LEVELS))
 
 # The layout's constraints, chosen as in flow/common.mk.
-layout_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
+layout_sdc = $(firstword $(wildcard constraints/$(call layout_design,$(1)).flow.sdc) \
+  constraints/$(call layout_design,$(1)).func.sdc)
 
 # Settings read by a level's floorplan and by every stage after it. A change
 # in their content removes the floorplan, which the flow then redoes with all
@@ -40,6 +50,7 @@ layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/flo
   flow/rhc_top/io.tcl flow/rhc_top/lead_room.tcl flow/rhc_top/global_place.tcl flow/rhc_top/input_region.tcl flow/rhc_top/clock_root.tcl flow/rhc_top/pdn.tcl flow/rhc_top/analog_supply.tcl \
   flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/capture_regions.tcl flow/capture_placement.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_stitch.tcl scripts/spare_cover scripts/floorplan_outline.py $(LAYOUT_TOP_VIEWS)
+layout_settings_rhc_top_nw = $(layout_settings_rhc_top)
 
 # Hooks of the top's later stages, as stage:file,file. A change in their
 # content removes that stage's database alone.
@@ -47,14 +58,16 @@ layout_later_stages_rhc_top = \
   4_1_cts.odb:flow/post_cts.tcl,flow/macro_clocks.tcl,flow/rhc_top/clock_tree.tcl,flow/rhc_top/clock_arrivals.tcl \
   5_1_grt.odb:flow/rhc_top/global_route.tcl,flow/rhc_top/partition_diodes.tcl \
   6_1_fill.odb:flow/rhc_top/lead_trim.tcl,flow/rhc_top/clock_arrivals.tcl
+layout_later_stages_rhc_top_nw = $(layout_later_stages_rhc_top)
 
 define layout_sources
-layout-inputs-$(1): build/$(1)/synth/$(1).v $(wildcard constraints/$(1).*.sdc) scripts/inline_sdc
+layout-inputs-$(1): build/$(call layout_design,$(1))/synth/$(call layout_design,$(1)).v \
+  $(wildcard constraints/$(call layout_design,$(1)).*.sdc) scripts/inline_sdc
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_sources,$(level))))
 
-# The top starts from the partition's hand-off views, made when missing.
-layout-inputs-rhc_top: $(LAYOUT_TOP_VIEWS) build/rhc_stripe/final/rhc_stripe.gds
+# The tops start from the partition's hand-off views, made when missing.
+$(addprefix layout-inputs-,$(LAYOUT_TOPS)): $(LAYOUT_TOP_VIEWS) build/rhc_stripe/final/rhc_stripe.gds
 $(addprefix build/rhc_stripe/final/,rhc_stripe.lef rhc_stripe_slow.lib rhc_stripe_fast.lib rhc_stripe.gds):
 	$(MAKE) --no-print-directory layout-final-rhc_stripe
 
@@ -62,11 +75,12 @@ $(addprefix build/rhc_stripe/final/,rhc_stripe.lef rhc_stripe_slow.lib rhc_strip
 $(call layout_targets,inputs): layout-inputs-%:
 	mkdir -p $(call layout_results,$*)
 	scripts/inline_sdc $(call layout_sdc,$*) --out $(call layout_results,$*)/layout.sdc
-	for pair in build/$*/synth/$*.v:1_2_yosys.v $(call layout_results,$*)/layout.sdc:1_2_yosys.sdc; do \
+	for pair in build/$(call layout_design,$*)/synth/$(call layout_design,$*).v:1_2_yosys.v \
+	    $(call layout_results,$*)/layout.sdc:1_2_yosys.sdc; do \
 	  source=$${pair%%:*}; copy=$(call layout_results,$*)/$${pair##*:}; \
 	  cmp -s $$source $$copy || { cp $$source $$copy && rm -f $(call layout_results,$*)/1_synth.odb; }; \
 	done
-	{ cat $(layout_settings_$*); echo SCAN=$(SCAN); } \
+	{ cat $(layout_settings_$*); echo SCAN=$(SCAN) $(layout_level_args_$*); } \
 	  | sha256sum > $(call layout_results,$*)/settings.new
 	cmp -s $(call layout_results,$*)/settings.new $(call layout_results,$*)/settings.sha256 || \
 	  { mv $(call layout_results,$*)/settings.new $(call layout_results,$*)/settings.sha256 && rm -f $(call layout_results,$*)/2_1_floorplan.odb; }
@@ -98,7 +112,7 @@ $(call layout_targets,route): layout-route-%: layout-inputs-%
 layout_gds_inputs = $(call layout_results,$(1))/6_final.def \
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
-  $(if $(filter rhc_top,$(1)),build/rhc_stripe/final/rhc_stripe.gds)
+  $(if $(filter $(LAYOUT_TOPS),$(1)),build/rhc_stripe/final/rhc_stripe.gds)
 
 $(call layout_targets,final): layout-final-%: layout-inputs-%
 	$(call layout_flow,$*) $(abspath $(call layout_results,$*))/6_final.v $(abspath $(call layout_results,$*))/6_final.sdc
@@ -145,6 +159,7 @@ $(call layout_targets,views): layout-views-%:
 layout_view_inputs_rhc_stripe = flow/abstract.tcl scripts/inline_sdc $(wildcard constraints/rhc_stripe.*.sdc)
 layout_view_inputs_rhc_top = flow/abstract.tcl scripts/inline_sdc $(wildcard constraints/rhc_top.*.sdc) $(LAYOUT_TOP_VIEWS) \
   build/rhc_stripe/final/rhc_stripe_typ.lib views/rhc_pll_typ.lib
+layout_view_inputs_rhc_top_nw = $(layout_view_inputs_rhc_top)
 
 define layout_final_views
 cat $(call layout_results,$(1))/6_final.odb $(layout_view_inputs_$(1)) | sha256sum > $(call layout_results,$(1))/views.new
@@ -199,17 +214,20 @@ endef
 
 # TOP HAND-OFF
 # The final layout, netlist and parasitics are copied where sign-off reads
-# them, when their content differs.
+# them, when their content differs. Both tops keep the design's name, rhc_top.
 TOP_FINAL = build/rhc_top/final
+TOP_NW_FINAL = build/rhc_top_nw/final
 TOP_FILES = 6_final.def:rhc_top.def 6_final.gds:rhc_top.gds 6_final.v:rhc_top.v 6_final.spef:rhc_top.spef
 
-define layout_final_rhc_top
-mkdir -p $(TOP_FINAL)
+define top_final_files
+mkdir -p $(2)
 for pair in $(TOP_FILES); do \
-  source=$(call layout_results,rhc_top)/$${pair%%:*}; copy=$(TOP_FINAL)/$${pair##*:}; \
+  source=$(call layout_results,$(1))/$${pair%%:*}; copy=$(2)/$${pair##*:}; \
   cmp -s $$source $$copy || cp $$source $$copy || exit 1; \
 done
 endef
+layout_final_rhc_top = $(call top_final_files,rhc_top,$(TOP_FINAL))
+layout_final_rhc_top_nw = $(call top_final_files,rhc_top_nw,$(TOP_NW_FINAL))
 
 # REPORTS, CHECK AND PICTURE OF A PLACED LEVEL
 .PHONY: $(call layout_targets,report) $(call layout_targets,check) $(call layout_targets,picture)
@@ -222,7 +240,8 @@ $(call layout_targets,gate): layout-gate-%:
 	$(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/placement_checks.tcl) RUN_LOG_NAME_STEM=3_place_checks
 
 $(call layout_targets,check): layout-check-%:
-	python3 scripts/check_floorplan.py --config flow/$*/config.mk --def $(call layout_results,$*)/3_place.odb.def
+	python3 scripts/check_floorplan.py --config $(call layout_config,$*) $(addprefix --set ,$(layout_level_args_$*)) \
+	  --level $* --def $(call layout_results,$*)/3_place.odb.def
 
 layout-picture-rhc_stripe:
 	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(call layout_results,rhc_stripe)/3_place.odb.def \
@@ -242,26 +261,32 @@ layout-pictures-rhc_stripe:
 	  IMAGE_PNG=doc/images/rhc_stripe_routed.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl
 
-# The top's placed and routed pictures for the documents. The viewer leaves
+# Each top's placed and routed pictures for the documents. The viewer leaves
 # out cells narrower than a pixel, so each picture is drawn four times as wide
 # and then scaled down.
-.PHONY: layout-pictures-rhc_top
-layout-pictures-rhc_top:
-	$(call layout_flow,rhc_top) 3_place.odb.def
-	mkdir -p doc/images
-	for pair in $(call layout_results,rhc_top)/3_place.odb.def:placed $(TOP_FINAL)/rhc_top.def:routed; do \
-	  IMAGE_LEFS="$(LAYOUT_TOP_LEFS)" IMAGE_DEF=$${pair%%:*} IMAGE_PNG=build/rhc_top/$${pair##*:}_large.png \
+top_final_dir_rhc_top = $(TOP_FINAL)
+top_final_dir_rhc_top_nw = $(TOP_NW_FINAL)
+.PHONY: $(addprefix layout-pictures-,$(LAYOUT_TOPS))
+$(addprefix layout-pictures-,$(LAYOUT_TOPS)): layout-pictures-%:
+	$(call layout_flow,$*) 3_place.odb.def
+	mkdir -p doc/images build/$*
+	for pair in $(call layout_results,$*)/3_place.odb.def:placed $(top_final_dir_$*)/rhc_top.def:routed; do \
+	  IMAGE_LEFS="$(LAYOUT_TOP_LEFS)" IMAGE_DEF=$${pair%%:*} IMAGE_PNG=build/$*/$${pair##*:}_large.png \
 	    IMAGE_WIDTH=4000 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl || exit 1; \
-	  convert build/rhc_top/$${pair##*:}_large.png -resize 1000x doc/images/rhc_top_$${pair##*:}.png || exit 1; \
+	  convert build/$*/$${pair##*:}_large.png -resize 1000x doc/images/$*_$${pair##*:}.png || exit 1; \
 	done
 
 # SPARE GROUP MAPS
 # Each level's final layout drawn from its DEF by our own script: macros,
 # logic cells, the spare groups and the reach around each group.
-.PHONY: layout-spares-rhc_stripe layout-spares-rhc_top
+.PHONY: layout-spares-rhc_stripe layout-spares-rhc_top layout-spares-rhc_top_nw
 layout-spares-rhc_stripe layout-spares-rhc_top: layout-spares-%:
 	mkdir -p doc/images
 	scripts/spare_map --level $* --def build/$*/final/$*.def --png doc/images/$*_spares.png --width 1000
+
+layout-spares-rhc_top_nw:
+	mkdir -p doc/images
+	scripts/spare_map --level rhc_top --def $(TOP_NW_FINAL)/rhc_top.def --png doc/images/rhc_top_nw_spares.png --width 1000
 
 # ECO OF THE TOP
 # A change on the routed top is made from its spare cells and metal alone, as a

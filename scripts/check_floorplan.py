@@ -21,10 +21,10 @@ R0, MX, MY = "N", "FS", "FN"
 
 # SETTINGS
 
-def flow_settings(config, names):
+def flow_settings(config, names, assignments=()):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "-s", "-f", os.path.join(flow_home, "Makefile"),
-               f"DESIGN_CONFIG={os.path.abspath(config)}"] + [f"print-{name}" for name in names]
+               f"DESIGN_CONFIG={os.path.abspath(config)}"] + list(assignments) + [f"print-{name}" for name in names]
     output = subprocess.run(command, check=True, capture_output=True, text=True).stdout
     settings = {}
     for line in output.splitlines():
@@ -231,6 +231,35 @@ def on_line(value, target, slack=1.0):
     return abs(value - target) <= slack
 
 
+# A layout with the notch at the north-west is judged as its mirror image about
+# the vertical axis, so that one set of checks serves both tops.
+MIRRORED_ORIENT = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+
+
+def mirror_design(design, masters):
+    width = bounding_box(design["die"])[2]
+
+    def flip(rect):
+        return (width - rect[2], rect[1], width - rect[0], rect[3])
+
+    design["die"] = [(width - x, y) for x, y in design["die"]]
+    for component in design["components"].values():
+        if component["x"] is None:
+            continue
+        box = footprint(component, masters)
+        component["x"] = width - box[2]
+        component["placed_orient"] = component["orient"]
+        component["orient"] = MIRRORED_ORIENT.get(component["orient"], component["orient"])
+    for pin in design["pins"].values():
+        pin["places"] = [(width - x, y) for x, y in pin["places"]]
+    for blockage in design["blockages"]:
+        blockage["rect"] = flip(blockage["rect"])
+    for shape in design["special"]:
+        shape["rect"] = flip(shape["rect"])
+    for segments in design["wires"].values():
+        segments[:] = [(layer, flip(rect)) for layer, rect in segments]
+
+
 # REPORT
 
 class Report:
@@ -417,6 +446,9 @@ def check_stripe(report, design, settings, masters):
 # TOP
 
 def check_top(report, design, settings, masters):
+    if settings.get("NOTCH_CORNER") == "nw":
+        mirror_design(design, masters)
+        print("NOTE notch at the north-west: the layout is judged mirrored, so west below reads east")
     die = design["die"]
     box = bounding_box(die)
     corners = set(die)
@@ -477,9 +509,11 @@ def check_top(report, design, settings, masters):
         return
     pll = design["components"][plls[0]]
     pll_box = footprint(pll, masters)
-    report.check("pll place", on_line(pll_box[1], box[1], 0.01) and pll["orient"] == R0
+    # The PLL keeps R0 in both tops, its pins facing north.
+    pll_orient = pll.get("placed_orient", pll["orient"])
+    report.check("pll place", on_line(pll_box[1], box[1], 0.01) and pll_orient == R0
                  and spine_left <= pll_box[0] and pll_box[2] <= spine_right,
-                 f"at ({pll_box[0]:.1f}, {pll_box[1]:.1f}) {pll['orient']}, south edge of the spine, pins north")
+                 f"at ({pll_box[0]:.1f}, {pll_box[1]:.1f}) {pll_orient}, south edge of the spine, pins north")
 
     halo = float(settings["PLL_HALO"])
     halo_box = (pll_box[0] - halo, pll_box[1], pll_box[2] + halo, pll_box[3] + halo)
@@ -599,14 +633,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the level's flow configuration")
     parser.add_argument("--def", dest="layout", required=True, help="placed layout")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting passed to the flow, such as a variant's NOTCH_CORNER")
+    parser.add_argument("--level", help="level whose locked limits apply (default: the design's name)")
     args = parser.parse_args()
 
     names = ["DESIGN_NAME", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
              "CORE_AREA", "DIE_AREA", "SRAM_MASTER", "SCAN", "UTILIZATION", "PLACED_UTILIZATION", "PARTITION_MASTER", "PLL_MASTER",
-             "PLL_HALO"]
-    settings = flow_settings(args.config, names)
+             "PLL_HALO", "NOTCH_CORNER"]
+    settings = flow_settings(args.config, names, args.set)
     level = settings["DESIGN_NAME"]
-    with open(os.path.join(PROJECT_DIR, "signoff", f"{level}.limits.toml"), "rb") as limits_file:
+    with open(os.path.join(PROJECT_DIR, "signoff", f"{args.level or level}.limits.toml"), "rb") as limits_file:
         limits = tomllib.load(limits_file)
 
     masters = read_lef([settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split())

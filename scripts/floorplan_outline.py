@@ -71,9 +71,10 @@ def stripe(args):
 
 
 # TOP
-# An L-shaped die. The west column holds partitions 0 and 1 with the shot buffer
-# above them, the spine runs the full height east of it, and the east column
-# holds partitions 3 and 2 with the notch above. The height follows from the
+# An L-shaped die. One column holds partitions 0 and 1 with the shot buffer
+# above them, the spine runs the full height beside it, and the other column
+# holds partitions 3 and 2 with the notch above. The notch is at the north-east
+# (ne) or north-west (nw) corner. The height follows from the
 # partitions and the shot buffer; the spine is as wide as the top's own cells
 # need at the target utilization, counted over the spine less the PLL and its
 # halo, plus the shot buffer's logic band. Die and core are the same polygon:
@@ -94,7 +95,12 @@ def top(args):
 
     width = snap_up(2 * partition_width + spine, SITE_WIDTH)
     notch_x = snap_up(partition_width + spine, SITE_WIDTH)
-    polygon = (0.0, 0.0, width, 0.0, width, notch_y, notch_x, notch_y, notch_x, height, 0.0, height)
+    if args.notch == "ne":
+        polygon = (0.0, 0.0, width, 0.0, width, notch_y, notch_x, notch_y, notch_x, height, 0.0, height)
+    else:
+        # Mirrored about the vertical axis, so the spine keeps its place.
+        wall_x = width - notch_x
+        polygon = (0.0, 0.0, width, 0.0, width, height, wall_x, height, wall_x, notch_y, 0.0, notch_y)
     print(" ".join(f"{value:.2f}" for value in polygon + polygon))
 
 
@@ -127,6 +133,7 @@ def main():
     chip.add_argument("--growth", type=float, required=True,
                       help="cell area added by placement repair, as a factor")
     chip.add_argument("--scan", action="store_true")
+    chip.add_argument("--notch", choices=("ne", "nw"), default="ne", help="corner of the notch")
     chip.add_argument("--channel", type=float, required=True,
                       help="channel between partitions, and between partition 1 and the shot buffer")
     chip.add_argument("--buffer-band", type=float, required=True,

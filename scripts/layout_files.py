@@ -32,12 +32,13 @@ class Failure(Exception):
     pass
 
 
-# The top of release 1.1 is an ECO of release 1.0's routed top, kept as a
-# second variant of the top's flow with a sign-off configuration of its own.
-# The partitions have one variant.
+# An ECO of the routed top and the derivative top with the notch at the
+# north-west are variants of the top's flow, each with a sign-off
+# configuration of its own. The partitions have one variant.
 VARIANT = "base"
 SIGNOFF_CONFIGS = {("rhc_stripe", "base"): "rhc_stripe", ("rhc_top", "base"): "rhc_top",
-                   ("rhc_top", "eco"): "rhc_top_eco"}
+                   ("rhc_top", "eco"): "rhc_top_eco", ("rhc_top", "nw"): "rhc_top_nw"}
+HANDOFF_DIRS = {"eco": ("eco", "final"), "nw": ("rhc_top_nw", "final")}
 
 
 def variant(level):
@@ -50,7 +51,9 @@ def results_dir(level):
 
 def handoff_dir(level):
     """Where the finished layout's files are copied for sign-off."""
-    return os.path.join(BUILD_DIR, "eco", "final") if variant(level) == "eco" else os.path.join(BUILD_DIR, level, "final")
+    if variant(level) in HANDOFF_DIRS:
+        return os.path.join(BUILD_DIR, *HANDOFF_DIRS[variant(level)])
+    return os.path.join(BUILD_DIR, level, "final")
 
 
 def signoff_config(run):
@@ -213,8 +216,8 @@ def common_options(parser, tool=True):
     parser.add_argument("--stage", choices=("final", "latest"), default="final",
                         help="final layouts only, or each level's newest layout, with estimated wires before the final")
     parser.add_argument("--build", default=BUILD_DIR, help="tree of the flow's and sign-off's results")
-    parser.add_argument("--variant", choices=("base", "eco"), default="base",
-                        help="the top's layout: release 1.0 (base) or its release 1.1 ECO")
+    parser.add_argument("--variant", choices=("base", "eco", "nw"), default="base",
+                        help="the top's layout: the base, an ECO of it, or the derivative with the notch at the north-west")
     parser.add_argument("--out", default=os.path.join(PROJECT_DIR, "build", "own_checks"),
                         help="folder for the summary and the tool's logs")
     if tool:

@@ -37,6 +37,12 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=eco OWN_CHECKS_OUT=build/own_checks_eco \
 	  OWN_CHECKS="$(filter-out spare-reach,$(OWN_CHECKS))"
 
+# The same checks on the derivative top with the notch at the north-west, with
+# the partitions as they are.
+.PHONY: own-checks-nw
+own-checks-nw:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=nw OWN_CHECKS_OUT=build/own_checks_nw
+
 # CLOCK GATES AND MACRO ACCESSES
 # A short bench of each level in the simulator, at RTL and on a netlist. The
 # partition's fails when a clock gate pulses or a bank macro is enabled while

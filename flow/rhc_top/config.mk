@@ -17,13 +17,16 @@ export ADDITIONAL_GDS += $(PARTITION_VIEWS)/rhc_stripe.gds
 override export GDS_ALLOW_EMPTY = rhc_pll|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # OUTLINE
-# L-shaped: partitions 0 and 1 with the shot buffer above them in the west
-# column, the spine, and partitions 3 and 2 in the east column under the notch.
+# L-shaped: partitions 0 and 1 with the shot buffer above them in one column,
+# the spine, and partitions 3 and 2 in the other column under the notch.
 # The height follows from the partitions and the shot buffer; the spine is as
 # wide as the top's own cells need at the target utilization. The die is a
 # six-cornered polygon, which the floorplan, placement, grid and DEF all carry,
 # so the notch needs no blockage; only the pin placer knows no more than the
 # four sides of the bounding box, and io.tcl fixes the pins on the notch's wall.
+# The derivative top rhc_top_nw is this layout with NOTCH_CORNER = nw, as a
+# flow variant of its own; every script below takes the corner from it.
+export NOTCH_CORNER ?= ne
 export UTILIZATION = 55
 export PLACEMENT_GROWTH = 1.06
 export CHANNEL_WIDTH = 20
@@ -36,7 +39,7 @@ OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py top \
     $(PARTITION_VIEWS)/rhc_stripe.lef $(PROJECT_DIR)/views/rhc_pll.lef \
   --partition $(PARTITION_MASTER) --macro $(SRAM) --pll $(PLL_MASTER) --pll-halo $(PLL_HALO) \
   --utilization $(UTILIZATION) --growth $(PLACEMENT_GROWTH) $(if $(filter 1,$(SCAN)),--scan) \
-  --channel $(CHANNEL_WIDTH) --buffer-band $(BUFFER_BAND))
+  --channel $(CHANNEL_WIDTH) --buffer-band $(BUFFER_BAND) --notch $(NOTCH_CORNER))
 ifneq ($(.SHELLSTATUS),0)
 $(error the top outline could not be derived from its netlist and the partition's abstract)
 endif

@@ -1,7 +1,9 @@
 # OUTLINE FIGURES
 # The die is the L-shaped polygon of the configuration. Its bounding box and the
 # foot of the notch come from the polygon; everything else is placed from the
-# sizes of the partition and macro masters.
+# sizes of the partition and macro masters. Positions below are worked out for
+# a notch at the north-east and mirrored about the vertical axis for one at the
+# north-west.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,12 +14,21 @@ proc microns { value } {
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set notch_x [expr {$die_width}]
-set notch_y [expr {$die_height}]
+set wall_x $die_width
+set notch_y $die_height
 foreach {x y} $::env(DIE_AREA) {
-  if { $x > 0 && $x < $notch_x } { set notch_x $x }
+  if { $x > 0 && $x < $wall_x } { set wall_x $x }
   if { $y > 0 && $y < $notch_y } { set notch_y $y }
 }
+set mirrored [expr {$::env(NOTCH_CORNER) eq "nw"}]
+set has_top_right 0
+foreach {x y} $::env(DIE_AREA) {
+  if { $x == $die_width && $y == $die_height } { set has_top_right 1 }
+}
+if { $has_top_right != $mirrored } {
+  utl::error FLW 9813 "NOTCH_CORNER $::env(NOTCH_CORNER) does not match the die polygon $::env(DIE_AREA)"
+}
+set notch_x [expr {$mirrored ? $die_width - $wall_x : $wall_x}]
 
 set partition [$db findMaster $::env(PARTITION_MASTER)]
 set partition_width [microns [$partition getWidth]]
@@ -43,14 +54,29 @@ proc instances_of { master_name } {
 }
 
 proc place_fixed { name x y orientation } {
+  global mirrored die_width
+  if { $mirrored } {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set x [expr {$die_width - $x - [microns [$master getWidth]]}]
+    set orientation [dict get {R0 MY MY R0 MX R180 R180 MX} $orientation]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts [format "%-44s at %8.2f %8.2f %s" $name $x $y $orientation]
 }
 
+# A box of the north-east layout where it falls in this one.
+proc mirror_box { box } {
+  global mirrored die_width
+  lassign $box left bottom right top
+  if { $mirrored } {
+    return [list [expr {$die_width - $right}] $bottom [expr {$die_width - $left}] $top]
+  }
+  return $box
+}
+
 # PARTITIONS
-# Column order 0, 1 west of the spine and 2, 3 east of it, each with its pin
-# edge against the spine: the east column is mirrored. Partition 2 sits under
-# the notch, partition 3 in the south-east corner.
+# Column order 0, 1 under the shot buffer and 2, 3 under the notch, each with
+# its pin edge against the spine, so the column east of the spine is mirrored.
 set partitions [instances_of $::env(PARTITION_MASTER)]
 if { [llength $partitions] != 4 } {
   utl::error FLW 9811 "expected four partitions, found [llength $partitions]: $partitions"
@@ -91,7 +117,7 @@ foreach name $buffers {
 
 # SHOT INPUT REGISTER
 # The input delay leaves little of the cycle, so the cells that the shot input
-# ports drive, and the registers that those cells load, are kept at the west
+# ports drive, and the registers that those cells load, are kept at the outer
 # end of the buffer's band beside the pins.
 set inputs {}
 foreach port [$block getBTerms] {
@@ -137,7 +163,7 @@ set strip_top [expr {$buffer_bottom + $sram_height + $::env(CAPTURE_DEPTH)}]
 set strip_bottom [expr {$buffer_top - $::env(CAPTURE_DEPTH)}]
 set input_bottom [expr {$row_y + ceil(($strip_top - $row_y) / $row_height - 1e-6) * $row_height + $gap}]
 set input_top [expr {$row_y + floor(($strip_bottom - $row_y) / $row_height + 1e-6) * $row_height - $gap}]
-set dbu_box [lmap value [list 0 $input_bottom $::env(INPUT_REGION_WIDTH) $input_top] {
+set dbu_box [lmap value [mirror_box [list 0 $input_bottom $::env(INPUT_REGION_WIDTH) $input_top]] {
   expr {round($value * $dbu)}
 }]
 set region [odb::dbRegion_create $block shot_input]
@@ -153,7 +179,8 @@ puts [format "shot input region: %d cells, y %.2f to %.2f" [llength [lsort -uniq
 # At the south end of the spine, abutting the south edge, pins facing north.
 set plls [instances_of $::env(PLL_MASTER)]
 set pll_x [expr {$spine_left + round(($notch_x - $spine_left - $pll_width) / 2 / 0.48) * 0.48}]
-place_fixed [lindex $plls 0] $pll_x 0 R0
+# The spine lies at the same place in both outlines, so the PLL is not mirrored.
+place_macro -macro_name [lindex $plls 0] -location [list $pll_x 0] -orientation R0 -exact
 
 # PLL HALO
 # No cell and no signal wire within the halo. Its south, west and east sides
@@ -205,6 +232,6 @@ block_routing Metal2 [list $left $pin_strip_bottom [expr {$pll_x + $pll_width}] 
 # PLAIN CHANNELS
 # The channels between partitions 0 and 1, 3 and 2, and between partition 1 and
 # the shot buffer carry no cells.
-create_blockage -region [list 0 $partition_height $partition_width $upper_y]
-create_blockage -region [list $spine_right $partition_height $die_width $upper_y]
-create_blockage -region [list 0 [expr {$upper_y + $partition_height}] $partition_width $buffer_bottom]
+create_blockage -region [mirror_box [list 0 $partition_height $partition_width $upper_y]]
+create_blockage -region [mirror_box [list $spine_right $partition_height $die_width $upper_y]]
+create_blockage -region [mirror_box [list 0 [expr {$upper_y + $partition_height}] $partition_width $buffer_bottom]]

@@ -1,4 +1,4 @@
-# ROOM FOR THE WEST LEAD'S PORT BUFFER
+# ROOM FOR THE INPUT LEAD'S PORT BUFFER
 # The lead trim on the routed layout may size core_clk_out_in's port buffer
 # up to sg13g2_buf_16, 12 um wide, and frees only the fillers within 12 um of
 # it. The rows beside the pin, between the lower capture strip and the shot
@@ -9,5 +9,6 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set pin [[$block findBTerm core_clk_out_in] getBBox]
 set x [expr {[$pin xCenter] / $dbu}]
 set y [expr {[$pin yCenter] / $dbu}]
-create_blockage -region [list [expr {max($x - 48, 0)}] [expr {$y - 7.56}] [expr {$x + 48}] [expr {$y + 7.56}]] \
+set die_width [expr {[[$block getDieArea] xMax] / $dbu}]
+create_blockage -region [list [expr {max($x - 48, 0)}] [expr {$y - 7.56}] [expr {min($x + 48, $die_width)}] [expr {$y + 7.56}]] \
   -max_density 50
