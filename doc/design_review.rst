@@ -14,8 +14,11 @@ its capture gate's net), and a review of the grade's plan, by a reviewer with no
 given the requirements and the plan, found cases GR-1 to GR-10. Release 1.4's plan of spare cells
 and its metal-only ECO was reviewed the same way, with cases worked at the far end of the shot
 input arm, on a flop that needs scan and reset and on a clock-gated register group, and found
-cases SP-1 to SP-10. The specification and the interface
-specification carry every fix.
+cases SP-1 to SP-10. The specification and the interface specification carry every fix. The plan of
+the derivative top ``rhc_top_nw``, the same RTL and partition laid out with the notch at the
+north-west, was reviewed the same way before any of its layout, with cases worked on the links, the
+forwarded clock lines, the shot input arm and the supply of release 1.4's routed top (runs r36 and
+r38), and found cases NW-1 to NW-12, whose fixes the plan and the scripts have yet to take.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -486,6 +489,195 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - Corrected in the specification.
      - sign-off power of the base against release 1.3
+   * - NW-1
+     - The plan gives the notch's corner as the only setting that differs, but the level's name
+       selects the rest. ``flow/common.mk`` sets the design name to the level, so a level
+       ``rhc_top_nw`` links a module that the RTL lacks and reads a ``constraints/rhc_top_nw``
+       SDC that does not exist. Built instead as a variant of ``rhc_top``, it still finds
+       ``rhc_top`` in every hook and check: the scan stitch's chain plan is keyed by design name,
+       ``scripts/layout_files.py`` fixes the top to ``rhc_top`` with the variants base and eco, so
+       the own checks (channels, PLL, SRAM leads, spare reach, flat timing, insertion, forwarded
+       clocks) read ``rhc_top``'s build, the lead trim extracts through ``signoff/rhc_top.toml``,
+       the layout targets, ``make signoff`` and CI's early step list ``rhc_top`` alone, and the
+       abstract and GDS take the cell name ``rhc_top``. Beside its locked limits
+       ``rhc_top_nw`` has no sign-off configuration.
+     - serious
+     - The plan states that ``rhc_top_nw`` is a variant of the ``rhc_top`` flow (design
+       ``rhc_top``, notch corner nw) with its own results, its own sign-off configuration on the
+       same design description, a variant nw in the own checks and their make include, the
+       variant's configuration in the lead trim, a layout and sign-off step in ``make signoff``,
+       an early step in CI, and the name of its hand-off cell.
+     - to be run: CI's early step on ``rhc_top_nw``; each own check with the nw variant, seen
+       failing once on ``rhc_top``'s layout
+   * - NW-2
+     - The floorplan and pin scripts place the north-east top only. With the mirrored polygon on
+       release 1.4's sizes (inner corner at 1,620.48, 1,323.00) ``floorplan.tcl`` and ``io.tcl``
+       take the notch's x as the spine's east edge, so the spine is 0 um wide: partitions 0 and 1
+       go R0 at x = 0, 2 and 3 MY at x = 1,620.48 over the spine and the east column, the shot
+       buffer macros at x = 0 and 836 above y = 1,340.32, inside the notch, the PLL at
+       x = 1,520.64 across a partition, the north pin range runs from 1,630.48 down to 1,610.48,
+       and the wall pins stand at x = 1,619.91, inside the notch. ``floorplan_outline.py``
+       prints the north-east polygon alone.
+     - serious
+     - The plan lists every item that depends on the corner, and the scripts take each from the
+       setting: the polygon, the spine from the partition width to the die width less it (1,620.48
+       to 1,964.64 um in both tops), partitions 0 and 1 in the column under the shot buffer and 2
+       and 3 under the notch, R0 west of the spine and MY east of it, the shot buffer with its
+       plain channel in its column, the wall pins' offset and the north range from the notch
+       wall to the far edge of the spine.
+     - to be run: the floorplan check on ``rhc_top_nw``'s placed layout, after NW-7
+   * - NW-3
+     - The plan does not give the PLL's orientation, and three scripts read its pins in the
+       master's frame. Placed MY, as a true mirror needs, the PLL's pins move to 60.8 to 152.0 um
+       from its west edge while the Metal2 corridors of ``floorplan.tcl`` stay at 48.0 to
+       139.2 um, each pin at least 1.6 um from a corridor's centre, so all 12 signal pins (REF_CLK
+       and CLK_OUT among them) are closed in. ``clock_root.tcl`` puts the scan mux over x + 120 um
+       while CLK_OUT is at x + 80 um. ``analog_supply.tcl`` keeps the VDDA pad west and the VSSA
+       pad east, so the 20 um VDDA strap runs from x - 22 to x + 170 um across the VSSA pin at
+       x + 30 to x + 50 um, and the VSSA strap across VDDA, which shorts the two on TopMetal2.
+       Kept R0, the clock root is not mirrored: CLK_OUT stays at x = 1,812.48, 19.9 um east of
+       the spine's centre line (run r36).
+     - serious
+     - The PLL stays R0 in both tops, as its team drew its views and pads, and the plan states
+       what that leaves unmirrored (NW-4). The corridors and the mux's place come from the placed
+       pins, and each analog pad from the side of its placed supply pin, so that another
+       orientation cannot pass unnoticed.
+     - to be run: the PLL checks and sign-off's routing and LVS on ``rhc_top_nw``
+   * - NW-4
+     - The plan says both forwarded clock lines keep their length. In run r36 core_clk_out runs
+       1,432.9 um from its tap at x = 1,854.72 to its port buffer beside the pin at
+       (1,964.07, 1,512.00), and core_clk_out_in (core_clk_out_west there) 3,306.6 um: 833.5,
+       768.4, 835.9 and 20.0 um through three repeaters to a port buffer that placement left at
+       x = 805.44, then 848.8 um unbuffered to its pin at x = 0.36. The tap offsets are signed
+       toward the north-east top's pins (core_clk_out +40 um, core_clk_out_in -40 um) and
+       CLK_OUT stays east of centre (NW-3), so in the mirror core_clk_out grows by 124 um with the
+       offsets as set, or by 41 um with their signs flipped, and core_clk_out_in by 42 um or
+       -40 um. With the lines' resistance and capacitance of run r38's extraction scaled by
+       length (856 ohm and 0.184 pF slow for core_clk_out), core_clk_out reaches its pin 0.029 and
+       0.015 ns later (slow, fast) for 124 um and 0.010 and 0.005 ns for 41 um, and core_clk_out_in
+       moves by about 0.006 ns (estimates). Against run r38's leads (1.356 and 0.586 ns for 1.37
+       and 0.58, 0.990 and 0.417 ns for 0.96 and 0.40, +- 0.03) the offsets as set put
+       core_clk_out's slow lead at 1.327 ns and flipped ones core_clk_out_in's at about 0.996 ns,
+       both outside, and the root delay moves both leads alike. core_clk_out's run from the mux,
+       which decides its repeaters, grows from about 1,470 to 1,520 um, 80 um short of the
+       1,600 um spacing at which it would take a repeater, which kept its fast lead out of reach
+       in runs r28, r29 and r32.
+     - serious
+     - Each tap is placed at the mirror image of ``rhc_top``'s about the spine's centre line, by
+       an offset from that line whose sign follows the side of its pin, rather than at a signed
+       offset from the mux. core_clk_out_in's port buffer gets a place by rule, so that the
+       line's length follows the outline in both tops. The plan states the differences left.
+     - to be run: the forwarded clocks check on ``rhc_top_nw`` at the slow, typical and fast
+       corners
+   * - NW-5
+     - The flow's lead targets (core_clk_out 1.035 and 0.378 ns, core_clk_out_in 0.522 and
+       0.067 ns) are the interface's leads less a difference measured on ``rhc_top``'s routed
+       layout. The specification's Forwarded clocks section says that difference moves with the
+       floorplan (up to 0.05 ns between runs r26 and r28, 0.12 ns for core_clk_out_in between runs
+       r29 and r36) and is measured again when the floorplan changes. ``rhc_top_nw`` then needs a
+       first routed layout and targets of its own, which the plan's single setting rules out. The
+       plan also does not say whether the interface's one table of leads binds ``rhc_top_nw``,
+       though the forwarded clocks check reads that table and release 1.4 meets it with nothing
+       to spare (core_clk_out_in 0.990 ns, listed in ``signoff/pending``).
+     - moderate
+     - The plan states that ``rhc_top_nw`` meets the interface's leads as they stand, so that one
+       neighbour design serves both writers, budgets a first layout to measure the differences,
+       and lists its lead targets among the settings that differ between the two tops.
+     - to be run: the forwarded clocks check on ``rhc_top_nw``, with a run record of the
+       measured differences
+   * - NW-6
+     - The plan gives no orientation for the shot buffer macros. Mirrored as drawn, the upper row
+       turns MY and the lower row R180. ``capture_regions.tcl`` and ``capture_placement.tcl``
+       take every orientation but MX for pins down, so the lower macros' 25 um capture strip and
+       capture rows go below them (y 1,315.32 to 1,340.32), over the 20 um plain channel and
+       partition 1, 118.78 um from A_DOUT, which faces up into the band. The SRAM read needs its
+       flops at the pins (specification, SRAM read path). Mirroring gains nothing: A_ADDR, A_CLK,
+       A_MEN and A_DLY sit at 376 to 409 um of the 784.48 um width, and A_DIN and A_DOUT span
+       it.
+     - moderate
+     - The macros stay R0 (upper row) and MX (lower row) in both tops, and the plan says so. The
+       capture scripts take the pin edge from the orientation's flip in y (MX and R180).
+     - to be run: the floorplan check's macro orientation and the SRAM leads check on
+       ``rhc_top_nw``
+   * - NW-7
+     - ``scripts/check_floorplan.py`` judges the north-east top alone, and its level branch is
+       keyed by design name. Run on run r36's placed top mirrored as the plan draws it
+       (partitions by index, shot buffer R0 and MX in the east column, PLL R0), it fails the
+       L-shape (it requires the north-east corner missing), partition places, partition
+       orientation, PLL place and pin sides (67 of 205), and passes the shot buffer check,
+       "north-west above partition 1", for macros in the north-east, because that test and the
+       PLL's take the spine from partition 0's east edge, here 3,585.12 um.
+     - moderate
+     - The check reads the notch's corner from the flow's settings and derives from it the
+       missing corner, the columns, the partitions' places by index and orientations by side,
+       the shot buffer's column and every pin edge, with the spine taken from the polygon.
+     - to be run: the floorplan check on ``rhc_top_nw``'s placed layout, and once on
+       ``rhc_top``'s with the corner nw, where it must fail
+   * - NW-8
+     - The shot input arm keeps its budget only if its region moves with it. In run r36 the shot
+       input pins stand at x = 0.36, y 1,462.86 to 1,546.86, the port registers in a fence at
+       x = 0 to 240 um, and shot_in_ready's register at x = 340. Run r38 keeps 0.989 ns from
+       shot_in_valid to shot_in_ready (2.63 ns inside), 1.190 ns into the data registers,
+       1.616 ns out on shot_in_ready and 2.008 ns from the head register to the dispatcher, slow.
+       For ``rhc_top_nw`` the scripts draw that fence at x = 0 to 240 um, inside the notch, put
+       the pins on the left edge (``io.tcl``) and the lead room blockage beside core_clk_out_in's
+       pin at x - 48 to x + 48 um, clipped at 0 only, so that at the east edge it stands 47.6 um
+       beyond the die.
+     - moderate
+     - The fence, the pin edge and the lead room follow the shot buffer's column, the fence
+       measured from the outer edge and the blockage clipped to the die on both sides.
+     - to be run: the floorplan check and sign-off's port budgets on ``rhc_top_nw``
+   * - NW-9
+     - The plan says links 0-1 and 2-3 cross a 20 um channel. The edge pins sit on the partition's
+       spine-facing edge, 159 to 227 um (lower edge) and 423 to 479 um (higher edge) above its
+       bottom, so in run r36 the hops run along the spine, pin to pin: 0-1 406 um up and 456 um
+       down, 1-2 609 and 559 um (345 um of them across the spine), 2-3 934 and 884 um, the
+       longest. The mirror keeps them, and the relay's four stages keep at least 2.87 ns at the
+       slow corner (run r38).
+     - minor
+     - None in the design. The plan's table gives these lengths.
+     - to be run: sign-off's setup on ``rhc_top_nw``
+   * - NW-10
+     - The plan holds the 16-cycle bound by the far link stages sitting as far from the
+       dispatcher as in ``rhc_top``, but it also leaves placement free, so those distances are
+       not kept. In run r36 the dispatcher's command register (1,625.28, 1,209.60) lies 834 um
+       from stripe 0's command stage and 1,129 um from stripe 3's, and the partial stages 17 to
+       273 um from the partitions' sum pins and 49 to 224 um from the dose scaling's registers.
+       The latency is set by the stage count, and each stage keeps at least 2.87 ns of setup,
+       slow (run r38: 3.15 ns into stripe 0's command stage, 4.41 ns on the partials). The
+       tightest path to the far stripes is the partition reset, 0.640 ns to stripe 0 and
+       0.646 ns to stripe 3.
+     - minor
+     - None in the design. The plan gives the stage count and these margins as the reason, and
+       says that partitions 0 and 1 move to the east column (MY) with every connection
+       unchanged.
+     - FIGURE max_latency in ``+test=workload``; to be run: sign-off's setup on ``rhc_top_nw``
+   * - NW-11
+     - The plan's row puts the shot buffer's band under TopMetal2 straps across the whole die.
+       Above y = 1,323 they end 2 um short of the notch wall, so the band's eight VDD straps
+       (1,962.64 um, 4.74 ohm each) reach one die edge: the west one in ``rhc_top``, the east one
+       in ``rhc_top_nw``. Sign-off feeds every strap over its whole length, since the straps are
+       the pins, so its drop (run r38: VDD 0.73 mV, VSS 1.05 mV against 12 mV) cannot change with
+       the side. Fed from the edge alone, the band's 19.0 mW (13.0 mW in its macros) would drop
+       about 5 mV along those straps in both tops (estimate, run r38's instance power spread
+       evenly). Nothing else is sided: the straps run east to west, the partitions keep their x,
+       the TopMetal1 straps meet the shot buffer macros within 1 um of where they do in
+       ``rhc_top``, and an R0 PLL keeps VDDA at 0.29 mV and VSSA at 0.61 mV.
+     - minor
+     - None in the grid. The plan's row states the feed that sign-off models, and the
+       integration notes give ``rhc_top_nw``'s strap ends.
+     - to be run: sign-off's ir on ``rhc_top_nw``
+   * - NW-12
+     - The requirements' floorplan item places the notch at the north-east, the shot input on the
+       west edge and the output on the notch's east-facing edge. The specification's Forwarded
+       clocks section (core_clk_out_in "on the west edge"), its pin edge table and the
+       integration notes describe that top alone, and the plan does not say that ``rhc_top_nw``
+       departs from the item or which of its limits still hold.
+     - minor
+     - The plan states the departure and that the channels, routing layers, PLL halo and pads
+       hold as in ``rhc_top``. The specification and the integration notes name each edge by the
+       notch's corner.
+     - reading of the documents
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,
