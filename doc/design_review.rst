@@ -492,15 +492,15 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
    * - NW-1
      - The plan gives the notch's corner as the only setting that differs, but the level's name
        selects the rest. ``flow/common.mk`` sets the design name to the level, so a level
-       ``rhc_top_nw`` links a module that the RTL lacks and reads a ``constraints/rhc_top_nw``
-       SDC that does not exist. Built instead as a variant of ``rhc_top``, it still finds
-       ``rhc_top`` in every hook and check: the scan stitch's chain plan is keyed by design name,
-       ``scripts/layout_files.py`` fixes the top to ``rhc_top`` with the variants base and eco, so
-       the own checks (channels, PLL, SRAM leads, spare reach, flat timing, insertion, forwarded
-       clocks) read ``rhc_top``'s build, the lead trim extracts through ``signoff/rhc_top.toml``,
-       the layout targets, ``make signoff`` and CI's early step list ``rhc_top`` alone, and the
-       abstract and GDS take the cell name ``rhc_top``. Beside its locked limits
-       ``rhc_top_nw`` has no sign-off configuration.
+       ``rhc_top_nw`` links a module that the RTL lacks, reads a ``constraints/rhc_top_nw`` SDC that
+       does not exist, and stops at the scan stitch, whose chain plans are keyed by design name.
+       Built instead as a variant of ``rhc_top``, it still finds ``rhc_top`` in the checks and steps
+       around the flow: ``scripts/layout_files.py`` fixes the top to ``rhc_top`` with the variants
+       base and eco, so the own checks (channels, PLL, SRAM leads, spare reach, flat timing,
+       insertion, forwarded clocks) read ``rhc_top``'s build, the lead trim extracts through
+       ``signoff/rhc_top.toml``, the layout targets, ``make signoff`` and CI's early step list
+       ``rhc_top`` alone, and the abstract and GDS take the cell name ``rhc_top``. Beside its locked
+       limits ``rhc_top_nw`` has no sign-off configuration.
      - serious
      - The plan states that ``rhc_top_nw`` is a variant of the ``rhc_top`` flow (design
        ``rhc_top``, notch corner nw) with its own results, its own sign-off configuration on the
