@@ -27,10 +27,13 @@ override export GDS_ALLOW_EMPTY = rhc_pll|RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE
 # The derivative top rhc_top_nw is this layout with NOTCH_CORNER = nw, as a
 # flow variant of its own; every script below takes the corner from it.
 export NOTCH_CORNER ?= ne
-export UTILIZATION = 55
+# The shot buffer's band is 15 um taller than release 1.4's, where global
+# routing overflowed between the macros, and the utilization is lowered so that
+# the band's rows do not narrow the spine (run r43).
+export UTILIZATION = 53
 export PLACEMENT_GROWTH = 1.06
 export CHANNEL_WIDTH = 20
-export BUFFER_BAND = 120
+export BUFFER_BAND = 135
 export PLL_HALO = 25
 ifneq ($(and $(wildcard $(PARTITION_VIEWS)/rhc_stripe.lef),$(wildcard $(SYNTH_NETLIST_FILES))),)
 OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py top \

@@ -8,6 +8,18 @@ source $::env(FLOW_DIR)/rhc_top/partition_diodes.tcl
 # vertical overflow fell from 43 to 26 tracks on run r34's clock tree.
 set_global_routing_layer_adjustment TopMetal1 0
 
+# METAL2 AND METAL3 RESERVE
+# The shares that fastroute.tcl holds back on Metal2 and Metal3 (65% and 50%)
+# shorten detailed routing on a flat block. Here the top's detailed routing
+# takes under a minute, and it cleared every gcell that global routing left
+# over that reserve in four releases. With them the global router ended as soon
+# as no edge lacked raw tracks, with 63 tracks still over the reserve, in the
+# shot buffer's band between the east macros and in the spine beside the
+# partitions' pins. Holding back 50% of Metal2 and 30% of Metal3 left 10 (run
+# r43).
+set_global_routing_layer_adjustment Metal3 0.3
+set metal2_reserve 0.5
+
 set block [ord::get_db_block]
 
 # SRAM CLOCK LEAVES
@@ -62,11 +74,10 @@ foreach inst [$block getInsts] {
 }
 
 # METAL2 RESERVE OVER THE PLL HALO
-# The 65% cut of Metal2 in fastroute.tcl keeps room for the cells' pin
-# access. Over the halo, which holds no cells, the corridors are the only
-# Metal2 tracks, and the cut left one track for the two pins of a gcell (run
-# r34). The halo is therefore left out: Metal2 is cut by region around it
-# instead of as a whole layer.
+# The Metal2 reserve keeps room for the cells' pin access. Over the halo, which
+# holds no cells, the corridors are the only Metal2 tracks, and a 65% cut left
+# one track for the two pins of a gcell (run r34). The halo is therefore left
+# out: Metal2 is cut by region around it instead of as a whole layer.
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set halo [expr {$::env(PLL_HALO) * $dbu}]
 set pll_box [$pll getBBox]
@@ -81,7 +92,7 @@ foreach box [list \
   [list 0 0 $halo_left $die_top] \
   [list $halo_right 0 $die_right $die_top] \
   [list $halo_left $halo_top $halo_right $die_top]] {
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.65
+  set_global_routing_region_adjustment $box -layer Metal2 -adjustment $metal2_reserve
 }
 
 # PLL PIN NETS
