@@ -60,6 +60,7 @@ export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export CAPTURE_DEPTH = 25
 export INPUT_REGION_WIDTH = 240
 export INPUT_REGION_GAP = 11.34
+export OUTPUT_REGION_DENSITY = 0.5
 export CLOCK_ROOT_INSTANCE = u_core_clock_mux.u_cell
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rhc_top/clock_root.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl

@@ -175,6 +175,43 @@ foreach inst [lsort -unique $inputs] {
 }
 puts [format "shot input region: %d cells, y %.2f to %.2f" [llength [lsort -unique $inputs]] $input_bottom $input_top]
 
+# OUTPUT QUEUE
+# The queue's control, its entries' clock gates and the output port registers
+# are kept beside the notch wall's pins, in the half of the spine next to the
+# wall. Left free, the placer moved the queue to the spine's south end, a
+# millimetre from its pins, and shot_out_ready's path into the entries' clock
+# gates missed by 0.36 ns after the tree (run r43). The entries' own registers
+# stay free: held in the spine's north end with the rest, they closed it to the
+# band's wires. The region is as tall as its cells need at
+# OUTPUT_REGION_DENSITY, in whole rows centred on the wall.
+set queue {}
+set queue_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match "u_out_queue.*" $name] || [string match "u_out_queue.g_entry*.dose*" $name] ||
+       [string match "u_out_queue.g_entry*.time_stamp*" $name] } {
+    continue
+  }
+  lappend queue $inst
+  set master [$inst getMaster]
+  set queue_area [expr {$queue_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set half_spine [expr {($spine_right - $spine_left) / 2}]
+set queue_height [expr {ceil($queue_area / $half_spine / $::env(OUTPUT_REGION_DENSITY) / $row_height) * $row_height}]
+set wall_middle [expr {($notch_y + $die_height) / 2}]
+set queue_bottom [expr {$row_y + round(($wall_middle - $queue_height / 2 - $row_y) / $row_height) * $row_height}]
+set queue_bottom [expr {min($queue_bottom, $row_y + floor(($die_height - $queue_height - $row_y) / $row_height + 1e-6) * $row_height)}]
+set queue_box [mirror_box [list [expr {$spine_left + $half_spine}] $queue_bottom $spine_right \
+  [expr {$queue_bottom + $queue_height}]]]
+set region [odb::dbRegion_create $block output_queue]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $queue_box { expr {round($value * $dbu)} }]
+set group [odb::dbGroup_create $region output_queue]
+foreach inst $queue {
+  $group addInst $inst
+}
+puts [format "output queue region: %d cells, %.0f um2, %s" [llength $queue] $queue_area $queue_box]
+
 # PLL
 # At the south end of the spine, abutting the south edge, pins facing north.
 set plls [instances_of $::env(PLL_MASTER)]
