@@ -34,6 +34,7 @@ proc macro_pins { names } {
   return $found
 }
 set address_enable [macro_pins {A_ADDR* A_MEN A_WEN A_REN}]
+set enables [macro_pins {A_MEN A_WEN A_REN}]
 set write_data [macro_pins {A_DIN* A_BM*}]
 set gate_enables [get_pins -quiet */GATE]
 
@@ -58,12 +59,20 @@ if { $::env(DESIGN_NAME) eq "rhc_stripe" } {
   set classes [list \
     "shot buffer SRAM read" [list -from $macros] \
     "shot buffer SRAM address and enable" [list -to $address_enable] \
+    "write pointer into SRAM enable" [list -from [get_cells -quiet u_shot_buffer.write_pointer*] -to $enables] \
+    "read pointer into SRAM enable" [list -from [get_cells -quiet u_shot_buffer.read_pointer*] -to $enables] \
     "shot buffer SRAM write data and mask" [list -to $write_data] \
     "shot buffer registers" [list -to [get_cells u_shot_buffer.*]] \
     "dispatch" [list -to [get_cells u_dispatch.*]] \
     "stripe links" [list -to [get_cells u_link.*]] \
     "into the partitions" [list -to [get_pins -of_objects $stripes -filter "direction == input"]] \
+    "partition cmd_ inputs" [list -to [get_pins -quiet u_stripe*/cmd_*]] \
+    "partition edge_ inputs" [list -to [get_pins -quiet -filter "direction == input" u_stripe*/edge_*]] \
+    "partition step_ and cfg_ inputs" [list -to [get_pins -quiet -filter "direction == input" {u_stripe*/step_* u_stripe*/cfg_*}]] \
     "from the partitions" [list -from $stripes] \
+    "partition sum_ outputs" [list -through [get_pins -quiet u_stripe*/sum_*]] \
+    "partition edge_ outputs" [list -through [get_pins -quiet -filter "direction == output" u_stripe*/edge_*]] \
+    "partition step_ outputs" [list -through [get_pins -quiet -filter "direction == output" u_stripe*/step_*]] \
     "partial sum" [list -to [get_cells {u_dose_scale.g_partial* u_dose_scale.sum_q*}]] \
     "table and interpolation" [list -to [get_cells {u_dose_scale.temperature_* u_dose_scale.table_* u_dose_scale.interpolation_* u_dose_scale.factor_*}]] \
     "dose multiply" [list -to [get_cells u_dose_scale.dose_*]] \
@@ -76,6 +85,10 @@ if { $::env(DESIGN_NAME) eq "rhc_stripe" } {
     "shot_out_ready, 2.9 ns in" [list -from [get_ports shot_out_ready]] \
     "register port inputs, 20 ns" [list -from [get_ports {reg_req reg_write reg_addr* reg_wdata*}]] \
     "register port outputs, 20 ns" [list -to [get_ports {reg_ack reg_rdata*}]] \
+    "register port and registers" [list -to [get_cells {u_reg_port.* u_regs.*}]] \
+    "scan inputs" [list -from [get_ports scan_in*]] \
+    "scan outputs" [list -to [get_ports scan_out*]] \
+    "core reset recovery" [list -from [get_cells -quiet u_pll_ctrl.u_core_reset_sync.second_stage*]] \
     "clock gate enables" [list -to $gate_enables] \
     "worst of all" {}]
 }
@@ -140,9 +153,18 @@ proc path_summary { path_end } {
     $depth $clocks [format "%.3f" $launch] [join $largest "; "]]
 }
 
+proc has_empty_option { options } {
+  foreach {flag value} $options {
+    if { [llength $value] == 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc report_classes { classes channel paths } {
   foreach {name options} $classes {
-    if { [llength $options] == 2 && [llength [lindex $options 1]] == 0 } {
+    if { [has_empty_option $options] } {
       puts $channel "$name | no such pins | | | | | |"
       continue
     }
