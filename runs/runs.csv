@@ -93,3 +93,5 @@ r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIG
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
+r42,2026-12-23,rhc_top,class analysis,0.184,0,,,,,release 1.3 top by path class on sign-off's extraction: worst shot_in_valid into shot_in_ready; write pointer into SRAM enable +0.689; flat worst +0.175 inside the partitions
+r42,2026-12-23,rhc_top,class analysis,0.010,0,,,,,release 1.4 top by path class: worst write pointer into macro 3 A_MEN (clock -0.04; data -0.46; falling edge setup -0.18 ns); three repair buffers sized up read +0.673 there and +0.416 for the top (estimate; not built)
