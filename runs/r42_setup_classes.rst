@@ -440,9 +440,10 @@ Ranked by expected gain on the top's worst slack.
    * - 1
      - Repair setup at the top with a 0.3 ns margin (``SETUP_SLACK_MARGIN`` in
        ``flow/rhc_top/config.mk``, as the partition does), and stop the clock tree step in
-       ``flow/post_cts.tcl`` when its setup repair is taken back while its own estimate still
-       misses, so that the cause is found instead of passed on. The flow reads the worst path
-       0.27 ns (final extraction) to 0.58 ns (global routing estimate) better than sign-off.
+       ``flow/post_cts.tcl`` when its setup repair leaves the netlist unchanged although setup
+       failed on its estimate before it (-0.665 ns on 13 endpoints at release 1.4), so that the
+       cause is found instead of passed on. The flow reads the worst path 0.27 ns (final
+       extraction) to 0.58 ns (global routing estimate) better than sign-off.
      - +0.4 ns on the top: three sizes on the worst path gave +0.673 ns there and +0.416 ns for
        the top in the estimate above. The word store and prefetch paths need buffers of the same
        kind.
