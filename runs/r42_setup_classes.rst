@@ -270,6 +270,13 @@ Two things let these buffers stand:
   Sign-off reads +0.010 ns. The top repairs setup with no margin, where the partition repairs
   with 0.3 ns for the same reason (run r36).
 
+Every cell on the worst paths into the SRAM enable, the word store's output and the prefetch count
+keeps the size and place that the timing-driven global placement gave it, and no later step
+changed one of them (compared in the DEFs of global placement, detailed placement, the clock tree
+and the final layout). At release 1.3 the repair behind the tree had resized ``rebuffer7347`` on
+the enable path from X1 to X2, and had moved ``rebuffer7286`` 112 um east to the far end of the
+dispatcher's long net into the prefetch count, with a size up.
+
 The paths are long because the shot buffer's control logic moved west. Macros 0 and 2 take their
 control pins at x = 387 um and macros 1 and 3 at x = 1,223 um, and the pointers, the fill count and
 the enable logic lie between them:
