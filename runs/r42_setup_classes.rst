@@ -4,7 +4,8 @@ Top setup by path class, release 1.3 against release 1.4
 The top's setup slack at the slow corner in func mode fell from +0.182 ns in release 1.3 to
 +0.010 ns in release 1.4, and flat timing across both levels from +0.175 to +0.038 ns. Run r42
 sorts the top's paths of both releases into classes, finds what moved the classes that lost, and
-ranks fixes in the top's flow. It builds no layout.
+ranks fixes in the top's flow. It builds no layout, and runs the first global placement alone
+to tell the floorplan changes apart.
 
 Method
 ------
@@ -406,9 +407,66 @@ The swap of the queue and the dose table is there in the first global placement,
 shorter total wire length that way (1,144,277 against 1,186,096 um), and the timing-driven second
 placement, which sees the pins, kept it. The inputs of the first placement that release 1.4
 changed are the partition's outline (7.56 um taller for its own spare groups, so the top is
-15.12 um taller), the input region's rows and the PLL halo's blockage to the gcell lines. Which
-of them tipped the spine cannot be told without a build. The swap brought the register port to
-its north-edge pins, and that class gained 0.34 ns.
+15.12 um taller), the input region's free rows and the PLL halo's blockage to the gcell lines.
+The placement runs below show that the free rows tipped the spine on release 1.4's floorplan,
+while on release 1.3's floorplan they move the shot buffer's control but leave the queue in the
+north. The swap brought the register port to its north-edge pins, and that class gained 0.34 ns.
+
+Placement runs
+--------------
+
+To tell the floorplan changes apart, the first global placement alone (the flow's command, its
+density and padding, 4 threads) was run again on copies of each release's floorplan database with
+one change at a time. The shot input region was taken down and made again with its 65 members. Made
+again with its own box, it gives the flow's wire length to the last digit (1,144,277.30 um), so the
+runs repeat the flow's.
+
+.. list-table:: First global placement, mean position (um)
+   :header-rows: 1
+   :widths: 34 14 14 14 14 14
+
+   * - Floorplan
+     - write_pointer x
+     - skid_count x
+     - output queue y
+     - dose table y
+     - wire length (um)
+   * - 1.3 as built
+     - 427
+     - 445
+     - 1,316
+     - 545
+     - 1,186,096
+   * - 1.3 with 1.4's free rows
+     - 354
+     - 327
+     - 1,243
+     - 633
+     - 1,170,608
+   * - 1.4 as built
+     - 349
+     - 310
+     - 281
+     - 1,048
+     - 1,144,277
+   * - 1.4 with 1.3's full-height region
+     - 464
+     - 478
+     - 1,329
+     - 519
+     - 1,169,728
+   * - 1.4 with the control held from x = 480 um
+     - 507
+     - 480
+     - 278
+     - 1,028
+     - 1,150,992
+
+The free rows beside the capture strips move the control west by 70 to 120 um on either floorplan,
+and 29 to 32 skid queue flops take the rows west of x = 240 um. On release 1.4's floorplan they also
+turn the spine around, and a full-height region turns it back. A region that holds the 36 pointer,
+count and issue flops east of x = 480 um (last row) brings the control back to release 1.3's final
+position and leaves the spine as it is. These runs place cells only; no timing was taken from them.
 
 Shot buffer registers and clock gate enables
 --------------------------------------------
@@ -464,15 +522,18 @@ Ranked by expected gain on the top's worst slack.
        with its edges on rows. This puts the queue where the plan places it and takes the
        choice away from the first placement.
      - Corrected output back toward +1.9 ns and the output queue toward +0.9 ns (release 1.3's
-       figures with the queue beside its pins). After fix 1 these classes set the limit.
+       figures with the queue beside its pins). After fix 1 these classes set the limit. Taking
+       the free rows back would also turn the spine, but it brings back run r34's overflow at the
+       region's east edge, and the placement runs show that the spine's order hangs on small
+       changes far from it.
      - A fence in the spine, whose columns under the TopMetal1 straps carry most of the top's
        overflow (run r34). The dose multiply then writes the queue over a longer distance, as in
        release 1.3.
    * - 3
-     - Keep the shot buffer's pointers, fill count and enable logic between the two macro pin
-       columns: a region from the input region's east edge to about x = 800 um in
-       ``flow/rhc_top/floorplan.tcl``, so that the skid queue may use the free rows but the
-       control may not follow it west.
+     - Keep the shot buffer's pointers, fill count and issue flops between the two macro pin
+       columns: a region from about x = 480 to 800 um in ``flow/rhc_top/floorplan.tcl``, so that
+       the skid queue may use the free rows but the control may not follow it west. The
+       placement run above holds them at x = 507 um.
      - About +0.3 ns on the east macros' enable and address and on the prefetch count beyond
        fix 1, from the 125 um that release 1.4 moved.
      - shot_in_ready's path from shot_in_valid (+0.991 ns) grows by about 0.1 to 0.15 ns for each
@@ -489,10 +550,12 @@ Ranked by expected gain on the top's worst slack.
 What failed or went unchecked
 -----------------------------
 
-- No layout was built. The gains of fixes 1 to 3 are estimates: fix 1 from resized cells on
-  fixed parasitics, fixes 2 and 3 from release 1.3's placement.
+- No layout was built beyond the first global placement. The gains of fixes 1 to 3 are
+  estimates: fix 1 from resized cells on fixed parasitics, fixes 2 and 3 from release 1.3's
+  placement and timing.
 - Why the repair behind the clock tree took its result back was not traced.
-- Which floorplan change of release 1.4 turned the spine around was not separated.
+- The placement runs changed the input region only. The partition's taller outline and the
+  halo's blockage were not taken back one at a time.
 - Hold was not classed. The fast corner and the typical corner were not classed.
 - The first 1.3 figure of the shot input class differs from sign-off's by 1.3 ps, since the port
   delay's reference register is chosen among equal ones.

@@ -95,3 +95,4 @@ r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
 r42,2026-12-23,rhc_top,class analysis,0.184,0,,,,,release 1.3 top by path class on sign-off's extraction: worst shot_in_valid into shot_in_ready; write pointer into SRAM enable +0.689; flat worst +0.175 inside the partitions
 r42,2026-12-23,rhc_top,class analysis,0.010,0,,,,,release 1.4 top by path class: worst write pointer into macro 3 A_MEN (clock -0.04; data -0.46; falling edge setup -0.18 ns); three repair buffers sized up read +0.673 there and +0.416 for the top (estimate; not built)
+r42,2026-12-23,rhc_top,first global placement,,,,,,,release 1.4 floorplan with release 1.3's full-height input region: control back east (write_pointer x 464 um) and output queue back north (y 1329 um); 1.3 floorplan with the free rows: control west (354 um) and queue north; placement only
