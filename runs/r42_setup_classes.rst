@@ -188,18 +188,21 @@ the register port and the partition outputs gained.
 Write pointer into SRAM enable
 ------------------------------
 
-Sign-off's worst path at release 1.4 (``timing/func/slow_1p08V_125C/setup.rpt``):
+Sign-off's worst path at release 1.4 (``timing/func/slow_1p08V_125C/setup.rpt``, a selection of
+its lines):
 
 ::
 
-   2.5594 ^ u_shot_buffer.write_pointer[6]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-   3.4915 ^ rebuffer6212/X (sg13g2_buf_2)                        149.7 fF, 0.4934
-   5.5753 v rebuffer7255/X (sg13g2_buf_2)                        102.9 fF, 0.3387
-   6.3686 ^ rebuffer7256/X (sg13g2_buf_1)                         99.0 fF, 0.5814
-   7.0836 ^ rebuffer7289/Y (sg13g2_inv_1)                         59.6 fF, 0.4054
-   7.2899 v u_shot_buffer.g_macro[3].u_sram.u_macro/A_MEN
-   7.8743 ^ u_shot_buffer.g_macro[3].u_sram.u_macro/A_CLK     (clkbuf_leaf_10_net5733_sram)
-            0.0102   slack (MET)
+   Fanout       Cap      Slew     Delay      Time   Description
+                      0.0789    0.0022    2.5594 ^ u_shot_buffer.write_pointer[6]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+       5  149.6910    0.4812    0.4934    3.4915 ^ rebuffer6212/X (sg13g2_buf_2)
+       6  102.9169    0.2754    0.3387    5.5753 v rebuffer7255/X (sg13g2_buf_2)
+       6   98.9986    0.6248    0.5814    6.3686 ^ rebuffer7256/X (sg13g2_buf_1)
+       1   59.6273    0.3847    0.4054    7.0836 ^ rebuffer7289/Y (sg13g2_inv_1)
+                      0.2024    0.0260    7.2899 v u_shot_buffer.g_macro[3].u_sram.u_macro/A_MEN (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                      0.1211    0.0180    7.8743 ^ u_shot_buffer.g_macro[3].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+                               -0.5231    7.3001   library setup time
+                                          0.0102   slack (MET)
 
 .. list-table:: Worst path into macro 3's A_MEN (ns, um)
    :header-rows: 1
@@ -250,8 +253,7 @@ The clock moved the path by 0.04 ns. The macro takes its clock where its capture
 (``flow/macro_clocks.tcl``), and at release 1.4 that leaf was full, so its macro pins moved to a
 copy of the leaf buffer (``_sram``, ``flow/rhc_top/global_route.tcl``) at the same arrival. The
 launching flop hangs three buffer levels under that leaf, 0.67 ns later after the pessimism is
-removed, against 0.63 ns in release 1.3. This skew is the price of the SRAM read lead and was
-not changed by release 1.4.
+removed, against 0.63 ns in release 1.3. This skew is the price of the SRAM read lead.
 
 The rest is the data path and the endpoint's edge. The SRAM's Liberty asks 0.13 ns more setup for
 a falling A_MEN than for a rising one at the same slews, and release 1.4's worst edge is the falling
