@@ -22,8 +22,10 @@ another register of the same mean arrival.
 
 The flat runs read both levels' sign-off netlists and the partition's SPEF once for each instance.
 Positions come from each release's final DEF, and from the global placement databases of the
-same builds, written out as DEF. The classes are those of ``flow/path_classes.tcl``, which now
-holds the added ones, and each class reports its worst path.
+same builds, written out as DEF. The classes follow ``flow/path_classes.tcl``, which now holds the
+added ones, and each class reports its worst path. In these runs the unit classes (shot buffer
+registers, dispatcher, stripe links, dose scale, output queue, clock gate enables) start at the
+top's registers, so that port paths stay in the port classes.
 
 Classes
 -------
