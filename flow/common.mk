@@ -34,6 +34,18 @@ export ADDITIONAL_LIBS += $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 # Repair works on both the slow and the fast corner, as sign-off times both.
 export CORNERS = slow fast
 
+# PARASITICS
+# Estimates take layer values fitted to sign-off's extraction in place of the
+# platform's, which read the partition's worst paths 0.48 ns faster than
+# sign-off at global route (run r40). The final extraction uses sign-off's
+# rules file and the layer values' via resistance. The platform names its own
+# copy of the rules after the design's settings are read, hence the override.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+override export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ifeq ($(wildcard $(RCX_RULES)),)
+$(error no extraction rules at $(RCX_RULES); set PDK_ROOT)
+endif
+
 # FLOORPLAN
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
