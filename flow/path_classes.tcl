@@ -11,13 +11,75 @@ if { $stage ne "3_place" } {
   set_propagated_clock [all_clocks]
 }
 set scene slow
-if { $stage eq "6_final" } {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-  set parasitics "the flow's extraction"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement parasitics"
+
+# PARASITICS
+# A routed stage reads the flow's extraction and an earlier one its placement
+# estimate, unless CLASS_PARASITICS names placement, global_route, extraction
+# (done again in this session) or spef (CLASS_SPEF, a corner and a file each).
+# An extraction holds the rules' typical capacitance, which each corner reads
+# scaled by the factor that the layer values give for it, as sign-off does.
+proc read_corner_spefs { spef } {
+  foreach corner $::env(CORNERS) {
+    set scale 1.0
+    if { [info exists ::extraction_capacitance_scale] && [dict exists $::extraction_capacitance_scale $corner] } {
+      set scale [dict get $::extraction_capacitance_scale $corner]
+    }
+    set input [open $spef]
+    set text [read $input]
+    close $input
+    if { ![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line value unit] } {
+      error "$spef has no C_UNIT line"
+    }
+    regsub -line {^\*C_UNIT.*$} $text "*C_UNIT [expr {$value * $scale}] $unit" text
+    set copy $::env(OBJECTS_DIR)/classes_${corner}.spef
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    read_spef -corner $corner $copy
+    lappend ::corner_scales "$corner x$scale"
+  }
 }
+
+set default_parasitics [expr {$stage eq "6_final" ? "final_spef" : "placement"}]
+set parasitics_kind [expr {[info exists ::env(CLASS_PARASITICS)] && $::env(CLASS_PARASITICS) ne "" ?
+  $::env(CLASS_PARASITICS) : $default_parasitics}]
+set corner_scales {}
+switch $parasitics_kind {
+  final_spef {
+    read_corner_spefs $::env(RESULTS_DIR)/6_final.spef
+    set parasitics "the flow's extraction ([join $corner_scales {, }])"
+  }
+  extraction {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/classes_extraction.spef
+    read_corner_spefs $::env(OBJECTS_DIR)/classes_extraction.spef
+    set parasitics "extraction with [file tail $::env(RCX_RULES)] ([join $corner_scales {, }])"
+  }
+  spef {
+    foreach {corner spef} $::env(CLASS_SPEF) {
+      read_spef -corner $corner $spef
+    }
+    set parasitics "the files of CLASS_SPEF"
+  }
+  global_route {
+    if { [catch { estimate_parasitics -global_routing }] } {
+      source $::env(FASTROUTE_TCL)
+      global_route
+      estimate_parasitics -global_routing
+    }
+    set parasitics "global route parasitics"
+  }
+  placement {
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+  }
+  default {
+    error "CLASS_PARASITICS $parasitics_kind is none of placement, global_route, extraction, spef"
+  }
+}
+set layer_values [expr {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" ?
+  [file tail $::env(LAYER_PARASITICS_FILE)] : "the platform's setRC.tcl"}]
 
 # CLASSES
 # Each class is a name and the options of report_checks that select its paths.
@@ -140,13 +202,48 @@ proc path_summary { path_end } {
     $depth $clocks [format "%.3f" $launch] [join $largest "; "]]
 }
 
-proc report_classes { classes channel paths } {
+# CLASS_FOLLOW names the summary of another run, whose path of each class,
+# from its start to its end, is timed here in place of this run's worst.
+set followed {}
+if { [info exists ::env(CLASS_FOLLOW)] && $::env(CLASS_FOLLOW) ne "" } {
+  set input [open $::env(CLASS_FOLLOW)]
+  foreach line [split [read $input] "\n"] {
+    set fields [lmap field [split [string map {" | " "\x1f"} $line] "\x1f"] { string trim $field }]
+    if { [string match "#*" $line] || [llength $fields] < 4 || ![string is double -strict [lindex $fields 1]] } {
+      continue
+    }
+    dict set followed [lindex $fields 0] [lrange $fields 2 3]
+  }
+  close $input
+}
+
+proc path_point { name } {
+  set found [get_pins -quiet $name]
+  if { [llength $found] == 0 } {
+    set found [get_ports -quiet $name]
+  }
+  if { [llength $found] == 0 } {
+    error "no pin or port $name"
+  }
+  return $found
+}
+
+proc report_classes { classes channel paths { delay max } { scene "" } } {
+  if { $scene eq "" } {
+    set scene $::scene
+  }
   foreach {name options} $classes {
+    if { [dict exists $::followed $name] } {
+      lassign [dict get $::followed $name] start end
+      set options [list -from [path_point $start] -to [path_point $end]]
+    } elseif { [dict size $::followed] > 0 } {
+      continue
+    }
     if { [llength $options] == 2 && [llength [lindex $options 1]] == 0 } {
       puts $channel "$name | no such pins | | | | | |"
       continue
     }
-    set ends [find_timing_paths -path_delay max -scenes $::scene -group_path_count 1 -sort_by_slack {*}$options]
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack {*}$options]
     if { [llength $ends] == 0 } {
       puts $channel "$name | no constrained path | | | | | |"
       continue
@@ -154,7 +251,7 @@ proc report_classes { classes channel paths } {
     set worst [lindex $ends 0]
     lassign [path_summary $worst] start end depth clocks launch largest
     puts $channel [format "%s | %.3f | %s | %s | %d | %s | %s | %s" $name [get_property $worst slack] $start $end $depth $clocks $launch $largest]
-    with_output_to_variable text [list report_checks -path_delay max -scenes $::scene -group_path_count 1 \
+    with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -group_path_count 1 \
       -fields {capacitance slew fanout} -digits 3 {*}$options]
     set report [open $paths a]
     puts $report "CLASS $name\n$text"
@@ -162,11 +259,12 @@ proc report_classes { classes channel paths } {
   }
 }
 
-set summary $::env(REPORTS_DIR)/${stage}_classes.rpt
-set paths $::env(REPORTS_DIR)/${stage}_classes_paths.rpt
+set label [expr {[info exists ::env(CLASS_LABEL)] && $::env(CLASS_LABEL) ne "" ? "_$::env(CLASS_LABEL)" : ""}]
+set summary $::env(REPORTS_DIR)/${stage}_classes${label}.rpt
+set paths $::env(REPORTS_DIR)/${stage}_classes${label}_paths.rpt
 file delete $summary $paths
 set channel [open $summary w]
-puts $channel "# $::env(DESIGN_NAME) at $stage, scene $scene, $parasitics"
+puts $channel "# $::env(DESIGN_NAME) at $stage, scene $scene, $parasitics, layer values of $layer_values"
 puts $channel "# class | slack ns | start | end | cells between | clock at start/end ns | launch ns | largest stages (ns)"
 # The layout leaves scan_en free so that repair sees the shift paths, with a
 # share of the core period outside. Its paths are listed first as the layout
@@ -177,15 +275,18 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_classes $classes $channel $paths
 
 # HOLD
-# The worst hold path of the level at the fast corner, in functional mode.
-set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
-if { [llength $ends] > 0 } {
-  set worst [lindex $ends 0]
-  puts $channel [format "hold at the fast corner | %.3f | %s | %s | | | |" [get_property $worst slack] \
-    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+# The worst hold path of each class at the fast corner, in functional mode.
+if { $::env(DESIGN_NAME) eq "rhc_stripe" } {
+  set hold_classes [list \
+    "hold, SRAM address and enable" [list -to $address_enable] \
+    "hold, SRAM write data and mask" [list -to $write_data] \
+    "hold, partition inputs" [list -from [get_ports {cmd_* step_* edge_* cfg_* rst_n}]] \
+    "hold, partition outputs" [list -to [all_outputs]] \
+    "hold at the fast corner" {}]
 } else {
-  puts $channel "hold at the fast corner | no constrained path | | | | | |"
+  set hold_classes [list "hold at the fast corner" {}]
 }
+report_classes $hold_classes $channel $paths min fast
 
 # FORWARDED CLOCKS
 # The lead of each forwarded clock over the mean arrival at the registers of
@@ -239,3 +340,14 @@ if { $::env(DESIGN_NAME) eq "rhc_top" && $stage ne "3_place" } {
 }
 close $channel
 puts [exec cat $summary]
+
+# ENDPOINTS
+# With CLASS_ENDPOINTS set, the worst setup slack of every endpoint at the slow
+# corner, in functional mode, for comparing two sources of parasitics.
+if { [info exists ::env(CLASS_ENDPOINTS)] && $::env(CLASS_ENDPOINTS) ne "" } {
+  set channel [open $::env(REPORTS_DIR)/${stage}_classes${label}_endpoints.tsv w]
+  foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $channel [format "%s\t%.4f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  close $channel
+}
