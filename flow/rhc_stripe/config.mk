@@ -44,10 +44,11 @@ export PLACE_DENSITY = 0.60
 export SPARE_CLOCK_ROOT = clk
 
 # REPAIR MARGIN
-# The flow's extraction reads the partition's paths about 0.35 ns faster than
-# sign-off's at the slow corner (+0.36 against -0.022 ns on the worst path of
-# run r35, a NOR2B x1 into 80 fF), so setup is repaired with that margin.
-export SETUP_SLACK_MARGIN = 0.3
+# Setup is repaired to the slack that the fitted layer values give, without a
+# margin. On release 1.4's layout they read the worst path within 0.03 ns of
+# sign-off at the final extraction and 0.49 ns pessimistic at global route
+# (run r40), where the platform's had read it 0.48 ns optimistic.
+export SETUP_SLACK_MARGIN = 0.0
 
 # CLOCK TREE
 # No buffer distance is given. The tree builder places its own repeaters on
