@@ -2,14 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLASS_STAGE)
 load_design $stage.odb $stage.sdc
 
-# Port delays count from the mean clock arrival, which exists only once the
-# tree is built, so behind the tree the constraints are read again as the
-# flow's repair reads them.
-if { $stage ne "3_place" } {
-  set ::clock_tree_built 1
-  uplevel #0 [list source $::env(LEVEL_SDC_FILE)]
-  set_propagated_clock [all_clocks]
-}
 set scene slow
 
 # PARASITICS
@@ -43,41 +35,56 @@ proc read_corner_spefs { spef } {
 set default_parasitics [expr {$stage eq "6_final" ? "final_spef" : "placement"}]
 set parasitics_kind [expr {[info exists ::env(CLASS_PARASITICS)] && $::env(CLASS_PARASITICS) ne "" ?
   $::env(CLASS_PARASITICS) : $default_parasitics}]
-set corner_scales {}
-switch $parasitics_kind {
-  final_spef {
-    read_corner_spefs $::env(RESULTS_DIR)/6_final.spef
-    set parasitics "the flow's extraction ([join $corner_scales {, }])"
-  }
-  extraction {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(OBJECTS_DIR)/classes_extraction.spef
-    read_corner_spefs $::env(OBJECTS_DIR)/classes_extraction.spef
-    set parasitics "extraction with [file tail $::env(RCX_RULES)] ([join $corner_scales {, }])"
-  }
-  spef {
-    foreach {corner spef} $::env(CLASS_SPEF) {
-      read_spef -corner $corner $spef
+proc load_parasitics { kind } {
+  set ::corner_scales {}
+  switch $kind {
+    final_spef {
+      read_corner_spefs $::env(RESULTS_DIR)/6_final.spef
+      set ::parasitics "the flow's extraction ([join $::corner_scales {, }])"
     }
-    set parasitics "the files of CLASS_SPEF"
-  }
-  global_route {
-    if { [catch { estimate_parasitics -global_routing }] } {
-      source $::env(FASTROUTE_TCL)
-      global_route
-      estimate_parasitics -global_routing
+    extraction {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $::env(OBJECTS_DIR)/classes_extraction.spef
+      read_corner_spefs $::env(OBJECTS_DIR)/classes_extraction.spef
+      set ::parasitics "extraction with [file tail $::env(RCX_RULES)] ([join $::corner_scales {, }])"
     }
-    set parasitics "global route parasitics"
-  }
-  placement {
-    estimate_parasitics -placement
-    set parasitics "placement parasitics"
-  }
-  default {
-    error "CLASS_PARASITICS $parasitics_kind is none of placement, global_route, extraction, spef"
+    spef {
+      foreach {corner spef} $::env(CLASS_SPEF) {
+        read_spef -corner $corner $spef
+      }
+      set ::parasitics "the files of CLASS_SPEF"
+    }
+    global_route {
+      if { [catch { estimate_parasitics -global_routing }] } {
+        source $::env(FASTROUTE_TCL)
+        global_route
+        estimate_parasitics -global_routing
+      }
+      set ::parasitics "global route parasitics"
+    }
+    placement {
+      estimate_parasitics -placement
+      set ::parasitics "placement parasitics"
+    }
+    default {
+      error "CLASS_PARASITICS $kind is none of placement, global_route, extraction, spef"
+    }
   }
 }
+
+# Port delays count from the mean clock arrival, which exists only once the
+# tree is built, so behind the tree the constraints are read again, on the
+# chosen parasitics as sign-off reads them, and the parasitics after them,
+# since a later set_load does not reach a net that is already reduced.
+load_parasitics $parasitics_kind
+if { $stage ne "3_place" } {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(LEVEL_SDC_FILE)]
+  set_propagated_clock [all_clocks]
+  load_parasitics $parasitics_kind
+}
+
 set layer_values [expr {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" ?
   [file tail $::env(LAYER_PARASITICS_FILE)] : "the platform's setRC.tcl"}]
 
@@ -343,11 +350,14 @@ puts [exec cat $summary]
 
 # ENDPOINTS
 # With CLASS_ENDPOINTS set, the worst setup slack of every endpoint at the slow
-# corner, in functional mode, for comparing two sources of parasitics.
+# corner and its worst hold slack at the fast one, in functional mode, for
+# comparing two sources of parasitics.
 if { [info exists ::env(CLASS_ENDPOINTS)] && $::env(CLASS_ENDPOINTS) ne "" } {
-  set channel [open $::env(REPORTS_DIR)/${stage}_classes${label}_endpoints.tsv w]
-  foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $channel [format "%s\t%.4f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  foreach {delay corner file} [list max $scene endpoints min fast hold_endpoints] {
+    set channel [open $::env(REPORTS_DIR)/${stage}_classes${label}_${file}.tsv w]
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+      puts $channel [format "%s\t%.4f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+    close $channel
   }
-  close $channel
 }
