@@ -9,6 +9,8 @@ import sys
 
 import numpy
 
+RESISTANCE_ERROR_LIMIT = 0.05
+
 
 class Failure(Exception):
     pass
@@ -254,10 +256,17 @@ def fit_level(routes, extracted, routing, cuts, minimum):
         resistance_rows.append([route["length"][layer] for layer in used_layers]
                                + [route["cuts"][cut] for cut in used_cuts])
         resistances.append(resistance)
-    if len(capacitances) < 100:
-        raise Failure(f"only {len(capacitances)} routed nets are both in the DEF and in the SPEF")
+    routed = sum(1 for route in routes.values() if route["kind"] in ("signal", "clock") and any(route["length"].values()))
+    if len(capacitances) < 0.99 * routed:
+        raise Failure(f"the SPEF holds {len(capacitances)} of the DEF's {routed} routed nets, "
+                      "so it is no extraction of this layout")
     capacitance, capacitance_fit = least_squares(capacitance_rows, capacitances, used_layers)
     resistance, resistance_fit = least_squares(resistance_rows, resistances, used_layers + used_cuts)
+    # Metal and cut resistance follow from the shapes alone, so a poor fit
+    # means that the SPEF and the DEF describe different layouts.
+    if relative_error(resistances, resistance_fit)[0] > RESISTANCE_ERROR_LIMIT:
+        raise Failure(f"resistance fits the routed lengths only to {relative_error(resistances, resistance_fit)[0]:.1%} "
+                      f"rms (limit {RESISTANCE_ERROR_LIMIT:.0%}), so the SPEF and the DEF disagree")
     return {
         "layers": used_layers,
         "cuts": used_cuts,
@@ -328,6 +337,8 @@ def read_wire_values(path):
 # OUTPUT
 def corner_scale(reference, corner):
     """Capacitance and resistance of a corner's SPEF over the reference's, from their sums."""
+    if set(reference) != set(corner):
+        raise Failure("a corner's SPEF holds other nets than the first level's")
     capacitance = sum(value[0] for value in corner.values()) / sum(value[0] for value in reference.values())
     resistance = sum(value[1] for value in corner.values()) / sum(value[1] for value in reference.values())
     return capacitance, resistance
