@@ -87,9 +87,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold into the SRAM inputs needs the larger margin.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
-# Sign-off's slow corner extracts 12% more capacitance than the flow's rules,
-# and a routed net can run longer than its estimate: an SRAM output at the top
-# reached 79 fF against its limit of 64 with no margin.
+# A routed net can run longer than its estimate: an SRAM output at the top
+# reached 79 fF against its limit of 64 with no margin, when the estimates
+# still read the slow corner's capacitance 12% low (run r40 fixed that part).
 export CAP_MARGIN = 25
 
 # ROUTING
