@@ -68,7 +68,9 @@ equivalence: $(EQUIVALENCE_VERDICTS)
 # The partition is carried through global placement,
 # which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or an unconnected supply; its netlist is then proved equal to
-# the RTL. The bench, coverage and mutant checks of both levels run side by
+# the RTL. The partition is then finished, so that both tops can be placed
+# from its views and held to their floorplan targets (pin sides, partition
+# and macro places and orientations, channels, PLL halo). The bench, coverage and mutant checks of both levels run side by
 # side, each eight simulations at a time, because most of their time goes into
 # building the simulations, which keep few cores busy. Their verdicts do not
 # depend on these counts, and each level's output stays in one piece.
@@ -84,6 +86,9 @@ ci:
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
 	  "floorplan targets=$(MAKE) layout-check-rhc_stripe" \
+	  "partition layout and views=$(MAKE) layout-final-rhc_stripe" \
+	  "placement of both tops=$(MAKE) layout-place-rhc_top layout-place-rhc_top_nw" \
+	  "floorplan targets of both tops=$(MAKE) layout-check-rhc_top && $(MAKE) layout-check-rhc_top_nw" \
 	  "equivalence=$(MAKE) equivalence" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
 	  "early rhc_top=$(MAKE) early-rhc_top" \

@@ -595,8 +595,9 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        A_MEN and A_DLY sit at 376 to 409 um of the 784.48 um width, and A_DIN and A_DOUT span
        it.
      - moderate
-     - The macros stay R0 (upper row) and MX (lower row) in both tops, and the plan says so. The
-       capture scripts take the pin edge from the orientation's flip in y (MX and R180).
+     - The capture scripts take the pin edge from the orientation's flip in y (MX and R180). The
+       macros are mirrored with the outline (MY and R180), which the plan states, so the
+       derivative stays a plain mirror of ``rhc_top``.
      - to be run: the floorplan check's macro orientation and the SRAM leads check on
        ``rhc_top_nw``
    * - NW-7

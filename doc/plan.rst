@@ -635,8 +635,11 @@ Derivative top with the notch at the north-west
 
 A second writer places the shot formatter at the north-west corner. For it the same RTL (module
 ``rhc_top``) and the same hardened partition, with the same final DEF and GDS, are laid out as a
-second top level, ``rhc_top_nw``, under the same limits as ``rhc_top``. Its outline is ``rhc_top``'s
-mirrored about the vertical axis, so every distance that sets a timing or a drop stays as it is.
+second top level, ``rhc_top_nw``. Its outline is ``rhc_top``'s mirrored about the vertical axis,
+and its locked limits are ``rhc_top``'s, outline included. It departs from the notch at the
+north-east that the requirements' floorplan describes only in the corner: the channels, the
+routing layers, the PLL's halo and pads, the port budgets and the forwarded clocks' leads hold as
+for ``rhc_top``, so one neighbour design serves both writers.
 
 .. code-block:: text
 
@@ -654,24 +657,29 @@ mirrored about the vertical axis, so every distance that sets a timing or a drop
 
 - The east column holds stripes 0 and 1 and the shot buffer above them, and the west column holds
   stripes 3 and 2 under the notch. Stripes west of the spine are placed R0 and those east of it MY,
-  so every partition's pins face the spine, as in ``rhc_top``.
-- Stripe k keeps its place in the data flow. Stripes 0 and 1 lie under the shot buffer, 1 and 2
-  nearest the dispatcher at the spine's north end, and the links 0-1 and 2-3 cross a 20 um
-  channel while 1-2 crosses the spine at its north end.
-- The shot input pins and core_clk_out_in are on the east edge at the shot buffer's logic band.
-  The corrected output and core_clk_out are on the notch's west-facing wall, at the spine's north
+  so every partition's pins face the spine, as in ``rhc_top``. The spine lies at the same x in
+  both tops.
+- The shot buffer's macros are mirrored with the outline (MY above the band, R180 below it), and
+  the capture strips and rows follow each macro's pin edge.
+- The shot input pins and core_clk_out_in are on the east edge at the shot buffer's band. The
+  corrected output and core_clk_out are on the notch's west-facing wall, at the spine's north
   end. Register, clock, reset and test pins are on the north edge over the spine.
-- The PLL sits at the spine's south end with its pins facing north, and VDDA and VSSA come from two
-  pads on the south edge beside it, as in ``rhc_top``.
-- The shot input region is a fence at the east end of the shot buffer's band, and the channels and
-  the PLL halo carry the same blockages, mirrored.
+- The PLL is not mirrored. It stays R0 at the spine's south end with its pins facing north, and
+  VDDA and VSSA come from two pads on the south edge beside it, as in ``rhc_top``. Its Metal2
+  corridors and the clock root are taken from its placed pins, so the clock root stands at the
+  same x in both tops, 20 um east of the spine's centre line.
+- The shot input region, the output queue's region, the lead room beside core_clk_out_in's pin,
+  the plain channels and the PLL halo's blockages are drawn from the same figures, mirrored.
 
 Both tops are built by the same scripts. The notch's corner (``NOTCH_CORNER``, ``ne`` or ``nw``)
-is the only setting that differs. The outline script mirrors the polygon, and the floorplan and pin
-scripts place every partition, macro, fence and pin from the polygon and the masters' sizes, with
-the side of each interface taken from the corner. Every later script finds its objects by query
-(the ports, the port registers, the PLL, the mux and the spare groups), so the clock tree, the
-forwarded clock lines, the lead trim, the spare groups and the routing hooks run unchanged.
+is the setting that differs, and the derivative is a variant of the top's flow with results of its
+own. The outline script mirrors the polygon, and the floorplan and pin scripts place every
+partition, macro, region and pin from the polygon and the masters' sizes, with the side of each
+interface taken from the corner. Every later script finds its objects by query (the ports, the
+port registers, the PLL, the mux and the spare groups). Each forwarded clock's tap stands off the
+mux toward its own pin, whichever side that is. The clock tree step's lead targets are measured on
+``rhc_top`` and serve both tops, since the lines have the same length in both within the tap's
+offset, and the trim on each routed top takes out what is left.
 
 .. list-table:: What the mirror keeps
    :header-rows: 1
@@ -680,19 +688,26 @@ forwarded clock lines, the lead trim, the spare groups and the routing hooks run
    * - Item
      - rhc_top_nw against rhc_top
    * - Partial results, 16-cycle bound
-     - the link repeaters of stripes 0 and 3 sit as far from the dispatcher as in ``rhc_top``,
-       so every partial still reaches the top in cycle 9 and a shot leaves in cycle 15
+     - the latency is set by the stage count, not by distance: one link stage each way, and a
+       shot leaves in cycle 15. Each stage keeps at least 2.87 ns of setup at the slow corner in
+       ``rhc_top`` (run r38), with the dispatcher 834 um from stripe 0's command stage and
+       1,129 um from stripe 3's
    * - Edge-column links
-     - the same three hops, 0-1 and 2-3 across a 20 um channel and 1-2 across the spine
+     - the edge pins sit on the partitions' spine-facing edges, so every hop runs along or across
+       the spine, pin to pin: 0-1 about 430 um, 1-2 about 580 um (345 um across the spine) and
+       2-3 about 910 um (run r36)
    * - Forwarded clock lines
      - core_clk_out runs north along the spine to the west-facing wall, core_clk_out_in north
-       along the spine and then east to its pins, each of the same length as in ``rhc_top``
+       along the spine and then east to its pins, each within the tap's 40 um offset of its length
+       in ``rhc_top``
    * - Shot input to the dispatcher
-     - from the east edge across the band and the spine's north end, the same distance
+     - from the east edge through the input region and across the band to the spine's north end,
+       the same distance
    * - Static IR drop
-     - the shot buffer's band, the densest part of the top, lies on the east side under the same
-       TopMetal2 straps (50 um pitch across the whole die), so its drop is judged again by
-       sign-off on the routed ``rhc_top_nw``
+     - sign-off feeds every TopMetal2 strap over its whole length, since the straps are the top's
+       supply pins, so no drop depends on the side. Above the notch's floor the band's straps end
+       at the notch wall and reach one die edge, the west one in ``rhc_top`` and the east one in
+       ``rhc_top_nw``; the integration notes give their ends
 
 The rows, tracks and strap offsets are not mirrored with the outline, so the placer and router
 find their own solutions, and the derivative is signed off on its own like ``rhc_top``.
