@@ -46,7 +46,7 @@ layout_settings_rhc_top = flow/common.mk flow/rhc_top/config.mk flow/rhc_top/flo
 layout_later_stages_rhc_top = \
   4_1_cts.odb:flow/post_cts.tcl,flow/macro_clocks.tcl,flow/rhc_top/clock_tree.tcl,flow/rhc_top/clock_arrivals.tcl \
   5_1_grt.odb:flow/rhc_top/global_route.tcl,flow/rhc_top/partition_diodes.tcl \
-  6_1_fill.odb:flow/rhc_top/lead_trim.tcl,flow/rhc_top/clock_arrivals.tcl
+  6_1_fill.odb:flow/rhc_top/lead_trim.tcl,flow/rhc_top/lead_trim_corner.tcl,flow/rhc_top/clock_arrivals.tcl
 
 define layout_sources
 layout-inputs-$(1): build/$(1)/synth/$(1).v $(wildcard constraints/$(1).*.sdc) scripts/inline_sdc

@@ -20,9 +20,9 @@ puts [format "port registers of the core clock: %d, mean arrival %.3f ns at %s" 
 # Each forwarded clock is tapped at the scan mux output, ahead of the tree, and
 # carried to its port by a line of repeaters: north along the spine from the
 # mux, then across to the pin. The neighbour's flops then see it one tree of
-# its own later, near the mean arrival at our port registers. The flow's
-# output buffer of the port ends the line and takes the size that brings the
-# lead nearest its target.
+# its own later, near the mean arrival at our port registers. The line ends
+# beside its pin in a receiver, a trim stage and the flow's output buffer of
+# the port, so that every long run lies ahead of the receiver.
 set mux_output ""
 foreach iterm [[$block findInst $::env(CLOCK_ROOT_INSTANCE)] getITerms] {
   if { [$iterm isOutputSignal] } {
@@ -30,15 +30,19 @@ foreach iterm [[$block findInst $::env(CLOCK_ROOT_INSTANCE)] getITerms] {
   }
 }
 
-proc row_point { x y } {
+# Site-aligned origin and orientation in the row nearest to a point, with the
+# cell held inside the row.
+proc row_spot { x y width } {
   set block [ord::get_db_block]
   set best ""
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if { $x < [$box xMin] || $x > [$box xMax] } {
+    if { [$box xMax] - [$box xMin] < $width } {
       continue
     }
-    set gap [expr {abs([$box yMin] - $y)}]
+    set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+    set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+    set gap [expr {$dx + $dy}]
     if { $best eq "" || $gap < [lindex $best 0] } {
       set best [list $gap $row]
     }
@@ -46,13 +50,85 @@ proc row_point { x y } {
   set row [lindex $best 1]
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
   return [list [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin] [$row getOrient]]
 }
 
-proc forwarded_clock_line { port_name root_net } {
+proc place_at { inst x y } {
+  set width [[$inst getMaster] getWidth]
+  lassign [row_spot $x $y $width] px py orient
+  $inst setOrient $orient
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+}
+
+proc master_width { name } {
+  return [[[ord::get_db] findMaster $name] getWidth]
+}
+
+# TRIM STAGE
+# FORWARDED_CLOCK_TRIM_CELLS cells in a row between the receiver and the port
+# buffer. Every master of the stage fits the footprint of the widest, so the
+# trim on the routed layout swaps masters in place and routes again only the
+# short nets between these cells. The stage starts in masters of that full
+# width, so that legalization leaves each cell its whole slot.
+set trim_masters [concat $::env(FORWARDED_CLOCK_TRIM_BUFFERS) $::env(FORWARDED_CLOCK_TRIM_DELAYS)]
+set slot_width [tcl::mathfunc::max {*}[lmap name $trim_masters {master_width $name}]]
+set full_buffers {}
+set full_delays {}
+foreach name $trim_masters {
+  if { [master_width $name] != $slot_width } {
+    continue
+  }
+  if { $name in $::env(FORWARDED_CLOCK_TRIM_BUFFERS) } {
+    lappend full_buffers $name
+  } else {
+    lappend full_delays $name
+  }
+}
+if { [llength $full_buffers] == 0 || [llength $full_delays] == 0 } {
+  utl::error FLW 9844 "the trim stage has no buffer and no delay cell of its full width"
+}
+
+# The tree step starts the stage in a mix of buffers and delay cells, from
+# which the trim can move either way at every corner.
+proc stage_starts { size buffers delays } {
+  set masters [concat $buffers $delays]
+  set sets {{}}
+  for { set k 0 } { $k < $size } { incr k } {
+    set grown {}
+    foreach set $sets {
+      set first [expr {[llength $set] ? [lsearch -exact $masters [lindex $set end]] : 0}]
+      foreach name [lrange $masters $first end] {
+        lappend grown [concat $set $name]
+      }
+    }
+    set sets $grown
+  }
+  set mixed {}
+  foreach set $sets {
+    set kinds 0
+    foreach names [list $buffers $delays] {
+      foreach name $names {
+        if { $name in $set } {
+          incr kinds
+          break
+        }
+      }
+    }
+    if { $kinds == 2 } {
+      lappend mixed $set
+    }
+  }
+  return $mixed
+}
+set starts [stage_starts $::env(FORWARDED_CLOCK_TRIM_CELLS) $full_buffers $full_delays]
+
+proc forwarded_clock_line { port_name root_net slot_width start } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set port_net [[$block findBTerm $port_name] getNet]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
   set port_buffer ""
   foreach iterm [$port_net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -63,22 +139,57 @@ proc forwarded_clock_line { port_name root_net } {
     utl::error FLW 9841 "$port_name is not driven by a buffer of its own"
   }
 
+  # The port buffer stands in the row nearest to the pin, and the stage and
+  # the receiver follow it inward along that row, away from the pin's edge.
+  # Legalization keeps every cell out of the partial blockage that global
+  # placement left free beside the pin, so that blockage is taken out first.
+  set pin [$port getBBox]
+  set reach [expr {60 * $dbu}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set density [$blockage getMaxDensity]
+    if { $density > 0 && $density < 100 &&
+         [$box xMin] < [$pin xCenter] + $reach && [$box xMax] > [$pin xCenter] - $reach &&
+         [$box yMin] < [$pin yCenter] + $reach && [$box yMax] > [$pin yCenter] - $reach } {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  place_at $port_buffer [$pin xCenter] [$pin yCenter]
+  set end [$port_buffer getBBox]
+  set inward [expr {[$end xCenter] > [$pin xCenter] ? 1 : -1}]
+  if { [$end xCenter] == [$pin xCenter] } {
+    set core [$block getCoreArea]
+    set inward [expr {[$core xCenter] > [$pin xCenter] ? 1 : -1}]
+  }
+  set next [expr {$inward > 0 ? [$end xMax] : [$end xMin]}]
+  set slots {}
+  foreach master_name $start {
+    set slots [linsert $slots 0 [expr {$inward > 0 ? $next : $next - $slot_width}]]
+    set next [expr {$next + $inward * $slot_width}]
+  }
+  set stage {}
+  foreach master_name $start x $slots {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${port_name}_trim_[llength $stage]"]
+    place_at $cell $x [$end yMin]
+    lappend stage $cell
+  }
+  set receiver_width [master_width $::env(FORWARDED_CLOCK_REPEATER)]
+  set x1 [expr {$inward > 0 ? $next : $next - $receiver_width}]
+  set y1 [$end yMin]
+
   set driver ""
   foreach iterm [$root_net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver $iterm
     }
   }
-  set start [[$driver getInst] getBBox]
-  set x0 [$start xCenter]
-  set y0 [$start yCenter]
-  set end [$port_buffer getBBox]
-  set x1 [$end xCenter]
-  set y1 [$end yCenter]
+  set start_box [[$driver getInst] getBBox]
+  set x0 [$start_box xCenter]
+  set y0 [$start_box yCenter]
 
   # A small tap buffer beside the mux keeps the load off the tree's root. The
-  # repeaters follow one spacing apart, short of the port buffer, and a line
-  # shorter than its spacing has none.
+  # repeaters follow one spacing apart, and the last, the receiver, stands at
+  # the stage. A line shorter than its spacing has the receiver alone.
   set spacing [expr {round([dict get $::env(FORWARDED_CLOCK_SPACING) $port_name] * $dbu)}]
   set rise [expr {abs($y1 - $y0)}]
   set length [expr {$rise + abs($x1 - $x0)}]
@@ -87,10 +198,11 @@ proc forwarded_clock_line { port_name root_net } {
   for { set k 1 } { $k <= $count } { incr k } {
     lappend points [list [expr {$k * $length / ($count + 1)}] $::env(FORWARDED_CLOCK_REPEATER)]
   }
+  lappend points [list $length $::env(FORWARDED_CLOCK_REPEATER)]
   set input [[$port_buffer findITerm A] getNet]
   [$port_buffer findITerm A] disconnect
   set net $root_net
-  set line_nets {}
+  set cells {}
   set k 0
   foreach point $points {
     lassign $point along master_name
@@ -105,19 +217,19 @@ proc forwarded_clock_line { port_name root_net } {
     # and on one spot they made the top's densest power tiles (run r29), so
     # each tap stands apart, toward its own pin.
     if { $k == 0 } {
-      set x [expr {$x + round([dict get $::env(FORWARDED_CLOCK_TAP_OFFSET) $port_name] * $dbu)}]
+      set x [expr {$x + ($x1 > $x0 ? 1 : -1) * round($::env(FORWARDED_CLOCK_TAP_OFFSET) * $dbu)}]
     }
-    set name "${port_name}_repeater_$k"
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    lassign [row_point $x $y] px py orient
-    $repeater setOrient $orient
-    $repeater setLocation $px $py
-    $repeater setPlacementStatus PLACED
-    [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block "${port_name}_line_$k"]
-    [$repeater findITerm X] connect $net
-    lappend line_nets [$net getName]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${port_name}_repeater_$k"]
+    place_at $repeater $x $y
+    lappend cells $repeater
     incr k
+  }
+  set line_nets {}
+  foreach cell [concat $cells $stage] {
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "${port_name}_line_[llength $line_nets]"]
+    [$cell findITerm X] connect $net
+    lappend line_nets [$net getName]
   }
   [$port_buffer findITerm A] connect $net
   foreach name $line_nets {
@@ -126,7 +238,7 @@ proc forwarded_clock_line { port_name root_net } {
   if { $input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0 } {
     odb::dbNet_destroy $input
   }
-  return [list $port_buffer $count]
+  return [list $port_buffer [lrange $cells 1 end] $stage]
 }
 
 # ROOT DELAY
@@ -135,7 +247,8 @@ proc forwarded_clock_line { port_name root_net } {
 # top's insertion at the port registers against the lines' fixed delays, so
 # that each lead comes from the chain and its line, whatever depth the tree
 # took from the partitions' insertion. The chain's length and size and the
-# lines' sizes are chosen below, and unused stages are taken out.
+# lines' sizes are chosen below, and unused stages are taken out. The chain
+# is not trimmed on the routed layout.
 set mux [$block findInst $::env(CLOCK_ROOT_INSTANCE)]
 set tree_loads {}
 foreach iterm [$mux_output getITerms] {
@@ -149,10 +262,7 @@ set root_chain {}
 set root_nets [list $mux_output]
 for { set k 0 } { $k < $::env(ROOT_DELAY_STAGES) } { incr k } {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(ROOT_DELAY_SIZES) 0]] core_clk_root_delay_$k]
-  lassign [row_point [expr {[$mux_box xMax] + round(4.0 * $dbu) * ($k + 1)}] [$mux_box yMin]] px py orient
-  $cell setOrient $orient
-  $cell setLocation $px $py
-  $cell setPlacementStatus PLACED
+  place_at $cell [expr {[$mux_box xMax] + round(4.0 * $dbu) * ($k + 1)}] [$mux_box yMin]
   set net [odb::dbNet_create $block core_clk_root_$k]
   [$cell findITerm X] connect $net
   lappend root_chain $cell
@@ -180,26 +290,34 @@ set forwarded_clocks [list \
   core_clk_out_in [port_registers {shot_in_*}]]
 set lines {}
 foreach {port_name registers} $forwarded_clocks {
-  lassign [forwarded_clock_line $port_name $mux_output] port_buffer count
-  set repeaters {}
-  for { set k 1 } { $k <= $count } { incr k } {
-    lappend repeaters [$block findInst "${port_name}_repeater_$k"]
-  }
-  dict set lines $port_name [list $port_buffer $repeaters $registers]
+  dict set lines $port_name [forwarded_clock_line $port_name $mux_output $slot_width [lindex $starts 0]]
 }
 
 # SIZING
 # Each lead is the registers' mean arrival, which the chain moves, less the
 # port's arrival, which the line alone sets. Both are read at the slow and the
-# fast corner for every size of the chain and of each line, and the sizes with
-# the smallest largest miss of the targets at both corners are kept. The
-# targets are the interface's leads less the difference between placement
-# parasitics and extraction, as measured on a routed layout.
+# fast corner for every size of the chain, of each line's repeaters and port
+# buffer, and for every start of its trim stage, and the sizes with the
+# smallest largest miss of the targets at both corners are kept. The targets
+# are the interface's leads less the difference between placement parasitics
+# and extraction, as measured on a routed layout.
 proc swap_cells { cells master_name } {
   foreach cell $cells {
     $cell swapMaster [[ord::get_db] findMaster $master_name]
   }
 }
+
+proc swap_stage { stage masters } {
+  foreach cell $stage master_name $masters {
+    $cell swapMaster [[ord::get_db] findMaster $master_name]
+  }
+}
+
+# The lines' long runs are routed on Metal4 and Metal5, and the platform's
+# signal wire has three times Metal4's resistance, which made the lines'
+# delay and its shrink from slow to fast follow the wires. They are priced on
+# FORWARDED_CLOCK_LAYER while they are sized (run r41).
+set_wire_rc -signal -layer $::env(FORWARDED_CLOCK_LAYER)
 
 # The mux's load, and so the lines' start, changes with the chain, so every
 # line is read again for each length and size of the chain.
@@ -217,26 +335,28 @@ for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
       foreach corner $corners {
         dict set means $corner [lindex [mean_arrival $registers $corner core_clk] 0]
       }
-      lassign [dict get $lines $port_name] port_buffer repeaters
+      lassign [dict get $lines $port_name] port_buffer repeaters stage
       set line_best ""
-      set repeater_names [expr {[llength $repeaters] > 0 ? $::env(FORWARDED_CLOCK_REPEATERS) : $::env(FORWARDED_CLOCK_TAP)}]
-      foreach repeater_name $repeater_names {
+      foreach repeater_name $::env(FORWARDED_CLOCK_REPEATERS) {
         swap_cells $repeaters $repeater_name
         foreach master_name $::env(FORWARDED_CLOCK_BUFFERS) {
           $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-          estimate_parasitics -placement
-          set miss 0.0
-          foreach corner $corners {
-            set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
-            if { $arrival eq "" } {
-              set miss ""
-              break
+          foreach start $starts {
+            swap_stage $stage $start
+            estimate_parasitics -placement
+            set miss 0.0
+            foreach corner $corners {
+              set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
+              if { $arrival eq "" } {
+                set miss ""
+                break
+              }
+              set target [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]
+              set miss [expr {max($miss, abs([dict get $means $corner] - $arrival - $target))}]
             }
-            set target [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]
-            set miss [expr {max($miss, abs([dict get $means $corner] - $arrival - $target))}]
-          }
-          if { $miss ne "" && ($line_best eq "" || $miss < [lindex $line_best 0]) } {
-            set line_best [list $miss $repeater_name $master_name]
+            if { $miss ne "" && ($line_best eq "" || $miss < [lindex $line_best 0]) } {
+              set line_best [list $miss $repeater_name $master_name $start]
+            }
           }
         }
       }
@@ -268,24 +388,30 @@ if { $count > 0 } {
   set_dont_touch [get_nets core_clk_root_*]
 }
 foreach {port_name registers} $forwarded_clocks {
-  lassign [dict get $lines $port_name] port_buffer repeaters
-  lassign [dict get $choice $port_name] repeater_name master_name
+  lassign [dict get $lines $port_name] port_buffer repeaters stage
+  lassign [dict get $choice $port_name] repeater_name master_name start
   swap_cells $repeaters $repeater_name
   $port_buffer swapMaster [[ord::get_db] findMaster $master_name]
-  set_dont_touch [get_cells [list [$port_buffer getName] ${port_name}_repeater_*]]
+  swap_stage $stage $start
+  set_dont_touch [get_cells [list [$port_buffer getName] ${port_name}_repeater_* ${port_name}_trim_*]]
 }
 estimate_parasitics -placement
 puts [format "root delay of %d stages (%s); largest miss of a lead target %.3f ns" $count $chain_master $worst]
 foreach {port_name registers} $forwarded_clocks {
-  lassign [dict get $lines $port_name] port_buffer repeaters
-  lassign [dict get $choice $port_name] repeater_name master_name
+  lassign [dict get $lines $port_name] port_buffer repeaters stage
+  lassign [dict get $choice $port_name] repeater_name master_name start
   foreach corner $corners {
     set mean [lindex [mean_arrival $registers $corner core_clk] 0]
     set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
-    puts [format "%s at %s through %d repeaters (%s) and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
-      $port_name $corner [llength $repeaters] $repeater_name [$port_buffer getName] $master_name $arrival \
+    puts [format "%s at %s through %d repeaters (%s), trim stage %s and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
+      $port_name $corner [llength $repeaters] $repeater_name [join $start /] [$port_buffer getName] $master_name $arrival \
       [expr {$mean - $arrival}] $mean [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]]
   }
+}
+if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
 # TIMING REPAIR

@@ -72,59 +72,61 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rhc_top/global_place.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
-# The core tree hangs behind a chain of up to four buffers, and the forwarded
+# The core tree hangs behind a chain of up to eight buffers, and the forwarded
 # clocks are tapped at the scan mux ahead of it and carried to their pins by
-# lines of repeaters. The chain's length and size and each line's repeaters and
-# port buffer are chosen together for the leads over the port registers' mean arrival at the
-# slow and the fast corner, with placement parasitics. Placement parasitics
-# see the lines slower than sign-off's extraction, so each target is the
-# interface's lead less the difference between this step and sign-off's
-# extraction at that corner: 0.560 and 0.375 ns for core_clk_out_in (run
-# r29), 0.335 and 0.202 ns for core_clk_out (estimated before run r33). They
-# hold for the partition views and floorplan of those runs and are measured
-# again when either changes; the trim on the routed layout below takes out
-# what is left. Run r33 measured 0.403 and 0.251 ns for core_clk_out, but with
-# targets from those figures this step dropped the root delay, which the trim
-# cannot put back, and core_clk_out_in ended 0.05 ns off, so the estimate
-# stays. With the spare groups and the input region of release 1.4 this step
-# read core_clk_out_in 0.438 and 0.333 ns short of the routed leads (run
-# r36), took no root delay, and left the lead at 0.876 ns, so its targets
-# follow that measurement.
+# lines of repeaters. Each line ends beside its pin in a receiver, a trim stage
+# of three cells and the port buffer. The chain's length and size, each
+# line's repeaters and port buffer and the stage's first masters are chosen
+# together for the leads over the port registers' mean arrival at the slow
+# and the fast corner, with placement parasitics and the lines priced on
+# Metal4. These still see the lines faster than sign-off's extraction does,
+# so each target is the interface's lead less the difference between this
+# step and sign-off's extraction at that corner: 0.134 and 0.027 ns for
+# core_clk_out, 0.265 and 0.103 ns for core_clk_out_in (run r41). They hold
+# for the partition views and floorplan of that run and are measured again
+# when either changes; the trim on the routed layout takes out what is left.
 #
-# core_clk_out's line has no repeater between its tap and the port buffer.
+# core_clk_out's line has no repeater between its tap and the receiver.
 # Wire delay shrinks only 1.3 times from slow to fast where the buffers shrink
 # 2.5 times, and the 1.45 mm run on Metal4 takes 17% of the line's delay at
 # the slow corner and 28% at the fast one. The line then shrinks 2.15 times
 # instead of 2.25, which the fast lead needs (run r33).
+#
+# The stage adds about 0.7 ns at the slow corner to each line, which the
+# chain gives back to the tree, so the chain may take eight stages (run r41).
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
-export ROOT_DELAY_STAGES = 4
+export ROOT_DELAY_STAGES = 8
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_TAP = sg13g2_buf_16
-export FORWARDED_CLOCK_TAP_OFFSET = core_clk_out 40 core_clk_out_in -40
+export FORWARDED_CLOCK_TAP_OFFSET = 40
 export FORWARDED_CLOCK_REPEATER = sg13g2_buf_16
 export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_in 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.035 core_clk_out_in 0.522
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.378 core_clk_out_in 0.067
+export FORWARDED_CLOCK_LAYER = Metal4
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.236 core_clk_out_in 0.695
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.553 core_clk_out_in 0.297
 
 # FORWARDED CLOCK TRIM
-# On the routed layout, with sign-off's extraction of it at each corner, the
-# root delay's size and each line's last repeater and port buffer are chosen
-# again for the interface's leads at the slow and the fast corner, and only the
-# changed cells' nets are routed again. core_clk_out's long run is routed again
-# whenever its tap or port buffer changes, and its delay follows that route: a
-# second route of the same net took 45% more resistance and lowered the leads
-# by 0.13 ns slow and 0.08 ns fast (run r33). The trim's last extraction, not
-# its choice, gives the leads.
+# On the routed layout, with sign-off's extraction of it at the slow, typical
+# and fast corner, each line's trim stage takes the masters that bring its
+# leads nearest the interface's. The stage's cells fit one 3.84 um slot each:
+# buffers, which shrink about 1.85 times from slow to fast at this load, and
+# delay cells, which shrink about 2.15 times, so that the mix sets the line's
+# shrink as well as its delay. A round swaps masters in place and routes again
+# only the nets between the stage's cells. The root delay, the taps, the
+# repeaters and the port buffers are not changed after the clock tree step,
+# since a second route of core_clk_out's long run moved its leads by up to
+# 0.13 ns (run r33).
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
+export FORWARDED_CLOCK_TRIM_CELLS = 3
+export FORWARDED_CLOCK_TRIM_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export FORWARDED_CLOCK_TRIM_DELAYS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_in 0.96
+export FORWARDED_CLOCK_LEAD_ROUTED_TYP = core_clk_out 0.86 core_clk_out_in 0.60
 export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_in 0.40
 export TRIM_FILL_CELLS = $(FILL_CELLS)
-export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
-# A third round: on the layout of release 1.4 the second round's reroute of
-# core_clk_out's long run moved its slow lead from 1.357 to 1.330 ns, and the
-# third took it back to 1.356 ns (run r36).
+export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
 export TRIM_ROUNDS = 3
 
 # ROUTING

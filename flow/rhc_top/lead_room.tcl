@@ -1,13 +1,17 @@
-# ROOM FOR THE WEST LEAD'S PORT BUFFER
-# The lead trim on the routed layout may size core_clk_out_in's port buffer
-# up to sg13g2_buf_16, 12 um wide, and frees only the fillers within 12 um of
-# it. The rows beside the pin, between the lower capture strip and the shot
-# input region, were packed too tightly for that and the trim failed (run
-# r34). Cells within 48 um of the pin are held to half density.
+# ROOM AT THE FORWARDED CLOCK PINS
+# Each forwarded clock's line ends beside its pin in a receiver, a trim stage
+# and the port buffer, about 36 um of one row, which the clock tree step places
+# after global placement. The rows beside the shot input pin, between the
+# lower capture strip and the shot input region, were packed too tightly for
+# a change there (run r34). Cells within 48 um of each pin are held to half
+# density.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set pin [[$block findBTerm core_clk_out_in] getBBox]
-set x [expr {[$pin xCenter] / $dbu}]
-set y [expr {[$pin yCenter] / $dbu}]
-create_blockage -region [list [expr {max($x - 48, 0)}] [expr {$y - 7.56}] [expr {$x + 48}] [expr {$y + 7.56}]] \
-  -max_density 50
+set core [$block getCoreArea]
+foreach port_name {core_clk_out core_clk_out_in} {
+  set pin [[$block findBTerm $port_name] getBBox]
+  set x [expr {[$pin xCenter] / $dbu}]
+  set y [expr {[$pin yCenter] / $dbu}]
+  create_blockage -region [list [expr {max($x - 48, [$core xMin] / $dbu)}] [expr {$y - 7.56}] \
+    [expr {min($x + 48, [$core xMax] / $dbu)}] [expr {$y + 7.56}]] -max_density 50
+}
