@@ -79,12 +79,12 @@ export PLACE_DENSITY = 0.60
 # line's repeaters and port buffer and the stage's first masters are chosen
 # together for the leads over the port registers' mean arrival at the slow
 # and the fast corner, with placement parasitics and the lines priced on
-# Metal4. These still see the lines faster than sign-off's extraction does,
-# so each target is the interface's lead less the difference between this
-# step and sign-off's extraction at that corner: 0.134 and 0.027 ns for
-# core_clk_out, 0.265 and 0.103 ns for core_clk_out_in (run r41). They hold
-# for the partition views and floorplan of that run and are measured again
-# when either changes; the trim on the routed layout takes out what is left.
+# Metal4. Each target is the interface's lead less the difference between
+# this step and sign-off's extraction at that corner, which run r41 measured
+# with the stage beside the pin: 0.021 and -0.041 ns for core_clk_out, 0.055
+# and -0.001 ns for core_clk_out_in. They hold for the partition views and
+# floorplan of that run and are measured again when either changes; the trim
+# on the routed layout takes out what is left.
 #
 # core_clk_out's line has no repeater between its tap and the receiver.
 # Wire delay shrinks only 1.3 times from slow to fast where the buffers shrink
@@ -104,8 +104,8 @@ export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_in 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FORWARDED_CLOCK_LAYER = Metal4
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.236 core_clk_out_in 0.695
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.553 core_clk_out_in 0.297
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.349 core_clk_out_in 0.905
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.621 core_clk_out_in 0.401
 
 # FORWARDED CLOCK TRIM
 # On the routed layout, with sign-off's extraction of it at the slow, typical

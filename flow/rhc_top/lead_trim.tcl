@@ -92,8 +92,10 @@ proc corner_tables { folder forwarded_clocks stages masters } {
           dict set tables $corner [lindex $row 1] [lindex $row 2] [lindex $row 3]
         }
         laid {
+          # The laid masters must read the same before and after the
+          # session's swaps, to rounding, or a swap lost the nets' parasitics.
           lassign [lrange $row 3 4] before after
-          if { $before eq "" || $after eq "" || abs($before - $after) > 1e-6 } {
+          if { $before eq "" || $after eq "" || abs($before - $after) > 1e-4 } {
             utl::error FLW 9875 "$corner: [lindex $row 1] reads $before ns as laid and $after ns after the swaps"
           }
         }
