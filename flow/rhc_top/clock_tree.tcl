@@ -322,7 +322,7 @@ set_wire_rc -signal -layer $::env(FORWARDED_CLOCK_LAYER)
 # The mux's load, and so the lines' start, changes with the chain, so every
 # line is read again for each length and size of the chain.
 set corners [list slow fast]
-set best ""
+set settings {}
 for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
   tap_tree $count $tree_loads $root_nets $root_chain
   foreach chain_master [expr {$count == 0 ? [lrange $::env(ROOT_DELAY_SIZES) 0 0] : $::env(ROOT_DELAY_SIZES)}] {
@@ -366,9 +366,23 @@ for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
       dict set choice $port_name [lrange $line_best 1 end]
       set worst [expr {max($worst, [lindex $line_best 0])}]
     }
-    if { $best eq "" || $worst < [lindex $best 0] } {
-      set best [list $worst [list $count $chain_master] $choice]
-    }
+    lappend settings [list $worst [list $count $chain_master] $choice]
+  }
+}
+
+# Of the chains within FORWARDED_CLOCK_FIT of the least miss, the shortest is
+# kept. Every stage adds to the insertion, and the port paths lose 10% of it
+# to the derates against the mean arrival (run r41).
+set least [lindex [lsort -real -index 0 $settings] 0 0]
+set best ""
+foreach setting $settings {
+  lassign $setting worst chain
+  if { $worst > $least + $::env(FORWARDED_CLOCK_FIT) } {
+    continue
+  }
+  if { $best eq "" || [lindex $chain 0] < [lindex $best 1 0] ||
+       ([lindex $chain 0] == [lindex $best 1 0] && $worst < [lindex $best 0]) } {
+    set best $setting
   }
 }
 

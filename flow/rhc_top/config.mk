@@ -92,8 +92,12 @@ export PLACE_DENSITY = 0.60
 # the slow corner and 28% at the fast one. The line then shrinks 2.15 times
 # instead of 2.25, which the fast lead needs (run r33).
 #
-# The stage adds about 0.7 ns at the slow corner to each line, which the
-# chain gives back to the tree, so the chain may take eight stages (run r41).
+# The stage adds about 0.4 to 0.9 ns at the slow corner to each line, which
+# the chain gives back to the tree, so the chain may take eight stages. Of
+# the settings within FORWARDED_CLOCK_FIT of the least miss the step keeps the
+# shortest chain: the port paths lose a tenth of the insertion to the 5%
+# derates against the mean arrival, and eight stages cost 0.06 ns of setup at
+# the slow corner (run r41).
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export ROOT_DELAY_STAGES = 8
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
@@ -104,6 +108,7 @@ export FORWARDED_CLOCK_REPEATERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_in 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FORWARDED_CLOCK_LAYER = Metal4
+export FORWARDED_CLOCK_FIT = 0.005
 export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.349 core_clk_out_in 0.905
 export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.621 core_clk_out_in 0.401
 
