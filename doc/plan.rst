@@ -374,8 +374,9 @@ layout holds them within 0.03 ns, and with on-chip variation of the line the nei
 Both clocks are tapped at the scan mux output, ahead of the core tree, so in shift mode they carry
 scan_clk. A tap buffer beside the mux keeps the load off the tree's root. core_clk_out_in's line
 runs north along the spine and then west to its pin, with repeaters 900 um apart. core_clk_out's
-line is one 1.45 mm run from its tap to the port buffer, with no repeater. Each is a generated
-clock on its port in every mode.
+line is one 1.45 mm run from its tap, with no repeater. Each line ends beside its pin in a
+receiver, a trim stage of three cells and the port buffer, and each is a generated clock on its
+port in every mode.
 
 The interface's leads shrink 2.36 times from the slow to the fast corner, and our tree to the
 shot_out_* registers about 2.2 times. The lead is the tree less the line, so the line must shrink
@@ -394,6 +395,19 @@ largest miss of the leads at the slow and the fast corner. With no stage the mux
 as in release 1.2. A shorter partition tree then takes a longer chain, where before the lines had
 to absorb it alone and ran out of range (run r22). A partition tree much slower than release
 1.2's would still be beyond it, since the chain can only add delay.
+
+From release 1.5 the lines are trimmed without routing any long net again. Each cell of a line's
+trim stage fills one 3.84 um slot, as sg13g2_buf_4, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1
+do, or leaves the rest of it to fill, as sg13g2_buf_1 and sg13g2_buf_2 do. At the stage's light
+loads the buffers shrink about 1.85 times from slow to fast and the delay cells about 2.15 times,
+so the three cells set the line's delay in steps of a few picoseconds and its shrink over about
+0.02 ns at the fast corner. The stage adds 0.4 to 0.9 ns at the slow corner, which the root delay
+gives back to the tree, so the chain may take up to eight stages. The tree step prices the lines
+on Metal4, where their long runs lie, and sizes the chain, the repeaters, the port buffers and the
+stage's first masters together. On the routed layout the trim reads sign-off's extraction at the
+slow, typical and fast corner, takes for each stage the masters with the smallest largest miss of
+the interface's leads, swaps them in place and routes again only the stage's own nets. The root
+delay, the taps, the repeaters, the long runs and the port buffers keep their wires (run r41).
 
 The flow works with placement parasitics, which read the lines slower than extraction does. Its
 targets are the interface's leads less the difference that the forwarded-clock check measured on
@@ -1166,12 +1180,11 @@ Limitations and open items
   than a plain tree would (0.96 to 0.40 ns for core_clk_out_in). A neighbour tree that scales
   like ours (0.43 from slow to fast) lands 0.01 ns (core_clk_out) and 0.02 ns (core_clk_out_in)
   off the fast-corner leads, inside the tolerance.
-- core_clk_out's lead at the fast corner was 0.599 ns on sign-off's extraction in run r33 and reads
-  0.586 ns on the trim's extraction of release 1.4's base (run r36), inside the interface's 0.58
-  +- 0.03 ns. Its line has no repeater, so the lead follows the
-  detailed route of one 1.45 mm net. A second route of that net by the lead trim took 45% more
-  resistance and put both of its leads out (run r33), so every rebuild is judged by the
-  forwarded-clock check, not by the trim's choice.
+- core_clk_out's line has no repeater, so its leads follow the detailed route of one 1.45 mm net.
+  A second route of that net by the lead trim took 45% more resistance and put both of its leads
+  out (run r33). From release 1.5 the trim swaps only its stage's cells and never routes that net
+  again, and the next reading moved the leads by at most 0.005 ns from the trim's prediction (run
+  r41). Every rebuild is still judged by the forwarded-clock check.
 - The root delay only adds delay. A partition whose insertion exceeds release 1.2's by more than
   the lines can absorb puts the leads out of reach, and the leads are measured again whenever the
   partition's views change.
@@ -1187,8 +1200,10 @@ Limitations and open items
   tracks (run r36), in the band east of the region and in the spine. Detailed routing clears them
   to no violation, so detailed routing still starts with some overflow at the top.
 - The tree step's targets for the forwarded clock lines are the interface's leads less a
-  difference measured on the routed top, and that difference moves with the floorplan: for
-  core_clk_out_in 0.560 and 0.375 ns in run r29, 0.438 and 0.333 ns on release 1.4's base (run
-  r36). The lead trim's rounds then settle the leads, and the forwarded clock check judges them.
+  difference measured on the routed top, and that difference moves with the floorplan and between
+  builds: by up to 0.04 ns at either corner between two builds of run r41. The trim stage covers
+  that in delay, but its mix of buffers and delay cells moves the fast lead against the slow one by
+  only about 0.02 ns, so a change of the difference's shrink larger than that leaves up to half of
+  it in the leads.
 - Table, HEAT_GAIN and CTRL.READOUT writes while shots are in flight reach those shots in either
   order. The host writes them when STATUS.IDLE is set.
