@@ -399,25 +399,23 @@ to absorb it alone and ran out of range (run r22). A partition tree much slower 
 From release 1.5 the lines are trimmed without routing any long net again. Each cell of a line's
 trim stage fills one 3.84 um slot, as sg13g2_buf_4, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1
 do, or leaves the rest of it to fill, as sg13g2_buf_1 and sg13g2_buf_2 do. At the stage's light
-loads the buffers shrink about 1.85 times from slow to fast and the delay cells about 2.15 times,
+loads the buffers shrink 1.85 to 2.05 times from slow to fast and the delay cells 2.1 to 2.2 times,
 so the three cells set the line's delay in steps of a few picoseconds and its shrink over about
 0.02 ns at the fast corner. The stage adds 0.4 to 0.9 ns at the slow corner, which the root delay
-gives back to the tree, so the chain may take up to eight stages. The tree step prices the lines
-on Metal4, where their long runs lie, and sizes the chain, the repeaters, the port buffers and the
+gives back to the tree, so the chain may take up to eight stages. The tree step prices the lines on
+Metal4, where their long runs lie, and sizes the chain, the repeaters, the port buffers and the
 stage's first masters together. On the routed layout the trim reads sign-off's extraction at the
 slow, typical and fast corner, takes for each stage the masters with the smallest largest miss of
 the interface's leads, swaps them in place and routes again only the stage's own nets. The root
 delay, the taps, the repeaters, the long runs and the port buffers keep their wires (run r41).
 
-The flow works with placement parasitics, which read the lines slower than extraction does. Its
-targets are the interface's leads less the difference that the forwarded-clock check measured on
-the routed top, at each corner. That difference moved by up to 0.05 ns between floorplans (runs
-r26 and r28), more than the tolerance, so it is measured again on the routed top whenever the
-partition's views or the top's floorplan change, and the targets are set from it. core_clk_out
-keeps the estimate made before run r33, because targets from that run's measured difference made
-the flow drop the root delay, which the trim cannot restore, and left core_clk_out_in outside.
-The interface's figures are the extracted ones, and the forwarded-clock check holds every rebuild
-to them at the slow, typical and fast corners.
+The tree step works with placement parasitics, which read the lines differently from extraction.
+Its targets are the interface's leads less the difference that the forwarded-clock check measured
+on the routed top, at each corner. That difference moved by up to 0.05 ns between floorplans (runs
+r26 and r28) and by up to 0.04 ns between two builds of run r41, so it is measured again on the
+routed top whenever the partition's views or the top's floorplan change, and the targets are set
+from it. The trim stage takes out what is left. The interface's figures are the extracted ones,
+and the forwarded-clock check holds every rebuild to them at the slow, typical and fast corners.
 
 Resets
 ~~~~~~

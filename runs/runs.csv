@@ -93,3 +93,8 @@ r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIG
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
+r41,2026-12-23,rhc_top,final,0.397,0,0.022,63,0,,build 0: the old line and trim on the current RTL: leads 1.379/0.867/0.575 and 0.994/0.581/0.363 (core_clk_out_in out at slow and fast)
+r41,2026-12-23,rhc_top,final,,,,85,,,build 1 (failed): trim stage beside each pin; legalization scattered the stage and the trim's first route stopped at DRT-0073 under a held wire
+r41,2026-12-23,rhc_top,final,0.155,0,0.049,68,0,,build 2: lines priced on Metal4 and nets beside a changed slot left free; trim at the bottom of its range; leads 1.372/0.851/0.569 and 0.961/0.595/0.394
+r41,2026-12-23,rhc_top,final,0.186,0,0.029,65,0,,build 3: targets from build 2's difference; 8 chain stages; leads 1.358/0.861/0.592 and 0.961/0.591/0.393
+r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chain within 5 ps (7 stages); 3 then 3 cells swapped in place and 5 then 4 stage nets routed again with no other wire changed; leads 1.366/0.860/0.582 and 0.966/0.592/0.391

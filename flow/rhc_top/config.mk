@@ -96,8 +96,9 @@ export PLACE_DENSITY = 0.60
 # the chain gives back to the tree, so the chain may take eight stages. Of
 # the settings within FORWARDED_CLOCK_FIT of the least miss the step keeps the
 # shortest chain: the port paths lose a tenth of the insertion to the 5%
-# derates against the mean arrival, and eight stages cost 0.06 ns of setup at
-# the slow corner (run r41).
+# derates against the mean arrival, which gets no credit for the common clock
+# path, so the 0.5 to 0.6 ns that the chain added at the slow corner costs them
+# 0.05 to 0.06 ns (run r41).
 export POST_CTS_TCL = $(FLOW_DIR)/rhc_top/clock_tree.tcl
 export ROOT_DELAY_STAGES = 8
 export ROOT_DELAY_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
@@ -116,9 +117,9 @@ export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.621 core_clk_out_in 0.401
 # On the routed layout, with sign-off's extraction of it at the slow, typical
 # and fast corner, each line's trim stage takes the masters that bring its
 # leads nearest the interface's. The stage's cells fit one 3.84 um slot each:
-# buffers, which shrink about 1.85 times from slow to fast at this load, and
-# delay cells, which shrink about 2.15 times, so that the mix sets the line's
-# shrink as well as its delay. A round swaps masters in place and routes again
+# buffers, which shrink 1.85 to 2.05 times from slow to fast at these loads,
+# and delay cells, which shrink 2.1 to 2.2 times, so that the mix sets the
+# line's shrink as well as its delay. A round swaps masters in place and routes again
 # only the nets between the stage's cells. The root delay, the taps, the
 # repeaters and the port buffers are not changed after the clock tree step,
 # since a second route of core_clk_out's long run moved its leads by up to
