@@ -19,8 +19,9 @@ design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}"
 # The stock flow runs on the place-and-route tool and starts from our netlist.
 # Options of the place-and-route tool's own, beyond OpenROAD's, that the
 # layout's scripts take from these variables: the top's global route kept to
-# the tracks, and the ECO's detailed route with its changed nets first, without
-# timing, and antennas cured by metal alone.
+# the tracks, and the detailed route of the ECO and of the forwarded clock
+# trim's rounds with their changed nets first, without timing, and antennas
+# cured by metal alone.
 LAYOUT_TOOL_OPTIONS = GLOBAL_ROUTE_TOOL_ARGS=-keep_to_tracks ECO_FIRST_NETS_OPTION=-first_nets \
   ECO_DETAILED_ROUTE_TOOL_ARGS="-no_timing -bridge_antennas"
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) $(LAYOUT_TOOL_OPTIONS)
