@@ -132,6 +132,7 @@ export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.621 core_clk_out_in 0.401
 # since a second route of core_clk_out's long run moved its leads by up to
 # 0.13 ns (run r33).
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
+export TRIM_SIGNOFF_CONFIG = signoff/$(if $(filter nw,$(NOTCH_CORNER)),rhc_top_nw,rhc_top).toml
 export FORWARDED_CLOCK_TRIM_CELLS = 3
 export FORWARDED_CLOCK_TRIM_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export FORWARDED_CLOCK_TRIM_DELAYS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1

@@ -19,7 +19,7 @@ proc signoff_parasitics { folder } {
   file delete -force $folder
   file mkdir $folder
   write_def $folder/rhc_top.def
-  set command "cd [file dirname $::env(FLOW_DIR)] && signoff run signoff/rhc_top.toml --only parasitics\
+  set command "cd [file dirname $::env(FLOW_DIR)] && signoff run $::env(TRIM_SIGNOFF_CONFIG) --only parasitics\
     -D layout=$folder --out $folder/extraction -j 4"
   if { [catch { exec sh -c $command > $folder/extraction.log 2>@1 }] } {
     utl::error FLW 9873 "sign-off's extraction of the trim failed, see $folder/extraction.log"
