@@ -60,7 +60,7 @@ export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export CAPTURE_DEPTH = 25
 export INPUT_REGION_WIDTH = 240
 export INPUT_REGION_GAP = 11.34
-export OUTPUT_REGION_DENSITY = 0.5
+export OUTPUT_REGION_DENSITY = 0.35
 export CLOCK_ROOT_INSTANCE = u_core_clock_mux.u_cell
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rhc_top/clock_root.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/rhc_top/analog_supply.tcl
@@ -117,8 +117,18 @@ export FORWARDED_CLOCK_SPACING = core_clk_out 1600 core_clk_out_in 900
 export FORWARDED_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FORWARDED_CLOCK_LAYER = Metal4
 export FORWARDED_CLOCK_FIT = 0.005
-export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.349 core_clk_out_in 0.905
-export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.621 core_clk_out_in 0.401
+# The differences were measured again on each top's layout of run r43, whose
+# floorplan (taller band, output queue region) and grid differ from run r41's:
+# routed less tree step, core_clk_out -0.014 / -0.043 ns and core_clk_out_in
+# -0.045 / -0.070 ns in rhc_top, -0.182 / -0.118 and -0.009 / -0.046 ns in
+# rhc_top_nw (slow / fast), so the targets are set for each top.
+ifeq ($(NOTCH_CORNER),nw)
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.552 core_clk_out_in 0.969
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.698 core_clk_out_in 0.446
+else
+export FORWARDED_CLOCK_LEAD_SLOW = core_clk_out 1.384 core_clk_out_in 1.005
+export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.623 core_clk_out_in 0.470
+endif
 
 # FORWARDED CLOCK TRIM
 # On the routed layout, with sign-off's extraction of it at the slow, typical
@@ -133,7 +143,7 @@ export FORWARDED_CLOCK_LEAD_FAST = core_clk_out 0.621 core_clk_out_in 0.401
 # 0.13 ns (run r33).
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rhc_top/lead_trim.tcl
 export TRIM_SIGNOFF_CONFIG = signoff/$(if $(filter nw,$(NOTCH_CORNER)),rhc_top_nw,rhc_top).toml
-export FORWARDED_CLOCK_TRIM_CELLS = 3
+export FORWARDED_CLOCK_TRIM_CELLS = 4
 export FORWARDED_CLOCK_TRIM_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export FORWARDED_CLOCK_TRIM_DELAYS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 export FORWARDED_CLOCK_LEAD_ROUTED_SLOW = core_clk_out 1.37 core_clk_out_in 0.96
@@ -141,7 +151,8 @@ export FORWARDED_CLOCK_LEAD_ROUTED_TYP = core_clk_out 0.86 core_clk_out_in 0.60
 export FORWARDED_CLOCK_LEAD_ROUTED_FAST = core_clk_out 0.58 core_clk_out_in 0.40
 export TRIM_FILL_CELLS = $(FILL_CELLS)
 export TRIM_SIGNOFF_CORNERS = slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
-export TRIM_ROUNDS = 3
+export TRIM_ROUNDS = 4
+export FORWARDED_CLOCK_TRIM_KEEP = 0.01
 
 # ROUTING
 # The partitions' pins and the gates that they drive get their antenna diodes

@@ -236,6 +236,13 @@ lassign $halo_box halo_left halo_bottom halo_right halo_top
 create_blockage -region [list [expr {floor($halo_left / $gcell) * $gcell}] 0 \
   [expr {ceil($halo_right / $gcell) * $gcell}] $halo_top]
 
+# The 47 um pockets between the halo and the partitions beside it are left
+# empty too. Cells there reach the rest of the spine only through the pocket's
+# mouth, and the partition links placed in one filled its vertical tracks: 19
+# tracks of global routing overflow in rhc_top_nw (run r43).
+create_blockage -region [list $spine_left 0 [expr {floor($halo_left / $gcell) * $gcell}] $halo_top]
+create_blockage -region [list [expr {ceil($halo_right / $gcell) * $gcell}] 0 $spine_right $halo_top]
+
 proc block_routing { layer_name box } {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set scaled [lmap value $box { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]

@@ -312,7 +312,14 @@ for { set round 1 } { $round <= $::env(TRIM_ROUNDS) } { incr round } {
       }
       lappend scored [list $miss $count $setting $leads]
     }
+    # A laid stage already within FORWARDED_CLOCK_TRIM_KEEP of every lead is
+    # kept. Its next route moves a lead by up to 0.027 ns through the nets
+    # beside the stage, so a swap for a few picoseconds of prediction can leave
+    # the line worse than it was, and two settings then take turns (run r43).
     set least [lindex [lsort -real -index 0 $scored] 0 0]
+    if { $laid_miss <= $::env(FORWARDED_CLOCK_TRIM_KEEP) } {
+      set least $laid_miss
+    }
     set near {}
     foreach item $scored {
       if { [lindex $item 0] <= $least + 0.001 } {

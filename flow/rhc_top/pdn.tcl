@@ -32,7 +32,7 @@ foreach layer_name {TopMetal1 TopMetal2} {
 # supply pins) across the whole die, partitions included.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 151.2 -offset 18.9
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.0 -offset 12.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
