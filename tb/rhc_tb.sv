@@ -231,6 +231,10 @@ module rhc_tb;
   bit held_settled;
   logic [63:0] held_expected;
 
+  // A READOUT write against one shot in flight, which may leave with either field
+  bit readout_either;
+  bit readout_taken;                 // the shot left with its temperature
+
   // Offers wait for this west cycle
   longint offer_from_cycle;
 
@@ -266,6 +270,8 @@ module rhc_tb;
     logic [63:0] shot;
     logic [63:0] expected;
     logic [63:0] case_word;
+    logic [63:0] temperature_word;
+    bit clamped_before;
 
     if (flight_queue.size() == 0) begin
       fail($sformatf("output with no shot in flight: %s", describe(actual)));
@@ -301,6 +307,17 @@ module rhc_tb;
     if (held_settled) begin
       expected = held_expected;
       held_settled = 1'b0;
+    end else if (readout_either) begin
+      // The reference holds READOUT at 0, so a shot that took the new READOUT gets its
+      // temperature word and leaves the reference's bit as it was.
+      temperature_word = {shot[63:39], 16'(reference.temperature(int'(shot[50:39]), int'(shot[62:51]))), shot[22:0]};
+      clamped_before = reference.dose_clamped;
+      expected = reference.shot(shot);
+      readout_taken = (actual === temperature_word);
+      if (readout_taken) begin
+        expected = temperature_word;
+        reference.dose_clamped = clamped_before;
+      end
     end else begin
       expected = reference.shot(shot);
     end
@@ -2009,10 +2026,12 @@ module rhc_tb;
     end
   endtask
 
-  // One STATUS access against a clamping shot offered at a chosen west cycle. Every request is
-  // raised at the same phase of the core clock, a quarter to three quarters of a period after
-  // its edge, so that the request reaches the core at the same cycle each time.
-  task automatic access_against_shot(input bit write, input int offset, output bit clamped, output longint transfer,
+  // One register access against a clamping shot offered at a chosen west cycle, and STATUS bit 4
+  // once the shot has left. Every request is raised at the same phase of the core clock, a quarter
+  // to three quarters of a period after its edge, so that the request reaches the core at the same
+  // cycle each time.
+  task automatic access_against_shot(input bit write, input logic [7:0] address, input logic [15:0] data,
+                                     input int offset, output bit clamped, output longint transfer,
                                      output longint request, output longint acknowledge);
     logic [15:0] value;
     bit acknowledged;
@@ -2026,7 +2045,7 @@ module rhc_tb;
     queue_shot(1'b0, cell_centre(100), cell_centre(100), CLAMPING_DOSE);
     repeat (SWEEP_REQUEST_DELAY) @(posedge ref_clk);
     request = west_cycle - base;
-    register_access(write, STATUS_ADDRESS, 16'h0000, value, acknowledged);
+    register_access(write, address, data, value, acknowledged);
     acknowledge = west_cycle - base;
     drain($sformatf("dose clamped offset %0d", offset));
     offer_from_cycle = 0;
@@ -2037,7 +2056,7 @@ module rhc_tb;
       clamped = value[4];
     end
     if (!acknowledged) begin
-      fail($sformatf("dose clamped offset %0d: STATUS access not acknowledged", offset));
+      fail($sformatf("dose clamped offset %0d: access to 0x%02h not acknowledged", offset, address));
     end
   endtask
 
@@ -2054,6 +2073,11 @@ module rhc_tb;
                                          16'hFFFF, 16'h0000, 16'hFFFF};
     int boundary;
     int crossings;
+    bit readout_clamped [SWEEP_OFFSETS];
+    bit readout_left [SWEEP_OFFSETS];
+    longint readout_transfer [SWEEP_OFFSETS];
+    int readout_boundary;
+    int readout_crossings;
 
     // SP-1: at the reset table a full dose leaves as exactly 0xFFFF without a clamp, on cold and warm cells
     expect_clamped(1'b0, "DOSE_CLAMPED after reset");
@@ -2170,10 +2194,12 @@ module rhc_tb;
     // the two differ at every offset, and the sweep must carry the shot's cycle 14 across the access.
     for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
       write_register(STATUS_ADDRESS, 16'h0000);
-      access_against_shot(1'b0, SWEEP_FIRST + offset, read_seen[offset], read_transfer[offset], request, acknowledge);
+      access_against_shot(1'b0, STATUS_ADDRESS, 16'h0000, SWEEP_FIRST + offset, read_seen[offset], read_transfer[offset],
+                          request, acknowledge);
       expect_clamped(1'b1, $sformatf("DOSE_CLAMPED after a read at offset %0d", SWEEP_FIRST + offset));
       write_register(STATUS_ADDRESS, 16'h0000);
-      access_against_shot(1'b1, SWEEP_FIRST + offset, write_left[offset], write_transfer[offset], request, acknowledge);
+      access_against_shot(1'b1, STATUS_ADDRESS, 16'h0000, SWEEP_FIRST + offset, write_left[offset], write_transfer[offset],
+                          request, acknowledge);
       reference.dose_clamped = !read_seen[offset];
       if (write_left[offset] !== !read_seen[offset]) begin
         fail($sformatf("dose clamped offset %0d: a STATUS read saw %0d and a write left %0d", SWEEP_FIRST + offset,
@@ -2205,6 +2231,50 @@ module rhc_tb;
     end else begin
       $display("dose clamped: a STATUS write meets the shot's cycle 14 at offset %0d, the shot leaving %0d cycles after the aligned edge (request at %0d, acknowledge at %0d)",
                SWEEP_FIRST + boundary, write_transfer[boundary], request, acknowledge);
+    end
+
+    // READOUT written against the same shots. Its write at a core access takes effect for a shot
+    // whose cycle 14 comes after that access, and a STATUS write at the same access leaves the set
+    // of a shot in cycle 14 itself. The new READOUT therefore first reaches a shot one offset after
+    // the STATUS crossing, and the output field and bit 4 of each shot follow the same READOUT.
+    // This holds the set to the edge that ends cycle 14, which the crossing alone does not.
+    readout_either = 1'b1;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      write_register(STATUS_ADDRESS, 16'h0000);
+      readout_taken = 1'b0;
+      access_against_shot(1'b1, CTRL_ADDRESS, CTRL_READOUT, SWEEP_FIRST + offset, readout_clamped[offset],
+                          readout_transfer[offset], request, acknowledge);
+      readout_left[offset] = readout_taken;
+      if (readout_clamped[offset] === readout_taken) begin
+        fail($sformatf("dose clamped offset %0d: a READOUT write left the shot's %s field and DOSE_CLAMPED %0d",
+                       SWEEP_FIRST + offset, readout_taken ? "temperature" : "dose", readout_clamped[offset]));
+      end
+      if (readout_transfer[offset] != read_transfer[0] + offset) begin
+        fail($sformatf("dose clamped offset %0d: the shot left at west cycle %0d from the aligned edge, expected %0d",
+                       SWEEP_FIRST + offset, readout_transfer[offset], read_transfer[0] + offset));
+      end
+      write_register(CTRL_ADDRESS, 16'h0000);
+    end
+    readout_either = 1'b0;
+    write_register(STATUS_ADDRESS, 16'h0000);
+    expect_clamped(1'b0, "DOSE_CLAMPED after the READOUT sweep");
+
+    readout_boundary = -1;
+    readout_crossings = 0;
+    for (int offset = 1; offset < SWEEP_OFFSETS; offset++) begin
+      if (readout_left[offset] != readout_left[offset - 1]) begin
+        readout_crossings++;
+        readout_boundary = offset;
+      end
+    end
+    if (readout_crossings != 1 || readout_left[0] !== 1'b0 || readout_left[SWEEP_OFFSETS - 1] !== 1'b1) begin
+      fail($sformatf("dose clamped: offsets %0d to %0d cross %0d times from a READOUT write that leaves the dose to one that leaves the temperature",
+                     SWEEP_FIRST, SWEEP_FIRST + SWEEP_OFFSETS - 1, readout_crossings));
+    end else if (crossings == 1 && readout_boundary != boundary + 1) begin
+      fail($sformatf("dose clamped: a READOUT write first reaches the shot at offset %0d and a STATUS write first leaves the set at offset %0d, expected one offset apart",
+                     SWEEP_FIRST + readout_boundary, SWEEP_FIRST + boundary));
+    end else begin
+      $display("dose clamped: a READOUT write first reaches the shot's cycle 14 at offset %0d", SWEEP_FIRST + readout_boundary);
     end
 
     // Core reset idle with the bit set, with a clamped shot held at the port, and in clamping traffic
