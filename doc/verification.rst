@@ -70,6 +70,12 @@ first reset has acted. The runs are named by their plusargs.
        mode at the same eight cycles, left without a reset, with a checkerboard in stripe 3 read
        back once any step would have ended. While no request is open the host drives other values
        on reg_write, reg_addr and reg_wdata.
+   * - ``+test=diffusion_limit``
+     - DIFFUSION writes around its limit of 64, each read back and followed by a step (section
+       Release 1.1 bench).
+   * - ``+test=dose_clamped``
+     - STATUS.DOSE_CLAMPED: its set and clear, readout mode, shots held at the port, the cycle of
+       the set against STATUS and CTRL.READOUT writes, and core resets (section Release 1.4 bench).
 
 Test mode without a clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,17 +217,17 @@ CTRL.CLEAR in test mode and after CTRL.CLEAR in a step), and the flag read 0 at 
 Release 1.4 bench
 ~~~~~~~~~~~~~~~~~
 
-The release 1.4 testbench is part of ``eco/dose_clamped.patch`` and runs on the patched copy under
-``build/eco/src``, with ``designs/rhc_top_eco.json`` (ten runs). Its reference sets DOSE_CLAMPED
-when its product ``(dose * F) >> 15`` exceeds 0xFFFF with READOUT at 0, and clears it on a STATUS
-write and at every core reset. A shot held at the output port has passed its dose stage, so the
-bench takes it through the reference as soon as it shows there, with the READOUT of that moment,
-and judges both its word and the flag from that. Every STATUS read of the existing runs compares
-bit 4 with the reference whenever no shot is in flight or the bit is already set. With shots in
-flight only a set bit is known, because a shot sets it at its cycle 14, before it leaves. Test-mode
-shots outside readout leave the bit unknown until a STATUS write or a core reset. The ``vectors``
-run takes both new cases and compares bit 4 after each case with the model's value in the table
-above.
+In release 1.4 this testbench was part of ``eco/dose_clamped.patch`` and ran on the patched copy
+under ``build/eco/src``, with ``designs/rhc_top_eco.json`` (ten runs). From release 1.5 it is the
+top's own bench (section Release 1.5 bench). Its reference sets DOSE_CLAMPED when its product
+``(dose * F) >> 15`` exceeds 0xFFFF with READOUT at 0, and clears it on a STATUS write and at every
+core reset. A shot held at the output port has passed its dose stage, so the bench takes it through
+the reference as soon as it shows there, with the READOUT of that moment, and judges both its word
+and the flag from that. Every STATUS read of the existing runs compares bit 4 with the reference
+whenever no shot is in flight or the bit is already set. With shots in flight only a set bit is
+known, because a shot sets it at its cycle 14, before it leaves. Test-mode shots outside readout
+leave the bit unknown until a STATUS write or a core reset. The ``vectors`` run takes both new cases
+and compares bit 4 after each case with the model's value in the table above.
 
 The new run, ``+test=dose_clamped``, keeps HEAT_GAIN at 0 after its first phase, so the grid stays
 cold and DOSE_TABLE[0] alone scales each dose.
@@ -260,17 +266,26 @@ cold and DOSE_TABLE[0] alone scales each dose.
        opposite of what the read saw. The shot must leave one cycle later per offset, and the
        sweep must cross once, from writes that leave 0 to writes that leave 1, with the crossing
        between the request and its acknowledge.
+   * - READOUT against the set
+     - The same sweep with a CTRL.READOUT write in place of the STATUS write (from release 1.5).
+       Each shot must leave either with its dose and bit 4 at 1 or with its temperature and bit 4
+       at 0. The new READOUT reaches only shots whose cycle 14 comes after the write's core access,
+       while a STATUS write at the same access already leaves the set of a shot in cycle 14
+       itself. The first shot with its temperature must therefore come exactly one offset after
+       the STATUS crossing.
    * - Core reset
      - Idle with the bit set, with a clamped shot held at the port, and in clamping traffic. A
        STATUS read raised in the first ref cycle after the reset reads 0, and the bit stays 0
        through the traffic that follows at the reset table.
 
-On the patched RTL the crossing lies at offset 20:
+On the patched RTL the crossing lies at offset 20, and from release 1.5 the READOUT crossing at
+offset 21:
 
 ::
 
    dose clamped: a STATUS write meets the shot's cycle 14 at offset 20, the shot leaving 44 cycles
      after the aligned edge (request at 26, acknowledge at 68)
+   dose clamped: a READOUT write first reaches the shot's cycle 14 at offset 21
 
 We ran the same bench on release 1.3's RTL, with only ``tb``, ``tests`` and ``model`` patched. Seven
 of the ten runs fail. ``workload``, ``resets`` and ``held_resets`` pass, because they never read
@@ -314,6 +329,34 @@ No line or branch of the new logic in ``rhc_regs`` and ``rhc_dose_scale`` is lef
 draw put one mutant into it, ``u_regs.status_clear`` stuck at 0, and ``dose_clamped`` catches it.
 The six survivors (7, 17, 19, 94, 105 and 111) lie in logic that release 1.4 does not change, so no
 new test was written for them.
+
+Release 1.5 bench
+~~~~~~~~~~~~~~~~~
+
+From release 1.5 the patch is part of the sources. ``rtl``, ``tb``, ``model`` and ``tests/cases``
+equal release 1.4's patched copy file for file, and ``designs/rhc_top.json`` runs
+``+test=dose_clamped`` with the other nine runs. The forwarded clock port core_clk_out_west is now
+core_clk_out_in, and the bench's clock checks name it so.
+
+We ran coverage and mutants of both levels on these sources (run r39). Every run passes, with rate
+835, step 1,056, latency 15 and two-word rate 500, and the figures of the top equal those of
+release 1.4's ECO bench above. The partition's are those of run r21 (28 of 30 and 18 of 20 caught
+with ``rhc_stripe_tb``, 100% of lines and branches).
+
+The draw is the same as release 1.4's, and its one mutant in the new logic (``u_regs.status_clear``
+stuck at 0) is caught by ``dose_clamped``. We also wrote 23 mutants of the new lines by hand into
+copies of the RTL and ran the ten runs on each in the simulator. Twenty failed. Three passed: the
+set one cycle late, the set two cycles late, and the flag's READOUT taken one cycle late. Both the
+read and the write of the set-against-clear sweep see a late set equally, so only the crossing
+offset moved (to 19 and 18), and the bench had nothing that fixes where the crossing must lie. The
+READOUT phase above gives it that reference, and each of the three now fails ``dose_clamped``:
+
+::
+
+   (set one cycle late) dose clamped: a READOUT write first reaches the shot at offset 21 and a
+     STATUS write first leaves the set at offset 19, expected one offset apart
+   (READOUT one cycle late) dose clamped offset 21: a READOUT write left the shot's temperature
+     field and DOSE_CLAMPED 1
 
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~

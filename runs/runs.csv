@@ -93,3 +93,5 @@ r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIG
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
+r39,2026-12-23,rhc_top,verification,,,,,,,folded STATUS[4] sources at 00e799c: 10 of 10 runs pass (rate 835 step 1056 latency 15); coverage 99.50/99.04; mutants 27/30 and 17/20 as release 1.4's ECO bench; 20 of 23 hand mutants of the fold caught; the READOUT sweep of dose_clamped at 0164902 catches the other 3 (late set and late READOUT) with figures unchanged
+r39,2026-12-23,rhc_stripe,verification,,,,,,,folded sources at 00e799c: RTL unchanged; 8 of 8 runs pass; coverage 100/100 (98.8/98.2 by rhc_tb alone); mutants 28/30 and 18/20 with rhc_stripe_tb (control 80% by rhc_tb alone) as run r21
