@@ -93,6 +93,8 @@ r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIG
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
+r39,2026-12-23,rhc_top,verification,,,,,,,folded STATUS[4] sources at 00e799c: 10 of 10 runs pass (rate 835 step 1056 latency 15); coverage 99.50/99.04; mutants 27/30 and 17/20 as release 1.4's ECO bench; 20 of 23 hand mutants of the fold caught; the READOUT sweep of dose_clamped at 0164902 catches the other 3 (late set and late READOUT) with figures unchanged
+r39,2026-12-23,rhc_stripe,verification,,,,,,,folded sources at 00e799c: RTL unchanged; 8 of 8 runs pass; coverage 100/100 (98.8/98.2 by rhc_tb alone); mutants 28/30 and 18/20 with rhc_stripe_tb (control 80% by rhc_tb alone) as run r21
 r41,2026-12-23,rhc_top,final,0.397,0,0.022,63,0,,build 0: the old line and trim on the current RTL: leads 1.379/0.867/0.575 and 0.994/0.581/0.363 (core_clk_out_in out at slow and fast)
 r41,2026-12-23,rhc_top,final,,,,85,,,build 1 (failed): trim stage beside each pin; legalization scattered the stage and the trim's first route stopped at DRT-0073 under a held wire
 r41,2026-12-23,rhc_top,final,0.155,0,0.049,68,0,,build 2: lines priced on Metal4 and nets beside a changed slot left free; trim at the bottom of its range; leads 1.372/0.851/0.569 and 0.961/0.595/0.394
