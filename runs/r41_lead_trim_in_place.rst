@@ -6,7 +6,8 @@ swaps in place, so that a trim round routes again only the few microns of wire b
 stage's cells. It is five builds of the top at 4 threads, from synthesis of the current RTL
 (STATUS[4] folded in, core_clk_out_in) on release 1.4's partition, each judged by
 ``scripts/forwarded_clocks`` and ``signoff run signoff/rhc_top.toml --only timing`` on sign-off's
-extraction. Build 0 is the old line and trim on this RTL. Build 4 is the result.
+extraction. Build 0 is the old line and trim on this RTL. Build 4 is the result: built again
+from the committed scripts, it gave the same final DEF (md5 ``80356152``).
 
 Cause
 -----
@@ -245,6 +246,25 @@ that, the three builds with the new line differ by 0.17 ns of setup and 0.034 ns
 clock is 0.009 ns nearer the reference; the rest is a faster data path through the port's hold
 buffer.
 
+Layout checks on build 4
+------------------------
+
+``signoff run signoff/rhc_top.toml --only placement,routing,antenna,drc,lvs``:
+
+::
+
+   PASS  placement    3 of 3 items passed, 7 s
+   PASS  antenna      1 of 1 items passed, 36 s
+   PASS  routing      6 of 6 items passed, 189 s
+   FAIL  drc          3 of 4 items passed, 1723 s
+
+The DRC deck's only markers are metal1_pin_Offgrid (16,384, the report's limit), all inside the
+SRAMs of the four partitions, at y up to 1,232 um. This build folder holds no sign-off of the
+partition, so the top's run reads the partition's layout flat, SRAM cells included, where release
+1.4's top run left the partition out. The deck found nothing in the top's own cells, the trim
+stages and their fill among them. LVS compared 94,182 instances, 19,935 nets and 209 ports with no
+open, short or port fault, and errs on the same missing partition sign-off.
+
 What failed or went unchecked
 -----------------------------
 
@@ -259,9 +279,9 @@ What failed or went unchecked
   lead off by half of it.
 - Build 1 failed, as above. Build 3's first final stage stopped at the trim's own check, which
   was loosened to 0.1 ps and the stage run again.
-- The timing, electrical, clocks and own checks ran on every build from 2 on. Placement, routing,
-  antennas, DRC and LVS ran on build 4 only (below); power, IR drop and the rest of sign-off did
-  not run.
+- The timing, electrical, clocks and own checks ran on every build from 2 on, and placement,
+  routing, antennas, DRC and LVS on build 4 only. DRC and LVS failed for want of a partition
+  sign-off in this build folder, as above. Power, IR drop and the rest of sign-off did not run.
 - The derivative top ``rhc_top_nw`` was not built. The scripts find the pins, the rows and the
   direction of each line by query and need no setting of their own for it; the tree step's
   targets hold for this floorplan and are measured again on the derivative's first build.

@@ -97,4 +97,4 @@ r41,2026-12-23,rhc_top,final,0.397,0,0.022,63,0,,build 0: the old line and trim 
 r41,2026-12-23,rhc_top,final,,,,85,,,build 1 (failed): trim stage beside each pin; legalization scattered the stage and the trim's first route stopped at DRT-0073 under a held wire
 r41,2026-12-23,rhc_top,final,0.155,0,0.049,68,0,,build 2: lines priced on Metal4 and nets beside a changed slot left free; trim at the bottom of its range; leads 1.372/0.851/0.569 and 0.961/0.595/0.394
 r41,2026-12-23,rhc_top,final,0.186,0,0.029,65,0,,build 3: targets from build 2's difference; 8 chain stages; leads 1.358/0.861/0.592 and 0.961/0.591/0.393
-r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chain within 5 ps (7 stages); 3 then 3 cells swapped in place and 5 then 4 stage nets routed again with no other wire changed; leads 1.366/0.860/0.582 and 0.966/0.592/0.391
+r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chain within 5 ps (7 stages); 3 then 3 cells swapped in place and 5 then 4 stage nets routed again with no other wire changed; leads 1.366/0.860/0.582 and 0.966/0.592/0.391; DEF 80356152 (built twice)
