@@ -54,7 +54,7 @@ Design
   signal net is held special and dont_touch for that route, but for the nets whose wires pass
   within 2 um of a changed slot: in build 1 a held Metal2 wire of
   ``u_shot_buffer.g_skid[0].entry[0]`` covered sg13g2_dlygate4sd2_1's output pin, and the route
-  stopped with ``DRT-0073 No access point for core_clk_out_in_trim_0/X``.
+  stopped with DRT-0073, for want of an access point on core_clk_out_in_trim_0/X.
 - The next round compares the nets of the two written DEFs and lists every net whose wire
   changed, and the leads it reads against the last round's prediction. A session checks that the
   laid masters read the same before and after its swaps, so that a swap cannot lose a net's
