@@ -387,6 +387,59 @@ the 21 groups of each partition and the 28 of the top, listed by name (``spare_<
 in each level's netlist.
 
 
+Release 1.5
+-----------
+
+Release 1.5 folds STATUS[4] DOSE_CLAMPED into the RTL and lays both levels out again, so the
+outline, pins and straps of the top change from release 1.4's. Two ports are renamed: a port name
+may not state an edge, and the forwarded clock beside the shot input is ``core_clk_out_in``
+(release 1.4's ``core_clk_out_west``). Its lead, budgets and pin place are unchanged. The chip's
+netlist and constraints must take the new name.
+
+The partition is 1,620.48 x 650.16 um, as in release 1.4. The top's shot buffer band is 15 um
+taller, so the top's bounding box is 3,584.64 x 1,716.12 um (6,151,672 um2) and the outline covers
+5,514,629 um2. The notch is 1,620.48 x 393.12 um.
+
+A second top, ``rhc_top_nw``, holds the same design and partitions with the notch at the
+north-west corner, for a writer that places the shot formatter there. It is ``rhc_top`` mirrored
+about the vertical axis: the shot input and ``core_clk_out_in`` are on the east edge, the corrected
+output and ``core_clk_out`` on the notch's west-facing wall, and the spine, the PLL and its pads
+stand at the same x in both. The cell name is ``rhc_top`` in both, and ``make views`` hands the
+derivative off under ``build/handoff_nw`` with its own copy of the partition's and the PLL's views.
+
+.. table:: Both tops side by side (run r43, printed by ``scripts/integration_figures.py``)
+
+   ============================  ===========================  ===========================
+   Item                          rhc_top                      rhc_top_nw
+   ============================  ===========================  ===========================
+   notch, inner corner           (1,964.16, 1,323.00)         (1,620.48, 1,323.00)
+   u_stripe0, u_stripe1          (0, 0), (0, 670.16) N        (1,964.16, 0), (1,964.16,
+                                                              670.16) FN
+   u_stripe2, u_stripe3          (1,964.16, 670.16),          (0, 670.16), (0, 0) N
+                                 (1,964.16, 0) FN
+   u_pll                         (1,692.48, 0.00) N           (1,692.48, 0.00) N
+   shot_in_*, core_clk_out_in    west, Metal3, y 1,462.86     east, Metal3, y 1,462.86
+                                 to 1,561.14                  to 1,560.30
+   shot_out_*, core_clk_out      wall x = 1,964.16, Metal3,   wall x = 1,620.48, Metal3,
+                                 y 1,450.26 to 1,588.86       y 1,450.26 to 1,588.86
+   reg_*, clocks, resets, test   north, Metal2, x 1,630.56    north, Metal2, x 1,630.56
+                                 to 1,954.08                  to 1,954.08
+   VDDA, VSSA pads               south, x 1,680.48 and        south, x 1,680.48 and
+                                 1,904.48                     1,904.48
+   VDD straps (TopMetal2)        34, 6.0 um, y 37 to 1,687    34, 6.0 um, y 37 to 1,687
+   VSS straps (TopMetal2)        35, 6.0 um, y 12 to 1,712    35, 6.0 um, y 12 to 1,712
+   ============================  ===========================  ===========================
+
+- The pins within each group keep their order and pitch in both tops, the notch wall's in bit order
+  with shot_out_valid, core_clk_out and shot_out_ready in the middle.
+- Below the notch the TopMetal2 straps run from the west edge to the east edge in both tops. Above
+  y = 1,323.00 they end 2 um short of the notch wall, so they reach the west edge in ``rhc_top`` and
+  the east edge in ``rhc_top_nw``. The chip feeds them from that edge.
+- The TopMetal1 straps of the top's grid are 151.2 um apart, twice release 1.4's pitch, since their
+  via stacks closed the spine's vertical routing; the top's static drop stays far below its 1.0%
+  (section Power, run r43).
+
+
 Rebuilding
 ----------
 

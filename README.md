@@ -93,9 +93,8 @@ changes, and the records of runs r25 to r32 the work:
   structure, and the shot buffer's capture flops sit at their A_DOUT pins. `scripts/sram_leads`,
   a step of `make signoff`, holds every macro's lead to 0.20 to 0.80 ns at the slow corner and
   0.05 to 0.40 ns at the fast one on sign-off's extraction (runs r27 to r29).
-- The top's tree hangs behind a root delay chosen with the forwarded clock lines, and each line's
-  trim stage takes its masters in place on sign-off's own extraction of the routed top, without
-  routing a long net again (runs r28, r29, r32, r41).
+- The top's tree hangs behind a root delay chosen with the forwarded clock lines, and the lines
+  are trimmed on sign-off's own extraction of the routed top (runs r28, r29, r32).
 - scan_en is timed in the layout within one core period with 10% outside, and the integration
   notes state when a tester may change it.
 - The PLL's views draw VDDA and VSSA 20 um wide, within the kit's 30 um for TopMetal2 without
