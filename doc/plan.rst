@@ -375,7 +375,7 @@ Both clocks are tapped at the scan mux output, ahead of the core tree, so in shi
 scan_clk. A tap buffer beside the mux keeps the load off the tree's root. core_clk_out_in's line
 runs north along the spine and then west to its pin, with repeaters 900 um apart. core_clk_out's
 line is one 1.45 mm run from its tap, with no repeater. Each line ends beside its pin in a
-receiver, a trim stage of three cells and the port buffer, and each is a generated clock on its
+receiver, a trim stage of four cells and the port buffer, and each is a generated clock on its
 port in every mode.
 
 The interface's leads shrink 2.36 times from the slow to the fast corner, and our tree to the
@@ -400,8 +400,10 @@ From release 1.5 the lines are trimmed without routing any long net again. Each 
 trim stage fills one 3.84 um slot, as sg13g2_buf_4, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1
 do, or leaves the rest of it to fill, as sg13g2_buf_1 and sg13g2_buf_2 do. At the stage's light
 loads the buffers shrink 1.85 to 2.05 times from slow to fast and the delay cells 2.1 to 2.2 times,
-so the three cells set the line's delay in steps of a few picoseconds and its shrink over about
-0.02 ns at the fast corner. The stage adds 0.4 to 0.9 ns at the slow corner, which the root delay
+so the four cells set the line's delay in steps of a few picoseconds and its shrink over about
+0.03 ns at the fast corner. A laid stage whose leads all lie within 0.01 ns of the interface's is
+kept, since a swap's route moves a lead by up to 0.03 ns through the nets beside the stage (run
+r43). The stage adds 0.4 to 0.9 ns at the slow corner, which the root delay
 gives back to the tree, so the chain may take up to eight stages. The tree step prices the lines on
 Metal4, where their long runs lie, and sizes the chain, the repeaters, the port buffers and the
 stage's first masters together. On the routed layout the trim reads sign-off's extraction at the
@@ -1248,6 +1250,29 @@ and Metal5 for the branches of those nets. The ECO's sign-off compares the resul
 final DEF with ``[frozen]``: the cells and fill (``base_layers``), ports, pins, pin order and
 outline, and the held layers. The goal on rerouted nets is derived from the change file (the ECO's
 sign-off configuration).
+
+Release 1.5: the fold, the top laid out again and a derivative top
+------------------------------------------------------------------
+
+Release 1.5 folds STATUS[4] DOSE_CLAMPED into the RTL, bench and model, as release 1.4's patch
+made it, and renames core_clk_out_west to core_clk_out_in. Both levels are laid out again, with
+these changes, each made at a cause that a record names.
+
+- Parasitics. The flow's layer and via values are fitted to sign-off's own extraction of routed
+  layouts, and its final extraction uses sign-off's rules, so the flow repairs to the slack that
+  sign-off reads. The partition's blanket 0.3 ns setup margin is gone (run r40).
+- Setup at the top. Release 1.4's worst paths (write pointer into the east macros' enables, the
+  output queue, the dispatcher) were moved by the shot input region's free rows and by an output
+  queue that the placer had put at the spine's south end, and the setup repair behind the tree was
+  taken back whole (run r42). The output queue's control, its entries' clock gates and the output
+  port registers are now held beside the notch wall's pins (run r43).
+- Global routing. The band is 15 um taller, the spine's TopMetal1 straps stand at twice the pitch
+  (their via stacks closed Metal2 to Metal5 under each strap), the pockets between the PLL halo
+  and the partitions hold no cells, and less of Metal2 and Metal3 is held back (run r43).
+- Forwarded clocks. Each line ends in a trim stage whose masters the trim swaps in place on
+  sign-off's extraction at all three corners, routing only the stage's own nets (runs r41, r43).
+- The derivative top ``rhc_top_nw`` (section Derivative top with the notch at the north-west),
+  reviewed before its layout (design review, cases NW-1 to NW-12).
 
 Limitations and open items
 --------------------------

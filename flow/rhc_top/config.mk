@@ -158,6 +158,8 @@ export FORWARDED_CLOCK_TRIM_KEEP = 0.01
 # The partitions' pins and the gates that they drive get their antenna diodes
 # before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_top/global_route.tcl
+export METAL2_RESERVE = 0.5
+export METAL3_RESERVE = 0.3
 # The router is kept to the tracks where it has that option (tools/). Its
 # rounds end once no gcell edge lacks raw tracks, and its last resort of upper
 # layers off the tracks got there with 440 tracks over the adjusted capacity,

@@ -17,8 +17,8 @@ set_global_routing_layer_adjustment TopMetal1 0
 # shot buffer's band between the east macros and in the spine beside the
 # partitions' pins. Holding back 50% of Metal2 and 30% of Metal3 left 10 (run
 # r43).
-set_global_routing_layer_adjustment Metal3 0.3
-set metal2_reserve 0.5
+set_global_routing_layer_adjustment Metal3 $::env(METAL3_RESERVE)
+set metal2_reserve $::env(METAL2_RESERVE)
 
 set block [ord::get_db_block]
 
