@@ -89,7 +89,7 @@ r36,2026-12-22,rhc_top,final,,,,67,0,,west targets from the measured difference 
 r37,2026-12-22,rhc_top_eco,final,0.010,0,0.068,,0,,STATUS[4] from 8 spares (7 gates and a flop) and 9 layout nets; 23 nets routed again; cells and fill unchanged; Metal1 to Metal5 changed; equiv and frozen pass; DEF e72f27bc
 r38,2026-12-22,rhc_stripe,signoff,0.099,0,0.086,,0,1053571,release 1.4 from a clean clone at 0ceebcf: SIGNOFF PASS 30 items; power 16.199 mW
 r38,2026-12-22,rhc_top,signoff,0.010,0,0.068,67,0,6098289,release 1.4 base: SIGNOFF PASS 31 items; power 105.069 mW; own checks fail core_clk_out_west slow lead 0.990 (0.96 +- 0.03)
-r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIGNOFF PASS 32 items; 0 cells changed, 23 nets rerouted; every own check passes (west lead 0.981); views 65 of 65 top, 21 of 21 partition
+r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,"release 1.4 ECO: SIGNOFF PASS 32 items; 0 cells changed, 23 nets rerouted; every own check passes (west lead 0.981); views 65 of 65 top, 21 of 21 partition"
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
