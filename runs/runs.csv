@@ -103,3 +103,4 @@ r42,2026-12-23,rhc_top,class analysis,0.184,0,,,,,release 1.3 top by path class 
 r42,2026-12-23,rhc_top,class analysis,0.010,0,,,,,release 1.4 top by path class: worst write pointer into macro 3 A_MEN (clock -0.04; data -0.46; falling edge setup -0.18 ns); three repair buffers sized up read +0.673 there and +0.416 for the top (estimate; not built)
 r42,2026-12-23,rhc_top,first global placement,,,,,,,release 1.4 floorplan with release 1.3's full-height input region: control back east (write_pointer x 464 um) and output queue back north (y 1329 um); 1.3 floorplan with the free rows: control west (354 um) and queue north; placement only
 r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chain within 5 ps (7 stages); 3 then 3 cells swapped in place and 5 then 4 stage nets routed again with no other wire changed; leads 1.366/0.860/0.582 and 0.966/0.592/0.391; DEF 80356152 (built twice)
+r44,2026-12-23,release 1.4,release rebuild,0.010,0,0.068,,0,,"make release RELEASE=1.4: DEFs equal r38's (6e487cba, 972ce41a, e72f27bc); SIGNOFF PASS partition, base top and ECO; base own checks miss core_clk_out_west 0.990 as r38; top sign-off and own checks run again in the worktree after a stale folder from a stopped first attempt"
