@@ -44,10 +44,10 @@ export PLACE_DENSITY = 0.60
 export SPARE_CLOCK_ROOT = clk
 
 # REPAIR MARGIN
-# Setup is repaired to the slack that the fitted layer values give, without a
-# margin. On release 1.4's layout they read the worst path within 0.03 ns of
-# sign-off at the final extraction and 0.49 ns pessimistic at global route
-# (run r40), where the platform's had read it 0.48 ns optimistic.
+# Setup is repaired without a margin. On the fitted layer values the
+# global-route estimate reads release 1.4's near-critical paths 0.02 ns
+# pessimistic on average, where the platform's values read them 0.10 ns
+# optimistic and the repair needed 0.3 ns of margin (run r40).
 export SETUP_SLACK_MARGIN = 0.0
 
 # CLOCK TREE
