@@ -93,3 +93,6 @@ r38,2026-12-22,rhc_top_eco,signoff,0.010,0,0.068,,0,6098289,release 1.4 ECO: SIG
 r38,2026-12-22,rhc_top,release rebuild,0.182,0,0.069,,0,,make release RELEASE=1.3: DEFs equal r32's; SIGNOFF PASS both levels; core_clk_out fast lead 0.616 as r32
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2 min with run r38 running beside it
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
+r40,2026-12-23,rhc_stripe,parasitics fit,0.100,0,0.086,,,,release 1.4's layout (DEF 6e487cba) on fitted layer values: worst setup read +0.044 by the flow's extraction (was +0.322) and -0.389 at global route (was +0.646) against +0.100 at sign-off; vias 20 ohms a cut (were 2)
+r40,2026-12-23,rhc_stripe,final,0.463,0,0.076,,0,1053571,build 1 without setup margin: slack passes; electrical fails on clkbuf_leaf_2_clk fanout 9 of 8 after the SRAM clock move; power 16.120 mW
+r40,2026-12-23,rhc_stripe,signoff,0.509,0,0.069,,0,1053571,build 2 with SRAM clock pins off an overfull leaf: every design check passes; record fails on release 1.4's recorded setup; power 16.172 mW; utilization 52.2%; reach 169.1 um; DEF 2b776efe (built twice)
