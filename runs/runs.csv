@@ -73,14 +73,14 @@ r32,2026-12-22,rhc_top,signoff,0.182,0,0.069,,0,6048937,same run: SIGNOFF PASS 3
 r32,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 8025474: 10 of 10 passed in 8.6 min
 r33,2026-12-22,rhc_top,final,0.340,0,0.066,,0,,builds 1 and 3 (DEF 857d58bb): core_clk_out's line without a repeater; leads 1.368/0.873/0.599 and 0.975/0.602/0.398 ns on sign-off's extraction; slack and electrical pass
 r33,2026-12-22,rhc_top,final,,,,,0,,build 2: clock tree targets from build 1's difference dropped the root delay; leads 1.221/0.482 and 0.935/0.349 ns (slow/fast) fail
-r35,2026-12-22,rhc_stripe,final,0.261,0,0.073,,,,spare groups: 19 groups of 20 cells; reach 188.4 of 200 um; slack and electrical pass; structure and equiv pass; utilization 53.5% fails 52 +- 1; DEF 3ef5e478
-r35,2026-12-22,rhc_top,final,0.359,0,0.054,,,,spare groups: 27 groups of 20 cells; reach 183.2 of 200 um; slack electrical structure clocks pass; own checks pass but partition utilization; DEF aacbac2b
-r35,2026-12-22,rhc_stripe,final,-0.022,,0.090,,,,reviewed spare groups: 21 groups of 16 cells 1.7%; reach 169.5 of 180 um; utilization 52.3%; spare flops on chains; setup fails by 0.022; electrical structure equiv pass; DEF f1a44844
-r35,2026-12-22,rhc_top,final,0.520,,0.067,,,,reviewed spare groups: 26 groups of 16 cells 2.1%; reach 178.8 of 180 um; chains 8 and 9 at 2299; slack fails on the partition view only; electrical structure equiv pass; DEF 88c8e915
 r34,2026-12-22,rhc_top,route,0.32,0,,93,0,,shot input region takes its port buffers and keeps rows free beside the capture strips: its overflow 149 to 0 tracks; none short of raw tracks (r32 8); finishing failed in the lead trim (port buffer of core_clk_out_west found no room)
 r34,2026-12-22,rhc_top,signoff slack,0.372,,0.082,,,,build 3 final layout (leaf buffers in the region): slack 45 of 45; electrical fails on clkbuf_leaf_27_net5727 fanout 9 and shot_out_ready without a port buffer
 r34,2026-12-22,rhc_top,route,0.16,0,,82,0,6048937,build 7: region edges on rows; shot_out_ready buffer restored; SRAM pins off the 9-pin leaf; halo blockage to gcell line (PLL overflow 16 to 0); TopMetal1 without reserve; overflow 93 to 82 (none short of raw tracks); finished
 r34,2026-12-22,rhc_top,signoff slack,0.049,,0.030,,,,build 7: slack 45 of 45 and electrical 19 of 19 pass; core_clk_out_west leads 0.731/0.409/0.231 fail (r32 0.969/0.599/0.397)
+r35,2026-12-22,rhc_stripe,final,0.261,0,0.073,,,,spare groups: 19 groups of 20 cells; reach 188.4 of 200 um; slack and electrical pass; structure and equiv pass; utilization 53.5% fails 52 +- 1; DEF 3ef5e478
+r35,2026-12-22,rhc_top,final,0.359,0,0.054,,,,spare groups: 27 groups of 20 cells; reach 183.2 of 200 um; slack electrical structure clocks pass; own checks pass but partition utilization; DEF aacbac2b
+r35,2026-12-22,rhc_stripe,final,-0.022,,0.090,,,,reviewed spare groups: 21 groups of 16 cells 1.7%; reach 169.5 of 180 um; utilization 52.3%; spare flops on chains; setup fails by 0.022; electrical structure equiv pass; DEF f1a44844
+r35,2026-12-22,rhc_top,final,0.520,,0.067,,,,reviewed spare groups: 26 groups of 16 cells 2.1%; reach 178.8 of 180 um; chains 8 and 9 at 2299; slack fails on the partition view only; electrical structure equiv pass; DEF 88c8e915
 r36,2026-12-22,rhc_stripe,signoff slack,0.099,0,0.086,,0,,release 1.4 base partition: 21 spare groups (1.7%); setup repaired with a 0.3 ns margin (was -0.022 at sign-off); utilization 52.3%; DEF 6e487cba
 r36,2026-12-22,rhc_top,route,,,,341,0,,spares and core_clk_out line without the region fix: leaf fanout 11 fails electrical; core_clk_out_west 0.915/0.354 out
 r36,2026-12-22,rhc_top,signoff slack,-0.046,,,49,0,,with the region fix: shot_out_ready's restored X1 port buffer misses setup; core_clk_out 1.310/0.607 out
@@ -95,12 +95,15 @@ r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at 0ceebcf: 11 of 11 in 11.2
 r38,2026-12-22,ci,ci,,,,,,,.ci/run in a clean clone at f379980 with an empty HOME: 11 of 11 passed in 10.5 min
 r39,2026-12-23,rhc_top,verification,,,,,,,folded STATUS[4] sources at 00e799c: 10 of 10 runs pass (rate 835 step 1056 latency 15); coverage 99.50/99.04; mutants 27/30 and 17/20 as release 1.4's ECO bench; 20 of 23 hand mutants of the fold caught; the READOUT sweep of dose_clamped at 0164902 catches the other 3 (late set and late READOUT) with figures unchanged
 r39,2026-12-23,rhc_stripe,verification,,,,,,,folded sources at 00e799c: RTL unchanged; 8 of 8 runs pass; coverage 100/100 (98.8/98.2 by rhc_tb alone); mutants 28/30 and 18/20 with rhc_stripe_tb (control 80% by rhc_tb alone) as run r21
+r40,2026-12-23,rhc_stripe,parasitics fit,0.100,0,0.086,,,,release 1.4's layout (DEF 6e487cba) on fitted layer values: worst setup read +0.044 by the flow's extraction (was +0.322) and -0.389 at global route (was +0.646) against +0.100 at sign-off; vias 20 ohms a cut (were 2)
+r40,2026-12-23,rhc_stripe,final,0.463,0,0.076,,0,1053571,build 1 without setup margin: slack passes; electrical fails on clkbuf_leaf_2_clk fanout 9 of 8 after the SRAM clock move; power 16.120 mW
+r40,2026-12-23,rhc_stripe,signoff,0.509,0,0.069,,0,1053571,build 2 with SRAM clock pins off an overfull leaf: every design check passes; record fails on release 1.4's recorded setup; power 16.172 mW; utilization 52.2%; reach 169.1 um; DEF 2b776efe (built twice)
 r41,2026-12-23,rhc_top,final,0.397,0,0.022,63,0,,build 0: the old line and trim on the current RTL: leads 1.379/0.867/0.575 and 0.994/0.581/0.363 (core_clk_out_in out at slow and fast)
 r41,2026-12-23,rhc_top,final,,,,85,,,build 1 (failed): trim stage beside each pin; legalization scattered the stage and the trim's first route stopped at DRT-0073 under a held wire
 r41,2026-12-23,rhc_top,final,0.155,0,0.049,68,0,,build 2: lines priced on Metal4 and nets beside a changed slot left free; trim at the bottom of its range; leads 1.372/0.851/0.569 and 0.961/0.595/0.394
 r41,2026-12-23,rhc_top,final,0.186,0,0.029,65,0,,build 3: targets from build 2's difference; 8 chain stages; leads 1.358/0.861/0.592 and 0.961/0.591/0.393
+r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chain within 5 ps (7 stages); 3 then 3 cells swapped in place and 5 then 4 stage nets routed again with no other wire changed; leads 1.366/0.860/0.582 and 0.966/0.592/0.391; DEF 80356152 (built twice)
 r42,2026-12-23,rhc_top,class analysis,0.184,0,,,,,release 1.3 top by path class on sign-off's extraction: worst shot_in_valid into shot_in_ready; write pointer into SRAM enable +0.689; flat worst +0.175 inside the partitions
 r42,2026-12-23,rhc_top,class analysis,0.010,0,,,,,release 1.4 top by path class: worst write pointer into macro 3 A_MEN (clock -0.04; data -0.46; falling edge setup -0.18 ns); three repair buffers sized up read +0.673 there and +0.416 for the top (estimate; not built)
 r42,2026-12-23,rhc_top,first global placement,,,,,,,release 1.4 floorplan with release 1.3's full-height input region: control back east (write_pointer x 464 um) and output queue back north (y 1329 um); 1.3 floorplan with the free rows: control west (354 um) and queue north; placement only
-r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chain within 5 ps (7 stages); 3 then 3 cells swapped in place and 5 then 4 stage nets routed again with no other wire changed; leads 1.366/0.860/0.582 and 0.966/0.592/0.391; DEF 80356152 (built twice)
 r44,2026-12-23,release 1.4,release rebuild,0.010,0,0.068,,0,,"make release RELEASE=1.4: DEFs equal r38's (6e487cba, 972ce41a, e72f27bc); SIGNOFF PASS partition, base top and ECO; base own checks miss core_clk_out_west 0.990 as r38; top sign-off and own checks run again in the worktree after a stale folder from a stopped first attempt"
