@@ -108,7 +108,7 @@ signoff:
 	  "top sign-off=$(SIGNOFF) run signoff/rhc_top.toml $(SIGNOFF_ARGS)" \
 	  "own checks=$(MAKE) own-checks" \
 	  "scan shift=$(MAKE) scan-shift-sim" \
-	  "reset X check=$(MAKE) reset-xcheck" \
+	  "reset X check=$(MAKE) reset-xcheck reset-xcheck-rhc_top" \
 	  "clock gates and macro accesses=$(MAKE) activity-check" \
 	  "resets on held state=$(MAKE) reset-reach" \
 	  "derivative top layout=$(MAKE) layout-final-rhc_top_nw" \
