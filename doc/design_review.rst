@@ -507,8 +507,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        same design description, a variant nw in the own checks and their make include, the
        variant's configuration in the lead trim, a layout and sign-off step in ``make signoff``,
        an early step in CI, and the name of its hand-off cell.
-     - to be run: CI's early step on ``rhc_top_nw``; each own check with the nw variant, seen
-       failing once on ``rhc_top``'s layout
+     - CI's early step on ``rhc_top_nw``; the own checks with the nw variant, whose reports name
+       ``rhc_top_nw``'s files (run r43); sign-off of ``rhc_top_nw`` (runs r43, r45)
    * - NW-2
      - The floorplan and pin scripts place the north-east top only. With the mirrored polygon on
        release 1.4's sizes (inner corner at 1,620.48, 1,323.00) ``floorplan.tcl`` and ``io.tcl``
@@ -525,7 +525,7 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        and 3 under the notch, R0 west of the spine and MY east of it, the shot buffer with its
        plain channel in its column, the wall pins' offset and the north range from the notch
        wall to the far edge of the spine.
-     - to be run: the floorplan check on ``rhc_top_nw``'s placed layout, after NW-7
+     - the floorplan check on ``rhc_top_nw``'s placed layout, 20 of 20 (run r43, and CI)
    * - NW-3
      - The plan does not give the PLL's orientation, and three scripts read its pins in the
        master's frame. Placed MY, as a true mirror needs, the PLL's pins move to 60.8 to 152.0 um
@@ -542,7 +542,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        what that leaves unmirrored (NW-4). The corridors and the mux's place come from the placed
        pins, and each analog pad from the side of its placed supply pin, so that another
        orientation cannot pass unnoticed.
-     - to be run: the PLL checks and sign-off's routing and LVS on ``rhc_top_nw``
+     - the PLL checks (halo 0 nets, VDDA 0.274 mV) and sign-off's routing and LVS on
+       ``rhc_top_nw`` (runs r43, r45)
    * - NW-4
      - The plan says both forwarded clock lines keep their length. In run r36 core_clk_out runs
        1,432.9 um from its tap at x = 1,854.72 to its port buffer beside the pin at
@@ -567,8 +568,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        an offset from that line whose sign follows the side of its pin, rather than at a signed
        offset from the mux. core_clk_out_in's port buffer gets a place by rule, so that the
        line's length follows the outline in both tops. The plan states the differences left.
-     - to be run: the forwarded clocks check on ``rhc_top_nw`` at the slow, typical and fast
-       corners
+     - the forwarded clocks check on ``rhc_top_nw``: 1.376 / 0.864 / 0.589 and 0.969 / 0.588 /
+       0.388 ns at the slow, typical and fast corners (run r43)
    * - NW-5
      - The flow's lead targets (core_clk_out 1.035 and 0.378 ns, core_clk_out_in 0.522 and
        0.067 ns) are the interface's leads less a difference measured on ``rhc_top``'s routed
@@ -583,8 +584,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - The plan states that ``rhc_top_nw`` meets the interface's leads as they stand, so that one
        neighbour design serves both writers, budgets a first layout to measure the differences,
        and lists its lead targets among the settings that differ between the two tops.
-     - to be run: the forwarded clocks check on ``rhc_top_nw``, with a run record of the
-       measured differences
+     - the forwarded clocks check on ``rhc_top_nw``; the differences and the targets of each top
+       are in run r43's record
    * - NW-6
      - The plan gives no orientation for the shot buffer macros. Mirrored as drawn, the upper row
        turns MY and the lower row R180. ``capture_regions.tcl`` and ``capture_placement.tcl``
@@ -598,8 +599,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - The capture scripts take the pin edge from the orientation's flip in y (MX and R180). The
        macros are mirrored with the outline (MY and R180), which the plan states, so the
        derivative stays a plain mirror of ``rhc_top``.
-     - to be run: the floorplan check's macro orientation and the SRAM leads check on
-       ``rhc_top_nw``
+     - the floorplan check's macro orientation and the SRAM leads check on ``rhc_top_nw``, 40 of
+       40 (run r43)
    * - NW-7
      - ``scripts/check_floorplan.py`` judges the north-east top alone, and its level branch is
        keyed by design name. Run on run r36's placed top mirrored as the plan draws it
@@ -612,8 +613,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - The check reads the notch's corner from the flow's settings and derives from it the
        missing corner, the columns, the partitions' places by index and orientations by side,
        the shot buffer's column and every pin edge, with the spine taken from the polygon.
-     - to be run: the floorplan check on ``rhc_top_nw``'s placed layout, and once on
-       ``rhc_top``'s with the corner nw, where it must fail
+     - the floorplan check on ``rhc_top_nw``'s placed layout (20 of 20), and on ``rhc_top``'s with
+       the corner nw, where it fails on the outline (run r43)
    * - NW-8
      - The shot input arm keeps its budget only if its region moves with it. In run r36 the shot
        input pins stand at x = 0.36, y 1,462.86 to 1,546.86, the port registers in a fence at
@@ -627,7 +628,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - moderate
      - The fence, the pin edge and the lead room follow the shot buffer's column, the fence
        measured from the outer edge and the blockage clipped to the die on both sides.
-     - to be run: the floorplan check and sign-off's port budgets on ``rhc_top_nw``
+     - the floorplan check and sign-off's port budgets on ``rhc_top_nw``: shot input +0.702 ns,
+       shot_in_ready +1.266 ns by the path classes (run r43)
    * - NW-9
      - The plan says links 0-1 and 2-3 cross a 20 um channel. The edge pins sit on the partition's
        spine-facing edge, 159 to 227 um (lower edge) and 423 to 479 um (higher edge) above its
@@ -637,7 +639,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        slow corner (run r38).
      - minor
      - None in the design. The plan's table gives these lengths.
-     - to be run: sign-off's setup on ``rhc_top_nw``
+     - sign-off's setup on ``rhc_top_nw``, +0.249 ns; the partition links' classes +2.118 ns
+       (run r43)
    * - NW-10
      - The plan holds the 16-cycle bound by the far link stages sitting as far from the
        dispatcher as in ``rhc_top``, but it also leaves placement free, so those distances are
@@ -652,7 +655,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - None in the design. The plan gives the stage count and these margins as the reason, and
        says that partitions 0 and 1 move to the east column (MY) with every connection
        unchanged.
-     - FIGURE max_latency in ``+test=workload``; to be run: sign-off's setup on ``rhc_top_nw``
+     - FIGURE max_latency in ``+test=workload``; sign-off's setup on ``rhc_top_nw``, +0.249 ns
+       (run r43)
    * - NW-11
      - The plan's row puts the shot buffer's band under TopMetal2 straps across the whole die.
        Above y = 1,323 they end 2 um short of the notch wall, so the band's eight VDD straps
@@ -667,7 +671,8 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - None in the grid. The plan's row states the feed that sign-off models, and the
        integration notes give ``rhc_top_nw``'s strap ends.
-     - to be run: sign-off's ir on ``rhc_top_nw``
+     - sign-off's ir on ``rhc_top_nw``: 0.245% against ``rhc_top``'s 0.330%, both on release
+       1.5's grid (run r43)
    * - NW-12
      - The requirements' floorplan item places the notch at the north-east, the shot input on the
        west edge and the output on the notch's east-facing edge. The specification's Forwarded

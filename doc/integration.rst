@@ -443,23 +443,30 @@ derivative off under ``build/handoff_nw`` with its own copy of the partition's a
 Rebuilding
 ----------
 
-``make signoff`` takes a clean checkout through synthesis, both layouts to GDS, the sign-off of the
-partition and then of the top, and the project's own checks, scan shift simulation and reset check.
-``make views`` writes the views above after the sign-offs, and ``make ci`` runs the checks made on
-every landing. ``make release RELEASE=1.0`` to ``RELEASE=1.3`` rebuilds an earlier release from its
-recorded commit in a worktree under ``build/releases``, with that commit's own ``make signoff``,
-and ``make release-views`` then writes its views; release 1.1's run makes its ECO on release 1.0's
-top as run r17 did. The targets need the ``signoff`` command, OpenROAD-flow-scripts with the IHP
-SG13G2 platform, and the synthesis, layout, simulation and equivalence tools listed with their
-versions in ``tools/`` (Tools, section Versions).
+``make signoff`` takes a clean checkout through synthesis, the partition's and both tops' layouts
+to GDS, the sign-off of each, and the project's own checks, scan shift simulation and reset checks
+on both tops. ``make views`` writes the views above after the sign-offs, ``rhc_top``'s under
+``build/handoff`` and ``rhc_top_nw``'s under ``build/handoff_nw``, and ``make ci`` runs the checks
+made on every landing. ``make release RELEASE=1.0`` to ``RELEASE=1.4`` rebuilds an earlier release
+from its recorded commit in a worktree under ``build/releases``, with that commit's own ``make
+signoff``, and ``make release-views`` then writes its views; release 1.1's run makes its ECO on
+release 1.0's top as run r17 did, and release 1.4's its ECO on release 1.4's base. The targets need
+the ``signoff`` command, OpenROAD-flow-scripts with the IHP SG13G2 platform, and the synthesis,
+layout, simulation and equivalence tools listed with their versions in ``tools/`` (Tools, section
+Versions).
 
 
 Open items
 ----------
 
+- Release 1.5 is signed off by run r45 from a clean clone at commit eaec2cc, the partition,
+  ``rhc_top`` and ``rhc_top_nw`` with the release bars. Global routing of both tops still ends with
+  7 and 8 tracks over the router's reserve (run r43), which detailed routing clears, and hold at
+  the fast corner is +0.035 and +0.027 ns, on the shot buffer's skid entries into the macros'
+  A_DIN.
 - Release 1.4 is signed off by run r38 from a clean clone at commit 0ceebcf, the partition, the
-  base top and the ECO's top with the release bars. On the base, core_clk_out_in's slow lead
-  reads 0.990 ns, on the edge of the interface's 0.96 +- 0.03 ns; the ECO's top, which is handed
+  base top and the ECO's top with the release bars, and run r44 rebuilt it with the same DEFs. On
+  the base, core_clk_out_west's slow lead reads 0.990 ns, on the edge of the interface's 0.96 +- 0.03 ns; the ECO's top, which is handed
   off, reads 0.981 ns. The kit's extra DRC rules ran on release 1.4's partition (before run r38)
   and not on its top.
 - Release 1.2 is signed off by run r19, ``make signoff`` and ``make views`` from a clean checkout

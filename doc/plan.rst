@@ -1299,11 +1299,13 @@ Limitations and open items
 - The shot input region's leaf clock buffers stay against its east edge (458 mW/mm2 in run r29),
   because inside the region they delay the input registers' clock by 0.065 ns and move
   core_clk_out_in's lead off its target (run r34).
-- The region now takes its port buffers and leaves three whole rows free beside each capture strip,
-  and no gcell of the band beside it overflows. On the base of release 1.4 the top's global routing
-  still ends with 67 tracks over the adjusted capacity on 60 gcell edges and none over the raw
-  tracks (run r36), in the band east of the region and in the spine. Detailed routing clears them
-  to no violation, so detailed routing still starts with some overflow at the top.
+- Global routing of both tops ends with 7 (``rhc_top``) and 8 (``rhc_top_nw``) tracks over the
+  router's reserve on as many edges, none short of raw tracks (run r43), in the band's middle gap
+  and beside the output queue's region. The router ends its rounds once raw tracks suffice, so
+  detailed routing starts with them and clears them to no violation.
+- Hold at the fast corner is +0.035 ns in ``rhc_top`` and +0.027 ns in ``rhc_top_nw`` (run r43),
+  on the shot buffer's skid entries into the macros' A_DIN, thinner than release 1.4's +0.068 ns.
+  The flow repairs hold with a 0.1 ns margin on its estimates before detailed routing.
 - The tree step's targets for the forwarded clock lines are the interface's leads less a
   difference measured on the routed top, and that difference moves with the floorplan and between
   builds: by up to 0.04 ns at either corner between two builds of run r41. The trim stage covers
