@@ -186,6 +186,57 @@ scripts took R180 as a macro whose pins face up; before that the capture placeme
 before the changes above, passed every check but the partition's level and the record, at setup
 +0.139 ns and hold +0.075 ns.
 
+Sign-off
+--------
+
+Both tops were signed off with ``--record`` on these layouts, after the partition's record
+(SIGNOFF PASS, setup +0.509 ns, hold +0.069 ns, 16.172 mW). The kit's extra DRC rules ran apart on
+each top's GDS (``signoff/rhc_top_extra_rules.toml --only drc``, ``-D layout=build/rhc_top_nw/final``
+for the derivative).
+
+::
+
+   SIGNOFF PASS rhc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rhc_top_nw: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 2434 s    (extra rules, rhc_top)
+   PASS  drc          3 of 3 items passed, 2515 s    (extra rules, rhc_top_nw)
+
+.. list-table:: Sign-off and own checks (ns unless stated)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - rhc_top
+     - rhc_top_nw
+   * - setup, func slow / hold, func fast
+     - +0.267 / +0.035
+     - +0.249 / +0.027
+   * - flat timing, func setup / hold
+     - +0.266 / +0.035
+     - +0.231 / +0.026
+   * - insertion at the slow corner
+     - 3.415
+     - 3.185
+   * - IR drop, top's share
+     - 0.330%
+     - 0.245%
+   * - power, whole design (mW)
+     - 105.312
+     - 105.637
+   * - spare groups, farthest logic cell
+     - 28, 178.1 um
+     - 27, 168.2 um
+   * - own checks
+     - all pass
+     - all pass
+   * - hand-off check, top / partition
+     - 65 / 21 of 65 / 21
+     - 65 / 21 of 65 / 21
+
+The top's drop rose from release 1.4's 0.088% with the TopMetal1 straps at twice the pitch, far
+inside its 1.0% share. Insertion rose from 2.572 ns with the trim stage and the longer root delay
+that gives its delay back to the tree.
+
 What failed or went unchecked
 -----------------------------
 

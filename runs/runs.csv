@@ -106,4 +106,10 @@ r41,2026-12-23,rhc_top,final,0.019,0,0.015,87,0,,build 4 (result): shortest chai
 r42,2026-12-23,rhc_top,class analysis,0.184,0,,,,,release 1.3 top by path class on sign-off's extraction: worst shot_in_valid into shot_in_ready; write pointer into SRAM enable +0.689; flat worst +0.175 inside the partitions
 r42,2026-12-23,rhc_top,class analysis,0.010,0,,,,,release 1.4 top by path class: worst write pointer into macro 3 A_MEN (clock -0.04; data -0.46; falling edge setup -0.18 ns); three repair buffers sized up read +0.673 there and +0.416 for the top (estimate; not built)
 r42,2026-12-23,rhc_top,first global placement,,,,,,,release 1.4 floorplan with release 1.3's full-height input region: control back east (write_pointer x 464 um) and output queue back north (y 1329 um); 1.3 floorplan with the free rows: control west (354 um) and queue north; placement only
+r43,2026-12-23,rhc_top,global route,,,,63,,,"folded RTL on release 1.4's top scripts: 63 tracks over the reserve (rhc_top_nw 77)"
+r43,2026-12-23,rhc_top,global route,,,,1634,,,"output queue's 1,478 cells in a region across the spine's north end: global routing failed; region reduced to 262 cells beside the wall"
+r43,2026-12-23,rhc_top,global route,,,,5,,,"TopMetal1 straps at 151.2 um: 21 to 5 tracks (rhc_top_nw 53 to 28); pockets beside the PLL halo emptied: rhc_top_nw 17"
+r43,2026-12-23,rhc_top,signoff,0.267,0,0.035,7,0,6151672,"--record: SIGNOFF PASS; DEF f6e37d87; leads 1.383/0.852/0.577 and 0.964/0.595/0.410; extra DRC rules pass; flat +0.266"
+r43,2026-12-23,rhc_top_nw,signoff,0.249,0,0.027,8,0,6151672,"--record: SIGNOFF PASS; DEF 8dc87e1d; leads 1.376/0.864/0.589 and 0.969/0.588/0.388; extra DRC rules pass; flat +0.231"
+r43,2026-12-23,rhc_stripe,signoff,0.509,0,0.069,,0,1053571,"--record on run r40's partition (DEF 2b776efe): SIGNOFF PASS; 16.172 mW; 52.2%"
 r44,2026-12-23,release 1.4,release rebuild,0.010,0,0.068,,0,,"make release RELEASE=1.4: DEFs equal r38's (6e487cba, 972ce41a, e72f27bc); SIGNOFF PASS partition, base top and ECO; base own checks miss core_clk_out_west 0.990 as r38; top sign-off and own checks run again in the worktree after a stale folder from a stopped first attempt"
