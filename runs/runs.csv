@@ -113,3 +113,7 @@ r43,2026-12-23,rhc_top,signoff,0.267,0,0.035,7,0,6151672,"--record: SIGNOFF PASS
 r43,2026-12-23,rhc_top_nw,signoff,0.249,0,0.027,8,0,6151672,"--record: SIGNOFF PASS; DEF 8dc87e1d; leads 1.376/0.864/0.589 and 0.969/0.588/0.388; extra DRC rules pass; flat +0.231"
 r43,2026-12-23,rhc_stripe,signoff,0.509,0,0.069,,0,1053571,"--record on run r40's partition (DEF 2b776efe): SIGNOFF PASS; 16.172 mW; 52.2%"
 r44,2026-12-23,release 1.4,release rebuild,0.010,0,0.068,,0,,"make release RELEASE=1.4: DEFs equal r38's (6e487cba, 972ce41a, e72f27bc); SIGNOFF PASS partition, base top and ECO; base own checks miss core_clk_out_west 0.990 as r38; top sign-off and own checks run again in the worktree after a stale folder from a stopped first attempt"
+r45,2026-12-23,rhc_stripe,release,0.509,0,0.069,,0,1053571,"make signoff --release in a clean clone at eaec2cc: SIGNOFF PASS; DEF 2b776efe"
+r45,2026-12-23,rhc_top,release,0.267,0,0.035,7,0,6151672,"SIGNOFF PASS; DEF f6e37d87; own checks pass; views 65/65 and 21/21"
+r45,2026-12-23,rhc_top_nw,release,0.249,0,0.027,8,0,6151672,"SIGNOFF PASS; DEF 8dc87e1d; own checks, scan shift and reset X check pass; views 65/65 and 21/21"
+r45,2026-12-23,ci,ci,,,,,,,".ci/run in a clean clone at eaec2cc with an empty HOME: 14 of 14 in 11.4 min with run r45 beside it"

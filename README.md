@@ -10,29 +10,70 @@ hardened as four identical partitions (`rhc_stripe`, four 256x64 SRAM banks each
 L-shaped top (`rhc_top`) that holds the shot buffer, the dispatcher, the dose scaling, the register
 port and the PLL.
 
-![Routed top level of release 1.4, run r36](doc/images/rhc_top_routed.png)
+![Routed top level of release 1.5, run r43](doc/images/rhc_top_routed.png)
 
 ## Status
 
-Release 1.4 has release 1.3's function, clock and targets on layouts of both levels that carry
-spare cells, and adds STATUS[4] DOSE_CLAMPED as a metal-only ECO on the base's routed top. Run
-r38, `make signoff SIGNOFF_ARGS="-j 8 --release"` in a clean clone at commit 0ceebcf, gave
-**SIGNOFF PASS** for `rhc_stripe`, `rhc_top` (the base) and `rhc_top_eco` (the ECO), with
-setup slack of +0.099 ns in the partition and +0.010 ns at the top, both power goals met (16.199
-mW a partition, 105.07 mW for the whole design), and every own check passing on the ECO's top,
-which is the top handed off. On the base one own check misses: `core_clk_out_west`'s lead at the
-slow corner is 0.990 ns against the interface's 0.96 +- 0.03 ns, on the tolerance's edge and
-judged outside it (`signoff/pending`); on the ECO's top it reads 0.981 ns. Its record is `runs/r38_release_1_4.rst`, and excerpts of its reports are in
-`signoff/reports/`.
+Release 1.5 folds STATUS[4] DOSE_CLAMPED into the RTL, renames the forwarded clock beside the shot
+input `core_clk_out_in`, lays both levels out again at their causes found in release 1.4, and adds
+`rhc_top_nw`, the same design with the notch at the north-west. Run r45, `make signoff
+SIGNOFF_ARGS="-j 8 --release"` in a clean clone at commit eaec2cc, gave **SIGNOFF PASS** for `rhc_stripe`, `rhc_top` and `rhc_top_nw`, with all 15 of its steps passing. Its
+record is `runs/r45_release_1_5.rst`, and excerpts of its reports are in `signoff/reports/`.
 
-Release 1.3 is rebuilt from its commit by `make release RELEASE=1.3`; run r38's session did so and
-got run r32's final DEFs byte for byte, with SIGNOFF PASS at both levels and the one own check
-that release 1.3 already missed (`core_clk_out`'s fast lead, 0.616 ns). Releases 1.0 to 1.2 stay
-buildable the same way (section Building).
+- Setup slack at the slow corner is +0.509 ns in the partition, +0.267 ns in `rhc_top` and
+  +0.249 ns in `rhc_top_nw`, and +0.266 / +0.231 ns in flat timing across both levels, against
+  release 1.4's +0.099, +0.010 and +0.038 ns.
+- Both forwarded clocks lie within 0.012 ns of the interface's leads at the slow, typical and fast
+  corner on both tops, and the trim that sets them never routes a long net again.
+- Every own check passes on both tops, and the kit's extra DRC rules pass on both tops' GDS (run
+  r43). `make views` hands off both tops with the hand-off check passing (65 of 65 and 21 of 21
+  items for each), and CI passed 14 of 14 steps in 11.4 minutes at the same commit.
+- Still open: global routing ends with 7 (`rhc_top`) and 8 (`rhc_top_nw`) tracks over the
+  router's reserve, none short of raw tracks, so detailed routing starts with them; hold at the fast
+  corner is +0.035 and +0.027 ns, thinner than release 1.4's +0.068 ns.
+
+Release 1.4 is rebuilt from its commit by `make release RELEASE=1.4`; run r44 did so and got run
+r38's three final DEFs byte for byte, with SIGNOFF PASS at the partition, the base top and the ECO
+and release 1.4's one own-check miss (`core_clk_out_west`'s slow lead, 0.990 ns). Releases 1.0 to
+1.3 stay buildable the same way (section Building).
+
+## Release 1.5
+
+![The derivative top rhc_top_nw, routed, run r43](doc/images/rhc_top_nw_routed.png)
+
+- The fold. STATUS[4] DOSE_CLAMPED is in `rtl/`, `tb/`, `model/` and `tests/cases`, equal file for
+  file to release 1.4's patched copy, and the bench runs `+test=dose_clamped` as its own. A stronger
+  check of that run, writing CTRL.READOUT against a clamping shot at twelve offsets, kills the
+  three of 23 hand-made mutants of the fold that the folded bench missed; coverage and mutants are
+  release 1.4's figures (run r39). `eco/dose_clamped.patch` and the ECO stage stay for `make
+  release RELEASE=1.4` and have left `make signoff` and CI.
+- The rename. `core_clk_out_west` is `core_clk_out_in` in the RTL, constraints, scripts, benches
+  and documents, since a port name may not state an edge; the integration notes list it.
+- Parasitics. The flow's wire and via values are fitted to sign-off's own extraction of routed
+  layouts (`scripts/fit_layer_rc.py`, generating `flow/layer_rc.tcl`), and its final extraction
+  takes sign-off's rules and via resistances. The partition's worst path now reads within 0.03 ns of
+  sign-off at the flow's extraction, against 0.29 ns before, and the partition repairs with no
+  margin (run r40).
+- Setup at the top. Release 1.4's worst paths, by class, were moved by the shot input region's free
+  rows and by an output queue that the placer had put at the spine's south end, and the repair
+  behind the clock tree was taken back whole (run r42). The queue's control, clock gates and output
+  port registers are now held beside the notch wall's pins, and the repair is kept (run r43).
+- Forwarded clocks. Each line ends in a receiver, a trim stage of four one-slot cells and the port
+  buffer; the trim swaps the stage's masters in place on sign-off's extraction at three corners and
+  routes only the stage's own nets (runs r41, r43).
+- Global routing. The band is 15 um taller, the top's TopMetal1 straps stand at twice the pitch,
+  since their via stacks closed the spine's vertical tracks, the pockets beside the PLL halo hold no
+  cells, and less of Metal2 and Metal3 is held back. The overflow fell from 63 and 77 tracks to 7
+  and 8, each one track over the reserve (run r43).
+- The derivative top. `rhc_top_nw` is built by the same scripts with `NOTCH_CORNER = nw`, as a
+  variant of the top's flow, from the same partition (DEF `2b776efe`). Its plan was reviewed before
+  its layout (design review, cases NW-1 to NW-12), and it has its own sign-off configuration on the
+  locked limits, own checks, scan shift and reset X check, floorplan check in CI, and hand-off views
+  under `build/handoff_nw`.
 
 ## Release 1.4
 
-![Spare groups of release 1.4 on the top, run r36](doc/images/rhc_top_spares.png)
+![Spare groups on the top of release 1.5, run r43](doc/images/rhc_top_spares.png)
 
 - Spares. Each level carries groups of 16 spare cells: a scan flop with reset of the design's own
   type, two NAND2 and two NOR2, an A21OI, an O21AI, a MUX2, an XOR2, an X1 inverter, an X2 buffer,
@@ -244,62 +285,60 @@ whose own flow builds the grade; run r22's record names commit 409f61a, where it
 
 ## Targets and results
 
-Release 1.4's figures are from the release run r38 (base and ECO), beside release 1.3's from run
-r32, which run r38's session rebuilt with the same DEFs (records in `runs/`). Earlier releases'
-figures are in their records and sections above. Where the base and the ECO differ, both are
-given.
+Release 1.5's figures are from run r43's layouts, signed off with `--record` and again by the
+release run r45 from a clean clone (the same DEFs), beside release 1.4's from run r38. Earlier
+releases' figures are in their records and sections above.
 
-| Target | Limit | Release 1.4 (r38) | Release 1.3 (r32) | Source |
-|---|---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns | setup slack +0.099 ns partition, +0.010 ns top and ECO | +0.175 ns partition, +0.182 ns top | sign-off |
-| hold at the fast corner, both modes | >= 0 | +0.086 ns partition, +0.068 ns top and ECO | +0.090 ns partition, +0.069 ns top | sign-off |
-| flat timing across both levels, extracted | >= 0 | setup +0.038, hold +0.068 ns (func); +4.422 / +0.068 ns (shift); scan_en from the tester's window +10.09 / +17.18 ns | setup +0.175, hold +0.069 ns (func); +4.093 / +0.072 ns (shift); scan_en +10.47 / +17.02 ns | flat_timing |
-| uncertainty setup / hold | 220 / 50 ps | in every mode's SDC | in every mode's SDC | sign-off sdc |
-| shot input, corrected output, register port | 3.3, 2.9, 20 ns | met, from the port registers' mean arrival | met | sign-off sdc, slack |
-| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.356 / 0.864 / 0.586 ns, core_clk_out_west **0.990** / 0.621 / 0.417 ns (slow on the tolerance's edge, judged outside, open) | core_clk_out 1.353 / 0.879 / **0.616** ns (open), core_clk_out_west 0.969 / 0.599 / 0.397 ns | forwarded_clocks |
-| insertion, PLL output to any flop or SRAM | 5.1 ns | 2.572 ns | 2.454 ns | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.020% partition, 0.088% top | 0.026% partition, 0.084% top | sign-off ir |
-| VDDA drop at the PLL, halo free of signals | 12 mV, 25 um | 0.274 mV, 0 nets | 0.274 mV, 0 nets | pll_checks |
-| partition utilization, routed | 52% +- 1 | 52.3% | 52.3% | channel_check |
-| plain channels between partitions | 50 um | 20 um | 20 um | channel_check |
-| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,053,571 / 6,098,289 um2 | 1,041,320 / 6,048,937 um2 | sign-off goals |
-| power on the workload, partition / whole design | 23.9 / 141.6 mW | 16.199 / 105.069 mW (ECO 105.075) | 15.688 / 102.957 mW | sign-off power |
-| sustained rate, diffusion step, latency | 0.75 shots/cycle, 1,100 cycles, 16 cycles | 0.835, 1,056, 15 | 0.835, 1,056, 15 | bench workload |
-| cells, partition / top | about 17,000 / 12,000 | 15,795 / 12,897 logic (ECO 12,914), buffers and ties aside; spares 336 / 448 apart | 15,795 / 12,897 | sign-off size, spare_reach |
-| spare groups, reach to any logic cell | 180 um | 21 / 28 groups, 169.5 / 176.5 um | none | spare_reach |
-| coverage, lines / branches | 90% | 100% / 100% partition, 99.49% / 99.03% top, 99.50% / 99.04% ECO | 98.8% / 98.2% partition, 99.49% / 99.03% top | sign-off coverage |
-| mutants, all / control | 85% / 70% | 93.3% / 90% partition, 90% / 85% top and ECO | 93.3% / 80% partition, 90% / 85% top | sign-off mutants |
-| DRC, LVS, antennas, router | 0 | 0 at both levels and the ECO | 0 at both levels | sign-off drc, lvs, antenna, routing |
-| global route overflow at the top | none | 67 tracks on 60 edges, none short of raw tracks (open) | 276 tracks on 232 edges | the flow's log |
-| hand-off views against each level's sign-off timing | 20 ps | ECO top 6 ps at most, 65 of 65 items; partition 2 ps, 21 of 21 items | top 65 of 65 items, partition 21 of 21 | handoff_check |
+| Target | Limit | rhc_top, release 1.5 | rhc_top_nw, release 1.5 | Release 1.4 (r38) | Source |
+|---|---|---|---|---|---|
+| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns | setup slack +0.509 ns partition, +0.267 ns top | +0.249 ns top, same partition | +0.099 ns partition, +0.010 ns top | sign-off |
+| hold at the fast corner, both modes | >= 0 | +0.069 ns partition, +0.035 ns top | +0.027 ns top | +0.086 ns partition, +0.068 ns top | sign-off |
+| flat timing across both levels, extracted | >= 0 | setup +0.266, hold +0.035 ns (func); +4.362 / +0.050 ns (shift); scan_en +11.03 / +16.08 ns | +0.231 / +0.026 ns; +4.474 / +0.049 ns; scan_en +10.94 / +16.60 ns | +0.038 / +0.068 ns; +4.422 / +0.068 ns; scan_en +10.09 / +17.18 ns | flat_timing |
+| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.383 / 0.852 / 0.577, core_clk_out_in 0.964 / 0.595 / 0.410 ns | 1.376 / 0.864 / 0.589, 0.969 / 0.588 / 0.388 ns | 1.356 / 0.864 / 0.586, core_clk_out_west **0.990** / 0.621 / 0.417 ns (open) | forwarded_clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 3.415 ns | 3.185 ns | 2.572 ns | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.036% partition, 0.330% top | 0.245% top | 0.020% partition, 0.088% top | sign-off ir |
+| VDDA drop at the PLL, halo free of signals | 12 mV, 25 um | 0.274 mV, 0 nets | 0.274 mV, 0 nets | 0.274 mV, 0 nets | pll_checks |
+| partition utilization, routed | 52% +- 1 | 52.2% | 52.2% | 52.3% | channel_check |
+| plain channels between partitions | 50 um | 20 um | 20 um | 20 um | channel_check |
+| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,053,571 / 6,151,672 um2 | 1,053,571 / 6,151,672 um2 | 1,053,571 / 6,098,289 um2 | sign-off goals |
+| power on the workload, partition / whole design | 23.9 / 141.6 mW | 16.172 / 105.312 mW | 16.172 / 105.637 mW | 16.199 / 105.069 mW | sign-off power |
+| sustained rate, diffusion step, latency | 0.75 shots/cycle, 1,100 cycles, 16 cycles | 0.835, 1,056, 15 | 0.835, 1,056, 15 | 0.835, 1,056, 15 | bench workload |
+| cells, partition / top | about 17,000 / 12,000 | 15,795 / 12,914 logic, buffers and ties aside | 15,795 / 12,914 | 15,795 / 12,897 | sign-off size |
+| spare groups, reach to any logic cell | 180 um | 21 / 28 groups, 169.1 / 178.1 um | 21 / 27 groups, 169.1 / 168.2 um | 21 / 28 groups, 169.5 / 176.5 um | spare_reach |
+| coverage, lines / branches | 90% | 100% / 100% partition, 99.50% / 99.04% top | same bench | 99.49% / 99.03% top, 99.50% / 99.04% ECO | sign-off coverage |
+| mutants, all / control | 85% / 70% | 93.3% / 90% partition, 90% / 85% top | same bench | 93.3% / 90% partition, 90% / 85% top | sign-off mutants |
+| DRC, LVS, antennas, router | 0 | 0 at both levels; the kit's extra DRC rules pass on the top's GDS | 0; extra rules pass | 0; extra rules on the partition only | sign-off drc, lvs, antenna, routing |
+| global route overflow at the top | none | 7 tracks on 7 edges, none short of raw tracks (open) | 8 tracks on 8 edges (open) | 67 tracks on 60 edges | the flow's log |
+| hand-off views against each level's sign-off timing | 20 ps | 65 of 65 items top, 21 of 21 partition | 65 of 65, 21 of 21 | ECO top 65 of 65, partition 21 of 21 | handoff_check |
 
-The partition is 1,620.48 x 650.16 um; release 1.4's top is an L-shaped die of 3,585.12 x
-1,701.00 um (bounding box) with the notch at the north-east. Sign-off marks the top's power and IR
-drop as estimates, because the PLL counts only with the 4.8 mW that the top's configuration
-states. SRAM power comes from the kit's Liberty. Sign-off leaves the kit's extra DRC rules out of a
-release of over 10,000 cells; the partition's renewal of the record before run r38 ran them and
-passed, and the top's GDS were not run with them in release 1.4 (run r32 passed them on release
-1.3's). Coverage and mutant figures count the top's bench alone, as a release does. The
-survivors and their reasons are in [doc/verification.rst](doc/verification.rst).
+The partition is 1,620.48 x 650.16 um. Both tops are L-shaped dies of 3,584.64 x 1,716.12 um
+(bounding box), `rhc_top` with the notch at the north-east and `rhc_top_nw` at the north-west.
+The top's IR drop rose because its TopMetal1 straps stand at twice release 1.4's pitch (run r43).
+Sign-off marks the top's power and IR drop as estimates, because the PLL counts only with the 4.8
+mW that the top's configuration states. SRAM power comes from the kit's Liberty. Sign-off leaves
+the kit's extra DRC rules out of a release of over 10,000 cells; they ran apart on both tops' GDS
+(`signoff/rhc_top_extra_rules.toml`, 3 of 3 items each, run r43) and on the partition in its record
+renewal. Coverage and mutant figures count the top's bench alone, as a release does. The survivors
+and their reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks run on every landing (the test command) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels and the project's own checks |
-| `make views` | hand-off views of both levels, with the ECO's top from release 1.4 (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, then the hand-off check |
+| `make signoff` | every level from a clean checkout to GDS: the partition, `rhc_top` and `rhc_top_nw`, the sign-off of each, and the project's own checks on both tops |
+| `make views` | hand-off views of the partition and `rhc_top` (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, the same set for `rhc_top_nw` under `build/handoff_nw/`, then the hand-off check of each |
 | `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` (`POWER_BEFORE=DIR` compares with an earlier sign-off folder) |
-| `make release RELEASE=1.3` (or `1.0` to `1.2`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part, release 1.3 the 162.5 MHz grade without spares |
+| `make release RELEASE=1.4` (or `1.0` to `1.3`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part, release 1.3 the 162.5 MHz grade without spares, release 1.4 the grade with spares and its metal-only ECO |
 | `make bench`, `make verify` | the lock, design description and bench of both levels, with coverage and mutants for `verify` |
 | `make activity-check` | the clock gates and macro accesses of both levels against the power rules, on the RTL and the synthesized netlists |
 | `make reset-reach` | shows that the core resets meet each register without reset that a surviving mutant names while it holds a value |
-| `make layout-classes-rhc_stripe` (or `rhc_top`) | the worst path of each class of a level at a stage (`CLASS_STAGE`, default `6_final`) into its reports folder |
+| `make layout-classes-rhc_stripe` (or `rhc_top`, `rhc_top_nw`) | the worst path of each class of a level at a stage (`CLASS_STAGE`, default `6_final`) into its reports folder |
 | `make own-checks` | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads, SRAM leads, spare groups and their reach |
-| `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels |
-| `make layout-eco-rhc_top` | the metal-only ECO stage on the routed top: the change file `ECO_CHANGE` (default `eco/dose_clamped.spares`) mapped onto spare cells and routed with the other nets held; the patch `ECO_PATCH` (default `eco/dose_clamped.patch`) gives the ECO's sources under `build/eco/src` |
-| `make layout-spares-rhc_stripe` (or `rhc_top`) | a map of the spare groups and their reach on the level's final layout |
-| `make own-checks-eco` | the own checks on the ECO's database |
+| `make scan-shift-sim` | shifts a pattern through every scan chain of both routed levels (`scan-shift-sim-rhc_top_nw` for the derivative) |
+| `make layout-eco-rhc_top` | the metal-only ECO stage on the routed top: a change file `ECO_CHANGE` mapped onto spare cells and routed with the other nets held, and a patch `ECO_PATCH` that gives the ECO's sources under `build/eco/src`; release 1.4's change is folded in, so no patch is named by default |
+| `make layout-spares-rhc_stripe` (or `rhc_top`, `rhc_top_nw`) | a map of the spare groups and their reach on the level's final layout |
+| `make own-checks-nw` | the own checks on `rhc_top_nw` |
 
 The build folder `build/` may be a link to a larger disk. Every stage is redone when the content
 of its inputs changes.
