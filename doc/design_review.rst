@@ -18,7 +18,8 @@ cases SP-1 to SP-10. The specification and the interface specification carry eve
 the derivative top ``rhc_top_nw``, the same RTL and partition laid out with the notch at the
 north-west, was reviewed the same way before any of its layout, with cases worked on the links, the
 forwarded clock lines, the shot input arm and the supply of release 1.4's routed top (runs r36 and
-r38), and found cases NW-1 to NW-12, whose fixes the plan and the scripts have yet to take.
+r38), and found cases NW-1 to NW-12, whose fixes the plan and the scripts took before the layouts of
+run r43.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
