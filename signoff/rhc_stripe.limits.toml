@@ -26,12 +26,14 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # OUTLINE
-# The partition outline at 52% utilization: 340,543 um2 of routed cells over
-# the core less the four macros (372,722 um2) gives about 1,043,000 um2 of die
-# with its ring, and the bound keeps 1.5% for the row and track grid.
+# From release 1.6 the partition's area is recovered by at least 5% against
+# release 1.5's 1,620.48 x 650.16 um (1,053,571 um2), at the same 52%
+# utilization, function, rate and clock. The core width stays two macros, the
+# gap and the pin strip, so the logic band must lose 9 rows (34.02 um) of
+# height, which takes about 9% of the routed cell area.
 [[goal]]
 figure = "die_area_um2"
-max = 1060000
+max = 1000000
 
 # POWER
 # From release 1.2 the partition draws at least 10% less than release 1.0's

@@ -93,12 +93,15 @@ figure = "bench_max_latency"
 max = 16
 
 # OUTLINE
-# The L-shaped top's bounding box: two partitions and one channel on each side
-# of the spine, with the shot buffer band above the west column, for partitions
-# of at most 1,060,000 um2.
+# From release 1.6 the L-shaped top's bounding box is at least 4.4% smaller
+# than release 1.5's 3,584.64 x 1,716.12 um (6,151,672 um2). It holds two
+# partitions of 161 rows and one channel on each side of the spine, and the
+# shot buffer band above the west column, under a notch no smaller than
+# release 1.5's, since the shot formatter is built to it. That leaves a spine
+# of at most 326.40 um, 5% narrower.
 [[goal]]
 figure = "die_area_um2"
-max = 6230000
+max = 5880000
 
 # POWER
 # From release 1.2 the whole design, four partitions and the PLL's 4.8 mW
