@@ -460,6 +460,12 @@ def check_top(report, design, settings, masters):
         return
     notch_x, notch_y = notch[0]
 
+    # The shot formatter is built to release 1.5's notch, so it may grow but never shrink.
+    notch_width, notch_height = box[2] - notch_x, box[3] - notch_y
+    least_width, least_height = float(settings["NOTCH_MIN_WIDTH"]), float(settings["NOTCH_MIN_HEIGHT"])
+    report.check("notch size", notch_width >= least_width - 0.005 and notch_height >= least_height - 0.005,
+                 f"{notch_width:.2f} x {notch_height:.2f} um, at least {least_width:.2f} x {least_height:.2f} um")
+
     partitions = instances_of(design, settings["PARTITION_MASTER"])
     report.check("partitions", len(partitions) == 4, f"{len(partitions)} of {settings['PARTITION_MASTER']}")
     if len(partitions) != 4:
@@ -640,7 +646,7 @@ def main():
 
     names = ["DESIGN_NAME", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
              "CORE_AREA", "DIE_AREA", "SRAM_MASTER", "SCAN", "UTILIZATION", "PLACED_UTILIZATION", "PARTITION_MASTER", "PLL_MASTER",
-             "PLL_HALO", "NOTCH_CORNER"]
+             "PLL_HALO", "NOTCH_CORNER", "NOTCH_MIN_WIDTH", "NOTCH_MIN_HEIGHT"]
     settings = flow_settings(args.config, names, args.set)
     level = settings["DESIGN_NAME"]
     with open(os.path.join(PROJECT_DIR, "signoff", f"{args.level or level}.limits.toml"), "rb") as limits_file:

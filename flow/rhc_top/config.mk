@@ -35,6 +35,10 @@ export PLACEMENT_GROWTH = 1.06
 export CHANNEL_WIDTH = 20
 export BUFFER_BAND = 135
 export PLL_HALO = 25
+# The shot formatter is built to release 1.5's notch, so the floorplan check
+# holds its size as the least.
+export NOTCH_MIN_WIDTH = 1620.48
+export NOTCH_MIN_HEIGHT = 393.12
 ifneq ($(and $(wildcard $(PARTITION_VIEWS)/rhc_stripe.lef),$(wildcard $(SYNTH_NETLIST_FILES))),)
 OUTLINE := $(shell python3 $(PROJECT_DIR)/scripts/floorplan_outline.py top \
   --netlist $(SYNTH_NETLIST_FILES) \
