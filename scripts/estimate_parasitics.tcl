@@ -7,7 +7,10 @@ foreach liberty $::env(LAYOUT_LIBERTY) {
   read_liberty $liberty
 }
 read_def $::env(LAYOUT_DEF)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The flow's own layer values, fitted to sign-off's extraction, so that flat
+# timing before routing reads the wires as the flow's repair did.
+source $::env(LAYER_RC_FILE)
 
 estimate_parasitics -placement -spef_file $::env(ESTIMATE_SPEF)
 write_verilog $::env(ESTIMATE_NETLIST)

@@ -130,7 +130,8 @@ def level_parasitics(level, wanted, tool, work):
 
     A final layout takes sign-off's own extraction at each corner, or else the
     flow's single 6_final.spef for both. An earlier stage has its netlist
-    written from the DEF and its wires estimated from the placement, the same
+    written from the DEF and its wires estimated from the placement with the
+    flow's layer values, which are fitted to sign-off's extraction, the same
     for both corners.
     """
     stage, layout = current_layout(level, wanted)
@@ -154,7 +155,7 @@ def level_parasitics(level, wanted, tool, work):
             "LAYOUT_LEFS": " ".join(lefs(level)),
             "LAYOUT_LIBERTY": " ".join(require(CORNERS["slow"][1])),
             "LAYOUT_DEF": layout,
-            "PLATFORM_DIR": PLATFORM_DIR,
+            "LAYER_RC_FILE": os.path.join(PROJECT_DIR, "flow", "layer_rc.tcl"),
             "ESTIMATE_NETLIST": netlist,
             "ESTIMATE_SPEF": spef,
         }, os.path.join(work, f"{level}_{stage}_estimate.log"), {})
