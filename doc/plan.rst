@@ -1274,6 +1274,228 @@ these changes, each made at a cause that a record names.
 - The derivative top ``rhc_top_nw`` (section Derivative top with the notch at the north-west),
   reviewed before its layout (design review, cases NW-1 to NW-12).
 
+Release 1.6: area recovery
+--------------------------
+
+Release 1.6 makes the block smaller at the same function, clock and partition utilization. The
+partition must end at or under 1,000,000 um2 and each top's bounding box at or under 5,880,000 um2.
+The partition's core width is set by its macros, so only the band's height can fall, and at 52%
+it falls only with the routed cell area. The notch stays at least release 1.5's 1,620.48 x
+393.12 um, since the shot formatter is built to it, so the top's height is two partitions, two
+channels and the notch.
+
+Two splits meet both goals. At 161 rows (998,443 um2) the partition sheds about 9% of release
+1.5's routed cells, the top is 1,648.08 um high, and the spine may be at most 326.40 um wide, so
+the top's own placed cells must fall by about 7% (28,500 um2) to keep the spine's density. At 159
+rows (1,620.48 x 608.58 um, 986,192 um2) the partition sheds about 10%, the top is 1,632.96 um
+high, and a spine of up to 359.52 um keeps the top's own cells as they are. We take the second
+split. The partition has one large change on offer (P1 below, half of its line buffers' flops), and
+the top's changes do not reach 7% (design review, AR16-1). At 160 rows, the fallback if P1 falls
+short, the top needs about 12,000 um2 less, which T1 covers.
+
+Nothing that the ports or the registers show changes, nor any cycle count: 0.835 shots a cycle, a
+1,056-cycle step at four stencil cells a cycle, and the 15-cycle latency. The spare groups keep
+the cover rule (every logic cell within 180 um of a group), and their number follows the cover.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+Run r46 breaks release 1.5's routed levels down by unit and by cell class, from sign-off's
+netlists of run r45. Flops are half of the partition and two thirds of the top. Repair buffers
+are mostly the flow's slew, capacitance and fanout repair (the cells' fanout limit is 8); the
+timing-driven placement's own buffering, when left out, came back in that repair (run r46).
+
+.. list-table:: Routed standard-cell area of release 1.5 by class, um2 (run r46)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - rhc_stripe
+     - rhc_top
+   * - sequential
+     - 182,220
+     - 295,430
+   * - combinational
+     - 119,079
+     - 78,777
+   * - tie cells
+     - 6,989
+     - 10,988
+   * - repair buffers and sizing
+     - 22,432
+     - 23,549
+   * - clock gates and clock tree
+     - 11,367
+     - 21,686
+   * - hold buffers
+     - 840
+     - 6,817
+   * - spares
+     - 4,280
+     - 5,715
+   * - antenna diodes
+     - 495
+     - 3,250
+   * - total
+     - 347,703
+     - 446,211
+
+In the partition the line buffers hold 1,024 flops (65,028 um2) and the stencil lanes 636. In the
+top the dose scaling's word store holds 1,216 flops, its dose table 512, and the output queue 304
+dose and 304 time-stamp flops. Of the tie cells, 141 hold the constant pins of each macro (built-in
+self-test inputs and the delay selects), one tie cell for each pin.
+
+Planned changes
+~~~~~~~~~~~~~~~
+
+.. list-table:: Planned changes and estimated savings of routed (partition) or placed (top) cells
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Item
+     - Change
+     - Kind
+     - Estimate (um2)
+   * - P1
+     - The centre line buffer is read again from the banks instead of held in flops
+     - storage
+     - partition 40,000
+   * - P2
+     - Synthesis at high effort, which spends run time on area at the same clock
+     - synthesis
+     - partition 4,300, top 1,700
+   * - T1
+     - The corrected dose is written back into the word store, and the output queue keeps no dose
+     - storage
+     - top 13,000
+   * - T3
+     - The interpolation fraction is read from the temperature register it equals
+     - width
+     - top 700
+
+The partition's items add up to about 44,300 um2 (12.7%), which is more than 159 rows need; the
+outline then takes as many rows as the routed cells need at 52%, 157 or 158. The top's add up to
+about 15,400 um2 (3.8% of its placed cells), which narrows the spine. P1 and T1 are the recounts
+of the design review (about 36,000 and 12,500 to 14,700 um2 of synthesized cells, times the
+layouts' growth of 1.10 and 1.07), P2 comes from trial synthesis of release 1.5's RTL (3,900 and
+1,600 um2 before growth), and T3 from its flop count.
+
+Two more changes were tried or reviewed and left out. Shared tie cells on the macros' constant
+pins (141 a macro, each with its own tie cell) were undone by the flow's repair, which gives every
+macro pin its own tie again (run r46). Summing the four partials in cycle 9 (T2, 5,900 um2) would
+put the four-operand adder behind the wire from the partitions' link stages to the dose scaling
+(design review, AR16-2).
+
+P1: centre row read again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In sweep j (row j read as the south row, new row j-1 computed, new row j-2 written) every access
+goes to the two banks of row j's parity: the south read to bank (j + 2 w0) and the write of new row
+j-2 to the other one. The two banks of row j-1's parity are idle for the whole sweep, and row j-1 is
+written again only in sweep j+1. So the centre row is read from those banks in sweep j, in the slot
+that uses it, and only the north row (old row j-2, overwritten in this sweep) stays in flops. This
+schedule is the one of design review finding AR16-7.
+
+Bank E = (j-1) mod 4 holds row j-1's even words and bank O = (j+1) mod 4 its odd words. A bank's
+capture flops load only in the cycle after a read of it, so a word read in one slot is still there
+in the next slot if that bank is not read again.
+
+.. list-table:: Centre reads in sweep j, 1 <= j <= 128
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Slot
+     - Word
+     - Reads E / O
+     - Centre
+     - East cell
+     - West cell
+   * - 0
+     - 0
+     - 0 / 1
+     - E
+     - O lane 0
+     - lower edge
+   * - 1
+     - 7
+     - 6 / 7
+     - O
+     - higher edge
+     - E lane 3
+   * - 2
+     - 1
+     - 2 / 1
+     - O
+     - E lane 0
+     - last centre lane 3
+   * - 3
+     - 2
+     - none / 3
+     - E (held)
+     - O lane 0
+     - last centre lane 3
+   * - 4
+     - 3
+     - 4 / none
+     - O (held)
+     - E lane 0
+     - last centre lane 3
+   * - 5
+     - 4
+     - none / 5
+     - E (held)
+     - O lane 0
+     - last centre lane 3
+   * - 6
+     - 5
+     - 6 / none
+     - O (held)
+     - E lane 0
+     - last centre lane 3
+   * - 7
+     - 6
+     - none / 7
+     - E (held)
+     - O lane 0
+     - last centre lane 3
+
+- The centre of a word is its own bank's capture flops, and the east and west cells the other
+  bank's, so every operand of a slot comes from reads of that slot or the slot before it.
+  "Last centre lane 3" is the west carry as now: lane 3 of the last word used that was not word 7.
+- The north row's eight words stay in flops, each loaded with the centre word when it is used; in
+  sweep 0 they load zeros (row -1). Sweep 0 reads no centre, sweep 128 reads row 127's centre with
+  no south row, and sweep 129 only writes.
+- The centre and neighbour selects read zero outside a step, as the south word does, so that shot
+  reads do not toggle the lanes (AR16-10).
+- At two stencil cells a word takes two slots' worth of cycles and the banks are read only in its
+  first half, so the capture flops hold the word through the second half.
+
+The flops fall from 1,024 in the line buffers (and 16 of east_saved) to 512, and the centre's
+eight-way select goes; two capture selects of the centre bank pair come in. The step issues 11
+more bank reads a sweep, in banks that are idle, so no cycle count changes. The clear and the shot
+reads never overlap a step.
+
+T1: corrected dose in the word store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shot's dose field is read from its word store entry in cycle 12 and never again, since the port
+register takes the new dose. In cycle 14 the new dose (or the temperature under READOUT) is
+written into the dose field of the same entry. The port register then takes the whole word from the store, and the
+output queue keeps only its time stamps, pointers and count. An issue and a write-back never meet
+in one entry: the write-back entry is the release pointer plus the queue's count, and an issue
+writes 1 to 15 entries past it (the shots in cycles 0 to 14), of 19. The bypass, in which
+the port register takes an arriving shot at once, takes the new dose straight from the pipeline
+as now. Each entry's dose field gets a two-way select and a clock gate of its own. The write-back
+pointer is a counter of its own, advanced with each shot in cycle 14, since an offset from the
+dose pointer is wrong for a lone shot (AR16-9). An assertion fires if it differs from the release
+pointer plus the output queue's count when a shot is in cycle 14.
+
+T3: fraction register
+~~~~~~~~~~~~~~~~~~~~~
+
+The interpolation fraction in cycle 11 equals the low 11 bits of the temperature register, which
+synthesis keeps as a second register under the register policy, so the RTL reads it from there.
+
 Limitations and open items
 --------------------------
 
