@@ -117,3 +117,7 @@ r45,2026-12-23,rhc_stripe,release,0.509,0,0.069,,0,1053571,"make signoff --relea
 r45,2026-12-23,rhc_top,release,0.267,0,0.035,7,0,6151672,"SIGNOFF PASS; DEF f6e37d87; own checks pass; views 65/65 and 21/21"
 r45,2026-12-23,rhc_top_nw,release,0.249,0,0.027,8,0,6151672,"SIGNOFF PASS; DEF 8dc87e1d; own checks, scan shift and reset X check pass; views 65/65 and 21/21"
 r45,2026-12-23,ci,ci,,,,,,,".ci/run in a clean clone at eaec2cc with an empty HOME: 14 of 14 in 11.4 min with run r45 beside it"
+r46,2026-12-23,rhc_stripe,breakdown,,,,,,347703,"routed standard cells of release 1.5 by unit and class from run r45's sign-off netlist; placement repair kept off, downsizing and shared macro tie cells recovered nothing"
+r46,2026-12-23,rhc_top,breakdown,,,,,,446211,"routed standard cells of release 1.5 by unit and class from run r45's sign-off netlist"
+r46,2026-12-23,rhc_stripe,synthesis trial,0.02,0,,,,635468,"high effort on release 1.5's RTL: 3,924 um2 and 419 cells less, macros included; equivalence proved"
+r46,2026-12-23,rhc_top,synthesis trial,0.001,0,,,,715892,"high effort on release 1.5's RTL: 1,584 um2 less, macros and black boxes included"
