@@ -1459,21 +1459,28 @@ in the next slot if that bank is not read again.
      - O lane 0
      - last centre lane 3
 
-- The centre of a word is its own bank's capture flops, and the east and west cells the other
-  bank's, so every operand of a slot comes from reads of that slot or the slot before it.
-  "Last centre lane 3" is the west carry as now: lane 3 of the last word used that was not word 7.
+- The centre of a word is its own bank's capture flops. The east cell is the other bank's, and so
+  is word 7's west cell. The west cell of words 1 to 6 is the west carry as now: lane 3 of the
+  last word used that was not word 7.
 - The north row's eight words stay in flops, each loaded with the centre word when it is used; in
   sweep 0 they load zeros (row -1). Sweep 0 reads no centre, sweep 128 reads row 127's centre with
   no south row, and sweep 129 only writes.
 - The centre and neighbour selects read zero outside a step, as the south word does, so that shot
   reads do not toggle the lanes (AR16-10).
-- At two stencil cells a word takes two slots' worth of cycles and the banks are read only in its
-  first half, so the capture flops hold the word through the second half.
+- At two stencil cells a word takes two cycles and the banks are read only in its first half, so
+  the capture flops hold the word through the second half. The north words and the west carry
+  load in the word's last half, as they do now (AR16-13).
 
 The flops fall from 1,024 in the line buffers (and 16 of east_saved) to 512, and the centre's
 eight-way select goes; two capture selects of the centre bank pair come in. The step issues 11
 more bank reads a sweep, in banks that are idle, so no cycle count changes. The clear and the shot
 reads never overlap a step.
+
+The step's bank reads rise from 1,024 to 2,432 a partition. At about 50 pJ a read that adds about
+2.3 mW to each partition on the stated workload (estimate), 16.2 to about 18.5 mW against the goal
+of 23.9 mW (AR16-11). Slot 7 reads word 7 again for its lane 0 alone, where 16 flops (east_saved)
+would save 128 reads a step (about 0.2 mW); we keep the read, since this release trades power
+within its goals for area (AR16-12).
 
 T1: corrected dose in the word store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
