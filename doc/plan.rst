@@ -1486,16 +1486,16 @@ T1: corrected dose in the word store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A shot's dose field is read from its word store entry in cycle 12 and never again, since the port
-register takes the new dose. In cycle 14 the new dose (or the temperature under READOUT) is
-written into the dose field of the same entry. The port register then takes the whole word from the store, and the
-output queue keeps only its time stamps, pointers and count. An issue and a write-back never meet
-in one entry: the write-back entry is the release pointer plus the queue's count, and an issue
-writes 1 to 15 entries past it (the shots in cycles 0 to 14), of 19. The bypass, in which
-the port register takes an arriving shot at once, takes the new dose straight from the pipeline
-as now. Each entry's dose field gets a two-way select and a clock gate of its own. The write-back
-pointer is a counter of its own, advanced with each shot in cycle 14, since an offset from the
-dose pointer is wrong for a lone shot (AR16-9). An assertion fires if it differs from the release
-pointer plus the output queue's count when a shot is in cycle 14.
+register takes the new dose. In cycle 14 the new dose (or the temperature under READOUT) is written
+into the dose field of the same entry. The port register then takes the whole word from the store,
+and the output queue keeps only its time stamps, pointers and count. An issue and a write-back never
+meet in one entry: the write-back entry is the release pointer plus the queue's count, and an issue
+writes 1 to 15 entries past it (the shots in cycles 0 to 14), of 19. The bypass, in which the port
+register takes an arriving shot at once, takes the new dose straight from the pipeline as now. Each
+entry's dose field gets a two-way select and a clock gate of its own. The write-back pointer is a
+counter of its own, advanced with each shot in cycle 14, since an offset from the dose pointer is
+wrong for a lone shot (AR16-9). An assertion fires if it differs from the release pointer plus the
+output queue's count when a shot is in cycle 14.
 
 T3: fraction register
 ~~~~~~~~~~~~~~~~~~~~~
