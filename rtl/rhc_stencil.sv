@@ -152,32 +152,108 @@ module rhc_stencil
   assign clear_address = clear_count;
 
   // BANK ACCESSES
-  // Sweep j reads row j and writes new row j - 2, always two banks apart.
+  // Sweep j reads row j and writes new row j - 2, always two banks apart. The other two banks
+  // hold row j - 1 and are idle, so its centre words are read again from them in the slot
+  // that uses each word.
   logic       access_cycle;
   logic       read_now;
   logic       write_now;
+  logic       center_now;
   logic [1:0] read_bank;
   logic [1:0] write_bank;
   logic [7:0] write_row;
+  logic [7:0] center_row;
+  logic [1:0] even_bank;                      // row j - 1, even words
+  logic [1:0] odd_bank;                       // row j - 1, odd words
+  logic       even_read;
+  logic       odd_read;
+  logic [2:0] even_word;
+  logic [2:0] odd_word;
   logic [7:0] read_word_address;
   logic [7:0] write_word_address;
+  logic [7:0] even_word_address;
+  logic [7:0] odd_word_address;
   logic [63:0] chain [CHAIN_DEPTH];
 
   assign access_cycle = step_running && !half;
   assign read_now = access_cycle && (sweep < 8'd128);
   assign write_now = access_cycle && (sweep >= 8'd2);
+  assign center_now = access_cycle && (sweep != 8'd0) && (sweep <= 8'd128);
   assign read_bank = sweep[1:0] + {word[0], 1'b0};
   assign write_bank = read_bank ^ 2'b10;
   assign write_row = sweep - 8'd2;
+  assign center_row = sweep - 8'd1;
+  assign even_bank = center_row[1:0];
+  assign odd_bank = even_bank ^ 2'b10;
   assign read_word_address = {sweep[6:2], word};
   assign write_word_address = {write_row[6:2], word};
+  assign even_word_address = {center_row[6:2], even_word};
+  assign odd_word_address = {center_row[6:2], odd_word};
   assign sweep_data = chain[CHAIN_DEPTH - 1];
+
+  // Centre reads by slot
+  // Each slot reads its own word and the neighbour word of the other parity. A bank that is
+  // not read keeps its capture, which then still serves the next slot.
+  always_comb begin
+    even_read = 1'b0;
+    odd_read = 1'b0;
+    even_word = 3'd0;
+    odd_word = 3'd1;
+    case (slot)
+      3'd0: begin
+        even_read = 1'b1;
+        odd_read = 1'b1;
+      end
+      3'd1: begin
+        even_read = 1'b1;
+        odd_read = 1'b1;
+        even_word = 3'd6;
+        odd_word = 3'd7;
+      end
+      3'd2: begin
+        even_read = 1'b1;
+        odd_read = 1'b1;
+        even_word = 3'd2;
+      end
+      3'd3: begin
+        odd_read = 1'b1;
+        odd_word = 3'd3;
+      end
+      3'd4: begin
+        even_read = 1'b1;
+        even_word = 3'd4;
+      end
+      3'd5: begin
+        odd_read = 1'b1;
+        odd_word = 3'd5;
+      end
+      3'd6: begin
+        even_read = 1'b1;
+        even_word = 3'd6;
+      end
+      default: begin
+        odd_read = 1'b1;
+        odd_word = 3'd7;
+      end
+    endcase
+  end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      sweep_enable[bank] = (read_now && (read_bank == bank[1:0])) || (write_now && (write_bank == bank[1:0]));
+      sweep_enable[bank] = (read_now && (read_bank == bank[1:0]))
+                        || (write_now && (write_bank == bank[1:0]))
+                        || (center_now && even_read && (even_bank == bank[1:0]))
+                        || (center_now && odd_read && (odd_bank == bank[1:0]));
       sweep_write[bank] = write_now && (write_bank == bank[1:0]);
-      sweep_address[bank] = sweep_write[bank] ? write_word_address : read_word_address;
+      if (sweep_write[bank]) begin
+        sweep_address[bank] = write_word_address;
+      end else if (even_bank == bank[1:0]) begin
+        sweep_address[bank] = even_word_address;
+      end else if (odd_bank == bank[1:0]) begin
+        sweep_address[bank] = odd_word_address;
+      end else begin
+        sweep_address[bank] = read_word_address;
+      end
     end
   end
 
@@ -208,18 +284,33 @@ module rhc_stencil
     end
   end
 
-  // LINE BUFFERS
-  // line_center holds old row r and line_north old row r - 1 while new row r is computed.
+  // CENTRE ROW
+  // The centre word is in its own bank's capture, and the cells beside it in the other bank of
+  // row j - 1. Both read zero between steps, as the south word does, so that the shot reads do
+  // not ripple into the lanes.
   logic [63:0] incoming;
   logic        word_done;
-  logic [7:0]  line_load;
-  logic [7:0]  line_clk;
-  logic [63:0] line_center [8];
-  logic [63:0] line_north [8];
+  logic [1:0]  center_bank;
+  logic [1:0]  side_bank;
+  logic [63:0] center_word;
+  logic [63:0] side_word;
 
-  // Zero between steps, so that the shot reads do not ripple into the line buffers and lanes.
   assign incoming = token_capture.valid ? capture_data[token_capture.bank] : '0;
   assign word_done = token_capture.valid && (token_capture.half == 1'(HALVES - 1));
+  assign center_bank = token_capture.bank - 2'd1;
+  assign side_bank = token_capture.bank + 2'd1;
+  assign center_word = token_capture.valid ? capture_data[center_bank] : '0;
+  assign side_word = token_capture.valid ? capture_data[side_bank] : '0;
+
+  // NORTH LINE BUFFER
+  // In sweep j line_north holds row j - 2. A word loads the centre word on its last half, so
+  // that at two cells the second half still takes the old row as north.
+  logic [7:0]  line_load;
+  logic [7:0]  line_clk;
+  logic [63:0] north_next;
+  logic [63:0] line_north [8];
+
+  assign north_next = token_capture.first ? '0 : center_word;
 
   for (genvar p = 0; p < 8; p++) begin : g_line
     assign line_load[p] = word_done && token_capture.has_row && (token_capture.word == 3'(p));
@@ -231,30 +322,22 @@ module rhc_stencil
       .gated_clk   (line_clk[p])
     );
 
-    logic [63:0] center_q;
     logic [63:0] north_q;
 
     always_ff @(posedge line_clk[p]) begin
-      north_q <= token_capture.first ? '0 : center_q;
-      center_q <= incoming;
+      north_q <= north_next;
     end
 
-    assign line_center[p] = center_q;
     assign line_north[p] = north_q;
   end
 
-  // NEIGHBOUR CELLS
-  // A word's left and right neighbours in row r may already be overwritten by row r + 1,
-  // so the two that are needed after their own word was processed are kept aside.
+  // WEST CARRY
+  // Word 7 does not load the carry, because word 1 follows it and takes lane 3 of word 0.
   logic [15:0] west_carry;
-  logic [15:0] east_saved;
 
   always_ff @(posedge datapath_clk) begin
     if (word_done && (token_capture.word != 3'd7)) begin
-      west_carry <= line_center[token_capture.word][63:48];
-    end
-    if (word_done && (token_capture.word == 3'd7)) begin
-      east_saved <= line_center[7][15:0];
+      west_carry <= center_word[63:48];
     end
   end
 
@@ -314,28 +397,26 @@ module rhc_stencil
   end
 
   // LANE OPERANDS
-  logic [63:0] center_word;
   logic [63:0] north_word;
   logic [63:0] south_word;
   logic [15:0] west_cell;
   logic [15:0] east_cell;
   logic [15:0] row_cell [6];               // west cell, four centre cells, east cell
 
-  assign center_word = line_center[token_capture.word];
   assign north_word = line_north[token_capture.word];
   assign south_word = token_capture.south_zero ? '0 : incoming;
 
   always_comb begin
     case (token_capture.word)
       3'd0: west_cell = lo_cell;
-      3'd7: west_cell = line_center[6][63:48];
+      3'd7: west_cell = side_word[63:48];
       default: west_cell = west_carry;
     endcase
-    case (token_capture.word)
-      3'd6: east_cell = east_saved;
-      3'd7: east_cell = hi_cell;
-      default: east_cell = line_center[token_capture.word + 3'd1][15:0];
-    endcase
+    if (token_capture.word == 3'd7) begin
+      east_cell = hi_cell;
+    end else begin
+      east_cell = side_word[15:0];
+    end
     row_cell[0] = west_cell;
     for (int lane = 0; lane < 4; lane++) begin
       row_cell[lane + 1] = center_word[16 * lane +: 16];
