@@ -193,7 +193,11 @@ After a shot with ``last`` set, the dispatcher stops issue and pulses ``step_sta
 partitions on the same cycle, no earlier than 10 cycles after that shot's issue, when its deposits
 are written. The partitions run in lockstep and sweep rows j = 0 to 128 (row 128 lies outside and
 reads as zeros). Sweep j reads row j in word order 0, 7, 1, 2, 3, 4, 5, 6, one word a cycle at
-four cells, and the new row j-1 is written one sweep later. Two line buffers hold the old rows.
+four cells, and the new row j-1 is written one sweep later. Row j-1 is read again in the same
+sweep from its own two banks, which no other access of the sweep uses, so each word's centre
+comes from its own bank's capture flops and its east and west cells from the other bank's (see P1
+under Release 1.6). Only the north row j-2 is held in flops, a line buffer of eight words that
+each load the centre word when it is used.
 
 Edge cells leave from the capture flops, lane 0 of word 0 to the lower stripe and lane 3 of word 7
 to the higher one. The top relays them through exactly four registers, so an edge cell reaches the
