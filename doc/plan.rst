@@ -33,7 +33,7 @@ the dispatcher, the dose scaling, the register port and the PLL.
      - shot slots, cell selection, bilinear weights, partial sum, deposit add
    * -
      - rhc_stencil, rhc_stencil_lane
-     - diffusion step: row sequencer, two line buffers, edge columns, lane arithmetic
+     - diffusion step: row sequencer, north line buffer, centre reads, edge columns, lane arithmetic
    * - rhc_top
      - rhc_shot_buffer
      - input handshake, 1,024-shot queue in four macros, read prefetch
@@ -87,7 +87,8 @@ That case is gone.
 
 The stencil reads row r+1 and writes the new row r-1 one row sweep later, in the slot that reads
 the same word of row r+1. The two banks differ by 2, so a stencil read and write never meet on one
-bank.
+bank. From release 1.6 the stencil also reads row r again in the same sweep, from the other two
+banks, which hold row r's parity and are idle then (section Release 1.6, item P1).
 
 The shot buffer keeps entry n in macro ``(n & 3)`` at address ``((n >> 2) & 255)``. A write and a
 read meet on one macro only at fill levels that are multiples of four. The read then wins and the
@@ -487,8 +488,8 @@ or has that condition in its gate's enable.
      - lanes, write-delay chain, neighbour cells, edge holds and outputs
      - step running
    * -
-     - line buffers (one gate each)
-     - the line's load
+     - north line buffer words (one gate each)
+     - the word's load
    * - rhc_shot_unit
      - access, capture, forward and row-sum stages
      - the previous stage's valid

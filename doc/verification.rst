@@ -476,8 +476,9 @@ through four registers, and fails when:
   clear for 32 cycles),
 - A_REN differs from the inverse of A_WEN at any edge after reset,
 - a clear does other than one write to each of the 256 words of every bank,
-- a step does other than 256 reads and 256 writes in every bank, or a line buffer loads other than
-  once for each of the 128 rows.
+- a step does other than 608 reads and 256 writes in every bank (from release 1.6, 256 south reads
+  and 352 reads of the centre row, 11 words a sweep over the two banks of its row's parity), or a
+  north line buffer word loads other than once for each of the 128 rows.
 
 It also fails when it finds no gate cell, other than four macros or eight line buffer gates, fewer
 than 672 idle cycles, or a missing partial or step. ``make activity-check`` runs it in the
@@ -555,8 +556,9 @@ The macros are held to these rules:
   bank mapping).
 - A partition command taken at E reads at E + 1 exactly the words of its cells with a weight above
   zero, and writes its deposit word once, not before E + 5 (interface specification, Partition
-  ports). A step reads and writes every word of every bank once and loads each line buffer once a
-  row, a clear writes every word once and reads none, and line buffers load only in a step.
+  ports). A step writes every word of every bank once, reads it once as the south row and again
+  as the centre row (608 reads a bank from release 1.6), and loads each north line buffer word once
+  a row; a clear writes every word once and reads none, and line buffers load only in a step.
 - A_REN is the inverse of A_WEN, and every macro stays disabled in shift.
 
 Every gate of both levels and every macro must stay off while the design is idle, which is no shot

@@ -142,6 +142,7 @@ module rhc_stripe_activity_tb;
   localparam int LINE_GATES = 8;
   localparam int BANK_WORDS = 256;     // each bank holds 32 rows of eight words
   localparam int ROWS = 128;
+  localparam int CENTRE_READS = 11 * ROWS / BANKS;  // centre row read again, 11 words a sweep
 
   // Without +period_ns the clock is the core clock of the PLL ratio that the design is built
   // with, from the 40 ns reference.
@@ -304,15 +305,17 @@ module rhc_stripe_activity_tb;
     end
   endtask
 
-  // A step reads each old row once and writes each new row once, and each line buffer loads
-  // once for every row read. Row 128 reads as zeros without an access.
+  // A step reads each old row once as the south row, reads it again as the centre row in the
+  // next sweep (11 words a sweep from the row's two banks, which are idle then), and writes each
+  // new row once. Each north line buffer word loads once for every row read. Row 128 reads as
+  // zeros without an access.
   task automatic check_step();
     int line_gates;
 
     for (int index = 0; index < macros; index++) begin
-      if (macro_reads[index] != BANK_WORDS || macro_writes[index] != BANK_WORDS) begin
-        fail($sformatf("step: %s read %0d and wrote %0d words, expected %0d of each", macro_name[index],
-                       macro_reads[index], macro_writes[index], BANK_WORDS));
+      if (macro_reads[index] != BANK_WORDS + CENTRE_READS || macro_writes[index] != BANK_WORDS) begin
+        fail($sformatf("step: %s read %0d and wrote %0d words, expected %0d and %0d", macro_name[index],
+                       macro_reads[index], macro_writes[index], BANK_WORDS + CENTRE_READS, BANK_WORDS));
       end
     end
     line_gates = 0;
