@@ -30,8 +30,9 @@ module rhc_dose_scale
   output logic                                  result_clamped,  // corrected dose clamped to 0xFFFF, readout off
 
   // SHOT WORD OF THE OLDEST SHOT NOT YET IN THE OUTPUT PORT REGISTER
-  output logic [SHOT_BITS-1:0]                  release_word,
-  input  logic                                  word_release     // the output port register takes it at this edge
+  output logic [SHOT_BITS-1:0]                  release_word,    // with its new dose field once past cycle 14
+  input  logic                                  word_release,    // the output port register takes it at this edge
+  input  logic [$clog2(OUT_QUEUE_DEPTH-1):0]    queue_count      // shots waiting in the output queue, checks only
 );
 
   localparam int LAST_STAGE = 14;
@@ -61,37 +62,65 @@ module rhc_dose_scale
   end
 
   // SHOT WORDS
-  // Each word is written once at issue, read for its dose at stage 12, and kept
+  // Each word is written at issue, read for its dose at stage 12, and kept
   // until the output port register takes the shot. Of the output queue's 20
   // credits, one is held by the shot in that register or just sent whenever more
   // than 15 shots are in flight, so 19 entries are never overwritten early.
+  // The dose field is written a second time in cycle 14 with the new dose, so
+  // the port register takes the whole word from here.
   logic [SHOT_BITS-1:0]          word_entry [WORD_ENTRIES];
   logic [WORD_POINTER_BITS-1:0]  word_write_pointer;
-  logic [WORD_POINTER_BITS-1:0]  word_dose_pointer;     // shot in stage 12
-  logic [WORD_POINTER_BITS-1:0]  word_release_pointer;  // oldest shot not yet in the port register
+  logic [WORD_POINTER_BITS-1:0]  word_dose_pointer;       // shot in stage 12
+  logic [WORD_POINTER_BITS-1:0]  word_writeback_pointer;  // shot in stage 14
+  logic [WORD_POINTER_BITS-1:0]  word_release_pointer;    // oldest shot not yet in the port register
+  logic [WORD_ENTRIES-1:0]       word_write;
+  logic [WORD_ENTRIES-1:0]       word_writeback;
   logic [WORD_ENTRIES-1:0]       word_clock;
+  logic [WORD_ENTRIES-1:0]       dose_clock;
 
   for (genvar e = 0; e < WORD_ENTRIES; e++) begin : g_word
+    assign word_write[e] = issue & (word_write_pointer == WORD_POINTER_BITS'(e));
+    assign word_writeback[e] = stage_valid[LAST_STAGE] & (word_writeback_pointer == WORD_POINTER_BITS'(e));
+
     rhc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (issue & (word_write_pointer == WORD_POINTER_BITS'(e))),
+      .enable      (word_write[e]),
       .test_enable (scan_en),
       .gated_clk   (word_clock[e])
     );
 
-    logic [SHOT_BITS-1:0] word;
+    rhc_clock_gate u_dose_gate (
+      .clk         (clk),
+      .enable      (word_write[e] | word_writeback[e]),
+      .test_enable (scan_en),
+      .gated_clk   (dose_clock[e])
+    );
+
+    logic [63:39] upper;
+    logic [38:23] dose;
+    logic [22:0]  lower;
 
     always_ff @(posedge word_clock[e]) begin
-      word <= candidate_word;
+      upper <= candidate_word[63:39];
+      lower <= candidate_word[22:0];
     end
 
-    assign word_entry[e] = word;
+    // An issue and a write-back never meet in one entry, so the two decoded
+    // enables select the field with AND-OR cells instead of a multiplexer.
+    always_ff @(posedge dose_clock[e]) begin
+      dose <= ({16{word_write[e]}} & candidate_word[38:23]) | ({16{word_writeback[e]}} & result_dose);
+    end
+
+    assign word_entry[e] = {upper, dose, lower};
   end
 
+  // The write-back pointer counts shots in stage 14 on its own. An offset from
+  // the dose pointer would be right only for shots on consecutive cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_write_pointer <= '0;
       word_dose_pointer <= '0;
+      word_writeback_pointer <= '0;
       word_release_pointer <= '0;
     end else begin
       if (issue) begin
@@ -99,6 +128,9 @@ module rhc_dose_scale
       end
       if (stage_valid[12]) begin
         word_dose_pointer <= (word_dose_pointer == LAST_WORD) ? '0 : word_dose_pointer + 1'b1;
+      end
+      if (stage_valid[LAST_STAGE]) begin
+        word_writeback_pointer <= (word_writeback_pointer == LAST_WORD) ? '0 : word_writeback_pointer + 1'b1;
       end
       if (word_release) begin
         word_release_pointer <= (word_release_pointer == LAST_WORD) ? '0 : word_release_pointer + 1'b1;
@@ -198,7 +230,6 @@ module rhc_dose_scale
   logic [4:0]         table_high_index;
   logic [16:0]        table_difference;
   logic [15:0]        temperature_11;
-  logic [10:0]        fraction_11;
   logic [15:0]        table_low_11;
   logic signed [16:0] table_difference_11;
 
@@ -209,7 +240,6 @@ module rhc_dose_scale
 
   always_ff @(posedge stage_clock[11]) begin
     temperature_11 <= temperature;
-    fraction_11 <= temperature[10:0];
     table_low_11 <= table_entry[table_low_index];
     table_difference_11 <= table_difference;
   end
@@ -222,7 +252,7 @@ module rhc_dose_scale
   always_ff @(posedge stage_clock[12]) begin
     temperature_12 <= temperature_11;
     table_low_12 <= table_low_11;
-    interpolation_12 <= table_difference_11 * $signed({1'b0, fraction_11});
+    interpolation_12 <= table_difference_11 * $signed({1'b0, temperature_11[10:0]});
   end
 
   // CYCLE 13: FACTOR AND DOSE
@@ -268,7 +298,15 @@ module rhc_dose_scale
   assign result_clamped = dose_shifted[16] & ~readout;
 
   // CHECKS
-  logic [WORD_POINTER_BITS:0] words_held;
+  logic [WORD_POINTER_BITS:0]   words_held;
+  logic [WORD_POINTER_BITS+1:0] queue_end;
+  logic [WORD_POINTER_BITS+1:0] writeback_expected;
+
+  // The shot in stage 14 follows every shot that waits in the output queue
+  assign queue_end = (WORD_POINTER_BITS+2)'(word_release_pointer) + (WORD_POINTER_BITS+2)'(queue_count);
+  assign writeback_expected = (queue_end >= (WORD_POINTER_BITS+2)'(WORD_ENTRIES))
+                              ? queue_end - (WORD_POINTER_BITS+2)'(WORD_ENTRIES)
+                              : queue_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,6 +321,10 @@ module rhc_dose_scale
       assert (!(issue && !word_release && words_held == (WORD_POINTER_BITS+1)'(WORD_ENTRIES)))
         else $error("dose scale: shot word written over one not yet in the output port register");
       assert (!(word_release && words_held == '0)) else $error("dose scale: shot word released before its issue");
+      assert (!(stage_valid[LAST_STAGE] && (WORD_POINTER_BITS+2)'(word_writeback_pointer) != writeback_expected))
+        else $error("dose scale: write-back entry is not the release entry plus the shots in the output queue");
+      assert (!(issue && stage_valid[LAST_STAGE] && word_write_pointer == word_writeback_pointer))
+        else $error("dose scale: issue and write-back in one word store entry");
       assert (partial_valid_q == (stage_valid[PARTIAL_STAGE] ? stage_involved[PARTIAL_STAGE] : '0))
         else $error("dose scale: partials of a shot did not arrive together");
       assert (!(stage_valid[12] && factor_sum[17:16] != 2'b00)) else $error("dose scale: factor outside 16 bits");

@@ -1,4 +1,4 @@
-// Output queue of corrected dose fields with a registered port stage, credit return and the latency record.
+// Output queue of shot time stamps with a registered port stage, credit return and the latency record.
 module rhc_out_queue
   import rhc_pkg::*;
 (
@@ -10,6 +10,7 @@ module rhc_out_queue
   input  logic [15:0]           in_dose,       // corrected dose field of the arriving shot
   input  logic [SHOT_BITS-1:0]  shot_word,     // word of the oldest shot not yet in the port register
   output logic                  word_release,  // the port register takes that shot at this edge
+  output logic [$clog2(OUT_QUEUE_DEPTH-1):0] queue_count,  // shots waiting behind the port register
 
   output logic                  shot_out_valid,
   input  logic                  shot_out_ready,
@@ -47,10 +48,11 @@ module rhc_out_queue
   assign pop = port_free & (count != '0);
   assign push = in_valid & ~(port_free & (count == '0));
 
+  assign queue_count = count;
+
   // ENTRIES
-  // The rest of each shot word waits in the dose scaling's store until the port
-  // register takes the shot, so an entry holds only the new dose field.
-  logic [15:0]          entry_dose [ENTRIES];
+  // A waiting shot's word, new dose field included, stays in the dose scaling's
+  // store until the port register takes it, so an entry holds only its stamp.
   logic [15:0]          entry_time [ENTRIES];
   logic [ENTRIES-1:0]   entry_clock;
 
@@ -62,15 +64,12 @@ module rhc_out_queue
       .gated_clk   (entry_clock[e])
     );
 
-    logic [15:0] dose;
     logic [15:0] time_stamp;
 
     always_ff @(posedge entry_clock[e]) begin
-      dose <= in_dose;
       time_stamp <= entry_stamp;
     end
 
-    assign entry_dose[e] = dose;
     assign entry_time[e] = time_stamp;
   end
 
@@ -98,15 +97,12 @@ module rhc_out_queue
   end
 
   // HEAD OF THE ARRAY
-  logic [15:0] head_dose;
   logic [15:0] head_time;
 
   always_comb begin
-    head_dose = '0;
     head_time = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (read_pointer == POINTER_BITS'(e)) begin
-        head_dose = entry_dose[e];
         head_time = entry_time[e];
       end
     end
@@ -118,9 +114,10 @@ module rhc_out_queue
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      shot_out_data <= {shot_word[63:39], head_dose, shot_word[22:0]};
+      shot_out_data <= shot_word;
       out_stamp <= head_time;
     end else if (port_free & in_valid) begin
+      // The store takes this shot's new dose only at this edge
       shot_out_data <= {shot_word[63:39], in_dose, shot_word[22:0]};
       out_stamp <= entry_stamp;
     end

@@ -357,6 +357,7 @@ module rhc_top
   logic                 result_clamped;
   logic [SHOT_BITS-1:0] release_word;
   logic                 word_release;
+  logic [$clog2(OUT_QUEUE_DEPTH-1):0] queue_count;
   logic                 max_latency_clear;
   logic [15:0]          max_latency;
 
@@ -380,7 +381,8 @@ module rhc_top
     .result_dose      (result_dose),
     .result_clamped   (result_clamped),
     .release_word     (release_word),
-    .word_release     (word_release)
+    .word_release     (word_release),
+    .queue_count      (queue_count)
   );
 
   rhc_out_queue u_out_queue (
@@ -391,6 +393,7 @@ module rhc_top
     .in_dose           (result_dose),
     .shot_word         (release_word),
     .word_release      (word_release),
+    .queue_count       (queue_count),
     .shot_out_valid    (shot_out_valid),
     .shot_out_ready    (shot_out_ready),
     .shot_out_data     (shot_out_data),
