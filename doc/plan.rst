@@ -155,16 +155,22 @@ The output queue has 20 entries. A credit is taken at issue and returned when th
 the credit loop is the 15-cycle latency plus the registered ready and the return, 17 cycles, and 20
 credits keep issue going at full rate.
 
-A shot's word does not travel with it. At issue it is written once into the word store in
+A shot's word does not travel with it. At issue it is written into the word store in
 ``rhc_dose_scale``, a ring of 19 entries, each behind its own clock gate. In cycle 12 the dose
-field is read into the stage-13 register for the multiply, and the rest of the word waits until
-the output port register takes the shot, which then joins it with the new dose field from the
-queue entry. A shot holds its entry from issue until the port register takes it. With 20 credits
-at most 20 shots are issued and not yet sent, and whenever 20 are, one of them is in the port
-register, whose entry is already released. So at most 19 entries are held at an issue. Assertions
-fire if an entry is written before the port register has taken its shot, or released before its
-issue. The store replaced a 14-stage delay line of the whole word, which shifted 896 flops every
-cycle.
+field is read into the stage-13 register for the multiply. In cycle 14 the new dose (the
+temperature under READOUT) is written back into the dose field of the same entry, which has a
+second clock gate and a two-way select for this, so the output queue keeps only time stamps. When
+the port register takes a queued shot it takes the whole word from the store. A shot that goes
+straight into a free port register takes its new dose from the pipeline, because its write-back
+lands at that same edge. The write-back entry comes from a counter of the shots in cycle 14. It is
+the release entry plus the queue's count, and an issue writes 1 to 15 entries past it, so an issue
+and a write-back never meet in one entry. A shot holds its entry from issue until the port
+register takes it. With 20 credits at most 20 shots are issued and not yet sent, and whenever 20
+are, one of them is in the port register, whose entry is already released. So at most 19 entries
+are held at an issue. Assertions fire if an entry is written before the port register has taken
+its shot, released before its issue, or written at issue and write-back together, and if the
+write-back counter differs from the release pointer plus the queue's count. The store replaced a
+14-stage delay line of the whole word, which shifted 896 flops every cycle.
 
 Deposits
 ~~~~~~~~
