@@ -22,6 +22,7 @@ package rhc_top_activity_pkg;
     GROUP_DOWNWARD,
     GROUP_DIFFUSION,
     GROUP_WORD,
+    GROUP_WORD_DOSE,
     GROUP_STAGE,
     GROUP_TABLE,
     GROUP_PARTIAL,
@@ -156,6 +157,9 @@ package rhc_top_activity_pkg;
       gate_pair[index] = index_after(name, "g_pair[");
     end else if (has_text(name, "u_link.u_diffusion_gate")) begin
       gate_group[index] = GROUP_DIFFUSION;
+    end else if (has_text(name, "u_dose_scale.g_word[") && has_text(name, "u_dose_gate")) begin
+      gate_group[index] = GROUP_WORD_DOSE;
+      gate_index[index] = index_after(name, "g_word[");
     end else if (has_text(name, "u_dose_scale.g_word[")) begin
       gate_group[index] = GROUP_WORD;
       gate_index[index] = index_after(name, "g_word[");
@@ -357,6 +361,7 @@ module rhc_top_activity_tb;
   localparam int BUFFER_SHOTS = 1024;
   localparam int BANK_WORDS = 256;
   localparam int ROWS = 128;
+  localparam int CENTRE_READS = 11 * ROWS / 4;  // centre row read again, 11 words a sweep
   localparam int LINE_GATES = 8;
 
   // BENCH
@@ -552,6 +557,7 @@ module rhc_top_activity_tb;
   int next_skid [4];
   int issued;
   int last_word;
+  int last_writeback;
   int last_out_entry;
   bit port_full;
   int waiting;
@@ -579,6 +585,7 @@ module rhc_top_activity_tb;
     end
     issued = 0;
     last_word = -1;
+    last_writeback = -1;
     last_out_entry = -1;
     port_full = 1'b0;
     waiting = 0;
@@ -685,6 +692,10 @@ module rhc_top_activity_tb;
     bit out_entry_due;
     int word_pulses;
     int word_entry;
+    bit writeback_due;
+    int dose_pulses;
+    int dose_entries [$];
+    int dose_expected [$];
     int out_pulses;
     int out_entry;
     bit skid_pulse [4];
@@ -713,6 +724,7 @@ module rhc_top_activity_tb;
     // GATES
     word_pulses = 0;
     word_entry = -1;
+    dose_pulses = 0;
     out_pulses = 0;
     out_entry = -1;
     head_pulse = 1'b0;
@@ -779,6 +791,12 @@ module rhc_top_activity_tb;
           if (pulse) begin
             word_pulses++;
             word_entry = index;
+          end
+        end
+        GROUP_WORD_DOSE: begin
+          if (pulse) begin
+            dose_pulses++;
+            dose_entries.push_back(index);
           end
         end
         GROUP_OUT_ENTRY: begin
@@ -896,6 +914,31 @@ module rhc_top_activity_tb;
       last_word = word_entry;
     end
 
+    // An entry's dose field loads at the shot's issue and again when the new dose is written
+    // back, in the cycle in which the shot reaches the output queue. Write-backs follow the ring.
+    writeback_due = issue_at(at - ISSUE_TO_PORT);
+    if (issue) begin
+      dose_expected.push_back(word_entry);
+    end
+    if (writeback_due) begin
+      if (last_writeback >= 0) begin
+        last_writeback = (last_writeback + 1) % group_gates[GROUP_WORD_DOSE];
+      end else begin
+        foreach (dose_entries[k]) begin
+          if (!(issue && dose_entries[k] == word_entry)) begin
+            last_writeback = dose_entries[k];
+          end
+        end
+      end
+      dose_expected.push_back(last_writeback);
+    end
+    dose_entries.sort();
+    dose_expected.sort();
+    if (dose_entries != dose_expected) begin
+      fail($sformatf("dose fields of %0d word store entries loaded, expected %0d (issue %b, write-back %b)",
+                     dose_pulses, dose_expected.size(), issue, writeback_due));
+    end
+
     // OUTPUT QUEUE
     // A shot reaches the queue 15 cycles after its issue and goes straight into the port register
     // when that is free and no older shot waits. Only a shot that has to wait loads an entry.
@@ -997,13 +1040,14 @@ module rhc_top_activity_tb;
         end
       end
 
-      // A step reads and writes every word of every bank once and loads each line buffer once
-      // a row. A clear writes every word once and loads no line buffer.
+      // A step writes every word of every bank once, reads it once as the south row and again as
+      // the centre row, and loads each north line buffer word once a row. A clear writes every
+      // word once and loads no line buffer.
       if (window_open[s] && part_step_done[s][slot(at)]) begin
         for (int b = 0; b < 4; b++) begin
           int reads_due;
 
-          reads_due = window_clear[s] ? 0 : BANK_WORDS;
+          reads_due = window_clear[s] ? 0 : BANK_WORDS + CENTRE_READS;
           if (window_reads[s][b] != reads_due || window_writes[s][b] != BANK_WORDS) begin
             fail($sformatf("%s: %s read %0d and wrote %0d words, expected %0d and %0d", macro_name[bank_macro[s][b]],
                            window_clear[s] ? "clear" : "step", window_reads[s][b], window_writes[s][b], reads_due,
@@ -1111,6 +1155,7 @@ module rhc_top_activity_tb;
     expected[GROUP_DOWNWARD] = 3 * RELAY_STAGES;
     expected[GROUP_DIFFUSION] = 1;
     expected[GROUP_WORD] = WORD_ENTRIES;
+    expected[GROUP_WORD_DOSE] = WORD_ENTRIES;
     expected[GROUP_STAGE] = LAST_STAGE - FIRST_STAGE + 1;
     expected[GROUP_TABLE] = TABLE_ENTRIES;
     expected[GROUP_PARTIAL] = 4;
