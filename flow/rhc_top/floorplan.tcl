@@ -181,15 +181,14 @@ puts [format "shot input region: %d cells, y %.2f to %.2f" [llength [lsort -uniq
 # wall. Left free, the placer moved the queue to the spine's south end, a
 # millimetre from its pins, and shot_out_ready's path into the entries' clock
 # gates missed by 0.36 ns after the tree (run r43). The entries' own registers
-# stay free: held in the spine's north end with the rest, they closed it to the
-# band's wires. The region is as tall as its cells need at
+# (time stamps from release 1.6) stay free: held in the spine's north end with
+# the rest, they closed it to the band's wires. The region is as tall as its cells need at
 # OUTPUT_REGION_DENSITY, in whole rows centred on the wall.
 set queue {}
 set queue_area 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![string match "u_out_queue.*" $name] || [string match "u_out_queue.g_entry*.dose*" $name] ||
-       [string match "u_out_queue.g_entry*.time_stamp*" $name] } {
+  if { ![string match "u_out_queue.*" $name] || [string match "u_out_queue.g_entry*.time_stamp*" $name] } {
     continue
   }
   lappend queue $inst
