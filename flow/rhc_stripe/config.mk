@@ -40,7 +40,12 @@ export CAPTURE_DEPTH = 25
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# From release 1.6 the band is 15 rows shorter at the same width, and the
+# stencil's sequencer, bank addresses and capture selects crowd the middle of
+# the band. A lower target spreads them: global routing's overflow over the
+# reserve fell from 74 to 38 tracks (59 at 0.55) and setup rose from +0.49 to
+# +0.59 ns (run r48).
+export PLACE_DENSITY = 0.52
 export SPARE_CLOCK_ROOT = clk
 
 # REPAIR MARGIN
