@@ -358,6 +358,33 @@ READOUT phase above gives it that reference, and each of the three now fails ``d
    (READOUT one cycle late) dose clamped offset 21: a READOUT write left the shot's temperature
      field and DOSE_CLAMPED 1
 
+Release 1.6 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps the bench, model and vectors of release 1.5 unchanged, and changes the RTL in
+three places (specification, section Release 1.6): the stencil reads the centre row again from its
+banks (P1), the word store takes the new dose back and the output queue holds no dose (T1), and the
+interpolation reads its fraction from the temperature register (T3).
+
+We ran coverage and mutants of both levels on these sources (run r47). Every run passes, with rate
+835, step 1,056, latency 15 and two-word rate 500. The partition covers 100% of lines and branches
+(98.9% and 98.4% with ``rhc_stripe_tb`` alone) and catches 28 of 30 mutants and 18 of 20 control
+mutants. The top covers 99.5% of lines and 99.1% of branches and catches 26 of 30 mutants and 18 of
+20 control mutants. Two survivors lie in the changed logic, and the bench, which cannot change in
+this release, lets them through:
+
+- Partition mutant 28 raises the last sweep that reads the centre row from 128 to 160, so sweep 129
+  also reads two banks that it neither writes nor uses. Nothing at the ports changes. The
+  partition activity check catches it (613 and 614 reads against 608).
+- Top mutant 28 inverts a bit of the output queue's read pointer increment. Since T1 that pointer
+  picks only the head's time stamp, which reaches MAX_LATENCY alone, and the bench checks
+  MAX_LATENCY as a bound of 1 to 16 after runs in which no queued shot waits. Before T1 the same
+  pointer also picked the head's dose, which every output word checks.
+
+The top activity bench holds the word store's new dose-field gates to their rule (table below).
+With every dose field's gate opened at each write-back, it failed at the first write-back ("dose
+fields of 19 word store entries loaded, expected 1").
+
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -539,6 +566,9 @@ latency table (section Shot pipeline):
      - once after each core reset and once for each write that changes the value held
    * - dose scaling word store
      - c, one entry of the ring in turn
+   * - dose scaling word store dose field (from release 1.6)
+     - c for the entry that the issue takes, and c + 15 for the entry of the shot that reaches the
+       output queue then, whose new dose is written back; write-backs follow the ring
    * - dose scaling partial, stripe s
      - c + 9 of each shot in stripe s
    * - dose scaling stage k, 10 to 14
