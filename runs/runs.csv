@@ -121,4 +121,6 @@ r46,2026-12-23,rhc_stripe,breakdown,,,,,,347703,"routed standard cells of releas
 r46,2026-12-23,rhc_top,breakdown,,,,,,446211,"routed standard cells of release 1.5 by unit and class from run r45's sign-off netlist"
 r46,2026-12-23,rhc_stripe,synthesis trial,0.02,0,,,,635468,"high effort on release 1.5's RTL: 3,924 um2 and 419 cells less, macros included; equivalence proved"
 r46,2026-12-23,rhc_top,synthesis trial,0.001,0,,,,715892,"high effort on release 1.5's RTL: 1,584 um2 less, macros and black boxes included"
+r47,2026-12-23,rhc_stripe,synthesis,0.03,0,,,,603876,"P1 on high effort: 14688 cells, 2332 registers; bench 11 of 11, lines and branches 100%, mutants 28 of 30 and 18 of 20; equivalence proved"
+r47,2026-12-23,rhc_top,synthesis,0.04,0,,,,709549,"T1 and T3 on high effort: 13994 cells, 4330 registers; bench 14 of 14, lines 99.52%, branches 99.09%, mutants 26 of 30 and 18 of 20"
 r50,2026-12-23,release 1.5,release rebuild,0.267,0,0.035,,0,,"make release RELEASE=1.5: DEFs equal r45's (2b776efe, f6e37d87, 8dc87e1d); SIGNOFF PASS partition, rhc_top and rhc_top_nw; 15 of 15 steps"
