@@ -124,3 +124,5 @@ r46,2026-12-23,rhc_top,synthesis trial,0.001,0,,,,715892,"high effort on release
 r47,2026-12-23,rhc_stripe,synthesis,0.03,0,,,,603876,"P1 on high effort: 14688 cells, 2332 registers; bench 11 of 11, lines and branches 100%, mutants 28 of 30 and 18 of 20; equivalence proved"
 r47,2026-12-23,rhc_top,synthesis,0.04,0,,,,709549,"T1 and T3 on high effort: 13994 cells, 4330 registers; bench 14 of 14, lines 99.52%, branches 99.09%, mutants 26 of 30 and 18 of 20"
 r50,2026-12-23,release 1.5,release rebuild,0.267,0,0.035,,0,,"make release RELEASE=1.5: DEFs equal r45's (2b776efe, f6e37d87, 8dc87e1d); SIGNOFF PASS partition, rhc_top and rhc_top_nw; 15 of 15 steps"
+r48,2026-12-23,rhc_stripe,trial,0.49,0,,74,0,961690,"density 0.60: routed clean, global routing 74 tracks over the reserve at the stencil hub; 0.55 gave 59 and +0.43 ns"
+r48,2026-12-23,rhc_stripe,signoff,0.589,0,0.073,38,0,961690,"155 rows at density 0.52: SIGNOFF PASS with --record; 301,009 um2 of routed cells (52.5%), power 18.491 mW; DEF 27c6d465"

@@ -4,18 +4,18 @@ rhc_stripe,bench_shot_rate_milli,835
 rhc_stripe,bench_stencil_cells,4
 rhc_stripe,bench_step_cycles,1056
 rhc_stripe,bench_two_word_rate_milli,500
-rhc_stripe,cell_area_um2,347303
-rhc_stripe,core_area_um2,1.03762e+06
-rhc_stripe,die_area_um2,1.05357e+06
+rhc_stripe,cell_area_um2,301009
+rhc_stripe,core_area_um2,946064
+rhc_stripe,die_area_um2,961690
 rhc_stripe,excepted_endpoints,0
 rhc_stripe,exceptions,4
-rhc_stripe,hold_slack_ns,0.06878
+rhc_stripe,hold_slack_ns,0.073003
 rhc_stripe,period_ns,6.154
-rhc_stripe,power_mw,16.1723
-rhc_stripe,setup_slack_ns,0.509149
-rhc_stripe,synth_cells,16151
-rhc_stripe,timed_endpoints,12498
-rhc_stripe,wire_length_um,1.30112e+06
+rhc_stripe,power_mw,18.4911
+rhc_stripe,setup_slack_ns,0.588793
+rhc_stripe,synth_cells,14684
+rhc_stripe,timed_endpoints,10390
+rhc_stripe,wire_length_um,1.16618e+06
 rhc_top,bench_max_latency,15
 rhc_top,bench_shot_rate_milli,835
 rhc_top,bench_stencil_cells,4
