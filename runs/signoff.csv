@@ -21,21 +21,21 @@ rhc_top,bench_shot_rate_milli,835
 rhc_top,bench_stencil_cells,4
 rhc_top,bench_step_cycles,1056
 rhc_top,bench_two_word_rate_milli,500
-rhc_top,cell_area_um2,445223
-rhc_top,core_area_um2,3.37073e+06
-rhc_top,die_area_um2,6.15167e+06
+rhc_top,cell_area_um2,433727
+rhc_top,core_area_um2,3.16185e+06
+rhc_top,die_area_um2,5.75902e+06
 rhc_top,excepted_endpoints,195
 rhc_top,exceptions,18
-rhc_top,hold_slack_ns,0.034746
+rhc_top,hold_slack_ns,0.039209
 rhc_top,max_delays_ns,5.8463
 rhc_top,period_ns,40
-rhc_top,power_mw,105.312
-rhc_top,setup_slack_ns,0.266644
+rhc_top,power_mw,113.906
+rhc_top,setup_slack_ns,0.488399
 rhc_top,shot_rate_margin_milli,85
 rhc_top,step_cycles_at_four_cells,1056
-rhc_top,synth_cells,13398
-rhc_top,timed_endpoints,20308
-rhc_top,wire_length_um,1.66312e+06
+rhc_top,synth_cells,13985
+rhc_top,timed_endpoints,19111
+rhc_top,wire_length_um,1.63513e+06
 rhc_top_eco,bench_max_latency,15
 rhc_top_eco,bench_shot_rate_milli,835
 rhc_top_eco,bench_stencil_cells,4
@@ -61,18 +61,18 @@ rhc_top_nw,bench_shot_rate_milli,835
 rhc_top_nw,bench_stencil_cells,4
 rhc_top_nw,bench_step_cycles,1056
 rhc_top_nw,bench_two_word_rate_milli,500
-rhc_top_nw,cell_area_um2,442781
-rhc_top_nw,core_area_um2,3.37073e+06
-rhc_top_nw,die_area_um2,6.15167e+06
+rhc_top_nw,cell_area_um2,427768
+rhc_top_nw,core_area_um2,3.16185e+06
+rhc_top_nw,die_area_um2,5.75902e+06
 rhc_top_nw,excepted_endpoints,195
 rhc_top_nw,exceptions,18
-rhc_top_nw,hold_slack_ns,0.02659
+rhc_top_nw,hold_slack_ns,0.03126
 rhc_top_nw,max_delays_ns,5.8463
 rhc_top_nw,period_ns,40
-rhc_top_nw,power_mw,105.637
-rhc_top_nw,setup_slack_ns,0.249279
+rhc_top_nw,power_mw,113.912
+rhc_top_nw,setup_slack_ns,0.489564
 rhc_top_nw,shot_rate_margin_milli,85
 rhc_top_nw,step_cycles_at_four_cells,1056
-rhc_top_nw,synth_cells,13398
-rhc_top_nw,timed_endpoints,20306
-rhc_top_nw,wire_length_um,1.65705e+06
+rhc_top_nw,synth_cells,13985
+rhc_top_nw,timed_endpoints,19111
+rhc_top_nw,wire_length_um,1.64864e+06
