@@ -486,3 +486,42 @@ Open items
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the ports, pins, registers, timing budgets and forwarded clock leads of release
+1.5 and makes both levels smaller (specification, section Release 1.6). The partition is 1,620.48
+x 593.46 um (961,690 um2), 15 rows lower, with the same width, pin edge and pin order; its pins
+stand at the band's height, so they move down with it. Both tops are 3,593.28 x 1,602.72 um
+(bounding box, 5,759,022 um2) and their outlines cover 5,121,979 um2. The notch is 1,620.48 x
+393.12 um, the size of release 1.5's, and the floorplan check in CI holds it at no less on both
+tops. The spine is 352.32 um wide.
+
+.. table:: Both tops of release 1.6 side by side (run r49, printed by ``scripts/integration_figures.py``)
+
+   ============================  ===========================  ===========================
+   Item                          rhc_top                      rhc_top_nw
+   ============================  ===========================  ===========================
+   notch, inner corner           (1,972.80, 1,209.60)         (1,620.48, 1,209.60)
+   u_stripe0, u_stripe1          (0, 0), (0, 613.46) N        (1,972.80, 0), (1,972.80,
+                                                              613.46) FN
+   u_stripe2, u_stripe3          (1,972.80, 613.46),          (0, 613.46), (0, 0) N
+                                 (1,972.80, 0) FN
+   u_pll                         (1,696.80, 0.00) N           (1,696.80, 0.00) N
+   shot_in_*, core_clk_out_in    west, Metal3, y 1,349.46     east, Metal3, y 1,349.46
+                                 to 1,448.58                  to 1,447.74
+   shot_out_*, core_clk_out      wall x = 1,972.80, Metal3,   wall x = 1,620.48, Metal3,
+                                 y 1,336.86 to 1,475.46       y 1,336.86 to 1,475.46
+   reg_*, clocks, resets, test   north, Metal2, x 1,630.56    north, Metal2, x 1,630.56
+                                 to 1,962.72                  to 1,962.72
+   VDDA, VSSA pads               south, x 1,684.80 and        south, x 1,684.80 and
+                                 1,908.80                     1,908.80
+   VDD straps (TopMetal2)        32, 6.0 um, y 37 to 1,587    32, 6.0 um, y 37 to 1,587
+   VSS straps (TopMetal2)        32, 6.0 um, y 12 to 1,562    32, 6.0 um, y 12 to 1,562
+   ============================  ===========================  ===========================
+
+- Above y = 1,209.60 the TopMetal2 straps end 2 um short of the notch wall, as before, and reach
+  the west edge in ``rhc_top`` and the east edge in ``rhc_top_nw``.
+- The partition's power on the stated workload is 18.49 mW against release 1.5's 16.17 mW, since
+  its diffusion step reads each row twice; the chip's supply plan should take the new figure.
