@@ -126,3 +126,5 @@ r47,2026-12-23,rhc_top,synthesis,0.04,0,,,,709549,"T1 and T3 on high effort: 139
 r50,2026-12-23,release 1.5,release rebuild,0.267,0,0.035,,0,,"make release RELEASE=1.5: DEFs equal r45's (2b776efe, f6e37d87, 8dc87e1d); SIGNOFF PASS partition, rhc_top and rhc_top_nw; 15 of 15 steps"
 r48,2026-12-23,rhc_stripe,trial,0.49,0,,74,0,961690,"density 0.60: routed clean, global routing 74 tracks over the reserve at the stencil hub; 0.55 gave 59 and +0.43 ns"
 r48,2026-12-23,rhc_stripe,signoff,0.589,0,0.073,38,0,961690,"155 rows at density 0.52: SIGNOFF PASS with --record; 301,009 um2 of routed cells (52.5%), power 18.491 mW; DEF 27c6d465"
+r49,2026-12-23,rhc_top,signoff,0.488,0,0.039,3,0,5759022,"on run r48's partition: SIGNOFF PASS with --record; spine 352.32 um, placed cells 395,354 um2 (-3.5%); own checks pass; leads within 0.019 ns; 113.906 mW; IR 0.747%"
+r49,2026-12-23,rhc_top_nw,signoff,0.490,0,0.031,8,0,5759022,"same scripts with the notch at the north-west: SIGNOFF PASS with --record; own checks, scan shift and reset X check pass; leads within 0.020 ns; 113.912 mW"
