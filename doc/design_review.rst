@@ -19,7 +19,10 @@ the derivative top ``rhc_top_nw``, the same RTL and partition laid out with the 
 north-west, was reviewed the same way before any of its layout, with cases worked on the links, the
 forwarded clock lines, the shot input arm and the supply of release 1.4's routed top (runs r36 and
 r38), and found cases NW-1 to NW-12, whose fixes the plan and the scripts took before the layouts of
-run r43.
+run r43. Release 1.6's plan of area recovery was reviewed by two reviewers with no part in it, who
+worked the stencil's bank schedule slot by slot, the word store's pointers in every queue state and
+the budget of both levels, and found cases AR16-1 to AR16-10. The stencil schedule that AR16-7
+proposed was then reviewed by a third, who found AR16-11 to AR16-14, before any of its RTL.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -685,6 +688,105 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
        hold as in ``rhc_top``. The specification and the integration notes name each edge by the
        notch's corner.
      - reading of the documents
+
+   * - AR16-1
+     - The first plan's items for the top (P2 1,700, P3 4,100, T1 14,400, T2 5,600, T3 700 um2)
+       add up to 26,500 against the 28,500 that a 326.40 um spine needs, and its cover ("the
+       placement growth falls with P3") counts P3 twice. Recounted, 24,450 to 26,650, so the spine
+       would run at 55.3 to 55.6% with global routing already 7 tracks over.
+     - serious
+     - The plan takes the other split: 159-row partitions (or fewer) and the top's own cells kept,
+       with T1 as the cover for 160 rows.
+     - run r49: both tops' die_area_um2 goal, spine width and global-route overflow
+   * - AR16-2
+     - T2 sums the four partials in cycle 9, from the link's stages beside the partition pins. For
+       stripes 0 and 3 the wire to the dose scaling is 660 to 1,300 um (about 3 ns) in series with
+       the masked four-operand add (5.0 to 5.3 ns in run r22), against 5.93 ns.
+     - serious
+     - T2 is dropped. The four partial registers stay in the dose scaling.
+     - reading of the plan; the top's partial-sum class in run r49
+   * - AR16-3
+     - At two stencil cells a word takes two cycles. A centre hold register that loads every cycle
+       shows the next word in the second half: in sweep 1, slot 1, new cells (0, 30..31) took
+       centre cells (0, 4..7); 3,442 wrong operands a step in a cycle model.
+     - moderate
+     - Every register of P1 loads on the word's last half. The hold register itself went with
+       AR16-7.
+     - the partition bench's diffusion runs built once with two stencil cells (run r47)
+   * - AR16-4
+     - T1's 14,400 um2 holds only with AND-OR selects on a decoded write-back enable; with
+       two-input multiplexers it is about 12,500. Each release select then drives 64 bits in place
+       of 48, on a path that needed repair buffers before.
+     - minor
+     - The estimate is 12,500 to 14,700 before growth, and the select is left to synthesis on a
+       one-hot write-back enable.
+     - the top's area by unit after synthesis (run r47) and its output queue class (run r49)
+   * - AR16-5
+     - P3 counted 4,100 um2 for the top, more than all 564 of its macros' tie cells (4,093 um2);
+       with a fanout of 8 at least 18 stay on each macro, so at most about 3,570 a level.
+     - minor
+     - P3 was tried first and left out, since the placement repair gives each macro pin its own
+       tie cell again.
+     - run r46
+   * - AR16-6
+     - P1 as first planned (one read ahead, a hold register and kept cells) saves about 23,300
+       um2 when its selects are priced as synthesis builds them (a22oi), not 26,000, which leaves
+       161 rows with no margin.
+     - moderate
+     - P1 takes AR16-7's schedule, and the partition the 159-row split or fewer.
+     - the partition's area by unit after synthesis and routing (run r47, run r48)
+   * - AR16-7
+     - Row j-1's two banks are idle for the whole of sweep j, so the centre word and its neighbour
+       word can be read in the slot that uses them; the word 0 copy, the hold register, the two kept
+       16-bit cells and east_saved (176 flops, about 11,000 um2) are not needed.
+     - moderate
+     - P1's schedule is this one (table in the specification's P1), reviewed again before its RTL.
+     - ``+test=diffusion``, ``+test=boundary`` and the vector runs, step_cycles 1,056 (run r47)
+   * - AR16-8
+     - P2's figures in the plan (4,300 and 1,700 um2) differ from the synthesis trial's (3,900 and
+       1,600), since the plan multiplied by the layouts' growth and did not say so.
+     - minor
+     - The plan gives both, before and after growth.
+     - run r46
+   * - AR16-9
+     - A write-back pointer taken as the dose pointer less two is wrong for a lone shot: the dose
+       pointer moves to 6 after shot 5's cycle 12 and stays, so the new dose goes into entry 4 and
+       a pop sends entry 5's old dose.
+     - minor
+     - The write-back pointer is a counter of its own, advanced by each shot in cycle 14, with an
+       assertion that it equals the release pointer plus the queue's count.
+     - ``+test=random`` with gaps and back-pressure, the assertion (run r47)
+   * - AR16-10
+     - P1's centre and neighbour selects, left open between steps, pass every shot read into the
+       lanes' adders, where the south word reads zero.
+     - minor
+     - They read zero outside a step, as the south word does.
+     - the partition's power on the workload run (run r48)
+   * - AR16-11
+     - The step's bank reads rise from 1,024 to 2,432 a partition, about 2.3 mW more at 49.6 pJ a
+       read (16.2 to about 18.5 mW), which the plan did not state.
+     - moderate
+     - The plan states the rise as an estimate; the goals of 23.9 and 141.6 mW hold.
+     - sign-off power of both levels (run r48, run r49)
+   * - AR16-12
+     - Slot 7 reads word 7 again for its lane 0 alone; 16 flops would save 128 reads a step (about
+       0.2 mW).
+     - minor
+     - Kept as it is: the release trades power within its goals for area, and the plan says so.
+     - sign-off power (run r48)
+   * - AR16-13
+     - At two cells a north word loaded in the word's first half gives the second half's lanes the
+       new row: 1,024 wrong north operands a step, first in sweep 1, slot 0, half 1.
+     - minor
+     - The north words and the west carry load in the word's last half, as in release 1.5.
+     - the two-cell diffusion runs (run r47)
+   * - AR16-14
+     - Two sentences of P1 disagreed with its table: the west cell of words 1 to 6 is the carry,
+       not the other bank, and slot 2's carry comes from slot 0.
+     - minor
+     - The text now follows the table, and the Diffusion step section no longer speaks of two line
+       buffers.
+     - reading of the specification
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,

@@ -1514,6 +1514,65 @@ T3: fraction register
 The interpolation fraction in cycle 11 equals the low 11 bits of the temperature register, which
 synthesis keeps as a second register under the register policy, so the RTL reads it from there.
 
+Results
+~~~~~~~
+
+.. list-table:: Estimated and measured savings
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Item
+     - Measured as
+     - Estimate (um2)
+     - Measured (um2)
+   * - P1
+     - partition's routed cells, less P2's share (runs r47, r48)
+     - 40,000
+     - about 43,100
+   * - P2
+     - routed cells of release 1.5's partition, synthesized at high effort (run r48)
+     - 4,300 partition, 1,700 top
+     - about 2,400 partition (top not laid out alone)
+   * - T1 and T3
+     - top's synthesized cells (run r47); placed cells with P2 (run r49)
+     - 13,700 placed
+     - 10,832 synthesized; 14,196 placed with P2
+   * - P3, T2
+     - left out (run r46, AR16-2)
+     - 
+     - 
+
+.. list-table:: Release 1.6 against release 1.5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5 (run r45)
+     - Release 1.6 (runs r48, r49)
+   * - partition outline
+     - 1,620.48 x 650.16 um, 1,053,571 um2
+     - 1,620.48 x 593.46 um, 961,690 um2 (155 rows)
+   * - partition routed cells, utilization
+     - 347,303 um2, 52.2%
+     - 301,009 um2, 52.5%
+   * - top bounding box, both tops
+     - 3,584.64 x 1,716.12 um, 6,151,672 um2
+     - 3,593.28 x 1,602.72 um, 5,759,022 um2
+   * - spine, notch
+     - 343.68 um, 1,620.48 x 393.12 um
+     - 352.32 um, 1,620.48 x 393.12 um
+   * - top's own placed cells
+     - 409,550 um2
+     - 395,354 um2
+   * - power, partition / whole design
+     - 16.172 / 105.312 mW
+     - 18.491 / 113.906 mW
+
+The partition's routed cells fell by 13.1% and its outline by 8.7%; the outline takes whole rows
+at 52% and the goal leaves 38,310 um2 to spare. The top's height fell with the partitions, so the
+tops are 6.4% smaller with 3.5% fewer cells of their own, and the spine's density stays at its 53%
+(section Floorplan). The partition's power rose by the centre row's reads (AR16-11).
+
 Limitations and open items
 --------------------------
 
@@ -1539,13 +1598,24 @@ Limitations and open items
 - The shot input region's leaf clock buffers stay against its east edge (458 mW/mm2 in run r29),
   because inside the region they delay the input registers' clock by 0.065 ns and move
   core_clk_out_in's lead off its target (run r34).
-- Global routing of both tops ends with 7 (``rhc_top``) and 8 (``rhc_top_nw``) tracks over the
-  router's reserve on as many edges, none short of raw tracks (run r43), in the band's middle gap
-  and beside the output queue's region. The router ends its rounds once raw tracks suffice, so
-  detailed routing starts with them and clears them to no violation.
-- Hold at the fast corner is +0.035 ns in ``rhc_top`` and +0.027 ns in ``rhc_top_nw`` (run r43),
+- Global routing of the tops ends with 3 (``rhc_top``) and 8 (``rhc_top_nw``) tracks over the
+  router's reserve on 3 and 7 edges in release 1.6, against 7 and 8 in release 1.5, none short of
+  raw tracks (run r49), in the shot buffer's band. The partition's ends with 38 tracks over the
+  reserve on as many edges, against 1 in release 1.5, at the stencil's hub in the middle of its
+  shorter band (run r48). The router ends its rounds once raw tracks suffice, so detailed routing
+  starts with them and clears them to no violation.
+- Hold at the fast corner is +0.039 ns in ``rhc_top`` and +0.031 ns in ``rhc_top_nw`` (run r49),
   on the shot buffer's skid entries into the macros' A_DIN, thinner than release 1.4's +0.068 ns.
   The flow repairs hold with a 0.1 ns margin on its estimates before detailed routing.
+- In release 1.6 core_clk_out_in's leads lie 0.019 ns (``rhc_top``) and 0.020 ns (``rhc_top_nw``)
+  from the interface's, 0.010 ns inside the tolerance, slow low and fast high by about the same
+  amount (run r49). The tree step's targets were set on release 1.5's layouts.
+- ``rhc_top``'s static VSS drop is 0.747% (8.96 mV) at the core_clk_out trim stage beside the
+  notch wall, where the TopMetal2 straps end short of the wall, inside the top's 1.0% (run r49).
+- The flow's constraints time scan_en to the register port's scan enables within one core period.
+  In ``rhc_top`` of release 1.6 the repair at global routing left a chain of 17 buffers on that
+  path and the flow's report 0.20 ns short of it, after the setup repair behind the tree was taken
+  back (run r49). Sign-off holds scan_en constant, and in the tester's window it has +10.08 ns.
 - The tree step's targets for the forwarded clock lines are the interface's leads less a
   difference measured on the routed top, and that difference moves with the floorplan and between
   builds: by up to 0.04 ns at either corner between two builds of run r41. The trim stage covers
