@@ -254,5 +254,17 @@ The output queue lost its 304 dose flops (-20,281 um2), and the dose scaling gai
 fields' selects, gates and write-back counter (+11,518). Repair buffers rose by about 3,600 um2
 and hold buffers fell by about 2,800.
 
-Not run here: the kit's extra DRC rules on both tops' GDS (run apart, record below when done),
-and the hand-off views, which the release run's clone writes.
+Extra DRC rules
+---------------
+
+The kit's extra rules ran on each top's GDS apart from the sign-off runs
+(``signoff/rhc_top_extra_rules.toml --only drc``, ``-D layout=build/rhc_top_nw/final`` for the
+derivative), 2,473 and 2,525 s on two threads each:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2473 s   (rhc_top)
+   PASS  drc          3 of 3 items passed, 2525 s   (rhc_top_nw)
+
+``make views`` in the same build wrote both hand-off sets, and the hand-off check passed 65 of 65
+items for each top and 21 of 21 for the partition in each set.
