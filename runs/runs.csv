@@ -128,3 +128,7 @@ r48,2026-12-23,rhc_stripe,trial,0.49,0,,74,0,961690,"density 0.60: routed clean,
 r48,2026-12-23,rhc_stripe,signoff,0.589,0,0.073,38,0,961690,"155 rows at density 0.52: SIGNOFF PASS with --record; 301,009 um2 of routed cells (52.5%), power 18.491 mW; DEF 27c6d465"
 r49,2026-12-23,rhc_top,signoff,0.488,0,0.039,3,0,5759022,"on run r48's partition: SIGNOFF PASS with --record; spine 352.32 um, placed cells 395,354 um2 (-3.5%); own checks pass; leads within 0.019 ns; 113.906 mW; IR 0.747%"
 r49,2026-12-23,rhc_top_nw,signoff,0.490,0,0.031,8,0,5759022,"same scripts with the notch at the north-west: SIGNOFF PASS with --record; own checks, scan shift and reset X check pass; leads within 0.020 ns; 113.912 mW"
+r51,2026-12-23,rhc_stripe,release,0.589,0,0.073,38,0,961690,"make signoff --release in a clean clone at 7369a85: SIGNOFF PASS; DEF 27c6d465"
+r51,2026-12-23,rhc_top,release,0.488,0,0.039,3,0,5759022,"SIGNOFF PASS; DEF a5e6990e; own checks pass; views 65/65 and 21/21"
+r51,2026-12-23,rhc_top_nw,release,0.490,0,0.031,8,0,5759022,"SIGNOFF PASS; DEF e2540398; own checks, scan shift and reset X check pass; views 65/65 and 21/21"
+r51,2026-12-23,ci,ci,,,,,,,".ci/run in a clean clone at 7369a85 with an empty HOME: 14 of 14 in 625 s; at 202168d 14 of 14 in 741 s"

@@ -10,36 +10,89 @@ hardened as four identical partitions (`rhc_stripe`, four 256x64 SRAM banks each
 L-shaped top (`rhc_top`) that holds the shot buffer, the dispatcher, the dose scaling, the register
 port and the PLL.
 
-![Routed top level of release 1.5, run r43](doc/images/rhc_top_routed.png)
+![Routed top level of release 1.6, run r49](doc/images/rhc_top_routed.png)
 
 ## Status
 
-Release 1.5 folds STATUS[4] DOSE_CLAMPED into the RTL, renames the forwarded clock beside the shot
-input `core_clk_out_in`, lays both levels out again at their causes found in release 1.4, and adds
-`rhc_top_nw`, the same design with the notch at the north-west. Run r45, `make signoff
-SIGNOFF_ARGS="-j 8 --release"` in a clean clone at commit eaec2cc, gave **SIGNOFF PASS** for `rhc_stripe`, `rhc_top` and `rhc_top_nw`, with all 15 of its steps passing. Its
-record is `runs/r45_release_1_5.rst`, and excerpts of its reports are in `signoff/reports/`.
+Release 1.6 is the same engine in less silicon: the partition is 961,690 um2 (release 1.5:
+1,053,571) and each top's bounding box 5,759,022 um2 (6,151,672), under the goals of 1,000,000
+and 5,880,000 um2, at the same function, cycle counts, clock and 52% partition utilization.
+Run r51, `make signoff SIGNOFF_ARGS="-j 8 --release"` in a clean clone at commit 7369a85, gave
+**SIGNOFF PASS** for `rhc_stripe`, `rhc_top` and `rhc_top_nw`, with all 15 of its steps passing,
+and `make views` there passed the hand-off check of both sets (65 of 65 and 21 of 21 items each).
+CI passed 14 of 14 steps in 10.4 minutes at that commit. The record is
+`runs/r51_release_1_6.rst`, and excerpts of its reports are in `signoff/reports/`. Later commits
+change only records, documents, pictures and report excerpts.
 
-- Setup slack at the slow corner is +0.509 ns in the partition, +0.267 ns in `rhc_top` and
-  +0.249 ns in `rhc_top_nw`, and +0.266 / +0.231 ns in flat timing across both levels, against
-  release 1.4's +0.099, +0.010 and +0.038 ns.
-- Both forwarded clocks lie within 0.012 ns of the interface's leads at the slow, typical and fast
-  corner on both tops, and the trim that sets them never routes a long net again.
-- Every own check passes on both tops, and the kit's extra DRC rules pass on both tops' GDS (run
-  r43). `make views` hands off both tops with the hand-off check passing (65 of 65 and 21 of 21
-  items for each), and CI passed 14 of 14 steps in 11.4 minutes at the same commit.
-- Still open: global routing ends with 7 (`rhc_top`) and 8 (`rhc_top_nw`) tracks over the
-  router's reserve, none short of raw tracks, so detailed routing starts with them; hold at the fast
-  corner is +0.035 and +0.027 ns, thinner than release 1.4's +0.068 ns.
+- The partition's diffusion stencil reads its centre row again from the two banks that each sweep
+  leaves idle, in place of a 512-flop line buffer; the top's word store takes back each shot's new
+  dose, so the output queue holds no dose; synthesis runs at high effort (specification, section
+  Release 1.6). The partition's routed cells fell by 13.1% and the top's own placed cells by 3.5%.
+- Setup slack is +0.589 ns in the partition, +0.488 ns in `rhc_top` and +0.490 ns in
+  `rhc_top_nw`; hold +0.073, +0.039 and +0.031 ns; flat timing +0.488 / +0.048 and +0.489 / +0.032
+  ns. Every own check passes on both tops (run r49).
+- Power rose to 18.49 mW a partition and 113.9 mW in all (goals 23.9 and 141.6), because each
+  step now reads every row twice.
+- Still open: global routing ends 3 and 8 tracks over the router's reserve at the tops and 38 at
+  the partition, none short of raw tracks; core_clk_out_in's leads are 0.019 and 0.020 ns off the
+  interface's, 0.010 ns inside the tolerance (specification, Limitations and open items).
 
-Release 1.4 is rebuilt from its commit by `make release RELEASE=1.4`; run r44 did so and got run
-r38's three final DEFs byte for byte, with SIGNOFF PASS at the partition, the base top and the ECO
-and release 1.4's one own-check miss (`core_clk_out_west`'s slow lead, 0.990 ns). Releases 1.0 to
-1.3 stay buildable the same way (section Building).
+Release 1.5 is rebuilt from its commit by `make release RELEASE=1.5`; run r50 did so and got run
+r45's three final DEFs byte for byte, with SIGNOFF PASS at all three levels. Release 1.4 (run
+r44) and releases 1.0 to 1.3 stay buildable the same way (section Building).
+
+## Release 1.6
+
+![The partition of release 1.6, routed, run r48](doc/images/rhc_stripe_routed.png)
+
+- Breakdown first. Run r46 took release 1.5's routed area apart by unit and cell class
+  (`scripts/area_breakdown.py`) and tried four levers on the partition. Repair buffers are mostly
+  the slew, capacitance and fanout repair that a fanout limit of 8 asks for, downsizing found no
+  cell above its smallest drive, and the repair gave every macro pin its own tie cell again when a
+  hook shared them. Only high-effort synthesis recovered area (3,924 and 1,584 um2).
+- The split. Of the plan's two ways to meet both goals, the 161-row partitions needed 7% of the
+  top's own cells and the changes on offer gave under 4%, so the partitions take as many rows as
+  their cells need and the spine keeps its density (design review, AR16-1).
+- The stencil. Row j-1's banks are idle in sweep j, so the centre row is read there in the slot
+  that uses each word (11 reads a sweep, design review AR16-7), and only the north row stays in
+  flops: 528 flops fewer. The step's 1,056 cycles and every port are unchanged (run r47).
+- The word store. Each entry's dose field takes the new dose in cycle 14 through a write-back
+  counter of its own, and the port register takes the whole word from the store; the output queue
+  keeps its time stamps. The interpolation reads its fraction from the temperature register.
+- The layout. The partition's band is 15 rows shorter; its placement density is 0.52 to spread
+  the stencil's hub, which halved its global-route overflow and gave 0.1 ns of setup (run r48).
+  Both tops are built by the same scripts on the new partition, and the floorplan check in CI holds
+  the notch at release 1.5's 1,620.48 x 393.12 um.
+- Reviews. Two reviewers worked the plan before any RTL (AR16-1 to AR16-10) and a third the
+  stencil's final schedule (AR16-11 to AR16-14); the bench, model and vectors are locked and
+  unchanged, and the two survivors in changed logic are listed with their reasons.
+
+| Unit (routed standard cells, um2) | Release 1.5 (r45) | Release 1.6 (r48, r49) | Change |
+|---|---|---|---|
+| partition: banks | 49,199 | 49,835 | +1.3% |
+| partition: shot unit | 77,575 | 76,855 | -0.9% |
+| partition: line buffers | 75,049 | 35,991 | -52.0% |
+| partition: stencil lanes | 101,750 | 98,081 | -3.6% |
+| partition: stencil other | 21,391 | 19,760 | -7.6% |
+| partition: clock tree | 10,721 | 9,025 | -15.8% |
+| partition: ports, spares and other | 12,019 | 12,632 | +5.1% |
+| **partition total** | **347,703** | **302,179** | **-13.1%** |
+| top: shot buffer | 63,779 | 63,040 | -1.2% |
+| top: dispatch | 30,495 | 30,240 | -0.8% |
+| top: dose scaling and delay line | 181,774 | 193,302 | +6.3% |
+| top: output queue | 72,277 | 51,996 | -28.1% |
+| top: links | 54,147 | 53,394 | -1.4% |
+| top: registers | 18,017 | 18,469 | +2.5% |
+| top: clock tree | 17,892 | 16,604 | -7.2% |
+| top: partitions' diodes, PLL ties, ports, spares and other | 7,829 | 7,582 | -3.2% |
+| **top total (`rhc_top`)** | **446,211** | **434,626** | **-2.6%** |
+
+The figures come from sign-off's netlists of release 1.5 (run r45) and of commit 7369a85 (runs r48
+and r49), by `scripts/area_breakdown.py`; by class they are in the records of runs r48 and r49.
 
 ## Release 1.5
 
-![The derivative top rhc_top_nw, routed, run r43](doc/images/rhc_top_nw_routed.png)
+![The derivative top rhc_top_nw as release 1.6 lays it out, routed, run r49](doc/images/rhc_top_nw_routed.png)
 
 - The fold. STATUS[4] DOSE_CLAMPED is in `rtl/`, `tb/`, `model/` and `tests/cases`, equal file for
   file to release 1.4's patched copy, and the bench runs `+test=dose_clamped` as its own. A stronger
@@ -73,7 +126,7 @@ and release 1.4's one own-check miss (`core_clk_out_west`'s slow lead, 0.990 ns)
 
 ## Release 1.4
 
-![Spare groups on the top of release 1.5, run r43](doc/images/rhc_top_spares.png)
+![Spare groups on the top of release 1.6, run r49](doc/images/rhc_top_spares.png)
 
 - Spares. Each level carries groups of 16 spare cells: a scan flop with reset of the design's own
   type, two NAND2 and two NOR2, an A21OI, an O21AI, a MUX2, an XOR2, an X1 inverter, an X2 buffer,
@@ -285,41 +338,42 @@ whose own flow builds the grade; run r22's record names commit 409f61a, where it
 
 ## Targets and results
 
-Release 1.5's figures are from run r43's layouts, signed off with `--record` and again by the
-release run r45 from a clean clone (the same DEFs), beside release 1.4's from run r38. Earlier
-releases' figures are in their records and sections above.
+Release 1.6's figures are from runs r48 and r49, signed off with `--record` and again by the release run r51 from a clean clone (the same DEFs),
+beside release 1.5's from run r45. Earlier releases' figures are in their records and sections
+above.
 
-| Target | Limit | rhc_top, release 1.5 | rhc_top_nw, release 1.5 | Release 1.4 (r38) | Source |
+| Target | Limit | rhc_top, release 1.6 | rhc_top_nw, release 1.6 | Release 1.5 (r45), rhc_top / rhc_top_nw | Source |
 |---|---|---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns | setup slack +0.509 ns partition, +0.267 ns top | +0.249 ns top, same partition | +0.099 ns partition, +0.010 ns top | sign-off |
-| hold at the fast corner, both modes | >= 0 | +0.069 ns partition, +0.035 ns top | +0.027 ns top | +0.086 ns partition, +0.068 ns top | sign-off |
-| flat timing across both levels, extracted | >= 0 | setup +0.266, hold +0.035 ns (func); +4.362 / +0.050 ns (shift); scan_en +11.03 / +16.08 ns | +0.231 / +0.026 ns; +4.474 / +0.049 ns; scan_en +10.94 / +16.60 ns | +0.038 / +0.068 ns; +4.422 / +0.068 ns; scan_en +10.09 / +17.18 ns | flat_timing |
-| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.383 / 0.852 / 0.577, core_clk_out_in 0.964 / 0.595 / 0.410 ns | 1.376 / 0.864 / 0.589, 0.969 / 0.588 / 0.388 ns | 1.356 / 0.864 / 0.586, core_clk_out_west **0.990** / 0.621 / 0.417 ns (open) | forwarded_clocks |
-| insertion, PLL output to any flop or SRAM | 5.1 ns | 3.415 ns | 3.185 ns | 2.572 ns | insertion_delay |
-| static IR drop per rail, each level's share | 1.0% | 0.036% partition, 0.330% top | 0.245% top | 0.020% partition, 0.088% top | sign-off ir |
-| VDDA drop at the PLL, halo free of signals | 12 mV, 25 um | 0.274 mV, 0 nets | 0.274 mV, 0 nets | 0.274 mV, 0 nets | pll_checks |
-| partition utilization, routed | 52% +- 1 | 52.2% | 52.2% | 52.3% | channel_check |
-| plain channels between partitions | 50 um | 20 um | 20 um | 20 um | channel_check |
-| outline, partition / top bounding box | 1,060,000 / 6,230,000 um2 | 1,053,571 / 6,151,672 um2 | 1,053,571 / 6,151,672 um2 | 1,053,571 / 6,098,289 um2 | sign-off goals |
-| power on the workload, partition / whole design | 23.9 / 141.6 mW | 16.172 / 105.312 mW | 16.172 / 105.637 mW | 16.199 / 105.069 mW | sign-off power |
-| sustained rate, diffusion step, latency | 0.75 shots/cycle, 1,100 cycles, 16 cycles | 0.835, 1,056, 15 | 0.835, 1,056, 15 | 0.835, 1,056, 15 | bench workload |
-| cells, partition / top | about 17,000 / 12,000 | 15,795 / 12,914 logic, buffers and ties aside | 15,795 / 12,914 | 15,795 / 12,897 | sign-off size |
-| spare groups, reach to any logic cell | 180 um | 21 / 28 groups, 169.1 / 178.1 um | 21 / 27 groups, 169.1 / 168.2 um | 21 / 28 groups, 169.5 / 176.5 um | spare_reach |
-| coverage, lines / branches | 90% | 100% / 100% partition, 99.50% / 99.04% top | same bench | 99.49% / 99.03% top, 99.50% / 99.04% ECO | sign-off coverage |
-| mutants, all / control | 85% / 70% | 93.3% / 90% partition, 90% / 85% top | same bench | 93.3% / 90% partition, 90% / 85% top | sign-off mutants |
-| DRC, LVS, antennas, router | 0 | 0 at both levels; the kit's extra DRC rules pass on the top's GDS | 0; extra rules pass | 0; extra rules on the partition only | sign-off drc, lvs, antenna, routing |
-| global route overflow at the top | none | 7 tracks on 7 edges, none short of raw tracks (open) | 8 tracks on 8 edges (open) | 67 tracks on 60 edges | the flow's log |
-| hand-off views against each level's sign-off timing | 20 ps | 65 of 65 items top, 21 of 21 partition | 65 of 65, 21 of 21 | ECO top 65 of 65, partition 21 of 21 | handoff_check |
+| outline, partition / top bounding box | 1,000,000 / 5,880,000 um2 | 961,690 / 5,759,022 um2 (r48, r49) | 961,690 / 5,759,022 um2 | 1,053,571 / 6,151,672 um2 | sign-off goals |
+| core clock at the slow corner (1.08 V, 125 C) | 6.154 ns | setup slack +0.589 ns partition (r48), +0.488 ns top (r49) | +0.490 ns top (r49) | +0.509 partition, +0.267 / +0.249 top | sign-off |
+| hold at the fast corner, both modes | >= 0 | +0.073 ns partition, +0.039 ns top | +0.031 ns top | +0.069 partition, +0.035 / +0.027 top | sign-off |
+| flat timing across both levels, extracted | >= 0 | setup +0.488, hold +0.048 ns (func); +4.546 / +0.055 ns (shift); scan_en +10.08 / +16.90 ns (r49) | +0.489 / +0.032; +4.501 / +0.057; scan_en +11.04 / +16.39 ns | +0.266 / +0.035 and +0.231 / +0.026 (func) | flat_timing |
+| forwarded clock leads (slow, typical, fast) | interface +- 0.03 ns | core_clk_out 1.357 / 0.857 / 0.588, core_clk_out_in 0.942 / 0.600 / 0.419 ns (r49) | 1.377 / 0.847 / 0.567, 0.940 / 0.597 / 0.420 ns | within 0.012 ns of the interface | forwarded_clocks |
+| insertion, PLL output to any flop or SRAM | 5.1 ns | 3.340 ns (r49) | 3.294 ns | 3.415 / 3.185 ns | insertion_delay |
+| static IR drop per rail, each level's share | 1.0% | 0.031% partition (r48), 0.747% top (r49) | 0.228% top | 0.036% partition, 0.330% / 0.245% top | sign-off ir |
+| VDDA drop at the PLL, halo free of signals | 12 mV, 25 um | 0.274 mV, 0 nets (r49) | 0.274 mV, 0 nets | 0.274 mV, 0 nets | pll_checks |
+| partition utilization, routed | 52% +- 1 | 52.5% (r48) | 52.5% | 52.2% | channel_check |
+| plain channels between partitions | 50 um | 20 um (r49) | 20 um | 20 um | channel_check |
+| power on the workload, partition / whole design | 23.9 / 141.6 mW | 18.491 / 113.906 mW (r48, r49) | 18.491 / 113.912 mW | 16.172 / 105.312 and 105.637 mW | sign-off power |
+| sustained rate, diffusion step, latency | 0.75 shots/cycle, 1,100 cycles, 16 cycles | 0.835, 1,056, 15 (r47, r49) | 0.835, 1,056, 15 | 0.835, 1,056, 15 | bench workload |
+| cells, partition / top | about 17,000 / 12,000 | 14,479 / 13,545 logic, buffers and ties aside (r48, r49) | 14,479 / 13,545 | 15,795 / 12,914 | sign-off size |
+| spare groups, reach to any logic cell | 180 um | 23 / 28 groups, 177.7 / 173.3 um (r49) | 23 / 28 groups, 177.7 / 170.8 um | 21 / 28 and 27 groups, 169.1 / 178.1 and 168.2 um | spare_reach |
+| coverage, lines / branches | 90% | 100% / 100% partition, 99.52% / 99.09% top (r48, r49) | same bench | 100% / 100%, 99.50% / 99.04% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 93.3% / 90% partition, 86.7% / 90% top (r48, r49) | same bench | 93.3% / 90%, 90% / 85% | sign-off mutants |
+| DRC, LVS, antennas, router | 0 | 0 at both levels (r48, r49); the kit's extra DRC rules pass on the top's GDS (r49) | 0; extra rules pass (r49) | 0; extra rules pass on both tops | sign-off drc, lvs, antenna, routing |
+| global route overflow | none | 3 tracks on 3 edges at the top, 38 at the partition, none short of raw tracks (open) | 8 tracks on 7 edges (open) | 7 / 8 tracks, 1 at the partition | the flow's log |
+| hand-off views against each level's sign-off timing | 20 ps | 65 of 65 items top, 21 of 21 partition (r51) | 65 of 65, 21 of 21 (r51) | 65 of 65 top, 21 of 21 partition | handoff_check |
 
-The partition is 1,620.48 x 650.16 um. Both tops are L-shaped dies of 3,584.64 x 1,716.12 um
-(bounding box), `rhc_top` with the notch at the north-east and `rhc_top_nw` at the north-west.
-The top's IR drop rose because its TopMetal1 straps stand at twice release 1.4's pitch (run r43).
-Sign-off marks the top's power and IR drop as estimates, because the PLL counts only with the 4.8
-mW that the top's configuration states. SRAM power comes from the kit's Liberty. Sign-off leaves
-the kit's extra DRC rules out of a release of over 10,000 cells; they ran apart on both tops' GDS
-(`signoff/rhc_top_extra_rules.toml`, 3 of 3 items each, run r43) and on the partition in its record
-renewal. Coverage and mutant figures count the top's bench alone, as a release does. The survivors
-and their reasons are in [doc/verification.rst](doc/verification.rst).
+The partition is 1,620.48 x 593.46 um. Both tops are L-shaped dies of 3,593.28 x 1,602.72 um
+(bounding box), `rhc_top` with the notch at the north-east and `rhc_top_nw` at the north-west,
+each with a notch of 1,620.48 x 393.12 um. The top's IR drop rose at the core_clk_out trim stage
+beside the notch wall, where the straps end short of the wall (run r49). Sign-off marks the top's
+power and IR drop as estimates, because the PLL counts only with the 4.8 mW that the top's
+configuration states. SRAM power comes from the kit's Liberty. Sign-off leaves the kit's extra DRC
+rules out of a release of over 10,000 cells; they ran apart on both tops' GDS
+(`signoff/rhc_top_extra_rules.toml`) and on the partition in its record renewal. Coverage and
+mutant figures count the top's bench alone, as a release does. The survivors and their reasons
+are in [doc/verification.rst](doc/verification.rst).
 
 ## Building
 
@@ -329,7 +383,7 @@ and their reasons are in [doc/verification.rst](doc/verification.rst).
 | `make signoff` | every level from a clean checkout to GDS: the partition, `rhc_top` and `rhc_top_nw`, the sign-off of each, and the project's own checks on both tops |
 | `make views` | hand-off views of the partition and `rhc_top` (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode), the PLL's views, budgets and flat timing reports under `build/handoff/`, the same set for `rhc_top_nw` under `build/handoff_nw/`, then the hand-off check of each |
 | `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` (`POWER_BEFORE=DIR` compares with an earlier sign-off folder) |
-| `make release RELEASE=1.4` (or `1.0` to `1.3`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part, release 1.3 the 162.5 MHz grade without spares, release 1.4 the grade with spares and its metal-only ECO |
+| `make release RELEASE=1.5` (or `1.0` to `1.4`) | rebuilds an earlier release from its recorded commit in a worktree under `build/releases/`, with that commit's own `make signoff`, limits and bench; `make release-views` then runs its `make views`; release 1.2 is the 137.5 MHz part, release 1.3 the 162.5 MHz grade without spares, release 1.4 the grade with spares and its metal-only ECO, release 1.5 the grade with STATUS[4] in the RTL and the derivative top |
 | `make bench`, `make verify` | the lock, design description and bench of both levels, with coverage and mutants for `verify` |
 | `make activity-check` | the clock gates and macro accesses of both levels against the power rules, on the RTL and the synthesized netlists |
 | `make reset-reach` | shows that the core resets meet each register without reset that a surviving mutant names while it holds a value |
