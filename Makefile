@@ -124,13 +124,15 @@ signoff:
 # rebuilds release 1.0, on which its ECO stands. Release 1.2 is the 137.5 MHz
 # part, release 1.3 its 162.5 MHz grade without spare cells, release 1.4
 # the grade with spare groups and the metal-only ECO of STATUS[4], release 1.5
-# the grade with STATUS[4] in the RTL and the derivative top rhc_top_nw.
+# the grade with STATUS[4] in the RTL and the derivative top rhc_top_nw,
+# release 1.6 the same grade after area recovery.
 RELEASE_COMMIT_1.0 = e3583ca
 RELEASE_COMMIT_1.1 = 2cfcf59
 RELEASE_COMMIT_1.2 = df0028d
 RELEASE_COMMIT_1.3 = 8399745
 RELEASE_COMMIT_1.4 = 0ceebcf
 RELEASE_COMMIT_1.5 = eaec2cc
+RELEASE_COMMIT_1.6 = 7369a85
 RELEASE ?= 1.2
 RELEASE_TREE = build/releases/$(RELEASE)
 
