@@ -1573,6 +1573,401 @@ at 52% and the goal leaves 38,310 um2 to spare. The top's height fell with the p
 tops are 6.4% smaller with 3.5% fewer cells of their own, and the spine's density stays at its 53%
 (section Floorplan). The partition's power rose by the centre row's reads (AR16-11).
 
+Release 1.7: the two-bank grade
+-------------------------------
+
+A slower and cheaper writer takes a grade of the engine with half the partition macros. Each
+partition holds its stripe in two RM_IHPSG13_1P_512x64_c2_bm_bist banks (784.48 x 191.34 um)
+instead of four 256x64, so the grade carries 12 SRAM macros (eight in the partitions, four in the
+shot buffer) and the PLL. It runs at 137.5 MHz and updates two stencil cells a cycle. The grade is
+built from the same RTL and scripts as two more levels, ``rhc_stripe_b2`` and ``rhc_top_b2`` (notch
+at the north-east), each with its own limits. The three levels of release 1.6 stay as they are.
+
+Settings
+~~~~~~~~
+
+Three defines select the grade. Each level's design description gives them, and synthesis, the
+benches and the flow all read them from there. ``rhc_pkg`` turns them into the parameters that the
+RTL uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Define
+     - Release 1.6 (default)
+     - Two-bank grade
+     - Follows from it
+   * - RHC_BANKS
+     - 4
+     - 2
+     - bank macro and its wrapper, bank map, read window, partition hold, clear length
+   * - RHC_STENCIL_CELLS
+     - 4
+     - 2
+     - stencil schedule, step length, rate target
+   * - RHC_PLL_FB_DIV (RHC_PLL_OUT_DIV 2)
+     - 13
+     - 11
+     - core clock 162.5 or 137.5 MHz, constraints
+
+The bank wrapper is ``rhc_sram_256x64`` or ``rhc_sram_512x64``, chosen by RHC_BANKS under the same
+instance name, so the four-bank netlist keeps its names. The grade's constraints set the period to
+7.273 ns and the crossing bound to 6.9 ns, which is 95% of the period rounded down.
+
+Bank map
+~~~~~~~~
+
+With the stripe-local column ``cl = (c & 31)``, ``word = (cl >> 2)`` and ``lane = (cl & 3)``:
+
+.. code-block:: text
+
+   bank    = (row & 1)
+   address = (((row >> 1) * 8) + word)      9 bits, 0 to 511
+   lane    bits (16 * lane) + 15 down to (16 * lane)
+
+The two rows of a shot lie in the two banks, so every shot reads both banks (one of them only
+when ``fy`` is above zero). A shot whose two columns fall in two words (``cl mod 4 = 3`` and
+``cl < 31``, with ``fx`` above zero) needs two words from each bank. We call it a straddling shot.
+With ``cmd_col`` uniform over a stripe, 7 of 32 shots straddle. A shot at ``cl = 31`` has its
+second column in the next stripe, so each partition reads one word.
+
+Shot pipeline
+~~~~~~~~~~~~~
+
+Every shot has a fixed two-cycle read window. The word of its first column (``c0``, or ``c0 + 1``
+when ``c0`` lies in the lower stripe) is read from both banks in cycle 3. A straddling shot reads
+the word of ``c0 + 1`` in cycle 4. The capture flops beside each macro load the cycle-3 word at the
+edge of cycle 4 and the cycle-4 word at the edge of cycle 5, so one capture register serves both
+reads. The first word's cells are forwarded and selected into the forward stage in cycle 5, as in
+the four-bank grade. The second word's cells are forwarded and selected in cycle 6, straight into
+the row weights and the deposit add.
+
+.. list-table:: Shot cycles at RHC_BANKS = 2, cycles after issue
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Every shot
+     - Straddling shot, in addition
+   * - 0
+     - issue register, partitions marked busy
+     - partitions held one more cycle
+   * - 1
+     - link repeater
+     -
+   * - 2
+     - partition command register
+     -
+   * - 3
+     - read of the first word in both banks, access stage loads
+     -
+   * - 4
+     - capture of the first word
+     - read of the second word in both banks
+   * - 5
+     - forwarding and lane select of the first word
+     - capture of the second word
+   * - 6
+     - weights and deposit add, deposit enters the pending entry
+     - forwarding and lane select of the second word, in the same cycle
+   * - 7
+     - partition sum register
+     -
+   * - 8 to 15
+     - as the four-bank grade, output in cycle 15
+     -
+
+The dispatcher holds a partition for three cycles after a straddling shot and two after any other,
+so the next shot's first read comes in cycle 6 or 5 of this one at the earliest. The partition's
+command register therefore sees a command at most every other cycle and never in the two cycles
+after a straddling one, which the shot unit asserts.
+
+Deposits. A bank's reads of one shot end in cycle 3 or 4 and the next shot's begin in cycle 6 or
+5 at the earliest, so every shot leaves one free cycle after its reads. A deposit enters the
+pending entry at the edge of cycle 6 and is written in the first free cycle from cycle 7 on. For
+shots A and B in one partition, B's free cycle lies between A's cycle 7 and B's cycle 6 in every
+mix of straddling and plain shots (for two plain shots two cycles apart it is B's cycle 5, which
+is A's cycle 7), so each bank still holds one pending entry and the assertion in ``rhc_bank``
+stands.
+
+Forwarding. The shot's addresses stay in the access stage until the next shot loads it, at the
+edge of that shot's cycle 3, which is this shot's cycle 5 or later (cycle 6 after a straddling
+shot). The compares of both words are done before that edge. A deposit written before the edge of
+cycle 3 is in the array data of both reads, since no write happens in cycle 3 or 4 of a shot
+that reads. The last two deposits therefore still cover every deposit that a read can miss, and no
+deposit enters the history in cycle 5, so the second word's compare in cycle 6 sees the same two
+entries as the first.
+
+Cycle 6. The longest path of the grade's shot unit runs from the capture flops through the compare
+with both history entries, the lane select, the 16 x 6 column weights and their sum, or the deposit
+add, into the row-sum or history registers. Synthesis of the partition at 7.273 ns decides whether
+it fits (run r52). If it did not, the output would leave in cycle 16 and every port-visible cycle
+number would move with it.
+
+Diffusion step
+~~~~~~~~~~~~~~
+
+At two stencil cells a word takes two cycles, a slot. A sweep is eight slots (16 cycles), and
+sweep k (0 to 128) computes row ``j = k - 1`` from the centre row j, the south row k and the north
+row j-1. Row j and its east and west neighbours lie in bank ``C = (j & 1)``, and the south row in
+the other bank ``S``. The centre row is read in plain word order in the first cycle of each slot,
+and each word is computed one slot after it is read, when the next word's lane 0 is there as its
+east cell. The new word is written back in place in a second cycle, since the old one is by then
+held in flops (the centre word register for the word itself and the west carry, the north line
+buffer for the next row). The south row is read in the first cycle of each slot in the order 7, 0,
+1, 2, 3, 4, 5, 6, so that its word 7 leaves early for the higher stripe, and word w (0 to 6) is
+captured in the slot in which it is used. Word 7 is held in a 64-flop register until its use.
+
+.. list-table:: Sweep k, 1 <= k <= 128: accesses by cycle t of the sweep (j = k - 1)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - t
+     - Bank C (rows j, j-2)
+     - Bank S (rows k, j-1)
+     - Lanes, one half-word each cycle
+   * - 0
+     - read centre word 0
+     - read south word 7
+     - word 6 of row j-1
+   * - 1
+     -
+     - write new word 4 of row j-1
+     - word 6 of row j-1
+   * - 2, 4, ..., 14
+     - read centre word t/2
+     - read south word t/2 - 1
+     - word 7 of row j-1 at t = 2, then word t/2 - 2 of row j
+   * - 3, 5, 7
+     -
+     - write new words 5, 6, 7 of row j-1
+     - as the cycle before
+   * - 9, 11, 13, 15
+     - write new words 0, 1, 2, 3 of row j
+     -
+     - as the cycle before
+
+- A word is computed in the fourth and fifth cycles after its centre read: word w of row j in
+  cycles ``2w + 4`` and ``2w + 5`` of sweep k, lanes 0 and 1 first. Its four lane results are
+  ready four cycles later, and the word is written in cycle ``2w + 9``, an odd cycle, in which
+  neither bank is read. Words 4 to 7 of row j are written in cycles 1, 3, 5 and 7 of sweep k + 1,
+  into the bank that is then S, which is read only in even cycles.
+- Every access of a sweep is listed: bank C takes 8 reads and 4 writes of row j, bank S 8 reads
+  and the 4 writes of row j-1 that spill over, 24 accesses in 16 cycles and none in the same
+  cycle on one bank. Row j is read as the centre before any of its words is written, and as the
+  south row only in sweep j.
+- Sweep 0 reads south row 0's word 7 alone, for the higher stripe's first use, computes nothing,
+  and loads zeros into the north line buffer (row -1). Sweep 128 reads no south row, and row 128
+  reads as zeros. After sweep 128 the last four writes take 8 more cycles.
+- The north line buffer's word w loads the centre word register in the word's second cycle, and the
+  west carry loads its lane 3 in the same cycle, as in the four-bank grade.
+- Edge cells. The higher stripe gets lane 3 of south word 7 (row k), captured in cycle 2 of sweep
+  k, and uses it as the west cell of word 0 of row k in cycle 4 of sweep k + 1, 18 cycles later.
+  The lower stripe gets lane 0 of centre word 0 (row j), captured in cycle 2 of sweep k, and uses it
+  as the east cell of word 7 of row j in cycle 19 of sweep k, 17 cycles later. With the six-cycle
+  relay both arrive 11 or more cycles before their use and before the next edge cell of their
+  side (16 cycles apart), so the partition's input register still holds one cell a side and its
+  assertions stand. The outer stripes get zeros with the timing of their own output on the
+  other side: stripe 0's lower input follows its own higher output, and stripe 3's higher input
+  its own lower output.
+
+.. list-table:: Step length at RHC_STENCIL_CELLS = 2, two banks
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cycles
+   * - last shot's issue to step_start, deposits written
+     - 10
+   * - step_start through the link repeater into the partition
+     - 2
+   * - sweeps 0 to 128, 16 cycles each
+     - 2,064
+   * - writes of row 127's words 4 to 7 after the last sweep
+     - 8
+   * - last write to step_done, link repeater, dispatcher
+     - 4
+   * - total, STEP_CYCLES
+     - 2,088
+
+The limit at two cells is 2,200 cycles, which leaves 112. The step reads bank 0 1,017 times and
+bank 1 1,024 times (the centre row 512 times in each, south rows 505 and 512 times), and writes each
+bank 512 times. The activity benches expect these counts at this setting.
+
+Clear
+~~~~~
+
+A clear writes zero to every address of both banks at once and takes 512 cycles.
+
+Rates
+~~~~~
+
+On the stated workload (shot n in stripe ``(n & 3)``) a partition sees a shot every four cycles,
+so the three-cycle hold of a straddling shot costs nothing. A shot that reaches into the lower
+stripe still waits one cycle for the shot before it, two if that one straddles (7 in 32).
+
+.. list-table:: One group in steady state, two stencil cells and two banks (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cycles
+   * - 4,096 shots at one a cycle
+     - 4,096
+   * - stalls, 3/128 of the shots, and a second cycle for the 7 in 32 of those reaching into
+       the lower stripe behind a straddling shot
+     - 107
+   * - step
+     - 2,088
+   * - total
+     - 6,291
+   * - rate
+     - 0.651 shots a cycle
+
+The target at two cells is 4,096 / ((4,096 / 0.75) - 1,100 + 2,200) = 0.624, a margin of 4%. Over the
+bench's three groups, which hold two steps, the measured figure reads about 0.73.
+
+A run of straddling shots in one stripe goes at one shot every three cycles, since each reads
+both banks twice and leaves a cycle for its deposit. The bench's run of 600 such shots on rows 50
+and 51 therefore takes 1,800 cycles of issue and the rate over it is at most 333 milli. Its floor
+at this setting is 323 milli (at four banks it stays 490 for the same run at one shot every two
+cycles). The partition bench spaces its commands by the same rule, three cycles after a
+straddling shot and two after any other.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+.. list-table:: 512x64 read path at 7.273 ns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - slow (ns)
+     - fast (ns)
+   * - period
+     - 7.273
+     - 7.273
+   * - setup uncertainty, PLL jitter included
+     - -0.220
+     - -0.220
+   * - A_CLK to A_DOUT at the table's worst slew and load
+     - -6.725
+     - -2.477
+   * - 5% late derate on that arc
+     - -0.336
+     - -0.124
+   * - wire from A_DOUT to the flop (estimate)
+     - -0.030
+     - -0.030
+   * - setup of a scan flop (fast: estimate)
+     - -0.350
+     - -0.150
+   * - left for the macro's clock against its capture flops
+     - -0.388
+     - 4.272
+
+At the slow corner the macro's clock must lead its capture flops by 0.388 ns, and with the 0.084
+ns that release 1.3 keeps for the flops' spread around their branch and the estimates, by at
+least 0.47 ns. The upper bound stays at 0.80 ns, which the paths into the macro can pay out of a
+period 1.1 ns longer than release 1.6's (those classes kept +0.59 ns or more after paying about
+0.33 ns in run r48). At the fast corner the read has 4.27 ns to spare, so the least lead there only
+shows the structure (0.05 ns), and the largest, 0.40 ns, is the slow bound scaled by the delay of
+the gate and its buffers from slow to fast, as in release 1.3 (0.5 there, 0.4 in run r51, where
+the partition's leads were 0.130 ns fast against 0.321 ns slow). The four-bank grade's
+structure, the capture gate and the branch below it, gave 0.32 to 0.35 ns in run r51, so the b2
+partition adds a delay stage between the capture gate and the capture flops' branch (section
+Floorplan of the grade below). The lead check holds 0.47 to 0.80 ns (slow) and 0.05 to 0.40 ns
+(fast) on every 512x64 macro, and the shot buffer's 256x64 macros keep 0.20 to 0.80 and 0.05 to
+0.40 ns. Setup of the 256x64 read at 7.273 ns has 1.0 ns to spare without a lead.
+
+Area and power estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Routed standard-cell area of the partition by unit, um2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Release 1.6 (run r48)
+     - Two-bank grade (estimate)
+     - Basis
+   * - banks
+     - 49,835
+     - 26,000
+     - two banks, one more address bit
+   * - shot unit
+     - 76,855
+     - 80,000
+     - second-word select, straddle decode
+   * - line buffers and stencil registers
+     - 35,991
+     - 45,000
+     - north row 512 flops, centre word 64, south word 7 64
+   * - stencil lanes
+     - 98,081
+     - 49,000
+     - two lanes
+   * - stencil other
+     - 19,760
+     - 22,000
+     - two-bank schedule, edge timing
+   * - clock tree
+     - 9,025
+     - 8,000
+     - fewer flops
+   * - ports and other
+     - 12,632
+     - 12,600
+     -
+   * - total
+     - 302,179
+     - 242,600
+     -
+
+The top's own cells stay as in release 1.6 (395,354 um2 placed), with one more hold register per
+partition in the dispatcher.
+
+Power at 137.5 MHz on the workload (estimate): about 17 mW a partition and 105 mW in all, against
+23.9 and 141.6 mW. A 512x64 read takes 68.9 pJ against 49.6, the step reads about 2,041 words a
+partition instead of 2,432, and the clock is 15% slower.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Partition. Both macros stand side by side along the north edge of the core, R0 with their pins
+down, and the logic band lies below them. The core width is release 1.6's, two macros, a 9.6 um gap
+and the 36 um pin strip, with the pins on the east edge at the band's height. The capture flops
+sit in the rows under each macro's pins, and the stencil's hub (sequencer, bank address and
+deposit registers, capture selects) is placed in a region under the gap between the macros, where
+both macros' pins are nearest, at a density that leaves its routing room. In release 1.6 this hub
+alone left global routing 38 tracks over the reserve.
+
+.. list-table:: Partition outline (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - two macros, 784.48 x 191.34 um
+     - 300,205 um2
+   * - routed cells (estimate above)
+     - 242,600 um2
+   * - free area at 52%
+     - 466,500 um2
+   * - core height, 766,705 um2 over 1,614.72 um, in rows of 3.78 um
+     - 126 rows, 476.28 um
+   * - die
+     - 1,620.48 x 483.84 um, 784,000 um2
+
+Top. The arrangement and the notch are ``rhc_top``'s, with shorter partitions. The height is two
+partitions, a channel of 20 um and the shot buffer band at the notch's 393.12 um, about 1,383 um.
+The top's own cells keep release 1.6's area, so the spine widens to keep its density: the area for
+them (spine less the PLL and its halo, and the band's logic strip) was about 779,000 um2 at 352.32
+um, and at 1,383 um of height the spine needs about 408 um. The bounding box is then about
+3,649 x 1,383 um (5,050,000 um2), against 5,300,000 um2.
+
+
 Limitations and open items
 --------------------------
 
