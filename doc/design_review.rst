@@ -23,6 +23,11 @@ run r43. Release 1.6's plan of area recovery was reviewed by two reviewers with 
 worked the stencil's bank schedule slot by slot, the word store's pointers in every queue state and
 the budget of both levels, and found cases AR16-1 to AR16-10. The stencil schedule that AR16-7
 proposed was then reviewed by a third, who found AR16-11 to AR16-14, before any of its RTL.
+Release 1.7's grade with two 512x64 banks came with findings B2-1 to B2-7 on its plan. Its
+specification section (bank map, read window, stencil slot schedule, read budget, rates and
+floorplans) was then reviewed by a reviewer with no part in it, who modelled one bank's deposit
+slots over every mix of shots and stepped the stencil schedule cycle by cycle, and found B2R-1 to
+B2R-3, before any of its RTL landed.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -786,6 +791,76 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - The text now follows the table, and the Diffusion step section no longer speaks of two line
        buffers.
+     - reading of the specification
+   * - B2-1
+     - A straddling shot needs two words from each bank, and the four-bank shot unit reads each
+       bank once in cycle 3; reconfigured it reads one word twice, and a second read without a
+       window puts its partial on the next shot's sum.
+     - serious
+     - Every two-bank shot has a fixed two-cycle read window, the second word is forwarded and
+       selected in cycle 6, and a straddling partition is held a third cycle. Synthesis kept
+       cycle 6 inside 7.273 ns, so the latency stays 15.
+     - back-to-back straddling shots and a shot in the next stripe against the model at the
+       two-bank setting; FIGURE max_latency; the cycle-6 synthesis trial (run r52)
+   * - B2-2
+     - The bench's 600 straddling shots need three cycles each at two banks (333 milli against a
+       floor of 490), the partition bench spaces shots two cycles apart, and the activity check
+       expects 608 reads a bank a step and 256-word clears.
+     - serious
+     - Each of these follows the bank setting, derived once in the specification, and is unchanged
+       at four banks.
+     - the benches at both settings
+   * - B2-3
+     - The centre row and its east and west neighbours share one bank; reading the neighbours again
+       puts 24 accesses a sweep on it, a 3,126-cycle step and a rate of 0.56.
+     - serious
+     - The centre row is read in plain order, each word computed one slot late from a held centre
+       word and the west carry, and the south row is read in the other bank with word 7 first.
+     - the two-bank step figure (2,090 cycles) and the diffusion runs against the model; the
+       locked step goal
+   * - B2-4
+     - 7.273 - 0.220 - 6.56 - 0.328 - 0.030 - 0.350 = -0.215 ns (-0.39 ns at the worst slew), so
+       release 1.3's 0.20 ns least lead passes a macro that misses setup.
+     - serious
+     - The 512x64 macro's clock leads its capture flops by 0.47 to 0.80 ns at the slow corner,
+       from the capture gate and a delay stage on its branch.
+     - the lead check at the grade's bounds; sign-off setup of ``rhc_stripe_b2``
+   * - B2-5
+     - 4,096 / (4,192 + 2,094) = 0.65, not 0.69.
+     - moderate
+     - Estimate corrected; the specification's is 0.650 with its stalls.
+     - the locked rate goal on FIGURE shot_rate_milli
+   * - B2-6
+     - A partition at 850,000 um2 gives a top of 5,312,000 um2 at release 1.6's spine density.
+     - moderate
+     - The partition's bound is 830,000 um2.
+     - both levels' goals on die_area_um2
+   * - B2-7
+     - A crossing bound of 7.0 ns grows to 7.35 ns with the 5% derate, over the period.
+     - minor
+     - 6.9 ns, written into the grade's constraints, not taken as 95% of the period (6.909 ns).
+     - sign-off's sdc and exceptions checks of both levels
+   * - B2R-1
+     - Plain shots A and B two cycles apart and a straddling C two cycles after B: C reads in A's
+       cycles 7 and 8, so A's deposit is still pending when B's arrives, and A's heat is lost.
+     - serious
+     - A straddling shot issues three or more cycles after its partition's previous shot, as well
+       as before its next one; the dispatcher holds it and the shot unit asserts it.
+     - the bench at the two-bank setting with the bank's pending-deposit assertion live;
+       plain, plain, straddling shots against the model
+   * - B2R-2
+     - The clear length at the ports, the partition bench's clear time-out and its outer-edge
+       zeros follow the bank setting and were not listed; at two banks stripe 0's zero would
+       arrive four cycles after its use.
+     - minor
+     - The interface specification gives 512 cycles for the grade, and the section lists the
+       three expectations.
+     - the partition bench at the two-bank setting
+   * - B2R-3
+     - The stencil table gave bank C rows j and j-2, and the north line buffer was said to load the
+       centre word register, the wrong way round.
+     - minor
+     - Text corrected.
      - reading of the specification
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and

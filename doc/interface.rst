@@ -474,7 +474,7 @@ domain. No port accepts a transfer while the logic behind it is in reset.
      - The buffer is emptied and the pipelines flushed. Shots in flight are lost without output.
        Core registers return to their reset values, and STEP_CYCLES, MAX_LATENCY and
        STATUS.DOSE_CLAMPED to 0. A running step or clear is abandoned. After release the grid is
-       cleared (256 core cycles).
+       cleared (256 core cycles, 512 in the two-bank grade).
        shot_out_valid is low from the reset on, and shot_in_ready stays low until the clear has
        finished. Core-register requests wait until then. The reference domain and the PLL are
        untouched.
@@ -562,7 +562,8 @@ output comes from one. Cycle E below is the edge at which the command register t
    * - cmd_valid
      - in
      - 1
-     - a shot for this partition, never two within 2 cycles
+     - a shot for this partition, never two within 2 cycles, and with two banks none within 3
+       cycles of a straddling one
    * - cmd_row
      - in
      - 8
@@ -598,7 +599,7 @@ output comes from one. Cycle E below is the edge at which the command register t
    * - step_clear
      - in
      - 1
-     - one-cycle pulse, zero all four banks in 256 cycles
+     - one-cycle pulse, zero every bank in 256 cycles (512 with two banks)
    * - step_done
      - out
      - 1
@@ -633,7 +634,9 @@ output comes from one. Cycle E below is the edge at which the command register t
      - clock gate test enable, macros disabled in test mode
 
 - A command reads its banks at E + 1 and returns its partial at E + 5. Its deposit is written from
-  E + 5 on, in the first cycle in which its bank is not read.
+  E + 5 on, in the first cycle in which its bank is not read. With two banks a straddling command
+  (its two columns in two words) reads both banks again at E + 2 and still returns its partial at
+  E + 5.
 - The partial and the deposit follow the rules of the section Arithmetic. A command whose deposit
   column lies in the neighbour adds no heat here.
 - After step_start the partition sweeps rows 0 to 128, with edge cells leaving once per row. Its

@@ -1598,9 +1598,9 @@ RTL uses.
      - Release 1.6 (default)
      - Two-bank grade
      - Follows from it
-   * - RHC_BANKS
-     - 4
-     - 2
+   * - RHC_TWO_BANKS
+     - not defined, four banks
+     - defined, two banks
      - bank macro and its wrapper, bank map, read window, partition hold, clear length
    * - RHC_STENCIL_CELLS
      - 4
@@ -1611,8 +1611,10 @@ RTL uses.
      - 11
      - core clock 162.5 or 137.5 MHz, constraints
 
-The bank wrapper is ``rhc_sram_256x64`` or ``rhc_sram_512x64``, chosen by RHC_BANKS under the same
-instance name, so the four-bank netlist keeps its names. The grade's constraints set the period to
+``rhc_pkg`` sets ``BANKS`` to 2 or 4 from RHC_TWO_BANKS, and every unit uses that parameter. The
+bank wrapper is ``rhc_sram_256x64`` or ``rhc_sram_512x64``, chosen by the define under the same
+instance name, so that the four-bank netlist keeps its names. At release 1.6's settings both levels
+synthesize to release 1.6's netlists byte for byte (run r52). The grade's constraints set the period to
 7.273 ns and the crossing bound to 6.9 ns, which is 95% of the period rounded down.
 
 Bank map
@@ -1643,7 +1645,7 @@ reads. The first word's cells are forwarded and selected into the forward stage 
 the four-bank grade. The second word's cells are forwarded and selected in cycle 6, straight into
 the row weights and the deposit add.
 
-.. list-table:: Shot cycles at RHC_BANKS = 2, cycles after issue
+.. list-table:: Shot cycles with two banks, cycles after issue
    :header-rows: 1
    :widths: 12 44 44
 
@@ -1652,7 +1654,7 @@ the row weights and the deposit add.
      - Straddling shot, in addition
    * - 0
      - issue register, partitions marked busy
-     - partitions held one more cycle
+     - issued three or more cycles after the partition's last shot, partition held one more cycle
    * - 1
      - link repeater
      -
@@ -1678,18 +1680,26 @@ the row weights and the deposit add.
      - as the four-bank grade, output in cycle 15
      -
 
-The dispatcher holds a partition for three cycles after a straddling shot and two after any other,
-so the next shot's first read comes in cycle 6 or 5 of this one at the earliest. The partition's
-command register therefore sees a command at most every other cycle and never in the two cycles
-after a straddling one, which the shot unit asserts.
+A partition takes a shot at most every other cycle, as before, and a straddling shot only three
+or more cycles after the partition's previous shot and before its next one. The dispatcher holds
+both rules, and the shot unit asserts them.
 
-Deposits. A bank's reads of one shot end in cycle 3 or 4 and the next shot's begin in cycle 6 or
-5 at the earliest, so every shot leaves one free cycle after its reads. A deposit enters the
-pending entry at the edge of cycle 6 and is written in the first free cycle from cycle 7 on. For
-shots A and B in one partition, B's free cycle lies between A's cycle 7 and B's cycle 6 in every
-mix of straddling and plain shots (for two plain shots two cycles apart it is B's cycle 5, which
-is A's cycle 7), so each bank still holds one pending entry and the assertion in ``rhc_bank``
-stands.
+Deposits. A deposit enters the pending entry at the edge of cycle 6 and is written in the first
+cycle from cycle 7 on in which its bank is not read. It must be written by the edge at which the
+partition's next deposit enters, the next shot's cycle 6. With shots A, B and C in one partition:
+
+- If B straddles, it comes three or more cycles after A, reads in its cycles 3 and 4 and leaves its
+  cycle 5 free, which is A's cycle 8 or later and no later than B's cycle 6.
+- If B is plain and three or more cycles after A, B's cycle 4 is free and is A's cycle 7 or later.
+- If B is plain and two cycles after A, B's cycle 4 is A's cycle 6, one cycle early. A plain C
+  two cycles after B then reads in A's cycle 7 and leaves A's cycle 8 free, which is B's cycle 6.
+  A straddling C comes three cycles after B and leaves A's cycle 7 free.
+
+Without the rule before a straddling shot the last case fails: plain shots A and B two cycles
+apart and a straddling C two cycles after B take A's cycles 7 and 8 with C's reads, and B's
+deposit arrives on A's unwritten one (design review B2R-1). With the rule each bank still holds one
+pending entry and the assertion in ``rhc_bank`` stands. Every deposit is written by cycle 8 of its
+shot, inside the 10 cycles before a step.
 
 Forwarding. The shot's addresses stay in the access stage until the next shot loads it, at the
 edge of that shot's cycle 3, which is this shot's cycle 5 or later (cycle 6 after a straddling
@@ -1699,11 +1709,13 @@ that reads. The last two deposits therefore still cover every deposit that a rea
 deposit enters the history in cycle 5, so the second word's compare in cycle 6 sees the same two
 entries as the first.
 
-Cycle 6. The longest path of the grade's shot unit runs from the capture flops through the compare
-with both history entries, the lane select, the 16 x 6 column weights and their sum, or the deposit
-add, into the row-sum or history registers. Synthesis of the partition at 7.273 ns decides whether
-it fits (run r52). If it did not, the output would leave in cycle 16 and every port-visible cycle
-number would move with it.
+Cycle 6. The longest path of the grade's shot unit runs from the straddle select and the capture
+flops through the compare with both history entries, the lane select, the 16 x 6 column weights
+and their sum, or the deposit add, into the row-sum or history registers. Synthesis of the
+partition decides whether it fits (run r52). At 7.273 ns it met the clock at its smallest area, and
+with the macros' read paths cut it met 6.154 ns, the four-bank grade's period, with cycle 6 the
+worst path at +0.044 ns. The cycle therefore keeps over 1.1 ns at 7.273 ns for wires and derates,
+and the latency stays at 15 cycles.
 
 Diffusion step
 ~~~~~~~~~~~~~~
@@ -1713,8 +1725,8 @@ sweep k (0 to 128) computes row ``j = k - 1`` from the centre row j, the south r
 row j-1. Row j and its east and west neighbours lie in bank ``C = (j & 1)``, and the south row in
 the other bank ``S``. The centre row is read in plain word order in the first cycle of each slot,
 and each word is computed one slot after it is read, when the next word's lane 0 is there as its
-east cell. The new word is written back in place in a second cycle, since the old one is by then
-held in flops (the centre word register for the word itself and the west carry, the north line
+east cell. The new word is registered once and written back in place in a second cycle, since the old one
+is by then held in flops (the centre word register for the word itself and the west carry, the north line
 buffer for the next row). The south row is read in the first cycle of each slot in the order 7, 0,
 1, 2, 3, 4, 5, 6, so that its word 7 leaves early for the higher stripe, and word w (0 to 6) is
 captured in the slot in which it is used. Word 7 is held in a 64-flop register until its use.
@@ -1724,8 +1736,8 @@ captured in the slot in which it is used. Word 7 is held in a 64-flop register u
    :widths: 16 28 28 28
 
    * - t
-     - Bank C (rows j, j-2)
-     - Bank S (rows k, j-1)
+     - Bank C (row j)
+     - Bank S (rows k and j-1)
      - Lanes, one half-word each cycle
    * - 0
      - read centre word 0
@@ -1733,35 +1745,38 @@ captured in the slot in which it is used. Word 7 is held in a 64-flop register u
      - word 6 of row j-1
    * - 1
      -
-     - write new word 4 of row j-1
+     - write new word 3 of row j-1
      - word 6 of row j-1
    * - 2, 4, ..., 14
      - read centre word t/2
      - read south word t/2 - 1
      - word 7 of row j-1 at t = 2, then word t/2 - 2 of row j
-   * - 3, 5, 7
+   * - 3, 5, 7, 9
      -
-     - write new words 5, 6, 7 of row j-1
+     - write new words 4, 5, 6, 7 of row j-1
      - as the cycle before
-   * - 9, 11, 13, 15
-     - write new words 0, 1, 2, 3 of row j
+   * - 11, 13, 15
+     - write new words 0, 1, 2 of row j
      -
      - as the cycle before
 
 - A word is computed in the fourth and fifth cycles after its centre read: word w of row j in
   cycles ``2w + 4`` and ``2w + 5`` of sweep k, lanes 0 and 1 first. Its four lane results are
-  ready four cycles later, and the word is written in cycle ``2w + 9``, an odd cycle, in which
-  neither bank is read. Words 4 to 7 of row j are written in cycles 1, 3, 5 and 7 of sweep k + 1,
-  into the bank that is then S, which is read only in even cycles.
-- Every access of a sweep is listed: bank C takes 8 reads and 4 writes of row j, bank S 8 reads
-  and the 4 writes of row j-1 that spill over, 24 accesses in 16 cycles and none in the same
+  ready four cycles later, in cycle ``2w + 9``. The whole word is registered there, as the
+  four-bank grade's write delay does, so that the lanes do not drive the macro's data pins across
+  the band, and written in cycle ``2w + 11``, an odd cycle, in which neither bank is read. Words 3
+  to 7 of row j are written in cycles 1 to 9 of sweep k + 1, into the bank that is then S, which
+  is read only in even cycles.
+- Every access of a sweep is listed: bank C takes 8 reads and 3 writes of row j, bank S 8 reads
+  and the 5 writes of row j-1 that spill over, 24 accesses in 16 cycles and none in the same
   cycle on one bank. Row j is read as the centre before any of its words is written, and as the
   south row only in sweep j.
 - Sweep 0 reads south row 0's word 7 alone, for the higher stripe's first use, computes nothing,
   and loads zeros into the north line buffer (row -1). Sweep 128 reads no south row, and row 128
-  reads as zeros. After sweep 128 the last four writes take 8 more cycles.
-- The north line buffer's word w loads the centre word register in the word's second cycle, and the
-  west carry loads its lane 3 in the same cycle, as in the four-bank grade.
+  reads as zeros. After sweep 128 the last five writes take 10 more cycles.
+- The north line buffer's word w loads from the centre word register at the end of the word's
+  second cycle, after both halves have used the old north word, and the west carry loads lane 3
+  of the same register then, as in the four-bank grade.
 - Edge cells. The higher stripe gets lane 3 of south word 7 (row k), captured in cycle 2 of sweep
   k, and uses it as the west cell of word 0 of row k in cycle 4 of sweep k + 1, 18 cycles later.
   The lower stripe gets lane 0 of centre word 0 (row j), captured in cycle 2 of sweep k, and uses it
@@ -1784,14 +1799,14 @@ captured in the slot in which it is used. Word 7 is held in a 64-flop register u
      - 2
    * - sweeps 0 to 128, 16 cycles each
      - 2,064
-   * - writes of row 127's words 4 to 7 after the last sweep
-     - 8
+   * - writes of row 127's words 3 to 7 after the last sweep
+     - 10
    * - last write to step_done, link repeater, dispatcher
      - 4
    * - total, STEP_CYCLES
-     - 2,088
+     - 2,090
 
-The limit at two cells is 2,200 cycles, which leaves 112. The step reads bank 0 1,017 times and
+The limit at two cells is 2,200 cycles, which leaves 110. The step reads bank 0 1,017 times and
 bank 1 1,024 times (the centre row 512 times in each, south rows 505 and 512 times), and writes each
 bank 512 times. The activity benches expect these counts at this setting.
 
@@ -1804,8 +1819,9 @@ Rates
 ~~~~~
 
 On the stated workload (shot n in stripe ``(n & 3)``) a partition sees a shot every four cycles,
-so the three-cycle hold of a straddling shot costs nothing. A shot that reaches into the lower
-stripe still waits one cycle for the shot before it, two if that one straddles (7 in 32).
+so the three-cycle spacing around a straddling shot costs nothing. A shot that reaches into the
+lower stripe still waits one cycle for the shot before it, two if that one straddles (7 in 32),
+and a straddling shot behind one that reached into its stripe waits two.
 
 .. list-table:: One group in steady state, two stencil cells and two banks (estimate)
    :header-rows: 1
@@ -1815,25 +1831,29 @@ stripe still waits one cycle for the shot before it, two if that one straddles (
      - Cycles
    * - 4,096 shots at one a cycle
      - 4,096
-   * - stalls, 3/128 of the shots, and a second cycle for the 7 in 32 of those reaching into
-       the lower stripe behind a straddling shot
-     - 107
+   * - stalls, 3/128 of the shots, and a second cycle for about 7 in 32 of them
+     - 117
    * - step
-     - 2,088
+     - 2,090
    * - total
-     - 6,291
+     - 6,303
    * - rate
-     - 0.651 shots a cycle
+     - 0.650 shots a cycle
 
 The target at two cells is 4,096 / ((4,096 / 0.75) - 1,100 + 2,200) = 0.624, a margin of 4%. Over the
 bench's three groups, which hold two steps, the measured figure reads about 0.73.
 
 A run of straddling shots in one stripe goes at one shot every three cycles, since each reads
-both banks twice and leaves a cycle for its deposit. The bench's run of 600 such shots on rows 50
+both banks twice and leaves a cycle for a deposit. The bench's run of 600 such shots on rows 50
 and 51 therefore takes 1,800 cycles of issue and the rate over it is at most 333 milli. Its floor
 at this setting is 323 milli (at four banks it stays 490 for the same run at one shot every two
-cycles). The partition bench spaces its commands by the same rule, three cycles after a
-straddling shot and two after any other.
+cycles). The partition bench spaces its commands by the same rules, three cycles before and
+after a straddling shot and two between plain ones.
+
+Other expectations follow the setting too: the clear after a core reset, during which shot_in_ready
+stays low, is 512 cycles, so the partition bench waits longer for it, and the partition bench feeds
+stripe 0's and stripe 3's outer edges with the timing of the other side's output, as the top's edge
+relay does at this setting (design review B2R-2).
 
 SRAM read budget
 ~~~~~~~~~~~~~~~~
