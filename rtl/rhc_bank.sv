@@ -1,24 +1,26 @@
 // One grid bank with its port arbitration, read capture, pending deposit and forwarding.
-module rhc_bank (
+module rhc_bank
+  import rhc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        read_enable,      // shot read at the next edge
-  input  logic [7:0]  read_address,
-  input  logic [7:0]  forward_address,  // address of the shot read now in capture_data
+  input  logic [BANK_ADDRESS_BITS-1:0] read_address,
+  input  logic [BANK_ADDRESS_BITS-1:0] forward_address,  // address of the shot read now in capture_data
 
   input  logic        sweep_enable,     // stencil access at the next edge
   input  logic        sweep_write,
-  input  logic [7:0]  sweep_address,
+  input  logic [BANK_ADDRESS_BITS-1:0] sweep_address,
   input  logic [63:0] sweep_data,
 
   input  logic        clear_enable,     // zero one word at the next edge
-  input  logic [7:0]  clear_address,
+  input  logic [BANK_ADDRESS_BITS-1:0] clear_address,
 
   input  logic        deposit_valid,
-  input  logic [7:0]  deposit_address,
+  input  logic [BANK_ADDRESS_BITS-1:0] deposit_address,
   input  logic [1:0]  deposit_lane,
   input  logic [15:0] deposit_data,
   input  logic        history_clear,    // a step or clear starts
@@ -30,11 +32,11 @@ module rhc_bank (
   // DEPOSIT HISTORY
   logic        newer_valid;
   logic        newer_written;
-  logic [7:0]  newer_address;
+  logic [BANK_ADDRESS_BITS-1:0] newer_address;
   logic [1:0]  newer_lane;
   logic [15:0] newer_data;
   logic        older_valid;
-  logic [7:0]  older_address;
+  logic [BANK_ADDRESS_BITS-1:0] older_address;
   logic [1:0]  older_lane;
   logic [15:0] older_data;
 
@@ -88,7 +90,7 @@ module rhc_bank (
   // MACRO PORT
   logic        macro_enable;
   logic        macro_write;
-  logic [7:0]  macro_address;
+  logic [BANK_ADDRESS_BITS-1:0] macro_address;
   logic [63:0] macro_write_data;
   logic [63:0] macro_write_mask;
   logic [63:0] macro_read_data;
@@ -125,7 +127,11 @@ module rhc_bank (
     end
   end
 
+`ifdef RHC_TWO_BANKS
+  rhc_sram_512x64 u_sram (
+`else
   rhc_sram_256x64 u_sram (
+`endif
     .clk        (clk),
     .test_mode  (test_mode),
     .enable     (macro_enable),

@@ -71,6 +71,7 @@ module rhc_dispatch
 
   // ISSUE
   logic [STRIPES-1:0]   busy;
+  logic [STRIPES-1:0]   busy_extra;      // two banks: held a third cycle around a straddling shot
   logic [4:0]           credits;
   logic [3:0]           since_issue;
   logic [24:0]          heat_sum;
@@ -104,7 +105,7 @@ module rhc_dispatch
   assign issue = candidate_valid
                & (state == RUN)
                & ~clear_request
-               & ((candidate_involved & busy) == '0)
+               & ((candidate_involved & (busy | busy_extra)) == '0)
                & (credits != 5'd0);
 
   assign head_take = head_valid & (~candidate_valid | issue);
@@ -162,6 +163,35 @@ module rhc_dispatch
         since_issue <= since_issue + 4'd1;
       end
     end
+  end
+
+  // STRADDLING SHOTS
+  // With two banks a shot whose columns fall in two words of one stripe reads each bank twice.
+  // Its partition takes no shot in the two cycles before or after it, so that every bank has a
+  // free cycle for each deposit before the next one arrives.
+  if (BANKS == 2) begin : g_straddle
+    logic               candidate_straddle;
+    logic               straddle_issued;     // the shot issued at the last edge straddles
+    logic               straddle_previous;   // the one issued at the edge before
+    logic [STRIPES-1:0] busy_previous;
+
+    assign candidate_straddle = !candidate_column[7] && (candidate_column[1:0] == 2'd3)
+                             && (candidate_column[4:2] != 3'd7) && (candidate_fx != 5'd0);
+    assign busy_extra = (straddle_previous | candidate_straddle) ? busy_previous : '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        straddle_issued <= 1'b0;
+        straddle_previous <= 1'b0;
+        busy_previous <= '0;
+      end else begin
+        straddle_issued <= issue & candidate_straddle;
+        straddle_previous <= straddle_issued;
+        busy_previous <= busy;
+      end
+    end
+  end else begin : g_no_straddle
+    assign busy_extra = '0;
   end
 
   // The shot word itself is written into the dose scaling's store at this edge.

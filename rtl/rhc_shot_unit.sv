@@ -1,5 +1,7 @@
 // Shot pipeline of one partition, from the bank reads to the partial sum and heat deposit.
-module rhc_shot_unit (
+module rhc_shot_unit
+  import rhc_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -11,13 +13,13 @@ module rhc_shot_unit (
   input  logic [4:0]         cmd_fx,
   input  logic [15:0]        cmd_heat,
 
-  output logic [3:0]         read_enable,
-  output logic [7:0]         read_address [4],
-  output logic [7:0]         forward_address [4],  // by bank, the read that forward_data holds
-  input  logic [63:0]        forward_data [4],
+  output logic [BANKS-1:0]             read_enable,
+  output logic [BANK_ADDRESS_BITS-1:0] read_address [BANKS],
+  output logic [BANK_ADDRESS_BITS-1:0] forward_address [BANKS],  // by bank, the read that forward_data holds
+  input  logic [63:0]                  forward_data [BANKS],
 
-  output logic [3:0]         deposit_valid,
-  output logic [7:0]         deposit_address,
+  output logic [BANKS-1:0]             deposit_valid,
+  output logic [BANK_ADDRESS_BITS-1:0] deposit_address,
   output logic [1:0]         deposit_lane,
   output logic [15:0]        deposit_data,
 
@@ -36,8 +38,8 @@ module rhc_shot_unit (
   logic [2:0] right_word;
   logic [3:0] cell_inside;
   logic [3:0] cell_read;
-  logic [1:0] cell_bank [4];
-  logic [7:0] cell_address [4];
+  logic [$clog2(BANKS)-1:0]     cell_bank [4];
+  logic [BANK_ADDRESS_BITS-1:0] cell_address [4];
   logic [1:0] cell_lane [4];
 
   assign below_inside = (cmd_row != 8'sd127);
@@ -73,8 +75,13 @@ module rhc_shot_unit (
         cell_lane[k] = cmd_col[1:0];
       end
       cell_inside[k] = row_inside & column_inside;
-      cell_bank[k] = row_low + {word[0], 1'b0};
-      cell_address[k] = {row_group, word};
+      if (BANKS == 2) begin
+        cell_bank[k] = row_low[0];
+        cell_address[k] = {row_group, row_low[1], word};
+      end else begin
+        cell_bank[k] = row_low + {word[0], 1'b0};
+        cell_address[k] = {row_group, word};
+      end
     end
   end
 
@@ -92,17 +99,33 @@ module rhc_shot_unit (
     end
   end
 
+  // STRADDLING SHOT
+  // With two banks both columns of a row share one bank, and they fall in two words when c0 is
+  // lane 3 of a word inside the stripe. Such a shot reads the word of c0 in cycle 3 and that of
+  // c0 + 1 in cycle 4.
+  logic                         cmd_straddle;
+  logic [BANKS-1:0]             second_read;         // second word read at the next edge
+  logic [BANK_ADDRESS_BITS-1:0] second_address [BANKS];
+  logic                         forward_straddle;    // the weights stage holds a straddling shot
+  logic [15:0]                  second_value [2];    // by row, column c0 + 1 from the second word
+
+  assign cmd_straddle = (BANKS == 2) && !cmd_col[5] && right_inside && (cmd_col[1:0] == 2'd3) && (cmd_fx != 5'd0);
+
   // BANK READS
-  // The four cells fall in four different banks, or two cells share one word.
+  // With four banks the four cells fall in four different banks, or two cells share one word.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       read_enable[bank] = 1'b0;
       read_address[bank] = '0;
       for (int k = 0; k < 4; k++) begin
-        if (cmd_valid && cell_read[k] && (cell_bank[k] == bank[1:0])) begin
+        if (cmd_valid && cell_read[k] && (cell_bank[k] == bank[1:0]) && !(cmd_straddle && k[0])) begin
           read_enable[bank] = 1'b1;
           read_address[bank] = read_address[bank] | cell_address[k];
         end
+      end
+      if (second_read[bank]) begin
+        read_enable[bank] = 1'b1;
+        read_address[bank] = second_address[bank];
       end
     end
   end
@@ -156,14 +179,14 @@ module rhc_shot_unit (
 
   // ACCESS STAGE
   logic [3:0]  access_inside;      // cells read
-  logic [1:0]  access_bank [4];
+  logic [$clog2(BANKS)-1:0] access_bank [4];
   logic [1:0]  access_lane [2];    // by column, k[0]
   logic [4:0]  access_fy;
   logic [4:0]  access_fx;
   logic [15:0] access_heat;
   logic [1:0]  access_deposit_cell;
-  logic [7:0]  access_deposit_address;
-  logic [7:0]  access_read_address [4];
+  logic [BANK_ADDRESS_BITS-1:0] access_deposit_address;
+  logic [BANK_ADDRESS_BITS-1:0] access_read_address [BANKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,18 +212,27 @@ module rhc_shot_unit (
   end
 
   // The next shot loads the access stage at the end of this shot's capture cycle at the
-  // earliest, so its read addresses still hold when the forwarding compares them.
-  assign forward_address = access_read_address;
+  // earliest, or a cycle later after a straddling shot, so its read addresses still hold when
+  // the forwarding compares them.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (forward_straddle) begin
+        forward_address[bank] = second_address[bank];
+      end else begin
+        forward_address[bank] = access_read_address[bank];
+      end
+    end
+  end
 
   // CAPTURE STAGE
   logic [3:0]  capture_inside;
-  logic [1:0]  capture_bank [4];
+  logic [$clog2(BANKS)-1:0] capture_bank [4];
   logic [1:0]  capture_lane [2];   // by column, k[0]
   logic [5:0]  capture_row_weight [2];
   logic [5:0]  capture_column_weight [2];
   logic [15:0] capture_heat;
   logic [1:0]  capture_deposit_cell;
-  logic [7:0]  capture_deposit_address;
+  logic [BANK_ADDRESS_BITS-1:0] capture_deposit_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,10 +263,10 @@ module rhc_shot_unit (
   logic [5:0]  forward_column_weight [2];
   logic [15:0] forward_heat;
   logic [1:0]  forward_deposit_cell;
-  logic [1:0]  forward_deposit_bank;
+  logic [$clog2(BANKS)-1:0] forward_deposit_bank;
   logic [1:0]  forward_deposit_lane;
   logic        forward_deposit_inside;
-  logic [7:0]  forward_deposit_address;
+  logic [BANK_ADDRESS_BITS-1:0] forward_deposit_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,16 +296,32 @@ module rhc_shot_unit (
     forward_deposit_address <= capture_deposit_address;
   end
 
+  // SECOND WORD
+  // A straddling shot's second word is captured at the edge that loads the forward stage, so its
+  // cells are forwarded and selected in the weights stage, straight into the products and the
+  // deposit add.
+  logic [15:0] operand [4];          // cell values in the weights stage
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (k[0] && forward_straddle) begin
+        operand[k] = second_value[k / 2];
+      end else begin
+        operand[k] = cell_value[k];
+      end
+    end
+  end
+
   // DEPOSIT ADD
   logic [16:0] deposit_sum;
 
-  assign deposit_sum = 17'(cell_value[forward_deposit_cell]) + 17'(forward_heat);
+  assign deposit_sum = 17'(operand[forward_deposit_cell]) + 17'(forward_heat);
   assign deposit_data = deposit_sum[16] ? 16'hFFFF : deposit_sum[15:0];
   assign deposit_address = forward_deposit_address;
   assign deposit_lane = forward_deposit_lane;
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       deposit_valid[bank] = forward_valid & forward_deposit_inside & (forward_deposit_bank == bank[1:0]);
     end
   end
@@ -294,8 +342,8 @@ module rhc_shot_unit (
 
   always_ff @(posedge row_sum_clk) begin
     for (int row = 0; row < 2; row++) begin
-      row_sum[row] <= 21'(cell_value[2 * row]) * 21'(forward_column_weight[0])
-                    + 21'(cell_value[2 * row + 1]) * 21'(forward_column_weight[1]);
+      row_sum[row] <= 21'(operand[2 * row]) * 21'(forward_column_weight[0])
+                    + 21'(operand[2 * row + 1]) * 21'(forward_column_weight[1]);
     end
     product_row_weight <= forward_row_weight;
   end
@@ -318,6 +366,68 @@ module rhc_shot_unit (
     end else begin
       sum_value <= '0;
     end
+  end
+
+  // SECOND READ STATE
+  // The second word's banks and addresses wait in the access stage, and the straddle flag
+  // travels with the shot to the weights stage.
+  if (BANKS == 2) begin : g_second_word
+    logic                         access_straddle;
+    logic [BANKS-1:0]             access_second;
+    logic [BANK_ADDRESS_BITS-1:0] access_second_address [BANKS];
+    logic                         capture_straddle;
+    logic                         forward_straddle_q;
+
+    always_ff @(posedge access_clk) begin
+      access_straddle <= cmd_straddle;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        access_second[bank] <= 1'b0;
+        access_second_address[bank] <= '0;
+        for (int k = 1; k < 4; k += 2) begin
+          if (cmd_straddle && cell_read[k] && (cell_bank[k] == bank[0])) begin
+            access_second[bank] <= 1'b1;
+            access_second_address[bank] <= cell_address[k];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge capture_clk) begin
+      capture_straddle <= access_straddle;
+    end
+
+    always_ff @(posedge forward_clk) begin
+      forward_straddle_q <= capture_valid & capture_straddle;
+    end
+
+    assign second_read = access_valid ? access_second : '0;
+    assign second_address = access_second_address;
+    assign forward_straddle = forward_valid & forward_straddle_q;
+
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      assign second_value[row] = capture_inside[2 * row + 1]
+                               ? forward_data[capture_bank[2 * row + 1]][16 * capture_lane[1] +: 16]
+                               : '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(cmd_valid && capture_valid && capture_straddle))
+          else $error("rhc_shot_unit: command within three cycles of a straddling shot");
+        assert (!(cmd_valid && cmd_straddle && capture_valid))
+          else $error("rhc_shot_unit: straddling command within three cycles of the last one");
+      end
+    end
+  end else begin : g_one_word
+    assign second_read = '0;
+    assign forward_straddle = 1'b0;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign second_address[bank] = '0;
+    end
+
+    assign second_value[0] = '0;
+    assign second_value[1] = '0;
   end
 
   // CHECKS

@@ -12,13 +12,13 @@ module rhc_stencil
   input  logic        step_clear,
   input  logic [7:0]  cfg_diffusion,
 
-  output logic [3:0]  sweep_enable,
-  output logic [3:0]  sweep_write,
-  output logic [7:0]  sweep_address [4],
-  output logic [63:0] sweep_data,
-  output logic        clear_enable,
-  output logic [7:0]  clear_address,
-  input  logic [63:0] capture_data [4],
+  output logic [BANKS-1:0]             sweep_enable,
+  output logic [BANKS-1:0]             sweep_write,
+  output logic [BANK_ADDRESS_BITS-1:0] sweep_address [BANKS],
+  output logic [63:0]                  sweep_data,
+  output logic                         clear_enable,
+  output logic [BANK_ADDRESS_BITS-1:0] clear_address,
+  input  logic [63:0]                  capture_data [BANKS],
 
   input  logic        edge_lo_in_valid,   // from the partition's input registers
   input  logic [15:0] edge_lo_in_data,
@@ -34,8 +34,10 @@ module rhc_stencil
 );
 
   localparam int HALVES = 4 / CELLS;          // cycles spent on one word
-  localparam int CHAIN_DEPTH = (CELLS == 4) ? 2 : 5;
+  localparam int CHAIN_DEPTH = (CELLS == 4) ? 2 : (BANKS == 4) ? 5 : 1;
   localparam int LAST_SWEEP = 129;            // writes of new row 127
+  localparam int LAST_SLOT = (BANKS == 2) ? 4 : 7;
+  localparam int LAST_HALF = (BANKS == 2) ? 1 : 0;
 
   // SLOT TOKENS
   typedef struct packed {
@@ -56,19 +58,24 @@ module rhc_stencil
   logic       half;
   logic [7:0] diffusion;
   logic       clear_running;
-  logic [7:0] clear_count;
+  logic [BANK_ADDRESS_BITS-1:0] clear_count;
   logic [2:0] word;
   logic       last_slot;
   logic       step_last;
   logic       clear_last;
 
-  // Word order 0, 7, 1, 2, ..., 6 sends both edge words early in each sweep.
+  // Word order 0, 7, 1, 2, ..., 6 sends both edge words early in each sweep. With two banks the
+  // centre row is read in plain order and the south row's word 7 goes first instead.
   always_comb begin
-    case (slot)
-      3'd0: word = 3'd0;
-      3'd1: word = 3'd7;
-      default: word = slot - 3'd1;
-    endcase
+    if (BANKS == 2) begin
+      word = slot;
+    end else begin
+      case (slot)
+        3'd0: word = 3'd0;
+        3'd1: word = 3'd7;
+        default: word = slot - 3'd1;
+      endcase
+    end
   end
 
   // STEP CLOCKS
@@ -77,11 +84,17 @@ module rhc_stencil
   // cycle, so nothing that it needs loads later.
   token_t     token_access;
   token_t     token_capture;
+  token_t     token_compute;               // lanes' input stage
+  logic [63:0] held_center;                // two banks: centre word of the word computed
+  logic [63:0] held_south;                 // two banks: south word 7, read first
   logic       control_enable;
   logic       control_clk;
   logic       datapath_clk;
 
-  assign control_enable = step_start | step_clear | step_running | clear_running | step_done | token_capture.valid;
+  logic       compute_pending;            // two-bank compute tokens still in flight
+
+  assign control_enable = step_start | step_clear | step_running | clear_running | step_done | token_capture.valid
+                        | compute_pending;
 
   rhc_clock_gate u_control_gate (
     .clk         (clk),
@@ -98,8 +111,8 @@ module rhc_stencil
   );
 
   assign last_slot = (slot == 3'd7) && (half == 1'(HALVES - 1));
-  assign step_last = step_running && (sweep == 8'(LAST_SWEEP)) && (slot == 3'd7) && !half;
-  assign clear_last = clear_running && (clear_count == 8'd255);
+  assign step_last = step_running && (sweep == 8'(LAST_SWEEP)) && (slot == 3'(LAST_SLOT)) && (half == 1'(LAST_HALF));
+  assign clear_last = clear_running && (clear_count == BANK_ADDRESS_BITS'(CLEAR_CYCLES - 1));
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,7 +152,7 @@ module rhc_stencil
         clear_running <= 1'b1;
         clear_count <= '0;
       end else if (clear_running) begin
-        clear_count <= clear_count + 8'd1;
+        clear_count <= clear_count + 1'b1;
         if (clear_last) begin
           clear_running <= 1'b0;
         end
@@ -238,21 +251,59 @@ module rhc_stencil
     endcase
   end
 
+  // Two banks
+  // Sweep k computes row k - 1. In the first cycle of each slot the centre bank reads that row's
+  // word in plain order and the other bank the south row k, word 7 first. In the second cycle a
+  // new word is written in place, two slots after its last lane result: words 3 to 7 of row
+  // k - 2 in slots 0 to 4 and words 0 to 2 of row k - 1 in slots 5 to 7.
+  logic [7:0] pair_center_row;
+  logic [7:0] pair_late_row;
+  logic [2:0] pair_south_word;
+  logic       pair_center_read;
+  logic       pair_south_read;
+  logic       pair_write;
+  logic [7:0] pair_write_row;
+  logic [2:0] pair_write_word;
+
+  assign pair_center_row = sweep - 8'd1;
+  assign pair_late_row = sweep - 8'd2;
+  assign pair_south_word = (slot == 3'd0) ? 3'd7 : slot - 3'd1;
+  assign pair_center_read = access_cycle && (sweep != 8'd0) && (sweep <= 8'd128);
+  assign pair_south_read = access_cycle && (sweep < 8'd128) && ((sweep != 8'd0) || (slot == 3'd0));
+  assign pair_write = step_running && half
+                   && ((slot <= 3'd4) ? ((sweep >= 8'd2) && (sweep <= 8'd129)) : ((sweep != 8'd0) && (sweep <= 8'd128)));
+  assign pair_write_row = (slot <= 3'd4) ? pair_late_row : pair_center_row;
+  assign pair_write_word = (slot <= 3'd4) ? slot + 3'd3 : slot - 3'd5;
+
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      sweep_enable[bank] = (read_now && (read_bank == bank[1:0]))
-                        || (write_now && (write_bank == bank[1:0]))
-                        || (center_now && even_read && (even_bank == bank[1:0]))
-                        || (center_now && odd_read && (odd_bank == bank[1:0]));
-      sweep_write[bank] = write_now && (write_bank == bank[1:0]);
-      if (sweep_write[bank]) begin
-        sweep_address[bank] = write_word_address;
-      end else if (even_bank == bank[1:0]) begin
-        sweep_address[bank] = even_word_address;
-      end else if (odd_bank == bank[1:0]) begin
-        sweep_address[bank] = odd_word_address;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (BANKS == 2) begin
+        sweep_enable[bank] = (pair_center_read && (pair_center_row[0] == bank[0]))
+                          || (pair_south_read && (sweep[0] == bank[0]))
+                          || (pair_write && (pair_write_row[0] == bank[0]));
+        sweep_write[bank] = pair_write && (pair_write_row[0] == bank[0]);
+        if (sweep_write[bank]) begin
+          sweep_address[bank] = BANK_ADDRESS_BITS'({pair_write_row[6:1], pair_write_word});
+        end else if (pair_center_row[0] == bank[0]) begin
+          sweep_address[bank] = BANK_ADDRESS_BITS'({pair_center_row[6:1], slot});
+        end else begin
+          sweep_address[bank] = BANK_ADDRESS_BITS'({sweep[6:1], pair_south_word});
+        end
       end else begin
-        sweep_address[bank] = read_word_address;
+        sweep_enable[bank] = (read_now && (read_bank == bank[1:0]))
+                          || (write_now && (write_bank == bank[1:0]))
+                          || (center_now && even_read && (even_bank == bank[1:0]))
+                          || (center_now && odd_read && (odd_bank == bank[1:0]));
+        sweep_write[bank] = write_now && (write_bank == bank[1:0]);
+        if (sweep_write[bank]) begin
+          sweep_address[bank] = write_word_address;
+        end else if (even_bank == bank[1:0]) begin
+          sweep_address[bank] = even_word_address;
+        end else if (odd_bank == bank[1:0]) begin
+          sweep_address[bank] = odd_word_address;
+        end else begin
+          sweep_address[bank] = read_word_address;
+        end
       end
     end
   end
@@ -271,36 +322,83 @@ module rhc_stencil
       token_access.valid <= step_running;
       token_access.half <= half;
       token_access.word <= word;
-      token_access.bank <= read_bank;
+      token_access.bank <= (BANKS == 2) ? {1'b0, ~sweep[0]} : read_bank;
       token_access.has_row <= (sweep < 8'd128);
       token_access.compute <= (sweep != 8'd0) && (sweep <= 8'd128);
       token_access.south_zero <= (sweep == 8'd128);
       token_access.first <= (sweep == 8'd0);
       token_capture <= token_access;
-      token_lane[0] <= token_capture;
+      token_lane[0] <= token_compute;
       for (int stage = 1; stage < 4; stage++) begin
         token_lane[stage] <= token_lane[stage - 1];
       end
     end
   end
 
+  // COMPUTE TOKEN
+  // With four banks a word is computed in its capture cycle. With two, the word read in a slot
+  // is computed two cycles after its capture, once the next centre word and its south word are
+  // there.
+  if (BANKS == 2) begin : g_pair
+    token_t      compute_delay [2];
+    logic [63:0] center_q;
+    logic [63:0] south_q;
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        compute_delay[0] <= '0;
+        compute_delay[1] <= '0;
+      end else begin
+        compute_delay[0] <= token_capture;
+        compute_delay[1] <= compute_delay[0];
+      end
+    end
+
+    // The centre word leaves its capture flops when the next one is read, and the south row's
+    // word 7 when word 0 is, so both are held.
+    always_ff @(posedge datapath_clk) begin
+      if (token_capture.valid && token_capture.half && token_capture.compute) begin
+        center_q <= capture_data[token_capture.bank[0]];
+      end
+      if (token_capture.valid && token_capture.half && token_capture.has_row && (token_capture.word == 3'd0)) begin
+        south_q <= capture_data[~token_capture.bank[0]];
+      end
+    end
+
+    assign token_compute = compute_delay[1];
+    assign compute_pending = compute_delay[0].valid | compute_delay[1].valid;
+    assign held_center = center_q;
+    assign held_south = south_q;
+  end else begin : g_quad
+    assign token_compute = token_capture;
+    assign compute_pending = 1'b0;
+    assign held_center = '0;
+    assign held_south = '0;
+  end
+
   // CENTRE ROW
   // The centre word is in its own bank's capture, and the cells beside it in the other bank of
   // row j - 1. Both read zero between steps, as the south word does, so that the shot reads do
-  // not ripple into the lanes.
+  // not ripple into the lanes. With two banks the centre word is held, the east cell is lane 0
+  // of the next centre word in the centre bank's capture, and the south word is in the other
+  // bank's.
   logic [63:0] incoming;
   logic        word_done;
   logic [1:0]  center_bank;
   logic [1:0]  side_bank;
   logic [63:0] center_word;
   logic [63:0] side_word;
+  logic [63:0] pair_next;
+  logic [63:0] pair_south;
 
   assign incoming = token_capture.valid ? capture_data[token_capture.bank] : '0;
-  assign word_done = token_capture.valid && (token_capture.half == 1'(HALVES - 1));
+  assign word_done = token_compute.valid && (token_compute.half == 1'(HALVES - 1));
   assign center_bank = token_capture.bank - 2'd1;
   assign side_bank = token_capture.bank + 2'd1;
-  assign center_word = token_capture.valid ? capture_data[center_bank] : '0;
+  assign center_word = (BANKS == 2) ? held_center : (token_capture.valid ? capture_data[center_bank] : '0);
   assign side_word = token_capture.valid ? capture_data[side_bank] : '0;
+  assign pair_next = token_compute.valid ? capture_data[token_compute.bank[0]] : '0;
+  assign pair_south = !token_compute.valid ? '0 : (token_compute.word == 3'd7) ? held_south : capture_data[~token_compute.bank[0]];
 
   // NORTH LINE BUFFER
   // In sweep j line_north holds row j - 2. A word loads the centre word on its last half, so
@@ -310,10 +408,10 @@ module rhc_stencil
   logic [63:0] north_next;
   logic [63:0] line_north [8];
 
-  assign north_next = token_capture.first ? '0 : center_word;
+  assign north_next = token_compute.first ? '0 : center_word;
 
   for (genvar p = 0; p < 8; p++) begin : g_line
-    assign line_load[p] = word_done && token_capture.has_row && (token_capture.word == 3'(p));
+    assign line_load[p] = word_done && token_compute.has_row && (token_compute.word == 3'(p));
 
     rhc_clock_gate u_gate (
       .clk         (clk),
@@ -336,7 +434,7 @@ module rhc_stencil
   logic [15:0] west_carry;
 
   always_ff @(posedge datapath_clk) begin
-    if (word_done && (token_capture.word != 3'd7)) begin
+    if (word_done && (token_compute.word != 3'd7)) begin
       west_carry <= center_word[63:48];
     end
   end
@@ -351,8 +449,8 @@ module rhc_stencil
   logic [15:0] lo_cell;
   logic [15:0] hi_cell;
 
-  assign lo_use = token_capture.valid && token_capture.compute && (token_capture.word == 3'd0) && !token_capture.half;
-  assign hi_use = token_capture.valid && token_capture.compute && (token_capture.word == 3'd7) && (token_capture.half == 1'(HALVES - 1));
+  assign lo_use = token_compute.valid && token_compute.compute && (token_compute.word == 3'd0) && !token_compute.half;
+  assign hi_use = token_compute.valid && token_compute.compute && (token_compute.word == 3'd7) && (token_compute.half == 1'(HALVES - 1));
   assign lo_cell = lo_have ? lo_hold : edge_lo_in_data;
   assign hi_cell = hi_have ? hi_hold : edge_hi_in_data;
 
@@ -379,8 +477,17 @@ module rhc_stencil
   logic lo_send;
   logic hi_send;
 
-  assign lo_send = token_capture.valid && token_capture.has_row && !token_capture.half && (token_capture.word == 3'd0);
-  assign hi_send = token_capture.valid && token_capture.has_row && !token_capture.half && (token_capture.word == 3'd7);
+  // With two banks the lower stripe gets lane 0 of centre word 0 and the higher one lane 3 of
+  // south word 7, both read in slot 0 (section Diffusion step of the two-bank grade).
+  logic [63:0] lo_source;
+  logic [63:0] hi_source;
+
+  assign lo_send = token_capture.valid && ((BANKS == 2) ? token_capture.compute : token_capture.has_row)
+                && !token_capture.half && (token_capture.word == 3'd0);
+  assign hi_send = token_capture.valid && token_capture.has_row && !token_capture.half
+                && (token_capture.word == ((BANKS == 2) ? 3'd0 : 3'd7));
+  assign lo_source = (BANKS == 2) ? capture_data[token_capture.bank[0]] : incoming;
+  assign hi_source = (BANKS == 2) ? capture_data[~token_capture.bank[0]] : incoming;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,8 +498,8 @@ module rhc_stencil
     end else begin
       edge_lo_out_valid <= lo_send;
       edge_hi_out_valid <= hi_send;
-      edge_lo_out_data <= lo_send ? incoming[15:0] : 16'h0000;
-      edge_hi_out_data <= hi_send ? incoming[63:48] : 16'h0000;
+      edge_lo_out_data <= lo_send ? lo_source[15:0] : 16'h0000;
+      edge_hi_out_data <= hi_send ? hi_source[63:48] : 16'h0000;
     end
   end
 
@@ -403,17 +510,19 @@ module rhc_stencil
   logic [15:0] east_cell;
   logic [15:0] row_cell [6];               // west cell, four centre cells, east cell
 
-  assign north_word = line_north[token_capture.word];
-  assign south_word = token_capture.south_zero ? '0 : incoming;
+  assign north_word = line_north[token_compute.word];
+  assign south_word = token_compute.south_zero ? '0 : (BANKS == 2) ? pair_south : incoming;
 
   always_comb begin
-    case (token_capture.word)
+    case (token_compute.word)
       3'd0: west_cell = lo_cell;
-      3'd7: west_cell = side_word[63:48];
+      3'd7: west_cell = (BANKS == 2) ? west_carry : side_word[63:48];
       default: west_cell = west_carry;
     endcase
-    if (token_capture.word == 3'd7) begin
+    if (token_compute.word == 3'd7) begin
       east_cell = hi_cell;
+    end else if (BANKS == 2) begin
+      east_cell = pair_next[15:0];
     end else begin
       east_cell = side_word[15:0];
     end
@@ -441,11 +550,11 @@ module rhc_stencil
       assign west = row_cell[i];
       assign east = row_cell[i + 2];
     end else begin : g_split
-      assign center = token_capture.half ? row_cell[i + 3] : row_cell[i + 1];
-      assign north = token_capture.half ? north_word[16 * (i + 2) +: 16] : north_word[16 * i +: 16];
-      assign south = token_capture.half ? south_word[16 * (i + 2) +: 16] : south_word[16 * i +: 16];
-      assign west = token_capture.half ? row_cell[i + 2] : row_cell[i];
-      assign east = token_capture.half ? row_cell[i + 4] : row_cell[i + 2];
+      assign center = token_compute.half ? row_cell[i + 3] : row_cell[i + 1];
+      assign north = token_compute.half ? north_word[16 * (i + 2) +: 16] : north_word[16 * i +: 16];
+      assign south = token_compute.half ? south_word[16 * (i + 2) +: 16] : south_word[16 * i +: 16];
+      assign west = token_compute.half ? row_cell[i + 2] : row_cell[i];
+      assign east = token_compute.half ? row_cell[i + 4] : row_cell[i + 2];
     end
 
     rhc_stencil_lane u_lane (

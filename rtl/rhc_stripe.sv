@@ -1,5 +1,7 @@
-// Partition holding one 32-column stripe of the temperature grid in four banks.
-module rhc_stripe (
+// Partition holding one 32-column stripe of the temperature grid in its banks.
+module rhc_stripe
+  import rhc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -120,12 +122,12 @@ module rhc_stripe (
   end
 
   // SHOT PIPELINE
-  logic [3:0]  read_enable;
-  logic [7:0]  read_address [4];
-  logic [7:0]  forward_address [4];
-  logic [63:0] forward_data [4];
-  logic [3:0]  deposit_valid;
-  logic [7:0]  deposit_address;
+  logic [BANKS-1:0]             read_enable;
+  logic [BANK_ADDRESS_BITS-1:0] read_address [BANKS];
+  logic [BANK_ADDRESS_BITS-1:0] forward_address [BANKS];
+  logic [63:0]                  forward_data [BANKS];
+  logic [BANKS-1:0]             deposit_valid;
+  logic [BANK_ADDRESS_BITS-1:0] deposit_address;
   logic [1:0]  deposit_lane;
   logic [15:0] deposit_data;
 
@@ -152,13 +154,13 @@ module rhc_stripe (
   );
 
   // DIFFUSION AND CLEAR
-  logic [3:0]  sweep_enable;
-  logic [3:0]  sweep_write;
-  logic [7:0]  sweep_address [4];
-  logic [63:0] sweep_data;
-  logic        clear_enable;
-  logic [7:0]  clear_address;
-  logic [63:0] capture_data [4];
+  logic [BANKS-1:0]             sweep_enable;
+  logic [BANKS-1:0]             sweep_write;
+  logic [BANK_ADDRESS_BITS-1:0] sweep_address [BANKS];
+  logic [63:0]                  sweep_data;
+  logic                         clear_enable;
+  logic [BANK_ADDRESS_BITS-1:0] clear_address;
+  logic [63:0]                  capture_data [BANKS];
   logic        stencil_busy;
 
   rhc_stencil u_stencil (
@@ -192,7 +194,7 @@ module rhc_stripe (
 
   assign history_clear = step_start_q | step_clear_q;
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     rhc_bank u_bank (
       .clk             (clk),
       .rst_n           (rst_n),

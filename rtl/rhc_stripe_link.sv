@@ -211,18 +211,28 @@ module rhc_stripe_link
     end
   end
 
-  // Outside the grid the cells read 0, with the valid of the stripe's own edge output.
+  // Outside the grid the cells read 0, with the valid of the stripe's own edge output. With two
+  // banks a stripe sends its two edges a sweep apart, so the valid is taken from the output on
+  // the other side, which has the timing of the missing neighbour.
   always_comb begin
     for (int s = 0; s < STRIPES; s++) begin
       if (s == 0) begin
-        edge_lo_in_valid[s] = downward_valid[RELAY_STAGES-1][s];
+        if (BANKS == 2) begin
+          edge_lo_in_valid[s] = upward_valid[RELAY_STAGES-1][s];
+        end else begin
+          edge_lo_in_valid[s] = downward_valid[RELAY_STAGES-1][s];
+        end
         edge_lo_in_data[s] = '0;
       end else begin
         edge_lo_in_valid[s] = upward_valid[RELAY_STAGES-1][s-1];
         edge_lo_in_data[s] = upward_data[RELAY_STAGES-1][s-1];
       end
       if (s == STRIPES - 1) begin
-        edge_hi_in_valid[s] = upward_valid[RELAY_STAGES-1][s];
+        if (BANKS == 2) begin
+          edge_hi_in_valid[s] = downward_valid[RELAY_STAGES-1][s];
+        end else begin
+          edge_hi_in_valid[s] = upward_valid[RELAY_STAGES-1][s];
+        end
         edge_hi_in_data[s] = '0;
       end else begin
         edge_hi_in_valid[s] = downward_valid[RELAY_STAGES-1][s+1];
