@@ -22,6 +22,13 @@ against +0.49 at 0.60. The partition takes 0.52. The overflow map of the trial a
 shows the hub, on Metal2 and Metal3 over their reserve with free raw tracks; detailed routing
 ends with no violation.
 
+The router's figures count edges between gcells. Its first route of the stage ends 81 tracks
+over on 76 edges, and the incremental routes behind the repairs end the stage at 38 tracks on 38
+edges, the figure that this record, the run table and the specification give. The map first
+committed with this record was drawn from the first route's report and read 49 + 32 = 81 tracks;
+it is now drawn from the stage's last report and reads 19 + 19 = 38 (redrawn from run r53's
+rebuild of this layout, whose DEF is the same).
+
 Sign-off
 --------
 
@@ -185,7 +192,7 @@ From the netlists that sign-off wrote of run r45's and run r48's layouts, by
      - -13.1
 
 The routed cells fell by 45,525 um2 (13.1%) against the plan's 44,300. Of that, P2 alone gave
-about 2,400 on release 1.5's RTL (a layout of that netlist in this session, whose flow netlist
+about 2,400 on release 1.5's RTL (a trial layout of that netlist in run r48, whose flow netlist
 read 344,841 um2 without the 495 um2 of input diodes that sign-off's netlist holds, against the
 estimate of 4,300), so P1 gave about 43,100 against its 40,000. The line buffers lost 52%, and the flops
 32,578 um2. Repair buffers fell by 4,971 um2 with the fewer cells to reach.
