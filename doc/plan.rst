@@ -2024,7 +2024,10 @@ Limitations and open items
   The flow repairs hold with a 0.1 ns margin on its estimates before detailed routing.
 - In release 1.6 core_clk_out_in's leads lie 0.019 ns (``rhc_top``) and 0.020 ns (``rhc_top_nw``)
   from the interface's, 0.010 ns inside the tolerance, slow low and fast high by about the same
-  amount (run r49). The tree step's targets were set on release 1.5's layouts.
+  amount (run r49). The tree step's targets were set on release 1.5's layouts. Release 1.7 keeps
+  both tops as built: their netlists and layouts are those of release 1.6 (runs r52 and r53), so
+  the leads stand as measured, and new targets would mean new layouts of two signed-off tops for
+  0.01 ns. The two-bank top derives its targets on its own layout.
 - ``rhc_top``'s static VSS drop is 0.747% (8.96 mV) at the core_clk_out trim stage beside the
   notch wall, where the TopMetal2 straps end short of the wall, inside the top's 1.0% (run r49).
 - The flow's constraints time scan_en to the register port's scan enables within one core period.
