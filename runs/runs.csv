@@ -132,3 +132,7 @@ r51,2026-12-23,rhc_stripe,release,0.589,0,0.073,38,0,961690,"make signoff --rele
 r51,2026-12-23,rhc_top,release,0.488,0,0.039,3,0,5759022,"SIGNOFF PASS; DEF a5e6990e; own checks pass; views 65/65 and 21/21"
 r51,2026-12-23,rhc_top_nw,release,0.490,0,0.031,8,0,5759022,"SIGNOFF PASS; DEF e2540398; own checks, scan shift and reset X check pass; views 65/65 and 21/21"
 r51,2026-12-23,ci,ci,,,,,,,".ci/run in a clean clone at 7369a85 with an empty HOME: 14 of 14 in 625 s; at 202168d 14 of 14 in 741 s"
+r52,2026-12-23,rhc_stripe_b2,synthesis,0.025,0,,,,482896,"two-bank grade at 7.273 ns: cycle 6 meets at the smallest area; at 6.154 ns with the reads cut it meets at +0.044 (cycle 6 worst), so latency stays 15; release 1.6's settings give release 1.6's netlists byte for byte"
+r53,2026-12-23,rhc_stripe,release,0.589,0,0.073,38,0,961690,"make release RELEASE=1.6: SIGNOFF PASS; DEF 27c6d465 as run r51"
+r53,2026-12-23,rhc_top,release,0.488,0,0.039,3,0,5759022,"make release RELEASE=1.6: SIGNOFF PASS; DEF a5e6990e as run r51"
+r53,2026-12-23,rhc_top_nw,release,0.490,0,0.031,8,0,5759022,"make release RELEASE=1.6: SIGNOFF PASS; DEF e2540398 as run r51; 15 of 15 steps"
