@@ -2,14 +2,17 @@ set level [lindex $argv 0]
 set out [lindex $argv 1]
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set_thread_count 4
 
 # LIBRARIES
 # The standard cells come first, since they set the units, and macros last.
+# The SRAM macros of the level come from the make include: a partition's bank
+# macro, or the top's shot buffer macro.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+foreach sram $::env(SYNTH_MACROS) {
+    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+}
 if {$level eq "rhc_top"} {
     read_liberty views/rhc_pll_slow.lib
 }
@@ -18,7 +21,9 @@ if {$level eq "rhc_top"} {
 # wire load model, which more than doubles a block of this kit.
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/$sram.lef
+foreach sram $::env(SYNTH_MACROS) {
+    read_lef $platform/lef/$sram.lef
+}
 if {$level eq "rhc_top"} {
     read_lef views/rhc_pll.lef
 }
@@ -47,7 +52,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
 # High effort builds each level several ways and keeps the smallest netlist

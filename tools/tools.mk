@@ -8,7 +8,6 @@ TOOL_THREADS ?= 4
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # The RTL of a level, as its design description lists it, and the defines
 # that the description gives, which synthesis takes as the benches do.
@@ -25,64 +24,78 @@ design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}"
 LAYOUT_TOOL_OPTIONS = GLOBAL_ROUTE_TOOL_ARGS=-keep_to_tracks ECO_FIRST_NETS_OPTION=-first_nets \
   ECO_DETAILED_ROUTE_TOOL_ARGS="-no_timing -bridge_antennas"
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) $(LAYOUT_TOOL_OPTIONS)
-flow_netlist_args = SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v)
 
 # SYNTHESIS
+# Release 1.6's levels and the two-bank grade's, each from its design
+# description: module, RTL, defines and functional constraints, with every
+# constraint file that they source. A partition reads its bank macro, a top
+# the shot buffer's macro and the PLL.
+synth_netlist = build/$(1)/synth/$(call design_top,$(1)).v
 SYNTH_NETLISTS := build/rhc_stripe/synth/rhc_stripe.v build/rhc_top/synth/rhc_top.v
+SYNTH_NETLISTS_B2 = $(foreach level,$(GRADE_LEVELS),$(call synth_netlist,$(level)))
+SYNTH_SOURCE = ^source \[file join \[file dirname \[file normalize \[info script\]\]\] \(.*\)\]$$
+sdc_sources = $(1) $(foreach name,$(shell sed -n 's/$(SYNTH_SOURCE)/\1/p' $(1)),$(call sdc_sources,$(dir $(1))$(name)))
+synth_macros = $(if $(filter rhc_top,$(call design_top,$(1))),$(SHOT_BUFFER_MACRO),$(call bank_macro,$(1)))
+synth_block_views = $(if $(filter rhc_top,$(call design_top,$(1))),views/rhc_pll_slow.lib views/rhc_pll.lef)
+synth_inputs = tools/synth.tcl designs/$(1).json $(wildcard rtl/*.svh) $(call sdc_sources,constraints/$(1).func.sdc) \
+  $(call synth_block_views,$(1)) $(call design_files,$(1))
+synth_run = SYNTH_DEFINES="$(call design_defines,$(1))" SYNTH_SDC=constraints/$(1).func.sdc SYNTH_MACROS="$(call synth_macros,$(1))" \
+  $(GATESYN) tools/synth.tcl $(call design_top,$(1)) $(2) $(3) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 
 # Each netlist depends on a stamp of its inputs' content, which is rewritten
 # only when that content changes, so a touched but unchanged file redoes nothing.
 # Each stamp has a recipe of its own, so that make reads its date after the
 # recipe ran; one shared rule left the partition a call behind.
-synth_inputs_rhc_stripe = tools/synth.tcl designs/rhc_stripe.json $(wildcard rtl/*.svh) constraints/rhc_stripe.func.sdc \
-  $(call design_files,rhc_stripe)
-synth_inputs_rhc_top = tools/synth.tcl designs/rhc_top.json $(wildcard rtl/*.svh) constraints/rhc_top.func.sdc constraints/rhc_top.period.sdc views/rhc_pll_slow.lib views/rhc_pll.lef \
-  $(call design_files,rhc_top)
+define synth_level
+build/$(1)/synth/inputs.sha256: FORCE
+	scripts/stage_hash.sh $$@ $$(call synth_inputs,$(1))
+
+$(call synth_netlist,$(1)): build/$(1)/synth/inputs.sha256
+	mkdir -p $$(@D)
+	$$(call synth_run,$(1),$$(@D),$$(call design_files,$(1)))
+endef
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call synth_level,$(level))))
 
 .PHONY: synth-stamps
-synth-stamps: build/rhc_stripe/synth/inputs.sha256 build/rhc_top/synth/inputs.sha256
-
-build/rhc_stripe/synth/inputs.sha256: FORCE
-	scripts/stage_hash.sh $@ $(synth_inputs_rhc_stripe)
-
-build/rhc_top/synth/inputs.sha256: FORCE
-	scripts/stage_hash.sh $@ $(synth_inputs_rhc_top)
+synth-stamps: $(foreach level,$(LEVELS) $(GRADE_LEVELS),build/$(level)/synth/inputs.sha256)
 
 .PHONY: FORCE
 FORCE:
 
-build/rhc_stripe/synth/rhc_stripe.v: build/rhc_stripe/synth/inputs.sha256
-	mkdir -p $(@D)
-	SYNTH_DEFINES="$(call design_defines,rhc_stripe)" $(GATESYN) tools/synth.tcl rhc_stripe $(@D) $(call design_files,rhc_stripe) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
-build/rhc_top/synth/rhc_top.v: build/rhc_top/synth/inputs.sha256
-	mkdir -p $(@D)
-	SYNTH_DEFINES="$(call design_defines,rhc_top)" $(GATESYN) tools/synth.tcl rhc_top $(@D) $(call design_files,rhc_top) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
 # An ECO's top, from the patched copy of the RTL, by the same script.
 eco_design_files = $(addprefix build/eco/src/,$(call design_files,rhc_top))
-synth_inputs_eco = tools/synth.tcl constraints/rhc_top.func.sdc constraints/rhc_top.period.sdc views/rhc_pll_slow.lib views/rhc_pll.lef
+synth_inputs_eco = tools/synth.tcl $(call sdc_sources,constraints/rhc_top.func.sdc) views/rhc_pll_slow.lib views/rhc_pll.lef
 
 build/eco/synth/inputs.sha256: eco-source
 	scripts/stage_hash.sh $@ $(synth_inputs_eco) $(eco_design_files)
 
 build/eco/synth/rhc_top.v: build/eco/synth/inputs.sha256
 	mkdir -p $(@D)
-	SYNTH_DEFINES="$(call design_defines,rhc_top)" $(GATESYN) tools/synth.tcl rhc_top $(@D) $(eco_design_files) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call synth_run,rhc_top,$(@D),$(eco_design_files))
 
 # EQUIVALENCE
+# Each partition's netlist against its RTL at its description's defines. The
+# checker refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs in in/. Only exit 0 passes.
 EQUIVALENCE_VERDICTS := build/rhc_stripe/eqcheck/verdict
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs in in/. Only exit 0 passes.
-build/rhc_stripe/eqcheck/verdict: build/rhc_stripe/synth/rhc_stripe.v tools/eqcheck.yaml
-	rm -rf $(@D)
-	mkdir -p $(@D)/in $(@D)/out
-	$(GATESYN) ref --top rhc_stripe -I rtl --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(call design_files,rhc_stripe) > $(@D)/out/ref.log 2>&1
-	cp build/rhc_stripe/synth/rhc_stripe.v $(@D)/in/netlist.v
-	cp -r build/rhc_stripe/synth/stages $(@D)/in/stages
-	sed -e "s|@TOP@|rhc_stripe|" -e "s|@LIBS@|'$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)'|" -e "s|@CLOCKS@|'clk'|" tools/eqcheck.yaml > $(@D)/job.yaml
-	cd "$$(readlink -f $(@D))" && $(EQCHECK) --config job.yaml > out/run.log 2>&1; status=$$?; tail -1 out/run.log; exit $$status
-	tail -1 $(@D)/out/run.log > $@
+EQUIVALENCE_VERDICTS_B2 := build/rhc_stripe_b2/eqcheck/verdict
+bank_slow_lib = $(PLATFORM_DIR)/lib/$(call bank_macro,$(1))_slow_1p08V_125C.lib
+
+define equivalence_level
+build/$(1)/eqcheck/verdict: $(call synth_netlist,$(1)) tools/eqcheck.yaml
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in $$(@D)/out
+	$$(GATESYN) ref --top rhc_stripe -I rtl $$(addprefix -D ,$$(call design_defines,$(1))) --lib $$(STDCELL_SLOW_LIB) \
+	  --lib $$(call bank_slow_lib,$(1)) --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v $$(call design_files,$(1)) \
+	  > $$(@D)/out/ref.log 2>&1
+	cp $(call synth_netlist,$(1)) $$(@D)/in/netlist.v
+	cp -r build/$(1)/synth/stages $$(@D)/in/stages
+	sed -e "s|@TOP@|rhc_stripe|" -e "s|@LIBS@|'$$(STDCELL_SLOW_LIB)', '$$(call bank_slow_lib,$(1))'|" -e "s|@CLOCKS@|'clk'|" \
+	  tools/eqcheck.yaml > $$(@D)/job.yaml
+	cd "$$$$(readlink -f $$(@D))" && $$(EQCHECK) --config job.yaml > out/run.log 2>&1; status=$$$$?; tail -1 out/run.log; exit $$$$status
+	tail -1 $$(@D)/out/run.log > $$@
+endef
+$(foreach level,rhc_stripe rhc_stripe_b2,$(eval $(call equivalence_level,$(level))))
 
 # SIGN-OFF
 SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
