@@ -3,6 +3,19 @@ SHELL := /bin/bash
 PYTHON ?= python3
 LEVELS := rhc_stripe rhc_top
 
+# GRADES
+# The two-bank grade's levels, rhc_stripe_b2 and rhc_top_b2, are release 1.6's
+# design at the defines of their own design descriptions. A define that a
+# description leaves out takes the RTL's default, the four-bank grade's. A
+# stripe holds 1,024 words, shared out over its bank macros, and the shot
+# buffer keeps its four 256x64 macros in both grades.
+GRADE_LEVELS := rhc_stripe_b2 rhc_top_b2
+design_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
+design_define = $(shell python3 -c 'import json, sys; print((json.load(open(sys.argv[1])).get("defines") or {}).get(sys.argv[2], sys.argv[3]))' \
+  designs/$(1).json $(2) $(3))
+bank_macro = RM_IHPSG13_1P_$(if $(filter 1,$(call design_define,$(1),RHC_TWO_BANKS,0)),512,256)x64_c2_bm_bist
+SHOT_BUFFER_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+
 include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk

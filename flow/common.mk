@@ -23,6 +23,9 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export SRAM_MASTER = $(SRAM)
+# A cell put between each bank's capture gate and its branch, where a level's
+# bank read needs more lead than the gate gives (none by default)
+export SRAM_LEAD_BUFFER ?=
 export ADDITIONAL_LEFS += $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS += $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS += $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib

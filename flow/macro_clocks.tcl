@@ -35,6 +35,29 @@ proc clock_gate_of { flop } {
   return ""
 }
 
+# LEAD STAGE
+# A 512x64 read needs more lead than the gate and its branch give (0.43 ns at
+# the slow corner in a first layout against the 0.47 ns least), so a buffer
+# goes between the capture gate and the branch below it. It is placed on the
+# gate, and the repair's legalization moves it beside it.
+proc lead_stage { gate } {
+  set block [ord::get_db_block]
+  set output [$gate findITerm GCLK]
+  set branch [$output getNet]
+  set name "lead_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+  set master [[ord::get_db] findMaster $::env(SRAM_LEAD_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set gated [odb::dbNet_create $block "${name}_in"]
+  $gated setSigType CLOCK
+  $output disconnect
+  $output connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: lead stage %s below %s" $name [$gate getName]]
+}
+
 # Tree buffers may go below, so the macros are listed first.
 set macros {}
 foreach inst [$block getInsts] {
@@ -80,6 +103,9 @@ foreach macro $macros {
   }
   set gate [lindex [dict values $gates] 0]
   set gate_net [[$gate findITerm CLK] getNet]
+  if { $::env(SRAM_LEAD_BUFFER) ne "" && [[$macro getMaster] getName] eq $::env(SRAM_MASTER) } {
+    lead_stage $gate
+  }
   set clock_pin [$macro findITerm A_CLK]
   set old_net [$clock_pin getNet]
   if { $old_net eq $gate_net } {

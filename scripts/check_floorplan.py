@@ -393,14 +393,15 @@ def check_stripe(report, design, settings, masters):
     die = bounding_box(design["die"])
     core = tuple(float(value) for value in settings["CORE_AREA"].split())
 
+    # Four banks stand in two rows around the band, two in one row above it.
     banks = instances_of(design, settings["SRAM_MASTER"])
-    report.check("bank macros", len(banks) == 4, f"{len(banks)} of {settings['SRAM_MASTER']}")
-    if len(banks) != 4:
+    report.check("bank macros", len(banks) in (2, 4), f"{len(banks)} of {settings['SRAM_MASTER']}")
+    if len(banks) not in (2, 4):
         return
     boxes = {name: footprint(design["components"][name], masters) for name in banks}
     upper = [name for name in banks if on_line(boxes[name][3], core[3])]
     lower = [name for name in banks if on_line(boxes[name][1], core[1])]
-    report.check("bank rows", len(upper) == 2 and len(lower) == 2,
+    report.check("bank rows", len(upper) == 2 and len(lower) == len(banks) - 2,
                  f"{len(upper)} along the core's top edge, {len(lower)} along its bottom edge")
     wrong = [f"{name} {design['components'][name]['orient']}" for name in upper
              if design["components"][name]["orient"] != R0]

@@ -47,7 +47,8 @@ def snap_up(value, step):
 
 # PARTITION
 # The core holds two rows of two bank macros, one along its top edge and one
-# along its bottom edge, with the logic band between them. The width is fixed by
+# along its bottom edge, with the logic band between them, or with two banks
+# one row along its top edge and the band below it. The width is fixed by
 # the macros; the band takes as many rows as the cells need at the target
 # utilization, counted as standard-cell area over the core less the macro
 # footprints. Prints the die (x0 y0 x1 y1), then the core.
@@ -55,8 +56,8 @@ def stripe(args):
     sizes = read_sizes(args.lef)
     macro_width, macro_height = sizes[args.macro]
     area, macros = cell_area(args.netlist, sizes, args.macro, args.scan)
-    if macros != 4:
-        sys.exit(f"floorplan_outline: expected 4 {args.macro}, found {macros}")
+    if macros not in (2, 4):
+        sys.exit(f"floorplan_outline: expected 2 or 4 {args.macro}, found {macros}")
 
     core_width = snap_up(2 * macro_width + args.macro_gap + args.pin_strip, SITE_WIDTH)
     macro_area = macros * macro_width * macro_height

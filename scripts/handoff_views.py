@@ -4,7 +4,7 @@ import os
 import re
 from collections import defaultdict
 
-from layout_files import PARTITION, PLATFORM_DIR, PROJECT_DIR, SRAM, TOP, Failure, require, run_session
+from layout_files import PARTITION, PLATFORM_DIR, PROJECT_DIR, TOP, Failure, require, run_session, srams
 
 CORNERS = ("slow", "typ", "fast")
 PLL = "rhc_pll"
@@ -12,11 +12,12 @@ PLL = "rhc_pll"
 # Sign-off's names of the corners, which name its parasitics
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
-# Liberty of the kit's cells and SRAM at each corner, as the flow reads them
+# Liberty of the kit's cells and of the grade's SRAMs at each corner, as the
+# flow reads them
 KIT_LIBERTY = {
-    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", f"{SRAM}_slow_1p08V_125C.lib"),
-    "typ": ("sg13g2_stdcell_typ_1p20V_25C.lib", f"{SRAM}_typ_1p20V_25C.lib"),
-    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", f"{SRAM}_fast_1p32V_m55C.lib"),
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C.lib"),
+    "typ": ("sg13g2_stdcell_typ_1p20V_25C.lib", "typ_1p20V_25C.lib"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C.lib"),
 }
 TECH_LEF = os.path.join(PLATFORM_DIR, "lef", "sg13g2_tech.lef")
 
@@ -36,7 +37,8 @@ def view(views, level, suffix):
 
 
 def kit_liberty(corner):
-    return [os.path.join(PLATFORM_DIR, "lib", name) for name in KIT_LIBERTY[corner]]
+    cells, macros = KIT_LIBERTY[corner]
+    return [os.path.join(PLATFORM_DIR, "lib", name) for name in [cells] + [f"{master}_{macros}" for master in srams()]]
 
 
 def level_liberty(level, corner, partition_views=None):
@@ -54,7 +56,8 @@ def level_liberty(level, corner, partition_views=None):
 
 def level_lefs(level, partition_views=None):
     """LEFs that link the level's netlist, with the partition's abstract from partition_views at the top."""
-    files = [TECH_LEF] + [os.path.join(PLATFORM_DIR, "lef", name) for name in ("sg13g2_stdcell.lef", f"{SRAM}.lef")]
+    files = [TECH_LEF] + [os.path.join(PLATFORM_DIR, "lef", name)
+                          for name in ["sg13g2_stdcell.lef"] + [f"{master}.lef" for master in srams()]]
     if level == TOP:
         files += [os.path.join(partition_views, f"{PARTITION}.lef"), os.path.join(PROJECT_DIR, "views", f"{PLL}.lef")]
     return require(files)

@@ -1,4 +1,5 @@
 import glob
+import json
 import os
 import re
 import subprocess
@@ -12,16 +13,15 @@ PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "plat
 PARTITION = "rhc_stripe"
 TOP = "rhc_top"
 PARTITION_INSTANCES = [f"u_stripe{index}" for index in range(4)]
-SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+SHOT_BUFFER_SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Corners by the names that sign-off gives its parasitics, with their Liberty files.
-CORNERS = {
-    "slow": ("slow_1p08V_125C", [f"{PLATFORM_DIR}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-                                 f"{PLATFORM_DIR}/lib/{SRAM}_slow_1p08V_125C.lib",
-                                 f"{PROJECT_DIR}/views/rhc_pll_slow.lib"]),
-    "fast": ("fast_1p32V_m40C", [f"{PLATFORM_DIR}/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
-                                 f"{PLATFORM_DIR}/lib/{SRAM}_fast_1p32V_m55C.lib",
-                                 f"{PROJECT_DIR}/views/rhc_pll_fast.lib"]),
+# Sign-off's corners, by the names that it gives its parasitics, with the
+# suffix of each kit Liberty file.
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+LIBERTY_SUFFIXES = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow"),
+    "typical": ("typ_1p20V_25C", "typ_1p20V_25C", "typ"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", "fast"),
 }
 
 # Flow stages that leave a DEF, in order; 4_cts is the first with a clock tree.
@@ -34,26 +34,85 @@ class Failure(Exception):
 
 # An ECO of the routed top and the derivative top with the notch at the
 # north-west are variants of the top's flow, each with a sign-off
-# configuration of its own. The partitions have one variant.
+# configuration of its own, on release 1.6's partition. The two-bank grade
+# (b2) is a variant of both levels, which are levels of their own: rhc_stripe_b2
+# and rhc_top_b2, with their own netlists, constraints, folders and sign-off
+# configurations, and the same module names.
 VARIANT = "base"
+GRADES = ("b2",)
 SIGNOFF_CONFIGS = {("rhc_stripe", "base"): "rhc_stripe", ("rhc_top", "base"): "rhc_top",
-                   ("rhc_top", "eco"): "rhc_top_eco", ("rhc_top", "nw"): "rhc_top_nw"}
-HANDOFF_DIRS = {"eco": ("eco", "final"), "nw": ("rhc_top_nw", "final")}
+                   ("rhc_top", "eco"): "rhc_top_eco", ("rhc_top", "nw"): "rhc_top_nw",
+                   ("rhc_stripe", "b2"): "rhc_stripe_b2", ("rhc_top", "b2"): "rhc_top_b2"}
+HANDOFF_DIRS = {("rhc_top", "eco"): ("eco", "final"), ("rhc_top", "nw"): ("rhc_top_nw", "final"),
+                ("rhc_stripe", "b2"): ("rhc_stripe_b2", "final"), ("rhc_top", "b2"): ("rhc_top_b2", "final")}
 
 
 def variant(level):
-    return VARIANT if level == TOP else "base"
+    return VARIANT if level == TOP or VARIANT in GRADES else "base"
+
+
+def grade_level(level):
+    """The level of the chosen grade that holds the module's netlist and constraints, such as rhc_stripe_b2."""
+    return f"{level}_{VARIANT}" if VARIANT in GRADES else level
 
 
 def results_dir(level):
-    return os.path.join(BUILD_DIR, level, "flow", "results", "ihp-sg13g2", level, variant(level))
+    return os.path.join(BUILD_DIR, grade_level(level), "flow", "results", "ihp-sg13g2", level, variant(level))
 
 
 def handoff_dir(level):
     """Where the finished layout's files are copied for sign-off."""
-    if variant(level) in HANDOFF_DIRS:
-        return os.path.join(BUILD_DIR, *HANDOFF_DIRS[variant(level)])
+    if (level, variant(level)) in HANDOFF_DIRS:
+        return os.path.join(BUILD_DIR, *HANDOFF_DIRS[(level, variant(level))])
     return os.path.join(BUILD_DIR, level, "final")
+
+
+def constraints(level, mode):
+    """A mode's constraints of the level in the chosen grade, or the module's own where the grade shares them."""
+    names = [f"{grade_level(level)}.{mode}.sdc", f"{level}.{mode}.sdc"]
+    paths = [os.path.join(PROJECT_DIR, "constraints", name) for name in names]
+    return next((path for path in paths if os.path.isfile(path)), paths[0])
+
+
+# SRAM MACROS
+# A stripe holds 1,024 words in four 256x64 bank macros, or in two 512x64 where
+# the partition's design description defines RHC_TWO_BANKS. The shot buffer's
+# macros are the same in every grade.
+
+def bank_sram():
+    with open(os.path.join(PROJECT_DIR, "designs", f"{grade_level(PARTITION)}.json")) as description:
+        two_banks = str((json.load(description).get("defines") or {}).get("RHC_TWO_BANKS", 0)) == "1"
+    return "RM_IHPSG13_1P_512x64_c2_bm_bist" if two_banks else "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+
+def srams(level=None):
+    """SRAM masters in the level's own netlist, or in both levels."""
+    if level == TOP:
+        return [SHOT_BUFFER_SRAM]
+    if level == PARTITION:
+        return [bank_sram()]
+    return list(dict.fromkeys([SHOT_BUFFER_SRAM, bank_sram()]))
+
+
+def corner_liberty(corner, level=None):
+    """Liberty of the kit's cells and the SRAMs of a level (or of both) at a corner, then the PLL's views."""
+    cells, sram, views = LIBERTY_SUFFIXES[corner]
+    return ([f"{PLATFORM_DIR}/lib/sg13g2_stdcell_{cells}.lib"]
+            + [f"{PLATFORM_DIR}/lib/{master}_{sram}.lib" for master in srams(level)]
+            + [f"{PROJECT_DIR}/views/rhc_pll_{views}.lib"])
+
+
+# The flat sessions' corners, with their Liberty files. The dict is filled
+# again in place once the grade is chosen.
+CORNERS = {}
+
+
+def select_corners():
+    CORNERS.clear()
+    CORNERS.update({corner: (CORNER_NAMES[corner], corner_liberty(corner)) for corner in ("slow", "fast")})
+
+
+select_corners()
 
 
 def signoff_config(run):
@@ -63,11 +122,11 @@ def signoff_config(run):
 
 
 def lefs(level):
-    files = [f"{PLATFORM_DIR}/lef/sg13g2_tech.lef", f"{PLATFORM_DIR}/lef/sg13g2_stdcell.lef",
-             f"{PLATFORM_DIR}/lef/{SRAM}.lef"]
+    files = [f"{PLATFORM_DIR}/lef/sg13g2_tech.lef", f"{PLATFORM_DIR}/lef/sg13g2_stdcell.lef"]
+    files += [f"{PLATFORM_DIR}/lef/{master}.lef" for master in srams(level)]
     if level == TOP:
         # The partition's abstract that the top's layout read, written from sign-off's extraction.
-        files += [os.path.join(BUILD_DIR, PARTITION, "final", f"{PARTITION}.lef"), f"{PROJECT_DIR}/views/rhc_pll.lef"]
+        files += [os.path.join(handoff_dir(PARTITION), f"{PARTITION}.lef"), f"{PROJECT_DIR}/views/rhc_pll.lef"]
     return require(files)
 
 
@@ -217,8 +276,9 @@ def common_options(parser, tool=True):
     parser.add_argument("--stage", choices=("final", "latest"), default="final",
                         help="final layouts only, or each level's newest layout, with estimated wires before the final")
     parser.add_argument("--build", default=BUILD_DIR, help="tree of the flow's and sign-off's results")
-    parser.add_argument("--variant", choices=("base", "eco", "nw"), default="base",
-                        help="the top's layout: the base, an ECO of it, or the derivative with the notch at the north-west")
+    parser.add_argument("--variant", choices=("base", "eco", "nw") + GRADES, default="base",
+                        help="the top's layout: the base, an ECO of it, or the derivative with the notch at the"
+                             " north-west; or both levels of the two-bank grade (b2)")
     parser.add_argument("--out", default=os.path.join(PROJECT_DIR, "build", "own_checks"),
                         help="folder for the summary and the tool's logs")
     if tool:
@@ -230,9 +290,15 @@ def parse_options(parser):
     global BUILD_DIR, VARIANT
     args = parser.parse_args()
     BUILD_DIR = os.path.abspath(args.build)
-    VARIANT = args.variant
+    select_variant(args.variant)
     args.out = os.path.abspath(args.out)
     return args
+
+
+def select_variant(name):
+    global VARIANT
+    VARIANT = name
+    select_corners()
 
 
 class Summary:

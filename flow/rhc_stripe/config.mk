@@ -61,6 +61,12 @@ export SETUP_SLACK_MARGIN = 0.0
 # against 10 and a slow-corner insertion of 1.91 ns against 1.40, where the
 # partition's share is 2.1 ns.
 
+# SRAM LEAD
+# The 512x64 bank's clock must lead its capture flops by 0.47 to 0.80 ns at the
+# slow corner, more than the capture gate and its branch give, so the branch
+# gets a buffer of its own below the gate (flow/macro_clocks.tcl).
+export SRAM_LEAD_BUFFER = $(if $(filter RM_IHPSG13_1P_512x64%,$(SRAM)),sg13g2_buf_1)
+
 # ROUTING
 # The inputs get their antenna diodes before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rhc_stripe/global_route.tcl

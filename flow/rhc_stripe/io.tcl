@@ -7,7 +7,16 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set macro [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
-set band_bottom [expr {[$core yMin] / double($dbu) + $macro_height + $::env(MACRO_ROWS_HALO_Y)}]
+set banks 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
+    incr banks
+  }
+}
+set band_bottom [expr {[$core yMin] / double($dbu)}]
+if { $banks == 4 } {
+  set band_bottom [expr {$band_bottom + $macro_height + $::env(MACRO_ROWS_HALO_Y)}]
+}
 set band_top [expr {[$core yMax] / double($dbu) - $macro_height - $::env(MACRO_ROWS_HALO_Y)}]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 

@@ -1,0 +1,63 @@
+{
+  "top": "rhc_stripe",
+  "files": [
+    "rtl/rhc_pkg.sv",
+    "rtl/rhc_sram_256x64.sv",
+    "rtl/rhc_sram_512x64.sv",
+    "rtl/rhc_clock_gate.sv",
+    "rtl/rhc_bank.sv",
+    "rtl/rhc_shot_unit.sv",
+    "rtl/rhc_stencil_lane.sv",
+    "rtl/rhc_stencil.sv",
+    "rtl/rhc_stripe.sv"
+  ],
+  "inc": [],
+  "defines": {"RHC_TWO_BANKS": 1, "RHC_STENCIL_CELLS": 2, "RHC_PLL_FB_DIV": 11},
+  "clocks": [
+    {"port": "clk", "period_ns": 7.273, "target_ns": 7.273}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "rhc_tb",
+    "instance": "dut.u_stripe0",
+    "files": [
+      "rtl/rhc_clock_mux.sv",
+      "rtl/rhc_sync.sv",
+      "rtl/rhc_reset_sync.sv",
+      "rtl/rhc_shot_buffer.sv",
+      "rtl/rhc_dispatch.sv",
+      "rtl/rhc_stripe_link.sv",
+      "rtl/rhc_dose_scale.sv",
+      "rtl/rhc_out_queue.sv",
+      "rtl/rhc_regs.sv",
+      "rtl/rhc_reg_port.sv",
+      "rtl/rhc_pll_ctrl.sv",
+      "rtl/rhc_top.sv",
+      "views/rhc_pll_model.sv",
+      "tb/rhc_tb_reference.sv",
+      "tb/rhc_tb.sv"
+    ],
+    "inc": ["rtl"],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=resets",
+      "+test=regs",
+      "+test=readout",
+      "+test=boundary",
+      "+test=vectors",
+      "+test=held_resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rhc_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rhc_stripe/config.mk",
+    "sdc": ["constraints/rhc_stripe_b2.func.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
