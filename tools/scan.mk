@@ -77,3 +77,26 @@ scan-shift-sim-eco:
 	  --block-report $(call flow_reports,rhc_stripe)/scan_chains.rpt \
 	  --model views/rhc_pll_model.sv \
 	  --simulator $(SIMULATE) --work build/scan/shift_rhc_top_eco
+
+# The two-bank grade's top: its routed netlist with the two-bank partition's,
+# and its reset check at the grade's defines.
+B2_TOP_RESULTS = build/rhc_top_b2/flow/results/ihp-sg13g2/rhc_top/b2
+B2_TOP_REPORTS = build/rhc_top_b2/flow/reports/ihp-sg13g2/rhc_top/b2
+B2_STRIPE_RESULTS = build/rhc_stripe_b2/flow/results/ihp-sg13g2/rhc_stripe/b2
+B2_STRIPE_REPORTS = build/rhc_stripe_b2/flow/reports/ihp-sg13g2/rhc_stripe/b2
+
+.PHONY: scan-shift-sim-rhc_top_b2 reset-xcheck-rhc_top_b2
+scan-shift-sim-rhc_top_b2:
+	$(SIMULATION_ENV) scripts/scan_shift_sim --level rhc_top \
+	  --netlist $(B2_TOP_RESULTS)/$(SCAN_NETLIST) \
+	  --report $(B2_TOP_REPORTS)/scan_chains.rpt \
+	  --block-netlist $(B2_STRIPE_RESULTS)/$(SCAN_NETLIST) \
+	  --block-report $(B2_STRIPE_REPORTS)/scan_chains.rpt \
+	  --model views/rhc_pll_model.sv \
+	  --simulator $(SIMULATE) --work build/scan/shift_rhc_top_b2
+
+reset-xcheck-rhc_top_b2:
+	$(SIMULATION_ENV) scripts/reset_xcheck --design designs/rhc_top_b2.json \
+	  --netlist $(B2_TOP_RESULTS)/6_final.v \
+	  --block-netlist $(B2_STRIPE_RESULTS)/6_final.v \
+	  --simulator $(SIMULATE) --work build/scan/xcheck_rhc_top_b2
