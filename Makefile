@@ -45,17 +45,19 @@ synth: $(SYNTH_NETLISTS)
 
 # FUNCTION
 # Lock, design description and bench of each level.
-.PHONY: bench $(addprefix bench-,$(LEVELS))
+.PHONY: bench bench-b2 $(addprefix bench-,$(LEVELS) $(GRADE_LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
+bench-b2: $(addprefix bench-,$(GRADE_LEVELS))
 
-$(addprefix bench-,$(LEVELS)): bench-%:
+$(addprefix bench-,$(LEVELS) $(GRADE_LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/bench_$* $(SIGNOFF_ARGS)
 
 # The same with coverage and mutants, as CI runs it.
-.PHONY: verify $(addprefix verify-,$(LEVELS))
+.PHONY: verify verify-b2 $(addprefix verify-,$(LEVELS) $(GRADE_LEVELS))
 verify: $(addprefix verify-,$(LEVELS))
+verify-b2: $(addprefix verify-,$(GRADE_LEVELS))
 
-$(addprefix verify-,$(LEVELS)): verify-%:
+$(addprefix verify-,$(LEVELS) $(GRADE_LEVELS)): verify-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_$* $(SIGNOFF_ARGS)
 
 # CONSTRAINTS BEFORE ROUTING
@@ -73,9 +75,18 @@ early-rhc_top_nw: build/rhc_top/synth/rhc_top.v
 	$(SIGNOFF) run signoff/rhc_top_nw.toml --early build/rhc_top/synth/rhc_top.v --out build/signoff/early_rhc_top_nw \
 	  $(SIGNOFF_ARGS)
 
+# The two-bank grade's partition on its placement, and its top on its netlist.
+early-rhc_stripe_b2: layout-place-rhc_stripe_b2
+	$(SIGNOFF) run signoff/rhc_stripe_b2.toml --early $(call layout_results,rhc_stripe_b2)/3_place.odb.def \
+	  --out build/signoff/early_rhc_stripe_b2 $(SIGNOFF_ARGS)
+
+early-rhc_top_b2: build/rhc_top_b2/synth/rhc_top.v
+	$(SIGNOFF) run signoff/rhc_top_b2.toml --early build/rhc_top_b2/synth/rhc_top.v --out build/signoff/early_rhc_top_b2 \
+	  $(SIGNOFF_ARGS)
+
 # EQUIVALENCE
 .PHONY: equivalence
-equivalence: $(EQUIVALENCE_VERDICTS)
+equivalence: $(EQUIVALENCE_VERDICTS) $(EQUIVALENCE_VERDICTS_B2)
 
 # CONTINUOUS INTEGRATION
 # The partition is carried through global placement,
@@ -95,7 +106,8 @@ ci:
 	  "model tests=$(MAKE) model-test" \
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
 	  "bench, coverage and mutants of both levels=$(MAKE) -j 2 --output-sync=target verify SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
-	  "synthesis=$(MAKE) synth" \
+	  "bench, coverage and mutants of the two-bank levels=$(MAKE) -j 2 --output-sync=target verify-b2 SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
+	  "synthesis=$(MAKE) synth $(SYNTH_NETLISTS_B2)" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
 	  "floorplan targets=$(MAKE) layout-check-rhc_stripe" \
@@ -105,12 +117,18 @@ ci:
 	  "equivalence=$(MAKE) equivalence" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
 	  "early rhc_top=$(MAKE) early-rhc_top" \
-	  "early rhc_top_nw=$(MAKE) early-rhc_top_nw"
+	  "early rhc_top_nw=$(MAKE) early-rhc_top_nw" \
+	  "two-bank partition placement and floorplan targets=$(MAKE) layout-place-rhc_stripe_b2 && $(MAKE) layout-check-rhc_stripe_b2" \
+	  "two-bank partition layout and views=$(MAKE) layout-final-rhc_stripe_b2" \
+	  "two-bank top placement and floorplan targets=$(MAKE) layout-place-rhc_top_b2 && $(MAKE) layout-check-rhc_top_b2" \
+	  "early rhc_stripe_b2=$(MAKE) early-rhc_stripe_b2" \
+	  "early rhc_top_b2=$(MAKE) early-rhc_top_b2"
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: synthesis, both layouts to GDS, the whole sign-off of
-# the partition and then of the top, and the project's own checks. Every step
-# runs and the summary line counts the failures.
+# the partition and then of the top, and the project's own checks, for release
+# 1.6's three levels and then the two-bank grade's two. Every step runs and the
+# summary line counts the failures.
 .PHONY: signoff
 signoff:
 	scripts/ci_steps \
@@ -128,7 +146,16 @@ signoff:
 	  "derivative top sign-off=$(SIGNOFF) run signoff/rhc_top_nw.toml $(SIGNOFF_ARGS)" \
 	  "derivative top own checks=$(MAKE) own-checks-nw" \
 	  "derivative top scan shift=$(MAKE) scan-shift-sim-rhc_top_nw" \
-	  "derivative top reset X check=$(MAKE) reset-xcheck-rhc_top_nw"
+	  "derivative top reset X check=$(MAKE) reset-xcheck-rhc_top_nw" \
+	  "two-bank synthesis=$(MAKE) $(SYNTH_NETLISTS_B2)" \
+	  "two-bank partition layout=$(MAKE) layout-final-rhc_stripe_b2" \
+	  "two-bank partition sign-off=$(SIGNOFF) run signoff/rhc_stripe_b2.toml $(SIGNOFF_ARGS)" \
+	  "two-bank top layout=$(MAKE) layout-final-rhc_top_b2" \
+	  "two-bank top sign-off=$(SIGNOFF) run signoff/rhc_top_b2.toml $(SIGNOFF_ARGS)" \
+	  "two-bank own checks=$(MAKE) own-checks-b2" \
+	  "two-bank top scan shift=$(MAKE) scan-shift-sim-rhc_top_b2" \
+	  "two-bank top reset X check=$(MAKE) reset-xcheck-rhc_top_b2" \
+	  "two-bank clock gates and macro accesses=$(MAKE) activity-check-b2"
 
 # EARLIER RELEASES
 # A release is rebuilt from its recorded commit in a worktree of its own under

@@ -43,6 +43,11 @@ own-checks-eco:
 own-checks-nw:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=nw OWN_CHECKS_OUT=build/own_checks_nw
 
+# The same checks on the two-bank grade's levels.
+.PHONY: own-checks-b2
+own-checks-b2:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_VARIANT=b2 OWN_CHECKS_OUT=build/own_checks_b2
+
 # CLOCK GATES AND MACRO ACCESSES
 # A short bench of each level in the simulator, at RTL and on a netlist. The
 # partition's fails when a clock gate pulses or a bank macro is enabled while
