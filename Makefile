@@ -27,6 +27,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 	@echo "make views     hand-off views of both levels under build/handoff, and of the"
 	@echo "               derivative top with the notch at the north-west under build/handoff_nw"
+	@echo "make views-b2  hand-off views of the two-bank grade's levels under build/handoff_b2"
 
 # MODEL AND VECTORS
 .PHONY: model-test cases pll-views
@@ -256,7 +257,8 @@ power-report:
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, netlist, Liberty and SPEF for each corner, and the SDC
 # of each mode, with the PLL's views, the partition's budgets and the flat
-# timing reports, under build/handoff with a list of every file. The top's
+# timing reports, under build/handoff with a list of every file. Each SDC is
+# handed off as one file, with the files that it sources written in. The top's
 # abstract keeps the notch free of obstructions, so that the shot formatter can
 # be placed there. The integrator's check then reads each level's views on
 # their own.
@@ -271,13 +273,15 @@ power-report:
 # scan_clk.
 # Release 1.4 handed off the ECO's top; from release 1.5 its change is in the
 # RTL, and the top handed off is the base layout again.
-# Another database of the top is handed off by naming it,
-# the folder of its GDS and DEF, its sign-off folder and output folders of its
-# own (HANDOFF, HANDOFF_WORK, HANDOFF_CHECK, HANDOFF_TOP_DATABASE,
-# HANDOFF_TOP_LAYOUT and HANDOFF_TOP_SIGNOFF).
+# Another set of levels is handed off by naming its levels and set, the folders
+# of their databases, layouts and sign-off runs, and output folders of its own
+# (HANDOFF, HANDOFF_WORK, HANDOFF_CHECK, HANDOFF_VARIANT, and HANDOFF_STRIPE_*
+# and HANDOFF_TOP_* for the LEVEL, DATABASE, LAYOUT and SIGNOFF of each).
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CHECK ?= build/handoff_check
+HANDOFF_VARIANT ?= base
+HANDOFF_STRIPE_LEVEL ?= rhc_stripe
 HANDOFF_STRIPE_DATABASE ?= $(call layout_results,rhc_stripe)/6_final.odb
 HANDOFF_STRIPE_LAYOUT ?= $(PARTITION_FINAL)
 HANDOFF_STRIPE_SIGNOFF ?= build/signoff/rhc_stripe
@@ -287,14 +291,12 @@ HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
 HANDOFF_TOP_SIGNOFF ?= build/signoff/rhc_top
 
 HANDOFF_MODES = func shift
-HANDOFF_STRIPE_FILES = $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.gds \
-  $(foreach mode,$(HANDOFF_MODES),constraints/rhc_stripe.$(mode).sdc)
-HANDOFF_TOP_FILES = $(HANDOFF_TOP_LAYOUT)/rhc_top.gds \
-  $(foreach mode,$(HANDOFF_MODES),constraints/rhc_top.$(mode).sdc) constraints/rhc_top.period.sdc
+# A mode's constraints of a level, or the module's own where the level shares them
+handoff_sdc = $(firstword $(wildcard constraints/$(call layout_source,$(1)).$(2).sdc) constraints/$(3).$(2).sdc)
 HANDOFF_PLL_FILES = views/rhc_pll.lef $(foreach corner,$(VIEW_CORNERS),views/rhc_pll_$(corner).lib) views/rhc_pll_model.sv
-handoff_tool = --work $(HANDOFF_WORK) $(own_check_tool)
+handoff_tool = --work $(HANDOFF_WORK) --variant $(HANDOFF_VARIANT) $(own_check_tool)
 
-.PHONY: views handoff-views handoff-views-nw handoff-check
+.PHONY: views views-b2 handoff-views handoff-views-nw handoff-check
 views: handoff-views handoff-views-nw
 
 # The derivative top's hand-off is a set of its own, with the same partition.
@@ -304,16 +306,28 @@ handoff-views-nw:
 	  HANDOFF_TOP_DATABASE=$(call layout_results,rhc_top_nw)/6_final.odb HANDOFF_TOP_LAYOUT=$(TOP_NW_FINAL) \
 	  HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_nw
 
-handoff-views: layout-final-rhc_stripe layout-final-$(HANDOFF_TOP_LEVEL)
+# The two-bank grade's hand-off is a set of its own, both levels with it.
+views-b2:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_b2 HANDOFF_WORK=build/handoff_b2_work \
+	  HANDOFF_CHECK=build/handoff_b2_check HANDOFF_VARIANT=b2 HANDOFF_STRIPE_LEVEL=rhc_stripe_b2 \
+	  HANDOFF_STRIPE_DATABASE=$(call layout_results,rhc_stripe_b2)/6_final.odb \
+	  HANDOFF_STRIPE_LAYOUT=$(PARTITION_B2_FINAL) HANDOFF_STRIPE_SIGNOFF=build/signoff/rhc_stripe_b2 \
+	  HANDOFF_TOP_LEVEL=rhc_top_b2 HANDOFF_TOP_DATABASE=$(call layout_results,rhc_top_b2)/6_final.odb \
+	  HANDOFF_TOP_LAYOUT=$(TOP_B2_FINAL) HANDOFF_TOP_SIGNOFF=build/signoff/rhc_top_b2
+
+handoff-views: layout-final-$(HANDOFF_STRIPE_LEVEL) layout-final-$(HANDOFF_TOP_LEVEL)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rhc_stripe $(HANDOFF)/rhc_top $(HANDOFF)/rhc_pll
-	cp $(HANDOFF_STRIPE_FILES) $(HANDOFF)/rhc_stripe/
-	cp $(HANDOFF_TOP_FILES) $(HANDOFF)/rhc_top/
+	cp $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.gds $(HANDOFF)/rhc_stripe/
+	cp $(HANDOFF_TOP_LAYOUT)/rhc_top.gds $(HANDOFF)/rhc_top/
+	$(foreach mode,$(HANDOFF_MODES),scripts/inline_sdc $(call handoff_sdc,$(HANDOFF_STRIPE_LEVEL),$(mode),rhc_stripe) \
+	  --out $(HANDOFF)/rhc_stripe/rhc_stripe.$(mode).sdc && \
+	  scripts/inline_sdc $(call handoff_sdc,$(HANDOFF_TOP_LEVEL),$(mode),rhc_top) --out $(HANDOFF)/rhc_top/rhc_top.$(mode).sdc && ) true
 	cp $(HANDOFF_PLL_FILES) $(HANDOFF)/rhc_pll/
 	scripts/level_views --level rhc_stripe --database $(HANDOFF_STRIPE_DATABASE) \
 	  --def $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.def --signoff $(HANDOFF_STRIPE_SIGNOFF) --views $(HANDOFF) $(handoff_tool)
 	for name in $(PARTITION_VIEW_FILES); do \
-	  cmp $(HANDOFF)/rhc_stripe/$$name $(PARTITION_FINAL)/$$name || \
+	  cmp $(HANDOFF)/rhc_stripe/$$name $(HANDOFF_STRIPE_LAYOUT)/$$name || \
 	    { echo "FAIL the top's layout read another $$name than the one handed off"; exit 1; }; \
 	done
 	scripts/level_views --level rhc_top --database $(HANDOFF_TOP_DATABASE) \
@@ -332,9 +346,11 @@ handoff-views: layout-final-rhc_stripe layout-final-$(HANDOFF_TOP_LEVEL)
 handoff-check:
 	status=0; \
 	scripts/handoff_check --level rhc_top --views $(HANDOFF) --def $(HANDOFF_TOP_LAYOUT)/rhc_top.def \
-	  --signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF_CHECK)/rhc_top $(own_check_tool) || status=1; \
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF_CHECK)/rhc_top --variant $(HANDOFF_VARIANT) $(own_check_tool) \
+	  || status=1; \
 	scripts/handoff_check --level rhc_stripe --views $(HANDOFF) --def $(HANDOFF_STRIPE_LAYOUT)/rhc_stripe.def \
-	  --signoff $(HANDOFF_STRIPE_SIGNOFF) --out $(HANDOFF_CHECK)/rhc_stripe $(own_check_tool) || status=1; \
+	  --signoff $(HANDOFF_STRIPE_SIGNOFF) --out $(HANDOFF_CHECK)/rhc_stripe --variant $(HANDOFF_VARIANT) $(own_check_tool) \
+	  || status=1; \
 	exit $$status
 
 .PHONY: clean

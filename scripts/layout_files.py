@@ -286,6 +286,12 @@ def common_options(parser, tool=True):
                                             " (default: OpenSTA for timing, OpenROAD for layouts)")
 
 
+def variant_option(parser):
+    """The set of levels of a script that writes or reads hand-off views."""
+    parser.add_argument("--variant", choices=("base", "nw") + GRADES, default="base",
+                        help="set of levels: release 1.6's (base, nw) or a grade's, whose constraints and SRAMs it takes")
+
+
 def parse_options(parser):
     global BUILD_DIR, VARIANT
     args = parser.parse_args()
