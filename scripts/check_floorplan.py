@@ -2,6 +2,7 @@
 """Hold a placed layout (DEF) and its flow settings to the floorplan targets."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -260,6 +261,14 @@ def mirror_design(design, masters):
         segments[:] = [(layer, flip(rect)) for layer, rect in segments]
 
 
+# The partition's bank macros, two where its design description defines
+# RHC_TWO_BANKS and four otherwise, as the RTL takes them.
+def description_banks(level):
+    with open(os.path.join(PROJECT_DIR, "designs", f"{level}.json")) as description:
+        defines = json.load(description).get("defines") or {}
+    return 2 if str(defines.get("RHC_TWO_BANKS", 0)) == "1" else 4
+
+
 # REPORT
 
 class Report:
@@ -389,14 +398,15 @@ def check_outline(report, design, settings):
     return same
 
 
-def check_stripe(report, design, settings, masters):
+def check_stripe(report, design, settings, masters, expected):
     die = bounding_box(design["die"])
     core = tuple(float(value) for value in settings["CORE_AREA"].split())
 
     # Four banks stand in two rows around the band, two in one row above it.
     banks = instances_of(design, settings["SRAM_MASTER"])
-    report.check("bank macros", len(banks) in (2, 4), f"{len(banks)} of {settings['SRAM_MASTER']}")
-    if len(banks) not in (2, 4):
+    report.check("bank macros", len(banks) == expected,
+                 f"{len(banks)} of {settings['SRAM_MASTER']}, where the design description gives {expected}")
+    if len(banks) != expected:
         return
     boxes = {name: footprint(design["components"][name], masters) for name in banks}
     upper = [name for name in banks if on_line(boxes[name][3], core[3])]
@@ -662,7 +672,7 @@ def main():
     if not check_outline(report, design, settings):
         pass
     elif level == "rhc_stripe":
-        check_stripe(report, design, settings, masters)
+        check_stripe(report, design, settings, masters, description_banks(args.level or level))
         check_scan(report, design, settings,
                    [(("PIN", f"scan_in[{i}]"), ("PIN", f"scan_out[{i}]")) for i in range(2)])
     elif level == "rhc_top":
