@@ -80,6 +80,21 @@ activity-check-top-rtl:
 activity-check-top-netlist: $(ACTIVITY_TOP_NETLIST)
 	$(activity_check) --level top --netlist $(ACTIVITY_TOP_NETLIST) --work build/activity/top_netlist
 
+# The same on the two-bank grade's RTL and synthesized netlists, at the
+# defines of its design descriptions.
+activity_check_b2 = $(activity_check) --design designs/rhc_$(1)_b2.json --partition designs/rhc_stripe_b2.json
+
+.PHONY: activity-check-b2
+activity-check-b2: build/rhc_stripe_b2/synth/rhc_stripe.v build/rhc_top_b2/synth/rhc_top.v
+	status=0; \
+	$(call activity_check_b2,stripe) --level stripe --work build/activity_b2/rtl || status=1; \
+	$(call activity_check_b2,stripe) --level stripe --netlist build/rhc_stripe_b2/synth/rhc_stripe.v \
+	  --work build/activity_b2/netlist || status=1; \
+	$(call activity_check_b2,top) --level top --work build/activity_b2/top_rtl || status=1; \
+	$(call activity_check_b2,top) --level top --netlist build/rhc_top_b2/synth/rhc_top.v \
+	  --work build/activity_b2/top_netlist || status=1; \
+	exit $$status
+
 # RESET REACH
 # The bench's resets runs with a probe bound into the top, outside sign-off. It
 # fails unless some core reset meets each register that a surviving mutant
