@@ -36,10 +36,9 @@ proc clock_gate_of { flop } {
 }
 
 # LEAD STAGE
-# A 512x64 read needs more lead than the gate and its branch give (0.43 ns at
-# the slow corner in a first layout against the 0.47 ns least), so a buffer
-# goes between the capture gate and the branch below it. It is placed on the
-# gate, and the repair's legalization moves it beside it.
+# A 512x64 read needs more lead than the gate and its branch give, so a cell
+# (SRAM_LEAD_BUFFER) goes between the capture gate and the branch below it. It
+# is placed on the gate, and the repair's legalization moves it beside it.
 proc lead_stage { gate } {
   set block [ord::get_db_block]
   set output [$gate findITerm GCLK]

@@ -64,8 +64,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # SRAM LEAD
 # The 512x64 bank's clock must lead its capture flops by 0.47 to 0.80 ns at the
 # slow corner, more than the capture gate and its branch give, so the branch
-# gets a buffer of its own below the gate (flow/macro_clocks.tcl).
-export SRAM_LEAD_BUFFER = $(if $(filter RM_IHPSG13_1P_512x64%,$(SRAM)),sg13g2_buf_1)
+# gets a delay cell of its own below the gate (flow/macro_clocks.tcl). On the
+# routed levels, flat, the slow leads were 0.36 to 0.37 ns with sg13g2_buf_1
+# there, 0.46 to 0.47 ns with sg13g2_dlygate4sd1_1 and 0.54 to 0.55 ns with
+# this cell, whose fast leads are 0.23 ns against at most 0.40.
+export SRAM_LEAD_BUFFER = $(if $(filter RM_IHPSG13_1P_512x64%,$(SRAM)),sg13g2_dlygate4sd2_1)
 
 # ROUTING
 # The inputs get their antenna diodes before global routing.
