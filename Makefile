@@ -98,7 +98,9 @@ equivalence: $(EQUIVALENCE_VERDICTS) $(EQUIVALENCE_VERDICTS_B2)
 # and macro places and orientations, channels, PLL halo). The bench, coverage and mutant checks of both levels run side by
 # side, each eight simulations at a time, because most of their time goes into
 # building the simulations, which keep few cores busy. Their verdicts do not
-# depend on these counts, and each level's output stays in one piece.
+# depend on these counts, and each level's output stays in one piece. The
+# two-bank grade's levels follow by the same steps, its partition through the
+# same placement gate.
 CI_SIGNOFF_ARGS ?= -j 8
 
 .PHONY: ci
@@ -120,6 +122,7 @@ ci:
 	  "early rhc_top=$(MAKE) early-rhc_top" \
 	  "early rhc_top_nw=$(MAKE) early-rhc_top_nw" \
 	  "two-bank partition placement and floorplan targets=$(MAKE) layout-place-rhc_stripe_b2 && $(MAKE) layout-check-rhc_stripe_b2" \
+	  "two-bank placement gate=$(MAKE) layout-gate-rhc_stripe_b2" \
 	  "two-bank partition layout and views=$(MAKE) layout-final-rhc_stripe_b2" \
 	  "two-bank top placement and floorplan targets=$(MAKE) layout-place-rhc_top_b2 && $(MAKE) layout-check-rhc_top_b2" \
 	  "early rhc_stripe_b2=$(MAKE) early-rhc_stripe_b2" \
