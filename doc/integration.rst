@@ -525,3 +525,42 @@ tops. The spine is 352.32 um wide.
   the west edge in ``rhc_top`` and the east edge in ``rhc_top_nw``.
 - The partition's power on the stated workload is 18.49 mW against release 1.5's 16.17 mW, since
   its diffusion step reads each row twice; the chip's supply plan should take the new figure.
+
+Release 1.7: the two-bank grade
+-------------------------------
+
+The grade is a second product built from the same RTL: ``rhc_stripe_b2`` and ``rhc_top_b2``,
+with two RM_IHPSG13_1P_512x64_c2_bm_bist banks in each partition (12 SRAM macros in all: eight in
+the partitions and the shot buffer's four 256x64) and a 137.5 MHz core clock, the 25 MHz reference
+times 11 / 2 (specification, section Release 1.7). Its hand-off set is written by ``make
+views-b2`` under ``build/handoff_b2``. Module names, ports, registers, pin order and pin edges are
+those of release 1.6. The grade takes a shot straddling two words of a stripe at one every three
+cycles and runs a diffusion step in 2,090 cycles; a clear after a core reset takes 512 cycles,
+during which shot_in_ready stays low.
+
+.. table:: The two-bank top (run r54, printed by ``scripts/integration_figures.py``)
+
+   ============================  ==============================================
+   Item                          rhc_top_b2
+   ============================  ==============================================
+   bounding box                  3,649.92 x 1,368.36 um (4,994,405 um2)
+   notch, inner corner           (2,029.44, 975.24), notch 1,620.48 x 393.12 um
+   u_stripe0, u_stripe1          (0, 0), (0, 496.28) N
+   u_stripe2, u_stripe3          (2,029.44, 496.28), (2,029.44, 0) FN
+   u_pll                         (1,725.12, 0.00) N
+   shot_in_*, core_clk_out_in    west, Metal3, y 1,115.10 to 1,214.22
+   shot_out_*, core_clk_out      wall x = 2,029.44, Metal3, y 1,102.50 to 1,241.10
+   reg_*, clocks, resets, test   north, Metal2, x 1,630.56 to 2,019.36
+   VDDA, VSSA pads               south, x 1,713.12 and 1,937.12
+   VDD straps (TopMetal2)        27, 6.0 um, y 37 to 1,337
+   VSS straps (TopMetal2)        28, 6.0 um, y 12 to 1,362
+   ============================  ==============================================
+
+- The partition is 1,620.48 x 476.28 um, with both banks along its north edge (R0, pins down) and
+  its pins on the east edge at the band's height. The channel between the partitions of a column
+  is 20 um, and the spine 408.96 um.
+- The forwarded clocks keep the interface's leads: after the trim, core_clk_out leads its port
+  registers by 1.374, 0.856 and 0.579 ns and core_clk_out_in by 0.968, 0.590 and 0.395 ns at the
+  slow, typical and fast corners (run r54). A neighbour builds its tree to the same table as for
+  release 1.6, at the grade's period.
+- Port budgets are the same shares of the longer period.

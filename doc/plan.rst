@@ -1958,10 +1958,13 @@ Floorplan of the grade
 Partition. Both macros stand side by side along the north edge of the core, R0 with their pins
 down, and the logic band lies below them. The core width is release 1.6's, two macros, a 9.6 um gap
 and the 36 um pin strip, with the pins on the east edge at the band's height. The capture flops
-sit in the rows under each macro's pins, and the stencil's hub (sequencer, bank address and
-deposit registers, capture selects) is placed in a region under the gap between the macros, where
-both macros' pins are nearest, at a density that leaves its routing room. In release 1.6 this hub
-alone left global routing 38 tracks over the reserve.
+sit in the rows under each macro's pins. The stencil's hub (sequencer, bank address and deposit
+registers, capture selects) lies between the lanes and line buffer on the west and the shot unit
+and pins on the east, under the banks' control pins, which stand in the middle of each macro's pin
+edge. In release 1.6 this hub alone left global routing 38 tracks over the reserve. A placement
+region for it was tried and made routing worse (run r54), so its place follows from this floorplan
+and the band's density. The pin strip east of the banks lies above the band, out of the spare
+groups' reach from it, and is blocked.
 
 .. list-table:: Partition outline (estimate)
    :header-rows: 1
@@ -1987,6 +1990,62 @@ them (spine less the PLL and its halo, and the band's logic strip) was about 779
 um, and at 1,383 um of height the spine needs about 408 um. The bounding box is then about
 3,649 x 1,383 um (5,050,000 um2), against 5,300,000 um2.
 
+
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Routed standard-cell area of the partition by unit, um2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Release 1.6 (run r53)
+     - Estimate
+     - Two-bank grade (run r55)
+   * - banks
+     - 49,835
+     - 26,000
+     - 31,508
+   * - shot unit
+     - 76,855
+     - 80,000
+     - 66,354
+   * - line buffers
+     - 35,991
+     - 45,000 with the held words
+     - 35,063
+   * - stencil lanes
+     - 98,081
+     - 49,000
+     - 50,148
+   * - stencil other, held words included
+     - 19,760
+     - 22,000
+     - 33,441
+   * - clock tree
+     - 9,025
+     - 8,000
+     - 6,350
+   * - ports and other
+     - 12,632
+     - 12,600
+     - 10,602
+   * - total
+     - 302,179
+     - 242,600
+     - 233,467
+
+- The partition is 1,620.48 x 476.28 um (771,806 um2, 126 rows), against the estimate of 784,000 and
+  the bound of 830,000 um2. The top is 3,649.92 x 1,368.36 um (4,994,405 um2) with a spine of
+  408.96 um, against the estimates of 5,050,000 um2 and 408 um (run r54).
+- The banks' shared logic (address and data selects, deposit history) came out larger than half of
+  release 1.6's, because each bank now takes the shot's second word and a ninth address bit; the
+  shot unit came out smaller, since its cell selection no longer skews the bank by the word.
+- The held centre and south words (128 flops) count under stencil other.
+- The stencil's hub needed no region: a region made global routing worse (run r54), and without
+  one it ends 5 tracks over the reserve, against 38 in release 1.6.
+- The banks' lead is 0.548 to 0.555 ns at the slow corner and 0.224 to 0.227 ns at the fast one,
+  from the capture gate, a delay cell (sg13g2_dlygate4sd2_1) and the branch (run r54).
 
 Limitations and open items
 --------------------------

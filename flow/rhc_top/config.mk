@@ -126,7 +126,7 @@ export FORWARDED_CLOCK_FIT = 0.005
 # routed less tree step, core_clk_out -0.014 / -0.043 ns and core_clk_out_in
 # -0.045 / -0.070 ns in rhc_top, -0.182 / -0.118 and -0.009 / -0.046 ns in
 # rhc_top_nw (slow / fast), so the targets are set for each top.
-# The two-bank grade's top took its own on its first layout (run r55): routed
+# The two-bank grade's top took its own on its first layout (run r54): routed
 # less tree step -0.035 / -0.051 ns for core_clk_out and -0.048 / -0.060 ns for
 # core_clk_out_in.
 ifeq ($(NOTCH_CORNER),nw)
