@@ -14,6 +14,54 @@ port and the PLL.
 
 ## Status
 
+Release 1.7 adds a cheaper grade of the engine, built from the same RTL and scripts with settings
+(`RHC_TWO_BANKS`, `RHC_STENCIL_CELLS`, `RHC_PLL_FB_DIV` in each level's design description): two
+512x64 banks a partition, 12 SRAM macros in all against 20, two stencil cells a cycle and
+137.5 MHz, as the levels `rhc_stripe_b2` and `rhc_top_b2` (specification, section Release 1.7).
+Release 1.6's three levels stay as they are: at their settings the RTL synthesizes to their
+netlists byte for byte (run r52), and `make release RELEASE=1.6` gives run r51's DEFs and SIGNOFF
+PASS (run r53). **The two-bank grade is not signed off**: its layouts meet their physical targets,
+but its benches did not yet carry the grade's expectations, so every bench-based check of both
+levels fails at that setting, and no release run of all five levels was made (see below).
+
+![The two-bank grade's top, routed, run r54](doc/images/rhc_top_b2_routed.png)
+
+![The two-bank partition, routed, run r54: both banks along the north edge](doc/images/rhc_stripe_b2_routed.png)
+
+| Target | `rhc_top` (release 1.6, run r51) | `rhc_top_b2` (runs r54, r55) |
+|---|---|---|
+| SRAM macros | 20 | 12 |
+| core clock | 162.5 MHz | 137.5 MHz |
+| rate, step, latency (bench) | 0.835, 1,056 cycles, 15 | 0.729 (goal 0.624), 2,090 cycles (limit 2,200), 15 |
+| partition outline (bound) | 961,690 um2 (1,000,000) | 771,806 um2 (830,000) |
+| top bounding box (bound) | 5,759,022 um2 (5,880,000) | 4,994,405 um2 (5,300,000) |
+| spine, notch | 352.32 um, 1,620.48 x 393.12 um | 408.96 um, 1,620.48 x 393.12 um |
+| partition setup / hold | +0.589 / +0.073 ns | +0.569 / +0.075 ns (timing and layout groups, run r54) |
+| top setup / hold | +0.488 / +0.039 ns | +1.02 / +0.023 ns (flow's final report, run r54) |
+| SRAM lead, slow | 0.32 to 0.35 ns (0.20 to 0.80) | 0.548 to 0.555 ns (0.47 to 0.80) |
+| forwarded clock leads, worst miss | 0.020 ns | 0.010 ns |
+| partition global-route overflow | 38 tracks | 5 tracks |
+
+| Partition unit (routed standard cells, um2) | Release 1.6 (r53) | Two-bank (r55) |
+|---|---|---|
+| banks | 49,835 | 31,508 |
+| shot unit | 76,855 | 66,354 |
+| line buffers | 35,991 | 35,063 |
+| stencil lanes | 98,081 | 50,148 |
+| stencil other | 19,760 | 33,441 |
+| clock tree | 9,025 | 6,350 |
+| ports, spares and other | 12,632 | 10,602 |
+| **total** | **302,179** | **233,467** |
+
+Closed in release 1.7 (commit dbbfd9c and earlier): the grade's specification and its review
+(B2-1 to B2-7, B2R-1 to B2R-3), the RTL by settings with the cycle-6 synthesis trial (run r52),
+both b2 layouts inside their area bounds with every own check passing on them (run r54), release
+1.6 rebuilt (run r53), and run r48's overflow map redrawn so that it reads the 38 tracks of the
+text. Still open: the benches at the two-bank setting (straddling-run floor, dose-clamped offsets,
+partition bench spacing and edge timing, activity counts), and with them the grade's bench,
+coverage, mutant and gate-level checks and its sign-off record; the release run of all five
+levels; CI's time with the grade's verification added.
+
 Release 1.6 is the same engine in less silicon: the partition is 961,690 um2 (release 1.5:
 1,053,571) and each top's bounding box 5,759,022 um2 (6,151,672), under the goals of 1,000,000
 and 5,880,000 um2, at the same function, cycle counts, clock and 52% partition utilization.
