@@ -385,6 +385,32 @@ The top activity bench holds the word store's new dose-field gates to their rule
 With every dose field's gate opened at each write-back, it failed at the first write-back ("dose
 fields of 19 word store entries loaded, expected 1").
 
+Release 1.7 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.7 runs the same benches at both bank settings, with the setting taken from ``rhc_pkg``.
+At the four-bank setting every case of release 1.6 runs with its expectations, and both levels of
+release 1.6 pass their whole sign-off (run r53). At the two-bank setting the benches were run
+unchanged on the grade's RTL (runs r52, r54, r55), against the model:
+
+- The workload run passes with rate 729 milli (goal 624), step 2,090 cycles and latency 15, and
+  ``+test=random``, ``resets``, ``regs``, ``readout``, ``vectors``, ``diffusion_limit`` and
+  ``held_resets`` pass, so the grade's straddling shots, stencil schedule and edge cells agree
+  with the model in those runs. The first run stopped on the bank's pending-deposit assertion at
+  two plain shots and a straddling one (design review B2R-1), which the dispatcher's rule fixed.
+- ``+test=boundary`` fails: its run of 600 straddling shots takes one every three cycles (333
+  milli), below the four-bank floor of 490 that the bench still holds. The specification's floor
+  at this setting is 323.
+- ``+test=dose_clamped`` fails: its CTRL.READOUT offsets (14 to 25 reference cycles) were set for
+  release 1.6's ratio of core to reference cycles.
+- The partition bench and the activity benches still hold the four-bank spacing, edge timing,
+  clear length and access counts.
+
+These expectations, and the new cases of back-to-back straddling shots, the 512-cycle clear and
+hot edge cells across every stripe pair at two cells, were being written for the setting and did
+not land in release 1.7, so coverage and mutants at the two-bank setting were not measured. The
+grade's bench, coverage, mutant and gate-level checks stand as open items.
+
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
