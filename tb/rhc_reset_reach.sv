@@ -6,7 +6,7 @@ module rhc_reset_reach (
   input logic       core_reset_n,
   input logic       upward_valid_early,   // stages 0 and 1, which a reset of two edges leaves in stages 2 and 3
   input logic       step_start_q,         // u_stripe3
-  input logic       newer_valid,          // u_stripe2, bank 3
+  input logic       newer_valid,          // u_stripe2, its last bank
   input logic [3:0] cmd_valid_q           // every partition
 );
 
@@ -35,8 +35,8 @@ module rhc_reset_reach (
   end
 
   final begin
-    $display("RESET REACH %0d core resets; held 1 at the reset: upward_valid %0d, u_stripe3 step_start_q %0d, u_stripe2 bank 3 newer_valid %0d, cmd_valid_q of stripes 3 to 0 %0d %0d %0d %0d",
-             resets, reached[6], reached[5], reached[4], reached[3], reached[2], reached[1], reached[0]);
+    $display("RESET REACH %0d core resets; held 1 at the reset: upward_valid %0d, u_stripe3 step_start_q %0d, u_stripe2 bank %0d newer_valid %0d, cmd_valid_q of stripes 3 to 0 %0d %0d %0d %0d",
+             resets, reached[6], reached[5], rhc_pkg::BANKS - 1, reached[4], reached[3], reached[2], reached[1], reached[0]);
   end
 
 endmodule
@@ -46,6 +46,6 @@ bind rhc_top rhc_reset_reach u_reset_reach (
   .core_reset_n       (core_reset_n),
   .upward_valid_early (|{u_link.upward_valid[1], u_link.upward_valid[0]}),
   .step_start_q       (u_stripe3.step_start_q),
-  .newer_valid        (u_stripe2.g_bank[3].u_bank.newer_valid),
+  .newer_valid        (u_stripe2.g_bank[rhc_pkg::BANKS - 1].u_bank.newer_valid),
   .cmd_valid_q        ({u_stripe3.cmd_valid_q, u_stripe2.cmd_valid_q, u_stripe1.cmd_valid_q, u_stripe0.cmd_valid_q})
 );

@@ -18,6 +18,7 @@ package rhc_activity_pkg;
 
   int macros;
   string macro_name [MAX_UNITS];
+  int macro_bank [MAX_UNITS];
   int macro_reads [MAX_UNITS];
   int macro_writes [MAX_UNITS];
 
@@ -38,6 +39,7 @@ package rhc_activity_pkg;
 
   function automatic int add_macro(string name);
     macro_name[macros] = name;
+    macro_bank[macros] = index_after(name, "g_bank[");
     macro_reads[macros] = 0;
     macro_writes[macros] = 0;
     macros++;
@@ -51,6 +53,22 @@ package rhc_activity_pkg;
       end
     end
     return 1'b0;
+  endfunction
+
+  // The number written right after a part of the name, such as the 1 of "g_bank[1]"
+  function automatic int index_after(string text, string part);
+    int value;
+    for (int start = 0; start + part.len() <= text.len(); start++) begin
+      if (text.substr(start, start + part.len() - 1) == part) begin
+        value = 0;
+        for (int position = start + part.len(); position < text.len() && text[position] >= "0" && text[position] <= "9";
+             position++) begin
+          value = value * 10 + (text[position] - "0");
+        end
+        return value;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic void clear_counts();
@@ -130,19 +148,40 @@ bind RM_IHPSG13_1P_256x64_c2_bm_bist rhc_macro_access_watch u_macro_access_watch
   .A_REN (A_REN)
 );
 
+bind RM_IHPSG13_1P_512x64_c2_bm_bist rhc_macro_access_watch u_macro_access_watch (
+  .A_CLK (A_CLK),
+  .A_MEN (A_MEN),
+  .A_WEN (A_WEN),
+  .A_REN (A_REN)
+);
+
 module rhc_stripe_activity_tb;
 
   import rhc_activity_pkg::*;
 
   localparam int SETTLE_CYCLES = 32;   // longest tail of a shot, step or clear in the partition
   localparam int IDLE_WINDOW = 200;
-  localparam int STEP_LIMIT = 1100;
+  localparam int STEP_LIMIT = 1100 * 4 / rhc_pkg::STENCIL_CELLS;
   localparam int MIN_IDLE_CYCLES = 4 * (IDLE_WINDOW - SETTLE_CYCLES);
-  localparam int BANKS = 4;
   localparam int LINE_GATES = 8;
-  localparam int BANK_WORDS = 256;     // each bank holds 32 rows of eight words
   localparam int ROWS = 128;
-  localparam int CENTRE_READS = 11 * ROWS / BANKS;  // centre row read again, 11 words a sweep
+
+  // BANK SETTING
+  // Each bank holds ROWS / BANKS rows of eight words. Commands come three or more cycles apart,
+  // which every bank setting allows.
+  localparam int BANKS = rhc_pkg::BANKS;
+  localparam int BANK_WORDS = ROWS / BANKS * 8;
+
+  // Reads of one bank in a step. At four banks every word is read once as the south row, and the
+  // centre row 11 words a sweep from the two banks of its parity. At two banks every word is read
+  // once as the centre row and once as the south row, but for row 0, of which the south read takes
+  // word 7 alone, for the higher stripe. Rows 128 and -1 read as zeros without an access.
+  function automatic int step_reads(int bank);
+    if (BANKS == 4) begin
+      return BANK_WORDS + 11 * ROWS / BANKS;
+    end
+    return 2 * BANK_WORDS - ((bank == 0) ? 7 : 0);
+  endfunction
 
   // Without +period_ns the clock is the core clock of the PLL ratio that the design is built
   // with, from the 40 ns reference.
@@ -305,17 +344,17 @@ module rhc_stripe_activity_tb;
     end
   endtask
 
-  // A step reads each old row once as the south row, reads it again as the centre row in the
-  // next sweep (11 words a sweep from the row's two banks, which are idle then), and writes each
-  // new row once. Each north line buffer word loads once for every row read. Row 128 reads as
-  // zeros without an access.
+  // A step reads each old row as the south row and again as the centre row, and writes each new
+  // row once. Each north line buffer word loads once for every row read.
   task automatic check_step();
     int line_gates;
 
     for (int index = 0; index < macros; index++) begin
-      if (macro_reads[index] != BANK_WORDS + CENTRE_READS || macro_writes[index] != BANK_WORDS) begin
-        fail($sformatf("step: %s read %0d and wrote %0d words, expected %0d and %0d", macro_name[index],
-                       macro_reads[index], macro_writes[index], BANK_WORDS + CENTRE_READS, BANK_WORDS));
+      if (macro_bank[index] < 0 || macro_bank[index] >= BANKS || macro_reads[index] != step_reads(macro_bank[index]) ||
+          macro_writes[index] != BANK_WORDS) begin
+        fail($sformatf("step: %s (bank %0d) read %0d and wrote %0d words, expected %0d and %0d", macro_name[index],
+                       macro_bank[index], macro_reads[index], macro_writes[index], step_reads(macro_bank[index]),
+                       BANK_WORDS));
       end
     end
     line_gates = 0;

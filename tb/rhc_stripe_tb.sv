@@ -6,6 +6,15 @@ module rhc_stripe_tb;
 
   import rhc_pkg::*;
 
+  // BANK SETTING
+  // A clear writes every word of a bank in one cycle each. With two banks a straddling command
+  // (stripe-local column mod 4 = 3 below 31, fx above 0) reads two words from each bank, so it comes
+  // three cycles after the command before it and three before the next one. Commands are otherwise
+  // two cycles apart.
+  localparam int CLEAR_LENGTH = (128 / BANKS) * 8;
+  localparam int CLEAR_SETTLE_LIMIT = 4;   // cycles from step_clear to step_done beyond the clear
+  localparam int STRADDLE_SPACING = (BANKS == 2) ? 3 : 2;
+
   // CLOCK AND RESET
   // Without +period_ns the clock is the core clock of the PLL ratio that the design is built
   // with, from the 40 ns reference.
@@ -199,8 +208,24 @@ module rhc_stripe_tb;
 
   // SHOTS
   // Inputs change on the falling edge; the partition's input register takes them on the next rising edge.
+  longint last_command = -100;
+  bit last_straddled = 1'b0;
+  int straddling_shots = 0;
+
+  function automatic bit straddles(int column, int fx);
+    return column >= 0 && column < 31 && (column & 3) == 3 && fx > 0;
+  endfunction
+
   task automatic shot(int row, int fy, int column, int fx, int heat, int gap);
     expectation_t item;
+    bit straddling;
+    straddling = straddles(column, fx);
+    while (cycle - last_command < ((straddling || last_straddled) ? STRADDLE_SPACING : 2)) begin
+      @(negedge clk);
+    end
+    last_command = cycle;
+    last_straddled = straddling;
+    straddling_shots += int'(straddling);
     cmd_valid = 1'b1;
     cmd_row = 8'(row);
     cmd_fy = 5'(fy);
@@ -290,6 +315,30 @@ module rhc_stripe_tb;
 
   // A step or clear must drop the forwarding history, so the cells of the last deposits are
   // read back first.
+  // Straddling and plain shots mixed at the shortest spacing, on one pair of rows and the words
+  // around one word boundary, so that each shot reads the words of the deposits before it
+  task automatic straddle_mix(int count);
+    int row;
+    int fy;
+    int column;
+    int fx;
+    int boundary;
+    row = $urandom_range(0, 9) == 0 ? -1 : $urandom_range(0, 127);
+    boundary = 4 * $urandom_range(1, 7);
+    for (int n = 0; n < count; n++) begin
+      if ($urandom_range(0, 15) == 0) begin
+        row = $urandom_range(0, 9) == 0 ? -1 : $urandom_range(0, 127);
+        boundary = 4 * $urandom_range(1, 7);
+      end
+      column = boundary - 1 + $urandom_range(0, 3) - 1;
+      fx = $urandom_range(0, 7) == 0 ? 0 : $urandom_range(1, 31);
+      fy = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 31);
+      if (row == -1) fy = $urandom_range(16, 31);
+      if (row == 127) fy = $urandom_range(0, 15);
+      shot(row, fy, column, fx, random_heat(), 2);
+    end
+  endtask
+
   task automatic check_recent();
     int rows [$];
     int columns [$];
@@ -321,6 +370,9 @@ module rhc_stripe_tb;
 
   // EDGE RELAY
   // Four top registers between the partition's output register and the neighbour's input register.
+  // A missing neighbour's zeros come with the valid of the stripe's own output on the same side at
+  // four banks. At two banks the two edges leave a sweep apart, so they come with the valid of the
+  // output on the other side, which has the neighbour's timing.
   logic lo_neighbour;                  // 1: lower stripe present, 0: stripe 0
   logic hi_neighbour;
   logic [3:0] relay_lo_valid;
@@ -338,8 +390,8 @@ module rhc_stripe_tb;
       relay_lo_valid <= '0;
       relay_hi_valid <= '0;
     end else begin
-      relay_lo_valid <= {relay_lo_valid[2:0], lo_neighbour ? edge_hi_out_valid : edge_lo_out_valid};
-      relay_hi_valid <= {relay_hi_valid[2:0], hi_neighbour ? edge_lo_out_valid : edge_hi_out_valid};
+      relay_lo_valid <= {relay_lo_valid[2:0], (lo_neighbour || BANKS == 2) ? edge_hi_out_valid : edge_lo_out_valid};
+      relay_hi_valid <= {relay_hi_valid[2:0], (hi_neighbour || BANKS == 2) ? edge_lo_out_valid : edge_hi_out_valid};
     end
   end
 
@@ -425,12 +477,17 @@ module rhc_stripe_tb;
     step_clear = 1'b0;
     while (!step_done) begin
       @(negedge clk);
-      if (cycle - started > 300) begin
-        $display("BENCH FAIL clear not done after 300 cycles");
+      if (cycle - started > CLEAR_LENGTH + CLEAR_SETTLE_LIMIT) begin
+        $display("BENCH FAIL clear not done after %0d cycles, a %0d-cycle clear", cycle - started, CLEAR_LENGTH);
         $finish;
       end
     end
     $display("clear done after %0d cycles", cycle - started);
+    if (cycle - started < CLEAR_LENGTH) begin
+      $display("BENCH FAIL clear done after %0d cycles, before a %0d-cycle clear could finish", cycle - started,
+               CLEAR_LENGTH);
+      errors++;
+    end
     for (int row = 0; row < 128; row++) begin
       for (int column = 0; column < 32; column++) begin
         grid[row][column] = 0;
@@ -559,8 +616,12 @@ module rhc_stripe_tb;
     random_shots(300);
     drain();
 
+    straddle_mix(1500);
+    drain();
+    check_cells(512);
+
     $display("FIGURE stencil_cells %0d", STENCIL_CELLS);
-    $display("%0d shots, %0d errors", shots, errors);
+    $display("%0d shots, %0d of them straddling, %0d errors", shots, straddling_shots, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

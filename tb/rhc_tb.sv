@@ -36,7 +36,6 @@ module rhc_tb;
   // LIMITS
   localparam int STEP_LIMIT = 1100 * 4 / STENCIL_CELLS;
   localparam int LATENCY_LIMIT = 16;
-  localparam int CLEAR_CYCLES = 256;
   localparam int GROUP_SHOTS = 4096;
   localparam int BUFFER_SHOTS = 1024;
   localparam int READY_LOW_LIMIT = 2;    // cycles in a row while the buffer has room
@@ -50,6 +49,15 @@ module rhc_tb;
   localparam int CORE_ACK_MAX = 16;      // ref cycles from reg_req rising
   localparam real CORE_PERIOD_BOUND = 20.0;  // ns; a shorter period_ns is the core clock's
   localparam real FORWARD_SKEW_LIMIT = 0.5;  // ns between the edges of the two forwarded clocks
+
+  // BANK SETTING
+  // A clear writes every word of a bank in one cycle each. A straddling shot holds its partitions
+  // for three cycles at two banks, where it reads two words from each bank, and for two at four,
+  // where its words lie in four banks. The rate floor of a run of them keeps 10 milli below.
+  localparam int CLEAR_LENGTH = (GRID_ROWS / BANKS) * (STRIPE_COLUMNS / 4);
+  localparam int CLEAR_SETTLE_LIMIT = 16;  // core cycles around the clear, from the reset's release to shot_in_ready
+  localparam int STRADDLE_HOLD = (BANKS == 2) ? 3 : 2;
+  localparam int STRADDLE_RATE_FLOOR = 1000 / STRADDLE_HOLD - 10;
 
   // PORTS
   logic ref_clk;
@@ -220,6 +228,9 @@ module rhc_tb;
   bit ready_since_release;
   bit accepted_at_release;
   int ready_low_run;                 // cycles in a row with shot_in_ready low while the buffer has room
+  bit release_timed;                 // the core reset came from core_rst_n, so its clear starts at once
+  int release_shortest;
+  int release_longest;
   longint ready_long_drops;
 
   // Clear command ordering
@@ -290,9 +301,9 @@ module rhc_tb;
       return;
     end
 
-    // Shots issued after a clear command wait out the 256-cycle clear, so the first
+    // Shots issued after a clear command wait out the clear, so the first
     // output after such a gap is the first one that sees the cleared grid.
-    if (clear_pending && shots_delivered > 0 && core_cycle - last_output_cycle >= CLEAR_CYCLES) begin
+    if (clear_pending && shots_delivered > 0 && core_cycle - last_output_cycle >= CLEAR_LENGTH) begin
       reference.clear();
       clear_pending = 1'b0;
       clear_applied_at = shots_delivered;
@@ -400,9 +411,16 @@ module rhc_tb;
           if (shot_in_ready === 1'b1) begin
             release_watch = 1'b0;
             ready_since_release = 1'b1;
-            if (release_low_cycles < CLEAR_CYCLES) begin
+            if (release_low_cycles < CLEAR_LENGTH) begin
               fail($sformatf("shot_in_ready rose %0d cycles after reset, before a %0d-cycle clear could finish",
-                             release_low_cycles, CLEAR_CYCLES));
+                             release_low_cycles, CLEAR_LENGTH));
+            end else if (release_timed && release_low_cycles > CLEAR_LENGTH + CLEAR_SETTLE_LIMIT) begin
+              fail($sformatf("shot_in_ready rose %0d cycles after the core reset, later than a %0d-cycle clear",
+                             release_low_cycles, CLEAR_LENGTH));
+            end
+            if (release_timed) begin
+              release_shortest = (release_low_cycles < release_shortest) ? release_low_cycles : release_shortest;
+              release_longest = (release_low_cycles > release_longest) ? release_low_cycles : release_longest;
             end
             accepted_at_release = accepted;
           end else begin
@@ -628,7 +646,7 @@ module rhc_tb;
       reference.readout = data[0];
       if (data[1] && clear_pending) begin
         // No break in the output yet, so every shot delivered so far came before the clear
-        if (shots_delivered > 0 && core_cycle - last_output_cycle < CLEAR_CYCLES - LATENCY_LIMIT) begin
+        if (shots_delivered > 0 && core_cycle - last_output_cycle < CLEAR_LENGTH - LATENCY_LIMIT) begin
           fail($sformatf("CLEAR acknowledged %0d cycles after the last output, too soon for a clear",
                          core_cycle - last_output_cycle));
         end
@@ -911,6 +929,7 @@ module rhc_tb;
     // The reference domain goes on
     check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, {label, ": PLL_CTRL during core reset"});
     release_watch = 1'b1;
+    release_timed = 1'b1;
     release_low_cycles = 0;
     ready_since_release = 1'b0;
     accepted_at_release = 1'b0;
@@ -958,6 +977,7 @@ module rhc_tb;
     clear_pending = 1'b0;
     stability_armed = 1'b0;
     release_watch = 1'b1;
+    release_timed = 1'b1;
     release_low_cycles = 0;
     ready_since_release = 1'b0;
     #(core_period * 0.275);
@@ -1361,6 +1381,7 @@ module rhc_tb;
     int polls;
     int step_cycles;
     realtime gap;
+    realtime clear_time;
 
     // Reset values
     check_register(CTRL_ADDRESS, 16'h0000, 16'hFFFF, "CTRL reset value");
@@ -1458,6 +1479,7 @@ module rhc_tb;
     reference.reset();
     stability_armed = 1'b0;
     release_watch = 1'b1;
+    release_timed = 1'b0;
     release_low_cycles = 0;
     saw_reset = 1'b0;
     saw_lock_low = 1'b0;
@@ -1498,6 +1520,7 @@ module rhc_tb;
     stability_armed = 1'b0;
     ready_since_release = 1'b0;
     release_watch = 1'b1;
+    release_timed = 1'b0;
     release_low_cycles = 0;
     write_register(HEAT_GAIN_ADDRESS, 16'h0123);
     $display("DR-5: the core-register write after a PLL reset took %0d ref cycles", access_cycles);
@@ -1518,14 +1541,21 @@ module rhc_tb;
     write_register(CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR);
     drain("regs CLEAR in traffic");
     if (clear_applied_at < start + 250 || clear_applied_at >= shots_delivered) begin
-      fail($sformatf("CLEAR in traffic: no 256-cycle break in the output between shot %0d and %0d (break at %0d)",
-                     start + 250, shots_delivered, clear_applied_at));
+      fail($sformatf("CLEAR in traffic: no %0d-cycle break in the output between shot %0d and %0d (break at %0d)",
+                     CLEAR_LENGTH, start + 250, shots_delivered, clear_applied_at));
     end
     check_register(CTRL_ADDRESS, CTRL_READOUT, 16'hFFFF, "CTRL after CLEAR");
 
-    // CLEAR while idle
+    // CLEAR while idle, acknowledged once the clear has run its length
     wait_idle("regs before idle CLEAR");
     write_register(CTRL_ADDRESS, CTRL_READOUT | CTRL_CLEAR);
+    clear_time = real'(CLEAR_LENGTH) * core_period;
+    if (real'(access_cycles) * ref_period < clear_time ||
+        real'(access_cycles) * ref_period > clear_time + real'(CORE_ACK_MAX) * ref_period) begin
+      fail($sformatf("idle CTRL.CLEAR acknowledged after %0d ref cycles, expected %0d core cycles (%0.1f ref cycles) and at most %0d more",
+                     access_cycles, CLEAR_LENGTH, clear_time / ref_period, CORE_ACK_MAX));
+    end
+    $display("regs: idle CTRL.CLEAR acknowledged after %0d ref cycles, clear %0d core cycles", access_cycles, CLEAR_LENGTH);
     queue_region_readout(19, 28, 27, 37);
     wait_idle("regs readout after CLEAR");
 
@@ -1648,20 +1678,20 @@ module rhc_tb;
 
     // Forwarding history across a step: two deposits into every bank of every stripe, the second
     // one ending the group, and the older deposit's cell is the first that each bank reads after
-    // the step. Rows 40 to 43 with an even word give banks 0 to 3.
+    // the step. Rows 40 on with an even word give banks 0 to BANKS - 1.
     write_register(CTRL_ADDRESS, CTRL_READOUT);
     write_register(HEAT_GAIN_ADDRESS, 16'h0100);
     write_register(DIFFUSION_ADDRESS, 16'h0040);
     for (int lane = 0; lane < 2; lane++) begin
       for (int stripe = 0; stripe < 4; stripe++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          queue_shot(lane == 1 && stripe == 3 && bank == 3, cell_centre(stripe * 32 + 8 + lane), cell_centre(40 + bank),
-                     random_range(16'h4000, 16'hFFFF));
+        for (int bank = 0; bank < BANKS; bank++) begin
+          queue_shot(lane == 1 && stripe == 3 && bank == BANKS - 1, cell_centre(stripe * 32 + 8 + lane),
+                     cell_centre(40 + bank), random_range(16'h4000, 16'hFFFF));
         end
       end
     end
     for (int stripe = 0; stripe < 4; stripe++) begin
-      for (int bank = 0; bank < 4; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         queue_readout(40 + bank, stripe * 32 + 8);
       end
     end
@@ -1693,6 +1723,7 @@ module rhc_tb;
   // STRIPE BOUNDARIES
   task automatic test_boundary();
     int boundary_columns [20] = '{0, 1, 2, 29, 30, 31, 32, 33, 34, 62, 63, 64, 65, 94, 95, 96, 97, 125, 126, 127};
+    int band_first [3] = '{0, 59, 116};
     int column;
     int stripe;
     int word;
@@ -1774,11 +1805,58 @@ module rhc_tb;
       cycles = 1;
     end
     $display("FIGURE two_word_rate_milli %0d", (count - 1) * 1000 / cycles);
-    if ((count - 1) * 1000 / cycles < 490) begin
-      fail($sformatf("two-word shots in one stripe: %0d shots in %0d cycles, below one shot per two cycles", count - 1,
-                     cycles));
+    if ((count - 1) * 1000 / cycles < STRADDLE_RATE_FLOOR) begin
+      fail($sformatf("two-word shots in one stripe: %0d shots in %0d cycles, below %0d milli (one shot per %0d cycles)",
+                     count - 1, cycles, STRADDLE_RATE_FLOOR, STRADDLE_HOLD));
     end
     check_latency("boundary DR-6");
+
+    // B2-1: runs of straddling shots (stripe-local c0 mod 4 = 3 below 31, fx above 0) on one pair of
+    // rows and neighbouring words, back to back, each run followed by a shot in the next stripe.
+    // Half of them go in readout mode, where the output carries T itself.
+    write_register(MAX_LATENCY_ADDRESS, 16'h0000);
+    for (int half = 0; half < 2; half++) begin
+      set_readout(half == 1);
+      for (int number = 0; number < 128; number++) begin
+        stripe = number & 3;
+        row = random_range(-1, 127);
+        word = random_range(0, 6);
+        repeat (random_range(2, 4)) begin
+          column = stripe * 32 + 4 * word + 3;
+          queue_shot(1'b0, position(column, random_range(1, 31)),
+                     random_percent(25) && row >= 0 ? position(row, 0) : random_position(row),
+                     random_range(0, 16'h3FFF));
+          word = (word + random_range(0, 2) + 6) % 7;
+        end
+        queue_shot(1'b0, random_position(((stripe + 1) & 3) * 32 + random_range(0, 31)), random_position(row),
+                   random_range(0, 16'h3FFF));
+      end
+      wait_idle($sformatf("boundary B2-1, readout %0d", half));
+    end
+    check_latency("boundary B2-1");
+
+    // B2-3: hot cells on both sides of every word boundary and stripe edge, in three bands of rows
+    // of both banks and the grid's first and last rows, through a step at the largest K, then
+    // every cell of the bands read back
+    set_readout(1'b0);
+    write_register(DIFFUSION_ADDRESS, 16'h0040);
+    foreach (band_first[band]) begin
+      for (row = band_first[band]; row < band_first[band] + 12; row++) begin
+        for (column = 0; column < GRID_COLUMNS; column++) begin
+          if (((column & 3) == 0 || (column & 3) == 3) && random_percent(50)) begin
+            queue_shot(1'b0, cell_centre(column), cell_centre(row),
+                       random_percent(10) ? 16'hFFFF : random_range(0, 16'h3FFF));
+          end
+        end
+      end
+    end
+    queue_step();
+    wait_idle("boundary B2-3 step");
+    write_register(CTRL_ADDRESS, CTRL_READOUT);
+    foreach (band_first[band]) begin
+      queue_region_readout(band_first[band], band_first[band] + 11, 0, GRID_COLUMNS - 1);
+    end
+    wait_idle("boundary B2-3 readout");
   endtask
 
   // DIFFUSION LIMIT
@@ -1866,6 +1944,7 @@ module rhc_tb;
     clear_pending = 1'b0;
     stability_armed = 1'b0;
     release_watch = 1'b1;
+    release_timed = 1'b1;
     release_low_cycles = 0;
     ready_since_release = 1'b0;
     wait_ref_cycles(2);
@@ -1938,8 +2017,11 @@ module rhc_tb;
   // product follows from the dose alone.
   localparam logic [15:0] CLAMPING_DOSE = 16'hF000;  // 0x16800 at a factor of 1.5
   localparam int SWEEP_OFFSETS = 12;  // west cycles over which a shot's offer moves against a STATUS access
-  localparam int SWEEP_FIRST = 14;    // first offset, from the aligned ref edge
   localparam int SWEEP_REQUEST_DELAY = 4;  // ref cycles from the aligned edge to the request; even, to keep the phase
+
+  // The first offset lies 12 west cycles before the request, which keeps the crossing inside the
+  // sweep at any PLL ratio (14 at 13 / 2, where the request comes 26 cycles after the edge).
+  localparam int SWEEP_FIRST = SWEEP_REQUEST_DELAY * FB_DIV / OUT_DIV - 12;
 
   task automatic fill_table(input int value);
     int values [TABLE_ENTRIES];
@@ -2009,6 +2091,7 @@ module rhc_tb;
     previous_was_last = 1'b0;
     clear_pending = 1'b0;
     release_watch = 1'b1;
+    release_timed = 1'b1;
     release_low_cycles = 0;
     ready_since_release = 1'b0;
     accepted_at_release = 1'b0;
@@ -2492,6 +2575,9 @@ module rhc_tb;
     accepted_at_release = 1'b0;
     ready_low_run = 0;
     ready_long_drops = 0;
+    release_timed = 1'b0;
+    release_shortest = 1 << 30;
+    release_longest = 0;
     last_core_edge = 0;
     shortest_core_period = 1.0e9;
     longest_core_gap = 0;
@@ -2542,6 +2628,7 @@ module rhc_tb;
     #(core_period * 0.22);
     core_rst_n = 1'b1;
     release_watch = 1'b1;
+    release_timed = 1'b1;
     release_low_cycles = 0;
     wait_in_ready("start-up");
 
@@ -2578,6 +2665,10 @@ module rhc_tb;
     if (ready_long_drops > 3) begin
       fail($sformatf("shot_in_ready was low beyond %0d cycles in a row %0d times while the buffer had room",
                      READY_LOW_LIMIT, ready_long_drops));
+    end
+    if (release_longest > 0) begin
+      $display("clear after a core reset: shot_in_ready rose %0d to %0d cycles after the release, clear %0d cycles",
+               release_shortest, release_longest, CLEAR_LENGTH);
     end
     $display("shots delivered %0d, core cycles %0d", shots_delivered, core_cycle);
     if (failures > 0) begin

@@ -54,7 +54,7 @@ package rhc_top_activity_pkg;
   bit         macro_write [MAX_MACROS][HISTORY];
   bit         macro_unknown [MAX_MACROS][HISTORY];
   bit         macro_pins_bad [MAX_MACROS][HISTORY];
-  logic [7:0] macro_address [MAX_MACROS][HISTORY];
+  logic [8:0] macro_address [MAX_MACROS][HISTORY];
   int         macro_shift_edges [MAX_MACROS];
 
   // Partition ports, sampled in the middle of the cycle before each edge
@@ -232,7 +232,7 @@ module rhc_top_macro_watch (
   input logic       A_MEN,
   input logic       A_WEN,
   input logic       A_REN,
-  input logic [7:0] A_ADDR
+  input logic [8:0] A_ADDR
 );
 
   import rhc_top_activity_pkg::*;
@@ -313,6 +313,14 @@ bind RM_IHPSG13_1P_256x64_c2_bm_bist rhc_top_macro_watch u_top_macro_watch (
   .A_MEN  (A_MEN),
   .A_WEN  (A_WEN),
   .A_REN  (A_REN),
+  .A_ADDR ({1'b0, A_ADDR})
+);
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist rhc_top_macro_watch u_top_macro_watch (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_WEN  (A_WEN),
+  .A_REN  (A_REN),
   .A_ADDR (A_ADDR)
 );
 
@@ -359,10 +367,15 @@ module rhc_top_activity_tb;
   localparam int DIFFUSION_RESET = 8'h10;
   localparam int DIFFUSION_LIMIT = 64;
   localparam int BUFFER_SHOTS = 1024;
-  localparam int BANK_WORDS = 256;
   localparam int ROWS = 128;
-  localparam int CENTRE_READS = 11 * ROWS / 4;  // centre row read again, 11 words a sweep
   localparam int LINE_GATES = 8;
+
+  // BANK SETTING
+  // Four banks take a word's row and word parity, two banks its row parity alone. A straddling
+  // command reads its second word from both banks one cycle after the first at two banks.
+  localparam int BANKS = rhc_pkg::BANKS;
+  localparam int BANK_WORDS = ROWS / BANKS * 8;
+  localparam int READ_CYCLES = (BANKS == 2) ? 2 : 1;
 
   // BENCH
   localparam int LAG = 4;                // cycles between an edge and the judgement of its rules
@@ -545,7 +558,7 @@ module rhc_top_activity_tb;
   int judged_since;
   bit was_judged = 1'b0;
   int buffer_macro [4];
-  int bank_macro [4][4];
+  int bank_macro [4][BANKS];
   int group_gates [GROUP_UNKNOWN + 1];
 
   int transfer_cycle [$];
@@ -633,18 +646,43 @@ module rhc_top_activity_tb;
     end
   endfunction
 
-  // Cells of a command with a weight above zero, by bank, and its deposit cell
-  function automatic void command_words(int s, int at, output bit read_due [4], output int read_address [4],
-                                        output bit deposit_due, output int deposit_bank, output int deposit_word);
+  // Bank and address of a cell of the stripe
+  function automatic int bank_of(int row, int word);
+    return (BANKS == 2) ? (row & 1) : ((row + 2 * (word & 1)) & 3);
+  endfunction
+
+  function automatic int address_of(int row, int word);
+    return (row / BANKS) * 8 + word;
+  endfunction
+
+  // Reads of one bank in a step. At four banks every word is read once as the south row, and the
+  // centre row 11 words a sweep from the two banks of its parity. At two banks every word is read
+  // once as the centre row and once as the south row, but for row 0, of which the south read takes
+  // word 7 alone, for the higher stripe. Rows 128 and -1 read as zeros without an access.
+  function automatic int step_reads(int bank);
+    if (BANKS == 4) begin
+      return BANK_WORDS + 11 * ROWS / BANKS;
+    end
+    return 2 * BANK_WORDS - ((bank == 0) ? 7 : 0);
+  endfunction
+
+  // Cells of a command with a weight above zero, by bank and read cycle, and its deposit cell. At
+  // two banks the word of the first column in the stripe is read in the first cycle, and a
+  // straddling command's second word in the next.
+  function automatic void command_words(int s, int at, int read_cycle, output bit read_due [4],
+                                        output int read_address [4], output bit deposit_due,
+                                        output int deposit_bank, output int deposit_word);
     int r0;
     int c0;
     int fy;
     int fx;
+    int first_word;
 
     r0 = int'($signed(part_cmd_row[s][slot(at)]));
     c0 = int'($signed(part_cmd_col[s][slot(at)]));
     fy = int'(part_cmd_fy[s][slot(at)]);
     fx = int'(part_cmd_fx[s][slot(at)]);
+    first_word = (c0 < 0) ? 0 : (c0 >> 2);
     for (int b = 0; b < 4; b++) begin
       read_due[b] = 1'b0;
       read_address[b] = 0;
@@ -662,12 +700,15 @@ module rhc_top_activity_tb;
           continue;
         end
         word = column >> 2;
-        bank = (row + 2 * (word & 1)) & 3;
-        if (read_due[bank] && read_address[bank] != (row >> 2) * 8 + word) begin
-          fail($sformatf("u_stripe%0d: a command needs two words of bank %0d", s, bank));
+        if (int'(word != first_word && BANKS == 2) != read_cycle) begin
+          continue;
+        end
+        bank = bank_of(row, word);
+        if (read_due[bank] && read_address[bank] != address_of(row, word)) begin
+          fail($sformatf("u_stripe%0d: a command needs two words of bank %0d in one cycle", s, bank));
         end
         read_due[bank] = 1'b1;
-        read_address[bank] = (row >> 2) * 8 + word;
+        read_address[bank] = address_of(row, word);
       end
     end
     begin
@@ -679,8 +720,8 @@ module rhc_top_activity_tb;
       column = c0 + int'(fx >= 16);
       word = column >> 2;
       deposit_due = (column >= 0 && column <= 31 && row >= 0 && row < ROWS);
-      deposit_bank = (row + 2 * (word & 1)) & 3;
-      deposit_word = (row >> 2) * 8 + word;
+      deposit_bank = bank_of(row, word);
+      deposit_word = address_of(row, word);
     end
   endfunction
 
@@ -988,15 +1029,18 @@ module rhc_top_activity_tb;
                        part_cmd_valid[s][slot(at - PARTIAL_DELAY)]));
       end
 
-      // Bank accesses of a step or clear are counted, those of commands matched one by one
-      if (seen(at - 1) && part_cmd_valid[s][slot(at - 1)]) begin
-        command_words(s, at - 1, read_due, read_address, deposit_due, deposit_bank, deposit_word);
-      end else begin
-        for (int b = 0; b < 4; b++) begin
-          read_due[b] = 1'b0;
+      // Bank accesses of a step or clear are counted, those of commands matched one by one. Commands
+      // come two or more cycles apart, so the reads of one edge belong to one command at most.
+      for (int b = 0; b < 4; b++) begin
+        read_due[b] = 1'b0;
+      end
+      for (int read_cycle = 0; read_cycle < READ_CYCLES; read_cycle++) begin
+        if (seen(at - 1 - read_cycle) && part_cmd_valid[s][slot(at - 1 - read_cycle)]) begin
+          command_words(s, at - 1 - read_cycle, read_cycle, read_due, read_address, deposit_due, deposit_bank,
+                        deposit_word);
         end
       end
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         int m;
 
         m = bank_macro[s][b];
@@ -1014,7 +1058,7 @@ module rhc_top_activity_tb;
           continue;
         end
         if (read_due[b] && !(macro_enable[m][slot(at)] && !macro_write[m][slot(at)] &&
-                             macro_address[m][slot(at)] == 8'(read_address[b]))) begin
+                             macro_address[m][slot(at)] == 9'(read_address[b]))) begin
           fail($sformatf("%s: no read of address %0d for the command of the cycle before", macro_name[m], read_address[b]));
         end
         if (!macro_enable[m][slot(at)]) begin
@@ -1025,7 +1069,7 @@ module rhc_top_activity_tb;
             fail($sformatf("%s read address %0d, which no command uses", macro_name[m], macro_address[m][slot(at)]));
           end
         end else if (deposit_address[s][b].size() == 0 || deposit_ready[s][b][0] > at ||
-                     macro_address[m][slot(at)] != 8'(deposit_address[s][b][0])) begin
+                     macro_address[m][slot(at)] != 9'(deposit_address[s][b][0])) begin
           fail($sformatf("%s wrote address %0d with no deposit due there", macro_name[m], macro_address[m][slot(at)]));
         end else begin
           void'(deposit_address[s][b].pop_front());
@@ -1033,7 +1077,7 @@ module rhc_top_activity_tb;
         end
       end
       if (!window_open[s] && part_cmd_valid[s][slot(at)]) begin
-        command_words(s, at, read_due, read_address, deposit_due, deposit_bank, deposit_word);
+        command_words(s, at, 0, read_due, read_address, deposit_due, deposit_bank, deposit_word);
         if (deposit_due) begin
           deposit_address[s][deposit_bank].push_back(deposit_word);
           deposit_ready[s][deposit_bank].push_back(at + DEPOSIT_DELAY);
@@ -1044,10 +1088,10 @@ module rhc_top_activity_tb;
       // the centre row, and loads each north line buffer word once a row. A clear writes every
       // word once and loads no line buffer.
       if (window_open[s] && part_step_done[s][slot(at)]) begin
-        for (int b = 0; b < 4; b++) begin
+        for (int b = 0; b < BANKS; b++) begin
           int reads_due;
 
-          reads_due = window_clear[s] ? 0 : BANK_WORDS + CENTRE_READS;
+          reads_due = window_clear[s] ? 0 : step_reads(b);
           if (window_reads[s][b] != reads_due || window_writes[s][b] != BANK_WORDS) begin
             fail($sformatf("%s: %s read %0d and wrote %0d words, expected %0d and %0d", macro_name[bank_macro[s][b]],
                            window_clear[s] ? "clear" : "step", window_reads[s][b], window_writes[s][b], reads_due,
@@ -1068,7 +1112,7 @@ module rhc_top_activity_tb;
         window_open[s] = 1'b0;
       end
       if (part_step_start[s][slot(at)] || part_step_clear[s][slot(at)]) begin
-        for (int b = 0; b < 4; b++) begin
+        for (int b = 0; b < BANKS; b++) begin
           if (deposit_address[s][b].size() != 0) begin
             fail($sformatf("u_stripe%0d: %s started with a deposit into bank %0d not written", s,
                            part_step_clear[s][slot(at)] ? "clear" : "step", b));
@@ -1106,14 +1150,14 @@ module rhc_top_activity_tb;
 
     for (int k = 0; k < 4; k++) begin
       buffer_macro[k] = -1;
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         bank_macro[k][b] = -1;
       end
     end
     for (int m = 0; m < macros; m++) begin
       if (macro_stripe[m] < 0 && macro_index[m] >= 0 && macro_index[m] < 4) begin
         buffer_macro[macro_index[m]] = m;
-      end else if (macro_stripe[m] >= 0 && macro_stripe[m] < 4 && macro_index[m] >= 0 && macro_index[m] < 4) begin
+      end else if (macro_stripe[m] >= 0 && macro_stripe[m] < 4 && macro_index[m] >= 0 && macro_index[m] < BANKS) begin
         bank_macro[macro_stripe[m]][macro_index[m]] = m;
       end else begin
         fail($sformatf("macro %s is neither a shot buffer macro nor a bank", macro_name[m]));
@@ -1123,14 +1167,14 @@ module rhc_top_activity_tb;
       if (buffer_macro[k] < 0) begin
         fail($sformatf("shot buffer macro %0d not found", k));
       end
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         if (bank_macro[k][b] < 0) begin
           fail($sformatf("bank %0d of u_stripe%0d not found", b, k));
         end
       end
     end
-    if (macros != 20 || partitions_seen != 4) begin
-      fail($sformatf("%0d macros and %0d partitions found, expected 20 and 4", macros, partitions_seen));
+    if (macros != 4 + 4 * BANKS || partitions_seen != 4) begin
+      fail($sformatf("%0d macros and %0d partitions found, expected %0d and 4", macros, partitions_seen, 4 + 4 * BANKS));
     end
 
     for (int group = 0; group <= GROUP_UNKNOWN; group++) begin
@@ -1489,7 +1533,7 @@ module rhc_top_activity_tb;
 
   initial begin
     #(1ps);
-    #(core_period * 40000.0);
+    #(core_period * 40000.0 * 4 / rhc_pkg::STENCIL_CELLS);
     fail("watchdog");
     finish_run();
   end
