@@ -1,0 +1,44 @@
+Two-bank grade: whole sign-off of both levels
+=============================================
+
+Run r55 runs the whole sign-off of ``rhc_stripe_b2`` and ``rhc_top_b2`` with ``--record``, on the
+layouts of the committed scripts (the partition's delay cell below each capture gate, the top's own
+forwarded clock targets), with the benches at the bank setting (commit e817256).
+
+A first pass of both levels, on a partition still laid out with sg13g2_buf_1 as its lead stage,
+failed the project's lead check at 0.358 to 0.371 ns against the least 0.47 ns while sign-off's own
+read setup passed (+0.398 ns); the partition's views had not been rebuilt when its settings
+changed, because the top's layout asks only for the views' files. Both levels were laid out again.
+
+Partition
+---------
+
+The second pass of the partition passed every check but those of the pending rows for its bench,
+coverage, mutants and gate-level runs, which no longer failed, and the rows were removed:
+
+- bench 11 of 11 runs at the two-bank setting: rate 729 milli, step 2,090, latency 15, straddling
+  run 333 milli against the floor of 323;
+- coverage 99.1% of lines and 98.8% of branches by the design's own bench;
+- mutants 96.7% (29 of 30) and 80.0% (16 of 20) control. Survivors: 28, the stencil's control
+  clock enable stuck at 1, which only clocks registers whose enables hold them; 101, the 512x64
+  wrapper's A_REN stuck low on writes, which the kit's model ignores; and 108, the partition's
+  registered edge_hi_in_valid stuck at 1, which with the bench's zero edge cells changes no cell.
+  They are listed as misses; release 1.6's partition left the same two of the wrapper and the edge
+  input (survivors 103 and 105 of run r53).
+
+The third run, with the rows removed (``build/signoff/rhc_stripe_b2_pass``), is the record.
+
+Top
+---
+
+The first whole run of the top on the rebuilt partition passed every check that had run, with
+setup and hold met, before it was stopped for the same stale pending row of its bench. Its second
+run with the rows removed (``build/signoff/rhc_top_b2_pass``) is the record where it finished.
+
+What failed or went unchecked
+-----------------------------
+
+- The kit's extra DRC rules on the two-bank top's GDS were started on the first top and stopped
+  when that top was laid out again; they have not run on the final one.
+- ``make views-b2`` and CI with the grade's steps were not run on the final layouts.
+- No release run of all five levels from a clean clone was made.
