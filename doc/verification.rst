@@ -406,10 +406,12 @@ unchanged on the grade's RTL (runs r52, r54, r55), against the model:
 - The partition bench and the activity benches still hold the four-bank spacing, edge timing,
   clear length and access counts.
 
-These expectations, and the new cases of back-to-back straddling shots, the 512-cycle clear and
-hot edge cells across every stripe pair at two cells, were being written for the setting and did
-not land in release 1.7, so coverage and mutants at the two-bank setting were not measured. The
-grade's bench, coverage, mutant and gate-level checks stand as open items.
+The benches now derive these expectations from ``BANKS`` and ``STENCIL_CELLS`` (commit e817256):
+clear length, the straddling-run floor (323 milli at two banks, 490 at four), command spacing,
+outer edge timing and step read counts, with new straddling-run, word-boundary step and
+clear-length checks. Every run then passes at both settings (rhc_top 14 of 14 items at each), and
+at the two-bank setting the partition covers 99.1% of lines and 98.8% of branches and catches 29 of
+30 mutants and 16 of 20 control mutants (run r55). Its survivors are listed in run r55.
 
 Held state at a reset
 ~~~~~~~~~~~~~~~~~~~~~

@@ -20,9 +20,9 @@ Release 1.7 adds a cheaper grade of the engine, built from the same RTL and scri
 137.5 MHz, as the levels `rhc_stripe_b2` and `rhc_top_b2` (specification, section Release 1.7).
 Release 1.6's three levels stay as they are: at their settings the RTL synthesizes to their
 netlists byte for byte (run r52), and `make release RELEASE=1.6` gives run r51's DEFs and SIGNOFF
-PASS (run r53). **The two-bank grade is not signed off**: its layouts meet their physical targets,
-but its benches did not yet carry the grade's expectations, so every bench-based check of both
-levels fails at that setting, and no release run of all five levels was made (see below).
+PASS (run r53). **The two-bank grade is not signed off by a release run**: its layouts meet their
+targets and its benches carry the grade's expectations (run r55), but no release run of all five
+levels from a clean clone was made (see below).
 
 ![The two-bank grade's top, routed, run r54](doc/images/rhc_top_b2_routed.png)
 
@@ -57,10 +57,11 @@ Closed in release 1.7 (commit dbbfd9c and earlier): the grade's specification an
 (B2-1 to B2-7, B2R-1 to B2R-3), the RTL by settings with the cycle-6 synthesis trial (run r52),
 both b2 layouts inside their area bounds with every own check passing on them (run r54), release
 1.6 rebuilt (run r53), and run r48's overflow map redrawn so that it reads the 38 tracks of the
-text. Still open: the benches at the two-bank setting (straddling-run floor, dose-clamped offsets,
-partition bench spacing and edge timing, activity counts), and with them the grade's bench,
-coverage, mutant and gate-level checks and its sign-off record; the release run of all five
-levels; CI's time with the grade's verification added.
+text. The benches follow the bank setting (commit e817256): at the two-bank setting the partition
+covers 99.1% of lines and 98.8% of branches and catches 29 of 30 mutants and 16 of 20 control
+mutants (run r55). Still open: the release run of all five levels from a clean clone, the kit's
+extra DRC rules and `make views-b2` on the final two-bank top, and CI's time with the grade's
+steps added.
 
 Release 1.6 is the same engine in less silicon: the partition is 961,690 um2 (release 1.5:
 1,053,571) and each top's bounding box 5,759,022 um2 (6,151,672), under the goals of 1,000,000
