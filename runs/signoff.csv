@@ -20,18 +20,19 @@ rhc_stripe_b2,bench_max_latency,15
 rhc_stripe_b2,bench_shot_rate_milli,729
 rhc_stripe_b2,bench_stencil_cells,2
 rhc_stripe_b2,bench_step_cycles,2090
-rhc_stripe_b2,cell_area_um2,233301
+rhc_stripe_b2,bench_two_word_rate_milli,333
+rhc_stripe_b2,cell_area_um2,234811
 rhc_stripe_b2,core_area_um2,756852
 rhc_stripe_b2,die_area_um2,771802
 rhc_stripe_b2,excepted_endpoints,0
 rhc_stripe_b2,exceptions,4
-rhc_stripe_b2,hold_slack_ns,0.076772
+rhc_stripe_b2,hold_slack_ns,0.075342
 rhc_stripe_b2,period_ns,7.273
-rhc_stripe_b2,power_mw,15.371
-rhc_stripe_b2,setup_slack_ns,0.364253
+rhc_stripe_b2,power_mw,15.3905
+rhc_stripe_b2,setup_slack_ns,0.56912
 rhc_stripe_b2,synth_cells,11337
 rhc_stripe_b2,timed_endpoints,8392
-rhc_stripe_b2,wire_length_um,828758
+rhc_stripe_b2,wire_length_um,830651
 rhc_top,bench_max_latency,15
 rhc_top,bench_shot_rate_milli,835
 rhc_top,bench_stencil_cells,4
