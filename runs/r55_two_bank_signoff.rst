@@ -26,7 +26,11 @@ coverage, mutants and gate-level runs, which no longer failed, and the rows were
   They are listed as misses; release 1.6's partition left the same two of the wrapper and the edge
   input (survivors 103 and 105 of run r53).
 
-The third run, with the rows removed (``build/signoff/rhc_stripe_b2_pass``), is the record.
+The third run, with the rows removed (``build/signoff/rhc_stripe_b2_pass``), is the record::
+
+   SIGNOFF PASS rhc_stripe_b2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It reads setup +0.569 ns, hold +0.075 ns, 15.391 mW, 771,802 um2 of die and 234,810 um2 of cells.
 
 Top
 ---
