@@ -35,9 +35,22 @@ It reads setup +0.569 ns, hold +0.075 ns, 15.391 mW, 771,802 um2 of die and 234,
 Top
 ---
 
-The first whole run of the top on the rebuilt partition passed every check that had run, with
-setup and hold met, before it was stopped for the same stale pending row of its bench. Its second
-run with the rows removed (``build/signoff/rhc_top_b2_pass``) is the record where it finished.
+The first whole run of the top on the rebuilt partition was stopped at the same stale pending row
+of its bench. The second, with the rows removed (``build/signoff/rhc_top_b2_pass``), is the
+record::
+
+   SIGNOFF FAIL rhc_top_b2 (not signed off): 28 passed; failed: mutants, levels
+
+- Setup +0.812 ns, hold +0.032 ns, 92.919 mW for the whole design against 141.6, bounding box
+  4,994,400 um2; drc, lvs, ir, bench (15 of 15 items) and coverage pass.
+- mutants: 25 of 30 caught (83.3% against 85%). Survivors 7 (a partition's registered
+  edge_lo_in_valid inverted), 8 (the link's upward_valid without its reset), 15 (a shot buffer
+  macro's read enable stuck at 1), 18 (the lock synchronizer's clock inverted at the PLL's
+  REF_CLK pin) and 31 (a bank's port-free term with the stencil's enable stuck at 1) need better
+  tests; this stands in signoff/pending.
+- levels: it read the partition's first, failed report in ``build/signoff/rhc_stripe_b2``, not the
+  passing run in ``build/signoff/rhc_stripe_b2_pass``; in ``make signoff`` both runs use the
+  default folders. It was not run again.
 
 What failed or went unchecked
 -----------------------------

@@ -139,3 +139,4 @@ r53,2026-12-23,rhc_top_nw,release,0.490,0,0.031,8,0,5759022,"make release RELEAS
 r54,2026-12-23,rhc_stripe_b2,layout,0.569,0,0.075,5,0,771806,"one row of 512x64 banks along the north edge, pin strip blocked; hub regions tried (13 and 32 tracks) and left out; lead stage buf_1 0.36 ns flat, dlygate4sd1_1 0.46, dlygate4sd2_1 0.55 ns slow"
 r54,2026-12-23,rhc_top_b2,layout,1.02,0,0.023,3,0,4994405,"spine 408.96 um at 54.4% (release 1.6: 54.2%); own forwarded clock targets, leads within 0.010 ns"
 r55,2026-12-23,rhc_stripe_b2,signoff,0.569,0,0.075,5,0,771806,"SIGNOFF PASS with --record and the grade's benches; coverage 99.1/98.8, mutants 29/30 and 16/20; 15.391 mW"
+r55,2026-12-23,rhc_top_b2,signoff,0.812,0,0.032,3,0,4994405,"SIGNOFF FAIL: 28 passed; mutants 25/30 (83.3% against 85%, pending) and levels (read the partition's first report); 92.919 mW"

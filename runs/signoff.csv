@@ -53,6 +53,26 @@ rhc_top,step_cycles_at_four_cells,1056
 rhc_top,synth_cells,13985
 rhc_top,timed_endpoints,19111
 rhc_top,wire_length_um,1.63513e+06
+rhc_top_b2,bench_max_latency,15
+rhc_top_b2,bench_shot_rate_milli,729
+rhc_top_b2,bench_stencil_cells,2
+rhc_top_b2,bench_step_cycles,2090
+rhc_top_b2,bench_two_word_rate_milli,333
+rhc_top_b2,cell_area_um2,429752
+rhc_top_b2,core_area_um2,2.777e+06
+rhc_top_b2,die_area_um2,4.9944e+06
+rhc_top_b2,excepted_endpoints,195
+rhc_top_b2,exceptions,18
+rhc_top_b2,hold_slack_ns,0.031867
+rhc_top_b2,max_delays_ns,6.9
+rhc_top_b2,period_ns,40
+rhc_top_b2,power_mw,92.9188
+rhc_top_b2,setup_slack_ns,0.81161
+rhc_top_b2,shot_rate_margin_milli,104.737
+rhc_top_b2,step_cycles_at_four_cells,1045
+rhc_top_b2,synth_cells,13705
+rhc_top_b2,timed_endpoints,19101
+rhc_top_b2,wire_length_um,1.6258e+06
 rhc_top_eco,bench_max_latency,15
 rhc_top_eco,bench_shot_rate_milli,835
 rhc_top_eco,bench_stencil_cells,4
