@@ -59,7 +59,9 @@ both b2 layouts inside their area bounds with every own check passing on them (r
 1.6 rebuilt (run r53), and run r48's overflow map redrawn so that it reads the 38 tracks of the
 text. The benches follow the bank setting (commit e817256): at the two-bank setting the partition
 covers 99.1% of lines and 98.8% of branches and catches 29 of 30 mutants and 16 of 20 control
-mutants (run r55). Still open: the release run of all five levels from a clean clone, the kit's
+mutants (run r55). `rhc_stripe_b2` has SIGNOFF PASS (run r55); `rhc_top_b2` passes 28 checks but
+catches 25 of 30 mutants at the two-bank setting (83.3% against 85%), listed in
+`signoff/pending`. Still open: the release run of all five levels from a clean clone, the kit's
 extra DRC rules and `make views-b2` on the final two-bank top, and CI's time with the grade's
 steps added.
 
