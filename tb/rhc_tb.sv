@@ -910,8 +910,23 @@ module rhc_tb;
     write_register(CTRL_ADDRESS, enable ? CTRL_READOUT : 16'h0000);
   endtask
 
-  // Core reset in the middle of whatever runs. Shots in flight are lost and the model starts
-  // again from reset values and a cleared grid.
+  // Bench state from the fall of core_rst_n. Shots in flight are lost, the model starts again
+  // from reset values and a cleared grid, and shot_in_ready must stay low through the clear.
+  function automatic void note_core_reset();
+    flight_queue.delete();
+    held_settled = 1'b0;
+    reference.reset();
+    previous_was_last = 1'b0;
+    clear_pending = 1'b0;
+    stability_armed = 1'b0;
+    release_watch = 1'b1;
+    release_timed = 1'b1;
+    release_low_cycles = 0;
+    ready_since_release = 1'b0;
+    accepted_at_release = 1'b0;
+  endfunction
+
+  // Core reset in the middle of whatever runs
   task automatic pulse_core_reset(input string label, input bit write_in_reset);
     logic [15:0] value;
     bit acknowledged;
@@ -920,19 +935,10 @@ module rhc_tb;
     @(posedge core_clk);
     #(core_period * 0.22);
     core_rst_n = 1'b0;
-    flight_queue.delete();
-    held_settled = 1'b0;
-    reference.reset();
-    previous_was_last = 1'b0;
-    clear_pending = 1'b0;
+    note_core_reset();
 
     // The reference domain goes on
     check_register(PLL_CTRL_ADDRESS, PLL_LOCK, 16'hFFFF, {label, ": PLL_CTRL during core reset"});
-    release_watch = 1'b1;
-    release_timed = 1'b1;
-    release_low_cycles = 0;
-    ready_since_release = 1'b0;
-    accepted_at_release = 1'b0;
 
     // A core-register write raised during the reset lands after the clear, on the reset values
     if (write_in_reset) begin
@@ -970,16 +976,7 @@ module rhc_tb;
     @(posedge core_clk);
     #(core_period * 0.11);
     core_rst_n = 1'b0;
-    flight_queue.delete();
-    held_settled = 1'b0;
-    reference.reset();
-    previous_was_last = 1'b0;
-    clear_pending = 1'b0;
-    stability_armed = 1'b0;
-    release_watch = 1'b1;
-    release_timed = 1'b1;
-    release_low_cycles = 0;
-    ready_since_release = 1'b0;
+    note_core_reset();
     #(core_period * 0.275);
     core_rst_n = 1'b1;
     check_register(DIFFUSION_ADDRESS, 16'h0010, 16'hFFFF, {label, ": DIFFUSION after the reset"});
@@ -1935,18 +1932,9 @@ module rhc_tb;
     core_rst_n = 1'b0;
     #(core_period * 0.11);
     test_mode = 1'b1;
-    flight_queue.delete();
-    held_settled = 1'b0;
     cells = reference.grid;
-    reference.reset();
+    note_core_reset();
     reference.grid = cells;
-    previous_was_last = 1'b0;
-    clear_pending = 1'b0;
-    stability_armed = 1'b0;
-    release_watch = 1'b1;
-    release_timed = 1'b1;
-    release_low_cycles = 0;
-    ready_since_release = 1'b0;
     wait_ref_cycles(2);
     core_rst_n = 1'b1;
     test_mode_traffic = 1'b1;
@@ -2085,16 +2073,7 @@ module rhc_tb;
     @(posedge core_clk);
     #(core_period * 0.22);
     core_rst_n = 1'b0;
-    flight_queue.delete();
-    held_settled = 1'b0;
-    reference.reset();
-    previous_was_last = 1'b0;
-    clear_pending = 1'b0;
-    release_watch = 1'b1;
-    release_timed = 1'b1;
-    release_low_cycles = 0;
-    ready_since_release = 1'b0;
-    accepted_at_release = 1'b0;
+    note_core_reset();
     wait_ref_cycles(3);
     #(ref_period / 4.0);
     core_rst_n = 1'b1;
