@@ -14,6 +14,11 @@ module rhc_tb;
   localparam int FB_DIV = `RHC_PLL_FB_DIV;
   localparam int OUT_DIV = `RHC_PLL_OUT_DIV;
 
+  // The requirement's core clock is 137.5 MHz from the 25 MHz reference. The ratio is held as a
+  // figure of its own, so that a header with other dividers fails.
+  localparam real REQUIRED_CORE_RATIO = 5.5;
+  localparam real CLOCK_TOLERANCE = 0.01;
+
   // REGISTER MAP
   localparam logic [7:0] CTRL_ADDRESS = 8'h00;
   localparam logic [7:0] STATUS_ADDRESS = 8'h01;
@@ -2499,8 +2504,14 @@ module rhc_tb;
     $finish;
   end
 
+  function automatic bit period_near(realtime measured, realtime expected);
+    return measured >= expected * (1.0 - CLOCK_TOLERANCE) && measured <= expected * (1.0 + CLOCK_TOLERANCE);
+  endfunction
+
   // MAIN SEQUENCE
   initial begin
+    realtime required_period;
+
     if (!$value$plusargs("period_ns=%f", ref_period)) begin
       ref_period = 40.0;
     end
@@ -2631,15 +2642,24 @@ module rhc_tb;
     end
     $display("core clock %0.3f ns, core_clk_out_in %0.3f ns, reference %0.3f ns, FB_DIV %0d, OUT_DIV %0d",
              shortest_core_period, shortest_west_period, ref_period, FB_DIV, OUT_DIV);
-    if (shots_delivered > 0 && (shortest_core_period < core_period * 0.99 ||
-                                shortest_core_period > core_period * 1.01)) begin
+    if (shots_delivered > 0 && !period_near(shortest_core_period, core_period)) begin
       fail($sformatf("core_clk_out period %0.3f ns, expected %0.3f ns (reference %0.3f ns x %0d / %0d)",
                      shortest_core_period, core_period, ref_period, OUT_DIV, FB_DIV));
     end
-    if (shots_delivered > 0 && (shortest_west_period < core_period * 0.99 ||
-                                shortest_west_period > core_period * 1.01)) begin
+    if (shots_delivered > 0 && !period_near(shortest_west_period, core_period)) begin
       fail($sformatf("core_clk_out_in period %0.3f ns, expected %0.3f ns (reference %0.3f ns x %0d / %0d)",
                      shortest_west_period, core_period, ref_period, OUT_DIV, FB_DIV));
+    end
+
+    // The header's dividers must give the requirement's clock
+    required_period = ref_period / REQUIRED_CORE_RATIO;
+    if (shots_delivered > 0 && !period_near(shortest_core_period, required_period)) begin
+      fail($sformatf("core_clk_out period %0.3f ns, the requirement's is %0.3f ns (reference %0.3f ns / %0.1f)",
+                     shortest_core_period, required_period, ref_period, REQUIRED_CORE_RATIO));
+    end
+    if (shots_delivered > 0 && !period_near(shortest_west_period, required_period)) begin
+      fail($sformatf("core_clk_out_in period %0.3f ns, the requirement's is %0.3f ns (reference %0.3f ns / %0.1f)",
+                     shortest_west_period, required_period, ref_period, REQUIRED_CORE_RATIO));
     end
     if (ready_long_drops > 3) begin
       fail($sformatf("shot_in_ready was low beyond %0d cycles in a row %0d times while the buffer had room",
