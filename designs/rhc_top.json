@@ -44,7 +44,6 @@
       "+test=readout",
       "+test=boundary",
       "+test=vectors",
-      "+test=diffusion_limit",
       "+test=held_resets",
       "+test=dose_clamped"
     ]

@@ -46,7 +46,6 @@
       "+test=readout",
       "+test=boundary",
       "+test=vectors",
-      "+test=diffusion_limit",
       "+test=held_resets",
       "+test=dose_clamped"
     ]

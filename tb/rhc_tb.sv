@@ -2626,7 +2626,10 @@ module rhc_tb;
       "workload": test_workload();
       "random": test_random();
       "resets": test_resets();
-      "regs": test_regs();
+      "regs": begin
+        test_regs();
+        test_diffusion_limit();
+      end
       "readout": test_readout();
       "boundary": test_boundary();
       "vectors": test_vectors();
