@@ -47,7 +47,8 @@
       "+test=boundary",
       "+test=vectors",
       "+test=held_resets",
-      "+test=dose_clamped"
+      "+test=dose_clamped",
+      "+test=gain_at_issue"
     ]
   },
   "spec": "doc/plan.rst",

@@ -247,6 +247,10 @@ module rhc_tb;
   bit held_settled;
   logic [63:0] held_expected;
 
+  // Output words kept for a test's own checks
+  bit capture_outputs;
+  logic [63:0] captured_outputs [$];
+
   // A READOUT write against one shot in flight, which may leave with either field
   bit readout_either;
   bit readout_taken;                 // the shot left with its temperature
@@ -356,6 +360,9 @@ module rhc_tb;
                      describe(shot), expected, expected[38:23], actual, describe(actual)));
     end
 
+    if (capture_outputs) begin
+      captured_outputs.push_back(actual);
+    end
     if (shots_delivered == mark_index) begin
       mark_cycle = core_cycle;
     end
@@ -2373,6 +2380,156 @@ module rhc_tb;
     expect_clamped(1'b0, "DOSE_CLAMPED after the traffic that followed the core reset");
   endtask
 
+  // HEAT_GAIN AT ISSUE
+  // Five heat shots wait behind a step, a step and a clear, or the output credits, the first of
+  // them in the dispatcher's candidate register, while the host doubles HEAT_GAIN. All five issue
+  // after the acknowledge, so every one of their cells must read the doubled heat.
+  localparam int GAIN_SHOTS = 5;
+  localparam int GAIN_DOSE = 1000;
+  localparam logic [15:0] GAIN_BEFORE = 16'h0100;
+  localparam logic [15:0] GAIN_AFTER = 16'h0200;
+  localparam int GAIN_SETTLE_CYCLES = 12;  // core cycles for an accepted shot to reach the candidate register
+
+  // One row a round, and one cell in each stripe with the fifth a word along from the first
+  function automatic int gain_row(int round);
+    return 20 + 10 * round;
+  endfunction
+
+  function automatic int gain_column(int number);
+    return 8 + STRIPE_COLUMNS * (number % STRIPES) + 4 * (number / STRIPES);
+  endfunction
+
+  task automatic wait_accepted(input longint count, input string label);
+    int waited;
+
+    waited = 0;
+    while (shots_accepted < count && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (shots_accepted < count) begin
+      fail($sformatf("%s: only %0d of %0d shots taken", label, shots_accepted, count));
+    end
+  endtask
+
+  // Each heat cell read back in readout mode, then a dose on the first cell outside it, which the
+  // reference takes from the doubled heat
+  task automatic check_gain_cells(input int round, input bit with_cleared, input string label);
+    int expected;
+    int cells;
+
+    expected = (GAIN_DOSE * int'(GAIN_AFTER)) >> 8;
+    cells = GAIN_SHOTS + (with_cleared ? 1 : 0);
+    set_readout(1'b1);
+    captured_outputs.delete();
+    capture_outputs = 1'b1;
+    for (int number = 0; number < GAIN_SHOTS; number++) begin
+      queue_readout(gain_row(round), gain_column(number));
+    end
+    if (with_cleared) begin
+      queue_readout(gain_row(round) + 2, 64);
+    end
+    wait_idle({label, ", readout"});
+    capture_outputs = 1'b0;
+
+    if (captured_outputs.size() != cells) begin
+      fail($sformatf("%s: %0d readout shots left, expected %0d", label, captured_outputs.size(), cells));
+    end else begin
+      for (int number = 0; number < GAIN_SHOTS; number++) begin
+        if (int'(captured_outputs[number][38:23]) != expected) begin
+          fail($sformatf("%s: cell (%0d, %0d) reads %0d after a dose of %0d, expected %0d (HEAT_GAIN 0x%04h at issue)",
+                         label, gain_row(round), gain_column(number), captured_outputs[number][38:23], GAIN_DOSE,
+                         expected, GAIN_AFTER));
+        end
+      end
+      if (with_cleared && captured_outputs[GAIN_SHOTS][38:23] != 16'h0000) begin
+        fail($sformatf("%s: cell (%0d, 64) of the last shot before the clear reads %0d, expected 0", label,
+                       gain_row(round) + 2, captured_outputs[GAIN_SHOTS][38:23]));
+      end
+    end
+
+    set_readout(1'b0);
+    queue_shot(1'b0, cell_centre(gain_column(0)), cell_centre(gain_row(round)), GAIN_DOSE);
+    wait_idle({label, ", dose on the first cell"});
+  endtask
+
+  // Round 0 holds the shots behind a step, round 1 behind a step and then a CTRL.CLEAR, round 2
+  // behind the output credits.
+  task automatic gain_round(input int round, input string holder);
+    string label;
+    longint start;
+    longint accepted;
+    longint left_at_acknowledge;
+    int ahead;
+    logic [15:0] status;
+
+    label = {"HEAT_GAIN at issue, held by ", holder};
+    wait_idle({label, ", before"});
+    write_register(CTRL_ADDRESS, CTRL_CLEAR);
+    write_register(HEAT_GAIN_ADDRESS, GAIN_BEFORE);
+    start = shots_delivered;
+    accepted = shots_accepted;
+
+    // Shots ahead of the five: a last shot, or zero doses that take every credit
+    if (round == 2) begin
+      output_held = 1'b1;
+      ahead = OUT_QUEUE_DEPTH;
+      for (int number = 0; number < ahead; number++) begin
+        queue_shot(1'b0, cell_centre(2 + STRIPE_COLUMNS * (number % STRIPES) + number / STRIPES),
+                   cell_centre(gain_row(round) + 3), 0);
+      end
+    end else begin
+      ahead = 1;
+      queue_shot(1'b1, cell_centre(64), cell_centre(gain_row(round) + 2), (round == 1) ? GAIN_DOSE : 0);
+    end
+    for (int number = 0; number < GAIN_SHOTS; number++) begin
+      queue_shot(1'b0, cell_centre(gain_column(number)), cell_centre(gain_row(round)), GAIN_DOSE);
+    end
+    wait_accepted(accepted + ahead + GAIN_SHOTS, label);
+    wait_core_cycles((round == 2) ? 4 * OUT_QUEUE_DEPTH : GAIN_SETTLE_CYCLES);
+
+    write_register(HEAT_GAIN_ADDRESS, GAIN_AFTER);
+    left_at_acknowledge = shots_delivered - start;
+
+    // The shots must still have been waiting at the acknowledge
+    if (round == 2) begin
+      if (shot_out_valid !== 1'b1 || left_at_acknowledge != 0) begin
+        fail($sformatf("%s: %0d shots left before the acknowledge, shot_out_valid %b", label, left_at_acknowledge,
+                       shot_out_valid));
+      end
+      output_held = 1'b0;
+    end else begin
+      read_register(STATUS_ADDRESS, status);
+      if (!status[1] || left_at_acknowledge > ahead) begin
+        fail($sformatf("%s: STATUS 0x%04h after the acknowledge, %0d shots left before it, expected STEP_BUSY and at most %0d",
+                       label, status, left_at_acknowledge, ahead));
+      end
+    end
+
+    // The clear waits for the step. The port takes one request at a time and acknowledges
+    // CTRL.CLEAR once issue resumes, so the gain is written first, while the step still runs.
+    if (round == 1) begin
+      write_register(CTRL_ADDRESS, CTRL_CLEAR);
+    end
+
+    wait_idle(label);
+    if (shots_delivered - start != ahead + GAIN_SHOTS) begin
+      fail($sformatf("%s: %0d shots left, expected %0d", label, shots_delivered - start, ahead + GAIN_SHOTS));
+    end
+    check_gain_cells(round, round == 1, label);
+  endtask
+
+  task automatic test_gain_at_issue();
+    string holders [3] = '{"a step", "a step and a clear", "the output credits"};
+
+    // A sloped first table interval, so that a later dose on a heat cell shows its temperature
+    write_register(DOSE_TABLE_ADDRESS + 8'd1, 16'hC000);
+    foreach (holders[round]) begin
+      gain_round(round, holders[round]);
+    end
+    write_register(HEAT_GAIN_ADDRESS, GAIN_BEFORE);
+  endtask
+
   // MODEL-MADE CASES
   // Each case starts from reset: its register writes, then its shots, whose outputs must equal
   // the case's words and the bench's own reference alike.
@@ -2561,6 +2718,7 @@ module rhc_tb;
     mark_cycle = 0;
     output_held = 1'b0;
     held_settled = 1'b0;
+    capture_outputs = 1'b0;
     offer_from_cycle = 0;
     accepted_at_release = 1'b0;
     ready_low_run = 0;
@@ -2636,6 +2794,7 @@ module rhc_tb;
       "diffusion_limit": test_diffusion_limit();
       "held_resets": test_held_resets();
       "dose_clamped": test_dose_clamped();
+      "gain_at_issue": test_gain_at_issue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
