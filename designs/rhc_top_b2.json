@@ -48,7 +48,8 @@
       "+test=vectors",
       "+test=held_resets",
       "+test=dose_clamped",
-      "+test=gain_at_issue"
+      "+test=gain_at_issue",
+      "+test=latency_saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -247,6 +247,11 @@ module rhc_tb;
   bit held_settled;
   logic [63:0] held_expected;
 
+  // Output held to a chosen cycle or number of transfers
+  longint ready_from_cycle;          // first core cycle in which shot_out_ready may be high
+  longint delivery_limit;            // shot_out_ready falls once this many shots have left
+  longint valid_rise_cycle;          // last core cycle in which shot_out_valid rose
+
   // Output words kept for a test's own checks
   bit capture_outputs;
   logic [63:0] captured_outputs [$];
@@ -517,6 +522,9 @@ module rhc_tb;
                            shot_out_data));
           end
         end
+        if (shot_out_valid === 1'b1 && !previous_out_valid) begin
+          valid_rise_cycle = core_cycle;
+        end
         if (shot_out_valid === 1'b1 && shot_out_ready) begin
           deliver(shot_out_data);
           output_transfers_window++;
@@ -528,7 +536,7 @@ module rhc_tb;
       end
     end
 
-    if (output_held) begin
+    if (output_held || core_cycle + 1 < ready_from_cycle || shots_delivered >= delivery_limit) begin
       shot_out_ready <= 1'b0;
     end else begin
       shot_out_ready <= !stall_percent(output_stall_percent);
@@ -2530,6 +2538,100 @@ module rhc_tb;
     write_register(HEAT_GAIN_ADDRESS, GAIN_BEFORE);
   endtask
 
+  // MAX_LATENCY SATURATION
+  // A shot that finds the port register free raises shot_out_valid PORT_CYCLES after its issue
+  // (interface specification, section Registers), so holding shot_out_ready low from there gives
+  // any latency. A latency of 65,535 cycles or more reads 0xFFFF.
+  localparam int PORT_CYCLES = 15;
+  localparam int LATENCY_SHORT = 40;
+  localparam int LATENCY_LONG = 66000;
+  localparam int LATENCY_QUEUED = 6;     // shots held together in the longest hold
+  localparam int LATENCY_HOLD_CYCLES = 65535 + 65536 + LATENCY_LONG + LATENCY_SHORT;
+
+  task automatic hold_for_latency(input int latency, input int count, input string label);
+    longint start;
+    longint rise_before;
+    longint transfer_cycle;
+    int waited;
+    logic [15:0] value;
+    logic [15:0] expected;
+
+    expected = (latency > 16'hFFFF) ? 16'hFFFF : 16'(latency);
+    write_register(MAX_LATENCY_ADDRESS, 16'h0000);
+    check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, {label, ": MAX_LATENCY after a write"});
+
+    output_held = 1'b1;
+    start = shots_delivered;
+    rise_before = valid_rise_cycle;
+    for (int number = 0; number < count; number++) begin
+      queue_shot(1'b0, cell_centre(4 + STRIPE_COLUMNS * (number % STRIPES) + number / STRIPES), cell_centre(90),
+                 16'h0400);
+    end
+    waited = 0;
+    while (valid_rise_cycle == rise_before && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (valid_rise_cycle == rise_before) begin
+      fail($sformatf("%s: no shot reached the output port", label));
+      output_held = 1'b0;
+      return;
+    end
+
+    // The first shot leaves alone in the cycle that gives its latency
+    transfer_cycle = valid_rise_cycle + latency - PORT_CYCLES;
+    delivery_limit = start + 1;
+    ready_from_cycle = transfer_cycle;
+    output_held = 1'b0;
+    wait_delivered(start + 1, label);
+    if (last_output_cycle != transfer_cycle) begin
+      fail($sformatf("%s: the shot left %0d cycles after shot_out_valid rose, expected %0d", label,
+                     last_output_cycle - valid_rise_cycle, latency - PORT_CYCLES));
+    end
+    wait_core_cycles(4);
+    read_register(MAX_LATENCY_ADDRESS, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: MAX_LATENCY 0x%04h (%0d) after a latency of %0d cycles, expected 0x%04h", label, value,
+                     value, latency, expected));
+    end
+
+    // The shots behind it issued within a few cycles of it and leave one at a time after it, so
+    // each has waited at least as long
+    for (int number = 1; number < count; number++) begin
+      write_register(MAX_LATENCY_ADDRESS, 16'h0000);
+      check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, {label, ": MAX_LATENCY after a write with shots waiting"});
+      delivery_limit = start + number + 1;
+      wait_delivered(start + number + 1, label);
+      wait_core_cycles(4);
+      read_register(MAX_LATENCY_ADDRESS, value);
+      if (value !== 16'hFFFF) begin
+        fail($sformatf("%s: MAX_LATENCY 0x%04h (%0d) after shot %0d of %0d left, %0d cycles after the first, expected 0xFFFF",
+                       label, value, value, number + 1, count, last_output_cycle - transfer_cycle));
+      end
+    end
+    delivery_limit = 64'sh7FFF_FFFF_FFFF_FFFF;
+    ready_from_cycle = 0;
+  endtask
+
+  task automatic test_latency_saturation();
+    int latencies [4] = '{LATENCY_SHORT, 65535, 65536, LATENCY_LONG};
+    logic [15:0] value;
+
+    pulse_core_reset("latency saturation", 1'b0);
+    check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, "MAX_LATENCY after a core reset");
+    queue_shot(1'b0, cell_centre(4), cell_centre(90), 16'h0400);
+    wait_idle("latency with the output ready");
+    read_register(MAX_LATENCY_ADDRESS, value);
+    if (value != PORT_CYCLES) begin
+      fail($sformatf("MAX_LATENCY %0d after one shot with the output ready, expected %0d", value, PORT_CYCLES));
+    end
+    foreach (latencies[index]) begin
+      hold_for_latency(latencies[index], (index == 3) ? LATENCY_QUEUED : 1,
+                       $sformatf("hold to a latency of %0d cycles", latencies[index]));
+    end
+    wait_idle("latency saturation");
+  endtask
+
   // MODEL-MADE CASES
   // Each case starts from reset: its register writes, then its shots, whose outputs must equal
   // the case's words and the bench's own reference alike.
@@ -2651,12 +2753,16 @@ module rhc_tb;
   end
 
   // WATCHDOG
-  // The longest run takes about 6,600 reference cycles.
+  // The longest run but latency_saturation takes about 6,600 reference cycles. That one adds its
+  // holds of the output, which count core cycles.
   localparam int WATCHDOG_REF_CYCLES = 25000;
 
+  int watchdog_ref_cycles = 0;  // set by the main sequence once it has read the run
+
   initial begin
-    repeat (WATCHDOG_REF_CYCLES) @(posedge ref_clk);
-    fail($sformatf("watchdog: the run took more than %0d reference cycles", WATCHDOG_REF_CYCLES));
+    wait (watchdog_ref_cycles > 0);
+    repeat (watchdog_ref_cycles) @(posedge ref_clk);
+    fail($sformatf("watchdog: the run took more than %0d reference cycles", watchdog_ref_cycles));
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -2686,6 +2792,10 @@ module rhc_tb;
     end
     if (!$value$plusargs("cases=%s", cases_directory)) begin
       cases_directory = "tests/cases";
+    end
+    watchdog_ref_cycles = WATCHDOG_REF_CYCLES;
+    if (test_name == "latency_saturation") begin
+      watchdog_ref_cycles += $rtoi(real'(LATENCY_HOLD_CYCLES) * core_period / ref_period);
     end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
     gap_state = 64'hD1B5_4A32_D192_ED03 ^ {32'h0, seed};
@@ -2718,6 +2828,9 @@ module rhc_tb;
     mark_cycle = 0;
     output_held = 1'b0;
     held_settled = 1'b0;
+    ready_from_cycle = 0;
+    delivery_limit = 64'sh7FFF_FFFF_FFFF_FFFF;
+    valid_rise_cycle = -1;
     capture_outputs = 1'b0;
     offer_from_cycle = 0;
     accepted_at_release = 1'b0;
@@ -2795,6 +2908,7 @@ module rhc_tb;
       "held_resets": test_held_resets();
       "dose_clamped": test_dose_clamped();
       "gain_at_issue": test_gain_at_issue();
+      "latency_saturation": test_latency_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
