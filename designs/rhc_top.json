@@ -47,7 +47,8 @@
       "+test=held_resets",
       "+test=dose_clamped",
       "+test=gain_at_issue",
-      "+test=latency_saturation"
+      "+test=latency_saturation",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2632,6 +2632,126 @@ module rhc_tb;
     wait_idle("latency saturation");
   endtask
 
+  // CORE RESET AGAINST A REGISTER ACCESS
+  // core_rst_n falls at each point of a sweep across one HEAT_GAIN access, from its request to past
+  // its acknowledge. A read that the core did before the reset may return the value before it, and
+  // a read that waited returns the reset value after the clear. A write done before the reset is
+  // undone by it, and one that waited lands on the reset values.
+  localparam int RACE_POINTS = 41;
+  localparam real RACE_STEP = 5.0;    // ns between the falls of two accesses
+  localparam real RACE_OFFSET = 1.0;  // ns, keeps every fall off the rising ref_clk edges
+  localparam real RACE_EDGE_GUARD = 0.05;  // ns kept from a core edge
+  localparam logic [15:0] RACE_BEFORE = 16'h225F;
+  localparam logic [15:0] RACE_WRITTEN = 16'h5A3C;
+  localparam logic [15:0] HEAT_GAIN_RESET = 16'h0100;
+
+  task automatic race_core_reset(input bit write, input real delay, output logic [15:0] value,
+                                 output bit acknowledged, output bit before_fall, output bit after_clear);
+    logic [15:0] sampled;
+    realtime phase;
+    bit fallen;
+
+    fallen = 1'b0;
+    acknowledged = 1'b0;
+    before_fall = 1'b0;
+    after_clear = 1'b0;
+    value = 16'h0000;
+    start_request(write, HEAT_GAIN_ADDRESS, write ? RACE_WRITTEN : 16'h0000);
+    fork
+      begin
+        while (!acknowledged && access_cycles < REGISTER_TIMEOUT) begin
+          request_cycle(acknowledged, sampled);
+          if (acknowledged) begin
+            value = sampled;
+            before_fall = !fallen;
+            after_clear = ready_since_release;
+          end
+        end
+        end_request();
+      end
+      begin
+        // A fall on a core edge would leave the order of the two to the simulator
+        #(delay);
+        phase = $realtime - last_core_edge;
+        if (phase < RACE_EDGE_GUARD || phase > core_period - RACE_EDGE_GUARD) begin
+          #(2.0 * RACE_EDGE_GUARD);
+        end
+        core_rst_n = 1'b0;
+        fallen = 1'b1;
+        note_core_reset();
+        wait_ref_cycles(3);
+        #(ref_period / 4.0);
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_reset_race();
+    logic [15:0] value;
+    logic [15:0] held;
+    bit write;
+    bit acknowledged;
+    bit before_fall;
+    bit after_clear;
+    real delay;
+    string label;
+    int reads_before;
+    int reads_after;
+    int writes_landed;
+    int writes_undone;
+
+    reads_before = 0;
+    reads_after = 0;
+    writes_landed = 0;
+    writes_undone = 0;
+
+    // The reads first, then the writes, each after a write of RACE_BEFORE
+    for (int access = 0; access < 2 * RACE_POINTS; access++) begin
+      write = (access >= RACE_POINTS);
+      delay = RACE_OFFSET + RACE_STEP * real'(access % RACE_POINTS);
+      label = $sformatf("HEAT_GAIN %s with core_rst_n falling %0.1f ns after the request", access_kind(write), delay);
+      write_register(HEAT_GAIN_ADDRESS, RACE_BEFORE);
+      race_core_reset(write, delay, value, acknowledged, before_fall, after_clear);
+      if (!acknowledged) begin
+        fail($sformatf("%s: no reg_ack within %0d ref cycles", label, REGISTER_TIMEOUT));
+      end
+      wait_in_ready(label);
+
+      // A read is judged by the value that it returned, a write by the value that it left
+      if (write) begin
+        read_register(HEAT_GAIN_ADDRESS, held);
+        reference.heat_gain = int'(held);
+        if (held !== RACE_WRITTEN && held !== HEAT_GAIN_RESET) begin
+          fail($sformatf("%s: HEAT_GAIN reads 0x%04h, expected 0x%04h or the reset value 0x%04h", label, held,
+                         RACE_WRITTEN, HEAT_GAIN_RESET));
+        end else if (acknowledged && before_fall && held !== HEAT_GAIN_RESET) begin
+          fail($sformatf("%s: acknowledged before the reset and still held 0x%04h after it", label, held));
+        end else if (held === RACE_WRITTEN && !after_clear) begin
+          fail($sformatf("%s: landed on the reset values but was acknowledged before the clear finished", label));
+        end
+        writes_landed += (held === RACE_WRITTEN) ? 1 : 0;
+        writes_undone += (held === HEAT_GAIN_RESET) ? 1 : 0;
+      end else if (acknowledged) begin
+        if (value !== RACE_BEFORE && value !== HEAT_GAIN_RESET) begin
+          fail($sformatf("%s: returned 0x%04h, expected 0x%04h or the reset value 0x%04h", label, value, RACE_BEFORE,
+                         HEAT_GAIN_RESET));
+        end else if (before_fall && value !== RACE_BEFORE) begin
+          fail($sformatf("%s: acknowledged before the reset with 0x%04h, expected 0x%04h", label, value, RACE_BEFORE));
+        end else if (value === HEAT_GAIN_RESET && !after_clear) begin
+          fail($sformatf("%s: returned the reset value before the clear after the reset finished", label));
+        end
+        reads_before += (value === RACE_BEFORE) ? 1 : 0;
+        reads_after += (value === HEAT_GAIN_RESET) ? 1 : 0;
+      end
+    end
+
+    $display("reset race: %0d reads returned 0x%04h and %0d the reset value, %0d writes landed after the reset and %0d were undone by it",
+             reads_before, RACE_BEFORE, reads_after, writes_landed, writes_undone);
+    if (reads_before == 0 || reads_after == 0 || writes_landed == 0 || writes_undone == 0) begin
+      fail("reset race: the sweep did not cross the acknowledge of both the read and the write");
+    end
+  endtask
+
   // MODEL-MADE CASES
   // Each case starts from reset: its register writes, then its shots, whose outputs must equal
   // the case's words and the bench's own reference alike.
@@ -2909,6 +3029,7 @@ module rhc_tb;
       "dose_clamped": test_dose_clamped();
       "gain_at_issue": test_gain_at_issue();
       "latency_saturation": test_latency_saturation();
+      "reset_race": test_reset_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
