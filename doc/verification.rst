@@ -25,9 +25,9 @@ The bench plays three neighbours:
 
 Input gaps and output stalls draw from two generators of their own, so a seed gives the same
 stimulus in both simulators, whatever order they run the source and the formatter in at an edge.
-Both forwarded clocks must have the core period of the PLL ratio (section PLL ratio), and each
-edge of core_clk_out_in must come within 0.5 ns of the matching edge of core_clk_out (the
-simulations have no delays).
+Both forwarded clocks must have the core period of the PLL ratio and of the requirement's
+137.5 MHz (section PLL ratio), and each edge of core_clk_out_in must come within 0.5 ns of the
+matching edge of core_clk_out (the simulations have no delays).
 
 Every run checks the outputs against the model, the valid/ready rules of both streams, ready held
 low through the clear after each reset, ready low for at most two cycles in a row while the buffer
@@ -55,7 +55,8 @@ first reset has acted. The runs are named by their plusargs.
    * - ``+test=regs``
      - Reset values, read-back, read-only and unmapped addresses, the full buffer, PLL_CTRL.RESET
        and relock, CTRL.CLEAR in traffic, idle and in a step, DIFFUSION written in a step, and test
-       mode with scan_en low, left once with a clear and four times without one.
+       mode with scan_en low, left once with a clear and four times without one. Then the
+       sequence of ``+test=diffusion_limit``.
    * - ``+test=readout``
      - Readout at the grid's edges and corners, saturation of heat, temperature and dose, the
        factor at every table index, the forwarding history across a step and the step's clamps.
@@ -72,10 +73,21 @@ first reset has acted. The runs are named by their plusargs.
        on reg_write, reg_addr and reg_wdata.
    * - ``+test=diffusion_limit``
      - DIFFUSION writes around its limit of 64, each read back and followed by a step (section
-       Release 1.1 bench).
+       Release 1.1 bench). The top's descriptions run it inside ``+test=regs``, because sign-off
+       takes at most twelve runs, and the ECO's description runs it alone.
    * - ``+test=dose_clamped``
      - STATUS.DOSE_CLAMPED: its set and clear, readout mode, shots held at the port, the cycle of
        the set against STATUS and CTRL.READOUT writes, and core resets (section Release 1.4 bench).
+   * - ``+test=gain_at_issue``
+     - HEAT_GAIN doubled while five heat shots wait behind a step, a step and a CTRL.CLEAR, and
+       the output credits, and their cells read back (section HEAT_GAIN at issue).
+   * - ``+test=latency_saturation``
+     - MAX_LATENCY after a core reset, with the output ready, and after holds of shot_out_ready
+       that give latencies of 40, 65,535, 65,536 and 66,000 cycles, the last with six shots queued
+       (section MAX_LATENCY saturation).
+   * - ``+test=reset_race``
+     - A HEAT_GAIN read and then a write, each raced by a core reset at 41 points from its request
+       to past its acknowledge (section A core reset against a register access).
 
 Test mode without a clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,6 +476,109 @@ With ``held_resets`` (the resets counted include the one at start-up):
 The ``vectors`` run, whose cases each start from a core reset, meets newer_valid of stripe 2,
 bank 3 at 8 of its resets, and the ``regs`` run at 1 (its PLL resets).
 
+HEAT_GAIN at issue
+~~~~~~~~~~~~~~~~~~
+
+A shot issued after the acknowledge of a HEAT_GAIN write must use the new value (interface
+specification, section Where requests meet), so the gain counts from the issue and not from the
+dispatcher's candidate register, which a waiting shot enters earlier. ``+test=gain_at_issue``
+writes DOSE_TABLE[1] = 0xC000 and then runs three rounds. Each round clears the grid, sets
+HEAT_GAIN to 0x0100 and sends five shots of dose 1,000 to the centres of empty cells, one in each
+stripe and the fifth in stripe 0, behind one of these:
+
+- a last shot, whose step holds issue for 1,056 cycles at four banks and 2,090 at two,
+- a last shot of dose 1,000 and a CTRL.CLEAR written during its step, so that the five wait for
+  the step and then the clear,
+- 20 zero doses (OUT_QUEUE_DEPTH) with shot_out_ready low, which take every output credit.
+
+The first of the five waits in the candidate register and the others in the buffer while
+HEAT_GAIN = 0x0200 is written. The bench checks that they were still waiting at the acknowledge:
+STEP_BUSY reads 1 after it and at most the last shot has left, or, behind the credits,
+shot_out_valid is high and no shot has left. Each of the five cells must then read exactly 2,000
+in readout mode, the last shot's cell before the clear must read 0, and a dose of 1,000 on the
+first cell must leave as the reference gives it from 2,000 (1,488).
+
+The port takes one request at a time and acknowledges CTRL.CLEAR once issue resumes, so no gain
+write can be acknowledged while the shots wait on a clear alone. The second round therefore writes
+the gain during the step that the clear waits for. Shots still in the buffer see the cleared grid,
+so their heat must survive the clear.
+
+On the RTL of commit bbe77f6 the first cell of every round reads the old gain's heat, at both
+bank settings, and the later dose on it follows from 1,000:
+
+::
+
+   BENCH FAIL at 13160.0 ns, core cycle 2012: HEAT_GAIN at issue, held by a step: cell (20, 8)
+              reads 1000 after a dose of 1000, expected 2000 (HEAT_GAIN 0x0200 at issue)
+   BENCH FAIL at 13871.1 ns, core cycle 2128: shot 11 (last 0 y 20.16 x 8.16 dose 0x03e8 attr
+              0x00000b): expected 0x14808802e800000b (dose field 0x05d0), got 0x148088026e00000b
+   BENCH FAIL at 26280.0 ns, core cycle 4144: HEAT_GAIN at issue, held by a step and a clear:
+              cell (30, 8) reads 1000 after a dose of 1000, expected 2000 (HEAT_GAIN 0x0200 at issue)
+   BENCH FAIL at 32120.0 ns, core cycle 5093: HEAT_GAIN at issue, held by the output credits:
+              cell (40, 8) reads 1000 after a dose of 1000, expected 2000 (HEAT_GAIN 0x0200 at issue)
+
+MAX_LATENCY saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+MAX_LATENCY has 16 bits, and a latency above 0xFFFF must read 0xFFFF. A shot that finds the
+port register free raises shot_out_valid in its cycle 15 (interface specification, section
+Registers), so the bench takes the issue as 15 cycles before the first cycle in which it sees
+shot_out_valid high, and holds shot_out_ready low until the cycle that gives the latency it wants.
+It also checks that the shot leaves in that cycle. ``+test=latency_saturation`` runs these steps:
+
+- A core reset, after which MAX_LATENCY reads 0.
+- One shot with the output ready, which must read exactly 15.
+- Single shots held for latencies of 40, 65,535 and 65,536 cycles, each after a MAX_LATENCY write
+  that must leave 0. They must read exactly 40, then 0xFFFF and 0xFFFF.
+- Six shots, one in each stripe and two more, held together so that the first leaves at 66,000
+  cycles. The others leave one at a time after it, each after a write that clears the register,
+  and each must read 0xFFFF. They issued within a few cycles of the first, so every one has waited
+  longer than 65,535 cycles.
+
+The holds take 197,111 core cycles, and the run's watchdog is raised by their length in
+reference cycles. On the RTL of commit bbe77f6 the latency wraps at 16 bits, at both settings:
+
+::
+
+   BENCH FAIL at 815160.0 ns, core cycle 132334: hold to a latency of 65536 cycles: MAX_LATENCY
+              0x0000 (0) after a latency of 65536 cycles, expected 0xffff
+   BENCH FAIL at 1222240.0 ns, core cycle 198483: hold to a latency of 66000 cycles: MAX_LATENCY
+              0x01d0 (464) after a latency of 66000 cycles, expected 0xffff
+   BENCH FAIL at 1223120.0 ns, core cycle 198626: hold to a latency of 66000 cycles: MAX_LATENCY
+              0x025c (604) after shot 2 of 6 left, 141 cycles after the first, expected 0xFFFF
+
+The hold to 65,535 cycles passes there, and the four queued shots after the second read 746 to
+1,172 (708 to 1,068 at two banks, where register accesses take fewer core cycles).
+
+A core reset against a register access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core-register access that meets a core reset waits without acknowledge and completes after the
+reset and its clear, and a read that the core finished before the reset may return what it read
+(interface specification, sections Resets and Where requests meet). No read may return a value that
+no register held. ``+test=reset_race`` writes HEAT_GAIN = 0x225F, raises a read of it on a falling
+ref_clk edge and lets core_rst_n fall 1 to 201 ns after the request in 5 ns steps, 41 reads in
+all. The reset lasts three reference cycles and is released a quarter period after a rising edge,
+as in the bench's other core resets. The falls lie 1 ns off the rising ref_clk edges and are moved
+by 0.1 ns when they would come within 0.05 ns of a core edge, so that no simulator has to order a
+fall and a clock edge of the same instant. Each read must be acknowledged and return 0x225F or the
+reset value 0x0100, with 0x225F when it was acknowledged before the fall and 0x0100 only after the
+clear. The same sweep then writes 0x5A3C over 0x225F. Each write must be acknowledged, and
+HEAT_GAIN must then read 0x5A3C, having landed after the clear, or 0x0100, having been undone by
+the reset, and 0x0100 when it was acknowledged before the fall. The run fails when the sweep does
+not give both outcomes of the read and both of the write.
+
+On the RTL of commit bbe77f6 the core's read data register takes its reset value while the
+acknowledge is on its way to the reference side, and 16 of the 41 reads return 0, at falls from
+101 to 176 ns, at both settings. The writes pass:
+
+::
+
+   BENCH FAIL at 50380.0 ns, core cycle 8060: HEAT_GAIN read with core_rst_n falling 101.0 ns
+              after the request: returned 0x0000, expected 0x225f or the reset value 0x0100
+   reset race: 5 reads returned 0x225f and 20 the reset value, 20 writes landed after the reset
+              and 21 were undone by it
+
 Partition bench
 ---------------
 
@@ -487,10 +602,17 @@ benches together.
 - At the end of every run the shortest period of core_clk_out and of core_clk_out_in must lie
   within 1% of the reference period times OUT_DIV / FB_DIV. The bench prints both periods with
   the ratio.
+- In every run that delivers shots both periods must also lie within 1% of the reference period
+  divided by 5.5, the requirement's 137.5 MHz from the 25 MHz reference (7.273 ns at 40 ns). The
+  bench holds 5.5 as a figure of its own, so a header with other dividers fails. At the partition
+  the reference period comes from the header, and the check then holds the header's ratio to
+  5.5.
 - A core reset released after a core edge waits 0.22 of a core period, and the short core reset
   pulses start 0.11 of a period after an edge and last 0.275. They stay inside the high phase at
   any ratio. At 11 / 2 these are the 1.6, 0.8 and 2.0 ns of release 1.2.
-- The watchdog counts 25,000 reference cycles. The longest run, ``+test=regs``, takes about 6,600.
+- The watchdog counts 25,000 reference cycles. ``+test=latency_saturation`` adds its holds of
+  the output, 197,111 core cycles, which take about 36,300 reference cycles at 11 / 2. Of the
+  other runs ``+test=regs`` takes longest, about 11,000 at the two-bank setting.
 - Time-outs on register accesses, drains and waits count the reference cycles on which they
   poll. Core work takes fewer reference cycles at a faster core clock, and they hold for every
   faster grade.
@@ -502,10 +624,20 @@ register port's limits count reference cycles, and leaving test mode measures th
 period and phase before the switch back.
 
 With the 162.5 MHz grade's dividers, which run r20 set through descriptions of their own and
-release 1.3 builds by default, every run passes at both levels, and every figure in cycles is the
-same as at 11 / 2 (run r20): rate 835, step 1,056, latency 15, two-word rate 500. Coverage and mutants of the release descriptions did not change. The release
-1.2 bench fails every run on the 13 / 2 design, whose core period of 6.154 ns it holds to 7.273
-ns. The new bench fails every run on a copy of the top whose divider ties stay 11 and 2 under the
+release 1.3 builds by default, every figure in cycles is the same as at 11 / 2 (run r20): rate
+835, step 1,056, latency 15, two-word rate 500. The ratio check follows those dividers, and the
+requirement's check does not. With FB_DIV at 13 in the header every run that delivers shots fails
+the latter at rhc_top, rhc_top_nw and rhc_stripe, while the two-bank descriptions set FB_DIV to
+11 and pass it:
+
+::
+
+   BENCH FAIL at 109520.0 ns, core cycle 17670: core_clk_out period 6.154 ns, the requirement's
+              is 7.273 ns (reference 40.000 ns / 5.5)
+   BENCH FAIL at 109520.0 ns, core cycle 17670: core_clk_out_in period 6.154 ns, the
+              requirement's is 7.273 ns (reference 40.000 ns / 5.5)
+
+The ratio check fails every run on a copy of the top whose divider ties stay 11 and 2 under the
 13 / 2 description:
 
 ::
