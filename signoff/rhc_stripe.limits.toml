@@ -3,9 +3,10 @@ kit = "ihp-sg13g2"
 cells = 34000
 
 # CORE CLOCK
-# From release 1.3 the core runs at 162.5 MHz, the 25 MHz reference times 6.5
-# (feedback divider 13, output divider 2). The 220 ps setup uncertainty of
-# release 1.2 is kept, though it is now 3.6% of the period.
+# The core runs at the required 137.5 MHz, the 25 MHz reference times 5.5
+# (feedback divider 11, output divider 2). It is timed at 6.154 ns, the period
+# of releases 1.3 to 1.6, which keeps their margin. The 220 ps setup
+# uncertainty is kept.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
@@ -38,7 +39,7 @@ max = 1000000
 # POWER
 # From release 1.2 the partition draws at least 10% less than release 1.0's
 # 26.6 mW, on the partition bench's workload run at the typical corner and the
-# core clock above. The bound stays at 162.5 MHz as the package's budget.
+# timed period above, as the package's budget.
 [[goal]]
 figure = "power_mw"
 max = 23.9

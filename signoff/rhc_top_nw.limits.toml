@@ -3,10 +3,11 @@ kit = "ihp-sg13g2"
 cells = 24000
 
 # CORE CLOCK
-# From release 1.3 the core runs at 162.5 MHz, the 25 MHz reference times 6.5
-# (feedback divider 13, output divider 2). The 220 ps setup uncertainty of
-# release 1.2 is kept, though it is now 3.6% of the period. A bound on a
-# crossing or asynchronous input stays under one core period.
+# The core runs at the required 137.5 MHz, the 25 MHz reference times 5.5
+# (feedback divider 11, output divider 2). It is timed at 6.154 ns, the period
+# of releases 1.3 to 1.6, which keeps their margin. The 220 ps setup
+# uncertainty is kept. A bound on a crossing or asynchronous input stays under
+# one timed period.
 [timing]
 max_delay_ns = 5.9
 
@@ -106,8 +107,8 @@ max = 5880000
 # POWER
 # From release 1.2 the whole design, four partitions and the PLL's 4.8 mW
 # included, draws at least 10% less than release 1.0's 157.4 mW, on the
-# bench's workload run at the typical corner and the core clock above. The
-# bound stays at 162.5 MHz as the package's budget.
+# bench's workload run at the typical corner and the timed period above, as
+# the package's budget.
 [[goal]]
 figure = "power_mw"
 max = 141.6
