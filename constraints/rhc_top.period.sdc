@@ -1,5 +1,7 @@
 # CORE PERIOD
-# 162.5 MHz, the 25 MHz reference times 13 / 2
+# The core clock is 137.5 MHz (7.273 ns), the 25 MHz reference times 11 / 2.
+# It is timed at 6.154 ns, the period of releases 1.3 to 1.6, which keeps
+# their margin.
 set core_period 6.154
 
 # CROSSING BOUND

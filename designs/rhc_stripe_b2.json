@@ -12,7 +12,7 @@
     "rtl/rhc_stripe.sv"
   ],
   "inc": [],
-  "defines": {"RHC_TWO_BANKS": 1, "RHC_STENCIL_CELLS": 2, "RHC_PLL_FB_DIV": 11},
+  "defines": {"RHC_TWO_BANKS": 1, "RHC_STENCIL_CELLS": 2},
   "clocks": [
     {"port": "clk", "period_ns": 7.273, "target_ns": 7.273}
   ],

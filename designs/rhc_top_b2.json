@@ -24,7 +24,7 @@
     "rtl/rhc_top.sv"
   ],
   "inc": ["rtl"],
-  "defines": {"RHC_TWO_BANKS": 1, "RHC_STENCIL_CELLS": 2, "RHC_PLL_FB_DIV": 11},
+  "defines": {"RHC_TWO_BANKS": 1, "RHC_STENCIL_CELLS": 2},
   "clocks": [
     {"port": "ref_clk", "period_ns": 40, "target_ns": 40},
     {"port": "scan_clk", "period_ns": 40, "target_ns": 40}

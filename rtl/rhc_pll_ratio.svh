@@ -1,6 +1,6 @@
-// PLL divider settings of the speed grade that is built.
+// PLL divider settings: 137.5 MHz from the 25 MHz reference.
 `ifndef RHC_PLL_FB_DIV
-`define RHC_PLL_FB_DIV 13
+`define RHC_PLL_FB_DIV 11
 `endif
 
 `ifndef RHC_PLL_OUT_DIV
