@@ -11,6 +11,7 @@ module rhc_dispatch
   output logic                  head_take,
 
   input  logic [15:0]           heat_gain,
+  input  logic                  heat_gain_write, // HEAT_GAIN takes a new value at this edge
   input  logic                  credit_return,
 
   output logic                  issue,           // the candidate issues at this edge
@@ -70,6 +71,7 @@ module rhc_dispatch
   logic [15:0]          head_dose;
 
   // ISSUE
+  logic                 gain_changed;    // HEAT_GAIN took a new value at the last edge
   logic [STRIPES-1:0]   busy;
   logic [STRIPES-1:0]   busy_extra;      // two banks: held a third cycle around a straddling shot
   logic [4:0]           credits;
@@ -103,6 +105,7 @@ module rhc_dispatch
   end
 
   assign issue = candidate_valid
+               & ~gain_changed
                & (state == RUN)
                & ~clear_request
                & ((candidate_involved & (busy | busy_extra)) == '0)
@@ -120,7 +123,6 @@ module rhc_dispatch
     end
   end
 
-  // The heat product is split in two halves here and added at issue.
   logic candidate_clock;
 
   rhc_clock_gate u_candidate_gate (
@@ -137,8 +139,38 @@ module rhc_dispatch
     candidate_column <= column_first;
     candidate_fx <= x_shifted[4:0];
     candidate_involved <= involved;
-    candidate_heat_low <= head_dose * heat_gain[7:0];
-    candidate_heat_high <= head_dose * heat_gain[15:8];
+  end
+
+  // HEAT PRODUCT
+  // The product is split in two halves here and added at issue. A HEAT_GAIN
+  // write forms a waiting candidate's product again in the next cycle, and
+  // issue waits for that cycle, so that no shot issued after the write keeps
+  // the old gain.
+  logic        heat_refresh;
+  logic        heat_clock;
+  logic [15:0] heat_dose;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_changed <= 1'b0;
+    end else begin
+      gain_changed <= heat_gain_write;
+    end
+  end
+
+  assign heat_refresh = gain_changed & candidate_valid;
+  assign heat_dose = heat_refresh ? candidate_word[38:23] : head_dose;
+
+  rhc_clock_gate u_heat_gate (
+    .clk         (clk),
+    .enable      (head_take | heat_refresh),
+    .test_enable (scan_en),
+    .gated_clk   (heat_clock)
+  );
+
+  always_ff @(posedge heat_clock) begin
+    candidate_heat_low <= heat_dose * heat_gain[7:0];
+    candidate_heat_high <= heat_dose * heat_gain[15:8];
   end
 
   // ISSUE REGISTER

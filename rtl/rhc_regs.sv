@@ -14,6 +14,7 @@ module rhc_regs (
   // CONTROL
   output logic        readout,
   output logic [15:0] heat_gain,
+  output logic        heat_gain_write,
   output logic [7:0]  diffusion,
   output logic        clear_request,
   input  logic        clear_done,
@@ -55,6 +56,7 @@ module rhc_regs (
   assign table_write = access_valid & access_write & table_access;
   assign max_latency_clear = access_valid & access_write & (access_address == ADDRESS_MAX_LATENCY);
   assign status_clear = access_valid & access_write & (access_address == ADDRESS_STATUS);
+  assign heat_gain_write = access_valid & access_write & (access_address == ADDRESS_HEAT_GAIN);
 
   // READ MULTIPLEXER
   always_comb begin

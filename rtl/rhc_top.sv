@@ -113,6 +113,7 @@ module rhc_top
 
   // DISPATCHER
   logic [15:0]          heat_gain;
+  logic                 heat_gain_write;
   logic                 credit_return;
   logic                 issue;
   logic [SHOT_BITS-1:0] candidate_word;
@@ -142,6 +143,7 @@ module rhc_top
     .head_data      (head_data),
     .head_take      (head_take),
     .heat_gain      (heat_gain),
+    .heat_gain_write(heat_gain_write),
     .credit_return  (credit_return),
     .issue          (issue),
     .candidate_word (candidate_word),
@@ -446,6 +448,7 @@ module rhc_top
     .read_data         (access_read_data),
     .readout           (readout),
     .heat_gain         (heat_gain),
+    .heat_gain_write   (heat_gain_write),
     .diffusion         (diffusion),
     .clear_request     (clear_request),
     .clear_done        (clear_done),
