@@ -96,14 +96,41 @@ module rhc_out_queue
     end
   end
 
+  // SATURATION
+  // The 16-bit difference of stamp and count wraps for a shot held 65,536
+  // cycles or more. A difference of 0 therefore means a wrap, since no shot
+  // leaves within 14 cycles of its issue. Each place keeps a flag, set in the
+  // first wrap, and a flagged latency reads 0xFFFF.
+  logic [ENTRIES-1:0] entry_expired;
+  logic [ENTRIES-1:0] entry_expires;
+  logic               out_expired;
+  logic               out_expires;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_expiry
+    assign entry_expires[e] = (entry_time[e] == cycle_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_expired[e] <= 1'b0;
+      end else if (push && (write_pointer == POINTER_BITS'(e))) begin
+        entry_expired[e] <= 1'b0;
+      end else if (entry_expires[e]) begin
+        entry_expired[e] <= 1'b1;
+      end
+    end
+  end
+
   // HEAD OF THE ARRAY
   logic [15:0] head_time;
+  logic        head_expired;
 
   always_comb begin
     head_time = '0;
+    head_expired = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (read_pointer == POINTER_BITS'(e)) begin
         head_time = entry_time[e];
+        head_expired = entry_expired[e] | entry_expires[e];
       end
     end
   end
@@ -120,6 +147,20 @@ module rhc_out_queue
       // The store takes this shot's new dose only at this edge
       shot_out_data <= {shot_word[63:39], in_dose, shot_word[22:0]};
       out_stamp <= entry_stamp;
+    end
+  end
+
+  assign out_expires = shot_out_valid & (out_stamp == cycle_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_expired <= 1'b0;
+    end else if (pop) begin
+      out_expired <= head_expired;
+    end else if (port_free & in_valid) begin
+      out_expired <= 1'b0;
+    end else if (out_expires) begin
+      out_expired <= 1'b1;
     end
   end
 
@@ -145,7 +186,7 @@ module rhc_out_queue
 
   // The stamp holds the issue cycle, so the difference is the latency in the transfer cycle.
   always_ff @(posedge clk) begin
-    latency_q <= cycle_count - out_stamp;
+    latency_q <= (out_expired | out_expires) ? 16'hFFFF : cycle_count - out_stamp;
   end
 
   // CHECKS
