@@ -85,11 +85,9 @@ module rhc_regs (
       diffusion <= 8'h10;
       clear_request <= 1'b0;
       access_done <= 1'b0;
-      read_data <= 16'd0;
     end else begin
       access_done <= 1'b0;
       if (access_valid) begin
-        read_data <= access_write ? 16'd0 : read_value;
         if (access_write && (access_address == ADDRESS_CTRL)) begin
           readout <= access_wdata[0];
         end
@@ -109,6 +107,16 @@ module rhc_regs (
         clear_request <= 1'b0;
         access_done <= 1'b1;
       end
+    end
+  end
+
+  // READ WORD
+  // The word has no reset and changes only with an access. An acknowledge that a
+  // core reset cuts may already be in the reference side's synchronizer, which
+  // then takes this word, so it must still hold the value that was read.
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_data <= access_write ? 16'd0 : read_value;
     end
   end
 

@@ -56,7 +56,7 @@ reason = "acknowledge level of the four-phase handshake, two flops on ref_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
-reason = "held while the acknowledge is high; the port loads reg_rdata only on the synchronized acknowledge"
+reason = "written only by a core access and never reset, so it holds from the access across a core reset until the next access, which waits for the four-phase handshake to end; the port loads reg_rdata only on the synchronized acknowledge"
 
 # PLL lock, asynchronous to both clocks.
 [[crossing]]
