@@ -266,6 +266,11 @@ $(call layout_targets,report): layout-report-%:
 $(call layout_targets,gate): layout-gate-%:
 	$(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/placement_checks.tcl) RUN_LOG_NAME_STEM=3_place_checks
 
+# The placed netlist without its scan outputs, for the equivalence check.
+.PHONY: $(call layout_targets,netlist)
+$(call layout_targets,netlist): layout-netlist-%:
+	$(call layout_flow,$*) run RUN_SCRIPT=$(abspath flow/placed_netlist.tcl) RUN_LOG_NAME_STEM=3_place_netlist
+
 $(call layout_targets,check): layout-check-%:
 	python3 scripts/check_floorplan.py --config $(call layout_config,$*) $(addprefix --set ,$(layout_level_args_$*)) \
 	  --level $* --def $(call layout_results,$*)/3_place.odb.def
