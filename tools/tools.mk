@@ -74,28 +74,33 @@ build/eco/synth/rhc_top.v: build/eco/synth/inputs.sha256
 	$(call synth_run,rhc_top,$(@D),$(eco_design_files))
 
 # EQUIVALENCE
-# Each partition's netlist against its RTL at its description's defines. The
+# Each partition's placed netlist, the last that continuous integration
+# builds, against its RTL at its description's defines. scan_en is held at 0,
+# and the scan outputs, which the RTL ties off, are taken off both sides. The
 # checker refuses paths through links and inputs in its own folder, so it runs
-# in the real build folder with its inputs in in/. Only exit 0 passes.
-EQUIVALENCE_VERDICTS := build/rhc_stripe/eqcheck/verdict
-EQUIVALENCE_VERDICTS_B2 := build/rhc_stripe_b2/eqcheck/verdict
+# in the real build folder with its inputs in in/. Only exit 0 passes. The
+# check runs again on every call, after the placement and its netlist are
+# brought up to date.
+EQUIVALENCE_LEVELS := rhc_stripe rhc_stripe_b2
 bank_slow_lib = $(PLATFORM_DIR)/lib/$(call bank_macro,$(1))_slow_1p08V_125C.lib
 
 define equivalence_level
-build/$(1)/eqcheck/verdict: $(call synth_netlist,$(1)) tools/eqcheck.yaml
-	rm -rf $$(@D)
-	mkdir -p $$(@D)/in $$(@D)/out
+.PHONY: equivalence-$(1)
+equivalence-$(1):
+	$$(MAKE) --no-print-directory layout-place-$(1) layout-netlist-$(1)
+	rm -rf build/$(1)/eqcheck
+	mkdir -p build/$(1)/eqcheck/in build/$(1)/eqcheck/out
 	$$(GATESYN) ref --top rhc_stripe -I rtl $$(addprefix -D ,$$(call design_defines,$(1))) --lib $$(STDCELL_SLOW_LIB) \
-	  --lib $$(call bank_slow_lib,$(1)) --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v $$(call design_files,$(1)) \
-	  > $$(@D)/out/ref.log 2>&1
-	cp $(call synth_netlist,$(1)) $$(@D)/in/netlist.v
-	cp -r build/$(1)/synth/stages $$(@D)/in/stages
+	  --lib $$(call bank_slow_lib,$(1)) --remove-port scan_out --findings build/$(1)/eqcheck/in/ref.findings \
+	  -o build/$(1)/eqcheck/in/ref.v $$(call design_files,$(1)) > build/$(1)/eqcheck/out/ref.log 2>&1
+	cp $$(call layout_results,$(1))/3_place.v build/$(1)/eqcheck/in/netlist.v
+	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
 	sed -e "s|@TOP@|rhc_stripe|" -e "s|@LIBS@|'$$(STDCELL_SLOW_LIB)', '$$(call bank_slow_lib,$(1))'|" -e "s|@CLOCKS@|'clk'|" \
-	  tools/eqcheck.yaml > $$(@D)/job.yaml
-	cd "$$$$(readlink -f $$(@D))" && $$(EQCHECK) --config job.yaml > out/run.log 2>&1; status=$$$$?; tail -1 out/run.log; exit $$$$status
-	tail -1 $$(@D)/out/run.log > $$@
+	  tools/eqcheck.yaml > build/$(1)/eqcheck/job.yaml
+	cd "$$$$(readlink -f build/$(1)/eqcheck)" && $$(EQCHECK) --config job.yaml > out/run.log 2>&1; status=$$$$?; \
+	  tail -1 out/run.log; exit $$$$status
 endef
-$(foreach level,rhc_stripe rhc_stripe_b2,$(eval $(call equivalence_level,$(level))))
+$(foreach level,$(EQUIVALENCE_LEVELS),$(eval $(call equivalence_level,$(level))))
 
 # SIGN-OFF
 SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
