@@ -87,13 +87,13 @@ early-rhc_top_b2: build/rhc_top_b2/synth/rhc_top.v
 
 # EQUIVALENCE
 .PHONY: equivalence
-equivalence: $(EQUIVALENCE_VERDICTS) $(EQUIVALENCE_VERDICTS_B2)
+equivalence: $(addprefix equivalence-,$(EQUIVALENCE_LEVELS))
 
 # CONTINUOUS INTEGRATION
 # The partition is carried through global placement,
 # which fails on an unconstrained endpoint, an unmatched constraint, an
-# illegal macro or an unconnected supply; its netlist is then proved equal to
-# the RTL. The partition is then finished, so that both tops can be placed
+# illegal macro or an unconnected supply; its placed netlist is then proved
+# equal to the RTL, with scan_en held at 0. The partition is then finished, so that both tops can be placed
 # from its views and held to their floorplan targets (pin sides, partition
 # and macro places and orientations, channels, PLL halo). The bench, coverage and mutant checks of both levels run side by
 # side, each eight simulations at a time, because most of their time goes into
@@ -117,12 +117,13 @@ ci:
 	  "partition layout and views=$(MAKE) layout-final-rhc_stripe" \
 	  "placement of both tops=$(MAKE) layout-place-rhc_top layout-place-rhc_top_nw" \
 	  "floorplan targets of both tops=$(MAKE) layout-check-rhc_top && $(MAKE) layout-check-rhc_top_nw" \
-	  "equivalence=$(MAKE) equivalence" \
+	  "equivalence of the placed partition=$(MAKE) equivalence-rhc_stripe" \
 	  "early rhc_stripe=$(MAKE) early-rhc_stripe" \
 	  "early rhc_top=$(MAKE) early-rhc_top" \
 	  "early rhc_top_nw=$(MAKE) early-rhc_top_nw" \
 	  "two-bank partition placement and floorplan targets=$(MAKE) layout-place-rhc_stripe_b2 && $(MAKE) layout-check-rhc_stripe_b2" \
 	  "two-bank placement gate=$(MAKE) layout-gate-rhc_stripe_b2" \
+	  "equivalence of the placed two-bank partition=$(MAKE) equivalence-rhc_stripe_b2" \
 	  "two-bank partition layout and views=$(MAKE) layout-final-rhc_stripe_b2" \
 	  "two-bank top placement and floorplan targets=$(MAKE) layout-place-rhc_top_b2 && $(MAKE) layout-check-rhc_top_b2" \
 	  "early rhc_stripe_b2=$(MAKE) early-rhc_stripe_b2" \
