@@ -136,16 +136,13 @@ Functional mode is test_mode = 0 and scan_en = 0. Shift mode is test_mode = 1 an
 With test_mode = 1 and scan_en = 0 the core runs on scan_clk and the macros are disabled, so
 nothing is read from or written to the grid or the shot buffer's macros. Shots are still taken
 while the buffer has room, and every shot in gives one shot out, in order, with undefined contents.
-Shots, steps and a CTRL.CLEAR in this mode change no cell of the grid, and the register port works
-as in functional mode. In test mode both reset synchronizers are held released, so core_rst_n,
+The register port works as in functional mode. In test mode both reset synchronizers are held released, so core_rst_n,
 ref_rst_n and LOCK reset nothing.
 
 test_mode changes only while core_rst_n is low and scan_clk is low. The scan mux is a plain mux,
 so a change at any other time can cut a pulse of core_clk, and of both forwarded clocks, short.
 The core reset that spans the change clears the grid after its release, so the grid is not kept
-across test mode. The logic alone would keep it: with clean clock edges at the change, shots,
-steps and a CTRL.CLEAR in test mode change no cell. The testbench checks that by changing
-test_mode between two edges of its ideal clocks without a reset.
+across test mode.
 
 
 Shot streams
@@ -155,7 +152,8 @@ A transfer happens at a rising edge of core_clk when valid and ready are both hi
 
 - The sender keeps shot_in_data stable and shot_in_valid high until the transfer.
 - shot_in_ready is low while the core is in reset, until the clear after that reset has finished,
-  and while the 1,024-shot buffer is full.
+  and while the 1,024-shot buffer is full. The buffer is full with 1,033 shots waiting for issue,
+  nine of them in registers.
 - shot_in_ready can also fall while the buffer has room, because a buffer write waits one cycle
   when a read takes the same macro. It is then low for at most two cycles in a row.
 - shot_out_valid is low during a core reset. Once high, shot_out_valid and shot_out_data hold until
@@ -348,7 +346,7 @@ Protocol
 
 The host raises reg_req with reg_write, reg_addr and reg_wdata stable and holds them until it
 samples reg_ack high. reg_ack is high for exactly one ref_clk cycle. For a read, reg_rdata is valid
-in that cycle and 0 otherwise. The host lowers reg_req in the cycle after it sees reg_ack, and the
+in that cycle. It is 0 in every other cycle, a write's acknowledge included. The host lowers reg_req in the cycle after it sees reg_ack, and the
 port takes a new request only after reg_req has been low for one cycle. Only one request is
 outstanding at a time.
 
@@ -411,8 +409,8 @@ Map
      - MAX_LATENCY
      - RO
      - 0x0000
-     - largest latency in core cycles from issue to output transfer since reset. A write of any
-       value clears it
+     - largest latency in core cycles from issue to output transfer since reset, saturates at
+       0xFFFF. A write of any value clears it
    * - 0x20 to 0x3F
      - DOSE_TABLE[0..31]
      - RW
@@ -474,7 +472,8 @@ domain. No port accepts a transfer while the logic behind it is in reset.
      - The buffer is emptied and the pipelines flushed. Shots in flight are lost without output.
        Core registers return to their reset values, and STEP_CYCLES, MAX_LATENCY and
        STATUS.DOSE_CLAMPED to 0. A running step or clear is abandoned. After release the grid is
-       cleared (256 core cycles, 512 in the two-bank grade).
+       cleared (256 core cycles, 512 in the two-bank grade). shot_in_ready rises 265 core cycles
+       after the release (521 in the two-bank grade).
        shot_out_valid is low from the reset on, and shot_in_ready stays low until the clear has
        finished. Core-register requests wait until then. The reference domain and the PLL are
        untouched.
@@ -484,7 +483,8 @@ domain. No port accepts a transfer while the logic behind it is in reset.
        all, and is not acknowledged. No request is acknowledged during the reset. After release the
        port takes no new core-register request until the crossing's acknowledge has returned low.
        The core, the grid and the shot streams are untouched. A RESET pulse already running may end
-       early, and the PLL then locks again as after any pulse.
+       early, and the PLL then locks again as after any pulse. A PLL_CTRL.RESET write cut in its
+       acknowledge cycle may already have started a pulse.
 
 An access in the first cycle after a reset ends is legal. A register request raised then is taken
 once the port's synchronized reset has released and is acknowledged as usual. A shot offered in the
@@ -518,12 +518,16 @@ Where requests meet
        a set and a clear in one core cycle leave it set, and 0 after a write in cycle 15 or later,
        even if the shot has not yet left. Seen from the host, a write in flight across that cycle
        leaves 0 or 1 (order free).
+   * - A MAX_LATENCY write and a shot's transfer
+     - A shot that transfers while the write is in flight may or may not count in the value after
+       the write (order free).
    * - A register access during a step
      - Core registers are served at once. STATUS reads STEP_BUSY = 1. A DIFFUSION write takes effect
        at the next step. A CTRL.CLEAR write waits for the step to end, then clears.
    * - A core-register access while the core is in reset
      - It waits without acknowledge. After the reset and the clear it completes, so a write lands
-       on the reset values and a read returns values after reset.
+       on the reset values and a read returns values after reset. A read whose core access was done
+       just before the reset may be acknowledged after it, with the value that it read.
    * - PLL_CTRL.RESET written, then at once a core-register write
      - PLL_CTRL is acknowledged. The pulse and LOCK low reset the core, so the core write waits.
        After the pulse, relock, reset release and the clear, the write completes and is
