@@ -1,7 +1,7 @@
 tamarind-rhc integration notes
 ==============================
 
-``rhc_top`` is an L-shaped hard block in IHP SG13G2 that runs at 162.5 MHz from its own PLL. It
+``rhc_top`` is an L-shaped hard block in IHP SG13G2 that runs at 137.5 MHz from its own PLL. It
 holds the four ``rhc_stripe`` partitions, the shot buffer with its four SRAMs, the top's logic and
 the PLL. We hand it over with the partitions and SRAMs drawn in full and the PLL as a black box.
 The ports and registers are specified in the interface specification. Layout figures are those of
@@ -160,10 +160,11 @@ wide and 130 um high from the PLL's south edge, VDDA at x = 30 to 50 um and VSSA
 0.38 mV along it, well within the top's 12 mV. The top's floorplan stops with an error when a
 TopMetal2 rectangle of either pin is wider than 30 um.
 
-From release 1.3 the core runs at 162.5 MHz, and its timing rests on the PLL being set to feedback
-divider 13 and output divider 2 (FB_DIV = 13, OUT_DIV = 2), which gives 162.5 MHz (6.154 ns) from
-the 25 MHz reference, with at most 120 ps peak-to-peak jitter on CLK_OUT. That jitter is part of
-the 220 ps setup uncertainty. Release 1.2 set 11 and 2 for 137.5 MHz.
+The core runs at 137.5 MHz, and its timing rests on the PLL being set to feedback divider 11 and
+output divider 2 (FB_DIV = 11, OUT_DIV = 2), which gives 137.5 MHz (7.273 ns) from the 25 MHz
+reference, with at most 120 ps peak-to-peak jitter on CLK_OUT. That jitter is part of the 220 ps
+setup uncertainty. Every top ties these dividers. The four-bank levels are timed at 6.154 ns, the
+period of releases 1.3 to 1.6, which tied 13 and 2, so their budgets keep that margin.
 
 
 Clocks
@@ -173,12 +174,12 @@ Clocks
 Clock                            Source                                 Period       Modes
 ===============================  =====================================  ===========  ===========
 ref_clk                          port, PLL reference and register port  40 ns        func, shift
-core_clk                         PLL output through the scan mux        6.154 ns     func
+core_clk                         PLL output through the scan mux        7.273 ns     func
 scan_clk                         port, replaces core_clk in test mode   40 ns        shift
 core_clk_out, core_clk_out_in  generated on their ports               as core_clk  func, shift
 ===============================  =====================================  ===========  ===========
 
-The chip supplies ref_clk and scan_clk. The PLL multiplies ref_clk by 13 and divides by 2, with its
+The chip supplies ref_clk and scan_clk. The PLL multiplies ref_clk by 11 and divides by 2, with its
 dividers tied in the top, and locks by itself. Every clock has 220 ps setup uncertainty (PLL jitter
 included) and 50 ps hold uncertainty, with 5% derates. ref_clk and core_clk are asynchronous, and
 all crossings between them are inside the block.
@@ -279,7 +280,7 @@ runs at the same 40 ns in phase with scan_clk in shift, so the same window holds
 Flat timing's scan_en pass (``make flat-timing``) times scan_en from that window, 20 to 28 ns
 after each clock's edge, with sign-off's parasitics: in run r32 it kept +10.47 ns of setup and
 +17.02 ns of hold at the slow corner. The layout times scan_en from the
-pin to every flop within one core period (6.154 ns), so 12 ns covers it, and the 20 ns after the
+pin to every flop within one timed period (6.154 ns), so 12 ns covers it, and the 20 ns after the
 rising edge are more than the scan tree's insertion (3.34 ns at the slow corner, run r11).
 
 

@@ -2,10 +2,11 @@ tamarind-rhc specification
 ==========================
 
 tamarind-rhc is the resist heating correction engine of the mask writer's datapath ASIC, in IHP
-SG13G2 at 162.5 MHz (6.154 ns). It holds a 128 x 128 grid of 16-bit resist temperatures, corrects
+SG13G2 at 137.5 MHz (7.273 ns). It holds a 128 x 128 grid of 16-bit resist temperatures, corrects
 the dose of every shot from the temperature under it, adds the shot's heat to the grid, and runs a
 four-neighbour diffusion step after each group of shots. The core clock comes from an on-chip PLL
-that multiplies the 25 MHz reference by 6.5.
+that multiplies the 25 MHz reference by 5.5. The four-bank levels are timed at 6.154 ns, the
+period of releases 1.3 to 1.6, which keeps their margin, and the two-bank grade at 7.273 ns.
 
 The ports, the registers and all arithmetic are specified in the interface specification.
 Figures marked (estimate) are corrected by the first synthesis and layout.
@@ -291,7 +292,8 @@ The target scales with ``STENCIL_CELLS``:
 This is 0.75 at four cells, against our 0.78, and 0.62 at two cells, against 4,096 / (4,192 + 2,096)
 = 0.65. Note that a window of N groups holds N - 1 steps, because the last group's step ends after
 the last output. Over three groups the measured rate reads about 0.84, and it approaches 0.78 as the
-run grows.
+run grows. At the 137.5 MHz core clock, 0.78 and 0.65 shots a cycle are 107 and 89 million shots a
+second.
 
 
 Clocks, resets and modes
@@ -307,7 +309,7 @@ Clocks, resets and modes
      - Modes
    * - core_clk
      - PLL output ``u_pll/CLK_OUT`` through the scan mux
-     - 6.154 ns, 162.5 MHz (ratio 13 / 2)
+     - 7.273 ns, 137.5 MHz (ratio 11 / 2), timed at 6.154 ns in the four-bank levels
      - func
    * - ref_clk
      - port ref_clk, PLL reference and register port
@@ -345,8 +347,9 @@ The PLL multiplies the reference by FB_DIV and divides by OUT_DIV, so the core p
 reference period times OUT_DIV / FB_DIV. Both are parameters of ``rhc_top`` (``FB_DIV``, 1 to 63,
 and ``OUT_DIV``, 1 to 3), and the top ties the PLL's divider pins to them. The dividers are
 therefore static, also while the PLL is in reset. The parameters default to the macros
-``RHC_PLL_FB_DIV`` and ``RHC_PLL_OUT_DIV`` of ``rtl/rhc_pll_ratio.svh``, which hold 13 and 2
-unless they are defined beforehand. Synthesis, the testbenches and sign-off read the same header,
+``RHC_PLL_FB_DIV`` and ``RHC_PLL_OUT_DIV`` of ``rtl/rhc_pll_ratio.svh``, which hold 11 and 2
+unless they are defined beforehand. Every top ties 11 and 2, so the core runs at the required
+137.5 MHz. Synthesis, the testbenches and sign-off read the same header,
 and each also takes the defines of the design description, where a description gives any.
 
 .. list-table:: Speed grades
@@ -357,17 +360,22 @@ and each also takes the defines of the design description, where a description g
      - FB_DIV / OUT_DIV
      - core_clk
      - Built from
-   * - release 1.3
-     - 13 / 2, the defaults
-     - 162.5 MHz, 6.154 ns
+   * - this tree, every top
+     - 11 / 2, the defaults
+     - 137.5 MHz, 7.273 ns
      - this tree
+   * - releases 1.3 to 1.6
+     - 13 / 2
+     - 162.5 MHz, 6.154 ns
+     - their commits, by ``make release``
    * - release 1.2
      - 11 / 2
      - 137.5 MHz, 7.273 ns
      - its commit, by ``make release RELEASE=1.2``
 
-The constraints of each level state the core period once, in ``constraints/rhc_stripe.func.sdc``
-and ``constraints/rhc_top.period.sdc``, and derive every budget from it. The partition has no PLL,
+The constraints of each level state the timed period once, in ``constraints/rhc_stripe.func.sdc``
+and ``constraints/rhc_top.period.sdc`` (6.154 ns) and in the two-bank grade's files (7.273 ns),
+and derive every budget from it. The partition has no PLL,
 and its design description states the core period.
 
 Forwarded clocks
