@@ -99,6 +99,27 @@ proc port_registers { patterns } {
   return [dict values $unique]
 }
 
+# REFERENCE PINS
+# The delays of every port as the timer holds them, from the constraints
+# written out again: for each port, the reference pin of each of its delays,
+# or an empty name for a delay that counts from the clock alone.
+proc delay_references { path } {
+  write_sdc -digits 4 $path
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set references {}
+  foreach line $lines {
+    if { ![regexp {^set_(?:input|output)_delay .*\[get_ports \{([^\}]*)\}\]$} $line -> port] } {
+      continue
+    }
+    set pin ""
+    regexp -- {-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin
+    dict lappend references $port $pin
+  }
+  return $references
+}
+
 # Driver of the port's net
 proc port_driver { port } {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -118,6 +139,9 @@ proc port_driver { port } {
 # worth reporting where the master clock reaches the port's driver, since a
 # generated clock without a path from its master is timed at zero latency.
 set master $::env(FORWARDED_MASTER)
+if { $::env(FORWARDED_MODE) eq "func" } {
+  set references [delay_references $::env(FORWARDED_SDC_WRITTEN)]
+}
 foreach {port patterns} $::env(FORWARDED_CLOCKS) {
   if { $port in $missing } {
     continue
@@ -138,10 +162,12 @@ foreach {port patterns} $::env(FORWARDED_CLOCKS) {
     continue
   }
   set times {}
+  set names {}
   foreach pin [port_registers $patterns] {
     set time [rising_arrival $pin $master]
     if { $time ne "" } {
       lappend times $time
+      lappend names [get_full_name $pin]
     }
   }
   if { [llength $times] == 0 } {
@@ -150,5 +176,34 @@ foreach {port patterns} $::env(FORWARDED_CLOCKS) {
   }
   puts "RESULT registers $port [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]\
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]"
+
+  # Every delay of the interface's ports must count from one reference pin.
+  set found {}
+  foreach interface_port [get_ports $patterns] {
+    set name [get_full_name $interface_port]
+    if { ![dict exists $references $name] } {
+      dict set found "" 1
+      continue
+    }
+    foreach pin [dict get $references $name] {
+      dict set found $pin 1
+    }
+  }
+  if { [dict exists $found ""] } {
+    puts "RESULT no_reference $port"
+    continue
+  }
+  if { [dict size $found] != 1 } {
+    puts "RESULT several_references $port [dict size $found]"
+    continue
+  }
+  set name [lindex [dict keys $found] 0]
+  set pin [get_pins -quiet $name]
+  set time [expr {[llength $pin] == 1 ? [rising_arrival $pin $master] : ""}]
+  if { $time eq "" } {
+    puts "RESULT reference_unclocked $port $name"
+    continue
+  }
+  puts "RESULT reference $port $name $time [expr {$name in $names}]"
 }
 puts "RESULT done"
