@@ -10,6 +10,13 @@ set tap_scene [lindex $::env(CORNERS) 0]
 
 source $::env(FLOW_DIR)/rhc_top/clock_arrivals.tcl
 
+# REFERENCE PINS
+# Each lead counts from the pin that its interface's budgets count from. The
+# constraints are read again only after this step, so the pin is found here as
+# they will find it, for every setting of the root delay.
+source /opt/signoff/sdc.tcl
+source [file dirname $::env(LEVEL_SDC_FILE)]/rhc_top.reference.tcl
+
 set core_port_registers [port_registers {shot_in_* shot_out_*}]
 set output_registers [port_registers {shot_out_*}]
 lassign [mean_arrival $core_port_registers $tap_scene core_clk] target
@@ -20,7 +27,7 @@ puts [format "port registers of the core clock: %d, mean arrival %.3f ns at %s" 
 # Each forwarded clock is tapped at the scan mux output, ahead of the tree, and
 # carried to its port by a line of repeaters: north along the spine from the
 # mux, then across to the pin. The neighbour's flops then see it one tree of
-# its own later, near the mean arrival at our port registers. The line ends
+# its own later, near the reference pin of our port registers. The line ends
 # beside its pin in a receiver, a trim stage and the flow's output buffer of
 # the port, so that every long run lies ahead of the receiver.
 set mux_output ""
@@ -285,22 +292,20 @@ proc tap_tree { count loads nets chain } {
   }
 }
 
-set forwarded_clocks [list \
-  core_clk_out $output_registers \
-  core_clk_out_in [port_registers {shot_in_*}]]
+set forwarded_clocks {core_clk_out shot_out_* core_clk_out_in shot_in_*}
 set lines {}
-foreach {port_name registers} $forwarded_clocks {
+foreach {port_name patterns} $forwarded_clocks {
   dict set lines $port_name [forwarded_clock_line $port_name $mux_output $slot_width [lindex $starts 0]]
 }
 
 # SIZING
-# Each lead is the registers' mean arrival, which the chain moves, less the
-# port's arrival, which the line alone sets. Both are read at the slow and the
-# fast corner for every size of the chain, of each line's repeaters and port
-# buffer, and for every start of its trim stage, and the sizes with the
-# smallest largest miss of the targets at both corners are kept. The targets
-# are the interface's leads less the difference between placement parasitics
-# and extraction, as measured on a routed layout.
+# Each lead is the arrival at the interface's reference pin, which the chain
+# moves, less the port's arrival, which the line alone sets. Both are read at
+# the slow and the fast corner for every size of the chain, of each line's
+# repeaters and port buffer, and for every start of its trim stage, and the
+# sizes with the smallest largest miss of the targets at both corners are
+# kept. The targets are the interface's leads less the difference between
+# placement parasitics and extraction, as measured on a routed layout.
 proc swap_cells { cells master_name } {
   foreach cell $cells {
     $cell swapMaster [[ord::get_db] findMaster $master_name]
@@ -330,10 +335,11 @@ for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
     estimate_parasitics -placement
     set choice {}
     set worst 0.0
-    foreach {port_name registers} $forwarded_clocks {
-      set means {}
+    foreach {port_name patterns} $forwarded_clocks {
+      set reference [lindex [interface_reference core_clk $patterns] end]
+      set reference_arrivals {}
       foreach corner $corners {
-        dict set means $corner [lindex [mean_arrival $registers $corner core_clk] 0]
+        dict set reference_arrivals $corner [rising_arrival $reference $corner core_clk]
       }
       lassign [dict get $lines $port_name] port_buffer repeaters stage
       set line_best ""
@@ -352,7 +358,7 @@ for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
                 break
               }
               set target [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]
-              set miss [expr {max($miss, abs([dict get $means $corner] - $arrival - $target))}]
+              set miss [expr {max($miss, abs([dict get $reference_arrivals $corner] - $arrival - $target))}]
             }
             if { $miss ne "" && ($line_best eq "" || $miss < [lindex $line_best 0]) } {
               set line_best [list $miss $repeater_name $master_name $start]
@@ -401,7 +407,7 @@ if { $count > 0 } {
   set_dont_touch [get_cells core_clk_root_delay_*]
   set_dont_touch [get_nets core_clk_root_*]
 }
-foreach {port_name registers} $forwarded_clocks {
+foreach {port_name patterns} $forwarded_clocks {
   lassign [dict get $lines $port_name] port_buffer repeaters stage
   lassign [dict get $choice $port_name] repeater_name master_name start
   swap_cells $repeaters $repeater_name
@@ -411,15 +417,17 @@ foreach {port_name registers} $forwarded_clocks {
 }
 estimate_parasitics -placement
 puts [format "root delay of %d stages (%s); largest miss of a lead target %.3f ns" $count $chain_master $worst]
-foreach {port_name registers} $forwarded_clocks {
+foreach {port_name patterns} $forwarded_clocks {
   lassign [dict get $lines $port_name] port_buffer repeaters stage
   lassign [dict get $choice $port_name] repeater_name master_name start
+  set reference [lindex [interface_reference core_clk $patterns] end]
   foreach corner $corners {
-    set mean [lindex [mean_arrival $registers $corner core_clk] 0]
+    set reference_arrival [rising_arrival $reference $corner core_clk]
     set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
-    puts [format "%s at %s through %d repeaters (%s), trim stage %s and %s (%s): %.3f ns, lead %.3f ns over the port registers' mean %.3f (target %.3f)" \
+    puts [format "%s at %s through %d repeaters (%s), trim stage %s and %s (%s): %.3f ns, lead %.3f ns over %s at %.3f (target %.3f)" \
       $port_name $corner [llength $repeaters] $repeater_name [join $start /] [$port_buffer getName] $master_name $arrival \
-      [expr {$mean - $arrival}] $mean [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]]
+      [expr {$reference_arrival - $arrival}] [get_full_name $reference] $reference_arrival \
+      [dict get $::env(FORWARDED_CLOCK_LEAD_[string toupper $corner]) $port_name]]
   }
 }
 if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" } {
@@ -433,8 +441,9 @@ source $::env(FLOW_DIR)/post_cts.tcl
 
 # BALANCE REPORT
 # Insertion of each level, the partitions' own taken from the maximum clock
-# tree path of their timing view, and the spread of each interface's port
-# registers around their mean, at every corner.
+# tree path of their timing view, the spread of each interface's port
+# registers around their mean, and the leads over the reference pins, at
+# every corner.
 proc view_latency { scene slew } {
   set variable [dict get {slow ADDITIONAL_SLOW_LIBS fast ADDITIONAL_FAST_LIBS} $scene]
   set view [lsearch -inline -glob $::env($variable) "*/$::env(PARTITION_MASTER)_*.lib"]
@@ -460,6 +469,10 @@ set interfaces [list \
   shot_input core_clk [port_registers {shot_in_*}] \
   corrected_output core_clk $output_registers \
   register_port ref_clk [port_registers {reg_*}]]
+set references {}
+foreach {port_name patterns} $forwarded_clocks {
+  dict set references $port_name [lindex [interface_reference core_clk $patterns] end]
+}
 set all_core {}
 set all_reference {}
 foreach inst [$block getInsts] {
@@ -477,10 +490,12 @@ foreach scene $::env(CORNERS) {
   lassign [mean_arrival $all_core $scene core_clk] mean low high count
   puts $report [format "  %-18s %-8s %5d registers  mean %.3f  min %.3f  max %.3f" \
     "all core flops" core_clk $count $mean $low $high]
-  foreach {port_name registers} $forwarded_clocks {
-    lassign [mean_arrival $registers $scene core_clk] mean
+  foreach {port_name patterns} $forwarded_clocks {
+    set reference [dict get $references $port_name]
+    set reference_arrival [rising_arrival $reference $scene core_clk]
     set arrival [rising_arrival [get_ports $port_name] $scene $port_name]
-    puts $report [format "  %-18s %-8s arrival %.3f  lead %.3f" $port_name $port_name $arrival [expr {$mean - $arrival}]]
+    puts $report [format "  %-18s %-8s arrival %.3f  lead %.3f over %s" $port_name $port_name $arrival \
+      [expr {$reference_arrival - $arrival}] [get_full_name $reference]]
   }
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION_MASTER)" *] -filter "name == clk"] {
     set arrival [rising_arrival $pin $scene core_clk]

@@ -86,9 +86,9 @@ export PLACE_DENSITY = 0.60
 # The core tree hangs behind a chain of up to eight buffers, and the forwarded
 # clocks are tapped at the scan mux ahead of it and carried to their pins by
 # lines of repeaters. Each line ends beside its pin in a receiver, a trim stage
-# of three cells and the port buffer. The chain's length and size, each
+# of four cells and the port buffer. The chain's length and size, each
 # line's repeaters and port buffer and the stage's first masters are chosen
-# together for the leads over the port registers' mean arrival at the slow
+# together for the leads over each interface's reference pin at the slow
 # and the fast corner, with placement parasitics and the lines priced on
 # Metal4. Each target is the interface's lead less the difference between
 # this step and sign-off's extraction at that corner, which run r41 measured

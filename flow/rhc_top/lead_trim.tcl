@@ -63,7 +63,7 @@ foreach {port_name patterns} $forwarded_clocks {
 # Each corner is read in a session of its own on the written layout and
 # sign-off's extraction of that corner, and gives the port's arrival for every
 # ordered choice of masters in the stage. The table holds, for each clock, the
-# registers' mean and those arrivals at each corner.
+# reference pin's arrival and those arrivals at each corner.
 proc corner_tables { folder forwarded_clocks stages masters } {
   set lines {}
   foreach {port_name patterns} $forwarded_clocks {
@@ -85,8 +85,9 @@ proc corner_tables { folder forwarded_clocks stages masters } {
     set stream [open $table]
     foreach row [split [string trim [read $stream]] "\n"] {
       switch [lindex $row 0] {
-        mean {
-          dict set tables $corner [lindex $row 1] mean [lindex $row 2]
+        reference {
+          dict set tables $corner [lindex $row 1] reference [lindex $row 2]
+          dict set tables $corner [lindex $row 1] reference_pin [lindex $row 3]
         }
         arrival {
           dict set tables $corner [lindex $row 1] [lindex $row 2] [lindex $row 3]
@@ -116,12 +117,20 @@ proc stage_leads { tables port_name setting } {
     if { $arrival eq "" } {
       utl::error FLW 9876 "$port_name carries no rising clock at $corner"
     }
-    set lead [expr {[dict get $tables $corner $port_name mean] - $arrival}]
+    set lead [expr {[dict get $tables $corner $port_name reference] - $arrival}]
     lappend leads $lead
     set target [dict get $::env(FORWARDED_CLOCK_LEAD_ROUTED_[string toupper $corner]) $port_name]
     set miss [expr {max($miss, abs($lead - $target))}]
   }
   return [list $miss $leads]
+}
+
+proc reference_pins { tables port_name } {
+  set pins {}
+  foreach {corner name} $::env(TRIM_SIGNOFF_CORNERS) {
+    lappend pins [dict get $tables $corner $port_name reference_pin]
+  }
+  return [join $pins /]
 }
 
 proc shown { leads } {
@@ -297,12 +306,12 @@ for { set round 1 } { $round <= $::env(TRIM_ROUNDS) } { incr round } {
       set moved [lmap lead $laid_leads expected [dict get $predicted $port_name] {expr {$lead - $expected}}]
       set note [format ", %s ns from the last round's prediction" [shown $moved]]
     }
-    puts [format "lead trim round %d %s: laid %s, leads %s ns (slow/typical/fast), largest miss %.3f%s" \
-      $round $port_name [short_names $laid] [shown $laid_leads] $laid_miss $note]
+    puts [format "lead trim round %d %s: laid %s, leads %s ns (slow/typical/fast) over %s, largest miss %.3f%s" \
+      $round $port_name [short_names $laid] [shown $laid_leads] [reference_pins $tables $port_name] $laid_miss $note]
 
     set scored {}
     foreach setting [dict keys [dict get $tables slow $port_name]] {
-      if { $setting eq "mean" } {
+      if { $setting in {reference reference_pin} } {
         continue
       }
       lassign [stage_leads $tables $port_name $setting] miss leads
@@ -357,6 +366,6 @@ foreach {port_name patterns} $forwarded_clocks {
   set laid [lmap cell [dict get $stages $port_name] {[$cell getMaster] getName}]
   lassign [stage_leads $tables $port_name $laid] miss leads
   set moved [lmap lead $leads expected [dict get $predicted $port_name] {expr {$lead - $expected}}]
-  puts [format "lead trim result %s: %s, leads %s ns (slow/typical/fast), largest miss %.3f, %s ns from the last prediction" \
-    $port_name [short_names $laid] [shown $leads] $miss [shown $moved]]
+  puts [format "lead trim result %s: %s, leads %s ns (slow/typical/fast) over %s, largest miss %.3f, %s ns from the last prediction" \
+    $port_name [short_names $laid] [shown $leads] [reference_pins $tables $port_name] $miss [shown $moved]]
 }

@@ -12,6 +12,10 @@ foreach liberty $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $liberty
 }
 read_def $::env(TRIM_DEF)
+
+# The constraints choose their reference pins from the clock arrivals, so the
+# parasitics are read ahead of them too.
+read_spef -corner $corner $::env(TRIM_SPEF)
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -23,16 +27,17 @@ read_spef -corner $corner $::env(TRIM_SPEF)
 source $::env(FLOW_DIR)/rhc_top/clock_arrivals.tcl
 
 # ARRIVALS OF EVERY STAGE SETTING
-# For each line, the port registers' mean arrival and the port's arrival
-# with each ordered choice of masters for the stage's cells. A swap keeps the
-# nets' extracted parasitics, so only the cells' own delays and loads change.
+# For each line, the arrival at the reference pin of its interface's budgets,
+# found as the constraints find it, and the port's arrival with each ordered
+# choice of masters for the stage's cells. A swap keeps the nets' extracted
+# parasitics, so only the cells' own delays and loads change.
 set block [ord::get_db_block]
 set table [open $::env(TRIM_TABLE) w]
 foreach {port_name patterns cells} $::env(TRIM_LINES) {
   set stage [lmap name $cells {$block findInst $name}]
   set found [lmap cell $stage {[$cell getMaster] getName}]
-  lassign [mean_arrival [port_registers $patterns] $corner core_clk] mean low high count
-  puts $table [list mean $port_name $mean $count]
+  set reference [lindex [interface_reference core_clk $patterns] end]
+  puts $table [list reference $port_name [rising_arrival $reference $corner core_clk] [get_full_name $reference]]
   set laid [rising_arrival [get_ports $port_name] $corner $port_name]
 
   set settings {{}}
