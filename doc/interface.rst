@@ -202,6 +202,10 @@ specification count from that mean, so they hold at a neighbour's flops when the
 clock insertion, from our pin to its flops, equals the lead. A neighbour balances its tree to the
 lead and counts the tolerance as clock uncertainty on both checks.
 
+The budgets and the lead of each stream count from one pin, the clock pin of the stream's own port
+register (shot_in_* or shot_out_*) whose arrival lies nearest that mean. Where several corners are
+timed together, it is the pin whose largest distance from the mean over those corners is least.
+
 In shift mode both pins carry scan_clk. Leads are measured from the PLL output, rising edge, in
 functional mode, on the routed layout with extracted parasitics. The layout holds each lead within
 the tolerance below of the table's figure. On-chip variation between the repeater line and our
