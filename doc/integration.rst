@@ -485,6 +485,10 @@ Open items
   ``at_mean_arrival`` first. A chip team without the sign-off command replaces each call by
   ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final SDC of
   each level does.
+- Sign-off's check of the budgets counts every port's from the mean of all core_clk registers.
+  Against that mean the shot_in_* budgets read 0.077 ns short at the slow corner and the
+  shot_out_* budgets 0.022 ns at the fast corner on run r56's top, and the check fails. This
+  stands in the pending list.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.
