@@ -31,27 +31,19 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ref_outside [at_mean_arrival ref_clk]
 
-# SHOT STREAMS
-# Each stream counts its budgets from its own port registers' mean arrival,
-# where its forwarded clock's lead is measured, and not from the mean of every
-# core_clk register.
-source [file join [file dirname [file normalize [info script]]] rhc_top.reference.tcl]
-
 # SHOT INPUT
-set shot_in_outside [interface_reference core_clk {shot_in_*}]
 set shot_in_inputs [get_ports {shot_in_valid shot_in_data[*]}]
-set_input_delay {*}$shot_in_outside -max 3.3 $shot_in_inputs
-set_input_delay {*}$shot_in_outside -min 0.0 $shot_in_inputs
-set_output_delay {*}$shot_in_outside -max 3.3 [get_ports shot_in_ready]
-set_output_delay {*}$shot_in_outside -min 0.0 [get_ports shot_in_ready]
+set_input_delay {*}$core_outside -max 3.3 $shot_in_inputs
+set_input_delay {*}$core_outside -min 0.0 $shot_in_inputs
+set_output_delay {*}$core_outside -max 3.3 [get_ports shot_in_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports shot_in_ready]
 
 # CORRECTED OUTPUT
-set shot_out_outside [interface_reference core_clk {shot_out_*}]
 set shot_out_outputs [get_ports {shot_out_valid shot_out_data[*]}]
-set_output_delay {*}$shot_out_outside -max 2.9 $shot_out_outputs
-set_output_delay {*}$shot_out_outside -min 0.0 $shot_out_outputs
-set_input_delay {*}$shot_out_outside -max 2.9 [get_ports shot_out_ready]
-set_input_delay {*}$shot_out_outside -min 0.0 [get_ports shot_out_ready]
+set_output_delay {*}$core_outside -max 2.9 $shot_out_outputs
+set_output_delay {*}$core_outside -min 0.0 $shot_out_outputs
+set_input_delay {*}$core_outside -max 2.9 [get_ports shot_out_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports shot_out_ready]
 
 # REGISTER PORT
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]

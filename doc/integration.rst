@@ -224,10 +224,11 @@ specification, section Top ports. Sign-off times func and shift only.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the port registers of its interface. The shot
-ports meet their budgets at the neighbours' flops through the forwarded clocks' leads. The
-register and scan ports have no forwarded clock, and the specification, section Ports, gives how
-far their mean arrival lies behind ref_clk and scan_clk.
+Every budget counts from the mean arrival of every register of its clock at the level, as sign-off
+measures it. The shot ports meet their budgets at the neighbours' flops through the forwarded
+clocks' leads, which count from the same point. The register and scan ports have no forwarded
+clock, and the specification, section Ports, gives how far their mean arrival lies behind ref_clk
+and scan_clk.
 
 .. table:: Outside delay, in and out
 
@@ -479,16 +480,10 @@ Open items
   the next layout of the top takes them in. Release 1.2's GDS keeps the 40 um pins.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
-- The SDC files take their port budgets from the mean clock arrival at the port registers through
-  the sign-off command's procedure ``at_mean_arrival``. The top's shot streams take theirs from the
-  mean at their own port registers through the procedure ``interface_reference``, which calls
-  ``at_mean_arrival`` first. A chip team without the sign-off command replaces each call by
-  ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final SDC of
-  each level does.
-- Sign-off's check of the budgets counts every port's from the mean of all core_clk registers.
-  Against that mean the shot_in_* budgets read 0.077 ns short at the slow corner and the
-  shot_out_* budgets 0.022 ns at the fast corner on run r56's top, and the check fails. This
-  stands in the pending list.
+- The SDC files take their port budgets from the mean clock arrival of every register of the
+  clock through the sign-off command's procedure ``at_mean_arrival``. A chip team without that
+  command replaces each call by ``-clock`` and ``-reference_pin`` of a register near the mean, as
+  the flow's final SDC of each level does.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.

@@ -197,14 +197,15 @@ Forwarded clocks
 
 The shot source clocks its side of the input stream from core_clk_out_in, and the shot formatter
 its side of the output stream from core_clk_out. Each forwarded clock leaves its pin ahead of the
-mean clock arrival at its interface's port registers by the lead below. The port budgets of the
-specification count from that mean, so they hold at a neighbour's flops when the neighbour's own
+mean core_clk arrival of the level by the lead below. The port budgets of the specification count
+from that mean, so they hold at a neighbour's flops when the neighbour's own
 clock insertion, from our pin to its flops, equals the lead. A neighbour balances its tree to the
 lead and counts the tolerance as clock uncertainty on both checks.
 
-The budgets and the lead of each stream count from one pin, the clock pin of the stream's own port
-register (shot_in_* or shot_out_*) whose arrival lies nearest that mean. Where several corners are
-timed together, it is the pin whose largest distance from the mean over those corners is least.
+The budgets of both streams and both leads count from one pin, the clock pin of the core_clk
+register whose arrival lies nearest the mean arrival of every core_clk register of the level. Where
+several corners are timed together, it is the pin whose largest distance from the mean over those
+corners is least. The column Port registers names the stream that each clock serves.
 
 In shift mode both pins carry scan_clk. Leads are measured from the PLL output, rising edge, in
 functional mode, on the routed layout with extracted parasitics. The layout holds each lead within

@@ -829,9 +829,9 @@ the insertion delay.
 Ports
 ~~~~~
 
-Port delays count from the mean clock arrival at each interface's port registers, so insertion
-delay does not eat into them. The registers of one interface sit within 300 ps of their mean. The
-top's budgets are the specification's limits.
+Port delays count from the mean arrival of every register of their clock at the level, as sign-off
+counts them, so insertion delay does not eat into them. The registers of one interface sit within
+300 ps of that mean. The top's budgets are the specification's limits.
 
 .. list-table:: Top ports
    :header-rows: 1

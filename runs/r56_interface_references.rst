@@ -2,8 +2,8 @@ Shot streams' reference pins
 ============================
 
 Run r56 lays out release 1.6's partition and top again, first with the constraints as they were
-and then with each shot stream's budgets counted from its own port registers, and decides where
-the budgets and the forwarded clocks' leads count from. Figures are from sessions at one corner
+and then, as a trial, with each shot stream's budgets counted from its own port registers, and
+decides where the budgets and the forwarded clocks' leads count from. Figures are from sessions at one corner
 each on sign-off's extraction, as sign-off times them, unless they name the flow.
 
 Cause
@@ -17,17 +17,17 @@ shot_out_* mean at the slow corner, 0.025 and 0.019 ns at the fast one. Against 
 input hold checks were 0.081 and 0.025 ns optimistic and the output hold checks 0.010 and 0.019
 ns.
 
-Fix
----
+Trial
+-----
 
-- The constraints give each stream the clock pin of its own port register nearest that stream's
+- The constraints gave each stream the clock pin of its own port register nearest that stream's
   mean at every corner timed in the session (``interface_reference``), and the clock alone before
   the tree.
-- The forwarded clock check reads every delay of a stream's ports as the timer holds them and takes
-  the lead from the one reference pin that they name. It fails where a delay names none, where the
-  ports name two, or where the pin is none of the stream's port registers.
-- The clock tree step sizes the lines and the root delay for the leads over those pins, and the
-  trim's corner sessions ask the constraints for them.
+- The forwarded clock check read every delay of a stream's ports as the timer holds them and took
+  the lead from the one reference pin that they name. It failed where a delay named none, where the
+  ports named two, or where the pin was none of the stream's port registers.
+- The clock tree step sized the lines and the root delay for the leads over those pins, and the
+  trim's corner sessions asked the constraints for them.
 
 Means and pins of the routed top
 --------------------------------
@@ -165,9 +165,20 @@ sdc 21 of 23. Sign-off judges every budget against the mean of all core_clk regi
 
    fail input_delay/func: shot_in_data[0], shot_in_data[10], shot_in_data[11] and 62 more: [-0.07664, 3.223] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.3); shot_out_ready: [0.02172, 2.922] ns against the mean clock arrival at fast_1p32V_m40C (min at most 0, max at least 2.9)
 
-With the old constraints the same layout passes sdc 23 of 23. The miss stands in the pending list
-as a fault of the command. The early run on the synthesized top passes sdc 23 of 23, constrained
-19 of 19 and exceptions 3 of 3.
+With the old constraints the same layout passes sdc 23 of 23. The early run on the synthesized
+top passes sdc 23 of 23, constrained 19 of 19 and exceptions 3 of 3.
+
+Decision
+--------
+
+Sign-off counts every port budget from the register nearest the mean of every register of the
+budget's clock, so per-stream pins cannot pass it. The constraints keep that one pin for both
+streams, and the leads are measured from it instead: the forwarded clock check takes each lead from
+the reference pin that the written-out constraints give the stream's ports (and still fails where a
+delay names none or the ports name two), the clock tree step and the trim aim at the same pin, and
+the interface specification, section Forwarded clocks, states it. Over that pin the first layout's
+core_clk_out_in reads 1.024 ns at the slow corner against 0.96 +- 0.03, so the trim takes it back to
+the table on the next layout of each top (run r57).
 
 What failed or went unchecked
 -----------------------------
@@ -177,4 +188,4 @@ What failed or went unchecked
 - The project's own checks and the hand-off views and check (65 and 21 items) pass on the second
   layout, with the partition's and the top's extraction in place of whole sign-off runs.
 - rhc_top_nw and rhc_top_b2 share these constraints and scripts and were not laid out again. No
-  whole sign-off ran.
+  whole sign-off ran. The trial's constraints were not kept.

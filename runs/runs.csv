@@ -140,4 +140,4 @@ r54,2026-12-23,rhc_stripe_b2,layout,0.569,0,0.075,5,0,771806,"one row of 512x64 
 r54,2026-12-23,rhc_top_b2,layout,1.02,0,0.023,3,0,4994405,"spine 408.96 um at 54.4% (release 1.6: 54.2%); own forwarded clock targets, leads within 0.010 ns"
 r55,2026-12-23,rhc_stripe_b2,signoff,0.569,0,0.075,5,0,771806,"SIGNOFF PASS with --record and the grade's benches; coverage 99.1/98.8, mutants 29/30 and 16/20; 15.391 mW"
 r55,2026-12-23,rhc_top_b2,signoff,0.812,0,0.032,3,0,4994405,"SIGNOFF FAIL: 28 passed; mutants 25/30 (83.3% against 85%, pending) and levels (read the partition's first report); 92.919 mW"
-r56,2026-12-24,rhc_top,layout,0.437,0,0.041,4,0,5759022,"shot streams' budgets and leads from a pin of their own port registers; trim misses 0.004 and 0.012 ns; sign-off sdc 21 of 23 against the mean of every core_clk register (pending); DEF d23b938b, first layout a5e6990e as run r53"
+r56,2026-12-24,rhc_top,layout,0.437,0,0.041,4,0,5759022,"trial: shot streams' budgets and leads from a pin of their own port registers; trim misses 0.004 and 0.012 ns; sign-off sdc 21 of 23 against the mean of every core_clk register, so the one pin is kept and the leads move to it; DEF d23b938b, first layout a5e6990e as run r53"

@@ -162,12 +162,10 @@ foreach {port patterns} $::env(FORWARDED_CLOCKS) {
     continue
   }
   set times {}
-  set names {}
   foreach pin [port_registers $patterns] {
     set time [rising_arrival $pin $master]
     if { $time ne "" } {
       lappend times $time
-      lappend names [get_full_name $pin]
     }
   }
   if { [llength $times] == 0 } {
@@ -204,6 +202,6 @@ foreach {port patterns} $::env(FORWARDED_CLOCKS) {
     puts "RESULT reference_unclocked $port $name"
     continue
   }
-  puts "RESULT reference $port $name $time [expr {$name in $names}]"
+  puts "RESULT reference $port $name $time"
 }
 puts "RESULT done"

@@ -10,12 +10,12 @@ set tap_scene [lindex $::env(CORNERS) 0]
 
 source $::env(FLOW_DIR)/rhc_top/clock_arrivals.tcl
 
-# REFERENCE PINS
-# Each lead counts from the pin that its interface's budgets count from. The
-# constraints are read again only after this step, so the pin is found here as
-# they will find it, for every setting of the root delay.
+# REFERENCE PIN
+# Each lead counts from the pin that the port budgets count from, the register
+# nearest the mean arrival of every core_clk register. The constraints are read
+# again only after this step, so the pin is found here as they will find it,
+# for every setting of the root delay.
 source /opt/signoff/sdc.tcl
-source [file dirname $::env(LEVEL_SDC_FILE)]/rhc_top.reference.tcl
 
 set core_port_registers [port_registers {shot_in_* shot_out_*}]
 set output_registers [port_registers {shot_out_*}]
@@ -27,7 +27,7 @@ puts [format "port registers of the core clock: %d, mean arrival %.3f ns at %s" 
 # Each forwarded clock is tapped at the scan mux output, ahead of the tree, and
 # carried to its port by a line of repeaters: north along the spine from the
 # mux, then across to the pin. The neighbour's flops then see it one tree of
-# its own later, near the reference pin of our port registers. The line ends
+# its own later, near the reference pin of our port budgets. The line ends
 # beside its pin in a receiver, a trim stage and the flow's output buffer of
 # the port, so that every long run lies ahead of the receiver.
 set mux_output ""
@@ -299,7 +299,7 @@ foreach {port_name patterns} $forwarded_clocks {
 }
 
 # SIZING
-# Each lead is the arrival at the interface's reference pin, which the chain
+# Each lead is the arrival at the budgets' reference pin, which the chain
 # moves, less the port's arrival, which the line alone sets. Both are read at
 # the slow and the fast corner for every size of the chain, of each line's
 # repeaters and port buffer, and for every start of its trim stage, and the
@@ -335,8 +335,8 @@ for { set count 0 } { $count <= [llength $root_chain] } { incr count } {
     estimate_parasitics -placement
     set choice {}
     set worst 0.0
+    set reference [lindex [at_mean_arrival core_clk] end]
     foreach {port_name patterns} $forwarded_clocks {
-      set reference [lindex [interface_reference core_clk $patterns] end]
       set reference_arrivals {}
       foreach corner $corners {
         dict set reference_arrivals $corner [rising_arrival $reference $corner core_clk]
@@ -420,7 +420,7 @@ puts [format "root delay of %d stages (%s); largest miss of a lead target %.3f n
 foreach {port_name patterns} $forwarded_clocks {
   lassign [dict get $lines $port_name] port_buffer repeaters stage
   lassign [dict get $choice $port_name] repeater_name master_name start
-  set reference [lindex [interface_reference core_clk $patterns] end]
+  set reference [lindex [at_mean_arrival core_clk] end]
   foreach corner $corners {
     set reference_arrival [rising_arrival $reference $corner core_clk]
     set arrival [rising_arrival [get_ports $port_name] $corner $port_name]
@@ -471,7 +471,7 @@ set interfaces [list \
   register_port ref_clk [port_registers {reg_*}]]
 set references {}
 foreach {port_name patterns} $forwarded_clocks {
-  dict set references $port_name [lindex [interface_reference core_clk $patterns] end]
+  dict set references $port_name [lindex [at_mean_arrival core_clk] end]
 }
 set all_core {}
 set all_reference {}

@@ -27,8 +27,8 @@ read_spef -corner $corner $::env(TRIM_SPEF)
 source $::env(FLOW_DIR)/rhc_top/clock_arrivals.tcl
 
 # ARRIVALS OF EVERY STAGE SETTING
-# For each line, the arrival at the reference pin of its interface's budgets,
-# found as the constraints find it, and the port's arrival with each ordered
+# For each line, the arrival at the reference pin of the port budgets, found
+# as the constraints find it, and the port's arrival with each ordered
 # choice of masters for the stage's cells. A swap keeps the nets' extracted
 # parasitics, so only the cells' own delays and loads change.
 set block [ord::get_db_block]
@@ -36,7 +36,7 @@ set table [open $::env(TRIM_TABLE) w]
 foreach {port_name patterns cells} $::env(TRIM_LINES) {
   set stage [lmap name $cells {$block findInst $name}]
   set found [lmap cell $stage {[$cell getMaster] getName}]
-  set reference [lindex [interface_reference core_clk $patterns] end]
+  set reference [lindex [at_mean_arrival core_clk] end]
   puts $table [list reference $port_name [rising_arrival $reference $corner core_clk] [get_full_name $reference]]
   set laid [rising_arrival [get_ports $port_name] $corner $port_name]
 

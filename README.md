@@ -24,12 +24,6 @@ PASS (run r53). **The two-bank grade is not signed off by a release run**: its l
 targets and its benches carry the grade's expectations (run r55), but no release run of all five
 levels from a clean clone was made (see below).
 
-Since release 1.7 each shot stream counts its port budgets, and its forwarded clock its lead, from
-the clock pin of one of the stream's own port registers, the one nearest their mean (run r56).
-Sign-off's budget check counts every budget from the mean of all core_clk registers, so on release
-1.6's top it passes 21 of 23 items, and the two that fail stand in `signoff/pending`. The
-derivative and two-bank tops have not been laid out again with it.
-
 ![The two-bank grade's top, routed, run r54](doc/images/rhc_top_b2_routed.png)
 
 ![The two-bank partition, routed, run r54: both banks along the north edge](doc/images/rhc_stripe_b2_routed.png)
