@@ -225,10 +225,11 @@ specification, section Top ports. Sign-off times func and shift only.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the port registers of its interface, as sign-off
+Every budget counts from the mean arrival of every register of its clock at the level, as sign-off
 measures it. The shot ports meet their budgets at the neighbours' flops through the forwarded
-clocks' leads. The register and scan ports have no forwarded clock, and the specification, section
-Ports, gives how far their mean arrival lies behind ref_clk and scan_clk.
+clocks' leads, which count from the same point. The register and scan ports have no forwarded
+clock, and the specification, section Ports, gives how far their mean arrival lies behind ref_clk
+and scan_clk.
 
 .. table:: Outside delay, in and out
 
@@ -480,10 +481,10 @@ Open items
   the next layout of the top takes them in. Release 1.2's GDS keeps the 40 um pins.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
-- The SDC files take their port budgets from the mean clock arrival at the port registers through
-  the sign-off command's helper ``at_mean_arrival``. A chip team without that helper replaces each
-  call by ``-clock`` and ``-reference_pin`` of a port register near the mean, as the flow's final
-  SDC of each level does.
+- The SDC files take their port budgets from the mean clock arrival of every register of the
+  clock through the sign-off command's procedure ``at_mean_arrival``. A chip team without that
+  command replaces each call by ``-clock`` and ``-reference_pin`` of a register near the mean, as
+  the flow's final SDC of each level does.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip
   places there with the overlap of the two bounding boxes allowed.
