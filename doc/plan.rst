@@ -523,8 +523,8 @@ or has that condition in its gate's enable.
      - capture registers, one skid slot a macro, head word
      - a read issued, a slot's load, the head moving
    * - rhc_dispatch
-     - candidate and command groups
-     - head taken, issue
+     - candidate, heat product and command groups
+     - head taken, head taken or a HEAT_GAIN write while a candidate waits, issue
    * - rhc_stripe_link
      - command, edge and partial stages, per stripe and stage
      - the previous stage's valid

@@ -15,6 +15,7 @@ package rhc_top_activity_pkg;
     GROUP_CAPTURE,
     GROUP_HEAD,
     GROUP_CANDIDATE,
+    GROUP_HEAT,
     GROUP_ISSUE,
     GROUP_COMMAND,
     GROUP_LINK_PARTIAL,
@@ -139,6 +140,8 @@ package rhc_top_activity_pkg;
       gate_group[index] = GROUP_HEAD;
     end else if (has_text(name, "u_dispatch.u_candidate_gate")) begin
       gate_group[index] = GROUP_CANDIDATE;
+    end else if (has_text(name, "u_dispatch.u_heat_gate")) begin
+      gate_group[index] = GROUP_HEAT;
     end else if (has_text(name, "u_dispatch.u_issue_gate")) begin
       gate_group[index] = GROUP_ISSUE;
     end else if (has_text(name, "u_link.g_stripe[") && has_text(name, "u_command_gate")) begin
@@ -576,6 +579,8 @@ module rhc_top_activity_tb;
   int waiting;
   int diffusion_owed;
   int diffusion_held;
+  int heat_owed;
+  int heat_refreshes;
   int table_owed [TABLE_ENTRIES];
 
   // Partition banks
@@ -597,6 +602,7 @@ module rhc_top_activity_tb;
       next_skid[k] = k;
     end
     issued = 0;
+    heat_owed = 0;
     last_word = -1;
     last_writeback = -1;
     last_out_entry = -1;
@@ -742,6 +748,7 @@ module rhc_top_activity_tb;
     bit skid_pulse [4];
     bit head_pulse;
     bit candidate_pulse;
+    bit heat_pulse;
 
     if (!judged[slot(at)]) begin
       was_judged = 1'b0;
@@ -770,6 +777,7 @@ module rhc_top_activity_tb;
     out_entry = -1;
     head_pulse = 1'b0;
     candidate_pulse = 1'b0;
+    heat_pulse = 1'b0;
     for (int k = 0; k < 4; k++) begin
       skid_pulse[k] = 1'b0;
     end
@@ -801,6 +809,9 @@ module rhc_top_activity_tb;
         end
         GROUP_CANDIDATE: begin
           candidate_pulse = pulse;
+        end
+        GROUP_HEAT: begin
+          heat_pulse = pulse;
         end
         GROUP_ISSUE: begin
           expect_pulse(g, pulse, issue, "an issue");
@@ -935,6 +946,18 @@ module rhc_top_activity_tb;
         candidate_cycle.push_back(at);
       end else begin
         fail("candidate registers loaded with no shot in the head for them");
+      end
+    end
+    // The heat product loads with the candidate, and once more after a HEAT_GAIN write while a
+    // candidate waits
+    if (candidate_pulse && !heat_pulse) begin
+      fail("heat product registers not loaded with the candidate");
+    end else if (heat_pulse && !candidate_pulse) begin
+      if (heat_owed == 0 || candidate_cycle.size() <= issued) begin
+        fail("heat product registers loaded with no candidate taken and no HEAT_GAIN write for a waiting one");
+      end else begin
+        heat_owed--;
+        heat_refreshes++;
       end
     end
     if (issue) begin
@@ -1192,6 +1215,7 @@ module rhc_top_activity_tb;
     expected[GROUP_CAPTURE] = 4;
     expected[GROUP_HEAD] = 1;
     expected[GROUP_CANDIDATE] = 1;
+    expected[GROUP_HEAT] = 1;
     expected[GROUP_ISSUE] = 1;
     expected[GROUP_COMMAND] = 4;
     expected[GROUP_LINK_PARTIAL] = 4;
@@ -1330,6 +1354,9 @@ module rhc_top_activity_tb;
     if (entry >= 0 && entry < TABLE_ENTRIES) begin
       table_owed[entry]++;
     end
+    if (address == HEAT_GAIN_ADDRESS) begin
+      heat_owed = 1;
+    end
     register_access(1'b1, address, data);
     core_cycles(LAG + 4);
     if (address == DIFFUSION_ADDRESS && diffusion_owed != 0) begin
@@ -1340,6 +1367,7 @@ module rhc_top_activity_tb;
       fail($sformatf("DOSE_TABLE[%0d] write: the entry did not load", entry));
       table_owed[entry] = 0;
     end
+    heat_owed = 0;
     register_writing = 1'b0;
   endtask
 
@@ -1422,6 +1450,19 @@ module rhc_top_activity_tb;
       end
     join
     idle_window("after the shots with gaps");
+
+    // A HEAT_GAIN write while shots wait for a step
+    fork
+      begin
+        send_shots(1, 0);
+        send_shots(20, 0);
+      end
+      begin
+        core_cycles(200);
+        write_register(HEAT_GAIN_ADDRESS, 16'h0140);
+      end
+    join
+    idle_window("after the gain write during a step");
 
     // A core reset while idle, and one in traffic
     ready_percent = 100;
@@ -1516,6 +1557,9 @@ module rhc_top_activity_tb;
       if (gate_stripe[g] < 0 && gate_pulses[g] == 0) begin
         fail($sformatf("%s never pulsed, so its rule was not exercised", gate_name[g]));
       end
+    end
+    if (heat_refreshes == 0) begin
+      fail("no HEAT_GAIN write came while a candidate waited, so the heat product's refresh was not exercised");
     end
     if (idle_cycles < MIN_IDLE_CYCLES) begin
       fail($sformatf("only %0d idle cycles watched, expected at least %0d", idle_cycles, MIN_IDLE_CYCLES));
