@@ -14,6 +14,7 @@ module rhc_regs (
   // CONTROL
   output logic        readout,
   output logic [15:0] heat_gain,
+  output logic        heat_gain_write,
   output logic [7:0]  diffusion,
   output logic        clear_request,
   input  logic        clear_done,
@@ -55,6 +56,7 @@ module rhc_regs (
   assign table_write = access_valid & access_write & table_access;
   assign max_latency_clear = access_valid & access_write & (access_address == ADDRESS_MAX_LATENCY);
   assign status_clear = access_valid & access_write & (access_address == ADDRESS_STATUS);
+  assign heat_gain_write = access_valid & access_write & (access_address == ADDRESS_HEAT_GAIN);
 
   // READ MULTIPLEXER
   always_comb begin
@@ -83,11 +85,9 @@ module rhc_regs (
       diffusion <= 8'h10;
       clear_request <= 1'b0;
       access_done <= 1'b0;
-      read_data <= 16'd0;
     end else begin
       access_done <= 1'b0;
       if (access_valid) begin
-        read_data <= access_write ? 16'd0 : read_value;
         if (access_write && (access_address == ADDRESS_CTRL)) begin
           readout <= access_wdata[0];
         end
@@ -107,6 +107,16 @@ module rhc_regs (
         clear_request <= 1'b0;
         access_done <= 1'b1;
       end
+    end
+  end
+
+  // READ WORD
+  // The word has no reset and changes only with an access. An acknowledge that a
+  // core reset cuts may already be in the reference side's synchronizer, which
+  // then takes this word, so it must still hold the value that was read.
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_data <= access_write ? 16'd0 : read_value;
     end
   end
 
