@@ -517,6 +517,9 @@ bank settings, and the later dose on it follows from 1,000:
    BENCH FAIL at 32120.0 ns, core cycle 5093: HEAT_GAIN at issue, held by the output credits:
               cell (40, 8) reads 1000 after a dose of 1000, expected 2000 (HEAT_GAIN 0x0200 at issue)
 
+On the repaired RTL (merge 04b4070) every cell of every round reads 2,000 and the run passes at
+both settings.
+
 MAX_LATENCY saturation
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -548,7 +551,8 @@ reference cycles. On the RTL of commit bbe77f6 the latency wraps at 16 bits, at 
               0x025c (604) after shot 2 of 6 left, 141 cycles after the first, expected 0xFFFF
 
 The hold to 65,535 cycles passes there, and the four queued shots after the second read 746 to
-1,172 (708 to 1,068 at two banks, where register accesses take fewer core cycles).
+1,172 (708 to 1,068 at two banks, where register accesses take fewer core cycles). On the repaired
+RTL every hold reads its figure and the run passes at both settings.
 
 A core reset against a register access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,6 +582,9 @@ acknowledge is on its way to the reference side, and 16 of the 41 reads return 0
               after the request: returned 0x0000, expected 0x225f or the reset value 0x0100
    reset race: 5 reads returned 0x225f and 20 the reset value, 20 writes landed after the reset
               and 21 were undone by it
+
+On the repaired RTL, whose read word has no reset, the 16 reads return 0x225F instead (21 reads
+0x225F, 20 the reset value, 20 writes landed and 21 undone) and the run passes at both settings.
 
 Partition bench
 ---------------
@@ -626,9 +633,9 @@ period and phase before the switch back.
 With the 162.5 MHz grade's dividers, which run r20 set through descriptions of their own and
 release 1.3 builds by default, every figure in cycles is the same as at 11 / 2 (run r20): rate
 835, step 1,056, latency 15, two-word rate 500. The ratio check follows those dividers, and the
-requirement's check does not. With FB_DIV at 13 in the header every run that delivers shots fails
-the latter at rhc_top, rhc_top_nw and rhc_stripe, while the two-bank descriptions set FB_DIV to
-11 and pass it:
+requirement's check does not. With FB_DIV at 13 in the header (the RTL of commit bbe77f6) every
+run that delivers shots failed the latter at rhc_top, rhc_top_nw and rhc_stripe, while the
+two-bank descriptions then set FB_DIV to 11 and passed it:
 
 ::
 
@@ -637,8 +644,9 @@ the latter at rhc_top, rhc_top_nw and rhc_stripe, while the two-bank description
    BENCH FAIL at 109520.0 ns, core cycle 17670: core_clk_out_in period 6.154 ns, the
               requirement's is 7.273 ns (reference 40.000 ns / 5.5)
 
-The ratio check fails every run on a copy of the top whose divider ties stay 11 and 2 under the
-13 / 2 description:
+The header now ties 11 and 2, and every run passes both checks at both settings, with both
+forwarded clocks at 7.272 ns. The ratio check fails every run on a copy of the top whose divider
+ties stay 11 and 2 under a 13 / 2 description:
 
 ::
 
