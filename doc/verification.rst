@@ -772,13 +772,14 @@ covers them.
 ``make activity-check`` runs both benches on the RTL and on the synthesized netlists
 (``ACTIVITY_TOP_NETLIST`` names another top netlist), and ``make activity-check-top-rtl`` and
 ``make activity-check-top-netlist`` run the top alone. In run r25 the RTL and the netlist gave the
-same figures, and the four runs of ``make activity-check`` took 15 s at four threads. On release
-1.2's sources (7.273 ns) they judged 16,675 cycles; on the 162.5 MHz tree:
+same figures, and the four runs of ``make activity-check`` took 15 s at four threads. The top's
+run includes a HEAT_GAIN write during a step with 20 shots waiting, so that the heat product's
+second load is judged, and it fails if no such load came. At 137.5 MHz (run r57):
 
 ::
 
-   ACTIVITY: 123 top gates, 108 partition gates, 20 macros, 17052 cycles judged, 1354 of them idle,
-     1832 shots in, 1818 out, 11 steps, 13 clears, core clock 6.154 ns (6.154 measured)
+   ACTIVITY: 143 top gates, 108 partition gates, 20 macros, 19012 cycles judged, 1523 of them idle,
+     1853 shots in, 1841 out, 13 steps, 13 clears, core clock 7.273 ns (7.272 measured)
    ACTIVITY PASS
 
 Coverage
