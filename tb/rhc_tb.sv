@@ -1520,10 +1520,14 @@ module rhc_tb;
                      saw_lock_low, value));
     end
     wait_in_ready("regs after PLL reset");
+
+    // The clock stops when the pulse starts and restarts after the PLL model's lock, 1.3 ns after
+    // the 20th rising ref_clk edge behind the pulse, so the stop lasts 36 to 36.5 ref cycles. A
+    // PLL that counted falling edges would restart half a cycle early.
     gap = longest_core_gap / ref_period;
-    if (gap < PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES - 2 || gap > PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES + 3) begin
-      fail($sformatf("core clock stopped for %0.1f ref cycles after a PLL reset, expected about %0d", gap,
-                     PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES));
+    if (gap < PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES || gap > PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES + 0.5) begin
+      fail($sformatf("core clock stopped for %0.2f ref cycles after a PLL reset, expected %0d to %0.1f", gap,
+                     PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES, PLL_PULSE_CYCLES + PLL_RELOCK_CYCLES + 0.5));
     end
     check_register(HEAT_GAIN_ADDRESS, 16'h0100, 16'hFFFF, "HEAT_GAIN after losing lock");
     check_register(DOSE_TABLE_ADDRESS, 16'h8000, 16'hFFFF, "DOSE_TABLE[0] after losing lock");
