@@ -214,6 +214,7 @@ module rhc_tb;
   longint shots_accepted;
   longint shots_delivered;
   longint first_input_cycle;
+  longint last_input_cycle;          // west cycle of the last input transfer
   longint last_output_cycle;
   bit previous_was_last;
   longint step_gaps [$];             // output gap across each step
@@ -417,6 +418,7 @@ module rhc_tb;
           if (shots_accepted == 0) begin
             first_input_cycle = west_cycle;
           end
+          last_input_cycle = west_cycle;
           shots_accepted++;
           input_transfers_window++;
           accepted = 1'b1;
@@ -2543,82 +2545,86 @@ module rhc_tb;
   endtask
 
   // MAX_LATENCY SATURATION
-  // A shot that finds the port register free raises shot_out_valid PORT_CYCLES after its issue
-  // (interface specification, section Registers), so holding shot_out_ready low from there gives
-  // any latency. A latency of 65,535 cycles or more reads 0xFFFF.
+  // A shot that finds the port register free raises shot_out_valid 15 cycles after its issue, so
+  // holding shot_out_ready low from there sets its latency exactly. A shot sent into an idle
+  // engine issues a fixed number of cycles after its transfer, which the first shot of each hold
+  // measures, so the shots queued behind it have exact latencies too. A latency of 65,535 cycles
+  // or more reads 0xFFFF.
   localparam int PORT_CYCLES = 15;
-  localparam int LATENCY_SHORT = 40;
+  localparam int LATENCY_SPACING = 32;   // core cycles between the transfers of held shots
+  localparam int LATENCY_HOLDS = 5;
   localparam int LATENCY_LONG = 66000;
-  localparam int LATENCY_QUEUED = 6;     // shots held together in the longest hold
-  localparam int LATENCY_HOLD_CYCLES = 65535 + 65536 + LATENCY_LONG + LATENCY_SHORT;
+  localparam int LATENCY_HOLD_CYCLES = 40 + 1000 + 65535 + 65536 + LATENCY_LONG;
 
   task automatic hold_for_latency(input int latency, input int count, input string label);
     longint start;
     longint rise_before;
     longint transfer_cycle;
-    int waited;
+    longint offset;
+    longint accepted [$];
+    int expected;
     logic [15:0] value;
-    logic [15:0] expected;
 
-    expected = (latency > 16'hFFFF) ? 16'hFFFF : 16'(latency);
     write_register(MAX_LATENCY_ADDRESS, 16'h0000);
     check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, {label, ": MAX_LATENCY after a write"});
 
+    // Shots one at a time, each into an empty buffer, one in each stripe in turn
     output_held = 1'b1;
     start = shots_delivered;
     rise_before = valid_rise_cycle;
     for (int number = 0; number < count; number++) begin
       queue_shot(1'b0, cell_centre(4 + STRIPE_COLUMNS * (number % STRIPES) + number / STRIPES), cell_centre(90),
                  16'h0400);
-    end
-    waited = 0;
-    while (valid_rise_cycle == rise_before && waited < 200) begin
-      @(posedge core_clk);
-      waited++;
+      wait_accepted(shots_accepted + 1, label);
+      accepted.push_back(last_input_cycle);
+      wait_core_cycles(LATENCY_SPACING);
     end
     if (valid_rise_cycle == rise_before) begin
       fail($sformatf("%s: no shot reached the output port", label));
       output_held = 1'b0;
       return;
     end
+    offset = valid_rise_cycle - PORT_CYCLES - accepted[0];
 
     // The first shot leaves alone in the cycle that gives its latency
     transfer_cycle = valid_rise_cycle + latency - PORT_CYCLES;
+    if (transfer_cycle <= core_cycle + 1) begin
+      fail($sformatf("%s: %0d shots took longer to send than the hold", label, count));
+    end
     delivery_limit = start + 1;
     ready_from_cycle = transfer_cycle;
     output_held = 1'b0;
-    wait_delivered(start + 1, label);
-    if (last_output_cycle != transfer_cycle) begin
-      fail($sformatf("%s: the shot left %0d cycles after shot_out_valid rose, expected %0d", label,
-                     last_output_cycle - valid_rise_cycle, latency - PORT_CYCLES));
-    end
-    wait_core_cycles(4);
-    read_register(MAX_LATENCY_ADDRESS, value);
-    if (value !== expected) begin
-      fail($sformatf("%s: MAX_LATENCY 0x%04h (%0d) after a latency of %0d cycles, expected 0x%04h", label, value,
-                     value, latency, expected));
-    end
 
-    // The shots behind it issued within a few cycles of it and leave one at a time after it, so
-    // each has waited at least as long
-    for (int number = 1; number < count; number++) begin
-      write_register(MAX_LATENCY_ADDRESS, 16'h0000);
-      check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, {label, ": MAX_LATENCY after a write with shots waiting"});
-      delivery_limit = start + number + 1;
+    // Then each shot behind it alone, after a write that clears the register
+    for (int number = 0; number < count; number++) begin
+      if (number > 0) begin
+        write_register(MAX_LATENCY_ADDRESS, 16'h0000);
+        check_register(MAX_LATENCY_ADDRESS, 16'h0000, 16'hFFFF, {label, ": MAX_LATENCY after a write with shots waiting"});
+        delivery_limit = start + number + 1;
+      end
       wait_delivered(start + number + 1, label);
+      if (number == 0 && last_output_cycle != transfer_cycle) begin
+        fail($sformatf("%s: the shot left %0d cycles after shot_out_valid rose, expected %0d", label,
+                       last_output_cycle - valid_rise_cycle, latency - PORT_CYCLES));
+      end
+      expected = int'(last_output_cycle - accepted[number] - offset);
+      expected = (expected > 16'hFFFF) ? 16'hFFFF : expected;
       wait_core_cycles(4);
       read_register(MAX_LATENCY_ADDRESS, value);
-      if (value !== 16'hFFFF) begin
-        fail($sformatf("%s: MAX_LATENCY 0x%04h (%0d) after shot %0d of %0d left, %0d cycles after the first, expected 0xFFFF",
-                       label, value, value, number + 1, count, last_output_cycle - transfer_cycle));
+      if (int'(value) != expected) begin
+        fail($sformatf("%s: MAX_LATENCY 0x%04h (%0d) after shot %0d of %0d left, expected 0x%04h (%0d)", label,
+                       value, value, number + 1, count, expected, expected));
       end
     end
+    $display("%s: %0d shots, each issued %0d cycles after its transfer", label, count, offset);
     delivery_limit = 64'sh7FFF_FFFF_FFFF_FFFF;
     ready_from_cycle = 0;
   endtask
 
+  // Holds of one shot and of a full output queue, whose queued shots take every place of it
   task automatic test_latency_saturation();
-    int latencies [4] = '{LATENCY_SHORT, 65535, 65536, LATENCY_LONG};
+    int latencies [LATENCY_HOLDS] = '{40, 1000, 65535, 65536, LATENCY_LONG};
+    int counts [LATENCY_HOLDS] = '{1, OUT_QUEUE_DEPTH, 1, 1, OUT_QUEUE_DEPTH};
     logic [15:0] value;
 
     pulse_core_reset("latency saturation", 1'b0);
@@ -2630,8 +2636,7 @@ module rhc_tb;
       fail($sformatf("MAX_LATENCY %0d after one shot with the output ready, expected %0d", value, PORT_CYCLES));
     end
     foreach (latencies[index]) begin
-      hold_for_latency(latencies[index], (index == 3) ? LATENCY_QUEUED : 1,
-                       $sformatf("hold to a latency of %0d cycles", latencies[index]));
+      hold_for_latency(latencies[index], counts[index], $sformatf("hold to a latency of %0d cycles", latencies[index]));
     end
     wait_idle("latency saturation");
   endtask
@@ -2935,6 +2940,7 @@ module rhc_tb;
     shots_accepted = 0;
     shots_delivered = 0;
     first_input_cycle = 0;
+    last_input_cycle = 0;
     last_output_cycle = 0;
     previous_was_last = 1'b0;
     input_transfers_window = 0;
