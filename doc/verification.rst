@@ -83,8 +83,8 @@ first reset has acted. The runs are named by their plusargs.
        the output credits, and their cells read back (section HEAT_GAIN at issue).
    * - ``+test=latency_saturation``
      - MAX_LATENCY after a core reset, with the output ready, and after holds of shot_out_ready
-       that give latencies of 40, 65,535, 65,536 and 66,000 cycles, the last with six shots queued
-       (section MAX_LATENCY saturation).
+       that give latencies of 40, 1,000, 65,535, 65,536 and 66,000 cycles, the second and the last
+       with a full output queue (section MAX_LATENCY saturation).
    * - ``+test=reset_race``
      - A HEAT_GAIN read and then a write, each raced by a core reset at 41 points from its request
        to past its acknowledge (section A core reset against a register access).
@@ -527,32 +527,37 @@ MAX_LATENCY has 16 bits, and a latency above 0xFFFF must read 0xFFFF. A shot tha
 port register free raises shot_out_valid in its cycle 15 (interface specification, section
 Registers), so the bench takes the issue as 15 cycles before the first cycle in which it sees
 shot_out_valid high, and holds shot_out_ready low until the cycle that gives the latency it wants.
-It also checks that the shot leaves in that cycle. ``+test=latency_saturation`` runs these steps:
+It also checks that the shot leaves in that cycle. The shots of a hold are sent one at a time, 32
+cycles apart, each into an empty buffer with credits to spare, so each issues a fixed number of
+cycles after its input transfer. The first shot measures that number (8 cycles at both settings),
+which gives every later shot of the hold its issue cycle and so an exact latency. After the first
+shot has left, the others leave one at a time, each after a MAX_LATENCY write that must leave 0,
+and the register must read each shot's latency, or 0xFFFF from 65,535 on.
+``+test=latency_saturation`` runs these steps:
 
 - A core reset, after which MAX_LATENCY reads 0.
 - One shot with the output ready, which must read exactly 15.
-- Single shots held for latencies of 40, 65,535 and 65,536 cycles, each after a MAX_LATENCY write
-  that must leave 0. They must read exactly 40, then 0xFFFF and 0xFFFF.
-- Six shots, one in each stripe and two more, held together so that the first leaves at 66,000
-  cycles. The others leave one at a time after it, each after a write that clears the register,
-  and each must read 0xFFFF. They issued within a few cycles of the first, so every one has waited
-  longer than 65,535 cycles.
+- One shot held for a latency of 40 cycles.
+- 20 shots (OUT_QUEUE_DEPTH) with the first held for 1,000 cycles. They fill the port register
+  and every place of the output queue, and each reads its own latency, from 1,000 up.
+- One shot held for 65,535 cycles and one for 65,536, both reading 0xFFFF.
+- 20 shots with the first held for 66,000 cycles, every one of which must read 0xFFFF.
 
-The holds take 197,111 core cycles, and the run's watchdog is raised by their length in
+The holds take 198,111 core cycles, and the run's watchdog is raised by their length in
 reference cycles. On the RTL of commit bbe77f6 the latency wraps at 16 bits, at both settings:
 
 ::
 
-   BENCH FAIL at 815160.0 ns, core cycle 132334: hold to a latency of 65536 cycles: MAX_LATENCY
-              0x0000 (0) after a latency of 65536 cycles, expected 0xffff
-   BENCH FAIL at 1222240.0 ns, core cycle 198483: hold to a latency of 66000 cycles: MAX_LATENCY
-              0x01d0 (464) after a latency of 66000 cycles, expected 0xffff
-   BENCH FAIL at 1223120.0 ns, core cycle 198626: hold to a latency of 66000 cycles: MAX_LATENCY
-              0x025c (604) after shot 2 of 6 left, 141 cycles after the first, expected 0xFFFF
+   BENCH FAIL at 838920.0 ns, core cycle 136195: hold to a latency of 65536 cycles: MAX_LATENCY
+              0x0000 (0) after shot 1 of 1 left, expected 0xffff (65535)
+   BENCH FAIL at 1246040.0 ns, core cycle 202350: hold to a latency of 66000 cycles: MAX_LATENCY
+              0x01d0 (464) after shot 1 of 20 left, expected 0xffff (65535)
+   BENCH FAIL at 1246920.0 ns, core cycle 202493: hold to a latency of 66000 cycles: MAX_LATENCY
+              0x0241 (577) after shot 2 of 20 left, expected 0xffff (65535)
 
-The hold to 65,535 cycles passes there, and the four queued shots after the second read 746 to
-1,172 (708 to 1,068 at two banks, where register accesses take fewer core cycles). On the repaired
-RTL every hold reads its figure and the run passes at both settings.
+The other 18 shots of that hold read 686 to 2,539 (642 to 2,121 at two banks, where register
+accesses take fewer core cycles). The holds to 40, 1,000 and 65,535 cycles pass there. On the
+repaired RTL every shot of every hold reads its figure and the run passes at both settings.
 
 A core reset against a register access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,7 +623,7 @@ benches together.
   pulses start 0.11 of a period after an edge and last 0.275. They stay inside the high phase at
   any ratio. At 11 / 2 these are the 1.6, 0.8 and 2.0 ns of release 1.2.
 - The watchdog counts 25,000 reference cycles. ``+test=latency_saturation`` adds its holds of
-  the output, 197,111 core cycles, which take about 36,300 reference cycles at 11 / 2. Of the
+  the output, 198,111 core cycles, which take about 37,000 reference cycles at 11 / 2. Of the
   other runs ``+test=regs`` takes longest, about 11,000 at the two-bank setting.
 - Time-outs on register accesses, drains and waits count the reference cycles on which they
   poll. Core work takes fewer reference cycles at a faster core clock, and they hold for every
@@ -852,6 +857,124 @@ below). Two exclusions remain:
 
 Mutants
 -------
+
+Both tops at both bank settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bench of ``+test=gain_at_issue``, ``+test=latency_saturation`` and ``+test=reset_race``
+on the repaired RTL we ran ``signoff run signoff/rhc_top_b2.toml --only
+lock,design,bench,coverage,mutants`` and the same for ``signoff/rhc_top.toml``. Every run passes at
+both settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Lines, branches
+     - Mutants, all (bar 85%)
+     - Mutants, control (bar 70%)
+   * - rhc_top_b2, before the relock check
+     - 99.57% (935 of 939), 99.50% (399 of 401)
+     - 25 of 30, 83.3%
+     - 17 of 20, 85%
+   * - rhc_top_b2
+     - 99.57% (935 of 939), 99.50% (399 of 401)
+     - 26 of 30, 86.7%
+     - 17 of 20, 85%
+   * - rhc_top, before the queue latency holds
+     - 99.55% (881 of 885), 99.46% (370 of 372)
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
+   * - rhc_top
+     - 99.55% (881 of 885), 99.46% (370 of 372)
+     - 28 of 30, 93.3%
+     - 18 of 20, 90%
+
+The lines and branches not reached are the lane clamp, rhc_stencil_lane.sv:55 to 58, which K at
+most 64 cannot reach (section Release 1.1 bench). Three survivors got better tests:
+
+- Two-bank mutant 18 (ref_clk inverted at the PLL's REF_CLK pin) restarted the core clock 35.63
+  reference cycles after a PLL_CTRL.RESET. The ``regs`` run now holds that stop to 36 to 36.5
+  cycles, the 16-cycle pulse and the PLL model's lock on the 20th rising edge after it.
+- Four-bank mutants 30 (bit 2 of the output queue's read pointer increment inverted) and 31 (a
+  constant bit inverted in the head select of a queue place) read another place's time stamp,
+  which reaches MAX_LATENCY alone. The holds of a full queue in ``+test=latency_saturation``
+  give every queued shot an exact latency, and both mutants now fail there (1,042 read where
+  1,178 was due, and 2,275 where 2,309 was due, in runs of the new bench on sign-off's mutated
+  top).
+
+The other survivors change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 5 22 64
+
+   * - Level
+     - No.
+     - Change
+     - Verdict
+   * - rhc_top_b2
+     - 7
+     - u_stripe1.edge_lo_in_valid_q inverted (rhc_stripe.sv:53)
+     - The input's data register loads only with the valid, so it keeps the last lower edge cell.
+       With the valid inverted, the stencil's hold register loads that register in every cycle
+       without an arrival and so holds the same cell a cycle later. At two stencil cells a lower
+       edge cell arrives 12 cycles before its use, and the next one after that use (measured on
+       every stripe in ``+test=boundary``), so every use takes the same cell. At four cells the
+       cell arrives one cycle before its use, where the hold register would still hold the one
+       before.
+   * - both
+     - 8
+     - u_link.upward_valid never reset (rhc_stripe_link.sv:146)
+     - As mutant 7 of run r19 (section Release 1.2 survivors answered). A stale bit after a reset
+       sets a neighbour's held lower edge cell while it is idle, and in the next step each fresh
+       cell arrives before its use and replaces it. The four-state reset check on a copy with this
+       change (``scripts/reset_xcheck --design designs/rhc_top_b2.json --replace
+       rtl/rhc_stripe_link.sv=COPY``) fails through the partitions' assertions, five of them, from
+       7,784.7 ns, where the unchanged RTL passes (2,284 core cycles watched, 6 shots).
+   * - rhc_top_b2
+     - 15
+     - A_REN stuck at 1 at shot buffer macro 3 (rhc_sram_256x64.sv:18)
+     - A write then also reads, and the macro drives the written word on A_DOUT. Its capture flop
+       loads only in the cycle after a read, at the edge before any later write changes A_DOUT, so
+       no output uses that word. The top activity bench holds A_REN to the inverse of A_WEN, and
+       on a copy with A_REN tied to 1 it fails from 912.6 ns on (``scripts/activity_check --level
+       top --grade b2 --replace rtl/rhc_sram_256x64.sv=COPY``, "A_REN is not the inverse of
+       A_WEN"), where the unchanged RTL passes.
+   * - rhc_top_b2
+     - 31
+     - ``~sweep_enable`` stuck at 1 in port_free, u_stripe1 bank 0 (rhc_bank.sv:52)
+     - A deposit could then be written in a cycle of the stencil's access. A deposit is pending
+       only between a shot's cycle 6 and the first cycle in which its bank is not read, and the
+       dispatcher starts a step 10 cycles after the last issue, so none is pending in a step. The
+       bank's assertion that no step or clear starts with a deposit unwritten holds in every run.
+   * - rhc_top
+     - 20
+     - ``sweep < 8'd128`` stuck at 1 in read_now, u_stripe0 (rhc_stencil.sv:192)
+     - As mutant 19 of run r19 (section Release 1.2 survivors answered): extra reads of rows 0
+       and 1 in sweeps 128 and 129 that nothing uses, caught by both activity benches.
+   * - both
+     - 93, 94
+     - step_counter[15] stuck at 0 (rhc_dispatch.sv:251)
+     - As mutant 94 of run r19. STEP_CYCLES reads the counter at the end of a step of fixed
+       length, 1,056 or 2,090 cycles after the group's last shot, so bit 15 is 0 whenever it is
+       read.
+   * - rhc_top_b2
+     - 100
+     - u_stripe1.u_stencil.g_pair.compute_delay never reset (rhc_stencil.sv:347)
+     - The stencil's control clock runs while either stage of the pair holds a valid token, and
+       the stage before it resets, so two edges of the synchronized reset empty both stages. At
+       the entry into test mode a stale token runs out in test mode, where its writes reach only
+       the disabled macros.
+   * - both
+     - 109, 110
+     - load condition of the register port's access registers inverted (rhc_reg_port.sv:178)
+     - As mutant 105 of run r19. The registers then load the holding registers in every core cycle
+       but the access's, and those change only when a request is accepted, two core edges before
+       the core can see it, so both designs take the same word. The 82 core resets of
+       ``+test=reset_race`` across an access let it through too, since a core reset touches
+       neither the holding registers nor the port's request.
 
 Release 1.2 survivors answered (run r21)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
