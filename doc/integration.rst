@@ -495,38 +495,39 @@ Release 1.6
 Release 1.6 keeps the ports, pins, registers, timing budgets and forwarded clock leads of release
 1.5 and makes both levels smaller (specification, section Release 1.6). The partition is 1,620.48
 x 593.46 um (961,690 um2), 15 rows lower, with the same width, pin edge and pin order; its pins
-stand at the band's height, so they move down with it. Both tops are 3,593.28 x 1,602.72 um
-(bounding box, 5,759,022 um2) and their outlines cover 5,121,979 um2. The notch is 1,620.48 x
-393.12 um, the size of release 1.5's, and the floorplan check in CI holds it at no less on both
-tops. The spine is 352.32 um wide.
+stand at the band's height, so they move down with it. In the current layouts (run r57) both tops
+are 3,602.40 x 1,602.72 um (bounding box, 5,773,639 um2) and their outlines cover 5,136,595 um2;
+release 1.6's were 3,593.28 um wide. The notch is 1,620.48 x 393.12 um, the size of release 1.5's,
+and the floorplan check in CI holds it at no less on both tops. The spine is 361.44 um wide.
 
-.. table:: Both tops of release 1.6 side by side (run r49, printed by ``scripts/integration_figures.py``)
+.. table:: Both tops side by side (run r57, printed by ``scripts/integration_figures.py``)
 
    ============================  ===========================  ===========================
    Item                          rhc_top                      rhc_top_nw
    ============================  ===========================  ===========================
-   notch, inner corner           (1,972.80, 1,209.60)         (1,620.48, 1,209.60)
-   u_stripe0, u_stripe1          (0, 0), (0, 613.46) N        (1,972.80, 0), (1,972.80,
+   notch, inner corner           (1,981.92, 1,209.60)         (1,620.48, 1,209.60)
+   u_stripe0, u_stripe1          (0, 0), (0, 613.46) N        (1,981.92, 0), (1,981.92,
                                                               613.46) FN
-   u_stripe2, u_stripe3          (1,972.80, 613.46),          (0, 613.46), (0, 0) N
-                                 (1,972.80, 0) FN
-   u_pll                         (1,696.80, 0.00) N           (1,696.80, 0.00) N
+   u_stripe2, u_stripe3          (1,981.92, 613.46),          (0, 613.46), (0, 0) N
+                                 (1,981.92, 0) FN
+   u_pll                         (1,701.12, 0.00) N           (1,701.12, 0.00) N
    shot_in_*, core_clk_out_in    west, Metal3, y 1,349.46     east, Metal3, y 1,349.46
                                  to 1,448.58                  to 1,447.74
-   shot_out_*, core_clk_out      wall x = 1,972.80, Metal3,   wall x = 1,620.48, Metal3,
+   shot_out_*, core_clk_out      wall x = 1,981.92, Metal3,   wall x = 1,620.48, Metal3,
                                  y 1,336.86 to 1,475.46       y 1,336.86 to 1,475.46
    reg_*, clocks, resets, test   north, Metal2, x 1,630.56    north, Metal2, x 1,630.56
-                                 to 1,962.72                  to 1,962.72
-   VDDA, VSSA pads               south, x 1,684.80 and        south, x 1,684.80 and
-                                 1,908.80                     1,908.80
+                                 to 1,971.36                  to 1,971.36
+   VDDA, VSSA pads               south, x 1,689.12 and        south, x 1,689.12 and
+                                 1,913.12                     1,913.12
    VDD straps (TopMetal2)        32, 6.0 um, y 37 to 1,587    32, 6.0 um, y 37 to 1,587
    VSS straps (TopMetal2)        32, 6.0 um, y 12 to 1,562    32, 6.0 um, y 12 to 1,562
    ============================  ===========================  ===========================
 
 - Above y = 1,209.60 the TopMetal2 straps end 2 um short of the notch wall, as before, and reach
   the west edge in ``rhc_top`` and the east edge in ``rhc_top_nw``.
-- The partition's power on the stated workload is 18.49 mW against release 1.5's 16.17 mW, since
-  its diffusion step reads each row twice; the chip's supply plan should take the new figure.
+- The partition's power on the stated workload is 18.76 mW (run r57) against release 1.5's
+  16.17 mW, since its diffusion step reads each row twice; the chip's supply plan should take the
+  new figure.
 
 Release 1.7: the two-bank grade
 -------------------------------
@@ -540,29 +541,29 @@ those of release 1.6. The grade takes a shot straddling two words of a stripe at
 cycles and runs a diffusion step in 2,090 cycles; a clear after a core reset takes 512 cycles,
 during which shot_in_ready stays low.
 
-.. table:: The two-bank top (run r54, printed by ``scripts/integration_figures.py``)
+.. table:: The two-bank top (run r57, printed by ``scripts/integration_figures.py``)
 
    ============================  ==============================================
    Item                          rhc_top_b2
    ============================  ==============================================
-   bounding box                  3,649.92 x 1,368.36 um (4,994,405 um2)
-   notch, inner corner           (2,029.44, 975.24), notch 1,620.48 x 393.12 um
+   bounding box                  3,663.36 x 1,368.36 um (5,012,795 um2)
+   notch, inner corner           (2,042.88, 975.24), notch 1,620.48 x 393.12 um
    u_stripe0, u_stripe1          (0, 0), (0, 496.28) N
-   u_stripe2, u_stripe3          (2,029.44, 496.28), (2,029.44, 0) FN
-   u_pll                         (1,725.12, 0.00) N
-   shot_in_*, core_clk_out_in    west, Metal3, y 1,115.10 to 1,214.22
-   shot_out_*, core_clk_out      wall x = 2,029.44, Metal3, y 1,102.50 to 1,241.10
-   reg_*, clocks, resets, test   north, Metal2, x 1,630.56 to 2,019.36
-   VDDA, VSSA pads               south, x 1,713.12 and 1,937.12
+   u_stripe2, u_stripe3          (2,042.88, 496.28), (2,042.88, 0) FN
+   u_pll                         (1,731.84, 0.00) N
+   shot_in_*, core_clk_out_in    west, Metal3, y 1,115.10 to 1,213.38
+   shot_out_*, core_clk_out      wall x = 2,042.88, Metal3, y 1,102.50 to 1,241.10
+   reg_*, clocks, resets, test   north, Metal2, x 1,630.56 to 2,032.80
+   VDDA, VSSA pads               south, x 1,719.84 and 1,943.84
    VDD straps (TopMetal2)        27, 6.0 um, y 37 to 1,337
    VSS straps (TopMetal2)        28, 6.0 um, y 12 to 1,362
    ============================  ==============================================
 
 - The partition is 1,620.48 x 476.28 um, with both banks along its north edge (R0, pins down) and
   its pins on the east edge at the band's height. The channel between the partitions of a column
-  is 20 um, and the spine 408.96 um.
-- The forwarded clocks keep the interface's leads: after the trim, core_clk_out leads its port
-  registers by 1.374, 0.856 and 0.579 ns and core_clk_out_in by 0.968, 0.590 and 0.395 ns at the
-  slow, typical and fast corners (run r54). A neighbour builds its tree to the same table as for
+  is 20 um, and the spine 422.40 um.
+- The forwarded clocks keep the interface's leads: after the trim, core_clk_out leads the port
+  budgets' reference pin by 1.370, 0.864 and 0.582 ns and core_clk_out_in by 0.949, 0.602 and
+  0.410 ns at the slow, typical and fast corners (run r57). A neighbour builds its tree to the same table as for
   release 1.6, at the grade's period.
 - Port budgets are the same shares of the longer period.

@@ -962,7 +962,9 @@ word in a store instead of a delay line (see Shot pipeline), enable a macro only
 low. The breakdown by class and unit, and each change's estimated and measured saving, are in the
 run record of release 1.2.
 
-At 162.5 MHz (release 1.3, run r32) the partition draws 15.688 mW and the whole design 102.957 mW,
+Run r57 gives 18.76 mW a partition and 110.3 mW for the whole design at ``rhc_top`` (two-bank
+grade 15.39 and 93.0 mW), on the workload at the typical corner and the timed period. At 162.5
+MHz (release 1.3, run r32) the partition drew 15.688 mW and the whole design 102.957 mW,
 inside the same goals; release 1.2's 13.508 and 89.079 mW at 137.5 MHz come from run r30, its
 rebuild. Every unit rose by 10 to 20%, close to the clock's ratio of 1.18, since the same workload
 runs in fewer, faster cycles; the PLL's 4.8 mW is a fixed figure in both:
