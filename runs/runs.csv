@@ -141,3 +141,8 @@ r54,2026-12-23,rhc_top_b2,layout,1.02,0,0.023,3,0,4994405,"spine 408.96 um at 54
 r55,2026-12-23,rhc_stripe_b2,signoff,0.569,0,0.075,5,0,771806,"SIGNOFF PASS with --record and the grade's benches; coverage 99.1/98.8, mutants 29/30 and 16/20; 15.391 mW"
 r55,2026-12-23,rhc_top_b2,signoff,0.812,0,0.032,3,0,4994405,"SIGNOFF FAIL: 28 passed; mutants 25/30 (83.3% against 85%, pending) and levels (read the partition's first report); 92.919 mW"
 r56,2026-12-24,rhc_top,layout,0.437,0,0.041,4,0,5759022,"trial: shot streams' budgets and leads from a pin of their own port registers; trim misses 0.004 and 0.012 ns; sign-off sdc 21 of 23 against the mean of every core_clk register, so the one pin is kept and the leads move to it; DEF d23b938b, first layout a5e6990e as run r53"
+r57,2026-12-24,rhc_stripe,signoff,0.589,0,0.073,38,0,961690,"layout rebuilt from the committed scripts, DEF 27c6d465 as run r53; SIGNOFF PASS (29 passed) with --record; bench at 11 / 2; 18.762 mW"
+r57,2026-12-24,rhc_stripe_b2,signoff,0.569,0,0.075,5,0,771806,"layout rebuilt, DEF 9366c0f4; SIGNOFF PASS (29 passed) with --record; 15.391 mW"
+r57,2026-12-24,rhc_top,signoff,0.589,0,0.021,8,0,5773639,"heat at issue, MAX_LATENCY saturation, read word without reset, PLL 11 / 2, leads from the budgets' reference pin; spine 361.44 um; first run mutants 25/30, then SIGNOFF PASS (30 passed), mutants 28/30; every own check passes; DEF b4ab43c5"
+r57,2026-12-24,rhc_top_nw,signoff,0.310,0,0.039,5,0,5773639,"the same changes; first run mutants 25/30, then SIGNOFF PASS (30 passed); every own check passes; DEF c9f012d2"
+r57,2026-12-24,rhc_top_b2,signoff,0.877,0,0.041,16,0,5012795,"the same changes on the two-bank partition; spine 422.40 um; first run mutants 25/30 (OPEN on the old row), then SIGNOFF PASS (30 passed), mutants 26/30; every own check passes; DEF bc91ae17"

@@ -11,7 +11,7 @@ rhc_stripe,excepted_endpoints,0
 rhc_stripe,exceptions,4
 rhc_stripe,hold_slack_ns,0.073003
 rhc_stripe,period_ns,6.154
-rhc_stripe,power_mw,18.4911
+rhc_stripe,power_mw,18.7622
 rhc_stripe,setup_slack_ns,0.588793
 rhc_stripe,synth_cells,14684
 rhc_stripe,timed_endpoints,10390
@@ -38,41 +38,41 @@ rhc_top,bench_shot_rate_milli,835
 rhc_top,bench_stencil_cells,4
 rhc_top,bench_step_cycles,1056
 rhc_top,bench_two_word_rate_milli,500
-rhc_top,cell_area_um2,433727
-rhc_top,core_area_um2,3.16185e+06
-rhc_top,die_area_um2,5.75902e+06
+rhc_top,cell_area_um2,435659
+rhc_top,core_area_um2,3.17646e+06
+rhc_top,die_area_um2,5.77364e+06
 rhc_top,excepted_endpoints,195
 rhc_top,exceptions,18
-rhc_top,hold_slack_ns,0.039209
+rhc_top,hold_slack_ns,0.020933
 rhc_top,max_delays_ns,5.8463
 rhc_top,period_ns,40
-rhc_top,power_mw,113.906
-rhc_top,setup_slack_ns,0.488399
+rhc_top,power_mw,110.346
+rhc_top,setup_slack_ns,0.589064
 rhc_top,shot_rate_margin_milli,85
 rhc_top,step_cycles_at_four_cells,1056
-rhc_top,synth_cells,13985
-rhc_top,timed_endpoints,19111
-rhc_top,wire_length_um,1.63513e+06
+rhc_top,synth_cells,14493
+rhc_top,timed_endpoints,19198
+rhc_top,wire_length_um,1.68806e+06
 rhc_top_b2,bench_max_latency,15
 rhc_top_b2,bench_shot_rate_milli,729
 rhc_top_b2,bench_stencil_cells,2
 rhc_top_b2,bench_step_cycles,2090
 rhc_top_b2,bench_two_word_rate_milli,333
-rhc_top_b2,cell_area_um2,429752
-rhc_top_b2,core_area_um2,2.777e+06
-rhc_top_b2,die_area_um2,4.9944e+06
+rhc_top_b2,cell_area_um2,438052
+rhc_top_b2,core_area_um2,2.7954e+06
+rhc_top_b2,die_area_um2,5.0128e+06
 rhc_top_b2,excepted_endpoints,195
 rhc_top_b2,exceptions,18
-rhc_top_b2,hold_slack_ns,0.031867
+rhc_top_b2,hold_slack_ns,0.040992
 rhc_top_b2,max_delays_ns,6.9
 rhc_top_b2,period_ns,40
-rhc_top_b2,power_mw,92.9188
-rhc_top_b2,setup_slack_ns,0.81161
+rhc_top_b2,power_mw,93.015
+rhc_top_b2,setup_slack_ns,0.876473
 rhc_top_b2,shot_rate_margin_milli,104.737
 rhc_top_b2,step_cycles_at_four_cells,1045
-rhc_top_b2,synth_cells,13705
-rhc_top_b2,timed_endpoints,19101
-rhc_top_b2,wire_length_um,1.6258e+06
+rhc_top_b2,synth_cells,14403
+rhc_top_b2,timed_endpoints,19196
+rhc_top_b2,wire_length_um,1.62844e+06
 rhc_top_eco,bench_max_latency,15
 rhc_top_eco,bench_shot_rate_milli,835
 rhc_top_eco,bench_stencil_cells,4
@@ -98,18 +98,18 @@ rhc_top_nw,bench_shot_rate_milli,835
 rhc_top_nw,bench_stencil_cells,4
 rhc_top_nw,bench_step_cycles,1056
 rhc_top_nw,bench_two_word_rate_milli,500
-rhc_top_nw,cell_area_um2,427768
-rhc_top_nw,core_area_um2,3.16185e+06
-rhc_top_nw,die_area_um2,5.75902e+06
+rhc_top_nw,cell_area_um2,433810
+rhc_top_nw,core_area_um2,3.17646e+06
+rhc_top_nw,die_area_um2,5.77364e+06
 rhc_top_nw,excepted_endpoints,195
 rhc_top_nw,exceptions,18
-rhc_top_nw,hold_slack_ns,0.03126
+rhc_top_nw,hold_slack_ns,0.039017
 rhc_top_nw,max_delays_ns,5.8463
 rhc_top_nw,period_ns,40
-rhc_top_nw,power_mw,113.912
-rhc_top_nw,setup_slack_ns,0.489564
+rhc_top_nw,power_mw,110.208
+rhc_top_nw,setup_slack_ns,0.310017
 rhc_top_nw,shot_rate_margin_milli,85
 rhc_top_nw,step_cycles_at_four_cells,1056
-rhc_top_nw,synth_cells,13985
-rhc_top_nw,timed_endpoints,19111
-rhc_top_nw,wire_length_um,1.64864e+06
+rhc_top_nw,synth_cells,14493
+rhc_top_nw,timed_endpoints,19198
+rhc_top_nw,wire_length_um,1.68108e+06
