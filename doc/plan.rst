@@ -117,6 +117,11 @@ The dispatcher issues at most one shot a cycle, in order. A shot issues when eve
 holds one of its four cells last took a shot at least two cycles earlier and the output queue has
 a credit. Every shot holds its partitions for exactly two cycles.
 
+The shot's heat is formed in two 16 x 8 products when the dispatcher's candidate register takes
+the shot, and the halves are added at issue. A HEAT_GAIN write forms a waiting candidate's products
+again in the next cycle, and issue waits for that cycle, so every shot issued after the write's
+core access uses the new gain.
+
 .. list-table:: Shot latency, cycles after issue
    :header-rows: 1
    :widths: 15 85
@@ -161,7 +166,9 @@ A shot's word does not travel with it. At issue it is written into the word stor
 ``rhc_dose_scale``, a ring of 19 entries, each behind its own clock gate. In cycle 12 the dose
 field is read into the stage-13 register for the multiply. In cycle 14 the new dose (the
 temperature under READOUT) is written back into the dose field of the same entry, which has a
-second clock gate and a two-way select for this, so the output queue keeps only time stamps. When
+second clock gate and a two-way select for this, so the output queue keeps only time stamps. Each queue place and the port register also keeps a
+flag, set when the 16-bit difference of the cycle counter and its stamp returns to 0, which no shot
+shows before the counter wraps, so that a latency of 65,536 cycles or more reads 0xFFFF. When
 the port register takes a queued shot it takes the whole word from the store. A shot that goes
 straight into a free port register takes its new dose from the pipeline, because its write-back
 lands at that same edge. The write-back entry comes from a counter of the shots in cycle 14. It is
