@@ -22,8 +22,8 @@ two stencil cells a cycle, 12 SRAM macros in all), chosen by the defines `RHC_TW
 Run r57 signed off all five levels with `--record`: **SIGNOFF PASS** at `rhc_stripe` and
 `rhc_stripe_b2` (29 passed each) and at `rhc_top`, `rhc_top_nw` and `rhc_top_b2` (30 passed
 each). The tops ran at commit 7717873, on layouts built at commit 2fde4c8, whose layout inputs
-did not change after it. Every own check passes on the three tops: flat timing, insertion delay, PLL halo and
-supply, partition utilization and channels, forwarded clock leads, SRAM leads and spare reach,
+did not change after it. Every own check passes on the three tops: flat timing, insertion
+delay, PLL halo and supply, partition utilization and channels, forwarded clock leads, SRAM leads and spare reach,
 with the scan shift simulation through all 11 chains, the reset X check, the clock gate and macro
 activity check of both grades and the resets on held state. `make views` and `make views-b2`
 passed the hand-off check of every set (65 of 65 items at each top, 21 of 21 at each partition).
@@ -31,8 +31,9 @@ The record is `runs/r57_top_repairs.rst`.
 
 Not done in run r57: the kit's extra DRC rules on the three new tops' GDS, which take hours at a
 top and ran last on release 1.6's tops (run r49), and a release run of all five levels from a clean
-clone, so the two-bank grade is not released. The partitions' layouts are release 1.6's and run
-r55's, rebuilt byte for byte.
+clone, so the two-bank grade is not released. `rhc_stripe`'s layout is release 1.6's, rebuilt
+byte for byte (DEF `27c6d465`), and `rhc_stripe_b2`'s is rebuilt by run r55's scripts. Excerpts of
+the sign-off, own check and hand-off reports are in `signoff/reports/`.
 
 ## Targets and results
 
