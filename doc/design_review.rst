@@ -27,7 +27,9 @@ Release 1.7's grade with two 512x64 banks came with findings B2-1 to B2-7 on its
 specification section (bank map, read window, stencil slot schedule, read budget, rates and
 floorplans) was then reviewed by a reviewer with no part in it, who modelled one bank's deposit
 slots over every mix of shots and stepped the stencil schedule cycle by cycle, and found B2R-1 to
-B2R-3, before any of its RTL landed.
+B2R-3, before any of its RTL landed. Cases TR-1 to TR-7 are faults of the top's RTL, constraints,
+CI and interface specification that were shown against the requirements after release 1.6, each
+with its failing case.
 
 Bench runs are named by their plusargs (``+test=NAME``). The vector cases in ``tests/cases`` are
 written by ``model/make_cases.py`` and checked against the model. Unit tests are in
@@ -862,6 +864,48 @@ the bench run on it (sign-off's bench check, ``--only design,bench``).
      - minor
      - Text corrected.
      - reading of the specification
+   * - TR-1
+     - A shot held in the candidate register by a step, a clear or the output credits, issued after
+       a HEAT_GAIN write's acknowledge, deposits with the old gain.
+     - serious
+     - A HEAT_GAIN write forms a waiting candidate's heat again, and issue waits one cycle for it.
+     - ``+test=gain_at_issue`` at both bank settings (run r57)
+   * - TR-2
+     - A shot held 65,536 cycles or more reports a wrapped MAX_LATENCY (877 after 66,413 cycles).
+     - serious
+     - Expiry flags in every output queue place and the port register; a flagged latency reads
+       0xFFFF.
+     - ``+test=latency_saturation`` at both bank settings (run r57)
+   * - TR-3
+     - A core reset just after the core side acknowledges a read returns 0 to the host, a value that
+       no register held.
+     - serious
+     - The read word has no reset, so an acknowledge in the synchronizer takes the value read.
+     - ``+test=reset_race`` at both bank settings (run r57)
+   * - TR-4
+     - rhc_top and rhc_top_nw tie the PLL to 13 / 2, 162.5 MHz, against the required 137.5 MHz.
+     - serious
+     - The PLL header ties 11 / 2 for every top.
+     - the bench's check of both forwarded clocks against 40 ns / 5.5 in every run (run r57)
+   * - TR-5
+     - Both shot streams' budgets count from one pin while each lead counted from its own port
+       registers' mean, so the port hold checks were optimistic by up to 0.091 ns.
+     - minor
+     - The leads count from the budgets' reference pin; a pin of each stream's own failed
+       sign-off's budget check (run r56).
+     - the forwarded clock check on every top (runs r56, r57)
+   * - TR-6
+     - CI proved the synthesized netlist, so a connection broken by the scan swap, the stitch, the
+       spares or placement's repair passed.
+     - minor
+     - CI proves each partition's placed netlist with scan_en held at 0.
+     - CI's equivalence steps; a netlist with one input moved fails (run r57)
+   * - TR-7
+     - The interface promised that test mode without a reset changes no grid cell, but deposits
+       made in test mode stay in the deposit history and reach the grid afterwards.
+     - minor
+     - The promise is removed; the core reset that spans the change clears the grid.
+     - reading of the interface specification
 
 The ``+test=readout`` run (cases readout_edges and saturation) covers grid edges, corners and
 saturation, and ``+test=random`` (cases defaults, random_mix and dose_table) the register defaults,
