@@ -165,12 +165,24 @@ netlist (2,287 core cycles, 2,284 at two banks), ``make reset-reach`` passed, an
 check passed at both grades. ``make views`` and ``make views-b2`` passed the hand-off
 check of every set, 65 of 65 items at each top and 21 of 21 at each partition.
 
+Continuous integration
+----------------------
+
+``make ci`` ran in a clean clone at commit ca80a19 in 26.6 minutes, alongside the kit's extra
+rules on the three tops. Every step passed but two. The model tests found no pytest on this
+machine, which ``.ci/run`` installs. The two-bank top's mutants read 25 of 30: the proof that
+mutant 14 (the lowest bit of the stencil lane's product with the low half of K, inverted) changes
+no output stayed undecided under that load, so it counted as a survivor, where run r57's sign-off
+proved it. Inverting that bit flips only the lowest bit of the sum that is shifted right by eight,
+so no output changes. ``patience = 2`` in the two-bank top's configuration gives the proof twice
+the time, and the same check then passed with it proved (26 of 30). The recorded sign-off ran
+before that setting, which changes time-outs alone.
+
 What failed or went unchecked
 -----------------------------
 
 - The kit's extra DRC rules did not run on the three new tops' GDS.
-- No release run of all five levels from a clean clone, and no local run of CI; CI's two
-  equivalence steps were run alone (about 30 s each).
+- No release run of all five levels from a clean clone.
 - The equivalence check's negative case was run by hand, on a copy of the placed netlist, and is
   not a make target.
 - Running the equivalence target after a finished partition layout laid the partition out again
