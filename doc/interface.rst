@@ -136,8 +136,8 @@ Functional mode is test_mode = 0 and scan_en = 0. Shift mode is test_mode = 1 an
 With test_mode = 1 and scan_en = 0 the core runs on scan_clk and the macros are disabled, so
 nothing is read from or written to the grid or the shot buffer's macros. Shots are still taken
 while the buffer has room, and every shot in gives one shot out, in order, with undefined contents.
-The register port works as in functional mode. In test mode both reset synchronizers are held released, so core_rst_n,
-ref_rst_n and LOCK reset nothing.
+The register port works as in functional mode. In test mode both reset synchronizers are held
+released, so core_rst_n, ref_rst_n and LOCK reset nothing.
 
 test_mode changes only while core_rst_n is low and scan_clk is low. The scan mux is a plain mux,
 so a change at any other time can cut a pulse of core_clk, and of both forwarded clocks, short.
@@ -196,8 +196,8 @@ Forwarded clocks
 The shot source clocks its side of the input stream from core_clk_out_in, and the shot formatter
 its side of the output stream from core_clk_out. Each forwarded clock leaves its pin ahead of the
 mean core_clk arrival of the level by the lead below. The port budgets of the specification count
-from that mean, so they hold at a neighbour's flops when the neighbour's own
-clock insertion, from our pin to its flops, equals the lead. A neighbour balances its tree to the
+from that mean, so they hold at a neighbour's flops when the neighbour's own clock insertion, from
+our pin to its flops, equals the lead. A neighbour balances its tree to the
 lead and counts the tolerance as clock uncertainty on both checks.
 
 The budgets of both streams and both leads count from one pin, the clock pin of the core_clk
@@ -351,8 +351,9 @@ Protocol
 
 The host raises reg_req with reg_write, reg_addr and reg_wdata stable and holds them until it
 samples reg_ack high. reg_ack is high for exactly one ref_clk cycle. For a read, reg_rdata is valid
-in that cycle. It is 0 in every other cycle, a write's acknowledge included. The host lowers reg_req in the cycle after it sees reg_ack, and the
-port takes a new request only after reg_req has been low for one cycle. Only one request is
+in that cycle. It is 0 in every other cycle, a write's acknowledge included. The host lowers
+reg_req in the cycle after it sees reg_ack, and the port takes a new request only after reg_req
+has been low for one cycle. Only one request is
 outstanding at a time.
 
 - Addresses 0x80 to 0xFF are in the reference domain. reg_ack rises at the edge after the one
