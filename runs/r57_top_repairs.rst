@@ -165,6 +165,9 @@ netlist (2,287 core cycles, 2,284 at two banks), ``make reset-reach`` passed, an
 check passed at both grades. ``make views`` and ``make views-b2`` passed the hand-off
 check of every set, 65 of 65 items at each top and 21 of 21 at each partition.
 
+The kit's extra DRC rules ran apart on the three tops' GDS and passed, 3 of 3 items each, in 2,732
+to 2,774 s (``signoff/reports/extra_rules.txt``).
+
 Continuous integration
 ----------------------
 
@@ -181,7 +184,6 @@ before that setting, which changes time-outs alone.
 What failed or went unchecked
 -----------------------------
 
-- The kit's extra DRC rules did not run on the three new tops' GDS.
 - No release run of all five levels from a clean clone.
 - The equivalence check's negative case was run by hand, on a copy of the placed netlist, and is
   not a make target.
