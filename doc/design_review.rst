@@ -72,9 +72,9 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
        the pin needs its data by 4.15 ns if the budget is read against the PLL output. No port
        carries the core clock for the neighbours.
      - serious
-     - Port delays count from the mean clock arrival at each interface's port registers, which stay
-       within 300 ps of it. core_clk_out and core_clk_out_in leave ahead of that mean by a stated
-       lead at each corner, which the neighbours' trees match.
+     - Port delays count from one reference pin near the mean core_clk arrival, and the port
+       registers stay within 300 ps of the mean. core_clk_out and core_clk_out_in leave ahead of
+       that pin by a stated lead at each corner, which the neighbours' trees match.
      - sign-off checks sdc and clocks, the flat-timing script's report of port-register arrival,
        the forwarded-clock check (run r11)
    * - DR-5
@@ -125,7 +125,7 @@ written by ``model/make_cases.py`` and checked against the model. Unit tests are
        later, by the neighbour's own insertion delay, which no budget accounts for.
      - serious for integration
      - core_clk_out and a new core_clk_out_in on the west edge are tapped at the scan mux and
-       leave ahead of their port registers' mean arrival by a lead that the interface states at
+       leave ahead of the budgets' reference pin by a lead that the interface states at
        each corner. The neighbour builds its tree to that lead.
      - the forwarded-clock check, slow, typical and fast, extracted (run r11)
    * - SR-4

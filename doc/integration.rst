@@ -184,13 +184,13 @@ dividers tied in the top, and locks by itself. Every clock has 220 ps setup unce
 included) and 50 ps hold uncertainty, with 5% derates. ref_clk and core_clk are asynchronous, and
 all crossings between them are inside the block.
 
-The shot formatter takes the core clock from core_clk_out and the shot source from
-core_clk_out_in. Both are tapped at the scan mux output, ahead of our tree, and reach their pins
-through lines of repeaters. Each leaves its pin ahead of the mean clock arrival at its port
-registers by a lead, and the neighbour balances its own insertion, from our pin to its flops, to
-that lead at every corner. The interface specification, section Forwarded clocks, gives the leads
-at the slow, typical and fast corners on the extracted layout, the uncertainty that the neighbour
-counts, the tree scaling that stays within it, and the minimum delays at the neighbours' pins.
+The shot formatter takes the core clock from core_clk_out and the shot source from core_clk_out_in.
+Both are tapped at the scan mux output, ahead of our tree, and reach their pins through lines of
+repeaters. Each leaves its pin ahead of the reference pin's arrival by a lead, and the neighbour
+balances its own insertion, from our pin to its flops, to that lead at every corner. The interface
+specification, section Forwarded clocks, names the reference pin and gives the leads at the slow,
+typical and fast corners on the extracted layout, the uncertainty that the neighbour counts, the
+tree scaling that stays within it, and the minimum delays at the neighbours' pins.
 
 - The leads shrink from slow to fast faster than a tree does, because the lines are mostly wire.
 - The leads hold for the 20 fF port load of our constraints. A heavier load shortens them.
@@ -225,11 +225,11 @@ specification, section Top ports. Sign-off times func and shift only.
 Port budgets
 ------------
 
-Every budget counts from the mean arrival of every register of its clock at the level, as sign-off
-measures it. The shot ports meet their budgets at the neighbours' flops through the forwarded
-clocks' leads, which count from the same point. The register and scan ports have no forwarded
-clock, and the specification, section Ports, gives how far their mean arrival lies behind ref_clk
-and scan_clk.
+Every budget counts from the clock pin of the register whose arrival lies nearest the mean arrival
+of every register of its clock at the level, as sign-off measures it; for core_clk that is the
+reference pin. The shot ports meet their budgets at the neighbours' flops through the forwarded
+clocks' leads, which count from the same pin. The register and scan ports have no forwarded clock,
+and the specification, section Ports, gives how far their pins lie behind ref_clk and scan_clk.
 
 .. table:: Outside delay, in and out
 
@@ -481,9 +481,9 @@ Open items
   the next layout of the top takes them in. Release 1.2's GDS keeps the 40 um pins.
 - The functional Liberty has no arc for scan ports 0 to 9, which are timed on core_clk in
   functional mode and carry no data there. The shift-mode Liberty gives their arcs.
-- The SDC files take their port budgets from the mean clock arrival of every register of the
-  clock through the sign-off command's procedure ``at_mean_arrival``. A chip team without that
-  command replaces each call by ``-clock`` and ``-reference_pin`` of a register near the mean, as
+- The SDC files take their port budgets from the register nearest the mean clock arrival of every
+  register of the clock through the sign-off command's procedure ``at_mean_arrival``. A chip team
+  without that command replaces each call by ``-clock`` and ``-reference_pin`` of that register, as
   the flow's final SDC of each level does.
 - The LEF abstract's SIZE is the bounding box, as LEF allows no other outline. Its obstructions
   are clipped to the L-shaped die, so the notch is free for the shot formatter, which the chip

@@ -195,15 +195,15 @@ Forwarded clocks
 
 The shot source clocks its side of the input stream from core_clk_out_in, and the shot formatter
 its side of the output stream from core_clk_out. Each forwarded clock leaves its pin ahead of the
-mean core_clk arrival of the level by the lead below. The port budgets of the specification count
-from that mean, so they hold at a neighbour's flops when the neighbour's own clock insertion, from
-our pin to its flops, equals the lead. A neighbour balances its tree to the
-lead and counts the tolerance as clock uncertainty on both checks.
+reference pin's arrival by the lead below. The port budgets of the specification count from that
+pin, so they hold at a neighbour's flops when the neighbour's own clock insertion, from our pin to
+its flops, equals the lead. A neighbour balances its tree to the lead and counts the tolerance as
+clock uncertainty on both checks.
 
-The budgets of both streams and both leads count from one pin, the clock pin of the core_clk
-register whose arrival lies nearest the mean arrival of every core_clk register of the level. Where
-several corners are timed together, it is the pin whose largest distance from the mean over those
-corners is least. The column Port registers names the stream that each clock serves.
+The budgets of both streams and both leads count from one pin, the reference pin: the clock pin
+of the core_clk register whose arrival lies nearest the mean arrival of every core_clk register of
+the level. Where several corners are timed together, it is the pin whose largest distance from the
+mean over those corners is least. The column Port registers names the stream that each clock serves.
 
 In shift mode both pins carry scan_clk. Leads are measured from the PLL output, rising edge, in
 functional mode, on the routed layout with extracted parasitics. The layout holds each lead within
@@ -214,8 +214,8 @@ A neighbour tree that scales like ours (0.43 of its slow insertion at the fast c
 0.02 ns of the fast leads.
 
 Both directions have a minimum delay of 0 at the neighbour's pins. Our outputs change no earlier
-than the mean arrival plus the 0.05 ns hold uncertainty, and our inputs must hold until the mean
-arrival. Hold at the neighbour's flops, with the uncertainty above, is closed on its side.
+than the reference pin's arrival plus the 0.05 ns hold uncertainty, and our inputs must hold until
+that arrival. Hold at the neighbour's flops, with the uncertainty above, is closed on its side.
 
 The forwarded clocks follow the core clock at all times.
 

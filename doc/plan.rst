@@ -390,12 +390,12 @@ Forwarded clocks
 
 The neighbours take the core clock from two ports: core_clk_out on the notch wall for the shot
 formatter, and core_clk_out_in on the west edge, among the shot input pins, for the shot source.
-Port budgets count from the mean clock arrival at our port registers, while a neighbour's flops
-see the forwarded clock one tree of its own after our pin. Each forwarded clock therefore leaves
-its pin ahead of that mean by a lead that the neighbour matches with its own insertion. The
-interface specification states the leads at each corner in its section Forwarded clocks. The
-layout holds them within 0.03 ns, and with on-chip variation of the line the neighbour counts
-0.10 ns.
+Port budgets count from the reference pin that the interface specification names, while a
+neighbour's flops see the forwarded clock one tree of its own after our pin. Each forwarded clock
+therefore leaves its pin ahead of that pin's arrival by a lead that the neighbour matches with its
+own insertion. The interface specification states the leads at each corner in its section Forwarded
+clocks. The layout holds them within 0.03 ns, and with on-chip variation of the line the neighbour
+counts 0.10 ns.
 
 Both clocks are tapped at the scan mux output, ahead of the core tree, so in shift mode they carry
 scan_clk. A tap buffer beside the mux keeps the load off the tree's root. core_clk_out_in's line
@@ -412,7 +412,7 @@ With a repeater, core_clk_out's line was 12% wire at the slow corner and shrank 
 sizing brought its fast lead inside (runs r28, r29 and r32). Without it the wire takes 17% at the
 slow corner and 28% at the fast one, and the line shrinks 2.15 times (run r33).
 
-The lead is the top's insertion at the port registers less the line's delay. The tree's depth
+The lead is the top's insertion at the reference pin less the line's delay. The tree's depth
 follows the partitions' insertion, which the top balances against its own flops, so in release
 1.3 the core tree hangs behind a root delay: a chain of up to four buffers beside the mux, behind
 the taps, of three sizes, about 0 to 0.5 ns at the slow corner. After the tree is built the chain's
@@ -844,9 +844,11 @@ the insertion delay.
 Ports
 ~~~~~
 
-Port delays count from the mean arrival of every register of their clock at the level, as sign-off
-counts them, so insertion delay does not eat into them. The registers of one interface sit within
-300 ps of that mean. The top's budgets are the specification's limits.
+Port delays count from the clock pin of the register whose arrival lies nearest the mean arrival
+of every register of their clock at the level, as sign-off counts them, so insertion delay does not
+eat into them. For core_clk that is the reference pin of the interface specification, section
+Forwarded clocks. The registers of one interface sit within 300 ps of the mean. The top's budgets
+are the specification's limits.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -883,9 +885,9 @@ counts them, so insertion delay does not eat into them. The registers of one int
 
 "Left inside" is the period less the 0.22 ns uncertainty and the outside delay. The neighbours'
 flops meet these budgets through the forwarded clocks' leads. The register and scan ports have no
-forwarded clock, so their budgets count from a mean arrival that lies one tree after the clock pin:
-0.49 ns after ref_clk and 3.34 ns after scan_clk at the slow corner, 0.22 and 1.38 ns at the fast
-one (run r11). A host or tester sees its share of the budget shortened by that arrival.
+forwarded clock, so their budgets count from a pin near the mean arrival, one tree after the clock
+pin: 0.49 ns after ref_clk and 3.34 ns after scan_clk at the slow corner, 0.22 and 1.38 ns at the
+fast one (run r11). A host or tester sees its share of the budget shortened by that arrival.
 
 Every partition input goes into a flop and every output comes from one, and the top's link
 repeaters sit near the partition pins. The partition's budgets are therefore plain shares of the
