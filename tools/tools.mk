@@ -102,6 +102,39 @@ equivalence-$(1):
 endef
 $(foreach level,$(EQUIVALENCE_LEVELS),$(eval $(call equivalence_level,$(level))))
 
+# STENCIL LANE MUTANT
+# The stand-in for sign-off's proof that mutant 14 of the two-bank top, bit 0
+# of the stencil lane's low partial product inverted, changes no output, which
+# signoff/pending lists. A copy of the lane's RTL with that bit inverted is
+# synthesized, and the checker proves the netlist against the mutated copy and
+# against the lane's RTL as it stands, each from a reference written without
+# optimisation; both must pass, so the two RTLs agree at the lane's result,
+# its only output. LANE_MUTANT_BIT inverts another bit, as the negative case:
+# bit 8 reaches the result, and the second proof then fails.
+LANE_MUTANT_BIT ?= 0
+LANE_MUTANT_DIR = build/lane_mutant
+lane_mutant_job = sed -e "s|@GOLDEN@|$(1)|g" -e "s|@NAME@|$(2)|" -e "s|@LIB@|$(STDCELL_SLOW_LIB)|" tools/eqcheck_lane.yaml \
+  > $(LANE_MUTANT_DIR)/$(2).yaml
+
+.PHONY: lane-mutant-proof
+lane-mutant-proof:
+	rm -rf $(LANE_MUTANT_DIR)
+	mkdir -p $(LANE_MUTANT_DIR)/in $(LANE_MUTANT_DIR)/out
+	scripts/lane_mutant --bit $(LANE_MUTANT_BIT) rtl/rhc_stencil_lane.sv $(LANE_MUTANT_DIR)/mutant.sv
+	$(GATESYN) ref --top rhc_stencil_lane --lib $(STDCELL_SLOW_LIB) -o $(LANE_MUTANT_DIR)/in/lane.v \
+	  rtl/rhc_stencil_lane.sv > $(LANE_MUTANT_DIR)/out/ref_lane.log 2>&1
+	$(GATESYN) ref --top rhc_stencil_lane --lib $(STDCELL_SLOW_LIB) -o $(LANE_MUTANT_DIR)/in/mutant.v \
+	  $(LANE_MUTANT_DIR)/mutant.sv > $(LANE_MUTANT_DIR)/out/ref_mutant.log 2>&1
+	$(GATESYN) --top rhc_stencil_lane --lib $(STDCELL_SLOW_LIB) --same-polarity --stages $(LANE_MUTANT_DIR)/in/stages \
+	  -o $(LANE_MUTANT_DIR)/in/netlist.v $(LANE_MUTANT_DIR)/mutant.sv > $(LANE_MUTANT_DIR)/out/synth.log 2>&1
+	$(call lane_mutant_job,in/mutant.v,netlist_to_mutant)
+	$(call lane_mutant_job,in/lane.v,netlist_to_lane)
+	cd "$$(readlink -f $(LANE_MUTANT_DIR))" && status=0 && \
+	  for job in netlist_to_mutant netlist_to_lane; do \
+	    $(EQCHECK) --config $$job.yaml > out/$$job.run.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -o 'Verdict: .*(exit [0-9]*)' out/$$job.run.log || echo 'no verdict')"; \
+	  done; exit $$status
+
 # SIGN-OFF
 SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
 signoff_early = $(SIGNOFF) run signoff/$(1).toml --early build/$(1)/synth/$(1).v $(SIGNOFF_ARGS)
