@@ -100,7 +100,8 @@ equivalence: $(addprefix equivalence-,$(EQUIVALENCE_LEVELS))
 # building the simulations, which keep few cores busy. Their verdicts do not
 # depend on these counts, and each level's output stays in one piece. The
 # two-bank grade's levels follow by the same steps, its partition through the
-# same placement gate.
+# same placement gate. The stand-in proof for the two-bank top's mutant 14,
+# which signoff/pending lists, runs after their mutant checks.
 CI_SIGNOFF_ARGS ?= -j 8
 
 .PHONY: ci
@@ -110,6 +111,7 @@ ci:
 	  "model vectors unchanged=$(MAKE) cases && git diff --exit-code tests/cases" \
 	  "bench, coverage and mutants of both levels=$(MAKE) -j 2 --output-sync=target verify SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
 	  "bench, coverage and mutants of the two-bank levels=$(MAKE) -j 2 --output-sync=target verify-b2 SIGNOFF_ARGS='$(CI_SIGNOFF_ARGS)'" \
+  "proof that the two-bank top's mutant 14 changes no output=$(MAKE) lane-mutant-proof" \
 	  "synthesis=$(MAKE) synth $(SYNTH_NETLISTS_B2)" \
 	  "partition placement=$(MAKE) layout-place-rhc_stripe" \
 	  "placement gate=$(MAKE) layout-gate-rhc_stripe" \
@@ -157,6 +159,7 @@ signoff:
 	  "two-bank partition sign-off=$(SIGNOFF) run signoff/rhc_stripe_b2.toml $(SIGNOFF_ARGS)" \
 	  "two-bank top layout=$(MAKE) layout-final-rhc_top_b2" \
 	  "two-bank top sign-off=$(SIGNOFF) run signoff/rhc_top_b2.toml $(SIGNOFF_ARGS)" \
+  "two-bank top's mutant 14 proved=$(MAKE) lane-mutant-proof" \
 	  "two-bank own checks=$(MAKE) own-checks-b2" \
 	  "two-bank top scan shift=$(MAKE) scan-shift-sim-rhc_top_b2" \
 	  "two-bank top reset X check=$(MAKE) reset-xcheck-rhc_top_b2" \

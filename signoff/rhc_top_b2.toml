@@ -1,11 +1,6 @@
 include = ["signoff/rhc_top_b2.limits.toml", "signoff/rhc_top.shared.toml"]
 design = "designs/rhc_top_b2.json"
 
-# The proof that the stencil lane's product with its lowest bit inverted
-# changes no output (mutant 14) takes about a minute alone and stayed
-# undecided on a loaded machine, which counts it a survivor.
-patience = 2
-
 # The two-bank grade's top: rhc_top at the grade's defines, laid out by the
 # same scripts as a variant of the top's flow on the two-bank partition.
 [vars]
