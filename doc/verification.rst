@@ -879,9 +879,13 @@ both settings.
      - 99.57% (935 of 939), 99.50% (399 of 401)
      - 25 of 30, 83.3%
      - 17 of 20, 85%
-   * - rhc_top_b2
+   * - rhc_top_b2 (run r57)
      - 99.57% (935 of 939), 99.50% (399 of 401)
      - 26 of 30, 86.7%
+     - 17 of 20, 85%
+   * - rhc_top_b2 (run r58), mutant 14 undecided
+     - 99.57% (935 of 939), 99.50% (399 of 401)
+     - 25 of 30, 83.3%
      - 17 of 20, 85%
    * - rhc_top, before the queue latency holds
      - 99.55% (881 of 885), 99.46% (370 of 372)
@@ -904,6 +908,12 @@ most 64 cannot reach (section Release 1.1 bench). Three survivors got better tes
   give every queued shot an exact latency, and both mutants now fail there (1,042 read where
   1,178 was due, and 2,275 where 2,309 was due, in runs of the new bench on sign-off's mutated
   top).
+
+The same RTL and bench gave two figures at ``rhc_top_b2``. Mutant 14 (below) changes no output.
+In run r57 sign-off proved that within its limit and replaced the mutant with one that the bench
+catches; in run r58, on another machine, the proof ran out of its 20 s of CPU time, so 14 counts
+as a survivor and the all-class item fails at 83.3%. That item is listed in ``signoff/pending`` as
+a 'tool:' row, and ``make lane-mutant-proof`` stands in for the proof.
 
 The other survivors change nothing at the ports:
 
@@ -934,6 +944,16 @@ The other survivors change nothing at the ports:
        change (``scripts/reset_xcheck --design designs/rhc_top_b2.json --replace
        rtl/rhc_stripe_link.sv=COPY``) fails through the partitions' assertions, five of them, from
        7,784.7 ns, where the unchanged RTL passes (2,284 core cycles watched, 6 shots).
+   * - rhc_top_b2
+     - 14
+     - bit 0 of the low partial product inverted, u_stripe0 lane 0 (rhc_stencil_lane.sv:40)
+     - The low partial product enters the sum at weight 1, beside the high one at weight 16 and
+       the centre at weight 256, whose bit 0 is 0. Inverting its bit 0 flips bit 0 of the sum and
+       carries into no other bit, and the shift right by eight drops that bit, so the result is
+       the same. ``make lane-mutant-proof`` synthesizes the lane with that bit inverted and the
+       equivalence checker proves the netlist equal to both the mutated copy and the lane's RTL.
+       With bit 8 inverted instead (``LANE_MUTANT_BIT=8``) the proof against the lane's RTL finds
+       them unequal and the target fails (run r58).
    * - rhc_top_b2
      - 15
      - A_REN stuck at 1 at shot buffer macro 3 (rhc_sram_256x64.sv:18)

@@ -177,9 +177,9 @@ machine, which ``.ci/run`` installs. The two-bank top's mutants read 25 of 30: t
 mutant 14 (the lowest bit of the stencil lane's product with the low half of K, inverted) changes
 no output stayed undecided under that load, so it counted as a survivor, where run r57's sign-off
 proved it. Inverting that bit flips only the lowest bit of the sum that is shifted right by eight,
-so no output changes. ``patience = 2`` in the two-bank top's configuration gives the proof twice
-the time, and the same check then passed with it proved (26 of 30). The recorded sign-off ran
-before that setting, which changes time-outs alone.
+so no output changes. ``patience = 2`` was then set in the two-bank top's configuration, and the
+same check passed with the proof decided (26 of 30). Run r58 found that the setting leaves the
+proofs' CPU limits as they are, and removed it; the recorded sign-off ran without it.
 
 What failed or went unchecked
 -----------------------------

@@ -146,3 +146,5 @@ r57,2026-12-24,rhc_stripe_b2,signoff,0.569,0,0.075,5,0,771806,"layout rebuilt, D
 r57,2026-12-24,rhc_top,signoff,0.589,0,0.021,8,0,5773639,"heat at issue, MAX_LATENCY saturation, read word without reset, PLL 11 / 2, leads from the budgets' reference pin; spine 361.44 um; first run mutants 25/30, then SIGNOFF PASS (30 passed), mutants 28/30; every own check passes; DEF b4ab43c5"
 r57,2026-12-24,rhc_top_nw,signoff,0.310,0,0.039,5,0,5773639,"the same changes; first run mutants 25/30, then SIGNOFF PASS (30 passed); every own check passes; DEF c9f012d2"
 r57,2026-12-24,rhc_top_b2,signoff,0.877,0,0.041,16,0,5012795,"the same changes on the two-bank partition; spine 422.40 um; first run mutants 25/30 (OPEN on the old row), then SIGNOFF PASS (30 passed), mutants 26/30; every own check passes; DEF bc91ae17"
+r58,2026-12-25,rhc_stripe_b2,signoff,0.569,0,0.075,4,0,771806,"new machine (Xeon 2.00 GHz); layout rebuilt, DEF 9366c0f4; SIGNOFF PASS (30 passed); mutants 29/30 and 16/20"
+r58,2026-12-25,rhc_top_b2,signoff,0.876,0,0.041,16,0,5012795,"new machine; layout rebuilt, DEF bc91ae17; SIGNOFF OPEN (29 passed) on the tool: row: mutants 25/30, 14 undecided under the proofs' 20 s CPU limit (44 s needed); lane-mutant-proof passes, fails at bit 8; clean-clone CI 23 passed in 39.7 min"

@@ -29,6 +29,15 @@ activity check of both grades and the resets on held state. `make views` and `ma
 passed the hand-off check of every set (65 of 65 items at each top, 21 of 21 at each partition).
 The record is `runs/r57_top_repairs.rst`.
 
+Run r58 repeated the two-bank levels on a new machine from the same layouts, rebuilt byte for byte.
+`rhc_stripe_b2` passes (30 passed). `rhc_top_b2` ends **SIGNOFF OPEN** (29 passed, open: mutants) on
+one row of `signoff/pending` whose reason starts with 'tool:'. Its mutants catch 25 of 30 over all
+modules (83.3% against 85%), because sign-off stops its proof that mutant 14 changes no output at 20
+s of CPU time, which `patience` does not raise and which this machine needs about 44 s for. `make
+lane-mutant-proof`, the project's own check, proves mutant 14 in its place, and CI runs it. On a
+machine that decides the proof in time, as run r57's did, the item passes and the row must go. The
+record is `runs/r58_mutant_proof_limit.rst`.
+
 The kit's extra DRC rules, which sign-off leaves out of a design of this size, ran apart on the
 three tops' GDS and passed (3 of 3 items each, about 46 minutes a top). Not done in run r57: a
 release run of all five levels from a clean clone, so the two-bank grade is not released. `rhc_stripe`'s layout is release 1.6's, rebuilt
@@ -55,7 +64,7 @@ Figures of run r57 at the three tops; a partition's figure stands where the row 
 | power on the workload, whole design | 141.6 mW | 110.3 mW (partition 18.76) | 110.2 mW | 93.0 mW (partition 15.39) | sign-off power |
 | rate, diffusion step, latency | 0.75 shots/cycle, 1,100 cycles, 16 cycles (two banks: 0.624, 2,200) | 0.835, 1,056, 15 | as `rhc_top` | 0.729, 2,090, 15 | bench workload |
 | coverage, lines / branches | 90% | 99.55% / 99.46% | as `rhc_top` | 99.57% / 99.50% | sign-off coverage |
-| mutants, all / control | 85% / 70% | 93.3% / 90% (28 of 30) | 93.3% / 90% | 86.7% / 85% (26 of 30) | sign-off mutants |
+| mutants, all / control | 85% / 70% | 93.3% / 90% (28 of 30) | 93.3% / 90% | 86.7% / 85% (26 of 30); run r58: 83.3% (25 of 30), open on a 'tool:' row | sign-off mutants, lane-mutant-proof |
 | spare reach to any logic cell | 180 um | 171.0 um (partition 177.7) | 171.7 um | 169.7 um (partition 176.1) | spare_reach |
 | DRC, LVS, antennas, router | 0 | 0; the kit's extra rules pass | 0; extra rules pass | 0; extra rules pass | sign-off drc, lvs, antenna, routing |
 | hand-off views against sign-off's timing | 20 ps | 65 of 65, partition 21 of 21 | 65 of 65, 21 of 21 | 65 of 65, 21 of 21 | handoff_check |
@@ -100,6 +109,7 @@ levels. The metal-only ECO stage (`make layout-eco-rhc_top`, `flow/rhc_top/eco_m
 | `make own-checks` (`-nw`, `-b2`) | flat timing, insertion delay, PLL halo and supply, partition utilization and channels, forwarded clocks' leads, SRAM leads, spare groups and their reach |
 | `make scan-shift-sim` (`-rhc_top_nw`, `-rhc_top_b2`) | shifts a pattern through every scan chain of the routed levels |
 | `make activity-check` (`-b2`) | the clock gates and macro accesses of both levels against the power rules, on the RTL and the synthesized netlists |
+| `make lane-mutant-proof` | proves that the two-bank top's mutant 14, bit 0 of the stencil lane's low partial product inverted, changes no output (`LANE_MUTANT_BIT=8`, a bit that does, makes it fail) |
 | `make reset-reach` | shows that the core resets meet each register without reset that a surviving mutant names while it holds a value |
 | `make power-report` | each level's power by class and unit and a map of its power density, from its sign-off, under `build/power/` |
 | `make release RELEASE=1.6` | rebuilds a release from its recorded commit (table above) |
@@ -108,7 +118,9 @@ The build folder `build/` may be a link to a larger disk. Every stage is redone 
 of its inputs changes.
 
 Required tools: the `signoff` command, which is the project's sign-off (only `SIGNOFF PASS` counts
-as signed off), and the synthesis, place-and-route, simulation and equivalence tools named with
+as signed off; where it can't serve the design, the item stays open in `signoff/pending` with a
+reason that starts with 'tool:' and a check of the project's own stands in, at present
+`make lane-mutant-proof`), and the synthesis, place-and-route, simulation and equivalence tools named with
 their versions in [tools/README.rst](tools/README.rst). OpenROAD-flow-scripts with the IHP SG13G2
 platform, Verilator, Yosys, KLayout and Python 3 with pytest are also used.
 
